@@ -1,6 +1,7 @@
 rtl/sl_pkg.sv
 rtl/sl_dpram.sv
 rtl/sl_tag_delay.sv
+rtl/sl_reset_tree.sv
 rtl/sl_clocking.sv
 rtl/sl_lane_rx.sv
 rtl/sl_deskew.sv
