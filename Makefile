@@ -12,7 +12,7 @@ SIM_FILES := $(wildcard sim/*.sv)
 CLOCKING_TEST := tests/unit/clocking/run.sh
 PNR_CHECKS    := tests/unit/pnr_checks/run.sh
 
-.PHONY: ci clocking pnr-checks units unit-readout unit-ethernet-mac unit-ethernet-engine unit-control unit-serializer unit-lanes unit-matchers unit-backend fourstate tb-netlist coverage coverage-check faults lint test-model tables physics tb-ci tb-full synth pack pnr pnr-seeds ooc pins model results clean
+.PHONY: ci clocking pnr-checks units unit-readout unit-ethernet-mac unit-ethernet-engine unit-control unit-serializer unit-lanes unit-matchers unit-backend fourstate tb-netlist coverage coverage-check faults lint test-model tables physics tb-ci tb-full synth pack pnr pnr-seeds images ooc pins model results clean
 
 ci: lint pins clocking pnr-checks units test-model faults coverage-check tb-ci synth pack
 
@@ -111,6 +111,10 @@ pnr-seeds: synth
 ooc:
 	flow/ooc.sh
 
+# field image and the flash file with both images, outside CI; the golden image is the one of make pnr
+images: synth
+	SEED=$(SEED) flow/images.sh
+
 faults:
 	$(PYTHON) scripts/plant_faults.py run
 
@@ -118,6 +122,7 @@ model:
 	formal/run.sh
 
 results: ci unit-lanes unit-matchers unit-backend physics tb-full tb-netlist coverage pnr-seeds ooc fourstate
+	$(MAKE) images
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tb $(BUILD)/tables
+	rm -rf $(BUILD)/synth $(BUILD)/synth-field $(BUILD)/pnr $(BUILD)/pnr-field $(BUILD)/images $(BUILD)/tb $(BUILD)/tables

@@ -11,9 +11,14 @@ case " ${PNR_OPTIONS:-} " in
   *allow*) echo "pnr seed $seed: PNR_OPTIONS must not relax the checks: $PNR_OPTIONS"; exit 1 ;;
 esac
 
-out=build/pnr/seed$seed
+image=${IMAGE:-golden}
+case $image in
+  golden) netlist=build/synth/sl_top.json; out=build/pnr/seed$seed ;;
+  field)  netlist=build/synth-field/sl_top.json; out=build/pnr-field/seed$seed ;;
+  *)      echo "pnr seed $seed: IMAGE must be golden or field, not $image"; exit 1 ;;
+esac
 mkdir -p $out
-inputs=(build/synth/sl_top.json constraints/sl_top.lpf flow/pnr.sh
+inputs=($netlist constraints/sl_top.lpf flow/pnr.sh
         scripts/pnr_summary.py scripts/cdc_report.py doc/clocks_resets.rst)
 
 # skip when the netlist, constraints, flow and checks are unchanged
@@ -27,7 +32,7 @@ echo "pnr seed $seed: nextpnr-ecp5 started $(date +%T), log in $out/nextpnr.log"
 start=$(date +%s)
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
-  --json build/synth/sl_top.json --lpf constraints/sl_top.lpf \
+  --json $netlist --lpf constraints/sl_top.lpf \
   --seed "$seed" ${PNR_OPTIONS:-} \
   --report $out/report.json --detailed-timing-report --write $out/routed.json --textcfg $out/sl_top.config \
   --log $out/nextpnr.log > /dev/null 2>&1 || status=$?

@@ -5,7 +5,13 @@ cd "$(dirname "$0")/.."
 source flow/stage.sh
 export TMPDIR=/tmp
 
-out=build/synth
+# The golden and the field image differ only in the FIRMWARE image bit
+image=${IMAGE:-golden}
+case $image in
+  golden) out=build/synth; overrides="" ;;
+  field)  out=build/synth-field; overrides="-G FIELD_IMAGE=1" ;;
+  *)      echo "synth: IMAGE must be golden or field, not $image"; exit 1 ;;
+esac
 mkdir -p $out
 inputs=(flow/synth.ys flow/rtl_files.f $(cat flow/rtl_files.f) scripts/utilisation.py)
 
@@ -19,13 +25,14 @@ fi
 if stage_current $out/synth "${inputs[@]}" && [ -f $out/sl_top.json ]; then
   echo "synth: inputs unchanged, keeping $out/sl_top.json"
 else
-  echo "synth: running yosys (log in $out/yosys.log)"
+  echo "synth: running yosys for the $image image (log in $out/yosys.log)"
   rm -f $out/synth.stamp
   start=$(date +%s)
   # Read the primitives from the yosys library as sources, so their parameters are known
   primitives=$(yosys-config --datdir)/lattice/cells_bb_ecp5.v
+  sed "s#build/synth/#$out/#g" flow/synth.ys > $out/synth.ys
   yosys -q -l $out/yosys.log \
-    -p "read_slang --keep-hierarchy -D SYNTHESIS $primitives -f flow/rtl_files.f --top sl_top; script flow/synth.ys"
+    -p "read_slang --keep-hierarchy -D SYNTHESIS $primitives -f flow/rtl_files.f --top sl_top $overrides; script $out/synth.ys"
   echo "synth: yosys took $(( $(date +%s) - start )) s"
   stage_done $out/synth
 fi

@@ -6,6 +6,7 @@ module sl_top
   parameter logic [47:0] MAC_ADDRESS    = 48'h02_53_4C_00_00_01,
   parameter logic [31:0] IP_ADDRESS     = 32'hC0_A8_0A_0A,
   parameter logic [4:0]  PHY_ADDRESS    = 5'd0,
+  parameter logic        FIELD_IMAGE    = 1'b0,
   // Simulation can shorten the start: monitor hold windows, PHY reset length and MDIO set-up wait
   parameter int          HOLD_WINDOWS   = 16,
   parameter int          PHY_RESET_BITS = 19,
@@ -650,7 +651,7 @@ module sl_top
   assign reserved_array[0] = reserved_activity[0];
   assign reserved_array[1] = reserved_activity[1];
 
-  sl_control control (
+  sl_control #(.FIELD_IMAGE(FIELD_IMAGE)) control (
     .clk                  (core_clock),
     .rst                  (core_reset),
     .core_strobe,
