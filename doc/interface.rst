@@ -387,7 +387,7 @@ Inside the board the Ethernet unit executes every transfer whose address is not 
    * - ``request``
      - 1
      - master to control
-     - a transfer is offered, held until ``done``
+     - a transfer is offered, held until ``done`` unless the master withdraws it
    * - ``write``
      - 1
      - master to control
@@ -417,9 +417,35 @@ Inside the board the Ethernet unit executes every transfer whose address is not 
      - control to master
      - with ``done``, the read value
 
-The address is decoded in the cycle in which ``request`` rises, so a transfer is taken at the earliest in the next cycle, and it completes with ``done`` in the cycle after it is taken. A transfer that does not wait completes two cycles after ``request`` rises. A write to ``TABLE_DATA`` is taken only when the write slot of the next crossing is free and the shadow bank is not locked, and a write to ``TABLE_COMMIT`` only when no earlier commit or table write is pending, so ``request`` may wait for many crossings. A transfer to an unknown address completes with ``error``. While the core is in reset, every transfer completes with ``error`` and reason 2 in the cycle after ``request``. The master watches ``core_up`` and answers with the in-reset status without offering the transfer while the core is in reset or the core clock has no source. ``core_up`` is also low during each switch to or from holdover, for about 36 monitor cycles, so a transfer that starts in that time gets the in-reset status.
+The control unit decodes the address in the cycle in which ``request`` rises, takes the transfer at the earliest in the next cycle, and raises ``done`` in the cycle after it is taken. A read of ``LANE_ERRORS`` or ``LANE_ARRIVAL`` takes one cycle more, because the control unit first registers the lane number and then selects the lane's value, which comes from the receivers on both sides of the die. The flash controller on the monitor bus follows the same timing without the lane reads and without waits. The table gives the cycles of the target's clock from the first cycle with ``request`` high to the cycle with ``done``.
 
-The Ethernet unit reaches each bus through a bridge that holds ``request``, ``write``, ``address`` and ``write_data`` in the target domain until ``done``. A transfer that has been offered is waited for while its domain is up. If the domain stays down for 8,192 Ethernet transmit cycles (65.5 µs) while a transfer waits, the transfer completes with the in-reset status. It stays offered, and if the clock returns it takes effect before any later transfer to that domain. A switch to or from holdover stops the core clock for about 1 µs, so a transfer that has been offered before a switch completes with its own status. After a reset of the Ethernet domain, the next transfer to a domain waits until the one cut off has completed there. On the monitor bus it watches the monitor reset in the same way.
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Cycles to ``done``
+   * - Read of any core register other than ``LANE_ERRORS`` and ``LANE_ARRIVAL``
+     - 2
+   * - Read of ``LANE_ERRORS`` or ``LANE_ARRIVAL``
+     - 3
+   * - Write that does not wait, and every refused transfer
+     - 2
+   * - Write of ``TABLE_DATA`` or ``TABLE_COMMIT``
+     - 2 at the earliest, more while it waits
+   * - Read or write of a flash controller register
+     - 2
+   * - Any transfer while the target domain is in reset
+     - 1
+
+A write to ``TABLE_DATA`` is taken only when the write slot of the next crossing is free and the shadow bank is not locked, and a write to ``TABLE_COMMIT`` only when no earlier commit or table write is pending, so ``request`` may wait for many crossings. A transfer to an unknown address completes with ``error``. While the core is in reset, every transfer completes with ``error`` and reason 2 in the cycle after ``request``. The master watches ``core_up`` and answers with the in-reset status without offering the transfer while the core is in reset or the core clock has no source. ``core_up`` is also low during each switch to or from holdover, for about 36 monitor cycles, so a transfer that starts in that time gets the in-reset status.
+
+The master holds ``write``, ``address`` and ``write_data`` while ``request`` is high. It can withdraw a transfer by lowering ``request`` before ``done``. A withdrawn transfer has no effect, unless it was taken in the cycle before ``request`` fell, and then ``done`` still follows. The addresses of the Ethernet unit itself (``0x0200`` to ``0x02FF``) are served without a bus transfer.
+
+The Ethernet unit reaches each bus through a bridge that holds ``request``, ``write``, ``address`` and ``write_data`` in the target domain until ``done``. A transfer that has been offered is waited for while its domain is up. A switch to or from holdover stops the core clock for about 1 µs, so a transfer that has been offered before a switch completes with its own status.
+
+If the domain stays down for 8,192 Ethernet transmit cycles (65.5 µs) while a transfer waits, the bridge completes the transfer with the in-reset status and cancels it. The cancel passes two flops of the target clock, so it acts two target cycles after the clock runs again. The bridge then drops the transfer, or withdraws it from the control unit if the request had already reached it. A cancelled transfer never takes effect, except when the control unit already had its request in the cycle in which the clock stopped. Such a transfer can have been taken in that last cycle, or it can be taken in one of the first two cycles after the clock returns. After an in-reset status that came after the 65.5 µs, you must therefore read back what the transfer writes before you repeat a write that cannot be repeated without harm (``TABLE_DATA`` and ``CONTROL``). The next transfer to that domain is offered only after the bridge has taken the cancel in the target domain, and until the domain is up again every transfer gets the in-reset status at once.
+
+After a reset of the Ethernet domain, the next transfer to a domain waits until the one cut off has completed there. On the monitor bus the bridge watches the monitor reset in the same way.
 
 Registers
 ---------
@@ -449,7 +475,7 @@ These registers are served in the core domain.
    * - ``0x0001``
      - ``FIRMWARE``
      - RO
-     - ``[31:16]`` version, ``[0]`` image, 0 golden and 1 field
+     - ``[31:24]`` major and ``[23:16]`` minor version of the release, so release 1.0 reads ``0x0100`` in ``[31:16]``, ``[0]`` image, 0 golden and 1 field
      - build
    * - ``0x0002``
      - ``STATUS``

@@ -32,7 +32,8 @@ module sl_bus_bridge #(
   localparam logic [1:0] IN_RESET = 2'd2;
 
   // The handshake state starts at its configuration value and ignores every
-  // reset, so the two toggles always pair one offer with one answer.
+  // reset, so the toggles always pair one offer with one answer and one
+  // cancel with one acknowledge.
   /* verilator lint_off PROCASSINIT */
   logic        offer_toggle = 1'b0;
   logic        answer_toggle = 1'b0;
@@ -40,6 +41,12 @@ module sl_bus_bridge #(
   logic        answer_seen = 1'b0;
   logic        offer_meta = 1'b0;
   logic        offer_seen = 1'b0;
+  logic        cancel_toggle = 1'b0;
+  logic        cancel_meta = 1'b0;
+  logic        cancel_seen = 1'b0;
+  logic        cancel_taken = 1'b0;
+  logic        taken_meta = 1'b0;
+  logic        taken_seen = 1'b0;
   logic        up_meta = 1'b0;
   logic        up_seen = 1'b0;
   logic        target_busy = 1'b0;
@@ -57,84 +64,109 @@ module sl_bus_bridge #(
   logic                 waiting;
   logic [WAIT_BITS-1:0] down_count;
   logic                 outstanding;
+  logic                 cancel_pending;
 
-  // synchronize the answer and the target state
+  // synchronize the answer, the cancel acknowledge and the target state
   always_ff @(posedge clk) begin
     answer_meta <= answer_toggle;
     answer_seen <= answer_meta;
+    taken_meta  <= cancel_taken;
+    taken_seen  <= taken_meta;
     up_meta     <= target_up;
     up_seen     <= up_meta;
   end
 
-  assign outstanding = offer_toggle != answer_seen;
+  assign outstanding = offer_toggle != answer_seen || cancel_toggle != taken_seen;
 
   // Offer a transfer, or answer it at once while the target is down. An
   // offer left behind by a reset or a time-out must be answered before the
-  // next one goes out, and its answer is dropped.
+  // next one goes out, and its answer is dropped. The time-out also cancels
+  // its offer, and the next offer waits until the target has taken the cancel.
   always_ff @(posedge clk) begin
-    done      <= 1'b0;
-    error     <= 1'b0;
-    reason    <= 2'd0;
-    read_data <= '0;
-
     if (rst) begin
-      waiting    <= 1'b0;
-      down_count <= '0;
-    end else if (waiting) begin
-      if (!outstanding) begin
-        waiting   <= 1'b0;
-        done      <= 1'b1;
-        error     <= result_error;
-        reason    <= result_reason;
-        read_data <= result_data;
-      end else if (up_seen) begin
-        down_count <= '0;
-      end else if (&down_count) begin
-        waiting <= 1'b0;
-        done    <= 1'b1;
-        error   <= 1'b1;
-        reason  <= IN_RESET;
-      end else begin
-        down_count <= down_count + 1'b1;
-      end
-    end else if (request && !done) begin
-      if (!up_seen) begin
-        done   <= 1'b1;
-        error  <= 1'b1;
-        reason <= IN_RESET;
-      end else if (!outstanding) begin
-        held_write   <= write;
-        held_address <= address;
-        held_data    <= write_data;
-        offer_toggle <= !offer_toggle;
-        waiting      <= 1'b1;
-        down_count   <= '0;
+      waiting <= 1'b0;
+      done    <= 1'b0;
+    end else begin
+      done <= 1'b0;
+
+      if (waiting) begin
+        if (!outstanding) begin
+          waiting   <= 1'b0;
+          done      <= 1'b1;
+          error     <= result_error;
+          reason    <= result_reason;
+          read_data <= result_data;
+        end else if (up_seen) begin
+          down_count <= '0;
+        end else if (&down_count) begin
+          waiting       <= 1'b0;
+          done          <= 1'b1;
+          error         <= 1'b1;
+          reason        <= IN_RESET;
+          read_data     <= '0;
+          cancel_toggle <= !cancel_toggle;
+        end else begin
+          down_count <= down_count + 1'b1;
+        end
+      end else if (request && !done) begin
+        if (!up_seen) begin
+          done      <= 1'b1;
+          error     <= 1'b1;
+          reason    <= IN_RESET;
+          read_data <= '0;
+        end else if (!outstanding) begin
+          held_write   <= write;
+          held_address <= address;
+          held_data    <= write_data;
+          offer_toggle <= !offer_toggle;
+          waiting      <= 1'b1;
+          down_count   <= '0;
+        end
       end
     end
   end
 
   // target side
-  always_ff @(posedge target_clock) begin
-    offer_meta <= offer_toggle;
-    offer_seen <= offer_meta;
+  assign cancel_pending = cancel_seen != cancel_taken;
 
+  always_ff @(posedge target_clock) begin
+    offer_meta  <= offer_toggle;
+    offer_seen  <= offer_meta;
+    cancel_meta <= cancel_toggle;
+    cancel_seen <= cancel_meta;
+
+    // Answer a cancelled transfer without its result, because the master has
+    // already answered it and drops this answer.
     if (target_busy) begin
       if (target_done) begin
-        target_busy   <= 1'b0;
         result_error  <= target_error;
         result_reason <= target_reason;
         result_data   <= target_read_data;
+      end
+      if (target_done || cancel_pending) begin
+        target_busy   <= 1'b0;
         answer_toggle <= !answer_toggle;
+        cancel_taken  <= cancel_seen;
       end
     end else if (offer_seen != answer_toggle) begin
-      target_busy   <= 1'b1;
-      offer_write   <= held_write;
-      offer_address <= held_address;
-      offer_data    <= held_data;
+      if (cancel_pending) begin
+        answer_toggle <= !answer_toggle;
+        cancel_taken  <= cancel_seen;
+      end else begin
+        target_busy   <= 1'b1;
+        offer_write   <= held_write;
+        offer_address <= held_address;
+        offer_data    <= held_data;
+      end
+    end else begin
+      cancel_taken <= cancel_seen;
     end
   end
 
-  assign target_request    = target_busy;
+  // Withdraw the request as soon as the cancel arrives. A target takes a
+  // transfer at the earliest on its second edge with request high, so only a
+  // transfer that it already had when its clock stopped can still complete.
+  assign target_request    = target_busy && !cancel_pending;
   assign target_write      = offer_write;
   assign target_address    = offer_address;
   assign target_write_data = offer_data;

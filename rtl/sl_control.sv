@@ -3,7 +3,7 @@
 module sl_control
   import sl_pkg::*;
 #(
-  parameter logic [15:0] VERSION     = 16'h0001,
+  parameter logic [15:0] VERSION     = 16'h0100,
   parameter logic        FIELD_IMAGE = 1'b0
 ) (
   input  logic                 clk,
@@ -144,8 +144,9 @@ module sl_control
       ethernet_frames[i] = ^(ethernet_gray >> i);
 
   // Decode the request one cycle before it can be taken. The master holds
-  // address, write and write_data until done, so the decoded copy stays valid.
-  logic        decoded = 1'b0;
+  // address, write and write_data while request is high, so the decoded copy
+  // stays valid. A request that falls before done is withdrawn and forgotten.
+  logic        decoded;
   logic        write_held;
   logic        known;
   logic        is_control;
@@ -156,16 +157,21 @@ module sl_control
   logic        is_table_commit;
   logic        is_accept_latency;
   logic        is_readout_control;
+  logic        is_lane_read;
+  logic [4:0]  lane_index;
+  logic        lane_selected;
   logic        take;
   logic        table_data_wait;
   logic        commit_wait;
+  logic        lane_wait;
+
+  always_ff @(posedge clk)
+    if (rst)
+      decoded <= 1'b0;
+    else
+      decoded <= request && !done && !take;
 
   always_ff @(posedge clk) begin
-    if (take)
-      decoded <= 1'b0;
-    else if (request && !done && !rst)
-      decoded <= 1'b1;
-
     write_held       <= write;
     is_control       <= address == ADDRESS_CONTROL;
     is_force_mask    <= address == ADDRESS_FORCE_MASK;
@@ -175,6 +181,8 @@ module sl_control
     is_table_commit  <= address == ADDRESS_TABLE_COMMIT;
     is_accept_latency  <= address == ADDRESS_ACCEPT_LATENCY;
     is_readout_control <= address == ADDRESS_READOUT_CONTROL;
+    is_lane_read     <= !write && (address[15:5] == 11'h002 || address[15:5] == 11'h003);
+    lane_index       <= address[4:0];
 
     // Check written values at decode as well, because the master holds write_data
     case (address)
@@ -204,8 +212,11 @@ module sl_control
   assign commit_wait     = write_held && is_table_commit
                            && (commit_pending || load_pending || loader_write.valid || draining);
 
+  // A lane read waits one more cycle for its selected value
+  assign lane_wait = is_lane_read && !lane_selected;
+
   // Take a transfer in reset at once, otherwise after its decode
-  assign take = request && !done && (rst || (decoded && !table_data_wait && !commit_wait));
+  assign take = request && !done && (rst || (decoded && !table_data_wait && !commit_wait && !lane_wait));
 
   // Select the read source at decode, so the take cycle only muxes data
   localparam int READ_BOARD_ID        = 0;
@@ -234,12 +245,22 @@ module sl_control
   logic [15:0] selected_errors;
   logic [8:0]  selected_arrival;
 
-  // Take the lane values at decode, because they come from both edges of the die. A lane register
-  // therefore reads the value of the cycle before the take.
+  // Select the lane values from the registered lane index in the cycle after decode, because the
+  // lane values come from both edges of the die and the address from the Ethernet unit. A lane
+  // register therefore reads the value of the cycle before the take.
+  always_ff @(posedge clk) begin
+    selected_errors  <= lane_errors[lane_index];
+    selected_arrival <= lane_arrival[lane_index];
+  end
+
+  always_ff @(posedge clk)
+    if (rst)
+      lane_selected <= 1'b0;
+    else
+      lane_selected <= decoded && request && !take;
+
   always_ff @(posedge clk) begin
     read_select      <= '0;
-    selected_errors  <= lane_errors[address[4:0]];
-    selected_arrival <= lane_arrival[address[4:0]];
     if (!write)
       case (address)
         ADDRESS_BOARD_ID:        read_select[READ_BOARD_ID]        <= 1'b1;
@@ -309,14 +330,24 @@ module sl_control
   logic write_taken;
   assign write_taken = take && !rst && write_held && known;
 
-  always_ff @(posedge clk) begin
-    measure         <= write_taken && is_control && write_data[0];
-    soft_reset      <= (write_taken && is_control && write_data[1])
-                       || (command_valid && command_word == COMMAND_SOFT_RESET);
-    retrain         <= write_taken && is_control && write_data[2];
-    reference_write <= write_taken && is_reference;
+  always_ff @(posedge clk)
+    if (rst) begin
+      measure         <= 1'b0;
+      soft_reset      <= 1'b0;
+      retrain         <= 1'b0;
+      reference_write <= 1'b0;
+    end else begin
+      measure         <= write_taken && is_control && write_data[0];
+      soft_reset      <= (write_taken && is_control && write_data[1])
+                         || (command_valid && command_word == COMMAND_SOFT_RESET);
+      retrain         <= write_taken && is_control && write_data[2];
+      reference_write <= write_taken && is_reference;
+    end
+
+  always_ff @(posedge clk)
     reference_value <= {write_data[31], write_data[7:0]};
 
+  always_ff @(posedge clk) begin
     if (rst) begin
       force_mask <= '0;
       load_kind  <= '0;

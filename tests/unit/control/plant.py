@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies of sl_flash and sl_control with planted faults, each switched on by +mutant=NAME."""
+"""Copies of sl_flash, sl_control and sl_bus_bridge with planted faults, each switched on by +mutant=NAME."""
 
 import sys
 from pathlib import Path
@@ -53,12 +53,25 @@ FAULTS = {
          "right_locked, synchronized && mutant != \"synchronized\", holdover"),
         ("late_reset", "assign take = request && !done && (rst || (decoded",
          "assign take = request && !done && (rst || (mutant == \"late_reset\" && rst_last) || (decoded"),
+        ("lane_early", "assign lane_wait = is_lane_read && !lane_selected;",
+         "assign lane_wait = is_lane_read && !lane_selected && mutant != \"lane_early\";"),
+        ("decode_kept", "decoded <= request && !done && !take;",
+         "decoded <= (request || (mutant == \"decode_kept\" && decoded)) && !done && !take;"),
+    ],
+    "rtl/sl_bus_bridge.sv": [
+        ("no_cancel", "assign target_request    = target_busy && !cancel_pending;",
+         "assign target_request    = target_busy && (!cancel_pending || mutant == \"no_cancel\");"),
+        ("no_cancel", "if (target_done || cancel_pending) begin",
+         "if (target_done || (cancel_pending && mutant != \"no_cancel\")) begin"),
+        ("no_cancel", "      if (cancel_pending) begin\n",
+         "      if (cancel_pending && mutant != \"no_cancel\") begin\n"),
     ],
 }
 
 ANCHOR = {
     "rtl/sl_flash.sv": "  localparam logic [15:0] ADDRESS_FLASH_ADDRESS",
     "rtl/sl_control.sv": "  localparam logic [9:0] COMMAND_SOFT_RESET",
+    "rtl/sl_bus_bridge.sv": "  localparam logic [1:0] IN_RESET",
 }
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Control, flash controller and flash image tests
+# Control, bus bridge, flash controller and flash image tests
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 source tests/unit/common.sh
@@ -34,6 +34,10 @@ $verilate --top-module tb_control -Mdir $out/control -o tb rtl/sl_pkg.sv rtl/sl_
   > $out/logs/build_control.log 2>&1 &
 $verilate --top-module tb_control -Mdir $out/control_planted -o tb rtl/sl_pkg.sv $out/planted/sl_control.sv \
   $here/tb_control.sv > $out/logs/build_control_planted.log 2>&1 &
+$verilate --top-module tb_bridge -Mdir $out/bridge -o tb rtl/sl_pkg.sv rtl/sl_control.sv rtl/sl_bus_bridge.sv \
+  $here/tb_bridge.sv > $out/logs/build_bridge.log 2>&1 &
+$verilate --top-module tb_bridge -Mdir $out/bridge_planted -o tb rtl/sl_pkg.sv $out/planted/sl_control.sv \
+  $out/planted/sl_bus_bridge.sv $here/tb_bridge.sv > $out/logs/build_bridge_planted.log 2>&1 &
 (
   yosys -q -p "synth_ecp5 -top flash_blank -json $out/image/blank.json" tests/cases/flash_blank.v \
   && nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $out/image/blank.json \
@@ -43,7 +47,7 @@ $verilate --top-module tb_control -Mdir $out/control_planted -o tb rtl/sl_pkg.sv
 ) > $out/logs/build_images.log 2>&1 &
 wait
 
-for binary in flash flash_planted control control_planted; do
+for binary in flash flash_planted control control_planted bridge bridge_planted; do
   [ -x $out/$binary/tb ] || fail "build of $binary, see $out/logs/build_$binary.log"
 done
 
@@ -62,6 +66,7 @@ run_bad() {
 echo "control: testbenches"
 run_bench tb_flash timeout 120 $out/flash/tb
 run_bench tb_control timeout 120 $out/control/tb
+run_bench tb_bridge timeout 120 $out/bridge/tb
 
 echo "control: bad inputs and planted faults, each must fail its check"
 bad_runs=(
@@ -86,6 +91,9 @@ bad_runs=(
   "control_counters|ACCEPTS_LOST (|$out/control_planted/tb +mutant=counters"
   "control_synchronized|STATUS with the counter synchronized|$out/control_planted/tb +mutant=synchronized"
   "control_late_reset|BOARD_ID read in the first cycle after the reset|$out/control_planted/tb +mutant=late_reset"
+  "control_lane_early|LANE_ERRORS of lane 5|$out/control_planted/tb +mutant=lane_early"
+  "control_decode_kept|BOARD_ID read after a withdrawn write|$out/control_planted/tb +mutant=decode_kept"
+  "bridge_no_cancel|stop 0 edges after the offer, not yet at the control unit: cancelled|$out/bridge_planted/tb +mutant=no_cancel"
 )
 results=$out/logs/bad_results.txt
 : > $results
@@ -97,6 +105,7 @@ done
 # A planted fault must leave the testbench clean when it is off
 run_bench tb_flash_planted_off timeout 120 $out/flash_planted/tb
 run_bench tb_control_planted_off timeout 120 $out/control_planted/tb
+run_bench tb_bridge_planted_off timeout 120 $out/bridge_planted/tb
 wait
 sort $results
 count_results $results

@@ -10,6 +10,7 @@ module tb_control;
   localparam longint HALF_PS = 4158;
 
   localparam logic [15:0] BOARD_ID        = 16'h0000;
+  localparam logic [15:0] FIRMWARE        = 16'h0001;
   localparam logic [15:0] STATUS          = 16'h0002;
   localparam logic [15:0] CONTROL         = 16'h0003;
   localparam logic [15:0] TABLE_BANK      = 16'h0020;
@@ -121,13 +122,30 @@ module tb_control;
           $sformatf("%s (status %0d, expected %0d, %0d cycles)", what, status, expected, cycles));
   endtask
 
+  // A read of LANE_ERRORS or LANE_ARRIVAL completes three cycles after request, every other read two
+  function automatic int read_cycles(logic [15:0] where);
+    return where >= LANE_ERRORS && where < LANE_ARRIVAL + 16'd32 ? 3 : 2;
+  endfunction
+
   task automatic read_expect(logic [15:0] where, logic [31:0] expected, string what);
     logic [1:0]  status;
     logic [31:0] result;
     int          cycles;
     transfer(1'b0, where, '0, status, result, cycles);
-    check(status == DONE && result == expected && cycles == 2,
-          $sformatf("%s (%h, expected %h, status %0d, %0d cycles)", what, result, expected, status, cycles));
+    check(status == DONE && result == expected && cycles == read_cycles(where),
+          $sformatf("%s (%h, expected %h, status %0d, %0d cycles, expected %0d)", what, result, expected, status,
+                    cycles, read_cycles(where)));
+  endtask
+
+  // Raise request for the given number of cycles and withdraw it before it completes
+  task automatic withdraw(bit is_write, logic [15:0] where, logic [31:0] value, int length);
+    request    = 1'b1;
+    write      = is_write;
+    address    = where;
+    write_data = value;
+    repeat (length) @(negedge clk);
+    request = 1'b0;
+    @(negedge clk);
   endtask
 
   // tests
@@ -149,6 +167,7 @@ module tb_control;
     repeat (4) @(negedge clk);
     end_reset(bad == "early");
     read_expect(BOARD_ID, 32'h534C3031, "BOARD_ID read in the first cycle after the reset");
+    read_expect(FIRMWARE, 32'h0100_0000, "FIRMWARE reads version 1.0 of the golden image");
 
     $display("readout registers");
     read_expect(ACCEPT_LATENCY, 0, "ACCEPT_LATENCY reads 0");
@@ -195,6 +214,23 @@ module tb_control;
     read_expect(STATUS, 32'h0000_0039, "STATUS with the counter not synchronized");
     read_expect(LANE_ERRORS + 16'd5, 32'd105, "LANE_ERRORS of lane 5");
     read_expect(LANE_ARRIVAL + 16'd7, 32'h8000_000A, "LANE_ARRIVAL of lane 7");
+
+    $display("lane read latency");
+    read_expect(LANE_ERRORS + 16'd31, 32'd131, "LANE_ERRORS of lane 31");
+    read_expect(LANE_ERRORS + 16'd30, 32'd130, "LANE_ERRORS of lane 30 right after lane 31");
+    read_expect(LANE_ARRIVAL, 32'h8000_0003, "LANE_ARRIVAL of lane 0");
+    read_expect(LANE_ARRIVAL + 16'd31, 32'h8000_0022, "LANE_ARRIVAL of lane 31 right after lane 0");
+    read_expect(16'h0015, 32'hFFFF_F0FF, "LANE_UP right after a lane read");
+    transfer(1'b1, LANE_ARRIVAL + 16'd2, 32'h1, status, result, cycles);
+    check(status == REFUSED && cycles == 2, $sformatf("write to LANE_ARRIVAL refused in two cycles (%0d)", cycles));
+
+    $display("withdrawn requests");
+    withdraw(1'b1, ACCEPT_LATENCY, 99, 1);
+    read_expect(BOARD_ID, 32'h534C3031, "BOARD_ID read after a withdrawn write");
+    read_expect(ACCEPT_LATENCY, 400, "withdrawn ACCEPT_LATENCY write has no effect");
+    withdraw(1'b0, LANE_ARRIVAL + 16'd4, '0, 2);
+    write_register(ACCEPT_LATENCY, 0, REFUSED, "ACCEPT_LATENCY 0 refused after a withdrawn lane read");
+    read_expect(LANE_ERRORS + 16'd9, 32'd109, "LANE_ERRORS of lane 9 after a withdrawn lane read");
     read_expect(16'h0081, 32'd9, "COMMAND_ERRORS");
     read_expect(16'h0082, 32'h0022_0011, "RESERVED_ACTIVITY");
     transfer(1'b0, 16'h0014, '0, status, result, cycles);
@@ -220,6 +256,8 @@ module tb_control;
     repeat (3) @(negedge clk);
     write_register(ACCEPT_LATENCY, 100, IN_RESET, "write to ACCEPT_LATENCY during the reset gets the in-reset status");
     write_register(READOUT_CONTROL, 0, IN_RESET, "write to READOUT_CONTROL during the reset gets the in-reset status");
+    transfer(1'b0, LANE_ARRIVAL + 16'd3, '0, status, result, cycles);
+    check(status == IN_RESET && cycles == 1, "lane read during the reset gets the in-reset status in one cycle");
     check(accept_latency == 300 && send_enable, "accept latency and sending kept during the reset");
     repeat (5) @(negedge clk);
     end_reset(bad == "early");
@@ -231,6 +269,10 @@ module tb_control;
     end_reset(bad == "early");
     write_register(ACCEPT_LATENCY, 64, DONE, "ACCEPT_LATENCY write in the first cycle after a reset");
     read_expect(ACCEPT_LATENCY, 64, "ACCEPT_LATENCY reads 64");
+    rst = 1'b1;
+    repeat (5) @(negedge clk);
+    end_reset(bad == "early");
+    read_expect(LANE_ERRORS + 16'd12, 32'd112, "LANE_ERRORS read in the first cycle after a reset");
     check(timing_errors == 0, $sformatf("every transfer ended with a consistent status (%0d)", timing_errors));
 
     $display("%0d passed, %0d failed", passed, failed);

@@ -505,7 +505,7 @@
     last++;
     check_header(p, 8'd0, 7, last, HOST_A, 1'b1, last);
     check_word("first read after the clock returns", p.words[5], value);
-    check_word("held write takes effect once when the clock returns", count_writes(core_writes, 16'h0105, 32'h7), 1);
+    check_word("held write cancelled by the time-out", count_writes(core_writes, 16'h0105, 32'h7), 0);
     check_word("write answered at once never executed", count_writes(core_writes, 16'h0010, 32'h77), 0);
   endtask
 

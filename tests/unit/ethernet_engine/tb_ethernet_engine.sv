@@ -322,6 +322,10 @@ module tb_ethernet_engine;
       commit_pending <= 1'b0;
     end
 
+    // forget a transfer that the bridge withdrew
+    if (!core_target_request)
+      core_wait = -1;
+
     if (core_target_request && !core_target_done) begin
       if (core_wait >= 0 && (core_target_write !== held_write || core_target_address !== held_address
                               || core_target_write_data !== held_data))

@@ -1,6 +1,6 @@
 # Control and flash unit tests
 
-These tests cover the register unit of the core domain (`sl_control`), the flash controller and reboot of the monitor domain (`sl_flash`), the flash model and the flash image script.
+These tests cover the register unit of the core domain (`sl_control`), the bus bridge in front of it (`sl_bus_bridge`), the flash controller and reboot of the monitor domain (`sl_flash`), the flash model and the flash image script.
 
 ## Running
 
@@ -9,7 +9,7 @@ tests/unit/control/run.sh
 tests/unit/control/ooc.sh
 ```
 
-`run.sh` lints both units with `verilator --lint-only -Wall`, builds the two testbenches with `verilator --binary --timing`, runs them, and then runs every bad input and planted fault listed below, each of which must fail its own check. It also builds a blank design (`tests/cases/flash_blank.v`) into two bitstreams that differ in their usercode and tests `scripts/flash_image.py` with them. Output goes to `build/control/`, and the script exits non-zero on any failure. It took 83 s on a machine with a load average near 40, most of it in the four Verilator builds.
+`run.sh` lints `sl_flash` and `sl_control` with `verilator --lint-only -Wall`, builds the three testbenches and their planted copies with `verilator --binary --timing`, runs them, and then runs every bad input and planted fault listed below, each of which must fail its own check. It also builds a blank design (`tests/cases/flash_blank.v`) into two bitstreams that differ in their usercode and tests `scripts/flash_image.py` with them. Output goes to `build/control/`, and the script exits non-zero on any failure. It took 141 s on two cores (`taskset -c 2,3 make unit-control`), most of it in the six Verilator builds.
 
 ## Flash controller testbench
 
@@ -43,11 +43,34 @@ The testbench first tests the model alone, through a second instance that it dri
 
 ## Control testbench
 
-`tb_control.sv` checks the readout registers: range refusals of `ACCEPT_LATENCY` (23, 401, 0, 536 and a value with bit 31 set), the refusal of `READOUT_CONTROL[0]` while the latency is 0, the read-only counters, `STATUS[2]` from the `synchronized` input, and both settings kept through a core reset. Transfers during the reset get status 2 in one cycle, and a read and a write in the first cycle after the reset ends complete normally. A few earlier registers (`BOARD_ID`, `STATUS`, lane counters, the table address, a table write and a commit) are checked as well.
+`tb_control.sv` drives `sl_control` directly and checks the cycle count of every read: three cycles from `request` to `done` for `LANE_ERRORS` and `LANE_ARRIVAL`, two for every other register, one during a reset.
+
+| Group | Checks |
+|---|---|
+| Readout registers | range refusals of `ACCEPT_LATENCY` (23, 401, 0, 536 and a value with bit 31 set), the refusal of `READOUT_CONTROL[0]` while the latency is 0, the read-only counters, `STATUS[2]` from the `synchronized` input |
+| Identity | `BOARD_ID`, and `FIRMWARE` reading `0x01000000` (release 1.0, golden image) |
+| Lane reads | lanes 0, 5, 7, 9, 12, 30 and 31, back to back with different lanes, a register read right after a lane read, a refused write to `LANE_ARRIVAL` in two cycles |
+| Withdrawn requests | a write whose `request` falls after one cycle has no effect and the next read decodes its own address, and a lane read withdrawn after two cycles leaves the next write and lane read correct |
+| Core reset | both readout settings kept through a reset, transfers and a lane read during the reset get status 2 in one cycle, and a read, a write and a lane read in the first cycle after the reset complete normally |
+| Earlier registers | `STATUS`, `COMMAND_ERRORS`, `RESERVED_ACTIVITY`, the table address, a table write and a commit |
+
+## Bridge testbench
+
+`tb_bridge.sv` connects `sl_bus_bridge` to `sl_control` as `sl_ethernet` and `sl_top` do, with the Ethernet transmit clock at 125 MHz and a core clock at 120.24 MHz that the testbench stops. `core_up` falls 30 ns after the clock stops and rises 40 ns after it starts again.
+
+| Case | Checks |
+|---|---|
+| Normal transfers | a write, a read and a lane read through the bridge |
+| Stop of 1 µs | a write offered before the stop completes with its own status and is written once |
+| Stop of 70 µs, at each of the core edges 0 to 8 after the offer | either done before the stop, or the in-reset status 65.5 to 67 µs after it. A write whose request had not reached `sl_control` when the clock stopped is never written. One that had reached it is either not written, or written on the last edge before the stop or on the first two edges after the return, and the testbench prints which. The read back after the return and the next write and read are correct. |
+| Transfer during the stop | a write cut by the stop gets the in-reset status, a read during the stop gets it at once, and the cut write has no effect |
+| Table write across a stop of 70 µs | a `TABLE_DATA` write that waits at `sl_control` for the locked shadow bank is answered with the in-reset status and withdrawn, `TABLE_ADDRESS` does not increment, and the repeated write reaches the RAMs once |
+
+In the sweep of stop points, edges 0 to 2 leave the offer in the bridge and it is cancelled, edges 3 to 5 stop the clock while `sl_control` has the request (written on the second and first edge after the return, and on the last edge before the stop), and from edge 6 the answer has left before the stop. With the bridge and control unit of commit 8f282c2 the testbench fails 9 of its 61 checks: the writes of edges 0 to 2, the cut write and the waiting table write all take effect on the return, and the repeated table write is written twice.
 
 ## Bad inputs and planted faults
 
-`plant.py` writes copies of both units under `build/control/planted`, where each fault is switched on by `+mutant=NAME`. With no fault switched on, the copies pass the whole testbench.
+`plant.py` writes copies of `sl_flash`, `sl_control` and `sl_bus_bridge` under `build/control/planted`, where each fault is switched on by `+mutant=NAME`. With no fault switched on, the copies pass every testbench.
 
 | Run | Check that must fail |
 |---|---|
@@ -63,6 +86,9 @@ The testbench first tests the model alone, through a second instance that it dri
 | `clock_mode` (clock high when the select rises) | flash clock check |
 | `late_reset` (transfer taken in the first cycle after a reset), both units | the transfer in the first cycle after the reset |
 | `range`, `survive`, `zero_latency`, `counters`, `synchronized` | the matching readout register check |
+| `lane_early` (lane read taken without the extra cycle) | `LANE_ERRORS` of lane 5 |
+| `decode_kept` (decode kept after a withdrawn request) | `BOARD_ID` read after a withdrawn write |
+| `no_cancel` in the bridge (time-out without the cancel) | the write of a stop at edge 0 is cancelled |
 
 ## Flash image
 
@@ -70,9 +96,9 @@ The testbench first tests the model alone, through a second instance that it dri
 
 ## Out-of-context timing
 
-`ooc.sh` synthesizes each unit with `synth_ecp5` and places and routes it with `nextpnr-ecp5 --out-of-context --placer static`, `sl_control` at 160 MHz and `sl_flash` at 52 MHz, seeds 1 and 2 (`SEEDS`, `CONTROL_MHZ` and `FLASH_MHZ` change this). The tristate buffers of the flash pins have no I/O cell out of context, so their data and enable become outputs before placement. The script fails when a seed misses its frequency, as it did with `FLASH_MHZ=300` (163.85 MHz). The table gives the cells from synthesis and the routed Fmax.
+`ooc.sh` synthesizes each unit with `synth_ecp5` and places and routes it with `nextpnr-ecp5 --out-of-context --placer static`, `sl_control` at 160 MHz and `sl_flash` at 52 MHz, seeds 1 and 2 (`SEEDS`, `CONTROL_MHZ` and `FLASH_MHZ` change this). The tristate buffers of the flash pins have no I/O cell out of context, so their data and enable become outputs before placement. The script fails when a seed misses its frequency, as it did with `FLASH_MHZ=300` (163.85 MHz). The table gives the cells from synthesis and the routed Fmax, for `sl_control` with the registered lane index that follows commit 8f282c2 (the unit of 8f282c2 gave 1,125 LUT4, 291 FF, 212.49 and 213.08 MHz). Out of context the lane values and the address come from ports, so this run cannot show the path across the die that the registered lane index removes.
 
 | Unit | LUT4 | CCU2C | FF | DP16KD | Fmax, seed 1 | Fmax, seed 2 |
 |---|---|---|---|---|---|---|
-| `sl_control` | 1,162 | 14 | 271 | 0 | 168.83 MHz | 188.50 MHz |
+| `sl_control` | 1,116 | 14 | 298 | 0 | 202.92 MHz | 208.51 MHz |
 | `sl_flash` | 365 | 25 | 207 | 1 | 156.79 MHz | 156.94 MHz |

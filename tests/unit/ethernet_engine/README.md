@@ -52,7 +52,7 @@ The core clock can be stopped, and `core_up` is driven by the testbench as the c
 | `ethernet_reset_mid_request` | the interrupted status, the first write once, the cut write never, and a correct read through the bridge after the reset |
 | `core_reset_mid_transfer` | a core reset during a waiting write, and a core that comes up in the middle of 40 writes |
 | `core_clock_stop` | a 1 us stop of the core clock during a waiting write and during a run of short writes |
-| `core_clock_lost` | a stop of 70 us ends in the in-reset status after 65.5 us, and the next request reads correctly |
+| `core_clock_lost` | a stop of 70 us ends in the in-reset status after 65.5 us, the held write waiting at the slave is withdrawn and never written, and the next request reads correctly |
 | `monitor_bus` | statuses of the monitor bus, and no offer while `monitor_reset` is high |
 | `core_in_reset_no_offer` | no core transfer is offered while `core_up` is low, and the Ethernet registers and the query are still served |
 | `board_address_after_response` | the new board address appears only after `response_sent` |
@@ -95,7 +95,7 @@ A reset of the target domain in mid-handshake stops nothing, because the bridge 
 
 A stop of the target clock freezes the target side of the bridge and the slave together. When the clock starts again, the slave completes the transfer and the answer comes back. The master keeps waiting, because it gives up only after 8,192 Ethernet cycles (65.5 us) in a row with the target down, while a switch to or from holdover stops the core clock for about 1.1 us at most. Transfers that start while the target is down are answered at once with reason 2 and never offered. `core_clock_stop` and `core_down_random` show this.
 
-A target clock that stays stopped for longer than 65.5 us ends the wait with reason 2. The offer stays outstanding, so every later transfer to that target is answered at once while the target is down, and waits for the old answer once it is up. The old answer then matches the old offer and is dropped, because the master no longer waits for it. The held transfer takes effect when the clock returns, before any later transfer to that target, so its reason 2 is not true. `core_clock_lost` shows this, and the documents must state it.
+A target clock that stays stopped for longer than 65.5 us ends the wait with reason 2, and the master flips `cancel_toggle`. The target side takes the cancel through two flops once its clock runs again. It then drops an offer that it has not started, or lowers `target_request` of one that it has, and answers either way with a flip of `answer_toggle`. It copies `cancel_toggle` into `cancel_taken`, which goes back through two flops. Until both the answer and `cancel_taken` have arrived the offer counts as outstanding, so every later transfer to that target is answered at once while the target is down and waits once it is up, and no later offer can meet a late cancel. The old answer is dropped, because the master no longer waits for it. A slave takes a transfer at the earliest on its second edge with `target_request` high, so only a transfer that the slave already had when its clock stopped can still complete, in the last cycle before the stop or the first two after the return. `core_clock_lost` stops the clock while the slave waits on a slow register, so the held write is withdrawn and never written. The model slave forgets a transfer whose request falls. `tests/unit/control/tb_bridge.sv` sweeps the stop over every core edge of a transfer to `sl_control`.
 
 A reset of the Ethernet domain in mid-handshake clears only the wait of the master. The target side finishes the transfer. The next transfer waits until that answer has arrived, drops it, and only then makes its own offer, whose answer is the next flip of `answer_toggle`. A stale done can therefore never be taken for a later transfer. The wait ends when the old answer arrives or when the target goes down, which answers the new transfer at once. `ethernet_reset_mid_request` and `ethernet_reset_random` show this.
 
