@@ -1,0 +1,366 @@
+I/O timing budgets
+==================
+
+Every external interface of the board has a timing budget here, built from three kinds of figure. The I/O cells (IDDRX2F, ODDRX2F, IDDRX1F, ODDRX1F and the LVDS and LVCMOS33 buffers) take their set-up, hold and delay figures from the Project Trellis timing database of speed grade 8 (``ECP5/timing/speed_8/cells.json``), which gives a triple per arc and is read here as its smallest and largest value. The fabric between a register and its pin takes the routed delays of a release run. Everything else (the signal at the pins, PLL jitter, the global clock network, the PHY and the flash) is assumed, and the tables mark it so.
+
+``scripts/io_budget.py`` computes every budget of this document from one routed run and prints the figures with their source, then one margin per budget. You run it on the committed seed of a release run::
+
+    python3 scripts/io_budget.py build/pnr/seed3
+
+It reads ``report.json`` of the run (the per-endpoint delays that ``--detailed-timing-report`` adds), and it reloads ``routed.json`` in nextpnr-ecp5 (``--run``) once to read the routed delays of the clock source paths, which it keeps in ``clock_paths.json`` beside the run. The assumed figures sit in one table at the top of the script. A margin under 0.05 ns counts as none, because the assumed figures are given to 0.1 ns. The script exits with status 2 when a budget has no margin and with 1 when a file or a section is missing.
+
+The figures below come from seed 3 of the sixth place and route (``runs/2026-12-21-pnr-sixth``, netlist of commit 9f0fb58). The source column names the file: ``database`` is the Trellis timing database, ``report.json`` and ``routed.json`` are the files of that run, and ``design`` is a constant of the RTL or the specification.
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Margin
+   * - Hit, reserved and command lanes
+     - sampling point to either eye edge
+     - 0.214 ns
+   * -
+     - DELAYF range over one bit period
+     - 1.121 ns
+   * -
+     - IDDRX2F outputs into the core, set-up
+     - 4.415 ns
+   * -
+     - deskew, lanes earlier than ``R``
+     - 21.7 bit periods
+   * -
+     - deskew, lanes later than ``R``
+     - 7.7 bit periods
+   * - Timing pair
+     - PLL input jitter
+     - 0.400 ns
+   * -
+     - phase detector over its lowest frequency
+     - 36.955 MHz
+   * -
+     - VCO over its lowest frequency
+     - 80.960 MHz
+   * -
+     - crossing phase sample to the nearest CLKOS edge
+     - 0.251 ns
+   * - Output lanes
+     - lane-to-lane skew under one bit period
+     - 1.913 ns
+   * -
+     - serializer words into the ODDRX2F, set-up
+     - 6.648 ns
+   * - RGMII receive
+     - set-up at the IDDRX1F
+     - 1.592 ns
+   * -
+     - hold at the IDDRX1F
+     - **-0.192 ns, no margin**
+   * - RGMII transmit
+     - PHY set-up
+     - **0.002 ns, no margin**
+   * -
+     - PHY hold
+     - **0.002 ns, no margin**
+   * - MDIO
+     - PHY set-up and hold
+     - 189.0 ns
+   * -
+     - read data before the sample
+     - 70.3 ns
+   * -
+     - read data after the sample
+     - 23.6 ns
+   * - Quad-SPI flash
+     - flash set-up
+     - 16.6 ns
+   * -
+     - flash hold
+     - 15.5 ns
+   * -
+     - read data before the sample
+     - 18.4 ns
+   * - ``phy_reset_n``
+     - reset pulse over the PHY's shortest
+     - 1.755 ms
+   * - ``reconfigure_n``
+     - ``REBOOT`` response before ``PROGRAMN`` falls
+     - 1.469 ms
+
+The RGMII receive budget has no margin, and the transmit budget has 2 ps, which is none. The changes that would give them margin are given in their sections.
+
+Hit, reserved and command lanes
+-------------------------------
+
+Each lane enters an LVDS buffer, its DELAYF and an IDDRX2F on the edge clock. The DELAYF sweep of the lane receiver (specification, Lane training and masking) steps in positions of 8 taps and sets the delay to the centre of the longest run of passing positions. Static delays (cables, board, the pad to the I/O cell and the edge clock of each bank) are trained out by that sweep, so the budget only holds what moves after training and what the sweep cannot resolve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Bit period at 480.96 Mb/s
+     - 2.079 ns
+     - design
+   * - Transmitter jitter and cable ISI at the pins, 0.35 UI
+     - 0.728 ns
+     - assumed
+   * - IDDRX2F set-up and hold at ECLK (0.284 and 0.098 ns)
+     - 0.382 ns
+     - database
+   * - Edge clock jitter at the IDDRX2F, peak to peak
+     - 0.100 ns
+     - assumed
+   * - Drift of the sampling point between trainings
+     - 0.100 ns
+     - assumed
+   * - DELAYF tap (``TAP_PS`` of ``sl_lanes``)
+     - 0.025 ns
+     - assumed
+   * - Centring error, half a sweep step of 8 taps and half a tap
+     - 0.113 ns
+     - derived
+   * - Centring error of an eye that the DELAYF range cuts
+     - 0.058 ns
+     - derived
+   * - IDDRX2F outputs to their first flip-flop
+     - 1.012 to 3.902 ns
+     - report.json
+
+The eye at the pins is 2.079 - 0.728 = 1.352 ns. Set-up and hold, jitter and drift leave 0.770 ns, so a centred sampling point has 0.385 ns to either edge, and the centring errors leave 0.214 ns. The DELAYF reaches 128 taps (3.2 ns), which is 1.121 ns more than a bit period. It is less than a bit period plus an eye (3.431 ns), so in the worst phase both eyes in the range are cut at a range end. The sweep then centres on the longer partial eye, which is at most a quarter of the 0.231 ns shortfall (0.058 ns) off the true centre.
+
+The deskew accepts a lane from 72 bit periods before ``R`` to 11 after it (specification, Deskew and reference arrival). The cables give the hit lanes up to 4 crossings (48 bit periods) of skew (specification, Deskew buffer depth), the arrival of two lanes is rounded by up to 1.3 bit periods, and the right lanes' gearing window adds up to one bit period. That leaves 72 - 48 - 1.3 - 1 = 21.7 bit periods on the early side. On the late side the latest lane may drift after the measure, which is assumed below 2 bit periods, so 11 - 2 - 1.3 = 7.7 bit periods remain. The depth of the deskew buffer is derived in the specification (Deskew buffer depth).
+
+Timing pair
+-----------
+
+The timing pair reaches the left PLL on its dedicated input P3 (0.250 ns in routed.json). The phase detector runs at 40.08 MHz against a lowest 3.125 MHz and the VCO at 480.96 MHz against a lowest 400 MHz (clock and reset plan, PLL settings). The timing pair is assumed to carry at most 0.1 ns of jitter peak to peak, against an input jitter tolerance of the PLL assumed at 0.5 ns.
+
+The crossing phase sample is the one timing exception of the clock and reset plan. CLKOS edges lie one VCO period (2.079 ns) from every core edge at the PLL. In the routed design CLKOS reaches the sample flip-flop through the fabric in 1.846 ns (routed.json), while the core clock takes 0.350 ns from ECLKSYNCB to the bank buffer and from CLKDIVF into DCCA, and nextpnr gives the global network itself no delay. The sample therefore moves 1.496 ns towards one CLKOS edge. With the flip-flop's hold of 0.232 ns (database) and a phase error of 0.1 ns between the PLL outputs (assumed), 0.251 ns remain. The global network delays the core clock further, which moves the sample back, so the sample holds for any insertion delay of the global network up to 3.24 ns.
+
+Output lanes
+------------
+
+The three output lanes leave through ODDRX2F cells of bank 7 on one edge clock, and each is aligned by its receiver on its own, so their skew only has to stay well inside a bit period for all three frames to start in the same bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Edge clock skew within a bank, tSKEW_EDGE
+     - 0.160 ns
+     - assumed
+   * - ODDRX2F ECLK to output, spread of the triple
+     - 0.004 ns
+     - database
+   * - LVDS output buffer, spread of the triple
+     - 0.002 ns
+     - database
+   * - Serializer words to the ODDRX2F inputs
+     - 1.003 to 1.577 ns
+     - report.json
+
+The skew at the pins is 0.166 ns (0.08 bit periods), 1.913 ns under a bit period. It adds to the 0.65 bit periods to which the latency is known (specification, Deskew and reference arrival). The words reach the ODDRX2F inputs 1.577 ns after the core edge at most, and with the 0.092 ns set-up of the cell 6.648 ns of the core period remain.
+
+RGMII receive
+-------------
+
+The PHY is assumed to be strapped to delay its receive clock (interface, PHY management), so data is valid at least 1.0 ns before and after each RXC edge at the pins (assumed). RXC enters on the PCLK pin D11 and reaches the IDDRX1F cells through DCCA and the global network, while the data goes straight from the pad into its IDDRX1F.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Data valid before and after RXC at the pins
+     - 1.000 ns
+     - assumed
+   * - LVCMOS33 input buffer
+     - 0.921 to 0.970 ns
+     - database
+   * - RXC pin buffer to DCCA
+     - 0.946 ns
+     - routed.json
+   * - Global network of the receive clock
+     - 0, no delay in nextpnr's model
+     - routed.json
+   * - IDDRX1F set-up and hold
+     - 0.305 and 0.197 ns
+     - database
+
+The clock reaches the IDDRX1F 0.897 to 0.995 ns after the data, before any delay of the global network. Set-up gains that lateness (1.592 ns), but hold loses it, and 1.0 - 0.995 - 0.197 = -0.192 ns. Every picosecond of the global network, which nextpnr does not model, makes hold worse. The budget has no margin.
+
+Either of two changes gives it margin, and both need the insertion delay g of the global network measured on the board. With the PHY's receive delay still on, a DELAYF or DELAYG of about 0.9 ns (36 taps) on the five data inputs gives 0.69 + g ns of set-up and 0.71 - g ns of hold. With the PHY strapped for no receive delay, data changes within 0.5 ns of each RXC edge (assumed), and the present design gives 0.09 + g ns of set-up and 2.31 - g ns of hold. The clock rate cannot change, because the receive side works at 1000 Mb/s only.
+
+RGMII transmit
+--------------
+
+The data leaves ODDRX1F cells on ``ethernet_clock``, and TXC leaves its own ODDRX1F on ``ethernet_clock_90``, one VCO period (2.0 ns) later. The PHY is assumed to add no transmit delay and to need 1.0 ns of set-up and hold at TXC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - TXC after the data clock
+     - 2.000 ns
+     - design
+   * - ODDRX1F and LVCMOS33 output buffer, spread of the triples
+     - 0.378 ns
+     - database
+   * - Skew between two global clocks at the I/O cells, tSKEW_PRI
+     - 0.420 ns
+     - assumed
+   * - PLL outputs to their DCCA, difference
+     - 0
+     - routed.json
+   * - Phase error between two outputs of one PLL
+     - 0.100 ns
+     - assumed
+   * - Board skew between TXC and its data
+     - 0.100 ns
+     - assumed
+   * - PHY set-up and hold
+     - 1.000 ns
+     - assumed
+
+The uncertain terms add to 0.998 ns, so set-up (2.0 ns) and hold (the other 2.0 ns of the half period) each keep 0.002 ns over the PHY's 1.0 ns, which is no margin. Most of the uncertainty is the skew between the two global clocks (0.420 ns), the phase error between the PLL outputs (0.100 ns) and the spread of the output buffers (0.378 ns). If TXC leaves its ODDRX1F on ``ethernet_clock`` like the data and the PHY is strapped to add its own transmit delay, the first two terms go, but the PHY then accepts TXC only within 0.5 ns of its data (assumed), which leaves 0.022 ns, still no margin. The buffer spread is the spread of the database triple over its corners, which is larger than the spread of pins of one bank at one corner. No change of the design gives this budget margin while that spread is assumed. With an output skew within a bank of s (from the data sheet or measured on the board), the present design keeps 0.38 - s ns, for example 0.28 ns at s = 0.1 ns.
+
+MDIO
+----
+
+MDC runs at 2.5 MHz. The board changes MDIO while MDC is low, 200 ns before the rising edge, and samples read data 376 ns after it (interface, PHY management). The PHY needs 10 ns of set-up and hold and drives read data 0 to 300 ns after the rising edge (clause 22 of IEEE 802.3). The routed delays are 1.675 to 1.741 ns from the MDC register and 1.125 to 1.191 ns from the MDIO register to their pin buffers, and 0.791 ns from the MDIO pin buffer to its first flip-flop (report.json). With the LVCMOS33 buffers the skew of MDIO against MDC at the pins stays under 1 ns, which leaves 189 ns of set-up and of hold. Read data arrives 70.3 ns before the sample, and the PHY can change it 23.6 ns after the sample at the earliest.
+
+Quad-SPI flash
+--------------
+
+The flash controller runs SPI mode 0 at half the monitor clock, 22.3 MHz with the oscillator 15% fast, so a half period lasts 22.4 ns. Outputs change with the falling flash clock, and read data is sampled one whole flash clock after the flash drives it (specification, Boot flash).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Flash clock register to ``USRMCLK``
+     - 7.318 to 7.384 ns
+     - report.json
+   * - Select and data registers to their pin buffers
+     - 6.648 to 7.979 ns
+     - report.json
+   * - Data pin buffers to their first flip-flop
+     - 6.071 ns
+     - report.json
+   * - ``USRMCLK`` to the MCLK pin
+     - 0 to 5 ns
+     - assumed
+   * - Flash set-up and hold
+     - 3.0 ns
+     - assumed
+   * - Flash output delay after the falling clock
+     - 7.0 ns
+     - assumed
+
+The flash clock takes about as long through the fabric as the data, so set-up keeps 16.6 ns and hold 15.5 ns, and read data is at its flip-flop 18.4 ns before the sample. The controller sits beside the Ethernet unit while its pins are in bank 8 at the bottom left (Floorplan), which is why these routes take 6 to 8 ns.
+
+Other seeds
+-----------
+
+Two budgets depend on where the placer puts a clock cell or a single flip-flop, so they change with the seed. The other budgets of the sixth run stay within 1.3 ns of the figures of seed 3 on seeds 1, 2 and 4, and none of them loses its margin.
+
+.. list-table:: Sixth run, netlist of commit 9f0fb58, from ``scripts/io_budget.py`` on each seed
+   :header-rows: 1
+
+   * - Figure
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - CLKOS to the phase sample flip-flop (routed.json)
+     - 1.304 ns
+     - 0.950 ns
+     - 1.846 ns
+     - 2.014 ns
+   * - Phase sample to the nearest CLKOS edge
+     - 0.793 ns
+     - 1.147 ns
+     - 0.251 ns
+     - 0.083 ns
+   * - RXC pin buffer to DCCA (routed.json)
+     - 0.574 ns
+     - 0.946 ns
+     - 0.946 ns
+     - 0.574 ns
+   * - RGMII receive, hold at the IDDRX1F
+     - 0.180 ns
+     - **-0.192 ns**
+     - **-0.192 ns**
+     - 0.180 ns
+
+The phase sample keeps its margin on every seed, but only 0.083 ns on seed 4, because the placer puts the sample flip-flop up to 2 ns of routing away from the PLL. A location constraint that keeps ``clocks.phase_sample`` beside the left PLL would make this route short on every seed. The RGMII receive hold has 0.180 ns on the seeds whose DCCA sits close to the RXC pin and none on the others, before the unmodelled delay of the global network, so the change given under RGMII receive is needed on every seed.
+
+PHY reset and reconfiguration request
+-------------------------------------
+
+``phy_reset_n`` is held low for 2\ :sup:`19` monitor cycles, at least 11.755 ms with the oscillator 15% fast, against a shortest reset pulse of the PHY assumed at 10 ms. ``reconfigure_n`` falls 2\ :sup:`16` monitor cycles (at least 1.469 ms) after the ``REBOOT`` response and stays low until the device reconfigures, so the response has left the board first and ``PROGRAMN`` sees a level, not a pulse. Neither output has a timing relation to a clock at the board.
+
+Hold slack and clock skew
+-------------------------
+
+nextpnr-ecp5 gives the global clock network no delay, so its hold figures leave out the skew between the clock pins of a path. ``scripts/hold_skew.py`` takes the smallest hold slack of every clock from a routed run and compares it with a skew bound. nextpnr logs hold paths only when they fail, so the script computes the slack of every endpoint itself, as nextpnr does. It takes the earliest arrival at each register input from ``report.json`` (which includes the clock delay at the launching register), subtracts the clock delay at the capturing register, which it reads from ``routed.json`` through nextpnr (``--run``), and subtracts the hold time of the input from the Trellis timing database. Endpoints whose port has no database figure (the DELAYF controls of the IOLOGIC) take the largest hold time of the database, 0.323 ns (assumed). On ``tests/cases/hold_late_clock.sv`` the script gives -2.909 ns where nextpnr reports its violation at -2.91 ns.
+
+The Trellis timing database has no figure for the global network, so the bound is the primary clock skew within the device, tSKEW_PRI of the ECP5 and ECP5-5G Family Data Sheet, taken as 0.42 ns for grade 8 (assumed, not checked against the data sheet). It applies between registers in different tiles. The registers of one logic tile take their clock from the same branch wire, so between them the skew is taken as zero (assumed). Applying 0.42 ns inside a tile too would fail every clock, because a flip-flop feeding the next one in its tile has 0.407 ns of slack. A path through logic counts as between tiles, because its launching register is not known from the report. Crossings between unrelated clocks are left to ``scripts/cdc_report.py``.
+
+You run it on a routed run folder, and it exits with status 2 when a slack is below the bound or a clock of the report has no hold figure::
+
+    python3 scripts/hold_skew.py build/pnr/seed3
+
+.. list-table:: Smallest hold slack in ns, sixth run, netlist of commit 9f0fb58
+   :header-rows: 1
+
+   * - Clock
+     - Within a tile, seeds 1 to 4
+     - Between tiles, seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - ``core_clock``
+     - 0.407
+     - **0.327**
+     - **0.408**
+     - **0.327**
+     - **0.327**
+   * - ``ethernet_clock``
+     - 0.407
+     - 0.466
+     - 0.466
+     - 0.466
+     - 0.466
+   * - ``rgmii_rx_clock``
+     - 0.407
+     - 0.466
+     - 0.466
+     - 0.466
+     - 0.466
+   * - ``monitor_clock``
+     - 0.407
+     - 0.473
+     - 0.541
+     - 0.487
+     - 0.487
+   * - ``timing_clock``
+     - none
+     - 0.691
+     - 0.541
+     - 0.602
+     - 0.700
+
+Every clock but the core clock keeps at least 0.046 ns over the bound on every seed. The core clock is below it on all four seeds, by up to 0.093 ns, on 2, 1, 4 and 5 endpoints. Each of them is a register that feeds an EBR input from the tile beside the EBR: the address, clock enable or write enable of a pattern RAM of a strip or wire matcher, or of a window RAM of merge unit 3. The address inputs of the EBR have a hold time of 5 ps on port A and 86 ps on port B, so a route of 85 ps leaves 0.327 ns. The edge clock and ``ethernet_clock_90`` have no register-to-register path that nextpnr times, so they have no row.
