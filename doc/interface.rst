@@ -751,7 +751,9 @@ The table gives what you see wherever two requests, or a request and the trigger
    * - A commit and the crossings in flight
      - Every crossing keeps the bank it took when it left the deskew buffers (RAM port schedule in the specification). The output frames change from the old tables to the new ones at exactly one crossing, and no crossing mixes the two. The commit response leaves after that crossing boundary.
    * - Two commits in one request
-     - The second waits until the first has taken effect, so both take effect in order. A commit of the bank that is already active does nothing.
+     - The second waits until the first has taken effect, so both take effect in order. The lock after the first commit does not delay the second. A commit of the other bank during the lock takes effect at the next crossing boundary and starts the lock of 24 crossings again on the bank that it leaves. A commit of the bank that is already active does nothing, also during the lock.
+   * - A core reset while a commit waits for its crossing boundary or the shadow bank is locked
+     - A commit that has completed takes effect at the next crossing boundary, and the lock runs its 24 crossings, also during the reset. A ``TABLE_COMMIT`` or ``TABLE_DATA`` write that still waits when the reset begins completes with the in-reset status and does nothing.
    * - A register read and a counter update in the same cycle
      - The read returns the value of the cycle in which it is taken, which contains every update up to the cycle before. ``LANE_ERRORS`` and ``LANE_ARRIVAL`` return the value of the cycle before, and ``COMMAND_ERRORS`` counts a failed command frame one cycle after the frame is decoded. A counter from another clock domain (``ETHERNET_RECEIVE``) can be up to two core cycles old but is never a mix of two values. Two reads in one request are taken at different times and are not a snapshot.
    * - A repeated request (same number and tag as the last executed one)
@@ -764,10 +766,12 @@ The table gives what you see wherever two requests, or a request and the trigger
      - It is answered after that request, and the query returns its number.
    * - Two hosts
      - Every request is still executed at most once, and no host gets the response to a request of the other, because the tags differ. They share one number space, so each host gets stale statuses when the other has executed a request in between. Such a stale status no longer shows that your request was not executed, because the other host can have moved the last executed number past it. Before you send the same transfers again with a new number, read back what they write, unless they can be repeated without harm (reads, writes of a value to a RW register, table block writes, commits and flash commands). Plain ``TABLE_DATA`` writes and ``CONTROL`` writes cannot. Queries and requests of reads only disturb nobody, so a monitoring host should send only those.
+   * - Two hosts that use one register
+     - Requests are executed one at a time in the order in which they arrive, and the transfers of one request never come between those of another. The request executed last therefore decides the value. What one request leaves for the next is shared by every host: ``TABLE_ADDRESS``, ``FLASH_ADDRESS``, ``FLASH_BUFFER`` and the read data of ``MDIO_ACCESS``. Keep a sequence that depends on them in one request (a table block write, or a page of ``FLASH_BUFFER`` with its ``FLASH_ADDRESS`` and ``FLASH_COMMAND``), and let only one host load tables, reach the flash or use ``MDIO_ACCESS``.
    * - A host that restarts while one of its requests is still in the network
      - The old request can still be executed once, before or after your new query. Your new requests carry a new tag, so they are never taken for a repeat of it. If it is executed after the query, your first request gets the stale status, and you continue from the number in it.
    * - A request to a domain in reset
-     - Each transfer to that domain completes at once with the in-reset status. The request still counts as executed, and its repeat returns the same statuses, so after the reset you must send the transfers again with a new number. While the core is in reset only the query, the addresses from ``0x0200`` to ``0x02FF`` and ARP are served.
+     - Each transfer to that domain completes at once with the in-reset status and changes nothing, so a register that survives the reset keeps the value of the last write that was done. The request still counts as executed, and its repeat returns the same statuses, so after the reset you must send the transfers again with a new number. While the core is in reset, the query, echo requests, ARP and the addresses from ``0x0200`` to ``0x03FF`` are served.
    * - A reset of the Ethernet domain while a request executes
      - No response. The request is recorded as executed when it starts, so its repeat gets the interrupted status and is not executed again.
    * - A core reset after a ``TABLE_DATA`` write has completed
@@ -776,22 +780,26 @@ The table gives what you see wherever two requests, or a request and the trigger
      - The write waits until the lock ends, at most 24 crossings after the commit, and is then written. The response is delayed by the wait. Nothing is dropped or refused.
    * - A measure command while lanes retrain
      - The reference arrival is set from the lanes that are up (``LANE_UP``) in the cycle of the command, and lanes still in training are not considered. When none of them is the latest lane, ``REFERENCE_ARRIVAL`` stays unchanged. A lane that comes up later is accepted or reported as late against the new value. Wait until ``LANE_UP`` shows every lane that you expect before you measure.
+   * - A core reset before a measure has set ``REFERENCE_ARRIVAL``
+     - The measure is abandoned and ``REFERENCE_ARRIVAL`` keeps its value. Wait for ``LANE_UP`` after the reset and measure again.
    * - A measure command or a write of ``REFERENCE_ARRIVAL`` while the trigger runs
      - The read point of every deskew buffer moves at the next crossing boundary. Output frames sent in the 24 crossings after that boundary can repeat or skip a crossing, and their bit phase moves with ``R mod 4``, so the receiver of the output lanes may have to align again. From then on every frame has the fixed latency. In one request the last of them wins.
    * - A ``LANE_FORCE_MASK`` write and a lane in training
-     - A forced lane is masked at the next crossing boundary whatever its training state. When the force is released, the lane is unmasked only once it is up.
+     - A forced lane is masked at the next crossing boundary whatever its training state. It goes on training, so ``LANE_UP`` can show it while ``LANE_MASK`` does too. When the force is released, the lane is unmasked at the next crossing boundary if it is up, and otherwise once it is up.
    * - An ``ACCEPT_LATENCY`` write while accepts arrive
      - Accepts decoded from the crossing boundary after the write use the new value. An accept decoded earlier is copied with the old one.
+   * - A write of 0 to ``READOUT_CONTROL[0]`` while events wait
+     - Events already stored in the derandomizer are still sent. An accept whose copy would start at a crossing boundary after the write takes its event number and is dropped and counted.
    * - A flash command while the controller is busy
      - The busy status, and nothing happens. Poll ``FLASH_STATUS`` first.
    * - A readout packet and a register response waiting together
-     - The readout packet goes first (Transmit order above).
+     - The readout packet goes first (Transmit order above), and so does every readout packet that waits at a later frame boundary. A response, echo reply or ARP reply can therefore wait behind the whole derandomizer, 32 packets of 234 byte times (59.9 µs), and behind the events that arrive meanwhile. A retransmission in that time does no harm, because a repeat gets the cached response and a request of reads only is answered again.
    * - A core transfer during a switch to or from holdover
      - A transfer offered before the switch completes with its own status when the core clock runs again. A transfer that starts while ``core_up`` is low gets the in-reset status at once.
    * - A domain whose clock stays stopped while a transfer waits
      - The in-reset status after 65.5 µs. The transfer can still take effect when the clock returns, so read back what it writes.
-   * - A ``REBOOT`` key and a later flash command
-     - The command gets the busy status, and the reconfiguration starts 2\ :sup:`16` monitor cycles after the ``REBOOT`` response.
+   * - A ``REBOOT`` key and a later flash transfer
+     - ``FLASH_COMMAND``, ``FLASH_BUFFER`` and a second key get the busy status until the device reconfigures, while ``FLASH_ADDRESS`` and ``FLASH_STATUS`` are still served and ``FLASH_STATUS[0]`` reads 1. The reconfiguration starts 2\ :sup:`16` monitor cycles after the key is taken, which is a little before its response leaves, and no reset cancels it. A key that arrives while a flash command runs gets the busy status and does nothing.
 
 Protocol models
 ---------------
