@@ -14,7 +14,8 @@ esac
 out=build/pnr/seed$seed
 mkdir -p $out
 inputs=(build/synth/sl_top.json constraints/sl_top.lpf flow/pnr.sh
-        scripts/pnr_summary.py scripts/cdc_report.py doc/clocks_resets.rst)
+        scripts/pnr_summary.py scripts/cdc_report.py scripts/cdc_classify.py tb/sl_tb_cdc_checks.sv
+        doc/clocks_resets.rst)
 
 # skip when the netlist, constraints, flow and checks are unchanged
 if stage_current $out/pnr "${inputs[@]}" && [ -f $out/report.json ]; then
@@ -40,6 +41,9 @@ cat $out/summary.txt
 python3 scripts/cdc_report.py $out > $out/cdc.txt || checks=1
 sed -n '/^From /,/^$/p' $out/cdc.txt
 tail -n 1 $out/cdc.txt
+python3 scripts/cdc_classify.py build/synth/sl_top.json > $out/cdc_classify.txt || checks=1
+grep -E "FAIL" $out/cdc_classify.txt || true
+tail -n 1 $out/cdc_classify.txt
 
 # Pack whatever was routed, so a failing seed still shows that its bitstream packs
 if [ ! -f $out/sl_top.config ]; then

@@ -41,35 +41,40 @@ def section(lines, title):
     raise CheckError(f"no section '{title}'")
 
 
-def list_table(lines, title):
+def list_table(lines, title, first=None):
+    # The first list-table of a section, or the first whose header starts with the given column
     body = section(lines, title)
-    start = next((n for n, line in enumerate(body) if line.startswith(".. list-table::")), None)
-    if start is None:
+    starts = [n for n, line in enumerate(body) if line.startswith(".. list-table::")]
+    if not starts:
         raise CheckError(f"section '{title}' has no list-table")
-    rows = []
-    for line in body[start + 1:]:
-        if re.match(r"^   :[a-z-]+:", line) or not line.strip():
-            if rows and not line.strip():
-                break
+    for start in starts:
+        rows = []
+        for line in body[start + 1:]:
+            if re.match(r"^   :[a-z-]+:", line) or not line.strip():
+                if rows and not line.strip():
+                    break
+                continue
+            row_start = re.match(r"^   \* - ?(.*)$", line)
+            cell = re.match(r"^     - ?(.*)$", line)
+            more = re.match(r"^       (\S.*)$", line)
+            if row_start:
+                rows.append([row_start.group(1).strip()])
+            elif cell and rows:
+                rows[-1].append(cell.group(1).strip())
+            elif more and rows:
+                rows[-1][-1] = (rows[-1][-1] + " " + more.group(1)).strip()
+            else:
+                raise CheckError(f"unparsed line in table '{title}': {line}")
+        if len(rows) < 2:
+            raise CheckError(f"table '{title}' has no rows")
+        header = rows[0]
+        if first is not None and header[0] != first:
             continue
-        row_start = re.match(r"^   \* - ?(.*)$", line)
-        cell = re.match(r"^     - ?(.*)$", line)
-        more = re.match(r"^       (\S.*)$", line)
-        if row_start:
-            rows.append([row_start.group(1).strip()])
-        elif cell and rows:
-            rows[-1].append(cell.group(1).strip())
-        elif more and rows:
-            rows[-1][-1] = (rows[-1][-1] + " " + more.group(1)).strip()
-        else:
-            raise CheckError(f"unparsed line in table '{title}': {line}")
-    if len(rows) < 2:
-        raise CheckError(f"table '{title}' has no rows")
-    header = rows[0]
-    for row in rows[1:]:
-        if len(row) != len(header):
-            raise CheckError(f"row of table '{title}' has {len(row)} cells, header has {len(header)}: {row}")
-    return [dict(zip(header, row)) for row in rows[1:]]
+        for row in rows[1:]:
+            if len(row) != len(header):
+                raise CheckError(f"row of table '{title}' has {len(row)} cells, header has {len(header)}: {row}")
+        return [dict(zip(header, row)) for row in rows[1:]]
+    raise CheckError(f"section '{title}' has no table whose first column is {first}")
 
 
 def clock_names(lines):
@@ -97,8 +102,8 @@ def crossing_rows(path):
         lines = handle.read().splitlines()
     clocks = clock_names(lines)
     rows = []
-    for row in list_table(lines, "Clock-domain crossings"):
-        for column in ("From", "To", "Signal", "Synchronizer"):
+    for row in list_table(lines, "Clock-domain crossings", "From"):
+        for column in ("From", "To", "Signal", "Kind"):
             if column not in row:
                 raise CheckError(f"crossing table has no {column} column")
         bound = row.get("Bound", "")
@@ -109,7 +114,7 @@ def crossing_rows(path):
         rows.append({
             "text": f"{row['From']} -> {row['To']}",
             "signal": row["Signal"],
-            "synchronizer": row["Synchronizer"],
+            "kind": row["Kind"],
             "bound": bound,
             "pairs": {(source, target) for source in sources for target in targets},
         })
@@ -219,11 +224,10 @@ def period(key, report):
 
 def derived_bound(row, launch, capture, report):
     source, target = period(launch, report), period(capture, report)
-    kind = row["synchronizer"].lower()
-    if "gray" in kind or "held" in kind or "sequenced" in kind:
+    if row["kind"] in ("Gray", "held", "clock control"):
         known = [figure for figure in (source, target) if figure]
         return min(known) if known else None
-    if "flop" in kind:
+    if row["kind"] == "two flops":
         return target
     return None
 
@@ -325,7 +329,7 @@ def main():
         print()
         print("Table rows without a timed crossing in this run:")
         for row in unused:
-            print(f"  {row['text']}: {row['signal']} ({row['synchronizer']})")
+            print(f"  {row['text']}: {row['signal']} ({row['kind']})")
 
     print()
     print("cdc: " + ("every crossing is listed and bounded" if failures == 0 else f"{failures} crossing(s) failed"))

@@ -1,14 +1,14 @@
 #!/usr/bin/env bash
 # Place-and-route checks on small designs
 #
-# Usage: tests/unit/pnr_checks/run.sh [hold] [cdc] [flow] [pin_top], the first three by default
+# Usage: tests/unit/pnr_checks/run.sh [hold] [cdc] [classify] [flow] [pin_top], the first four by default
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 source tests/unit/common.sh
 unit_name=pnr_checks
 out=build/pnr_checks
 steps=("$@")
-[ ${#steps[@]} -gt 0 ] || steps=(hold cdc flow)
+[ ${#steps[@]} -gt 0 ] || steps=(hold cdc classify flow)
 mkdir -p $out
 
 # Synthesize and place one design of tests/cases with the options of flow/pnr.sh
@@ -21,6 +21,15 @@ place() {
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $out/$name/netlist.json --lpf tests/cases/$name.lpf \
     --placer static --seed 1 --report $out/$name/report.json --detailed-timing-report \
     --log $out/$name/nextpnr.log > /dev/null 2>&1
+}
+
+# Synthesize one design of tests/cases with yosys alone
+synthesize() {
+  local name=$1
+  mkdir -p $out/$name
+  echo "pnr_checks: synthesis of tests/cases/$name.sv"
+  yosys -q -l $out/$name/classify_yosys.log -p "read_slang tests/cases/$name.sv --top $name
+    synth_ecp5 -top $name -json $out/$name/classify.json" > /dev/null
 }
 
 # Run a check that must fail with the given exit status and message
@@ -91,6 +100,59 @@ json.dump(report, open(sys.argv[2], 'w'))" $run/report.json $out/no_detail/repor
     expect_fail 1 "unparsed line" $out/bad_line/cdc.txt \
       python3 scripts/cdc_report.py $out/bad_line --table tests/cases/cdc_two_clocks.rst
     result $? "cdc_report fails on an unparsed Max delay line"
+    ;;
+
+  classify)
+    for name in cdc_held_bus cdc_bus_no_enable cdc_two_clocks; do
+      synthesize $name
+      result $? "yosys synthesizes tests/cases/$name.sv"
+    done
+    checks=tests/cases/cdc_held_bus_checks.sv
+    run=$out/cdc_held_bus
+    python3 scripts/cdc_classify.py $run/classify.json --table tests/cases/cdc_held_bus.rst --assertions $checks \
+      > $run/classify.txt
+    result $? "cdc_classify passes the toggles, held word and Gray count of cdc_held_bus"
+    sed -n '/^From /,/^$/p' $run/classify.txt | sed 's/^/  /'
+
+    expect_fail 2 "STRUCTURE NO SYNCHRONIZER, LISTED AS held" $out/cdc_bus_no_enable/classify.txt \
+      python3 scripts/cdc_classify.py $out/cdc_bus_no_enable/classify.json --table tests/cases/cdc_bus_no_enable.rst \
+      --assertions $checks
+    result $? "cdc_classify fails on the bus that cdc_bus_no_enable takes without a synchronized enable"
+    grep "FAIL" $out/cdc_bus_no_enable/classify.txt | sed 's/^/  /'
+
+    # List the held word as two flops, drop the Gray assertion, rename one capture
+    sed 's/^     - held$/     - two flops/' tests/cases/cdc_held_bus.rst > $out/held_as_two_flops.rst
+    expect_fail 2 "STRUCTURE HELD, LISTED AS two flops" $out/held_as_two_flops.txt \
+      python3 scripts/cdc_classify.py $run/classify.json --table $out/held_as_two_flops.rst --assertions $checks
+    result $? "cdc_classify fails on a held bus listed as two flops"
+    grep -v "gray_words" $checks > $out/no_gray_assertion.sv
+    expect_fail 2 "NO ASSERTION gray_words" $out/no_gray_assertion.txt \
+      python3 scripts/cdc_classify.py $run/classify.json --table tests/cases/cdc_held_bus.rst \
+      --assertions $out/no_gray_assertion.sv
+    result $? "cdc_classify fails on a Gray row without its testbench assertion"
+    sed 's/``answer_sync\[0\]``/``answer_copy[0]``/' tests/cases/cdc_held_bus.rst > $out/renamed_capture.rst
+    expect_fail 2 "UNLISTED" $out/renamed_capture.txt \
+      python3 scripts/cdc_classify.py $run/classify.json --table $out/renamed_capture.rst --assertions $checks
+    result $? "cdc_classify fails on a capture that the table does not list"
+    grep -q "answer_copy\[0\].*matches no capture" $out/renamed_capture.txt
+    result $? "cdc_classify fails on a row that matches no capture"
+
+    # Pass a Gray count off as single bits
+    sed 's/^     - Gray$/     - two flops/' tests/cases/cdc_two_clocks.rst > $out/gray_as_two_flops.rst
+    expect_fail 2 "BUS OF 3 BITS FROM gray" $out/gray_as_two_flops.txt \
+      python3 scripts/cdc_classify.py $out/cdc_two_clocks/classify.json --table $out/gray_as_two_flops.rst \
+      --assertions $checks
+    result $? "cdc_classify fails on a bus through two-flop synchronizers"
+
+    # Give one cell a type the check does not know, and cut the netlist short
+    sed 's/"type": "LUT4"/"type": "LUT5"/' $run/classify.json > $out/unknown_cell.json
+    expect_fail 1 "which this check does not know" $out/unknown_cell.txt \
+      python3 scripts/cdc_classify.py $out/unknown_cell.json --table tests/cases/cdc_held_bus.rst --assertions $checks
+    result $? "cdc_classify fails on a cell type it does not know"
+    head -c 2000 $run/classify.json > $out/cut_netlist.json
+    expect_fail 1 "FAIL" $out/cut_netlist.txt \
+      python3 scripts/cdc_classify.py $out/cut_netlist.json --table tests/cases/cdc_held_bus.rst --assertions $checks
+    result $? "cdc_classify fails on a netlist it cannot parse"
     ;;
 
   flow)

@@ -1,0 +1,201 @@
+// Clock-domain crossing checks
+
+// Derandomizer pointers and slots
+module sl_tb_readout_crossings (
+  input logic       clk,
+  input logic       ethernet_clock,
+  input logic [5:0] write_gray,
+  input logic [5:0] read_gray,
+  input logic [5:0] write_pointer,
+  input logic [5:0] read_pointer,
+  input logic [3:0] column_write,
+  input logic [8:0] write_address
+);
+
+  logic core_started     = 1'b0;
+  logic ethernet_started = 1'b0;
+
+  always_ff @(posedge clk) core_started <= 1'b1;
+  always_ff @(posedge ethernet_clock) ethernet_started <= 1'b1;
+
+  // A slot holds an event from its commit until the reader releases it
+  function automatic logic occupied(logic [4:0] slot, logic [5:0] write, logic [5:0] read);
+    return 6'(5'(slot - read[4:0])) < 6'(write - read);
+  endfunction
+
+  gray_derandomizer_write: assert property (@(posedge clk)
+    core_started |-> $countones(write_gray ^ $past(write_gray)) <= 1)
+    else $error("derandomizer write pointer %b after %b is not a Gray step", write_gray, $past(write_gray));
+
+  gray_derandomizer_read: assert property (@(posedge ethernet_clock)
+    ethernet_started |-> $countones(read_gray ^ $past(read_gray)) <= 1)
+    else $error("derandomizer read pointer %b after %b is not a Gray step", read_gray, $past(read_gray));
+
+  held_derandomizer: assert property (@(posedge clk)
+    core_started && column_write != '0 |-> !occupied(write_address[8:4], write_pointer, read_pointer))
+    else $error("derandomizer slot %0d written while the reader holds it (write %0d, read %0d)",
+                write_address[8:4], write_pointer, read_pointer);
+
+endmodule
+
+// Receive places, ARP place and counts
+module sl_tb_receive_crossings (
+  input logic        rx_clock,
+  input logic        ethernet_clock,
+  input logic [15:0] start_gray,
+  input logic [15:0] reject_gray,
+  input logic [1:0]  place_write_gray,
+  input logic [1:0]  place_read_gray,
+  input logic [1:0]  place_write,
+  input logic [1:0]  place_read,
+  input logic        place_echo  [2],
+  input logic [47:0] place_mac   [2],
+  input logic [31:0] place_ip    [2],
+  input logic [15:0] place_port  [2],
+  input logic [10:0] place_bytes [2],
+  input logic        memory_write,
+  input logic [9:0]  memory_address,
+  input logic        arp_write,
+  input logic        arp_read,
+  input logic [47:0] arp_sender_mac,
+  input logic [31:0] arp_sender_ip
+);
+
+  logic rx_started       = 1'b0;
+  logic ethernet_started = 1'b0;
+
+  always_ff @(posedge rx_clock) rx_started <= 1'b1;
+  always_ff @(posedge ethernet_clock) ethernet_started <= 1'b1;
+
+  // The engine holds the places from its read pointer up to the write pointer
+  function automatic logic held(logic index, logic [1:0] write, logic [1:0] read);
+    logic [1:0] used;
+    used = write - read;
+    return used == 2'd2 || (used == 2'd1 && read[0] == index);
+  endfunction
+
+  logic [1:0][107:0] fields;
+
+  for (genvar index = 0; index < 2; index++) begin : place
+    assign fields[index] = {place_echo[index], place_mac[index], place_ip[index], place_port[index],
+                            place_bytes[index]};
+  end
+
+  gray_receive_frames: assert property (@(posedge rx_clock)
+    rx_started |-> $countones(start_gray ^ $past(start_gray)) <= 1)
+    else $error("received frame count %h after %h is not a Gray step", start_gray, $past(start_gray));
+
+  gray_reject_count: assert property (@(posedge rx_clock)
+    rx_started |-> $countones(reject_gray ^ $past(reject_gray)) <= 1)
+    else $error("rejected frame count %h after %h is not a Gray step", reject_gray, $past(reject_gray));
+
+  gray_place_write: assert property (@(posedge rx_clock)
+    rx_started |-> $countones(place_write_gray ^ $past(place_write_gray)) <= 1)
+    else $error("place write pointer %b after %b is not a Gray step", place_write_gray, $past(place_write_gray));
+
+  gray_place_read: assert property (@(posedge ethernet_clock)
+    ethernet_started |-> $countones(place_read_gray ^ $past(place_read_gray)) <= 1)
+    else $error("place read pointer %b after %b is not a Gray step", place_read_gray, $past(place_read_gray));
+
+  // Check every write of a place against the engine's own read pointer, which leads the copy the receive side sees
+  held_place_fields: assert property (@(posedge rx_clock)
+    rx_started |->
+      !((fields[0] != $past(fields[0]) || (place_write != $past(place_write) && !$past(place_write[0])))
+        && $past(held(1'b0, place_write, place_read)))
+      && !((fields[1] != $past(fields[1]) || (place_write != $past(place_write) && $past(place_write[0])))
+        && $past(held(1'b1, place_write, place_read))))
+    else $error("place fields written while the engine holds the place (write %0d, read %0d)",
+                $past(place_write), $past(place_read));
+
+  held_place_data: assert property (@(posedge rx_clock)
+    rx_started && memory_write |-> !held(memory_address[9], place_write, place_read))
+    else $error("place %0d written while the engine holds it (write %0d, read %0d)",
+                memory_address[9], place_write, place_read);
+
+  held_arp_sender: assert property (@(posedge rx_clock)
+    rx_started && (arp_write != $past(arp_write)
+                   || {arp_sender_mac, arp_sender_ip} != $past({arp_sender_mac, arp_sender_ip}))
+      |-> $past(arp_write == arp_read))
+    else $error("ARP place written while the engine holds it");
+
+endmodule
+
+// Register bus handshake
+module sl_tb_bridge_crossings (
+  input logic        clk,
+  input logic        target_clock,
+  input logic        offer_toggle,
+  input logic        answer_toggle,
+  input logic        answer_seen,
+  input logic        held_write,
+  input logic [15:0] held_address,
+  input logic [31:0] held_data,
+  input logic        result_error,
+  input logic [1:0]  result_reason,
+  input logic [31:0] result_data
+);
+
+  logic master_started = 1'b0;
+  logic target_started = 1'b0;
+
+  always_ff @(posedge clk) master_started <= 1'b1;
+  always_ff @(posedge target_clock) target_started <= 1'b1;
+
+  held_offer: assert property (@(posedge clk)
+    master_started && $past(offer_toggle != answer_seen)
+      |-> {held_write, held_address, held_data} == $past({held_write, held_address, held_data}))
+    else $error("%m: offered transfer changed before its answer (address %h)", held_address);
+
+  held_answer: assert property (@(posedge target_clock)
+    target_started && {result_error, result_reason, result_data} != $past({result_error, result_reason, result_data})
+      |-> answer_toggle != $past(answer_toggle))
+    else $error("%m: answer changed without its toggle");
+
+endmodule
+
+bind sl_readout sl_tb_readout_crossings readout_crossings (
+  .clk            (clk),
+  .ethernet_clock (ethernet_clock),
+  .write_gray     (write_gray),
+  .read_gray      (read_gray),
+  .write_pointer  (write_pointer),
+  .read_pointer   (read_pointer),
+  .column_write   (column_write),
+  .write_address  (write_address)
+);
+
+bind sl_ethernet_receive sl_tb_receive_crossings receive_crossings (
+  .rx_clock         (rx_clock),
+  .ethernet_clock   (ethernet_clock),
+  .start_gray       (start_gray),
+  .reject_gray      (reject_gray),
+  .place_write_gray (place_write_gray),
+  .place_read_gray  (place_read_gray),
+  .place_write      (place_write),
+  .place_read       (place_read),
+  .place_echo       (place_echo),
+  .place_mac        (place_mac),
+  .place_ip         (place_ip),
+  .place_port       (place_port),
+  .place_bytes      (place_bytes),
+  .memory_write     (memory_write),
+  .memory_address   (memory_address),
+  .arp_write        (arp_write),
+  .arp_read         (arp_read),
+  .arp_sender_mac   (arp_sender_mac),
+  .arp_sender_ip    (arp_sender_ip)
+);
+
+bind sl_bus_bridge sl_tb_bridge_crossings bridge_crossings (
+  .clk           (clk),
+  .target_clock  (target_clock),
+  .offer_toggle  (offer_toggle),
+  .answer_toggle (answer_toggle),
+  .answer_seen   (answer_seen),
+  .held_write    (held_write),
+  .held_address  (held_address),
+  .held_data     (held_data),
+  .result_error  (result_error),
+  .result_reason (result_reason),
+  .result_data   (result_data)
+);
