@@ -19,14 +19,15 @@ case $image in
 esac
 mkdir -p $out
 inputs=($netlist constraints/sl_top.lpf flow/pnr.sh
-        scripts/pnr_summary.py scripts/cdc_report.py doc/clocks_resets.rst)
+        scripts/pnr_summary.py scripts/cdc_report.py scripts/cdc_classify.py tb/sl_tb_cdc_checks.sv
+        scripts/hold_skew.py doc/clocks_resets.rst)
 
 # skip when the netlist, constraints, flow and checks are unchanged
 if stage_current $out/pnr "${inputs[@]}" && [ -f $out/report.json ]; then
   echo "pnr seed $seed: inputs unchanged, keeping $out"
   exit 0
 fi
-rm -f $out/pnr.stamp $out/sl_top.bit $out/sl_top.config $out/report.json $out/routed.json
+rm -f $out/pnr.stamp $out/sl_top.bit $out/sl_top.config $out/report.json $out/routed.json $out/clock_arrivals.json
 
 echo "pnr seed $seed: nextpnr-ecp5 started $(date +%T), log in $out/nextpnr.log"
 start=$(date +%s)
@@ -45,6 +46,14 @@ cat $out/summary.txt
 python3 scripts/cdc_report.py $out > $out/cdc.txt || checks=1
 sed -n '/^From /,/^$/p' $out/cdc.txt
 tail -n 1 $out/cdc.txt
+python3 scripts/cdc_classify.py $netlist > $out/cdc_classify.txt || checks=1
+grep -E "FAIL" $out/cdc_classify.txt || true
+tail -n 1 $out/cdc_classify.txt
+
+# hold slack of every clock against the skew of the global network
+python3 scripts/hold_skew.py $out > $out/hold_skew.txt || checks=1
+sed -n '/^Clock/,/^$/p' $out/hold_skew.txt
+tail -n 1 $out/hold_skew.txt
 
 # Pack whatever was routed, so a failing seed still shows that its bitstream packs
 if [ ! -f $out/sl_top.config ]; then
