@@ -39,12 +39,14 @@ The matcher and back-end testbenches read vectors and tables written by the mode
    * - place-and-route checks (hold, clock crossings)
      - ``tests/unit/pnr_checks/run.sh``
 
-``make units`` runs the readout, Ethernet, control and serializer testbenches in CI, and ``make unit-lanes``, ``make unit-matchers`` and ``make unit-backend`` run the trigger-path testbenches outside it. Each testbench is seen to fail on planted faults of its own, as its script shows. The scripts share their result counting through ``tests/unit/common.sh``, and the testbenches share their checks and benches through the ``.svh`` files in ``tests/unit``.
+``make units`` runs the readout, Ethernet, control and serializer testbenches in CI, and ``make unit-lanes``, ``make unit-matchers`` and ``make unit-backend`` run the trigger-path testbenches outside it. Each testbench is seen to fail on planted faults of its own, as its script shows. The scripts share their result counting through ``tests/unit/common.sh``, and the testbenches share their checks and benches through the ``.svh`` files in ``tests/unit``. A testbench run through ``run_bench`` of ``common.sh`` is stopped after 900 s (``BENCH_TIME_LIMIT``, 300 s in ``tests/unit/ethernet_mac/run.sh``, whose runs take a few seconds), and a run stopped by that limit, or by a ``timeout`` of its own, counts as a failure whatever its log says. The failing runs of the Ethernet MAC script have the same limit, so a bad input that hangs its testbench is not counted as caught.
 
 Top-level testbench
 -------------------
 
-``make tb-ci`` runs the short cases of the top-level testbench and ``make tb-full`` runs every case at full length. Both call ``tb/run.py``, which lists its cases with ``--list``.
+``make tb-ci`` runs the short cases of the top-level testbench and ``make tb-full`` runs every case at full length. Both call ``tb/run.py``, which lists its cases with ``--list``. ``make tb-netlist`` keeps its tables in ``build/tb/netlist/tables`` and ``make coverage`` in ``build/tb/coverage/tables``, apart from those of ``make tb-full`` in ``build/tb/tables``, and a lock file beside each table folder holds a second run of the same kind until the first has written its tables, so the targets can run at once. Every simulation has a wall-clock limit (``--timeout``), and a case that reaches it fails.
+
+The readout comparison places every event at the crossing ``m`` that Decode timing of a command in the specification gives for the stimulus, so a decode that is off by a constant fails. ``tb/README.md`` describes the cases and their checks.
 
 Coverage
 --------

@@ -6,6 +6,7 @@ from model import tables as model_tables
 from model import trigger
 
 import cases
+import readout_check
 import stimulus as st
 from cases import DISTURBANCE, EXCUSE_LIMIT, quick, scenario
 from stimulus import Outcome
@@ -566,3 +567,169 @@ for sequence, count in CONTROL_QUICK.items():
 for suite in ("ci", "full"):
     SUITES[suite] += [name for name in CONTROL_BOARD if suite == "full" or name != "reserved_activity"]
     SUITES[suite] += list(CONTROL_QUICK)
+
+
+# accept decode, several lanes at once, oscillator limits and late right lanes
+
+def place_command_lane(result, lead=6):
+    # Put the reference lane on a whole bit where the read sits exactly 41 bit periods after R (a count of
+    # 7 modulo 12), and the command lane so that its frames lead the decode step by lead bit periods.
+    # Crossing m is then away from both of its steps, and a read one bit later moves it.
+    offsets = result.offsets_ps
+    phase = result.timing_phase_ps
+    reference = st.latest_lane(offsets)
+    arrival = -(-(offsets[reference] - phase) // st.BIT_PS)
+    arrival += (-readout_check.READ_AFTER_REFERENCE - arrival) % 12
+    offsets[reference] = phase + arrival * st.BIT_PS
+    read = 12 * readout_check.ceil_div(arrival + readout_check.READ_AFTER_REFERENCE, 12)
+    choices = [read - readout_check.DECODE_BITS + lead - 12 * k for k in range(12)]
+    command = min((bits for bits in choices if 0 <= phase + bits * st.BIT_PS < 5 * st.CROSSING_PS),
+                  key=lambda bits: abs(bits - arrival + 24))
+    offsets[st.COMMAND_LANE] = phase + command * st.BIT_PS
+    return reference, command - arrival
+
+
+def accept_crossing(context):
+    # Accepts before and after a command lane retrain, a soft reset from the command lane and a relock
+    # at another phase, each compared at the crossing that the decode timing predicts
+    loss = 800
+    shift_ps = 9130
+    back = cases.return_crossings(context, 0)
+    result = scenario(context, "accept_crossing", 5400 + loss + back + 300)
+    reference, lead = place_command_lane(result)
+    ready = with_readout(result, result.settle + 10, latency=60)
+    first = first_accept(result, ready)
+    accepts = [first, first + 100]
+
+    # command lane retrain after two marker errors
+    retrain = first + 300
+    result.flips[st.COMMAND_LANE] = [(retrain, 10), (retrain + 4, 10)]
+    result.command_down.append((retrain, retrain + DISTURBANCE))
+    accepts += [retrain + DISTURBANCE + 100, retrain + DISTURBANCE + 200]
+
+    # soft reset from the command lane
+    reset = retrain + DISTURBANCE + 400
+    result.commands[reset] = "soft_reset"
+    result.set_range(reset - 27, reset + DISTURBANCE, st.CHECK_IGNORED)
+    result.command_down.append((reset, reset + DISTURBANCE))
+    accepts += [reset + DISTURBANCE + 100, reset + DISTURBANCE + 200]
+
+    # crossing clock lost and back 9,130 ps later, with every lane
+    stop = reset + DISTURBANCE + 400
+    back_at = stop + loss
+    result.set_range(stop - 32, back_at + back, st.CHECK_IGNORED)
+    for index in range(stop, back_at + back - 1000):
+        result.hits[index] = 0
+    result.plusargs += [f"+clock_stop={stop}", f"+clock_stop_crossings={loss}", "+phy_ppm_tenths=-3970",
+                        f"+phy_ppm_from_ps={stop * st.CROSSING_PS}", f"+return_shift_ps={shift_ps}",
+                        f"+return_shift_crossing={back_at}", f"+return_expected={back_at}"]
+    for lane in range(st.STIMULUS_LANES):
+        result.drifts[lane] = [(back_at, shift_ps, 1)]
+    result.relocks.append(back_at)
+    result.command_down.append((stop, back_at + back))
+    accepts += [back_at + back + 100, back_at + back + 200]
+    accept_at(result, accepts)
+    result.minimum_events = len(accepts)
+    result.events += [f"after {back_at + back + 400}", "record event_number 0102", "record events_dropped 0103"]
+    result.notes.append(f"command lane {lead:+d} bits from reference lane {reference}, retrain at {retrain}, "
+                        f"soft reset at {reset}, clock lost at {stop} and back {shift_ps} ps later at {back_at}")
+    return result
+
+
+SEVERAL_LANES = (0, 2, 4, 6, 9, 11, 13, 15, 16, 18, 21, 23, 24, 26, 29, 31)
+
+
+def several_lanes(context, name, quiet):
+    # Eight lanes of each side fail in one crossing, by inverted bits or by 100 crossings without signal.
+    # Their hits are zero around it, so a masked lane changes only the any-lane-masked bit, and the events
+    # read in that time show whether the other lanes' hits stay exact.
+    result = scenario(context, name, 700 + DISTURBANCE + 300)
+    ready = with_readout(result, result.settle + 10, latency=60)
+    start = ready + 300
+    mask = sum(1 << lane for lane in SEVERAL_LANES)
+    silent = sum(0x3FF << (geo.LANE_BITS * lane) for lane in SEVERAL_LANES)
+    for index in range(start - 40, start + DISTURBANCE + 1):
+        result.hits[index] &= ~silent
+    for lane in SEVERAL_LANES:
+        if quiet:
+            result.quiet[lane] = [(start, start + 99)]
+        else:
+            result.flips[lane] = [(start, lane % 12), (start + 4, (lane + 5) % 12)]
+    # The mask applies to the crossing read at the boundary after the second error, which for a lane
+    # four crossings early is four crossings before the failing frame
+    result.set_range(start - 6, start + DISTURBANCE, st.CHECK_DISTURBED, normal=Outcome(),
+                     alternative=Outcome(lane_mask=mask))
+    result.loose_mask.append((start - 6, start + DISTURBANCE, mask))
+    result.plusargs.append("+expect_alternative")
+    result.events += [f"after {start + 30}", f"check 0010 ffffffff {mask:08x}"]
+    if not quiet:
+        result.events += [f"atleast {0x40 + lane:04x} 0000ffff 00000002" for lane in SEVERAL_LANES]
+    result.events += [f"after {start + DISTURBANCE - 20}", "poll 0010 ffffffff 00000000 20",
+                      "check 0011 ffffffff 00000000", "check 0015 ffffffff ffffffff"]
+    accept_at(result, [ready + 100, ready + 200] + [start + 100 + 200 * k for k in range(4)]
+              + [start + DISTURBANCE + 100])
+    result.notes.append(f"lanes {' '.join(str(lane) for lane in SEVERAL_LANES)} "
+                        + (f"without signal from index {start} to {start + 99}" if quiet
+                           else f"with inverted bits at indices {start} and {start + 4}"))
+    return result
+
+
+# ends of the monitor oscillator's 15%, as frequencies
+OSC_FAST_PPM = 130435
+OSC_SLOW_PPM = -176471
+
+
+def right_lanes_late(context):
+    # The right lanes' edge clock sits 1,960 ps late, 20 ps inside the window of the right-lane gearing.
+    # Lane 21 is the reference at a count of 7 modulo 12, so the buffers are read exactly 41 bit periods
+    # after R. Lanes 16 to 23, and lanes 0 to 7 beside them on the left, then drift to lags of 10.45 to
+    # 11.29 bit periods at eight bit phases, the most that an accepted lane may lag, so that one lane of
+    # each side writes its words as late as its receiver can. No read may come within a core cycle of
+    # the write of its entry.
+    rng = st.rng_for("right_lanes_late/offsets", context.seed)
+    reference = 21
+    drifting = list(range(16, 24)) + list(range(8))
+    skews = [rng.randrange(3) for _ in range(st.STIMULUS_LANES)]
+    skews[reference] = 4
+    result = scenario(context, "right_lanes_late", 60 + DISTURBANCE + 1200, offsets=st.random_offsets(rng, skews))
+    phase = result.timing_phase_ps
+    arrival = (result.offsets_ps[reference] - phase) // st.BIT_PS
+    arrival += (7 - arrival) % 12
+    result.offsets_ps[reference] = phase + arrival * st.BIT_PS + 200
+    if st.latest_lane(result.offsets_ps) != reference:
+        raise RuntimeError(f"lane {reference} is not the latest lane")
+    start = result.settle + 60
+    mask = sum(1 << lane for lane in drifting)
+    silent = sum(0x3FF << (geo.LANE_BITS * lane) for lane in drifting)
+    for index in range(start - 40, start + DISTURBANCE + 1):
+        result.hits[index] &= ~silent
+    shifts = {}
+    for lane in drifting:
+        target = result.offsets_ps[reference] + round((10.45 + 0.12 * (lane % 8)) * st.BIT_PS)
+        shifts[lane] = target - result.offsets_ps[lane]
+        result.drifts[lane] = [(start, shifts[lane], 1)]
+    result.set_range(start - 6, start + DISTURBANCE, st.CHECK_DISTURBED, normal=Outcome(),
+                     alternative=Outcome(lane_mask=mask))
+    result.plusargs += ["+right_edge_ps=1960", "+expect_alternative"]
+    result.events += [f"after {start + DISTURBANCE - 20}", "note checking the drifted lanes",
+                      "poll 0010 ffffffff 00000000 20", "check 0011 ffffffff 00000000", "deskew mark",
+                      f"after {start + DISTURBANCE + 400}", "note deskew read margins, left lanes then right lanes",
+                      "deskew check 000000ff", "deskew check 00ff0000"]
+    # Each arrival check takes about 125 crossings, so only the ends of each side are read
+    result.events += [f"arrival {lane} {shifts[lane]}" for lane in (0, 7, 16, 23)]
+    result.notes.append(f"right edge clock 1,960 ps late, reference lane {reference} at count {arrival % 144}, "
+                        f"lanes 0 to 7 and 16 to 23 drift to 10.45 to 11.29 bit periods after it from index {start}")
+    return result
+
+
+CASES.update({
+    "accept_crossing": accept_crossing,
+    "several_lanes_flips": lambda context: several_lanes(context, "several_lanes_flips", False),
+    "several_lanes_quiet": lambda context: several_lanes(context, "several_lanes_quiet", True),
+    "clock_loss_osc_fast": lambda context: cases.clock_loss(context, "clock_loss_osc_fast", osc_ppm=OSC_FAST_PPM),
+    "clock_loss_osc_slow": lambda context: cases.clock_loss(context, "clock_loss_osc_slow", osc_ppm=OSC_SLOW_PPM),
+    "right_lanes_late": right_lanes_late,
+})
+SUITES["ci"] += ["accept_crossing", "several_lanes_flips", "several_lanes_quiet", "right_lanes_late"]
+SUITES["full"] += ["accept_crossing", "several_lanes_flips", "several_lanes_quiet", "right_lanes_late"]
+SUITES["full"][SUITES["full"].index("clock_loss_phase") + 1:1] = ["clock_loss_osc_fast", "clock_loss_osc_slow"]

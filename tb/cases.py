@@ -1,5 +1,7 @@
 # Testbench cases
 
+import copy
+
 import numpy as np
 
 from model import field
@@ -294,14 +296,37 @@ def planted_late(context):
     return result
 
 
-def clock_loss(context, name="clock_loss", loss=5050, shift_ps=0, returns=True, phy_ppm_tenths=-3970):
+def monitor_window_ps(osc_ppm):
+    # Window of 1,024 cycles of the OSCG model, 310 MHz / 8 with its period moved by osc_ppm
+    return 1024 * 2 * (1.0e6 / 310.0 * 8 / 2 * (1.0 - osc_ppm * 1.0e-6))
+
+
+def return_crossings(context, osc_ppm):
+    # Crossings from the return of the crossing clock to the last one that may still be on its way back:
+    # the hold windows, one window for the return inside a window, the PLL lock and 1,100 crossings to
+    # retrain, with 900 more to spare
+    windows = 2 if context.short_start else 16
+    span_ps = (windows + 1) * monitor_window_ps(osc_ppm) + 2e6 + 1100 * CROSSING_PS
+    return int(span_ps // CROSSING_PS) + 900
+
+
+def clock_loss(context, name="clock_loss", loss=5050, shift_ps=0, returns=True, phy_ppm_tenths=-3970, osc_ppm=0):
     # Stop the crossing clock for 126 us. The testbench's crossing clock of 24,960 ps runs at the
     # holdover rate of a nominal PHY reference, so the reference runs 397 ppm slow here and the
     # holdover count falls two crossings behind, as with the real 40.08 MHz. Every frame sent on
     # holdover is watched at its own rate, and the grid checker takes over again once the board
     # has switched back and retrained.
-    back = RETURN_CROSSINGS if returns else 100
+    back = max(RETURN_CROSSINGS, return_crossings(context, osc_ppm)) if returns else 100
+    if osc_ppm:
+        # The first hold time at configuration grows with a slow oscillator, and so does the bring-up
+        context = copy.copy(context)
+        context.settle = max(context.settle, int(context.settle * monitor_window_ps(osc_ppm) / monitor_window_ps(0))
+                             + 2000)
     result = scenario(context, name, 500 + loss + back + 200)
+    if osc_ppm:
+        result.plusargs.append(f"+osc_ppm={osc_ppm}")
+        result.notes.append(f"monitor oscillator {310.0 / 8 / (1.0 - osc_ppm * 1.0e-6):.4f} MHz, settle crossing "
+                            f"{result.settle}, frames checked again {back} crossings after the return")
     start = result.settle + 500
     result.set_range(start - 32, start + loss + back if returns else result.crossings, st.CHECK_IGNORED)
     for index in range(start, start + loss + back - 1000):

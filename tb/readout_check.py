@@ -7,6 +7,12 @@ from model import trigger
 import stimulus as st
 
 OFFSETS = range(-12, 7)
+# A command frame acts on the first crossing read from the deskew buffers at least DECODE_BITS bit periods
+# after its first bit reached the pin, and the buffers are read at least READ_AFTER_REFERENCE bit periods after R
+DECODE_BITS = 22
+READ_AFTER_REFERENCE = 41
+# The board measures an arrival to 0.15 bit periods, so each one is taken this far either way
+ARRIVAL_SPREAD = 0.15
 LINK_BYTE_PS = 8000
 SPEC_OCCUPANCY_100KHZ = 18.72
 DERANDOMIZER_EVENTS = 32
@@ -23,6 +29,31 @@ def read_packets(path):
     return packets
 
 
+def ceil_div(value, divisor):
+    return -(-value // divisor)
+
+
+def command_offsets(scenario):
+    """Crossing m of a command frame less the frame's own crossing, from the stimulus.
+
+    The arrivals are the pin times of the command lane and the reference lane against the rising edge of the
+    crossing clock, which starts a crossing in simulation. Either of two values is allowed only where an
+    arrival lies so near a half bit that the board can round it either way.
+    """
+    reference = scenario.reference_lane if scenario.reference_lane is not None else st.latest_lane(scenario.offsets_ps)
+    values = set()
+    for command_shift in (-ARRIVAL_SPREAD, ARRIVAL_SPREAD):
+        for reference_shift in (-ARRIVAL_SPREAD, ARRIVAL_SPREAD):
+            command = round((scenario.offsets_ps[st.COMMAND_LANE] - scenario.timing_phase_ps) / st.BIT_PS
+                            + command_shift)
+            reference_arrival = round((scenario.offsets_ps[reference] - scenario.timing_phase_ps) / st.BIT_PS
+                                      + reference_shift)
+            read = 12 * ceil_div(reference_arrival + READ_AFTER_REFERENCE, 12)
+            lead = command + DECODE_BITS - read
+            values.add(ceil_div(lead, 12))
+    return sorted(values)
+
+
 def command_timeline(scenario):
     """The decoded commands, discarded frames and command lane outages, in crossing order."""
     flipped = {index for index, _ in scenario.flips.get(st.COMMAND_LANE, [])}
@@ -34,6 +65,8 @@ def command_timeline(scenario):
             items.append((index, scenario.commands[index]))
     for first, _ in scenario.command_down:
         items.append((first, "down"))
+    for index in scenario.relocks:
+        items.append((index, "relock"))
     return sorted(items, key=lambda item: item[0])
 
 
@@ -61,6 +94,8 @@ def predicted_accepts(scenario):
             synchronized = True
         elif what == "soft_reset":
             number = 0
+            synchronized = False
+        elif what == "relock":
             synchronized = False
         events.append((index, what))
     return accepts, events
@@ -102,21 +137,32 @@ class Checker:
         accepts, timeline = predicted_accepts(scenario)
         notes = []
 
-        # find the crossing offset D from the first packet: crossing n = accept index + D - L
-        offset = None
+        # Crossing n of an accept is its own crossing + D - L, with D predicted from the stimulus. The first
+        # event is also searched at every D, so that a wrong prediction is reported with what the board did.
+        allowed = command_offsets(scenario)
+        self.allowed = allowed
+        offset = allowed[0]
+        notes.append(f"command frames act on crossing m = own crossing {' or '.join(f'{d:+d}' for d in allowed)}, "
+                     f"predicted from the command lane's arrival against the reference lane")
         if packets:
             first_number = readout.parse(packets[0][2])["event_number"]
+            found = None
             for accept in accepts:
                 if accept["number"] != first_number:
                     continue
                 fits = [d for d in OFFSETS if self.hits_match(packets[0][2], accept["index"] + d - latency)]
                 if len(fits) == 1:
-                    offset = fits[0]
+                    found = fits[0]
                     break
-            if offset is None:
+            if found is None:
                 self.problem("the first event matches no accepted crossing at any command offset")
-                return notes
-            notes.append(f"command frames are decoded {offset:+d} crossings from their own crossing on the hit lanes")
+            else:
+                notes.append(f"the first event was decoded {found:+d} crossings from its own crossing")
+                if found in allowed:
+                    offset = found
+                else:
+                    self.problem(f"the first event was decoded {found:+d} crossings from its own crossing, "
+                                 f"the specification gives {' or '.join(f'{d:+d}' for d in allowed)}")
 
         # match packets to accepts in order
         outstanding_ends = []
@@ -185,11 +231,17 @@ class Checker:
 
         # Crossing numbers follow the last crossing-counter reset. Before one, or after a core reset,
         # the count is free, so its offset is learned from the first event and must then hold.
-        marks = [(index, what) for index, what in timeline if what in ("crossing_counter_reset", "soft_reset")]
+        marks = [(index, what) for index, what in timeline if what in ("crossing_counter_reset", "soft_reset",
+                                                                       "relock")]
         learned = {}
         compared = 0
         for accept, start, end, words in matched:
-            n = accept["index"] + offset - latency
+            # A frame on a step of the decode may act on either crossing, each event on its own
+            own = offset
+            if len(allowed) > 1:
+                fits = [d for d in allowed if self.hits_match(words, accept["index"] + d - latency)]
+                own = fits[0] if len(fits) == 1 else offset
+            n = accept["index"] + own - latency
             before = [(index, what) for index, what in marks if index < accept["index"]]
             got = readout.parse(words)
             if before and before[-1][1] == "crossing_counter_reset":
@@ -207,6 +259,12 @@ class Checker:
             expected = readout.event(results[0], results[1], results[2], numbers,
                                      lane_mask=[scenario.outcome(i).lane_mask for i in (n - 1, n, n + 1)],
                                      event_number=accept["number"], flags=flags_of.get(id(accept), 0))
+            # While lanes retrain, the mask of each crossing may hold any of the lanes that the case disturbs
+            for block, index in enumerate((n - 1, n, n + 1)):
+                word = 3 + 13 * block + 11
+                for first, last, lanes_allowed in scenario.loose_mask:
+                    if first <= index <= last and (words[word] & ~lanes_allowed) == (expected[word] & ~lanes_allowed):
+                        expected[word] = words[word]
             compared += 1
             if expected != words:
                 differ = [i for i in range(readout.EVENT_WORDS) if expected[i] != words[i]]

@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import fcntl
 import hashlib
 import os
 import pathlib
@@ -75,6 +76,9 @@ def build(kind, short_start=False, coverage_jobs=None):
                "-Wno-fatal"]
     if kind == "loopback":
         command.append("+define+SL_TB_LOOPBACK")
+    if kind == "top":
+        # Hierarchical references into the RTL, which the loopback and the netlist do not have
+        command.append("+define+SL_TB_DESKEW_COUNTS")
     if short_start:
         command.append("+define+SL_TB_SHORT_START")
         if top_parameter("MDIO_SETUP_WAIT"):
@@ -198,21 +202,31 @@ def netlist_options():
 
 # tables
 
-def base_tables():
+def base_tables(kind):
     from model import tables
 
-    # A coverage run keeps tables of its own, so that it can run beside tb-full
-    folder = (COVERAGE_ROOT or BUILD) / "tables"
+    # The coverage and netlist runs keep tables of their own, so that they can run beside tb-full, and
+    # a lock holds a second run of the same kind until the first has written and read its tables
+    root = COVERAGE_ROOT or (BUILD / "netlist" if kind == "netlist" else BUILD)
+    folder = root / "tables"
+    folder.mkdir(parents=True, exist_ok=True)
     digest = hashlib.sha256()
     for path in sorted((ROOT / "model").glob("*.py")):
         digest.update(path.read_bytes())
     stamp = folder / "model.sha256"
-    if not (stamp.exists() and stamp.read_text() == digest.hexdigest()):
-        say("generating the pattern and window tables with the model")
-        tables.write(tables.generate(), folder)
-        stamp.write_text(digest.hexdigest())
-    say(f"reading the tables from {folder}")
-    return tables.read(folder), folder
+    with open(root / "tables.lock", "w") as lock:
+        try:
+            fcntl.flock(lock, fcntl.LOCK_EX | fcntl.LOCK_NB)
+        except BlockingIOError:
+            say(f"waiting for another run that holds {root / 'tables.lock'}")
+            fcntl.flock(lock, fcntl.LOCK_EX)
+        if not (stamp.exists() and stamp.read_text() == digest.hexdigest()):
+            say(f"generating the pattern and window tables with the model into {folder}")
+            stamp.unlink(missing_ok=True)
+            tables.write(tables.generate(), folder)
+            stamp.write_text(digest.hexdigest())
+        say(f"reading the tables from {folder}")
+        return tables.read(folder), folder
 
 
 # one case
@@ -276,7 +290,13 @@ def simulate(name, binary, scenario, folder, timeout):
         process = subprocess.Popen(arguments, stdout=simulator_side, stderr=simulator_side, stdin=subprocess.DEVNULL,
                                    cwd=folder, close_fds=True)
         os.close(simulator_side)
-        timer = threading.Timer(timeout, process.kill)
+        timed_out = threading.Event()
+
+        def stop():
+            timed_out.set()
+            process.kill()
+
+        timer = threading.Timer(timeout, stop)
         timer.start()
         for line in terminal_lines(main_side):
             log.write(line)
@@ -294,6 +314,8 @@ def simulate(name, binary, scenario, folder, timeout):
         timer.cancel()
     seconds = time.monotonic() - begin
 
+    if timed_out.is_set():
+        return False, f"time limit of {timeout} s reached, simulation stopped (exit {status})"
     if verdict is None:
         return False, f"no result line (exit {status}, {seconds:.0f} s) {last_error}"
     problems = after_checks(name, scenario, folder)
@@ -447,7 +469,7 @@ def main():
     if kind == "netlist":
         short_start = NETLIST_SHORT[-1]
         say(f"the netlist has the {'short' if short_start else 'full'} clock monitor hold and PHY reset")
-    tables, folder = base_tables() if kind != "loopback" else (None, None)
+    tables, folder = base_tables(kind) if kind != "loopback" else (None, None)
     context = cases.Context(kind, size, options.seed, tables, folder, options.settle, short_start)
 
     # prepare each case, and simulate it while the next one is prepared

@@ -74,6 +74,40 @@ module sl_tb;
   `include "sl_tb_flash.svh"
 `endif
 
+`ifdef SL_TB_DESKEW_COUNTS
+  // reads of each deskew buffer that come less than a core cycle after the write of their entry
+  int close_reads [HIT_LANES];
+
+  for (genvar k = 0; k < HIT_LANES; k++) begin : deskew_count
+    if (k < 16) begin : left
+      assign close_reads[k] = dut.lanes.side[0].lanes.lane[k].hit.buffer.close_reads;
+    end else begin : right
+      assign close_reads[k] = dut.lanes.side[1].lanes.lane[k - 16].hit.buffer.close_reads;
+    end
+  end
+
+  // Delay the edge clock at the right lanes' I/O cells by right_edge_ps, and give the right lanes the
+  // phase that a build would set for it. The design takes right_phase as a constant, so both are forced.
+  longint right_edge_ps = 0;
+  logic   right_edge_clock = 1'b0;
+
+  initial
+    if ($value$plusargs("right_edge_ps=%d", right_edge_ps) && right_edge_ps != 0) begin
+      $display("[%0t] right lanes: edge clock %0d ps late, phase %0d eighths", $time, right_edge_ps,
+               (right_edge_ps * 8 + BIT_PS / 2) / BIT_PS);
+      force dut.lanes.side[1].lanes.edge_clock = right_edge_clock;
+      force dut.lanes.side[1].lanes.phase = 5'((right_edge_ps * 8 + BIT_PS / 2) / BIT_PS);
+      forever begin
+        @(dut.left_edge_clock);
+        right_edge_clock <= #(right_edge_ps) dut.left_edge_clock;
+      end
+    end
+`else
+  initial
+    if ($test$plusargs("right_edge_ps="))
+      $fatal(1, "right_edge_ps needs the RTL of sl_lanes, which this build does not have");
+`endif
+
   // host on the Ethernet port
   sl_tb_host host (
     .rgmii_rx_clock,

@@ -26,8 +26,11 @@ module sl_tb_lane_driver
   longint drift_ps    [MAX_EVENTS];
   int     drift_ramp  [MAX_EVENTS];
 
-  // no signal before this crossing
+  // no signal before this crossing, nor inside the quiet windows
   int absent_until;
+  int quiet_count;
+  int quiet_first [MAX_EVENTS];
+  int quiet_last  [MAX_EVENTS];
 
   // inverted bits
   int flip_count;
@@ -46,6 +49,7 @@ module sl_tb_lane_driver
     drift_count = 0;
     flip_count = 0;
     absent_until = 0;
+    quiet_count = 0;
     file = $fopen(name, "r");
     if (file == 0)
       $fatal(1, "lane %0d: cannot open %s", LANE, name);
@@ -63,6 +67,11 @@ module sl_tb_lane_driver
         flip_count++;
       end else if ($sscanf(line, "absent %d", a) == 1)
         absent_until = int'(a);
+      else if ($sscanf(line, "quiet %d %d", a, b) == 2 && quiet_count < MAX_EVENTS) begin
+        quiet_first[quiet_count] = int'(a);
+        quiet_last[quiet_count] = int'(b);
+        quiet_count++;
+      end
     end
     $fclose(file);
   endtask
@@ -83,6 +92,13 @@ module sl_tb_lane_driver
 
   function automatic int drift_span(int i);
     return drift_ramp[i] > 0 ? drift_ramp[i] * FRAME_BITS : 1;
+  endfunction
+
+  function automatic bit quiet_at(int crossing);
+    for (int i = 0; i < quiet_count; i++)
+      if (crossing >= quiet_first[i] && crossing <= quiet_last[i])
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic logic [11:0] frame_at(int crossing);
@@ -122,7 +138,7 @@ module sl_tb_lane_driver
         at = origin_ps + longint'(n) * CROSSING_PS + longint'(b) * BIT_PS + bit_offset(n, b);
         if (at > $time)
           #(at - $time);
-        lane = n < absent_until ? 1'b0 : frame[b];
+        lane = n < absent_until || quiet_at(n) ? 1'b0 : frame[b];
       end
     end
   end

@@ -154,6 +154,10 @@
                  crossing_now(latest_offset));
       end else if (line.substr(0, 3) == "mark")
         mark_ps = $time;
+      else if (line.substr(0, 10) == "deskew mark")
+        deskew_mark();
+      else if ($sscanf(line, "deskew check %h", value) == 1)
+        deskew_check(value);
       else if ($sscanf(line, "elapsed %d", n) == 1) begin
         $display("[%0t] case: %0d crossings since the mark, at least %0d expected", $time,
                  ($time - mark_ps) / CROSSING_PS, n);
@@ -190,6 +194,37 @@
     end
     $fclose(file);
   endtask
+
+  // Count the reads of the deskew buffers that follow the write of their entry by less than a core cycle
+`ifdef SL_TB_DESKEW_COUNTS
+  int deskew_marked [HIT_LANES];
+
+  task automatic deskew_mark();
+    for (int k = 0; k < HIT_LANES; k++)
+      deskew_marked[k] = close_reads[k];
+  endtask
+
+  task automatic deskew_check(logic [31:0] lanes);
+    int close = 0;
+    for (int k = 0; k < HIT_LANES; k++)
+      if (lanes[k]) begin
+        if (close_reads[k] != deskew_marked[k])
+          $display("[%0t] case: lane %0d read %0d times within a core cycle of the write", $time, k,
+                   close_reads[k] - deskew_marked[k]);
+        close += close_reads[k] - deskew_marked[k];
+      end
+    register_check($sformatf("%0d deskew reads of lanes 0x%08h within a core cycle of their write since the mark",
+                             close, lanes), close == 0);
+  endtask
+`else
+  task automatic deskew_mark();
+    register_check("deskew read counts exist in this build", 1'b0);
+  endtask
+
+  task automatic deskew_check(logic [31:0] lanes);
+    register_check($sformatf("deskew read counts of lanes 0x%08h exist in this build", lanes), 1'b0);
+  endtask
+`endif
 
   // send a kept request again, as a delayed duplicate from the network
   task automatic resend_kept(int want);
@@ -241,12 +276,42 @@
       if ($value$plusargs("return_expected=%d", return_index)) begin
         longint back_ps = longint'(return_index) * CROSSING_PS + return_shift_ps;
         longint delay_ps = frame_watch.first_clear_ps - back_ps;
+        int     osc_ppm;
+        int     windows;
+        real    window_ps;
+        real    earliest_ps;
+        real    latest_ps;
         $display("[%0t] case: candidates back %0.1f us (%0d crossings) after the crossing clock returned", $time,
                  real'(delay_ps) / 1.0e6, delay_ps / CROSSING_PS);
         register_check("frames without the clock-lost bit after the return",
                        frame_watch.first_clear_ps > 0 && frame_watch.lost_after_clear == 0);
-        register_check("candidates come back between 368 us and 498 us plus 1,100 crossings after the return",
-                       delay_ps >= 368_000_000 && delay_ps <= 498_000_000 + 1100 * CROSSING_PS);
+
+        // Take the hold time from the oscillator model, 1,024 of its cycles a window. The return can fall
+        // anywhere in a window and the PLL model locks 2 us after it, so the hold can end one window and
+        // 2 us later, and the lanes then have 1,100 crossings to retrain.
+        if (!$value$plusargs("osc_ppm=%d", osc_ppm))
+          osc_ppm = 0;
+`ifdef SL_TB_SHORT_START
+        windows = 2;
+`else
+        windows = 16;
+`endif
+        window_ps = 1024.0 * 2.0 * (1.0e6 / 310.0 * 8.0 / 2.0 * (1.0 - real'(osc_ppm) * 1.0e-6));
+        earliest_ps = real'(windows) * window_ps;
+        latest_ps = real'(windows + 1) * window_ps + 2.0e6 + 1100.0 * real'(CROSSING_PS);
+        $display("[%0t] case: a hold of %0d windows of %0.3f us allows %0.1f to %0.1f us", $time, windows,
+                 window_ps / 1.0e6, earliest_ps / 1.0e6, latest_ps / 1.0e6);
+        register_check($sformatf("candidates back %0.1f us after the return, %0.1f to %0.1f us for %0d windows of %0.3f us",
+                                 real'(delay_ps) / 1.0e6, earliest_ps / 1.0e6, latest_ps / 1.0e6, windows,
+                                 window_ps / 1.0e6),
+                       real'(delay_ps) >= earliest_ps && real'(delay_ps) <= latest_ps);
+        // The bound over the whole tolerance leaves out the window in which the return falls, which only a
+        // slow oscillator can need, so it applies at the nominal frequency
+`ifndef SL_TB_SHORT_START
+        if (osc_ppm == 0)
+          register_check("candidates come back between 368 us and 498 us plus 1,100 crossings after the return",
+                         delay_ps >= 368_000_000 && delay_ps <= 498_000_000 + 1100 * CROSSING_PS);
+`endif
       end
     end
   endtask

@@ -61,6 +61,10 @@ class Scenario:
     allow_full_drops: bool = False
     allow_duplicates: bool = False
     minimum_events: int = 0
+    quiet: dict = dataclasses.field(default_factory=dict)
+    loose_mask: list = dataclasses.field(default_factory=list)
+    relocks: list = dataclasses.field(default_factory=list)
+    reference_lane: int = None
 
     @property
     def crossings(self):
@@ -218,6 +222,7 @@ def write(scenario, folder, renderer):
         lines += [f"flip {crossing} {position}" for crossing, position in scenario.flips.get(lane, [])]
         if lane in scenario.absent:
             lines.append(f"absent {scenario.absent[lane]}")
+        lines += [f"quiet {first} {last}" for first, last in scenario.quiet.get(lane, [])]
         (folder / f"lane_{lane:02d}.cfg").write_text("\n".join(lines) + "\n")
 
     # expected frames with their check mode

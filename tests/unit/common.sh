@@ -20,15 +20,29 @@ result() {
   fi
 }
 
+# Wall-clock limit of one testbench run in seconds, which a script can lower before its runs
+bench_limit=${BENCH_TIME_LIMIT:-900}
+
+# Run a command under the time limit, with exit status 124 when the limit stops it
+limited() {
+  timeout --kill-after=10 $bench_limit "$@"
+  local status=$?
+  [ $status -eq 137 ] && status=124
+  return $status
+}
+
 # Run a testbench and judge it by its closing line, with the log in $out/logs
 run_bench() {
   local name=$1; shift
   local log=$out/logs/$name.log
-  "$@" > $log 2>&1
+  limited "$@" > $log 2>&1
   local status=$?
   local summary
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' $log | tail -1)
-  if [ $status -eq 0 ] && [ -n "$summary" ] && [ "${summary#* passed, }" = "0 failed" ]; then
+  # A run stopped by a time limit fails whatever its log says
+  if [ $status -eq 124 ]; then
+    fail "$name: time limit reached, stopped after ${bench_limit} s or by its own limit (log $log)"
+  elif [ $status -eq 0 ] && [ -n "$summary" ] && [ "${summary#* passed, }" = "0 failed" ]; then
     pass "$name: $summary"
   else
     fail "$name: ${summary:-no summary, exit $status} (log $log)"

@@ -3,6 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 source tests/unit/common.sh
+bench_limit=${BENCH_TIME_LIMIT:-300}
 
 out=${ETHERNET_MAC_OUT:-build/ethernet_mac}
 here=tests/unit/ethernet_mac
@@ -71,13 +72,17 @@ done
 run_failing() {
   local name=$1 expected=$2; shift 2
   local log=$out/logs/$name.log
-  "$@" > $log 2>&1
+  limited "$@" > $log 2>&1
+  local status=$?
   local missing=""
   local IFS='|'
   for kind in $expected; do
     grep -q "^FAIL $kind" $log || missing="$missing '$kind'"
   done
-  if grep -qE '^[0-9]+ passed, 0 failed$' $log || [ -n "$missing" ]; then
+  # A bad input that hangs the testbench is not a catch
+  if [ $status -eq 124 ]; then
+    fail "$name: time limit of $bench_limit s reached (log $log)"
+  elif grep -qE '^[0-9]+ passed, 0 failed$' $log || [ -n "$missing" ]; then
     fail "$name: the bad input was not caught, missing$missing (log $log)"
   else
     pass "$name: caught ($(grep -c '^FAIL' $log) failures)"

@@ -15,9 +15,9 @@ python3 tb/run.py --loopback           # the testbench self-test, no RTL needed
 python3 tb/run.py --list
 ```
 
-The runner ends with one line per case and the line `N passed, N failed in S s`, and it exits with 1 when any case fails. Everything it writes goes under `build/tb/`, or under the folder that `--build` or the variable `SL_TB_BUILD` names: the Verilator builds in `obj_*`, the tables in `tables/`, the netlist in `netlist/`, and one folder per case in `cases/` with the lane frames, the expected frames, the scheduled accesses (`events.txt`), every Ethernet frame in both directions (`frames.txt`), the captured readout packets (`readout.txt`), the simulator command (`command.txt`) and its log (`sim.log`). You can rerun a case by hand with the command in `command.txt`.
+The runner ends with one line per case and the line `N passed, N failed in S s`, and it exits with 1 when any case fails. Everything it writes goes under `build/tb/`, or under the folder that `--build` or the variable `SL_TB_BUILD` names: the Verilator builds in `obj_*`, the tables in `tables/` (`netlist/tables/` for `--netlist` and `coverage/tables/` for `--coverage`, so that `make tb-full`, `make tb-netlist` and `make coverage` can run at once), the netlist in `netlist/`, and one folder per case in `cases/` with the lane frames, the expected frames, the scheduled accesses (`events.txt`), every Ethernet frame in both directions (`frames.txt`), the captured readout packets (`readout.txt`), the simulator command (`command.txt`) and its log (`sim.log`). You can rerun a case by hand with the command in `command.txt`.
 
-`--seed` changes the traffic, the lane phases and the clock model seed of every case. `--jobs` sets how many cases simulate at once (8 by default).
+`--seed` changes the traffic, the lane phases and the clock model seed of every case. `--jobs` sets how many cases simulate at once (8 by default). `--timeout` limits the wall-clock time of each simulation (3,600 s, 7,200 s with `--coverage`), and a case that reaches it is stopped and fails with the line `time limit of N s reached`. The runner takes a lock on `tables.lock` beside each table folder while it writes and reads the tables, so a second run of the same kind waits for the first instead of reading half-written tables.
 
 The CI list runs with a shortened start when `sl_top` has the parameters `HOLD_WINDOWS` and `PHY_RESET_BITS`: the binary is then built with `sl_top #(.HOLD_WINDOWS(2), .PHY_RESET_BITS(12), .MDIO_SETUP_WAIT(2048))` (the last one when it exists), so the clock monitor releases the crossing clock after about 2,100 crossings instead of 17,000 and the PHY reset ends after 106 us instead of 13.5 ms. The full-length list always keeps the real values. The first summary line says which one is in use.
 
@@ -25,13 +25,17 @@ The CI list runs with a shortened start when `sl_top` has the parameters `HOLD_W
 
 | Pins | Driver |
 |---|---|
-| `hit_lane`, `reserved_lane`, `command_lane` | Bit by bit at 2,080 ps per bit, `h0` first, from the frames of `model.lanes`. Each lane has its own offset in ps (0 to 4 crossings of skew plus any phase), and can drift, get inverted bits at chosen crossings, or carry no signal until a chosen crossing. The command lane sends idle codewords except where a case schedules a command. |
+| `hit_lane`, `reserved_lane`, `command_lane` | Bit by bit at 2,080 ps per bit, `h0` first, from the frames of `model.lanes`. Each lane has its own offset in ps (0 to 4 crossings of skew plus any phase), and can drift, get inverted bits at chosen crossings, carry no signal until a chosen crossing, or carry none inside chosen windows of crossings. The command lane sends idle codewords except where a case schedules a command. |
 | `timing_clock` | 24,960 ps with a random phase. A case can stop it and bring it back on its old phase or shifted by a number of ps, with every lane shifted alike. Note that 24,960 ps (40.064 MHz) is exactly the rate of the holdover clock from a nominal PHY reference, so the clock-loss cases move the PHY reference to make holdover run at another rate. |
 | `phy_clock` | 8,000 ps, off nominal by `+phy_ppm_tenths` (tenths of a ppm). A case can step its phase, which unlocks the Ethernet PLL and resets the Ethernet domain alone. |
 | `rgmii_rx_*` | The PHY model, on its own clock at 125 MHz off nominal by `+rx_ppm_tenths`, with the data changing a quarter period ahead of each RXC edge (the PHY delays RXC). Frames get 7 preamble bytes, the delimiter and a gap of 12 bytes. |
 | `mdio_data` | The PHY model answers clause 22 reads and writes at address 0 (identifier `0x0141 0x0DD1`). It drives read data 10 ns after the rising edge of MDC. |
 | `flash_select_n`, `flash_data` | `sim/flash_model.sv`, clocked from the `USRMCLK` model inside the flash controller. Before the model exists the pins only have pull-ups. |
 | `reconfigure_n` | A pull-up. The pin must never be pulled low unless a case reboots the board. |
+
+With `+right_edge_ps=N` the testbench delays the edge clock at the I/O cells of lanes 16 to 31 by N ps behind the left one and forces the lanes' `right_phase` to N in eighths of a bit, rounded, as a build for that delay would set it. Both are forced inside `sl_lanes`, because `sl_top` ties `right_phase` to 0 and takes the right edge clock from the left one.
+
+The monitor oscillator model runs off nominal with `+osc_ppm`, which moves its period by that many ppm, so +130,435 gives 38.75 MHz + 15% and -176,471 gives 38.75 MHz - 15%.
 
 With `+phy_link_gate` the PHY passes frames only after `phy_reset_n` is high and the control register has been written, as a real PHY would. Without it the link is up from the start, because the PHY reset alone takes 13.5 ms of the full-length build.
 
@@ -67,7 +71,7 @@ The arrivals must match the stimulus to within 1.3 bit periods, measured from th
 | Latency | The frame of crossing `n` starts within 1,352 ps (0.65 bit periods) of 288 bit periods after the first bit of crossing `n` reached the pin of the reference lane. The checker takes the bit nearest that target, or the next bit when the first checked frame is there and still within the tolerance, and keeps that choice for the whole run |
 | Bit grid | Every output edge falls on one 2,080 ps grid |
 | Frames at any rate | A second receiver follows the output lanes at whatever bit rate they run. No frame with the clock-lost bit may carry a candidate, and in the clock-loss cases the bit period between the loss and the clock's return must be 13/25 of the PHY reference's half period to within 0.05 ps |
-| Readout events | Every packet is matched to an accept of the stimulus by its event number. Its 42 words must equal `model.readout.event()` for crossings `n - 1`, `n`, `n + 1` with the bank and lane mask of each, the crossing numbers from the last crossing-counter reset, and flags 0 to 3 derived from the drops, the discarded command frames and command lane outages, the synchronized state and the clock-lost bits. A missing event is allowed only when sending was off or, in the stall case, when at least 30 events were waiting, and `EVENT_NUMBER` and `EVENTS_DROPPED` read at the end must agree with the events seen |
+| Readout events | Every packet is matched to an accept of the stimulus by its event number. Its 42 words must equal `model.readout.event()` for crossings `n - 1`, `n`, `n + 1` with the bank and lane mask of each (or any mask of the lanes that a case disturbs while they retrain), the crossing numbers from the last crossing-counter reset, and flags 0 to 3 derived from the drops, the discarded command frames and command lane outages, the synchronized state and the clock-lost bits. A missing event is allowed only when sending was off or, in the stall case, when at least 30 events were waiting, and `EVENT_NUMBER` and `EVENTS_DROPPED` read at the end must agree with the events seen |
 | Registers | The values that each case reads, as listed in its events or sequence |
 | Transfers | Every transfer completes with the status the case expects, done unless stated |
 | Host and PHY | No retransmission limit reached, no malformed or unexpected frame, no line error |
@@ -83,7 +87,7 @@ Some cases give a crossing more than one acceptable frame:
 | Disturbed | the clean frame, the frame with one lane masked (its hits zero and the any-lane-masked bit set), or at most 16 other well-formed frames while the lane fails |
 | Not checked | nothing, used while the core is in reset or on holdover |
 
-The readout checker finds the offset between a command frame's own crossing and the crossing it refers to from the hits of the first event, because the documents do not give the decode latency, and every later event of the case must use the same offset.
+The readout checker predicts crossing `m` of every command frame from the stimulus, with the rule of Decode timing of a command in the specification: `m - j = ceil((A + 22 - c) / 12)`, where `A` and `R` are the pin times of the command lane and the reference lane against the rising edge of the crossing clock (which starts a crossing in simulation), rounded to the bit, and `c = 12 ceil((R + 41) / 12)`. Each arrival is also taken 0.15 bit periods either way, because the board measures it to that, and where this changes `m` both values are allowed and each event is placed by its hits. The first event is also searched at every offset from -12 to +6, so that a wrong prediction is reported with the offset that the board used. Every event of a case is compared at the predicted crossing, so a decode that is wrong by a constant fails, and so does one that moves after a retrain, a core reset or a relock.
 
 ## Cases
 
@@ -110,8 +114,9 @@ The readout checker finds the offset between a command frame's own crossing and 
 | `delayed_commit_duplicate` | Commit bank 1, commit bank 0, then a delayed copy of the first commit request: stale status, bank 0 stays active (R11) |
 | `core_reset_during_table_load` | A soft reset in the middle of a load of bank 1: bank 0 stays active, the interrupted blocks get the in-reset status, and the load and commit done again afterwards take effect (R12) |
 | `clock_loss_short` | The crossing clock stops for 800 crossings with the PHY reference 200 ppm fast. Transfers to the core across the switch to holdover complete with done or in reset, `STATUS` shows holdover, and every frame on holdover carries the clock-lost bit and no candidate at the holdover bit rate (R6). |
-| `clock_loss` | The crossing clock stops for 5,050 crossings (126 us) with the PHY reference 397 ppm slow, so the holdover count falls 2 crossings behind. As `clock_loss_short`, and after the return the case measures when candidates come back, which must be within the hold time plus 1,100 crossings, and then the frames and the latency must be exact without a new measure (S1, S5, F9). |
+| `clock_loss` | The crossing clock stops for 5,050 crossings (126 us) with the PHY reference 397 ppm slow, so the holdover count falls 2 crossings behind. As `clock_loss_short`, and after the return the case measures when candidates come back. That must be at least the hold time of 16 windows of 1,024 monitor cycles after the return, and at most one window, the 2 us lock of the PLL model and 1,100 crossings more, with the window taken from the oscillator model, and within 368 us to 498 us plus 1,100 crossings. The frames and the latency must then be exact without a new measure (S1, S5, F9). |
 | `clock_loss_phase` | As `clock_loss`, with the crossing clock and every lane back 9,130 ps later than their old phase |
+| `clock_loss_osc_fast`, `clock_loss_osc_slow` | As `clock_loss`, with the monitor oscillator at 44.5625 MHz and 32.9375 MHz (38.75 MHz + 15% and - 15%). The return must fall in the window of the hold time at that frequency (368 to 393 us plus 1,100 crossings fast, 497 to 531 us plus 1,100 crossings slow), the frames are checked again from the end of that window, and the slow case settles at crossing 25,529 because the first hold time at configuration takes as long. |
 | `readout_rate` | Accepts under the trigger rules (4 crossings apart at least, leaky bucket of 8 draining one per 400 crossings, mean spacing 330 crossings, 99.4 kHz at full length) for 5,000 crossings (CI) or 410,000 crossings, 10.2 ms (full), every event compared, no drop, and the link occupancy printed beside the specification's figure |
 | `readout_stall` | 90 accepts 4 crossings apart fill the derandomizer until events drop. Drops are flagged in the next event and counted, events recover, then sending is switched off and on again. |
 | `command_bit_flips` | Every command with one and with two flipped bits is discarded, counted in `COMMAND_ERRORS` and `ACCEPTS_LOST` and flags the next event, and never acted on. Two marker errors then retrain the command lane, which the next event reports (R7). |
@@ -138,9 +143,13 @@ The readout checker finds the offset between a command frame's own crossing and 
 | `request_lengths` | Requests of 4, 8 and 13 to 15 bytes and table blocks of count 0 or past the length are malformed, a header alone is answered with no results, and echo requests of 61 to 65 and 1,471 bytes are answered with their data |
 | `board_mac_change` | A change of the board's MAC address: the response comes from the old address, requests and ARP then use the new one, and a request to the old one is dropped and counted |
 | `reboot` | A wrong `REBOOT` key is refused. After the right key, flash commands and a second key get the busy status, and `reconfigure_n` falls about 1.7 ms after the response. |
+| `accept_crossing` | Accepts before and after a command lane retrain (two marker errors), a soft reset from the command lane, and a loss of the crossing clock for 800 crossings with the clock and every lane back 9,130 ps later. The command lane is placed 6 bit periods past a step of the decode, so every event has one predicted crossing `m`, and a decode moved by a crossing anywhere in the case fails. |
+| `several_lanes_flips` | Lanes 0, 2, 4, 6, 9, 11, 13 and 15 and lanes 16, 18, 21, 23, 24, 26, 29 and 31 get inverted bits in the same two crossings, 4 apart. `LANE_MASK` shows all 16 and each counts at least 2 errors, all are up again within 1,000 crossings of the first error, and the frames and the hits of 4 events in that time are exact. The window of checks opens 6 crossings before the first error, because the mask applies to the crossing read at the next boundary, which for a lane 4 crossings early is 4 crossings older than the failing frame. The 16 lanes carry no hits around it, so a masked lane changes only the any-lane-masked bit and the event's lane mask. |
+| `several_lanes_quiet` | As `several_lanes_flips`, with the 16 lanes carrying no signal for 100 crossings instead |
+| `right_lanes_late` | The edge clock of the right lanes 1,960 ps late, 20 ps inside the window of Right-lane gearing in the clock and reset plan, with `right_phase` at 8. Lane 21, the reference, arrives at a count of 7 modulo 12, so the buffers are read exactly 41 bit periods after `R`. Lanes 16 to 23 and lanes 0 to 7 then drift to 10.45 to 11.29 bit periods after the reference, eight bit phases on each side at the largest lag that is still accepted. They must be up again at their new arrivals within 1,000 crossings, the frames must be exact, and no read of their buffers may come within one core cycle of the write of its entry (the counter of `sl_deskew.sv`), checked for the left and the right lanes apart. |
 | `netlist_smoke` | The tables start empty, the words that decide 6 single muons are loaded through Ethernet and committed, and the frames and 6 events are compared. It runs on the RTL and with `--netlist` on the synthesized netlist. |
 
-The CI list is every case above except `phases_4` to `phases_6`, `clock_loss`, `clock_loss_phase`, `reserved_activity` (which fails) and `netlist_smoke`, with short runs. The full list runs them all except `clock_loss_short` and `netlist_smoke`, with the longer versions of the traffic cases, and starts the longest cases first.
+The CI list is every case above except `phases_4` to `phases_6`, `clock_loss`, `clock_loss_phase`, `clock_loss_osc_fast`, `clock_loss_osc_slow`, `reserved_activity` (which fails) and `netlist_smoke`, with short runs. The full list runs them all except `clock_loss_short` and `netlist_smoke`, with the longer versions of the traffic cases, and starts the longest cases first.
 
 ## Gate-level netlist
 
@@ -148,7 +157,7 @@ The CI list is every case above except `phases_4` to `phases_6`, `clock_loss`, `
 
 ## Results
 
-The CI column comes from `.ci/run` on a clean checkout of commit 0d88098, with seed 1 and `--jobs 8`: the 52 cases ran in 587 s wall time, including the Verilator build and the generation of the tables. The full column comes from `tb/run.py --suite full --jobs 8`, the command of `make tb-full`, on commit 282e59e, where the 47 cases of the list then passed in 1,647 s. The ten cases added after it were run at full length in the coverage build of commit 9f0fb58 (`make coverage`), where `reserved_activity` fails (the known issues of the README give the cause), and the smoke case on the netlist of commit 9f0fb58 ran with `--netlist`.
+The CI column comes from `.ci/run` on a clean checkout of commit 0d88098, with seed 1 and `--jobs 8`: the 52 cases ran in 587 s wall time, including the Verilator build and the generation of the tables. The full column comes from `tb/run.py --suite full --jobs 8`, the command of `make tb-full`, on commit 282e59e, where the 47 cases of the list then passed in 1,647 s. The ten cases added after it were run at full length in the coverage build of commit 9f0fb58 (`make coverage`), where `reserved_activity` fails (the known issues of the README give the cause), and the smoke case on the netlist of commit 9f0fb58 ran with `--netlist`. The rows marked own run come from `tb/run.py` on the RTL of commit 8f282c2 with seed 1, in the CI size with `--jobs 3` beside 15 other cases with events (245 s for the 19, where each new case took about half as long when run with fewer others) and at full length with `--size full --jobs 3` (710 s for the six), on 4 cores that other builds shared. The full list and the CI list were not run as a whole with these cases.
 
 | Case | CI | CI time (s) | Full | Full time (s) |
 |---|---|---|---|---|
@@ -211,6 +220,12 @@ The CI column comes from `.ci/run` on a clean checkout of commit 0d88098, with s
 | `phases_6` |  |  | pass | 54 |
 | `reserved_activity` |  |  | fail (coverage build) | 56 |
 | `netlist_smoke` |  |  | pass (netlist) | 89 |
+| `accept_crossing` | pass (own run) | 86 | pass (own run) | 170 |
+| `several_lanes_flips` | pass (own run) | 44 | pass (own run) | 84 |
+| `several_lanes_quiet` | pass (own run) | 40 | pass (own run) | 99 |
+| `right_lanes_late` | pass (own run) | 29 | pass (own run) | 112 |
+| `clock_loss_osc_fast` |  |  | pass (own run) | 165 |
+| `clock_loss_osc_slow` |  |  | pass (own run) | 196 |
 
 Measured figures, from the full-length runs above unless a row names another:
 
@@ -221,9 +236,10 @@ Measured figures, from the full-length runs above unless a row names another:
 | Readout at full length | 1,014 events at 99.3 kHz over 10.2 ms, all compared, none dropped |
 | Readout link occupancy | 18.67% measured, 18.59% from the specification's 234 byte times per event at the same rate |
 | Derandomizer stall (CI) | 58 events dropped, 54 of them with 30 or more events waiting, `EVENTS_DROPPED` 58, every event after a drop flagged |
-| Command decode offset | -3 crossings in `readout_rate` and from -1 to -6 over the cases of seed 1, each constant within its case |
+| Command decode offset | -3 crossings in `readout_rate` at full length. In the CI size on the RTL of commit 8f282c2, the 9 cases with events of seeds 1, 2 and 3 gave -1 to -6, each exactly the value of Decode timing of a command for its stimulus (26 of the 27 with one predicted value, one with its reference lane 0.07 bit periods from a half bit, where -3 or -2 is allowed). The spread comes from the command lane's skew, drawn like that of a hit lane, against `R`, which is the latest of the 32 hit lanes, so `d` lies between about -60 and 0. |
 | Latency | frames start from -944 to +1,136 ps around 288 bit periods after the reference lane's pin |
-| Candidates back after the crossing clock returns | 448.3 us (17,958 crossings) in `clock_loss`, 447.5 us in `clock_loss_phase` |
+| Candidates back after the crossing clock returns | 448.3 us (17,958 crossings) in `clock_loss`, 447.5 us in `clock_loss_phase`. On the RTL of commit 8f282c2: 375.7 us with the oscillator 15% fast (16 windows are 367.7 us) and 532.6 us with it 15% slow (16 windows are 497.4 us, so the return fell late in a window), and 452.6 us in the full-length `accept_crossing` |
+| Deskew read margin at the largest lag | 8 to 12 bit periods (2 to 3 core cycles) from the write of an entry to its read for lanes 0 to 7 and 16 to 23 at 10.55 to 11.39 bit periods after `R`, with the right edge clock 1,960 ps late, in `right_lanes_late` (CI size, RTL of commit 8f282c2). No read came within 16,640 ps of its write and every read came within 24,960 ps, found by moving the threshold of the counter in `sl_deskew.sv` in a copy of the RTL. |
 | Output bit period on holdover | 2,080.826 ps with the PHY reference 397 ppm slow, 2,079.586 ps with it 200 ppm fast |
 | PHY set-up write | 1,086 us after `phy_reset_n` rises at full length, 54 us in the short build |
 | Netlist smoke | 2,994 crossings checked without a mismatch and 6 events compared at commit a289794. At commit 9f0fb58 synthesis took 667 s, the Verilator build 825 s and the simulation 89 s, 1,585 s in all |
