@@ -733,3 +733,62 @@ CASES.update({
 SUITES["ci"] += ["accept_crossing", "several_lanes_flips", "several_lanes_quiet", "right_lanes_late"]
 SUITES["full"] += ["accept_crossing", "several_lanes_flips", "several_lanes_quiet", "right_lanes_late"]
 SUITES["full"][SUITES["full"].index("clock_loss_phase") + 1:1] = ["clock_loss_osc_fast", "clock_loss_osc_slow"]
+# requests that meet on one register or resource
+
+def force_mask_during_retrain(context):
+    # Lanes 12 and 20 fail together and are forced masked while they retrain. Lane 20 is released while
+    # it still trains and must stay masked until it is up, and lane 12 is released after it is up.
+    result = scenario(context, "force_mask_during_retrain", 60 + 1100 + 300)
+    both = (1 << 12) | (1 << 20)
+    start = result.settle + 60
+    force = start + 40
+    early = start + 100
+    late = start + 1100
+    for lane in (12, 20):
+        result.flips[lane] = [(start, 3), (start + 4, 7)]
+    result.set_range(start - 1, start + 20, st.CHECK_DISTURBED, alternative=Outcome(lane_mask=both))
+    result.set_range(start + 21, early + 1, st.CHECK_EXACT, normal=Outcome(lane_mask=both))
+    result.set_range(early + 2, start + DISTURBANCE, st.CHECK_BANK_SWITCH, normal=Outcome(lane_mask=both),
+                     alternative=Outcome(lane_mask=1 << 12))
+    result.set_range(start + DISTURBANCE + 1, late - 3, st.CHECK_EXACT, normal=Outcome(lane_mask=1 << 12))
+    result.set_range(late - 2, late + 200, st.CHECK_BANK_SWITCH, normal=Outcome(lane_mask=1 << 12),
+                     alternative=Outcome())
+    result.plusargs += [f"+excuse_limit={EXCUSE_LIMIT}", "+expect_alternative"]
+    result.events += [f"at {force}", "note lanes 12 and 20 forced masked while they retrain", f"write 0012 {both:08x}",
+                      f"after {early}", "note lane 20 released while it still trains", f"write 0012 {1 << 12:08x}",
+                      f"after {early + 20}", f"check 0015 {both:08x} 00000000", f"check 0010 {both:08x} {both:08x}",
+                      f"after {start + DISTURBANCE}", "note both lanes up again", f"poll 0015 {both:08x} {both:08x} 40",
+                      f"check 0010 ffffffff {1 << 12:08x}", f"after {late}", "note lane 12 released after it is up",
+                      "write 0012 00000000", f"after {late + 20}", "poll 0010 ffffffff 00000000 20",
+                      f"atleast {0x40 + 12:04x} 0000ffff 00000002", f"atleast {0x40 + 20:04x} 0000ffff 00000002"]
+    result.notes.append(f"lanes 12 and 20 get bit errors at indices {start} and {start + 4}, forced masked at {force}, "
+                        f"lane 20 released at {early} and lane 12 at {late}")
+    return result
+
+
+def sending_off_while_events_wait(context):
+    # Twenty accepts 4 crossings apart fill the derandomizer, and sending goes off while their packets
+    # still wait and stays off. Every one of them must still arrive, and the later accepts are dropped.
+    result = scenario(context, "sending_off_while_events_wait", 4200)
+    ready = with_readout(result, result.settle + 10, latency=60)
+    first = first_accept(result, ready)
+    burst = list(range(first + 200, first + 200 + 4 * 20, 4))
+    off = burst[-1] + 20
+    while_off = [off + 1800 + 40 * k for k in range(4)]
+    accept_at(result, [first] + burst + while_off)
+    result.sending.append((off, 0))
+    result.events += [f"at {off}", "note sending off while the burst waits", "sending 0",
+                      "check 0103 0000ffff 00000000", f"after {while_off[-1] + 100}", "check 0103 0000ffff 00000004",
+                      f"after {result.crossings - 300}", "record event_number 0102", "record events_dropped 0103"]
+    result.notes.append(f"{len(burst)} accepts 4 crossings apart from index {burst[0]}, sending off from {off} on")
+    return result
+
+
+MEETING_BOARD = ["force_mask_during_retrain", "sending_off_while_events_wait"]
+MEETING_QUICK = {"two_hosts_one_register": 16000, "writes_across_core_reset": 16000, "commit_during_lock": 16000,
+                 "reboot_flash_transfers": 16000}
+CASES.update({name: globals()[name] for name in MEETING_BOARD})
+for sequence, count in MEETING_QUICK.items():
+    CASES[sequence] = (lambda name, count: lambda context: quick(context, name, name, count))(sequence, count)
+for suite in ("ci", "full"):
+    SUITES[suite] += MEETING_BOARD + list(MEETING_QUICK)

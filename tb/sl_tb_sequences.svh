@@ -356,6 +356,10 @@
       "reference_write": reference_write();
       "reference_arrival_range": reference_arrival_range();
       "reserved_counts": reserved_counts();
+      "two_hosts_one_register": two_hosts_one_register();
+      "writes_across_core_reset": writes_across_core_reset();
+      "commit_during_lock": commit_during_lock();
+      "reboot_flash_transfers": reboot_flash_transfers();
       default: register_check($sformatf("sequence %s exists", name), 1'b0);
     endcase
   endtask
@@ -1143,7 +1147,7 @@
                                transfers[2 * i][15:0], statuses[i]), statuses[i] == REFUSED);
     expect_read("BOARD_ID after the refused write", BOARD_ID, BOARD_ID_VALUE);
     bus_read(FIRMWARE, value);
-    register_check($sformatf("FIRMWARE 0x%08h has bits 15 to 1 clear", value), value[15:1] == '0);
+    register_check($sformatf("FIRMWARE 0x%08h reads release 1.0 of the golden image", value), value == 32'h0100_0000);
 
     // readout settings and their ranges
     expect_read("ACCEPT_LATENCY at configuration", ACCEPT_LATENCY, 32'd0);
@@ -1472,4 +1476,240 @@
     register_check($sformatf("RESERVED_ACTIVITY moves from 0x%08h to 0x%08h, by 0x%08h expected", first, last,
                              expected),
                    last[15:0] - first[15:0] == expected[15:0] && last[31:16] - first[31:16] == expected[31:16]);
+  endtask
+
+  // wait until the core runs on the crossing clock, so that no switch from holdover cuts a sequence
+  task automatic wait_crossing_clock();
+    logic [31:0] data;
+    bit          matched;
+    bus_poll(STATUS, 32'h3, 32'h1, 4000, data, matched);
+    register_check($sformatf("STATUS 0x%08h shows the crossing clock locked and no holdover", data), matched);
+  endtask
+
+  // Two hosts write TABLE_ADDRESS. Host 0's request arrives while host 1's long one executes, so it
+  // runs after it and decides the value, and no transfer of one comes between those of the other.
+  task automatic two_hosts_one_register();
+    words_t      transfers;
+    words_t      response;
+    words_t      other;
+    bit          found;
+    bit          other_found;
+    logic [31:0] number;
+    logic [31:0] data;
+    logic [31:0] own = {6'd0, 2'd2, 2'd0, 6'd63, 5'd0, 11'h7FF};
+    int          wrong = 0;
+    connect(1'b0);
+    wait_crossing_clock();
+    host.start(1, 16'hC002);
+
+    // host 1 writes 90 addresses, each read back in the same request
+    for (int i = 0; i < 90; i++) begin
+      transfers.push_back(transfer(OP_WRITE, TABLE_ADDRESS));
+      transfers.push_back({6'd0, 2'd1, 2'd0, 6'(i), 5'd0, 11'(3 * i)});
+      transfers.push_back(transfer(OP_READ, TABLE_ADDRESS));
+    end
+    number = host.host_next[0];
+    host.send_request(1, number, 16'hC002, transfers);
+    #(2_000_000);
+    host.send_request(0, number + 1, host.host_tag[0],
+                      {transfer(OP_WRITE, TABLE_ADDRESS), own, transfer(OP_READ, TABLE_ADDRESS)});
+    host.wait_response(1, number, 16'hC002, 2, 60_000_000, other, other_found);
+    host.wait_response(0, number + 1, host.host_tag[0], 2, 60_000_000, response, found);
+    expect_request("host 1 request of 90 writes and reads", other_found, other, EXECUTED);
+    expect_request("host 0 write that arrives during it", found, response, EXECUTED);
+    host.host_next[0] = number + 2;
+    host.host_next[1] = number + 2;
+
+    // every read of host 1 returns its own write
+    if (other_found && other.size() == 4 + 270) begin
+      for (int i = 0; i < 90; i++)
+        if (other[4 + 3 * i][27:24] != DONE || other[5 + 3 * i][27:24] != DONE ||
+            other[6 + 3 * i] != {6'd0, 2'd1, 2'd0, 6'(i), 5'd0, 11'(3 * i)})
+          wrong++;
+      register_check($sformatf("%0d of host 1's 90 reads differ from its own write before them", wrong), wrong == 0);
+    end else
+      register_check($sformatf("host 1 response has 274 words, not %0d", other.size()), 1'b0);
+    if (found && response.size() == 7)
+      register_check($sformatf("host 0 reads back 0x%08h in its own request", response[6]),
+                     response[4][27:24] == DONE && response[6] == own);
+    else
+      register_check($sformatf("host 0 response has 7 words, not %0d", response.size()), 1'b0);
+
+    // the request executed last decides
+    bus_read(TABLE_ADDRESS, data);
+    register_check($sformatf("TABLE_ADDRESS 0x%08h after both, host 0's 0x%08h expected", data, own), data == own);
+  endtask
+
+  // Writes of ACCEPT_LATENCY, each read back, through a soft reset, and then reads of FLASH_ADDRESS among
+  // them. A write answered with the in-reset status must leave the value alone, and every read that is
+  // done returns the last write that was done.
+  task automatic writes_across_core_reset();
+    words_t      transfers;
+    words_t      results;
+    int          status;
+    logic [31:0] kept = 32'd100;
+    logic [31:0] flash_value = 32'h0012_3456;
+    int          in_reset = 0;
+    int          done_after = 0;
+    int          wrong = 0;
+    int          flash_wrong = 0;
+    int          position = 1;
+    int          codes [$];
+    logic [31:0] data;
+    connect(1'b0);
+    wait_crossing_clock();
+    bus_write(ACCEPT_LATENCY, kept);
+    bus_write(FLASH_ADDRESS, flash_value);
+
+    transfers = {transfer(OP_WRITE, CONTROL), 32'h2};
+    for (int i = 0; i < 70; i++) begin
+      transfers.push_back(transfer(OP_WRITE, ACCEPT_LATENCY));
+      transfers.push_back(32'(200 + i));
+      transfers.push_back(transfer(OP_READ, ACCEPT_LATENCY));
+      if (i >= 30)
+        transfers.push_back(transfer(OP_READ, FLASH_ADDRESS));
+    end
+    host.request(0, transfers, results, status, 4000 * CROSSING_PS);
+    register_check($sformatf("soft reset, 70 writes and reads and 40 flash reads: request status %0d, %0d result words",
+                             status, results.size()), status == EXECUTED && results.size() == 291);
+    if (results.size() == 291) begin
+      expect_transfer("CONTROL soft reset", int'(results[0][27:24]), DONE);
+      for (int i = 0; i < 70; i++) begin
+        int          written = int'(results[position][27:24]);
+        int          read = int'(results[position + 1][27:24]);
+        logic [31:0] value = results[position + 2];
+        codes.push_back(written);
+        codes.push_back(read);
+        if (written == DONE) begin
+          kept = 32'(200 + i);
+          if (in_reset > 0)
+            done_after++;
+        end else if (written == IN_RESET)
+          in_reset++;
+        else
+          wrong++;
+        if (read == DONE ? value != kept : read != IN_RESET || value != 0)
+          wrong++;
+        position += 3;
+        if (i >= 30) begin
+          if (results[position][27:24] != DONE || results[position + 1] != flash_value)
+            flash_wrong++;
+          position += 2;
+        end
+      end
+      $display("[%0t] case: %0d of 70 writes found the core in reset, %0d were done after it", $time, in_reset,
+               done_after);
+      $display("[%0t] case: write and read statuses %p", $time, codes);
+      register_check("some writes found the core in reset", in_reset > 0);
+      register_check("writes were done after the reset", done_after > 0);
+      register_check($sformatf("%0d core transfers with a wrong status or read value", wrong), wrong == 0);
+      register_check($sformatf("%0d flash reads not done or wrong", flash_wrong), flash_wrong == 0);
+    end
+    bus_read(ACCEPT_LATENCY, data);
+    register_check($sformatf("ACCEPT_LATENCY %0d at the end, the last write that was done %0d", data, kept),
+                   data == kept);
+  endtask
+
+  // A second commit during the lock of the first takes effect at once and locks the new shadow bank again,
+  // and a commit of the active bank during the lock does nothing
+  task automatic commit_during_lock();
+    words_t      results;
+    int          status;
+    logic [31:0] data;
+    longint      begin_ps;
+    longint      pair_ps;
+    longint      single_ps;
+    connect(1'b0);
+    wait_crossing_clock();
+    bus_read(TABLE_BANK, data);
+    register_check($sformatf("TABLE_BANK 0x%08h at the start", data), data == 32'h0);
+
+    host.request(0, {transfer(OP_COMMIT, 16'h1), transfer(OP_COMMIT, 16'h1), transfer(OP_COMMIT, 16'h0),
+                     transfer(OP_READ, TABLE_BANK), transfer(OP_WRITE, TABLE_ADDRESS), 32'h0000_0000,
+                     transfer(OP_WRITE, TABLE_DATA), 32'h0, transfer(OP_READ, TABLE_BANK)},
+                 results, status, 200 * CROSSING_PS);
+    register_check($sformatf("three commits, a table write and two reads: status %0d, results %p", status, results),
+                   status == EXECUTED && results.size() == 12);
+    if (results.size() == 12) begin
+      register_check($sformatf("commit of bank 1: status %0d, TABLE_BANK 0x%08h", results[0][27:24], results[1]),
+                     results[0][27:24] == DONE && results[1] == 32'h3);
+      register_check($sformatf("commit of the active bank 1 in the lock: status %0d, TABLE_BANK 0x%08h",
+                               results[2][27:24], results[3]), results[2][27:24] == DONE && results[3] == 32'h3);
+      register_check($sformatf("commit of bank 0 in the lock: status %0d, TABLE_BANK 0x%08h", results[4][27:24],
+                               results[5]), results[4][27:24] == DONE && results[5] == 32'h2);
+      register_check($sformatf("TABLE_BANK 0x%08h right after, bank 0 active and locked", results[7]),
+                     results[6][27:24] == DONE && results[7] == 32'h2);
+      register_check($sformatf("table write after the commits: statuses %0d and %0d", results[8][27:24],
+                               results[9][27:24]), results[8][27:24] == DONE && results[9][27:24] == DONE);
+      register_check($sformatf("TABLE_BANK 0x%08h after the table write waited out the lock", results[11]),
+                     results[10][27:24] == DONE && results[11] == 32'h0);
+    end
+
+    // Time two requests of four bus transfers: two commits, and one commit with two reads. A second
+    // commit that waited out the lock would add what is left of its 24 crossings, about 12.
+    begin_ps = $time;
+    host.request(0, {transfer(OP_COMMIT, 16'h1), transfer(OP_COMMIT, 16'h0)}, results, status, 200 * CROSSING_PS);
+    pair_ps = $time - begin_ps;
+    register_check($sformatf("commits of bank 1 and bank 0: status %0d, results %p", status, results),
+                   status == EXECUTED && results.size() == 4 && results[1] == 32'h3 && results[3] == 32'h2);
+    begin_ps = $time;
+    host.request(0, {transfer(OP_COMMIT, 16'h1), transfer(OP_READ, TABLE_BANK), transfer(OP_READ, TABLE_BANK)},
+                 results, status, 200 * CROSSING_PS);
+    single_ps = $time - begin_ps;
+    register_check($sformatf("commit of bank 1 and two reads: status %0d, results %p", status, results),
+                   status == EXECUTED && results.size() == 6 && results[1] == 32'h3);
+    $display("[%0t] case: two commits answered in %0d ns, one commit and two reads in %0d ns", $time,
+             pair_ps / 1000, single_ps / 1000);
+    register_check("the second commit did not wait for the lock", pair_ps < single_ps + 2 * CROSSING_PS);
+  endtask
+
+  // A key during an erase gets the busy status and does nothing. After a key that is taken, the buffer,
+  // commands and a second key are busy, while FLASH_ADDRESS and FLASH_STATUS are still served. The case
+  // ends before the reconfiguration.
+  task automatic reboot_flash_transfers();
+    words_t      values;
+    int          statuses [$];
+    int          status;
+    int          code;
+    logic [31:0] value;
+    bit          matched;
+    connect(1'b0);
+    bus_poll(FLASH_STATUS, 32'h1, 32'h0, 8000, value, matched);
+    register_check("FLASH_STATUS idle before the erase", matched);
+
+    // erase the first field block, and send the key while it runs
+    transfers_with_results({transfer(OP_WRITE, FLASH_ADDRESS), 32'h0, transfer(OP_WRITE, FLASH_COMMAND), 32'd1,
+                            transfer(OP_WRITE, REBOOT), 32'h424F_4F54}, statuses, values, status);
+    register_check($sformatf("erase and a key in one request: statuses %p", statuses),
+                   status == EXECUTED && statuses.size() == 3);
+    if (statuses.size() == 3) begin
+      expect_transfer("erase of the first field block", statuses[1], DONE);
+      expect_transfer("REBOOT key during the erase", statuses[2], BUSY);
+    end
+    bus_poll(FLASH_STATUS, 32'h1, 32'h0, 8000, value, matched);
+    register_check($sformatf("FLASH_STATUS 0x%08h idle after the erase, so the busy key left nothing pending", value),
+                   matched);
+
+    // the key, then every kind of flash transfer
+    reboot_expected = 1'b1;
+    host.write_register(REBOOT, 32'h424F_4F54, code);
+    expect_transfer("REBOOT key", code, DONE);
+    transfers_with_results({transfer(OP_READ, FLASH_BUFFER), transfer(OP_WRITE, FLASH_BUFFER + 16'd1), 32'h1234_5678,
+                            transfer(OP_WRITE, FLASH_ADDRESS), 32'h0000_1000, transfer(OP_READ, FLASH_ADDRESS),
+                            transfer(OP_READ, FLASH_STATUS), transfer(OP_WRITE, FLASH_COMMAND), 32'd3,
+                            transfer(OP_WRITE, REBOOT), 32'h424F_4F54}, statuses, values, status);
+    register_check($sformatf("flash transfers after the key: statuses %p", statuses),
+                   status == EXECUTED && statuses.size() == 7);
+    if (statuses.size() == 7) begin
+      expect_transfer("FLASH_BUFFER read after the key", statuses[0], BUSY);
+      expect_transfer("FLASH_BUFFER write after the key", statuses[1], BUSY);
+      expect_transfer("FLASH_ADDRESS write after the key", statuses[2], DONE);
+      register_check($sformatf("FLASH_ADDRESS reads 0x%08h after the key", values[3]),
+                     statuses[3] == DONE && values[3] == 32'h0000_1000);
+      register_check($sformatf("FLASH_STATUS reads 0x%08h after the key, busy expected", values[4]),
+                     statuses[4] == DONE && values[4][0]);
+      expect_transfer("FLASH_COMMAND after the key", statuses[5], BUSY);
+      expect_transfer("second key", statuses[6], BUSY);
+    end
+    register_check("reconfigure_n still released at the end of the case", reconfigure_n === 1'b1);
   endtask
