@@ -136,7 +136,7 @@ module sl_clocking #(
   logic divider_reset = 1'b0;
   logic left_bridge_clock;
   logic core_alignwd;
-  logic align_done;
+  logic align_done = 1'b0;
 
   ECLKBRIDGECS left_bridge (
     .CLK0   (left_pll_clock),
@@ -579,7 +579,10 @@ module sl_clocking #(
     end
   end
 
-  assign align_done = align_state == ALIGN_DONE;
+  // Register the done flag before it crosses to the monitor, because the state decode can glitch
+  // when both state bits change
+  always_ff @(posedge core_clock)
+    align_done <= align_state == ALIGN_DONE;
 
   // crossing strobe, free-running and re-phased from the sample while aligned
   always_comb begin

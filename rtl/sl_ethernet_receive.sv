@@ -50,25 +50,40 @@ module sl_ethernet_receive (
   end
 
   // Board address
-  // Take the synchronized copy only when two successive samples agree and no frame is in progress,
-  // so a frame is never compared with a mix of an old and a new address.
-  (* async_reg = "true" *) logic [79:0] address_first  = '0;
-  (* async_reg = "true" *) logic [79:0] address_second = '0;
-  logic [79:0] address_third  = '0;
-  logic [79:0] address_fourth = '0;
-  logic        address_steady = 1'b0;
-  logic [47:0] rx_board_mac   = '0;
-  logic [31:0] rx_board_ip    = '0;
+  // The engine side offers the address on a toggle and holds it until the receive side has taken it.
+  // The receive side takes it only between frames, so a frame is never compared with two addresses.
+  logic        address_offer = 1'b0;
+  logic [47:0] offer_mac     = '0;
+  logic [31:0] offer_ip      = '0;
+  logic        address_taken = 1'b0;
+  (* async_reg = "true" *) logic address_taken_first  = 1'b0;
+  (* async_reg = "true" *) logic address_taken_second = 1'b0;
+  (* async_reg = "true" *) logic address_offer_first  = 1'b0;
+  (* async_reg = "true" *) logic address_offer_second = 1'b0;
+  logic [47:0] rx_board_mac = '0;
+  logic [31:0] rx_board_ip  = '0;
   logic        in_frame;
 
+  // offer a new address once the last one is taken
+  always_ff @(posedge ethernet_clock) begin
+    address_taken_first  <= address_taken;
+    address_taken_second <= address_taken_first;
+    if (address_offer == address_taken_second && {offer_mac, offer_ip} != {board_mac, board_ip}) begin
+      offer_mac     <= board_mac;
+      offer_ip      <= board_ip;
+      address_offer <= !address_offer;
+    end
+  end
+
+  // take the offer between frames
   always_ff @(posedge rx_clock) begin
-    address_first  <= {board_mac, board_ip};
-    address_second <= address_first;
-    address_third  <= address_second;
-    address_fourth <= address_third;
-    address_steady <= address_second == address_third;
-    if (address_steady && !in_frame)
-      {rx_board_mac, rx_board_ip} <= address_fourth;
+    address_offer_first  <= address_offer;
+    address_offer_second <= address_offer_first;
+    if (address_offer_second != address_taken && !in_frame) begin
+      rx_board_mac  <= offer_mac;
+      rx_board_ip   <= offer_ip;
+      address_taken <= address_offer_second;
+    end
   end
 
   // Line bytes, low nibble on the rising edge
@@ -486,8 +501,12 @@ module sl_ethernet_receive (
     slot_bytes <= place_bytes[place_read_next[0]];
 
     arp_valid <= !ethernet_reset && arp_read_next != arp_write_second;
-    arp_mac   <= arp_sender_mac;
-    arp_ip    <= arp_sender_ip;
+
+    // load the sender addresses when the ARP toggle is seen, while the receive side holds them
+    if (!arp_valid && arp_read_next != arp_write_second) begin
+      arp_mac <= arp_sender_mac;
+      arp_ip  <= arp_sender_ip;
+    end
   end
 
   // Convert the reject count back to binary

@@ -515,10 +515,10 @@ class Classifier:
 
     def synchronized_from(self, number, domain, source, depth=0, seen=None):
         # True when a register of the capture clock follows a two-flop synchronizer from the source domain
-        seen = set() if seen is None else seen
-        if number in seen:
+        seen = {} if seen is None else seen
+        if seen.get(number, STAGES_AFTER_SYNCHRONIZER + 1) <= depth:
             return False
-        seen.add(number)
+        seen[number] = depth
         if self.stage_two.get(number) == source:
             return True
         if depth >= STAGES_AFTER_SYNCHRONIZER:

@@ -68,6 +68,7 @@ def build(kind, short_start=False, coverage_jobs=None):
     coverage = coverage_jobs is not None
     folder = BUILD / f"obj_{kind}{'_short' if short_start else ''}{'_coverage' if coverage else ''}"
     sources = [TB / "sl_tb_pkg.sv"] + design_sources(kind) + [TB / name for name in TB_SOURCES]
+    sources += [TB / "sl_tb_cdc_checks.sv"] if kind == "top" else []
     # Allow #0 at run time, because the DELAYF model delays by 0 ps at tap 0
     command = ["verilator", "--binary", "--timing", "-j", str(coverage_jobs) if coverage else "0",
                "--top-module", "sl_tb",

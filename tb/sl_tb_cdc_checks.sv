@@ -58,7 +58,14 @@ module sl_tb_receive_crossings (
   input logic        arp_write,
   input logic        arp_read,
   input logic [47:0] arp_sender_mac,
-  input logic [31:0] arp_sender_ip
+  input logic [31:0] arp_sender_ip,
+  input logic        arp_valid,
+  input logic [47:0] arp_mac,
+  input logic [31:0] arp_ip,
+  input logic        address_offer,
+  input logic        address_taken,
+  input logic [47:0] offer_mac,
+  input logic [31:0] offer_ip
 );
 
   logic rx_started       = 1'b0;
@@ -117,6 +124,18 @@ module sl_tb_receive_crossings (
                    || {arp_sender_mac, arp_sender_ip} != $past({arp_sender_mac, arp_sender_ip}))
       |-> $past(arp_write == arp_read))
     else $error("ARP place written while the engine holds it");
+
+  held_arp_capture: assert property (@(posedge ethernet_clock)
+    ethernet_started && arp_valid |-> {arp_mac, arp_ip} == {arp_sender_mac, arp_sender_ip})
+    else $error("ARP sender %h %h offered to the transmitter, place holds %h %h",
+                arp_mac, arp_ip, arp_sender_mac, arp_sender_ip);
+
+  // Check the board address offer against the receive side's own answer, which leads the copy the engine side sees
+  held_board_address: assert property (@(posedge ethernet_clock)
+    ethernet_started && $past(address_offer != address_taken)
+      |-> {address_offer, offer_mac, offer_ip} == $past({address_offer, offer_mac, offer_ip}))
+    else $error("board address offer %h %h changed before the receive side took %h %h",
+                offer_mac, offer_ip, $past(offer_mac), $past(offer_ip));
 
 endmodule
 
@@ -183,7 +202,14 @@ bind sl_ethernet_receive sl_tb_receive_crossings receive_crossings (
   .arp_write        (arp_write),
   .arp_read         (arp_read),
   .arp_sender_mac   (arp_sender_mac),
-  .arp_sender_ip    (arp_sender_ip)
+  .arp_sender_ip    (arp_sender_ip),
+  .arp_valid        (arp_valid),
+  .arp_mac          (arp_mac),
+  .arp_ip           (arp_ip),
+  .address_offer    (address_offer),
+  .address_taken    (address_taken),
+  .offer_mac        (offer_mac),
+  .offer_ip         (offer_ip)
 );
 
 bind sl_bus_bridge sl_tb_bridge_crossings bridge_crossings (
