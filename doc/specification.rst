@@ -399,6 +399,8 @@ A lane is trained in three steps, all in the lane receiver.
 
 A lane in use is masked at the next crossing boundary after its second frame error within 16 crossings. A frame error is a parity failure or a marker out of sequence. The frame that fails reads as zero hits, and every error is counted. A masked lane reads as zero, sets its bit in the lane mask and is retrained at once. After training it is unmasked at a crossing boundary, from the first crossing whose buffer entry it wrote after its deskew was set.
 
+Every receiver is also retrained at each preset of the alignment count, that is after a core reset and after every switch of the core clock to holdover and back (Return from holdover). Until the retrain reaches it, a receiver cuts frames at its old word boundary, and a frame of an idle lane cut at another boundary passes parity with one hit bit set. A reserved-lane frame with hits is therefore counted in ``RESERVED_ACTIVITY`` 24 core cycles after the receiver delivers it, and a frame still waiting when a preset starts, or delivered in the 8 cycles from it, is not counted. The command lane has no such delay, so a command frame cut at the old boundary is decoded, and it is discarded and counted unless it happens to be a codeword with good parity and marker.
+
 Recovery budget
 ~~~~~~~~~~~~~~~
 
@@ -417,14 +419,14 @@ A lane must be unmasked within 1,000 crossings of the first error that led to it
      - 1
      - ``LOADN`` returns the DELAYF to its initial setting, tap 0
    * - Delay sweep
-     - 528
-     - 16 positions of 33 crossings, each up to 6 to move 8 taps, 3 to settle and 24 of checks
+     - 589
+     - 16 positions of up to 3 crossings to settle, 24 of checks and 5 core cycles to decide, and 15 moves of 8 taps in 26 core cycles each (1,767 core cycles)
    * - Move to the centre
-     - 88
-     - at most 127 taps in 254 core cycles (85 crossings), then 3 to settle
+     - 124
+     - at most 120 taps in 362 core cycles (121 crossings), then 3 to settle
    * - Word alignment
-     - 24
-     - one check of the 12 offsets
+     - 29
+     - one check of the 12 offsets, then 15 core cycles to pick one
    * - Deskew
      - 24
      - first marker within 12 crossings, second 12 crossings later
@@ -432,10 +434,10 @@ A lane must be unmasked within 1,000 crossings of the first error that led to it
      - 1
      - next crossing boundary
    * - Total
-     - 682
-     - 318 crossings (32%) under the 1,000 allowed
+     - 784
+     - 216 crossings (22%) under the 1,000 allowed
 
-The DELAYF moves one tap per ``MOVE`` pulse, and the receiver gives each pulse two core cycles (assumed, to be checked on the device). Eight taps then take 16 cycles, which are rounded up to 6 crossings. The frames of the 3 crossings after a move are not checked, because the sampling point may still be changing (assumed). When a PLL relocks, the budget starts at the relock, because the lock time of the PLL is not part of it.
+The DELAYF moves one tap per ``MOVE`` pulse, and the receiver gives each pulse three core cycles: one with ``MOVE`` high, one to wait and one to compare the tap count with the target (the two after the pulse are assumed enough for the DELAYF, to be checked on the device). Eight taps then take 24 cycles, and the step takes two more to start and to end. The frames of the 3 crossings after a move are not checked, because the sampling point may still be changing (assumed). When a PLL relocks, the budget starts at the relock, because the lock time of the PLL is not part of it.
 
 Deskew and reference arrival
 ----------------------------
@@ -444,7 +446,7 @@ The core keeps a free-running alignment count of core bit time modulo 144 (12 cr
 
 The reference arrival ``R`` is a register in core bit time. A measure command sets it from the latest of the lanes that are up, and the host can write it. Nothing else changes it. The latest lane is the one that every other lane precedes by 0 to 71 bit periods. When no lane that is up satisfies this, the measure command leaves ``R`` and its valid bit unchanged. Every side of the die finds its own latest lane and the later of the two is checked against every lane that is up, so a measure takes at most 95 core cycles from the command to the new ``R``. A measure command in that time starts the measure again, and a write of ``R`` ends it, so the later of the two wins. A lane whose arrival ``A`` gives ``d = A - R`` (modulo 144, taken in -72 to 71) from -72 to +11 is accepted, and a lane with ``d`` from +12 to +71 stays masked and is reported as late.
 
-The buffers are read one guard crossing after ``R``. For each crossing the read happens at the first crossing boundary that is at least 41 bit periods after ``R``, which is count ``c = 12 ceil((R + 41) / 12)`` modulo 144. The 41 bit periods are the 11 that the latest accepted lane (``d = +11``) may lag and the 30 in which its receiver writes the word. They leave no margin for a right lane whose edge clock arrives late inside the window of Clocks and resets, Right-lane gearing. The crossing read carries its ``n mod 12`` from the buffers, the active bank bit and the crossing strobe into the core pipeline.
+The buffers are read one guard crossing after ``R``. For each crossing the read happens at the first crossing boundary that is at least 45 bit periods after ``R``, which is count ``c = 12 ceil((R + 45) / 12)`` modulo 144. The 45 bit periods are the 11 that the latest accepted lane (``d = +11``) may lag, the 30 in which its receiver writes the word, and one core cycle of margin for a right lane whose edge clock arrives late inside the window of Clocks and resets, Right-lane gearing. The crossing read carries its ``n mod 12`` from the buffers, the active bank bit and the crossing strobe into the core pipeline.
 
 The output serializer starts the frame of crossing ``n`` exactly 288 bit periods after ``R`` of that crossing, so the latency does not depend on the phase of the reference lane. It delays the frame by whole core cycles and shifts it by ``R mod 4`` bits. The arrival refers to the pin, so the receiver removes the delay of its DELAYF setting and of its I/O cell before it reports an arrival. The output bits leave on the core's bit grid while the input phase is arbitrary, and the arrival is measured to within 0.15 bit periods (half a delay step and the rounding to eighths of a bit), so the latency from the pin of the reference lane to the output pin is 288 bit periods to within 0.65 bit periods. An arrival read relative to ``R`` carries the rounding of two lanes and lies within 1.3 bit periods of the difference of their pin arrivals.
 
@@ -453,7 +455,7 @@ The output lanes are held low during a core reset and until the frame of the fir
 Deskew buffer depth
 ~~~~~~~~~~~~~~~~~~~
 
-The buffer has 12 entries, one per value of ``n mod 12``, because the marker period is 12. An entry must be written before it is read and must not be written again before it is read. The write comes 12 to 30 bit periods after the first bit of the frame reaches the pin (the frame itself takes 12), the read 41 to 52 bit periods after ``R``, and the next write to the same entry 144 bit periods after the first.
+The buffer has 12 entries, one per value of ``n mod 12``, because the marker period is 12. An entry must be written before it is read and must not be written again before it is read. The write comes 12 to 30 bit periods after the first bit of the frame reaches the pin (the frame itself takes 12), the read 45 to 56 bit periods after ``R``, and the next write to the same entry 144 bit periods after the first.
 
 .. list-table::
    :header-rows: 1
@@ -466,20 +468,20 @@ The buffer has 12 entries, one per value of ``n mod 12``, because the marker per
    * - Latest accepted
      - +11
      - 23 to 41
-     - 29
-     - 0 before the read
+     - 33
+     - 4 before the read
    * - Four crossings early, worst bit phase
      - -59
      - -47 to -29
-     - 99
-     - 45 before the overwrite
+     - 103
+     - 41 before the overwrite
    * - Earliest accepted
      - -72
      - -60 to -42
-     - 112
-     - 32 before the overwrite
+     - 116
+     - 28 before the overwrite
 
-The longest hold is 112 bit periods, during which nine more words are written, so at most 10 entries are in use at once and two are spare.
+The longest hold is 116 bit periods, during which nine more words are written, so at most 10 entries are in use at once and two are spare. The 4 bit periods before the read are the core cycle of margin for a late right edge clock, and the deskew buffer model in simulation counts every read that follows its write by less than one core cycle.
 
 Latency budget
 --------------
@@ -492,7 +494,7 @@ Candidates leave 288 bit periods (72 core cycles, 24 crossings) after the first 
    * - Stage
      - Core cycles
    * - Pin to the deskew read, plus the shift of ``R mod 4`` bits
-     - 11 to 13, with ``R``
+     - 12 to 14, with ``R``
    * - Deskew read registers
      - 2
    * - Router across the die
@@ -520,15 +522,15 @@ Candidates leave 288 bit periods (72 core cycles, 24 crossings) after the first 
    * - Phase delay in the serializer
      - 1 to 3, with ``R``
    * - Pad
-     - 11
+     - 10
    * - Total
      - 72
 
-The first row and the phase delay always add up to 14 cycles, which cover the 30 bit periods of the receiver and the deskew buffer with its guard crossing. The twelve fixed rows add up to 47 cycles. With the pad, 14 + 47 + 11 = 72. The receiver's own delay does not enter the total, because the read point is fixed by ``R`` alone. The RTL can move cycles between the fixed stages and the pad, provided the fixed rows and the pad add up to 58 cycles. The gather, scatter and collect rows are two registers each between units that lie far apart on the die, so their placement matters less.
+The first row and the phase delay always add up to 15 cycles, which cover the 30 bit periods of the receiver, the core cycle of margin and the deskew buffer with its guard crossing. The twelve fixed rows add up to 47 cycles. With the pad, 15 + 47 + 10 = 72. The receiver's own delay does not enter the total, because the read point is fixed by ``R`` alone. The RTL can move cycles between the fixed stages and the pad, provided the fixed rows and the pad add up to 57 cycles. The gather, scatter and collect rows are two registers each between units that lie far apart on the die, so their placement matters less.
 
-Of the 11 cycles of pad, 9 are kept for the inner-station coincidence of the later field image. It checks the 16 wire tracks before the sort, because a lost threshold changes the ranking, so its cycles are taken from the pad and placed in front of the sort. The other 2 cycles are margin for closure. A build whose pad is shorter than 9 cycles stops at elaboration.
+Of the 10 cycles of pad, 9 are kept for the inner-station coincidence of the later field image. It checks the 16 wire tracks before the sort, because a lost threshold changes the ranking, so its cycles are taken from the pad and placed in front of the sort. The last cycle is margin for closure. A build whose pad is shorter than 9 cycles stops at elaboration. The serializer derives the pad from the largest ``read_lag`` that the lanes give (``READ_LAG_MAX``, 56 + 8 = 64 bit periods) and the length of the middle pipeline.
 
-The read happens at count ``c``, ``D = c - R`` bit periods after ``R`` (41 to 52, adding 144 when ``c`` has wrapped). Both ``c`` and ``R - (R mod 4)`` are multiples of 4, so ``D + (R mod 4)`` is a whole number of core cycles, from 11 to 13. The serializer waits ``V = 14 - (D + (R mod 4)) / 4`` cycles (1 to 3), then the pad, and starts the frame ``R mod 4`` bits into its cycle. The total is ``D + (R mod 4) + 4 V + 4 x 58 = 56 + 232 = 288`` bit periods for every ``R`` from 0 to 143.
+The read happens at count ``c``, ``D = c - R`` bit periods after ``R`` (45 to 56, adding 144 when ``c`` has wrapped). Both ``c`` and ``R - (R mod 4)`` are multiples of 4, so ``D + (R mod 4)`` is a whole number of core cycles, from 12 to 14. The serializer waits ``V = 15 - (D + (R mod 4)) / 4`` cycles (1 to 3), then the pad, and starts the frame ``R mod 4`` bits into its cycle. The total is ``D + (R mod 4) + 4 V + 4 x 57 = 60 + 228 = 288`` bit periods for every ``R`` from 0 to 143.
 
 .. list-table::
    :header-rows: 1
@@ -543,40 +545,40 @@ The read happens at count ``c``, ``D = c - R`` bit periods after ``R`` (41 to 52
      - 0
      - 48
      - 48
-     - 2
-     - 48 + 0 + 8 + 232 = 288
+     - 3
+     - 48 + 0 + 12 + 228 = 288
    * - 9
      - 1
      - 60
      - 51
-     - 1
-     - 51 + 1 + 4 + 232 = 288
+     - 2
+     - 51 + 1 + 8 + 228 = 288
    * - 10
      - 2
      - 60
      - 50
-     - 1
-     - 50 + 2 + 4 + 232 = 288
+     - 2
+     - 50 + 2 + 8 + 228 = 288
    * - 71
      - 3
      - 120
      - 49
-     - 1
-     - 49 + 3 + 4 + 232 = 288
+     - 2
+     - 49 + 3 + 8 + 228 = 288
    * - 100
      - 0
-     - 0
-     - 44
-     - 3
-     - 44 + 0 + 12 + 232 = 288
+     - 12
+     - 56
+     - 1
+     - 56 + 0 + 4 + 228 = 288
    * - 143
      - 3
      - 48
      - 49
-     - 1
-     - 49 + 3 + 4 + 232 = 288
+     - 2
+     - 49 + 3 + 8 + 228 = 288
 
-``V`` depends only on ``R mod 12``. It is 2 for 0 to 3, 3 for 4 to 7 and 1 for 8 to 11.
+``V`` depends only on ``R mod 12``. It is 3 for 0 to 3, 1 for 4 to 7 and 2 for 8 to 11.
 
 Readout record
 --------------
@@ -799,7 +801,7 @@ Return from holdover
 When the return condition holds, the board recovers in this order.
 
 1. The core and left edge clocks switch back glitch-free, and the CLKDIVF phase and the crossing strobe are set from the crossing clock.
-2. Every lane, the command lane included, is retrained, because the restart of CLKDIVF can move the word boundary.
+2. Every lane, the command and reserved lanes included, is retrained, because the restart of CLKDIVF can move the word boundary. The retrain starts with the preset of step 3, which reaches the lanes about 8 core cycles after the clocks switch.
 3. The alignment count is preset as described below, and only then is the deskew of the hit lanes set.
 4. From the first crossing boundary after the preset, crossings leave the deskew buffers without the clock-lost bit. Each hit lane adds its hits once it is unmasked, and lanes still in training read as zero and set the any-lane-masked bit. The output marker comes from the crossing index of the aligned hit lanes.
 5. The crossing counter stays marked unsynchronized (``STATUS`` bit 2 reads 0 and event flag 2 is set) until the next crossing-counter reset. Nothing else waits for that reset.

@@ -101,10 +101,10 @@ module sl_lane_rx #(
   // side of the die and sets the longest paths of the offset checks.
   (* keep *)
   always_ff @(posedge word_clock)
-    if (reset || beat == 2'd2)
+    if (reset)
       beat <= 2'd0;
     else
-      beat <= beat + 2'd1;
+      beat <= beat == 2'd2 ? 2'd0 : beat + 2'd1;
 
   assign crossing_end = beat == 2'd2;
 
@@ -142,7 +142,8 @@ module sl_lane_rx #(
   // Track parity and the marker sequence of every offset over the window.
   // The state of offset 4 q + r sits at address q of a small LUT RAM per bit position r, so four
   // checkers serve the twelve offsets. Each entry also keeps whether its marker slot comes up at the
-  // next visit, one crossing later, so the check needs no slot comparison.
+  // next visit, one crossing later, so the check needs no slot comparison. The window flags are set with
+  // the window count, so that no compare of the count sits in front of the checks.
   logic       first;
   logic       second_half;
   logic       last;
@@ -153,9 +154,13 @@ module sl_lane_rx #(
   logic       passing_first;
   logic       any_passing;
 
-  assign first = window_count == 5'd0;
-  assign second_half = window_count >= 5'd12;
-  assign last = window_count == 5'(WINDOW - 1);
+  // Register the state address one cycle ahead, so that no select sits between a register and the read
+  // In CHECK the next address is the next beat. DECIDE starts after the last beat of a crossing, where the
+  // next beat is 0 as well, and then steps through the offsets one per cycle.
+  logic [1:0] check_address;
+
+  always_ff @(posedge word_clock)
+    check_address <= deciding ? 2'((decide_step + 4'd1) >> 2) : beat == 2'd2 ? 2'd0 : beat + 2'd1;
 
   for (genvar r = 0; r < 4; r++) begin : offset_check
     (* ram_style = "distributed" *)
@@ -171,7 +176,7 @@ module sl_lane_rx #(
 
     // A first marker in the second half means that the first 12 frames had none
     always_comb begin
-      state_now = offset_state[deciding ? decide_step[3:2] : beat];
+      state_now = offset_state[check_address];
       {seen, failed, on_slot, marker_slot} = state_now;
       if (first) begin
         seen = 1'b0;
@@ -228,6 +233,20 @@ module sl_lane_rx #(
       best_length_next = run_length_next;
     end
     centre = 5'(2 * int'(best_start) + int'(best_length) - 1);
+  end
+
+  // Register the next delay targets and the sweep decision
+  // The best run changes in DECIDE step 2 and the targets are taken in step 4, so they are current there.
+  logic [6:0] next_target;
+  logic [6:0] centre_target;
+  logic       sweep_last;
+  logic       eye_empty;
+
+  always_ff @(posedge word_clock) begin
+    next_target <= {position + 4'd1, 3'b000};
+    centre_target <= {centre, 2'b00};
+    sweep_last <= position == 4'(POSITIONS - 1);
+    eye_empty <= best_length == 5'd0;
   end
 
   // Register the run update, which is taken one DECIDE step later
@@ -304,8 +323,9 @@ module sl_lane_rx #(
   end
 
   // Register the restart in every receiver
-  // The keep on the block stops opt_merge from folding the copies of all receivers into one register,
-  // so the shared reset and retrain nets each drive one flip-flop per receiver.
+  // The training state leaves a reset one cycle after the reset input, because the reset and retrain
+  // nets then drive one flip-flop per receiver instead of the logic of every training register. The
+  // keep on the block stops opt_merge from folding the copies of all receivers into one register.
   logic restart;
   logic restart_clear;
 
@@ -352,6 +372,9 @@ module sl_lane_rx #(
             settle_count <= settle_count + 2'd1;
             if (settle_count == 2'(SETTLE - 1)) begin
               window_count <= '0;
+              first <= 1'b1;
+              second_half <= 1'b0;
+              last <= 1'b0;
               state <= CHECK;
             end
           end
@@ -359,6 +382,9 @@ module sl_lane_rx #(
         CHECK:
           if (crossing_end) begin
             window_count <= window_count + 5'd1;
+            first <= 1'b0;
+            second_half <= window_count >= 5'd11;
+            last <= window_count == 5'(WINDOW - 2);
             if (window_count == 5'(WINDOW - 1)) begin
               decide_step <= '0;
               pass_count <= '0;
@@ -400,22 +426,24 @@ module sl_lane_rx #(
             run_length <= run_length_held;
             best_start <= best_start_held;
             best_length <= best_length_held;
-          end else begin
+          end else if (decide_step == 4'd3)
+            decide_step <= 4'd4;
+          else begin
             settle_count <= '0;
             deciding <= 1'b0;
-            if (position != 4'(POSITIONS - 1)) begin
+            if (!sweep_last) begin
               position <= position + 4'd1;
               direction <= 1'b0;
-              target <= {position + 4'd1, 3'b000};
+              target <= next_target;
               step_wait <= 1'b1;
               state <= STEP;
-            end else if (best_length == 5'd0)
+            end else if (eye_empty)
               state <= LOAD;
             else begin
               // Walk back down to the centre of the longest run
               aligning <= 1'b1;
               direction <= 1'b1;
-              target <= {centre, 2'b00};
+              target <= centre_target;
               step_wait <= 1'b1;
               state <= STEP;
             end
@@ -494,24 +522,30 @@ module sl_lane_rx #(
   assign eye_length = best_length;
 
   // Write out one word per crossing, zero when the frame fails
-  always_ff @(posedge word_clock) begin
-    word_valid <= evaluate && !reset;
+  always_ff @(posedge word_clock)
+    if (reset)
+      word_valid <= 1'b0;
+    else
+      word_valid <= evaluate;
+
+  always_ff @(posedge word_clock)
     if (evaluate) begin
       word_up <= state == UP;
       word_error <= state == UP && frame_bad;
       word_hits <= state == UP && !frame_bad ? history[4'(bit_offset) +: 10] : 10'd0;
       word_index <= index_now;
     end
-  end
 
   // Note where each good marker frame starts
+  // The arrival is read only after its toggle has changed, so the toggle alone is reset
   always_ff @(posedge word_clock)
-    if (reset) begin
-      arrival <= '0;
-      arrival_toggle <= 1'b0;
-    end else if (evaluate && state == UP && !frame_bad && index == 4'd0) begin
+    if (evaluate && state == UP && !frame_bad && index == 4'd0)
       arrival <= {count, bit_offset};
+
+  always_ff @(posedge word_clock)
+    if (reset)
+      arrival_toggle <= 1'b0;
+    else if (evaluate && state == UP && !frame_bad && index == 4'd0)
       arrival_toggle <= !arrival_toggle;
-    end
 
 endmodule

@@ -10,7 +10,8 @@ module sl_lane_side #(
   parameter int GEARING_LATENCY_BITS = 4
 ) (
   input  logic                    core_clock,
-  input  logic                    core_reset,
+  // this side's own branch of the core reset
+  input  logic                    reset,
   input  logic                    edge_clock,
   input  logic [LANES-1:0]        hit_lane,
   input  logic                    command_lane,
@@ -73,8 +74,6 @@ module sl_lane_side #(
   localparam int SCAN_STAGES = 11;
 
   // Take the centre's signals
-  // The side runs on its own copy of the core reset, one cycle behind the centre.
-  logic             side_reset;
   logic [5:0]       count;
   logic             side_retrain;
   logic [LANES-1:0] side_force_mask;
@@ -94,12 +93,8 @@ module sl_lane_side #(
   // opt_merge would fold each pair into one register feeding both sides, which is the path across the
   // die that the sides exist to avoid. tests/unit/lanes/side_paths.py checks the netlist for such paths.
   (* keep *)
-  always_ff @(posedge core_clock)
-    side_reset <= core_reset;
-
-  (* keep *)
   always_ff @(posedge core_clock) begin
-    count <= side_reset ? '0 : count_next;
+    count <= count_next;
     side_retrain <= retrain;
     side_force_mask <= force_mask;
     side_reference <= reference;
@@ -188,7 +183,7 @@ module sl_lane_side #(
       .pin            (pin),
       .edge_clock     (edge_clock),
       .word_clock     (core_clock),
-      .reset          (side_reset),
+      .reset          (reset),
       .retrain        (side_retrain),
       .count          (count),
       .word_valid     (word_valid),
@@ -219,7 +214,11 @@ module sl_lane_side #(
 
     // Accept a lane on the second scan that finds the same arrival
     always_ff @(posedge core_clock)
-      if (side_reset || side_clear_measured || !aligned_core) begin
+      if (reset) begin
+        captured <= 1'b0;
+        known[k] <= 1'b0;
+        checked <= 1'b0;
+      end else if (side_clear_measured || !aligned_core) begin
         captured <= 1'b0;
         known[k] <= 1'b0;
         checked <= 1'b0;
@@ -256,7 +255,9 @@ module sl_lane_side #(
 
     if (k < LANES) begin : hit
       always_ff @(posedge core_clock)
-        if (side_reset || side_clear_measured || !aligned_core)
+        if (reset)
+          late[k] <= 1'b0;
+        else if (side_clear_measured || !aligned_core)
           late[k] <= 1'b0;
         else if (write)
           late[k] <= write_late;
@@ -346,13 +347,18 @@ module sl_lane_side #(
   scan_entry_t               command_entry;
   scan_entry_t               picked;
 
-  assign scan_next = side_reset || scan == 5'(SCAN_PERIOD - 1) ? 5'd0 : scan + 5'd1;
+  assign scan_next = scan == 5'(SCAN_PERIOD - 1) ? 5'd0 : scan + 5'd1;
 
   (* keep *)
-  always_ff @(posedge core_clock) begin
-    scan <= scan_next;
+  always_ff @(posedge core_clock)
+    if (reset)
+      scan <= '0;
+    else
+      scan <= scan_next;
+
+  (* keep *)
+  always_ff @(posedge core_clock)
     scan_lane <= {scan_lane[SCAN_STAGES-1:1], scan};
-  end
 
   // Give every select stage its own copy of the scan count
   // Each copy sits in a block with keep, because opt_merge folds equal registers back into the
@@ -361,7 +367,10 @@ module sl_lane_side #(
   for (genvar g = 0; g < GROUPS; g++) begin : group_copy
     (* keep *)
     always_ff @(posedge core_clock)
-      group_scan[g] <= scan_next[1:0];
+      if (reset)
+        group_scan[g] <= '0;
+      else
+        group_scan[g] <= scan_next[1:0];
   end
 
   (* keep *)
@@ -489,16 +498,25 @@ module sl_lane_side #(
     write_take <= scan_lane[SCAN_STAGES-1] < 5'(LANES) && measured[scan_lane[SCAN_STAGES-1][3:0]];
     write_captured <= captured_step[10];
     write_odd <= scan_lane[SCAN_STAGES-1][0];
-    write_valid <= scan_lane[SCAN_STAGES-1] < 5'(ENTRIES) && !side_reset;
-    write_end <= scan_lane[SCAN_STAGES-1] == 5'(SCAN_PERIOD - 1) && !side_reset;
-    for (int k = 0; k < ENTRIES; k++)
-      write_select[k] <= scan_lane[SCAN_STAGES-1] == 5'(k) && !side_reset;
   end
+
+  (* keep *)
+  always_ff @(posedge core_clock)
+    if (reset) begin
+      write_valid <= 1'b0;
+      write_end <= 1'b0;
+      write_select <= '0;
+    end else begin
+      write_valid <= scan_lane[SCAN_STAGES-1] < 5'(ENTRIES);
+      write_end <= scan_lane[SCAN_STAGES-1] == 5'(SCAN_PERIOD - 1);
+      for (int k = 0; k < ENTRIES; k++)
+        write_select[k] <= scan_lane[SCAN_STAGES-1] == 5'(k);
+    end
 
   // Hold off the writes until the scans in flight have compared with the new R
   (* keep *)
   always_ff @(posedge core_clock)
-    if (side_reset)
+    if (reset)
       reference_settle <= '0;
     else if (side_reference_set)
       reference_settle <= 2'd3;
@@ -553,7 +571,7 @@ module sl_lane_side #(
 
   (* keep *)
   always_ff @(posedge core_clock)
-    if (side_reset) begin
+    if (reset) begin
       find_armed <= 1'b0;
       finding <= 1'b0;
       check_armed <= 1'b0;
@@ -618,17 +636,18 @@ module sl_lane_side #(
   logic       pick_command;
   logic [8:0] pick_raw;
 
+  // Drop a write in the cycle of a clear, which still carries an arrival from before it
   (* keep *)
   always_ff @(posedge core_clock) begin
     scan_closing <= write_end;
-    pick_hit <= |write_scanned && record_valid_step;
+    pick_hit <= |write_scanned && record_valid_step && !side_clear_measured;
     pick_hit_command <= command_step;
     pick_hit_raw <= 9'(record_step) - 9'(write_arrival);
   end
 
   (* keep *)
   always_ff @(posedge core_clock)
-    if (side_reset) begin
+    if (reset) begin
       scan_end <= 1'b0;
       pick_valid <= 1'b0;
       pick_command <= 1'b0;
@@ -654,13 +673,18 @@ module sl_lane_side #(
   logic [LANES-1:0] error_seen;
 
   (* keep *)
-  always_ff @(posedge core_clock) begin
+  always_ff @(posedge core_clock)
     accepted_core <= accepted;
-    read_valid <= read_strobe && !side_reset;
-  end
+
+  (* keep *)
+  always_ff @(posedge core_clock)
+    if (reset)
+      read_valid <= 1'b0;
+    else
+      read_valid <= read_strobe;
 
   always_ff @(posedge core_clock)
-    if (side_reset)
+    if (reset)
       lane_mask <= '1;
     else if (read_valid)
       for (int k = 0; k < LANES; k++) begin
@@ -672,7 +696,7 @@ module sl_lane_side #(
 
   // Count frame errors one cycle after the read
   always_ff @(posedge core_clock)
-    if (side_reset) begin
+    if (reset) begin
       error_seen <= '0;
       lane_errors <= '0;
     end else

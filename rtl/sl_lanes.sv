@@ -65,9 +65,39 @@ module sl_lanes #(
 
   localparam int SIDE_LANES  = 16;
   // Bit periods from the reference pin arrival to the earliest safe read, see the read point below
-  localparam int READ_OFFSET = 37 + GEARING_LATENCY_BITS;
+  localparam int READ_OFFSET = 41 + GEARING_LATENCY_BITS;
   localparam int READ_STAGES = 2;
   localparam int HOLD_CYCLES = 16;
+
+  // Reset branches for the left lanes, the right lanes, and the centre with the command and reserved lanes
+  logic left_reset;
+  logic right_reset;
+  logic centre_reset;
+
+  sl_reset_tree #(.STAGES(1)) left_reset_tree (
+    .clk       (core_clock),
+    .reset_in  (core_reset),
+    .reset_out (left_reset)
+  );
+
+  sl_reset_tree #(.STAGES(1)) right_reset_tree (
+    .clk       (core_clock),
+    .reset_in  (core_reset),
+    .reset_out (right_reset)
+  );
+
+  sl_reset_tree #(.STAGES(1)) centre_reset_tree (
+    .clk       (core_clock),
+    .reset_in  (core_reset),
+    .reset_out (centre_reset)
+  );
+
+  // Retrain every lane after a preset
+  // A preset follows every core reset and every switch of the core clock, and the restart of CLKDIVF
+  // in a switch can move the word boundary of every lane.
+  logic lanes_retrain;
+
+  assign lanes_retrain = retrain || preset;
 
   // Alignment count as a crossing (0 to 11) and a cycle within it (0 to 2)
   logic [3:0] count_crossing;
@@ -123,7 +153,7 @@ module sl_lanes #(
                                   count_cycle == 2'd2 ? 2'd0 : count_cycle + 2'd1}];
 
   always_ff @(posedge core_clock)
-    if (core_reset) begin
+    if (centre_reset) begin
       count_crossing <= '0;
       count_cycle <= '0;
       read_strobe <= 1'b1;
@@ -136,7 +166,8 @@ module sl_lanes #(
   // Read point
   // Crossing j of the reference lane reaches the pin at R + 12 j. A receiver writes a crossing into its
   // buffer at most 26 + GEARING_LATENCY_BITS bit periods after its own pin arrival, so a lane with
-  // d = +11 has written it by R + 12 j + READ_OFFSET. The buffers are read at the first crossing
+  // d = +11 has written it by R + 12 j + READ_OFFSET - 4. The spare core cycle covers a right lane
+  // whose edge clock arrives late inside the gearing window. The buffers are read at the first crossing
   // boundary from there, and the data are taken one core cycle later. The boundary is found by
   // counting up in crossings whenever R changes.
   logic [7:0] reference;
@@ -153,16 +184,18 @@ module sl_lanes #(
   always_ff @(posedge core_clock)
     reference_target <= 9'(reference) + 9'(READ_OFFSET);
 
+  // Start from the values for R = 0 in a reset, so that read_lag is always in its range
   always_ff @(posedge core_clock)
-    if (core_reset || reference != reference_seen) begin
+    if (centre_reset) begin
       reference_seen <= reference;
       boundary_bits <= '0;
       boundary <= '0;
-      // Start from the values for R = 0, so that read_lag is always in its range
-      if (core_reset) begin
-        read_crossing <= 4'(FIRST_BOUNDARY);
-        read_lag <= 7'(12 * FIRST_BOUNDARY + 4 * READ_STAGES);
-      end
+      read_crossing <= 4'(FIRST_BOUNDARY);
+      read_lag <= 7'(12 * FIRST_BOUNDARY + 4 * READ_STAGES);
+    end else if (reference != reference_seen) begin
+      reference_seen <= reference;
+      boundary_bits <= '0;
+      boundary <= '0;
     end else if (boundary_bits < reference_target) begin
       boundary_bits <= boundary_bits + 9'd12;
       boundary <= boundary + 5'd1;
@@ -181,7 +214,7 @@ module sl_lanes #(
                                                         : crossing_after + 4'd12 - read_crossing;
 
   always_ff @(posedge core_clock)
-    if (core_reset)
+    if (centre_reset)
       read_address <= '0;
     else if (count_cycle == 2'd2)
       read_address <= address_next;
@@ -234,13 +267,13 @@ module sl_lanes #(
       .GEARING_LATENCY_BITS (GEARING_LATENCY_BITS)
     ) lanes (
       .core_clock            (core_clock),
-      .core_reset            (core_reset),
+      .reset                 (s == 0 ? left_reset : right_reset),
       .edge_clock            (s == 0 ? left_edge_clock : right_edge_clock),
       .hit_lane              (hit_lane[SIDE_LANES*s +: SIDE_LANES]),
       .command_lane          (s == 0 ? command_lane : 1'b0),
       .phase                 (s == 0 ? 5'd0 : right_phase),
       .count_next            (count_ahead),
-      .retrain               (retrain),
+      .retrain               (lanes_retrain),
       .force_mask            (force_mask[SIDE_LANES*s +: SIDE_LANES]),
       .reference             (reference),
       .reference_ok          (reference_ok),
@@ -309,7 +342,7 @@ module sl_lanes #(
   logic command_failed;
 
   always_ff @(posedge core_clock)
-    if (core_reset) begin
+    if (centre_reset) begin
       command_strobe <= 1'b0;
       command_valid <= 1'b0;
       command_failed <= 1'b0;
@@ -325,6 +358,22 @@ module sl_lanes #(
     end
 
   // Reserved lanes, counted only
+  // Drop frames from a preset until the retrained receivers have left their old alignment.
+  localparam int HELD_CYCLES = 24;
+
+  logic [2:0] preset_quiet;
+  logic       preset_recent;
+
+  always_ff @(posedge core_clock)
+    if (centre_reset)
+      preset_quiet <= '0;
+    else if (preset)
+      preset_quiet <= 3'd7;
+    else if (preset_quiet != '0)
+      preset_quiet <= preset_quiet - 3'd1;
+
+  assign preset_recent = preset || preset_quiet != '0;
+
   for (genvar r = 0; r < 2; r++) begin : reserved
     logic       word_valid;
     logic [9:0] word_hits;
@@ -347,8 +396,8 @@ module sl_lanes #(
       .pin            (reserved_lane[r]),
       .edge_clock     (r == 0 ? left_edge_clock : right_edge_clock),
       .word_clock     (core_clock),
-      .reset          (core_reset),
-      .retrain        (retrain),
+      .reset          (centre_reset),
+      .retrain        (lanes_retrain),
       .count          (6'd0),
       .word_valid     (word_valid),
       .word_index     (word_index),
@@ -363,16 +412,28 @@ module sl_lanes #(
       .delay_taps     (delay_taps)
     );
 
-    // Count each good frame with a hit
-    logic activity;
+    // Count each good frame with a hit once no preset has followed it for HELD_CYCLES
+    // Between a switch of the core clock and its preset the receiver still cuts frames at the old word
+    // boundary, and such a frame of an idle lane passes parity with one hit bit set. The preset comes
+    // about 8 cycles after the switch, so the frames held then are dropped.
+    logic                   activity;
+    logic [HELD_CYCLES-1:0] held;
 
     always_ff @(posedge core_clock)
       activity <= word_valid && word_up && !word_error && word_hits != 10'd0;
 
     always_ff @(posedge core_clock)
-      if (core_reset)
+      if (centre_reset)
+        held <= '0;
+      else if (preset_recent)
+        held <= '0;
+      else
+        held <= {held[HELD_CYCLES-2:0], activity};
+
+    always_ff @(posedge core_clock)
+      if (centre_reset)
         reserved_activity[r] <= '0;
-      else if (activity && reserved_activity[r] != 16'hFFFF)
+      else if (held[HELD_CYCLES-1] && reserved_activity[r] != 16'hFFFF)
         reserved_activity[r] <= reserved_activity[r] + 16'd1;
   end
 
@@ -398,7 +459,7 @@ module sl_lanes #(
   assign right_later = (side_order >= 9'sd1 && side_order <= 9'sd71) || side_order <= -9'sd73;
 
   always_ff @(posedge core_clock)
-    if (core_reset) begin
+    if (centre_reset) begin
       finding <= 1'b0;
       checking <= 1'b0;
       measure_start <= 1'b0;
@@ -436,13 +497,17 @@ module sl_lanes #(
     end
 
   // Set R and have the sides record every arrival with it
-  always_ff @(posedge core_clock) begin
-    reference_set <= !core_reset && (reference_write || measure_commit);
+  always_ff @(posedge core_clock)
+    if (centre_reset)
+      reference_set <= 1'b0;
+    else
+      reference_set <= reference_write || measure_commit;
+
+  always_ff @(posedge core_clock)
     if (reference_write || measure_commit) begin
       reference_held <= reference_write ? reference_write_value : chosen;
       reference_held_ok <= reference_write ? reference_write_valid : 1'b1;
     end
-  end
 
   assign reference = reference_held;
   assign reference_ok = reference_held_ok;
@@ -464,16 +529,20 @@ module sl_lanes #(
 
   // Add the shift to the crossing a cycle ahead. In cycle 1 of a crossing the count kept its crossing
   // through the cycle before, so the registered sum is current when the shift has been ready that long.
-  always_ff @(posedge core_clock) begin
+  always_ff @(posedge core_clock)
     preset_crossing <= count_crossing + preset_shift >= 5'd12 ? count_crossing + preset_shift - 4'd12
                                                               : count_crossing + preset_shift;
-    preset_ready <= preset_apply && !core_reset;
-  end
+
+  always_ff @(posedge core_clock)
+    if (centre_reset)
+      preset_ready <= 1'b0;
+    else
+      preset_ready <= preset_apply;
 
   assign preset_commit = preset_apply && preset_ready && count_cycle == 2'd1;
 
   always_ff @(posedge core_clock)
-    if (core_reset) begin
+    if (centre_reset) begin
       preset_pending <= 1'b1;
       preset_loading <= 1'b0;
       preset_dividing <= 1'b0;
@@ -528,16 +597,20 @@ module sl_lanes #(
   logic read_bank;
   logic [3:0] read_index;
 
-  always_ff @(posedge core_clock) begin
-    read_valid <= read_strobe && !core_reset;
+  always_ff @(posedge core_clock)
+    if (centre_reset)
+      read_valid <= 1'b0;
+    else
+      read_valid <= read_strobe;
+
+  always_ff @(posedge core_clock)
     if (read_strobe) begin
       read_bank <= bank;
       read_index <= read_address;
     end
-  end
 
   always_ff @(posedge core_clock)
-    if (core_reset)
+    if (centre_reset)
       out_strobe <= 1'b0;
     else begin
       out_strobe <= read_valid;

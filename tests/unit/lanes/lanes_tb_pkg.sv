@@ -14,8 +14,9 @@ package lanes_tb_pkg;
   localparam int MODE_COMMAND  = 2;
   localparam int MODE_QUIET    = 3;
 
-  // mirror of the read point in sl_lanes
-  localparam int READ_OFFSET = 41;
+  // mirror of the read point in sl_lanes, and the largest read_lag it gives
+  localparam int READ_OFFSET  = 45;
+  localparam int READ_LAG_MAX = READ_OFFSET + 11 + 8;
 
   function automatic int read_lag_of(int reference);
     return 12 * ((reference + READ_OFFSET + 11) / 12) - reference + 8;

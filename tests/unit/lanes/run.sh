@@ -8,14 +8,27 @@ out=${LANES_OUT:-build/lanes}
 mkdir -p $out/logs
 here=tests/unit/lanes
 seeds=${SEEDS:-"1 2"}
-verilate="verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Itests/unit"
-lanes_rtl="rtl/sl_lane_rx.sv rtl/sl_deskew.sv rtl/sl_lane_side.sv rtl/sl_lanes.sv rtl/sl_output_serializer.sv"
+# JOBS runs at once, each with a limit of BENCH_TIMEOUT seconds, and a run that times out fails
+jobs=${JOBS:-4}
+limit=${BENCH_TIMEOUT:-5400}
+verilate="verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style -Itests/unit"
+
+# Wait until fewer than JOBS background jobs run
+throttle() {
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+}
+
+lanes_rtl="rtl/sl_reset_tree.sv rtl/sl_lane_rx.sv rtl/sl_deskew.sv rtl/sl_lane_side.sv rtl/sl_lanes.sv rtl/sl_output_serializer.sv"
 
 echo "lanes: building testbenches in $out"
 $verilate --top-module tb_lane_rx -Mdir $out/lane_rx -o tb \
   $here/lanes_tb_pkg.sv sim/ecp5_io.sv rtl/sl_lane_rx.sv $here/tb_lane_rx.sv > $out/logs/build_lane_rx.log 2>&1 &
+throttle
 $verilate --top-module tb_lane_rx -Mdir $out/lane_rx_no_rule -o tb -DNO_EARLIER_RULE \
   $here/lanes_tb_pkg.sv sim/ecp5_io.sv rtl/sl_lane_rx.sv $here/tb_lane_rx.sv > $out/logs/build_lane_rx_no_rule.log 2>&1 &
+throttle
 $verilate --top-module tb_lanes -Mdir $out/lanes -o tb \
   $here/lanes_tb_pkg.sv sim/ecp5_io.sv $lanes_rtl $here/tb_lanes.sv > $out/logs/build_lanes.log 2>&1 &
 
@@ -33,22 +46,39 @@ build_planted() {
 }
 
 # A copy of the side that presets from the command lane only, which the fallback case must catch
+throttle
 build_planted command_only sl_lane_side.sv \
   "s/record_valid_step <= record_valid_table\[scan_lane\[SCAN_STAGES-1\]\];/record_valid_step <= record_valid_table[scan_lane[SCAN_STAGES-1]] \&\& WITH_COMMAND \&\& scan_lane[SCAN_STAGES-1] == 5'(COMMAND);/" &
 # A copy of the side that passes every check of the measure, which the spread case must catch
+throttle
 build_planted no_check sl_lane_side.sv 's/check_ok <= all_precede;/check_ok <= 1'"'"'b1;/' &
 # A copy of the block that counts every discarded command frame twice, which the commands case must catch
+throttle
 build_planted count_twice sl_lanes.sv "s/command_errors <= command_errors + 16'd1;/command_errors <= command_errors + 16'd2;/" &
+# Copies of the block that leave the retrain to the error check, or count the reserved frames at once,
+# which the return case must catch
+throttle
+build_planted no_return_retrain sl_lanes.sv "s/assign lanes_retrain = retrain || preset;/assign lanes_retrain = retrain;/" &
+throttle
+build_planted no_hold_back sl_lanes.sv "s/else if (preset_recent)/else if (1'b0)/" &
+# A copy of the side that takes a preset pick from the write in the cycle of a clear, which the return case
+# must catch with seed 2
+throttle
+build_planted stale_pick sl_lane_side.sv \
+  "s/pick_hit <= |write_scanned && record_valid_step && !side_clear_measured;/pick_hit <= |write_scanned \&\& record_valid_step;/" &
 
+throttle
 $verilate --top-module tb_output_serializer -Mdir $out/serializer -o tb \
   $here/lanes_tb_pkg.sv sim/ecp5_io.sv rtl/sl_output_serializer.sv $here/tb_output_serializer.sv \
   > $out/logs/build_serializer.log 2>&1 &
+throttle
 $verilate --top-module tb_output_serializer -Mdir $out/serializer_27 -o tb -DMIDDLE=27 \
   $here/lanes_tb_pkg.sv sim/ecp5_io.sv rtl/sl_output_serializer.sv $here/tb_output_serializer.sv \
   > $out/logs/build_serializer_27.log 2>&1 &
 wait
 
-for binary in lane_rx lane_rx_no_rule lanes serializer serializer_27 command_only no_check count_twice; do
+for binary in lane_rx lane_rx_no_rule lanes serializer serializer_27 command_only no_check count_twice \
+              no_return_retrain no_hold_back stale_pick; do
   if [ ! -x $out/$binary/tb ]; then
     echo "lanes: FAIL build of $binary, see $out/logs/build_$binary.log"
     failed=$((failed + 1))
@@ -58,7 +88,7 @@ done
 jobs_list=()
 for seed in $seeds; do
   jobs_list+=("lane_rx_seed$seed $out/lane_rx/tb +seed=$seed")
-  for scenario in skew groups late preset fallback spread commands reference; do
+  for scenario in skew groups late preset fallback spread commands reference return; do
     jobs_list+=("lanes_${scenario}_seed$seed $out/lanes/tb +seed=$seed +scenario=$scenario")
   done
 done
@@ -73,8 +103,10 @@ echo "lanes: running ${#jobs_list[@]} testbench runs"
 results=$out/logs/results.txt
 : > $results
 for job in "${jobs_list[@]}"; do
+  throttle
+  read -r name command <<< "$job"
   # shellcheck disable=SC2086
-  run_bench $job >> $results &
+  run_bench $name timeout $limit $command >> $results &
 done
 wait
 sort $results
@@ -84,7 +116,7 @@ count_results $results
 caught() {
   local name=$1 pattern=$2 success=$3 miss=$4; shift 4
   local log=$out/logs/$name.log
-  "$@" > $log 2>&1
+  timeout $limit "$@" > $log 2>&1
   if grep -q "$pattern" $log; then
     pass "$name: $success"
   else
@@ -116,9 +148,27 @@ caught lanes_commands_count_twice 'FAIL  command_errors rose by 20 for 10 discar
   "the commands case passed with every frame counted twice" \
   $out/count_twice/tb +seed=1 +scenario=commands
 
+# Without the retrain at the return the receivers stay up and the idle reserved lanes count frames
+caught lanes_return_no_retrain 'FAIL  every receiver retrained at the preset' \
+  "the return case fails without the retrain at the preset, as it must" \
+  "the return case passed without the retrain at the preset" \
+  $out/no_return_retrain/tb +seed=1 +scenario=return
+
+# Counting the reserved frames at once lets the frames cut before the preset through
+caught lanes_return_no_hold_back 'FAIL  idle reserved lanes counted [1-9]' \
+  "the return case fails when the reserved frames are counted at once, as it must" \
+  "the return case passed with the reserved frames counted at once" \
+  $out/no_hold_back/tb +seed=1 +scenario=return
+
+# A pick from before the clear of the return presets from the holdover arrivals
+caught lanes_return_stale_pick 'FAIL  after the return' \
+  "the return case fails with a pick from before the clear, as it must" \
+  "the return case passed with a pick from before the clear" \
+  $out/stale_pick/tb +seed=2 +scenario=return
+
 # Beyond the gearing window R must be off when a right lane is the reference
 log=$out/logs/lanes_reference_right_skew1990.log
-$out/lanes/tb +seed=1 +scenario=reference +right_skew=1990 > $log 2>&1
+timeout $limit $out/lanes/tb +seed=1 +scenario=reference +right_skew=1990 > $log 2>&1
 if awk '/^reference: lane [0-9]+ latest/ { lane = $3 + 0 }
         /^  FAIL  R = / { if (lane >= 16) right++ }
         END { exit !(right >= 6) }' $log; then
@@ -130,7 +180,7 @@ fi
 # Beyond the window the right lanes take their bits one edge-clock edge off and R is one bit off
 for skew in -110 1990; do
   log=$out/logs/lanes_right_skew$skew.log
-  $out/lanes/tb +seed=3 +scenario=skew +right_skew=$skew > $log 2>&1
+  timeout $limit $out/lanes/tb +seed=3 +scenario=skew +right_skew=$skew > $log 2>&1
   if grep -q 'pass  every left lane arrival within' $log && grep -q 'FAIL  every right lane arrival within' $log; then
     pass "lanes_right_skew$skew: the right lanes' arrivals are off by a bit beyond the window, as they must be"
   else

@@ -9,7 +9,7 @@ mkdir -p $out
 primitives=$(yosys-config --datdir)/lattice/cells_bb_ecp5.v
 
 echo "synth: sl_lanes alone (log $out/sl_lanes.log)"
-yosys -q -l $out/sl_lanes.log -p "read_slang -D SYNTHESIS $primitives rtl/sl_lane_rx.sv rtl/sl_lane_side.sv rtl/sl_deskew.sv \
+yosys -q -l $out/sl_lanes.log -p "read_slang -D SYNTHESIS $primitives rtl/sl_reset_tree.sv rtl/sl_lane_rx.sv rtl/sl_lane_side.sv rtl/sl_deskew.sv \
   rtl/sl_lanes.sv --top sl_lanes; synth_ecp5 -top sl_lanes -json $out/sl_lanes.json; \
   tee -q -o $out/sl_lanes_stat.txt stat"
 grep -E '^ +[0-9]+ +(LUT4|CCU2C|PFUMX|L6MUX21|TRELLIS_DPR16X4|TRELLIS_FF|IDDRX2F|DELAYF)$' $out/sl_lanes_stat.txt

@@ -185,7 +185,8 @@ module tb_lanes;
   end
 
   sl_output_serializer #(
-    .MIDDLE_CYCLES (MIDDLE)
+    .MIDDLE_CYCLES (MIDDLE),
+    .READ_LAG_MAX  (READ_LAG_MAX)
   ) serializer (
     .core_clock  (core_clock),
     .edge_clock  (left_edge_clock),
@@ -208,6 +209,21 @@ module tb_lanes;
       assign close_reads[k] = dut.side[1].lanes.lane[k - 16].hit.buffer.close_reads;
     end
   end
+
+  // receivers in UP, by pin
+  logic [PINS-1:0] receiver_up;
+
+  for (genvar k = 0; k < HIT_LANES; k++) begin : aligned
+    if (k < 16) begin : left
+      assign receiver_up[k] = dut.side[0].lanes.lane[k].aligned;
+    end else begin : right
+      assign receiver_up[k] = dut.side[1].lanes.lane[k - 16].aligned;
+    end
+  end
+
+  assign receiver_up[COMMAND] = dut.side[0].lanes.lane[16].aligned;
+  assign receiver_up[COMMAND + 1] = dut.reserved[0].aligned;
+  assign receiver_up[COMMAND + 2] = dut.reserved[1].aligned;
 
   // bit time of the alignment count
   longint edge_time = 0;
@@ -851,6 +867,65 @@ module tb_lanes;
     check_restored("masked, after a core reset", held_reference, held_arrival);
   endtask
 
+  // Switch the core clock as the clocking unit does: the lanes move against the core by shift_ps, the
+  // count slips by slip crossings, and the preset follows 8 core cycles later. Every receiver must leave
+  // UP within 4 cycles of the preset.
+  task automatic switch_core(longint shift_ps, int slip);
+    logic [PINS-1:0] stayed_up;
+    @(posedge core_clock);
+    #(CORE_PS / 2);
+    for (int k = 0; k < PINS; k++)
+      lane_delay[k] += shift_ps;
+    if (slip != 0) begin
+      slipped_crossing = 4'((int'(dut.count_crossing) + 12 - slip) % 12);
+      force dut.count_crossing = slipped_crossing;
+      #1;
+      release dut.count_crossing;
+    end
+    repeat (8) @(posedge core_clock);
+    stayed_up = receiver_up;
+    preset <= 1'b1;
+    @(posedge core_clock);
+    preset <= 1'b0;
+    repeat (4) begin
+      @(posedge core_clock);
+      stayed_up &= receiver_up;
+    end
+    check(stayed_up == '0, $sformatf("every receiver retrained at the preset (still up %h)", stayed_up));
+  endtask
+
+  // Go to holdover and back with idle reserved lanes, which must count no frame
+  task automatic scenario_return();
+    int               taken;
+    longint           shift;
+    logic [7:0]       held_reference;
+    logic [31:0][7:0] held_arrival;
+    $display("return: switch to holdover and back, with the reserved lanes idle");
+    random_skews(4);
+    lane_mode[COMMAND + 1] = MODE_QUIET;
+    lane_mode[COMMAND + 2] = MODE_QUIET;
+    start_and_measure("every lane up");
+    held_reference = reference_arrival;
+    held_arrival = lane_arrival;
+    run_checks(40, "before");
+    check(reserved_activity == '0, $sformatf("idle reserved lanes counted %0d and %0d frames", reserved_activity[0],
+                                             reserved_activity[1]));
+
+    // Move the lanes by a fraction of a crossing at the switch to holdover
+    shift = 5 * BIT_PS + longint'($urandom_range(int'(BIT_PS) - 1, 0));
+    $display("return: lanes %0d ps later on holdover", shift);
+    switch_core(shift, 0);
+    wait_up('1, BUDGET, taken);
+    check(taken >= 0, $sformatf("every lane up on holdover after %0d crossings", taken));
+
+    // Return with the count two crossings behind
+    $display("return: back to the crossing clock, count 2 crossings behind");
+    switch_core(-shift, 2);
+    check_restored("after the return", held_reference, held_arrival);
+    check(reserved_activity == '0, $sformatf("idle reserved lanes counted %0d and %0d frames across both switches",
+                                             reserved_activity[0], reserved_activity[1]));
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
@@ -883,6 +958,7 @@ module tb_lanes;
       "spread":   scenario_spread();
       "commands": scenario_commands();
       "reference": scenario_reference();
+      "return":   scenario_return();
       default:  check(1'b0, {"unknown scenario ", scenario});
     endcase
     $display("tb_lanes %s: %0d passed, %0d failed", scenario, passed, failed);

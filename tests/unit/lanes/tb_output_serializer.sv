@@ -59,7 +59,8 @@ module tb_output_serializer;
   end
 
   sl_output_serializer #(
-    .MIDDLE_CYCLES (MIDDLE_CYCLES)
+    .MIDDLE_CYCLES (MIDDLE_CYCLES),
+    .READ_LAG_MAX  (READ_LAG_MAX)
   ) dut (
     .core_clock  (core_clock),
     .edge_clock  (edge_clock),
