@@ -665,55 +665,55 @@ Decode timing of a command
 
 The command lane has the receiver of a hit lane but no deskew buffer. Its word passes one decode register on its way to the readout, and the readout starts the copy of an accept at the next crossing boundary, which comes two core cycles after the buffers of that crossing are read. With the receiver's own latency, a command frame acts on the first crossing whose deskew read comes at least 22 bit periods after the first bit of the frame reached the pin, counted in core bit time. The 22 bit periods are a property of the RTL, and the readout comparison of the top-level testbench checks them in every case with events.
 
-Crossing ``m`` of a command frame follows from the arrival ``A`` of the command lane (``COMMAND_ARRIVAL``) and the reference arrival ``R``. Take ``d = A - R`` modulo 144 in -72 to 71 and the read offset ``D = c - R`` of Deskew and reference arrival (41 to 52). For the command frame that is sent with the hit frames of crossing ``j``, crossing ``m`` is
+Crossing ``m`` of a command frame follows from the arrival ``A`` of the command lane (``COMMAND_ARRIVAL``) and the reference arrival ``R``. Take ``d = A - R`` modulo 144 in -72 to 71 and the read offset ``D = c - R`` of Deskew and reference arrival (45 to 56). For the command frame that is sent with the hit frames of crossing ``j``, crossing ``m`` is
 
 ``m = j + ceil((d + 22 - D) / 12)``
 
-so ``m - j = k`` for every ``d`` from ``12 k + D - 33`` to ``12 k + D - 22``. The same value is ``ceil((R + d + 22) / 12) - ceil((R + 41) / 12)``, which shows the two steps. At a fixed ``R``, ``m`` moves one crossing later each time ``A`` passes from 2 to 3 modulo 12, because the frame then misses the read that it used to make. At a fixed ``A``, ``m`` moves one crossing earlier each time the read count ``c`` moves to the next boundary, which happens as ``R`` passes from 7 to 8 modulo 12.
+so ``m - j = k`` for every ``d`` from ``12 k + D - 33`` to ``12 k + D - 22``. The same value is ``ceil((R + d + 22) / 12) - ceil((R + 45) / 12)``, which shows the two steps. At a fixed ``R``, ``m`` moves one crossing later each time ``A`` passes from 2 to 3 modulo 12, because the frame then misses the read that it used to make. At a fixed ``A``, ``m`` moves one crossing earlier each time the read count ``c`` moves to the next boundary, which happens as ``R`` passes from 3 to 4 modulo 12.
 
 .. list-table:: ``m - j`` by ``d``, continuing in steps of 12 up to ``d = 71``
    :header-rows: 1
 
    * - ``m - j``
-     - ``d`` with ``D = 41``
+     - ``d`` with ``D = 45``
      - ``d`` with ``D = 48``
-     - ``d`` with ``D = 52``
+     - ``d`` with ``D = 56``
    * - -8
      - none
      - -72 to -70
-     - -72 to -66
+     - -72 to -62
    * - -7
-     - -72 to -65
+     - -72 to -61
      - -69 to -58
-     - -65 to -54
+     - -61 to -50
    * - -6
-     - -64 to -53
+     - -60 to -49
      - -57 to -46
-     - -53 to -42
+     - -49 to -38
    * - -5
-     - -52 to -41
+     - -48 to -37
      - -45 to -34
-     - -41 to -30
+     - -37 to -26
    * - -4
-     - -40 to -29
+     - -36 to -25
      - -33 to -22
-     - -29 to -18
+     - -25 to -14
    * - -3
-     - -28 to -17
+     - -24 to -13
      - -21 to -10
-     - -17 to -6
+     - -13 to -2
    * - -2
-     - -16 to -5
+     - -12 to -1
      - -9 to 2
-     - -5 to 6
+     - -1 to 10
    * - -1
-     - -4 to 7
+     - 0 to 11
      - 3 to 14
-     - 7 to 18
+     - 11 to 22
    * - 0
-     - 8 to 19
+     - 12 to 23
      - 15 to 26
-     - 19 to 30
+     - 23 to 34
 
 The steps are exact in the arrivals that the board reports. An arrival is the pin time rounded to the bit grid to within 0.15 bit periods, so a command lane whose first bit reaches the pin within 0.15 bit periods of a half bit at a step can report either value after a retrain or a relock, and its ``m`` then differs by one crossing between trainings. Read ``COMMAND_ARRIVAL`` and ``REFERENCE_ARRIVAL`` after every measure and take ``m`` from them rather than from an earlier calibration.
 

@@ -614,7 +614,7 @@ module sl_top
 
   logic [4:0] pad_build;
 
-  sl_output_serializer #(.MIDDLE_CYCLES(MIDDLE_CYCLES), .PAD_RESERVED(9)) serializer (
+  sl_output_serializer #(.MIDDLE_CYCLES(MIDDLE_CYCLES), .PAD_RESERVED(9), .READ_LAG_MAX(64)) serializer (
     .core_clock,
     .edge_clock  (left_edge_clock),
     .reset       (core_reset),

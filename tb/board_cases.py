@@ -563,17 +563,16 @@ CONTROL_QUICK = {"register_access": 40000, "reference_arrival_range": 8000, "req
 CASES.update({name: globals()[name] for name in CONTROL_BOARD})
 for sequence, count in CONTROL_QUICK.items():
     CASES[sequence] = (lambda name, count: lambda context: quick(context, name, name, count))(sequence, count)
-# reserved_activity fails (see the known issues of the README), so it runs in the full list only
 for suite in ("ci", "full"):
-    SUITES[suite] += [name for name in CONTROL_BOARD if suite == "full" or name != "reserved_activity"]
+    SUITES[suite] += CONTROL_BOARD
     SUITES[suite] += list(CONTROL_QUICK)
 
 
 # accept decode, several lanes at once, oscillator limits and late right lanes
 
 def place_command_lane(result, lead=6):
-    # Put the reference lane on a whole bit where the read sits exactly 41 bit periods after R (a count of
-    # 7 modulo 12), and the command lane so that its frames lead the decode step by lead bit periods.
+    # Put the reference lane on a whole bit where the read sits exactly 45 bit periods after R (a count of
+    # 3 modulo 12), and the command lane so that its frames lead the decode step by lead bit periods.
     # Crossing m is then away from both of its steps, and a read one bit later moves it.
     offsets = result.offsets_ps
     phase = result.timing_phase_ps
@@ -681,7 +680,7 @@ OSC_SLOW_PPM = -176471
 
 def right_lanes_late(context):
     # The right lanes' edge clock sits 1,960 ps late, 20 ps inside the window of the right-lane gearing.
-    # Lane 21 is the reference at a count of 7 modulo 12, so the buffers are read exactly 41 bit periods
+    # Lane 21 is the reference at a count of 3 modulo 12, so the buffers are read exactly 45 bit periods
     # after R. Lanes 16 to 23, and lanes 0 to 7 beside them on the left, then drift to lags of 10.45 to
     # 11.29 bit periods at eight bit phases, the most that an accepted lane may lag, so that one lane of
     # each side writes its words as late as its receiver can. No read may come within a core cycle of
@@ -694,7 +693,7 @@ def right_lanes_late(context):
     result = scenario(context, "right_lanes_late", 60 + DISTURBANCE + 1200, offsets=st.random_offsets(rng, skews))
     phase = result.timing_phase_ps
     arrival = (result.offsets_ps[reference] - phase) // st.BIT_PS
-    arrival += (7 - arrival) % 12
+    arrival += (3 - arrival) % 12
     result.offsets_ps[reference] = phase + arrival * st.BIT_PS + 200
     if st.latest_lane(result.offsets_ps) != reference:
         raise RuntimeError(f"lane {reference} is not the latest lane")

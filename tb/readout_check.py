@@ -10,7 +10,7 @@ OFFSETS = range(-12, 7)
 # A command frame acts on the first crossing read from the deskew buffers at least DECODE_BITS bit periods
 # after its first bit reached the pin, and the buffers are read at least READ_AFTER_REFERENCE bit periods after R
 DECODE_BITS = 22
-READ_AFTER_REFERENCE = 41
+READ_AFTER_REFERENCE = 45
 # The board measures an arrival to 0.15 bit periods, so each one is taken this far either way
 ARRIVAL_SPREAD = 0.15
 LINK_BYTE_PS = 8000

@@ -146,7 +146,7 @@ The readout checker predicts crossing `m` of every command frame from the stimul
 | `accept_crossing` | Accepts before and after a command lane retrain (two marker errors), a soft reset from the command lane, and a loss of the crossing clock for 800 crossings with the clock and every lane back 9,130 ps later. The command lane is placed 6 bit periods past a step of the decode, so every event has one predicted crossing `m`, and a decode moved by a crossing anywhere in the case fails. |
 | `several_lanes_flips` | Lanes 0, 2, 4, 6, 9, 11, 13 and 15 and lanes 16, 18, 21, 23, 24, 26, 29 and 31 get inverted bits in the same two crossings, 4 apart. `LANE_MASK` shows all 16 and each counts at least 2 errors, all are up again within 1,000 crossings of the first error, and the frames and the hits of 4 events in that time are exact. The window of checks opens 6 crossings before the first error, because the mask applies to the crossing read at the next boundary, which for a lane 4 crossings early is 4 crossings older than the failing frame. The 16 lanes carry no hits around it, so a masked lane changes only the any-lane-masked bit and the event's lane mask. |
 | `several_lanes_quiet` | As `several_lanes_flips`, with the 16 lanes carrying no signal for 100 crossings instead |
-| `right_lanes_late` | The edge clock of the right lanes 1,960 ps late, 20 ps inside the window of Right-lane gearing in the clock and reset plan, with `right_phase` at 8. Lane 21, the reference, arrives at a count of 7 modulo 12, so the buffers are read exactly 41 bit periods after `R`. Lanes 16 to 23 and lanes 0 to 7 then drift to 10.45 to 11.29 bit periods after the reference, eight bit phases on each side at the largest lag that is still accepted. They must be up again at their new arrivals within 1,000 crossings, the frames must be exact, and no read of their buffers may come within one core cycle of the write of its entry (the counter of `sl_deskew.sv`), checked for the left and the right lanes apart. |
+| `right_lanes_late` | The edge clock of the right lanes 1,960 ps late, 20 ps inside the window of Right-lane gearing in the clock and reset plan, with `right_phase` at 8. Lane 21, the reference, arrives at a count of 3 modulo 12, so the buffers are read exactly 45 bit periods after `R`. Lanes 16 to 23 and lanes 0 to 7 then drift to 10.45 to 11.29 bit periods after the reference, eight bit phases on each side at the largest lag that is still accepted. They must be up again at their new arrivals within 1,000 crossings, the frames must be exact, and no read of their buffers may come within one core cycle of the write of its entry (the counter of `sl_deskew.sv`), checked for the left and the right lanes apart. |
 | `netlist_smoke` | The tables start empty, the words that decide 6 single muons are loaded through Ethernet and committed, and the frames and 6 events are compared. It runs on the RTL and with `--netlist` on the synthesized netlist. |
 | `force_mask_during_retrain` | Lanes 12 and 20 get bit errors and are forced masked while they retrain. Lane 20 is released while it still trains and is unmasked only once it is up, lane 12 shows in `LANE_UP` while it is still forced and is unmasked at the release. |
 | `sending_off_while_events_wait` | Sending goes off while the packets of 20 accepts 4 crossings apart still wait in the derandomizer. All 20 arrive, and the 4 accepts after it are dropped and counted. |
@@ -155,7 +155,7 @@ The readout checker predicts crossing `m` of every command frame from the stimul
 | `commit_during_lock` | Commits of bank 1, of bank 1 again and of bank 0 in one request, then a table write that waits out the new lock. Two commits in one request take no longer than one commit and two reads. |
 | `reboot_flash_transfers` | A `REBOOT` key during an erase gets the busy status and leaves nothing pending. After a key that is taken, `FLASH_BUFFER`, `FLASH_COMMAND` and a second key are busy, while `FLASH_ADDRESS` and `FLASH_STATUS` are served. The case ends before the reconfiguration. |
 
-The CI list is every case above except `phases_4` to `phases_6`, `clock_loss`, `clock_loss_phase`, `clock_loss_osc_fast`, `clock_loss_osc_slow`, `reserved_activity` (which fails) and `netlist_smoke`, with short runs. The full list runs them all except `clock_loss_short` and `netlist_smoke`, with the longer versions of the traffic cases, and starts the longest cases first.
+The CI list is every case above except `phases_4` to `phases_6`, `clock_loss`, `clock_loss_phase`, `clock_loss_osc_fast`, `clock_loss_osc_slow` and `netlist_smoke`, with short runs. The full list runs them all except `clock_loss_short` and `netlist_smoke`, with the longer versions of the traffic cases, and starts the longest cases first.
 
 ## Gate-level netlist
 
