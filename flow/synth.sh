@@ -30,4 +30,4 @@ else
   stage_done $out/synth
 fi
 
-python3 scripts/utilisation.py $out/stat.json | tee $out/utilisation.txt
+python3 scripts/utilisation.py $out/stat.json $out/sl_top.json | tee $out/utilisation.txt

@@ -121,7 +121,10 @@ module sl_output_serializer #(
     for (int j = 0; j < 3; j++) begin
       logic [23:0] stream;
       stream = {current[12*j +: 12], previous[12*j +: 12]};
-      word[j] <= reset ? 4'd0 : stream[5'd12 + {1'b0, beat, 2'b00} - {3'b000, shift} +: 4];
+      if (reset)
+        word[j] <= '0;
+      else
+        word[j] <= stream[5'd12 + {1'b0, beat, 2'b00} - {3'b000, shift} +: 4];
     end
 
   for (genvar j = 0; j < 3; j++) begin : lane

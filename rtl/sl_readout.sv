@@ -418,13 +418,18 @@ module sl_readout
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int column = 0; column < COLUMNS; column++) begin
-      column_write[column]      <= column_enable[column] && !rst;
-      column_write_data[column] <= column_data[column];
+  always_ff @(posedge clk)
+    if (rst) begin
+      column_write <= '0;
+      commit       <= 1'b0;
+    end else begin
+      column_write <= column_enable;
+      commit       <= stage2_valid && stage2_step == 4'(COPY_STEPS - 1);
     end
-    write_address <= {stage2_slot, stage2_step};
-    commit        <= stage2_valid && stage2_step == 4'(COPY_STEPS - 1) && !rst;
+
+  always_ff @(posedge clk) begin
+    column_write_data <= column_data;
+    write_address     <= {stage2_slot, stage2_step};
   end
 
   // derandomizer

@@ -8,10 +8,15 @@ module sl_reset_tree #(
   output logic reset_out
 );
 
-  // Keep every branch register, because yosys would otherwise merge the copies
-  // that drive different units and bring back one net across the die.
-  (* keep *) logic [STAGES:1] stage = '1;
+  /* verilator lint_off PROCASSINIT */
+  logic [STAGES:1] stage = '1;
+  /* verilator lint_on PROCASSINIT */
 
+  // Keep every branch register, because yosys would otherwise merge the copies
+  // that drive different units and bring back one net across the die. The keep
+  // goes on the process, since opt_merge still merges flops whose wire is kept.
+  // flow/synth.ys finds the branch outputs by the reset_branch attribute.
+  (* keep, reset_branch *)
   always_ff @(posedge clk) begin
     stage[1] <= reset_in;
     for (int i = 2; i <= STAGES; i++)

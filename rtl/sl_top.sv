@@ -144,7 +144,9 @@ module sl_top
   logic                 command_arrival_valid;
   logic [1:0][15:0]     reserved_activity;
 
-  // Preset the alignment count when the core comes out of reset or holdover
+  // Preset the alignment count when the core comes out of reset or holdover.
+  // core_up rises at least 2 monitor cycles (5 core cycles) after core_reset falls,
+  // so the preset never reaches a unit that is still in reset.
   logic core_up_core;
   logic core_up_last;
   logic preset;
@@ -160,13 +162,24 @@ module sl_top
     preset       <= core_up_core && !core_up_last;
   end
 
+  // Give every core unit a registered reset branch of its own, so that no reset net
+  // crosses the die in one cycle. Every unit leaves reset 2 cycles after core_reset,
+  // and the lane block adds its second stage per side.
+  logic lanes_reset;
+
+  sl_reset_tree #(.STAGES(1)) lanes_reset_tree (
+    .clk       (core_clock),
+    .reset_in  (core_reset),
+    .reset_out (lanes_reset)
+  );
+
   sl_lanes lanes (
     .hit_lane,
     .command_lane,
     .reserved_lane,
     .left_edge_clock,
     .core_clock,
-    .core_reset,
+    .core_reset            (lanes_reset),
     .right_edge_clock,
     .right_phase           (5'd0),
     .core_strobe,
@@ -254,9 +267,17 @@ module sl_top
   strip_track_t strip_track  [NUM_STRIP_MATCHERS];
 
   for (genvar m = 0; m < NUM_WIRE_MATCHERS; m++) begin : wire_unit
+    logic matcher_reset;
+
+    sl_reset_tree #(.STAGES(2)) reset_tree (
+      .clk       (core_clock),
+      .reset_in  (core_reset),
+      .reset_out (matcher_reset)
+    );
+
     sl_wire_matcher #(.MATCHER(m)) matcher (
       .clk         (core_clock),
-      .rst         (core_reset),
+      .rst         (matcher_reset),
       .in_strobe   (routed_wire_strobe[m]),
       .in_bank     (routed_wire_bank[m]),
       .in_index    (routed_wire_index[m]),
@@ -270,9 +291,17 @@ module sl_top
   end
 
   for (genvar s = 0; s < NUM_STRIP_MATCHERS; s++) begin : strip_unit
+    logic matcher_reset;
+
+    sl_reset_tree #(.STAGES(2)) reset_tree (
+      .clk       (core_clock),
+      .reset_in  (core_reset),
+      .reset_out (matcher_reset)
+    );
+
     sl_strip_matcher #(.MATCHER(s)) matcher (
       .clk         (core_clock),
-      .rst         (core_reset),
+      .rst         (matcher_reset),
       .in_strobe   (routed_strip_strobe[s]),
       .in_bank     (routed_strip_bank[s]),
       .in_index    (routed_strip_index[s]),
@@ -306,9 +335,17 @@ module sl_top
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
+  logic wire_gather_reset;
+
+  sl_reset_tree #(.STAGES(2)) wire_gather_reset_tree (
+    .clk       (core_clock),
+    .reset_in  (core_reset),
+    .reset_out (wire_gather_reset)
+  );
+
   sl_tag_delay #(.LATENCY(GATHER_CYCLES)) wire_gather_tag (
     .clk        (core_clock),
-    .rst        (core_reset),
+    .rst        (wire_gather_reset),
     .in_strobe  (wire_strobe[0]),
     .in_bank    (wire_bank[0]),
     .in_index   (wire_index[0]),
@@ -319,9 +356,17 @@ module sl_top
     .out_index  (wire_gathered_index)
   );
 
+  logic strip_gather_reset;
+
+  sl_reset_tree #(.STAGES(2)) strip_gather_reset_tree (
+    .clk       (core_clock),
+    .reset_in  (core_reset),
+    .reset_out (strip_gather_reset)
+  );
+
   sl_tag_delay #(.LATENCY(GATHER_CYCLES)) strip_gather_tag (
     .clk        (core_clock),
-    .rst        (core_reset),
+    .rst        (strip_gather_reset),
     .in_strobe  (strip_strobe[0]),
     .in_bank    (strip_bank[0]),
     .in_index   (strip_index[0]),
@@ -339,9 +384,17 @@ module sl_top
   logic [3:0]  wire_filtered_index;
   wire_track_t wire_filtered [NUM_WIRE_MATCHERS];
 
+  logic wire_filter_reset;
+
+  sl_reset_tree #(.STAGES(2)) wire_filter_reset_tree (
+    .clk       (core_clock),
+    .reset_in  (core_reset),
+    .reset_out (wire_filter_reset)
+  );
+
   sl_edge_filter #(.COUNT(NUM_WIRE_MATCHERS), .track_t(wire_track_t)) wire_filter (
     .clk        (core_clock),
-    .rst        (core_reset),
+    .rst        (wire_filter_reset),
     .in_strobe  (wire_gathered_strobe),
     .in_bank    (wire_gathered_bank),
     .in_index   (wire_gathered_index),
@@ -357,9 +410,17 @@ module sl_top
   logic [3:0]   strip_filtered_index;
   strip_track_t strip_filtered [NUM_STRIP_MATCHERS];
 
+  logic strip_filter_reset;
+
+  sl_reset_tree #(.STAGES(2)) strip_filter_reset_tree (
+    .clk       (core_clock),
+    .reset_in  (core_reset),
+    .reset_out (strip_filter_reset)
+  );
+
   sl_edge_filter #(.COUNT(NUM_STRIP_MATCHERS), .track_t(strip_track_t)) strip_filter (
     .clk        (core_clock),
-    .rst        (core_reset),
+    .rst        (strip_filter_reset),
     .in_strobe  (strip_gathered_strobe),
     .in_bank    (strip_gathered_bank),
     .in_index   (strip_gathered_index),
@@ -376,9 +437,17 @@ module sl_top
   logic [3:0]   slot_index;
   strip_track_t slot [NUM_STRIP_SLOTS];
 
+  logic strip_rank_reset;
+
+  sl_reset_tree #(.STAGES(2)) strip_rank_reset_tree (
+    .clk       (core_clock),
+    .reset_in  (core_reset),
+    .reset_out (strip_rank_reset)
+  );
+
   sl_strip_rank strip_rank (
     .clk        (core_clock),
-    .rst        (core_reset),
+    .rst        (strip_rank_reset),
     .in_strobe  (strip_filtered_strobe),
     .in_bank    (strip_filtered_bank),
     .in_index   (strip_filtered_index),
@@ -400,9 +469,17 @@ module sl_top
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
+  logic wire_delayed_reset;
+
+  sl_reset_tree #(.STAGES(2)) wire_delayed_reset_tree (
+    .clk       (core_clock),
+    .reset_in  (core_reset),
+    .reset_out (wire_delayed_reset)
+  );
+
   sl_tag_delay #(.LATENCY(RANK_CYCLES)) wire_delayed_tag (
     .clk        (core_clock),
-    .rst        (core_reset),
+    .rst        (wire_delayed_reset),
     .in_strobe  (wire_filtered_strobe),
     .in_bank    (wire_filtered_bank),
     .in_index   (wire_filtered_index),
@@ -462,9 +539,17 @@ module sl_top
       assign second[4 * q + i]       = unit_second[i];
     end
 
+    logic unit_reset;
+
+    sl_reset_tree #(.STAGES(2)) reset_tree (
+      .clk       (core_clock),
+      .reset_in  (core_reset),
+      .reset_out (unit_reset)
+    );
+
     sl_merge #(.UNIT(q)) unit (
       .clk         (core_clock),
-      .rst         (core_reset),
+      .rst         (unit_reset),
       .in_strobe   (unit_strobe),
       .in_bank     (unit_bank),
       .in_index    (unit_index),
@@ -501,9 +586,17 @@ module sl_top
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
+  logic collect_reset;
+
+  sl_reset_tree #(.STAGES(2)) collect_reset_tree (
+    .clk       (core_clock),
+    .reset_in  (core_reset),
+    .reset_out (collect_reset)
+  );
+
   sl_tag_delay #(.LATENCY(COLLECT_CYCLES)) collect_tag (
     .clk        (core_clock),
-    .rst        (core_reset),
+    .rst        (collect_reset),
     .in_strobe  (merge_strobe[0]),
     .in_bank    (merge_bank[0]),
     .in_index   (merge_index[0]),
@@ -525,9 +618,17 @@ module sl_top
       slot_delayed[i] <= slot_delayed[i-1];
   end
 
+  logic slot_delayed_reset;
+
+  sl_reset_tree #(.STAGES(2)) slot_delayed_reset_tree (
+    .clk       (core_clock),
+    .reset_in  (core_reset),
+    .reset_out (slot_delayed_reset)
+  );
+
   sl_tag_delay #(.LATENCY(SLOT_CYCLES)) slot_delayed_tag (
     .clk        (core_clock),
-    .rst        (core_reset),
+    .rst        (slot_delayed_reset),
     .in_strobe  (slot_strobe),
     .in_bank    (slot_bank),
     .in_index   (slot_index),
@@ -541,8 +642,16 @@ module sl_top
 
 `ifndef SYNTHESIS
   // Stop on a latency mismatch between the paths that meet at a unit
+  logic check_reset;
+
+  sl_reset_tree #(.STAGES(2)) check_reset_tree (
+    .clk       (core_clock),
+    .reset_in  (core_reset),
+    .reset_out (check_reset)
+  );
+
   always @(posedge core_clock)
-    if (!core_reset) begin
+    if (!check_reset) begin
       assert (wire_delayed_strobe == slot_strobe)
         else $error("wire tracks and strip slots reach the merge units in different cycles");
       for (int q = 0; q < NUM_MERGE_UNITS; q++)
@@ -559,9 +668,17 @@ module sl_top
   logic [3:0] sort_index;
   candidate_t candidate [2];
 
+  logic sort_reset;
+
+  sl_reset_tree #(.STAGES(2)) sort_reset_tree (
+    .clk       (core_clock),
+    .reset_in  (core_reset),
+    .reset_out (sort_reset)
+  );
+
   sl_sort sort (
     .clk        (core_clock),
-    .rst        (core_reset),
+    .rst        (sort_reset),
     .in_strobe  (collected_strobe),
     .in_bank    (collected_bank),
     .in_index   (collected_index),
@@ -596,9 +713,17 @@ module sl_top
   /* verilator lint_on UNUSEDSIGNAL */
   logic [11:0] frame [3];
 
+  logic frame_reset;
+
+  sl_reset_tree #(.STAGES(2)) frame_reset_tree (
+    .clk       (core_clock),
+    .reset_in  (core_reset),
+    .reset_out (frame_reset)
+  );
+
   sl_output_frame output_frame (
     .clk             (core_clock),
-    .rst             (core_reset),
+    .rst             (frame_reset),
     .in_strobe       (sort_strobe),
     .in_bank         (sort_bank),
     .in_index        (sort_index),
@@ -613,10 +738,18 @@ module sl_top
 
   logic [4:0] pad_build;
 
+  logic serializer_reset;
+
+  sl_reset_tree #(.STAGES(2)) serializer_reset_tree (
+    .clk       (core_clock),
+    .reset_in  (core_reset),
+    .reset_out (serializer_reset)
+  );
+
   sl_output_serializer #(.MIDDLE_CYCLES(MIDDLE_CYCLES), .PAD_RESERVED(9)) serializer (
     .core_clock,
     .edge_clock  (left_edge_clock),
-    .reset       (core_reset),
+    .reset       (serializer_reset),
     .in_strobe   (frame_strobe),
     .frame       ({frame[2], frame[1], frame[0]}),
     .read_lag,
@@ -650,9 +783,17 @@ module sl_top
   assign reserved_array[0] = reserved_activity[0];
   assign reserved_array[1] = reserved_activity[1];
 
+  logic control_reset;
+
+  sl_reset_tree #(.STAGES(2)) control_reset_tree (
+    .clk       (core_clock),
+    .reset_in  (core_reset),
+    .reset_out (control_reset)
+  );
+
   sl_control control (
     .clk                  (core_clock),
-    .rst                  (core_reset),
+    .rst                  (control_reset),
     .core_strobe,
     .request              (bus_request),
     .write                (bus_write),
@@ -695,9 +836,17 @@ module sl_top
   );
 
   // readout
+  logic readout_reset;
+
+  sl_reset_tree #(.STAGES(2)) readout_reset_tree (
+    .clk       (core_clock),
+    .reset_in  (core_reset),
+    .reset_out (readout_reset)
+  );
+
   sl_readout #(.CANDIDATE_CYCLES(MIDDLE_CYCLES - FRAME_CYCLES)) readout (
     .clk              (core_clock),
-    .rst              (core_reset),
+    .rst              (readout_reset),
     .in_strobe        (lanes_strobe),
     .in_bank          (lanes_bank),
     .hits,
