@@ -1,15 +1,17 @@
 I/O timing budgets
 ==================
 
-Every external interface of the board has a timing budget here, built from three kinds of figure. The I/O cells (IDDRX2F, ODDRX2F, IDDRX1F, ODDRX1F and the LVDS and LVCMOS33 buffers) take their set-up, hold and delay figures from the Project Trellis timing database of speed grade 8 (``ECP5/timing/speed_8/cells.json``), which gives a triple per arc and is read here as its smallest and largest value. The fabric between a register and its pin takes the routed delays of a release run. Everything else (the signal at the pins, PLL jitter, the global clock network, the PHY and the flash) is assumed, and the tables mark it so.
+Every external interface of the board has a timing budget here, built from three kinds of figure. The I/O cells (IDDRX2F, ODDRX2F, IDDRX1F, ODDRX1F and the LVDS and LVCMOS33 buffers) take their set-up, hold and delay figures from the Project Trellis timing database of speed grade 8 (``ECP5/timing/speed_8/cells.json``), which gives a triple per arc and is read here as its smallest and largest value. The fabric between a register and its pin takes the routed delays of a release run. Everything else (the signal at the pins, PLL jitter, the global clock network, the delay cells, the PHY and the flash) is assumed, and the tables mark it so.
 
 ``scripts/io_budget.py`` computes every budget of this document from one routed run and prints the figures with their source, then one margin per budget. You run it on the committed seed of a release run::
 
     python3 scripts/io_budget.py build/pnr/seed3
 
-It reads ``report.json`` of the run (the per-endpoint delays that ``--detailed-timing-report`` adds), and it reloads ``routed.json`` in nextpnr-ecp5 (``--run``) once to read the routed delays of the clock source paths, which it keeps in ``clock_paths.json`` beside the run. The assumed figures sit in one table at the top of the script. A margin under 0.05 ns counts as none, because the assumed figures are given to 0.1 ns. The script exits with status 2 when a budget has no margin and with 1 when a file or a section is missing.
+It reads ``report.json`` of the run (the per-endpoint delays that ``--detailed-timing-report`` adds), and it reloads ``routed.json`` in nextpnr-ecp5 (``--run``) once to read the routed delays of the clock source paths and of the RGMII receive pins and the delay taps of the RGMII I/O cells, which it keeps in ``clock_paths.json`` beside the run. The assumed figures sit in one table at the top of the script. A margin under 0.05 ns counts as none, because the assumed figures are given to 0.1 ns. The script exits with status 2 when a budget has no margin and with 1 when a file or a section is missing. It also stops with status 1 when the transmit pins of the run have no output delay cell or TXC leaves on another clock than its data, because the RGMII budgets below hold only for that design. For a run made before the delay cells you can give ``--design-delays``, and the script then takes the taps from the parameter defaults of ``rtl/sl_ethernet.sv`` and says so in its output.
 
 The figures below come from seed 3 of the sixth place and route (``runs/2026-12-21-pnr-sixth``, netlist of commit 9f0fb58). The source column names the file: ``database`` is the Trellis timing database, ``report.json`` and ``routed.json`` are the files of that run, and ``design`` is a constant of the RTL or the specification.
+
+The sixth run has neither the delay cells of the RGMII pins nor the placement region of the crossing phase sample. Its RGMII figures were therefore computed with ``--design-delays`` on the routed delays of that run, and the phase sample figure from the route that the region gives. The margins marked *release run* await the routed delays of a run of the present design, which must replace them.
 
 Margins
 -------
@@ -46,7 +48,7 @@ Margins
      - 80.960 MHz
    * -
      - crossing phase sample to the nearest CLKOS edge
-     - 0.251 ns
+     - 1.533 ns, release run
    * - Output lanes
      - lane-to-lane skew under one bit period
      - 1.913 ns
@@ -55,16 +57,16 @@ Margins
      - 6.648 ns
    * - RGMII receive
      - set-up at the IDDRX1F
-     - 1.592 ns
+     - 0.462 ns, release run
    * -
      - hold at the IDDRX1F
-     - **-0.192 ns, no margin**
+     - 0.578 ns, release run
    * - RGMII transmit
      - PHY set-up
-     - **0.002 ns, no margin**
+     - 0.122 ns, release run
    * -
      - PHY hold
-     - **0.002 ns, no margin**
+     - 0.122 ns, release run
    * - MDIO
      - PHY set-up and hold
      - 189.0 ns
@@ -90,7 +92,7 @@ Margins
      - ``REBOOT`` response before ``PROGRAMN`` falls
      - 1.469 ms
 
-The RGMII receive budget has no margin, and the transmit budget has 2 ps, which is none. The changes that would give them margin are given in their sections.
+Every budget has margin. The RGMII margins rest on the assumed tap and spread of the DELAYG cells, and the receive hold also on the delay of the global network, as their sections show.
 
 Hit, reserved and command lanes
 -------------------------------
@@ -140,7 +142,7 @@ Timing pair
 
 The timing pair reaches the left PLL on its dedicated input P3 (0.250 ns in routed.json). The phase detector runs at 40.08 MHz against a lowest 3.125 MHz and the VCO at 480.96 MHz against a lowest 400 MHz (clock and reset plan, PLL settings). The timing pair is assumed to carry at most 0.1 ns of jitter peak to peak, against an input jitter tolerance of the PLL assumed at 0.5 ns.
 
-The crossing phase sample is the one timing exception of the clock and reset plan. CLKOS edges lie one VCO period (2.079 ns) from every core edge at the PLL. In the routed design CLKOS reaches the sample flip-flop through the fabric in 1.846 ns (routed.json), while the core clock takes 0.350 ns from ECLKSYNCB to the bank buffer and from CLKDIVF into DCCA, and nextpnr gives the global network itself no delay. The sample therefore moves 1.496 ns towards one CLKOS edge. With the flip-flop's hold of 0.232 ns (database) and a phase error of 0.1 ns between the PLL outputs (assumed), 0.251 ns remain. The global network delays the core clock further, which moves the sample back, so the sample holds for any insertion delay of the global network up to 3.24 ns.
+The crossing phase sample is the one timing exception of the clock and reset plan. CLKOS edges lie one VCO period (2.079 ns) from every core edge at the PLL. CLKOS reaches the sample flip-flop through the fabric, while the core clock takes 0.350 ns from ECLKSYNCB to the bank buffer and from CLKDIVF into DCCA (routed.json), and nextpnr gives the global network itself no delay. The sample therefore moves towards one CLKOS edge by the difference of the two routes. The placer would put the flip-flop anywhere up to 2 ns of routing from the PLL (Other seeds), so the pre-place script keeps ``clocks.phase_sample`` in a region of x 3 to 4 and y 92 to 94, the tiles beside the left PLL at X2/Y94. There the route from CLKOS takes 0.564 ns (a placement of the PLL and the flip-flop alone, release run), and the sample moves 0.214 ns. With the flip-flop's hold of 0.232 ns (database) and a phase error of 0.1 ns between the PLL outputs (assumed), 1.533 ns remain. The global network delays the core clock further, which moves the sample the other way, so the sample keeps 0.05 ns for any insertion delay of the global network up to 1.91 ns. nextpnr only warns when a region names a cell that does not exist, so the script stops when ``clocks.phase_sample_TRELLIS_FF_Q`` is missing.
 
 Output lanes
 ------------
@@ -171,7 +173,9 @@ The skew at the pins is 0.166 ns (0.08 bit periods), 1.913 ns under a bit period
 RGMII receive
 -------------
 
-The PHY is assumed to be strapped to delay its receive clock (interface, PHY management), so data is valid at least 1.0 ns before and after each RXC edge at the pins (assumed). RXC enters on the PCLK pin D11 and reaches the IDDRX1F cells through DCCA and the global network, while the data goes straight from the pad into its IDDRX1F.
+The PHY is assumed to be strapped to delay its receive clock (interface, PHY management), so data is valid at least 1.0 ns before and after each RXC edge at the pins (assumed). RXC enters on the PCLK pin D11 and reaches the IDDRX1F cells through DCCA and the global network. Each of the five data inputs (RXD and RX_CTL) passes a DELAYG of 36 taps (``RECEIVE_DELAY_TAPS`` of ``sl_ethernet``) on its way from the pad to its IDDRX1F, which makes up for the route of RXC to DCCA.
+
+The Trellis timing database has no arc for DELAYF or DELAYG, and nextpnr-ecp5 gives the cell the same delay at every ``DEL_VALUE``, so the tap of 25 ps and its spread over process, voltage and temperature are assumed. A spread of 20% either way is taken, because the delay line is not compensated. The delay of the cell at 0 taps is not known either and is left out. On the receive side it adds to the data path only, so it takes from set-up and adds to hold.
 
 .. list-table::
    :header-rows: 1
@@ -186,23 +190,32 @@ The PHY is assumed to be strapped to delay its receive clock (interface, PHY man
      - 0.921 to 0.970 ns
      - database
    * - RXC pin buffer to DCCA
-     - 0.946 ns
+     - 0.946 ns (seeds 2 and 3), 0.574 ns (seeds 1 and 4)
      - routed.json
-   * - Global network of the receive clock
+   * - Global network of the receive clock, g
      - 0, no delay in nextpnr's model
      - routed.json
+   * - Data pin buffers to their I/O cells
+     - 0.050 ns
+     - routed.json
+   * - DELAYG of the data, 36 taps of 25 ps
+     - 0.900 ns
+     - design, assumed tap
+   * - DELAYG spread either way
+     - 20%, 0.720 to 1.080 ns
+     - assumed
    * - IDDRX1F set-up and hold
      - 0.305 and 0.197 ns
      - database
 
-The clock reaches the IDDRX1F 0.897 to 0.995 ns after the data, before any delay of the global network. Set-up gains that lateness (1.592 ns), but hold loses it, and 1.0 - 0.995 - 0.197 = -0.192 ns. Every picosecond of the global network, which nextpnr does not model, makes hold worse. The budget has no margin.
+With the DCCA 0.946 ns from the pin, the clock reaches the IDDRX1F from 0.233 ns before to 0.225 ns after the data, before the delay g of the global network. That leaves 1.0 - 0.233 - 0.305 = 0.462 + g ns of set-up and 1.0 - 0.225 - 0.197 = 0.578 - g ns of hold. With the DCCA 0.574 ns from the pin, the clock arrives 0.147 to 0.605 ns before the data, which leaves 0.090 + g ns of set-up and 0.950 - g ns of hold. Hold therefore keeps its margin on every seed for g up to 0.53 ns, and g must be measured on the board. ``RECEIVE_DELAY_TAPS`` moves the sampling point by 25 ps a tap if g turns out larger. The DCCA of RXC sits on the same site (X67/Y0/TDCC1) on every seed of the sixth run, so the two figures are two routes that the router takes from the pin to it, and no placement constraint removes either.
 
-Either of two changes gives it margin, and both need the insertion delay g of the global network measured on the board. With the PHY's receive delay still on, a DELAYF or DELAYG of about 0.9 ns (36 taps) on the five data inputs gives 0.69 + g ns of set-up and 0.71 - g ns of hold. With the PHY strapped for no receive delay, data changes within 0.5 ns of each RXC edge (assumed), and the present design gives 0.09 + g ns of set-up and 2.31 - g ns of hold. The clock rate cannot change, because the receive side works at 1000 Mb/s only.
+The PHY must keep its receive delay strapped on. Without it, data changes within 0.5 ns of each RXC edge (assumed), and the design would need ``RECEIVE_DELAY_TAPS`` at 0, which gives 0.04 + g ns of set-up and 2.36 - g ns of hold. The clock rate cannot change, because the receive side works at 1000 Mb/s only.
 
 RGMII transmit
 --------------
 
-The data leaves ODDRX1F cells on ``ethernet_clock``, and TXC leaves its own ODDRX1F on ``ethernet_clock_90``, one VCO period (2.0 ns) later. The PHY is assumed to add no transmit delay and to need 1.0 ns of set-up and hold at TXC.
+TXC leaves its own ODDRX1F on ``ethernet_clock``, the clock of the data, with D0 high and D1 low, so it leaves aligned with the data edges. A DELAYG of 80 taps (``TRANSMIT_CLOCK_TAPS``), 2.0 ns nominal, then moves TXC into the middle of the 4 ns data eye. The five data outputs pass a DELAYG of 0 taps, so that every transmit pin holds the same cells and the delay of the cell at 0 taps, which no database gives, is common to TXC and its data. The PHY must be strapped to add no transmit delay, and it is assumed to need 1.0 ns of set-up and hold at TXC. ``ethernet_clock_90`` drives nothing in this design.
 
 .. list-table::
    :header-rows: 1
@@ -210,21 +223,18 @@ The data leaves ODDRX1F cells on ``ethernet_clock``, and TXC leaves its own ODDR
    * - Figure
      - Value
      - Source
-   * - TXC after the data clock
+   * - DELAYG of TXC, 80 taps of 25 ps
      - 2.000 ns
-     - design
+     - design, assumed tap
+   * - DELAYG spread either way
+     - 20%, 1.600 to 2.400 ns
+     - assumed
    * - ODDRX1F and LVCMOS33 output buffer, spread of the triples
      - 0.378 ns
      - database
-   * - Skew between two global clocks at the I/O cells, tSKEW_PRI
-     - 0.420 ns
-     - assumed
-   * - PLL outputs to their DCCA, difference
+   * - TXC and data cells on one global clock
      - 0
-     - routed.json
-   * - Phase error between two outputs of one PLL
-     - 0.100 ns
-     - assumed
+     - design
    * - Board skew between TXC and its data
      - 0.100 ns
      - assumed
@@ -232,7 +242,9 @@ The data leaves ODDRX1F cells on ``ethernet_clock``, and TXC leaves its own ODDR
      - 1.000 ns
      - assumed
 
-The uncertain terms add to 0.998 ns, so set-up (2.0 ns) and hold (the other 2.0 ns of the half period) each keep 0.002 ns over the PHY's 1.0 ns, which is no margin. Most of the uncertainty is the skew between the two global clocks (0.420 ns), the phase error between the PLL outputs (0.100 ns) and the spread of the output buffers (0.378 ns). If TXC leaves its ODDRX1F on ``ethernet_clock`` like the data and the PHY is strapped to add its own transmit delay, the first two terms go, but the PHY then accepts TXC only within 0.5 ns of its data (assumed), which leaves 0.022 ns, still no margin. The buffer spread is the spread of the database triple over its corners, which is larger than the spread of pins of one bank at one corner. No change of the design gives this budget margin while that spread is assumed. With an output skew within a bank of s (from the data sheet or measured on the board), the present design keeps 0.38 - s ns, for example 0.28 ns at s = 0.1 ns.
+TXC follows its data by 1.6 to 2.4 ns. Set-up keeps 1.6 - 0.378 - 0.1 - 1.0 = 0.122 ns, and hold keeps the same from the other 1.6 ns of the half period. The skew between two global clocks (0.420 ns, tSKEW_PRI) and the phase error between two PLL outputs (0.100 ns) no longer enter, because TXC and its data leave on one clock.
+
+The other design with TXC from the data clock leaves TXC aligned with its data and has the PHY strapped to add its own transmit delay. The PHY then accepts TXC within 0.5 ns of its data (assumed), and the buffer spread and the board skew leave 0.5 - 0.378 - 0.1 = 0.022 ns, which is no margin, so it was not taken. The margin of the chosen design depends mostly on the spread of the delay cell, which is assumed. It falls under 0.05 ns at a spread of 24%, and at 10% it would be 0.322 ns. The buffer spread is the spread of the database triple over its corners, which is larger than the spread of pins of one bank at one corner, so the figure is pessimistic on that term.
 
 MDIO
 ----
@@ -274,9 +286,9 @@ The flash clock takes about as long through the fabric as the data, so set-up ke
 Other seeds
 -----------
 
-Two budgets depend on where the placer puts a clock cell or a single flip-flop, so they change with the seed. The other budgets of the sixth run stay within 1.3 ns of the figures of seed 3 on seeds 1, 2 and 4, and none of them loses its margin.
+Two budgets depend on where the placer puts a clock cell or a single flip-flop, so they change with the seed. The other budgets of the sixth run stay within 1.3 ns of the figures of seed 3 on seeds 1, 2 and 4, and none of them loses its margin. The RGMII rows below take the taps of the RTL (``--design-delays``) and the phase sample rows the route of the sixth run, which had no region for the sample flip-flop.
 
-.. list-table:: Sixth run, netlist of commit 9f0fb58, from ``scripts/io_budget.py`` on each seed
+.. list-table:: Sixth run, netlist of commit 9f0fb58, from ``scripts/io_budget.py --design-delays`` on each seed
    :header-rows: 1
 
    * - Figure
@@ -299,13 +311,18 @@ Two budgets depend on where the placer puts a clock cell or a single flip-flop, 
      - 0.946 ns
      - 0.946 ns
      - 0.574 ns
+   * - RGMII receive, set-up at the IDDRX1F
+     - 0.090 ns
+     - 0.462 ns
+     - 0.462 ns
+     - 0.090 ns
    * - RGMII receive, hold at the IDDRX1F
-     - 0.180 ns
-     - **-0.192 ns**
-     - **-0.192 ns**
-     - 0.180 ns
+     - 0.950 ns
+     - 0.578 ns
+     - 0.578 ns
+     - 0.950 ns
 
-The phase sample keeps its margin on every seed, but only 0.083 ns on seed 4, because the placer puts the sample flip-flop up to 2 ns of routing away from the PLL. A location constraint that keeps ``clocks.phase_sample`` beside the left PLL would make this route short on every seed. The RGMII receive hold has 0.180 ns on the seeds whose DCCA sits close to the RXC pin and none on the others, before the unmodelled delay of the global network, so the change given under RGMII receive is needed on every seed.
+Without the region the phase sample keeps only 0.083 ns on seed 4, because the placer puts the sample flip-flop up to 2 ns of routing away from the PLL. The region gives a route of about 0.56 ns on every seed (Timing pair). With the delay cells the RGMII receive budget has margin on both placements of the DCCA of RXC, before the unmodelled delay of the global network, while without them hold had 0.180 ns on seeds 1 and 4 and -0.192 ns on seeds 2 and 3.
 
 PHY reset and reconfiguration request
 -------------------------------------

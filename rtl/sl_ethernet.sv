@@ -4,10 +4,16 @@ module sl_ethernet #(
   parameter logic [47:0] MAC_ADDRESS = 48'h02_53_4C_00_00_01,
   parameter logic [31:0] IP_ADDRESS  = 32'hC0A8_0A_0A,
   parameter logic [4:0]  PHY_ADDRESS = 5'd0,
-  parameter int          MDIO_SETUP_WAIT = 131072
+  parameter int          MDIO_SETUP_WAIT = 131072,
+  // DELAYG taps of 25 ps on the receive data and on TXC
+  parameter int          RECEIVE_DELAY_TAPS  = 36,
+  parameter int          TRANSMIT_CLOCK_TAPS = 80
 ) (
   input  logic        ethernet_clock,
+  // TXC now leaves on ethernet_clock, so this clock is unused
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        ethernet_clock_90,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        ethernet_reset,
 
   // RGMII and management pins
@@ -55,15 +61,26 @@ module sl_ethernet #(
 );
 
   // receive cells
+  // RXC reaches the IDDRX1F through DCCA and the global network about 0.9 ns after its
+  // pin, so every data input is delayed by as much to keep the hold time of the cell.
   logic [4:0] receive_pins;
+  logic [4:0] receive_delayed;
   logic [4:0] receive_rise;
   logic [4:0] receive_fall;
 
   assign receive_pins = {rgmii_rx_control, rgmii_rx_data};
 
   for (genvar i = 0; i < 5; i++) begin : receive_cell
+    DELAYG #(
+      .DEL_MODE  ("USER_DEFINED"),
+      .DEL_VALUE (RECEIVE_DELAY_TAPS)
+    ) delay (
+      .A (receive_pins[i]),
+      .Z (receive_delayed[i])
+    );
+
     IDDRX1F receive (
-      .D    (receive_pins[i]),
+      .D    (receive_delayed[i]),
       .SCLK (rgmii_rx_clock),
       .RST  (1'b0),
       .Q0   (receive_rise[i]),
@@ -71,10 +88,15 @@ module sl_ethernet #(
     );
   end
 
-  // transmit cells, TXC from the 90-degree clock
+  // transmit cells
+  // TXC leaves an ODDRX1F on the data clock and a DELAYG of 2 ns centres it in the data eye,
+  // for a PHY without transmit delay. The data pass a DELAYG of 0 taps, so that both paths
+  // hold the same delay cell.
   logic [4:0] transmit_rise;
   logic [4:0] transmit_fall;
+  logic [4:0] transmit_registered;
   logic [4:0] transmit_pins;
+  logic       transmit_clock_registered;
 
   assign {rgmii_tx_control, rgmii_tx_data} = transmit_pins;
 
@@ -84,16 +106,32 @@ module sl_ethernet #(
       .RST  (1'b0),
       .D0   (transmit_rise[i]),
       .D1   (transmit_fall[i]),
-      .Q    (transmit_pins[i])
+      .Q    (transmit_registered[i])
+    );
+
+    DELAYG #(
+      .DEL_MODE  ("USER_DEFINED"),
+      .DEL_VALUE (0)
+    ) delay (
+      .A (transmit_registered[i]),
+      .Z (transmit_pins[i])
     );
   end
 
   ODDRX1F transmit_clock_cell (
-    .SCLK (ethernet_clock_90),
+    .SCLK (ethernet_clock),
     .RST  (1'b0),
     .D0   (1'b1),
     .D1   (1'b0),
-    .Q    (rgmii_tx_clock)
+    .Q    (transmit_clock_registered)
+  );
+
+  DELAYG #(
+    .DEL_MODE  ("USER_DEFINED"),
+    .DEL_VALUE (TRANSMIT_CLOCK_TAPS)
+  ) transmit_clock_delay (
+    .A (transmit_clock_registered),
+    .Z (rgmii_tx_clock)
   );
 
   // Ethernet registers

@@ -3,6 +3,7 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -17,15 +18,15 @@ ASSUMED = {
     "lane_closure": (0.728, "transmitter jitter and cable ISI at the pins, 0.35 UI"),
     "edge_jitter": (0.100, "edge clock jitter at the IDDRX2F, peak to peak"),
     "lane_drift": (0.100, "drift of the sampling point between trainings"),
-    "tap": (0.025, "DELAYF tap (TAP_PS of sl_lanes)"),
+    "tap": (0.025, "DELAYF and DELAYG tap (TAP_PS of sl_lanes)"),
     "lane_wander_bits": (2.0, "drift of the latest lane after the measure, bit periods"),
     "pll_input_jitter": (0.100, "jitter of the timing pair, peak to peak"),
     "pll_jitter_tolerance": (0.500, "PLL input jitter tolerance, peak to peak"),
     "pll_phase_error": (0.100, "phase error between two outputs of one PLL"),
-    "global_skew": (0.420, "primary clock skew within the device, tSKEW_PRI"),
     "edge_skew": (0.160, "edge clock skew within a bank, tSKEW_EDGE"),
     "rgmii_valid": (1.000, "data valid before and after RXC at the pins, PHY receive delay on"),
     "rgmii_phy_window": (1.000, "PHY set-up and hold at TXC, PHY transmit delay off"),
+    "delay_spread": (0.20, "DELAYG delay over process, voltage and temperature, fraction either way"),
     "board_skew": (0.100, "board skew between a clock and its data"),
     "mdio_phy_window": (10.0, "PHY set-up and hold at MDC (clause 22)"),
     "mdio_phy_delay": (300.0, "PHY output delay after MDC (clause 22)"),
@@ -40,7 +41,8 @@ class CheckError(Exception):
     pass
 
 
-# Write the routed delays of the clock source paths when nextpnr-ecp5 runs this file on a routed netlist (--run)
+# Write the routed delays of the clock source paths and the RGMII pad inputs, and the delay taps of the
+# RGMII I/O cells, when nextpnr-ecp5 runs this file on a routed netlist (--run)
 def write_clock_paths():
     rows = []
     for name, net in ctx.nets:  # noqa: F821
@@ -50,13 +52,25 @@ def write_clock_paths():
         users = net.users
         for k in range(len(users)):
             user = users[k]
-            if user.cell.type in CLOCK_TYPES or driver.type == "EHXPLLL":
+            pad_input = user.cell.name.startswith("rgmii_") and user.port == "PADDI"
+            transmit_clock = user.cell.name.startswith("rgmii_tx") and user.port == "CLK"
+            if user.cell.type in CLOCK_TYPES or driver.type == "EHXPLLL" or pad_input or transmit_clock:
                 rows.append({"net": name, "driver": driver.name, "driver_type": driver.type,
                              "driver_port": net.driver.port, "cell": user.cell.name, "type": user.cell.type,
                              "port": user.port, "delay": ctx.getNetinfoRouteDelay(net, user) / 1000})  # noqa: F821
+    delays = []
+    for name, cell in ctx.cells:  # noqa: F821
+        if not name.startswith("rgmii_") or cell.type not in ("IOLOGIC", "SIOLOGIC"):
+            continue
+        try:
+            taps = int(str(cell.params["DELAY.DEL_VALUE"]), 2)
+            output = str(cell.params["DELAY.OUTDEL"]) == "ENABLED"
+        except (KeyError, IndexError, ValueError):
+            taps, output = None, None
+        delays.append({"cell": name, "taps": taps, "output": output})
     with open(os.environ["IO_BUDGET_OUT"], "w") as handle:
-        json.dump(rows, handle, indent=1)
-    print(f"io_budget: {len(rows)} clock source connections written")
+        json.dump({"connections": rows, "delays": delays}, handle, indent=1)
+    print(f"io_budget: {len(rows)} clock source and pad input connections and {len(delays)} RGMII delay cells written")
 
 
 def read_json(path, what):
@@ -66,11 +80,19 @@ def read_json(path, what):
         return json.load(handle)
 
 
+# A list is the file of an earlier version, without the delay cells
+def paths_current(path, routed):
+    if not os.path.exists(path) or (os.path.exists(routed) and os.path.getmtime(path) < os.path.getmtime(routed)):
+        return False
+    with open(path) as handle:
+        return isinstance(json.load(handle), dict)
+
+
 def make_clock_paths(folder, path, lpf):
     routed = os.path.join(folder, "routed.json")
     if not os.path.exists(routed):
         raise CheckError(f"no routed netlist at {routed}")
-    print(f"io_budget: reading the clock source paths from {routed} with nextpnr-ecp5")
+    print(f"io_budget: reading the clock source paths and delay taps from {routed} with nextpnr-ecp5")
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8", "--threads", "1",
                "--json", routed, "--lpf", lpf, "--run", os.path.abspath(__file__), "--log", path + ".log"]
     try:
@@ -81,11 +103,42 @@ def make_clock_paths(folder, path, lpf):
         raise CheckError(f"nextpnr-ecp5 could not write the clock source paths (exit {run.returncode}, log {path}.log)")
 
 
+# Take the delay taps of the RGMII cells from the routed run, or from the RTL defaults when asked to
+def rgmii_taps(delays, design_delays, rtl):
+    # An output delay cell of the transmit pins shows a run of the design with the delay cells
+    receive = [row["taps"] for row in delays if row["cell"].startswith(("rgmii_rx_data", "rgmii_rx_control"))]
+    transmit = [row["taps"] for row in delays if row["cell"].startswith(("rgmii_tx_data", "rgmii_tx_control"))]
+    clock = [row["taps"] for row in delays if row["cell"].startswith("rgmii_tx_clock")]
+    outputs = [row["output"] for row in delays if row["cell"].startswith("rgmii_tx")]
+    found = (len(receive) == 5 and len(transmit) == 5 and len(clock) == 1 and None not in receive + transmit + clock
+             and outputs == [True] * 6)
+    if found:
+        if len(set(receive)) != 1 or len(set(transmit)) != 1:
+            raise CheckError(f"RGMII delay taps differ between pins: receive {receive}, transmit {transmit}")
+        return receive[0], transmit[0], clock[0], "routed.json"
+    if not design_delays:
+        raise CheckError(f"routed run has no output delay cells on the RGMII transmit pins ({len(delays)} RGMII cells read),"
+                         " give --design-delays to take them from the RTL")
+    if not os.path.exists(rtl):
+        raise CheckError(f"no RTL at {rtl}")
+    with open(rtl) as handle:
+        text = handle.read()
+    values = {}
+    for name in ("RECEIVE_DELAY_TAPS", "TRANSMIT_CLOCK_TAPS"):
+        match = re.search(r"parameter\s+int\s+" + name + r"\s*=\s*(\d+)", text)
+        if not match:
+            raise CheckError(f"{rtl} has no parameter {name}")
+        values[name] = int(match.group(1))
+    print("io_budget: RGMII delay taps taken from the RTL, not from this run")
+    return values["RECEIVE_DELAY_TAPS"], 0, values["TRANSMIT_CLOCK_TAPS"], "design, RTL default"
+
+
 class Figures:
-    def __init__(self, report, paths, database):
+    def __init__(self, report, paths, database, taps):
         self.report = report
         self.paths = paths
         self.database = database
+        self.taps = taps
         self.rows = []
 
     # database figures, the min and max of a triple in ns
@@ -201,36 +254,52 @@ def budgets(figures):
     oddr_setup, _ = figures.cell(lvds_out, "SetupHold", "TXDATA0")
     margins.append((out, "ODDRX2F inputs, set-up", core - words[1] - oddr_setup, "ns"))
 
-    # RGMII receive: clock through a PCLK pin and the global network, data straight into IDDRX1F
+    # RGMII receive: clock through a PCLK pin and the global network, data through DELAYG into IDDRX1F
     rx = "RGMII receive"
+    receive_taps, transmit_taps, clock_taps, tap_source = figures.taps
     valid = figures.assumed(rx, "rgmii_valid")
     buffer = figures.cell(lvcmos, "IOPath", "PAD", "PADDI")
     figures.add(rx, "LVCMOS33 input buffer", buffer, "database")
     to_global = figures.clock_path("receive clock into the global network", lambda row: row["net"].startswith("rgmii_rx_clock") and row["type"] == "DCCA")
     figures.add(rx, "receive clock pin to DCCA", to_global, "routed.json")
     figures.add(rx, "global network of the receive clock", 0.0, "routed.json, no delay in the model")
+    to_cell = figures.clock_path("receive data pins to their I/O cells", lambda row: row["cell"].startswith(("rgmii_rx_data", "rgmii_rx_control"))
+                                 and row["port"] == "PADDI")
+    figures.add(rx, "receive data pins to their I/O cells", to_cell, "routed.json")
+    tap = ASSUMED["tap"][0]
+    spread = figures.assumed(rx, "delay_spread")
+    figures.add(rx, f"DELAYG of the receive data, {receive_taps} taps", receive_taps * tap, tap_source)
+    delay = (receive_taps * tap * (1 - spread), receive_taps * tap * (1 + spread))
     rx_setup, rx_hold = figures.cell("IOLOGIC:MODE=IDDRX1F", "SetupHold", "DI")
     figures.add(rx, "IDDRX1F set-up", rx_setup, "database")
     figures.add(rx, "IDDRX1F hold", rx_hold, "database")
-    late_min = buffer[0] + to_global[0] - buffer[1]
-    late_max = buffer[1] + to_global[1] - buffer[0]
+    late_min = buffer[0] + to_global[0] - buffer[1] - to_cell[1] - delay[1]
+    late_max = buffer[1] + to_global[1] - buffer[0] - to_cell[0] - delay[0]
+    figures.add(rx, "clock after the data at the IDDRX1F, global network excluded", (late_min, late_max), "derived")
     margins.append((rx, "set-up at the IDDRX1F", valid + late_min - rx_setup, "ns"))
     margins.append((rx, "hold at the IDDRX1F", valid - late_max - rx_hold, "ns"))
 
-    # RGMII transmit: TXC from CLKOS one VCO period after the data clock
+    # RGMII transmit: TXC from an ODDRX1F on the data clock, delayed by DELAYG, for a PHY without transmit delay
     tx = "RGMII transmit"
-    figures.add(tx, "TXC after the data clock, one VCO period at 500 MHz", 2.0, "design")
+    if transmit_taps != 0:
+        raise CheckError(f"transmit data cells have {transmit_taps} delay taps, the budget expects 0")
+    figures.add(tx, f"DELAYG of TXC, {clock_taps} taps, data at 0 taps", clock_taps * tap, tap_source)
     oddr1 = figures.cell("IOLOGIC:MODE=ODDRX1F", "IOPath", "CLK", "IOLDO")
     out_buffer = figures.cell(lvcmos, "IOPath", "PADDO", "PAD")
     figures.add(tx, "ODDRX1F and LVCMOS33 output, spread", oddr1[1] - oddr1[0] + out_buffer[1] - out_buffer[0], "database")
-    global_skew = figures.assumed(tx, "global_skew")
-    figures.add(tx, "PLL outputs to DCCA, difference", 0.0, "routed.json")
-    phase_error = figures.assumed(tx, "pll_phase_error")
+    clocks = {row["net"] for row in figures.paths if row["cell"].startswith("rgmii_tx") and row["port"] == "CLK"}
+    if tap_source == "routed.json":
+        if len(clocks) != 1:
+            raise CheckError(f"TXC and the transmit data leave on different clocks: {sorted(clocks)}")
+        figures.add(tx, f"TXC and data cells on one global clock ({clocks.pop()})", 0.0, "routed.json")
+    else:
+        figures.add(tx, "TXC and data cells on one global clock, ethernet_clock", 0.0, "design")
     board = figures.assumed(tx, "board_skew")
     window = figures.assumed(tx, "rgmii_phy_window")
-    spread = oddr1[1] - oddr1[0] + out_buffer[1] - out_buffer[0] + global_skew + phase_error + board
-    margins.append((tx, "PHY set-up", 2.0 - spread - window, "ns"))
-    margins.append((tx, "PHY hold", 4.0 - 2.0 - spread - window, "ns"))
+    clock_delay = (clock_taps * tap * (1 - spread), clock_taps * tap * (1 + spread))
+    skew = oddr1[1] - oddr1[0] + out_buffer[1] - out_buffer[0] + board
+    margins.append((tx, "PHY set-up", clock_delay[0] - skew - window, "ns"))
+    margins.append((tx, "PHY hold", 4.0 - clock_delay[1] - skew - window, "ns"))
 
     # MDIO at 2.5 MHz, driven 200 ns before MDC rises and sampled 376 ns after
     mdio = "MDIO"
@@ -288,16 +357,23 @@ def main():
     parser.add_argument("--paths", help="clock source path file, written from routed.json when absent or older")
     parser.add_argument("--lpf", default="constraints/sl_top.lpf")
     parser.add_argument("--database", default=DATABASE)
+    parser.add_argument("--design-delays", action="store_true",
+                        help="take the RGMII delay taps from the RTL when the run predates the delay cells")
+    parser.add_argument("--rtl", default="rtl/sl_ethernet.sv")
     arguments = parser.parse_args()
     paths = arguments.paths or os.path.join(arguments.folder, "clock_paths.json")
     routed = os.path.join(arguments.folder, "routed.json")
     try:
-        if not os.path.exists(paths) or (os.path.exists(routed) and os.path.getmtime(paths) < os.path.getmtime(routed)):
+        if not paths_current(paths, routed):
             make_clock_paths(arguments.folder, paths, arguments.lpf)
         report = read_json(os.path.join(arguments.folder, "report.json"), "report")
         if "detailed_net_timings" not in report:
             raise CheckError("report has no detailed_net_timings section")
-        figures = Figures(report, read_json(paths, "clock source paths"), read_json(arguments.database, "Trellis timing database"))
+        recorded = read_json(paths, "clock source paths")
+        if not isinstance(recorded, dict) or "connections" not in recorded or "delays" not in recorded:
+            raise CheckError(f"{paths} has no connections and delays sections")
+        taps = rgmii_taps(recorded["delays"], arguments.design_delays, arguments.rtl)
+        figures = Figures(report, recorded["connections"], read_json(arguments.database, "Trellis timing database"), taps)
         margins = budgets(figures)
     except CheckError as error:
         print("io_budget: " + str(error))
