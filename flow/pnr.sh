@@ -18,23 +18,24 @@ case $image in
   *)      echo "pnr seed $seed: IMAGE must be golden or field, not $image"; exit 1 ;;
 esac
 mkdir -p $out
-inputs=($netlist constraints/sl_top.lpf flow/pnr.sh
+inputs=($netlist constraints/sl_top.lpf flow/pnr.sh flow/preplace.py
         scripts/pnr_summary.py scripts/cdc_report.py scripts/cdc_classify.py tb/sl_tb_cdc_checks.sv
-        scripts/hold_skew.py doc/clocks_resets.rst)
+        scripts/hold_skew.py scripts/io_budget.py doc/clocks_resets.rst)
 
 # skip when the netlist, constraints, flow and checks are unchanged
 if stage_current $out/pnr "${inputs[@]}" && [ -f $out/report.json ]; then
   echo "pnr seed $seed: inputs unchanged, keeping $out"
   exit 0
 fi
-rm -f $out/pnr.stamp $out/sl_top.bit $out/sl_top.config $out/report.json $out/routed.json $out/clock_arrivals.json
+rm -f $out/pnr.stamp $out/sl_top.bit $out/sl_top.config $out/report.json $out/routed.json $out/clock_arrivals.json \
+  $out/clock_paths.json
 
 echo "pnr seed $seed: nextpnr-ecp5 started $(date +%T), log in $out/nextpnr.log"
 start=$(date +%s)
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json $netlist --lpf constraints/sl_top.lpf \
-  --seed "$seed" ${PNR_OPTIONS:-} \
+  --seed "$seed" --pre-place flow/preplace.py ${PNR_OPTIONS:-} \
   --report $out/report.json --detailed-timing-report --write $out/routed.json --textcfg $out/sl_top.config \
   --log $out/nextpnr.log > /dev/null 2>&1 || status=$?
 echo "pnr seed $seed: nextpnr exit $status after $(( $(date +%s) - start )) s"
@@ -54,6 +55,10 @@ tail -n 1 $out/cdc_classify.txt
 python3 scripts/hold_skew.py $out > $out/hold_skew.txt || checks=1
 sed -n '/^Clock/,/^$/p' $out/hold_skew.txt
 tail -n 1 $out/hold_skew.txt
+
+# margin of every external interface
+python3 scripts/io_budget.py $out > $out/io_budget.txt || checks=1
+tail -n 1 $out/io_budget.txt
 
 # Pack whatever was routed, so a failing seed still shows that its bitstream packs
 if [ ! -f $out/sl_top.config ]; then
