@@ -113,7 +113,39 @@ module sl_dpram #(
 
 endmodule
 
+// Put one LUT between a register and the EBR pins it drives, because the global clock skew
+// between tiles (0.42 ns, assumed) is larger than the hold slack of a flip-flop wired straight
+// to an EBR input. The keep attribute stops yosys from removing the buffer.
+/* verilator lint_off DECLFILENAME */
+module sl_hold_buffer #(
+  parameter int WIDTH = 1
+) (
+  input  logic [WIDTH-1:0] in,
+  output logic [WIDTH-1:0] out
+);
+/* verilator lint_on DECLFILENAME */
+
 `ifdef SYNTHESIS
+  for (genvar n = 0; n < WIDTH; n++) begin : pin
+    (* keep *) LUT4 #(.INIT(16'hAAAA)) buffer (.A(in[n]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(out[n]));
+  end
+`else
+  assign out = in;
+`endif
+
+endmodule
+
+`ifdef SYNTHESIS
+// Ports of the ECP5 LUT, so that read_slang knows the cell
+(* blackbox *)
+module LUT4 #(
+  parameter logic [15:0] INIT = 16'h0000
+) (
+  input  logic A, B, C, D,
+  output logic Z
+);
+endmodule
+
 // Ports of the ECP5 EBR primitive, so that read_slang knows the cell. synth_ecp5 replaces this
 // black box with its own cell library.
 (* blackbox *)

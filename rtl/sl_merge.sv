@@ -33,22 +33,40 @@ module sl_merge
 
   sl_tag_delay #(.LATENCY(LATENCY)) tag (.*);
 
-  // Form a window address
-  function automatic logic [11:0] window_address(logic bank_bit, logic [5:0] wire_angle, logic [4:0] strip_point,
-                                                 logic [3:0] strip_angle);
-    return {bank_bit, strip_point >= 5'd16, wire_angle, strip_angle};
+  // Register the bank and slot bits of the window addresses, which every lookup shares
+  function automatic logic [5:0] slot_address(logic bank_bit, logic [4:0] strip_point, logic [3:0] strip_angle);
+    return {bank_bit, strip_point >= 5'd16, strip_angle};
   endfunction
+
+  logic [5:0] a_slot, b_slot;
+  logic [5:0] a_ram_slot, b_ram_slot;
+
+  always_ff @(posedge clk)
+    if (in_strobe) begin
+      a_slot <= slot_address(in_bank, in_slot[0].point, in_slot[0].angle);
+      b_slot <= slot_address(in_bank, in_slot[1].point, in_slot[1].angle);
+    end else if (strobe[1]) begin
+      a_slot <= slot_address(bank[1], in_slot[2].point, in_slot[2].angle);
+      b_slot <= slot_address(bank[1], in_slot[3].point, in_slot[3].angle);
+    end else if (strobe[2]) begin
+      b_slot <= {table_write.address[11:10], table_write.address[3:0]};
+    end
+
+  // Buffer the address registers for hold, the shared bits once for all lookups
+  sl_hold_buffer #(.WIDTH(6)) a_slot_buffer (.in(a_slot), .out(a_ram_slot));
+  sl_hold_buffer #(.WIDTH(6)) b_slot_buffer (.in(b_slot), .out(b_ram_slot));
 
   logic [3:0] code [4][NUM_STRIP_SLOTS];
 
   for (genvar i = 0; i < 4; i++) begin : lookup
-    logic [11:0] a_address;
-    logic [11:0] b_address;
-    // Start with the write enable low, as the device does after configuration, to avoid a stray write
-    // at the first clock edge
+    logic [5:0]  a_angle, b_angle;
+    logic [5:0]  a_ram_angle, b_ram_angle;
+    // Start with the write target clear, as the device does after configuration, to avoid a stray
+    // write at the first clock edge
     /* verilator lint_off PROCASSINIT */
-    logic        b_write = 1'b0;
+    logic        write_target = 1'b0;
     /* verilator lint_on PROCASSINIT */
+    logic        b_write;
     logic [3:0]  b_write_data;
     logic [3:0]  a_data;
     logic [3:0]  b_data;
@@ -57,20 +75,23 @@ module sl_merge
     // Read slots 0 and 1 in RAM cycle 0 and slots 2 and 3 in cycle 1, and write in cycle 2. The write
     // bus is sampled in the cycle before, and its three-cycle hold always covers exactly one such cycle.
     always_ff @(posedge clk) begin
-      b_write <= 1'b0;
-      if (in_strobe) begin
-        a_address <= window_address(in_bank, in_track[i].angle, in_slot[0].point, in_slot[0].angle);
-        b_address <= window_address(in_bank, in_track[i].angle, in_slot[1].point, in_slot[1].angle);
-      end else if (strobe[1]) begin
-        a_address <= window_address(bank[1], in_track[i].angle, in_slot[2].point, in_slot[2].angle);
-        b_address <= window_address(bank[1], in_track[i].angle, in_slot[3].point, in_slot[3].angle);
+      write_target <= 1'b0;
+      if (in_strobe || strobe[1]) begin
+        a_angle <= in_track[i].angle;
+        b_angle <= in_track[i].angle;
       end else if (strobe[2]) begin
-        b_address    <= table_write.address;
+        b_angle      <= table_write.address[9:4];
         b_write_data <= table_write.data[3:0];
-        b_write      <= table_write.valid && table_write.kind == TABLE_WINDOW
+        write_target <= table_write.valid && table_write.kind == TABLE_WINDOW
                         && table_write.index == 6'(4 * UNIT + i);
       end
     end
+
+    // Gate the write with the strobe line, so a LUT sits in front of the EBR write enable
+    assign b_write = strobe[3] && write_target;
+
+    sl_hold_buffer #(.WIDTH(6)) a_buffer (.in(a_angle), .out(a_ram_angle));
+    sl_hold_buffer #(.WIDTH(6)) b_buffer (.in(b_angle), .out(b_ram_angle));
 
     // Note which lookups have a wire track and a strip track
     always_ff @(posedge clk)
@@ -86,11 +107,11 @@ module sl_merge
     ) window (
       .clk          (clk),
       .a_enable     (1'b1),
-      .a_address    (a_address),
+      .a_address    ({a_ram_slot[5:4], a_ram_angle, a_ram_slot[3:0]}),
       .a_data       (a_data),
       .b_enable     (1'b1),
       .b_write      (b_write),
-      .b_address    (b_address),
+      .b_address    ({b_ram_slot[5:4], b_ram_angle, b_ram_slot[3:0]}),
       .b_write_data (b_write_data),
       .b_data       (b_data)
     );

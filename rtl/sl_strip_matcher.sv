@@ -166,23 +166,25 @@ module sl_strip_matcher
     b_write_data <= write_request.data;
   end
 
-  // Start with port B idle, because a preloaded table must survive until the first reset
-  initial begin
-    b_enable = 1'b0;
-    b_write  = 1'b0;
-  end
+  // Decode the enables from the strobe line a cycle later, so a LUT sits in front of every EBR
+  // enable pin. The write target starts clear, because a preloaded table must survive until the
+  // first reset.
+  logic write_target;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      a_enable <= 1'b0;
-      b_enable <= 1'b0;
-      b_write  <= 1'b0;
-    end else begin
-      a_enable <= strobe[4] || strobe[5];
-      b_enable <= strobe[4] || (strobe[6] && write_hit);
-      b_write  <= strobe[6] && write_hit;
-    end
-  end
+  initial write_target = 1'b0;
+
+  always_ff @(posedge clk)
+    write_target <= write_hit;
+
+  assign a_enable = strobe[5] || strobe[6];
+  assign b_write  = strobe[7] && write_target;
+  assign b_enable = strobe[5] || b_write;
+
+  // Buffer the address registers for hold
+  logic [2:0][9:0] a_ram_address, b_ram_address;
+
+  sl_hold_buffer #(.WIDTH(30)) a_buffer (.in(a_address), .out(a_ram_address));
+  sl_hold_buffer #(.WIDTH(30)) b_buffer (.in(b_address), .out(b_ram_address));
 
   // Pattern RAMs, three copies of one table
   logic [2:0][17:0] a_data, b_data;
@@ -191,11 +193,11 @@ module sl_strip_matcher
     sl_dpram #(.ADDR_BITS(10), .DATA_BITS(18), .INIT_KIND(1), .INIT_INDEX(MATCHER)) ram (
       .clk,
       .a_enable,
-      .a_address    (a_address[r]),
+      .a_address    (a_ram_address[r]),
       .a_data       (a_data[r]),
       .b_enable,
       .b_write,
-      .b_address    (b_address[r]),
+      .b_address    (b_ram_address[r]),
       .b_write_data,
       .b_data       (b_data[r])
     );

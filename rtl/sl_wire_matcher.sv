@@ -141,23 +141,25 @@ module sl_wire_matcher
     b_write_data <= write_request.data;
   end
 
-  // Start with port B idle, because a preloaded table must survive until the first reset
-  initial begin
-    b_enable = '0;
-    b_write  = '0;
-  end
+  // Decode the enables from the strobe line a cycle later, so a LUT sits in front of every EBR
+  // enable pin. The write target starts clear, because a preloaded table must survive until the
+  // first reset.
+  logic [3:0] write_target;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      a_enable <= 1'b0;
-      b_enable <= '0;
-      b_write  <= '0;
-    end else begin
-      a_enable <= strobe[4] || strobe[5];
-      b_enable <= {4{strobe[4] || strobe[5]}} | ({4{strobe[6]}} & write_hit);
-      b_write  <= {4{strobe[6]}} & write_hit;
-    end
-  end
+  initial write_target = '0;
+
+  always_ff @(posedge clk)
+    write_target <= write_hit;
+
+  assign a_enable = strobe[5] || strobe[6];
+  assign b_write  = {4{strobe[7]}} & write_target;
+  assign b_enable = {4{a_enable}} | b_write;
+
+  // Buffer the address registers for hold
+  logic [9:0] a_ram_address, b_ram_address;
+
+  sl_hold_buffer #(.WIDTH(10)) a_buffer (.in(a_address), .out(a_ram_address));
+  sl_hold_buffer #(.WIDTH(10)) b_buffer (.in(b_address), .out(b_ram_address));
 
   // Pattern RAMs, one per M3 point
   logic [3:0][17:0] a_data, b_data;
@@ -166,11 +168,11 @@ module sl_wire_matcher
     sl_dpram #(.ADDR_BITS(10), .DATA_BITS(18), .INIT_KIND(0), .INIT_INDEX(4 * MATCHER + j)) ram (
       .clk,
       .a_enable,
-      .a_address,
+      .a_address    (a_ram_address),
       .a_data       (a_data[j]),
       .b_enable     (b_enable[j]),
       .b_write      (b_write[j]),
-      .b_address,
+      .b_address    (b_ram_address),
       .b_write_data,
       .b_data       (b_data[j])
     );

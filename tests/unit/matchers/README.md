@@ -35,6 +35,14 @@ tests/unit/matchers/netlist.sh stress
 
 synthesizes every matcher instance with `synth_ecp5`, four at a time unless `JOBS` says otherwise, and runs the written-tables check on the netlists with the yosys ECP5 cell models. The RAMs stay behavioural because the yosys DP16KD model holds no data. You must run `run.sh` on the case first, because it writes the vectors and tables. The netlist run takes about 25 minutes, most of it in Verilator.
 
+## RAM pin drivers
+
+```
+python3 tests/unit/matchers/check_ebr_drivers.py build/synth/sl_top.json
+```
+
+traces the address, clock-enable and write-enable pins of every DP16KD in the synthesized `sl_top` back to the cell that drives them, across the module boundaries. It fails when a flip-flop drives such a pin of a wire matcher, strip matcher or merge unit RAM straight, because the global clock skew between tiles is larger than the hold slack of that path. The RAMs of the other units are counted and printed but not checked. With `--expect-fail` it passes only on a netlist that has such a pin, for example one synthesized without the buffers of `sl_hold_buffer`.
+
 ## Out-of-context timing
 
 ```
