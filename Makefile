@@ -12,7 +12,7 @@ SIM_FILES := $(wildcard sim/*.sv)
 CLOCKING_TEST := tests/unit/clocking/run.sh
 PNR_CHECKS    := tests/unit/pnr_checks/run.sh
 
-.PHONY: ci clocking pnr-checks units unit-readout unit-ethernet-mac unit-ethernet-engine unit-control unit-serializer unit-lanes unit-matchers unit-backend fourstate tb-netlist coverage coverage-check faults lint test-model tables physics tb-ci tb-full synth pack pnr pnr-seeds images ooc pins model results clean
+.PHONY: ci clocking pnr-checks units unit-readout unit-ethernet-mac unit-ethernet-engine unit-control unit-serializer unit-dpram unit-lanes unit-matchers unit-backend fourstate tb-netlist coverage coverage-check faults lint test-model tables physics tb-ci tb-full synth pack pnr pnr-seeds images ooc pins model results clean
 
 ci: lint pins clocking pnr-checks units test-model faults coverage-check tb-ci synth pack
 
@@ -34,7 +34,7 @@ pnr-checks:
 	$(PNR_CHECKS)
 
 # unit testbenches of the readout, Ethernet, control and output serializer units, run in CI
-units: unit-readout unit-ethernet-mac unit-ethernet-engine unit-control unit-serializer
+units: unit-readout unit-ethernet-mac unit-ethernet-engine unit-control unit-serializer unit-dpram
 
 unit-readout:
 	tests/unit/readout/run.sh
@@ -50,6 +50,9 @@ unit-control:
 
 unit-serializer:
 	tests/unit/serializer/run.sh
+
+unit-dpram:
+	tests/unit/dpram/run.sh
 
 # unit testbenches of the trigger path, outside CI
 unit-lanes:

@@ -43,7 +43,7 @@ CHECKS = {
     "rtl/sl_points_best.sv": MATCHER_CHECK,
     "rtl/sl_station.sv": MATCHER_CHECK,
     "rtl/sl_best_track.sv": MATCHER_CHECK,
-    "rtl/sl_dpram.sv": MATCHER_CHECK,
+    "rtl/sl_dpram.sv": "tests/unit/dpram/run.sh",
     "rtl/sl_tag_delay.sv": BACKEND_CHECK,
     "rtl/sl_edge_filter.sv": BACKEND_CHECK,
     "rtl/sl_strip_rank.sv": BACKEND_CHECK,
@@ -60,6 +60,8 @@ CHECKS = {
     "rtl/sl_ethernet.sv": "tests/unit/ethernet_engine/run.sh",
     "rtl/sl_control.sv": "tests/unit/control/run.sh",
     "rtl/sl_flash.sv": "tests/unit/control/run.sh",
+    "rtl/sl_output_serializer.sv": "tests/unit/serializer/run.sh",
+    "rtl/sl_clocking.sv": "tests/unit/clocking/run.sh sim",
 }
 
 CHECK_SECONDS = 420
