@@ -399,7 +399,7 @@ A lane is trained in three steps, all in the lane receiver.
 
 A lane in use is masked at the next crossing boundary after its second frame error within 16 crossings. A frame error is a parity failure or a marker out of sequence. The frame that fails reads as zero hits, and every error is counted. A masked lane reads as zero, sets its bit in the lane mask and is retrained at once. After training it is unmasked at a crossing boundary, from the first crossing whose buffer entry it wrote after its deskew was set.
 
-Every receiver is also retrained at each preset of the alignment count, that is after a core reset and after every switch of the core clock to holdover and back (Return from holdover). Until the retrain reaches it, a receiver cuts frames at its old word boundary, and a frame of an idle lane cut at another boundary passes parity with one hit bit set. A reserved-lane frame with hits is therefore counted in ``RESERVED_ACTIVITY`` 24 core cycles after the receiver delivers it, and a frame still waiting when a preset starts, or delivered in the 8 cycles from it, is not counted. The command lane has no such delay, so a command frame cut at the old boundary is decoded, and it is discarded and counted unless it happens to be a codeword with good parity and marker.
+Every receiver is also retrained at each preset of the alignment count, that is after a core reset and after every switch of the core clock to holdover and back (Return from holdover). Until the retrain reaches it, a receiver cuts frames at its old word boundary, and a frame of an idle lane cut at another boundary passes parity with one hit bit set. A reserved-lane frame with hits that the receiver delivers in core cycle ``t`` is therefore counted in ``RESERVED_ACTIVITY`` in cycle ``t + 24``, unless a preset comes in one of the cycles from ``t - 7`` to ``t + 23``. For a preset in cycle ``P`` the frames delivered from ``P - 23`` to ``P + 7`` are not counted. The command lane has no such delay, so a command frame cut at the old boundary is decoded, and it is discarded and counted unless it happens to be a codeword with good parity and marker.
 
 Recovery budget
 ~~~~~~~~~~~~~~~
@@ -450,7 +450,7 @@ The buffers are read one guard crossing after ``R``. For each crossing the read 
 
 The output serializer starts the frame of crossing ``n`` exactly 288 bit periods after ``R`` of that crossing, so the latency does not depend on the phase of the reference lane. It delays the frame by whole core cycles and shifts it by ``R mod 4`` bits. The arrival refers to the pin, so the receiver removes the delay of its DELAYF setting and of its I/O cell before it reports an arrival. The output bits leave on the core's bit grid while the input phase is arbitrary, and the arrival is measured to within 0.15 bit periods (half a delay step and the rounding to eighths of a bit), so the latency from the pin of the reference lane to the output pin is 288 bit periods to within 0.65 bit periods. An arrival read relative to ``R`` carries the rounding of two lanes and lies within 1.3 bit periods of the difference of their pin arrivals.
 
-The output lanes are held low during a core reset and until the frame of the first crossing read after it is due. The serializer keeps the frames of the last 16 crossings, and a frame written before the reset is never sent after it.
+The first crossing read after a core reset is read from entry 0 of every buffer in the first core cycle after the reset. It leaves the lane block with every lane masked and no hits, as does every crossing until the lanes are accepted again, so no hit read before the reset leaves the lane block after it. The output lanes are held low during a core reset and until the frame of the first crossing read after it is due. The serializer keeps the frames of the last 16 crossings, and a frame written before the reset is never sent after it.
 
 Deskew buffer depth
 ~~~~~~~~~~~~~~~~~~~

@@ -89,6 +89,20 @@ module sl_lane_side #(
   logic             side_check_start;
   logic [7:0]       side_candidate;
 
+  // Read at the first cycle after a reset, as the centre does
+  // The centre tags that read as a crossing, so the hits must come from a read here too and not from
+  // the last read before the reset.
+  (* keep *)
+  always_ff @(posedge core_clock)
+    if (reset) begin
+      read_strobe <= 1'b1;
+      read_address <= '0;
+    end else begin
+      read_strobe <= read_next;
+      if (address_load)
+        read_address <= address_next;
+    end
+
   // Keep the registers that equal those of the other side
   // opt_merge would fold each pair into one register feeding both sides, which is the path across the
   // die that the sides exist to avoid. tests/unit/lanes/side_paths.py checks the netlist for such paths.
@@ -103,9 +117,6 @@ module sl_lane_side #(
     side_preset_pending <= preset_pending;
     side_capture_blocked <= capture_blocked;
     side_clear_measured <= clear_measured;
-    read_strobe <= read_next;
-    if (address_load)
-      read_address <= address_next;
     side_measure_start <= measure_start;
     side_check_start <= check_start;
     if (check_start)

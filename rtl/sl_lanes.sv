@@ -359,7 +359,7 @@ module sl_lanes #(
 
   // Reserved lanes, counted only
   // Drop frames from a preset until the retrained receivers have left their old alignment.
-  localparam int HELD_CYCLES = 24;
+  localparam int HELD_CYCLES = 22;
 
   logic [2:0] preset_quiet;
   logic       preset_recent;
@@ -396,7 +396,7 @@ module sl_lanes #(
       .pin            (reserved_lane[r]),
       .edge_clock     (r == 0 ? left_edge_clock : right_edge_clock),
       .word_clock     (core_clock),
-      .reset          (centre_reset),
+      .reset          (r == 0 ? left_reset : right_reset),
       .retrain        (lanes_retrain),
       .count          (6'd0),
       .word_valid     (word_valid),
@@ -412,15 +412,16 @@ module sl_lanes #(
       .delay_taps     (delay_taps)
     );
 
-    // Count each good frame with a hit once no preset has followed it for HELD_CYCLES
+    // Count each good frame with a hit 24 cycles after its delivery, unless a preset came in between
     // Between a switch of the core clock and its preset the receiver still cuts frames at the old word
     // boundary, and such a frame of an idle lane passes parity with one hit bit set. The preset comes
-    // about 8 cycles after the switch, so the frames held then are dropped.
+    // about 8 cycles after the switch, so the frames held then, and those of the 8 cycles from the
+    // preset, are dropped.
     logic                   activity;
     logic [HELD_CYCLES-1:0] held;
 
     always_ff @(posedge core_clock)
-      activity <= word_valid && word_up && !word_error && word_hits != 10'd0;
+      activity <= word_valid && word_up && !word_error && word_hits != 10'd0 && !preset_recent;
 
     always_ff @(posedge core_clock)
       if (centre_reset)
@@ -433,7 +434,7 @@ module sl_lanes #(
     always_ff @(posedge core_clock)
       if (centre_reset)
         reserved_activity[r] <= '0;
-      else if (held[HELD_CYCLES-1] && reserved_activity[r] != 16'hFFFF)
+      else if (held[HELD_CYCLES-1] && !preset_recent && reserved_activity[r] != 16'hFFFF)
         reserved_activity[r] <= reserved_activity[r] + 16'd1;
   end
 

@@ -60,12 +60,24 @@ build_planted count_twice sl_lanes.sv "s/command_errors <= command_errors + 16'd
 throttle
 build_planted no_return_retrain sl_lanes.sv "s/assign lanes_retrain = retrain || preset;/assign lanes_retrain = retrain;/" &
 throttle
-build_planted no_hold_back sl_lanes.sv "s/else if (preset_recent)/else if (1'b0)/" &
+build_planted no_hold_back sl_lanes.sv \
+  "s/ \&\& !preset_recent;\$/;/; s/held\[HELD_CYCLES-1\] \&\& !preset_recent \&\&/activity \&\&/" &
 # A copy of the side that takes a preset pick from the write in the cycle of a clear, which the return case
 # must catch with seed 2
 throttle
 build_planted stale_pick sl_lane_side.sv \
   "s/pick_hit <= |write_scanned && record_valid_step && !side_clear_measured;/pick_hit <= |write_scanned \&\& record_valid_step;/" &
+
+# A copy of the side that takes its first read after a reset from the count alone, so that it keeps the hits
+# of the last read before the reset, which the restart case must catch
+throttle
+build_planted stale_hits sl_lane_side.sv "s/read_strobe <= 1'b1;/read_strobe <= read_next;/" &
+# Copies of the block that count a reserved frame 26 cycles after delivery, or count the frames of the
+# last cycle of the preset window, which the hold case must catch
+throttle
+build_planted hold_late sl_lanes.sv "s/localparam int HELD_CYCLES = 22;/localparam int HELD_CYCLES = 24;/" &
+throttle
+build_planted hold_open sl_lanes.sv "s/ \&\& !preset_recent;\$/;/" &
 
 throttle
 $verilate --top-module tb_output_serializer -Mdir $out/serializer -o tb \
@@ -78,7 +90,7 @@ $verilate --top-module tb_output_serializer -Mdir $out/serializer_27 -o tb -DMID
 wait
 
 for binary in lane_rx lane_rx_no_rule lanes serializer serializer_27 command_only no_check count_twice \
-              no_return_retrain no_hold_back stale_pick; do
+              no_return_retrain no_hold_back stale_pick stale_hits hold_late hold_open; do
   if [ ! -x $out/$binary/tb ]; then
     echo "lanes: FAIL build of $binary, see $out/logs/build_$binary.log"
     failed=$((failed + 1))
@@ -88,7 +100,7 @@ done
 jobs_list=()
 for seed in $seeds; do
   jobs_list+=("lane_rx_seed$seed $out/lane_rx/tb +seed=$seed")
-  for scenario in skew groups late preset fallback spread commands reference return; do
+  for scenario in skew groups late preset fallback spread commands reference return restart hold; do
     jobs_list+=("lanes_${scenario}_seed$seed $out/lanes/tb +seed=$seed +scenario=$scenario")
   done
 done
@@ -165,6 +177,22 @@ caught lanes_return_stale_pick 'FAIL  after the return' \
   "the return case fails with a pick from before the clear, as it must" \
   "the return case passed with a pick from before the clear" \
   $out/stale_pick/tb +seed=2 +scenario=return
+
+# A first read after a reset that keeps the old hits must show in the restart case
+caught lanes_restart_stale_hits 'FAIL  first crossing after the core reset' \
+  "the restart case fails when the side keeps the hits read before the reset, as it must" \
+  "the restart case passed with the hits read before the reset" \
+  $out/stale_hits/tb +seed=1 +scenario=restart
+
+# A reserved frame counted 26 cycles after delivery, or in the last cycle of the preset window, must show
+caught lanes_hold_late 'FAIL  no preset: counted 26 cycles' \
+  "the hold case fails when a frame is counted 26 cycles after delivery, as it must" \
+  "the hold case passed with frames counted 26 cycles after delivery" \
+  $out/hold_late/tb +seed=1 +scenario=hold
+caught lanes_hold_open 'FAIL  frame at P + 7: not counted (1 and 1)' \
+  "the hold case fails when a frame in P + 7 is counted, as it must" \
+  "the hold case passed with a frame in P + 7 counted" \
+  $out/hold_open/tb +seed=1 +scenario=hold
 
 # Beyond the gearing window R must be off when a right lane is the reference
 log=$out/logs/lanes_reference_right_skew1990.log

@@ -926,6 +926,127 @@ module tb_lanes;
                                              reserved_activity[0], reserved_activity[1]));
   endtask
 
+  // Reset the core in mid-traffic and check the first crossing read after it
+  // The first out_strobe must carry no hit of a crossing read before the reset, because every lane is
+  // masked until it is measured again.
+  task automatic scenario_restart();
+    int           taken;
+    int           cycles;
+    logic [319:0] hits_before;
+    $display("restart: core reset in mid-traffic, first crossing after it");
+    random_skews(4);
+    start_and_measure("every lane up");
+    run_checks(40, "before");
+
+    // Reset just after a crossing with hits, for a random time
+    repeat ($urandom_range(200, 20)) @(posedge core_clock);
+    hits_before = '0;
+    while (hits_before == '0) begin
+      @(posedge core_clock);
+      if (out_strobe)
+        hits_before = hits;
+    end
+    core_reset <= 1'b1;
+    repeat ($urandom_range(12, 1)) @(posedge core_clock);
+    core_reset <= 1'b0;
+    check(hits_before != '0, "the last crossing read before the reset carries hits");
+
+    // Look at the first out_strobe after the release
+    cycles = 0;
+    do begin
+      @(posedge core_clock);
+      cycles++;
+    end while (!out_strobe && cycles < 20);
+    check(out_strobe && hits == '0 && lane_mask == '1 && out_index == 4'd0,
+          $sformatf("first crossing after the core reset, %0d cycles after the release: index %0d, %0d hit bits, mask %h",
+                    cycles, out_index, $countones(hits), lane_mask));
+
+    wait_up('1, BUDGET, taken);
+    repeat (200) @(posedge core_clock);
+    check(taken >= 0, $sformatf("lanes back %0d crossings after the core reset", taken));
+    run_checks(60, "after the core reset");
+  endtask
+
+  // Hold back of the reserved-lane count around a preset
+  // The receiver outputs are forced, so that a frame can be placed in any cycle against the preset.
+  int hold_cycle;
+
+  task automatic hold_step();
+    @(posedge core_clock);
+    #1;
+    hold_cycle++;
+  endtask
+
+  // Deliver one frame with a hit frame_offset cycles after a preset, or alone, and check its count
+  task automatic hold_frame(int frame_offset, bit with_preset, bit counted, string what);
+    int         frame_at;
+    int         preset_at;
+    int         changed_at;
+    logic [1:0][15:0] start_count;
+    logic [1:0][15:0] previous;
+    preset_at = with_preset ? hold_cycle + 40 : -1;
+    frame_at = hold_cycle + 40 + frame_offset;
+    start_count = reserved_activity;
+    previous = start_count;
+    changed_at = -1;
+    repeat (frame_offset + 120) begin
+      hold_step();
+      if (hold_cycle == frame_at) begin
+        force dut.reserved[0].word_valid = 1'b1;
+        force dut.reserved[1].word_valid = 1'b1;
+      end else begin
+        force dut.reserved[0].word_valid = 1'b0;
+        force dut.reserved[1].word_valid = 1'b0;
+      end
+      preset = hold_cycle == preset_at;
+      if (reserved_activity != previous && changed_at < 0)
+        changed_at = hold_cycle;
+      previous = reserved_activity;
+    end
+    if (counted)
+      check(reserved_activity[0] == start_count[0] + 16'd1 && reserved_activity[1] == start_count[1] + 16'd1
+            && changed_at == frame_at + 24,
+            $sformatf("%s: counted %0d cycles after delivery on both lanes (%0d and %0d)", what,
+                      changed_at < 0 ? -1 : changed_at - frame_at, reserved_activity[0] - start_count[0],
+                      reserved_activity[1] - start_count[1]));
+    else
+      check(reserved_activity == start_count,
+            $sformatf("%s: not counted (%0d and %0d)", what, reserved_activity[0] - start_count[0],
+                      reserved_activity[1] - start_count[1]));
+  endtask
+
+  task automatic scenario_hold();
+    $display("hold: reserved frames counted 24 cycles after delivery, none of P - 23 to P + 7 around a preset P");
+    start_up();
+    repeat (50) @(posedge core_clock);
+    hold_cycle = 0;
+    force dut.reserved[0].word_valid = 1'b0;
+    force dut.reserved[1].word_valid = 1'b0;
+    repeat (40) @(posedge core_clock);
+    force dut.reserved[0].word_up = 1'b1;
+    force dut.reserved[0].word_error = 1'b0;
+    force dut.reserved[0].word_hits = 10'h001;
+    force dut.reserved[1].word_up = 1'b1;
+    force dut.reserved[1].word_error = 1'b0;
+    force dut.reserved[1].word_hits = 10'h200;
+    hold_frame(0, 1'b0, 1'b1, "no preset");
+    hold_frame(-24, 1'b1, 1'b1, "frame at P - 24");
+    hold_frame(-23, 1'b1, 1'b0, "frame at P - 23");
+    hold_frame(-1, 1'b1, 1'b0, "frame at P - 1");
+    hold_frame(0, 1'b1, 1'b0, "frame at P");
+    hold_frame(6, 1'b1, 1'b0, "frame at P + 6");
+    hold_frame(7, 1'b1, 1'b0, "frame at P + 7");
+    hold_frame(8, 1'b1, 1'b1, "frame at P + 8");
+    release dut.reserved[0].word_valid;
+    release dut.reserved[1].word_valid;
+    release dut.reserved[0].word_up;
+    release dut.reserved[1].word_up;
+    release dut.reserved[0].word_error;
+    release dut.reserved[1].word_error;
+    release dut.reserved[0].word_hits;
+    release dut.reserved[1].word_hits;
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
@@ -959,6 +1080,8 @@ module tb_lanes;
       "commands": scenario_commands();
       "reference": scenario_reference();
       "return":   scenario_return();
+      "restart":  scenario_restart();
+      "hold":     scenario_hold();
       default:  check(1'b0, {"unknown scenario ", scenario});
     endcase
     $display("tb_lanes %s: %0d passed, %0d failed", scenario, passed, failed);
