@@ -1,7 +1,7 @@
 Design review
 =============
 
-This table keeps every fault that has been shown in the design, with its fix and the test or run that covers it. Rows R1 to R14 are the findings of the Design review of the sector logic architecture, by finding number. Rows P1 to P6 come from the Murphi models of the register protocol and from reading the control RTL. Rows S1 to S5 are the cases of a second review of the plan, and rows F1 to F9 are faults found while the specification was written. A fault is serious when it can lose or corrupt a crossing or an event, move the latency or stop the board from triggering, and minor otherwise. Tests not yet written carry the name they will have and are marked planned. Top-level testbench cases are named by their ``+case`` name in ``tb/``. Rows T1 to T3 were found by the four-state run, the top-level testbench and place and route of the whole design.
+This table keeps every fault that has been shown in the design, with its fix and the test or run that covers it. Rows R1 to R14 are the findings of the Design review of the sector logic architecture, by finding number. Rows P1 to P6 come from the Murphi models of the register protocol and from reading the control RTL. Rows S1 to S5 are the cases of a second review of the plan, and rows F1 to F9 are faults found while the specification was written. A fault is serious when it can lose or corrupt a crossing or an event, move the latency or stop the board from triggering, and minor otherwise. Tests not yet written carry the name they will have and are marked planned. Top-level testbench cases are named by their ``+case`` name in ``tb/``. Rows T1 to T3 were found by the four-state run, the top-level testbench and place and route of the whole design. Rows C1 to C5 come from a review of two later architecture changes, the registered core reset tree and the deskew read moved one core cycle later (pad of 10 cycles), by a reviewer who read only the specification and the change.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,28 @@ This table keeps every fault that has been shown in the design, with its fix and
      - serious
      - Synchronous resets are mapped into logic before the flip-flops (``flow/synth.ys``).
      - runs/2026-12-21-pnr-third.
+   * - C1
+     - After a core reset in mid-traffic the centre of ``sl_lanes`` read entry 0 in the first cycle after the release, but the sides, whose read strobe comes from the reset crossing count, did not, so the first crossing after the reset carried the hits of the last crossing before it with every lane masked, and the trigger path and the readout took them as crossing 0.
+     - serious
+     - Each side loads its read strobe and read address in reset as the centre does, so the first crossing after a reset has no hits.
+     - ``restart`` scenario of ``tests/unit/lanes`` (82 stale hit bits on the old RTL) and its planted copy ``stale_hits``. No top-level case checks that crossing, because the output checker maps frames to crossings by pin time only after the preset (known issues of the README).
+   * - C2
+     - Where a branch reset and another clear of the same register meet, yosys folds them into one reset of their OR, and ``flow/synth.ys`` maps that into LUTs: 212 of 2,237 flip-flop bits whose reset comes from a branch lost their LSR reset.
+     - minor
+     - The logic is correct. The clock and reset plan states that such resets go into LUTs. No check fails on the count.
+     - Reviewer's synthesis of the design to ``map_ffs``; none in CI.
+   * - C3
+     - The hold of reserved frames counted a frame 26 cycles after delivery instead of 24, and counted a frame delivered 7 cycles after a preset although the specification drops frames of the 8 cycles from the preset.
+     - minor
+     - ``HELD_CYCLES`` of 22 and the count gated while a preset is recent, and the specification gives the window exactly.
+     - ``hold`` scenario of ``tests/unit/lanes`` (4 of 8 checks fail on the old RTL) and the planted copies ``hold_late`` and ``hold_open``.
+   * - C4
+     - Both reserved receivers took the centre branch, so one flop's net reached the left and the right I/O edges in one core cycle, the path that the tree removes.
+     - minor
+     - Reserved lane 0 takes the left branch and reserved lane 1 the right branch.
+     - Place and route of the release (branch nets among the worst paths), no test of its own.
+   * - C5
+     - The clock and reset plan put the command lane's receiver on the centre branch and said that the 2 cycles do not move the latency because the alignment count is not reset, while the count is reset and the latency returns through the preset.
+     - minor
+     - Both sentences corrected.
+     - None beyond reading.
