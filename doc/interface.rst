@@ -298,7 +298,7 @@ A query must be the only transfer of its request. A request of the header alone 
      - unknown address, a write to a read-only register, a read of a write-only register, a value outside the range of the register, or a flash address outside the field image
    * - 2
      - in reset
-     - the domain that serves the address was in reset, and nothing happened
+     - the domain that serves the address was in reset, and nothing happened. After the 65.5 µs time-out of the Register bus a transfer can still have taken effect.
    * - 3
      - busy
      - the flash controller was busy with an earlier command, and nothing happened
@@ -555,7 +555,7 @@ These registers are served in the core domain.
    * - ``0x0082``
      - ``RESERVED_ACTIVITY``
      - RO
-     - ``[15:0]`` reserved lane 0 frames with a hit, ``[31:16]`` reserved lane 1, saturating
+     - ``[15:0]`` reserved lane 0 frames with a hit, ``[31:16]`` reserved lane 1, saturating. A frame is counted 24 core cycles after it is delivered, and not at all when a preset comes from 7 cycles before to 23 cycles after it.
      - 0
    * - ``0x0083``
      - ``ETHERNET_RECEIVE``
@@ -805,7 +805,7 @@ The table gives what you see wherever two requests, or a request and the trigger
    * - A ``TABLE_DATA`` write while the shadow bank is locked
      - The write waits until the lock ends, at most 24 crossings after the commit, and is then written. The response is delayed by the wait. Nothing is dropped or refused.
    * - A measure command while lanes retrain
-     - The reference arrival is set from the lanes that are up (``LANE_UP``) in the cycle of the command, and lanes still in training are not considered. When none of them is the latest lane, ``REFERENCE_ARRIVAL`` stays unchanged. A lane that comes up later is accepted or reported as late against the new value. Wait until ``LANE_UP`` shows every lane that you expect before you measure.
+     - The reference arrival is set from the lanes that are up (``LANE_UP``) in the cycle of the command, and lanes still in training are not considered. When none of them is the latest lane, ``REFERENCE_ARRIVAL`` stays unchanged. A lane that comes up later is accepted or reported as late against the new value. A lane held masked by ``LANE_FORCE_MASK`` takes part when it is up. Wait until ``LANE_UP`` shows every lane that you expect before you measure.
    * - A core reset before a measure has set ``REFERENCE_ARRIVAL``
      - The measure is abandoned and ``REFERENCE_ARRIVAL`` keeps its value. Wait for ``LANE_UP`` after the reset and measure again.
    * - A measure command or a write of ``REFERENCE_ARRIVAL`` while the trigger runs
@@ -823,7 +823,13 @@ The table gives what you see wherever two requests, or a request and the trigger
    * - A core transfer during a switch to or from holdover
      - A transfer offered before the switch completes with its own status when the core clock runs again. A transfer that starts while ``core_up`` is low gets the in-reset status at once.
    * - A domain whose clock stays stopped while a transfer waits
-     - The in-reset status after 65.5 µs. The transfer can still take effect when the clock returns, so read back what it writes.
+     - The in-reset status after 65.5 µs, and the bridge cancels the transfer. It can still take effect only when the control unit already had its request in the cycle in which the clock stopped (Register bus), so read back what a ``TABLE_DATA`` or ``CONTROL`` write does before you repeat it.
+   * - ``CONTROL[0]`` and ``CONTROL[2]`` in one write
+     - The measure takes the lanes that were up before the retrain and reads their arrivals while they retrain, so the value it leaves in ``REFERENCE_ARRIVAL`` is not defined. Write the retrain, wait for ``LANE_UP``, and then measure.
+   * - A core reset and ``LANE_FORCE_MASK``
+     - Every core reset clears ``LANE_FORCE_MASK``, a soft reset from the command lane too, so a lane that you keep masked must be forced again after the reset.
+   * - A write of ``READOUT_MAC_HIGH``, ``READOUT_MAC_LOW``, ``READOUT_IP`` or ``READOUT_PORT`` while events are sent
+     - Each readout packet takes the destination registers when it starts, so a packet that starts between two writes of one request goes to a mix of the old and the new destination. Switch sending off with ``READOUT_CONTROL[0]`` while you change the destination.
    * - A ``REBOOT`` key and a later flash transfer
      - ``FLASH_COMMAND``, ``FLASH_BUFFER`` and a second key get the busy status until the device reconfigures, while ``FLASH_ADDRESS`` and ``FLASH_STATUS`` are still served and ``FLASH_STATUS[0]`` reads 1. The reconfiguration starts 2\ :sup:`16` monitor cycles after the key is taken, which is a little before its response leaves, and no reset cancels it. A key that arrives while a flash command runs gets the busy status and does nothing.
 

@@ -636,7 +636,7 @@ Crossing numbers run from 0 to 3,563 and wrap.
 Crossing numbers and accepts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The readout numbers every crossing that leaves the deskew buffers. The number has 12 bits, runs from 0 to 3,563 and wraps. A command frame belongs to the crossing that leaves the deskew buffers at the first crossing boundary after the frame is decoded, which is called crossing ``m`` of that command. The command lane's cables are fixed, so this relation is the same after every relock and retraining, and you find it once when you calibrate the accept latency.
+The readout numbers every crossing that leaves the deskew buffers. The number has 12 bits, runs from 0 to 3,563 and wraps. A command frame belongs to the crossing that leaves the deskew buffers at the first crossing boundary after the frame is decoded, which is called crossing ``m`` of that command. The command lane's cables are fixed, so this relation stays the same after a relock or a retraining, except for a command lane within 0.15 bit periods of a step of Decode timing of a command, and you find it when you calibrate the accept latency.
 
 .. list-table::
    :header-rows: 1
