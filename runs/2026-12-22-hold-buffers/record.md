@@ -23,7 +23,7 @@ The netlist of the first version of the change (buffers per merge lookup, 60,034
 
     hold_skew: core_clock, smallest between tiles: 0.443 ns, lanes.side[0].lanes.lane[3].receiver.offset_check[2]...WAD0
 
-Core clock 135.67 MHz (worst path the wire gather into the wire edge filter, 7.37 ns), 71,518 TRELLIS_COMB, hold clean in nextpnr, bitstream packed. The smallest slack on the `sl_dpram` pins rose to 0.735 ns (ADA) and above. The seed failed the crossing classifier, which at that point still listed three unmended crossings of the netlist; they are mended in the release RTL.
+Core clock 135.67 MHz (worst path the wire gather into the wire edge filter, 7.37 ns), 71,518 TRELLIS_COMB, hold clean in nextpnr, bitstream packed. The smallest slack on the `sl_dpram` pins rose to 0.735 ns (ADA) and above. The seed failed the crossing classifier on 13 captures, because its netlist came from a commit before the three mended crossings and before the table listed the bus bridge's cancel toggles; the release RTL has both.
 
 ## Not checked
 
