@@ -39,7 +39,7 @@ The matcher and back-end testbenches read vectors and tables written by the mode
    * - place-and-route checks (hold, clock crossings)
      - ``tests/unit/pnr_checks/run.sh``
 
-``make units`` runs the readout, Ethernet, control and serializer testbenches in CI, and ``make unit-lanes``, ``make unit-matchers`` and ``make unit-backend`` run the trigger-path testbenches outside it. Each testbench is seen to fail on planted faults of its own, as its script shows. The scripts share their result counting through ``tests/unit/common.sh``, and the testbenches share their checks and benches through the ``.svh`` files in ``tests/unit``. A testbench run through ``run_bench`` of ``common.sh`` is stopped after 900 s (``BENCH_TIME_LIMIT``, 300 s in ``tests/unit/ethernet_mac/run.sh``, whose runs take a few seconds), and a run stopped by that limit, or by a ``timeout`` of its own, counts as a failure whatever its log says. The failing runs of the Ethernet MAC script have the same limit, so a bad input that hangs its testbench is not counted as caught.
+``make units`` runs the readout, Ethernet, control, serializer and EBR wrapper testbenches in CI (``tests/unit/dpram`` compares the DP16KD and LUT4 cells of the synthesis branch of ``sl_dpram.sv`` with its behavioural branch), and ``make unit-lanes``, ``make unit-matchers`` and ``make unit-backend`` run the trigger-path testbenches outside it. Each testbench is seen to fail on planted faults of its own, as its script shows. The scripts share their result counting through ``tests/unit/common.sh``, and the testbenches share their checks and benches through the ``.svh`` files in ``tests/unit``. A testbench run through ``run_bench`` of ``common.sh`` is stopped after 900 s (``BENCH_TIME_LIMIT``, 300 s in ``tests/unit/ethernet_mac/run.sh``, whose runs take a few seconds), and a run stopped by that limit, or by a ``timeout`` of its own, counts as a failure whatever its log says. The failing runs of the Ethernet MAC script have the same limit, so a bad input that hangs its testbench is not counted as caught.
 
 Top-level testbench
 -------------------
@@ -279,8 +279,14 @@ The draw gives each row the fastest check that covers its file.
      - Check
    * - ``constraints/``
      - ``python3 scripts/check_pins.py constraints/sl_top.lpf``
-   * - matchers, ``sl_station.sv``, ``sl_best_track.sv``, ``sl_decluster.sv``, ``sl_points_best.sv``, ``sl_dpram.sv``
+   * - matchers, ``sl_station.sv``, ``sl_best_track.sv``, ``sl_decluster.sv``, ``sl_points_best.sv``
      - ``MAKEFLAGS=OPT_FAST=-O1 tests/unit/matchers/run.sh stress``
+   * - ``sl_dpram.sv``
+     - ``tests/unit/dpram/run.sh``
+   * - ``sl_output_serializer.sv``
+     - ``tests/unit/serializer/run.sh``
+   * - ``sl_clocking.sv``
+     - ``tests/unit/clocking/run.sh sim``
    * - back-end units and ``sl_tag_delay.sv``
      - ``tests/unit/backend/run.sh busy two``
    * - ``sl_readout.sv``
@@ -300,3 +306,5 @@ Drawing rows
 ``python3 scripts/plant_faults.py draw --count N --files FILE...`` adds N rows. It collects the lines of the files that offer at least one site for the operators, picks lines at random, then an operator that applies to the line and then one of its sites. A line whose text occurs twice in its file, or that already has a row, is never picked. The seed is random unless you give ``--seed``, and it is recorded in every new row. A draw only adds rows.
 
 The table must be committed before its first run. After a draw, run only the dry run, commit the table, and then run the checks.
+
+Rows F08 to F17 were drawn in the lines that the lane read register, the cancelled transfers, the held board address, the hold buffers, the reset changes and the aligner's done register changed. Rows F08 to F16 were run once from a copy of the table before they were committed, against the rule above. That run found F13 surviving the matcher test, which simulates the behavioural branch of ``sl_dpram.sv`` while F13 swaps an address pin of its synthesis branch, so ``tests/unit/dpram`` was written and given to F13 as its check, and the draw table now gives that test to ``sl_dpram.sv``. It found F16 surviving as well, and F16 is set to ``equivalent`` with its argument and replaced by F17. No row was dropped or redrawn for any other reason.
