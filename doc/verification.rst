@@ -64,7 +64,7 @@ What counts
 
 Verilator gives every block of statements a line coverage point: the body of an ``initial`` or ``always`` block, each branch of an ``if`` or ``case`` (``else`` and ``default`` included), a loop body and a function body. A point holds the lines of its block, and a branch point also holds the line of its condition. The lcov file gives each line the largest count of the points that hold it, and a line is covered when that count is not zero. The figure is the number of covered lines over the number of lines with a point, summed over the files of ``rtl/``.
 
-Continuous assignments, declarations and instances carry no point, so logic written with ``assign`` is not measured. Lines that Verilator does not compile carry no point either, such as the ``DP16KD`` instance of ``sl_dpram.sv`` under ``ifdef SYNTHESIS``, which only the netlist smoke case runs. The simulation checks under ``ifndef SYNTHESIS`` in ``sl_deskew.sv``, ``sl_output_serializer.sv``, ``sl_readout.sv`` and ``sl_top.sv`` are compiled and counted. Toggle coverage is not measured, because the requirement asks for lines and toggle points on the wide hit buses would slow the model down.
+Continuous assignments, declarations and instances carry no point, so logic written with ``assign`` is not measured. Lines that Verilator does not compile carry no point either, such as the ``DP16KD`` instance of ``sl_dpram.sv`` under ``ifdef SYNTHESIS``, which the netlist smoke case and ``tests/unit/dpram`` run. The simulation checks under ``ifndef SYNTHESIS`` in ``sl_deskew.sv``, ``sl_output_serializer.sv``, ``sl_readout.sv`` and ``sl_top.sv`` are compiled and counted. Toggle coverage is not measured, because the requirement asks for lines and toggle points on the wide hit buses would slow the model down.
 
 The report also counts points, where each point of each module specialization counts alone. A branch on a parameter then counts as missed in every specialization that does not take it (``sl_dpram.sv`` has every line covered but 76% of its points), so the points are given for information only.
 
