@@ -1,8 +1,9 @@
 # Placement constraints ahead of the placer
 
-# Keep the crossing phase sample within two tiles of the left PLL (X2/Y94), so that its
+# Keep the crossing phase sample within ten tiles of the left PLL (X2/Y94), so that its
 # route from CLKOS stays short on every seed. nextpnr only warns about a region on a
-# missing cell, so the name is checked first.
+# missing cell, so the name is checked first. HeAP could not legalise a region of two by three
+# tiles on two seeds of four, because the lane receivers fill the tiles beside the PLL.
 sample = "clocks.phase_sample_TRELLIS_FF_Q"
 found = False
 for item in ctx.cells:
@@ -10,6 +11,6 @@ for item in ctx.cells:
         found = True
 if not found:
     raise RuntimeError("preplace: no cell " + sample)
-ctx.createRectangularRegion("phase_sample", 3, 92, 4, 94)
+ctx.createRectangularRegion("phase_sample", 2, 84, 12, 93)
 ctx.constrainCellToRegion(sample, "phase_sample")
-print("preplace: %s kept in x 3..4, y 92..94 beside the left PLL" % sample)
+print("preplace: %s kept in x 2..12, y 84..93 beside the left PLL" % sample)
