@@ -1478,11 +1478,12 @@
                    last[15:0] - first[15:0] == expected[15:0] && last[31:16] - first[31:16] == expected[31:16]);
   endtask
 
-  // wait until the core runs on the crossing clock, so that no switch from holdover cuts a sequence
+  // Wait until the core runs on the crossing clock, so that no switch from holdover cuts a sequence.
+  // The limit covers the full-size hold time at the slow end of the oscillator (531 us, 21,300 crossings).
   task automatic wait_crossing_clock();
     logic [31:0] data;
     bit          matched;
-    bus_poll(STATUS, 32'h3, 32'h1, 4000, data, matched);
+    bus_poll(STATUS, 32'h3, 32'h1, 30000, data, matched);
     register_check($sformatf("STATUS 0x%08h shows the crossing clock locked and no holdover", data), matched);
   endtask
 
