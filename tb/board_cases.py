@@ -784,7 +784,7 @@ def sending_off_while_events_wait(context):
 
 
 MEETING_BOARD = ["force_mask_during_retrain", "sending_off_while_events_wait"]
-MEETING_QUICK = {"two_hosts_one_register": 16000, "writes_across_core_reset": 16000, "commit_during_lock": 16000,
+MEETING_QUICK = {"two_hosts_one_register": 40000, "writes_across_core_reset": 40000, "commit_during_lock": 40000,
                  "reboot_flash_transfers": 16000}
 CASES.update({name: globals()[name] for name in MEETING_BOARD})
 for sequence, count in MEETING_QUICK.items():
