@@ -8,7 +8,7 @@ CI (`.ci/run`) runs this command on a clean checkout:
 
     make -j 4 -O ci
 
-It runs its steps four at a time. It lints the RTL, checks the pin plan against the Trellis database, runs the clocking unit test, the place-and-route checks on small designs, the readout, Ethernet, control and output serializer unit testbenches, the model's pytest suite, the planted-fault check and the check that the coverage report rejects bad data, runs the short top-level testbench cases in Verilator and synthesizes the whole design with yosys and packs it for the device with nextpnr-ecp5.
+It runs its steps four at a time. It lints the RTL, checks the pin plan against the Trellis database, runs the clocking unit test, the place-and-route checks on small designs (hold, crossings, capture classifier, hold against clock skew), the readout, Ethernet, control, output serializer and EBR wrapper unit testbenches, the model's pytest suite, the planted-fault check and the check that the coverage report rejects bad data, runs the short top-level testbench cases in Verilator and synthesizes the whole design with yosys and packs it for the device with nextpnr-ecp5.
 
 Full-size runs are outside CI:
 
@@ -20,9 +20,10 @@ Full-size runs are outside CI:
 | `make tb-netlist` | the smoke case on the synthesized netlist |
 | `make fourstate` | the four-state run of the netlist in Icarus after reset |
 | `make unit-lanes`, `unit-matchers`, `unit-backend` | the trigger-path unit testbenches |
-| `make pnr SEED=n` | place and route of the whole design with one seed, the hold and crossing checks, and the bitstream |
+| `make pnr SEED=n` | place and route of the whole design with one seed, the hold, skew, crossing and I/O budget checks, and the bitstream |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
 | `make ooc` | out-of-context timing of every unit |
+| `make images` | the field image with the committed seed, and the flash file with both images read back |
 | `make model` | the Murphi models of the register protocol (needs `rumur`) |
 | `make results` | every result above from the committed files |
 
@@ -34,7 +35,9 @@ Make `build/` a link to a folder outside the checkout before a full run. Each fl
 |---|---|
 | `doc/specification.rst` | geometry, formats, decision rules, budgets |
 | `doc/interface.rst` | ports, registers, register protocol, table loading |
-| `doc/clocks_resets.rst` | clocks, clock-domain crossings, resets |
+| `doc/clocks_resets.rst` | clock and reset plan: clocks, clock-domain crossings with their kinds, resets and the core reset tree |
+| `doc/floorplan.rst` | floorplan: where the units land, the paths across the die, the placement constraint |
+| `doc/io_timing.rst` | timing budget of every external interface, and hold against the skew of the global clock network |
 | `doc/units.rst` | unit conventions of the trigger pipeline |
 | `doc/model.rst` | the reference model, field model and physics figures |
 | `doc/design_review.rst` | review findings with their fixes and tests |
@@ -63,72 +66,96 @@ Over the whole sector at 100 GeV the lowest threshold keeps 91.5% of the muons, 
 
 Fake rate of noise-only crossings, 10^6 crossings per occupancy. At 0.5% and 2% per channel no crossing gave a candidate, so the rate is below 3.0e-6 per crossing (0.12 kHz) at every threshold. At the worst-case 5% it is 9.0e-5 per crossing (3.61 kHz) at 3 GeV, 1.16 kHz at 6 GeV, 0.44 kHz at 10 GeV and 0.16 kHz at 20 GeV.
 
+## Release 1.0
+
+Release 1.0 is commit 3b571cd. Its RTL, constraints and model are those of commit 515a323, from which it differs in `flow/preplace.py`, `scripts/cdc_classify.py` and the wait and stimulus length of three testbench cases. The release runs ran from clean checkouts with an empty `build/`, side by side on one 15-core machine (runs/2026-12-22-release): place and route, the field image and the flash file on a780f0f, whose flow and RTL equal those of 3b571cd, and CI, the full list, the coverage run, the netlist smoke case, the four-state run and the out-of-context runs on 515a323. `FIRMWARE` reads 0x0100 in its version field. The hand-off documents are the pin and bank plan (`doc/pins.rst`), the clock and reset plan (`doc/clocks_resets.rst`), the floorplan (`doc/floorplan.rst`) and the interface (`doc/interface.rst`), with the I/O timing budgets in `doc/io_timing.rst`.
+
+| Sign-off item | Result | Run |
+|---|---|---|
+| Every clock met, hold clean, on the committed seed and at least one other | met on all four seeds: core 122.23, 130.12, 127.55 (seed 3, committed) and 124.60 MHz; no allow-fail or allow-unconstrained option | runs/2026-12-22-release, a780f0f |
+| Hold against the skew of the global network (0.42 ns, assumed) | smallest core slack between tiles 0.439 ns on seeds 1, 3 and 4 and 0.443 ns on seed 2 | runs/2026-12-22-release, a780f0f |
+| Every clock crossing listed, synchronized and bounded | every capture classified by kind and every routed delay within its bound on every seed | runs/2026-12-22-release, a780f0f |
+| Timing budget of every external interface | every budget has margin on every seed; smallest RGMII receive set-up 0.090 ns and RGMII transmit 0.122 ns, on assumed figures | runs/2026-12-22-release, a780f0f; `doc/io_timing.rst` |
+| Every port has its pin and I/O standard | checked against the Trellis database in CI | CI at 515a323 |
+| Bitstream packs | every seed, the field image, and the flash file with both images read back | runs/2026-12-22-release, a780f0f |
+| CI on a clean checkout | passed in 1,846 s on the shared machine, 63 of 63 top cases | 515a323 |
+| Full-length list | 66 of 69 at 515a323; the three failures were the testbench's own short wait, and the three passed at full length on 3b571cd | runs/2026-12-22-release |
+| Line coverage of `rtl/`, at least 90% | 98.99% (2,938 of 2,968 lines); the target exits with an error because of the same three cases | 515a323 |
+| Smoke case on the synthesized netlist | passed (2,281 s) | 515a323 |
+| Four-state run after reset | passed, no unknown control output up to 115.7 µs, both planted cases caught | 515a323 |
+| Out-of-context timing at 160 MHz | not met by the lane block (136.76 to 156.01 MHz) and by the sort on one seed of three (159.41 MHz); every other unit met | 515a323 |
+| Estimates of 52,300 LUTs and 130 EBRs | 57,935 LUT4 (over), 125 EBRs | 515a323 |
+
 ## Status
 
-Figures below name their run. The RTL and documents are at the commit that carries this README.
+Figures below name their run and commit.
 
 | Item | State |
 |---|---|
-| Specification, interface, clock and reset plan, review table | written; register protocol checked with Murphi (`make model`) |
-| Reference model and tables | bit-exact model, 160 model tests passing (`make test-model`) |
+| Specification, interface, clock and reset plan, floorplan, I/O budgets, review table | written; register protocol checked with Murphi (`make model`) |
+| Reference model and tables | bit-exact model, 160 model tests passing (`make test-model`, in CI at 515a323) |
 | Trigger path RTL at full size (32 lanes, 16 wire and 8 strip matchers, 4 merge units, sort, output) | built; every unit matches the model in its unit testbench |
 | Readout and derandomizer, Ethernet (MAC, ARP, IPv4, UDP, ICMP echo, MDIO, register protocol), control, flash controller and reboot | built at full size; unit testbenches pass in CI and catch their planted faults |
-| Top-level testbench, through the board's pins only | 52 CI cases and 57 full-length cases reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. The full list passed 47 of 47 at commit 282e59e (1,647 s). At commit 9f0fb58 it ran in the coverage build with 56 of 57 passing (1,948 s): `reserved_activity` fails (see the known issues). The smoke case on the synthesized netlist passes at 9f0fb58 (`make tb-netlist`, 1,585 s) and passed on 0327be4 and 282e59e. At commit 0d88098 `.ci/run` passed on a clean checkout with an empty HOME in 984 s, with 52 of 52 CI cases (587 s). |
-| Synthesis of the whole design | runs in CI (about 11 minutes); see the utilisation table below |
-| Place and route at 120.24 MHz | on the netlist of commit 9f0fb58 every clock is met with hold clean and every clock crossing bounded on seeds 2, 3 and 4, bitstreams packed (runs/2026-12-21-pnr-sixth); core clock 123.18, 135.28 and 128.58 MHz. Seed 1 misses at 106.54 MHz, so the committed seed is now 3 (`SEED` in the Makefile), and the sign-off of the committed seed and at least one other is met. On the netlist of 282e59e all four seeds met (runs/2026-12-21-pnr-fifth, 127.50 to 144.38 MHz) |
-| Line coverage of the RTL by the top-level testbench | 99.09% of the lines of `rtl/` (2,830 of 2,856) with the full list at commit 9f0fb58 (`make coverage`, 1,948 s), against the 90% of the requirements. The target exits with an error while `reserved_activity` fails. |
-| Four-state run (Icarus) after reset | `make fourstate` passes on commit 9f0fb58: no control output is unknown after the reset of its domain, up to 115.7 µs, and both planted cases are caught (1,737 s of simulation). It passed on the RTL of 0327be4 and 282e59e as well. The runs at 2a56b57 and 54ec681 failed (Results of the four-state run's README). |
-| Inner-station coincidence | not built (a later field image); 9 of the 11 pad cycles and the two reserved lanes are kept for it |
+| Top-level testbench, through the board's pins only | 69 full-length and 63 CI cases reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. Release runs at 515a323: CI list 63 of 63, full list 66 of 69 (the three meeting cases waited too briefly for the full-size hold and pass at full length at 3b571cd), smoke case on the netlist passed. |
+| Place and route at 120.24 MHz | every seed of 1 to 4 meets every clock with hold clean, every crossing classified and bounded, hold above the assumed skew bound, every I/O budget with margin and the bitstream packed (runs/2026-12-22-release, a780f0f). Core clock 122.23 to 130.12 MHz, committed seed 3 at 127.55 MHz. Every seed is limited by the preset gate of reserved lane 0's count (see the known issues). |
+| Line coverage of the RTL by the top-level testbench | 98.99% of the lines of `rtl/` (2,938 of 2,968) with the full list at 515a323 (`make coverage`, 3,547 s), against the 90% of the requirements. The target exited with an error because three cases failed (see the full list). |
+| Four-state run (Icarus) after reset | `make fourstate` passes at 515a323: no control output is unknown after the reset of its domain, up to 115.7 µs, and both planted cases are caught (3,554 s with synthesis). |
+| Inner-station coincidence | not built (a later field image); 9 of the 10 pad cycles and the two reserved lanes are kept for it |
 
-Utilisation from `flow/synth.sh` at commit 9f0fb58 (yosys LUT4, a 16x4 LUT RAM counted as 4), beside the estimates of the requirements. Synchronous resets are mapped into logic (see the known issues). nextpnr packs this into 70,699 TRELLIS_COMB (84% of 83,640), 49,761 flip-flops and 125 of 208 EBRs.
+Utilisation from `flow/synth.sh` at commit 515a323 (yosys LUT4, a 16x4 LUT RAM counted as 4), beside the estimates of the requirements. The core reset stays on the flip-flops' LSR input in 40 nets, and the other synchronous resets are mapped into logic. nextpnr packs this into 69,691 TRELLIS_COMB (83.3% of 83,640), 50,133 flip-flops and 125 of 208 EBRs (runs/2026-12-22-release).
 
 | Unit | LUT4 | FF | EBR | Estimate LUT | Estimate EBR |
 |---|---|---|---|---|---|
-| Lane receivers (35) and lane block | 17,051 | 10,094 | 0 | 6,400 | 0 |
+| Lane receivers (35) and lane block | 15,942 | 10,702 | 0 | 6,400 | 0 |
 | Hit router | 0 | 2,641 | 0 | 2,500 | 0 |
-| Wire pattern matchers (16) | 22,048 | 19,414 | 64 | 20,800 | 64 |
-| Strip pattern matchers (8) | 4,578 | 5,236 | 24 | 8,800 | 24 |
-| Merge and coincidence window (4) | 2,478 | 1,472 | 16 | 3,600 | 16 |
-| Sort, edge filters, ranking and output framing | 3,210 | 1,065 | 0 | 2,400 | 0 |
-| Readout and derandomizer | 713 | 976 | 16 | 1,800 | 16 |
-| Ethernet MAC, register bus, readout packets | 3,863 | 3,257 | 4 | 3,500 | 8 |
-| Control, table loader, counters, flash, clocking | 2,046 | 637 | 1 | 2,500 | 2 |
-| Top-level glue and hand-off registers | 3,228 | 4,969 | 0 | | |
-| Total | 59,215 | 49,761 | 125 | 52,300 | 130 |
+| Wire pattern matchers (16) | 22,045 | 19,334 | 64 | 20,800 | 64 |
+| Strip pattern matchers (8) | 4,974 | 5,220 | 24 | 8,800 | 24 |
+| Merge and coincidence window (4) | 2,484 | 1,472 | 16 | 3,600 | 16 |
+| Sort, edge filters, ranking and output framing | 3,006 | 1,065 | 0 | 2,400 | 0 |
+| Readout and derandomizer | 705 | 976 | 16 | 1,800 | 16 |
+| Ethernet MAC, register bus, readout packets | 3,635 | 3,034 | 4 | 3,500 | 8 |
+| Control, table loader, counters, flash, clocking | 1,927 | 645 | 1 | 2,500 | 2 |
+| Top-level glue and hand-off registers | 3,217 | 5,044 | 0 | | |
+| Total | 57,935 | 50,133 | 125 | 52,300 | 130 |
+
+The inner-station coincidence of the later field image may grow the existing units by up to a tenth. On the release run that takes the logic from 69,691 to about 76,660 TRELLIS_COMB (91.7% of the device) and the RAMs from 125 to about 138 EBRs (66% of 208), on the same pins. The release closes with 1.6% to 8.2% of margin on the core clock at 83.3% of the logic cells, so the change must expect a harder closure at 92%, and the 9 pad cycles kept for it are its latency.
 
 ## Known issues
 
-1. The design uses 59,215 LUT4 against 52,300 in the estimate, and nextpnr fills 84% of the logic cells. nextpnr-ecp5 lets the eight flip-flops of a logic tile share one LSR net only, and the synchronous resets that yosys found in the logic gave 642 LSR nets in the lane block alone, which neither placer could legalise. `flow/synth.ys` therefore maps every synchronous reset into logic, which added about 9,100 LUT4 (runs/2026-12-21-pnr-third). Keeping the real reset nets on LSR saved only 2,500 of them in a trial and was not placed.
-2. The lane block is larger than its estimate: 14,779 LUT4 before the synchronous resets went into logic and 17,051 after (commit 9f0fb58), for 35 receivers against 6,400 for 32 (runs/2026-12-21-lanes-size). A receiver takes about 456 LUT4 equivalents, of which the 12-offset check is 183 and the delay sweep 136, and no duplicated logic large enough to close the gap was found. Out of context the lane block reaches 143.95 to 148.77 MHz against 160 MHz, limited inside single receivers, although the whole design meets 120.24 MHz.
-3. The wire matchers (22,048 against 20,800), the sort with the output framing (3,210 against 2,400) and the Ethernet unit (3,863 against 3,500) are above their estimates. The strip matchers, merge units, readout and control are below theirs. The Ethernet unit uses 4 EBRs of its 8 and the control unit 1 of its 2.
-4. The static placer of nextpnr did not finish legalising the whole design in 18 to 20 minutes on any seed, so `flow/pnr.sh` uses HeAP, which takes about 40 minutes a seed.
-5. nextpnr-ecp5 leaves the mode of the edge-clock bridge out of the configuration. `flow/pnr.sh` writes it before `ecppack`, and the switch to the holdover clock depends on it. The bridge select has not been seen to switch on a board.
-6. nextpnr's hold analysis has no delay for the global clock network on ECP5, so clock skew is not part of any hold figure. The flash, PHY and lane pin budgets are not timed by nextpnr.
-7. The receive and transmit latencies of IDDRX2F, ODDRX2F and DELAYF are those of the behavioural models in `sim/`. The parameters that absorb them (`GEARING_LATENCY_BITS`, `INPUT_DELAY_PS`, `ODDR_LATENCY_BITS`) must be measured on a board.
-8. The right lanes' gearing is bounded only by assumed model figures (clock and reset plan, Right-lane gearing). The bridge delay to the right banks has not been measured, and `right_phase` is 0 until it is.
-9. The deskew buffers are read at least 41 bit periods after `R`, the 11 that an accepted lane may lag and the 30 in which its receiver writes the word with the model's gearing latency. The read leaves no margin for a right lane whose edge clock arrives late inside the window of the right-lane gearing, which the specification had first planned as one core cycle. Adding it would take one of the two spare pad cycles.
-10. The arrival of a lane is measured to within 0.15 bit periods, so the latency from the reference lane's pin to the output pin is 288 bit periods to within 0.65 bit periods, not half a bit.
-11. The clock monitor returns from holdover after 16 windows of 1,024 monitor cycles (about 0.45 ms); these thresholds are assumed.
-12. The monitor domain is reset only at configuration, so its reset alone in mid-traffic cannot be driven from the pins and is not tested at the top level.
-13. When a target clock stays stopped for more than 65.5 µs while a register transfer waits, the bus bridge answers with the in-reset status, but the held transfer can still take effect when the clock returns (interface, Register bus).
-14. The Ethernet receive side handles 1000 Mb/s only, and the PHY's RGMII delay mode is assumed to be strapped on the board.
-15. The golden-image fallback happens inside the device and cannot be simulated. `scripts/flash_image.py` proves the bytes and the addresses only. The flash's quad-enable bit and block protection are assumed set when the board is first programmed through JTAG, the flash timing budget uses assumed figures, and the connection of `reconfigure_n` to `PROGRAMN` is an assumed board feature.
+1. The design uses 57,935 LUT4 against 52,300 in the estimate, and nextpnr fills 83.3% of the logic cells (69,691 TRELLIS_COMB, release run). The core reset now stays on the flip-flops' LSR input (40 LSR nets, each from a reset branch), which saved 986 LUT4 against mapping every synchronous reset into logic (runs/2026-12-22-reset-tree), far less than the 2,500 of the earlier trial. Most of the reset logic comes from clears that yosys derives from other logic, which still go into LUTs, because the tiles beside the lane pins could not be legalised with hundreds of small LSR nets (runs/2026-12-21-pnr-third). Where a branch reset and another clear of one register meet, yosys folds them into one reset, which goes into LUTs too (212 of 2,237 branch-reset bits), and no check counts it.
+2. Every seed of the release run is limited by one path, from the preset pulse (`preset` in `sl_top`, or `preset_quiet` in the lane block) to the count enable of reserved lane 0 (`lanes.reserved[0].activity`), 7.69 to 8.18 ns, which leaves 1.6% to 8.2% of margin on the core clock (runs/2026-12-22-release). The gate came with the fix of the reserved-lane count (review table C3) and reaches from the centre of the lane block to the left bank in one cycle. Registering it beside the reserved lane would remove the path and is not made.
+3. The lane block is larger than its estimate: 15,942 LUT4 for 35 receivers against 6,400 for 32. A receiver takes about 456 LUT4 equivalents, of which the 12-offset check is 183 and the delay sweep 136 (runs/2026-12-21-lanes-size). Out of context the lane block reaches 136.76, 156.01 and 146.61 MHz on seeds 1 to 3 against 160 MHz (release run at 515a323, `make ooc`), and the sort reaches 159.41 MHz on seed 1 (178.09 and 169.64 MHz on the others). The limiting paths now run across the lane block (a receiver's `index` to its arrival enable, the side's aligned flag to `arrival_held`), each with about 1 ns of logic; registering the arrival capture one cycle later would shorten them and is not made.
+4. The wire matchers, the strip matchers, the sort with the output framing and the Ethernet unit against their estimates: see the utilisation table. The hold buffers in front of the pattern and window RAMs cost 1,040 LUTs; sharing the strip matcher's identical address bits over its three RAMs would save about 184 and is not made.
+5. The static placer of nextpnr did not finish legalising the whole design in 18 to 20 minutes on any seed, so `flow/pnr.sh` uses HeAP, which takes about 40 minutes a seed.
+6. nextpnr-ecp5 leaves the mode of the edge-clock bridge out of the configuration. `flow/pnr.sh` writes it before `ecppack`, and the switch to the holdover clock depends on it. The bridge select has not been seen to switch on a board.
+7. nextpnr's hold analysis has no delay for the global clock network on ECP5. `scripts/hold_skew.py` compares the smallest hold slack of every clock with an assumed bound of 0.42 ns between tiles and 0 within a tile, because the Trellis database has no figure for the global network and the data sheet's was not at hand. The core clock keeps 0.019 ns above that bound on the release run. The 257 EBR pins outside the pattern and window RAMs that a flip-flop drives straight have no buffer (smallest slack 0.908 ns on a trial run).
+8. The receive and transmit latencies of IDDRX2F, ODDRX2F and DELAYF are those of the behavioural models in `sim/`. The parameters that absorb them (`GEARING_LATENCY_BITS`, `INPUT_DELAY_PS`, `ODDR_LATENCY_BITS`) must be measured on a board.
+9. The right lanes' gearing is bounded only by assumed model figures (clock and reset plan, Right-lane gearing). The bridge delay to the right banks has not been measured, and `right_phase` is 0 until it is. The deskew read now leaves 4 bit periods of margin for a late right-lane edge clock, shown by arithmetic; `right_lanes_late` passes at the old read point as well, because the receiver model writes its word 22 to 25 bit periods after the pin instead of the 30 of the budget.
+10. The I/O budgets (`doc/io_timing.rst`) rest on assumed figures: the DELAYG tap of 25 ps and its spread of 20% (the Trellis database has no DELAYG arc and nextpnr ignores the tap value), the PHY's set-up and hold windows and its delay straps (receive delay on, transmit delay off), the lane eye closure, the PLL jitter tolerance, the flash and USRMCLK timing and the PHY reset minimum. The RGMII transmit margin of 0.122 ns falls below 0.05 ns at a tap spread of 24%, and receive hold needs the unmodelled global-network delay of the receive clock to stay below about 0.5 ns. `ethernet_clock_90` is still generated but drives nothing.
+11. The arrival of a lane is measured to within 0.15 bit periods, so the latency from the reference lane's pin to the output pin is 288 bit periods to within 0.65 bit periods, not half a bit.
+12. The clock monitor returns from holdover after 16 windows of 1,024 monitor cycles (about 0.45 ms); these thresholds are assumed.
+13. The register bus cancels a transfer that its 65.5 µs time-out answers with the in-reset status, but a transfer that the control unit already had in the cycle in which the core clock stopped can still take effect (in the last cycle before the stop or in the first two after the return), which `tb_bridge` shows at 3 of 9 stop points. Closing it needs the clocking unit to lower `core_up` before it stops the core clock, which a dead clock source does not allow. The flash controller would take a withdrawn transfer with its old decode in the same way, which cannot happen today because the monitor clock never stops.
+14. The Ethernet receive side handles 1000 Mb/s only, and the PHY must be strapped with its receive delay on and its transmit delay off.
+15. The golden-image fallback happens inside the device and cannot be simulated. `scripts/flash_image.py` proves the bytes and the addresses only. The flash's quad-enable bit and block protection are assumed set when the board is first programmed through JTAG, and the connection of `reconfigure_n` to `PROGRAMN` is an assumed board feature.
 16. The derandomizer writes 36 bits and reads 9, and the EBR model follows the byte layout that yosys assumes for mixed widths, which has not been checked on hardware.
 17. The generated tables depend on numpy's random stream, so `python3 -m model check` must run with the numpy that wrote them.
 18. Thresholds above about 16 GeV turn on slowly and have low plateaus (0.73 at 30 GeV), because a 30 GeV muon bends by only 0.7 M1 points in the field model. The fake rates at 0.5% and 2% occupancy are upper limits only.
 19. The strip exclusion keeps the two candidates on distinct strip tracks only when the second contender has another partner with a non-zero code.
 20. The Murphi models leave out two hosts that both restart (the run passed 90 million states without finishing) and the clock crossing from the Ethernet receive to the transmit domain.
 21. Two EBR models exist: `sim/ecp5_ebr.sv` for Verilator and the model in `tests/fourstate/cell_models.v` for Icarus, which cannot read the first.
-22. The four-state run drives no lane traffic, register access, soft reset or clock loss, and Icarus treats an unknown `if` condition as false, so a flop with a known start value and an unknown enable keeps its value there instead of going to x.
-23. The unit test scripts `tests/unit/ethernet_mac/run.sh` (in CI) and `tests/unit/lanes/run.sh` give their testbench runs no time limit of their own, so a testbench that hangs stops the script, and the scripts start all their builds at once. The register transfers that `tb_control` makes outside its reset cases check the status of the answer but not its cycle count.
-24. The smoke case on the synthesized netlist takes about 26 minutes (1,585 s at commit 9f0fb58: synthesis 667 s, Verilator build 825 s), so it runs outside CI with `make tb-netlist`.
-25. The full-length list was last run uninstrumented at commit 282e59e (47 of 47 passed). The ten cases added after it ran at full length only in the coverage build.
-26. A table word takes about 7 crossings on the register bus, so a full bank of 69,632 words loads in 12.2 ms (`table_load`).
-27. The documents do not give the decode latency between a command frame on the command lane and its crossing ``m``. The readout checker measures the offset from the first event of each case and then requires it to stay the same. It ranges from -1 to -6 crossings over the cases of seed 1 (`readout_stall` -1, `reset_core_stream` -5, `event_counter_reset` -6). The cases give the command lane different skews, which is the likely reason, but this was not checked.
-28. `clock_loss` checks the frames from 20,000 crossings after the crossing clock returns, which covers the return time with the oscillator at its nominal frequency only (448.3 µs measured).
-29. The testbench crossing clock runs at 24,960 ps, which equals the holdover rate, so the clock-loss cases move the PHY reference by 397 ppm (200 ppm in the short case) when the clock stops.
-30. `reserved_activity` fails: `RESERVED_ACTIVITY` reads 11 on both reserved lanes before either carries a hit. A debug run showed the 11 frames in the crossings around the first switch from holdover to the crossing clock, each with `h1` set and good parity, until the receivers saw their second marker error and retrained. The specification (Return from holdover) says that every lane is retrained on the return, but the RTL leaves that to the error check, so each lane reads up to 11 wrong frames first. By the rule of the specification that a hit lane is accepted only after it is measured again the trigger path should be protected (the clock-loss cases pass), but the reserved-lane count and the command decoder see those frames. The fix, a retrain of every lane at the return or a count committed only after a clean error window, is not made.
-31. The crossing check (`scripts/cdc_report.py`) bounds the routed delays of every clock pair and rejects crossings launched from logic, but it does not check that every capture is a synchronizer. The capture of `core_up` straight into the core domain in `sl_top` was found by reading and is now synchronized.
-32. `make tb-full` and `make tb-netlist` share `build/tb/tables`, so running both at once with `make -j` can race on the tables.
-33. Line coverage (`make coverage`) gives points to blocks of statements only, so the 256 continuous assignments of `rtl/` are not measured, and neither toggle nor expression coverage is. A new constant function shows as missed until it is added to the list of functions left out.
-34. On the netlist of commit 9f0fb58 seed 1 misses the core clock at 106.54 MHz, on the path from the address held by the Ethernet unit's bridge through the control unit's lane multiplexer (runs/2026-12-21-pnr-sixth). A lane read that takes one more cycle would remove it and is not made. Seeds 2 to 4 are limited by the fan-out of the core reset, which the synthesis maps into the logic of every unit, with 2% to 12% of margin.
+22. The four-state run drives no lane traffic, register access, soft reset or clock loss, and Icarus treats an unknown `if` condition as false, so a flop with a known start value and an unknown enable keeps its value there instead of going to x. The bus bridge's `error`, `reason` and `read_data` now start unknown until the first completion, which the Ethernet unit reads only with `done`.
+23. `make unit-lanes` fails one case, `lanes_preset_seed2`: after the retrain the command lane's word alignment passes offsets 6 and 10, a false pass 4 bits late, because the five command codewords have an even number of ones in h0 to h3 and only the marker rejects that offset. Two accepts exactly 12 crossings apart during alignment, which the trigger rules allow, restart the sweep, and the lane is not up within the 1,000 crossings that the case waits. The stimulus sends far more commands than the experiment, but the pattern is legal, so the case stays as a listed miss.
+24. No top-level case checks the first crossing after a core reset, which a review found carrying the hits of the crossing before the reset (review table C1). The output checker maps frames to crossings by pin time only after the preset, and no accept can reach that crossing. The lanes unit test checks it.
+25. A command frame cut at the old word boundary in the cycles between a switch of the core clock and the preset can be decoded, up to about two frames; each is discarded and counted unless it is a valid codeword. A real reserved frame delivered within 23 cycles before a preset is not counted.
+26. The smoke case on the synthesized netlist takes about 26 minutes, so it runs outside CI with `make tb-netlist`.
+27. A table word takes about 7 crossings on the register bus, so a full bank of 69,632 words loads in 12.2 ms (`table_load`).
+28. The decode offset of 22 bit periods in Decode timing of a command was measured on the RTL in 31 cases, not derived, and rests on the simulator's start of a crossing at the rising edge of the crossing clock. On a board, crossing `m` is taken from `COMMAND_ARRIVAL` and `REFERENCE_ARRIVAL`. No planted-fault row moves crossing `m` alone: rows are drawn by script from a fixed list of operators, and the nearest line (`READ_OFFSET` in `sl_lanes.sv`) is caught first by the serializer's range assertion.
+29. The clocking unit test moves the oscillator model by ±150,000 ppm of its period, which is +17.6% and −13.0% in frequency, so its slow end does not reach −15%. The top-level cases `clock_loss_osc_fast` and `clock_loss_osc_slow` use the exact ends.
+30. The testbench crossing clock runs at 24,960 ps, which equals the holdover rate, so the clock-loss cases move the PHY reference by 397 ppm (200 ppm in the short case) when the clock stops.
+31. The capture classifier (`scripts/cdc_classify.py`) reads the synthesized netlist, not the routed one. Gray steps and held buses are asserted in the top-level testbench (`tb/sl_tb_cdc_checks.sv`), not proved, and the classifier checks that each assertion's label exists, not that it ran; the unit scripts do not include the checks. The held rule is a reachability test (a synchronizer output within three registers of the enable), every LUT input counts as a dependency, and buses are told apart by source register name. `held_arp_capture` cannot fail on the old every-cycle copy, because simulation has no metastability. The crossing phase sample is taken as a related clock, and its margin rests on the placement constraint and the budget.
+32. Line coverage (`make coverage`) gives points to blocks of statements only, so the continuous assignments of `rtl/` are not measured, and neither toggle nor expression coverage is.
+33. `ethernet_reset_random` of `tests/unit/ethernet_engine` has failed at other seeds (12 on the old bridge, 8 on the new one; seeds 1 to 4, the CI seeds, pass): the request after the reset received the previous request's 10-word response. The cause was not investigated.
+34. Several outcomes of the interface rest on the RTL only: flash registers served during a core reset, a commit or lock across a core reset and a core reset during a measure have no test. `writes_across_core_reset` depends on the soft reset window catching some writes (3 of 70 at seed 1), and the unmask of a forced lane is checked once, not at its boundary. Readout packets before responses is checked in the MAC unit test only.
+35. `several_lanes_flips` and `several_lanes_quiet` leave the disturbed lanes' hits unchecked while they retrain, and `right_lanes_late` forces internal names of `sl_lanes`, so a rename stops its build.
+36. The table lock of `tb/run.py` does not stop a run with a newer model from rewriting the tables under a simulation of the same kind.
+37. `tests/unit/matchers/check_ebr_drivers.py` (RAM pins driven straight by a flip-flop) is not in a make target or CI.
