@@ -163,94 +163,80 @@ The CI list is every case above except `phases_4` to `phases_6`, `clock_loss`, `
 
 ## Results
 
-The CI column comes from `.ci/run` on a clean checkout of commit 0d88098, with seed 1 and `--jobs 8`: the 52 cases ran in 587 s wall time, including the Verilator build and the generation of the tables. The full column comes from `tb/run.py --suite full --jobs 8`, the command of `make tb-full`, on commit 282e59e, where the 47 cases of the list then passed in 1,647 s. The ten cases added after it were run at full length in the coverage build of commit 9f0fb58 (`make coverage`), where `reserved_activity` fails (the known issues of the README give the cause), and the smoke case on the netlist of commit 9f0fb58 ran with `--netlist`. The rows marked own run come from `tb/run.py` on the RTL of commit 8f282c2 with seed 1, in the CI size with `--jobs 3` beside 15 other cases with events (245 s for the 19, where each new case took about half as long when run with fewer others) and at full length with `--size full --jobs 3` (710 s for the six), on 4 cores that other builds shared. The full list and the CI list were not run as a whole with these cases.
+The CI column comes from `.ci/run` on a clean checkout of commit 515a323, with seed 1 and `--jobs 8`, on a machine that place and route shared: the 63 cases passed in 999 s wall time, including the Verilator build and the generation of the tables. The full column comes from `make tb-full` (`tb/run.py --suite full --jobs 8`) on a clean checkout of the same commit, where 66 of the 69 cases passed in 2,723 s. `two_hosts_one_register`, `writes_across_core_reset` and `commit_during_lock` waited 4,000 crossings for the crossing clock and had 16,000 crossings of stimulus, too little for the full-size hold of the clock monitor, and passed at full length on commit 3b571cd, which gives them 30,000 and 40,000 (`tb/run.py --size full --jobs 3`, 64 s for the three). The smoke case on the netlist passed on 515a323 with `--netlist` (runs/2026-12-22-release). A dash marks a case that the list does not hold.
 
 | Case | CI | CI time (s) | Full | Full time (s) |
 |---|---|---|---|---|
-| `phases_1` | pass | 16 | pass | 62 |
-| `skew_plus4` | pass | 19 | pass | 74 |
-| `skew_minus4` | pass | 17 | pass | 88 |
-| `orbit_wrap` | pass | 17 | pass | 82 |
-| `drift_one_bit` | pass | 20 | pass | 79 |
-| `drift_most` | pass | 20 | pass | 75 |
-| `bit_errors` | pass | 20 | pass | 51 |
-| `planted_swap` | pass | 15 | pass | 54 |
-| `planted_late` | pass | 15 | pass | 54 |
-| `host_restart_query` | pass | 6 | pass | 5 |
-| `sequence_wrap` | pass | 9 | pass | 5 |
-| `phy_setup` | pass | 19 | pass | 1308 |
-| `flash_program` | pass | 51 | pass | 492 |
-| `ethernet_errors` | pass | 42 | pass | 34 |
-| `core_reset_during_table_load` | pass | 44 | pass | 61 |
-| `table_load` | pass | 38 | pass | 1341 |
-| `single_muons` | pass | 19 | pass | 88 |
-| `two_muons` | pass | 14 | pass | 100 |
-| `noise` | pass | 19 | pass | 87 |
-| `phases_2` | pass | 18 | pass | 61 |
-| `phases_3` | pass | 16 | pass | 66 |
-| `table_commit` | pass | 23 | pass | 62 |
-| `constant_hit` | pass | 16 | pass | 55 |
-| `soft_reset` | pass | 22 | pass | 55 |
-| `clock_loss_short` | pass | 17 |  |  |
-| `readout_rate` | pass | 30 | pass | 973 |
-| `planted_readout` | pass | 19 | pass | 47 |
-| `readout_stall` | pass | 30 | pass | 61 |
-| `command_bit_flips` | pass | 34 | pass | 61 |
-| `drift_phy_plus` | pass | 23 | pass | 52 |
-| `drift_phy_minus` | pass | 21 | pass | 49 |
-| `reset_core_stream` | pass | 18 | pass | 48 |
-| `reset_ethernet` | pass | 30 | pass | 51 |
-| `counter_reset_during_retrain` | pass | 25 | pass | 47 |
-| `latest_lane_absent_at_power_up` | pass | 23 | pass | 48 |
-| `delayed_commit_duplicate` | pass | 19 | pass | 45 |
-| `restart_with_request_in_flight` | pass | 7 | pass | 3 |
-| `two_hosts_stale_read_back` | pass | 5 | pass | 3 |
-| `ethernet_reset_mid_request` | pass | 10 | pass | 8 |
-| `replay_during_next_request` | pass | 11 | pass | 8 |
-| `repeat_during_execution` | pass | 14 | pass | 9 |
-| `ethernet_registers` | pass | 22 | pass | 16 |
-| `flash_golden_refused` | pass | 11 | pass | 8 |
-| `lane_force_mask` | pass | 21 | pass (coverage build) | 57 |
-| `event_counter_reset` | pass | 28 | pass (coverage build) | 62 |
-| `reference_write_during_measure` | pass | 25 | pass (coverage build) | 62 |
-| `constant_hits_all_lanes` | pass | 17 | pass (coverage build) | 59 |
-| `register_access` | pass | 27 | pass (coverage build) | 18 |
-| `reference_arrival_range` | pass | 4 | pass (coverage build) | 5 |
-| `request_lengths` | pass | 8 | pass (coverage build) | 10 |
-| `board_mac_change` | pass | 19 | pass (coverage build) | 20 |
-| `reboot` | pass | 153 | pass (coverage build) | 237 |
-| `clock_loss` |  |  | pass | 168 |
-| `clock_loss_phase` |  |  | pass | 160 |
-| `phases_4` |  |  | pass | 65 |
-| `phases_5` |  |  | pass | 55 |
-| `phases_6` |  |  | pass | 54 |
-| `reserved_activity` |  |  | fail (coverage build) | 56 |
-| `netlist_smoke` |  |  | pass (netlist) | 89 |
-| `accept_crossing` | pass (own run) | 86 | pass (own run) | 170 |
-| `several_lanes_flips` | pass (own run) | 44 | pass (own run) | 84 |
-| `several_lanes_quiet` | pass (own run) | 40 | pass (own run) | 99 |
-| `right_lanes_late` | pass (own run) | 29 | pass (own run) | 112 |
-| `clock_loss_osc_fast` |  |  | pass (own run) | 165 |
-| `clock_loss_osc_slow` |  |  | pass (own run) | 196 |
-
-Measured figures, from the full-length runs above unless a row names another:
-
-| Figure | Value |
-|---|---|
-| Full table load through Ethernet | 69,632 words in 240 requests, 12.2 ms, then the commit |
-| Table load in CI | 512 words in 2 requests, 90 us |
-| Readout at full length | 1,014 events at 99.3 kHz over 10.2 ms, all compared, none dropped |
-| Readout link occupancy | 18.67% measured, 18.59% from the specification's 234 byte times per event at the same rate |
-| Derandomizer stall (CI) | 58 events dropped, 54 of them with 30 or more events waiting, `EVENTS_DROPPED` 58, every event after a drop flagged |
-| Command decode offset | -3 crossings in `readout_rate` at full length. In the CI size on the RTL of commit 8f282c2, the 9 cases with events of seeds 1, 2 and 3 gave -1 to -6, each exactly the value of Decode timing of a command for its stimulus (26 of the 27 with one predicted value, one with its reference lane 0.07 bit periods from a half bit, where -3 or -2 is allowed). The spread comes from the command lane's skew, drawn like that of a hit lane, against `R`, which is the latest of the 32 hit lanes, so `d` lies between about -60 and 0. |
-| Latency | frames start from -944 to +1,136 ps around 288 bit periods after the reference lane's pin |
-| Candidates back after the crossing clock returns | 448.3 us (17,958 crossings) in `clock_loss`, 447.5 us in `clock_loss_phase`. On the RTL of commit 8f282c2: 375.7 us with the oscillator 15% fast (16 windows are 367.7 us) and 532.6 us with it 15% slow (16 windows are 497.4 us, so the return fell late in a window), and 452.6 us in the full-length `accept_crossing` |
-| Deskew read margin at the largest lag | 8 to 12 bit periods (2 to 3 core cycles) from the write of an entry to its read for lanes 0 to 7 and 16 to 23 at 10.55 to 11.39 bit periods after `R`, with the right edge clock 1,960 ps late, in `right_lanes_late` (CI size, RTL of commit 8f282c2). No read came within 16,640 ps of its write and every read came within 24,960 ps, found by moving the threshold of the counter in `sl_deskew.sv` in a copy of the RTL. |
-| Output bit period on holdover | 2,080.826 ps with the PHY reference 397 ppm slow, 2,079.586 ps with it 200 ppm fast |
-| PHY set-up write | 1,086 us after `phy_reset_n` rises at full length, 54 us in the short build |
-| Netlist smoke | 2,994 crossings checked without a mismatch and 6 events compared at commit a289794. At commit 9f0fb58 synthesis took 667 s, the Verilator build 825 s and the simulation 89 s, 1,585 s in all |
-
-The netlist flow takes about half an hour on a loaded machine, so it runs outside CI with `make -C tb netlist`.
+| `table_load` | pass | 46 | pass | 2072 |
+| `phy_setup` | pass | 29 | pass | 2068 |
+| `readout_rate` | pass | 49 | pass | 1583 |
+| `flash_program` | pass | 67 | pass | 638 |
+| `clock_loss` | - | - | pass | 175 |
+| `clock_loss_phase` | - | - | pass | 183 |
+| `clock_loss_osc_fast` | - | - | pass | 174 |
+| `clock_loss_osc_slow` | - | - | pass | 191 |
+| `single_muons` | pass | 16 | pass | 74 |
+| `two_muons` | pass | 19 | pass | 77 |
+| `noise` | pass | 17 | pass | 98 |
+| `skew_plus4` | pass | 15 | pass | 94 |
+| `skew_minus4` | pass | 21 | pass | 93 |
+| `orbit_wrap` | pass | 18 | pass | 108 |
+| `drift_one_bit` | pass | 25 | pass | 98 |
+| `drift_most` | pass | 23 | pass | 102 |
+| `phases_1` | pass | 20 | pass | 100 |
+| `phases_2` | pass | 22 | pass | 112 |
+| `phases_3` | pass | 22 | pass | 102 |
+| `phases_4` | - | - | pass | 100 |
+| `phases_5` | - | - | pass | 108 |
+| `phases_6` | - | - | pass | 104 |
+| `table_commit` | pass | 37 | pass | 106 |
+| `planted_swap` | caught | 26 | caught | 96 |
+| `planted_late` | caught | 25 | caught | 92 |
+| `constant_hit` | pass | 25 | pass | 97 |
+| `bit_errors` | pass | 37 | pass | 97 |
+| `soft_reset` | pass | 34 | pass | 91 |
+| `planted_readout` | caught | 34 | caught | 92 |
+| `readout_stall` | pass | 56 | pass | 104 |
+| `command_bit_flips` | pass | 50 | pass | 112 |
+| `drift_phy_plus` | pass | 38 | pass | 102 |
+| `drift_phy_minus` | pass | 37 | pass | 94 |
+| `reset_core_stream` | pass | 28 | pass | 98 |
+| `reset_ethernet` | pass | 40 | pass | 101 |
+| `counter_reset_during_retrain` | pass | 33 | pass | 114 |
+| `latest_lane_absent_at_power_up` | pass | 30 | pass | 100 |
+| `delayed_commit_duplicate` | pass | 28 | pass | 100 |
+| `core_reset_during_table_load` | pass | 54 | pass | 140 |
+| `host_restart_query` | pass | 6 | pass | 7 |
+| `restart_with_request_in_flight` | pass | 6 | pass | 6 |
+| `two_hosts_stale_read_back` | pass | 6 | pass | 7 |
+| `sequence_wrap` | pass | 10 | pass | 10 |
+| `ethernet_reset_mid_request` | pass | 14 | pass | 16 |
+| `replay_during_next_request` | pass | 16 | pass | 19 |
+| `repeat_during_execution` | pass | 17 | pass | 23 |
+| `ethernet_errors` | pass | 50 | pass | 76 |
+| `ethernet_registers` | pass | 13 | pass | 17 |
+| `flash_golden_refused` | pass | 16 | pass | 18 |
+| `lane_force_mask` | pass | 29 | pass | 93 |
+| `reserved_activity` | pass | 24 | pass | 86 |
+| `event_counter_reset` | pass | 35 | pass | 94 |
+| `reference_write_during_measure` | pass | 35 | pass | 97 |
+| `constant_hits_all_lanes` | pass | 26 | pass | 80 |
+| `register_access` | pass | 40 | pass | 26 |
+| `reference_arrival_range` | pass | 5 | pass | 6 |
+| `request_lengths` | pass | 12 | pass | 14 |
+| `board_mac_change` | pass | 29 | pass | 26 |
+| `reboot` | pass | 284 | pass | 255 |
+| `accept_crossing` | pass | 61 | pass | 175 |
+| `several_lanes_flips` | pass | 31 | pass | 84 |
+| `several_lanes_quiet` | pass | 34 | pass | 92 |
+| `right_lanes_late` | pass | 34 | pass | 92 |
+| `force_mask_during_retrain` | pass | 27 | pass | 89 |
+| `sending_off_while_events_wait` | pass | 37 | pass | 93 |
+| `two_hosts_one_register` | pass | 21 | fail at 515a323, pass at 3b571cd | 28, 51 |
+| `writes_across_core_reset` | pass | 23 | fail at 515a323, pass at 3b571cd | 25, 57 |
+| `commit_during_lock` | pass | 13 | fail at 515a323, pass at 3b571cd | 20, 52 |
+| `reboot_flash_transfers` | pass | 8 | pass | 7 |
+| `clock_loss_short` | pass | 38 | - | - |
 
 ## Loopback self-test
 
