@@ -112,7 +112,7 @@ The script fails when any of these holds:
 Results
 ~~~~~~~
 
-The figures below come from ``make coverage TB_JOBS=8`` on commit 9f0fb58, with seed 1 on a 15-core machine that place and route and other simulations shared. The 57 cases of the full list ran in 1,948 s, including the build of the model. The line coverage of ``rtl/`` is 99.09% (2,830 of 2,856 lines), and 96.46% (2,830 of 2,934) when the left-out functions are counted. The target still exits with an error, because the case ``reserved_activity`` fails (the known issues of the README give the cause), and its data is counted. On the RTL of commit 282e59e the same list gave 99.09% (2,828 of 2,854) with the same lines missed, and ``reference_arrival_range`` failed there too, because ``REFERENCE_ARRIVAL`` took 144, 200 and 255. Commit 56a1686 refuses them.
+The figures below come from ``make coverage TB_JOBS=4`` on a clean checkout of commit 515a323, with seed 1, on a 15-core machine that place and route and other release runs shared (runs/2026-12-22-release). The 69 cases of the full list ran in 3,547 s, including the build of the model. The line coverage of ``rtl/`` is 98.99% (2,938 of 2,968 lines), and 96.45% (2,938 of 3,046) when the left-out functions are counted. The target exits with an error, because three cases of the list failed on their own short wait for the crossing clock (the testbench README gives the cause and the rerun), and their data is counted.
 
 .. list-table::
    :header-rows: 1
@@ -122,13 +122,13 @@ The figures below come from ``make coverage TB_JOBS=8`` on commit 9f0fb58, with 
      - Lines
      - Coverage
    * - ``sl_bus_bridge.sv``
-     - 70
-     - 74
-     - 94.59%
+     - 85
+     - 93
+     - 91.40%
    * - ``sl_clocking.sv``
-     - 177
-     - 185
-     - 95.68%
+     - 180
+     - 188
+     - 95.74%
    * - ``sl_ethernet_transmit.sv``
      - 220
      - 224
@@ -138,27 +138,27 @@ The figures below come from ``make coverage TB_JOBS=8`` on commit 9f0fb58, with 
      - 169
      - 99.41%
    * - ``sl_lane_rx.sv``
-     - 211
-     - 216
-     - 97.69%
+     - 230
+     - 235
+     - 97.87%
    * - ``sl_lane_side.sv``
-     - 225
-     - 226
-     - 99.56%
+     - 248
+     - 249
+     - 99.60%
    * - ``sl_request_engine.sv``
      - 354
      - 357
      - 99.16%
-   * - the other 24 files with points
-     - 1,405
-     - 1,405
+   * - the other 26 files with points
+     - 1,453
+     - 1,453
      - 100%
    * - total
-     - 2,830
-     - 2,856
-     - 99.09%
+     - 2,938
+     - 2,968
+     - 98.99%
 
-The 26 lines that no case reaches are these.
+The 30 lines that no case reaches are these.
 
 .. list-table::
    :header-rows: 1
@@ -166,24 +166,24 @@ The 26 lines that no case reaches are these.
    * - File and lines
      - Code
      - Why no case reaches it
-   * - ``sl_bus_bridge.sv`` 93 to 96
-     - in-reset answer after 8,192 cycles with the target down
-     - Needs a target clock that stops for 65.5 us while the Ethernet clock runs. From the pins the core clock always has the holdover source and the monitor clock never stops. The request engine testbench (``core_clock_lost``) runs it.
+   * - ``sl_bus_bridge.sv`` 102 to 107, 153, 154
+     - in-reset answer and cancel after 8,192 cycles with the target down, and the cancel of an offer not yet started
+     - Needs a target clock that stops for 65.5 us while the Ethernet clock runs. From the pins the core clock always has the holdover source and the monitor clock never stops, so only ``tests/unit/control`` (``tb_bridge``) reaches them.
    * - ``sl_clocking.sv`` 555, 556, 562, 563
      - aligner left when the request drops in its settle or check step
      - Needs the crossing clock to be lost within the 12 core cycles of an alignment step.
-   * - ``sl_clocking.sv`` 401, 402, 576, 577, ``sl_lane_rx.sv`` 463 to 465, ``sl_request_engine.sv`` 649, 650, ``sl_flash.sv`` 398, ``sl_request_engine.sv`` 558
+   * - ``sl_clocking.sv`` 401, 402, 576, 577, ``sl_lane_rx.sv`` 491 to 493, ``sl_request_engine.sv`` 558, 649, 650, ``sl_flash.sv`` 398
      - ``default`` of a ``case``
      - Every state or address that the ``case`` can see has its own branch.
    * - ``sl_ethernet_transmit.sv`` 137 to 140
      - frame with neither payload nor padding
      - A frame without payload is always padded to 60 bytes, by 18 or 26 bytes.
-   * - ``sl_lane_rx.sv`` 259, 260
+   * - ``sl_lane_rx.sv`` 278, 279
      - ``EARLIER_OF_TWO`` at 0
      - ``sl_top`` keeps the parameter at 1.
-   * - ``sl_lane_side.sv`` 606
+   * - ``sl_lane_side.sv`` 635
      - measure that finds no latest lane
-     - Needs arrivals spread over more than 71 bit periods, beyond the 0 to 4 crossings of skew of the specification. The lane block testbench (``spread``) runs it.
+     - Needs arrivals spread over more than 71 bit periods, beyond the 0 to 4 crossings of skew of the specification. The lane block testbench (``spread`` scenario) reaches it.
 
 Planted faults
 --------------
