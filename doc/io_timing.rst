@@ -9,9 +9,7 @@ Every external interface of the board has a timing budget here, built from three
 
 It reads ``report.json`` of the run (the per-endpoint delays that ``--detailed-timing-report`` adds), and it reloads ``routed.json`` in nextpnr-ecp5 (``--run``) once to read the routed delays of the clock source paths and of the RGMII receive pins and the delay taps of the RGMII I/O cells, which it keeps in ``clock_paths.json`` beside the run. The assumed figures sit in one table at the top of the script. A margin under 0.05 ns counts as none, because the assumed figures are given to 0.1 ns. The script exits with status 2 when a budget has no margin and with 1 when a file or a section is missing. It also stops with status 1 when the transmit pins of the run have no output delay cell or TXC leaves on another clock than its data, because the RGMII budgets below hold only for that design. For a run made before the delay cells you can give ``--design-delays``, and the script then takes the taps from the parameter defaults of ``rtl/sl_ethernet.sv`` and says so in its output.
 
-The figures below come from seed 3 of the sixth place and route (``runs/2026-12-21-pnr-sixth``, netlist of commit 9f0fb58). The source column names the file: ``database`` is the Trellis timing database, ``report.json`` and ``routed.json`` are the files of that run, and ``design`` is a constant of the RTL or the specification.
-
-The sixth run has neither the delay cells of the RGMII pins nor the placement region of the crossing phase sample. Its RGMII figures were therefore computed with ``--design-delays`` on the routed delays of that run, and the phase sample figure from the route that the region gives. The margins marked *release run* await the routed delays of a run of the present design, which must replace them.
+The figures below come from seed 3 of the release run (``runs/2026-12-22-release``, netlist of commit a780f0f), which is the committed seed. The source column names the file: ``database`` is the Trellis timing database, ``report.json`` and ``routed.json`` are the files of that run, and ``design`` is a constant of the RTL or the specification. The delay taps of the RGMII cells are read from the routed I/O cells of the run.
 
 Margins
 -------
@@ -30,7 +28,7 @@ Margins
      - 1.121 ns
    * -
      - IDDRX2F outputs into the core, set-up
-     - 4.415 ns
+     - 4.136 ns
    * -
      - deskew, lanes earlier than ``R``
      - 21.7 bit periods
@@ -48,43 +46,43 @@ Margins
      - 80.960 MHz
    * -
      - crossing phase sample to the nearest CLKOS edge
-     - 1.533 ns, release run
+     - 0.805 ns
    * - Output lanes
      - lane-to-lane skew under one bit period
      - 1.913 ns
    * -
      - serializer words into the ODDRX2F, set-up
-     - 6.648 ns
+     - 5.640 ns
    * - RGMII receive
      - set-up at the IDDRX1F
-     - 0.462 ns, release run
+     - 0.090 ns
    * -
      - hold at the IDDRX1F
-     - 0.578 ns, release run
+     - 0.950 ns
    * - RGMII transmit
      - PHY set-up
-     - 0.122 ns, release run
+     - 0.122 ns
    * -
      - PHY hold
-     - 0.122 ns, release run
+     - 0.122 ns
    * - MDIO
      - PHY set-up and hold
-     - 189.0 ns
+     - 189.1 ns
    * -
      - read data before the sample
-     - 70.3 ns
+     - 69.8 ns
    * -
      - read data after the sample
      - 23.6 ns
    * - Quad-SPI flash
      - flash set-up
-     - 16.6 ns
+     - 16.0 ns
    * -
      - flash hold
-     - 15.5 ns
+     - 15.8 ns
    * -
      - read data before the sample
-     - 18.4 ns
+     - 17.3 ns
    * - ``phy_reset_n``
      - reset pulse over the PHY's shortest
      - 1.755 ms
@@ -92,7 +90,7 @@ Margins
      - ``REBOOT`` response before ``PROGRAMN`` falls
      - 1.469 ms
 
-Every budget has margin. The RGMII margins rest on the assumed tap and spread of the DELAYG cells, and the receive hold also on the delay of the global network, as their sections show.
+Every budget has margin on every seed of the run. Two margins are thin. RGMII receive set-up keeps 0.090 ns, 0.04 ns above the resolution, because the router took the shorter of its two routes from RXC to the DCCA on every seed, and the transmit margins rest on the assumed tap and spread of the DELAYG cells. The crossing phase sample keeps 0.805 ns, because the placer puts the flip-flop at the edge of its region farthest from the PLL.
 
 Hit, reserved and command lanes
 -------------------------------
@@ -130,7 +128,7 @@ Each lane enters an LVDS buffer, its DELAYF and an IDDRX2F on the edge clock. Th
      - 0.058 ns
      - derived
    * - IDDRX2F outputs to their first flip-flop
-     - 1.012 to 3.902 ns
+     - 1.211 to 4.181 ns
      - report.json
 
 The eye at the pins is 2.079 - 0.728 = 1.352 ns. Set-up and hold, jitter and drift leave 0.770 ns, so a centred sampling point has 0.385 ns to either edge, and the centring errors leave 0.214 ns. The DELAYF reaches 128 taps (3.2 ns), which is 1.121 ns more than a bit period. It is less than a bit period plus an eye (3.431 ns), so in the worst phase both eyes in the range are cut at a range end. The sweep then centres on the longer partial eye, which is at most a quarter of the 0.231 ns shortfall (0.058 ns) off the true centre.
@@ -142,7 +140,7 @@ Timing pair
 
 The timing pair reaches the left PLL on its dedicated input P3 (0.250 ns in routed.json). The phase detector runs at 40.08 MHz against a lowest 3.125 MHz and the VCO at 480.96 MHz against a lowest 400 MHz (clock and reset plan, PLL settings). The timing pair is assumed to carry at most 0.1 ns of jitter peak to peak, against an input jitter tolerance of the PLL assumed at 0.5 ns.
 
-The crossing phase sample is the one timing exception of the clock and reset plan. CLKOS edges lie one VCO period (2.079 ns) from every core edge at the PLL. CLKOS reaches the sample flip-flop through the fabric, while the core clock takes 0.350 ns from ECLKSYNCB to the bank buffer and from CLKDIVF into DCCA (routed.json), and nextpnr gives the global network itself no delay. The sample therefore moves towards one CLKOS edge by the difference of the two routes. The placer would put the flip-flop anywhere up to 2 ns of routing from the PLL (Other seeds), so the pre-place script keeps ``clocks.phase_sample`` in a region of x 3 to 4 and y 92 to 94, the tiles beside the left PLL at X2/Y94. There the route from CLKOS takes 0.564 ns (a placement of the PLL and the flip-flop alone, release run), and the sample moves 0.214 ns. With the flip-flop's hold of 0.232 ns (database) and a phase error of 0.1 ns between the PLL outputs (assumed), 1.533 ns remain. The global network delays the core clock further, which moves the sample the other way, so the sample keeps 0.05 ns for any insertion delay of the global network up to 1.91 ns. nextpnr only warns when a region names a cell that does not exist, so the script stops when ``clocks.phase_sample_TRELLIS_FF_Q`` is missing.
+The crossing phase sample is the one timing exception of the clock and reset plan. CLKOS edges lie one VCO period (2.079 ns) from every core edge at the PLL. CLKOS reaches the sample flip-flop through the fabric, while the core clock takes 0.350 ns from ECLKSYNCB to the bank buffer and from CLKDIVF into DCCA (routed.json), and nextpnr gives the global network itself no delay. The sample therefore moves towards one CLKOS edge by the difference of the two routes. Without a placement region the route took 0.950 to 2.014 ns on the four seeds of the sixth run (``runs/2026-12-21-pnr-sixth``), and seed 4 kept only 0.083 ns. ``flow/preplace.py`` therefore keeps ``clocks.phase_sample`` in a region of x 2 to 12 and y 84 to 93 beside the left PLL at X2/Y94. A region of x 3 to 4 and y 92 to 94 could not be legalised on seeds 3 and 4 of a release attempt at commit 515a323, because the lane receivers fill the tiles beside the PLL. The placer pulls the flip-flop towards its loads in the clocking unit, so it sits at x 12 or 13, the far edge of the region, on every seed, and the route from CLKOS takes 0.999 to 1.292 ns (Other seeds). On seed 3 the route takes 1.292 ns (routed.json), and the sample moves 0.942 ns. With the flip-flop's hold of 0.232 ns (database) and a phase error of 0.1 ns between the PLL outputs (assumed), 0.805 ns remain. The global network delays the core clock further, which moves the sample the other way, so the sample keeps 0.05 ns for any insertion delay of the global network up to 2.64 ns. nextpnr only warns when a region names a cell that does not exist, so the script stops when ``clocks.phase_sample_TRELLIS_FF_Q`` is missing.
 
 Output lanes
 ------------

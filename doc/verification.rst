@@ -183,7 +183,7 @@ The 30 lines that no case reaches are these.
      - ``sl_top`` keeps the parameter at 1.
    * - ``sl_lane_side.sv`` 635
      - measure that finds no latest lane
-     - Needs arrivals spread over more than 71 bit periods, beyond the 0 to 4 crossings of skew of the specification. The lane block testbench (``spread`` scenario) reaches it.
+     - Needs arrivals spread over more than 71 bit periods, beyond the 0 to 4 crossings of skew of the specification. The lane block testbench (``spread``) runs it.
 
 Planted faults
 --------------
