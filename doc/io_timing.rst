@@ -90,7 +90,7 @@ Margins
      - ``REBOOT`` response before ``PROGRAMN`` falls
      - 1.469 ms
 
-Every budget has margin on every seed of the run. Two margins are thin. RGMII receive set-up keeps 0.090 ns, 0.04 ns above the resolution, because the router took the shorter of its two routes from RXC to the DCCA on every seed, and the transmit margins rest on the assumed tap and spread of the DELAYG cells. The crossing phase sample keeps 0.805 ns, because the placer puts the flip-flop at the edge of its region farthest from the PLL.
+Every budget has margin on every seed of the run, and the RGMII margins are the thinnest. Receive set-up keeps 0.090 ns, 0.04 ns above the resolution, because the router took the shorter of its two routes from RXC to the DCCA on every seed (RGMII receive). The transmit margins of 0.122 ns rest on the assumed tap and spread of the DELAYG cells. The crossing phase sample keeps 0.805 ns, because the placer puts the flip-flop at the edge of its region farthest from the PLL (Timing pair).
 
 Hit, reserved and command lanes
 -------------------------------
@@ -140,7 +140,7 @@ Timing pair
 
 The timing pair reaches the left PLL on its dedicated input P3 (0.250 ns in routed.json). The phase detector runs at 40.08 MHz against a lowest 3.125 MHz and the VCO at 480.96 MHz against a lowest 400 MHz (clock and reset plan, PLL settings). The timing pair is assumed to carry at most 0.1 ns of jitter peak to peak, against an input jitter tolerance of the PLL assumed at 0.5 ns.
 
-The crossing phase sample is the one timing exception of the clock and reset plan. CLKOS edges lie one VCO period (2.079 ns) from every core edge at the PLL. CLKOS reaches the sample flip-flop through the fabric, while the core clock takes 0.350 ns from ECLKSYNCB to the bank buffer and from CLKDIVF into DCCA (routed.json), and nextpnr gives the global network itself no delay. The sample therefore moves towards one CLKOS edge by the difference of the two routes. Without a placement region the route took 0.950 to 2.014 ns on the four seeds of the sixth run (``runs/2026-12-21-pnr-sixth``), and seed 4 kept only 0.083 ns. ``flow/preplace.py`` therefore keeps ``clocks.phase_sample`` in a region of x 2 to 12 and y 84 to 93 beside the left PLL at X2/Y94. A region of x 3 to 4 and y 92 to 94 could not be legalised on seeds 3 and 4 of a release attempt at commit 515a323, because the lane receivers fill the tiles beside the PLL. The placer pulls the flip-flop towards its loads in the clocking unit, so it sits at x 12 or 13, the far edge of the region, on every seed, and the route from CLKOS takes 0.999 to 1.292 ns (Other seeds). On seed 3 the route takes 1.292 ns (routed.json), and the sample moves 0.942 ns. With the flip-flop's hold of 0.232 ns (database) and a phase error of 0.1 ns between the PLL outputs (assumed), 0.805 ns remain. The global network delays the core clock further, which moves the sample the other way, so the sample keeps 0.05 ns for any insertion delay of the global network up to 2.64 ns. nextpnr only warns when a region names a cell that does not exist, so the script stops when ``clocks.phase_sample_TRELLIS_FF_Q`` is missing.
+The crossing phase sample is the one timing exception of the clock and reset plan. CLKOS edges lie one VCO period (2.079 ns) from every core edge at the PLL. CLKOS reaches the sample flip-flop through the fabric, while the core clock takes 0.350 ns from ECLKSYNCB to the bank buffer and from CLKDIVF into DCCA (routed.json), and nextpnr gives the global network itself no delay. The sample therefore moves towards one CLKOS edge by the difference of the two routes. Without a placement region the route took 0.950 to 2.014 ns on the four seeds of the sixth run (``runs/2026-12-21-pnr-sixth``), and seed 4 kept only 0.083 ns. ``flow/preplace.py`` therefore keeps ``clocks.phase_sample`` in a region of x 2 to 12 and y 84 to 93 beside the left PLL at X2/Y94. A region of x 3 to 4 and y 92 to 94 could not be legalised on seeds 3 and 4 of a release attempt at commit 515a323, because the lane receivers fill the tiles beside the PLL. The placer puts the flip-flop at the far edge of the region (x 12) on seeds 1 to 3 and one tile beyond it on seed 4, and the route from CLKOS takes 0.999 to 1.292 ns (Other seeds). On seed 3 the route takes 1.292 ns (routed.json), and the sample moves 0.942 ns. With the flip-flop's hold of 0.232 ns (database) and a phase error of 0.1 ns between the PLL outputs (assumed), 0.805 ns remain. The global network delays the core clock further, which moves the sample the other way, so the sample keeps 0.05 ns for any insertion delay of the global network up to 2.64 ns (2.35 ns on seed 1, which has the shortest route). nextpnr only warns when a region names a cell that does not exist, so the script stops when ``clocks.phase_sample_TRELLIS_FF_Q`` is missing.
 
 Output lanes
 ------------
@@ -163,10 +163,10 @@ The three output lanes leave through ODDRX2F cells of bank 7 on one edge clock, 
      - 0.002 ns
      - database
    * - Serializer words to the ODDRX2F inputs
-     - 1.003 to 1.577 ns
+     - 1.779 to 2.585 ns
      - report.json
 
-The skew at the pins is 0.166 ns (0.08 bit periods), 1.913 ns under a bit period. It adds to the 0.65 bit periods to which the latency is known (specification, Deskew and reference arrival). The words reach the ODDRX2F inputs 1.577 ns after the core edge at most, and with the 0.092 ns set-up of the cell 6.648 ns of the core period remain.
+The skew at the pins is 0.166 ns (0.08 bit periods), 1.913 ns under a bit period. It adds to the 0.65 bit periods to which the latency is known (specification, Deskew and reference arrival). The words reach the ODDRX2F inputs 2.585 ns after the core edge at most, and with the 0.092 ns set-up of the cell 5.640 ns of the core period remain.
 
 RGMII receive
 -------------
@@ -188,7 +188,7 @@ The Trellis timing database has no arc for DELAYF or DELAYG, and nextpnr-ecp5 gi
      - 0.921 to 0.970 ns
      - database
    * - RXC pin buffer to DCCA
-     - 0.946 ns (seeds 2 and 3), 0.574 ns (seeds 1 and 4)
+     - 0.574 ns (every seed)
      - routed.json
    * - Global network of the receive clock, g
      - 0, no delay in nextpnr's model
@@ -198,7 +198,7 @@ The Trellis timing database has no arc for DELAYF or DELAYG, and nextpnr-ecp5 gi
      - routed.json
    * - DELAYG of the data, 36 taps of 25 ps
      - 0.900 ns
-     - design, assumed tap
+     - routed.json, assumed tap
    * - DELAYG spread either way
      - 20%, 0.720 to 1.080 ns
      - assumed
@@ -206,7 +206,7 @@ The Trellis timing database has no arc for DELAYF or DELAYG, and nextpnr-ecp5 gi
      - 0.305 and 0.197 ns
      - database
 
-With the DCCA 0.946 ns from the pin, the clock reaches the IDDRX1F from 0.233 ns before to 0.225 ns after the data, before the delay g of the global network. That leaves 1.0 - 0.233 - 0.305 = 0.462 + g ns of set-up and 1.0 - 0.225 - 0.197 = 0.578 - g ns of hold. With the DCCA 0.574 ns from the pin, the clock arrives 0.147 to 0.605 ns before the data, which leaves 0.090 + g ns of set-up and 0.950 - g ns of hold. Hold therefore keeps its margin on every seed for g up to 0.53 ns, and g must be measured on the board. ``RECEIVE_DELAY_TAPS`` moves the sampling point by 25 ps a tap if g turns out larger. The DCCA of RXC sits on the same site (X67/Y0/TDCC1) on every seed of the sixth run, so the two figures are two routes that the router takes from the pin to it, and no placement constraint removes either.
+With the DCCA 0.574 ns from the pin, the route of every seed of this run, the clock reaches the IDDRX1F 0.147 to 0.605 ns before the data, before the delay g of the global network. That leaves 1.0 - 0.605 - 0.305 = 0.090 + g ns of set-up and 1.0 + 0.147 - 0.197 = 0.950 - g ns of hold. The router can also take a route of 0.946 ns from the pin to the same DCCA, as it did on seeds 2 and 3 of the sixth run, and the clock then arrives 0.233 ns before to 0.225 ns after the data, which leaves 0.462 + g ns of set-up and 0.578 - g ns of hold. Set-up keeps its margin on both routes for any g, and hold keeps it for g up to 0.53 ns, so g must be measured on the board. ``RECEIVE_DELAY_TAPS`` moves the sampling point by 25 ps a tap if g turns out larger. The DCCA of RXC sits on the same site (X67/Y0/TDCC1) on every seed of this run and of the sixth run, so the two figures are two routes that the router takes from the pin to it, and no placement constraint removes either.
 
 The PHY must keep its receive delay strapped on. Without it, data changes within 0.5 ns of each RXC edge (assumed), and the design would need ``RECEIVE_DELAY_TAPS`` at 0, which gives 0.04 + g ns of set-up and 2.36 - g ns of hold. The clock rate cannot change, because the receive side works at 1000 Mb/s only.
 
@@ -223,16 +223,16 @@ TXC leaves its own ODDRX1F on ``ethernet_clock``, the clock of the data, with D0
      - Source
    * - DELAYG of TXC, 80 taps of 25 ps
      - 2.000 ns
-     - design, assumed tap
+     - routed.json, assumed tap
    * - DELAYG spread either way
      - 20%, 1.600 to 2.400 ns
      - assumed
    * - ODDRX1F and LVCMOS33 output buffer, spread of the triples
      - 0.378 ns
      - database
-   * - TXC and data cells on one global clock
+   * - TXC and data cells on one global clock (``ethernet_clock``)
      - 0
-     - design
+     - routed.json
    * - Board skew between TXC and its data
      - 0.100 ns
      - assumed
@@ -247,7 +247,7 @@ The other design with TXC from the data clock leaves TXC aligned with its data a
 MDIO
 ----
 
-MDC runs at 2.5 MHz. The board changes MDIO while MDC is low, 200 ns before the rising edge, and samples read data 376 ns after it (interface, PHY management). The PHY needs 10 ns of set-up and hold and drives read data 0 to 300 ns after the rising edge (clause 22 of IEEE 802.3). The routed delays are 1.675 to 1.741 ns from the MDC register and 1.125 to 1.191 ns from the MDIO register to their pin buffers, and 0.791 ns from the MDIO pin buffer to its first flip-flop (report.json). With the LVCMOS33 buffers the skew of MDIO against MDC at the pins stays under 1 ns, which leaves 189 ns of set-up and of hold. Read data arrives 70.3 ns before the sample, and the PHY can change it 23.6 ns after the sample at the earliest.
+MDC runs at 2.5 MHz. The board changes MDIO while MDC is low, 200 ns before the rising edge, and samples read data 376 ns after it (interface, PHY management). The PHY needs 10 ns of set-up and hold and drives read data 0 to 300 ns after the rising edge (clause 22 of IEEE 802.3). The routed delays are 1.948 to 2.014 ns from the MDC register and 1.512 to 1.578 ns from the MDIO register to their pin buffers, and 1.053 ns from the MDIO pin buffer to its first flip-flop (report.json). With the LVCMOS33 buffers the skew of MDIO against MDC at the pins stays under 1 ns, which leaves 189 ns of set-up and of hold. Read data arrives 69.8 ns before the sample, and the PHY can change it 23.6 ns after the sample at the earliest.
 
 Quad-SPI flash
 --------------
@@ -261,13 +261,13 @@ The flash controller runs SPI mode 0 at half the monitor clock, 22.3 MHz with th
      - Value
      - Source
    * - Flash clock register to ``USRMCLK``
-     - 7.318 to 7.384 ns
+     - 7.473 to 7.539 ns
      - report.json
    * - Select and data registers to their pin buffers
-     - 6.648 to 7.979 ns
+     - 7.049 to 8.719 ns
      - report.json
    * - Data pin buffers to their first flip-flop
-     - 6.071 ns
+     - 7.077 ns
      - report.json
    * - ``USRMCLK`` to the MCLK pin
      - 0 to 5 ns
@@ -279,14 +279,14 @@ The flash controller runs SPI mode 0 at half the monitor clock, 22.3 MHz with th
      - 7.0 ns
      - assumed
 
-The flash clock takes about as long through the fabric as the data, so set-up keeps 16.6 ns and hold 15.5 ns, and read data is at its flip-flop 18.4 ns before the sample. The controller sits beside the Ethernet unit while its pins are in bank 8 at the bottom left (Floorplan), which is why these routes take 6 to 8 ns.
+The flash clock takes about as long through the fabric as the data, so set-up keeps 16.0 ns and hold 15.8 ns, and read data is at its flip-flop 17.3 ns before the sample. The controller sits beside the Ethernet unit while its pins are in bank 8 at the bottom left (Floorplan), which is why these routes take 7 to 9 ns.
 
 Other seeds
 -----------
 
-Two budgets depend on where the placer puts a clock cell or a single flip-flop, so they change with the seed. The other budgets of the sixth run stay within 1.3 ns of the figures of seed 3 on seeds 1, 2 and 4, and none of them loses its margin. The RGMII rows below take the taps of the RTL (``--design-delays``) and the phase sample rows the route of the sixth run, which had no region for the sample flip-flop.
+Two budgets depend on where the placer puts a clock cell or a single flip-flop, so they change with the seed. The other budgets of the release run stay within 1.1 ns of the figures of seed 3 on seeds 1, 2 and 4, and none of them loses its margin.
 
-.. list-table:: Sixth run, netlist of commit 9f0fb58, from ``scripts/io_budget.py --design-delays`` on each seed
+.. list-table:: Release run, netlist of commit a780f0f, from ``scripts/io_budget.py`` on each seed
    :header-rows: 1
 
    * - Figure
@@ -294,33 +294,38 @@ Two budgets depend on where the placer puts a clock cell or a single flip-flop, 
      - Seed 2
      - Seed 3
      - Seed 4
+   * - Site of the phase sample flip-flop (routed.json)
+     - X12/Y93
+     - X12/Y92
+     - X12/Y92
+     - X13/Y93
    * - CLKOS to the phase sample flip-flop (routed.json)
-     - 1.304 ns
-     - 0.950 ns
-     - 1.846 ns
-     - 2.014 ns
+     - 0.999 ns
+     - 1.149 ns
+     - 1.292 ns
+     - 1.030 ns
    * - Phase sample to the nearest CLKOS edge
-     - 0.793 ns
-     - 1.147 ns
-     - 0.251 ns
-     - 0.083 ns
+     - 1.098 ns
+     - 0.948 ns
+     - 0.805 ns
+     - 1.067 ns
    * - RXC pin buffer to DCCA (routed.json)
      - 0.574 ns
-     - 0.946 ns
-     - 0.946 ns
+     - 0.574 ns
+     - 0.574 ns
      - 0.574 ns
    * - RGMII receive, set-up at the IDDRX1F
      - 0.090 ns
-     - 0.462 ns
-     - 0.462 ns
+     - 0.090 ns
+     - 0.090 ns
      - 0.090 ns
    * - RGMII receive, hold at the IDDRX1F
      - 0.950 ns
-     - 0.578 ns
-     - 0.578 ns
+     - 0.950 ns
+     - 0.950 ns
      - 0.950 ns
 
-Without the region the phase sample keeps only 0.083 ns on seed 4, because the placer puts the sample flip-flop up to 2 ns of routing away from the PLL. The region gives a route of about 0.56 ns on every seed (Timing pair). With the delay cells the RGMII receive budget has margin on both placements of the DCCA of RXC, before the unmodelled delay of the global network, while without them hold had 0.180 ns on seeds 1 and 4 and -0.192 ns on seeds 2 and 3.
+The region keeps the route from CLKOS between 1.0 and 1.3 ns, against 0.95 to 2.01 ns without it in the sixth run, so the phase sample keeps at least 0.805 ns on every seed. Note that on seed 4 the flip-flop sits at X13/Y93, one tile outside the region, although ``flow/preplace.py`` constrains it. No check of the flow compares the placed site with the region, so a seed can lose the region without a warning. The RGMII receive set-up keeps 0.090 ns on every seed, because every seed took the shorter route from RXC to its DCCA, and it is the smallest margin of the RGMII budgets.
 
 PHY reset and reconfiguration request
 -------------------------------------
@@ -338,7 +343,7 @@ You run it on a routed run folder, and it exits with status 2 when a slack is be
 
     python3 scripts/hold_skew.py build/pnr/seed3
 
-.. list-table:: Smallest hold slack in ns, sixth run, netlist of commit 9f0fb58
+.. list-table:: Smallest hold slack in ns, release run, netlist of commit a780f0f
    :header-rows: 1
 
    * - Clock
@@ -349,33 +354,33 @@ You run it on a routed run folder, and it exits with status 2 when a slack is be
      - Seed 4
    * - ``core_clock``
      - 0.407
-     - **0.327**
-     - **0.408**
-     - **0.327**
-     - **0.327**
+     - 0.439
+     - 0.443
+     - 0.439
+     - 0.439
    * - ``ethernet_clock``
      - 0.407
      - 0.466
      - 0.466
      - 0.466
-     - 0.466
+     - 0.480
    * - ``rgmii_rx_clock``
      - 0.407
      - 0.466
      - 0.466
      - 0.466
-     - 0.466
+     - 0.473
    * - ``monitor_clock``
      - 0.407
-     - 0.473
      - 0.541
-     - 0.487
-     - 0.487
+     - 0.541
+     - 0.477
+     - 0.466
    * - ``timing_clock``
      - none
-     - 0.691
-     - 0.541
-     - 0.602
+     - 0.700
+     - 0.694
+     - 0.700
      - 0.700
 
-Every clock but the core clock keeps at least 0.046 ns over the bound on every seed. The core clock is below it on all four seeds, by up to 0.093 ns, on 2, 1, 4 and 5 endpoints. Each of them is a register that feeds an EBR input from the tile beside the EBR: the address, clock enable or write enable of a pattern RAM of a strip or wire matcher, or of a window RAM of merge unit 3. The address inputs of the EBR have a hold time of 5 ps on port A and 86 ps on port B, so a route of 85 ps leaves 0.327 ns. The edge clock and ``ethernet_clock_90`` have no register-to-register path that nextpnr times, so they have no row.
+Every clock keeps its hold slack above the bound on every seed. The core clock keeps the least, 0.019 ns over the bound on seeds 1, 3 and 4 and 0.023 ns on seed 2, at the write address (``WAD0``) of an ``offset_check`` LUT RAM in a right lane receiver, which its own write slice drives. Every other clock keeps at least 0.046 ns. In the sixth run the core clock fell below the bound by up to 0.093 ns on every seed, always at an address or enable pin of a pattern or window RAM driven by a flip-flop in the tile beside the EBR. Every such pin now has a LUT in front of it (a kept LUT4 buffer on the addresses, the enable decode on the enables), and none of them is the smallest slack of any seed. The edge clock and ``ethernet_clock_90`` have no register-to-register path that nextpnr times, so they have no row.
