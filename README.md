@@ -131,7 +131,7 @@ The inner-station coincidence of the later field image may grow the existing uni
 7. nextpnr's hold analysis has no delay for the global clock network on ECP5. `scripts/hold_skew.py` compares the smallest hold slack of every clock with an assumed bound of 0.42 ns between tiles and 0 within a tile, because the Trellis database has no figure for the global network and the data sheet's was not at hand. The core clock keeps 0.019 ns above that bound on the release run. The 257 EBR pins outside the pattern and window RAMs that a flip-flop drives straight have no buffer (smallest slack 0.908 ns on a trial run).
 8. The receive and transmit latencies of IDDRX2F, ODDRX2F and DELAYF are those of the behavioural models in `sim/`. The parameters that absorb them (`GEARING_LATENCY_BITS`, `INPUT_DELAY_PS`, `ODDR_LATENCY_BITS`) must be measured on a board.
 9. The right lanes' gearing is bounded only by assumed model figures (clock and reset plan, Right-lane gearing). The bridge delay to the right banks has not been measured, and `right_phase` is 0 until it is. The deskew read now leaves 4 bit periods of margin for a late right-lane edge clock, shown by arithmetic; `right_lanes_late` passes at the old read point as well, because the receiver model writes its word 22 to 25 bit periods after the pin instead of the 30 of the budget.
-10. The I/O budgets (`doc/io_timing.rst`) rest on assumed figures: the DELAYG tap of 25 ps and its spread of 20% (the Trellis database has no DELAYG arc and nextpnr ignores the tap value), the PHY's set-up and hold windows and its delay straps (receive delay on, transmit delay off), the lane eye closure, the PLL jitter tolerance, the flash and USRMCLK timing and the PHY reset minimum. The RGMII transmit margin of 0.122 ns falls below 0.05 ns at a tap spread of 24%, and receive hold needs the unmodelled global-network delay of the receive clock to stay below about 0.5 ns. `ethernet_clock_90` is still generated but drives nothing.
+10. The I/O budgets (`doc/io_timing.rst`) rest on assumed figures: the DELAYG tap of 25 ps and its spread of 20% (the Trellis database has no DELAYG arc and nextpnr ignores the tap value), the PHY's set-up and hold windows and its delay straps (receive delay on, transmit delay off), the lane eye closure, the PLL jitter tolerance, the flash and USRMCLK timing and the PHY reset minimum. The RGMII transmit margin of 0.122 ns falls below 0.05 ns at a tap spread of 24%, RGMII receive set-up is 0.090 ns plus the unmodelled global-network delay of the receive clock on every seed of the release run, and receive hold keeps its margin while that delay stays below 0.90 ns. The phase-sample region of `flow/preplace.py` (x 2 to 12, y 84 to 93) leaves a route of 1.0 to 1.3 ns from the PLL and a margin of 0.805 to 1.098 ns, and on seed 4 of the release run the flip-flop lay at X13, one column outside the region, which no check compares. `ethernet_clock_90` is still generated but drives nothing.
 11. The arrival of a lane is measured to within 0.15 bit periods, so the latency from the reference lane's pin to the output pin is 288 bit periods to within 0.65 bit periods, not half a bit.
 12. The clock monitor returns from holdover after 16 windows of 1,024 monitor cycles (about 0.45 ms); these thresholds are assumed.
 13. The register bus cancels a transfer that its 65.5 µs time-out answers with the in-reset status, but a transfer that the control unit already had in the cycle in which the core clock stopped can still take effect (in the last cycle before the stop or in the first two after the return), which `tb_bridge` shows at 3 of 9 stop points. Closing it needs the clocking unit to lower `core_up` before it stops the core clock, which a dead clock source does not allow. The flash controller would take a withdrawn transfer with its old decode in the same way, which cannot happen today because the monitor clock never stops.
