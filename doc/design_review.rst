@@ -30,7 +30,7 @@ This table keeps every fault that has been shown in the design, with its fix and
    * - R4
      - With the read point on the latest lane's own arrival, a drift of one bit makes the read return crossing ``n - 1``.
      - serious
-     - Read one guard crossing after ``R``, at least 41 bit periods later, so lanes up to 11 bit periods late are read in time.
+     - Read one guard crossing after ``R``, at least 45 bit periods later (41 until a core cycle of margin was added for a late right-lane edge clock), so lanes up to 11 bit periods late are read in time.
      - Testbench cases ``drift_one_bit`` and ``drift_most``.
    * - R5
      - The latency depended on the right word clock's phase, on the CLKDIVF restart edge and on the restart of the crossing strobe, and moved by 2 to 12 bits after a relock.
