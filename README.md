@@ -78,7 +78,7 @@ Release 1.0 is commit 3b571cd. Its RTL, constraints and model are those of commi
 | Timing budget of every external interface | every budget has margin on every seed; smallest RGMII receive set-up 0.090 ns and RGMII transmit 0.122 ns, on assumed figures | runs/2026-12-22-release, a780f0f; `doc/io_timing.rst` |
 | Every port has its pin and I/O standard | checked against the Trellis database in CI | CI at 515a323 |
 | Bitstream packs | every seed, the field image, and the flash file with both images read back | runs/2026-12-22-release, a780f0f |
-| CI on a clean checkout | passed in 1,846 s on the shared machine, 63 of 63 top cases | 515a323 |
+| CI on a clean checkout | passed in 1,846 s on the shared machine, 63 of 63 top cases; passed again in 1,499 s (63 of 63 in 829 s) at e6ed1a6, which differs from 3b571cd in documents and run records only | 515a323, e6ed1a6 |
 | Full-length list | 66 of 69 at 515a323; the three failures were the testbench's own short wait, and the three passed at full length on 3b571cd | runs/2026-12-22-release |
 | Line coverage of `rtl/`, at least 90% | 98.99% (2,938 of 2,968 lines); the target exits with an error because of the same three cases | 515a323 |
 | Smoke case on the synthesized netlist | passed (2,281 s) | 515a323 |
