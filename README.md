@@ -159,3 +159,4 @@ The inner-station coincidence of the later field image may grow the existing uni
 35. `several_lanes_flips` and `several_lanes_quiet` leave the disturbed lanes' hits unchecked while they retrain, and `right_lanes_late` forces internal names of `sl_lanes`, so a rename stops its build.
 36. The table lock of `tb/run.py` does not stop a run with a newer model from rewriting the tables under a simulation of the same kind.
 37. `tests/unit/matchers/check_ebr_drivers.py` (RAM pins driven straight by a flip-flop) is not in a make target or CI.
+38. CI took 1,499 s at commit e6ed1a6 (1,846 s at 515a323 on a machine shared with place and route), above the 20 minutes it aims at. The top-level CI list (63 cases, 829 s) and the synthesis are its longest steps.
