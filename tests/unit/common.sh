@@ -54,3 +54,11 @@ count_results() {
   passed=$((passed + $(grep -c '^PASS' $1)))
   failed=$((failed + $(grep -c '^FAIL' $1)))
 }
+
+# Run a check that must fail with the given exit status and message
+expect_fail() {
+  local status=$1 message=$2 log=$3; shift 3
+  "$@" > $log 2>&1
+  local actual=$?
+  [ $actual -eq "$status" ] && grep -q -- "$message" $log
+}

@@ -21,14 +21,6 @@ route() {
   [ -f $out/$name/routed.json ]
 }
 
-# Run a check that must fail with the given exit status and message
-expect_fail() {
-  local status=$1 message=$2 log=$3; shift 3
-  "$@" > $log 2>&1
-  local actual=$?
-  [ $actual -eq "$status" ] && grep -q -- "$message" $log
-}
-
 # check a design whose hold slack is well above the bound
 route cdc_two_clocks
 result $? "nextpnr-ecp5 routes cdc_two_clocks and writes the routed netlist"

@@ -10,14 +10,6 @@ run=${1:-build/pnr/seed3}
 out=build/pnr_checks/io_budget
 mkdir -p $out
 
-# Run a check that must fail with the given exit status and message
-expect_fail() {
-  local status=$1 message=$2 log=$3; shift 3
-  "$@" > $log 2>&1
-  local actual=$?
-  [ $actual -eq "$status" ] && grep -q -- "$message" $log
-}
-
 # Copy the run with one change to its report
 copy_run() {
   local name=$1 change=$2

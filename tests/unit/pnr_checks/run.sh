@@ -32,14 +32,6 @@ synthesize() {
     synth_ecp5 -top $name -json $out/$name/classify.json" > /dev/null
 }
 
-# Run a check that must fail with the given exit status and message
-expect_fail() {
-  local status=$1 message=$2 log=$3; shift 3
-  "$@" > $log 2>&1
-  local actual=$?
-  [ $actual -eq "$status" ] && grep -q -- "$message" $log
-}
-
 for step in "${steps[@]}"; do
   case $step in
 
