@@ -12,7 +12,7 @@ SIM_FILES := $(wildcard sim/*.sv)
 CLOCKING_TEST := tests/unit/clocking/run.sh
 PNR_CHECKS    := tests/unit/pnr_checks/run.sh
 
-.PHONY: ci clocking pnr-checks units unit-readout unit-ethernet-mac unit-ethernet-engine unit-control unit-serializer unit-dpram unit-lanes unit-matchers unit-backend fourstate tb-netlist coverage coverage-check faults lint test-model tables physics tb-ci tb-full synth pack pnr pnr-seeds images ooc pins model results clean
+.PHONY: ci clocking pnr-checks units unit-readout unit-ethernet-mac unit-ethernet-engine unit-ethernet-seeds unit-control unit-serializer unit-dpram unit-lanes unit-matchers unit-backend fourstate tb-netlist coverage coverage-check faults lint test-model tables physics tb-ci tb-full synth pack pnr pnr-seeds images ooc pins model results clean
 
 ci: lint pins clocking pnr-checks units test-model faults coverage-check tb-ci synth pack
 
@@ -42,6 +42,7 @@ unit-readout:
 unit-ethernet-mac:
 	tests/unit/ethernet_mac/run.sh
 
+# CI runs 12 seeds of tests/cases/ethernet_engine_seeds.txt, and unit-ethernet-seeds all 100 (about 150 s on 2 cores)
 unit-ethernet-engine:
 	tests/unit/ethernet_engine/run.sh
 
@@ -54,7 +55,10 @@ unit-serializer:
 unit-dpram:
 	tests/unit/dpram/run.sh
 
-# unit testbenches of the trigger path, outside CI
+# unit testbenches outside CI
+unit-ethernet-seeds:
+	tests/unit/ethernet_engine/seeds.sh
+
 unit-lanes:
 	tests/unit/lanes/run.sh
 
@@ -124,7 +128,7 @@ faults:
 model:
 	formal/run.sh
 
-results: ci unit-lanes unit-matchers unit-backend physics tb-full tb-netlist coverage pnr-seeds ooc fourstate
+results: ci unit-ethernet-seeds unit-lanes unit-matchers unit-backend physics tb-full tb-netlist coverage pnr-seeds ooc fourstate
 	$(MAKE) images
 
 clean:

@@ -688,7 +688,7 @@
       // the next request must see its own answers, never one left behind by the reset
       exchange(request(last + 1, HOST_A, {op_write(16'h001D, base + 9), op_read(16'h001D)}), p);
       last++;
-      if (p.words[0] !== {8'd1, 8'd0, 16'd7} || p.words[6] !== base + 9)
+      if (p.words[0] !== {8'd1, 8'd0, 16'd7} || p.words[1] !== last || p.words[6] !== base + 9)
         good = 0;
     end
     $display("  outcomes: %0d executed, %0d interrupted, %0d other", outcomes[0], outcomes[1], outcomes[2] + outcomes[3]);
@@ -767,6 +767,51 @@
     check_word("write executed once", count_writes(core_writes, 16'h001F, 32'h1F1F), 1);
   endtask
 
+  // Reset the Ethernet domain at each cycle of a 10-word response, then read another register
+  task automatic case_ethernet_reset_in_response();
+    packet_t p;
+    frame_t  f;
+    words_t  t;
+    int      mixed = 0;
+    int      cut = 0;
+    begin_case("ethernet_reset_in_response");
+    stall_limit = 0;
+    tail_cycles = 12;
+    for (int offset = 0; offset < 56; offset++) begin
+      logic [31:0] base = 32'h5500_0000 | (offset << 8);
+      t.delete();
+      for (int i = 0; i < 4; i++)
+        t = {t, op_write(16'h001C + 16'(i & 1), base + i)};
+      t = {t, op_read(16'h001C)};
+      f = request(last + 1, HOST_A, t);
+      last++;
+      deliver(f);
+      for (int waited = 0; !response_valid && waited < 20000; waited++)
+        @(posedge ethernet_clock);
+      wait_cycles(offset);
+      reset_ethernet(1);
+      if (inbox.size() == 0)
+        cut++;
+      inbox.delete();
+
+      // repeat the request, whose response the host may have lost
+      exchange(f, p);
+      if (p.words[0] !== {8'd1, 8'd0, 16'd10} || p.words[1] !== last || p.words[9] !== base + 2)
+        mixed++;
+
+      // read another register as the next request
+      exchange(request(last + 1, HOST_A, {op_write(16'h001D, base + 9), op_read(16'h001D)}), p);
+      last++;
+      if (p.words[0] !== {8'd1, 8'd0, 16'd7} || p.words[1] !== last || p.words[6] !== base + 9)
+        mixed++;
+    end
+    stall_limit = 6;
+    tail_cycles = 0;
+    $display("  %0d of 56 responses cut by the reset", cut);
+    check_word("answers that belong to another request", mixed, 0);
+    check("resets fell both inside and after the response", cut != 0 && cut != 56);
+  endtask
+
   task automatic run_cases(string only);
     if (only == "" || only == "first_query") case_first_query();
     if (only == "" || only == "opcodes") case_opcodes();
@@ -793,6 +838,7 @@
     if (only == "") case_local_registers();
     if (only == "") case_echo();
     if (only == "") case_ethernet_reset_while_sending();
+    if (only == "" || only == "ethernet_reset_in_response") case_ethernet_reset_in_response();
     if (only == "" || only == "random") case_ethernet_reset_random();
     if (only == "" || only == "random") case_core_down_random();
   endtask

@@ -21,6 +21,8 @@ MUTANTS = [
     ("address_at_once", "sl_request_engine", "if (state == IDLE) begin", "if (1'b1) begin",
      "board_address_after_response"),
     ("size_unchecked", "sl_request_engine", "scan_results > 10'(MAX_WORDS - 4)", "1'b0", "reads_only"),
+    ("response_kept_over_reset", "sl_request_engine", "response_valid     <= 1'b0;",
+     "response_valid     <= response_valid;", "ethernet_reset_in_response"),
     ("no_orphan_wait", "sl_bus_bridge", "end else if (!outstanding) begin", "end else begin",
      "ethernet_reset_mid_request"),
     ("no_time_out", "sl_bus_bridge", "end else if (&down_count) begin", "end else if (1'b0) begin",

@@ -27,9 +27,14 @@ for binary in tb pins; do
   fi
 done
 
+# Run a subset of tests/cases/ethernet_engine_seeds.txt here, because make unit-ethernet-seeds runs all of it
+seeds=${SEEDS:-1 2 3 4 8 12 16 18 19 24 26 29}
+jobs=${ENGINE_JOBS:-4}
 results=$out/logs/results.txt
 : > $results
-for seed in ${SEEDS:-1 2 3 4}; do
+echo "engine: running seeds $seeds, $jobs at a time"
+for seed in $seeds; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
   run_bench seed$seed timeout 120 $out/tb/tb +seed=$seed >> $results &
 done
 run_bench pins timeout 120 $out/pins/tb >> $results &

@@ -216,15 +216,26 @@ module tb_ethernet_engine;
   int      stall_limit = 6;
   bit      lose_next_response = 1'b0;
   int      long_stall = 0;
+  int      tail_cycles = 0;
+  int      resets_seen = 0;
 
   task automatic stall();
     repeat ($urandom_range(stall_limit)) @(posedge ethernet_clock);
   endtask
 
+  // count reset cycles
+  always @(posedge ethernet_clock)
+    if (ethernet_reset)
+      resets_seen <= resets_seen + 1;
+
+  // A reset at any point of a frame cuts it, so the frame is dropped and
+  // never reported as sent. sl_ethernet_transmit does the same.
   initial begin : transmitter
     packet_t packet;
+    int      resets_at_start;
     forever begin
       @(posedge ethernet_clock);
+      resets_at_start = resets_seen;
       if (ethernet_reset) begin
         response_sent = 1'b0;
         echo_sent     = 1'b0;
@@ -235,7 +246,7 @@ module tb_ethernet_engine;
         packet.words.delete();
         stall();
         repeat (long_stall) @(posedge ethernet_clock);
-        for (int w = 0; w < int'(response_words) && !ethernet_reset; w++) begin
+        for (int w = 0; w < int'(response_words) && resets_seen == resets_at_start; w++) begin
           @(negedge ethernet_clock);
           response_word = 9'(w);
           repeat (2) @(posedge ethernet_clock);
@@ -244,9 +255,10 @@ module tb_ethernet_engine;
           if ($urandom_range(7) == 0)
             stall();
         end
-        if (!ethernet_reset) begin
-          stall();
-          @(negedge ethernet_clock);
+        stall();
+        repeat (tail_cycles) @(posedge ethernet_clock);
+        @(negedge ethernet_clock);
+        if (resets_seen == resets_at_start && !ethernet_reset) begin
           response_sent = 1'b1;
           @(negedge ethernet_clock);
           response_sent = 1'b0;
@@ -261,15 +273,15 @@ module tb_ethernet_engine;
         packet.port = '0;
         packet.words.delete();
         stall();
-        for (int w = 0; w < (int'(echo_bytes) + 3) / 4 && !ethernet_reset; w++) begin
+        for (int w = 0; w < (int'(echo_bytes) + 3) / 4 && resets_seen == resets_at_start; w++) begin
           @(negedge ethernet_clock);
           echo_word = 9'(w);
           repeat (2) @(posedge ethernet_clock);
           @(negedge ethernet_clock);
           packet.words.push_back(slot_data);
         end
-        if (!ethernet_reset) begin
-          @(negedge ethernet_clock);
+        @(negedge ethernet_clock);
+        if (resets_seen == resets_at_start && !ethernet_reset) begin
           echo_sent = 1'b1;
           @(negedge ethernet_clock);
           echo_sent = 1'b0;

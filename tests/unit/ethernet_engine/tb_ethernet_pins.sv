@@ -199,7 +199,17 @@ module tb_ethernet_pins;
   endtask
 
   // Collect transmitted frames, checking the preamble and the FCS
+  // While cut_allowed is set, a frame that a reset cut short is counted and dropped.
   bytes_t sent [$];
+  bit     cut_allowed = 1'b0;
+  int     cut_frames = 0;
+
+  function automatic bit whole_frame(bytes_t line);
+    if (line.size() < 72)
+      return 1'b0;
+    return crc32(line[8:line.size() - 5])
+           == {line[line.size() - 1], line[line.size() - 2], line[line.size() - 3], line[line.size() - 4]};
+  endfunction
 
   initial begin : receiver
     bytes_t line;
@@ -210,6 +220,9 @@ module tb_ethernet_pins;
         low = rgmii_tx_data;
         @(negedge rgmii_tx_clock);
         line.push_back({rgmii_tx_data, low});
+      end else if (line.size() != 0 && cut_allowed && !whole_frame(line)) begin
+        cut_frames++;
+        line.delete();
       end else if (line.size() != 0) begin
         bytes_t frame;
         logic [31:0] fcs;
@@ -344,6 +357,57 @@ module tb_ethernet_pins;
     check("readout packet to the readout destination", field(frame, 0, 2) == 16'h0200 && field(frame, 2, 4) == 32'h10
                                                        && field(frame, 30, 4) == HOST_IP && field(frame, 36, 2) == 50000);
     check("readout packet payload", field(frame, 42, 4) == 32'hE000_0000 && field(frame, 42 + 41 * 4, 4) == 32'hE000_0029);
+
+    // Reset the Ethernet domain at each byte of a 10-word read response, and
+    // read another register in the first cycle after the reset
+    $display("case ethernet_reset_in_response");
+    repeat (200) @(posedge ethernet_clock);
+    core_registers[16'h0012] = 32'h1212_0012;
+    core_registers[16'h0013] = 32'h1313_0013;
+    cut_allowed = 1'b1;
+    begin
+      int mixed = 0;
+      int extra = 0;
+      int whole = 0;
+      for (int offset = 0; offset < 112; offset++) begin
+        logic [31:0] number;
+        number = 32'd1000 + 32'(2 * offset);
+        send(udp_request(32'hC0A8_0A0B, '{32'h0100_0006, number, 32'h5A5A_0000,
+                                          32'h1000_0012, 32'h1000_0012, 32'h1000_0012}));
+        while (!rgmii_tx_control)
+          @(posedge ethernet_clock);
+        repeat (offset) @(posedge ethernet_clock);
+        @(negedge ethernet_clock);
+        ethernet_reset = 1'b1;
+        repeat (1 + offset % 4) @(posedge ethernet_clock);
+        @(negedge ethernet_clock);
+        ethernet_reset = 1'b0;
+
+        // drop what left before the reset while the next request goes out
+        fork
+          send(udp_request(32'hC0A8_0A0B, '{32'h0100_0004, number + 32'd1, 32'h5A5A_0000, 32'h1000_0013}));
+          begin
+            repeat (16) @(posedge rgmii_tx_clock);
+            whole += sent.size();
+            sent.delete();
+          end
+        join
+        expect_frame(frame);
+        take_udp(frame, 32'hC0A8_0A0B, words);
+        if (words.size() != 6 || words[0] != 32'h0102_0006 || words[1] != number + 32'd1
+            || words[4] != 32'h1000_0013 || words[5] != 32'h1313_0013)
+          mixed++;
+        repeat (20) @(posedge ethernet_clock);
+        if (sent.size() != 0)
+          extra++;
+        sent.delete();
+      end
+      $display("  %0d responses cut, %0d left whole before the reset", cut_frames, whole);
+      check("the request after the reset gets its own answer", mixed == 0);
+      check("no further frame after that answer", extra == 0);
+      check("resets fell both inside and after the response", cut_frames != 0 && whole != 0);
+    end
+    cut_allowed = 1'b0;
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)

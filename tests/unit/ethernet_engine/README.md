@@ -4,14 +4,18 @@ The request engine (`rtl/sl_request_engine.sv`) takes the head receive place, ch
 
 ## Running
 
-You run `tests/unit/ethernet_engine/run.sh` from any folder. It writes everything under `build/ethernet_engine` and exits with a non-zero status when any step fails. It took 49 to 88 s on a machine loaded by other jobs.
+You run `tests/unit/ethernet_engine/run.sh` from any folder. It writes everything under `build/ethernet_engine` and exits with a non-zero status when any step fails. `ENGINE_JOBS` sets how many testbench runs go at once (default 4). It took 49 to 88 s with 4 seeds on a machine loaded by other jobs.
 
 | Step | What passes |
 |---|---|
-| Engine testbench `tb_ethernet_engine`, seeds 1 to 4 | every check |
+| Engine testbench `tb_ethernet_engine`, seeds 1, 2, 3, 4, 8, 12, 16, 18, 19, 24, 26 and 29 | every check |
 | Pin testbench `tb_ethernet_pins` | every check |
 | Both testbenches with `+corrupt` | every check fails, because each observation is altered before it is compared |
 | Planted faults, one binary, `+mutant=NAME` | each fault makes its named case fail, and the copy without a fault passes |
+
+`tests/unit/ethernet_engine/seeds.sh` (`make unit-ethernet-seeds`) runs the engine testbench at each of the 100 seeds in `tests/cases/ethernet_engine_seeds.txt`, two at a time unless `ENGINE_JOBS` says otherwise, and fails when a seed fails or the list does not hold 100 different seeds. It runs outside CI because the 100 seeds take about 150 s on two cores, and CI runs the 12 seeds above, which are taken from the same list. `make results` runs it.
+
+Each seed runs every case, so `ethernet_reset_random` sees a different stream at every seed. Note that the stream also depends on the order in which the simulator runs the testbench processes, so a change of the RTL or the testbench can move a failure from one seed to another.
 
 `tests/unit/ethernet_engine/ooc.sh` synthesizes the engine and the bridge alone and places and routes them out of context with the static placer. The Ethernet clock is constrained to 167 MHz and the target clock of the bridge to 160 MHz. It also reports the size of the whole Ethernet unit after synthesis. `SEEDS` picks the seeds (default 1 and 2).
 
@@ -22,7 +26,7 @@ You run `tests/unit/ethernet_engine/run.sh` from any folder. It writes everythin
 | Model | Behaviour |
 |---|---|
 | Receive places | two places, a frame that finds both taken is dropped, data two cycles after `slot_word`, places cleared by `ethernet_reset` |
-| Transmitter | reads each response word with a random stall before and between words, and can hold a response back for a set number of cycles or lose it |
+| Transmitter | reads each response word with a random stall before and between words, and can hold a response back for a set number of cycles or lose it. A reset at any point before `response_sent` cuts the frame, so the response is dropped and never reported as sent, as in `sl_ethernet_transmit` |
 | Core bus slave | 0 to 4 waits, 300 waits on `0x0100` to `0x01FF`, refusals, `TABLE_ADDRESS`, `TABLE_DATA` with its increment, `TABLE_COMMIT` at the next crossing boundary, `TABLE_BANK`, and an answer with reason 2 in the next cycle while `core_reset` is high |
 | Monitor bus slave | flash buffer and address registers, a flash command that keeps the controller busy for 400 cycles, busy and refused statuses, reason 2 while `monitor_reset` is high |
 | MDIO | an access keeps `busy` high for 200 cycles, and a read returns the PHY and register address |
@@ -60,12 +64,13 @@ The core clock can be stopped, and `core_up` is driven by the testbench as the c
 | `local_registers` | the readout destination, the read-only `ETHERNET_REJECTED` and unknown Ethernet addresses |
 | `echo` | an echo place goes to the transmitter in turn and is answered before the query behind it |
 | `ethernet_reset_while_sending` | a reset while the response is on the wire leaves a complete cached response |
-| `ethernet_reset_random` | 40 Ethernet resets at random points of a request |
+| `ethernet_reset_in_response` | a one-cycle Ethernet reset at each of 56 cycles from the hand-over of a 10-word response to after it has left, then the repeat and a read of another register, each answered with its own number and words |
+| `ethernet_reset_random` | 40 Ethernet resets at random points of a request, each followed by the repeat and a request of another register, which must be answered with its own number and words |
 | `core_down_random` | 20 core resets and 1 us clock stops at random points of a run of writes |
 
 Six of these cases cover the counterexamples of the protocol models: `restart_with_request_in_flight`, `two_hosts_stale_read_back`, `sequence_wrap`, `ethernet_reset_mid_request`, `replay_during_next_request` and `repeat_during_execution`.
 
-The pin testbench sends an ARP request, a query, a write and read of a core register, an ICMP echo request, a change of the board IPv4 address followed by a request to the old and to the new address, and a readout event after the readout destination is set.
+The pin testbench sends an ARP request, a query, a write and read of a core register, an ICMP echo request, a change of the board IPv4 address followed by a request to the old and to the new address, and a readout event after the readout destination is set. It then resets the Ethernet domain for 1 to 4 cycles at each of 112 cycles from the start of a 10-word read response on the transmit pins, and sends a read of another register in the first cycle after each reset. The first whole frame after the reset must be the answer to that read, with its own number and value, and no other frame may follow it. A frame that the reset cut short is dropped, as a host drops a frame with a bad FCS.
 
 ## Planted faults
 
@@ -81,6 +86,7 @@ The pin testbench sends an ARP request, a query, a write and read of a core regi
 | reads written into the cached response | `reads_only` |
 | board address applied at once | `board_address_after_response` |
 | response size not checked | `reads_only` |
+| response kept offered through an Ethernet reset | `ethernet_reset_in_response` |
 | bridge offers a new transfer before the old one is answered | `ethernet_reset_mid_request` |
 | bridge without its time-out | `core_clock_lost` |
 | bridge offers transfers while its target is down | `core_in_reset_no_offer` |
@@ -103,8 +109,11 @@ A reset of the Ethernet domain in mid-handshake clears only the wait of the mast
 
 | Run | Result |
 |---|---|
-| `run.sh` | 19 of 19 steps pass, 453 engine checks on each of 4 seeds and 49 pin checks |
-| `ethernet_reset_random`, seeds 1 to 3 | 33 to 35 executed and 5 to 7 interrupted of 40 |
+| `run.sh` on two cores (`taskset -c 0,1`, `ENGINE_JOBS=2`) of a machine with a load average above 200 | 28 of 28 steps pass in 198 s (19 steps with 4 seeds took 170 s there), 455 engine checks on each of 12 seeds and 878 pin checks |
+| `seeds.sh`, 100 seeds, two at a time | 100 of 100 pass, 148 s of runs after a build of about 23 s |
+| `ethernet_reset_random`, seeds 1, 8 and 12 | 32 to 34 executed and 6 to 8 interrupted of 40 |
+| `ethernet_reset_in_response` | 42 of 56 responses cut by the reset; in the pin testbench 91 of 112 cut and 21 whole before the reset |
+| Earlier transmitter model, which reported a response that a reset had cut | `ethernet_reset_random` failed at 21 of the 100 seeds (8 among them, 12 with the bus bridge before its cancel), and `ethernet_reset_in_response` gave 26 answers of 112 that belonged to another request |
 
 | Unit | LUT4 | CCU2C | FF | DP16KD | Fmax seeds 1, 2, 3 (MHz) |
 |---|---|---|---|---|---|
