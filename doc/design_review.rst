@@ -222,3 +222,28 @@ This table keeps every fault that has been shown in the design, with its fix and
      - minor
      - Both sentences corrected.
      - None beyond reading.
+   * - I1
+     - One segment check per wire track, made at its partner 1 code, could not cover both partners that the sort uses. A background track with partner 1 at code 10 on the first candidate's strip track and partner 2 at code 5 was checked at code 10 only, and the strip exclusion then sent it as candidate 2 at code 5, never checked.
+     - serious
+     - The segment window is keyed on the wire track (local M3 point and wire angle) and read in the merge unit beside the window lookups, and a failed check limits every code of the track to the fallback code before the two best partners are kept.
+     - ``tests/model/test_segments.py::test_strip_exclusion_cannot_send_an_unchecked_partner`` and ``::test_partner_order_follows_the_limited_codes``. Testbench case ``inner_strip_exclusion`` (planned).
+   * - I2
+     - During a 784-crossing retrain of reserved lane 1, every track that only its segment would confirm left at the fallback threshold while the output frame flagged hit lanes only, and a dead segment lane made the loss permanent.
+     - serious
+     - ``P[28]`` of the output frame, ``SEGMENT_STATUS`` and the readout mark the masked segment lanes, ``INNER_CONTROL[9:8]`` chooses per lane between turning the check off and carrying no segment, and ``INNER_CONTROL`` survives every core reset.
+     - ``tests/model/test_segments.py::test_masked_lane_under_each_setting`` and ``::test_check_off_gives_the_golden_result_but_for_the_mask_bit``. Testbench cases ``segment_lane_masked_off``, ``segment_lane_masked_no_segment`` (each retrained within 1,000 crossings while the hit lanes trigger) and ``inner_check_off_soft_reset`` (planned).
+   * - I3
+     - Segment lanes in the hit lanes' deskew moved the latency or stayed masked. A segment lane 5 bits after the latest hit lane became the reference and every candidate left 5 bits late, and one a crossing after it stayed masked as late although the check needs its segment about 11 crossings later.
+     - serious
+     - Segment lanes take no part in the measure of ``R`` or the preset, and each has its own read lag of 0 to 8 crossings for arrivals from -24 to +107 bit periods after ``R``, with a fixed delay to the check.
+     - Testbench cases ``segment_lanes_window_ends`` (``d`` of -24 and +107) and ``segment_lane_late`` (one crossing beyond), with the latency checked on every crossing (planned).
+   * - I4
+     - A frame that fails parity reads as zero, so with a plain 10-bit word a segment at position 0 and angle 0 could confirm a track, and the ranges of 10 bits need 20 bits, more than an 18-bit EBR port.
+     - minor
+     - A valid bit and 9 bits of position (6) and angle (3), with the valid bit at 0 meaning no segment, and an entry of exactly 18 bits.
+     - ``tests/model/test_segments.py::test_zero_word_from_a_failed_frame_never_confirms`` and ``::test_all_zero_and_invalid_words_are_no_segment``. Testbench case ``segment_parity_errors``, with a window that holds position 0 (planned).
+   * - I5
+     - The golden slot is protected and the flash controller writes the field slot only, so the fallback in the field is the first release, which takes segment-table writes without a RAM and sends events of the old format.
+     - minor
+     - The fallback is stated as release 1.x, a segment-table write to it completes with done and changes nothing, the field image's events have format version 2, and a host reads the version and image bit of ``FIRMWARE`` before it loads segment tables.
+     - ``tests/model/test_segments.py::test_field_event_carries_the_segments``. Testbench case ``segment_table_write_golden`` (planned).

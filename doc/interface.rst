@@ -946,3 +946,123 @@ Each rule below was set by a counterexample of the models, and each counterexamp
    * - A repeat is classified when it arrives, while its request still waits in the queue, and both are executed.
      - A request is classified only when the engine takes it.
      - ``repeat_during_execution``
+
+Inner-station coincidence
+-------------------------
+
+Everything in this section exists in the field image of release 2.0 only. The specification's Inner-station coincidence section gives the segment word, the window rule and the timing. The golden image in the protected flash slot stays release 1.x, and it is what runs after a fallback, so you read ``FIRMWARE`` before you load segment tables or rely on the check. The field image reads ``0x0200`` or higher in ``FIRMWARE[31:16]`` and 1 in ``FIRMWARE[0]``. The golden image reads ``0x0100`` or ``0x0101`` and 0. A field image of release 1.x also reads 1 in ``FIRMWARE[0]`` and has no check, so you compare the version too.
+
+In the field image the reserved lanes carry the segment words and still feed ``RESERVED_ACTIVITY`` as before.
+
+Registers of the check
+~~~~~~~~~~~~~~~~~~~~~~
+
+These registers are served in the core domain of the field image. The golden image refuses every transfer to them, as to any unknown address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - ``0x0090``
+     - ``INNER_CONTROL``
+     - RW
+     - ``[0]`` check on, ``[7:4]`` fallback code ``F``, ``[8]`` a masked segment lane 0 turns the check off (1) or carries no segment (0), ``[9]`` the same for segment lane 1
+     - survives a core reset, ``0x0361`` at configuration (check on, ``F`` = 6, both bits 1)
+   * - ``0x0091``
+     - ``SEGMENT_STATUS``
+     - RO
+     - ``[1:0]`` segment lane masked, ``[3:2]`` segment lane trained, aligned and measured, ``[5:4]`` segment lane late
+     - ``0x0003``
+   * - ``0x0092``
+     - ``SEGMENT_FORCE_MASK``
+     - RW
+     - ``[1:0]`` keep segment lane masked
+     - 0
+   * - ``0x0093``
+     - ``SEGMENT_COUNT``
+     - RO
+     - ``[15:0]`` segments of lane 0, ``[31:16]`` of lane 1, saturating
+     - 0
+   * - ``0x0094``
+     - ``CHECK_KEPT``
+     - RO
+     - ``[31:0]`` wire tracks that needed a segment and had one, wrapping
+     - 0
+   * - ``0x0095``
+     - ``CHECK_DROPPED``
+     - RO
+     - ``[31:0]`` wire tracks that needed a segment and had none, wrapping
+     - 0
+   * - ``0x0096``, ``0x0097``
+     - ``SEGMENT_ARRIVAL``
+     - RO
+     - ``[7:0]`` measured arrival of segment lane ``address - 0x96``, ``[11:8]`` its read lag ``k`` in crossings, ``[31]`` measured
+     - 0
+   * - ``0x0098``
+     - ``SEGMENT_ERRORS``
+     - RO
+     - ``[15:0]`` frame errors of segment lane 0, ``[31:16]`` of lane 1, saturating
+     - 0
+
+Every core reset clears these registers except ``INNER_CONTROL``, so you write ``SEGMENT_FORCE_MASK`` again after a reset, as you do ``LANE_FORCE_MASK``. A write of ``INNER_CONTROL`` takes every bit of the word, so you write the fallback code and both lane bits each time. Reads of ``SEGMENT_ARRIVAL`` and ``SEGMENT_ERRORS`` take 3 cycles to ``done``, like those of ``LANE_ARRIVAL``, and every other transfer of this table takes 2.
+
+The counters count at the check, once per crossing. ``SEGMENT_COUNT`` counts a segment lane's word when its valid bit is 1 and the lane is not masked for the crossing. While the check is active, each valid wire track with a window code above ``F`` counts once, in ``CHECK_KEPT`` when a segment confirms it and in ``CHECK_DROPPED`` otherwise. A crossing with the check off counts in neither. ``CHECK_DROPPED`` over the sum of both is the share of the checked tracks that lost their threshold.
+
+Segment window tables
+~~~~~~~~~~~~~~~~~~~~~
+
+The segment window tables are loaded through ``TABLE_ADDRESS`` and ``TABLE_DATA`` like the other tables, under the same shadow bank, commit and lock rules (Table load and commit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - ``TABLE_ADDRESS`` kind
+     - Index
+     - Word address within a bank
+     - ``TABLE_DATA``
+     - File
+   * - Segment window
+     - 3
+     - merge unit, 0 to 3
+     - 0 to 1,023, ``{local M3 point[9:6], wire angle[5:0]}``
+     - ``[17:0]`` entry
+     - ``segment_Q.hex``, 2,048 lines
+
+``python3 -m model segments --out DIR`` writes the four files, both banks in address order, and ``python3 -m model segments --check DIR`` compares a folder with the generator. A full bank of the field image is 73,728 words, the 69,632 of the other tables and 4,096 of segment windows.
+
+Readout packets of the field image
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each event is the 44-word record of format version 2. The IPv4 total length is 204 and the UDP length 184, and every other header field is that of Readout packets. A host that reads events from both images tells them apart by the format version in word 0.
+
+Where requests meet in the field image
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Situation
+     - What you see
+   * - A segment-table write to the golden image (kind 3 in ``TABLE_ADDRESS``)
+     - ``TABLE_ADDRESS`` takes kind 3 and ``TABLE_DATA`` completes with done and increments the word address, but no RAM takes the word. Nothing changes in any table or decision. Read ``FIRMWARE`` first.
+   * - A ``TABLE_DATA`` write of kind 3 with an index above 3 in the field image
+     - Done, and no RAM takes the word.
+   * - A segment-table write or a commit while the trigger runs
+     - The write goes to the shadow bank only, and a commit switches the segment window tables with the other tables at one crossing boundary. Each crossing reads its window and its segment window from the bank it took at the deskew buffers, so no decision of a crossing in flight changes.
+   * - A write of ``INNER_CONTROL`` in the middle of a crossing
+     - The new value applies from the first crossing that leaves the deskew buffers at a crossing boundary after the write completes, and every crossing in flight keeps the value it took. No crossing mixes the two values, in any merge unit.
+   * - A core reset, a soft reset from the command lane included, with the check off
+     - ``INNER_CONTROL`` keeps its value, so the check stays off after the reset. A write of ``INNER_CONTROL`` during the reset gets the in-reset status and changes nothing.
+   * - The segment lanes after a core reset or a switch back from holdover
+     - They retrain with every other lane and are masked until they are up, so with the configuration value the check is off for those crossings, and ``P[28]`` and the readout mark show it.
+   * - A ``SEGMENT_FORCE_MASK`` write
+     - The lane is masked from its next read at a crossing boundary and goes on training. When the force is released, the lane is unmasked at its next read boundary if it is up, and otherwise once it is up.
+   * - A measure command or a write of ``REFERENCE_ARRIVAL``
+     - The segment lanes do not take part. Their read lags are set again against the new ``R`` at the next crossing boundary, so segments, like output frames, can repeat or skip a crossing in the 24 crossings after it, and a segment lane that falls outside its window becomes late.
+   * - A register read and a count of the check in the same cycle
+     - As for the other counters, the read returns the value of the cycle in which it is taken.

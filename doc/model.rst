@@ -163,7 +163,7 @@ The coincidence efficiency of the layer rules alone follows from the per-layer e
      - 0.9783
      - 0.9785
 
-``python3 -m model physics --out FILE`` measures the turn-on of each threshold with single muons run through the batch model, and the fake rate with noise-only crossings. It writes the report to ``FILE`` and the turn-on curves to the same name with ``.csv``. ``--quick`` runs 1,000 muons per point and 20,000 noise crossings per occupancy in about 30 s. The full run takes 10,000 muons per point and 1,000,000 crossings per occupancy and took 6 minutes on one core.
+``python3 -m model physics --out FILE`` measures the turn-on of each threshold with single muons run through the batch model, and the fake rate with noise-only crossings. It writes the report to ``FILE`` and the turn-on curves to the same name with ``.csv``. ``--quick`` runs 1,000 muons per point and 20,000 noise crossings per occupancy in about 30 s. The full run takes 10,000 muons per point and 1,000,000 crossings per occupancy and took 6 minutes on one core, and about 9 minutes with the figures of the field image.
 
 The muons are uniform in ``u`` from 2 to 62 and ``y`` from 1 to 31, where a straight track crosses every layer, with both charges and with scattering and layer efficiencies. A muon passes a threshold when the larger candidate code reaches its code. The plateau is the mean efficiency of the ``pT`` points at or above twice the threshold (38 points from 2 to 100 GeV). The 50% point is interpolated where the efficiency reaches half of the plateau of that threshold, and also half of the plateau of code 1.
 
@@ -303,6 +303,163 @@ The occupancies are assumed figures of 0.5% (nominal), 2% (high) and 5% (worst c
 
 At 5% occupancy 90 of the 1,000,000 crossings gave a candidate. The figures were made with ``python3 -m model physics --out build/model/physics.txt``.
 
+Inner station
+-------------
+
+The field image checks each wire track against the segments of an inner station in front of the toroid (Inner-station coincidence in the specification). The model adds that station to its field model, makes segments from single muons and from noise, generates the segment window tables and runs the check bit for bit.
+
+Segments
+~~~~~~~~
+
+The inner station sits before the field, so a muon reaches it close to the line to the interaction point, and the track then bends away from that line on the side opposite to M1 and M2. Its position in inner points (the pitch of an M3 wire point seen from the interaction point) and its angle in bins of the sender are
+
+.. math::
+
+   x = u + K_I f \frac{q}{p_T} + z_5 \frac{S_I}{p_T} + r_1 \sigma_x, \qquad a = K_A f \frac{q}{p_T} + z_6 \frac{S_A}{p_T} + r_2 \sigma_a
+
+where ``z5``, ``z6``, ``r1`` and ``r2`` are independent standard normal numbers and ``f`` is the field strength of the field model. The segment word takes ``floor(x)`` as its position and ``a`` rounded and limited to -4 to +3 as its angle. A muon whose ``x`` falls outside 0 to 64 leaves no segment, and a muon that the station misses leaves none either. Every figure of this station is assumed, because the reference documents give none for it.
+
+.. list-table:: Inner-station constants (assumed)
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``BEND_INNER`` (K_I)
+     - -6.0
+     - position bending at nominal field, inner points x GeV
+   * - ``BEND_INNER_ANGLE`` (K_A)
+     - 4.0
+     - angle bending at nominal field, bins x GeV
+   * - ``SCATTER_INNER``, ``SCATTER_INNER_ANGLE`` (S_I, S_A)
+     - 0.8, 1.0
+     - scattering sigma, inner points x GeV and bins x GeV
+   * - ``INNER_POSITION_SIGMA``, ``INNER_ANGLE_SIGMA``
+     - 0.3, 0.4
+     - resolution of the station, inner points and bins
+   * - ``INNER_EFFICIENCY``
+     - 0.95
+     - probability that the station gives the muon's segment
+   * - ``segments.NOISE_SEGMENTS``
+     - 0.1
+     - mean number of noise segments per crossing in the sector (4 MHz)
+
+Noise segments come in a Poisson number per crossing, uniform over the 64 positions and 8 angles. The sender puts the segments of a crossing, from muons and from noise, in an order that does not depend on their origin and sends the first two, on lanes 0 and 1 (``segments.send``). A sender that preferred the muon's segment would do better, so this is the worst case for the muons.
+
+Segment window tables
+~~~~~~~~~~~~~~~~~~~~~
+
+``python3 -m model segments --out DIR`` generates the pattern and window tables, then the segment window tables, and writes ``segment_Q.hex`` for merge units 0 to 3 in about 60 s. ``--check DIR`` compares a folder with a fresh generation and exits with status 1 on a mismatch, a missing file, a wrong line count or a word wider than 18 bits.
+
+The generator runs 400,000 muons (seed 11) through the batch model up to the wire tracks after edge-duplicate removal. The muons are uniform in ``u`` from 0 to 64 and ``y`` from 0 to 32, with scattering and layer efficiencies, and uniform in the square root of ``|q/pT|`` up to 1/3, so every wire angle bin gets about a hundred of them. Each cell of a valid track ({merge unit, local M3 point, wire angle}) takes the lowest and highest segment position and angle of its muons, without the station's inefficiency, and the position range is widened by one position on each side. A cell that no muon reaches gets the empty entry ``0x3F01C``. Bank 1 is a copy of bank 0. Of the 4,096 cells of a bank, 1,732 are reached, and their windows are 3 to 7 positions (6.0 on average) by 1 to 4 angles (3.2 on average), about 4% of the 512 segment words.
+
+Check
+~~~~~
+
+``trigger.process_crossing(..., inner=segments.Inner(table, segments, lane_mask, control))`` runs a crossing of the field image, where ``segments`` holds the words of lanes 0 and 1, bit ``k`` of ``lane_mask`` masks segment lane ``k`` and ``control`` is a ``segments.Control`` in the layout of ``INNER_CONTROL``. The result carries the raw window codes in ``codes`` and the check in ``check`` (active, lane mask, the segment words used, the tracks confirmed, the code limit of each track, and the counts of ``CHECK_KEPT`` and ``CHECK_DROPPED``), and ``P[28]`` is set in the payload. Without ``inner`` the result is that of the golden image. ``batch.process(..., inner=segments.BatchInner(table, segments, lane_mask, control))`` does the same for many crossings, and ``readout.field_event`` builds the 44 words of format version 2. Every physics run compares the scalar and the batch check on 2,000 crossings with muon and noise segments, random segment-lane masks and four settings of the control, and stops on a difference.
+
+Physics figures of the field image
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 -m model physics`` also runs the field image. The single muons of the turn-on run again with the check, with segments drawn from a generator of their own, so the figures without the check do not move. The noise crossings that gave a candidate are each run again with 1,000 sets of noise segments, which gives the expected fake rate with the check. The figures below use the configuration value of ``INNER_CONTROL`` (fallback code 6) and 0.1 noise segments per crossing.
+
+.. list-table:: Plateau efficiency of the thresholds that need a segment (full run)
+   :header-rows: 1
+
+   * - Threshold (GeV)
+     - 10
+     - 12
+     - 16
+     - 20
+     - 25
+     - 30
+   * - Without the check
+     - 0.938
+     - 0.922
+     - 0.886
+     - 0.819
+     - 0.777
+     - 0.733
+   * - With the check
+     - 0.890
+     - 0.874
+     - 0.840
+     - 0.776
+     - 0.736
+     - 0.693
+
+Every threshold up to 8 GeV keeps its efficiency exactly, and every checked one keeps 0.946 to 0.948 of it, the station's efficiency of 0.95 and a window loss of about 0.2%.
+
+.. list-table:: Fake rate at 5% occupancy, 1,000,000 noise crossings (full run)
+   :header-rows: 1
+
+   * - Threshold (GeV)
+     - 3
+     - 6
+     - 10
+     - 20
+     - 30
+   * - Crossings with a candidate
+     - 90
+     - 29
+     - 11
+     - 4
+     - 3
+   * - Without the check, kHz
+     - 3.61
+     - 1.16
+     - 0.441
+     - 0.16
+     - 0.12
+   * - With the check, kHz
+     - 3.61
+     - 1.16
+     - 0.0018
+     - 0.0007
+     - 0.0005
+
+At 0.5% and 2% no noise crossing gave a candidate, so both rates stay below 0.12 kHz. The rates with the check rest on the 11, 4 and 3 fake crossings that the run found, so they carry the statistical error of those counts.
+
+Noise segments take the place of the muon's own segment and confirm fake tracks, so the check helps less as their rate grows. The scan below takes the turn-on muons from 20 GeV up and the 90 fake candidates at 5% occupancy, checked at fallback code 0. The check helps a counting selection while the efficiency ratio over the square root of the fake ratio stays above 1. It falls to 1 at about 9 noise segments per crossing (370 MHz in the sector). The share of the fakes that noise confirms saturates near 8%, because a lane carries one segment and a window covers about 4% of the segment words, so the rejection never drops below a factor of about 13. What noise costs is efficiency, which falls to 0.86 of its value without the check at one noise segment per crossing.
+
+.. list-table:: Noise-segment scan (full run)
+   :header-rows: 1
+
+   * - Noise segments per crossing
+     - 0
+     - 0.1
+     - 0.3
+     - 1
+     - 3
+     - 10
+     - 30
+   * - Plateau efficiency ratio, 10 GeV
+     - 0.950
+     - 0.949
+     - 0.939
+     - 0.863
+     - 0.592
+     - 0.261
+     - 0.145
+   * - Share of fakes confirmed
+     - 0
+     - 0.0041
+     - 0.0113
+     - 0.0345
+     - 0.0660
+     - 0.0771
+     - 0.0755
+   * - Merit
+     - none
+     - 14.9
+     - 8.8
+     - 4.6
+     - 2.3
+     - 0.94
+     - 0.53
+
+The figures were made with ``python3 -m model physics --out build/physics/report.txt`` on the model of the change that adds the inner station, on top of commit bd30718, in 520 s on one core.
+
 Application interface
 ---------------------
 
@@ -316,7 +473,7 @@ Application interface
    * - ``model.trigger``
      - ``WireTrack``, ``StripTrack``, ``Partner``, ``Candidate`` with ``pack()`` and ``unpack(word)`` in the layout of ``rtl/sl_pkg.sv``, ``Tables``, ``process_crossing(hits, tables, bank, clock_lost, lane_mask, index)``
    * - ``model.batch``
-     - ``process(bits, tables, bank, detail)`` on a (crossings, 320) array
+     - ``process(bits, tables, bank, detail, inner)`` on a (crossings, 320) array, split into ``front`` (up to the window lookups) and ``back``
    * - ``model.field``
      - ``Muon``, ``muon_hits(muon, rng)``, ``noise_hits(rng, occupancy)`` and batch versions
    * - ``model.tables``
@@ -324,9 +481,11 @@ Application interface
    * - ``model.lanes``
      - ``encode_frame``, ``check_frame``, ``crossing_to_lane_frames``, ``command_frame``, ``decode_command``, ``decode_output``, ``serialize``, ``align_offsets``, ``word_offset``
    * - ``model.readout``
-     - ``event(previous, result, next, crossing_numbers, hits, lane_mask, event_number, flags)``, ``to_bytes``, ``parse``
+     - ``event(previous, result, next, crossing_numbers, hits, lane_mask, event_number, flags)``, ``to_bytes``, ``parse``, and ``field_event`` and ``parse_field`` for format version 2
    * - ``model.physics``
      - ``coincidence_passes``, ``analytic_coincidence``, ``formula_coincidence``, ``sampled_coincidence``, ``run``
+   * - ``model.segments``
+     - ``segment_word``, ``window_entry``, ``confirms``, ``Control``, ``Inner``, ``BatchInner``, ``muon_segments``, ``send``, ``generate(table_set)``, ``write``, ``read``, ``check``
    * - ``model.vectors``
      - the testbench cases and the vector and lane frame files
 

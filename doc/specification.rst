@@ -273,7 +273,7 @@ The three output lanes carry 30 payload bits ``P[29:0]``. Output lane ``j`` carr
    * - ``P[29:28]``
      - spare, 0
 
-While the clock-lost bit is set, both candidates are empty.
+While the clock-lost bit is set, both candidates are empty. The field image uses ``P[28]`` as Inner-station coincidence describes.
 
 Table formats
 -------------
@@ -528,7 +528,7 @@ Candidates leave 288 bit periods (72 core cycles, 24 crossings) after the first 
 
 The first row and the phase delay always add up to 15 cycles, which cover the 30 bit periods of the receiver, the core cycle of margin and the deskew buffer with its guard crossing. The twelve fixed rows add up to 47 cycles. With the pad, 15 + 47 + 10 = 72. The receiver's own delay does not enter the total, because the read point is fixed by ``R`` alone. The RTL can move cycles between the fixed stages and the pad, provided the fixed rows and the pad add up to 57 cycles. The gather, scatter and collect rows are two registers each between units that lie far apart on the die, so their placement matters less.
 
-Of the 10 cycles of pad, 9 are kept for the inner-station coincidence of the later field image. It checks the 16 wire tracks before the sort, because a lost threshold changes the ranking, so its cycles are taken from the pad and placed in front of the sort. The last cycle is margin for closure. A build whose pad is shorter than 9 cycles stops at elaboration. The serializer derives the pad from the largest ``read_lag`` that the lanes give (``READ_LAG_MAX``, 56 + 8 = 64 bit periods) and the length of the middle pipeline.
+Of the 10 cycles of pad, 9 are kept for the inner-station coincidence of the later field image. It checks the 16 wire tracks before the sort, because a lost threshold changes the ranking, so its cycles are taken from the pad and placed in front of the sort. The last cycle is margin for closure. A build whose pad is shorter than 9 cycles stops at elaboration. The field image takes 2 of the kept cycles and has its own pad rule (Latency of the field image). The serializer derives the pad from the largest ``read_lag`` that the lanes give (``READ_LAG_MAX``, 56 + 8 = 64 bit periods) and the length of the middle pipeline.
 
 The read happens at count ``c``, ``D = c - R`` bit periods after ``R`` (45 to 56, adding 144 when ``c`` has wrapped). Both ``c`` and ``R - (R mod 4)`` are multiples of 4, so ``D + (R mod 4)`` is a whole number of core cycles, from 12 to 14. The serializer waits ``V = 15 - (D + (R mod 4)) / 4`` cycles (1 to 3), then the pad, and starts the frame ``R mod 4`` bits into its cycle. The total is ``D + (R mod 4) + 4 V + 4 x 57 = 60 + 228 = 288`` bit periods for every ``R`` from 0 to 143.
 
@@ -631,7 +631,7 @@ An accept copies crossings ``n - 1``, ``n`` and ``n + 1`` into one event of 42 w
    * - 3
      - the clock-lost bit of one of the three crossing blocks is set
 
-Crossing numbers run from 0 to 3,563 and wrap.
+Crossing numbers run from 0 to 3,563 and wrap. The field image sends format version 2, which adds the segment words (Inner-station coincidence).
 
 Crossing numbers and accepts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -927,3 +927,195 @@ The jump command is the short bitstream that Project Trellis writes for a golden
 The controller polls the flash's busy bit, so these times only serve planning. It accepts erase and program only inside the field slot (``0x000000`` to ``0x3FFFFF``) and refuses any other address with an error, and it never writes the flash's status register, so the golden slot stays protected. A field image of 2,409,869 bytes needs 37 block erases and 9,414 page programs, about 12 s typical and 102 s at most.
 
 To update the field image you erase its slot, program it, read it back and compare, and then write the key to ``REBOOT``, power-cycle the board or reload it through JTAG. The update does not disturb the running image, because the device keeps its configuration in SRAM. A power loss during the update leaves a field image that fails, and the board then boots the golden image.
+
+Inner-station coincidence
+-------------------------
+
+The field image of release 2.0 checks every wire track against the segments of an inner station in front of the toroid. The two reserved lanes carry up to one segment each per crossing. A wire track keeps its window codes only when a segment of its own crossing falls inside the track's segment window, and otherwise every code above the fallback code drops to the fallback code before the two best partners are kept, so the sort ranks what leaves the board. Only the field image has the check. The golden image in the protected flash slot stays release 1.x, with the pad, the reserved lanes and the formats of the sections above. The interface document gives the registers and the table address space of the check.
+
+Segment word
+~~~~~~~~~~~~
+
+A segment lane uses the lane frame of a hit lane, and its ten payload bits hold one segment word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Range
+   * - ``h9``
+     - valid
+     - 1 when the word holds a segment
+   * - ``h8`` to ``h3``
+     - position
+     - 0 to 63, unsigned
+   * - ``h2`` to ``h0``
+     - angle
+     - -4 to +3, two's complement
+
+A word with the valid bit at 0 holds no segment, whatever its other bits. The sender sends ``0x000`` when it has no segment, so a frame that fails parity, which reads as zero, never makes a segment. The position and the angle take 9 bits together because a window entry holds a low and a high edge of each, 18 bits, which is the width of one EBR port.
+
+Position ``p`` is the part of the inner station that the infinite-momentum line of M3 wire coordinate ``p`` to ``p + 1`` crosses, so the inner station has the pitch of an M3 wire point seen from the interaction point and 64 positions across the sector. The angle is the direction of the segment minus the direction to the interaction point, in bins of the sender, limited to -4 and +3. The relation between a muon and its segment belongs to the field model of the reference model document, whose inner-station figures are assumed. The RTL only compares words with the window table.
+
+Segment window
+~~~~~~~~~~~~~~
+
+Merge unit ``q`` holds one segment window table of 2,048 words of 18 bits in two EBRs of 2,048 x 9, which give bits 17 to 9 and 8 to 0 of a word at the same address. The address is ``{bank[10], local M3 point[9:6], wire angle[5:0]}``, where the local M3 point is the wire track's point minus ``16 q`` and the wire angle is that of the track. The port schedule is that of a window RAM (RAM port schedule), with wire track ``i`` of the unit in the slot of strip slot ``i``, and the lookup reads the bank that travels with the crossing.
+
+.. list-table:: Segment window entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[17:12]``
+     - position low
+   * - ``[11:6]``
+     - position high
+   * - ``[5:3]``
+     - angle low, two's complement
+   * - ``[2:0]``
+     - angle high, two's complement
+
+A segment confirms a wire track when its valid bit is 1 and both of these hold, every edge included:
+
+- position low ≤ position ≤ position high,
+- angle low ≤ angle ≤ angle high.
+
+An entry with position low above position high, or angle low above angle high, confirms no segment. The model writes ``0x3F01C`` (63, 0, +3, -4) for every cell that no muon reaches. Note that the all-zero entry is the window of position 0 and angle 0, not an empty one.
+
+Check and fallback threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check runs in each merge unit for each valid wire track, after its four window lookups of Merge and coincidence window and before its two best partners are kept. The track is confirmed when either segment of its crossing confirms it. When the check is active and the track is not confirmed, each of its four codes ``c`` becomes ``min(c, F)``, where ``F`` is the fallback code in ``INNER_CONTROL[7:4]``. The partners are then chosen from these codes with the rule of Merge and coincidence window, so partner 1 can move to a lower slot when two codes become equal, and a code that becomes 0 is no partner.
+
+Codes above ``F`` therefore need a segment and codes up to ``F`` never do. The configuration value of ``F`` is 6 (8 GeV), so thresholds of 10 GeV and above need a segment. With ``F`` at 0 an unconfirmed track gives no candidate, and with ``F`` at 15 the check changes nothing.
+
+The check is active for a crossing when ``INNER_CONTROL[0]`` is 1 and no segment lane that is masked for that crossing has its bit in ``INNER_CONTROL[9:8]`` set. A masked segment lane whose bit is 0 carries no segment. The value of ``INNER_CONTROL`` is taken when the crossing leaves the deskew buffers and travels with it like the bank bit, so a write never changes the check of a crossing in flight. ``INNER_CONTROL`` survives every core reset, a soft reset from the command lane included, and is set only at configuration.
+
+.. list-table:: Segment lanes masked for a crossing
+   :header-rows: 1
+
+   * - Lane 0
+     - Lane 1
+     - ``INNER_CONTROL[8]``, ``[9]``
+     - Check
+   * - up
+     - up
+     - any
+     - active, with both segments
+   * - masked
+     - up
+     - 1, any
+     - off, every code kept
+   * - masked
+     - up
+     - 0, any
+     - active, with the segment of lane 1 only
+   * - up
+     - masked
+     - any, 1
+     - off, every code kept
+   * - up
+     - masked
+     - any, 0
+     - active, with the segment of lane 0 only
+   * - masked
+     - masked
+     - 1 in either
+     - off, every code kept
+   * - masked
+     - masked
+     - 0 in both
+     - active without a segment, so every code above ``F`` drops to ``F``
+
+A segment lane is masked while it trains or retrains, while ``SEGMENT_FORCE_MASK`` holds it, and while it is late. The configuration value of both bits is 1, so a segment lane that is down turns the check off instead of lowering thresholds. With both bits at 0 a dead segment lane lowers the thresholds of the tracks that only its segments would confirm, for as long as it stays down.
+
+Segment lanes
+~~~~~~~~~~~~~
+
+Reserved lane 0 enters on the left banks and reserved lane 1 on the right banks. Each segment lane is trained, aligned, masked, retrained and counted exactly like a hit lane (Lane training and masking), within the same recovery budget (Recovery budget), and every preset of the alignment count retrains it. A frame that fails parity or the marker reads as zero and so carries no segment. Segment lanes take no part in the measure of ``R``, in the choice of the lane for the preset of the alignment count or in ``LANE_MASK``, so the latency reference stays the latest hit lane.
+
+Each segment lane has its own arrival ``A``, measured like that of a hit lane, and its own read point. With ``d = A - R`` taken modulo 144 in -36 to 107, the lane is accepted when ``d`` lies from -24 to +107 and then has the read lag
+
+``k = max(0, ceil((d - 11) / 12))``
+
+from 0 to 8 crossings. Its word of crossing ``n`` is read from its deskew buffer ``k`` crossings after the hit lanes read crossing ``n`` and then delayed by ``8 - k`` crossings, so every segment of crossing ``n`` leaves the lane block 8 crossings and two read registers after the hit read of crossing ``n``. The read at ``k`` keeps the 4 bit periods of margin of the hit read for a lane up to ``12 k + 11`` bit periods after ``R``. A segment lane is masked for crossing ``n`` when it is masked at its own read of crossing ``n``, and that mask bit travels with the segment word to the check, the output frame and the readout. A segment lane with ``d`` from +108 to +119, one crossing beyond its window, stays masked and is reported as late. A lane from 25 to 36 bit periods before ``R`` looks the same and is reported as late too, because the marker period leaves only 144 bit periods to tell arrivals apart. Whenever ``R`` changes, ``k`` is set again at the next crossing boundary.
+
+Output frame and readout mark
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the field image ``P[28]`` of the output frame is 1 when either segment lane is masked for the crossing, whatever ``INNER_CONTROL`` says, so the central trigger sees every crossing whose thresholds may have been lowered or left unchecked. ``P[29]`` stays 0.
+
+The readout event of the field image has format version 2 and 44 words. Words 0 to 41 are those of the Readout record, with these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents in format version 2
+   * - 0
+     - ``[31:24]`` format version 2, ``[23:16]`` flags, ``[15:0]`` length in words (44)
+   * - 0 of each crossing block
+     - as in version 1, and ``[17]`` segment lane 1 masked, ``[16]`` segment lane 0 masked, ``[15]`` check active, for that crossing
+   * - 42
+     - segment lane 0, ``[29:20]`` crossing ``n - 1``, ``[19:10]`` crossing ``n``, ``[9:0]`` crossing ``n + 1``
+   * - 43
+     - segment lane 1, in the same layout
+
+A segment field holds the word that the check used, which is 0 while its lane is masked. The event flags are those of version 1.
+
+The readout buffer entry grows by 23 bits (two segment words, two mask bits and the check bit) to 415 bits. They take a thirteenth EBR of 512 x 36, written with the candidates. The field image writes the candidates 2 core cycles later than the golden image (Latency of the field image), so the record of crossing ``n + 1`` is complete 45 core cycles after crossing ``n`` leaves the deskew buffers, 15 crossings, still well below the smallest accept latency. The eight segment window EBRs and this one are the 9 EBRs that the check adds to the 125 of the golden image, within the tenth that the change may add.
+
+The copy still writes 4 words per core cycle, so the 44 words take 11 cycles, under the 12 of the 4-crossing accept spacing, and an event keeps its place of 16 rows in the derandomizer, of which it uses 11. Each event is one UDP packet of 176 bytes of payload (UDP length 184, IPv4 total length 204), which takes 176 + 8 + 20 + 18 + 20 = 242 byte times on the link, 1.936 µs or 78 crossings. At 100 kHz the events take 242 x 8 x 100,000 = 193.6 Mb/s, 19.4% of the link, and with 100 Mb/s of register traffic the transmit side carries 293.6 Mb/s (29.4%). The events still drain faster than the leaky bucket of the trigger rules refills, so the derandomizer needs 9 of its 32 places, as derived in Derandomizer.
+
+Latency of the field image
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The segment window lookup runs beside the window lookups and adds no cycle. The compare and the limit of the codes take one core cycle each, between the capture of the codes and the choice of the two best partners, and both come from the pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Golden image (core cycles)
+     - Field image (core cycles)
+   * - Window lookups through the EBR output registers, two best partners
+     - 6
+     - 6
+   * - Segment compare and code limit
+     - 0
+     - 2
+   * - Every other fixed row of Latency budget
+     - 41
+     - 41
+   * - Pad
+     - 10
+     - 8
+   * - Fixed rows and pad
+     - 57
+     - 57
+
+The total stays 72 core cycles, 288 bit periods, on every crossing. Of the 9 pad cycles that the golden image keeps, the field image uses 2, and the 7 others stay available for retiming the check, besides the closure cycle. The elaboration check of the pad therefore asks for at least 9 cycles in the golden image and at least 1 in the field image.
+
+The segments must reach the compare in time. The tracks of crossing ``n`` enter the merge units 27 cycles after its hit read (2 read registers, 3 router, 14 matchers, 2 gather, 1 edge filter, 3 strip ranking, 2 scatter), and the compare takes the segments 5 cycles later, in cycle 32.
+
+.. list-table:: Segment path of crossing ``n``, in core cycles after its hit read
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Read at the lane's own read point
+     - ``3 k``
+   * - Read registers
+     - 2
+   * - Delay
+     - ``3 (8 - k)``
+   * - Leaving the lane block
+     - 26
+   * - Scatter to the merge units
+     - 2
+   * - At the merge units
+     - 28
+   * - Taken by the compare
+     - 32, with 4 cycles of margin

@@ -4,7 +4,7 @@ import argparse
 import sys
 import time
 
-from . import physics, tables, vectors
+from . import physics, segments, tables, vectors
 
 
 def parse_commands(items):
@@ -26,6 +26,11 @@ def main(argv=None):
     command = commands.add_parser("check", help="compare table files with the generator")
     command.add_argument("--tables", required=True)
     command.add_argument("--bank1", default="same", choices=("same", "wrong_pairing"))
+
+    command = commands.add_parser("segments", help="generate or check the segment window tables of the field image")
+    target = command.add_mutually_exclusive_group(required=True)
+    target.add_argument("--out")
+    target.add_argument("--check", metavar="DIR")
 
     command = commands.add_parser("physics", help="efficiency and fake rate")
     command.add_argument("--quick", action="store_true")
@@ -63,6 +68,20 @@ def main(argv=None):
             report(f"FAIL: {len(mismatches)} mismatches")
             return 1
         report("PASS: every table word matches the generator")
+    elif args.task == "segments":
+        report("generating the pattern, window and segment window tables")
+        table = segments.generate(tables.generate(), report=report)
+        if args.out:
+            segments.write(table, args.out)
+            report(f"wrote {segments.MERGE_UNITS} segment table files to {args.out} in {time.monotonic() - start:.1f} s")
+        else:
+            mismatches = segments.check(args.check, table)
+            for line in mismatches[:20]:
+                report(line)
+            if mismatches:
+                report(f"FAIL: {len(mismatches)} mismatches")
+                return 1
+            report("PASS: every segment table word matches the generator")
     elif args.task == "physics":
         physics.run(quick=args.quick, out=args.out, report=report)
     elif args.task == "vectors":

@@ -142,18 +142,20 @@ def rank_strips(tracks):
     return {name: np.where(filled, value[rows, order], 0) for name, value in tracks.items()}
 
 
-def merge(wire, slots, table, bank):
-    crossings = wire["valid"].shape[0]
+def window_codes(wire, slots, table, bank):
     matchers = np.arange(geo.NUM_WIRE_MATCHERS)
     half = (slots["point"] >= 16).astype(np.int64)
     address = ((bank[:, None, None] << 11) | (half[:, None, :] << 10) | ((wire["angle"][:, :, None] & 0x3F) << 4)
                | (slots["angle"][:, None, :] & 0xF))
     both = (wire["valid"][:, :, None] > 0) & (slots["valid"][:, None, :] > 0)
-    code = np.where(both, table[matchers[None, :, None], address] & 0xF, 0)
+    return np.where(both, table[matchers[None, :, None], address] & 0xF, 0)
 
+
+def best_partners(code):
+    crossings = code.shape[0]
     slot = np.arange(geo.NUM_STRIP_SLOTS)[None, None, :]
     key = np.where(code > 0, code * 8 + (3 - slot), 0)
-    rows, windows = np.arange(crossings)[:, None], matchers[None, :]
+    rows, windows = np.arange(crossings)[:, None], np.arange(geo.NUM_WIRE_MATCHERS)[None, :]
     codes, slots_chosen = [], []
     for _ in range(2):
         pick = key.argmax(axis=2)
@@ -213,8 +215,8 @@ def pack_strip(tracks):
                     | (tracks["angle"] & 0xF), 0)
 
 
-def process(bits, tables, bank=None, detail=False):
-    # bits is a (crossings, 320) array of 0 and 1; returns packed words like the scalar model
+def front(bits, tables, bank=None):
+    # Run the crossings up to the window lookups, which the inner-station check does not change
     wire_table, strip_table, window_table = tables.arrays()
     crossings = bits.shape[0]
     bank = np.zeros(crossings, dtype=np.int64) if bank is None else np.broadcast_to(bank, (crossings,)).astype(np.int64)
@@ -228,21 +230,44 @@ def process(bits, tables, bank=None, detail=False):
     wire_filtered = remove_edge_duplicates(wire)
     strip_filtered = remove_edge_duplicates(strip)
     slots = rank_strips(strip_filtered)
-    codes, partner_slots = merge(wire_filtered, slots, window_table, bank)
+    return {"bank": bank, "wire": wire, "strip": strip, "wire_filtered": wire_filtered,
+            "strip_filtered": strip_filtered, "slots": slots,
+            "codes": window_codes(wire_filtered, slots, window_table, bank)}
+
+
+def back(state, inner=None, detail=False):
+    wire_filtered, slots, code = state["wire_filtered"], state["slots"], state["codes"]
+    result = {}
+    if inner is not None:
+        # Import here, because segments imports this module
+        from . import segments
+        check = segments.batch_check(wire_filtered, state["bank"], code, inner)
+        code = np.minimum(code, check["limit"][:, :, None])
+        result.update(check)
+    codes, partner_slots = best_partners(code)
     candidates = sort_candidates(wire_filtered, slots, codes, partner_slots)
     payload = candidates[:, 0] | (candidates[:, 1] << 13)
-
-    result = {"candidates": candidates, "payload": payload}
+    if inner is not None:
+        payload = payload | (result["segment_masked"].astype(np.int64) << 28)
+    result.update({"candidates": candidates, "payload": payload})
     if detail:
         result.update({
-            "wire": pack_wire(wire), "wire_filtered": pack_wire(wire_filtered),
-            "strip": pack_strip(strip), "strip_filtered": pack_strip(strip_filtered),
+            "wire": pack_wire(state["wire"]), "wire_filtered": pack_wire(wire_filtered),
+            "strip": pack_strip(state["strip"]), "strip_filtered": pack_strip(state["strip_filtered"]),
             "slots": pack_strip(slots), "partners": (codes << 2) | partner_slots,
         })
     return result
 
 
-def process_in_chunks(bits, tables, bank=None, chunk=4096):
-    parts = [process(bits[start:start + chunk], tables, None if bank is None else bank[start:start + chunk])
-             for start in range(0, bits.shape[0], chunk)]
+def process(bits, tables, bank=None, detail=False, inner=None):
+    # bits is a (crossings, 320) array of 0 and 1; returns packed words like the scalar model
+    return back(front(bits, tables, bank), inner, detail)
+
+
+def process_in_chunks(bits, tables, bank=None, chunk=4096, inner=None):
+    parts = []
+    for start in range(0, bits.shape[0], chunk):
+        part_bank = None if bank is None else bank[start:start + chunk]
+        part_inner = None if inner is None else inner.rows(start, start + chunk)
+        parts.append(process(bits[start:start + chunk], tables, part_bank, inner=part_inner))
     return {name: np.concatenate([part[name] for part in parts]) for name in parts[0]}

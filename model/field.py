@@ -34,6 +34,16 @@ M1_SCALE = 1.5
 
 MIN_PT = 3.0
 
+# Inner station in front of the toroid, every figure assumed. Its position is counted in points of
+# the infinite-momentum line at the pitch of an M3 wire point, and its angle in bins of the sender.
+BEND_INNER = -6.0
+BEND_INNER_ANGLE = 4.0
+SCATTER_INNER = 0.8
+SCATTER_INNER_ANGLE = 1.0
+INNER_POSITION_SIGMA = 0.3
+INNER_ANGLE_SIGMA = 0.4
+INNER_EFFICIENCY = 0.95
+
 
 def field_factor(wire, strip):
     return ((1 + FIELD_WIRE_SLOPE * (wire - WIRE_POINTS / 2) / (WIRE_POINTS / 2))
@@ -68,6 +78,20 @@ def coordinates(charge, pt, wire, strip, scatter):
     return (np.asarray(wire, dtype=float), wire + bend2, M1_SCALE * (wire + bend1),
             np.asarray(strip, dtype=float), strip + z4 * SCATTER_STRIP_M2 * material * size,
             strip + z3 * SCATTER_STRIP_M1 * material * size)
+
+
+def inner_coordinates(charge, pt, wire, strip, scatter, resolution):
+    # Return the segment position in inner points and its angle in bins, before rounding.
+    # The track leaves the line to the interaction point on the side opposite to M1 and M2.
+    curvature = np.asarray(charge) / np.asarray(pt, dtype=float)
+    size = np.abs(curvature)
+    field = field_factor(wire, strip)
+    z5, z6 = scatter
+    r1, r2 = resolution
+    position = (wire + BEND_INNER * field * curvature + z5 * SCATTER_INNER * size
+                + r1 * INNER_POSITION_SIGMA)
+    angle = BEND_INNER_ANGLE * field * curvature + z6 * SCATTER_INNER_ANGLE * size + r2 * INNER_ANGLE_SIGMA
+    return position, angle
 
 
 LAYOUT = (

@@ -7,7 +7,7 @@ import time
 
 import numpy as np
 
-from . import batch, field, tables, trigger
+from . import batch, field, segments, tables, trigger
 from . import geometry as geo
 
 CROSSING_RATE_KHZ = 40080.0
@@ -76,19 +76,43 @@ def best_codes(candidates):
     return np.maximum(candidates[:, 0] & 0xF, candidates[:, 1] & 0xF)
 
 
-def turn_on(table_set, events, seed=SEED, report=print):
+def passing(codes):
+    return np.array([(codes >= t).mean() for t in range(1, len(tables.THRESHOLDS) + 1)])
+
+
+def turn_on(table_set, events, seed=SEED, report=print, inner=None):
+    # With inner (segment table, noise rate, control) the same muons also run with the check, and
+    # their segments come from a generator of their own, so the figures without it do not move
     rng = np.random.default_rng(seed)
     efficiency = np.zeros((len(PT_POINTS), len(tables.THRESHOLDS)))
+    checked = np.zeros_like(efficiency)
+    segment_rng = np.random.default_rng(seed + 10)
     for row, pt in enumerate(PT_POINTS):
         charge, pts, wire, strip = field.sample_muons(rng, events, pt, rng.uniform(*FIDUCIAL_WIRE, events),
                                                       rng.uniform(*FIDUCIAL_STRIP, events))
         bits = field.muon_bits_batch(rng, charge, pts, wire, strip)
-        result = batch.process_in_chunks(bits, table_set)
-        codes = best_codes(result["candidates"])
-        efficiency[row] = [(codes >= t).mean() for t in range(1, len(tables.THRESHOLDS) + 1)]
+        if inner is None:
+            result = batch.process_in_chunks(bits, table_set)
+            efficiency[row] = passing(best_codes(result["candidates"]))
+        else:
+            words = segments.muon_segments(segment_rng, charge, pts, wire, strip)
+            plain, check = with_and_without(bits, table_set, inner, segments.send(segment_rng, words, inner["rate"]))
+            efficiency[row], checked[row] = passing(plain), passing(check)
         if row % 8 == 7:
             report(f"  turn-on {row + 1}/{len(PT_POINTS)} points done (pT {pt:g} GeV)")
-    return efficiency
+    return efficiency if inner is None else (efficiency, checked)
+
+
+def with_and_without(bits, table_set, inner, lanes, chunk=4096):
+    # Return the best candidate codes without and with the check, from one pass up to the window lookups
+    plain, check = [], []
+    for start in range(0, bits.shape[0], chunk):
+        state = batch.front(bits[start:start + chunk], table_set)
+        rows = lanes[start:start + chunk]
+        plain.append(best_codes(batch.back(state)["candidates"]))
+        check_inner = segments.BatchInner(inner["table"], rows, np.zeros(len(rows), dtype=np.int64), inner["control"])
+        check.append(best_codes(batch.back(state, check_inner)["candidates"]))
+    return np.concatenate(plain), np.concatenate(check)
 
 
 def crossing_point(curve, level):
@@ -125,25 +149,94 @@ def whole_sector(table_set, events, seed=SEED):
 
 # noise only
 
-def fake_rates(table_set, crossings, seed=SEED, report=print):
+def fake_rates(table_set, crossings, seed=SEED, report=print, keep=None):
+    # keep, when given, collects the noise crossings that gave a candidate, per occupancy
     rng = np.random.default_rng(seed + 1)
     rates = {}
     chunk = 20000
     for occupancy in OCCUPANCIES:
         passed = np.zeros(len(tables.THRESHOLDS))
         seen = 0
+        kept = []
         while seen < crossings:
             size = min(chunk, crossings - seen)
-            result = batch.process_in_chunks(field.noise_bits_batch(rng, size, occupancy), table_set)
+            bits = field.noise_bits_batch(rng, size, occupancy)
+            result = batch.process_in_chunks(bits, table_set)
             codes = best_codes(result["candidates"])
             passed += [(codes >= t).sum() for t in range(1, len(tables.THRESHOLDS) + 1)]
+            kept.append(bits[codes > 0])
             seen += size
         rates[occupancy] = passed
+        if keep is not None:
+            keep[occupancy] = np.concatenate(kept)
         report(f"  noise at {100 * occupancy:g}% done, {int(passed[0])} of {crossings} crossings with a candidate")
     return rates
 
 
-# batch against the scalar model
+# inner-station coincidence of the field image
+
+SEGMENT_RATES = (0.0, 0.01, 0.03, 0.1, 0.3, 1.0, 3.0, 10.0, 30.0, 100.0)
+SCAN_THRESHOLDS = (7, 12)
+
+
+def fakes_checked(table_set, fakes, inner, rate, draws, seed=SEED):
+    # Expected passing count of the noise crossings that gave a candidate, each run again with
+    # draws sets of noise segments, so the figure carries no sampling error of its own beyond them
+    rng = np.random.default_rng(seed + 5)
+    if fakes.shape[0] == 0:
+        return np.zeros(len(tables.THRESHOLDS))
+    bits = np.repeat(fakes, draws, axis=0)
+    lanes = segments.send(rng, np.zeros((bits.shape[0], 0), dtype=np.int64), rate)
+    _, check = with_and_without(bits, table_set, inner, lanes)
+    return passing(check) * bits.shape[0] / draws
+
+
+def plateau_scan(table_set, inner, events, seed=SEED, report=print):
+    # Plateau efficiency of the scanned thresholds without the check and with it at every noise rate
+    rng = np.random.default_rng(seed + 20)
+    segment_rng = np.random.default_rng(seed + 21)
+    thresholds = [tables.THRESHOLDS[code - 1] for code in SCAN_THRESHOLDS]
+    points = [pt for pt in PT_POINTS if pt >= 2 * min(thresholds)]
+    plain = {code: [] for code in SCAN_THRESHOLDS}
+    checked = {(code, rate): [] for code in SCAN_THRESHOLDS for rate in SEGMENT_RATES}
+    for pt in points:
+        charge, pts, wire, strip = field.sample_muons(rng, events, pt, rng.uniform(*FIDUCIAL_WIRE, events),
+                                                      rng.uniform(*FIDUCIAL_STRIP, events))
+        bits = field.muon_bits_batch(rng, charge, pts, wire, strip)
+        words = segments.muon_segments(segment_rng, charge, pts, wire, strip)
+        state = batch.front(bits, table_set)
+        codes = best_codes(batch.back(state)["candidates"])
+        for code, threshold in zip(SCAN_THRESHOLDS, thresholds):
+            if pt >= 2 * threshold:
+                plain[code].append((codes >= code).mean())
+        for rate in SEGMENT_RATES:
+            lanes = segments.send(segment_rng, words, rate)
+            check_inner = segments.BatchInner(inner["table"], lanes, np.zeros(events, dtype=np.int64), inner["control"])
+            check = best_codes(batch.back(state, check_inner)["candidates"])
+            for code, threshold in zip(SCAN_THRESHOLDS, thresholds):
+                if pt >= 2 * threshold:
+                    checked[(code, rate)].append((check >= code).mean())
+    report(f"  plateau scan done over {len(points)} pT points")
+    return ({code: float(np.mean(values)) for code, values in plain.items()},
+            {key: float(np.mean(values)) for key, values in checked.items()})
+
+
+def confirmed_share(table_set, fakes, inner, rate, draws):
+    # Share of the fake candidates that noise segments confirm, with every code checked (fallback 0)
+    every = dict(inner, control=segments.Control(1, 0, (1, 1)))
+    return fakes_checked(table_set, fakes, every, rate, draws)[0] / max(fakes.shape[0], 1)
+
+
+def helping_limit(rates, merit):
+    # Lowest noise rate at which the figure of merit falls to 1, interpolated in log rate, or None
+    for index in range(1, len(rates)):
+        if merit[index] <= 1:
+            before, after = np.log(merit[index - 1]), np.log(merit[index])
+            share = before / (before - after) if np.isfinite(before) else 0.0
+            low = np.log(rates[index - 1]) if rates[index - 1] > 0 else np.log(rates[index])
+            return float(np.exp(low + share * (np.log(rates[index]) - low)))
+    return None
+
 
 def cross_check(table_set, crossings, seed=SEED):
     rng = np.random.default_rng(seed + 2)
@@ -164,6 +257,42 @@ def cross_check(table_set, crossings, seed=SEED):
         words = [track.pack() for track in result.wire + result.strip] + [c.pack() for c in result.candidates]
         other = fast["wire"][number].tolist() + fast["strip"][number].tolist() + fast["candidates"][number].tolist()
         mismatches += words != other or result.payload != int(fast["payload"][number])
+    return mismatches
+
+
+def inner_cross_check(table_set, segment_table, crossings, seed=SEED):
+    # Compare the scalar and batch check on crossings with muon segments, noise segments, masked
+    # segment lanes and every setting of the control
+    rng = np.random.default_rng(seed + 6)
+    hits, words = [], []
+    for number in range(crossings):
+        value, found = 0, []
+        for _ in range(1 + number % 2):
+            charge, pt, wire, strip = field.sample_muons(rng, 1, rng.uniform(2.5, 60))
+            value |= field.muon_hits(field.Muon(int(charge[0]), float(pt[0]), float(wire[0]), float(strip[0])), rng)
+            found.append(int(segments.muon_segments(rng, charge, pt, wire, strip)[0]))
+        value |= field.noise_hits(rng, OCCUPANCIES[number % 3] * (number % 2))
+        hits.append(value)
+        words.append(found + [0] * (2 - len(found)))
+    lanes = segments.send(rng, np.array(words), 0.3)
+    bank = rng.integers(0, 2, crossings)
+    lane_mask = rng.integers(0, 4, crossings) * (rng.random(crossings) < 0.3)
+    bits = np.array([field.int_to_bits(value) for value in hits])
+    mismatches = 0
+    for control in (segments.Control(), segments.Control(1, 3, (0, 0)), segments.Control(1, 0, (1, 0)),
+                    segments.Control(0, 6, (1, 1))):
+        fast = batch.process(bits, table_set, bank, detail=True,
+                             inner=segments.BatchInner(segment_table, lanes, lane_mask, control))
+        for number, value in enumerate(hits):
+            inner = segments.Inner(segment_table, tuple(int(word) for word in lanes[number]), int(lane_mask[number]),
+                                   control)
+            result = trigger.process_crossing(value, table_set, bank=int(bank[number]), inner=inner)
+            words = [c.pack() for c in result.candidates] + [p.pack() for pair in result.partners for p in pair]
+            other = fast["candidates"][number].tolist() + [
+                int(fast["partners"][number, m, k]) for m in range(geo.NUM_WIRE_MATCHERS) for k in range(2)]
+            mismatches += (words != other or result.payload != int(fast["payload"][number])
+                           or result.check.kept != int(fast["kept"][number])
+                           or result.check.dropped != int(fast["dropped"][number]))
     return mismatches
 
 
@@ -223,8 +352,16 @@ def run(quick=False, out=None, report=print):
     lines.append("sampled: 1,000,000 trials, seed %d" % SEED)
     lines.append("")
 
-    report(f"single muons, {events} per pT point")
-    efficiency = turn_on(table_set, events, report=report)
+    report("generating the segment window tables")
+    inner = {"table": segments.generate(table_set), "rate": segments.NOISE_SEGMENTS, "control": segments.Control()}
+    report(f"comparing the scalar and batch inner-station check on {check_crossings} crossings")
+    mismatches = inner_cross_check(table_set, inner["table"], check_crossings)
+    if mismatches:
+        raise RuntimeError(f"the scalar and batch check differ on {mismatches} crossings")
+    report("  no mismatch")
+
+    report(f"single muons, {events} per pT point, without and with the inner-station check")
+    efficiency, checked = turn_on(table_set, events, report=report, inner=inner)
     lines.append(f"Single-muon turn-on, {events} muons per pT point, both charges, uniform over "
                  f"wire points {FIDUCIAL_WIRE[0]:g} to {FIDUCIAL_WIRE[1]:g} and strip points "
                  f"{FIDUCIAL_STRIP[0]:g} to {FIDUCIAL_STRIP[1]:g}")
@@ -243,7 +380,8 @@ def run(quick=False, out=None, report=print):
     lines.append("")
 
     report(f"noise-only crossings, {noise_crossings} per occupancy")
-    rates = fake_rates(table_set, noise_crossings, report=report)
+    fakes = {}
+    rates = fake_rates(table_set, noise_crossings, report=report, keep=fakes)
     lines.append(f"Fake rate of noise-only crossings, {noise_crossings} crossings per occupancy")
     lines.append(f"{'occupancy':>9} {'threshold':>9} {'crossings':>9} {'per crossing':>12} {'kHz':>8}")
     for occupancy in OCCUPANCIES:
@@ -252,6 +390,54 @@ def run(quick=False, out=None, report=print):
             rate, khz = limit_text(count, noise_crossings)
             lines.append(f"{100 * occupancy:>8g}% {tables.THRESHOLDS[t - 1]:>5} GeV {count:>9} {rate:>12} {khz:>8}")
     lines.append("an upper limit (<) is 3 events over the crossings run, 95% confidence")
+    lines.append("")
+
+    # field image
+    draws = 100 if quick else 1000
+    control = inner["control"]
+    lines.append(f"Inner-station check (field image), fallback code {control.fallback}, "
+                 f"{inner['rate']:g} noise segments per crossing, segment efficiency {field.INNER_EFFICIENCY:g}")
+    lines.append(f"{'code':>4} {'threshold':>9} {'plateau':>8} {'checked':>8} {'ratio':>6}")
+    for t, ((threshold, plateau, *_), (_, after, *_)) in enumerate(
+            zip(summarize_turn_on(efficiency, events), summarize_turn_on(checked, events)), 1):
+        lines.append(f"{t:>4} {threshold:>5} GeV {plateau:>8.4f} {after:>8.4f} {after / plateau:>6.3f}")
+    lines.append("")
+    report(f"noise crossings with a candidate, each run with {draws} sets of noise segments")
+    lines.append(f"Fake rate with the check, each noise crossing with a candidate run with {draws} sets of noise segments")
+    lines.append(f"{'occupancy':>9} {'threshold':>9} {'without':>9} {'with':>9} {'kHz with':>9}")
+    checked_fakes = {}
+    for occupancy in OCCUPANCIES:
+        checked_fakes[occupancy] = fakes_checked(table_set, fakes[occupancy], inner, inner["rate"], draws)
+        for t in (1, 4, 7, 12, 15):
+            count = int(rates[occupancy][t - 1])
+            expected = checked_fakes[occupancy][t - 1]
+            if count == 0:
+                text_with = limit_text(0, noise_crossings)[1]
+            else:
+                text_with = f"{expected / noise_crossings * CROSSING_RATE_KHZ:.3g}"
+            lines.append(f"{100 * occupancy:>8g}% {tables.THRESHOLDS[t - 1]:>5} GeV {count:>9} {expected:>9.2f} "
+                         f"{text_with:>9}")
+    lines.append("without: crossings with a candidate; with: their expected number with the check")
+    lines.append("")
+
+    report("scanning the noise-segment rate")
+    worst = max(OCCUPANCIES)
+    plain, scan = plateau_scan(table_set, inner, events, report=report)
+    names = [f"eff {tables.THRESHOLDS[code - 1]}" for code in SCAN_THRESHOLDS]
+    lines.append(f"Noise-segment scan: plateau efficiency with the check over without, share of the "
+                 f"{fakes[worst].shape[0]} fake candidates at {100 * worst:g}% occupancy that noise confirms, "
+                 "and merit = efficiency ratio / sqrt(share)")
+    lines.append(f"{'segments':>9}" + "".join(f" {name:>8}" for name in names) + f" {'share':>8} {'merit':>8}")
+    merit = []
+    for rate in SEGMENT_RATES:
+        ratios = [scan[(code, rate)] / plain[code] for code in SCAN_THRESHOLDS]
+        share = confirmed_share(table_set, fakes[worst], inner, rate, draws)
+        merit.append(ratios[0] / np.sqrt(share) if share > 0 else float("inf"))
+        lines.append(f"{rate:>9g}" + "".join(f" {ratio:>8.3f}" for ratio in ratios) + f" {share:>8.4f} {merit[-1]:>8.3g}")
+        report(f"  {rate:g} noise segments per crossing done")
+    limit = helping_limit(SEGMENT_RATES, merit)
+    text = "is not reached in the scan" if limit is None else f"falls to 1 at {limit:.3g} noise segments per crossing"
+    lines.append(f"The merit at {tables.THRESHOLDS[SCAN_THRESHOLDS[0] - 1]} GeV {text}.")
     lines.append("")
     lines.append(f"run time {time.monotonic() - start:.0f} s")
 

@@ -6,6 +6,10 @@ FORMAT_VERSION = 1
 EVENT_WORDS = 42
 BLOCK_WORDS = 13
 
+# field image with the inner-station check
+FIELD_FORMAT_VERSION = 2
+FIELD_EVENT_WORDS = 44
+
 FLAG_DROPPED = 1 << 0
 FLAG_ACCEPT_LOST = 1 << 1
 FLAG_NOT_SYNCHRONIZED = 1 << 2
@@ -64,3 +68,34 @@ def parse(words):
         })
     return {"flags": (words[0] >> 16) & 0xFF, "event_number": words[1] >> 8, "crossing": words[2] >> 20,
             "blocks": blocks}
+
+
+def field_event(results_prev, result, results_next, crossing_numbers, hits=None, lane_mask=None, event_number=0,
+                flags=0):
+    # Every result must come from process_crossing with the inner-station inputs
+    results = [results_prev, result, results_next]
+    words = event(results_prev, result, results_next, crossing_numbers, hits, lane_mask, event_number, flags)
+    words[0] = (FIELD_FORMAT_VERSION << 24) | (words[0] & 0xFF0000) | FIELD_EVENT_WORDS
+    for start, block in zip((3, 16, 29), results):
+        words[start] |= ((block.check.lane_mask & 0x3) << 16) | ((1 if block.check.active else 0) << 15)
+    for lane in range(2):
+        value = 0
+        for block in results:
+            value = (value << 10) | (block.check.segments[lane] & 0x3FF)
+        words.append(value)
+    return words
+
+
+def parse_field(words):
+    if (len(words) != FIELD_EVENT_WORDS or words[0] & 0xFFFF != FIELD_EVENT_WORDS
+            or words[0] >> 24 != FIELD_FORMAT_VERSION):
+        raise ValueError("not a version 2 event of 44 words")
+    version_1 = [(FORMAT_VERSION << 24) | (words[0] & 0xFF0000) | EVENT_WORDS] + list(words[1:EVENT_WORDS])
+    for start in (3, 16, 29):
+        version_1[start] &= ~0x3FFFF
+    parsed = parse(version_1)
+    for index, (start, block) in enumerate(zip((3, 16, 29), parsed["blocks"])):
+        block["segment_mask"] = (words[start] >> 16) & 0x3
+        block["check_active"] = (words[start] >> 15) & 1
+        block["segments"] = tuple((words[EVENT_WORDS + lane] >> (10 * (2 - index))) & 0x3FF for lane in range(2))
+    return parsed

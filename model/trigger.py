@@ -99,6 +99,8 @@ class CrossingResult:
     lane_mask: int = 0
     index: int = 0
     stations: dict = field(default_factory=dict, repr=False)
+    codes: list = field(default_factory=list, repr=False)
+    check: object = None
 
 
 # table words
@@ -198,16 +200,19 @@ def rank_strips(tracks):
     return slots + [StripTrack()] * (geo.NUM_STRIP_SLOTS - len(slots))
 
 
-def find_partners(track, window, slots, bank):
-    found = []
-    if track.valid:
-        for slot, strip in enumerate(slots):
-            if not strip.valid:
-                continue
+def window_codes(track, window, slots, bank):
+    codes = []
+    for strip in slots:
+        if track.valid and strip.valid:
             half = 1 if strip.point >= 16 else 0
-            code = window[window_address(bank, half, track.angle, strip.angle)] & 0xF
-            if code:
-                found.append(Partner(code, slot))
+            codes.append(window[window_address(bank, half, track.angle, strip.angle)] & 0xF)
+        else:
+            codes.append(0)
+    return codes
+
+
+def best_partners(codes):
+    found = [Partner(code, slot) for slot, code in enumerate(codes) if code]
     found.sort(key=lambda partner: (-partner.threshold, partner.slot))
     return (found + [Partner(), Partner()])[:2]
 
@@ -246,9 +251,9 @@ def sort_candidates(tracks, partners, slots):
 
 # output
 
-def output_payload(candidates, clock_lost, lane_mask):
+def output_payload(candidates, clock_lost, lane_mask, segment_mask=0):
     payload = candidates[0].pack() | (candidates[1].pack() << 13)
-    return payload | ((clock_lost & 1) << 26) | ((1 if lane_mask else 0) << 27)
+    return payload | ((clock_lost & 1) << 26) | ((1 if lane_mask else 0) << 27) | ((1 if segment_mask else 0) << 28)
 
 
 def output_frames(payload, index):
@@ -264,7 +269,7 @@ def station_points(hits):
     return stations
 
 
-def process_crossing(hits, tables, bank=0, clock_lost=0, lane_mask=0, index=0):
+def process_crossing(hits, tables, bank=0, clock_lost=0, lane_mask=0, index=0, inner=None):
     hits &= ~geo.lane_mask_bits(lane_mask) & ((1 << geo.NUM_HITS) - 1)
     stations = station_points(hits)
 
@@ -276,11 +281,22 @@ def process_crossing(hits, tables, bank=0, clock_lost=0, lane_mask=0, index=0):
 
     # merge and sort
     slots = rank_strips(strip_filtered)
-    partners = [find_partners(wire_filtered[m], tables.window[m], slots, bank) for m in range(geo.NUM_WIRE_MATCHERS)]
+    codes = [window_codes(wire_filtered[m], tables.window[m], slots, bank) for m in range(geo.NUM_WIRE_MATCHERS)]
+    limited, check, segment_mask = codes, None, 0
+
+    # inner-station check, field image only
+    if inner is not None:
+        from . import segments
+        check = segments.scalar_check(wire_filtered, codes, inner, bank)
+        limited = [[min(code, limit) for code in row] for row, limit in zip(codes, check.limits)]
+        segment_mask = inner.lane_mask & 0x3
+
+    partners = [best_partners(row) for row in limited]
     candidates = sort_candidates(wire_filtered, partners, slots)
     if clock_lost:
         candidates = [Candidate(), Candidate()]
 
-    payload = output_payload(candidates, clock_lost, lane_mask)
+    payload = output_payload(candidates, clock_lost, lane_mask, segment_mask)
     return CrossingResult(wire, wire_filtered, strip, strip_filtered, slots, partners, candidates, payload,
-                          output_frames(payload, index), hits, bank, clock_lost & 1, lane_mask, index, stations)
+                          output_frames(payload, index), hits, bank, clock_lost & 1, lane_mask, index, stations,
+                          codes, check)

@@ -66,6 +66,20 @@ Over the whole sector at 100 GeV the lowest threshold keeps 91.5% of the muons, 
 
 Fake rate of noise-only crossings, 10^6 crossings per occupancy. At 0.5% and 2% per channel no crossing gave a candidate, so the rate is below 3.0e-6 per crossing (0.12 kHz) at every threshold. At the worst-case 5% it is 9.0e-5 per crossing (3.61 kHz) at 3 GeV, 1.16 kHz at 6 GeV, 0.44 kHz at 10 GeV and 0.16 kHz at 20 GeV.
 
+The field image's inner-station check exists in the specification and the model only. The same command gives its figures on the model of the change that adds the inner station, on top of commit bd30718, in 520 s on one core, with the figures above unchanged. The inner station's geometry, resolution, efficiency (0.95) and noise of 0.1 segments per crossing are assumed (`doc/model.rst`, Inner station). `INNER_CONTROL` has its configuration value, so thresholds of 10 GeV and above need a segment and fall back to 8 GeV without one.
+
+| Threshold (GeV) | 10 | 12 | 16 | 20 | 25 | 30 |
+|---|---|---|---|---|---|---|
+| Plateau efficiency without the check | 0.938 | 0.922 | 0.886 | 0.819 | 0.777 | 0.733 |
+| Plateau efficiency with the check | 0.890 | 0.874 | 0.840 | 0.776 | 0.736 | 0.693 |
+
+| Fake rate at 5% occupancy (kHz) | 3 GeV | 6 GeV | 10 GeV | 20 GeV | 30 GeV |
+|---|---|---|---|---|---|
+| Without the check | 3.61 | 1.16 | 0.441 | 0.16 | 0.12 |
+| With the check | 3.61 | 1.16 | 0.0018 | 0.0007 | 0.0005 |
+
+At 0.5% and 2% the fake rate stays below 0.12 kHz with and without the check, because no noise crossing gave a candidate. The rates with the check rest on the 11, 4 and 3 fake crossings of the run. Noise segments take the place of the muons' own segments, and at one noise segment per crossing the checked thresholds keep 0.86 of their efficiency. The check stops helping at about 9 noise segments per crossing (370 MHz in the sector), where the efficiency ratio over the square root of the fake ratio falls to 1.
+
 ## Release 1.0
 
 Release 1.0 is commit 3b571cd. Its RTL, constraints and model are those of commit 515a323, from which it differs in `flow/preplace.py`, `scripts/cdc_classify.py` and the wait and stimulus length of three testbench cases. The release runs ran from clean checkouts with an empty `build/`, side by side on one 15-core machine (runs/2026-12-22-release): place and route, the field image and the flash file on a780f0f, whose flow and RTL equal those of 3b571cd, and CI, the full list, the coverage run, the netlist smoke case, the four-state run and the out-of-context runs on 515a323. `FIRMWARE` reads 0x0100 in its version field. The hand-off documents are the pin and bank plan (`doc/pins.rst`), the clock and reset plan (`doc/clocks_resets.rst`), the floorplan (`doc/floorplan.rst`) and the interface (`doc/interface.rst`), with the I/O timing budgets in `doc/io_timing.rst`.
