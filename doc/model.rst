@@ -458,7 +458,7 @@ Noise segments take the place of the muon's own segment and confirm fake tracks,
      - 0.94
      - 0.53
 
-The figures were made with ``python3 -m model physics --out build/physics/report.txt`` on the model of the change that adds the inner station, on top of commit bd30718, in 520 s on one core.
+The figures were made with ``python3 -m model physics --out build/physics/report.txt`` at commit 2e8b1c4 in 520 s on one core.
 
 Application interface
 ---------------------

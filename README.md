@@ -66,7 +66,7 @@ Over the whole sector at 100 GeV the lowest threshold keeps 91.5% of the muons, 
 
 Fake rate of noise-only crossings, 10^6 crossings per occupancy. At 0.5% and 2% per channel no crossing gave a candidate, so the rate is below 3.0e-6 per crossing (0.12 kHz) at every threshold. At the worst-case 5% it is 9.0e-5 per crossing (3.61 kHz) at 3 GeV, 1.16 kHz at 6 GeV, 0.44 kHz at 10 GeV and 0.16 kHz at 20 GeV.
 
-The field image's inner-station check exists in the specification and the model only. The same command gives its figures on the model of the change that adds the inner station, on top of commit bd30718, in 520 s on one core, with the figures above unchanged. The inner station's geometry, resolution, efficiency (0.95) and noise of 0.1 segments per crossing are assumed (`doc/model.rst`, Inner station). `INNER_CONTROL` has its configuration value, so thresholds of 10 GeV and above need a segment and fall back to 8 GeV without one.
+The field image's inner-station check exists in the specification and the model only. The same command gives its figures at commit 2e8b1c4 in 520 s on one core, with the figures above unchanged. The inner station's geometry, resolution, efficiency (0.95) and noise of 0.1 segments per crossing are assumed (`doc/model.rst`, Inner station). `INNER_CONTROL` has its configuration value, so thresholds of 10 GeV and above need a segment and fall back to 8 GeV without one.
 
 | Threshold (GeV) | 10 | 12 | 16 | 20 | 25 | 30 |
 |---|---|---|---|---|---|---|
