@@ -388,18 +388,54 @@ The command lane carries one command per crossing in ``h0`` to ``h9``. The codew
    * - soft reset
      - ``0x2AA``
 
+Word alignment of the command lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every codeword has an even number of ones in ``h0`` to ``h3``. A window 4 bits late therefore always has good parity, and its marker position holds ``h2`` of the next frame, which is 1 in an accept and an event-counter reset. Two accepts exactly 12 crossings apart, which the trigger rules allow, then give that window a correct marker sequence. The command receiver therefore passes an offset, in the delay sweep and in the word alignment, only when every frame of its window is also one of the five codewords. The hit and reserved lanes do not make this check.
+
+The true offset always passes, because every frame sent is a codeword with good parity and the marker comes every 12 crossings. No other offset can pass on any sequence of codewords, so no rule on the spacing of commands is assumed. A window ``k`` bits late reads the last ``12 - k`` bits of one frame and the first ``k`` bits of the next. The table gives, for each ``k``, the pairs of frames that read as a codeword with good parity, and why a window of 24 frames fails anyway. A star marks a frame that carries the marker (``accept*``), and a name without one is a frame without the marker. The next frame of a pair may carry the marker or not, unless a star or the text says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``k``
+     - Pairs that read as a codeword with good parity
+     - Why the window fails
+   * - 2, 3, 4, 8, 9, 10
+     - none
+     - Its first frame fails.
+   * - 1
+     - idle, then idle, crossing-counter reset or soft reset (read as idle with the marker set); ``event-counter reset*``, then accept or event-counter reset
+     - The 24 frames start in 24 crossings, of which 22 carry no marker. Those must all be idle, so 22 frames read with the marker set.
+   * - 5
+     - crossing-counter reset, then idle or crossing-counter reset (read as accept); ``accept*``, then accept or event-counter reset
+     - Every frame must start in a crossing-counter reset or an ``accept*``, and the crossing after an ``accept*`` holds neither.
+   * - 6
+     - ``event-counter reset*``, then idle; idle, then event-counter reset; ``crossing-counter reset*``, then accept; accept, then crossing-counter reset
+     - An idle must be followed by an ``event-counter reset*`` and an accept by a ``crossing-counter reset*``. Marker frames are 12 crossings apart, so no run of such frames is longer than 3.
+   * - 7
+     - ``crossing-counter reset*``, then idle or crossing-counter reset; accept, then accept or event-counter reset
+     - Every frame must start in an accept or a ``crossing-counter reset*``, and an accept followed by a ``crossing-counter reset*`` fails.
+   * - 11
+     - idle, event-counter reset, ``accept*``, ``crossing-counter reset*`` or ``soft reset*``, then an event-counter reset without the marker (read as event-counter reset with the marker set); accept, crossing-counter reset or soft reset, then ``idle*``
+     - Every frame must end in an event-counter reset or an ``idle*``, so at least 22 frames read with the marker set.
+
+``tests/unit/lanes/command_offsets.py`` searches every sequence of codewords at all 12 marker phases and finds no false offset that passes, also when any one frame of the window reads wrongly. A bit error therefore never makes a false offset pass. It fails the true offset for its window, as on a hit lane, so that delay position fails in the sweep, or the word alignment restarts the sweep.
+
 Lane training and masking
 -------------------------
 
 A lane is trained in three steps, all in the lane receiver.
 
-1. Delay sweep. The DELAYF is stepped across its 128 taps in 16 positions of 8 taps. At each position the receiver checks the frames at all 12 bit offsets in parallel for 24 crossings. A position passes when at least one offset sees 24 frames with good parity and exactly one marker in every 12. The delay is set to the centre of the longest run of passing positions.
+1. Delay sweep. The DELAYF is stepped across its 128 taps in 16 positions of 8 taps. At each position the receiver checks the frames at all 12 bit offsets in parallel for 24 crossings. A position passes when at least one offset sees 24 frames with good parity and exactly one marker in every 12, and on the command lane 24 codewords as well (Word alignment of the command lane). The delay is set to the centre of the longest run of passing positions.
 2. Word alignment. At the chosen delay the 12 offsets are checked again for 24 crossings. When exactly one offset passes, it is taken. When two cyclically adjacent offsets pass, the earlier one in the bit stream is taken (offsets 11 and 0 are adjacent, and 11 is the earlier), because a constant hit pattern can make the window one bit late pass both checks (the marker position then holds the parity bit, which equals the marker). Any other result restarts the sweep.
 3. Deskew. The receiver waits for a marker frame, which comes within 12 crossings, and measures its arrival against the alignment count. The next marker, 12 crossings later, must give the same arrival, otherwise the sweep restarts. The arrival is then compared with the reference arrival.
 
 A lane in use is masked at the next crossing boundary after its second frame error within 16 crossings. A frame error is a parity failure or a marker out of sequence. The frame that fails reads as zero hits, and every error is counted. A masked lane reads as zero, sets its bit in the lane mask and is retrained at once. After training it is unmasked at a crossing boundary, from the first crossing whose buffer entry it wrote after its deskew was set.
 
-Every receiver is also retrained at each preset of the alignment count, that is after a core reset and after every switch of the core clock to holdover and back (Return from holdover). Until the retrain reaches it, a receiver cuts frames at its old word boundary, and a frame of an idle lane cut at another boundary passes parity with one hit bit set. A reserved-lane frame with hits that the receiver delivers in core cycle ``t`` is therefore counted in ``RESERVED_ACTIVITY`` in cycle ``t + 24``, unless a preset comes in one of the cycles from ``t - 7`` to ``t + 23``. For a preset in cycle ``P`` the frames delivered from ``P - 23`` to ``P + 7`` are not counted. The command lane has no such delay, so a command frame cut at the old boundary is decoded, and it is discarded and counted unless it happens to be a codeword with good parity and marker.
+Every receiver is also retrained at each preset of the alignment count, that is after a core reset and after every switch of the core clock to holdover and back (Return from holdover). Until the retrain reaches it, a receiver cuts frames at its old word boundary, and a frame of an idle lane cut at another boundary passes parity with one hit bit set. A reserved-lane frame with hits that the receiver delivers in core cycle ``t`` is therefore counted in ``RESERVED_ACTIVITY`` in cycle ``t + 24``, unless a preset comes in one of the cycles from ``t - 7`` to ``t + 23``. For a preset in cycle ``P`` the frames delivered from ``P - 23`` to ``P + 7`` are not counted.
+
+The command lane has no such delay, because it would move the decode of every command. Instead no command frame that the receiver delivers from cycle ``P + 1`` on is decoded until the command receiver is up again after its retrain. A frame of that time is neither passed to the readout nor counted in ``COMMAND_ERRORS``, and the command lane counts as not up, so every crossing of that time counts in ``ACCEPTS_LOST``. A frame that the command receiver delivers between a switch of the core clock and the preset is still decoded, because the lane block learns of the switch only from the preset. Such a frame is cut at the old word boundary. It is discarded and counted unless the cut happens to give a codeword with good parity and the expected marker, which a few pairs of frames do (a crossing-counter reset and the frame after it, cut 5 bits late, read as an accept, as the table of Word alignment of the command lane shows for ``k = 5``).
 
 Recovery budget
 ~~~~~~~~~~~~~~~
@@ -437,7 +473,7 @@ A lane must be unmasked within 1,000 crossings of the first error that led to it
      - 784
      - 216 crossings (22%) under the 1,000 allowed
 
-The DELAYF moves one tap per ``MOVE`` pulse, and the receiver gives each pulse three core cycles: one with ``MOVE`` high, one to wait and one to compare the tap count with the target (the two after the pulse are assumed enough for the DELAYF, to be checked on the device). Eight taps then take 24 cycles, and the step takes two more to start and to end. The frames of the 3 crossings after a move are not checked, because the sampling point may still be changing (assumed). When a PLL relocks, the budget starts at the relock, because the lock time of the PLL is not part of it.
+The DELAYF moves one tap per ``MOVE`` pulse, and the receiver gives each pulse three core cycles: one with ``MOVE`` high, one to wait and one to compare the tap count with the target (the two after the pulse are assumed enough for the DELAYF, to be checked on the device). Eight taps then take 24 cycles, and the step takes two more to start and to end. The frames of the 3 crossings after a move are not checked, because the sampling point may still be changing (assumed). When a PLL relocks, the budget starts at the relock, because the lock time of the PLL is not part of it. The command lane has the same budget, because its codeword check runs in the same 24 crossings as the other checks.
 
 Deskew and reference arrival
 ----------------------------

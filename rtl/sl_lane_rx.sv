@@ -2,7 +2,9 @@
 
 module sl_lane_rx #(
   // take the earlier of two adjacent passing offsets
-  parameter bit EARLIER_OF_TWO = 1'b1
+  parameter bit EARLIER_OF_TWO = 1'b1,
+  // pass an offset only where every frame is a command codeword
+  parameter bit COMMAND_CODE   = 1'b0
 ) (
   input  logic       pin,
   input  logic       edge_clock,
@@ -154,6 +156,27 @@ module sl_lane_rx #(
   logic       passing_first;
   logic       any_passing;
 
+  // Check the command codewords of the four frames, on the command lane only
+  // Every codeword has an even number of ones in h0 to h3, so parity alone passes the window 4 bits
+  // late, and accepts 12 crossings apart then fake its marker sequence.
+  logic [3:0] code_good;
+
+  if (COMMAND_CODE) begin : code_check
+    logic [3:0] code_next;
+
+    always_comb
+      for (int r = 0; r < 4; r++)
+        case (history_next[r +: 10])
+          10'h000, 10'h01F, 10'h3E0, 10'h3FF, 10'h2AA: code_next[r] = 1'b1;
+          default:                                     code_next[r] = 1'b0;
+        endcase
+
+    always_ff @(posedge word_clock)
+      code_good <= code_next;
+  end else begin : no_code_check
+    assign code_good = '1;
+  end
+
   // Register the state address one cycle ahead, so that no select sits between a register and the read
   // In CHECK the next address is the next beat. DECIDE starts after the last beat of a crossing, where the
   // next beat is 0 as well, and then steps through the offsets one per cycle.
@@ -183,8 +206,8 @@ module sl_lane_rx #(
         failed = 1'b0;
       end
       seen_next = seen || marker[r];
-      failed_next = failed || !parity_good[r] || (marker[r] && (seen ? !on_slot : second_half))
-                 || (!marker[r] && seen && on_slot);
+      failed_next = failed || !parity_good[r] || !code_good[r]
+                 || (marker[r] && (seen ? !on_slot : second_half)) || (!marker[r] && seen && on_slot);
       slot_next = marker[r] && !seen ? slot : marker_slot;
       checked_passing[r] = seen_next && !failed_next;
       step_passing[r] = state_now[6] && !state_now[5];

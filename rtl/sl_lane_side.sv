@@ -189,7 +189,8 @@ module sl_lane_side #(
     assign pin = k == COMMAND ? command_lane : hit_lane[k % LANES];
 
     sl_lane_rx #(
-      .EARLIER_OF_TWO (EARLIER_OF_TWO)
+      .EARLIER_OF_TWO (EARLIER_OF_TWO),
+      .COMMAND_CODE   (k == COMMAND)
     ) receiver (
       .pin            (pin),
       .edge_clock     (edge_clock),

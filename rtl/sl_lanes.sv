@@ -247,6 +247,7 @@ module sl_lanes #(
   logic [9:0]        command_word_hits;
   logic              command_word_error;
   logic              command_word_up;
+  logic              command_aligned;
 
   for (genvar s = 0; s < 2; s++) begin : side
     logic       unused_valid;
@@ -316,7 +317,7 @@ module sl_lanes #(
       assign command_word_hits = unused_hits;
       assign command_word_error = unused_error;
       assign command_word_up = unused_up;
-      assign command_up = unused_aligned;
+      assign command_aligned = unused_aligned;
       assign command_arrival = unused_arrival;
       assign command_arrival_valid = unused_arrival_valid;
     end
@@ -338,6 +339,31 @@ module sl_lanes #(
       default:                                     command_known = 1'b0;
     endcase
 
+  // Hold the decode from the cycle after a preset until the command receiver is up again
+  // The retrain reaches the receiver 3 cycles after the preset, and until then the receiver cuts frames
+  // at the old word boundary, where a crossing-counter reset and an idle frame can read as an accept.
+  // The hold waits out those cycles before it looks for the receiver to come up again.
+  localparam int RETRAIN_CYCLES = 3;
+
+  logic       command_hold;
+  logic [1:0] hold_wait;
+  logic       command_decode;
+
+  always_ff @(posedge core_clock)
+    if (centre_reset) begin
+      command_hold <= 1'b0;
+      hold_wait <= '0;
+    end else if (preset) begin
+      command_hold <= 1'b1;
+      hold_wait <= 2'(RETRAIN_CYCLES);
+    end else if (hold_wait != '0)
+      hold_wait <= hold_wait - 2'd1;
+    else if (command_aligned)
+      command_hold <= 1'b0;
+
+  assign command_decode = command_word_valid && command_word_up && !command_hold;
+  assign command_up = command_aligned && !command_hold;
+
   // Count a bad frame a cycle later, because the command receiver sits at the edge of the die
   logic command_failed;
 
@@ -348,10 +374,10 @@ module sl_lanes #(
       command_failed <= 1'b0;
       command_errors <= '0;
     end else begin
-      command_strobe <= command_word_valid && command_word_up;
-      command_valid <= command_word_valid && command_word_up && !command_word_error && command_known;
-      command_failed <= command_word_valid && command_word_up && (command_word_error || !command_known);
-      if (command_word_valid && command_word_up)
+      command_strobe <= command_decode;
+      command_valid <= command_decode && !command_word_error && command_known;
+      command_failed <= command_decode && (command_word_error || !command_known);
+      if (command_decode)
         command_word <= command_word_hits;
       if (command_failed && command_errors != 16'hFFFF)
         command_errors <= command_errors + 16'd1;

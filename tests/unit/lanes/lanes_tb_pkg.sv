@@ -13,6 +13,8 @@ package lanes_tb_pkg;
   localparam int MODE_CONSTANT = 1;
   localparam int MODE_COMMAND  = 2;
   localparam int MODE_QUIET    = 3;
+  // command lane words from the testbench's own schedule, idle elsewhere
+  localparam int MODE_SCHEDULED = 4;
 
   // mirror of the read point in sl_lanes, and the largest read_lag it gives
   localparam int READ_OFFSET  = 45;

@@ -79,6 +79,14 @@ build_planted hold_late sl_lanes.sv "s/localparam int HELD_CYCLES = 22;/localpar
 throttle
 build_planted hold_open sl_lanes.sv "s/ \&\& !preset_recent;\$/;/" &
 
+# Copies that pass a command offset on parity and marker alone, or decode the command lane from a
+# preset on, which the alignment and cut cases must catch
+throttle
+build_planted no_code_check sl_lane_rx.sv "s/failed_next = failed || !parity_good\[r\] || !code_good\[r\]/failed_next = failed || !parity_good[r]/" &
+throttle
+build_planted no_command_hold sl_lanes.sv \
+  "s/assign command_decode = command_word_valid \&\& command_word_up \&\& !command_hold;/assign command_decode = command_word_valid \&\& command_word_up;/" &
+
 throttle
 $verilate --top-module tb_output_serializer -Mdir $out/serializer -o tb \
   $here/lanes_tb_pkg.sv sim/ecp5_io.sv rtl/sl_output_serializer.sv $here/tb_output_serializer.sv \
@@ -90,7 +98,8 @@ $verilate --top-module tb_output_serializer -Mdir $out/serializer_27 -o tb -DMID
 wait
 
 for binary in lane_rx lane_rx_no_rule lanes serializer serializer_27 command_only no_check count_twice \
-              no_return_retrain no_hold_back stale_pick stale_hits hold_late hold_open; do
+              no_return_retrain no_hold_back stale_pick stale_hits hold_late hold_open no_code_check \
+              no_command_hold; do
   if [ ! -x $out/$binary/tb ]; then
     echo "lanes: FAIL build of $binary, see $out/logs/build_$binary.log"
     failed=$((failed + 1))
@@ -100,7 +109,7 @@ done
 jobs_list=()
 for seed in $seeds; do
   jobs_list+=("lane_rx_seed$seed $out/lane_rx/tb +seed=$seed")
-  for scenario in skew groups late preset fallback spread commands reference return restart hold; do
+  for scenario in skew groups late preset fallback spread commands reference return restart hold alignment cut; do
     jobs_list+=("lanes_${scenario}_seed$seed $out/lanes/tb +seed=$seed +scenario=$scenario")
   done
 done
@@ -194,6 +203,18 @@ caught lanes_hold_open 'FAIL  frame at P + 7: not counted (1 and 1)' \
   "the hold case passed with a frame in P + 7 counted" \
   $out/hold_open/tb +seed=1 +scenario=hold
 
+# Without the codeword check accepts 12 crossings apart pass a second offset of the command lane
+caught lanes_alignment_no_code_check 'FAIL  accepts 12 crossings apart: exactly one offset passed' \
+  "the alignment case fails without the codeword check, as it must" \
+  "the alignment case passed without the codeword check" \
+  $out/no_code_check/tb +seed=1 +scenario=alignment
+
+# Without the hold a frame cut at the old boundary after the preset is decoded
+caught lanes_cut_no_command_hold 'FAIL  no command frame decoded from the cycle after the preset' \
+  "the cut case fails when commands are decoded from the preset on, as it must" \
+  "the cut case passed with commands decoded from the preset on" \
+  $out/no_command_hold/tb +seed=1 +scenario=cut
+
 # Beyond the gearing window R must be off when a right lane is the reference
 log=$out/logs/lanes_reference_right_skew1990.log
 timeout $limit $out/lanes/tb +seed=1 +scenario=reference +right_skew=1990 > $log 2>&1
@@ -215,6 +236,21 @@ for skew in -110 1990; do
     fail "lanes_right_skew$skew: skew $skew ps went unnoticed (log $log)"
   fi
 done
+
+# No false offset of the command lane may pass on any stream of codewords, and on parity and marker
+# alone offset 4 must pass
+log=$out/logs/command_offsets.log
+if python3 $here/command_offsets.py > $log 2>&1; then
+  pass "command_offsets: only the true offset of the command lane passes, on every stream of codewords"
+else
+  fail "command_offsets: a false offset of the command lane passes (log $log)"
+fi
+log=$out/logs/command_offsets_parity_only.log
+if ! python3 $here/command_offsets.py --parity-only > $log 2>&1 && grep -q 'FAIL offset 4,' $log; then
+  pass "command_offsets_parity_only: offset 4 passes on parity and marker alone, as it must"
+else
+  fail "command_offsets_parity_only: offset 4 went unnoticed on parity and marker alone (log $log)"
+fi
 
 echo "lanes: $passed passed, $failed failed"
 echo "$passed passed, $failed failed"

@@ -72,6 +72,15 @@ module tb_lanes;
   int     flip_bit [$];
   logic [PINS-1:0] pins = '0;
 
+  // Commands by crossing for a scheduled command lane
+  logic [9:0] command_schedule [int];
+
+  function automatic logic [9:0] sent_hits(int k, int n);
+    if (lane_mode[k] == MODE_SCHEDULED)
+      return command_schedule.exists(n) ? command_schedule[n] : 10'h000;
+    return lane_hits(seed, k, n, lane_mode[k]);
+  endfunction
+
   task automatic drive(int k);
     int n;
     n = 0;
@@ -81,7 +90,7 @@ module tb_lanes;
       while (ORIGIN_PS + longint'(n) * CROSSING_PS + lane_delay[k] < longint'($time))
         n++;
       start = ORIGIN_PS + longint'(n) * CROSSING_PS + lane_delay[k];
-      bits = lane_frame(lane_hits(seed, k, n, lane_mode[k]), n);
+      bits = lane_frame(sent_hits(k, n), n);
       foreach (flip_lane[i])
         if (flip_lane[i] == k && flip_crossing[i] == n)
           bits[flip_bit[i]] = !bits[flip_bit[i]];
@@ -224,6 +233,18 @@ module tb_lanes;
   assign receiver_up[COMMAND] = dut.side[0].lanes.lane[16].aligned;
   assign receiver_up[COMMAND + 1] = dut.reserved[0].aligned;
   assign receiver_up[COMMAND + 2] = dut.reserved[1].aligned;
+
+  // Word alignment of the command receiver: the settle before its check, and its decision
+  logic       command_settling;
+  logic       command_deciding;
+  logic [1:0] command_passes;
+
+  assign command_settling = dut.side[0].lanes.lane[16].receiver.aligning
+                         && int'(dut.side[0].lanes.lane[16].receiver.state) == 1;
+  assign command_deciding = dut.side[0].lanes.lane[16].receiver.deciding
+                         && dut.side[0].lanes.lane[16].receiver.aligning
+                         && dut.side[0].lanes.lane[16].receiver.decide_step == 4'd14;
+  assign command_passes = dut.side[0].lanes.lane[16].receiver.pass_count;
 
   // bit time of the alignment count
   longint edge_time = 0;
@@ -482,9 +503,19 @@ module tb_lanes;
   // Command words must follow the transmitted sequence
   logic [9:0] commands [$];
 
+  bit collecting = 1'b0;
+
   always @(posedge core_clock)
-    if (command_strobe && checking)
+    if (command_strobe && (checking || collecting))
       commands.push_back(command_valid ? command_word : 10'h3FF);
+
+  // Show the command frames decoded around a switch
+  bit show_commands = 1'b0;
+
+  always @(posedge core_clock)
+    if (show_commands && command_strobe)
+      $display("    crossing %0d: command %03h %s", crossing_now(), command_word,
+               command_valid ? "decoded" : "discarded");
 
   // scenarios
 
@@ -653,7 +684,7 @@ module tb_lanes;
       bit same;
       same = 1'b1;
       foreach (commands[i])
-        if (commands[i] != (flipped(COMMAND, n0 + i) ? 10'h3FF : lane_hits(seed, COMMAND, n0 + i, MODE_COMMAND)))
+        if (commands[i] != (flipped(COMMAND, n0 + i) ? 10'h3FF : sent_hits(COMMAND, n0 + i)))
           same = 1'b0;
       if (same)
         return 1'b1;
@@ -1047,6 +1078,169 @@ module tb_lanes;
     release dut.reserved[1].word_hits;
   endtask
 
+  // Send accepts from every word alignment of the command receiver, at crossings counted from its settle,
+  // and count the alignments in which more than one offset passed
+  bit   schedule_on = 1'b0;
+  int   schedule_offsets [$];
+  int   alignments;
+  int   alignments_ambiguous;
+  logic settling_last = 1'b0;
+
+  function automatic int command_crossing();
+    return int'((longint'($time) - ORIGIN_PS - lane_delay[COMMAND]) / CROSSING_PS);
+  endfunction
+
+  always @(posedge core_clock) begin
+    if (schedule_on && command_settling && !settling_last)
+      foreach (schedule_offsets[i])
+        command_schedule[command_crossing() + schedule_offsets[i]] = 10'h01F;
+    settling_last = command_settling;
+    if (schedule_on && command_deciding) begin
+      alignments++;
+      if (command_passes != 2'd1)
+        alignments_ambiguous++;
+      $display("    word alignment at crossing %0d: %0d offsets passed", crossing_now(), command_passes);
+    end
+  end
+
+  // Send two accepts on an idle command lane and compare the decoded words with the stream
+  task automatic check_decode(string what);
+    int start;
+    int accepts;
+    start = command_crossing();
+    command_schedule[start + 10] = 10'h01F;
+    command_schedule[start + 30] = 10'h01F;
+    commands.delete();
+    collecting = 1'b1;
+    while (command_crossing() < start + 50)
+      @(posedge core_clock);
+    collecting = 1'b0;
+    accepts = 0;
+    foreach (commands[i])
+      if (commands[i] == 10'h01F)
+        accepts++;
+    check(commands.size() > 40 && accepts == 2 && commands_match(),
+          $sformatf("%s: %0d command words with %0d accepts follow the transmitted commands", what,
+                    commands.size(), accepts));
+  endtask
+
+  // Cut the command lane for two crossings, so that its receiver masks itself, and retrain it with the
+  // accepts of offsets in every word alignment
+  task automatic retrain_command(string what, int offsets [$]);
+    int start;
+    int taken;
+    int decoded;
+    command_schedule.delete();
+    schedule_offsets = offsets;
+    alignments = 0;
+    alignments_ambiguous = 0;
+    schedule_on = 1'b1;
+    start = crossing_now();
+    lane_enabled[COMMAND] = 1'b0;
+    repeat (7) @(posedge core_clock);
+    lane_enabled[COMMAND] = 1'b1;
+    while (command_up && crossing_now() - start < 20)
+      @(posedge core_clock);
+    decoded = 0;
+    taken = -1;
+    while (crossing_now() - start < BUDGET) begin
+      @(posedge core_clock);
+      if (command_strobe && command_valid && command_word != 10'h000)
+        decoded++;
+      if (command_up) begin
+        taken = crossing_now() - start;
+        break;
+      end
+    end
+    schedule_on = 1'b0;
+    check(taken >= 0, $sformatf("%s: command lane up %0d crossings after the cut", what, taken));
+    check(alignments > 0 && alignments_ambiguous == 0,
+          $sformatf("%s: exactly one offset passed in each word alignment (%0d of %0d with more)", what,
+                    alignments_ambiguous, alignments));
+    check(decoded == 0, $sformatf("%s: no command decoded while the lane retrained (%0d)", what, decoded));
+    check_decode(what);
+  endtask
+
+  // Retrain the command lane under the densest accept patterns in its word alignment
+  task automatic scenario_alignment();
+    $display("alignment: command lane retrained with accepts 12 crossings apart, then 8 accepts 4 crossings apart");
+    random_skews(4);
+    lane_mode[COMMAND] = MODE_SCHEDULED;
+    start_and_measure("every lane up, command lane idle");
+    retrain_command("accepts 12 crossings apart", '{7, 19});
+    retrain_command("8 accepts 4 crossings apart", '{2, 6, 10, 14, 18, 22, 26, 30});
+  endtask
+
+  // Switch the core clock while crossing-counter resets are sent, with the lanes 7 bits later after it.
+  // The command receiver then cuts every frame 5 bits late, where a reset and the next frame read as an
+  // accept with good parity, until the retrain of the preset reaches it.
+  task automatic scenario_cut();
+    int start;
+    int early;
+    int held;
+    int taken;
+    bit down;
+    bit up_early;
+    $display("cut: switch of the core clock during crossing-counter resets, frames cut 5 bits late");
+    random_skews(4);
+    lane_mode[COMMAND] = MODE_SCHEDULED;
+    start_and_measure("every lane up, command lane idle");
+    while (dut.side[0].lanes.lane[16].receiver.index != 4'd3)
+      @(posedge core_clock);
+    for (int n = command_crossing() + 2; n < command_crossing() + 14; n++)
+      command_schedule[n] = 10'h3E0;
+    show_commands = 1'b1;
+    repeat (3 * 4) @(posedge core_clock);
+
+    // Move the lanes and count the accepts decoded before the preset
+    @(posedge core_clock);
+    #(CORE_PS / 2);
+    for (int k = 0; k < PINS; k++)
+      lane_delay[k] += 7 * BIT_PS;
+    early = 0;
+    repeat (8) begin
+      @(posedge core_clock);
+      #1;
+      if (command_strobe && command_valid && command_word == 10'h01F)
+        early++;
+    end
+    preset <= 1'b1;
+    @(posedge core_clock);
+    #1;
+    preset <= 1'b0;
+    if (command_strobe && command_valid && command_word == 10'h01F)
+      early++;
+
+    // From the cycle after the preset no frame may be decoded until the lane is up again
+    start = crossing_now();
+    held = 0;
+    taken = -1;
+    down = 1'b0;
+    up_early = 1'b0;
+    while (crossing_now() - start < BUDGET) begin
+      @(posedge core_clock);
+      #1;
+      if (command_strobe)
+        held++;
+      if (!receiver_up[COMMAND])
+        down = 1'b1;
+      if (command_up && !down)
+        up_early = 1'b1;
+      if (command_up && down) begin
+        taken = crossing_now() - start;
+        break;
+      end
+    end
+    show_commands = 1'b0;
+    $display("  note  %0d accepts decoded from cut frames between the switch and the preset (not checked)", early);
+    check(held == 0, $sformatf("no command frame decoded from the cycle after the preset to the lane up (%0d)",
+                               held));
+    check(!up_early, "command_up low from the cycle after the preset until the receiver is up again");
+    check(taken >= 0, $sformatf("command lane up %0d crossings after the preset", taken));
+    command_schedule.delete();
+    check_decode("after the switch");
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
@@ -1082,6 +1276,8 @@ module tb_lanes;
       "return":   scenario_return();
       "restart":  scenario_restart();
       "hold":     scenario_hold();
+      "alignment": scenario_alignment();
+      "cut":      scenario_cut();
       default:  check(1'b0, {"unknown scenario ", scenario});
     endcase
     $display("tb_lanes %s: %0d passed, %0d failed", scenario, passed, failed);
