@@ -1,7 +1,7 @@
 Design review
 =============
 
-This table keeps every fault that has been shown in the design, with its fix and the test or run that covers it. Rows R1 to R14 are the findings of the Design review of the sector logic architecture, by finding number. Rows P1 to P6 come from the Murphi models of the register protocol and from reading the control RTL. Rows S1 to S5 are the cases of a second review of the plan, and rows F1 to F9 are faults found while the specification was written. A fault is serious when it can lose or corrupt a crossing or an event, move the latency or stop the board from triggering, and minor otherwise. Tests not yet written carry the name they will have and are marked planned. Top-level testbench cases are named by their ``+case`` name in ``tb/``. Rows T1 to T3 were found by the four-state run, the top-level testbench and place and route of the whole design. Rows C1 to C5 come from a review of two later architecture changes, the registered core reset tree and the deskew read moved one core cycle later (pad of 10 cycles), by a reviewer who read only the specification and the change.
+This table keeps every fault that has been shown in the design, with its fix and the test or run that covers it. Rows R1 to R14 are the findings of the Design review of the sector logic architecture, by finding number. Rows P1 to P6 come from the Murphi models of the register protocol and from reading the control RTL. Rows S1 to S5 are the cases of a second review of the plan, and rows F1 to F9 are faults found while the specification was written. A fault is serious when it can lose or corrupt a crossing or an event, move the latency or stop the board from triggering, and minor otherwise. Tests not yet written carry the name they will have and are marked planned. Top-level testbench cases are named by their ``+case`` name in ``tb/``. Rows T1 to T3 were found by the four-state run, the top-level testbench and place and route of the whole design. Rows C1 to C5 come from a review of two later architecture changes, the registered core reset tree and the deskew read moved one core cycle later (pad of 10 cycles), by a reviewer who read only the specification and the change. Rows L1 and L2 were found by the lanes unit testbench.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +222,16 @@ This table keeps every fault that has been shown in the design, with its fix and
      - minor
      - Both sentences corrected.
      - None beyond reading.
+   * - L1
+     - The five command codewords have an even number of ones in ``h0`` to ``h3``, so at the offset 4 bits late the command lane's parity always passed, and accepts exactly 12 crossings apart, which the trigger rules allow in a burst, put a false marker sequence in ``h2``. Two offsets then passed, the sweep restarted, and the lane was not up within 1,000 crossings.
+     - serious
+     - The command receiver also fails an offset on any frame that is no codeword, and Word alignment of the command lane shows that no other offset can pass on any sequence of codewords.
+     - ``lanes_preset`` at seed 2 and the ``alignment`` scenario of ``tests/unit/lanes``, the exhaustive search ``tests/unit/lanes/command_offsets.py``, the planted copy ``no_code_check``, and the top-level case ``command_retrain_dense``.
+   * - L2
+     - After a switch of the core clock the command receiver cut frames at its old word boundary until its retrain, and a cut frame that formed a codeword with good parity and marker was decoded as a command that was not sent.
+     - serious
+     - No command is decoded or counted from the cycle after a preset until the command receiver is aligned again. Frames between the switch and its preset are still decoded (README known issues).
+     - ``cut`` scenario of ``tests/unit/lanes`` and its planted copy ``no_command_hold``.
    * - I1
      - One segment check per wire track, made at its partner 1 code, could not cover both partners that the sort uses. A background track with partner 1 at code 10 on the first candidate's strip track and partner 2 at code 5 was checked at code 10 only, and the strip exclusion then sent it as candidate 2 at code 5, never checked.
      - serious

@@ -599,7 +599,7 @@ These registers are served in the core domain. Those marked as surviving a core 
    * - ``0x0104``
      - ``ACCEPTS_LOST``
      - RO
-     - ``[15:0]`` crossings in which an accept may have been lost, in a discarded command frame or while the command lane was masked, saturating
+     - ``[15:0]`` crossings in which an accept may have been lost, in a discarded command frame, while the command lane was masked, or from a preset until the command lane was aligned again, saturating
      - 0
 
 While ``READOUT_CONTROL[0]`` is 0 every accept still takes an event number, and its event is dropped and counted. The first event sent afterwards has flag 0 set.
