@@ -555,7 +555,7 @@ These registers are served in the core domain.
    * - ``0x0082``
      - ``RESERVED_ACTIVITY``
      - RO
-     - ``[15:0]`` reserved lane 0 frames with a hit, ``[31:16]`` reserved lane 1, saturating. A frame is counted 24 core cycles after it is delivered, and not at all when a preset comes from 7 cycles before to 23 cycles after it.
+     - ``[15:0]`` reserved lane 0 frames with a hit, ``[31:16]`` reserved lane 1, saturating. A frame is counted 25 core cycles after it is delivered, and not at all when a preset comes from 7 cycles before to 23 cycles after it.
      - 0
    * - ``0x0083``
      - ``ETHERNET_RECEIVE``

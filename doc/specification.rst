@@ -399,7 +399,7 @@ A lane is trained in three steps, all in the lane receiver.
 
 A lane in use is masked at the next crossing boundary after its second frame error within 16 crossings. A frame error is a parity failure or a marker out of sequence. The frame that fails reads as zero hits, and every error is counted. A masked lane reads as zero, sets its bit in the lane mask and is retrained at once. After training it is unmasked at a crossing boundary, from the first crossing whose buffer entry it wrote after its deskew was set.
 
-Every receiver is also retrained at each preset of the alignment count, that is after a core reset and after every switch of the core clock to holdover and back (Return from holdover). Until the retrain reaches it, a receiver cuts frames at its old word boundary, and a frame of an idle lane cut at another boundary passes parity with one hit bit set. A reserved-lane frame with hits that the receiver delivers in core cycle ``t`` is therefore counted in ``RESERVED_ACTIVITY`` in cycle ``t + 24``, unless a preset comes in one of the cycles from ``t - 7`` to ``t + 23``. For a preset in cycle ``P`` the frames delivered from ``P - 23`` to ``P + 7`` are not counted. The command lane has no such delay, so a command frame cut at the old boundary is decoded, and it is discarded and counted unless it happens to be a codeword with good parity and marker.
+Every receiver is also retrained at each preset of the alignment count, that is after a core reset and after every switch of the core clock to holdover and back (Return from holdover). Until the retrain reaches it, a receiver cuts frames at its old word boundary, and a frame of an idle lane cut at another boundary passes parity with one hit bit set. A reserved-lane frame with hits that the receiver delivers in core cycle ``t`` is therefore counted in ``RESERVED_ACTIVITY`` in cycle ``t + 25``, unless a preset comes in one of the cycles from ``t - 7`` to ``t + 23``. For a preset in cycle ``P`` the frames delivered from ``P - 23`` to ``P + 7`` are not counted. Each reserved lane takes the preset into a register beside its pins, because the preset comes from the centre of the die, and the frame waits one cycle with it, so the count comes one cycle after the last cycle of the window. The command lane has no such delay, so a command frame cut at the old boundary is decoded, and it is discarded and counted unless it happens to be a codeword with good parity and marker.
 
 Recovery budget
 ~~~~~~~~~~~~~~~
@@ -428,16 +428,46 @@ A lane must be unmasked within 1,000 crossings of the first error that led to it
      - 29
      - one check of the 12 offsets, then 15 core cycles to pick one
    * - Deskew
-     - 24
-     - first marker within 12 crossings, second 12 crossings later
+     - 41
+     - first marker within 12 crossings, second 12 crossings later, then up to 51 core cycles until the side accepts the arrival (below)
    * - Unmasking
      - 1
      - next crossing boundary
    * - Total
-     - 784
-     - 216 crossings (22%) under the 1,000 allowed
+     - 801
+     - 199 crossings (20%) under the 1,000 allowed
 
 The DELAYF moves one tap per ``MOVE`` pulse, and the receiver gives each pulse three core cycles: one with ``MOVE`` high, one to wait and one to compare the tap count with the target (the two after the pulse are assumed enough for the DELAYF, to be checked on the device). Eight taps then take 24 cycles, and the step takes two more to start and to end. The frames of the 3 crossings after a move are not checked, because the sampling point may still be changing (assumed). When a PLL relocks, the budget starts at the relock, because the lock time of the PLL is not part of it.
+
+The receiver stores the arrival of the second marker frame two core cycles after it checks the frame, and the side notes it one cycle later. The side accepts the lane when two scans have found the same arrival. A scan visits each lane every 18 core cycles and writes its result 11 cycles after the visit. From the check of the frame this takes 3 cycles to note the arrival, up to 17 to the next visit, 11 to the first write, 18 to the second and 2 to the registered accept, 51 core cycles (17 crossings) in all.
+
+The 12 offsets are checked in the same window of 24 crossings, four per core cycle, because a receiver sees 4 bits per core cycle and 3 cycles per crossing, so every offset ends one frame per crossing. A checker that steps through the offsets instead keeps the state of one offset at a time, so ``n`` such checkers need ``12 / n`` windows for one check. The check runs at each of the 16 sweep positions and once more for the word alignment, 17 times in all. Stopping at the first passing offset does not help the worst case, in which 15 positions fail, and the word alignment must see all 12 offsets to apply the rule for two adjacent ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checker
+     - Crossings per check
+     - Added to the budget
+     - Worst-case retrain
+   * - 12 offsets in one window (built)
+     - 24
+     - 0
+     - 801
+   * - 4 stepping checkers
+     - 72
+     - 17 x 48 = 816
+     - 1,617
+   * - 2 stepping checkers
+     - 144
+     - 17 x 120 = 2,040
+     - 2,841
+   * - 1 stepping checker
+     - 288
+     - 17 x 264 = 4,488
+     - 5,289
+
+Even four stepping checkers exceed the 1,000 crossings by 617, so every receiver keeps the check of all 12 offsets in one window.
 
 Deskew and reference arrival
 ----------------------------

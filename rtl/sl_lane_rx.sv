@@ -98,15 +98,17 @@ module sl_lane_rx #(
 
   // Keep a beat and slot count in every receiver
   // Without keep, opt_merge folds the equal counts of all receivers into one, whose fanout then spans the
-  // side of the die and sets the longest paths of the offset checks.
+  // side of the die and sets the longest paths of the offset checks. The last beat is registered with
+  // the beat, so that the training steps start from a flip-flop.
   (* keep *)
   always_ff @(posedge word_clock)
-    if (reset)
+    if (reset) begin
       beat <= 2'd0;
-    else
+      crossing_end <= 1'b0;
+    end else begin
       beat <= beat == 2'd2 ? 2'd0 : beat + 2'd1;
-
-  assign crossing_end = beat == 2'd2;
+      crossing_end <= beat == 2'd1;
+    end
 
   always_comb
     for (int r = 0; r < 4; r++)
@@ -126,6 +128,8 @@ module sl_lane_rx #(
   state_t     state;
   logic       deciding;
   logic [3:0] decide_step;
+  logic       decide_end;
+  logic       decide_last;
   logic       aligning;
   logic [3:0] position;
   logic [6:0] taps;
@@ -314,8 +318,7 @@ module sl_lane_rx #(
 
   // Select the marker and parity of the chosen frame one cycle ahead, with the offset of the next cycle.
   // A reset or retrain in that cycle is left out, because the frame is not looked at again before MARK.
-  assign bit_offset_next = deciding && aligning && decide_step == 4'(OFFSETS + 2) && choice_found
-                         ? choice[1:0] : bit_offset;
+  assign bit_offset_next = decide_last && choice_found ? choice[1:0] : bit_offset;
 
   always_ff @(posedge word_clock) begin
     frame_marker <= history_next[4'd10 + {2'b00, bit_offset_next}];
@@ -343,6 +346,36 @@ module sl_lane_rx #(
   always_ff @(posedge word_clock)
     at_target <= taps == target;
 
+  // Count the DECIDE steps and the passing offsets
+  // Both are read only in DECIDE, which is always entered from CHECK, so they are cleared in CHECK
+  // and need no decode of the other states.
+  logic step_counted;
+
+  assign step_counted = decide_step != 4'd0 && decide_step <= 4'(OFFSETS) && step_pass;
+
+  always_ff @(posedge word_clock)
+    if (state == CHECK) begin
+      decide_step <= '0;
+      pass_count <= '0;
+    end else begin
+      decide_step <= decide_step + 4'd1;
+      if (state == DECIDE && aligning && step_counted && pass_count != 2'd3)
+        pass_count <= pass_count + 2'd1;
+    end
+
+  // Flag the last DECIDE step of the sweep (4) and of the alignment (OFFSETS + 2) one cycle ahead
+  always_ff @(posedge word_clock) begin
+    decide_end <= state == DECIDE && !aligning && decide_step == 4'd3 && !restart;
+    decide_last <= state == DECIDE && aligning && decide_step == 4'(OFFSETS + 1) && !restart;
+  end
+
+  // Count the settling crossings, from zero at every entry to SETTLING
+  always_ff @(posedge word_clock)
+    if (state != SETTLING)
+      settle_count <= '0;
+    else if (crossing_end)
+      settle_count <= settle_count + 2'd1;
+
   // training sequence
   always_ff @(posedge word_clock)
     if (restart) begin
@@ -363,13 +396,11 @@ module sl_lane_rx #(
           best_length <= '0;
           best_start <= '0;
           aligning <= 1'b0;
-          settle_count <= '0;
           state <= SETTLING;
         end
 
         SETTLING:
           if (crossing_end) begin
-            settle_count <= settle_count + 2'd1;
             if (settle_count == 2'(SETTLE - 1)) begin
               window_count <= '0;
               first <= 1'b1;
@@ -385,9 +416,7 @@ module sl_lane_rx #(
             first <= 1'b0;
             second_half <= window_count >= 5'd11;
             last <= window_count == 5'(WINDOW - 2);
-            if (window_count == 5'(WINDOW - 1)) begin
-              decide_step <= '0;
-              pass_count <= '0;
+            if (last) begin
               deciding <= 1'b1;
               state <= DECIDE;
             end
@@ -395,18 +424,14 @@ module sl_lane_rx #(
 
         DECIDE:
           if (aligning) begin
-            decide_step <= decide_step + 4'd1;
             step_pass <= step_passing[decide_step[1:0]];
-            if (decide_step != 4'd0 && decide_step <= 4'(OFFSETS) && step_pass) begin
+            if (step_counted) begin
               if (pass_count == 2'd0)
                 first_pass <= decide_step - 4'd1;
               else
                 second_pass <= decide_step - 4'd1;
-              if (pass_count != 2'd3)
-                pass_count <= pass_count + 2'd1;
             end
-            if (decide_step == 4'(OFFSETS + 2)) begin
-              settle_count <= '0;
+            if (decide_last) begin
               deciding <= 1'b0;
               if (choice_found) begin
                 offset <= choice;
@@ -415,21 +440,12 @@ module sl_lane_rx #(
               end else
                 state <= LOAD;
             end
-          end else if (decide_step == 4'd0)
-            // Wait one cycle for the passing offsets of the last crossing
-            decide_step <= 4'd1;
-          else if (decide_step == 4'd1)
-            decide_step <= 4'd2;
-          else if (decide_step == 4'd2) begin
-            decide_step <= 4'd3;
+          end else if (decide_step == 4'd2) begin
             run_start <= run_start_held;
             run_length <= run_length_held;
             best_start <= best_start_held;
             best_length <= best_length_held;
-          end else if (decide_step == 4'd3)
-            decide_step <= 4'd4;
-          else begin
-            settle_count <= '0;
+          end else if (decide_end) begin
             deciding <= 1'b0;
             if (!sweep_last) begin
               position <= position + 4'd1;
@@ -537,15 +553,31 @@ module sl_lane_rx #(
     end
 
   // Note where each good marker frame starts
-  // The arrival is read only after its toggle has changed, so the toggle alone is reset
+  // Take the count with the frame and store it one cycle later from a registered enable, which keeps
+  // the frame checks off the arrival registers. The arrival is read only after its toggle has
+  // changed, so the toggle and the enable alone are reset. The keep holds a copy of the count in
+  // every receiver, because opt_merge would fold them into one register with the fanout of the side.
+  logic       marker_good;
+  logic [7:0] marker_start;
+
   always_ff @(posedge word_clock)
-    if (evaluate && state == UP && !frame_bad && index == 4'd0)
-      arrival <= {count, bit_offset};
+    if (reset)
+      marker_good <= 1'b0;
+    else
+      marker_good <= evaluate && state == UP && !frame_bad && index == 4'd0;
+
+  (* keep *)
+  always_ff @(posedge word_clock)
+    marker_start <= {count, bit_offset};
+
+  always_ff @(posedge word_clock)
+    if (marker_good)
+      arrival <= marker_start;
 
   always_ff @(posedge word_clock)
     if (reset)
       arrival_toggle <= 1'b0;
-    else if (evaluate && state == UP && !frame_bad && index == 4'd0)
+    else if (marker_good)
       arrival_toggle <= !arrival_toggle;
 
 endmodule

@@ -138,7 +138,10 @@ module sl_lane_side #(
   logic [LANES-1:0]          accepted;
   logic [LANES-1:0][11:0]    entry;
   logic [ENTRIES-1:0]        write_select;
+  logic [ENTRIES-1:0]        write_open;
   logic [ENTRIES-1:0]        write_scanned;
+  logic [ENTRIES-1:0]        captured_next;
+  logic [ENTRIES-1:0]        record_select;
   logic [1:0]                reference_settle;
   logic                      write_blocked;
   logic [7:0]                write_arrival;
@@ -151,13 +154,6 @@ module sl_lane_side #(
   logic [ENTRIES-1:0][7:0] record = '0;
   logic [ENTRIES-1:0]      record_valid = '0;
   /* verilator lint_on PROCASSINIT */
-
-  // The record by scan index, zero beyond the last entry
-  logic [31:0][7:0] record_table;
-  logic [31:0]      record_valid_table;
-
-  assign record_table = 256'(record);
-  assign record_valid_table = 32'(record_valid);
 
   for (genvar k = 0; k < ENTRIES; k++) begin : lane
     logic       pin;
@@ -215,9 +211,10 @@ module sl_lane_side #(
 
     // Note a new marker position
     assign capture = arrival_toggle != toggle_last && !side_capture_blocked;
+    assign captured_next[k] = !side_clear_measured && aligned_core && (captured || capture);
     // Skip a scan that started before the first capture, so that no arrival from before a clear is written
     assign scanned = write_select[k] && captured && write_captured;
-    assign write = scanned && !write_blocked;
+    assign write = write_open[k] && !write_blocked;
     assign write_scanned[k] = scanned;
 
     always_ff @(posedge core_clock)
@@ -240,11 +237,16 @@ module sl_lane_side #(
           checked <= 1'b0;
         else if (write)
           checked <= known[k] && write_same;
-        if (write) begin
-          arrival_held[k] <= write_arrival;
+        if (write)
           known[k] <= 1'b1;
-        end
       end
+
+    // Store the arrival behind its valid flag
+    // The write is left out of the clear, which resets known alone, so that its enable is one LUT
+    // behind registers. A write in the cycle of a clear changes only an arrival that reads as not measured.
+    always_ff @(posedge core_clock)
+      if (write)
+        arrival_held[k] <= write_arrival;
 
     // Record the arrival whenever R is set
     always_ff @(posedge core_clock)
@@ -484,6 +486,8 @@ module sl_lane_side #(
   logic              write_end;
   logic [7:0]        record_step;
   logic              record_valid_step;
+  logic [7:0]        record_found;
+  logic              record_valid_found;
   logic              command_step;
 
   assign reference_difference = signed'(reference_raw);
@@ -493,8 +497,25 @@ module sl_lane_side #(
     same_step <= scan_arrival == previous_step[9];
     compared_arrival <= scan_arrival;
     command_step <= WITH_COMMAND && scan_lane[SCAN_STAGES-1] == 5'(COMMAND);
-    record_step <= record_table[scan_lane[SCAN_STAGES-1]];
-    record_valid_step <= record_valid_table[scan_lane[SCAN_STAGES-1]];
+    record_step <= record_found;
+    record_valid_step <= record_valid_found;
+  end
+
+  // Decode the scan index of the record lookup one stage early
+  // The lookup is then an AND-OR of the current record instead of a multiplexer tree behind the index,
+  // and an index beyond the last entry still reads zero.
+  (* keep *)
+  always_ff @(posedge core_clock)
+    for (int k = 0; k < ENTRIES; k++)
+      record_select[k] <= scan_lane[SCAN_STAGES-2] == 5'(k);
+
+  always_comb begin
+    record_found = '0;
+    record_valid_found = 1'b0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      record_found = record_found | (record[k] & {8{record_select[k]}});
+      record_valid_found = record_valid_found | (record_valid[k] && record_select[k]);
+    end
   end
 
   // A difference modulo 144 from 12 to 71 is a raw difference in either of two ranges
@@ -517,11 +538,14 @@ module sl_lane_side #(
       write_valid <= 1'b0;
       write_end <= 1'b0;
       write_select <= '0;
+      write_open <= '0;
     end else begin
       write_valid <= scan_lane[SCAN_STAGES-1] < 5'(ENTRIES);
       write_end <= scan_lane[SCAN_STAGES-1] == 5'(SCAN_PERIOD - 1);
-      for (int k = 0; k < ENTRIES; k++)
+      for (int k = 0; k < ENTRIES; k++) begin
         write_select[k] <= scan_lane[SCAN_STAGES-1] == 5'(k);
+        write_open[k] <= scan_lane[SCAN_STAGES-1] == 5'(k) && captured_step[10] && captured_next[k];
+      end
     end
 
   // Hold off the writes until the scans in flight have compared with the new R

@@ -361,20 +361,8 @@ module sl_lanes #(
   // Drop frames from a preset until the retrained receivers have left their old alignment.
   localparam int HELD_CYCLES = 22;
 
-  logic [2:0] preset_quiet;
-  logic       preset_recent;
-
-  always_ff @(posedge core_clock)
-    if (centre_reset)
-      preset_quiet <= '0;
-    else if (preset)
-      preset_quiet <= 3'd7;
-    else if (preset_quiet != '0)
-      preset_quiet <= preset_quiet - 3'd1;
-
-  assign preset_recent = preset || preset_quiet != '0;
-
   for (genvar r = 0; r < 2; r++) begin : reserved
+    logic       lane_reset;
     logic       word_valid;
     logic [9:0] word_hits;
     logic       word_error;
@@ -390,13 +378,15 @@ module sl_lanes #(
     logic [6:0] delay_taps;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    assign lane_reset = r == 0 ? left_reset : right_reset;
+
     sl_lane_rx #(
       .EARLIER_OF_TWO (EARLIER_OF_TWO)
     ) receiver (
       .pin            (reserved_lane[r]),
       .edge_clock     (r == 0 ? left_edge_clock : right_edge_clock),
       .word_clock     (core_clock),
-      .reset          (r == 0 ? left_reset : right_reset),
+      .reset          (lane_reset),
       .retrain        (lanes_retrain),
       .count          (6'd0),
       .word_valid     (word_valid),
@@ -412,19 +402,46 @@ module sl_lanes #(
       .delay_taps     (delay_taps)
     );
 
-    // Count each good frame with a hit 24 cycles after its delivery, unless a preset came in between
+    // Take the preset into a register beside the lane
+    // The lane sits at the edge of the die and the preset comes from the centre, so only a register
+    // may sit at the end of that route. The frame is delayed by the same cycle, which keeps the window
+    // of dropped frames and counts each frame one cycle later. The keep stops opt_merge from folding
+    // the copies of both lanes into one.
+    logic       preset_seen;
+    logic [2:0] preset_quiet;
+    logic       preset_recent;
+
+    (* keep *)
+    always_ff @(posedge core_clock)
+      if (lane_reset) begin
+        preset_seen <= 1'b0;
+        preset_quiet <= '0;
+      end else begin
+        preset_seen <= preset;
+        if (preset_seen)
+          preset_quiet <= 3'd7;
+        else if (preset_quiet != '0)
+          preset_quiet <= preset_quiet - 3'd1;
+      end
+
+    assign preset_recent = preset_seen || preset_quiet != '0;
+
+    // Count each good frame with a hit 25 cycles after its delivery, unless a preset came in between
     // Between a switch of the core clock and its preset the receiver still cuts frames at the old word
     // boundary, and such a frame of an idle lane passes parity with one hit bit set. The preset comes
     // about 8 cycles after the switch, so the frames held then, and those of the 8 cycles from the
     // preset, are dropped.
+    logic                   frame_hit;
     logic                   activity;
     logic [HELD_CYCLES-1:0] held;
 
-    always_ff @(posedge core_clock)
-      activity <= word_valid && word_up && !word_error && word_hits != 10'd0 && !preset_recent;
+    always_ff @(posedge core_clock) begin
+      frame_hit <= word_valid && word_up && !word_error && word_hits != 10'd0;
+      activity <= frame_hit && !preset_recent;
+    end
 
     always_ff @(posedge core_clock)
-      if (centre_reset)
+      if (lane_reset)
         held <= '0;
       else if (preset_recent)
         held <= '0;
@@ -432,7 +449,7 @@ module sl_lanes #(
         held <= {held[HELD_CYCLES-2:0], activity};
 
     always_ff @(posedge core_clock)
-      if (centre_reset)
+      if (lane_reset)
         reserved_activity[r] <= '0;
       else if (held[HELD_CYCLES-1] && !preset_recent && reserved_activity[r] != 16'hFFFF)
         reserved_activity[r] <= reserved_activity[r] + 16'd1;
@@ -450,14 +467,29 @@ module sl_lanes #(
   // and a write of R cancels it, so the last of them wins.
   logic              finding;
   logic              checking;
-  logic [1:0]        measure_guard;
+  logic [2:0]        measure_guard;
   logic              measure_commit;
   logic signed [8:0] side_order;
   logic              right_later;
+  logic              right_later_held;
+  logic              find_ready;
 
   // A difference modulo 144 from 1 to 71 is a raw difference from 1 to 71 or from -143 to -73
   assign side_order = signed'(9'(find_candidate[1]) - 9'(find_candidate[0]));
   assign right_later = (side_order >= 9'sd1 && side_order <= 9'sd71) || side_order <= -9'sd73;
+
+  // Compare the two candidates a cycle before the choice
+  // The sides hold their candidates until the next search ends, so the comparison is current when the
+  // registered end of the search arrives. The check scan starts at the next scan end of the sides, so
+  // the extra cycle does not lengthen the measure.
+  always_ff @(posedge core_clock)
+    right_later_held <= right_later;
+
+  always_ff @(posedge core_clock)
+    if (centre_reset)
+      find_ready <= 1'b0;
+    else
+      find_ready <= find_done == 2'b11;
 
   always_ff @(posedge core_clock)
     if (centre_reset) begin
@@ -472,24 +504,24 @@ module sl_lanes #(
       check_start <= 1'b0;
       measure_commit <= 1'b0;
       if (measure_guard != '0)
-        measure_guard <= measure_guard - 2'd1;
+        measure_guard <= measure_guard - 3'd1;
 
       // Ignore results for a few cycles after a start, because they can come from an earlier search
       if (measure) begin
         finding <= 1'b1;
         checking <= 1'b0;
         measure_start <= 1'b1;
-        measure_guard <= 2'd3;
+        measure_guard <= 3'd4;
       end else if (reference_write) begin
         finding <= 1'b0;
         checking <= 1'b0;
-      end else if (finding && find_done == 2'b11 && measure_guard == '0) begin
+      end else if (finding && find_ready && measure_guard == '0) begin
         finding <= 1'b0;
         if (find_found != 2'b00) begin
           checking <= 1'b1;
           check_start <= 1'b1;
-          measure_guard <= 2'd3;
-          chosen <= !find_found[0] || (find_found[1] && right_later) ? find_candidate[1] : find_candidate[0];
+          measure_guard <= 3'd3;
+          chosen <= !find_found[0] || (find_found[1] && right_later_held) ? find_candidate[1] : find_candidate[0];
         end
       end else if (checking && check_done == 2'b11 && measure_guard == '0) begin
         checking <= 1'b0;

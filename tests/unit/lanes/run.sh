@@ -48,7 +48,7 @@ build_planted() {
 # A copy of the side that presets from the command lane only, which the fallback case must catch
 throttle
 build_planted command_only sl_lane_side.sv \
-  "s/record_valid_step <= record_valid_table\[scan_lane\[SCAN_STAGES-1\]\];/record_valid_step <= record_valid_table[scan_lane[SCAN_STAGES-1]] \&\& WITH_COMMAND \&\& scan_lane[SCAN_STAGES-1] == 5'(COMMAND);/" &
+  "s/record_valid_step <= record_valid_found;/record_valid_step <= record_valid_found \&\& WITH_COMMAND \&\& scan_lane[SCAN_STAGES-1] == 5'(COMMAND);/" &
 # A copy of the side that passes every check of the measure, which the spread case must catch
 throttle
 build_planted no_check sl_lane_side.sv 's/check_ok <= all_precede;/check_ok <= 1'"'"'b1;/' &
@@ -75,7 +75,7 @@ build_planted stale_hits sl_lane_side.sv "s/read_strobe <= 1'b1;/read_strobe <= 
 # Copies of the block that count a reserved frame 26 cycles after delivery, or count the frames of the
 # last cycle of the preset window, which the hold case must catch
 throttle
-build_planted hold_late sl_lanes.sv "s/localparam int HELD_CYCLES = 22;/localparam int HELD_CYCLES = 24;/" &
+build_planted hold_late sl_lanes.sv "s/localparam int HELD_CYCLES = 22;/localparam int HELD_CYCLES = 23;/" &
 throttle
 build_planted hold_open sl_lanes.sv "s/ \&\& !preset_recent;\$/;/" &
 

@@ -1005,7 +1005,7 @@ module tb_lanes;
     end
     if (counted)
       check(reserved_activity[0] == start_count[0] + 16'd1 && reserved_activity[1] == start_count[1] + 16'd1
-            && changed_at == frame_at + 24,
+            && changed_at == frame_at + 25,
             $sformatf("%s: counted %0d cycles after delivery on both lanes (%0d and %0d)", what,
                       changed_at < 0 ? -1 : changed_at - frame_at, reserved_activity[0] - start_count[0],
                       reserved_activity[1] - start_count[1]));
@@ -1016,7 +1016,7 @@ module tb_lanes;
   endtask
 
   task automatic scenario_hold();
-    $display("hold: reserved frames counted 24 cycles after delivery, none of P - 23 to P + 7 around a preset P");
+    $display("hold: reserved frames counted 25 cycles after delivery, none of P - 23 to P + 7 around a preset P");
     start_up();
     repeat (50) @(posedge core_clock);
     hold_cycle = 0;
