@@ -475,7 +475,7 @@ These registers are served in the core domain.
    * - ``0x0001``
      - ``FIRMWARE``
      - RO
-     - ``[31:24]`` major and ``[23:16]`` minor version of the release, so release 1.0 reads ``0x0100`` in ``[31:16]``, ``[0]`` image, 0 golden and 1 field
+     - ``[31:24]`` major and ``[23:16]`` minor version of the release, so release 1.1 reads ``0x0101`` in ``[31:16]``, ``[0]`` image, 0 golden and 1 field
      - build
    * - ``0x0002``
      - ``STATUS``

@@ -3,7 +3,7 @@
 module sl_control
   import sl_pkg::*;
 #(
-  parameter logic [15:0] VERSION     = 16'h0100,
+  parameter logic [15:0] VERSION     = 16'h0101,
   parameter logic        FIELD_IMAGE = 1'b0
 ) (
   input  logic                 clk,

@@ -48,7 +48,7 @@ The testbench first tests the model alone, through a second instance that it dri
 | Group | Checks |
 |---|---|
 | Readout registers | range refusals of `ACCEPT_LATENCY` (23, 401, 0, 536 and a value with bit 31 set), the refusal of `READOUT_CONTROL[0]` while the latency is 0, the read-only counters, `STATUS[2]` from the `synchronized` input |
-| Identity | `BOARD_ID`, and `FIRMWARE` reading `0x01000000` (release 1.0, golden image) |
+| Identity | `BOARD_ID`, and `FIRMWARE` reading `0x01010000` (release 1.1, golden image) |
 | Lane reads | lanes 0, 5, 7, 9, 12, 30 and 31, back to back with different lanes, a register read right after a lane read, a refused write to `LANE_ARRIVAL` in two cycles |
 | Withdrawn requests | a write whose `request` falls after one cycle has no effect and the next read decodes its own address, and a lane read withdrawn after two cycles leaves the next write and lane read correct |
 | Core reset | both readout settings kept through a reset, transfers and a lane read during the reset get status 2 in one cycle, and a read, a write and a lane read in the first cycle after the reset complete normally |
