@@ -3,7 +3,8 @@
 PYTHON  ?= python3
 BUILD   ?= build
 SEED    ?= 3
-TB_JOBS ?= 8
+TB_JOBS ?= 12
+FAULT_JOBS ?= 10
 export TMPDIR := /tmp
 
 RTL_FILES := $(shell cat flow/rtl_files.f)
@@ -12,9 +13,10 @@ SIM_FILES := $(wildcard sim/*.sv)
 CLOCKING_TEST := tests/unit/clocking/run.sh
 PNR_CHECKS    := tests/unit/pnr_checks/run.sh
 
-.PHONY: ci clocking pnr-checks units unit-readout unit-ethernet-mac unit-ethernet-engine unit-control unit-serializer unit-dpram unit-lanes unit-matchers unit-backend fourstate tb-netlist coverage coverage-check faults lint test-model tables physics tb-ci tb-full synth pack pnr pnr-seeds images ooc pins model results clean
+.PHONY: ci ebr-drivers tb-ci-top tb-ci-loopback clocking pnr-checks units unit-readout unit-ethernet-mac unit-ethernet-engine unit-control unit-serializer unit-dpram unit-lanes unit-matchers unit-backend fourstate tb-netlist coverage coverage-check faults lint test-model tables physics tb-ci tb-full synth pack pnr pnr-seeds images ooc pins model results clean
 
-ci: lint pins clocking pnr-checks units test-model faults coverage-check tb-ci synth pack
+# Start the longest chains first: synthesis, then the top-level testbench build and its cases
+ci: synth tb-ci-top tb-ci-loopback faults units clocking pnr-checks test-model lint pins coverage-check pack ebr-drivers
 
 lint:
 	verilator --lint-only -Wall rtl/lint.vlt $(SIM_FILES) $(RTL_FILES) --top-module sl_top
@@ -77,9 +79,13 @@ tables:
 physics:
 	$(PYTHON) -m model physics --out $(BUILD)/physics/report.txt
 
-tb-ci:
-	$(PYTHON) tb/run.py --loopback
-	$(PYTHON) tb/run.py --suite ci
+tb-ci: tb-ci-top tb-ci-loopback
+
+tb-ci-top:
+	$(PYTHON) tb/run.py --suite ci --jobs $(TB_JOBS)
+
+tb-ci-loopback:
+	$(PYTHON) tb/run.py --loopback --jobs $(TB_JOBS)
 
 tb-full:
 	$(PYTHON) tb/run.py --suite full
@@ -105,6 +111,19 @@ pack: synth
 	  --lpf constraints/sl_top.lpf --pack-only --log $(BUILD)/synth/pack.log > /dev/null
 	grep -A30 "Device utilisation" $(BUILD)/synth/pack.log | grep -E "TRELLIS_(COMB|FF|IO)|DP16KD|EHXPLLL"
 
+# Pattern and window RAM pins that a flip-flop drives straight, on the netlist and on a case that has one
+ebr-drivers: synth
+	$(PYTHON) tests/unit/matchers/check_ebr_drivers.py $(BUILD)/synth/sl_top.json
+	mkdir -p $(BUILD)/ebr_drivers
+	yosys -q -l $(BUILD)/ebr_drivers/yosys.log -p "read_slang --keep-hierarchy tests/cases/ebr_straight_driver.sv \
+	  --top ebr_straight_driver; setattr -mod -set keep_hierarchy 1 sl_*; \
+	  synth_ecp5 -top ebr_straight_driver -json $(BUILD)/ebr_drivers/straight.json" > /dev/null
+	$(PYTHON) tests/unit/matchers/check_ebr_drivers.py --expect-fail $(BUILD)/ebr_drivers/straight.json
+	sed 's/sl_wire_matcher/wire_unit/g' $(BUILD)/ebr_drivers/straight.json > $(BUILD)/ebr_drivers/renamed.json
+	! $(PYTHON) tests/unit/matchers/check_ebr_drivers.py $(BUILD)/ebr_drivers/renamed.json \
+	  > $(BUILD)/ebr_drivers/renamed.txt 2>&1
+	grep "no DP16KD found in sl_wire_matcher" $(BUILD)/ebr_drivers/renamed.txt
+
 pnr: synth
 	flow/pnr.sh $(SEED)
 
@@ -118,8 +137,10 @@ ooc:
 images: synth
 	SEED=$(SEED) flow/images.sh
 
+# Run fewer copies than cores, because each copy builds and simulates in parallel too and every check has a
+# time limit that a crowded machine can reach
 faults:
-	$(PYTHON) scripts/plant_faults.py run
+	$(PYTHON) scripts/plant_faults.py run --jobs $(FAULT_JOBS)
 
 model:
 	formal/run.sh

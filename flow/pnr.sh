@@ -20,7 +20,7 @@ esac
 mkdir -p $out
 inputs=($netlist constraints/sl_top.lpf flow/pnr.sh flow/preplace.py
         scripts/pnr_summary.py scripts/cdc_report.py scripts/cdc_classify.py tb/sl_tb_cdc_checks.sv
-        scripts/hold_skew.py scripts/io_budget.py doc/clocks_resets.rst)
+        scripts/hold_skew.py scripts/io_budget.py scripts/region_check.py doc/clocks_resets.rst)
 
 # skip when the netlist, constraints, flow and checks are unchanged
 if stage_current $out/pnr "${inputs[@]}" && [ -f $out/report.json ]; then
@@ -59,6 +59,12 @@ tail -n 1 $out/hold_skew.txt
 # margin of every external interface
 python3 scripts/io_budget.py $out > $out/io_budget.txt || checks=1
 tail -n 1 $out/io_budget.txt
+
+# Compare every cell that flow/preplace.py constrains with its region. The annealing refinement after HeAP
+# can swap a constrained cell out of its region when another cell takes its site.
+python3 scripts/region_check.py $out > $out/region_check.txt || checks=1
+sed -n '/^Cell/,/^$/p' $out/region_check.txt
+tail -n 1 $out/region_check.txt
 
 # Pack whatever was routed, so a failing seed still shows that its bitstream packs
 if [ ! -f $out/sl_top.config ]; then

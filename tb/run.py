@@ -466,17 +466,28 @@ def main():
         f"{'short' if short_start else 'full'} clock monitor hold and PHY reset")
 
     BUILD.mkdir(parents=True, exist_ok=True)
-    binary = build(kind, short_start, options.jobs if options.coverage else None)
-    if kind == "netlist":
-        short_start = NETLIST_SHORT[-1]
-        say(f"the netlist has the {'short' if short_start else 'full'} clock monitor hold and PHY reset")
-    tables, folder = base_tables(kind) if kind != "loopback" else (None, None)
-    context = cases.Context(kind, size, options.seed, tables, folder, options.settle, short_start)
-
-    # prepare each case, and simulate it while the next one is prepared
     results = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        futures = {}
+    futures = {}
+    ready = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=1) as builder, \
+            concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        # Build the model while the tables and the stimulus are prepared. The netlist tells its
+        # start length only after synthesis, so its cases wait for the build.
+        building = builder.submit(build, kind, short_start, options.jobs if options.coverage else None)
+        if kind == "netlist":
+            building.result()
+            short_start = NETLIST_SHORT[-1]
+            say(f"the netlist has the {'short' if short_start else 'full'} clock monitor hold and PHY reset")
+        tables, folder = base_tables(kind) if kind != "loopback" else (None, None)
+        context = cases.Context(kind, size, options.seed, tables, folder, options.settle, short_start)
+
+        # Start the waiting cases with the most crossings first, so that a long case does not run last
+        def start_ready():
+            binary = building.result()
+            for name, scenario, case_folder in sorted(ready, key=lambda item: -item[1].crossings):
+                futures[name] = pool.submit(simulate, name, binary, scenario, case_folder, timeout)
+            ready.clear()
+
         for name in names:
             try:
                 scenario, case_folder = prepare(name, context)
@@ -484,7 +495,12 @@ def main():
                 results[name] = (False, f"stimulus generation failed: {error}")
                 say(results[name][1], name)
                 continue
-            futures[name] = pool.submit(simulate, name, binary, scenario, case_folder, timeout)
+            ready.append((name, scenario, case_folder))
+            if building.done():
+                start_ready()
+        if not building.done():
+            say(f"{len(ready)} cases prepared, waiting for the build")
+        start_ready()
         for name, future in futures.items():
             results[name] = future.result()
 

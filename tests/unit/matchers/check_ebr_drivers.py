@@ -8,6 +8,7 @@ import sys
 from collections import Counter
 
 PIN = re.compile(r"^(AD[AB])[0-9]+$|^(CE[AB]|WE[AB])$")
+DATA_PIN = re.compile(r"^DI[AB][0-9]+$")
 FLIP_FLOPS = {"TRELLIS_FF"}
 RAM_UNITS = ("sl_wire_matcher", "sl_strip_matcher", "sl_merge")
 
@@ -78,15 +79,21 @@ def main():
 
     counts = {True: Counter(), False: Counter()}
     rams = {True: 0, False: 0}
+    units = Counter()
     kinds = Counter()
+    data_pins = 0
     for module_name, module in design.modules.items():
         inside = module_name.startswith(RAM_UNITS)
         for cell in module.get("cells", {}).values():
             if cell["type"] != "DP16KD":
                 continue
             rams[inside] += 1
+            if inside:
+                units[next(unit for unit in RAM_UNITS if module_name.startswith(unit))] += 1
             for port_name, bits in cell["connections"].items():
                 match = PIN.match(port_name)
+                if inside and DATA_PIN.match(port_name) and design.driver(module_name, bits[0]) in FLIP_FLOPS:
+                    data_pins += 1
                 if not match:
                     continue
                 kind = design.driver(module_name, bits[0])
@@ -101,11 +108,19 @@ def main():
         pins = counts[inside]
         detail = ", ".join(f"{pin} {pins[pin]}" for pin in sorted(pins)) or "none"
         print(f"check_ebr_drivers: {label}: {sum(pins.values())} pins driven straight by a flip-flop ({detail})")
+    print(f"check_ebr_drivers: matchers and merge units: {data_pins} write data pins driven straight by a flip-flop "
+          "(not checked here)")
     if "unresolved" in kinds or "undriven" in kinds:
         sys.exit("check_ebr_drivers: FAIL, some pin drivers could not be traced")
+
+    # Fail on a unit without RAMs, because a renamed unit would otherwise pass with nothing checked
+    missing = [unit for unit in RAM_UNITS if units[unit] == 0]
+    if missing:
+        sys.exit(f"check_ebr_drivers: FAIL, no DP16KD found in {', '.join(missing)}")
     failed = sum(counts[True].values()) > 0
     if failed != arguments.expect_fail:
-        sys.exit("check_ebr_drivers: FAIL" + (", no matcher RAM pin is driven straight" if arguments.expect_fail else ""))
+        print("check_ebr_drivers: FAIL" + (", no matcher RAM pin is driven straight" if arguments.expect_fail else ""))
+        sys.exit(2)
     print("check_ebr_drivers: PASS" + (" (failed as expected)" if arguments.expect_fail else ""))
 
 

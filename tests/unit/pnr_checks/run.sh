@@ -1,14 +1,14 @@
 #!/usr/bin/env bash
 # Place-and-route checks on small designs
 #
-# Usage: tests/unit/pnr_checks/run.sh [hold] [cdc] [classify] [hold_skew] [flow] [pin_top], the first five by default
+# Usage: tests/unit/pnr_checks/run.sh [hold] [cdc] [classify] [hold_skew] [flow] [region] [pin_top], the first six by default
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 source tests/unit/common.sh
 unit_name=pnr_checks
 out=build/pnr_checks
 steps=("$@")
-[ ${#steps[@]} -gt 0 ] || steps=(hold cdc classify hold_skew flow)
+[ ${#steps[@]} -gt 0 ] || steps=(hold cdc classify hold_skew flow region)
 mkdir -p $out
 
 # Synthesize and place one design of tests/cases with the options of flow/pnr.sh
@@ -157,6 +157,60 @@ json.dump(report, open(sys.argv[2], 'w'))" $run/report.json $out/no_detail/repor
     PNR_OPTIONS=--timing-allow-fail timeout 60 flow/pnr.sh 99 > $out/pnr_options.txt 2>&1
     [ $? -ne 0 ] && grep -q "must not relax the checks" $out/pnr_options.txt
     result $? "flow/pnr.sh refuses PNR_OPTIONS that relax the checks"
+    ;;
+
+  region)
+    run=$out/region_sample
+    mkdir -p $run
+    echo "pnr_checks: synthesis and nextpnr-ecp5 of tests/cases/region_sample.sv with flow/preplace.py"
+    yosys -q -l $run/yosys.log -p "read_slang tests/cases/region_sample.sv --top region_sample
+      synth_ecp5 -top region_sample -json $run/netlist.json" > /dev/null \
+    && nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $run/netlist.json --lpf tests/cases/region_sample.lpf \
+      --seed 1 --threads 1 --pre-place flow/preplace.py --report $run/report.json --write $run/routed.json \
+      --log $run/nextpnr.log > /dev/null 2>&1
+    result $? "nextpnr-ecp5 routes region_sample with the regions of flow/preplace.py"
+    python3 scripts/region_check.py $run > $run/region_check.txt 2>&1
+    result $? "region_check passes region_sample: $(tail -n 1 $run/region_check.txt)"
+    sed -n '/^Cell/,/^$/p' $run/region_check.txt | sed 's/^/  /'
+
+    # Move the constrained cell one column past its region, unplace it, garble its site and drop it
+    python3 - $run/routed.json $out <<'EOF'
+import json, os, sys
+sys.path.insert(0, "scripts")
+import region_check
+routed = json.load(open(sys.argv[1]))
+cells = routed["modules"]["top"]["cells"]
+regions, constraints = region_check.read_regions("flow/preplace.py", cells)
+name, region = constraints[0]
+x1, y1 = regions[region][2], regions[region][3]
+plants = {"region_outside": f"X{x1 + 1}/Y{y1}/SLICEA.FF0", "region_unplaced": "", "region_garbled": f"X{x1}Y{y1}",
+          "region_missing": None}
+for folder, site in plants.items():
+    os.makedirs(os.path.join(sys.argv[2], folder), exist_ok=True)
+    copy = json.loads(json.dumps(routed))
+    if site is None:
+        del copy["modules"]["top"]["cells"][name]
+    else:
+        copy["modules"]["top"]["cells"][name]["attributes"]["NEXTPNR_BEL"] = site
+    json.dump(copy, open(os.path.join(sys.argv[2], folder, "routed.json"), "w"))
+EOF
+    result $? "planted copies of the routed region_sample written"
+    expect_fail 2 "OUTSIDE" $out/region_outside/region_check.txt python3 scripts/region_check.py $out/region_outside
+    result $? "region_check fails on the phase sample one column outside its region"
+    grep "OUTSIDE" $out/region_outside/region_check.txt | sed 's/^/  /'
+    expect_fail 2 "UNPLACED" $out/region_unplaced/region_check.txt python3 scripts/region_check.py $out/region_unplaced
+    result $? "region_check fails on a constrained cell without a site"
+    expect_fail 2 "UNPARSED SITE" $out/region_garbled/region_check.txt python3 scripts/region_check.py $out/region_garbled
+    result $? "region_check fails on a site it cannot parse"
+    expect_fail 1 "no cell clocks.phase_sample" $out/region_missing/region_check.txt \
+      python3 scripts/region_check.py $out/region_missing
+    result $? "region_check fails on a routed netlist without the constrained cell"
+
+    # Leave the regions out of the pre-place script
+    grep -v -E "createRectangularRegion|constrainCellToRegion" flow/preplace.py > $out/preplace_no_region.py
+    expect_fail 1 "defines no region" $out/region_empty.txt \
+      python3 scripts/region_check.py $run --preplace $out/preplace_no_region.py
+    result $? "region_check fails on a pre-place script without a region"
     ;;
 
   pin_top)

@@ -1,0 +1,7 @@
+LOCATE COMP "clock" SITE "B12";
+LOCATE COMP "phase" SITE "E12";
+LOCATE COMP "result" SITE "E13";
+IOBUF PORT "clock" IO_TYPE=LVCMOS33;
+IOBUF PORT "phase" IO_TYPE=LVCMOS33;
+IOBUF PORT "result" IO_TYPE=LVCMOS33;
+FREQUENCY PORT "clock" 100 MHZ;
