@@ -15,10 +15,18 @@ class CheckError(Exception):
     pass
 
 
+class CellAttributes:
+    def __init__(self):
+        self.attributes = {}
+
+    def setAttr(self, name, value):
+        self.attributes[str(name)] = str(value)
+
+
 class Cell:
     def __init__(self, name):
         self.first = name
-        self.second = None
+        self.second = CellAttributes()
 
 
 # Stand-in for the nextpnr context that records the regions of a pre-place script
@@ -71,7 +79,8 @@ def read_regions(script, names):
         raise CheckError(f"{script} stopped on the routed netlist: {error}")
     for line in output.getvalue().splitlines():
         print(f"region_check: {line}")
-    return recorder.regions, recorder.constraints
+    pinned = {cell.first: cell.second.attributes["BEL"] for cell in recorder.cells if "BEL" in cell.second.attributes}
+    return recorder.regions, recorder.constraints, pinned
 
 
 def main():
@@ -86,7 +95,7 @@ def main():
     try:
         print(f"region_check: reading {routed}")
         sites = routed_cells(routed)
-        regions, constraints = read_regions(arguments.preplace, sites)
+        regions, constraints, pinned = read_regions(arguments.preplace, sites)
         print(f"region_check: {len(regions)} region(s) and {len(constraints)} constrained cell(s) in {arguments.preplace}")
         if not regions or not constraints:
             raise CheckError(f"{arguments.preplace} defines no region or constrains no cell")
@@ -113,6 +122,8 @@ def main():
             x, y = int(found.group(1)), int(found.group(2))
             inside = bounds[0] <= x <= bounds[2] and bounds[1] <= y <= bounds[3]
             result = "inside" if inside else "OUTSIDE"
+            if inside and name in pinned and site != pinned[name]:
+                result = f"NOT AT {pinned[name]}"
         x_range = f"{bounds[0]}..{bounds[2]}" if bounds else "-"
         y_range = f"{bounds[1]}..{bounds[3]}" if bounds else "-"
         print(f"{name:44s} {region:16s} {x_range:>9s} {y_range:>9s}  {site or '-':24s} {result}")

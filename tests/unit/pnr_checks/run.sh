@@ -173,18 +173,18 @@ json.dump(report, open(sys.argv[2], 'w'))" $run/report.json $out/no_detail/repor
     result $? "region_check passes region_sample: $(tail -n 1 $run/region_check.txt)"
     sed -n '/^Cell/,/^$/p' $run/region_check.txt | sed 's/^/  /'
 
-    # Move the constrained cell one column past its region, unplace it, garble its site and drop it
+    # Move the constrained cell one column past its region or off its pinned site, unplace it, garble its site and drop it
     python3 - $run/routed.json $out <<'EOF'
 import json, os, sys
 sys.path.insert(0, "scripts")
 import region_check
 routed = json.load(open(sys.argv[1]))
 cells = routed["modules"]["top"]["cells"]
-regions, constraints = region_check.read_regions("flow/preplace.py", cells)
+regions, constraints, pinned = region_check.read_regions("flow/preplace.py", cells)
 name, region = constraints[0]
 x1, y1 = regions[region][2], regions[region][3]
 plants = {"region_outside": f"X{x1 + 1}/Y{y1}/SLICEA.FF0", "region_unplaced": "", "region_garbled": f"X{x1}Y{y1}",
-          "region_missing": None}
+          "region_missing": None, "region_unpinned": f"X{x1}/Y{y1}/SLICED.FF1"}
 for folder, site in plants.items():
     os.makedirs(os.path.join(sys.argv[2], folder), exist_ok=True)
     copy = json.loads(json.dumps(routed))
@@ -202,6 +202,8 @@ EOF
     result $? "region_check fails on a constrained cell without a site"
     expect_fail 2 "UNPARSED SITE" $out/region_garbled/region_check.txt python3 scripts/region_check.py $out/region_garbled
     result $? "region_check fails on a site it cannot parse"
+    expect_fail 2 "NOT AT" $out/region_unpinned/region_check.txt python3 scripts/region_check.py $out/region_unpinned
+    result $? "region_check fails on the phase sample inside its region but away from its pinned site"
     expect_fail 1 "no cell clocks.phase_sample" $out/region_missing/region_check.txt \
       python3 scripts/region_check.py $out/region_missing
     result $? "region_check fails on a routed netlist without the constrained cell"
