@@ -1,7 +1,7 @@
 Design review
 =============
 
-This table keeps every fault that has been shown in the design, with its fix and the test or run that covers it. Rows R1 to R14 are the findings of the Design review of the sector logic architecture, by finding number. Rows P1 to P6 come from the Murphi models of the register protocol and from reading the control RTL. Rows S1 to S5 are the cases of a second review of the plan, and rows F1 to F9 are faults found while the specification was written. A fault is serious when it can lose or corrupt a crossing or an event, move the latency or stop the board from triggering, and minor otherwise. Tests not yet written carry the name they will have and are marked planned. Top-level testbench cases are named by their ``+case`` name in ``tb/``. Rows T1 to T3 were found by the four-state run, the top-level testbench and place and route of the whole design. Rows C1 to C5 come from a review of two later architecture changes, the registered core reset tree and the deskew read moved one core cycle later (pad of 10 cycles), by a reviewer who read only the specification and the change.
+This table keeps every fault that has been shown in the design, with its fix and the test or run that covers it. Rows R1 to R14 are the findings of the Design review of the sector logic architecture, by finding number. Rows P1 to P6 come from the Murphi models of the register protocol and from reading the control RTL. Rows S1 to S5 are the cases of a second review of the plan, and rows F1 to F9 are faults found while the specification was written. A fault is serious when it can lose or corrupt a crossing or an event, move the latency or stop the board from triggering, and minor otherwise. Tests not yet written carry the name they will have and are marked planned. Top-level testbench cases are named by their ``+case`` name in ``tb/``. Rows T1 to T3 were found by the four-state run, the top-level testbench and place and route of the whole design. Rows C1 to C5 come from a review of two later architecture changes, the registered core reset tree and the deskew read moved one core cycle later (pad of 10 cycles), by a reviewer who read only the specification and the change. Rows I1 to I5 are the findings of the review of the inner-station plan. Rows N1 to N11 come from a review of the specification of that change, by a reviewer who read only the requirements, the specification and the change.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +235,7 @@ This table keeps every fault that has been shown in the design, with its fix and
    * - I3
      - Segment lanes in the hit lanes' deskew moved the latency or stayed masked. A segment lane 5 bits after the latest hit lane became the reference and every candidate left 5 bits late, and one a crossing after it stayed masked as late although the check needs its segment about 11 crossings later.
      - serious
-     - Segment lanes take no part in the measure of ``R`` or the preset, and each has its own read lag of 0 to 8 crossings for arrivals from -24 to +107 bit periods after ``R``, with a fixed delay to the check.
+     - Segment lanes take no part in the measure of ``R`` or the preset, and each has its own read lag of 0 to 8 crossings for arrivals from -24 to +107 bit periods after ``R``, with a delay to the check that row N8 derives.
      - Testbench cases ``segment_lanes_window_ends`` (``d`` of -24 and +107) and ``segment_lane_late`` (one crossing beyond), with the latency checked on every crossing (planned).
    * - I4
      - A frame that fails parity reads as zero, so with a plain 10-bit word a segment at position 0 and angle 0 could confirm a track, and the ranges of 10 bits need 20 bits, more than an 18-bit EBR port.
@@ -247,3 +247,58 @@ This table keeps every fault that has been shown in the design, with its fix and
      - minor
      - The fallback is stated as release 1.x, a segment-table write to it completes with done and changes nothing, the field image's events have format version 2, and a host reads the version and image bit of ``FIRMWARE`` before it loads segment tables.
      - ``tests/model/test_segments.py::test_field_event_carries_the_segments``. Testbench case ``segment_table_write_golden`` (planned).
+   * - N1
+     - The marker period of 144 bit periods let a segment lane outside its window alias into it. A lane 48 bit periods before ``R`` was taken as ``d = +96`` with ``k = 8`` and checked crossing ``n`` with the segment of crossing ``n + 12``, and a lane 125 bit periods after ``R`` was taken as ``d = -19`` and used crossing ``n - 12``. In both the lane looked up, ``P[28]`` was 0 and the check was active. No arrival range was stated for the sender.
+     - serious
+     - The sender's arrival (-24 to +107 bit periods after ``R``) and its crossing numbering are interface assumptions. A word without a segment carries the low 9 bits of its crossing number, and the receiver compares them on good frames once the crossing counter is synchronized. A mismatch masks the lane and reports it as late. A failed frame still reads as zero and is not compared.
+     - ``tests/model/test_segments.py::test_every_slipped_arrival_fails_the_numbering_compare``, ``::test_slipped_segment_lane_is_masked_and_reported`` and ``::test_sender_numbers_the_words_without_a_segment``. Testbench cases ``segment_lane_slip_early`` (-48 bit periods) and ``segment_lane_slip_late`` (+125) (planned).
+   * - N2
+     - With ``INNER_CONTROL`` at ``0x0361`` (``F`` = 6) codes 1 to 6 never needed a segment, so a noise track with window code 4 and no segment left the board as a 6 GeV candidate, against the requirement that a candidate keeps its threshold only with a segment inside its window. At 5% occupancy the fake rate stayed 3.61 kHz at 3 GeV and 1.16 kHz at 6 GeV with the check.
+     - serious
+     - The configuration value of ``F`` is 0, so a track that no segment confirms gives no candidate, and every threshold keeps 0.946 to 0.948 of its efficiency. A host may raise ``F``, and the specification states that a raised ``F`` departs from the rule for the codes up to ``F``. The reference model document gives the figures for ``F`` of 0 and 6.
+     - ``tests/model/test_segments.py::test_unconfirmed_track_gives_no_candidate_at_the_default_fallback``. ``python3 -m model physics`` with ``F`` of 0 and 6.
+   * - N3
+     - The merge units grow from 16 to 24 EBRs (50%) and by about 130 LUTs each against the 90 of a tenth, while the specification measured the tenth against the whole image only and gave no LUT figure.
+     - minor
+     - The specification estimates the growth of every unit in LUT4 and EBR and reads the tenth, as the architecture does, as the growth of the whole image (about 1,540 LUT4 or 2.7%, and 9 EBRs or 7.2%). It states plainly that the merge units grow by 35% in LUT4 and from 16 to 24 EBRs and the control by 18%. A compressed window in the reserved pattern bits, which would keep the merge units within a tenth, is not used.
+     - Synthesis of the field image per unit against the golden image of the same commit (planned).
+   * - N4
+     - ``P[28]`` did not mark every unchecked crossing. With ``INNER_CONTROL[0]`` at 0 and both segment lanes up it was 0, and after a fallback to the golden image every crossing had it at 0, so the 10 GeV fake rate at 5% occupancy rose from 0.0018 to 0.441 kHz in frames that looked checked.
+     - minor
+     - ``P[29]`` is 1 only when the check is active and neither segment lane is masked for the crossing, and the golden image sends 0 there. ``P[28]`` stays the mask bit.
+     - ``tests/model/test_segments.py::test_checked_bit_needs_the_check_and_both_segment_lanes``. Testbench case ``inner_checked_bit`` (planned).
+   * - N5
+     - One failed segment frame lowered thresholds without a mark. The lane stayed up until a second error within 16 crossings, so the failed frame read as a crossing without a segment, a 20 GeV track dropped to the fallback code with ``P[28]`` at 0, and a lane with one error every 17 crossings lost 1 segment in 17 unmarked.
+     - minor
+     - A crossing whose segment frame failed counts as masked on that lane, so ``INNER_CONTROL[9:8]``, ``P[28]`` and the readout mask bit apply to it. The error is still counted in ``SEGMENT_ERRORS``.
+     - ``tests/model/test_segments.py::test_failed_frame_masks_its_lane_for_the_crossing``. Testbench case ``segment_parity_errors`` (planned, with row I4).
+   * - N6
+     - A soft reset from the command lane cleared ``SEGMENT_FORCE_MASK``, so a lane forced out for sending the segments of the wrong crossing came back after its retrain. The force also acted at the lane's own read, up to 8 crossings after the hit read, and so changed crossings already in flight.
+     - minor
+     - ``SEGMENT_FORCE_MASK`` survives every core reset and is sampled when the crossing leaves the deskew buffers, and it travels with the crossing like ``INNER_CONTROL``.
+     - Testbench cases ``inner_check_off_soft_reset`` with a forced lane and ``segment_force_mask_in_flight`` (planned).
+   * - N7
+     - The check was on at configuration before any segment table was loaded, and the table load procedure named only the wire, strip and window files. A host tool of release 1.x would have left every track above code 6 at 8 GeV on every crossing with ``P[28]`` at 0.
+     - minor
+     - ``INNER_CONTROL`` is ``0x0300`` at configuration (check off, ``F`` = 0). The host sets ``INNER_CONTROL[0]`` after it has loaded and committed the segment tables, and ``segment_Q.hex`` is part of the table load procedure of the field image.
+     - ``tests/model/test_segments.py::test_check_is_off_at_configuration``. Testbench case ``inner_configuration_check_off`` (planned).
+   * - N8
+     - The segment path was fixed at 28 cycles, while the latency rule lets the RTL move cycles between the fixed stages and the pad. With the matchers 5 cycles shorter the compare in cycle 27 would have taken the segments of crossing ``n - 1``. The specification also left 4 cycles from the arrival of the segments to the compare, more than the 3 of a crossing, without saying what held them.
+     - minor
+     - The segment delay ``N`` is derived from the stage lengths of the RTL with ``T + W - 2 ≤ 3 N + 4 ≤ T + W``, so the segments of crossing ``n`` reach the compare no later than its tracks and one register per lane holds them. ``N`` is now 9 crossings, and a build with ``N`` below 8 stops at elaboration.
+     - Elaboration check of the segment delay, shown failing on a build with shorter stages (planned).
+   * - N9
+     - ``SEGMENT_COUNT`` had 16 saturating bits per lane and only a core reset cleared it. At the 3.8 MHz of segments that the model puts on lane 0 it stuck at 65,535 after about 17 ms and gave no rate.
+     - minor
+     - Two 32-bit wrapping counters, one address per lane (``0x0093`` and ``0x0094``), whose differences give the rate.
+     - Testbench case ``segment_counters`` (planned).
+   * - N10
+     - The version 2 readout fields had no rule for a crossing cut by a core reset or marked clock-lost, and the model wrote the segment words and active bit of the check for a clock-lost crossing (``0x2B0`` recorded, check active).
+     - minor
+     - Such a crossing reads 0 in both segment fields, 1 in both mask bits and 0 in the check bit, and a clock-lost crossing has ``P[28]`` at 1 and ``P[29]`` at 0. The model does the same.
+     - ``tests/model/test_segments.py::test_clock_lost_or_cut_crossing_reads_as_unchecked``. Testbench case ``clock_loss`` with segments (planned).
+   * - N11
+     - The reference model document gave windows of 3 to 7 positions by 1 to 4 angles, while the generator (seed 11, 400,000 muons) gives 2 to 8 positions (17 cells of 2 at the sector edges and 53 of 8) and 1 to 5 angles (15 cells of 5). The interface gave the wait behind a full derandomizer as 32 packets of 234 byte times (59.9 µs), while the field image's packets take 242, 7,744 byte times (61.95 µs).
+     - minor
+     - Both figures corrected.
+     - A run of the generator gave the same counts. None beyond reading for the interface.

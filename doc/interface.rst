@@ -950,9 +950,9 @@ Each rule below was set by a counterexample of the models, and each counterexamp
 Inner-station coincidence
 -------------------------
 
-Everything in this section exists in the field image of release 2.0 only. The specification's Inner-station coincidence section gives the segment word, the window rule and the timing. The golden image in the protected flash slot stays release 1.x, and it is what runs after a fallback, so you read ``FIRMWARE`` before you load segment tables or rely on the check. The field image reads ``0x0200`` or higher in ``FIRMWARE[31:16]`` and 1 in ``FIRMWARE[0]``. The golden image reads ``0x0100`` or ``0x0101`` and 0. A field image of release 1.x also reads 1 in ``FIRMWARE[0]`` and has no check, so you compare the version too.
+Everything in this section exists in the field image of release 2.0 only. The specification's Inner-station coincidence section gives the segment word, the window rule, the crossing-number compare and the timing. The golden image in the protected flash slot stays release 1.x, and it is what runs after a fallback, so you read ``FIRMWARE`` before you load segment tables or rely on the check. The field image reads ``0x0200`` or higher in ``FIRMWARE[31:16]`` and 1 in ``FIRMWARE[0]``. The golden image reads ``0x0100`` or ``0x0101`` and 0. A field image of release 1.x also reads 1 in ``FIRMWARE[0]`` and has no check, so you compare the version too. In the output frame, ``P[29]`` at 1 tells the central trigger that the check ran on a crossing with both segment lanes, and the golden image always sends 0 there.
 
-In the field image the reserved lanes carry the segment words and still feed ``RESERVED_ACTIVITY`` as before.
+In the field image the reserved lanes carry the segment words and still feed ``RESERVED_ACTIVITY`` as before. Words without a segment carry the crossing number, so a segment lane that is up counts on nearly every crossing and its field saturates within about 2 ms.
 
 Registers of the check
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -971,7 +971,7 @@ These registers are served in the core domain of the field image. The golden ima
      - ``INNER_CONTROL``
      - RW
      - ``[0]`` check on, ``[7:4]`` fallback code ``F``, ``[8]`` a masked segment lane 0 turns the check off (1) or carries no segment (0), ``[9]`` the same for segment lane 1
-     - survives a core reset, ``0x0361`` at configuration (check on, ``F`` = 6, both bits 1)
+     - survives a core reset, ``0x0300`` at configuration (check off, ``F`` = 0, both bits 1)
    * - ``0x0091``
      - ``SEGMENT_STATUS``
      - RO
@@ -981,36 +981,38 @@ These registers are served in the core domain of the field image. The golden ima
      - ``SEGMENT_FORCE_MASK``
      - RW
      - ``[1:0]`` keep segment lane masked
-     - 0
-   * - ``0x0093``
+     - survives a core reset, 0 at configuration
+   * - ``0x0093``, ``0x0094``
      - ``SEGMENT_COUNT``
      - RO
-     - ``[15:0]`` segments of lane 0, ``[31:16]`` of lane 1, saturating
+     - ``[31:0]`` segments of lane ``address - 0x93``, wrapping
      - 0
-   * - ``0x0094``
+   * - ``0x0095``
      - ``CHECK_KEPT``
      - RO
      - ``[31:0]`` wire tracks that needed a segment and had one, wrapping
      - 0
-   * - ``0x0095``
+   * - ``0x0096``
      - ``CHECK_DROPPED``
      - RO
      - ``[31:0]`` wire tracks that needed a segment and had none, wrapping
      - 0
-   * - ``0x0096``, ``0x0097``
+   * - ``0x0097``, ``0x0098``
      - ``SEGMENT_ARRIVAL``
      - RO
-     - ``[7:0]`` measured arrival of segment lane ``address - 0x96``, ``[11:8]`` its read lag ``k`` in crossings, ``[31]`` measured
+     - ``[7:0]`` measured arrival of segment lane ``address - 0x97``, ``[11:8]`` its read lag ``k`` in crossings, ``[31]`` measured
      - 0
-   * - ``0x0098``
+   * - ``0x0099``
      - ``SEGMENT_ERRORS``
      - RO
      - ``[15:0]`` frame errors of segment lane 0, ``[31:16]`` of lane 1, saturating
      - 0
 
-Every core reset clears these registers except ``INNER_CONTROL``, so you write ``SEGMENT_FORCE_MASK`` again after a reset, as you do ``LANE_FORCE_MASK``. A write of ``INNER_CONTROL`` takes every bit of the word, so you write the fallback code and both lane bits each time. Reads of ``SEGMENT_ARRIVAL`` and ``SEGMENT_ERRORS`` take 3 cycles to ``done``, like those of ``LANE_ARRIVAL``, and every other transfer of this table takes 2.
+Every core reset clears these registers except ``INNER_CONTROL`` and ``SEGMENT_FORCE_MASK``, which keep a lane that you have forced out of the check masked across a soft reset from the command lane. A write of ``INNER_CONTROL`` takes every bit of the word, so you write the fallback code and both lane bits each time. Reads of ``SEGMENT_ARRIVAL`` and ``SEGMENT_ERRORS`` take 3 cycles to ``done``, like those of ``LANE_ARRIVAL``, and every other transfer of this table takes 2.
 
-The counters count at the check, once per crossing. ``SEGMENT_COUNT`` counts a segment lane's word when its valid bit is 1 and the lane is not masked for the crossing. While the check is active, each valid wire track with a window code above ``F`` counts once, in ``CHECK_KEPT`` when a segment confirms it and in ``CHECK_DROPPED`` otherwise. A crossing with the check off counts in neither. ``CHECK_DROPPED`` over the sum of both is the share of the checked tracks that lost their threshold.
+A segment lane is late in ``SEGMENT_STATUS`` when its arrival lies beyond its window or when a word without a segment failed the crossing-number compare. ``SEGMENT_ARRIVAL`` tells the two apart, because a lane whose compare failed has an arrival inside the window. Such a lane delivers the words of another crossing, and you correct the sender's timing or numbering. The lane stays late until it is retrained or ``R`` changes.
+
+The counters count at the check, once per crossing. ``SEGMENT_COUNT`` counts a segment lane's word when its valid bit is 1 and the lane is not masked for the crossing. While the check is active, each valid wire track with a window code above ``F`` counts once, in ``CHECK_KEPT`` when a segment confirms it and in ``CHECK_DROPPED`` otherwise. A crossing with the check off counts in neither, and neither does a crossing with the clock-lost bit set. ``CHECK_DROPPED`` over the sum of both is the share of the checked tracks that lost their threshold. The 32-bit counters wrap after about 1,100 s at the 3.8 MHz of segments that the model gives one lane, so you take rates from the differences of two reads.
 
 Segment window tables
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1035,6 +1037,15 @@ The segment window tables are loaded through ``TABLE_ADDRESS`` and ``TABLE_DATA`
 
 ``python3 -m model segments --out DIR`` writes the four files, both banks in address order, and ``python3 -m model segments --check DIR`` compares a folder with the generator. A full bank of the field image is 73,728 words, the 69,632 of the other tables and 4,096 of segment windows.
 
+The segment window EBRs hold no defined windows at configuration, and the check is off then. In the field image the table load procedure of Table load and commit runs like this:
+
+1. Read ``FIRMWARE`` and check that the image is a field image of release 2.0 or later.
+2. Read ``TABLE_BANK``, and write the wire, strip and window files and ``segment_Q.hex`` of merge units 0 to 3 into the shadow bank.
+3. Send a commit of the shadow bank.
+4. Write ``INNER_CONTROL`` with bit 0 set, the fallback code and both lane bits.
+
+After a reconfiguration you load the tables again before you set ``INNER_CONTROL[0]``. A later load of new tables needs no change of ``INNER_CONTROL``, because each crossing takes its segment windows from the bank that it took at the deskew buffers.
+
 Readout packets of the field image
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1054,15 +1065,21 @@ Where requests meet in the field image
      - Done, and no RAM takes the word.
    * - A segment-table write or a commit while the trigger runs
      - The write goes to the shadow bank only, and a commit switches the segment window tables with the other tables at one crossing boundary. Each crossing reads its window and its segment window from the bank it took at the deskew buffers, so no decision of a crossing in flight changes.
-   * - A write of ``INNER_CONTROL`` in the middle of a crossing
+   * - A write of ``INNER_CONTROL`` or ``SEGMENT_FORCE_MASK`` in the middle of a crossing
      - The new value applies from the first crossing that leaves the deskew buffers at a crossing boundary after the write completes, and every crossing in flight keeps the value it took. No crossing mixes the two values, in any merge unit.
-   * - A core reset, a soft reset from the command lane included, with the check off
-     - ``INNER_CONTROL`` keeps its value, so the check stays off after the reset. A write of ``INNER_CONTROL`` during the reset gets the in-reset status and changes nothing.
+   * - A ``SEGMENT_FORCE_MASK`` write while the lane trains
+     - The force acts on the crossings from that boundary on and does not stop the training. When the force is released, the lane counts as masked only for the reasons that remain, from the first crossing taken after the write.
+   * - A core reset, a soft reset from the command lane included, with the check off or a lane forced
+     - ``INNER_CONTROL`` and ``SEGMENT_FORCE_MASK`` keep their values, so the check stays off, or the lane stays masked, after the reset. A write of either during the reset gets the in-reset status and changes nothing.
    * - The segment lanes after a core reset or a switch back from holdover
-     - They retrain with every other lane and are masked until they are up, so with the configuration value the check is off for those crossings, and ``P[28]`` and the readout mark show it.
-   * - A ``SEGMENT_FORCE_MASK`` write
-     - The lane is masked from its next read at a crossing boundary and goes on training. When the force is released, the lane is unmasked at its next read boundary if it is up, and otherwise once it is up.
+     - They retrain with every other lane and are masked until they are up, so with both bits of ``INNER_CONTROL[9:8]`` at 1 the check is off for those crossings, and ``P[28]`` and the readout mark show it. No crossing-number compare runs until the next crossing-counter reset.
+   * - A crossing-counter reset
+     - The compare starts, or goes on, from crossing ``m`` of the command, whose number is 0. A sender that applies the reset to another crossing fails the compare at its next word without a segment, and its lane becomes late.
+   * - A segment frame that fails parity or the marker
+     - The lane is masked for that crossing only, the error is counted in ``SEGMENT_ERRORS``, and a second error within 16 crossings masks the lane and retrains it.
    * - A measure command or a write of ``REFERENCE_ARRIVAL``
-     - The segment lanes do not take part. Their read lags are set again against the new ``R`` at the next crossing boundary, so segments, like output frames, can repeat or skip a crossing in the 24 crossings after it, and a segment lane that falls outside its window becomes late.
+     - The segment lanes do not take part. Their read lags are set again against the new ``R`` at the next crossing boundary, so segments, like output frames, can repeat or skip a crossing in the 24 crossings after it, and a segment lane that falls outside its window becomes late. A lane that was late after a failed compare is compared again.
    * - A register read and a count of the check in the same cycle
      - As for the other counters, the read returns the value of the cycle in which it is taken.
+   * - A readout packet and a register response waiting together
+     - As in the golden image, but a response can wait behind 32 packets of 242 byte times, 7,744 byte times (61.95 µs).

@@ -344,29 +344,40 @@ where ``z5``, ``z6``, ``r1`` and ``r2`` are independent standard normal numbers 
      - 0.1
      - mean number of noise segments per crossing in the sector (4 MHz)
 
-Noise segments come in a Poisson number per crossing, uniform over the 64 positions and 8 angles. The sender puts the segments of a crossing, from muons and from noise, in an order that does not depend on their origin and sends the first two, on lanes 0 and 1 (``segments.send``). A sender that preferred the muon's segment would do better, so this is the worst case for the muons.
+Noise segments come in a Poisson number per crossing, uniform over the 64 positions and 8 angles. The sender puts the segments of a crossing, from muons and from noise, in an order that does not depend on their origin and sends the first two, on lanes 0 and 1 (``segments.send``). A sender that preferred the muon's segment would do better, so this is the worst case for the muons. A lane without a segment gets the word of ``segments.idle_word(n)``, the low 9 bits of the crossing number ``n`` with the valid bit at 0, and ``send`` numbers the crossings from 0 unless you pass their numbers.
 
 Segment window tables
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``python3 -m model segments --out DIR`` generates the pattern and window tables, then the segment window tables, and writes ``segment_Q.hex`` for merge units 0 to 3 in about 60 s. ``--check DIR`` compares a folder with a fresh generation and exits with status 1 on a mismatch, a missing file, a wrong line count or a word wider than 18 bits.
 
-The generator runs 400,000 muons (seed 11) through the batch model up to the wire tracks after edge-duplicate removal. The muons are uniform in ``u`` from 0 to 64 and ``y`` from 0 to 32, with scattering and layer efficiencies, and uniform in the square root of ``|q/pT|`` up to 1/3, so every wire angle bin gets about a hundred of them. Each cell of a valid track ({merge unit, local M3 point, wire angle}) takes the lowest and highest segment position and angle of its muons, without the station's inefficiency, and the position range is widened by one position on each side. A cell that no muon reaches gets the empty entry ``0x3F01C``. Bank 1 is a copy of bank 0. Of the 4,096 cells of a bank, 1,732 are reached, and their windows are 3 to 7 positions (6.0 on average) by 1 to 4 angles (3.2 on average), about 4% of the 512 segment words.
+The generator runs 400,000 muons (seed 11) through the batch model up to the wire tracks after edge-duplicate removal. The muons are uniform in ``u`` from 0 to 64 and ``y`` from 0 to 32, with scattering and layer efficiencies, and uniform in the square root of ``|q/pT|`` up to 1/3, so every wire angle bin gets about a hundred of them. Each cell of a valid track ({merge unit, local M3 point, wire angle}) takes the lowest and highest segment position and angle of its muons, without the station's inefficiency, and the position range is widened by one position on each side. A cell that no muon reaches gets the empty entry ``0x3F01C``. Bank 1 is a copy of bank 0. Of the 4,096 cells of a bank, 1,732 are reached, and their windows are 2 to 8 positions (6.0 on average) by 1 to 5 angles (3.2 on average), about 4% of the 512 segment words. The 17 windows of 2 positions lie at the sector edges, where the widening is clipped at 0 or 63.
 
 Check
 ~~~~~
 
-``trigger.process_crossing(..., inner=segments.Inner(table, segments, lane_mask, control))`` runs a crossing of the field image, where ``segments`` holds the words of lanes 0 and 1, bit ``k`` of ``lane_mask`` masks segment lane ``k`` and ``control`` is a ``segments.Control`` in the layout of ``INNER_CONTROL``. The result carries the raw window codes in ``codes`` and the check in ``check`` (active, lane mask, the segment words used, the tracks confirmed, the code limit of each track, and the counts of ``CHECK_KEPT`` and ``CHECK_DROPPED``), and ``P[28]`` is set in the payload. Without ``inner`` the result is that of the golden image. ``batch.process(..., inner=segments.BatchInner(table, segments, lane_mask, control))`` does the same for many crossings, and ``readout.field_event`` builds the 44 words of format version 2. Every physics run compares the scalar and the batch check on 2,000 crossings with muon and noise segments, random segment-lane masks and four settings of the control, and stops on a difference.
+``trigger.process_crossing(..., inner=segments.Inner(table, segments, lane_mask, control, frame_errors, crossing_number))`` runs a crossing of the field image. The arguments are these:
+
+- ``segments`` holds the words of lanes 0 and 1,
+- bit ``k`` of ``lane_mask`` masks segment lane ``k`` (a lane that trains, retrains or is late at its own read, or that ``SEGMENT_FORCE_MASK`` held when the crossing left the deskew buffers),
+- bit ``k`` of ``frame_errors`` marks a failed frame on lane ``k``, which masks the lane for the crossing,
+- ``crossing_number`` is the number that the readout gives the crossing, or -1 while the counter is not synchronized, and a word without a segment that does not carry it masks its lane,
+- ``control`` is a ``segments.Control`` in the layout of ``INNER_CONTROL``.
+
+``segments.Control()`` is the configuration value ``0x0300`` with the check off, and ``segments.checking(F)`` is the check on with fallback code ``F``. ``Inner`` and ``BatchInner`` take ``checking()``, with ``F`` at 0, when you give no control. The result carries the raw window codes in ``codes`` and the check in ``check`` (active, the lane mask of the crossing, the segment words used, the tracks confirmed, the code limit of each track, the counts of ``CHECK_KEPT`` and ``CHECK_DROPPED``, and the lanes whose crossing-number compare failed), and ``P[28]`` and ``P[29]`` are set in the payload. A clock-lost crossing has the check off and both lanes masked. Without ``inner`` the result is that of the golden image. ``batch.process(..., inner=segments.BatchInner(table, segments, lane_mask, control, frame_errors, crossing_numbers))`` does the same for many crossings. ``readout.field_event`` builds the 44 words of format version 2, and its ``cut`` argument marks the crossings that a core reset cut, which read like clock-lost crossings. Every physics run compares the scalar and the batch check on 2,000 crossings with muon and noise segments, random segment-lane masks, failed frames, slipped and unsynchronized crossing numbers and five settings of the control, and stops on a difference.
 
 Physics figures of the field image
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``python3 -m model physics`` also runs the field image. The single muons of the turn-on run again with the check, with segments drawn from a generator of their own, so the figures without the check do not move. The noise crossings that gave a candidate are each run again with 1,000 sets of noise segments, which gives the expected fake rate with the check. The figures below use the configuration value of ``INNER_CONTROL`` (fallback code 6) and 0.1 noise segments per crossing.
+``python3 -m model physics`` also runs the field image. The single muons of the turn-on run again with the check, with segments drawn from a generator of their own, so the figures without the check do not move. The noise crossings that gave a candidate are each run again with 1,000 sets of noise segments, which gives the expected fake rate with the check. The figures below have the check on with the configuration value of the fallback code (``F`` = 0) and with ``F`` raised to 6, and 0.1 noise segments per crossing.
 
-.. list-table:: Plateau efficiency of the thresholds that need a segment (full run)
+.. list-table:: Plateau efficiency (full run)
    :header-rows: 1
 
    * - Threshold (GeV)
+     - 3
+     - 6
+     - 8
      - 10
      - 12
      - 16
@@ -374,13 +385,29 @@ Physics figures of the field image
      - 25
      - 30
    * - Without the check
+     - 0.959
+     - 0.957
+     - 0.948
      - 0.938
      - 0.922
      - 0.886
      - 0.819
      - 0.777
      - 0.733
-   * - With the check
+   * - With the check, ``F`` = 0
+     - 0.909
+     - 0.907
+     - 0.898
+     - 0.890
+     - 0.874
+     - 0.840
+     - 0.776
+     - 0.736
+     - 0.693
+   * - With the check, ``F`` = 6
+     - 0.959
+     - 0.957
+     - 0.948
      - 0.890
      - 0.874
      - 0.840
@@ -388,7 +415,7 @@ Physics figures of the field image
      - 0.736
      - 0.693
 
-Every threshold up to 8 GeV keeps its efficiency exactly, and every checked one keeps 0.946 to 0.948 of it, the station's efficiency of 0.95 and a window loss of about 0.2%.
+Every checked threshold keeps 0.946 to 0.948 of its efficiency, the station's efficiency of 0.95 and a window loss of about 0.2%. With ``F`` at 6 the thresholds up to 8 GeV are not checked and keep their efficiency exactly.
 
 .. list-table:: Fake rate at 5% occupancy, 1,000,000 noise crossings (full run)
    :header-rows: 1
@@ -411,14 +438,20 @@ Every threshold up to 8 GeV keeps its efficiency exactly, and every checked one 
      - 0.441
      - 0.16
      - 0.12
-   * - With the check, kHz
+   * - With the check, ``F`` = 0, kHz
+     - 0.0146
+     - 0.0048
+     - 0.0018
+     - 0.0007
+     - 0.0005
+   * - With the check, ``F`` = 6, kHz
      - 3.61
      - 1.16
      - 0.0018
      - 0.0007
      - 0.0005
 
-At 0.5% and 2% no noise crossing gave a candidate, so both rates stay below 0.12 kHz. The rates with the check rest on the 11, 4 and 3 fake crossings that the run found, so they carry the statistical error of those counts.
+At 0.5% and 2% no noise crossing gave a candidate, so every rate stays below 0.12 kHz. The rates with the check rest on the 90, 29, 11, 4 and 3 fake crossings that the run found, so they carry the statistical error of those counts.
 
 Noise segments take the place of the muon's own segment and confirm fake tracks, so the check helps less as their rate grows. The scan below takes the turn-on muons from 20 GeV up and the 90 fake candidates at 5% occupancy, checked at fallback code 0. The check helps a counting selection while the efficiency ratio over the square root of the fake ratio stays above 1. It falls to 1 at about 9 noise segments per crossing (370 MHz in the sector). The share of the fakes that noise confirms saturates near 8%, because a lane carries one segment and a window covers about 4% of the segment words, so the rejection never drops below a factor of about 13. What noise costs is efficiency, which falls to 0.86 of its value without the check at one noise segment per crossing.
 
@@ -458,7 +491,7 @@ Noise segments take the place of the muon's own segment and confirm fake tracks,
      - 0.94
      - 0.53
 
-The figures were made with ``python3 -m model physics --out build/physics/report.txt`` at commit 2e8b1c4 in 520 s on one core.
+The figures were made with ``python3 -m model physics --out build/physics/report.txt`` on a working tree of commit c39d42a with the model that this section describes, in 515 s on one core. The noise-segment scan and every figure with ``F`` at 6 equal those of the run at commit 2e8b1c4.
 
 Application interface
 ---------------------
@@ -485,7 +518,7 @@ Application interface
    * - ``model.physics``
      - ``coincidence_passes``, ``analytic_coincidence``, ``formula_coincidence``, ``sampled_coincidence``, ``run``
    * - ``model.segments``
-     - ``segment_word``, ``window_entry``, ``confirms``, ``Control``, ``Inner``, ``BatchInner``, ``muon_segments``, ``send``, ``generate(table_set)``, ``write``, ``read``, ``check``
+     - ``segment_word``, ``idle_word``, ``numbering_error``, ``window_entry``, ``confirms``, ``Control``, ``checking``, ``Inner``, ``BatchInner``, ``muon_segments``, ``send``, ``generate(table_set)``, ``write``, ``read``, ``check``
    * - ``model.vectors``
      - the testbench cases and the vector and lane frame files
 

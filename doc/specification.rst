@@ -273,7 +273,7 @@ The three output lanes carry 30 payload bits ``P[29:0]``. Output lane ``j`` carr
    * - ``P[29:28]``
      - spare, 0
 
-While the clock-lost bit is set, both candidates are empty. The field image uses ``P[28]`` as Inner-station coincidence describes.
+While the clock-lost bit is set, both candidates are empty. The field image uses ``P[29:28]`` as Inner-station coincidence describes.
 
 Table formats
 -------------
@@ -942,19 +942,19 @@ A segment lane uses the lane frame of a hit lane, and its ten payload bits hold 
    :header-rows: 1
 
    * - Bits
-     - Field
-     - Range
+     - Word with a segment (``h9`` = 1)
+     - Word without a segment (``h9`` = 0)
    * - ``h9``
      - valid
-     - 1 when the word holds a segment
+     - valid
    * - ``h8`` to ``h3``
-     - position
-     - 0 to 63, unsigned
+     - position, 0 to 63, unsigned
+     - crossing number bits 8 to 3
    * - ``h2`` to ``h0``
-     - angle
-     - -4 to +3, two's complement
+     - angle, -4 to +3, two's complement
+     - crossing number bits 2 to 0
 
-A word with the valid bit at 0 holds no segment, whatever its other bits. The sender sends ``0x000`` when it has no segment, so a frame that fails parity, which reads as zero, never makes a segment. The position and the angle take 9 bits together because a window entry holds a low and a high edge of each, 18 bits, which is the width of one EBR port.
+A word with the valid bit at 0 holds no segment, whatever its other bits. The sender puts the low 9 bits of the crossing number into such a word, which lets the receiver find a lane that delivers the words of another crossing (Crossing number on a segment lane). A frame that fails parity or the marker reads as zero, so its valid bit is 0 and it never makes a segment. The position and the angle take 9 bits together because a window entry holds a low and a high edge of each, 18 bits, which is the width of one EBR port.
 
 Position ``p`` is the part of the inner station that the infinite-momentum line of M3 wire coordinate ``p`` to ``p + 1`` crosses, so the inner station has the pitch of an M3 wire point seen from the interaction point and 64 positions across the sector. The angle is the direction of the segment minus the direction to the interaction point, in bins of the sender, limited to -4 and +3. The relation between a muon and its segment belongs to the field model of the reference model document, whose inner-station figures are assumed. The RTL only compares words with the window table.
 
@@ -982,16 +982,16 @@ A segment confirms a wire track when its valid bit is 1 and both of these hold, 
 - position low ≤ position ≤ position high,
 - angle low ≤ angle ≤ angle high.
 
-An entry with position low above position high, or angle low above angle high, confirms no segment. The model writes ``0x3F01C`` (63, 0, +3, -4) for every cell that no muon reaches. Note that the all-zero entry is the window of position 0 and angle 0, not an empty one.
+An entry with position low above position high, or angle low above angle high, confirms no segment. The model writes ``0x3F01C`` (63, 0, +3, -4) for every cell that no muon reaches. Note that the all-zero entry is the window of position 0 and angle 0, not an empty one. The segment window EBRs have no defined content at configuration.
 
 Check and fallback threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The check runs in each merge unit for each valid wire track, after its four window lookups of Merge and coincidence window and before its two best partners are kept. The track is confirmed when either segment of its crossing confirms it. When the check is active and the track is not confirmed, each of its four codes ``c`` becomes ``min(c, F)``, where ``F`` is the fallback code in ``INNER_CONTROL[7:4]``. The partners are then chosen from these codes with the rule of Merge and coincidence window, so partner 1 can move to a lower slot when two codes become equal, and a code that becomes 0 is no partner.
 
-Codes above ``F`` therefore need a segment and codes up to ``F`` never do. The configuration value of ``F`` is 6 (8 GeV), so thresholds of 10 GeV and above need a segment. With ``F`` at 0 an unconfirmed track gives no candidate, and with ``F`` at 15 the check changes nothing.
+The configuration value of ``F`` is 0, so a track that no segment confirms gives no candidate, and every threshold keeps its code only with a segment inside its window, as the requirements ask. You can raise ``F``. Codes up to a raised ``F`` then leave the board without a segment, which departs from that rule for those codes. With ``F`` at 6 (8 GeV) only the thresholds of 10 GeV and above need a segment, and with ``F`` at 15 the check changes nothing. The reference model document gives the efficiency and fake rate for ``F`` of 0 and 6.
 
-The check is active for a crossing when ``INNER_CONTROL[0]`` is 1 and no segment lane that is masked for that crossing has its bit in ``INNER_CONTROL[9:8]`` set. A masked segment lane whose bit is 0 carries no segment. The value of ``INNER_CONTROL`` is taken when the crossing leaves the deskew buffers and travels with it like the bank bit, so a write never changes the check of a crossing in flight. ``INNER_CONTROL`` survives every core reset, a soft reset from the command lane included, and is set only at configuration.
+The check is active for a crossing when ``INNER_CONTROL[0]`` is 1 and no segment lane that is masked for that crossing has its bit in ``INNER_CONTROL[9:8]`` set. A masked segment lane whose bit is 0 carries no segment. The value of ``INNER_CONTROL`` is taken when the crossing leaves the deskew buffers and travels with it like the bank bit, so a write never changes the check of a crossing in flight. ``INNER_CONTROL`` survives every core reset, a soft reset from the command lane included, and is set only at configuration, to ``0x0300`` (check off, ``F`` = 0, both lane bits 1). The check stays off until you have loaded and committed the segment window tables and set ``INNER_CONTROL[0]``, because the segment window EBRs hold no defined windows before that.
 
 .. list-table:: Segment lanes masked for a crossing
    :header-rows: 1
@@ -1029,23 +1029,53 @@ The check is active for a crossing when ``INNER_CONTROL[0]`` is 1 and no segment
      - 0 in both
      - active without a segment, so every code above ``F`` drops to ``F``
 
-A segment lane is masked while it trains or retrains, while ``SEGMENT_FORCE_MASK`` holds it, and while it is late. The configuration value of both bits is 1, so a segment lane that is down turns the check off instead of lowering thresholds. With both bits at 0 a dead segment lane lowers the thresholds of the tracks that only its segments would confirm, for as long as it stays down.
+A segment lane is masked for crossing ``n`` when any of these holds:
+
+- it is masked at its own read of crossing ``n``, because it trains, retrains or is late,
+- ``SEGMENT_FORCE_MASK`` holds it when crossing ``n`` leaves the deskew buffers,
+- its frame of crossing ``n`` fails parity or the marker,
+- its word of crossing ``n`` fails the crossing-number compare.
+
+``SEGMENT_FORCE_MASK`` is sampled with ``INNER_CONTROL`` and travels with the crossing, so a write never changes the check of a crossing in flight, and it survives every core reset like ``INNER_CONTROL``. A single failed frame masks its lane for that crossing only. The frame is still counted in ``SEGMENT_ERRORS`` and in the second-error rule of Lane training and masking, so the lane as a whole is masked only at its second error within 16 crossings. The configuration value of both lane bits is 1, so a segment lane that is down, or a lost segment frame, turns the check off for the crossing instead of lowering thresholds. With both bits at 0 a dead segment lane lowers the thresholds of the tracks that only its segments would confirm, for as long as it stays down. Either way ``P[28]`` and the readout mark the crossing.
 
 Segment lanes
 ~~~~~~~~~~~~~
 
-Reserved lane 0 enters on the left banks and reserved lane 1 on the right banks. Each segment lane is trained, aligned, masked, retrained and counted exactly like a hit lane (Lane training and masking), within the same recovery budget (Recovery budget), and every preset of the alignment count retrains it. A frame that fails parity or the marker reads as zero and so carries no segment. Segment lanes take no part in the measure of ``R``, in the choice of the lane for the preset of the alignment count or in ``LANE_MASK``, so the latency reference stays the latest hit lane.
+Reserved lane 0 enters on the left banks and reserved lane 1 on the right banks. Each segment lane is trained, aligned, masked, retrained and counted exactly like a hit lane (Lane training and masking), within the same recovery budget (Recovery budget), and every preset of the alignment count retrains it. Segment lanes take no part in the measure of ``R``, in the choice of the lane for the preset of the alignment count or in ``LANE_MASK``, so the latency reference stays the latest hit lane.
+
+The segment sender must meet two interface assumptions. The first bit of its frame of crossing ``n`` must reach the pin from 24 bit periods before to 107 bit periods after ``R``, the arrival of crossing ``n`` on the latest hit lane. The sender must also number its crossings as the readout of this board does, with the same crossing-counter reset applied to the same crossing and the same wrap after 3,563.
 
 Each segment lane has its own arrival ``A``, measured like that of a hit lane, and its own read point. With ``d = A - R`` taken modulo 144 in -36 to 107, the lane is accepted when ``d`` lies from -24 to +107 and then has the read lag
 
 ``k = max(0, ceil((d - 11) / 12))``
 
-from 0 to 8 crossings. Its word of crossing ``n`` is read from its deskew buffer ``k`` crossings after the hit lanes read crossing ``n`` and then delayed by ``8 - k`` crossings, so every segment of crossing ``n`` leaves the lane block 8 crossings and two read registers after the hit read of crossing ``n``. The read at ``k`` keeps the 4 bit periods of margin of the hit read for a lane up to ``12 k + 11`` bit periods after ``R``. A segment lane is masked for crossing ``n`` when it is masked at its own read of crossing ``n``, and that mask bit travels with the segment word to the check, the output frame and the readout. A segment lane with ``d`` from +108 to +119, one crossing beyond its window, stays masked and is reported as late. A lane from 25 to 36 bit periods before ``R`` looks the same and is reported as late too, because the marker period leaves only 144 bit periods to tell arrivals apart. Whenever ``R`` changes, ``k`` is set again at the next crossing boundary.
+from 0 to 8 crossings. Its word of crossing ``n`` is read from its deskew buffer ``k`` crossings after the hit lanes read crossing ``n`` and then delayed by ``N - k`` crossings, where ``N`` is the segment delay of Latency of the field image, so every segment of crossing ``n`` leaves the lane block ``N`` crossings and two read registers after the hit read of crossing ``n``. The read at ``k`` keeps the 4 bit periods of margin of the hit read for a lane up to ``12 k + 11`` bit periods after ``R``. The mask bit of the lane for crossing ``n`` travels with the segment word to the check, the output frame and the readout. A segment lane with ``d`` from +108 to +119, one crossing beyond its window, stays masked and is reported as late. A lane from 25 to 36 bit periods before ``R`` looks the same and is reported as late too. Whenever ``R`` changes, ``k`` is set again at the next crossing boundary.
+
+Crossing number on a segment lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The marker period of 144 bit periods cannot tell an arrival from one 144 bit periods earlier or later. A lane that arrives from 96 to 37 bit periods before ``R`` is taken as an accepted ``d`` and reads the word of crossing ``n + 12`` as crossing ``n``, and a lane from 120 to 143 bit periods after ``R`` reads that of crossing ``n - 12``. Every other arrival beyond the window and its late ranges moves the read by a multiple of 12 crossings in the same way, and the lane would look up.
+
+The receiver therefore compares ``h8`` to ``h0`` of every good frame whose valid bit is 0 with the low 9 bits of the number of the crossing it is read as. The number and the synchronized flag are those that the readout gives crossing ``n`` when it leaves the deskew buffers, and they travel with the crossing to the compare. Only a lane that is otherwise up for the crossing is compared. A mismatch masks the lane for that crossing and from then on, and reports it as late in ``SEGMENT_STATUS``. The lane stays masked and late until it is retrained (after frame errors, at a preset of the alignment count or at a core reset) or ``R`` changes, because its arrival alone never shows the slip. A slip of 12 crossings changes the low 9 bits of every crossing number, across the orbit wrap too, so it is found at the first word without a segment.
+
+The compare needs a synchronized crossing counter. From configuration, a core reset or a relock until the next crossing-counter reset, the board's numbers bear no relation to those of the sender, so nothing is compared and a slipped lane is used unnoticed. A crossing-counter reset in crossing ``m`` gives crossing ``m`` the number 0, and crossing ``m`` is the first one compared after such a period. A crossing-counter reset while the counter is already synchronized leaves the compare running, because every crossing in flight keeps the number that it took at its own deskew read. A frame that fails parity or the marker reads as zero and is not compared, so it can neither make a segment nor a false mismatch, although a word without a segment is no longer all zero.
 
 Output frame and readout mark
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the field image ``P[28]`` of the output frame is 1 when either segment lane is masked for the crossing, whatever ``INNER_CONTROL`` says, so the central trigger sees every crossing whose thresholds may have been lowered or left unchecked. ``P[29]`` stays 0.
+In the field image ``P[28]`` and ``P[29]`` of the output frame mark how the crossing was checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - 1 when
+   * - ``P[28]``
+     - either segment lane is masked for the crossing, whatever ``INNER_CONTROL`` says
+   * - ``P[29]``
+     - the check is active for the crossing and neither segment lane is masked for it
+
+The golden image sends 0 in both bits, so a crossing after a fallback to the golden image reads as unchecked, like a field-image crossing with the check off. A crossing with the clock-lost bit set has ``P[28]`` at 1 and ``P[29]`` at 0.
 
 The readout event of the field image has format version 2 and 44 words. Words 0 to 41 are those of the Readout record, with these changes.
 
@@ -1063,11 +1093,11 @@ The readout event of the field image has format version 2 and 44 words. Words 0 
    * - 43
      - segment lane 1, in the same layout
 
-A segment field holds the word that the check used, which is 0 while its lane is masked. The event flags are those of version 1.
+A segment field holds the word that the check used, a word without a segment with its crossing number included, and 0 while its lane is masked for the crossing. A crossing that was in the trigger pipeline when a core reset began, and a crossing with the clock-lost bit set, read as 0 in both segment fields, 1 in both mask bits and 0 in the check bit, as their candidates read as 0. The event flags are those of version 1.
 
-The readout buffer entry grows by 23 bits (two segment words, two mask bits and the check bit) to 415 bits. They take a thirteenth EBR of 512 x 36, written with the candidates. The field image writes the candidates 2 core cycles later than the golden image (Latency of the field image), so the record of crossing ``n + 1`` is complete 45 core cycles after crossing ``n`` leaves the deskew buffers, 15 crossings, still well below the smallest accept latency. The eight segment window EBRs and this one are the 9 EBRs that the check adds to the 125 of the golden image, within the tenth that the change may add.
+The readout buffer entry grows by 23 bits (two segment words, two mask bits and the check bit) to 415 bits. They take a thirteenth EBR of 512 x 36, written with the candidates. The field image writes the candidates 2 core cycles later than the golden image (Latency of the field image), so the record of crossing ``n + 1`` is complete 45 core cycles after crossing ``n`` leaves the deskew buffers, 15 crossings, still well below the smallest accept latency.
 
-The copy still writes 4 words per core cycle, so the 44 words take 11 cycles, under the 12 of the 4-crossing accept spacing, and an event keeps its place of 16 rows in the derandomizer, of which it uses 11. Each event is one UDP packet of 176 bytes of payload (UDP length 184, IPv4 total length 204), which takes 176 + 8 + 20 + 18 + 20 = 242 byte times on the link, 1.936 µs or 78 crossings. At 100 kHz the events take 242 x 8 x 100,000 = 193.6 Mb/s, 19.4% of the link, and with 100 Mb/s of register traffic the transmit side carries 293.6 Mb/s (29.4%). The events still drain faster than the leaky bucket of the trigger rules refills, so the derandomizer needs 9 of its 32 places, as derived in Derandomizer.
+The copy still writes 4 words per core cycle, so the 44 words take 11 cycles, under the 12 of the 4-crossing accept spacing, and an event keeps its place of 16 rows in the derandomizer, of which it uses 11. Each event is one UDP packet of 176 bytes of payload (UDP length 184, IPv4 total length 204), which takes 176 + 8 + 20 + 18 + 20 = 242 byte times on the link, 1.936 µs or 78 crossings. At 100 kHz the events take 242 x 8 x 100,000 = 193.6 Mb/s, 19.4% of the link, and with 100 Mb/s of register traffic the transmit side carries 293.6 Mb/s (29.4%). The events still drain faster than the leaky bucket of the trigger rules refills, so the derandomizer needs 9 of its 32 places, as derived in Derandomizer. A full derandomizer takes 32 x 242 = 7,744 byte times (61.95 µs) to send.
 
 Latency of the field image
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1098,9 +1128,13 @@ The segment window lookup runs beside the window lookups and adds no cycle. The 
 
 The total stays 72 core cycles, 288 bit periods, on every crossing. Of the 9 pad cycles that the golden image keeps, the field image uses 2, and the 7 others stay available for retiming the check, besides the closure cycle. The elaboration check of the pad therefore asks for at least 9 cycles in the golden image and at least 1 in the field image.
 
-The segments must reach the compare in time. The tracks of crossing ``n`` enter the merge units 27 cycles after its hit read (2 read registers, 3 router, 14 matchers, 2 gather, 1 edge filter, 3 strip ranking, 2 scatter), and the compare takes the segments 5 cycles later, in cycle 32.
+The segment delay follows the stage lengths of the RTL, because the RTL may move cycles between the fixed stages and the pad. Let ``T`` be the core cycles from the hit read of crossing ``n`` to the entry of its tracks into the merge units and ``W`` the cycles from that entry to the compare, both summed from the stage parameters of the RTL. The segments of crossing ``n`` reach the merge units ``3 N + 4`` cycles after its hit read (2 read registers in the lane block and 2 of scatter), and each merge unit holds them in one register per lane until the compare. The RTL must meet this rule:
 
-.. list-table:: Segment path of crossing ``n``, in core cycles after its hit read
+``T + W - 2 ≤ 3 N + 4 ≤ T + W``, with ``N ≥ 8``
+
+so the segments of crossing ``n`` reach the compare no later than its tracks and before the segments of crossing ``n + 1`` replace them. The lane block takes ``N = floor((T + W - 4) / 3)``, and a build with ``N`` below 8, the largest read lag, stops at elaboration. With the present stages the tracks enter the merge units 27 cycles after the hit read (2 read registers, 3 router, 14 matchers, 2 gather, 1 edge filter, 3 strip ranking, 2 scatter), and the compare takes the segments 5 cycles later, so ``T + W`` is 32 and ``N`` is 9.
+
+.. list-table:: Segment path of crossing ``n`` with the present stages, in core cycles after its hit read
    :header-rows: 1
 
    * - Step
@@ -1110,12 +1144,79 @@ The segments must reach the compare in time. The tracks of crossing ``n`` enter 
    * - Read registers
      - 2
    * - Delay
-     - ``3 (8 - k)``
+     - ``3 (9 - k)``
    * - Leaving the lane block
-     - 26
+     - 29
    * - Scatter to the merge units
      - 2
    * - At the merge units
-     - 28
+     - 31
    * - Taken by the compare
-     - 32, with 4 cycles of margin
+     - 32
+
+A stage that becomes 5 cycles shorter, with 5 cycles more of pad, gives ``T + W`` of 27 and ``N`` of 7, so that build stops at elaboration instead of checking crossing ``n`` with the segments of crossing ``n - 1``.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The requirements let the change grow the existing units by at most a tenth. The architecture (Sector logic architecture, Inner-station coincidence) reads this as the growth of the whole image, with a budget of about 5,800 LUT4 and 12 EBRs, a tenth of the first release, and this specification follows that reading. The table gives the growth of every unit, estimated from the structure of the logic, against the synthesis of the golden image at commit 515a323. The estimates are to be replaced by the synthesis figures of the field image.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Golden LUT4
+     - Added LUT4
+     - Golden EBR
+     - Added EBR
+     - What is added
+   * - Lane block
+     - 15,942
+     - 250 (1.6%)
+     - 0
+     - 0
+     - two read points and delays, the crossing-number compare with its delayed numbers, the late rule
+   * - Merge and coincidence window (4)
+     - 2,484
+     - 880 (35%)
+     - 16
+     - 8 (50%)
+     - per unit 32 magnitude compares of 6 or 3 bits (110 LUT4), 16 code limits (96) and the count of tracks that need a segment (14)
+   * - Control, table loader, counters
+     - 1,927
+     - 350 (18%)
+     - 1
+     - 0
+     - ``CHECK_KEPT`` and ``CHECK_DROPPED`` with their track counts, two 32-bit segment counters, two error counters, the register read path, the table kind 3
+   * - Readout and derandomizer
+     - 705
+     - 50 (7%)
+     - 16
+     - 1 (6%)
+     - 23 more bits in the buffer entry, the copy of 44 words, the version field
+   * - Sort and output framing
+     - 3,006
+     - 5
+     - 0
+     - 0
+     - ``P[29:28]``
+   * - Ethernet MAC, register bus, readout packets
+     - 3,635
+     - 5
+     - 4
+     - 0
+     - packet lengths
+   * - Every other unit
+     - 30,236
+     - 0
+     - 88
+     - 0
+     -
+   * - Whole image
+     - 57,935
+     - about 1,540 (2.7%)
+     - 125
+     - 9 (7.2%)
+     - within 5,794 LUT4 and 12 EBRs
+
+The whole image stays well within a tenth in LUT4 and in EBRs. The merge units grow by 35% in LUT4 and from 16 to 24 EBRs, and the control by 18%, which is more than a tenth of those units. Keeping the merge units within a tenth would need a compressed window in the reserved bits of the wire pattern words, carried with the wire track, which this release does not use. The segment delays, the travelling control bits, the compare pipeline and the counters add about 1,800 flip-flops if they are all built from flip-flops, which the logic cells hold beside the LUTs.

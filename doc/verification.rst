@@ -6,7 +6,7 @@ The Python model in ``model/`` is the reference for every result of the design. 
 Model tests
 -----------
 
-``make test-model`` runs the pytest suite in ``tests/model``. It checks the geometry, the tables, the decision rules and the lane and readout formats of the model.
+``make test-model`` runs the pytest suite in ``tests/model``. It checks the geometry, the tables, the decision rules and the lane and readout formats of the model. The inner-station check of the field image, with its segment words, windows, masks, crossing-number compare and readout fields, is tested in ``tests/model/test_segments.py``.
 
 Unit testbenches
 ----------------

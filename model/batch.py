@@ -248,7 +248,8 @@ def back(state, inner=None, detail=False):
     candidates = sort_candidates(wire_filtered, slots, codes, partner_slots)
     payload = candidates[:, 0] | (candidates[:, 1] << 13)
     if inner is not None:
-        payload = payload | (result["segment_masked"].astype(np.int64) << 28)
+        checked = result["active"] & ~result["segment_masked"]
+        payload = payload | (result["segment_masked"].astype(np.int64) << 28) | (checked.astype(np.int64) << 29)
     result.update({"candidates": candidates, "payload": payload})
     if detail:
         result.update({

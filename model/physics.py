@@ -81,11 +81,12 @@ def passing(codes):
 
 
 def turn_on(table_set, events, seed=SEED, report=print, inner=None):
-    # With inner (segment table, noise rate, control) the same muons also run with the check, and
-    # their segments come from a generator of their own, so the figures without it do not move
+    # With inner (segment table, noise rate, controls) the same muons also run with the check under
+    # each control, and their segments come from a generator of their own, so the figures without it
+    # do not move
     rng = np.random.default_rng(seed)
     efficiency = np.zeros((len(PT_POINTS), len(tables.THRESHOLDS)))
-    checked = np.zeros_like(efficiency)
+    checked = None if inner is None else np.zeros((len(inner["controls"]),) + efficiency.shape)
     segment_rng = np.random.default_rng(seed + 10)
     for row, pt in enumerate(PT_POINTS):
         charge, pts, wire, strip = field.sample_muons(rng, events, pt, rng.uniform(*FIDUCIAL_WIRE, events),
@@ -96,23 +97,27 @@ def turn_on(table_set, events, seed=SEED, report=print, inner=None):
             efficiency[row] = passing(best_codes(result["candidates"]))
         else:
             words = segments.muon_segments(segment_rng, charge, pts, wire, strip)
-            plain, check = with_and_without(bits, table_set, inner, segments.send(segment_rng, words, inner["rate"]))
-            efficiency[row], checked[row] = passing(plain), passing(check)
+            plain, checks = with_and_without(bits, table_set, inner, segments.send(segment_rng, words, inner["rate"]))
+            efficiency[row] = passing(plain)
+            for index, check in enumerate(checks):
+                checked[index, row] = passing(check)
         if row % 8 == 7:
             report(f"  turn-on {row + 1}/{len(PT_POINTS)} points done (pT {pt:g} GeV)")
     return efficiency if inner is None else (efficiency, checked)
 
 
 def with_and_without(bits, table_set, inner, lanes, chunk=4096):
-    # Return the best candidate codes without and with the check, from one pass up to the window lookups
-    plain, check = [], []
+    # Return the best candidate codes without the check and with it under each control, from one pass
+    # up to the window lookups
+    plain, checks = [], [[] for _ in inner["controls"]]
     for start in range(0, bits.shape[0], chunk):
         state = batch.front(bits[start:start + chunk], table_set)
         rows = lanes[start:start + chunk]
         plain.append(best_codes(batch.back(state)["candidates"]))
-        check_inner = segments.BatchInner(inner["table"], rows, np.zeros(len(rows), dtype=np.int64), inner["control"])
-        check.append(best_codes(batch.back(state, check_inner)["candidates"]))
-    return np.concatenate(plain), np.concatenate(check)
+        for control, check in zip(inner["controls"], checks):
+            check_inner = segments.BatchInner(inner["table"], rows, np.zeros(len(rows), dtype=np.int64), control)
+            check.append(best_codes(batch.back(state, check_inner)["candidates"]))
+    return np.concatenate(plain), [np.concatenate(check) for check in checks]
 
 
 def crossing_point(curve, level):
@@ -176,6 +181,7 @@ def fake_rates(table_set, crossings, seed=SEED, report=print, keep=None):
 # inner-station coincidence of the field image
 
 SEGMENT_RATES = (0.0, 0.01, 0.03, 0.1, 0.3, 1.0, 3.0, 10.0, 30.0, 100.0)
+INNER_FALLBACKS = (0, 6)
 SCAN_THRESHOLDS = (7, 12)
 
 
@@ -184,11 +190,11 @@ def fakes_checked(table_set, fakes, inner, rate, draws, seed=SEED):
     # draws sets of noise segments, so the figure carries no sampling error of its own beyond them
     rng = np.random.default_rng(seed + 5)
     if fakes.shape[0] == 0:
-        return np.zeros(len(tables.THRESHOLDS))
+        return [np.zeros(len(tables.THRESHOLDS)) for _ in inner["controls"]]
     bits = np.repeat(fakes, draws, axis=0)
     lanes = segments.send(rng, np.zeros((bits.shape[0], 0), dtype=np.int64), rate)
-    _, check = with_and_without(bits, table_set, inner, lanes)
-    return passing(check) * bits.shape[0] / draws
+    _, checks = with_and_without(bits, table_set, inner, lanes)
+    return [passing(check) * bits.shape[0] / draws for check in checks]
 
 
 def plateau_scan(table_set, inner, events, seed=SEED, report=print):
@@ -211,7 +217,7 @@ def plateau_scan(table_set, inner, events, seed=SEED, report=print):
                 plain[code].append((codes >= code).mean())
         for rate in SEGMENT_RATES:
             lanes = segments.send(segment_rng, words, rate)
-            check_inner = segments.BatchInner(inner["table"], lanes, np.zeros(events, dtype=np.int64), inner["control"])
+            check_inner = segments.BatchInner(inner["table"], lanes, np.zeros(events, dtype=np.int64), inner["controls"][0])
             check = best_codes(batch.back(state, check_inner)["candidates"])
             for code, threshold in zip(SCAN_THRESHOLDS, thresholds):
                 if pt >= 2 * threshold:
@@ -223,8 +229,8 @@ def plateau_scan(table_set, inner, events, seed=SEED, report=print):
 
 def confirmed_share(table_set, fakes, inner, rate, draws):
     # Share of the fake candidates that noise segments confirm, with every code checked (fallback 0)
-    every = dict(inner, control=segments.Control(1, 0, (1, 1)))
-    return fakes_checked(table_set, fakes, every, rate, draws)[0] / max(fakes.shape[0], 1)
+    every = dict(inner, controls=[segments.checking(0)])
+    return fakes_checked(table_set, fakes, every, rate, draws)[0][0] / max(fakes.shape[0], 1)
 
 
 def helping_limit(rates, merit):
@@ -262,7 +268,7 @@ def cross_check(table_set, crossings, seed=SEED):
 
 def inner_cross_check(table_set, segment_table, crossings, seed=SEED):
     # Compare the scalar and batch check on crossings with muon segments, noise segments, masked
-    # segment lanes and every setting of the control
+    # segment lanes, failed frames, slipped or unsynchronized crossing numbers and every setting of the control
     rng = np.random.default_rng(seed + 6)
     hits, words = [], []
     for number in range(crossings):
@@ -274,25 +280,31 @@ def inner_cross_check(table_set, segment_table, crossings, seed=SEED):
         value |= field.noise_hits(rng, OCCUPANCIES[number % 3] * (number % 2))
         hits.append(value)
         words.append(found + [0] * (2 - len(found)))
-    lanes = segments.send(rng, np.array(words), 0.3)
+    sent_numbers = rng.integers(0, segments.ORBIT, crossings)
+    lanes = segments.send(rng, np.array(words), 0.3, sent_numbers)
     bank = rng.integers(0, 2, crossings)
     lane_mask = rng.integers(0, 4, crossings) * (rng.random(crossings) < 0.3)
+    frame_errors = rng.integers(0, 4, crossings) * (rng.random(crossings) < 0.1)
+    draw = rng.random(crossings)
+    numbers = np.where(draw < 0.2, -1, np.where(draw < 0.3, (sent_numbers + 12) % segments.ORBIT, sent_numbers))
     bits = np.array([field.int_to_bits(value) for value in hits])
     mismatches = 0
-    for control in (segments.Control(), segments.Control(1, 3, (0, 0)), segments.Control(1, 0, (1, 0)),
-                    segments.Control(0, 6, (1, 1))):
+    for control in (segments.Control(), segments.checking(6), segments.Control(1, 3, (0, 0)),
+                    segments.Control(1, 0, (1, 0)), segments.Control(0, 6, (1, 1))):
         fast = batch.process(bits, table_set, bank, detail=True,
-                             inner=segments.BatchInner(segment_table, lanes, lane_mask, control))
+                             inner=segments.BatchInner(segment_table, lanes, lane_mask, control, frame_errors, numbers))
         for number, value in enumerate(hits):
             inner = segments.Inner(segment_table, tuple(int(word) for word in lanes[number]), int(lane_mask[number]),
-                                   control)
+                                   control, int(frame_errors[number]), int(numbers[number]))
             result = trigger.process_crossing(value, table_set, bank=int(bank[number]), inner=inner)
             words = [c.pack() for c in result.candidates] + [p.pack() for pair in result.partners for p in pair]
             other = fast["candidates"][number].tolist() + [
                 int(fast["partners"][number, m, k]) for m in range(geo.NUM_WIRE_MATCHERS) for k in range(2)]
             mismatches += (words != other or result.payload != int(fast["payload"][number])
                            or result.check.kept != int(fast["kept"][number])
-                           or result.check.dropped != int(fast["dropped"][number]))
+                           or result.check.dropped != int(fast["dropped"][number])
+                           or result.check.lane_mask != int(fast["segment_mask"][number])
+                           or result.check.numbering_errors != int(fast["numbering_errors"][number]))
     return mismatches
 
 
@@ -353,7 +365,8 @@ def run(quick=False, out=None, report=print):
     lines.append("")
 
     report("generating the segment window tables")
-    inner = {"table": segments.generate(table_set), "rate": segments.NOISE_SEGMENTS, "control": segments.Control()}
+    controls = [segments.checking(fallback) for fallback in INNER_FALLBACKS]
+    inner = {"table": segments.generate(table_set), "rate": segments.NOISE_SEGMENTS, "controls": controls}
     report(f"comparing the scalar and batch inner-station check on {check_crossings} crossings")
     mismatches = inner_cross_check(table_set, inner["table"], check_crossings)
     if mismatches:
@@ -394,29 +407,35 @@ def run(quick=False, out=None, report=print):
 
     # field image
     draws = 100 if quick else 1000
-    control = inner["control"]
-    lines.append(f"Inner-station check (field image), fallback code {control.fallback}, "
+    names = [f"F={control.fallback}" for control in inner["controls"]]
+    lines.append(f"Inner-station check (field image), check on with fallback code "
+                 f"{' and '.join(str(control.fallback) for control in inner['controls'])}, "
                  f"{inner['rate']:g} noise segments per crossing, segment efficiency {field.INNER_EFFICIENCY:g}")
-    lines.append(f"{'code':>4} {'threshold':>9} {'plateau':>8} {'checked':>8} {'ratio':>6}")
-    for t, ((threshold, plateau, *_), (_, after, *_)) in enumerate(
-            zip(summarize_turn_on(efficiency, events), summarize_turn_on(checked, events)), 1):
-        lines.append(f"{t:>4} {threshold:>5} GeV {plateau:>8.4f} {after:>8.4f} {after / plateau:>6.3f}")
+    lines.append(f"{'code':>4} {'threshold':>9} {'plateau':>8}" + "".join(f" {name:>8} {'ratio':>6}" for name in names))
+    summaries = [summarize_turn_on(table, events) for table in checked]
+    for t, (threshold, plateau, *_) in enumerate(summarize_turn_on(efficiency, events), 1):
+        line = f"{t:>4} {threshold:>5} GeV {plateau:>8.4f}"
+        for summary in summaries:
+            after = summary[t - 1][1]
+            line += f" {after:>8.4f} {after / plateau:>6.3f}"
+        lines.append(line)
     lines.append("")
     report(f"noise crossings with a candidate, each run with {draws} sets of noise segments")
     lines.append(f"Fake rate with the check, each noise crossing with a candidate run with {draws} sets of noise segments")
-    lines.append(f"{'occupancy':>9} {'threshold':>9} {'without':>9} {'with':>9} {'kHz with':>9}")
-    checked_fakes = {}
+    lines.append(f"{'occupancy':>9} {'threshold':>9} {'without':>9}"
+                 + "".join(f" {'with ' + name:>10} {'kHz ' + name:>9}" for name in names))
     for occupancy in OCCUPANCIES:
-        checked_fakes[occupancy] = fakes_checked(table_set, fakes[occupancy], inner, inner["rate"], draws)
+        expected = fakes_checked(table_set, fakes[occupancy], inner, inner["rate"], draws)
         for t in (1, 4, 7, 12, 15):
             count = int(rates[occupancy][t - 1])
-            expected = checked_fakes[occupancy][t - 1]
-            if count == 0:
-                text_with = limit_text(0, noise_crossings)[1]
-            else:
-                text_with = f"{expected / noise_crossings * CROSSING_RATE_KHZ:.3g}"
-            lines.append(f"{100 * occupancy:>8g}% {tables.THRESHOLDS[t - 1]:>5} GeV {count:>9} {expected:>9.2f} "
-                         f"{text_with:>9}")
+            line = f"{100 * occupancy:>8g}% {tables.THRESHOLDS[t - 1]:>5} GeV {count:>9}"
+            for values in expected:
+                if count == 0:
+                    text_with = limit_text(0, noise_crossings)[1]
+                else:
+                    text_with = f"{values[t - 1] / noise_crossings * CROSSING_RATE_KHZ:.3g}"
+                line += f" {values[t - 1]:>10.2f} {text_with:>9}"
+            lines.append(line)
     lines.append("without: crossings with a candidate; with: their expected number with the check")
     lines.append("")
 

@@ -71,17 +71,27 @@ def parse(words):
 
 
 def field_event(results_prev, result, results_next, crossing_numbers, hits=None, lane_mask=None, event_number=0,
-                flags=0):
-    # Every result must come from process_crossing with the inner-station inputs
+                flags=0, cut=0):
+    # Every result must come from process_crossing with the inner-station inputs. A crossing in cut was in
+    # the trigger pipeline when a core reset began.
     results = [results_prev, result, results_next]
+    cut = per_crossing(cut, "cut")
     words = event(results_prev, result, results_next, crossing_numbers, hits, lane_mask, event_number, flags)
     words[0] = (FIELD_FORMAT_VERSION << 24) | (words[0] & 0xFF0000) | FIELD_EVENT_WORDS
-    for start, block in zip((3, 16, 29), results):
-        words[start] |= ((block.check.lane_mask & 0x3) << 16) | ((1 if block.check.active else 0) << 15)
+    segments = []
+    for start, block, lost in zip((3, 16, 29), results, cut):
+        if lost or block.clock_lost:
+            words[start + 12] = 0
+            words[start] |= 0x3 << 16
+            segments.append((0, 0))
+        else:
+            words[start] |= ((block.check.lane_mask & 0x3) << 16) | ((1 if block.check.active else 0) << 15)
+            segments.append(tuple(block.check.segments))
+
     for lane in range(2):
         value = 0
-        for block in results:
-            value = (value << 10) | (block.check.segments[lane] & 0x3FF)
+        for words_used in segments:
+            value = (value << 10) | (words_used[lane] & 0x3FF)
         words.append(value)
     return words
 

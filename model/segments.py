@@ -8,6 +8,7 @@ import numpy as np
 
 from . import batch, field
 from . import geometry as geo
+from .lanes import ORBIT
 
 # segment word
 POSITION_BITS = 6
@@ -16,14 +17,16 @@ POSITIONS = 1 << POSITION_BITS
 ANGLE_LOW = -(1 << (ANGLE_BITS - 1))
 ANGLE_HIGH = (1 << (ANGLE_BITS - 1)) - 1
 VALID = 1 << (POSITION_BITS + ANGLE_BITS)
+NUMBER_MASK = VALID - 1
 LANES = 2
 
 # window table of one merge unit
 MERGE_UNITS = geo.NUM_MERGE_UNITS
 BANK_WORDS = 1024
 TABLE_WORDS = 2 * BANK_WORDS
-FALLBACK = 6
+FALLBACK = 0
 NO_LIMIT = 15
+CONFIGURATION = 0x300
 
 SEED = 11
 CALIBRATION_MUONS = 400_000
@@ -41,6 +44,18 @@ def segment_word(position, angle):
 
 def unpack_segment(word):
     return (word >> 9) & 1, (word >> 3) & 0x3F, geo.signed(word, 3)
+
+
+def idle_word(crossing_number):
+    # A word without a segment carries the low bits of its crossing number
+    return crossing_number % ORBIT & NUMBER_MASK
+
+
+def numbering_error(word, crossing_number):
+    # A negative crossing number stands for a counter that is not synchronized, which compares nothing
+    if crossing_number < 0 or (word >> 9) & 1:
+        return False
+    return (word & NUMBER_MASK) != idle_word(crossing_number)
 
 
 def window_entry(position_low, position_high, angle_low, angle_high):
@@ -67,7 +82,7 @@ def table_address(bank, local_point, wire_angle):
 
 @dataclass
 class Control:
-    enabled: int = 1
+    enabled: int = 0
     fallback: int = FALLBACK
     off_when_masked: Tuple[int, int] = (1, 1)
 
@@ -78,6 +93,11 @@ class Control:
     @classmethod
     def unpack(cls, word):
         return cls(word & 1, (word >> 4) & 0xF, ((word >> 8) & 1, (word >> 9) & 1))
+
+
+def checking(fallback=FALLBACK):
+    # Control after the host has loaded the segment tables and turned the check on
+    return Control(1, fallback, (1, 1))
 
 
 def check_active(control, lane_mask):
@@ -91,6 +111,16 @@ def usable_segments(words, lane_mask):
     return [0 if (lane_mask >> lane) & 1 else word & 0x3FF for lane, word in enumerate(words)]
 
 
+def crossing_mask(words, lane_mask, frame_errors, crossing_number):
+    # A failed frame or a word of another crossing masks its lane for the crossing
+    mask = (lane_mask | frame_errors) & 0x3
+    errors = 0
+    for lane in range(LANES):
+        if not (mask >> lane) & 1 and numbering_error(words[lane], crossing_number):
+            errors |= 1 << lane
+    return mask | errors, errors
+
+
 # check of one crossing
 
 @dataclass
@@ -98,7 +128,9 @@ class Inner:
     table: list
     segments: Tuple[int, int] = (0, 0)
     lane_mask: int = 0
-    control: Control = dataclass_field(default_factory=Control)
+    control: Control = dataclass_field(default_factory=checking)
+    frame_errors: int = 0
+    crossing_number: int = -1
 
 
 @dataclass
@@ -110,11 +142,22 @@ class Check:
     limits: list
     kept: int
     dropped: int
+    numbering_errors: int = 0
+
+    @property
+    def checked(self):
+        return self.active and self.lane_mask == 0
+
+
+def lost_check(tracks):
+    # A clock-lost crossing reads as checked by nothing, with both segment lanes masked
+    return Check(False, 0x3, [0] * LANES, [False] * len(tracks), [NO_LIMIT] * len(tracks), 0, 0)
 
 
 def scalar_check(tracks, codes, inner, bank):
-    active = check_active(inner.control, inner.lane_mask)
-    words = usable_segments(inner.segments, inner.lane_mask)
+    lane_mask, errors = crossing_mask(inner.segments, inner.lane_mask, inner.frame_errors, inner.crossing_number)
+    active = check_active(inner.control, lane_mask)
+    words = usable_segments(inner.segments, lane_mask)
     confirmed, limits, kept, dropped = [], [], 0, 0
     for m, track in enumerate(tracks):
         entry = inner.table[m // 4][table_address(bank, track.point, track.angle)]
@@ -124,7 +167,7 @@ def scalar_check(tracks, codes, inner, bank):
         if active and track.valid and max(codes[m]) > inner.control.fallback:
             kept += found
             dropped += not found
-    return Check(active, inner.lane_mask & 0x3, words, confirmed, limits, kept, dropped)
+    return Check(active, lane_mask, words, confirmed, limits, kept, dropped, errors)
 
 
 # check of many crossings
@@ -134,16 +177,33 @@ class BatchInner:
     table: np.ndarray
     segments: np.ndarray
     lane_mask: np.ndarray
-    control: Control = dataclass_field(default_factory=Control)
+    control: Control = dataclass_field(default_factory=checking)
+    frame_errors: object = 0
+    crossing_numbers: object = -1
 
     def rows(self, start, stop):
-        return BatchInner(self.table, self.segments[start:stop], self.lane_mask[start:stop], self.control)
+        def part(value):
+            return value if np.ndim(value) == 0 else value[start:stop]
+        return BatchInner(self.table, self.segments[start:stop], part(self.lane_mask), self.control,
+                          part(self.frame_errors), part(self.crossing_numbers))
 
 
 def batch_check(wire, bank, code, inner):
     crossings = wire["valid"].shape[0]
     control = inner.control
+    segments = np.asarray(inner.segments, dtype=np.int64)
+
+    # lanes masked for the crossing, failed frames and numbering errors included
     lane_mask = np.broadcast_to(np.asarray(inner.lane_mask, dtype=np.int64), (crossings,))
+    lane_mask = lane_mask | np.broadcast_to(np.asarray(inner.frame_errors, dtype=np.int64), (crossings,))
+    numbers = np.broadcast_to(np.asarray(inner.crossing_numbers, dtype=np.int64), (crossings,))
+    errors = np.zeros(crossings, dtype=np.int64)
+    for lane in range(LANES):
+        word = segments[:, lane]
+        wrong = ((numbers >= 0) & ((lane_mask >> lane) & 1 == 0) & ((word >> 9) & 1 == 0)
+                 & ((word & NUMBER_MASK) != (numbers % ORBIT & NUMBER_MASK)))
+        errors |= wrong.astype(np.int64) << lane
+    lane_mask = (lane_mask | errors) & 0x3
     masked = [((lane_mask >> lane) & 1).astype(bool) for lane in range(LANES)]
     active = np.full(crossings, bool(control.enabled))
     for lane in range(LANES):
@@ -158,7 +218,6 @@ def batch_check(wire, bank, code, inner):
     angle_low, angle_high = batch.signed_field(entry >> 3, 3), batch.signed_field(entry, 3)
 
     # compare with both segments, inclusive edges
-    segments = np.asarray(inner.segments, dtype=np.int64)
     track = wire["valid"] > 0
     confirmed = np.zeros(track.shape, dtype=bool)
     for lane in range(LANES):
@@ -173,7 +232,7 @@ def batch_check(wire, bank, code, inner):
     needs = active[:, None] & track & (code.max(axis=2) > control.fallback)
     return {"limit": np.where(unconfirmed, control.fallback, NO_LIMIT), "confirmed": confirmed, "active": active,
             "kept": (needs & confirmed).sum(axis=1), "dropped": (needs & ~confirmed).sum(axis=1),
-            "segment_masked": masked[0] | masked[1]}
+            "segment_masked": masked[0] | masked[1], "segment_mask": lane_mask, "numbering_errors": errors}
 
 
 # segments of muons and noise
@@ -196,18 +255,24 @@ def muon_segments(rng, charge, pt, wire, strip, efficiency=True):
     return words
 
 
-def send(rng, muon_words, rate):
+def send(rng, muon_words, rate, crossing_numbers=None):
     # Add Poisson noise segments to the muon segments of each crossing and send two of them. The
     # sender is taken to pick them in an order that does not depend on their origin (assumed).
     muon_words = np.asarray(muon_words, dtype=np.int64).reshape(len(muon_words), -1)
     crossings = muon_words.shape[0]
+    if crossing_numbers is None:
+        crossing_numbers = np.arange(crossings)
     counts = rng.poisson(rate, crossings) if rate > 0 else np.zeros(crossings, dtype=np.int64)
     most = int(counts.max(initial=0))
     noise = VALID | (rng.integers(0, POSITIONS, (crossings, most)) << 3) | rng.integers(0, 8, (crossings, most))
     noise = np.where(np.arange(most)[None, :] < counts[:, None], noise, 0)
     found = np.concatenate([muon_words, noise, np.zeros((crossings, LANES), dtype=np.int64)], axis=1)
     order = np.argsort(np.where(found > 0, rng.random(found.shape), 2.0), axis=1, kind="stable")
-    return np.take_along_axis(found, order[:, :LANES], axis=1)
+    sent = np.take_along_axis(found, order[:, :LANES], axis=1)
+
+    # fill the words without a segment with the crossing number
+    idle = (np.asarray(crossing_numbers, dtype=np.int64) % ORBIT & NUMBER_MASK)[:, None]
+    return np.where(sent > 0, sent, idle)
 
 
 # window table generator

@@ -251,9 +251,10 @@ def sort_candidates(tracks, partners, slots):
 
 # output
 
-def output_payload(candidates, clock_lost, lane_mask, segment_mask=0):
+def output_payload(candidates, clock_lost, lane_mask, segment_mask=0, checked=False):
     payload = candidates[0].pack() | (candidates[1].pack() << 13)
-    return payload | ((clock_lost & 1) << 26) | ((1 if lane_mask else 0) << 27) | ((1 if segment_mask else 0) << 28)
+    return (payload | ((clock_lost & 1) << 26) | ((1 if lane_mask else 0) << 27) | ((1 if segment_mask else 0) << 28)
+            | ((1 if checked else 0) << 29))
 
 
 def output_frames(payload, index):
@@ -282,21 +283,21 @@ def process_crossing(hits, tables, bank=0, clock_lost=0, lane_mask=0, index=0, i
     # merge and sort
     slots = rank_strips(strip_filtered)
     codes = [window_codes(wire_filtered[m], tables.window[m], slots, bank) for m in range(geo.NUM_WIRE_MATCHERS)]
-    limited, check, segment_mask = codes, None, 0
+    limited, check, segment_mask, checked = codes, None, 0, False
 
     # inner-station check, field image only
     if inner is not None:
         from . import segments
-        check = segments.scalar_check(wire_filtered, codes, inner, bank)
+        check = segments.lost_check(wire_filtered) if clock_lost else segments.scalar_check(wire_filtered, codes, inner, bank)
         limited = [[min(code, limit) for code in row] for row, limit in zip(codes, check.limits)]
-        segment_mask = inner.lane_mask & 0x3
+        segment_mask, checked = check.lane_mask, check.checked
 
     partners = [best_partners(row) for row in limited]
     candidates = sort_candidates(wire_filtered, partners, slots)
     if clock_lost:
         candidates = [Candidate(), Candidate()]
 
-    payload = output_payload(candidates, clock_lost, lane_mask, segment_mask)
+    payload = output_payload(candidates, clock_lost, lane_mask, segment_mask, checked)
     return CrossingResult(wire, wire_filtered, strip, strip_filtered, slots, partners, candidates, payload,
                           output_frames(payload, index), hits, bank, clock_lost & 1, lane_mask, index, stations,
                           codes, check)

@@ -84,9 +84,21 @@ def test_window_edges_are_inclusive(name, position, angle, inside):
 
 
 def test_control_register_layout():
-    assert segments.Control().pack() == 0x361
-    assert segments.Control.unpack(0x361) == segments.Control()
+    assert segments.Control.unpack(0x361) == segments.Control(1, 6, (1, 1))
     assert segments.Control.unpack(0x0A0) == segments.Control(0, 10, (0, 0))
+    assert segments.checking().pack() == 0x301 and segments.checking(6).pack() == 0x361
+
+
+def test_check_is_off_at_configuration(generated_tables):
+    # The segment tables hold nothing defined until the host loads them, so the check starts off
+    assert segments.Control().pack() == segments.CONFIGURATION == 0x300
+    assert segments.FALLBACK == 0
+    hits, (matcher, track), code = one_muon(generated_tables)
+    golden = trigger.process_crossing(hits, generated_tables)
+    zeros = [[0] * segments.TABLE_WORDS for _ in range(segments.MERGE_UNITS)]
+    inner = segments.Inner(zeros, (0, 0), 0, segments.Control())
+    result = trigger.process_crossing(hits, generated_tables, inner=inner)
+    assert result.payload == golden.payload and not result.check.active
 
 
 # check on a whole crossing
@@ -99,6 +111,16 @@ def test_window_edges_keep_or_drop_the_threshold(generated_tables, name, positio
     result = trigger.process_crossing(hits, generated_tables, inner=inner)
     assert best_code(result) == (code if inside else segments.FALLBACK)
     assert (result.check.kept, result.check.dropped) == ((1, 0) if inside else (0, 1))
+
+
+def test_unconfirmed_track_gives_no_candidate_at_the_default_fallback(generated_tables):
+    hits, (matcher, track), code = one_muon(generated_tables)
+    table = table_with(matcher, track, segments.window_entry(*WINDOW))
+    control = segments.Control(1, segments.FALLBACK, (1, 1))
+    for words, expected in (((0, 0), 0), ((segments.segment_word(40, 0), 0), 0), ((segments.segment_word(22, 0), 0), code)):
+        result = trigger.process_crossing(hits, generated_tables, inner=segments.Inner(table, words, 0, control))
+        assert best_code(result) == expected, words
+        assert (result.payload >> 28) & 0x3 == 0b10
 
 
 def test_no_segment_drops_every_checked_code(generated_tables):
@@ -158,7 +180,38 @@ def test_masked_lane_under_each_setting(generated_tables):
         inner = segments.Inner(table, words, masked0 | (masked1 << 1), control)
         result = trigger.process_crossing(hits, generated_tables, inner=inner)
         assert (best_code(result), result.check.active) == (expected, active), (masked0, masked1, off0, off1, words)
-        assert (result.payload >> 28) & 1 == 1
+        assert (result.payload >> 28) & 0x3 == 0b01
+
+
+def test_checked_bit_needs_the_check_and_both_segment_lanes(generated_tables):
+    # P[29] is 1 only when the check ran with both lanes, so a golden fallback (0) reads as unchecked
+    hits, (matcher, track), code = one_muon(generated_tables)
+    table = table_with(matcher, track, segments.window_entry(*WINDOW))
+    words = (segments.segment_word(22, 0), segments.segment_word(22, 0))
+    for enabled in (0, 1):
+        for off in ((0, 0), (1, 1)):
+            for lane_mask in range(4):
+                control = segments.Control(enabled, 3, off)
+                result = trigger.process_crossing(hits, generated_tables,
+                                                  inner=segments.Inner(table, words, lane_mask, control))
+                checked = enabled == 1 and lane_mask == 0
+                assert (result.payload >> 29) & 1 == checked, (enabled, off, lane_mask)
+                assert (result.payload >> 28) & 1 == (lane_mask != 0)
+    assert (trigger.process_crossing(hits, generated_tables).payload >> 28) & 0x3 == 0
+
+
+def test_failed_frame_masks_its_lane_for_the_crossing(generated_tables):
+    # The segment of the failed frame is lost, so the crossing must be marked like a masked lane
+    hits, (matcher, track), code = one_muon(generated_tables)
+    table = table_with(matcher, track, segments.window_entry(*WINDOW))
+    words = (segments.segment_word(22, 0), 0)
+    for off, expected, active in (((1, 1), code, False), ((0, 1), 0, True)):
+        inner = segments.Inner(table, words, 0, segments.Control(1, 0, off), frame_errors=0b01)
+        result = trigger.process_crossing(hits, generated_tables, inner=inner)
+        assert (best_code(result), result.check.active, result.check.lane_mask) == (expected, active, 0b01), off
+        assert (result.payload >> 28) & 0x3 == 0b01 and result.check.segments[0] == 0
+        event = readout.field_event(result, result, result, crossing_numbers=[1, 2, 3])
+        assert readout.parse_field(event)["blocks"][1]["segment_mask"] == 0b01
 
 
 def test_check_off_gives_the_golden_result_but_for_the_mask_bit(generated_tables):
@@ -229,11 +282,84 @@ def test_sender_sends_at_most_two_segments():
     rng = np.random.default_rng(3)
     muon = segments.segment_word(30, 1)
     quiet = segments.send(rng, np.full((500, 1), muon), 0.0)
-    assert quiet.shape == (500, 2) and np.all(np.sort(quiet, axis=1) == [0, muon])
+    valid = (quiet >> 9) & 1
+    assert quiet.shape == (500, 2) and np.all(valid.sum(axis=1) == 1) and np.all(quiet[valid == 1] == muon)
     busy = segments.send(rng, np.full((2000, 1), muon), 5.0)
     assert np.all((busy >> 9).sum(axis=1) >= 1) and (busy >> 9).all(axis=1).mean() > 0.98
     kept = (busy == muon).any(axis=1).mean()
     assert 0.2 < kept < 0.5, kept
+
+
+def test_sender_numbers_the_words_without_a_segment():
+    rng = np.random.default_rng(4)
+    numbers = np.array([0, 1, 511, 512, 3563, 3564, 7000])
+    words = segments.send(rng, np.zeros((len(numbers), 0), dtype=np.int64), 0.0, numbers)
+    expected = [0, 1, 511, 0, 3563 & 0x1FF, 0, (7000 - 3564) & 0x1FF]
+    assert words[:, 0].tolist() == expected and words[:, 1].tolist() == expected
+    for word, number in zip(words[:, 0], numbers):
+        assert not segments.numbering_error(int(word), int(number))
+
+
+def test_slipped_segment_lane_is_masked_and_reported(generated_tables):
+    # A word of crossing n + 12 read as crossing n must mask its lane, and nothing is compared while
+    # the counter is not synchronized or the frame failed
+    hits, (matcher, track), code = one_muon(generated_tables)
+    table = table_with(matcher, track, segments.window_entry(*WINDOW))
+    for number in (0, 100, 3555, 3563):
+        slipped = segments.idle_word(number + 12)
+        inner = segments.Inner(table, (slipped, segments.segment_word(22, 0)), 0, segments.checking(), 0, number)
+        result = trigger.process_crossing(hits, generated_tables, inner=inner)
+        assert result.check.numbering_errors == 0b01 and result.check.lane_mask == 0b01
+        assert not result.check.active and best_code(result) == code
+        assert (result.payload >> 28) & 0x3 == 0b01
+        idle = segments.idle_word(number)
+        same = segments.Inner(table, (idle, idle), 0, segments.checking(), 0, number)
+        assert trigger.process_crossing(hits, generated_tables, inner=same).check.numbering_errors == 0
+    for frame_errors, number in ((0, -1), (0b01, 100)):
+        inner = segments.Inner(table, (segments.idle_word(112), segments.idle_word(100)), 0, segments.checking(),
+                               frame_errors, number)
+        assert trigger.process_crossing(hits, generated_tables, inner=inner).check.numbering_errors == 0
+    assert not segments.numbering_error(segments.segment_word(22, 0), 100)
+
+
+def test_every_slipped_arrival_fails_the_numbering_compare():
+    # Run arrivals from -96 to +143 bit periods after R through the read rules of the segment lanes.
+    # The lane writes crossing n + 12 j into its entry from 12 to 30 bit periods after its frame starts
+    # at a + 144 j, and reads crossing n at 12 k + D with D from 45 to 56.
+    for arrival in range(-96, 144):
+        d = (arrival + 36) % 144 - 36
+        accepted = -24 <= d <= 107
+        if not accepted:
+            assert -36 <= d <= -25 or 108 <= d <= 119
+            continue
+        k = max(0, -(-(d - 11) // 12))
+        for hit_read in (45, 56):
+            read = 12 * k + hit_read
+            slip = (read - arrival - 30) // 144
+            assert read < arrival + 144 * (slip + 1) + 12, (arrival, hit_read)
+            assert (slip == 0) == (-24 <= arrival <= 107), (arrival, hit_read, slip)
+            if slip:
+                assert all(segments.numbering_error(segments.idle_word(number + 12 * slip), number)
+                           for number in range(segments.ORBIT))
+
+
+def test_clock_lost_or_cut_crossing_reads_as_unchecked(generated_tables):
+    hits, (matcher, track), code = one_muon(generated_tables)
+    table = table_with(matcher, track, segments.window_entry(*WINDOW))
+    inner = segments.Inner(table, (0x2B0, 0), 0, segments.checking())
+    lost = trigger.process_crossing(hits, generated_tables, clock_lost=1, inner=inner)
+    assert not lost.check.active and lost.check.lane_mask == 0b11 and lost.check.segments == [0, 0]
+    assert (lost.payload >> 26) & 0xF == 0b0101 and lost.payload & 0x3FFFFFF == 0
+    good = trigger.process_crossing(hits, generated_tables, inner=inner)
+    assert good.check.active and best_code(good) == code
+
+    event = readout.field_event(lost, good, good, crossing_numbers=[4, 5, 6], cut=[0, 0, 1])
+    blocks = readout.parse_field(event)["blocks"]
+    for block in (blocks[0], blocks[2]):
+        assert (block["segments"], block["segment_mask"], block["check_active"]) == ((0, 0), 0b11, 0)
+        assert block["candidates"] == (0, 0)
+    assert (blocks[1]["segments"], blocks[1]["segment_mask"], blocks[1]["check_active"]) == ((0x2B0, 0), 0, 1)
+    assert blocks[1]["candidates"][0] & 0xF == code
 
 
 def test_generated_table_format(segment_table, tmp_path):
