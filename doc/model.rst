@@ -491,7 +491,7 @@ Noise segments take the place of the muon's own segment and confirm fake tracks,
      - 0.94
      - 0.53
 
-The figures were made with ``python3 -m model physics --out build/physics/report.txt`` on a working tree of commit c39d42a with the model that this section describes, in 515 s on one core. The noise-segment scan and every figure with ``F`` at 6 equal those of the run at commit 2e8b1c4.
+The figures were made with ``python3 -m model physics --out build/physics/report.txt`` at commit d34da64. The noise-segment scan and every figure with ``F`` at 6 equal those of the run at commit 2e8b1c4.
 
 Application interface
 ---------------------

@@ -66,7 +66,7 @@ Over the whole sector at 100 GeV the lowest threshold keeps 91.5% of the muons, 
 
 Fake rate of noise-only crossings, 10^6 crossings per occupancy. At 0.5% and 2% per channel no crossing gave a candidate, so the rate is below 3.0e-6 per crossing (0.12 kHz) at every threshold. At the worst-case 5% it is 9.0e-5 per crossing (3.61 kHz) at 3 GeV, 1.16 kHz at 6 GeV, 0.44 kHz at 10 GeV and 0.16 kHz at 20 GeV.
 
-The field image's inner-station check exists in the specification and the model only. The same command gives its figures on a working tree of commit c39d42a with the present model, in 515 s on one core, with the figures above unchanged. The inner station's geometry, resolution, efficiency (0.95) and noise of 0.1 segments per crossing are assumed (`doc/model.rst`, Inner station). The check is on with the configuration value of the fallback code (`F` = 0), so a track without a segment gives no candidate. The rows for `F` = 6 show a host setting that leaves the thresholds up to 8 GeV unchecked, which departs from the requirements, and they equal the figures of commit 2e8b1c4.
+The field image's inner-station check exists in the specification and the model only. The same command gives its figures at commit d34da64 in 515 s on one core, with the figures above unchanged. The inner station's geometry, resolution, efficiency (0.95) and noise of 0.1 segments per crossing are assumed (`doc/model.rst`, Inner station). The check is on with the configuration value of the fallback code (`F` = 0), so a track without a segment gives no candidate. The rows for `F` = 6 show a host setting that leaves the thresholds up to 8 GeV unchecked, which departs from the requirements, and they equal the figures of commit 2e8b1c4.
 
 | Threshold (GeV) | 3 | 6 | 8 | 10 | 12 | 16 | 20 | 25 | 30 |
 |---|---|---|---|---|---|---|---|---|---|
@@ -109,7 +109,7 @@ Figures below name their run and commit.
 | Item | State |
 |---|---|
 | Specification, interface, clock and reset plan, floorplan, I/O budgets, review table | written; register protocol checked with Murphi (`make model`) |
-| Reference model and tables | bit-exact model, 206 model tests passing (`make test-model` on a working tree of c39d42a with the inner-station model, 160 of them in CI at 515a323) |
+| Reference model and tables | bit-exact model, 206 model tests passing (`make test-model` at commit d34da64) |
 | Trigger path RTL at full size (32 lanes, 16 wire and 8 strip matchers, 4 merge units, sort, output) | built; every unit matches the model in its unit testbench |
 | Readout and derandomizer, Ethernet (MAC, ARP, IPv4, UDP, ICMP echo, MDIO, register protocol), control, flash controller and reboot | built at full size; unit testbenches pass in CI and catch their planted faults |
 | Top-level testbench, through the board's pins only | 69 full-length and 63 CI cases reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. Release runs at 515a323: CI list 63 of 63, full list 66 of 69 (the three meeting cases waited too briefly for the full-size hold and pass at full length at 3b571cd), smoke case on the netlist passed. |
