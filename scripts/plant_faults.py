@@ -35,6 +35,7 @@ IO_TYPES = ("LVDS", "LVCMOS33", "LVCMOS25", "LVCMOS18", "LVCMOS15", "LVCMOS12")
 # two minutes to compile at the default -Os.
 MATCHER_CHECK = "MAKEFLAGS=OPT_FAST=-O1 tests/unit/matchers/run.sh stress"
 BACKEND_CHECK = "tests/unit/backend/run.sh busy two"
+LANES_CHECK = "tests/unit/lanes/quick.sh"
 CHECKS = {
     "constraints/": "python3 scripts/check_pins.py constraints/sl_top.lpf",
     "rtl/sl_wire_matcher.sv": MATCHER_CHECK,
@@ -44,6 +45,10 @@ CHECKS = {
     "rtl/sl_station.sv": MATCHER_CHECK,
     "rtl/sl_best_track.sv": MATCHER_CHECK,
     "rtl/sl_dpram.sv": "tests/unit/dpram/run.sh",
+    "rtl/sl_lane_rx.sv": LANES_CHECK,
+    "rtl/sl_lane_side.sv": LANES_CHECK,
+    "rtl/sl_lanes.sv": LANES_CHECK,
+    "rtl/sl_deskew.sv": LANES_CHECK,
     "rtl/sl_tag_delay.sv": BACKEND_CHECK,
     "rtl/sl_edge_filter.sv": BACKEND_CHECK,
     "rtl/sl_strip_rank.sv": BACKEND_CHECK,
