@@ -678,9 +678,10 @@ OSC_FAST_PPM = 130435
 OSC_SLOW_PPM = -176471
 
 
-def right_lanes_late(context):
+def right_lanes_late(context, name="right_lanes_late", count=3):
     # The right lanes' edge clock sits 1,960 ps late, 20 ps inside the window of the right-lane gearing.
     # Lane 21 is the reference at a count of 3 modulo 12, so the buffers are read exactly 45 bit periods
+    # after R, or at a count of 7, where the read one core cycle earlier came exactly 41 bit periods
     # after R. Lanes 16 to 23, and lanes 0 to 7 beside them on the left, then drift to lags of 10.45 to
     # 11.29 bit periods at eight bit phases, the most that an accepted lane may lag, so that one lane of
     # each side writes its words as late as its receiver can. No read may come within a core cycle of
@@ -691,9 +692,10 @@ def right_lanes_late(context):
     skews = [rng.randrange(3) for _ in range(st.STIMULUS_LANES)]
     skews[reference] = 4
     result = scenario(context, "right_lanes_late", 60 + DISTURBANCE + 1200, offsets=st.random_offsets(rng, skews))
+    result.name = name
     phase = result.timing_phase_ps
     arrival = (result.offsets_ps[reference] - phase) // st.BIT_PS
-    arrival += (3 - arrival) % 12
+    arrival += (count - arrival) % 12
     result.offsets_ps[reference] = phase + arrival * st.BIT_PS + 200
     if st.latest_lane(result.offsets_ps) != reference:
         raise RuntimeError(f"lane {reference} is not the latest lane")
@@ -791,3 +793,139 @@ for sequence, count in MEETING_QUICK.items():
     CASES[sequence] = (lambda name, count: lambda context: quick(context, name, name, count))(sequence, count)
 for suite in ("ci", "full"):
     SUITES[suite] += MEETING_BOARD + list(MEETING_QUICK)
+
+
+# first crossings after a core reset, Ethernet reset before a read, command lane retrain under dense accepts
+
+def legal_accepts(indices):
+    # At least 4 crossings apart, and a leaky bucket of 8 that drains one every 400 crossings
+    level = 0.0
+    previous = None
+    for index in sorted(indices):
+        if previous is not None:
+            if index - previous < 4:
+                return False
+            level = max(0.0, level - (index - previous) / 400.0)
+        if level > 7.0:
+            return False
+        level += 1.0
+        previous = index
+    return True
+
+
+def candidate_muon(context, traffic):
+    # A single muon that leaves a candidate, so that hits kept across a reset show at the pins
+    for _ in range(200):
+        hits = traffic.muon(pt=20.0, wire=traffic.rng.uniform(4, 60), strip=traffic.rng.uniform(2, 30))
+        if trigger.process_crossing(hits, context.tables, 0).candidates[0].threshold:
+            return hits
+    raise RuntimeError("no single muon leaves a candidate")
+
+
+def core_reset_first_crossings(context, name="core_reset_first_crossings", planted=False):
+    # A soft reset from the command lane while every crossing carries a candidate. The output checker
+    # follows the pins through the reset, so the first crossings after it are compared with the model.
+    result = scenario(context, "core_reset_first_crossings", 60 + DISTURBANCE + 700)
+    result.name = name
+    ready = with_readout(result, result.settle + 10, latency=60)
+    reset = ready + 300
+    for index in range(reset - 80, reset + 60):
+        result.hits[index] = candidate_muon(context, result.traffic)
+    result.commands[reset] = "soft_reset"
+    result.command_down.append((reset, reset + DISTURBANCE))
+    result.followed_reset = reset
+
+    # every lane masked, with and without the marker
+    masked = [st.pack_frames(trigger.process_crossing(0, context.tables, 0, lane_mask=0xFFFFFFFF, index=index).frames)
+              for index in (1, 0)]
+    result.plusargs += [f"+core_reset_first={reset - 40}", f"+core_reset_last={reset + DISTURBANCE}",
+                        f"+reset_masked_plain={masked[0]:09x}", f"+reset_masked_marker={masked[1]:09x}"]
+    result.events += [f"after {reset + DISTURBANCE - 20}", "note every lane back after the soft reset",
+                      "poll 0010 ffffffff 00000000 40", "check 0013 80000000 80000000"]
+    accept_at(result, [first_accept(result, ready), reset + DISTURBANCE + 100, reset + DISTURBANCE + 300])
+    result.minimum_events = 3
+    if planted:
+        result.plusargs.append("+planted_stale_hits")
+        result.expect_failure = True
+        result.notes.append("each side misses its first read after the reset, the checker must report mismatches")
+    result.notes.append(f"soft reset from the command lane at index {reset}, output followed from index {reset - 40} "
+                        f"to {reset + DISTURBANCE}")
+    return result
+
+
+# Crossings from the first error of the command lane to the start of its word alignment check, which
+# lasts 24 crossings. The lane phase of the case puts the receiver's eye where the present receiver
+# starts the check 681 crossings after the error and is up 32 crossings later.
+COMMAND_ALIGNMENT = 681
+
+
+def command_lane_dense_accepts(context):
+    # The command lane retrains twice under the densest accepts that the trigger rules allow: a burst
+    # of 8 accepts 4 crossings apart while it sweeps, and accepts exactly 12 crossings apart over its
+    # word alignment. Accepts sent while it is down are lost, and it must be up 1,000 crossings after
+    # its first error, which an accept in that crossing shows.
+    result = scenario(context, "command_lane_dense_accepts", 5200)
+    ready = with_readout(result, result.settle + 10, latency=60)
+    first = first_accept(result, ready)
+    accepts = [first]
+    lost = []
+
+    # the burst during the sweep
+    errors = [first + 400]
+    lost += [errors[0] + 20 + 4 * k for k in range(8)]
+    accepts.append(errors[0] + DISTURBANCE)
+
+    # accepts 12 apart over the word alignment check, the last one before the lane is up
+    errors.append(errors[0] + 3000)
+    lost += [errors[1] + COMMAND_ALIGNMENT - 24 + 12 * k for k in range(5)]
+    accepts += [errors[1] + DISTURBANCE, errors[1] + DISTURBANCE + 400]
+
+    if not legal_accepts(accepts + lost):
+        raise RuntimeError("the accepts break the trigger rules")
+    for error in errors:
+        result.flips[st.COMMAND_LANE] = result.flips.get(st.COMMAND_LANE, []) + [(error, 10), (error + 4, 10)]
+        result.command_down.append((error, error + DISTURBANCE))
+        result.events += [f"at {error - 20}", f"note command lane retrain from crossing {error}",
+                          "sequence command_lane_recovery"]
+    result.lost_accepts = lost
+    accept_at(result, accepts + lost)
+    result.minimum_events = len(accepts)
+    result.events += [f"after {result.crossings - 300}", "record event_number 0102", "record events_dropped 0103"]
+    result.notes.append(f"command lane errors at {errors[0]} and {errors[1]}, 8 accepts 4 apart from {lost[0]}, "
+                        f"5 accepts 12 apart from {lost[8]}, accepts {accepts}")
+    return result
+
+
+def ethernet_reset_first_read(context):
+    # Each round takes about 17 us, so the full list moves the reset in steps four times finer
+    rounds = 48 if context.size == "full" else 12
+    result = quick(context, "ethernet_reset_first_read", "ethernet_reset_first_read", 40000 if rounds > 12 else 16000)
+    result.plusargs.append(f"+first_read_rounds={rounds}")
+    result.notes.append(f"{rounds} resets of the Ethernet domain")
+    return result
+
+
+def receive_latency_budget(case):
+    # The drifting lanes write a word about 22 bit periods after its pin arrival: one core cycle more
+    # still leaves the read point of one cycle earlier a core cycle of margin, and two make it read
+    # before the write. Two core cycles put the write near the 30 bit periods of the budget.
+    def wrapped(context):
+        result = case(context)
+        result.plusargs += ["+receive_latency_cycles=2", "+receive_latency_lanes=00ff00ff"]
+        result.notes.append("lanes 0 to 7 and 16 to 23 write their deskew buffers two core cycles late")
+        return result
+    return wrapped
+
+
+CASES.update({
+    "core_reset_first_crossings": core_reset_first_crossings,
+    "planted_stale_hits": lambda context: core_reset_first_crossings(context, "planted_stale_hits", planted=True),
+    "ethernet_reset_first_read": ethernet_reset_first_read,
+    "command_lane_dense_accepts": command_lane_dense_accepts,
+    "right_lanes_late": receive_latency_budget(right_lanes_late),
+    "right_lanes_late_count7": receive_latency_budget(lambda context: right_lanes_late(context,
+                                                                                     "right_lanes_late_count7", 7)),
+})
+for suite in ("ci", "full"):
+    SUITES[suite] += ["core_reset_first_crossings", "planted_stale_hits", "ethernet_reset_first_read",
+                      "command_lane_dense_accepts", "right_lanes_late_count7"]

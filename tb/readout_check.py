@@ -57,10 +57,14 @@ def command_offsets(scenario):
 def command_timeline(scenario):
     """The decoded commands, discarded frames and command lane outages, in crossing order."""
     flipped = {index for index, _ in scenario.flips.get(st.COMMAND_LANE, [])}
+    # Accepts sent while the command lane is known to be down are never decoded
+    lost = set(getattr(scenario, "lost_accepts", ()))
     items = []
     for index in sorted(set(scenario.commands) | flipped):
         if index in flipped:
             items.append((index, "discarded"))
+        elif index in lost:
+            items.append((index, "lost"))
         elif scenario.commands[index] != "idle":
             items.append((index, scenario.commands[index]))
     for first, _ in scenario.command_down:
@@ -102,9 +106,10 @@ def predicted_accepts(scenario):
 
 
 class Checker:
-    def __init__(self, scenario, renderer):
+    def __init__(self, scenario, renderer, records=None):
         self.scenario = scenario
         self.renderer = renderer
+        self.records = records or {}
         self.problems = []
         self.results = {}
 
@@ -216,7 +221,7 @@ class Checker:
         dropped_ids = {id(accept) for accept in dropped}
         accept_by_index = {accept["index"]: accept for accept in accepts}
         for index, what in timeline:
-            if what in ("discarded", "down", "soft_reset"):
+            if what in ("discarded", "down", "soft_reset", "lost"):
                 lost = True
             elif what == "accept":
                 accept = accept_by_index[index]
@@ -229,8 +234,17 @@ class Checker:
                 drop = False
                 lost = False
 
-        # Crossing numbers follow the last crossing-counter reset. Before one, or after a core reset,
-        # the count is free, so its offset is learned from the first event and must then hold.
+        # Crossing numbers follow the last crossing-counter reset. After a core reset that the output checker
+        # followed, crossing 0 is the first crossing that left the lane block after the reset, which the
+        # checker found at the pins. Before a crossing-counter reset, or after another core reset, the count
+        # is free, so its offset is learned from the first event and must then hold.
+        followed = getattr(scenario, "followed_reset", None)
+        if followed is not None:
+            if "core_reset_first" in self.records:
+                notes.append(f"crossing numbers after the core reset at index {followed} counted from index "
+                             f"{self.records['core_reset_first']}, found by the output checker")
+            else:
+                self.problem("the output checker did not find the first crossing after the core reset")
         marks = [(index, what) for index, what in timeline if what in ("crossing_counter_reset", "soft_reset",
                                                                        "relock")]
         learned = {}
@@ -246,6 +260,9 @@ class Checker:
             got = readout.parse(words)
             if before and before[-1][1] == "crossing_counter_reset":
                 base = before[-1][0] + offset
+                numbers = [(i - base) % lanes.ORBIT for i in (n - 1, n, n + 1)]
+            elif before and before[-1] == (followed, "soft_reset") and "core_reset_first" in self.records:
+                base = self.records["core_reset_first"]
                 numbers = [(i - base) % lanes.ORBIT for i in (n - 1, n, n + 1)]
             else:
                 era = before[-1][0] if before else None
@@ -291,7 +308,7 @@ def check(scenario, folder, renderer, records=None):
     if scenario.accept_latency is None:
         problems = [f"{len(packets)} readout packets without a readout configured"] if packets else []
         return [], problems
-    checker = Checker(scenario, renderer)
+    checker = Checker(scenario, renderer, records)
     notes = checker.run(packets)
     if scenario.minimum_events and len(packets) < scenario.minimum_events:
         checker.problem(f"only {len(packets)} events received, at least {scenario.minimum_events} expected")

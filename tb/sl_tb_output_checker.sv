@@ -57,6 +57,20 @@ module sl_tb_output_checker
   int exact;
   int ignored;
 
+  // core reset state
+  typedef enum int {BEFORE_RESET, HELD_LOW, AFTER_RESET, AFTER_PRESET, LANES_RETURN} reset_phase_t;
+  int           reset_first = -1;
+  int           reset_last = -1;
+  logic [35:0]  masked_frame [2];
+  reset_phase_t reset_phase = BEFORE_RESET;
+  int           held_first = -1;
+  int           read_first = -1;
+  int           preset_crossing = -1;
+  int           return_crossing = -1;
+  int           cut_frames;
+  int           returning;
+  int           numbering_phase = -1;
+
   function automatic longint positive_mod(longint value, longint divisor);
     longint r = value % divisor;
     return r < 0 ? r + divisor : r;
@@ -137,7 +151,7 @@ module sl_tb_output_checker
       good &= ^frames[12 * j +: 12];
       good &= frames[12 * j + 10] == clean[12 * j + 10];
     end
-    good &= frames[34:33] == 2'b00;
+    good &= frames[33:32] == 2'b00;
     return good;
   endfunction
 
@@ -187,6 +201,90 @@ module sl_tb_output_checker
     end
   endtask
 
+  // Follow the output through a core reset. The frames are exact until the reset reaches the serializer,
+  // then the lanes are held low, and the first frame after that carries the first crossing read after
+  // the reset. Every lane is masked until the alignment count has been preset, with the marker counted
+  // from that crossing and then from the crossing numbering of the stimulus. The lanes then come back.
+  task automatic check_through_reset(int n, longint index, logic [35:0] got, logic [35:0] normal);
+    logic [35:0] counted;
+    logic [35:0] numbered;
+    if (n == reset_first)
+      $display("[%0t] checker: following the output through a core reset from crossing %0d to %0d", $time, n,
+               reset_last);
+    counted = masked_frame[read_first >= 0 && (n - read_first) % 12 == 0];
+    numbered = masked_frame[normal[10]];
+    if (normal[10])
+      numbering_phase = n % 12;
+
+    if (reset_phase == BEFORE_RESET) begin
+      if (got == normal) begin
+        exact++;
+        return;
+      end
+      if (got != '0) begin
+        // The frame on the wire when the serializer enters its reset is cut off
+        cut_frames++;
+        if (cut_frames > 1)
+          report_mismatch(n, index, "a second frame that is neither the clean frame nor held low before the core reset",
+                          normal, got, '0);
+        return;
+      end
+      reset_phase = HELD_LOW;
+      held_first = n;
+    end
+
+    if (reset_phase == HELD_LOW) begin
+      if (got == '0)
+        return;
+      reset_phase = AFTER_RESET;
+      read_first = n;
+      counted = masked_frame[1];
+      $display("[%0t] checker: output held low on crossings %0d to %0d, the first crossing read after the core reset leaves on crossing %0d",
+               $time, held_first, n - 1, n);
+      $display("[%0t] record core_reset_first 0x%08h", $time, n);
+    end
+
+    if (reset_phase == AFTER_RESET) begin
+      if (got == counted) begin
+        exact++;
+        return;
+      end
+      if (got == numbered) begin
+        reset_phase = AFTER_PRESET;
+        preset_crossing = n;
+        $display("[%0t] checker: the marker follows the crossing numbering again from crossing %0d", $time, n);
+      end else if (numbering_phase == read_first % 12 && well_formed(got, normal)) begin
+        // A preset that leaves the crossing index where it was does not move the marker
+        reset_phase = AFTER_PRESET;
+        preset_crossing = n;
+        $display("[%0t] checker: the count after the core reset already follows the crossing numbering", $time);
+      end else begin
+        report_mismatch(n, index, $sformatf("not the frame with every lane masked, crossing %0d after the core reset",
+                                            n - read_first), counted, got, numbered);
+        return;
+      end
+    end
+
+    if (reset_phase == AFTER_PRESET) begin
+      if (got == numbered) begin
+        exact++;
+        return;
+      end
+      reset_phase = LANES_RETURN;
+      return_crossing = n;
+      $display("[%0t] checker: the first lane is back on crossing %0d", $time, n);
+    end
+
+    // A lane that is back adds its hits, so a frame is either the clean one or well formed
+    if (got == normal)
+      exact++;
+    else if (well_formed(got, normal))
+      returning++;
+    else
+      report_mismatch(n, index, "not well formed while the lanes come back after the core reset", normal, got,
+                      numbered);
+  endtask
+
   initial begin
     logic [35:0] got;
     logic [35:0] normal;
@@ -206,6 +304,11 @@ module sl_tb_output_checker
       progress_every = 200;
     expect_alternative = $test$plusargs("expect_alternative");
     void'($value$plusargs("search_bits=%d", search_bits));
+    if ($value$plusargs("core_reset_first=%d", reset_first) &&
+        !($value$plusargs("core_reset_last=%d", reset_last) &&
+          $value$plusargs("reset_masked_marker=%h", masked_frame[1]) &&
+          $value$plusargs("reset_masked_plain=%h", masked_frame[0])))
+      $fatal(1, "core_reset_first needs core_reset_last, reset_masked_marker and reset_masked_plain");
     if (!$value$plusargs("return_shift_ps=%d", return_shift_ps) ||
         !$value$plusargs("return_shift_crossing=%d", return_shift_crossing))
       return_shift_ps = 0;
@@ -260,6 +363,11 @@ module sl_tb_output_checker
       checked++;
       if (!frame_at(index, got)) begin
         report_mismatch(n, index, "no output bits were sampled", normal, '0, other);
+        continue;
+      end
+
+      if (n >= reset_first && n <= reset_last && reset_first >= 0) begin
+        check_through_reset(n, index, got, normal);
         continue;
       end
 
@@ -322,6 +430,14 @@ module sl_tb_output_checker
                run_last[r]);
     if (first_excused >= 0)
       $display("[%0t] checker: excused crossings %0d to %0d", $time, first_excused, last_excused);
+    if (reset_first >= 0) begin
+      $display("[%0t] checker: core reset: %0d cut frames, first read on crossing %0d, numbering from crossing %0d, first lane back on crossing %0d, %0d frames while the lanes came back",
+               $time, cut_frames, read_first, preset_crossing, return_crossing, returning);
+      if (read_first < 0 || preset_crossing < 0 || return_crossing < 0) begin
+        $display("[%0t] checker: MISMATCH the output did not go through every step of the core reset", $time);
+        mismatches++;
+      end
+    end
     if (expect_alternative && alternatives == 0) begin
       $display("[%0t] checker: MISMATCH the alternative result was never seen", $time);
       mismatches++;

@@ -33,6 +33,11 @@ module sl_tb_phy
 
   // line errors seen on the transmit pins of the board
   int line_errors;
+
+  // A reset of the Ethernet domain can end a frame from the board inside its preamble
+  bit preamble_cut_allowed;
+  int preamble_cuts;
+
   int idle_bytes;
   int shortest_gap = 1 << 30;
   bit link_gate;
@@ -159,6 +164,7 @@ module sl_tb_phy
   task automatic finish_frame();
     bytes_t frame;
     bit preamble_good;
+    bit cut_preamble;
     in_frame = 1'b0;
     idle_bytes = 0;
     received_frames++;
@@ -167,6 +173,15 @@ module sl_tb_phy
     preamble_good = assembling.size() >= 8 && assembling[7] == 8'hD5;
     for (int i = 0; i < 7 && preamble_good; i++)
       preamble_good = assembling[i] == 8'h55;
+    cut_preamble = preamble_cut_allowed && assembling.size() < 8;
+    foreach (assembling[i])
+      cut_preamble &= assembling[i] == 8'h55;
+    if (cut_preamble) begin
+      preamble_cuts++;
+      $display("[%0t] phy: preamble of %0d bytes cut off by a reset of the Ethernet domain", $time,
+               assembling.size());
+      return;
+    end
     if (!preamble_good) begin
       line_error($sformatf("frame of %0d bytes from the board without 7 preamble bytes and the delimiter",
                            assembling.size()));

@@ -339,6 +339,8 @@
       "two_hosts_stale_read_back": two_hosts_stale_read_back();
       "sequence_wrap": sequence_wrap();
       "ethernet_reset_mid_request": ethernet_reset_mid_request();
+      "ethernet_reset_first_read": ethernet_reset_first_read();
+      "command_lane_recovery": command_lane_recovery();
       "replay_during_next_request": replay_during_next_request();
       "repeat_during_execution": repeat_during_execution();
       "ethernet_errors": ethernet_errors();
@@ -1714,3 +1716,239 @@
     end
     register_check("reconfigure_n still released at the end of the case", reconfigure_n === 1'b1);
   endtask
+
+  // A reset of the Ethernet domain in the middle of a request with a 10-word response, then a read of
+  // another register as the first request after the reset. Even rounds write and read TABLE_ADDRESS,
+  // whose response is cached, odd rounds read three registers. The reset moves from the arrival of the
+  // request to beyond its response in equal steps, 12 unless +first_read_rounds says otherwise.
+  task automatic ethernet_reset_first_read();
+    int          rounds;
+    words_t      calibration;
+    words_t      response;
+    bit          found;
+    longint      sent_ps;
+    longint      execution_ps;
+    longint      step_ps;
+    int          cut = 0;
+    int          completed = 0;
+    logic [31:0] base;
+    if (!$value$plusargs("first_read_rounds=%d", rounds))
+      rounds = 12;
+    connect(1'b0);
+
+    // time one request of each kind without a reset
+    calibration = {transfer(OP_READ, BOARD_ID), transfer(OP_READ, TABLE_ADDRESS), transfer(OP_READ, ACCEPT_LATENCY)};
+    host.send_request(0, host.host_next[0], host.host_tag[0], calibration);
+    wait (host.phy.outgoing.size() == 0);
+    sent_ps = $time;
+    host.wait_response(0, host.host_next[0], host.host_tag[0], 1, 60_000_000, response, found);
+    execution_ps = $time - sent_ps;
+    register_check($sformatf("three reads answered with 10 words (%0d) in %0.2f us", response.size(),
+                             real'(execution_ps) / 1.0e6), found && response.size() == 10);
+
+    for (int round = 0; round < rounds; round++) begin
+      words_t      transfers;
+      words_t      read_response;
+      logic [31:0] number = host.host_next[0];
+      logic [31:0] port_value = 32'(16'h5A00 + 16'(round));
+      logic [31:0] read_number = 32'hA000_0000 + 32'(round);
+      bit          writes = round % 2 == 0;
+      bit          completed_now;
+      int          extra;
+      base = 32'h0005_0000 + 32'(round << 8);
+
+      // the other register, and the request that the reset meets
+      bus_write(READOUT_PORT, port_value);
+      number = host.host_next[0];
+      if (writes) begin
+        for (int i = 0; i < 4; i++)
+          transfers = {transfers, transfer(OP_WRITE, TABLE_ADDRESS), base + 32'(i)};
+        transfers = {transfers, transfer(OP_READ, TABLE_ADDRESS)};
+      end else
+        transfers = {transfer(OP_READ, BOARD_ID), transfer(OP_READ, TABLE_ADDRESS), transfer(OP_READ, ACCEPT_LATENCY)};
+      host.drop_late_responses(0);
+      host.phy_cut_allowed = 1'b1;
+      host.phy.preamble_cut_allowed = 1'b1;
+      host.send_request(0, number, host.host_tag[0], transfers);
+      wait (host.phy.outgoing.size() == 0);
+      step_ps = execution_ps * longint'(round) * 5 / longint'(4 * rounds);
+      #(step_ps);
+      $display("[%0t] case: round %0d, %s, PHY reference step %0.3f us after the request left the host", $time,
+               round, writes ? "four writes and a read" : "three reads", real'(step_ps) / 1.0e6);
+      step_phy_clock(2000);
+      if (writes)
+        host.host_next[0] = number + 1;
+
+      // Send the read back to back until it is answered, so the first frame that the board takes after
+      // the reset is this read. Frames that arrive during the reset are lost. A request of reads only
+      // is not compared with the last executed number, so the read takes a number of its own and no
+      // response can be taken for it by its number alone.
+      found = 1'b0;
+      for (int attempt = 0; attempt < 40 && !found; attempt++) begin
+        host.send_request(0, read_number, host.host_tag[0], {transfer(OP_READ, READOUT_PORT)});
+        wait (host.phy.outgoing.size() == 0);
+        host.wait_response(0, read_number, host.host_tag[0], 0, 100_000, read_response, found);
+      end
+      if (!found)
+        host.wait_response(0, read_number, host.host_tag[0], 0, 4_000_000, read_response, found);
+      host.phy_cut_allowed = 1'b0;
+      host.phy.preamble_cut_allowed = 1'b0;
+
+      // the request that the reset met is answered before the reset or not at all
+      host.wait_response(0, number, host.host_tag[0], 0, 0, response, completed_now);
+      if (completed_now) begin
+        completed++;
+        register_check($sformatf("round %0d: the response before the reset has 10 words (%0d)", round,
+                                 response.size()), response.size() == 10);
+      end else
+        cut++;
+      register_check($sformatf("round %0d: the first read after the reset is answered", round), found);
+      if (found) begin
+        register_check($sformatf("round %0d: the first read after the reset has status %0d and %0d words, answered with 6 expected",
+                                 round, read_response[0][23:16], read_response.size()),
+                       read_response[0][23:16] == 8'(ANSWERED) && read_response.size() == 6);
+        if (read_response.size() == 6)
+          register_check($sformatf("round %0d: READOUT_PORT reads 0x%08h with transfer status %0d, 0x%08h expected",
+                                   round, read_response[5], read_response[4][27:24], port_value),
+                         read_response[4][27:24] == 4'(DONE) && read_response[5] == port_value);
+      end
+
+      // Later copies of the read get the same answer, and no other response may follow, in particular
+      // not the 10 words of the request that the reset met
+      #(3_000_000);
+      extra = 0;
+      for (int i = 0; i < host.response_words.size(); i++)
+        if (host.response_host[i] == 0 && !(host.response_words[i][1] == read_number &&
+                                            host.response_words[i].size() == 6 &&
+                                            host.response_words[i][5] == port_value)) begin
+          extra++;
+          $display("[%0t] case: round %0d: response of %0d words to number %08h after the first read", $time, round,
+                   host.response_words[i].size(), host.response_words[i][1]);
+        end
+      register_check($sformatf("round %0d: %0d other responses after the first read", round, extra), extra == 0);
+      host.drop_late_responses(0);
+    end
+    $display("[%0t] case: %0d resets met the request before its response, %0d after it", $time, cut, completed);
+    register_check("at least one reset fell inside the execution of the request", cut > 0);
+
+    // the writes of the rounds that ran
+    expect_read("READOUT_PORT after the last round", READOUT_PORT, 32'(16'h5A00 + 16'(rounds - 1)));
+  endtask
+
+  // Count the crossings without the command lane from 20 crossings before its first error. It must be up
+  // again 1,000 crossings after that error, and stay up.
+  task automatic command_lane_recovery();
+    int          errors_at = crossing_now(latest_offset) + 20;
+    logic [31:0] first_count;
+    logic [31:0] limit_count;
+    logic [31:0] later_count;
+    bus_read(ACCEPTS_LOST, first_count);
+    wait_crossing(errors_at + 1000, latest_offset);
+    bus_read(ACCEPTS_LOST, limit_count);
+    $display("[%0t] case: ACCEPTS_LOST moved by %0d from crossing %0d to %0d", $time, limit_count - first_count,
+             errors_at - 20, crossing_now(latest_offset));
+    wait_crossing(errors_at + 1200, latest_offset);
+    bus_read(ACCEPTS_LOST, later_count);
+    register_check($sformatf("the command lane was down for %0d crossings from its error at %0d, at most 1,000 allowed",
+                             limit_count - first_count, errors_at),
+                   limit_count - first_count <= 1000 && limit_count != first_count);
+    register_check($sformatf("ACCEPTS_LOST stays at %0d after the command lane is up (%0d)", limit_count, later_count),
+                   later_count == limit_count);
+  endtask
+
+`ifdef SL_TB_DESKEW_COUNTS
+  // Planted copy of an old fault: each side takes its read strobe in reset from the count instead of
+  // loading it, so it misses the read of the first cycle after the reset and keeps the hits read before
+  // it. The strobe is forced to what that flip-flop would hold, and released in the first cycle after
+  // the reset, when the flip-flop takes its next value from the count again.
+  bit planted_stale_hits;
+
+  initial
+    planted_stale_hits = $test$plusargs("planted_stale_hits");
+
+  for (genvar s = 0; s < 2; s++) begin : stale_hits
+    logic stale_strobe = 1'b0;
+    bit   forced;
+
+    always @(posedge dut.lanes.side[s].lanes.core_clock)
+      if (planted_stale_hits && dut.lanes.side[s].lanes.reset) begin
+        stale_strobe <= dut.lanes.side[s].lanes.read_next;
+        if (!forced) begin
+          force dut.lanes.side[s].lanes.read_strobe = stale_strobe;
+          forced = 1'b1;
+          $display("[%0t] planted: side %0d takes its read strobe from the count in reset", $time, s);
+        end
+      end
+
+    always @(negedge dut.lanes.side[s].lanes.core_clock)
+      if (forced && !dut.lanes.side[s].lanes.reset) begin
+        release dut.lanes.side[s].lanes.read_strobe;
+        forced = 1'b0;
+      end
+  end
+`else
+  initial
+    if ($test$plusargs("planted_stale_hits"))
+      $fatal(1, "planted_stale_hits needs the RTL of sl_lanes, which this build does not have");
+`endif
+
+`ifdef SL_TB_DESKEW_COUNTS
+  // Receive latency at the budget. The receiver writes a word into its deskew buffer a few bit periods
+  // before the 30 that the read point allows, and a latency added in the I/O models would move the
+  // measured arrival with it. The chosen lanes therefore write each word receive_latency_cycles core
+  // cycles after their receiver delivers it, while their arrivals are measured as before.
+  int          receive_latency_cycles;
+  logic [31:0] receive_latency_lanes;
+
+  initial begin
+    if (!$value$plusargs("receive_latency_cycles=%d", receive_latency_cycles))
+      receive_latency_cycles = 0;
+    if (!$value$plusargs("receive_latency_lanes=%h", receive_latency_lanes))
+      receive_latency_lanes = '1;
+    if (receive_latency_cycles > 0)
+      $display("[%0t] lanes: lanes 0x%08h write their deskew buffers %0d core cycles late", $time,
+               receive_latency_lanes, receive_latency_cycles);
+  end
+
+  for (genvar k = 0; k < HIT_LANES; k++) begin : late_write
+    localparam int SIDE = k / 16;
+    localparam int LANE = k % 16;
+    localparam int DEPTH = 4;
+    logic        delivered [DEPTH];
+    logic [3:0]  index [DEPTH];
+    logic [11:0] word [DEPTH];
+    logic        valid_copy;
+
+    initial
+      if (receive_latency_cycles > 0 && receive_latency_lanes[k]) begin
+        if (receive_latency_cycles > DEPTH)
+          $fatal(1, "receive_latency_cycles above %0d", DEPTH);
+        force dut.lanes.side[SIDE].lanes.lane[LANE].hit.buffer.write_enable = 1'b0;
+      end
+
+    // Copy the delivery from the receiver, which registers its word_valid from evaluate
+    always @(posedge dut.lanes.side[SIDE].lanes.core_clock)
+      if (receive_latency_cycles > 0 && receive_latency_lanes[k]) begin
+        automatic int last = receive_latency_cycles - 1;
+        if (delivered[last] && index[last] < 4'd12) begin
+          dut.lanes.side[SIDE].lanes.lane[LANE].hit.buffer.entries[index[last]] <= word[last];
+          dut.lanes.side[SIDE].lanes.lane[LANE].hit.buffer.written_at[index[last]] = $time;
+        end
+        for (int i = DEPTH - 1; i > 0; i--) begin
+          delivered[i] <= delivered[i - 1];
+          index[i] <= index[i - 1];
+          word[i] <= word[i - 1];
+        end
+        delivered[0] <= valid_copy;
+        index[0] <= dut.lanes.side[SIDE].lanes.lane[LANE].word_index;
+        word[0] <= {dut.lanes.side[SIDE].lanes.lane[LANE].word_up, dut.lanes.side[SIDE].lanes.lane[LANE].word_error,
+                    dut.lanes.side[SIDE].lanes.lane[LANE].word_hits};
+        valid_copy <= !dut.lanes.side[SIDE].lanes.lane[LANE].receiver.reset &&
+                      dut.lanes.side[SIDE].lanes.lane[LANE].receiver.evaluate;
+      end
+  end
+`else
+  initial
+    if ($test$plusargs("receive_latency_cycles="))
+      $fatal(1, "receive_latency_cycles needs the RTL of sl_lanes, which this build does not have");
+`endif

@@ -35,6 +35,8 @@ The CI list runs with a shortened start when `sl_top` has the parameters `HOLD_W
 
 With `+right_edge_ps=N` the testbench delays the edge clock at the I/O cells of lanes 16 to 31 by N ps behind the left one and forces the lanes' `right_phase` to N in eighths of a bit, rounded, as a build for that delay would set it. Both are forced inside `sl_lanes`, because `sl_top` ties `right_phase` to 0 and takes the right edge clock from the left one.
 
+With `+receive_latency_cycles=N` the lanes of the mask `+receive_latency_lanes` (hexadecimal, every lane by default) write each word into their deskew buffer N core cycles (at most 4) after their receiver delivers it. The buffer's own write is forced off and the testbench writes the entry and its time stamp instead, so the arrivals are measured as before. A receive latency added in the models of `sim/` cannot do this, because the receiver measures the arrival from the same words that it writes, so the arrival would move with the write. The setting is per case, and every case without it keeps the receiver's own latency. Like `+right_edge_ps`, it uses internal names of `sl_lanes`, and so does `+planted_stale_hits`.
+
 The monitor oscillator model runs off nominal with `+osc_ppm`, which moves its period by that many ppm, so +130,435 gives 38.75 MHz + 15% and -176,471 gives 38.75 MHz - 15%.
 
 With `+phy_link_gate` the PHY passes frames only after `phy_reset_n` is high and the control register has been written, as a real PHY would. Without it the link is up from the start, because the PHY reset alone takes 13.5 ms of the full-length build.
@@ -71,10 +73,10 @@ The arrivals must match the stimulus to within 1.3 bit periods, measured from th
 | Latency | The frame of crossing `n` starts within 1,352 ps (0.65 bit periods) of 288 bit periods after the first bit of crossing `n` reached the pin of the reference lane. The checker takes the bit nearest that target, or the next bit when the first checked frame is there and still within the tolerance, and keeps that choice for the whole run |
 | Bit grid | Every output edge falls on one 2,080 ps grid |
 | Frames at any rate | A second receiver follows the output lanes at whatever bit rate they run. No frame with the clock-lost bit may carry a candidate, and in the clock-loss cases the bit period between the loss and the clock's return must be 13/25 of the PHY reference's half period to within 0.05 ps |
-| Readout events | Every packet is matched to an accept of the stimulus by its event number. Its 42 words must equal `model.readout.event()` for crossings `n - 1`, `n`, `n + 1` with the bank and lane mask of each (or any mask of the lanes that a case disturbs while they retrain), the crossing numbers from the last crossing-counter reset, and flags 0 to 3 derived from the drops, the discarded command frames and command lane outages, the synchronized state and the clock-lost bits. A missing event is allowed only when sending was off or, in the stall case, when at least 30 events were waiting, and `EVENT_NUMBER` and `EVENTS_DROPPED` read at the end must agree with the events seen |
+| Readout events | Every packet is matched to an accept of the stimulus by its event number. Its 42 words must equal `model.readout.event()` for crossings `n - 1`, `n`, `n + 1` with the bank and lane mask of each (or any mask of the lanes that a case disturbs while they retrain), the crossing numbers from the last crossing-counter reset (or, after a core reset that the output checker follows, from the first crossing read after it, which the checker finds at the pins), and flags 0 to 3 derived from the drops, the discarded command frames and command lane outages, the synchronized state and the clock-lost bits. A missing event is allowed only when sending was off or, in the stall case, when at least 30 events were waiting, and `EVENT_NUMBER` and `EVENTS_DROPPED` read at the end must agree with the events seen |
 | Registers | The values that each case reads, as listed in its events or sequence |
 | Transfers | Every transfer completes with the status the case expects, done unless stated |
-| Host and PHY | No retransmission limit reached, no malformed or unexpected frame, no line error |
+| Host and PHY | No retransmission limit reached, no malformed or unexpected frame, no line error. A case that resets the Ethernet domain may let a frame be cut off, also inside its preamble. |
 
 A frame that does not match is printed with both frames decoded into candidates, and the checker searches up to 24 bits either side for the expected frame, for all three lanes together and for each lane alone, so that a latency error is reported as such.
 
@@ -86,6 +88,7 @@ Some cases give a crossing more than one acceptable frame:
 | Bank switch | the frame of the old bank until the first crossing decided by the new bank, and the new bank's frame from then on. A frame that neither bank gives is a mismatch. |
 | Disturbed | the clean frame, the frame with one lane masked (its hits zero and the any-lane-masked bit set), or at most 16 other well-formed frames while the lane fails |
 | Not checked | nothing, used while the core is in reset or on holdover |
+| Core reset | from 40 crossings before a soft reset until its lanes are back, set with `+core_reset_first` and `+core_reset_last`: the clean frame until the reset reaches the output, then all lanes held low, then the frame with every lane masked and no candidate. Its marker counts from the first crossing read after the reset (entry 0 of the buffers, so it carries the marker) and, once the alignment count has been preset, follows the crossing numbering of the stimulus. After that, the clean frame or any well-formed frame while the lanes come back. One frame cut off by the reset is allowed. The checker prints the crossing that carries the first crossing read after the reset, and the readout checker numbers the crossings from there. |
 
 The readout checker predicts crossing `m` of every command frame from the stimulus, with the rule of Decode timing of a command in the specification: `m - j = ceil((A + 22 - c) / 12)`, where `A` and `R` are the pin times of the command lane and the reference lane against the rising edge of the crossing clock (which starts a crossing in simulation), rounded to the bit, and `c = 12 ceil((R + 41) / 12)`. Each arrival is also taken 0.15 bit periods either way, because the board measures it to that, and where this changes `m` both values are allowed and each event is placed by its hits. The first event is also searched at every offset from -12 to +6, so that a wrong prediction is reported with the offset that the board used. Every event of a case is compared at the predicted crossing, so a decode that is wrong by a constant fails, and so does one that moves after a retrain, a core reset or a relock.
 
@@ -146,7 +149,12 @@ The readout checker predicts crossing `m` of every command frame from the stimul
 | `accept_crossing` | Accepts before and after a command lane retrain (two marker errors), a soft reset from the command lane, and a loss of the crossing clock for 800 crossings with the clock and every lane back 9,130 ps later. The command lane is placed 6 bit periods past a step of the decode, so every event has one predicted crossing `m`, and a decode moved by a crossing anywhere in the case fails. |
 | `several_lanes_flips` | Lanes 0, 2, 4, 6, 9, 11, 13 and 15 and lanes 16, 18, 21, 23, 24, 26, 29 and 31 get inverted bits in the same two crossings, 4 apart. `LANE_MASK` shows all 16 and each counts at least 2 errors, all are up again within 1,000 crossings of the first error, and the frames and the hits of 4 events in that time are exact. The window of checks opens 6 crossings before the first error, because the mask applies to the crossing read at the next boundary, which for a lane 4 crossings early is 4 crossings older than the failing frame. The 16 lanes carry no hits around it, so a masked lane changes only the any-lane-masked bit and the event's lane mask. |
 | `several_lanes_quiet` | As `several_lanes_flips`, with the 16 lanes carrying no signal for 100 crossings instead |
-| `right_lanes_late` | The edge clock of the right lanes 1,960 ps late, 20 ps inside the window of Right-lane gearing in the clock and reset plan, with `right_phase` at 8. Lane 21, the reference, arrives at a count of 3 modulo 12, so the buffers are read exactly 45 bit periods after `R`. Lanes 16 to 23 and lanes 0 to 7 then drift to 10.45 to 11.29 bit periods after the reference, eight bit phases on each side at the largest lag that is still accepted. They must be up again at their new arrivals within 1,000 crossings, the frames must be exact, and no read of their buffers may come within one core cycle of the write of its entry (the counter of `sl_deskew.sv`), checked for the left and the right lanes apart. |
+| `right_lanes_late` | The edge clock of the right lanes 1,960 ps late, 20 ps inside the window of Right-lane gearing in the clock and reset plan, with `right_phase` at 8. Lane 21, the reference, arrives at a count of 3 modulo 12, so the buffers are read exactly 45 bit periods after `R`. Lanes 16 to 23 and lanes 0 to 7 then drift to 10.45 to 11.29 bit periods after the reference, eight bit phases on each side at the largest lag that is still accepted. They must be up again at their new arrivals within 1,000 crossings, the frames must be exact, and no read of their buffers may come within one core cycle of the write of its entry (the counter of `sl_deskew.sv`), checked for the left and the right lanes apart. The 16 drifting lanes write each word two core cycles after their receiver delivers it (`+receive_latency_cycles=2`). Their receiver writes about 22 bit periods after the pin, because one core cycle more still leaves the read point of one cycle earlier a core cycle of margin and two make it read before the write, so the write moves to about 30 bit periods after the pin, the budget. A read before the write shows as frames of the crossing 12 earlier, not in the counter, which counts only reads after the write. |
+| `right_lanes_late_count7` | As `right_lanes_late` with the reference at a count of 7 modulo 12, where the read point one core cycle earlier read the buffers exactly 41 bit periods after `R` and the present one reads them 53 after it. At a count of 3 both read points give the same read, so only this case tells them apart: with the write two core cycles late it fails at the earlier read point, whose reads come before the writes. |
+| `core_reset_first_crossings` | A soft reset from the command lane while every crossing around it carries a muon that leaves a candidate. The output checker follows the pins through the reset in the core reset mode, so the first crossing read after the reset must leave with every lane masked and no candidate, and the events after the reset are numbered from that crossing (review row C1). |
+| `planted_stale_hits` | The stimulus of `core_reset_first_crossings` with each side's read strobe forced, in reset and in the first cycle after it, to the value that it takes from the count, as in the old side that missed the first read after a reset. This passes only when the checker reports mismatches. |
+| `ethernet_reset_first_read` | Twelve (CI) or 48 (full) resets of the Ethernet domain, each met by a request with a 10-word response (four writes and a read of `TABLE_ADDRESS`, or three reads), the reset moving from the arrival of the request to beyond its response. The first request taken after each reset is a read of `READOUT_PORT`, sent back to back from the reset on. It must be answered with its own 6 words and the value last written, and no other response may follow. |
+| `command_lane_dense_accepts` | The command lane retrains twice under the densest accepts of the trigger rules: 8 accepts 4 crossings apart while it sweeps, and later 5 accepts exactly 12 crossings apart over its word alignment check. Accepts sent while it is down must not be decoded, an accept 1,000 crossings after its first error must be, `ACCEPTS_LOST` must grow by at most 1,000 and then stay, and every event, `EVENT_NUMBER` and the frames show that no other command was decoded. The accepts of the alignment are placed from the training steps of the present receiver (681 crossings from the first error to the check, up 32 crossings later). |
 | `netlist_smoke` | The tables start empty, the words that decide 6 single muons are loaded through Ethernet and committed, and the frames and 6 events are compared. It runs on the RTL and with `--netlist` on the synthesized netlist. |
 | `force_mask_during_retrain` | Lanes 12 and 20 get bit errors and are forced masked while they retrain. Lane 20 is released while it still trains and is unmasked only once it is up, lane 12 shows in `LANE_UP` while it is still forced and is unmasked at the release. |
 | `sending_off_while_events_wait` | Sending goes off while the packets of 20 accepts 4 crossings apart still wait in the derandomizer. All 20 arrive, and the 4 accepts after it are dropped and counted. |
