@@ -226,7 +226,7 @@ This table keeps every fault that has been shown in the design, with its fix and
      - The five command codewords have an even number of ones in ``h0`` to ``h3``, so at the offset 4 bits late the command lane's parity always passed, and accepts exactly 12 crossings apart, which the trigger rules allow in a burst, put a false marker sequence in ``h2``. Two offsets then passed, the sweep restarted, and the lane was not up within 1,000 crossings.
      - serious
      - The command receiver also fails an offset on any frame that is no codeword, and Word alignment of the command lane shows that no other offset can pass on any sequence of codewords.
-     - ``lanes_preset`` at seed 2 and the ``alignment`` scenario of ``tests/unit/lanes``, the exhaustive search ``tests/unit/lanes/command_offsets.py``, the planted copy ``no_code_check``, and the top-level case ``command_retrain_dense``.
+     - ``lanes_preset`` at seed 2 and the ``alignment`` scenario of ``tests/unit/lanes``, the exhaustive search ``tests/unit/lanes/command_offsets.py``, the planted copy ``no_code_check``, and the top-level case ``command_lane_dense_accepts``.
    * - L2
      - After a switch of the core clock the command receiver cut frames at its old word boundary until its retrain, and a cut frame that formed a codeword with good parity and marker was decoded as a command that was not sent.
      - serious
