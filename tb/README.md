@@ -90,7 +90,7 @@ Some cases give a crossing more than one acceptable frame:
 | Not checked | nothing, used while the core is in reset or on holdover |
 | Core reset | from 40 crossings before a soft reset until its lanes are back, set with `+core_reset_first` and `+core_reset_last`: the clean frame until the reset reaches the output, then all lanes held low, then the frame with every lane masked and no candidate. Its marker counts from the first crossing read after the reset (entry 0 of the buffers, so it carries the marker) and, once the alignment count has been preset, follows the crossing numbering of the stimulus. After that, the clean frame or any well-formed frame while the lanes come back. One frame cut off by the reset is allowed. The checker prints the crossing that carries the first crossing read after the reset, and the readout checker numbers the crossings from there. |
 
-The readout checker predicts crossing `m` of every command frame from the stimulus, with the rule of Decode timing of a command in the specification: `m - j = ceil((A + 22 - c) / 12)`, where `A` and `R` are the pin times of the command lane and the reference lane against the rising edge of the crossing clock (which starts a crossing in simulation), rounded to the bit, and `c = 12 ceil((R + 41) / 12)`. Each arrival is also taken 0.15 bit periods either way, because the board measures it to that, and where this changes `m` both values are allowed and each event is placed by its hits. The first event is also searched at every offset from -12 to +6, so that a wrong prediction is reported with the offset that the board used. Every event of a case is compared at the predicted crossing, so a decode that is wrong by a constant fails, and so does one that moves after a retrain, a core reset or a relock.
+The readout checker predicts crossing `m` of every command frame from the stimulus, with the rule of Decode timing of a command in the specification: `m - j = ceil((A + 22 - c) / 12)`, where `A` and `R` are the pin times of the command lane and the reference lane against the rising edge of the crossing clock (which starts a crossing in simulation), rounded to the bit, and `c = 12 ceil((R + 45) / 12)`. Each arrival is also taken 0.15 bit periods either way, because the board measures it to that, and where this changes `m` both values are allowed and each event is placed by its hits. The first event is also searched at every offset from -12 to +6, so that a wrong prediction is reported with the offset that the board used. Every event of a case is compared at the predicted crossing, so a decode that is wrong by a constant fails, and so does one that moves after a retrain, a core reset or a relock.
 
 ## Cases
 
