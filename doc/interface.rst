@@ -826,6 +826,8 @@ The table gives what you see wherever two requests, or a request and the trigger
      - The in-reset status after 65.5 µs, and the bridge cancels the transfer. It can still take effect only when the control unit already had its request in the cycle in which the clock stopped (Register bus), so read back what a ``TABLE_DATA`` or ``CONTROL`` write does before you repeat it.
    * - ``CONTROL[0]`` and ``CONTROL[2]`` in one write
      - The measure takes the lanes that were up before the retrain and reads their arrivals while they retrain, so the value it leaves in ``REFERENCE_ARRIVAL`` is not defined. Write the retrain, wait for ``LANE_UP``, and then measure.
+   * - ``CONTROL[0]`` and ``CONTROL[1]`` in one write
+     - The soft reset abandons the measure, as any core reset before a measure has set ``REFERENCE_ARRIVAL`` does, and the register keeps its value. Wait for ``LANE_UP`` after the reset and measure again.
    * - A core reset and ``LANE_FORCE_MASK``
      - Every core reset clears ``LANE_FORCE_MASK``, a soft reset from the command lane too, so a lane that you keep masked must be forced again after the reset.
    * - A write of ``READOUT_MAC_HIGH``, ``READOUT_MAC_LOW``, ``READOUT_IP`` or ``READOUT_PORT`` while events are sent

@@ -791,3 +791,61 @@ for sequence, count in MEETING_QUICK.items():
     CASES[sequence] = (lambda name, count: lambda context: quick(context, name, name, count))(sequence, count)
 for suite in ("ci", "full"):
     SUITES[suite] += MEETING_BOARD + list(MEETING_QUICK)
+
+
+# meetings with a core reset
+
+def commit_across_core_reset(context):
+    # Three soft resets from the command lane, each once the command lane is up again. The first gives the
+    # delay from the command to the reset, the second meets a commit and the third a table write in a lock.
+    result = scenario(context, "commit_across_core_reset", 200 + 3 * 1500)
+    resets = [result.settle + 200 + 1500 * k for k in range(3)]
+    for index in resets:
+        result.commands[index] = "soft_reset"
+        result.command_down.append((index, index + DISTURBANCE))
+    result.set_range(resets[0] - 27, result.crossings, st.CHECK_IGNORED)
+    result.plusargs += [f"+soft_reset_{k + 1}={index}" for k, index in enumerate(resets)]
+    result.events += [f"at {resets[0] - 60}", "note soft resets from the command lane meet a commit and a table write",
+                      "sequence commit_across_core_reset"]
+    result.notes.append(f"soft resets from the command lane at indices {' '.join(str(index) for index in resets)}")
+    return result
+
+
+def core_reset_during_measure(context):
+    # Two soft resets while a measure runs, then a measure once the lanes are up again
+    result = scenario(context, "core_reset_during_measure", 3600)
+    start = result.settle + 100
+    result.set_range(start - 2, start + 3000, st.CHECK_IGNORED)
+    result.events += [f"at {start}", "note soft resets during a measure", "sequence measure_across_core_reset",
+                      f"after {start + 3000}", "check 0010 ffffffff 00000000", "check 0011 ffffffff 00000000"]
+    return result
+
+
+def force_mask_boundary(context):
+    # Lane 9 forced masked and released. The reference lane sits on a whole bit, so that the testbench
+    # knows which crossing each boundary reads.
+    result = scenario(context, "force_mask_boundary", 1400)
+    reference, _ = place_command_lane(result)
+    lane = 9
+    mask = 1 << lane
+    force = result.settle + 100
+    release = force + 600
+    result.set_range(force - 2, force + 200, st.CHECK_BANK_SWITCH, normal=Outcome(),
+                     alternative=Outcome(lane_mask=mask))
+    result.set_range(force + 201, release - 3, st.CHECK_EXACT, normal=Outcome(lane_mask=mask))
+    result.set_range(release - 2, release + 200, st.CHECK_BANK_SWITCH, normal=Outcome(lane_mask=mask),
+                     alternative=Outcome())
+    result.plusargs += ["+expect_alternative", f"+force_lane={lane}", f"+release_crossing={release}",
+                        f"+read_offset_ps={result.offsets_ps[reference] + readout_check.READ_AFTER_REFERENCE * st.BIT_PS}"]
+    result.events += [f"at {force}", "note lane 9 forced masked and released", "sequence force_mask_boundary"]
+    result.notes.append(f"lane {lane} forced masked at index {force} and released at {release}, reference lane {reference}")
+    return result
+
+
+RESET_MEETINGS = ["commit_across_core_reset", "core_reset_during_measure", "force_mask_boundary"]
+CASES.update({name: globals()[name] for name in RESET_MEETINGS})
+# The writes around the soft reset are swept over many attempts, which takes a longer run
+CASES["writes_across_core_reset"] = lambda context: quick(context, "writes_across_core_reset",
+                                                          "writes_across_core_reset", 60000)
+for suite in ("ci", "full"):
+    SUITES[suite] += RESET_MEETINGS

@@ -30,9 +30,11 @@ TB_SOURCES = ["sl_tb_lane_driver.sv", "sl_tb_output_checker.sv", "sl_tb_frame_wa
 TB_INCLUDES = ["sl_tb_sequences.svh", "sl_tb_flash.svh"]
 FLASH_MODEL = ROOT / "sim" / "flash_model.sv"
 COVERAGE_REPORT = ROOT / "scripts" / "coverage_report.py"
+CDC_CHECKS = TB / "sl_tb_cdc_checks.sv"
 
 print_lock = threading.Lock()
 RENDERERS = {}
+CDC_PASSES = {}
 started = time.monotonic()
 CASE_ROOT = BUILD / "cases"
 COVERAGE_ROOT = None
@@ -80,6 +82,7 @@ def build(kind, short_start=False, coverage_jobs=None):
     if kind == "top":
         # Hierarchical references into the RTL, which the loopback and the netlist do not have
         command.append("+define+SL_TB_DESKEW_COUNTS")
+        command.append("+define+SL_TB_RESET_PROBES")
     if short_start:
         command.append("+define+SL_TB_SHORT_START")
         if top_parameter("MDIO_SETUP_WAIT"):
@@ -285,6 +288,8 @@ def simulate(name, binary, scenario, folder, timeout):
     verdict = None
     mismatches = None
     last_error = ""
+    passes = {}
+    unparsed = []
     # Give the simulator a terminal, so that it prints each line as it goes and not at the end
     main_side, simulator_side = os.openpty()
     with open(folder / "sim.log", "w") as log:
@@ -311,6 +316,12 @@ def simulate(name, binary, scenario, folder, timeout):
             found = re.search(r"TB SUMMARY .* mismatches (\d+)", line)
             if found:
                 mismatches = int(found.group(1))
+            if line.startswith("CDC PASSES"):
+                found = re.fullmatch(r"CDC PASSES (\S+) (\w+) (\d+)", line)
+                if found:
+                    passes[(found.group(1), found.group(2))] = int(found.group(3))
+                else:
+                    unparsed.append(line)
         status = process.wait()
         timer.cancel()
     seconds = time.monotonic() - begin
@@ -319,6 +330,13 @@ def simulate(name, binary, scenario, folder, timeout):
         return False, f"time limit of {timeout} s reached, simulation stopped (exit {status})"
     if verdict is None:
         return False, f"no result line (exit {status}, {seconds:.0f} s) {last_error}"
+    if binary.parent.name.startswith("obj_top"):
+        CDC_PASSES[name] = passes
+        missing = sorted(set(CDC_LABELS) - {label for _, label in passes})
+        if unparsed:
+            return False, f"unparsed pass count line: {unparsed[0]}"
+        if missing:
+            return False, f"no pass count of the crossing assertions {' '.join(missing)} ({verdict}, {seconds:.0f} s)"
     problems = after_checks(name, scenario, folder)
     if scenario.expect_failure == "readout":
         if verdict == "PASS" and problems:
@@ -335,6 +353,46 @@ def simulate(name, binary, scenario, folder, timeout):
             return False, f"passed but wrote no coverage data to {data} ({seconds:.0f} s)"
         return True, f"passed ({seconds:.0f} s)"
     return False, f"failed (exit {status}, {seconds:.0f} s)"
+
+
+def cdc_labels():
+    # The labels of the gray and held assertions, read as the capture classifier reads them
+    sys.path.insert(0, str(ROOT / "scripts"))
+    from cdc_classify import assertion_labels
+    return sorted(assertion_labels([str(CDC_CHECKS)]))
+
+
+CDC_LABELS = []
+
+
+def cdc_summary(names, folder, require):
+    # Add up each assertion's passes over the list. A case without its count lines has already failed.
+    totals = {}
+    for name in names:
+        for key, count in CDC_PASSES.get(name, {}).items():
+            totals.setdefault(key, {})[name] = count
+    lines = [f"# passes of the crossing assertions of {CDC_CHECKS.name} over {len(names)} cases, "
+             f"{len(CDC_PASSES)} with counts\n"]
+    for (scope, label), counts in sorted(totals.items(), key=lambda item: (item[0][1], item[0][0])):
+        fired = " ".join(f"{name}={count}" for name, count in counts.items() if count)
+        lines.append(f"{label} {scope} {sum(counts.values())} {fired}\n")
+    missing = [name for name in names if name not in CDC_PASSES]
+    if missing:
+        lines.append(f"# without counts: {' '.join(missing)}\n")
+    report = folder / "cdc_counts.txt"
+    folder.mkdir(parents=True, exist_ok=True)
+    report.write_text("".join(lines))
+    never = [f"{label} ({scope})" for (scope, label), counts in sorted(totals.items()) if sum(counts.values()) == 0]
+    absent = [label for label in CDC_LABELS if label not in {label for _, label in totals}]
+    print(f"crossing assertions: {len(totals) - len(never)} of {len(totals)} bound instances passed at least once "
+          f"over {len(CDC_PASSES)} cases, {len(never)} never, {report}")
+    for text in never:
+        print(f"{'FAIL' if require else 'note'}  crossing assertion {text} never passed")
+    for label in absent:
+        print(f"FAIL  crossing assertion {label} has no pass count in any case")
+    if not require:
+        return not absent
+    return not never and not absent and not missing
 
 
 def coverage_data(name):
@@ -433,6 +491,8 @@ def main():
     parser.add_argument("--coverage", action="store_true",
                         help="run on a model with line coverage and report the coverage of rtl/")
     parser.add_argument("--threshold", type=float, default=90.0, help="line coverage in percent that --coverage needs")
+    parser.add_argument("--cdc-all-passed", action="store_true",
+                        help="fail unless every crossing assertion passed in some case (always on for the full list)")
     options = parser.parse_args()
 
     if options.list:
@@ -466,6 +526,9 @@ def main():
         f"{'short' if short_start else 'full'} clock monitor hold and PHY reset")
 
     BUILD.mkdir(parents=True, exist_ok=True)
+    if kind == "top":
+        CDC_LABELS[:] = cdc_labels()
+        say(f"{len(CDC_LABELS)} crossing assertions in {CDC_CHECKS.name}, each must report its pass count")
     binary = build(kind, short_start, options.jobs if options.coverage else None)
     if kind == "netlist":
         short_start = NETLIST_SHORT[-1]
@@ -496,9 +559,13 @@ def main():
     passed = sum(1 for good, _ in results.values() if good)
     failed = len(results) - passed
     print(f"{passed} passed, {failed} failed in {time.monotonic() - started:.0f} s")
+    counted = True
+    if kind == "top":
+        require = options.cdc_all_passed or (suite == "full" and not options.cases)
+        counted = cdc_summary(names, COVERAGE_ROOT or BUILD, require)
     if options.coverage and not coverage_report(names, results, options.threshold):
         return 1
-    return 0 if failed == 0 else 1
+    return 0 if failed == 0 and counted else 1
 
 
 if __name__ == "__main__":

@@ -36,6 +36,28 @@ module sl_tb_readout_crossings (
     else $error("derandomizer slot %0d written while the reader holds it (write %0d, read %0d)",
                 write_address[8:4], write_pointer, read_pointer);
 
+  // Count the cycles in which each rule had a step or a write to check
+  int gray_derandomizer_write_passes;
+  int gray_derandomizer_read_passes;
+  int held_derandomizer_passes;
+
+  always_ff @(posedge clk) begin
+    if (core_started && write_gray != $past(write_gray))
+      gray_derandomizer_write_passes <= gray_derandomizer_write_passes + 1;
+    if (core_started && column_write != '0)
+      held_derandomizer_passes <= held_derandomizer_passes + 1;
+  end
+
+  always_ff @(posedge ethernet_clock)
+    if (ethernet_started && read_gray != $past(read_gray))
+      gray_derandomizer_read_passes <= gray_derandomizer_read_passes + 1;
+
+  final begin
+    $display("CDC PASSES %m gray_derandomizer_write %0d", gray_derandomizer_write_passes);
+    $display("CDC PASSES %m gray_derandomizer_read %0d", gray_derandomizer_read_passes);
+    $display("CDC PASSES %m held_derandomizer %0d", held_derandomizer_passes);
+  end
+
 endmodule
 
 // Receive places, ARP place and counts
@@ -137,6 +159,54 @@ module sl_tb_receive_crossings (
     else $error("board address offer %h %h changed before the receive side took %h %h",
                 offer_mac, offer_ip, $past(offer_mac), $past(offer_ip));
 
+  // Count the cycles in which each rule had a step, a held place or an offer to check
+  int gray_receive_frames_passes;
+  int gray_reject_count_passes;
+  int gray_place_write_passes;
+  int gray_place_read_passes;
+  int held_place_fields_passes;
+  int held_place_data_passes;
+  int held_arp_sender_passes;
+  int held_arp_capture_passes;
+  int held_board_address_passes;
+
+  always_ff @(posedge rx_clock) begin
+    if (rx_started && start_gray != $past(start_gray))
+      gray_receive_frames_passes <= gray_receive_frames_passes + 1;
+    if (rx_started && reject_gray != $past(reject_gray))
+      gray_reject_count_passes <= gray_reject_count_passes + 1;
+    if (rx_started && place_write_gray != $past(place_write_gray))
+      gray_place_write_passes <= gray_place_write_passes + 1;
+    if (rx_started && ($past(held(1'b0, place_write, place_read)) || $past(held(1'b1, place_write, place_read))))
+      held_place_fields_passes <= held_place_fields_passes + 1;
+    if (rx_started && memory_write)
+      held_place_data_passes <= held_place_data_passes + 1;
+    if (rx_started && (arp_write != $past(arp_write)
+                       || {arp_sender_mac, arp_sender_ip} != $past({arp_sender_mac, arp_sender_ip})))
+      held_arp_sender_passes <= held_arp_sender_passes + 1;
+  end
+
+  always_ff @(posedge ethernet_clock) begin
+    if (ethernet_started && place_read_gray != $past(place_read_gray))
+      gray_place_read_passes <= gray_place_read_passes + 1;
+    if (ethernet_started && arp_valid)
+      held_arp_capture_passes <= held_arp_capture_passes + 1;
+    if (ethernet_started && $past(address_offer != address_taken))
+      held_board_address_passes <= held_board_address_passes + 1;
+  end
+
+  final begin
+    $display("CDC PASSES %m gray_receive_frames %0d", gray_receive_frames_passes);
+    $display("CDC PASSES %m gray_reject_count %0d", gray_reject_count_passes);
+    $display("CDC PASSES %m gray_place_write %0d", gray_place_write_passes);
+    $display("CDC PASSES %m gray_place_read %0d", gray_place_read_passes);
+    $display("CDC PASSES %m held_place_fields %0d", held_place_fields_passes);
+    $display("CDC PASSES %m held_place_data %0d", held_place_data_passes);
+    $display("CDC PASSES %m held_arp_sender %0d", held_arp_sender_passes);
+    $display("CDC PASSES %m held_arp_capture %0d", held_arp_capture_passes);
+    $display("CDC PASSES %m held_board_address %0d", held_board_address_passes);
+  end
+
 endmodule
 
 // Register bus handshake
@@ -169,6 +239,23 @@ module sl_tb_bridge_crossings (
     target_started && {result_error, result_reason, result_data} != $past({result_error, result_reason, result_data})
       |-> answer_toggle != $past(answer_toggle))
     else $error("%m: answer changed without its toggle");
+
+  // Count the cycles in which an offer was outstanding or an answer changed
+  int held_offer_passes;
+  int held_answer_passes;
+
+  always_ff @(posedge clk)
+    if (master_started && $past(offer_toggle != answer_seen))
+      held_offer_passes <= held_offer_passes + 1;
+
+  always_ff @(posedge target_clock)
+    if (target_started && {result_error, result_reason, result_data} != $past({result_error, result_reason, result_data}))
+      held_answer_passes <= held_answer_passes + 1;
+
+  final begin
+    $display("CDC PASSES %m held_offer %0d", held_offer_passes);
+    $display("CDC PASSES %m held_answer %0d", held_answer_passes);
+  end
 
 endmodule
 

@@ -360,6 +360,9 @@
       "writes_across_core_reset": writes_across_core_reset();
       "commit_during_lock": commit_during_lock();
       "reboot_flash_transfers": reboot_flash_transfers();
+      "commit_across_core_reset": commit_across_core_reset();
+      "measure_across_core_reset": measure_across_core_reset();
+      "force_mask_boundary": force_mask_boundary();
       default: register_check($sformatf("sequence %s exists", name), 1'b0);
     endcase
   endtask
@@ -1541,76 +1544,6 @@
     register_check($sformatf("TABLE_ADDRESS 0x%08h after both, host 0's 0x%08h expected", data, own), data == own);
   endtask
 
-  // Writes of ACCEPT_LATENCY, each read back, through a soft reset, and then reads of FLASH_ADDRESS among
-  // them. A write answered with the in-reset status must leave the value alone, and every read that is
-  // done returns the last write that was done.
-  task automatic writes_across_core_reset();
-    words_t      transfers;
-    words_t      results;
-    int          status;
-    logic [31:0] kept = 32'd100;
-    logic [31:0] flash_value = 32'h0012_3456;
-    int          in_reset = 0;
-    int          done_after = 0;
-    int          wrong = 0;
-    int          flash_wrong = 0;
-    int          position = 1;
-    int          codes [$];
-    logic [31:0] data;
-    connect(1'b0);
-    wait_crossing_clock();
-    bus_write(ACCEPT_LATENCY, kept);
-    bus_write(FLASH_ADDRESS, flash_value);
-
-    transfers = {transfer(OP_WRITE, CONTROL), 32'h2};
-    for (int i = 0; i < 70; i++) begin
-      transfers.push_back(transfer(OP_WRITE, ACCEPT_LATENCY));
-      transfers.push_back(32'(200 + i));
-      transfers.push_back(transfer(OP_READ, ACCEPT_LATENCY));
-      if (i >= 30)
-        transfers.push_back(transfer(OP_READ, FLASH_ADDRESS));
-    end
-    host.request(0, transfers, results, status, 4000 * CROSSING_PS);
-    register_check($sformatf("soft reset, 70 writes and reads and 40 flash reads: request status %0d, %0d result words",
-                             status, results.size()), status == EXECUTED && results.size() == 291);
-    if (results.size() == 291) begin
-      expect_transfer("CONTROL soft reset", int'(results[0][27:24]), DONE);
-      for (int i = 0; i < 70; i++) begin
-        int          written = int'(results[position][27:24]);
-        int          read = int'(results[position + 1][27:24]);
-        logic [31:0] value = results[position + 2];
-        codes.push_back(written);
-        codes.push_back(read);
-        if (written == DONE) begin
-          kept = 32'(200 + i);
-          if (in_reset > 0)
-            done_after++;
-        end else if (written == IN_RESET)
-          in_reset++;
-        else
-          wrong++;
-        if (read == DONE ? value != kept : read != IN_RESET || value != 0)
-          wrong++;
-        position += 3;
-        if (i >= 30) begin
-          if (results[position][27:24] != DONE || results[position + 1] != flash_value)
-            flash_wrong++;
-          position += 2;
-        end
-      end
-      $display("[%0t] case: %0d of 70 writes found the core in reset, %0d were done after it", $time, in_reset,
-               done_after);
-      $display("[%0t] case: write and read statuses %p", $time, codes);
-      register_check("some writes found the core in reset", in_reset > 0);
-      register_check("writes were done after the reset", done_after > 0);
-      register_check($sformatf("%0d core transfers with a wrong status or read value", wrong), wrong == 0);
-      register_check($sformatf("%0d flash reads not done or wrong", flash_wrong), flash_wrong == 0);
-    end
-    bus_read(ACCEPT_LATENCY, data);
-    register_check($sformatf("ACCEPT_LATENCY %0d at the end, the last write that was done %0d", data, kept),
-                   data == kept);
-  endtask
-
   // A second commit during the lock of the first takes effect at once and locks the new shadow bank again,
   // and a commit of the active bank during the lock does nothing
   task automatic commit_during_lock();
@@ -1713,4 +1646,531 @@
       expect_transfer("second key", statuses[6], BUSY);
     end
     register_check("reconfigure_n still released at the end of the case", reconfigure_n === 1'b1);
+  endtask
+
+  // Meetings with a core reset
+
+  // Probe the reset of the control unit and both register bus bridges. The cycles are counted on
+  // falling edges, so each sample holds the values that the next rising edge takes.
+`ifdef SL_TB_RESET_PROBES
+  typedef struct {
+    longint      cycle;
+    longint      time_ps;
+    bit          in_reset;
+    bit          monitor;
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] data;
+  } bus_event_t;
+
+  bit         probe_on;
+  longint     control_cycle;
+  longint     master_cycle;
+  bit         control_reset_last;
+  bit         master_up_last = 1'b1;
+  longint     reset_rise_cycle = -1;
+  longint     reset_fall_cycle = -1;
+  longint     reset_rise_ps = -1;
+  longint     reset_fall_ps = -1;
+  longint     up_fall_cycle = -1;
+  longint     up_rise_cycle = -1;
+  int         table_writes;
+  bus_event_t control_takes [$];
+  bus_event_t master_acts [$];
+  longint     strobe_ps [$];
+
+  always @(negedge dut.control.clk) begin
+    control_cycle++;
+    if (dut.control.rst && !control_reset_last) begin
+      reset_rise_cycle = control_cycle;
+      reset_rise_ps = $time;
+    end
+    if (!dut.control.rst && control_reset_last) begin
+      reset_fall_cycle = control_cycle;
+      reset_fall_ps = $time;
+    end
+    control_reset_last = dut.control.rst;
+    if (probe_on) begin
+      if (dut.control.take)
+        control_takes.push_back('{control_cycle, $time, dut.control.rst, 1'b0, dut.control.write, dut.control.address,
+                                  dut.control.write_data});
+      if (dut.core_strobe)
+        strobe_ps.push_back($time);
+      if (dut.control.table_write.valid)
+        table_writes++;
+    end
+  end
+
+  // A bridge acts on a transfer when it answers it at once or offers it to its domain
+  always @(negedge dut.ethernet.core_bridge.clk) begin
+    master_cycle++;
+    if (dut.ethernet.core_bridge.up_seen && !master_up_last)
+      up_rise_cycle = master_cycle;
+    if (!dut.ethernet.core_bridge.up_seen && master_up_last)
+      up_fall_cycle = master_cycle;
+    master_up_last = dut.ethernet.core_bridge.up_seen;
+    if (probe_on) begin
+      if (dut.ethernet.core_bridge.request && !dut.ethernet.core_bridge.done && !dut.ethernet.core_bridge.waiting
+          && (!dut.ethernet.core_bridge.up_seen || !dut.ethernet.core_bridge.outstanding))
+        master_acts.push_back('{master_cycle, $time, !dut.ethernet.core_bridge.up_seen, 1'b0,
+                                dut.ethernet.core_bridge.write, dut.ethernet.core_bridge.address,
+                                dut.ethernet.core_bridge.write_data});
+      if (dut.ethernet.monitor_bridge.request && !dut.ethernet.monitor_bridge.done
+          && !dut.ethernet.monitor_bridge.waiting
+          && (!dut.ethernet.monitor_bridge.up_seen || !dut.ethernet.monitor_bridge.outstanding))
+        master_acts.push_back('{master_cycle, $time, !dut.ethernet.core_bridge.up_seen, 1'b1,
+                                dut.ethernet.monitor_bridge.write, dut.ethernet.monitor_bridge.address,
+                                dut.ethernet.monitor_bridge.write_data});
+    end
+  end
+
+  task automatic probe_start();
+    control_takes = {};
+    master_acts = {};
+    strobe_ps = {};
+    table_writes = 0;
+    reset_rise_cycle = -1;
+    reset_fall_cycle = -1;
+    reset_rise_ps = -1;
+    reset_fall_ps = -1;
+    up_fall_cycle = -1;
+    up_rise_cycle = -1;
+    probe_on = 1'b1;
+  endtask
+
+  // first crossing boundary after a time, and the boundary a number of crossings later
+  function automatic longint boundary_after(longint time_ps, int later = 0);
+    foreach (strobe_ps[i])
+      if (strobe_ps[i] > time_ps)
+        return i + later < strobe_ps.size() ? strobe_ps[i + later] : -1;
+    return -1;
+  endfunction
+`endif
+
+  // One write of ACCEPT_LATENCY behind a soft reset and spacer transfers of an Ethernet register, then
+  // reads of it and a write and reads of FLASH_ADDRESS. The probes give the cycle of the write against
+  // the reset window: at the core bridge, which answers with the in-reset status while it sees the core
+  // down, and at the control unit. A write answered with the in-reset status must change nothing.
+  localparam int RESET_FAR = 1000;
+
+  logic [31:0] reset_kept = 32'd100;
+  logic [31:0] reset_flash_kept = 32'h0012_3456;
+  int          reset_attempts;
+  int          reset_wrong;
+  int          reset_flash_wrong;
+  int          reset_flash_inside;
+  int          reset_in_window;
+  int          reset_after_window;
+
+  task automatic reset_attempt(int reads, int writes, output int from_start, output int from_end);
+`ifdef SL_TB_RESET_PROBES
+    words_t      transfers;
+    words_t      values;
+    int          statuses [$];
+    int          status;
+    int          first = 1 + reads + writes;
+    logic [31:0] value = 32'(24 + reset_attempts % 376);
+    logic [31:0] flash_value = {8'h0, 16'(reset_attempts)};
+    string       where = "";
+    from_start = RESET_FAR;
+    from_end = RESET_FAR;
+
+    // soft reset, spacers, the write, then reads of both registers
+    transfers = {transfer(OP_WRITE, CONTROL), 32'h2};
+    repeat (reads) transfers.push_back(transfer(OP_READ, READOUT_PORT));
+    repeat (writes) transfers = {transfers, transfer(OP_WRITE, READOUT_PORT), 32'h0};
+    transfers = {transfers, transfer(OP_WRITE, ACCEPT_LATENCY), value, transfer(OP_READ, ACCEPT_LATENCY),
+                 transfer(OP_WRITE, FLASH_ADDRESS), flash_value, transfer(OP_READ, FLASH_ADDRESS)};
+    repeat (6) transfers = {transfers, transfer(OP_READ, ACCEPT_LATENCY), transfer(OP_READ, FLASH_ADDRESS)};
+
+    // vary the phase of the request against the monitor clock
+    #((longint'(reset_attempts) * 7919) % 26_000);
+    probe_start();
+    transfers_with_results(transfers, statuses, values, status);
+    if (!dut.ethernet.core_bridge.up_seen)
+      wait (dut.ethernet.core_bridge.up_seen);
+    probe_on = 1'b0;
+    reset_attempts++;
+    if (status != EXECUTED || statuses.size() != first + 16 || reset_rise_cycle < 0 || up_rise_cycle < 0) begin
+      register_check($sformatf("attempt %0d: request status %0d, %0d statuses, reset seen %0d", reset_attempts, status,
+                               statuses.size(), reset_rise_cycle >= 0), 1'b0);
+      return;
+    end
+    expect_transfer("CONTROL soft reset", statuses[0], DONE);
+
+    // every done read returns the last done write, and the flash registers are served throughout
+    if (statuses[first] == DONE)
+      reset_kept = value;
+    else if (statuses[first] != IN_RESET)
+      reset_wrong++;
+    if (statuses[first + 2] == DONE)
+      reset_flash_kept = flash_value;
+    else
+      reset_flash_wrong++;
+    for (int q = first + 1; q < statuses.size(); q++)
+      if (q == first + 1 || q >= first + 4 && (q - first) % 2 == 0) begin
+        if (statuses[q] == DONE ? values[q] != reset_kept : statuses[q] != IN_RESET || values[q] != 0)
+          reset_wrong++;
+      end else if (q != first + 2 && (statuses[q] != DONE || values[q] != reset_flash_kept))
+        reset_flash_wrong++;
+
+    // where the write landed
+    foreach (master_acts[i])
+      if (!master_acts[i].monitor && master_acts[i].write && master_acts[i].address == ACCEPT_LATENCY) begin
+        from_start = int'(master_acts[i].cycle - up_fall_cycle);
+        from_end = int'(master_acts[i].cycle - up_rise_cycle);
+      end else if (master_acts[i].monitor && master_acts[i].time_ps > reset_rise_ps && reset_fall_ps > reset_rise_ps
+                   && master_acts[i].time_ps < reset_fall_ps)
+        reset_flash_inside++;
+    foreach (control_takes[i])
+      if (control_takes[i].write && control_takes[i].address == ACCEPT_LATENCY)
+        where = $sformatf(", taken by the control unit %0d cycles after its reset", control_takes[i].cycle - reset_fall_cycle);
+    $display("[%0t] case: attempt %0d, %0d and %0d spacers, write %0d with status %0d at the bridge %0d cycles into the window and %0d from its end%s",
+             $time, reset_attempts, reads, writes, value, statuses[first], from_start, from_end, where);
+
+    // the outcome in the window and in its first cycle after
+    if (from_end < 0) begin
+      reset_in_window++;
+      register_check("a write while the bridge sees the core down gets the in-reset status and changes nothing",
+                     statuses[first] == IN_RESET && reset_kept != value);
+    end
+    if (from_end == 0) begin
+      reset_after_window++;
+      register_check("the write in the first cycle after the window is done and read back",
+                     statuses[first] == DONE && statuses[first + 1] == DONE && values[first + 1] == value);
+    end
+`endif
+  endtask
+
+  // The write that follows the soft reset lands a few cycles into the window, and each spacer read or
+  // write moves it later by about 8 or 11 cycles. The search starts behind six reads and moves by one
+  // read, or by trading a read for a write (about 3 cycles), towards the first cycle after the window,
+  // until the write lands exactly there. The phase of each request moves against the monitor clock.
+  task automatic writes_across_core_reset();
+`ifdef SL_TB_RESET_PROBES
+    int          reads = 6;
+    int          writes = 0;
+    int          from_start;
+    int          from_end;
+    logic [31:0] data;
+    connect(1'b0);
+    wait_crossing_clock();
+    bus_write(ACCEPT_LATENCY, reset_kept);
+    bus_write(FLASH_ADDRESS, reset_flash_kept);
+
+    reset_attempt(0, 0, from_start, from_end);
+    for (int tries = 0; tries < 40 && reset_after_window == 0; tries++) begin
+      reset_attempt(reads, writes, from_start, from_end);
+      if (from_end > 0) begin
+        if (writes > 0 && from_end <= 4) begin
+          writes--;
+          reads++;
+        end else if (reads > 0)
+          reads--;
+      end else if (from_end < 0) begin
+        if (from_end >= -4 && reads > 0) begin
+          writes++;
+          reads--;
+        end else
+          reads++;
+      end
+    end
+    $display("[%0t] case: %0d attempts, %0d writes in the window, %0d in its first cycle after, %0d flash transfers while the control unit was in reset",
+             $time, reset_attempts, reset_in_window, reset_after_window, reset_flash_inside);
+    register_check("a write in the window", reset_in_window > 0);
+    register_check("a write in the first cycle after the window", reset_after_window > 0);
+    register_check("flash transfers while the core is in reset", reset_flash_inside > 0);
+    register_check($sformatf("%0d core transfers with a wrong status or read value", reset_wrong), reset_wrong == 0);
+    register_check($sformatf("%0d flash transfers not done or wrong", reset_flash_wrong), reset_flash_wrong == 0);
+    bus_read(ACCEPT_LATENCY, data);
+    register_check($sformatf("ACCEPT_LATENCY %0d at the end, the last write that was done %0d", data, reset_kept),
+                   data == reset_kept);
+    bus_read(FLASH_ADDRESS, data);
+    register_check($sformatf("FLASH_ADDRESS 0x%08h at the end, 0x%08h written last", data, reset_flash_kept),
+                   data == reset_flash_kept);
+`else
+    register_check("the reset probes exist in this build", 1'b0);
+`endif
+  endtask
+
+  bit core_answers;
+
+  // Time from a request of reads of TABLE_BANK to the take of its first transfer by the control unit. A
+  // request is executed only once its whole frame has arrived, so the latency grows with its length.
+  task automatic request_latency(int reads, output longint latency_ps);
+`ifdef SL_TB_RESET_PROBES
+    words_t transfers;
+    words_t results;
+    int     status;
+    longint sent_ps = $time;
+    repeat (reads) transfers.push_back(transfer(OP_READ, TABLE_BANK));
+    probe_start();
+    host.request(0, transfers, results, status);
+    probe_on = 1'b0;
+    latency_ps = control_takes.size() > 0 ? control_takes[0].time_ps - sent_ps : -1;
+    $display("[%0t] case: a request of %0d transfers reaches the control unit %0d ns after it is sent", $time, reads,
+             latency_ps / 1000);
+    register_check("the latency of a request is measured", latency_ps > 0);
+`endif
+  endtask
+
+  // Time from a soft reset command at the pin of the command lane to the reset of the control unit
+  task automatic soft_reset_delay(int crossing, output longint delay_ps);
+`ifdef SL_TB_RESET_PROBES
+    longint command_ps = pin_time(crossing, offsets[COMMAND_LANE]);
+    probe_start();
+    #(command_ps + 40 * CROSSING_PS - $time);
+    probe_on = 1'b0;
+    delay_ps = reset_rise_ps >= command_ps ? reset_rise_ps - command_ps : -1;
+    $display("[%0t] case: the soft reset command of crossing %0d resets the control unit %0d ns after its pin, for %0d cycles",
+             $time, crossing, delay_ps / 1000, reset_fall_cycle - reset_rise_cycle);
+    register_check("the soft reset command resets the control unit", delay_ps > 0);
+`endif
+  endtask
+
+  // Statuses and values of a request with commits, whose result is a status and the value of TABLE_BANK
+  task automatic commit_results(words_t transfers, output int statuses[$], output words_t values, output int status);
+    words_t results;
+    int     i = 0;
+    statuses = {};
+    values = {};
+    host.request(0, transfers, results, status);
+    for (int t = 0; t < transfers.size(); t++) begin
+      logic [3:0] opcode = transfers[t][31:28];
+      bit         valued = opcode == OP_READ || opcode == OP_COMMIT;
+      statuses.push_back(i < results.size() ? int'(results[i][27:24]) : NO_ANSWER);
+      values.push_back(valued && i + 1 < results.size() ? results[i + 1] : 32'h0);
+      i += valued ? 2 : 1;
+      if (opcode == OP_WRITE)
+        t++;
+    end
+  endtask
+
+  // A commit shortly before a soft reset from the command lane, whose lock must run through the reset,
+  // and a TABLE_DATA write that waits for the next lock when a second soft reset begins. The first soft
+  // reset command gives its delay to the reset, and a read gives the latency of a request, so that each
+  // request can be sent to meet its reset.
+  task automatic commit_across_core_reset();
+`ifdef SL_TB_RESET_PROBES
+    int          resets [3];
+    longint      delay_ps;
+    longint      latency_ps;
+    longint      reset_ps;
+    longint      commit_ps = -1;
+    longint      lock_from;
+    longint      lock_until;
+    words_t      transfers;
+    words_t      values;
+    int          statuses [$];
+    int          status;
+    int          locked_after = 0;
+    int          wrong = 0;
+    logic [31:0] data;
+    for (int k = 0; k < 3; k++)
+      if (!$value$plusargs($sformatf("soft_reset_%0d=%%d", k + 1), resets[k]))
+        register_check($sformatf("+soft_reset_%0d is given", k + 1), 1'b0);
+    soft_reset_delay(resets[0], delay_ps);
+    if (delay_ps <= 0)
+      return;
+    bus_poll(STATUS, 32'h3, 32'h1, 2000, data, core_answers);
+    request_latency(41, latency_ps);
+    if (latency_ps <= 0)
+      return;
+
+    // commit about six core cycles before the second reset, then read TABLE_BANK through it
+    reset_ps = pin_time(resets[1], offsets[COMMAND_LANE]) + delay_ps;
+    transfers = {transfer(OP_COMMIT, 16'h1)};
+    repeat (40) transfers.push_back(transfer(OP_READ, TABLE_BANK));
+    #(reset_ps - latency_ps - 6 * CORE_PS - $time);
+    probe_start();
+    commit_results(transfers, statuses, values, status);
+    probe_on = 1'b0;
+    foreach (control_takes[i])
+      if (control_takes[i].write && control_takes[i].address == TABLE_COMMIT && commit_ps < 0)
+        commit_ps = control_takes[i].time_ps;
+    lock_from = boundary_after(commit_ps);
+    lock_until = boundary_after(commit_ps, 24);
+    $display("[%0t] case: commit taken %0d ns before the reset, lock from %0d ns to %0d ns after the commit, reset for %0d ns",
+             $time, (reset_rise_ps - commit_ps) / 1000, (lock_from - commit_ps) / 1000, (lock_until - commit_ps) / 1000,
+             (reset_fall_ps - reset_rise_ps) / 1000);
+    // The status of a commit is that of its TABLE_BANK read, which the reset can answer
+    register_check($sformatf("commit of bank 1 before the reset: statuses %p, values %p", statuses, values),
+                   status == EXECUTED && statuses.size() == 41
+                   && (statuses[0] == DONE && values[0] == 32'h3 || statuses[0] == IN_RESET && values[0] == 32'h0));
+    register_check("the commit and the lock are seen", commit_ps > 0 && lock_until > 0 && reset_rise_ps > commit_ps);
+
+    // Each TABLE_BANK read that is done shows bank 1, locked from the commit boundary for 24 crossings.
+    // A commit that is done has its own read first among those the control unit takes out of reset.
+    if (statuses.size() == 41 && lock_until > 0) begin
+      longint read_ps [$];
+      int     next = statuses[0] == DONE ? 1 : 0;
+      foreach (control_takes[i])
+        if (!control_takes[i].write && control_takes[i].address == TABLE_BANK && !control_takes[i].in_reset)
+          read_ps.push_back(control_takes[i].time_ps);
+      for (int k = 1; k < statuses.size(); k++)
+        if (statuses[k] == DONE) begin
+          longint t;
+          bit     expected;
+          if (next >= read_ps.size()) begin
+            wrong++;
+            break;
+          end
+          t = read_ps[next++];
+          expected = t > lock_from && t <= lock_until;
+          if (t > reset_fall_ps && values[k][1])
+            locked_after++;
+          if (values[k][0] != 1'b1 || (values[k][1] != expected && (t - lock_until > CORE_PS || lock_until - t > CORE_PS)))
+            wrong++;
+        end else if (statuses[k] != IN_RESET || values[k] != 0)
+          wrong++;
+      $display("[%0t] case: %0d reads after the reset see the lock, TABLE_BANK reads %p", $time, locked_after, values);
+      register_check($sformatf("%0d TABLE_BANK reads disagree with bank 1 locked for 24 crossings", wrong), wrong == 0);
+      register_check("a read after the reset sees the lock that began before it", locked_after > 0);
+    end
+
+    // A TABLE_DATA write that waits for the lock of bank 1 when the third reset begins
+    bus_poll(STATUS, 32'h3, 32'h1, 2000, data, core_answers);
+    // Set the table address first, so that the write follows the commit at once, and take the commit
+    // about 12 crossings before the reset. The write then waits for the lock until about 12 crossings after it.
+    request_latency(5, latency_ps);
+    reset_ps = pin_time(resets[2], offsets[COMMAND_LANE]) + delay_ps;
+    transfers = {transfer(OP_WRITE, TABLE_ADDRESS), 32'h0000_0005, transfer(OP_COMMIT, 16'h0),
+                 transfer(OP_WRITE, TABLE_DATA), 32'h0001_2345};
+    #(reset_ps - latency_ps - 16 * CROSSING_PS - $time);
+    probe_start();
+    commit_results(transfers, statuses, values, status);
+    probe_on = 1'b0;
+    register_check($sformatf("TABLE_ADDRESS, a commit of bank 0 and a TABLE_DATA write in its lock: statuses %p, values %p",
+                             statuses, values), status == EXECUTED && statuses.size() == 3 && statuses[0] == DONE
+                                                && statuses[1] == DONE && values[1] == 32'h2);
+    if (statuses.size() == 3) begin
+      bit     waited = 1'b0;
+      longint offered_ps = -1;
+      foreach (master_acts[i])
+        if (!master_acts[i].monitor && master_acts[i].write && master_acts[i].address == TABLE_DATA
+            && !master_acts[i].in_reset)
+          offered_ps = master_acts[i].time_ps;
+      foreach (control_takes[i])
+        if (control_takes[i].write && control_takes[i].address == TABLE_DATA)
+          waited = control_takes[i].in_reset && control_takes[i].cycle == reset_rise_cycle && offered_ps > 0;
+      $display("[%0t] case: TABLE_DATA status %0d, offered %0d ns before the reset and taken in its first cycle %0d, %0d table writes",
+               $time, statuses[2], (reset_rise_ps - offered_ps) / 1000, waited, table_writes);
+      register_check("the TABLE_DATA write still waited when the reset began", waited);
+      expect_transfer("TABLE_DATA write that waits when the reset begins", statuses[2], IN_RESET);
+      register_check($sformatf("%0d table writes reach the RAMs", table_writes), table_writes == 0);
+    end
+    bus_poll(STATUS, 32'h3, 32'h1, 2000, data, core_answers);
+    bus_read(TABLE_ADDRESS, data);
+    register_check($sformatf("TABLE_ADDRESS 0x%08h after the reset, 0 expected", data), data == 32'h0);
+    bus_read(TABLE_BANK, data);
+    register_check($sformatf("TABLE_BANK 0x%08h after the reset, bank 0 active", data), data[0] == 1'b0);
+`else
+    register_check("the reset probes exist in this build", 1'b0);
+`endif
+  endtask
+
+
+  // Read a register until the core answers it
+  task automatic first_read_after_reset(logic [15:0] address, output logic [31:0] value, output int attempts);
+    int status;
+    attempts = 0;
+    do begin
+      host.read_register(address, value, status);
+      attempts++;
+    end while (status == IN_RESET && attempts < 100);
+    register_check($sformatf("0x%04h is read after the reset, status %0d", address, status), status == DONE);
+  endtask
+
+  // A soft reset while a measure runs, as the next transfer and in the same CONTROL write. The measure is
+  // abandoned, so REFERENCE_ARRIVAL keeps the value written just before it, and a measure once the lanes
+  // are up again gives the old reference back.
+  task automatic measure_across_core_reset();
+    logic [31:0] reference;
+    logic [31:0] moved;
+    logic [31:0] value;
+    words_t      values;
+    int          statuses [$];
+    int          status;
+    int          reads;
+    bus_read(REFERENCE_ARRIVAL, reference);
+    moved = {1'b1, 23'd0, 8'((int'(reference[7:0]) + 4) % 144)};
+    for (int variant = 0; variant < 2; variant++) begin
+      words_t transfers = {transfer(OP_WRITE, REFERENCE_ARRIVAL), moved};
+      // the write records the arrival of every lane that is up, so every lane must be up again first
+      bus_poll(LANE_UP, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 2400, value, core_answers);
+      register_check($sformatf("LANE_UP 0x%08h before the measure", value), core_answers);
+      if (variant == 0)
+        transfers = {transfers, transfer(OP_WRITE, CONTROL), 32'h1, transfer(OP_WRITE, CONTROL), 32'h2};
+      else
+        transfers = {transfers, transfer(OP_WRITE, CONTROL), 32'h3};
+`ifdef SL_TB_RESET_PROBES
+      probe_start();
+`endif
+      transfers_with_results(transfers, statuses, values, status);
+      register_check($sformatf("%s: statuses %p", variant == 0 ? "measure, then a soft reset" :
+                               "measure and soft reset in one write", statuses),
+                     status == EXECUTED && statuses.size() == 3 - variant && statuses.sum() == 0);
+      first_read_after_reset(REFERENCE_ARRIVAL, value, reads);
+`ifdef SL_TB_RESET_PROBES
+      probe_on = 1'b0;
+      foreach (control_takes[i])
+        if (control_takes[i].write && control_takes[i].address == CONTROL && control_takes[i].data[0])
+          $display("[%0t] case: the control unit enters reset %0d core cycles after it takes the measure", $time,
+                   reset_rise_cycle - control_takes[i].cycle);
+`endif
+      register_check($sformatf("REFERENCE_ARRIVAL 0x%08h in the first read after the reset (%0d reads), 0x%08h written before the measure",
+                               value, reads, moved), value == moved);
+    end
+
+    // Write the old reference back once every lane is up. The recorded arrivals were kept through the
+    // resets, so every lane must be accepted with it and the frames after it must be exact.
+    bus_poll(LANE_UP, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 2400, value, core_answers);
+    register_check($sformatf("LANE_UP 0x%08h after the resets", value), core_answers);
+    bus_write(REFERENCE_ARRIVAL, reference);
+  endtask
+
+  // A forced lane is masked, and after the release unmasked, from the crossing that is read from the
+  // deskew buffers at the first boundary after the control unit takes the write. The output checker
+  // reports the crossing at which the frames switch.
+  task automatic force_mask_boundary();
+`ifdef SL_TB_RESET_PROBES
+    int     lane;
+    int     release_crossing;
+    longint read_offset_ps;
+    if (!$value$plusargs("force_lane=%d", lane) || !$value$plusargs("release_crossing=%d", release_crossing)
+        || !$value$plusargs("read_offset_ps=%d", read_offset_ps))
+      register_check("+force_lane, +release_crossing and +read_offset_ps are given", 1'b0);
+    for (int step = 0; step < 2; step++) begin
+      longint taken_ps = -1;
+      longint boundary_ps;
+      longint since_ps;
+      int     expected;
+      int     previous_switch = output_checker.switch_crossing;
+      if (step == 1)
+        wait_crossing(release_crossing, latest_offset);
+      probe_start();
+      bus_write(LANE_FORCE_MASK, step == 0 ? 32'(1) << lane : 32'h0);
+      #(4 * CROSSING_PS);
+      probe_on = 1'b0;
+      foreach (control_takes[i])
+        if (control_takes[i].write && control_takes[i].address == LANE_FORCE_MASK)
+          taken_ps = control_takes[i].time_ps;
+
+      // The strobe is sampled in the middle of its core cycle, so its cycle starts half a cycle earlier
+      boundary_ps = boundary_after(taken_ps) - CORE_PS / 2;
+      since_ps = boundary_ps - origin_ps - read_offset_ps;
+      expected = int'((since_ps + CROSSING_PS / 2) / CROSSING_PS);
+      $display("[%0t] case: write %0d taken at %0d ps, next boundary %0d ps reads crossing %0d (%0d ps from its read)",
+               $time, step, taken_ps, boundary_ps, expected, since_ps - longint'(expected) * CROSSING_PS);
+      #(80 * CROSSING_PS);
+      $display("[%0t] case: the frames switch at crossing %0d, crossing %0d expected", $time,
+               output_checker.switch_crossing, expected);
+      register_check($sformatf("lane %0d switches with write %0d from crossing %0d, the crossing read at the boundary after the write is %0d",
+                               lane, step, output_checker.switch_crossing, expected),
+                     taken_ps > 0 && output_checker.switch_crossing != previous_switch
+                     && output_checker.switch_crossing == expected);
+    end
+`else
+    register_check("the reset probes exist in this build", 1'b0);
+`endif
   endtask

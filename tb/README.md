@@ -89,6 +89,24 @@ Some cases give a crossing more than one acceptable frame:
 
 The readout checker predicts crossing `m` of every command frame from the stimulus, with the rule of Decode timing of a command in the specification: `m - j = ceil((A + 22 - c) / 12)`, where `A` and `R` are the pin times of the command lane and the reference lane against the rising edge of the crossing clock (which starts a crossing in simulation), rounded to the bit, and `c = 12 ceil((R + 41) / 12)`. Each arrival is also taken 0.15 bit periods either way, because the board measures it to that, and where this changes `m` both values are allowed and each event is placed by its hits. The first event is also searched at every offset from -12 to +6, so that a wrong prediction is reported with the offset that the board used. Every event of a case is compared at the predicted crossing, so a decode that is wrong by a constant fails, and so does one that moves after a retrain, a core reset or a relock.
 
+## Reset probes
+
+The RTL build (not the netlist or the loopback) reads a few signals of `sl_top` by hierarchical name, so that the cases that meet a core reset know where each transfer falls: the reset and the bus takes of `sl_control`, the crossing strobe, the table write port of the loader and both register bus bridges of `sl_ethernet`. They are sampled on the falling clock edges, so that each sample holds the values that the next rising edge takes. The probes only watch. A case that needs them fails in a build without them.
+
+## Crossing assertions
+
+`sl_tb_cdc_checks.sv` binds the Gray and held assertions of the crossing table (clock and reset plan) into `sl_readout`, `sl_ethernet_receive` and both register bus bridges. Each assertion counts the cycles in which it had something to check, and prints the count at the end of the run in a line `CDC PASSES <instance> <label> <count>`.
+
+| Assertion | Counted in a cycle in which |
+|---|---|
+| every Gray assertion | the pointer or count moves |
+| `held_derandomizer`, `held_place_data`, `held_arp_capture` | the slot or place is written, or the ARP sender is taken |
+| `held_place_fields` | a place is held by the engine |
+| `held_arp_sender`, `held_answer` | the held value or its toggle changes |
+| `held_offer`, `held_board_address` | an offer waits for its answer |
+
+The runner reads the labels from the file in the way that the capture classifier does. A case of the RTL build fails when its log lacks the line of a label or has a line that the runner cannot parse. At the end of a list the runner writes the counts of every bound instance, with the cases in which each one passed, to `cdc_counts.txt` in the build folder, and prints a summary line. The full list (`--suite full`, also `make tb-full` and `make coverage`) fails when an instance never passed in any case, and `--cdc-all-passed` applies the same rule to any list.
+
 ## Cases
 
 | Case | What it shows |
@@ -151,9 +169,12 @@ The readout checker predicts crossing `m` of every command frame from the stimul
 | `force_mask_during_retrain` | Lanes 12 and 20 get bit errors and are forced masked while they retrain. Lane 20 is released while it still trains and is unmasked only once it is up, lane 12 shows in `LANE_UP` while it is still forced and is unmasked at the release. |
 | `sending_off_while_events_wait` | Sending goes off while the packets of 20 accepts 4 crossings apart still wait in the derandomizer. All 20 arrive, and the 4 accepts after it are dropped and counted. |
 | `two_hosts_one_register` | Host 0 writes `TABLE_ADDRESS` while a request of 90 writes and read-backs of host 1 executes. Every read of host 1 returns its own write, and host 0's value is left at the end. |
-| `writes_across_core_reset` | A soft reset through `CONTROL[1]` followed in the same request by 70 writes and reads of `ACCEPT_LATENCY`, the last 40 with a read of `FLASH_ADDRESS`. Writes with the in-reset status change nothing, every read that is done returns the last write that was done, and every flash read is done. |
+| `writes_across_core_reset` | A soft reset through `CONTROL[1]`, followed in the same request by spacer reads and writes of `READOUT_PORT`, one write of `ACCEPT_LATENCY`, a write of `FLASH_ADDRESS` and reads of both. The reset probes give the cycle in which the core bridge acts on the write, against the window in which it sees the core down. Without spacers the write lands 1 to 5 cycles into the window and must get the in-reset status and change nothing. Three attempts measure how far one spacer read and one spacer write move the write, and the combinations are then tried in the order of their predicted distance until the write lands exactly in the first cycle after the window, where it must be done and read back. Every read that is done returns the last write that was done, and every flash transfer is done, also while the control unit is in reset. A write that follows the soft reset cannot land before the window, so the last cycle before it is not reached. |
 | `commit_during_lock` | Commits of bank 1, of bank 1 again and of bank 0 in one request, then a table write that waits out the new lock. Two commits in one request take no longer than one commit and two reads. |
 | `reboot_flash_transfers` | A `REBOOT` key during an erase gets the busy status and leaves nothing pending. After a key that is taken, `FLASH_BUFFER`, `FLASH_COMMAND` and a second key are busy, while `FLASH_ADDRESS` and `FLASH_STATUS` are served. The case ends before the reconfiguration. |
+| `commit_across_core_reset` | Three soft resets from the command lane, 1,500 crossings apart. The first gives the delay from the command's pin to the reset of the control unit, and a read gives the latency of a request. A commit of bank 1 is sent to be taken six core cycles before the second reset, followed by 40 reads of `TABLE_BANK`. The commit's own read of `TABLE_BANK` can fall into the reset, and the commit then has the in-reset status, which is its status by the rule of Transfer status in the interface although the write took effect. Every read that is done shows bank 1, locked from the commit's boundary for 24 crossings, and at least one read after the reset still sees the lock. A write of `TABLE_ADDRESS`, a commit of bank 0 and a `TABLE_DATA` write are sent so that the commit is taken about 12 crossings before the third reset, and the write still waits for the lock when the reset begins. It gets the in-reset status, no table write reaches a RAM, and `TABLE_ADDRESS` reads 0 after the reset. |
+| `core_reset_during_measure` | `REFERENCE_ARRIVAL` is written 4 bit periods later than measured, and a measure and a soft reset follow, first as two writes of one request and then as one write of 3 to `CONTROL`. The first read after each reset still shows the written value. Once every lane is up again the measured value is written back, and every lane must then be accepted and the frames must be exact. |
+| `force_mask_boundary` | Lane 9 forced masked and released, with the reference lane on a whole bit at a count of 3 modulo 12, so that the testbench knows which crossing each boundary reads. Both times the frames must switch at the crossing that is read from the deskew buffers at the first crossing boundary after the control unit takes the write of `LANE_FORCE_MASK`. |
 
 The CI list is every case above except `phases_4` to `phases_6`, `clock_loss`, `clock_loss_phase`, `clock_loss_osc_fast`, `clock_loss_osc_slow` and `netlist_smoke`, with short runs. The full list runs them all except `clock_loss_short` and `netlist_smoke`, with the longer versions of the traffic cases, and starts the longest cases first.
 
@@ -163,7 +184,7 @@ The CI list is every case above except `phases_4` to `phases_6`, `clock_loss`, `
 
 ## Results
 
-The CI column comes from `.ci/run` on a clean checkout of commit 515a323, with seed 1 and `--jobs 8`, on a machine that place and route shared: the 63 cases passed in 999 s wall time, including the Verilator build and the generation of the tables. The full column comes from `make tb-full` (`tb/run.py --suite full --jobs 8`) on a clean checkout of the same commit, where 66 of the 69 cases passed in 2,723 s. `two_hosts_one_register`, `writes_across_core_reset` and `commit_during_lock` waited 4,000 crossings for the crossing clock and had 16,000 crossings of stimulus, too little for the full-size hold of the clock monitor, and passed at full length on commit 3b571cd, which gives them 30,000 and 40,000 (`tb/run.py --size full --jobs 3`, 64 s for the three). The smoke case on the netlist passed on 515a323 with `--netlist` (runs/2026-12-22-release). A dash marks a case that the list does not hold.
+The CI column comes from `.ci/run` on a clean checkout of commit 515a323, with seed 1 and `--jobs 8`, on a machine that place and route shared: the 63 cases passed in 999 s wall time, including the Verilator build and the generation of the tables. The full column comes from `make tb-full` (`tb/run.py --suite full --jobs 8`) on a clean checkout of the same commit, where 66 of the 69 cases passed in 2,723 s. `two_hosts_one_register`, `writes_across_core_reset` and `commit_during_lock` waited 4,000 crossings for the crossing clock and had 16,000 crossings of stimulus, too little for the full-size hold of the clock monitor, and passed at full length on commit 3b571cd, which gives them 30,000 and 40,000 (`tb/run.py --size full --jobs 3`, 64 s for the three). The smoke case on the netlist passed on 515a323 with `--netlist` (runs/2026-12-22-release). A dash marks a case that the list does not hold. The rows of `writes_across_core_reset`, `commit_across_core_reset`, `core_reset_during_measure` and `force_mask_boundary` come from a later run on the RTL of commit bd30718 with the reset probes and pass counts: `tb/run.py --suite ci --jobs 3` on two cores (64 of 66 passed in 1,384 s, every one of the 16 bound crossing assertions passed at least once) and `tb/run.py --size full --jobs 1` for the four cases. `force_mask_boundary` fails because both writes of `LANE_FORCE_MASK` were taken in the last core cycle before a boundary and the lane switched one crossing after the crossing read there. `commit_across_core_reset` fails because its `TABLE_DATA` write reached the core bridge after the window had begun, so it did not wait at the control unit when the reset began.
 
 | Case | CI | CI time (s) | Full | Full time (s) |
 |---|---|---|---|---|
@@ -233,9 +254,12 @@ The CI column comes from `.ci/run` on a clean checkout of commit 515a323, with s
 | `force_mask_during_retrain` | pass | 27 | pass | 89 |
 | `sending_off_while_events_wait` | pass | 37 | pass | 93 |
 | `two_hosts_one_register` | pass | 21 | fail at 515a323, pass at 3b571cd | 28, 51 |
-| `writes_across_core_reset` | pass | 23 | fail at 515a323, pass at 3b571cd | 25, 57 |
+| `writes_across_core_reset` | pass | 23 | pass | 386 |
 | `commit_during_lock` | pass | 13 | fail at 515a323, pass at 3b571cd | 20, 52 |
 | `reboot_flash_transfers` | pass | 8 | pass | 7 |
+| `commit_across_core_reset` | fail | 24 | fail | 86 |
+| `core_reset_during_measure` | pass | 41 | pass | 88 |
+| `force_mask_boundary` | fail | 16 | fail | 153 |
 | `clock_loss_short` | pass | 38 | - | - |
 
 ## Loopback self-test
