@@ -811,7 +811,7 @@ The table gives what you see wherever two requests, or a request and the trigger
    * - A measure command or a write of ``REFERENCE_ARRIVAL`` while the trigger runs
      - The read point of every deskew buffer moves at the next crossing boundary. Output frames sent in the 24 crossings after that boundary can repeat or skip a crossing, and their bit phase moves with ``R mod 4``, so the receiver of the output lanes may have to align again. From then on every frame has the fixed latency. In one request the last of them wins.
    * - A ``LANE_FORCE_MASK`` write and a lane in training
-     - A forced lane is masked at the next crossing boundary whatever its training state. It goes on training, so ``LANE_UP`` can show it while ``LANE_MASK`` does too. When the force is released, the lane is unmasked at the next crossing boundary if it is up, and otherwise once it is up.
+     - A forced lane is masked from the crossing read at the first crossing boundary that comes two or more core cycles after the control unit takes the write, whatever its training state, because the mask passes a register of the control unit and one of each side of the lane block. It goes on training, so ``LANE_UP`` can show it while ``LANE_MASK`` does too. When the force is released, the lane is unmasked at the same boundary if it is up, and otherwise once it is up.
    * - An ``ACCEPT_LATENCY`` write while accepts arrive
      - Accepts decoded from the crossing boundary after the write use the new value. An accept decoded earlier is copied with the old one.
    * - A write of 0 to ``READOUT_CONTROL[0]`` while events wait

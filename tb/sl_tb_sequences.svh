@@ -2269,12 +2269,12 @@
     // A TABLE_DATA write that waits for the lock of bank 1 when the third reset begins
     bus_poll(STATUS, 32'h3, 32'h1, 2000, data, core_answers);
     // Set the table address first, so that the write follows the commit at once, and take the commit
-    // about 12 crossings before the reset. The write then waits for the lock until about 12 crossings after it.
+    // about 18 crossings before the reset. The write then waits for the lock until about 6 crossings after it.
     request_latency(5, latency_ps);
     reset_ps = pin_time(resets[2], offsets[COMMAND_LANE]) + delay_ps;
     transfers = {transfer(OP_WRITE, TABLE_ADDRESS), 32'h0000_0005, transfer(OP_COMMIT, 16'h0),
                  transfer(OP_WRITE, TABLE_DATA), 32'h0001_2345};
-    #(reset_ps - latency_ps - 16 * CROSSING_PS - $time);
+    #(reset_ps - latency_ps - 22 * CROSSING_PS - $time);
     probe_start();
     commit_results(transfers, statuses, values, status);
     probe_on = 1'b0;
@@ -2368,8 +2368,8 @@
   endtask
 
   // A forced lane is masked, and after the release unmasked, from the crossing that is read from the
-  // deskew buffers at the first boundary after the control unit takes the write. The output checker
-  // reports the crossing at which the frames switch.
+  // deskew buffers at the first boundary two or more core cycles after the control unit takes the write.
+  // The output checker reports the crossing at which the frames switch.
   task automatic force_mask_boundary();
 `ifdef SL_TB_RESET_PROBES
     int     lane;
@@ -2394,8 +2394,10 @@
         if (control_takes[i].write && control_takes[i].address == LANE_FORCE_MASK)
           taken_ps = control_takes[i].time_ps;
 
-      // The strobe is sampled in the middle of its core cycle, so its cycle starts half a cycle earlier
-      boundary_ps = boundary_after(taken_ps) - CORE_PS / 2;
+      // Find the first boundary two or more core cycles after the take, because the mask passes the
+      // control unit's register and the side's own before the read. Take and strobe are both sampled in
+      // the middle of their core cycle, so the strobe's cycle starts half a cycle earlier.
+      boundary_ps = boundary_after(taken_ps + 3 * CORE_PS / 2) - CORE_PS / 2;
       since_ps = boundary_ps - origin_ps - read_offset_ps;
       expected = int'((since_ps + CROSSING_PS / 2) / CROSSING_PS);
       $display("[%0t] case: write %0d taken at %0d ps, next boundary %0d ps reads crossing %0d (%0d ps from its read)",
@@ -2403,7 +2405,7 @@
       #(80 * CROSSING_PS);
       $display("[%0t] case: the frames switch at crossing %0d, crossing %0d expected", $time,
                output_checker.switch_crossing, expected);
-      register_check($sformatf("lane %0d switches with write %0d from crossing %0d, the crossing read at the boundary after the write is %0d",
+      register_check($sformatf("lane %0d switches with write %0d from crossing %0d, the crossing read two or more cycles after the take is %0d",
                                lane, step, output_checker.switch_crossing, expected),
                      taken_ps > 0 && output_checker.switch_crossing != previous_switch
                      && output_checker.switch_crossing == expected);
