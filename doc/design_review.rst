@@ -201,7 +201,7 @@ This table keeps every fault that has been shown in the design, with its fix and
      - After a core reset in mid-traffic the centre of ``sl_lanes`` read entry 0 in the first cycle after the release, but the sides, whose read strobe comes from the reset crossing count, did not, so the first crossing after the reset carried the hits of the last crossing before it with every lane masked, and the trigger path and the readout took them as crossing 0.
      - serious
      - Each side loads its read strobe and read address in reset as the centre does, so the first crossing after a reset has no hits.
-     - ``restart`` scenario of ``tests/unit/lanes`` (82 stale hit bits on the old RTL) and its planted copy ``stale_hits``. No top-level case checks that crossing, because the output checker maps frames to crossings by pin time only after the preset (known issues of the README).
+     - ``restart`` scenario of ``tests/unit/lanes`` (82 stale hit bits on the old RTL) and its planted copy ``stale_hits``, and the top-level cases ``core_reset_first_crossings`` and ``planted_stale_hits``, whose output checker follows the crossing numbering through the reset and catches a forced copy of the old read strobe.
    * - C2
      - Where a branch reset and another clear of the same register meet, yosys folds them into one reset of their OR, and ``flow/synth.ys`` maps that into LUTs: 212 of 2,237 flip-flop bits whose reset comes from a branch lost their LSR reset.
      - minor
