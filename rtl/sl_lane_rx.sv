@@ -116,18 +116,18 @@ module sl_lane_rx #(
     for (int r = 0; r < 4; r++)
       marker[r] = history[r + 10];
 
-  // training state
-  typedef enum logic [2:0] {
-    LOAD,
-    SETTLING,
-    CHECK,
-    DECIDE,
-    STEP,
-    MARK,
-    UP
-  } state_t;
+  // Training state, one flag per step
+  // Every enable and clear of the training registers then decodes a single flip-flop of the state.
+  // SETTLING is bit 0, so the state reads as 1 while the receiver settles.
+  localparam int SETTLING = 0;
+  localparam int LOAD     = 1;
+  localparam int CHECK    = 2;
+  localparam int DECIDE   = 3;
+  localparam int STEP     = 4;
+  localparam int MARK     = 5;
+  localparam int UP       = 6;
 
-  state_t     state;
+  logic [6:0] state;
   logic       deciding;
   logic [3:0] decide_step;
   logic       decide_end;
@@ -137,6 +137,7 @@ module sl_lane_rx #(
   logic [6:0] taps;
   logic [6:0] target;
   logic [1:0] settle_count;
+  logic       settle_full;
   logic [4:0] window_count;
   logic [3:0] slot;
   logic [3:0] slot_following;
@@ -144,6 +145,8 @@ module sl_lane_rx #(
   logic [4:0] run_length;
   logic [3:0] best_start;
   logic [4:0] best_length;
+
+  assign deciding = state[DECIDE];
 
   // Track parity and the marker sequence of every offset over the window.
   // The state of offset 4 q + r sits at address q of a small LUT RAM per bit position r, so four
@@ -181,13 +184,20 @@ module sl_lane_rx #(
     assign code_good = '1;
   end
 
-  // Register the state address one cycle ahead, so that no select sits between a register and the read
-  // In CHECK the next address is the next beat. DECIDE starts after the last beat of a crossing, where the
-  // next beat is 0 as well, and then steps through the offsets one per cycle.
-  logic [1:0] check_address;
+  // Set the state address two cycles ahead of its use
+  // The read of the state is registered, so an entry is read one cycle ahead of its check, two cycles
+  // after the write of its last visit. In CHECK the address is the beat two cycles on. DECIDE starts
+  // after the last beat of a crossing, reads address 0 in its first two steps and then steps through
+  // the offsets one per cycle.
+  logic [1:0] read_address;
 
   always_ff @(posedge word_clock)
-    check_address <= deciding ? 2'((decide_step + 4'd1) >> 2) : beat == 2'd2 ? 2'd0 : beat + 2'd1;
+    if (deciding)
+      read_address <= 2'((decide_step + 4'd2) >> 2);
+    else if (state[CHECK] && last && crossing_end)
+      read_address <= 2'd0;
+    else
+      read_address <= beat == 2'd0 ? 2'd2 : beat - 2'd1;
 
   for (genvar r = 0; r < 4; r++) begin : offset_check
     (* ram_style = "distributed" *)
@@ -201,9 +211,14 @@ module sl_lane_rx #(
     logic       seen_next;
     logic       failed_next;
 
+    always_ff @(posedge word_clock) begin
+      state_now <= offset_state[read_address];
+      if (state[CHECK])
+        offset_state[beat] <= {seen_next, failed_next, slot_next == slot_following, slot_next};
+    end
+
     // A first marker in the second half means that the first 12 frames had none
     always_comb begin
-      state_now = offset_state[check_address];
       {seen, failed, on_slot, marker_slot} = state_now;
       if (first) begin
         seen = 1'b0;
@@ -216,15 +231,11 @@ module sl_lane_rx #(
       checked_passing[r] = seen_next && !failed_next;
       step_passing[r] = state_now[6] && !state_now[5];
     end
-
-    always_ff @(posedge word_clock)
-      if (state == CHECK)
-        offset_state[beat] <= {seen_next, failed_next, slot_next == slot_following, slot_next};
   end
 
   // Note whether any offset passes in the last crossing of the window, one cycle behind the checks
   always_ff @(posedge word_clock) begin
-    passing_valid <= state == CHECK && last;
+    passing_valid <= state[CHECK] && last;
     passing_first <= beat == 2'd0;
     passing_offsets <= checked_passing;
     if (passing_valid)
@@ -326,6 +337,7 @@ module sl_lane_rx #(
   logic [1:0] bit_offset_next;
   logic [3:0] index;
   logic [3:0] index_now;
+  logic       index_first;
   logic       evaluate;
   logic [3:0] quiet;
   logic       recent;
@@ -335,8 +347,7 @@ module sl_lane_rx #(
   logic       second_error;
 
   assign bit_offset = offset[1:0];
-  assign evaluate = beat == offset[3:2];
-  assign frame_bad = !frame_parity || frame_marker != (index == 4'd0);
+  assign frame_bad = !frame_parity || frame_marker != index_first;
   assign second_error = frame_bad && recent;
 
   // Select the marker and parity of the chosen frame one cycle ahead, with the offset of the next cycle.
@@ -369,169 +380,217 @@ module sl_lane_rx #(
   always_ff @(posedge word_clock)
     at_target <= taps == target;
 
-  // Count the DECIDE steps and the passing offsets
-  // Both are read only in DECIDE, which is always entered from CHECK, so they are cleared in CHECK
-  // and need no decode of the other states.
-  logic step_counted;
+  // Training events, each from one state flag and registered conditions
+  logic loading;
+  logic check_start;
+  logic check_crossing;
+  logic check_done;
+  logic sweep_next;
+  logic sweep_centre;
+  logic sweep_failed;
+  logic align_found;
+  logic align_failed;
+  logic stepping;
+  logic tap_move;
+  logic step_done;
+  logic marking;
+  logic mark_timeout;
+  logic mark_found;
+  logic mark_failed;
+  logic watching;
+  logic up_failed;
 
-  assign step_counted = decide_step != 4'd0 && decide_step <= 4'(OFFSETS) && step_pass;
+  always_comb begin
+    loading = state[LOAD] && !restart;
+    check_start = state[SETTLING] && crossing_end && settle_full && !restart;
+    check_crossing = state[CHECK] && crossing_end && !restart;
+    check_done = check_crossing && last;
+    sweep_next = decide_end && !sweep_last && !restart;
+    sweep_centre = decide_end && sweep_last && !eye_empty && !restart;
+    sweep_failed = decide_end && sweep_last && eye_empty && !restart;
+    align_found = decide_last && choice_found && !restart;
+    align_failed = decide_last && !choice_found && !restart;
+    stepping = state[STEP] && !step_wait && !restart;
+    tap_move = stepping && move;
+    step_done = stepping && !move && at_target;
+    marking = state[MARK] && evaluate && !restart;
+    mark_found = marking && frame_marker && frame_parity;
+    mark_failed = marking && !(frame_marker && frame_parity) && mark_timeout;
+    watching = state[UP] && evaluate && !restart;
+    up_failed = watching && second_error;
+  end
+
+  // Step the training state
+  // Write the flags as logic rather than as clears and loads, so that restart is their only LSR net.
+  // The two flip-flops of a slice share one LSR, and single-register clears scattered the training
+  // flip-flops over the die. Copies of the UP and LOAD flags drive the side and the DELAYF, so the
+  // state flags stay beside the training logic.
+  logic fail;
+
+  assign fail = sweep_failed || align_failed || mark_failed || up_failed;
+
+  (* keep *)
+  always_ff @(posedge word_clock)
+    if (restart) begin
+      state <= 7'(1 << LOAD);
+      aligned <= 1'b0;
+      load_n <= 1'b0;
+    end else begin
+      state[LOAD] <= fail;
+      state[SETTLING] <= loading || step_done || (state[SETTLING] && !check_start);
+      state[CHECK] <= check_start || (state[CHECK] && !check_done);
+      state[DECIDE] <= check_done || (state[DECIDE] && !decide_end && !decide_last);
+      state[STEP] <= sweep_next || sweep_centre || (state[STEP] && !step_done);
+      state[MARK] <= align_found || (state[MARK] && !mark_found && !mark_failed);
+      state[UP] <= mark_found || (state[UP] && !up_failed);
+      aligned <= mark_found || (state[UP] && !up_failed);
+      load_n <= !fail;
+    end
+
+  // Walk up to the next position or back down to the centre of the longest run, one MOVE pulse at a time
+  always_ff @(posedge word_clock)
+    if (restart) begin
+      aligning <= 1'b0;
+      direction <= 1'b0;
+      move <= 1'b0;
+      step_wait <= 1'b0;
+    end else begin
+      aligning <= !loading && (aligning || sweep_centre);
+      direction <= !sweep_next && (direction || sweep_centre);
+      move <= (stepping && !move && !at_target) || (!stepping && move);
+      step_wait <= sweep_next || sweep_centre || tap_move || (step_wait && !state[STEP]);
+    end
 
   always_ff @(posedge word_clock)
-    if (state == CHECK) begin
+    if (sweep_next)
+      target <= next_target;
+    else if (sweep_centre)
+      target <= centre_target;
+
+  // Count the DECIDE steps and the passing offsets
+  // Both are read only in DECIDE, which is always entered from CHECK, so they are cleared in CHECK
+  // and need no decode of the other states. Steps 1 to OFFSETS count, flagged one cycle ahead.
+  logic counting;
+
+  always_ff @(posedge word_clock)
+    if (state[CHECK]) begin
       decide_step <= '0;
       pass_count <= '0;
     end else begin
       decide_step <= decide_step + 4'd1;
-      if (state == DECIDE && aligning && step_counted && pass_count != 2'd3)
+      if (counting && step_pass && pass_count != 2'd3)
         pass_count <= pass_count + 2'd1;
     end
 
-  // Flag the last DECIDE step of the sweep (4) and of the alignment (OFFSETS + 2) one cycle ahead
+  always_ff @(posedge word_clock)
+    step_pass <= step_passing[decide_step[1:0]];
+
   always_ff @(posedge word_clock) begin
-    decide_end <= state == DECIDE && !aligning && decide_step == 4'd3 && !restart;
-    decide_last <= state == DECIDE && aligning && decide_step == 4'(OFFSETS + 1) && !restart;
+    if (counting && step_pass && pass_count == 2'd0)
+      first_pass <= decide_step - 4'd1;
+    if (counting && step_pass && pass_count != 2'd0)
+      second_pass <= decide_step - 4'd1;
+  end
+
+  // Flag the run update (2), the last step of the sweep (4) and of the alignment (OFFSETS + 2) one cycle ahead
+  logic run_update;
+
+  always_ff @(posedge word_clock) begin
+    counting <= deciding && aligning && decide_step < 4'(OFFSETS) && !restart;
+    run_update <= deciding && !aligning && decide_step == 4'd1 && !restart;
+    decide_end <= deciding && !aligning && decide_step == 4'd3 && !restart;
+    decide_last <= deciding && aligning && decide_step == 4'(OFFSETS + 1) && !restart;
   end
 
   // Count the settling crossings, from zero at every entry to SETTLING
-  always_ff @(posedge word_clock)
-    if (state != SETTLING)
+  // The full count is flagged one cycle late, which is exact at every crossing end.
+  always_ff @(posedge word_clock) begin
+    if (!state[SETTLING])
       settle_count <= '0;
     else if (crossing_end)
       settle_count <= settle_count + 2'd1;
+    settle_full <= state[SETTLING] && settle_count == 2'(SETTLE - 1);
+  end
 
-  // training sequence
+  // Sweep the delay
   always_ff @(posedge word_clock)
-    if (restart) begin
-      state <= LOAD;
-      deciding <= 1'b0;
-      aligning <= 1'b0;
-      move <= 1'b0;
-      direction <= 1'b0;
-      if (restart_clear)
-        offset <= '0;
-    end else
-      case (state)
-        LOAD: begin
-          taps <= '0;
-          position <= '0;
-          run_length <= '0;
-          run_start <= '0;
-          best_length <= '0;
-          best_start <= '0;
-          aligning <= 1'b0;
-          state <= SETTLING;
-        end
+    if (loading)
+      taps <= '0;
+    else if (tap_move)
+      taps <= direction ? taps - 7'd1 : taps + 7'd1;
 
-        SETTLING:
-          if (crossing_end) begin
-            if (settle_count == 2'(SETTLE - 1)) begin
-              window_count <= '0;
-              first <= 1'b1;
-              second_half <= 1'b0;
-              last <= 1'b0;
-              state <= CHECK;
-            end
-          end
+  always_ff @(posedge word_clock)
+    if (loading)
+      position <= '0;
+    else if (sweep_next)
+      position <= position + 4'd1;
 
-        CHECK:
-          if (crossing_end) begin
-            window_count <= window_count + 5'd1;
-            first <= 1'b0;
-            second_half <= window_count >= 5'd11;
-            last <= window_count == 5'(WINDOW - 2);
-            if (last) begin
-              deciding <= 1'b1;
-              state <= DECIDE;
-            end
-          end
+  always_ff @(posedge word_clock)
+    if (loading) begin
+      run_length <= '0;
+      run_start <= '0;
+      best_length <= '0;
+      best_start <= '0;
+    end else if (run_update && !restart) begin
+      run_start <= run_start_held;
+      run_length <= run_length_held;
+      best_start <= best_start_held;
+      best_length <= best_length_held;
+    end
 
-        DECIDE:
-          if (aligning) begin
-            step_pass <= step_passing[decide_step[1:0]];
-            if (step_counted) begin
-              if (pass_count == 2'd0)
-                first_pass <= decide_step - 4'd1;
-              else
-                second_pass <= decide_step - 4'd1;
-            end
-            if (decide_last) begin
-              deciding <= 1'b0;
-              if (choice_found) begin
-                offset <= choice;
-                window_count <= '0;
-                state <= MARK;
-              end else
-                state <= LOAD;
-            end
-          end else if (decide_step == 4'd2) begin
-            run_start <= run_start_held;
-            run_length <= run_length_held;
-            best_start <= best_start_held;
-            best_length <= best_length_held;
-          end else if (decide_end) begin
-            deciding <= 1'b0;
-            if (!sweep_last) begin
-              position <= position + 4'd1;
-              direction <= 1'b0;
-              target <= next_target;
-              step_wait <= 1'b1;
-              state <= STEP;
-            end else if (eye_empty)
-              state <= LOAD;
-            else begin
-              // Walk back down to the centre of the longest run
-              aligning <= 1'b1;
-              direction <= 1'b1;
-              target <= centre_target;
-              step_wait <= 1'b1;
-              state <= STEP;
-            end
-          end
+  // Count the crossings of the window and of the wait for the first marker
+  // The end of the wait is flagged one cycle late. The count is then current at every evaluation in
+  // MARK except the first one after DECIDE, where the flag still holds the compare of 24, also false.
+  always_ff @(posedge word_clock) begin
+    if (check_start || align_found)
+      window_count <= '0;
+    else if (check_crossing || marking)
+      window_count <= window_count + 5'd1;
+    mark_timeout <= window_count == 5'(OFFSETS);
+  end
 
-        STEP:
-          if (step_wait)
-            step_wait <= 1'b0;
-          else if (move) begin
-            move <= 1'b0;
-            taps <= direction ? taps - 7'd1 : taps + 7'd1;
-            step_wait <= 1'b1;
-          end else if (at_target)
-            state <= SETTLING;
-          else
-            move <= 1'b1;
+  always_ff @(posedge word_clock)
+    if (check_start) begin
+      first <= 1'b1;
+      second_half <= 1'b0;
+      last <= 1'b0;
+    end else if (check_crossing) begin
+      first <= 1'b0;
+      second_half <= window_count >= 5'd11;
+      last <= window_count == 5'(WINDOW - 2);
+    end
 
-        // Number the crossings from the first marker at the chosen offset
-        MARK:
-          if (evaluate) begin
-            window_count <= window_count + 5'd1;
-            recent <= 1'b0;
-            quiet <= '0;
-            if (frame_marker && frame_parity)
-              state <= UP;
-            else if (window_count == 5'(OFFSETS))
-              state <= LOAD;
-          end
+  always_ff @(posedge word_clock)
+    if (restart_clear)
+      offset <= '0;
+    else if (align_found)
+      offset <= choice;
 
-        UP:
-          if (evaluate) begin
-            if (frame_bad) begin
-              recent <= 1'b1;
-              quiet <= '0;
-            end else if (recent) begin
-              quiet <= quiet + 4'd1;
-              if (quiet == 4'(ERROR_WINDOW - 2))
-                recent <= 1'b0;
-            end
-            // Retrain at once after the second error within the window
-            if (second_error)
-              state <= LOAD;
-          end
+  // Flag the beat of the chosen frame one cycle ahead, from the next beat and the next offset
+  logic [1:0] beat_following;
+  logic [1:0] word_beat_following;
 
-        default: begin
-          deciding <= 1'b0;
-          state <= LOAD;
-        end
-      endcase
+  assign beat_following = reset || beat == 2'd2 ? 2'd0 : beat + 2'd1;
+  assign word_beat_following = restart_clear ? 2'd0 : align_found ? choice[3:2] : offset[3:2];
+
+  always_ff @(posedge word_clock)
+    evaluate <= beat_following == word_beat_following;
+
+  // Mask after the second frame error within the error window
+  always_ff @(posedge word_clock)
+    if (marking) begin
+      recent <= 1'b0;
+      quiet <= '0;
+    end else if (watching) begin
+      if (frame_bad) begin
+        recent <= 1'b1;
+        quiet <= '0;
+      end else if (recent) begin
+        quiet <= quiet + 4'd1;
+        if (quiet == 4'(ERROR_WINDOW - 2))
+          recent <= 1'b0;
+      end
+    end
 
   // Count crossings modulo 12 for the marker slots
   (* keep *)
@@ -546,7 +605,10 @@ module sl_lane_rx #(
 
   // Keep the buffer index running while the lane trains, so that training words never overwrite
   // entries that the core has not read yet
-  assign index_now = state == MARK && frame_marker ? 4'd0 : index;
+  // The index moves only when a frame is evaluated, so its first value is flagged one cycle late. Two
+  // evaluations come in consecutive cycles only where the offset changes at the start of MARK, and MARK
+  // does not read the flag.
+  assign index_now = state[MARK] && frame_marker ? 4'd0 : index;
 
   always_ff @(posedge word_clock)
     if (reset)
@@ -554,8 +616,9 @@ module sl_lane_rx #(
     else if (evaluate)
       index <= index_now == 4'(OFFSETS - 1) ? 4'd0 : index_now + 4'd1;
 
-  assign load_n = state != LOAD;
-  assign aligned = state == UP;
+  always_ff @(posedge word_clock)
+    index_first <= index == 4'd0;
+
   assign delay_taps = taps;
   assign eye_start = best_start;
   assign eye_length = best_length;
@@ -569,9 +632,9 @@ module sl_lane_rx #(
 
   always_ff @(posedge word_clock)
     if (evaluate) begin
-      word_up <= state == UP;
-      word_error <= state == UP && frame_bad;
-      word_hits <= state == UP && !frame_bad ? history[4'(bit_offset) +: 10] : 10'd0;
+      word_up <= state[UP];
+      word_error <= state[UP] && frame_bad;
+      word_hits <= state[UP] && !frame_bad ? history[4'(bit_offset) +: 10] : 10'd0;
       word_index <= index_now;
     end
 
@@ -587,7 +650,7 @@ module sl_lane_rx #(
     if (reset)
       marker_good <= 1'b0;
     else
-      marker_good <= evaluate && state == UP && !frame_bad && index == 4'd0;
+      marker_good <= evaluate && state[UP] && !frame_bad && index_first;
 
   (* keep *)
   always_ff @(posedge word_clock)

@@ -605,6 +605,15 @@ module sl_lane_side #(
     precede_ok <= precedes;
   end
 
+  // Keep the candidate off the reset, which would reach its enable from across the side
+  // After a reset, found is cleared at the start of the next find, before it or the candidate is read.
+  always_ff @(posedge core_clock)
+    if (compare_valid && compare_later) begin
+      candidate <= compare_value;
+      found <= 1'b1;
+    end else if (find_armed && write_end && !side_measure_start)
+      found <= 1'b0;
+
   (* keep *)
   always_ff @(posedge core_clock)
     if (reset) begin
@@ -629,7 +638,6 @@ module sl_lane_side #(
         find_armed <= 1'b0;
         finding <= 1'b1;
         find_odd <= 1'b0;
-        found <= 1'b0;
       end else if (finding && write_end) begin
         find_odd <= 1'b1;
         if (find_odd) begin
@@ -637,11 +645,6 @@ module sl_lane_side #(
           find_found <= found;
           find_candidate <= candidate;
         end
-      end
-
-      if (compare_valid && compare_later) begin
-        candidate <= compare_value;
-        found <= 1'b1;
       end
 
       if (side_check_start) begin
