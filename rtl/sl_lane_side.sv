@@ -722,16 +722,26 @@ module sl_lane_side #(
     else
       read_valid <= read_strobe;
 
-  always_ff @(posedge core_clock)
-    if (reset)
-      lane_mask <= '1;
-    else if (read_valid)
-      for (int k = 0; k < LANES; k++) begin
-        logic use_lane;
-        use_lane = entry[k][11] && accepted_core[k];
-        hits[10*k +: 10] <= use_lane ? entry[k][9:0] : 10'd0;
-        lane_mask[k] <= !use_lane;
+  // Give every lane its own copy of the read flag, because one flag fanning out over the buffers of
+  // the whole side set the longest route of the lane block
+  logic [LANES-1:0] read_lane;
+
+  for (genvar k = 0; k < LANES; k++) begin : read_copy
+    (* keep *)
+    always_ff @(posedge core_clock)
+      if (reset)
+        read_lane[k] <= 1'b0;
+      else
+        read_lane[k] <= read_strobe;
+
+    always_ff @(posedge core_clock)
+      if (reset)
+        lane_mask[k] <= 1'b1;
+      else if (read_lane[k]) begin
+        hits[10*k +: 10] <= entry[k][11] && accepted_core[k] ? entry[k][9:0] : 10'd0;
+        lane_mask[k] <= !(entry[k][11] && accepted_core[k]);
       end
+  end
 
   // Count frame errors one cycle after the read
   always_ff @(posedge core_clock)

@@ -7,7 +7,10 @@ source tests/unit/common.sh
 out=${LANES_OUT:-build/lanes_quick}
 mkdir -p $out/logs
 here=tests/unit/lanes
-jobs=${JOBS:-4}
+jobs=${JOBS:-7}
+# Each case takes well under a minute, and a planted fault that keeps the lanes down must fail within the
+# time limit of the planted-fault check
+bench_limit=${BENCH_TIME_LIMIT:-150}
 lanes_rtl="rtl/sl_reset_tree.sv rtl/sl_lane_rx.sv rtl/sl_deskew.sv rtl/sl_lane_side.sv rtl/sl_lanes.sv rtl/sl_output_serializer.sv"
 
 # Build the block testbench
