@@ -574,6 +574,8 @@ module sl_lanes #(
   // Preset the count after a reset or relock so that the recorded markers return to their record
   // The sides report, at the end of each scan, the first recorded lane that was measured again. The
   // shift, the nearest whole number of crossings, is found by counting down in crossings.
+  // capture_blocked is set exactly while hold_count is not 0, so the decisions read the register
+  // instead of comparing the count.
   logic [4:0]        hold_count;
   logic              preset_loading;
   logic [8:0]        preset_raw;
@@ -622,12 +624,12 @@ module sl_lanes #(
         hold_count <= 5'(HOLD_CYCLES);
         capture_blocked <= 1'b1;
         clear_measured <= 1'b1;
-      end else if (preset_pending && hold_count == '0 && record_any == 2'b00) begin
+      end else if (preset_pending && !capture_blocked && record_any == 2'b00) begin
         preset_pending <= 1'b0;
         hold_count <= 5'(HOLD_CYCLES);
         capture_blocked <= 1'b1;
         clear_measured <= 1'b1;
-      end else if (preset_pending && !preset_loading && !preset_dividing && hold_count == '0 && scan_end == 2'b11
+      end else if (preset_pending && !preset_loading && !preset_dividing && !capture_blocked && scan_end == 2'b11
                    && pick_found != 2'b00) begin
         preset_loading <= 1'b1;
         preset_raw <= pick_found[0] ? pick_difference[0] : pick_difference[1];
@@ -650,6 +652,14 @@ module sl_lanes #(
         clear_measured <= 1'b1;
       end
     end
+
+`ifndef SYNTHESIS
+  // Check the equivalence that the preset decisions rely on
+  always @(posedge core_clock)
+    if (!centre_reset)
+      assert (capture_blocked == (hold_count != '0))
+        else $error("capture_blocked %0d with hold_count %0d", capture_blocked, hold_count);
+`endif
 
   // Tag the crossing read from the buffers
   logic read_valid;
