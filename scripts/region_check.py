@@ -23,16 +23,33 @@ class CellAttributes:
         self.attributes[str(name)] = str(value)
 
 
+class Pair:
+    def __init__(self, first, second):
+        self.first = first
+        self.second = second
+
+
+class Net:
+    def __init__(self, driver):
+        self.driver = Pair(None, None)
+        self.driver.cell = Pair(None, None)
+        self.driver.cell.name = driver
+
+
 class Cell:
-    def __init__(self, name):
+    def __init__(self, name, cell_type="", ports=None):
         self.first = name
         self.second = CellAttributes()
+        self.second.type = cell_type
+        self.second.ports = [Pair(port, Pair(None, None)) for port in ports or {}]
+        for port in self.second.ports:
+            port.second.net = None if ports[port.first] is None else Net(ports[port.first])
 
 
 # Stand-in for the nextpnr context that records the regions of a pre-place script
 class RegionRecorder:
-    def __init__(self, names):
-        self.cells = [Cell(name) for name in names]
+    def __init__(self, cells):
+        self.cells = [Cell(name, cell["type"], cell["drivers"]) for name, cell in cells.items()]
         self.regions = {}
         self.constraints = []
 
@@ -59,7 +76,23 @@ def routed_cells(path):
     tops = [module for module in modules.values() if int(str(module.get("attributes", {}).get("top", "0")), 2)]
     if len(tops) != 1:
         raise CheckError(f"{path} has {len(tops)} top modules, one expected")
-    return {name: cell.get("attributes", {}).get("NEXTPNR_BEL", "") for name, cell in tops[0].get("cells", {}).items()}
+    cells = tops[0].get("cells", {})
+
+    # Give each input port of a cell the cell that drives its first bit, as the nextpnr nets do
+    drivers = {}
+    for name, cell in cells.items():
+        for port, bits in cell.get("connections", {}).items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    drivers[bit] = name
+    result = {}
+    for name, cell in cells.items():
+        ports = {}
+        for port, bits in cell.get("connections", {}).items():
+            ports[port] = drivers.get(bits[0]) if bits else None
+        result[name] = {"site": cell.get("attributes", {}).get("NEXTPNR_BEL", ""), "type": cell.get("type", ""),
+                        "drivers": ports}
+    return result
 
 
 # Run the pre-place script against the routed cell names, as nextpnr runs it before placement
@@ -94,8 +127,9 @@ def main():
     # Read the placed sites and the regions
     try:
         print(f"region_check: reading {routed}")
-        sites = routed_cells(routed)
-        regions, constraints, pinned = read_regions(arguments.preplace, sites)
+        cells = routed_cells(routed)
+        sites = {name: cell["site"] for name, cell in cells.items()}
+        regions, constraints, pinned = read_regions(arguments.preplace, cells)
         print(f"region_check: {len(regions)} region(s) and {len(constraints)} constrained cell(s) in {arguments.preplace}")
         if not regions or not constraints:
             raise CheckError(f"{arguments.preplace} defines no region or constrains no cell")

@@ -179,8 +179,7 @@ import json, os, sys
 sys.path.insert(0, "scripts")
 import region_check
 routed = json.load(open(sys.argv[1]))
-cells = routed["modules"]["top"]["cells"]
-regions, constraints, pinned = region_check.read_regions("flow/preplace.py", cells)
+regions, constraints, pinned = region_check.read_regions("flow/preplace.py", region_check.routed_cells(sys.argv[1]))
 name, region = constraints[0]
 x1, y1 = regions[region][2], regions[region][3]
 plants = {"region_outside": f"X{x1 + 1}/Y{y1}/SLICEA.FF0", "region_unplaced": "", "region_garbled": f"X{x1}Y{y1}",
