@@ -186,7 +186,7 @@ This table keeps every fault that has been shown in the design, with its fix and
      - The crossing-clock aligner and the strobe phase had no configuration value, so in a four-state simulation the crossing strobe was unknown on holdover (2.1 to 80.7 µs after configuration) and so were the output lanes.
      - minor
      - Configuration values for the aligner state, the phase sample and the strobe phase, as the device gives them, and for the lane block's read address.
-     - ``tests/fourstate/run.sh`` (``make fourstate``), which still fails on 52 unknown samples of the output lanes right after the core reset (README known issues).
+     - ``tests/fourstate/run.sh`` (``make fourstate``), which passed at commit 515a323 with no unknown control output after the reset of its domain.
    * - T2
      - A reference lane whose first bit lies near the middle of a core bit gave frames up to 0.6 bit periods off the 288-bit target, beyond the half bit that the specification stated, on either side of the die.
      - minor
@@ -210,7 +210,7 @@ This table keeps every fault that has been shown in the design, with its fix and
    * - C3
      - The hold of reserved frames counted a frame 26 cycles after delivery instead of 24, and counted a frame delivered 7 cycles after a preset although the specification drops frames of the 8 cycles from the preset.
      - minor
-     - ``HELD_CYCLES`` of 22 and the count gated while a preset is recent, and the specification gives the window exactly.
+     - ``HELD_CYCLES`` of 22 and the count gated while a preset is recent, and the specification gives the window exactly. Each reserved lane now takes the preset into a register beside its pins, so a frame delivered in cycle ``t`` is counted in cycle ``t + 25``, one cycle after the window, and frames from ``P - 23`` to ``P + 7`` of a preset in cycle ``P`` are not counted.
      - ``hold`` scenario of ``tests/unit/lanes`` (4 of 8 checks fail on the old RTL) and the planted copies ``hold_late`` and ``hold_open``.
    * - C4
      - Both reserved receivers took the centre branch, so one flop's net reached the left and the right I/O edges in one core cycle, the path that the tree removes.

@@ -36,10 +36,14 @@ The matcher and back-end testbenches read vectors and tables written by the mode
      - ``tests/unit/control/run.sh``
    * - ``sl_output_serializer`` across core resets
      - ``tests/unit/serializer/run.sh``
-   * - place-and-route checks (hold, clock crossings)
+   * - place-and-route checks (hold, clock crossings, placement regions)
      - ``tests/unit/pnr_checks/run.sh``
 
 ``make units`` runs the readout, Ethernet, control, serializer and EBR wrapper testbenches in CI (``tests/unit/dpram`` compares the DP16KD and LUT4 cells of the synthesis branch of ``sl_dpram.sv`` with its behavioural branch), and ``make unit-lanes``, ``make unit-matchers`` and ``make unit-backend`` run the trigger-path testbenches outside it. Each testbench is seen to fail on planted faults of its own, as its script shows. The scripts share their result counting through ``tests/unit/common.sh``, and the testbenches share their checks and benches through the ``.svh`` files in ``tests/unit``. A testbench run through ``run_bench`` of ``common.sh`` is stopped after 900 s (``BENCH_TIME_LIMIT``, 300 s in ``tests/unit/ethernet_mac/run.sh``, whose runs take a few seconds), and a run stopped by that limit, or by a ``timeout`` of its own, counts as a failure whatever its log says. The failing runs of the Ethernet MAC script have the same limit, so a bad input that hangs its testbench is not counted as caught.
+
+``tests/unit/ethernet_engine/run.sh`` runs ``ethernet_reset_random`` at the first 12 of the 100 fixed seeds of ``tests/cases/ethernet_engine_seeds.txt`` in CI, and ``make unit-ethernet-seeds`` runs all 100. Before the transmitter model of the testbench was mended, 21 of the 100 seeds failed with the previous request's response after a reset, and after it all 100 pass (the README gives the run).
+
+``tests/unit/lanes/quick.sh`` is the check of the planted faults in the lane files. It builds the lane block testbench once and runs seven of its scenarios at seed 1 (``skew``, ``preset``, ``commands``, ``restart``, ``hold``, ``alignment`` and ``return``) side by side, each stopped after 150 s, so that a fault that keeps the lanes down fails within the time limit of the planted-fault check. It takes about 90 s on an idle machine. ``make unit-lanes`` runs every scenario at two seeds with the planted copies of its own.
 
 Top-level testbench
 -------------------
@@ -307,4 +311,4 @@ Drawing rows
 
 The table must be committed before its first run. After a draw, run only the dry run, commit the table, and then run the checks.
 
-Rows F08 to F17 were drawn in the lines that the lane read register, the cancelled transfers, the held board address, the hold buffers, the reset changes and the aligner's done register changed. Rows F08 to F16 were run once from a copy of the table before they were committed, against the rule above. That run found F13 surviving the matcher test, which simulates the behavioural branch of ``sl_dpram.sv`` while F13 swaps an address pin of its synthesis branch, so ``tests/unit/dpram`` was written and given to F13 as its check, and the draw table now gives that test to ``sl_dpram.sv``. It found F16 surviving as well, and F16 is set to ``equivalent`` with its argument and replaced by F17. No row was dropped or redrawn for any other reason.
+Rows F08 to F17 were drawn in the lines that the lane read register, the cancelled transfers, the held board address, the hold buffers, the reset changes and the aligner's done register changed. Rows F08 to F16 were run once from a copy of the table before they were committed, against the rule above. That run found F13 surviving the matcher test, which simulates the behavioural branch of ``sl_dpram.sv`` while F13 swaps an address pin of its synthesis branch, so ``tests/unit/dpram`` was written and given to F13 as its check, and the draw table now gives that test to ``sl_dpram.sv``. It found F16 surviving as well, and F16 is set to ``equivalent`` with its argument and replaced by F17. No row was dropped or redrawn for any other reason. Row F18 was drawn in ``sl_sort.sv`` after the sort was rewritten, and rows F19 to F21 in the lane receiver, the lane block and the lane side after their changes for the preset gate and the arrival capture. F19 first survived ``tests/unit/lanes/quick.sh``, because the sweep it inverts kept the lanes down and the script then waited past the time limit of the run. The limit of 150 s per scenario was added, and F19 to F21 are now caught.

@@ -41,7 +41,7 @@ synthesizes every matcher instance with `synth_ecp5`, four at a time unless `JOB
 python3 tests/unit/matchers/check_ebr_drivers.py build/synth/sl_top.json
 ```
 
-traces the address, clock-enable and write-enable pins of every DP16KD in the synthesized `sl_top` back to the cell that drives them, across the module boundaries. It fails when a flip-flop drives such a pin of a wire matcher, strip matcher or merge unit RAM straight, because the global clock skew between tiles is larger than the hold slack of that path. The RAMs of the other units are counted and printed but not checked. With `--expect-fail` it passes only on a netlist that has such a pin, for example one synthesized without the buffers of `sl_hold_buffer`.
+traces the address, clock-enable and write-enable pins of every DP16KD in the synthesized `sl_top` back to the cell that drives them, across the module boundaries. It fails when a flip-flop drives such a pin of a wire matcher, strip matcher or merge unit RAM straight, because the global clock skew between tiles is larger than the hold slack of that path. The RAMs of the other units are counted and printed but not checked. With `--expect-fail` it passes only on a netlist that has such a pin, for example one synthesized without the buffers of `sl_hold_buffer`. `make ebr-drivers` runs the check on the netlist of `make synth` in CI, and then runs it with `--expect-fail` on the netlist of `tests/cases/ebr_straight_driver.sv`, a RAM whose address a flip-flop drives straight.
 
 ## Out-of-context timing
 
