@@ -82,6 +82,39 @@ The field image's inner-station check exists in the specification and the model 
 
 Every checked threshold keeps 0.946 to 0.948 of its efficiency. At 0.5% and 2% the fake rate stays below 0.12 kHz with and without the check, because no noise crossing gave a candidate. The rates with the check rest on the 90, 29, 11, 4 and 3 fake crossings of the run. Noise segments take the place of the muons' own segments, and at one noise segment per crossing the checked thresholds keep 0.86 of their efficiency. The check stops helping at about 9 noise segments per crossing (370 MHz in the sector), where the efficiency ratio over the square root of the fake ratio falls to 1.
 
+## Release 1.1
+
+Release 1.1 is commit 809839a. Its RTL and model are those of commit d33b6c6, and it adds the placement of the crossing clock divider in `flow/preplace.py` and the region check of its cells (6dfa60f), and documents. `FIRMWARE` reads 0x0101 in its version field. The runs ran from a clean checkout with an empty `build/` on one 15-core machine (runs/2026-12-22-release-1.1): place and route on 809839a, whose RTL and flow equal those of the release, and the full list, the lane and Ethernet unit runs and the out-of-context runs on d33b6c6. CI ran on a clean checkout of main after the release commit, whose difference is the record of these runs and this README.
+
+It mends these faults of release 1.0 in operation:
+
+- A request after a reset of the Ethernet domain got the previous request's response in `ethernet_reset_random` at 21 of 100 seeds. The fault lay in the testbench's transmitter model, which kept a word of the response from before the reset, not in the RTL. The case now passes at 100 fixed seeds (`make unit-ethernet-seeds`), and the top-level case `ethernet_reset_first_read` resets the Ethernet domain in the middle of a 10-word read and then reads another register.
+- The command lane's word alignment could pass an offset 4 bits late under accepts 12 crossings apart. The offset check now also asks for a valid codeword at every offset, the specification shows that no other offset can pass on any legal stream (Word alignment of the command lane, checked by `tests/unit/lanes/command_offsets.py`), and no command is decoded after a preset until the command lane is aligned again. `lanes_preset_seed2` passes as it was, and `command_lane_dense_accepts` retrains the command lane under the densest legal accept pattern.
+- The output and readout checks follow the crossing numbering through a core reset, so the first crossings after it are compared with the model at the pins (`core_reset_first_crossings`, which `planted_stale_hits` shows catching the old read strobe of review row C1).
+- Flash transfers during a core reset, a commit across a core reset, a core reset during a measure and the unmask of a forced lane at its boundary now have top-level cases (`writes_across_core_reset`, `commit_across_core_reset`, `core_reset_during_measure`, `force_mask_boundary`). `writes_across_core_reset` steers its write into the reset window and into the first cycle after it, measured by the reset probes, instead of catching some by chance. The last cycle before the window cannot be reached from the request of the soft reset (known issues).
+
+and these margins and checks:
+
+- The preset gate is registered beside each reserved lane, and it no longer limits any seed. The core clock reaches 126.60 to 134.26 MHz (122.23 to 130.12 MHz at release 1.0).
+- The crossing phase sample is pinned to X12/Y92 inside its region, the crossing clock divider to X2/Y93, and `scripts/region_check.py` checks every constrained cell of every seed against its region and site.
+- `right_lanes_late_count7` runs the receiver model at the budget's receive latency of 30 bit periods and fails at the old read point. Every crossing assertion reports its pass count, and an assertion that never fired fails the full list. `make ebr-drivers` runs in CI.
+
+| Sign-off item | Result | Run |
+|---|---|---|
+| Every clock met, hold clean, on the committed seed and at least one other | met on all four seeds: core 126.60, 132.28, 132.12 (seed 3, committed) and 134.26 MHz; no allow-fail or allow-unconstrained option | runs/2026-12-22-release-1.1, 809839a |
+| Hold against the skew of the global network (0.42 ns, assumed) | smallest core slack between tiles 0.448 ns on seed 3 and 0.466 ns on the others; the crossing clock keeps 0.691 ns | runs/2026-12-22-release-1.1, 809839a |
+| Every clock crossing listed, synchronized and bounded | every capture classified by kind and every routed delay within its bound on every seed | runs/2026-12-22-release-1.1, 809839a |
+| Timing budget of every external interface | every budget has margin on every seed; smallest RGMII receive set-up 0.090 ns and RGMII transmit 0.122 ns, on assumed figures | runs/2026-12-22-release-1.1, 809839a |
+| Placement regions | every constrained cell inside its region and on its site on every seed | runs/2026-12-22-release-1.1, 809839a |
+| Bitstream packs | every seed | runs/2026-12-22-release-1.1, 809839a |
+| Full-length list | 76 of 77 passed at d33b6c6 (1,472 s). `core_reset_first_crossings` fails at full length on the marker phase of the restarted alignment count after the core reset (known issues) and passes in the CI list. `planted_stale_hits` caught its planted fault | runs/2026-12-22-release-1.1 |
+| Lane block unit test | 50 of 50 (`make unit-lanes`, 328 s) | d33b6c6 |
+| Ethernet engine at 100 fixed seeds | 100 of 100 (`make unit-ethernet-seeds`, 109 s) | d33b6c6 |
+| CI on a clean checkout | @CI@ | @CIC@ |
+| Out-of-context timing at 160 MHz | not met by the lane block on seed 3 (175.99, 174.76 and 157.46 MHz) after three attempts (known issues); every other unit met, the sort at 183.18, 179.57 and 182.88 MHz | runs/2026-12-22-release-1.1, d33b6c6 |
+
+Line coverage, the netlist smoke case, the four-state run and the field image were not run again for release 1.1. Their last figures are those of release 1.0.
+
 ## Release 1.0
 
 Release 1.0 is commit 3b571cd. Its RTL, constraints and model are those of commit 515a323, from which it differs in `flow/preplace.py`, `scripts/cdc_classify.py` and the wait and stimulus length of three testbench cases. The release runs ran from clean checkouts with an empty `build/`, side by side on one 15-core machine (runs/2026-12-22-release): place and route, the field image and the flash file on a780f0f, whose flow and RTL equal those of 3b571cd, and CI, the full list, the coverage run, the netlist smoke case, the four-state run and the out-of-context runs on 515a323. `FIRMWARE` reads 0x0100 in its version field. The hand-off documents are the pin and bank plan (`doc/pins.rst`), the clock and reset plan (`doc/clocks_resets.rst`), the floorplan (`doc/floorplan.rst`) and the interface (`doc/interface.rst`), with the I/O timing budgets in `doc/io_timing.rst`.
@@ -112,11 +145,11 @@ Figures below name their run and commit.
 | Reference model and tables | bit-exact model, 206 model tests passing (`make test-model` at commit d34da64) |
 | Trigger path RTL at full size (32 lanes, 16 wire and 8 strip matchers, 4 merge units, sort, output) | built; every unit matches the model in its unit testbench |
 | Readout and derandomizer, Ethernet (MAC, ARP, IPv4, UDP, ICMP echo, MDIO, register protocol), control, flash controller and reboot | built at full size; unit testbenches pass in CI and catch their planted faults |
-| Top-level testbench, through the board's pins only | 69 full-length and 63 CI cases reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. Release runs at 515a323: CI list 63 of 63, full list 66 of 69 (the three meeting cases waited too briefly for the full-size hold and pass at full length at 3b571cd), smoke case on the netlist passed. |
-| Place and route at 120.24 MHz | every seed of 1 to 4 meets every clock with hold clean, every crossing classified and bounded, hold above the assumed skew bound, every I/O budget with margin and the bitstream packed (runs/2026-12-22-release, a780f0f). Core clock 122.23 to 130.12 MHz, committed seed 3 at 127.55 MHz. Every seed is limited by the preset gate of reserved lane 0's count (see the known issues). |
+| Top-level testbench, through the board's pins only | 77 full-length and 71 CI cases reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. Release 1.1 runs at d33b6c6: full list 76 of 77 (`core_reset_first_crossings` fails at full length, see the known issues). |
+| Place and route at 120.24 MHz | every seed of 1 to 4 meets every clock with hold clean, every crossing classified and bounded, hold above the assumed skew bound, every I/O budget with margin, every constrained cell in its region and the bitstream packed (runs/2026-12-22-release-1.1, 809839a). Core clock 126.60 to 134.26 MHz, committed seed 3 at 132.12 MHz. |
 | Line coverage of the RTL by the top-level testbench | 98.99% of the lines of `rtl/` (2,938 of 2,968) with the full list at 515a323 (`make coverage`, 3,547 s), against the 90% of the requirements. The target exited with an error because three cases failed (see the full list). |
 | Four-state run (Icarus) after reset | `make fourstate` passes at 515a323: no control output is unknown after the reset of its domain, up to 115.7 µs, and both planted cases are caught (3,554 s with synthesis). |
-| Inner-station coincidence | not built (a later field image); 9 of the 10 pad cycles and the two reserved lanes are kept for it |
+| Inner-station coincidence | specified, reviewed and modelled; the RTL of the field image is not on main yet |
 
 Utilisation from `flow/synth.sh` at commit 515a323 (yosys LUT4, a 16x4 LUT RAM counted as 4), beside the estimates of the requirements. The core reset stays on the flip-flops' LSR input in 40 nets, and the other synchronous resets are mapped into logic. nextpnr packs this into 69,691 TRELLIS_COMB (83.3% of 83,640), 50,133 flip-flops and 125 of 208 EBRs (runs/2026-12-22-release).
 
@@ -138,41 +171,40 @@ The inner-station coincidence of the later field image may grow the existing uni
 
 ## Known issues
 
-1. The design uses 57,935 LUT4 against 52,300 in the estimate, and nextpnr fills 83.3% of the logic cells (69,691 TRELLIS_COMB, release run). The core reset now stays on the flip-flops' LSR input (40 LSR nets, each from a reset branch), which saved 986 LUT4 against mapping every synchronous reset into logic (runs/2026-12-22-reset-tree), far less than the 2,500 of the earlier trial. Most of the reset logic comes from clears that yosys derives from other logic, which still go into LUTs, because the tiles beside the lane pins could not be legalised with hundreds of small LSR nets (runs/2026-12-21-pnr-third). Where a branch reset and another clear of one register meet, yosys folds them into one reset, which goes into LUTs too (212 of 2,237 branch-reset bits), and no check counts it.
-2. Every seed of the release run is limited by one path, from the preset pulse (`preset` in `sl_top`, or `preset_quiet` in the lane block) to the count enable of reserved lane 0 (`lanes.reserved[0].activity`), 7.69 to 8.18 ns, which leaves 1.6% to 8.2% of margin on the core clock (runs/2026-12-22-release). The gate came with the fix of the reserved-lane count (review table C3) and reaches from the centre of the lane block to the left bank in one cycle. Registering it beside the reserved lane would remove the path and is not made.
-3. The lane block is larger than its estimate: 15,942 LUT4 for 35 receivers against 6,400 for 32. A receiver takes about 456 LUT4 equivalents, of which the 12-offset check is 183 and the delay sweep 136 (runs/2026-12-21-lanes-size). Out of context the lane block reaches 136.76, 156.01 and 146.61 MHz on seeds 1 to 3 against 160 MHz (release run at 515a323, `make ooc`), and the sort reaches 159.41 MHz on seed 1 (178.09 and 169.64 MHz on the others). The limiting paths now run across the lane block (a receiver's `index` to its arrival enable, the side's aligned flag to `arrival_held`), each with about 1 ns of logic; registering the arrival capture one cycle later would shorten them and is not made.
-4. The wire matchers, the strip matchers, the sort with the output framing and the Ethernet unit against their estimates: see the utilisation table. The hold buffers in front of the pattern and window RAMs cost 1,040 LUTs; sharing the strip matcher's identical address bits over its three RAMs would save about 184 and is not made.
-5. The static placer of nextpnr did not finish legalising the whole design in 18 to 20 minutes on any seed, so `flow/pnr.sh` uses HeAP, which takes about 40 minutes a seed.
-6. nextpnr-ecp5 leaves the mode of the edge-clock bridge out of the configuration. `flow/pnr.sh` writes it before `ecppack`, and the switch to the holdover clock depends on it. The bridge select has not been seen to switch on a board.
-7. nextpnr's hold analysis has no delay for the global clock network on ECP5. `scripts/hold_skew.py` compares the smallest hold slack of every clock with an assumed bound of 0.42 ns between tiles and 0 within a tile, because the Trellis database has no figure for the global network and the data sheet's was not at hand. The core clock keeps 0.019 ns above that bound on the release run. The 257 EBR pins outside the pattern and window RAMs that a flip-flop drives straight have no buffer (smallest slack 0.908 ns on a trial run).
-8. The receive and transmit latencies of IDDRX2F, ODDRX2F and DELAYF are those of the behavioural models in `sim/`. The parameters that absorb them (`GEARING_LATENCY_BITS`, `INPUT_DELAY_PS`, `ODDR_LATENCY_BITS`) must be measured on a board.
-9. The right lanes' gearing is bounded only by assumed model figures (clock and reset plan, Right-lane gearing). The bridge delay to the right banks has not been measured, and `right_phase` is 0 until it is. The deskew read now leaves 4 bit periods of margin for a late right-lane edge clock, shown by arithmetic; `right_lanes_late` passes at the old read point as well, because the receiver model writes its word 22 to 25 bit periods after the pin instead of the 30 of the budget.
-10. The I/O budgets (`doc/io_timing.rst`) rest on assumed figures: the DELAYG tap of 25 ps and its spread of 20% (the Trellis database has no DELAYG arc and nextpnr ignores the tap value), the PHY's set-up and hold windows and its delay straps (receive delay on, transmit delay off), the lane eye closure, the PLL jitter tolerance, the flash and USRMCLK timing and the PHY reset minimum. The RGMII transmit margin of 0.122 ns falls below 0.05 ns at a tap spread of 24%, RGMII receive set-up is 0.090 ns plus the unmodelled global-network delay of the receive clock on every seed of the release run, and receive hold keeps its margin while that delay stays below 0.90 ns. The phase-sample region of `flow/preplace.py` (x 2 to 12, y 84 to 93) leaves a route of 1.0 to 1.3 ns from the PLL and a margin of 0.805 to 1.098 ns, and on seed 4 of the release run the flip-flop lay at X13, one column outside the region, which no check compares. `ethernet_clock_90` is still generated but drives nothing.
-11. The arrival of a lane is measured to within 0.15 bit periods, so the latency from the reference lane's pin to the output pin is 288 bit periods to within 0.65 bit periods, not half a bit.
-12. The clock monitor returns from holdover after 16 windows of 1,024 monitor cycles (about 0.45 ms); these thresholds are assumed.
-13. The register bus cancels a transfer that its 65.5 µs time-out answers with the in-reset status, but a transfer that the control unit already had in the cycle in which the core clock stopped can still take effect (in the last cycle before the stop or in the first two after the return), which `tb_bridge` shows at 3 of 9 stop points. Closing it needs the clocking unit to lower `core_up` before it stops the core clock, which a dead clock source does not allow. The flash controller would take a withdrawn transfer with its old decode in the same way, which cannot happen today because the monitor clock never stops.
-14. The Ethernet receive side handles 1000 Mb/s only, and the PHY must be strapped with its receive delay on and its transmit delay off.
-15. The golden-image fallback happens inside the device and cannot be simulated. `scripts/flash_image.py` proves the bytes and the addresses only. The flash's quad-enable bit and block protection are assumed set when the board is first programmed through JTAG, and the connection of `reconfigure_n` to `PROGRAMN` is an assumed board feature.
-16. The derandomizer writes 36 bits and reads 9, and the EBR model follows the byte layout that yosys assumes for mixed widths, which has not been checked on hardware.
-17. The generated tables depend on numpy's random stream, so `python3 -m model check` must run with the numpy that wrote them.
-18. Thresholds above about 16 GeV turn on slowly and have low plateaus (0.73 at 30 GeV), because a 30 GeV muon bends by only 0.7 M1 points in the field model. The fake rates at 0.5% and 2% occupancy are upper limits only.
-19. The strip exclusion keeps the two candidates on distinct strip tracks only when the second contender has another partner with a non-zero code.
-20. The Murphi models leave out two hosts that both restart (the run passed 90 million states without finishing) and the clock crossing from the Ethernet receive to the transmit domain.
-21. Two EBR models exist: `sim/ecp5_ebr.sv` for Verilator and the model in `tests/fourstate/cell_models.v` for Icarus, which cannot read the first.
-22. The four-state run drives no lane traffic, register access, soft reset or clock loss, and Icarus treats an unknown `if` condition as false, so a flop with a known start value and an unknown enable keeps its value there instead of going to x. The bus bridge's `error`, `reason` and `read_data` now start unknown until the first completion, which the Ethernet unit reads only with `done`.
-23. `make unit-lanes` fails one case, `lanes_preset_seed2`: after the retrain the command lane's word alignment passes offsets 6 and 10, a false pass 4 bits late, because the five command codewords have an even number of ones in h0 to h3 and only the marker rejects that offset. Two accepts exactly 12 crossings apart during alignment, which the trigger rules allow, restart the sweep, and the lane is not up within the 1,000 crossings that the case waits. The stimulus sends far more commands than the experiment, but the pattern is legal, so the case stays as a listed miss.
-24. No top-level case checks the first crossing after a core reset, which a review found carrying the hits of the crossing before the reset (review table C1). The output checker maps frames to crossings by pin time only after the preset, and no accept can reach that crossing. The lanes unit test checks it.
-25. A command frame cut at the old word boundary in the cycles between a switch of the core clock and the preset can be decoded, up to about two frames; each is discarded and counted unless it is a valid codeword. A real reserved frame delivered within 23 cycles before a preset is not counted.
-26. The smoke case on the synthesized netlist takes about 26 minutes, so it runs outside CI with `make tb-netlist`.
-27. A table word takes about 7 crossings on the register bus, so a full bank of 69,632 words loads in 12.2 ms (`table_load`).
-28. The decode offset of 22 bit periods in Decode timing of a command was measured on the RTL in 31 cases, not derived, and rests on the simulator's start of a crossing at the rising edge of the crossing clock. On a board, crossing `m` is taken from `COMMAND_ARRIVAL` and `REFERENCE_ARRIVAL`. No planted-fault row moves crossing `m` alone: rows are drawn by script from a fixed list of operators, and the nearest line (`READ_OFFSET` in `sl_lanes.sv`) is caught first by the serializer's range assertion.
-29. The clocking unit test moves the oscillator model by ±150,000 ppm of its period, which is +17.6% and −13.0% in frequency, so its slow end does not reach −15%. The top-level cases `clock_loss_osc_fast` and `clock_loss_osc_slow` use the exact ends.
-30. The testbench crossing clock runs at 24,960 ps, which equals the holdover rate, so the clock-loss cases move the PHY reference by 397 ppm (200 ppm in the short case) when the clock stops.
-31. The capture classifier (`scripts/cdc_classify.py`) reads the synthesized netlist, not the routed one. Gray steps and held buses are asserted in the top-level testbench (`tb/sl_tb_cdc_checks.sv`), not proved, and the classifier checks that each assertion's label exists, not that it ran; the unit scripts do not include the checks. The held rule is a reachability test (a synchronizer output within three registers of the enable), every LUT input counts as a dependency, and buses are told apart by source register name. `held_arp_capture` cannot fail on the old every-cycle copy, because simulation has no metastability. The crossing phase sample is taken as a related clock, and its margin rests on the placement constraint and the budget.
-32. Line coverage (`make coverage`) gives points to blocks of statements only, so the continuous assignments of `rtl/` are not measured, and neither toggle nor expression coverage is.
-33. `ethernet_reset_random` of `tests/unit/ethernet_engine` has failed at other seeds (12 on the old bridge, 8 on the new one; seeds 1 to 4, the CI seeds, pass): the request after the reset received the previous request's 10-word response. The cause was not investigated.
-34. Several outcomes of the interface rest on the RTL only: flash registers served during a core reset, a commit or lock across a core reset and a core reset during a measure have no test. `writes_across_core_reset` depends on the soft reset window catching some writes (3 of 70 at seed 1), and the unmask of a forced lane is checked once, not at its boundary. Readout packets before responses is checked in the MAC unit test only.
-35. `several_lanes_flips` and `several_lanes_quiet` leave the disturbed lanes' hits unchecked while they retrain, and `right_lanes_late` forces internal names of `sl_lanes`, so a rename stops its build.
-36. The table lock of `tb/run.py` does not stop a run with a newer model from rewriting the tables under a simulation of the same kind.
-37. `tests/unit/matchers/check_ebr_drivers.py` (RAM pins driven straight by a flip-flop) is not in a make target or CI.
-38. CI took 1,499 s at commit e6ed1a6 (1,846 s at 515a323 on a machine shared with place and route), above the 20 minutes it aims at. The top-level CI list (63 cases, 829 s) and the synthesis are its longest steps.
+1. The design uses 57,975 LUT4 against 52,300 in the estimate, and nextpnr fills 83.4% of the logic cells (69,777 TRELLIS_COMB, release 1.1 run). The core reset stays on the flip-flops' LSR input (40 LSR nets, each from a reset branch), which saved 986 LUT4 against mapping every synchronous reset into logic (runs/2026-12-22-reset-tree). Most of the reset logic comes from clears that yosys derives from other logic, which still go into LUTs, because the tiles beside the lane pins could not be legalised with hundreds of small LSR nets (runs/2026-12-21-pnr-third). Where a branch reset and another clear of one register meet, yosys folds them into one reset, which goes into LUTs too (212 of 2,237 branch-reset bits), and no check counts it.
+2. The lane block misses 160 MHz out of context on one seed of three after three attempts (runs/2026-12-22-release-1.1). The first registered the preset gate beside each reserved lane and the arrival capture (153.33, 154.87 and 162.28 MHz on seeds 1 to 3), the second made the training state one-hot with registered events and registered the read of the offset check (151.24, 176.15 and 167.59 MHz), and the third gave each lane its own copy of the side's read flag and let the preset decisions read `capture_blocked` (175.99, 174.76 and 157.46 MHz, the release 1.1 RTL). Release 1.0 reached 136.76 to 156.01 MHz. The slowest seed is limited by one endpoint, a register of the left reset branch that the placer put at (80, 8), 5.03 ns of route from the reset of reserved lane 0's `held` register at (3, 47), because nothing anchors the block's ports out of context. In the full design that path is not the worst of any seed, and the worst core path of seed 1 lies in the lane block (`lanes.reference_target` to `lanes.read_lag`, 7.90 ns, 126.60 MHz). Out of context the lane block takes 12,300 LUT4, 18,394 TRELLIS_COMB and 12,582 flip-flops (13,092 LUT4 and 19,168 TRELLIS_COMB at release 1.0), and in the whole design 15,688 LUT4 against the 6,400 of the estimate. The worst-case retrain of one receiver takes 801 of the 1,000 crossings of the recovery budget, and four checkers that step through the 12 offsets would take 1,617, so the offsets are still checked in parallel (specification, Recovery budget).
+3. The wire matchers, the strip matchers, the sort with the output framing and the Ethernet unit against their estimates: see the utilisation table. The hold buffers in front of the pattern and window RAMs cost 1,040 LUTs; sharing the strip matcher's identical address bits over its three RAMs would save about 184 and is not made.
+4. The static placer of nextpnr did not finish legalising the whole design in 18 to 20 minutes on any seed, so `flow/pnr.sh` uses HeAP. The four seeds of the release 1.1 run took 1,259 s side by side.
+5. nextpnr-ecp5 leaves the mode of the edge-clock bridge out of the configuration. `flow/pnr.sh` writes it before `ecppack`, and the switch to the holdover clock depends on it. The bridge select has not been seen to switch on a board.
+6. nextpnr's hold analysis has no delay for the global clock network on ECP5. `scripts/hold_skew.py` compares the smallest hold slack of every clock with an assumed bound of 0.42 ns between tiles and 0 within a tile, because the Trellis database has no figure for the global network and the data sheet's was not at hand. The core clock keeps 0.028 ns above that bound on seed 3 of the release 1.1 run and 0.046 ns on the others. The crossing clock divider runs on the raw pin over fabric routing, whose delays nextpnr does model. When the placer split it over two tiles on seed 4 of a first release 1.1 run, its clock skew left 0.006 ns of hold, so it is now pinned to one tile. The 257 EBR pins outside the pattern and window RAMs that a flip-flop drives straight have no buffer (smallest slack 0.908 ns on a trial run), and `make ebr-drivers` checks the address, enable and write-enable pins of the pattern and window RAMs only, not their 1,648 write-data pins.
+7. The receive and transmit latencies of IDDRX2F, ODDRX2F and DELAYF are those of the behavioural models in `sim/`. The parameters that absorb them (`GEARING_LATENCY_BITS`, `INPUT_DELAY_PS`, `ODDR_LATENCY_BITS`) must be measured on a board.
+8. The right lanes' gearing is bounded only by assumed model figures (clock and reset plan, Right-lane gearing). The bridge delay to the right banks has not been measured, and `right_phase` is 0 until it is. The deskew read leaves 4 bit periods of margin for a late right-lane edge clock, shown by arithmetic and by `right_lanes_late_count7`, which sets the receiver model's latency to the 30 bit periods of the budget and fails at the old read point.
+9. The I/O budgets (`doc/io_timing.rst`) rest on assumed figures: the DELAYG tap of 25 ps and its spread of 20% (the Trellis database has no DELAYG arc and nextpnr ignores the tap value), the PHY's set-up and hold windows and its delay straps (receive delay on, transmit delay off), the lane eye closure, the PLL jitter tolerance, the flash and USRMCLK timing and the PHY reset minimum. The RGMII transmit margin of 0.122 ns falls below 0.05 ns at a tap spread of 24%, RGMII receive set-up is 0.090 ns plus the unmodelled global-network delay of the receive clock on every seed of the release 1.1 run, and receive hold keeps its margin while that delay stays below 0.90 ns. The crossing phase sample is pinned to X12/Y92, which leaves a route of 1.267 to 1.292 ns from the PLL and a margin of 0.805 to 0.830 ns. `ethernet_clock_90` is still generated but drives nothing.
+10. The arrival of a lane is measured to within 0.15 bit periods, so the latency from the reference lane's pin to the output pin is 288 bit periods to within 0.65 bit periods, not half a bit.
+11. The clock monitor returns from holdover after 16 windows of 1,024 monitor cycles (about 0.45 ms); these thresholds are assumed.
+12. The register bus cancels a transfer that its 65.5 µs time-out answers with the in-reset status, but a transfer that the control unit already had in the cycle in which the core clock stopped can still take effect (in the last cycle before the stop or in the first two after the return), which `tb_bridge` shows at 3 of 9 stop points. Closing it needs the clocking unit to lower `core_up` before it stops the core clock, which a dead clock source does not allow. The flash controller would take a withdrawn transfer with its old decode in the same way, which cannot happen today because the monitor clock never stops.
+13. The Ethernet receive side handles 1000 Mb/s only, and the PHY must be strapped with its receive delay on and its transmit delay off.
+14. The golden-image fallback happens inside the device and cannot be simulated. `scripts/flash_image.py` proves the bytes and the addresses only. The flash's quad-enable bit and block protection are assumed set when the board is first programmed through JTAG, and the connection of `reconfigure_n` to `PROGRAMN` is an assumed board feature.
+15. The derandomizer writes 36 bits and reads 9, and the EBR model follows the byte layout that yosys assumes for mixed widths, which has not been checked on hardware.
+16. The generated tables depend on numpy's random stream, so `python3 -m model check` must run with the numpy that wrote them.
+17. Thresholds above about 16 GeV turn on slowly and have low plateaus (0.73 at 30 GeV), because a 30 GeV muon bends by only 0.7 M1 points in the field model. The fake rates at 0.5% and 2% occupancy are upper limits only.
+18. The strip exclusion keeps the two candidates on distinct strip tracks only when the second contender has another partner with a non-zero code.
+19. The Murphi models leave out two hosts that both restart (the run passed 90 million states without finishing) and the clock crossing from the Ethernet receive to the transmit domain.
+20. Two EBR models exist: `sim/ecp5_ebr.sv` for Verilator and the model in `tests/fourstate/cell_models.v` for Icarus, which cannot read the first.
+21. The four-state run drives no lane traffic, register access, soft reset or clock loss, and Icarus treats an unknown `if` condition as false, so a flop with a known start value and an unknown enable keeps its value there instead of going to x. The bus bridge's `error`, `reason` and `read_data` now start unknown until the first completion, which the Ethernet unit reads only with `done`.
+22. A command frame that the command receiver delivers between a switch of the core clock and the preset that follows it is still decoded, because the lane block learns of the switch only from the preset. Such a frame is cut at the old word boundary and is discarded and counted unless the cut gives a codeword with good parity and the expected marker, as a crossing-counter reset and the frame after it do when cut 5 bits late, which read as an accept (specification, Word alignment of the command lane). From the preset on no command is decoded until the command lane is aligned again. A real reserved frame delivered within 23 cycles before a preset is not counted.
+23. The smoke case on the synthesized netlist takes about 26 minutes, so it runs outside CI with `make tb-netlist`.
+24. A table word takes about 7 crossings on the register bus, so a full bank of 69,632 words loads in 12.2 ms (`table_load`).
+25. The decode offset of 22 bit periods in Decode timing of a command was measured on the RTL in 31 cases, not derived, and rests on the simulator's start of a crossing at the rising edge of the crossing clock. On a board, crossing `m` is taken from `COMMAND_ARRIVAL` and `REFERENCE_ARRIVAL`. No planted-fault row moves crossing `m` alone: rows are drawn by script from a fixed list of operators, and the nearest line (`READ_OFFSET` in `sl_lanes.sv`) is caught first by the serializer's range assertion.
+26. The clocking unit test moves the oscillator model by ±150,000 ppm of its period, which is +17.6% and −13.0% in frequency, so its slow end does not reach −15%. The top-level cases `clock_loss_osc_fast` and `clock_loss_osc_slow` use the exact ends.
+27. The testbench crossing clock runs at 24,960 ps, which equals the holdover rate, so the clock-loss cases move the PHY reference by 397 ppm (200 ppm in the short case) when the clock stops.
+28. The capture classifier (`scripts/cdc_classify.py`) reads the synthesized netlist, not the routed one. Gray steps and held buses are asserted in the top-level testbench (`tb/sl_tb_cdc_checks.sv`), not proved. The full list records each assertion's pass count and fails when one never fired (16 of 16 bound instances fired at d33b6c6), but the unit scripts do not include the checks. The held rule is a reachability test (a synchronizer output within three registers of the enable), every LUT input counts as a dependency, and buses are told apart by source register name. `held_arp_capture` cannot fail on the old every-cycle copy, because simulation has no metastability. The crossing phase sample is taken as a related clock, and its margin rests on the placement constraint and the budget.
+29. Line coverage (`make coverage`) gives points to blocks of statements only, so the continuous assignments of `rtl/` are not measured, and neither toggle nor expression coverage is.
+30. `writes_across_core_reset` reaches a write in the reset window and in the first cycle after it, but not in the last cycle before it, because a write in the request of the soft reset always follows the reset. Readout packets before responses is checked in the MAC unit test only.
+31. `several_lanes_flips` and `several_lanes_quiet` leave the disturbed lanes' hits unchecked while they retrain. `right_lanes_late`, `right_lanes_late_count7`, `planted_stale_hits` and the reset probes force or read internal names of `sl_lanes`, the control unit and the core bridge, so a rename of those signals stops their build.
+32. The table lock of `tb/run.py` does not stop a run with a newer model from rewriting the tables under a simulation of the same kind.
+33. @CIKI@
+37. `core_reset_first_crossings` fails at full length at d33b6c6 (111 mismatches on crossings 20635 to 21295) and passes in the CI list. After the core reset the first marker of the restarted alignment count came 8 crossings after the first read, where the output checker expects it 12 crossings after, and the checker then took a frame without a marker as the return to the crossing numbering, so every later frame failed its well-formed check. Whether the RTL or the checker departs from the specification is not settled yet. A checker that takes the phase of the restarted count from its first marker is being tried and is not committed.
+34. The sort was rewritten for release 1.1 to meet 160 MHz out of context. It is compared with the model by `tests/unit/backend` and by every top-level case, and planted-fault row F18 is caught, but no proof of its equivalence with the sort of release 1.0 is in the repository.
+35. The planted-fault check stops each check after 420 s. The lane rows run `tests/unit/lanes/quick.sh`, about 90 s on an idle machine with 150 s per scenario, so a heavily loaded machine can turn a caught fault into a time-out, which fails the run.
+36. The inner-station coincidence of release 2.0 is in the specification, the interface and the model only (`model/segments.py`). Its RTL, top-level cases, growth figures and closure are not made yet.
