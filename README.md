@@ -110,7 +110,7 @@ and these margins and checks:
 | Full-length list | 76 of 77 passed at d33b6c6 (1,472 s). `core_reset_first_crossings` fails at full length on the marker phase of the restarted alignment count after the core reset (known issues) and passes in the CI list. `planted_stale_hits` caught its planted fault | runs/2026-12-22-release-1.1 |
 | Lane block unit test | 50 of 50 (`make unit-lanes`, 328 s) | d33b6c6 |
 | Ethernet engine at 100 fixed seeds | 100 of 100 (`make unit-ethernet-seeds`, 109 s) | d33b6c6 |
-| CI on a clean checkout | @CI@ | @CIC@ |
+| CI on a clean checkout | passed in 636 s with an empty HOME, 71 of 71 top cases in 635 s, every crossing assertion fired, on a machine that other runs shared | 3f83b75, which differs from this commit in the README only |
 | Out-of-context timing at 160 MHz | not met by the lane block on seed 3 (175.99, 174.76 and 157.46 MHz) after three attempts (known issues); every other unit met, the sort at 183.18, 179.57 and 182.88 MHz | runs/2026-12-22-release-1.1, d33b6c6 |
 
 Line coverage, the netlist smoke case, the four-state run and the field image were not run again for release 1.1. Their last figures are those of release 1.0.
@@ -203,8 +203,8 @@ The inner-station coincidence of the later field image may grow the existing uni
 30. `writes_across_core_reset` reaches a write in the reset window and in the first cycle after it, but not in the last cycle before it, because a write in the request of the soft reset always follows the reset. Readout packets before responses is checked in the MAC unit test only.
 31. `several_lanes_flips` and `several_lanes_quiet` leave the disturbed lanes' hits unchecked while they retrain. `right_lanes_late`, `right_lanes_late_count7`, `planted_stale_hits` and the reset probes force or read internal names of `sl_lanes`, the control unit and the core bridge, so a rename of those signals stops their build.
 32. The table lock of `tb/run.py` does not stop a run with a newer model from rewriting the tables under a simulation of the same kind.
-33. @CIKI@
-37. `core_reset_first_crossings` fails at full length at d33b6c6 (111 mismatches on crossings 20635 to 21295) and passes in the CI list. After the core reset the first marker of the restarted alignment count came 8 crossings after the first read, where the output checker expects it 12 crossings after, and the checker then took a frame without a marker as the return to the crossing numbering, so every later frame failed its well-formed check. Whether the RTL or the checker departs from the specification is not settled yet. A checker that takes the phase of the restarted count from its first marker is being tried and is not committed.
+33. CI passed in 636 s at commit 3f83b75 on a machine that other runs shared, under its 20-minute aim (1,499 to 1,846 s at release 1.0). No run on an idle machine was made.
+37. `core_reset_first_crossings` fails at full length at d33b6c6 (111 mismatches on crossings 20635 to 21295) and passes in the CI list. The fault lies in the output checker, not the RTL: after a core reset the restarted alignment count gives its first marker anywhere within 12 crossings of the first read (8 in this run), as the specification allows, while the checker expected it exactly 12 crossings after, and it then took a frame without a marker as the return to the crossing numbering. A checker that takes the phase of the restarted count from its first marker passes the case at both lengths but is not on main yet, because `planted_stale_hits` and the other reset cases have not been run on it and its new rule has not been seen to fail on a bad input.
 34. The sort was rewritten for release 1.1 to meet 160 MHz out of context. It is compared with the model by `tests/unit/backend` and by every top-level case, and planted-fault row F18 is caught, but no proof of its equivalence with the sort of release 1.0 is in the repository.
 35. The planted-fault check stops each check after 420 s. The lane rows run `tests/unit/lanes/quick.sh`, about 90 s on an idle machine with 150 s per scenario, so a heavily loaded machine can turn a caught fault into a time-out, which fails the run.
 36. The inner-station coincidence of release 2.0 is in the specification, the interface and the model only (`model/segments.py`). Its RTL, top-level cases, growth figures and closure are not made yet.
