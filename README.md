@@ -204,7 +204,7 @@ The inner-station coincidence of the later field image may grow the existing uni
 31. `several_lanes_flips` and `several_lanes_quiet` leave the disturbed lanes' hits unchecked while they retrain. `right_lanes_late`, `right_lanes_late_count7`, `planted_stale_hits` and the reset probes force or read internal names of `sl_lanes`, the control unit and the core bridge, so a rename of those signals stops their build.
 32. The table lock of `tb/run.py` does not stop a run with a newer model from rewriting the tables under a simulation of the same kind.
 33. CI passed in 636 s at commit 3f83b75 on a machine that other runs shared, under its 20-minute aim (1,499 to 1,846 s at release 1.0). No run on an idle machine was made.
-37. `core_reset_first_crossings` fails at full length at d33b6c6 (111 mismatches on crossings 20635 to 21295) and passes in the CI list. The fault lies in the output checker, not the RTL: after a core reset the restarted alignment count gives its first marker anywhere within 12 crossings of the first read (8 in this run), as the specification allows, while the checker expected it exactly 12 crossings after, and it then took a frame without a marker as the return to the crossing numbering. A checker that takes the phase of the restarted count from its first marker passes the case at both lengths but is not on main yet, because `planted_stale_hits` and the other reset cases have not been run on it and its new rule has not been seen to fail on a bad input.
 34. The sort was rewritten for release 1.1 to meet 160 MHz out of context. It is compared with the model by `tests/unit/backend` and by every top-level case, and planted-fault row F18 is caught, but no proof of its equivalence with the sort of release 1.0 is in the repository.
 35. The planted-fault check stops each check after 420 s. The lane rows run `tests/unit/lanes/quick.sh`, about 90 s on an idle machine with 150 s per scenario, so a heavily loaded machine can turn a caught fault into a time-out, which fails the run.
-36. The inner-station coincidence of release 2.0 is in the specification, the interface and the model only (`model/segments.py`). Its RTL, top-level cases, growth figures and closure are not made yet.
+36. The inner-station coincidence of release 2.0 is on main in the specification, the interface and the model only (`model/segments.py`). Its RTL, top-level cases, growth figures and closure are not on main yet.
+37. `core_reset_first_crossings` fails at full length at d33b6c6 (111 mismatches on crossings 20635 to 21295) and passes in the CI list. The fault lies in the output checker, not the RTL: after a core reset the restarted alignment count gives its first marker anywhere within 12 crossings of the first read (8 in this run), as the specification allows, while the checker expected it exactly 12 crossings after, and it then took a frame without a marker as the return to the crossing numbering. A checker that takes the phase of the restarted count from its first marker passes the case at both lengths but is not on main yet, because `planted_stale_hits` and the other reset cases have not been run on it and its new rule has not been seen to fail on a bad input.

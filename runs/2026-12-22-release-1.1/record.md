@@ -6,11 +6,12 @@ The runs started from a clean checkout with an empty `build/` on one 15-core mac
 |---|---|---|---|---|
 | Place and route, first | `make pnr-seeds` | d33b6c6 | seeds 1 to 3 passed, seed 4 failed `hold_skew` on the crossing clock | 1,928 |
 | Place and route | `make pnr-seeds` | 809839a | every seed passed, committed seed 3 | 1,259 |
-| Full list | `make tb-full TB_JOBS=8` | d33b6c6 | @TBFULLROW@ | 1,472 |
+| Full list | `make tb-full TB_JOBS=8` | d33b6c6 | 76 of 77; `core_reset_first_crossings` failed with 111 mismatches on the output checker's expected marker phase after the core reset (README known issues), and the planted cases caught their faults | 1,472 |
 | Lane block | `make unit-lanes` | d33b6c6 | 50 of 50 | 328 |
 | Ethernet engine seeds | `make unit-ethernet-seeds` | d33b6c6 | 100 of 100 fixed seeds | 109 |
 | Out of context | `make ooc` | d33b6c6 | exit 2: lane block seed 3 at 157.46 MHz, every other unit above its target (`ooc.txt`) | 577 |
-@EXTRAROWS@
+| CI | `.ci/run`, clean clone, empty HOME | 3f83b75 | passed, 71 of 71 top cases (635 s), 16 of 16 crossing assertions fired | 636 |
+
 ## Place and route
 
 nextpnr-ecp5 0.11.1 with the options of `flow/pnr.sh` (HeAP, the pre-place script, `--detailed-timing-report`), seeds 1 to 4 side by side. Synthesis gave 57,975 LUT4, 51,962 flip-flops and 125 EBRs (`utilisation.txt`), which nextpnr packs into 69,777 TRELLIS_COMB (83.4% of 83,640).
@@ -82,4 +83,4 @@ Out of context nothing anchors the reset branch, so the placer left it at the fa
 
 ## Not run
 
-Line coverage, the netlist smoke case, the four-state run and the field image with the flash file were not run for release 1.1. The out-of-context runs, the full list and the unit runs ran on d33b6c6 and not again on the release commit, whose RTL and testbench equal those of d33b6c6@RTLNOTE@. No run exercised the board itself.
+Line coverage, the netlist smoke case, the four-state run and the field image with the flash file were not run for release 1.1. The out-of-context runs, the full list and the unit runs ran on d33b6c6 and not again on the release commit, whose RTL and testbench equal those of d33b6c6. No run exercised the board itself.
