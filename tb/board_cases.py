@@ -822,7 +822,7 @@ def candidate_muon(context, traffic):
     raise RuntimeError("no single muon leaves a candidate")
 
 
-def core_reset_first_crossings(context, name="core_reset_first_crossings", planted=False):
+def core_reset_first_crossings(context, name="core_reset_first_crossings", planted=None):
     # A soft reset from the command lane while every crossing carries a candidate. The output checker
     # follows the pins through the reset, so the first crossings after it are compared with the model.
     result = scenario(context, "core_reset_first_crossings", 60 + DISTURBANCE + 700)
@@ -844,10 +844,14 @@ def core_reset_first_crossings(context, name="core_reset_first_crossings", plant
                       "poll 0010 ffffffff 00000000 40", "check 0013 80000000 80000000"]
     accept_at(result, [first_accept(result, ready), reset + DISTURBANCE + 100, reset + DISTURBANCE + 300])
     result.minimum_events = 3
-    if planted:
+    if planted == "stale_hits":
         result.plusargs.append("+planted_stale_hits")
         result.expect_failure = True
         result.notes.append("each side misses its first read after the reset, the checker must report mismatches")
+    elif planted == "late_marker":
+        result.plusargs.append("+planted_late_marker")
+        result.expect_failure = True
+        result.notes.append("the first 14 frames after the reset carry no marker, the checker must report mismatches")
     result.notes.append(f"soft reset from the command lane at index {reset}, output followed from index {reset - 40} "
                         f"to {reset + DISTURBANCE}")
     return result
@@ -919,7 +923,9 @@ def receive_latency_budget(case):
 
 CASES.update({
     "core_reset_first_crossings": core_reset_first_crossings,
-    "planted_stale_hits": lambda context: core_reset_first_crossings(context, "planted_stale_hits", planted=True),
+    "planted_stale_hits": lambda context: core_reset_first_crossings(context, "planted_stale_hits", planted="stale_hits"),
+    "planted_late_marker": lambda context: core_reset_first_crossings(context, "planted_late_marker",
+                                                                      planted="late_marker"),
     "ethernet_reset_first_read": ethernet_reset_first_read,
     "command_lane_dense_accepts": command_lane_dense_accepts,
     "right_lanes_late": receive_latency_budget(right_lanes_late),
@@ -927,8 +933,8 @@ CASES.update({
                                                                                      "right_lanes_late_count7", 7)),
 })
 for suite in ("ci", "full"):
-    SUITES[suite] += ["core_reset_first_crossings", "planted_stale_hits", "ethernet_reset_first_read",
-                      "command_lane_dense_accepts", "right_lanes_late_count7"]
+    SUITES[suite] += ["core_reset_first_crossings", "planted_stale_hits", "planted_late_marker",
+                      "ethernet_reset_first_read", "command_lane_dense_accepts", "right_lanes_late_count7"]
 
 # meetings with a core reset
 

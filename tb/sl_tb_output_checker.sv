@@ -70,6 +70,8 @@ module sl_tb_output_checker
   int           cut_frames;
   int           returning;
   int           numbering_phase = -1;
+  int           count_phase = -1;
+  int           marker_first = -1;
 
   function automatic longint positive_mod(longint value, longint divisor);
     longint r = value % divisor;
@@ -204,14 +206,16 @@ module sl_tb_output_checker
   // Follow the output through a core reset. The frames are exact until the reset reaches the serializer,
   // then the lanes are held low, and the first frame after that carries the first crossing read after
   // the reset. Every lane is masked until the alignment count has been preset, with the marker counted
-  // from that crossing and then from the crossing numbering of the stimulus. The lanes then come back.
+  // from the restarted count and then from the crossing numbering of the stimulus. The lanes then come back.
+  // The first crossing read comes from entry 0 and carries a marker. The restarted count gives its own first
+  // marker 1 to 12 crossings later, at an offset that depends on where the reset left the count, so the
+  // count's phase is taken from that marker.
   task automatic check_through_reset(int n, longint index, logic [35:0] got, logic [35:0] normal);
     logic [35:0] counted;
     logic [35:0] numbered;
     if (n == reset_first)
       $display("[%0t] checker: following the output through a core reset from crossing %0d to %0d", $time, n,
                reset_last);
-    counted = masked_frame[read_first >= 0 && (n - read_first) % 12 == 0];
     numbered = masked_frame[normal[10]];
     if (normal[10])
       numbering_phase = n % 12;
@@ -238,13 +242,38 @@ module sl_tb_output_checker
         return;
       reset_phase = AFTER_RESET;
       read_first = n;
-      counted = masked_frame[1];
       $display("[%0t] checker: output held low on crossings %0d to %0d, the first crossing read after the core reset leaves on crossing %0d",
                $time, held_first, n - 1, n);
       $display("[%0t] record core_reset_first 0x%08h", $time, n);
     end
 
+    // The first crossing read after the reset comes from entry 0 of every buffer, so it carries the marker
+    if (reset_phase == AFTER_RESET && n == read_first) begin
+      if (got == masked_frame[1])
+        exact++;
+      else
+        report_mismatch(n, index, "the first crossing read after the core reset is not the masked frame of entry 0",
+                        masked_frame[1], got, masked_frame[0]);
+      return;
+    end
+
+    if (reset_phase == AFTER_RESET && count_phase < 0) begin
+      if (got == masked_frame[1]) begin
+        count_phase = n % 12;
+        marker_first = n;
+        exact++;
+        $display("[%0t] checker: first marker of the restarted count on crossing %0d, %0d after the first read",
+                 $time, n, n - read_first);
+      end else if (got == masked_frame[0] && n - read_first < 12)
+        exact++;
+      else
+        report_mismatch(n, index, $sformatf("no marker of the restarted count within 12 crossings of the first read, crossing %0d after it",
+                                            n - read_first), masked_frame[1], got, masked_frame[0]);
+      return;
+    end
+
     if (reset_phase == AFTER_RESET) begin
+      counted = masked_frame[n % 12 == count_phase];
       if (got == counted) begin
         exact++;
         return;
@@ -253,7 +282,7 @@ module sl_tb_output_checker
         reset_phase = AFTER_PRESET;
         preset_crossing = n;
         $display("[%0t] checker: the marker follows the crossing numbering again from crossing %0d", $time, n);
-      end else if (numbering_phase == read_first % 12 && well_formed(got, normal)) begin
+      end else if (numbering_phase == count_phase && well_formed(got, normal)) begin
         // A preset that leaves the crossing index where it was does not move the marker
         reset_phase = AFTER_PRESET;
         preset_crossing = n;
@@ -431,9 +460,9 @@ module sl_tb_output_checker
     if (first_excused >= 0)
       $display("[%0t] checker: excused crossings %0d to %0d", $time, first_excused, last_excused);
     if (reset_first >= 0) begin
-      $display("[%0t] checker: core reset: %0d cut frames, first read on crossing %0d, numbering from crossing %0d, first lane back on crossing %0d, %0d frames while the lanes came back",
-               $time, cut_frames, read_first, preset_crossing, return_crossing, returning);
-      if (read_first < 0 || preset_crossing < 0 || return_crossing < 0) begin
+      $display("[%0t] checker: core reset: %0d cut frames, first read on crossing %0d, first marker on crossing %0d, numbering from crossing %0d, first lane back on crossing %0d, %0d frames while the lanes came back",
+               $time, cut_frames, read_first, marker_first, preset_crossing, return_crossing, returning);
+      if (read_first < 0 || marker_first < 0 || preset_crossing < 0 || return_crossing < 0) begin
         $display("[%0t] checker: MISMATCH the output did not go through every step of the core reset", $time);
         mismatches++;
       end

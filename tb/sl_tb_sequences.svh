@@ -1819,10 +1819,45 @@
         forced = 1'b0;
       end
   end
+
+  // Planted bad input of the first-marker rule: the first frame after the reset keeps its marker, and the
+  // 13 frames after it leave without one, so the restarted count shows no marker within 12 crossings
+  bit planted_late_marker;
+  bit marker_reset_seen;
+  bit marker_held;
+  int marker_frames;
+
+  initial
+    planted_late_marker = $test$plusargs("planted_late_marker");
+
+  // Arm on the first core reset after 1,000 frames, which is the soft reset of the case, not the start
+  int marker_running;
+
+  always @(posedge dut.output_frame.clk)
+    if (planted_late_marker && dut.output_frame.rst) begin
+      marker_reset_seen <= marker_reset_seen || marker_running >= 1000;
+      marker_running <= 0;
+    end else if (planted_late_marker && dut.output_frame.in_strobe) begin
+      marker_running <= marker_running + 1;
+      if (marker_reset_seen)
+        marker_frames <= marker_frames + 1;
+    end
+
+  always @(negedge dut.output_frame.clk)
+    if (planted_late_marker && marker_frames == 1 && !marker_held) begin
+      force dut.output_frame.in_index = 4'd1;
+      marker_held = 1'b1;
+      $display("[%0t] planted: the 13 frames after the first one after the core reset leave without a marker", $time);
+    end else if (marker_held && marker_frames == 14) begin
+      release dut.output_frame.in_index;
+      marker_held = 1'b0;
+      planted_late_marker = 1'b0;
+    end
+
 `else
   initial
-    if ($test$plusargs("planted_stale_hits"))
-      $fatal(1, "planted_stale_hits needs the RTL of sl_lanes, which this build does not have");
+    if ($test$plusargs("planted_stale_hits") || $test$plusargs("planted_late_marker"))
+      $fatal(1, "planted_stale_hits and planted_late_marker need the RTL, which this build does not have");
 `endif
 
 `ifdef SL_TB_DESKEW_COUNTS

@@ -169,8 +169,9 @@ The runner reads the labels from the file in the way that the capture classifier
 | `several_lanes_quiet` | As `several_lanes_flips`, with the 16 lanes carrying no signal for 100 crossings instead |
 | `right_lanes_late` | The edge clock of the right lanes 1,960 ps late, 20 ps inside the window of Right-lane gearing in the clock and reset plan, with `right_phase` at 8. Lane 21, the reference, arrives at a count of 3 modulo 12, so the buffers are read exactly 45 bit periods after `R`. Lanes 16 to 23 and lanes 0 to 7 then drift to 10.45 to 11.29 bit periods after the reference, eight bit phases on each side at the largest lag that is still accepted. They must be up again at their new arrivals within 1,000 crossings, the frames must be exact, and no read of their buffers may come within one core cycle of the write of its entry (the counter of `sl_deskew.sv`), checked for the left and the right lanes apart. The 16 drifting lanes write each word two core cycles after their receiver delivers it (`+receive_latency_cycles=2`). Their receiver writes about 22 bit periods after the pin, because one core cycle more still leaves the read point of one cycle earlier a core cycle of margin and two make it read before the write, so the write moves to about 30 bit periods after the pin, the budget. A read before the write shows as frames of the crossing 12 earlier, not in the counter, which counts only reads after the write. |
 | `right_lanes_late_count7` | As `right_lanes_late` with the reference at a count of 7 modulo 12, where the read point one core cycle earlier read the buffers exactly 41 bit periods after `R` and the present one reads them 53 after it. At a count of 3 both read points give the same read, so only this case tells them apart: with the write two core cycles late it fails at the earlier read point, whose reads come before the writes. |
-| `core_reset_first_crossings` | A soft reset from the command lane while every crossing around it carries a muon that leaves a candidate. The output checker follows the pins through the reset in the core reset mode, so the first crossing read after the reset must leave with every lane masked and no candidate, and the events after the reset are numbered from that crossing (review row C1). |
+| `core_reset_first_crossings` | A soft reset from the command lane while every crossing around it carries a muon that leaves a candidate. The output checker follows the pins through the reset in the core reset mode. The first crossing read after the reset comes from entry 0 of every buffer, so it must leave with every lane masked, no candidate and the marker. The restarted alignment count must then give its own first marker 1 to 12 crossings later, and the checker takes the count's marker phase from that marker until the preset moves the marker to the crossing numbering. The events after the reset are numbered from the first crossing read (review row C1). |
 | `planted_stale_hits` | The stimulus of `core_reset_first_crossings` with each side's read strobe forced, in reset and in the first cycle after it, to the value that it takes from the count, as in the old side that missed the first read after a reset. This passes only when the checker reports mismatches. |
+| `planted_late_marker` | The stimulus of `core_reset_first_crossings` with the crossing index at the output frame forced away from 0 for the 13 frames after the first one after the reset, so the restarted count shows no marker within 12 crossings. This passes only when the checker reports mismatches. |
 | `ethernet_reset_first_read` | Twelve (CI) or 48 (full) resets of the Ethernet domain, each met by a request with a 10-word response (four writes and a read of `TABLE_ADDRESS`, or three reads), the reset moving from the arrival of the request to beyond its response. The first request taken after each reset is a read of `READOUT_PORT`, sent back to back from the reset on. It must be answered with its own 6 words and the value last written, and no other response may follow. |
 | `command_lane_dense_accepts` | The command lane retrains twice under the densest accepts of the trigger rules: 8 accepts 4 crossings apart while it sweeps, and later 5 accepts exactly 12 crossings apart over its word alignment check. Accepts sent while it is down must not be decoded, an accept 1,000 crossings after its first error must be, `ACCEPTS_LOST` must grow by at most 1,000 and then stay, and every event, `EVENT_NUMBER` and the frames show that no other command was decoded. The accepts of the alignment are placed from the training steps of the present receiver (681 crossings from the first error to the check, up 32 crossings later). |
 | `netlist_smoke` | The tables start empty, the words that decide 6 single muons are loaded through Ethernet and committed, and the frames and 6 events are compared. It runs on the RTL and with `--netlist` on the synthesized netlist. |
