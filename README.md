@@ -84,13 +84,13 @@ Every checked threshold keeps 0.946 to 0.948 of its efficiency. At 0.5% and 2% t
 
 ## Release 1.1
 
-Release 1.1 is commit 809839a. Its RTL and model are those of commit d33b6c6, and it adds the placement of the crossing clock divider in `flow/preplace.py` and the region check of its cells (6dfa60f), and documents. `FIRMWARE` reads 0x0101 in its version field. The runs ran from a clean checkout with an empty `build/` on one 15-core machine (runs/2026-12-22-release-1.1): place and route on 809839a, whose RTL and flow equal those of the release, and the full list, the lane and Ethernet unit runs and the out-of-context runs on d33b6c6. CI ran on a clean checkout of main after the release commit, whose difference is the record of these runs and this README.
+Release 1.1 is commit 3bb8839. Its RTL and model are those of commit d33b6c6. It adds the placement of the crossing clock divider in `flow/preplace.py` and the region check of its cells (6dfa60f), the output checker's rule for the first marker after a core reset with its planted case (3bb8839), and documents. `FIRMWARE` reads 0x0101 in its version field. The runs ran from clean checkouts with an empty `build/` on one 15-core machine (runs/2026-12-22-release-1.1): place and route on 809839a, whose RTL and flow equal those of the release, the full list and CI on 3bb8839, and the lane and Ethernet unit runs and the out-of-context runs on d33b6c6.
 
 It mends these faults of release 1.0 in operation:
 
 - A request after a reset of the Ethernet domain got the previous request's response in `ethernet_reset_random` at 21 of 100 seeds. The fault lay in the testbench's transmitter model, which kept a word of the response from before the reset, not in the RTL. The case now passes at 100 fixed seeds (`make unit-ethernet-seeds`), and the top-level case `ethernet_reset_first_read` resets the Ethernet domain in the middle of a 10-word read and then reads another register.
 - The command lane's word alignment could pass an offset 4 bits late under accepts 12 crossings apart. The offset check now also asks for a valid codeword at every offset, the specification shows that no other offset can pass on any legal stream (Word alignment of the command lane, checked by `tests/unit/lanes/command_offsets.py`), and no command is decoded after a preset until the command lane is aligned again. `lanes_preset_seed2` passes as it was, and `command_lane_dense_accepts` retrains the command lane under the densest legal accept pattern.
-- The output and readout checks follow the crossing numbering through a core reset, so the first crossings after it are compared with the model at the pins (`core_reset_first_crossings`, which `planted_stale_hits` shows catching the old read strobe of review row C1).
+- The output and readout checks follow the crossing numbering through a core reset, so the first crossings after it are compared with the model at the pins (`core_reset_first_crossings`, which `planted_stale_hits` shows catching the old read strobe of review row C1). The output checker takes the marker phase of the restarted alignment count from its first marker, which comes 1 to 12 crossings after the first read, and `planted_late_marker` shows it failing when that marker is missing.
 - Flash transfers during a core reset, a commit across a core reset, a core reset during a measure and the unmask of a forced lane at its boundary now have top-level cases (`writes_across_core_reset`, `commit_across_core_reset`, `core_reset_during_measure`, `force_mask_boundary`). `writes_across_core_reset` steers its write into the reset window and into the first cycle after it, measured by the reset probes, instead of catching some by chance. The last cycle before the window cannot be reached from the request of the soft reset (known issues).
 
 and these margins and checks:
@@ -107,10 +107,10 @@ and these margins and checks:
 | Timing budget of every external interface | every budget has margin on every seed; smallest RGMII receive set-up 0.090 ns and RGMII transmit 0.122 ns, on assumed figures | runs/2026-12-22-release-1.1, 809839a |
 | Placement regions | every constrained cell inside its region and on its site on every seed | runs/2026-12-22-release-1.1, 809839a |
 | Bitstream packs | every seed | runs/2026-12-22-release-1.1, 809839a |
-| Full-length list | 76 of 77 passed at d33b6c6 (1,472 s). `core_reset_first_crossings` fails at full length on the marker phase of the restarted alignment count after the core reset (known issues) and passes in the CI list. `planted_stale_hits` caught its planted fault | runs/2026-12-22-release-1.1 |
+| Full-length list | 78 of 78 passed at 3bb8839 (1,168 s), every crossing assertion fired. `planted_stale_hits` and `planted_late_marker` caught their planted faults. The first run at d33b6c6 passed 76 of 77, and `core_reset_first_crossings` failed there on the output checker's marker phase after the core reset, which 3bb8839 corrects | runs/2026-12-22-release-1.1 |
 | Lane block unit test | 50 of 50 (`make unit-lanes`, 328 s) | d33b6c6 |
 | Ethernet engine at 100 fixed seeds | 100 of 100 (`make unit-ethernet-seeds`, 109 s) | d33b6c6 |
-| CI on a clean checkout | passed in 636 s with an empty HOME, 71 of 71 top cases in 635 s, every crossing assertion fired, on a machine that other runs shared | 3f83b75, which differs from this commit in the README only |
+| CI on a clean checkout | passed in 666 s with an empty HOME, 72 of 72 top cases in 665 s, every crossing assertion fired, on a machine that other runs shared | 3bb8839 |
 | Out-of-context timing at 160 MHz | not met by the lane block on seed 3 (175.99, 174.76 and 157.46 MHz) after three attempts (known issues); every other unit met, the sort at 183.18, 179.57 and 182.88 MHz | runs/2026-12-22-release-1.1, d33b6c6 |
 
 Line coverage, the netlist smoke case, the four-state run and the field image were not run again for release 1.1. Their last figures are those of release 1.0.
@@ -145,7 +145,7 @@ Figures below name their run and commit.
 | Reference model and tables | bit-exact model, 206 model tests passing (`make test-model` at commit d34da64) |
 | Trigger path RTL at full size (32 lanes, 16 wire and 8 strip matchers, 4 merge units, sort, output) | built; every unit matches the model in its unit testbench |
 | Readout and derandomizer, Ethernet (MAC, ARP, IPv4, UDP, ICMP echo, MDIO, register protocol), control, flash controller and reboot | built at full size; unit testbenches pass in CI and catch their planted faults |
-| Top-level testbench, through the board's pins only | 77 full-length and 71 CI cases reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. Release 1.1 runs at d33b6c6: full list 76 of 77 (`core_reset_first_crossings` fails at full length, see the known issues). |
+| Top-level testbench, through the board's pins only | 78 full-length and 72 CI cases reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. Release 1.1: full list 78 of 78 at 3bb8839. |
 | Place and route at 120.24 MHz | every seed of 1 to 4 meets every clock with hold clean, every crossing classified and bounded, hold above the assumed skew bound, every I/O budget with margin, every constrained cell in its region and the bitstream packed (runs/2026-12-22-release-1.1, 809839a). Core clock 126.60 to 134.26 MHz, committed seed 3 at 132.12 MHz. |
 | Line coverage of the RTL by the top-level testbench | 98.99% of the lines of `rtl/` (2,938 of 2,968) with the full list at 515a323 (`make coverage`, 3,547 s), against the 90% of the requirements. The target exited with an error because three cases failed (see the full list). |
 | Four-state run (Icarus) after reset | `make fourstate` passes at 515a323: no control output is unknown after the reset of its domain, up to 115.7 µs, and both planted cases are caught (3,554 s with synthesis). |
@@ -207,4 +207,3 @@ The inner-station coincidence of the later field image may grow the existing uni
 34. The sort was rewritten for release 1.1 to meet 160 MHz out of context. It is compared with the model by `tests/unit/backend` and by every top-level case, and planted-fault row F18 is caught, but no proof of its equivalence with the sort of release 1.0 is in the repository.
 35. The planted-fault check stops each check after 420 s. The lane rows run `tests/unit/lanes/quick.sh`, about 90 s on an idle machine with 150 s per scenario, so a heavily loaded machine can turn a caught fault into a time-out, which fails the run.
 36. The inner-station coincidence of release 2.0 is on main in the specification, the interface and the model only (`model/segments.py`). Its RTL, top-level cases, growth figures and closure are not on main yet.
-37. `core_reset_first_crossings` fails at full length at d33b6c6 (111 mismatches on crossings 20635 to 21295) and passes in the CI list. The fault lies in the output checker, not the RTL: after a core reset the restarted alignment count gives its first marker anywhere within 12 crossings of the first read (8 in this run), as the specification allows, while the checker expected it exactly 12 crossings after, and it then took a frame without a marker as the return to the crossing numbering. A checker that takes the phase of the restarted count from its first marker passes the case at both lengths but is not on main yet, because `planted_stale_hits` and the other reset cases have not been run on it and its new rule has not been seen to fail on a bad input.

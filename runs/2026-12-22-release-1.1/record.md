@@ -10,6 +10,8 @@ The runs started from a clean checkout with an empty `build/` on one 15-core mac
 | Lane block | `make unit-lanes` | d33b6c6 | 50 of 50 | 328 |
 | Ethernet engine seeds | `make unit-ethernet-seeds` | d33b6c6 | 100 of 100 fixed seeds | 109 |
 | Out of context | `make ooc` | d33b6c6 | exit 2: lane block seed 3 at 157.46 MHz, every other unit above its target (`ooc.txt`) | 577 |
+| Full list, after the checker fix | `make tb-full`, clean clone, empty HOME | 3bb8839 | 78 of 78; the three planted cases of the core reset caught their faults; 16 of 16 crossing assertions fired | 1,168 |
+| CI, after the checker fix | `.ci/run`, clean clone, empty HOME | 3bb8839 | passed, 72 of 72 top cases, 16 of 16 crossing assertions fired | 666 |
 | CI | `.ci/run`, clean clone, empty HOME | 3f83b75 | passed, 71 of 71 top cases (635 s), 16 of 16 crossing assertions fired | 636 |
 
 ## Place and route
@@ -53,6 +55,19 @@ The path of the preset gate, which limited every seed of release 1.0 at 7.69 to 
 
 The placement picture (`placement_seed3.png`) colours the units as in the earlier runs. The smallest I/O margins of seed 3 (`io_budget_seed3.txt`) are RGMII receive set-up 0.090 ns, RGMII transmit 0.122 ns, the lane sampling point 0.214 ns and the phase sample 0.830 ns, on the assumed figures that `doc/io_timing.rst` marks.
 
+## Output checker after a core reset
+
+The first full list failed `core_reset_first_crossings` with 111 mismatches on crossings 20635 to 21295, which the RTL did not cause. The first crossing read after the reset comes from entry 0 of every buffer and carries the marker, and the restarted alignment count then gives its own first marker 1 to 12 crossings later (8 in this run). The checker expected the next marker 12 crossings after the first read:
+
+    checker: MISMATCH crossing 20635: not the frame with every lane masked, crossing 8 after the core reset
+    received ... lost 0 masked 1 spare 0, markers 111, parity 111
+
+Commit 3bb8839 asks for the marker on the first read, then for the count's first marker within 12 crossings, and follows the count's phase from that marker until the preset moves the marker to the crossing numbering. The new case `planted_late_marker` forces the crossing index at the output frame away from 0 for the 13 frames after the first one, and the checker reports it:
+
+    checker: MISMATCH crossing 20639: no marker of the restarted count within 12 crossings of the first read, crossing 12 after it
+
+The full list on a clean clone of 3bb8839 passed 78 of 78 in 1,168 s, with `core_reset_first_crossings` passing and `planted_stale_hits` (1 mismatch) and `planted_late_marker` (8 mismatches) caught.
+
 ## The failed first attempt
 
 On d33b6c6 seed 4 passed every clock and nextpnr's own hold analysis, but the skew check failed on the crossing clock (`hold_skew_seed4_first_attempt.txt`):
@@ -83,4 +98,4 @@ Out of context nothing anchors the reset branch, so the placer left it at the fa
 
 ## Not run
 
-Line coverage, the netlist smoke case, the four-state run and the field image with the flash file were not run for release 1.1. The out-of-context runs, the full list and the unit runs ran on d33b6c6 and not again on the release commit, whose RTL and testbench equal those of d33b6c6. No run exercised the board itself.
+Line coverage, the netlist smoke case, the four-state run and the field image with the flash file were not run for release 1.1. The out-of-context runs and the unit runs ran on d33b6c6 and not again on the release commit 3bb8839, whose RTL equals that of d33b6c6. The full list and CI ran on 3bb8839. No run exercised the board itself.
