@@ -1,6 +1,11 @@
 // Hit, command and reserved lanes
 
 module sl_lanes #(
+  parameter bit FIELD_IMAGE          = 1'b0,
+  // crossings from the hit read to the segments leaving the block, field image only
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int SEGMENT_DELAY        = 9,
+  /* verilator lint_on UNUSEDPARAM */
   parameter bit EARLIER_OF_TWO       = 1'b1,
   // DELAYF tap and lane bit period
   parameter int TAP_PS               = 25,
@@ -60,7 +65,29 @@ module sl_lanes #(
   output logic [7:0]        command_arrival,
   output logic              command_arrival_valid,
 
-  output logic [1:0][15:0]  reserved_activity
+  output logic [1:0][15:0]  reserved_activity,
+
+  // crossing number of the crossing of out_strobe, from the readout one cycle after out_strobe
+  input  logic [8:0]        crossing_number,
+  input  logic              crossing_synchronized,
+  // check control, taken at the hit read and carried with the segments
+  input  logic [9:0]        inner_control,
+  input  logic [1:0]        segment_force_mask,
+
+  // segments of a crossing, 3 SEGMENT_DELAY cycles after its out_strobe
+  output logic              segment_strobe,
+  output logic [1:0][9:0]   segment_word,
+  output logic [1:0]        segment_mask,
+  output logic [9:0]        segment_control,
+
+  // segment lane status
+  output logic [1:0]        segment_lane_masked,
+  output logic [1:0]        segment_up,
+  output logic [1:0]        segment_late,
+  output logic [1:0][15:0]  segment_errors,
+  output logic [1:0][7:0]   segment_arrival,
+  output logic [1:0][3:0]   segment_lag,
+  output logic [1:0]        segment_measured
 );
 
   localparam int SIDE_LANES  = 16;
@@ -691,5 +718,27 @@ module sl_lanes #(
 
   assign reference_arrival = reference;
   assign reference_valid = reference_ok;
+
+  // Segment lanes
+  if (FIELD_IMAGE) begin : segments
+    initial $fatal(1, "sl_lanes: the segment lanes are not built yet");
+  end else begin : no_segments
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [21:0] unused_segment_inputs;
+    assign unused_segment_inputs = {crossing_number, crossing_synchronized, inner_control, segment_force_mask};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign segment_strobe = 1'b0;
+    assign segment_word = '0;
+    assign segment_mask = 2'b11;
+    assign segment_control = '0;
+    assign segment_lane_masked = 2'b11;
+    assign segment_up = '0;
+    assign segment_late = '0;
+    assign segment_errors = '0;
+    assign segment_arrival = '0;
+    assign segment_lag = '0;
+    assign segment_measured = '0;
+  end
 
 endmodule

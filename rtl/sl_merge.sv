@@ -3,7 +3,8 @@
 module sl_merge
   import sl_pkg::*;
 #(
-  parameter int UNIT = 0
+  parameter int UNIT        = 0,
+  parameter bit FIELD_IMAGE = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -20,10 +21,36 @@ module sl_merge
   output logic [3:0]   out_index,
   output wire_track_t  out_track [4],
   output partner_t     first [4],
-  output partner_t     second [4]
+  output partner_t     second [4],
+
+  // segments of a crossing, held from segment_strobe until the check, field image only
+  input  logic         segment_strobe,
+  input  logic [1:0][9:0] segment_word,
+  input  logic [1:0]   segment_mask,
+  input  logic [9:0]   segment_control,
+
+  // check of the crossing of out_strobe
+  output logic         out_check_active,
+  output logic [1:0]   out_segment_mask,
+  output logic [2:0]   out_kept,
+  output logic [2:0]   out_dropped
 );
 
-  localparam int LATENCY = 6;
+  localparam int LATENCY = merge_cycles(FIELD_IMAGE);
+
+  if (FIELD_IMAGE) begin : check
+    initial $fatal(1, "sl_merge: the segment check is not built yet");
+  end else begin : no_check
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [32:0] unused_segment_inputs;
+    assign unused_segment_inputs = {segment_strobe, segment_word, segment_mask, segment_control};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign out_check_active = 1'b0;
+    assign out_segment_mask = 2'b00;
+    assign out_kept = '0;
+    assign out_dropped = '0;
+  end
 
   // Mark the cycles of the crossing, where the RAM cycles 0 to 2 follow in_strobe by one cycle
   /* verilator lint_off UNUSEDSIGNAL */

@@ -18,8 +18,14 @@ package sl_pkg;
   typedef enum logic [1:0] {
     TABLE_WIRE   = 2'd0,
     TABLE_STRIP  = 2'd1,
-    TABLE_WINDOW = 2'd2
+    TABLE_WINDOW  = 2'd2,
+    TABLE_SEGMENT = 2'd3
   } table_kind_t;
+
+  // Merge unit cycles from the entry of the tracks to the partners, with the segment check in the field image
+  function automatic int merge_cycles(bit field_image);
+    return field_image ? 8 : 6;
+  endfunction
 
   typedef struct packed {
     logic        valid;

@@ -212,7 +212,24 @@ module sl_top
     .command_errors,
     .command_arrival,
     .command_arrival_valid,
-    .reserved_activity
+    .reserved_activity,
+    /* verilator lint_off PINCONNECTEMPTY */
+    .crossing_number       (9'd0),
+    .crossing_synchronized (1'b0),
+    .inner_control         (10'd0),
+    .segment_force_mask    (2'b00),
+    .segment_strobe        (),
+    .segment_word          (),
+    .segment_mask          (),
+    .segment_control       (),
+    .segment_lane_masked   (),
+    .segment_up            (),
+    .segment_late          (),
+    .segment_errors        (),
+    .segment_arrival       (),
+    .segment_lag           (),
+    .segment_measured      ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // router
@@ -562,7 +579,17 @@ module sl_top
       .out_index   (merge_index[q]),
       .out_track   (unit_out),
       .first       (unit_first),
-      .second      (unit_second)
+      .second      (unit_second),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .segment_strobe   (1'b0),
+      .segment_word     ('0),
+      .segment_mask     (2'b00),
+      .segment_control  (10'd0),
+      .out_check_active (),
+      .out_segment_mask (),
+      .out_kept         (),
+      .out_dropped      ()
+      /* verilator lint_on PINCONNECTEMPTY */
     );
   end
 

@@ -162,7 +162,9 @@ module ooc_merge
 
   sl_merge #(.UNIT(1)) merge (
     .clk, .rst, .in_strobe (strobe), .in_bank (bank), .in_index (index), .in_track (track),
-    .in_slot (slot), .table_write (write), .out_strobe, .out_bank, .out_index, .out_track, .first, .second
+    .in_slot (slot), .table_write (write), .out_strobe, .out_bank, .out_index, .out_track, .first, .second,
+    .segment_strobe (1'b0), .segment_word ('0), .segment_mask (2'b00), .segment_control (10'd0),
+    .out_check_active (), .out_segment_mask (), .out_kept (), .out_dropped ()
   );
 endmodule
 

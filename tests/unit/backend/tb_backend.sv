@@ -98,7 +98,9 @@ module tb_backend;
       .in_strobe (rank_strobe), .in_bank (rank_bank), .in_index (rank_index),
       .in_track (wire_late[4*q +: 4]), .in_slot (rank_slots), .table_write,
       .out_strobe (merge_strobe[q]), .out_bank (merge_bank[q]), .out_index (merge_index[q]),
-      .out_track (merge_track[4*q +: 4]), .first (merge_first[4*q +: 4]), .second (merge_second[4*q +: 4])
+      .out_track (merge_track[4*q +: 4]), .first (merge_first[4*q +: 4]), .second (merge_second[4*q +: 4]),
+      .segment_strobe (1'b0), .segment_word ('0), .segment_mask (2'b00), .segment_control (10'd0),
+      .out_check_active (), .out_segment_mask (), .out_kept (), .out_dropped ()
     );
   end
 
@@ -161,7 +163,9 @@ module tb_backend;
       .in_track (drive_wiref[4*q +: 4]), .in_slot (drive_slots), .table_write,
       .out_strobe (alone_merge_strobe[q]), .out_bank (alone_merge_bank[q]), .out_index (alone_merge_index[q]),
       .out_track (alone_merge_track[4*q +: 4]), .first (alone_merge_first[4*q +: 4]),
-      .second (alone_merge_second[4*q +: 4])
+      .second (alone_merge_second[4*q +: 4]),
+      .segment_strobe (1'b0), .segment_word ('0), .segment_mask (2'b00), .segment_control (10'd0),
+      .out_check_active (), .out_segment_mask (), .out_kept (), .out_dropped ()
     );
   end
 

@@ -176,7 +176,22 @@ module tb_lanes;
     .command_errors        (command_errors),
     .command_arrival       (command_arrival),
     .command_arrival_valid (command_arrival_valid),
-    .reserved_activity     (reserved_activity)
+    .reserved_activity     (reserved_activity),
+    .crossing_number       (9'd0),
+    .crossing_synchronized (1'b0),
+    .inner_control         (10'd0),
+    .segment_force_mask    (2'b00),
+    .segment_strobe        (),
+    .segment_word          (),
+    .segment_mask          (),
+    .segment_control       (),
+    .segment_lane_masked   (),
+    .segment_up            (),
+    .segment_late          (),
+    .segment_errors        (),
+    .segment_arrival       (),
+    .segment_lag           (),
+    .segment_measured      ()
   );
 
   // Stand in for the trigger path with a fixed delay and a frame of lanes 0 to 2
