@@ -37,9 +37,33 @@ module sl_merge
 );
 
   localparam int LATENCY = merge_cycles(FIELD_IMAGE);
+  localparam int CHOOSE  = LATENCY - 1;
 
-  if (FIELD_IMAGE) begin : check
-    initial $fatal(1, "sl_merge: the segment check is not built yet");
+  if (FIELD_IMAGE) begin : segments
+    // Hold the segments and the control of a crossing from its strobe until the compare. A lane
+    // masked for the crossing carries no segment.
+    logic [1:0]      valid;
+    logic [1:0][8:0] value;
+    logic [1:0]      mask;
+    logic            active;
+    logic [3:0]      fallback;
+
+    always_ff @(posedge clk)
+      if (segment_strobe) begin
+        for (int l = 0; l < 2; l++) begin
+          valid[l] <= segment_word[l][9] && !segment_mask[l];
+          value[l] <= segment_word[l][8:0];
+        end
+        mask     <= segment_mask;
+        active   <= segment_control[0] && !(segment_mask[0] && segment_control[8])
+                    && !(segment_mask[1] && segment_control[9]);
+        fallback <= segment_control[7:4];
+      end
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [2:0] unused_control;
+    assign unused_control = segment_control[3:1];
+    /* verilator lint_on UNUSEDSIGNAL */
   end else begin : no_check
     /* verilator lint_off UNUSEDSIGNAL */
     logic [32:0] unused_segment_inputs;
@@ -145,19 +169,32 @@ module sl_merge
 
     // Capture the codes from the RAM output registers. The second pair is taken in the last cycle
     // before filled moves on to the next crossing.
-    always_ff @(posedge clk)
-      if (strobe[3]) begin
-        code[i][0] <= filled[0] ? a_data : 4'd0;
-        code[i][1] <= filled[1] ? b_data : 4'd0;
-      end else if (strobe[4]) begin
-        code[i][2] <= filled[2] ? a_data : 4'd0;
-        code[i][3] <= filled[3] ? b_data : 4'd0;
-      end
+    if (FIELD_IMAGE) begin : checked
+      logic [3:0] window_code [NUM_STRIP_SLOTS];
+
+      always_ff @(posedge clk)
+        if (strobe[3]) begin
+          window_code[0] <= filled[0] ? a_data : 4'd0;
+          window_code[1] <= filled[1] ? b_data : 4'd0;
+        end else if (strobe[4]) begin
+          window_code[2] <= filled[2] ? a_data : 4'd0;
+          window_code[3] <= filled[3] ? b_data : 4'd0;
+        end
+    end else begin : direct
+      always_ff @(posedge clk)
+        if (strobe[3]) begin
+          code[i][0] <= filled[0] ? a_data : 4'd0;
+          code[i][1] <= filled[1] ? b_data : 4'd0;
+        end else if (strobe[4]) begin
+          code[i][2] <= filled[2] ? a_data : 4'd0;
+          code[i][3] <= filled[3] ? b_data : 4'd0;
+        end
+    end
   end
 
   // Keep the two best partners of each wire track, the lower slot on equal codes
   always_ff @(posedge clk)
-    if (strobe[5])
+    if (strobe[CHOOSE])
       for (int i = 0; i < 4; i++) begin
         logic [1:0] place [NUM_STRIP_SLOTS];
         partner_t   best;
@@ -185,11 +222,171 @@ module sl_merge
   // Carry the wire tracks alongside
   wire_track_t track_hold [4];
 
-  always_ff @(posedge clk) begin
-    if (strobe[2])
-      track_hold <= in_track;
-    if (strobe[5])
-      out_track <= track_hold;
+  if (FIELD_IMAGE) begin : carry_checked
+    wire_track_t track_late [4];
+
+    always_ff @(posedge clk) begin
+      if (strobe[2])
+        track_hold <= in_track;
+      if (strobe[5])
+        track_late <= track_hold;
+      if (strobe[CHOOSE])
+        out_track <= track_late;
+    end
+  end else begin : carry
+    always_ff @(posedge clk) begin
+      if (strobe[2])
+        track_hold <= in_track;
+      if (strobe[5])
+        out_track <= track_hold;
+    end
+  end
+
+  if (FIELD_IMAGE) begin : check
+    // Address the segment windows with the local M3 point and the wire angle, tracks 0 and 1 in
+    // RAM cycle 0 and tracks 2 and 3 in cycle 1, and write in cycle 2
+    logic [9:0] a_window, b_window;
+    logic [9:0] a_ram_window, b_ram_window;
+    // Start with the write target clear, as for the window RAMs
+    /* verilator lint_off PROCASSINIT */
+    logic        window_target = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+    logic        window_write;
+    logic [17:0] window_write_data;
+
+    always_ff @(posedge clk) begin
+      window_target <= 1'b0;
+      if (in_strobe) begin
+        a_window <= {in_track[0].point[3:0], in_track[0].angle};
+        b_window <= {in_track[1].point[3:0], in_track[1].angle};
+      end else if (strobe[1]) begin
+        a_window <= {in_track[2].point[3:0], in_track[2].angle};
+        b_window <= {in_track[3].point[3:0], in_track[3].angle};
+      end else if (strobe[2]) begin
+        b_window          <= table_write.address[9:0];
+        window_write_data <= table_write.data;
+        window_target     <= table_write.valid && table_write.kind == TABLE_SEGMENT
+                             && table_write.index == 6'(UNIT);
+      end
+    end
+
+    assign window_write = strobe[3] && window_target;
+
+    sl_hold_buffer #(.WIDTH(10)) a_window_buffer (.in(a_window), .out(a_ram_window));
+    sl_hold_buffer #(.WIDTH(10)) b_window_buffer (.in(b_window), .out(b_ram_window));
+
+    // Read bits 17 to 9 of an entry from one EBR and 8 to 0 from the other. The bank bit comes
+    // from the slot address of the window lookups, which carries the same bank in the same cycles.
+    logic [17:0] a_entry, b_entry;
+
+    for (genvar h = 0; h < 2; h++) begin : window
+      sl_dpram #(
+        .ADDR_BITS (11),
+        .DATA_BITS (9)
+      ) ram (
+        .clk          (clk),
+        .a_enable     (1'b1),
+        .a_address    ({a_ram_slot[5], a_ram_window}),
+        .a_data       (a_entry[9*h +: 9]),
+        .b_enable     (1'b1),
+        .b_write      (window_write),
+        .b_address    ({b_ram_slot[5], b_ram_window}),
+        .b_write_data (window_write_data[9*h +: 9]),
+        .b_data       (b_entry[9*h +: 9])
+      );
+    end
+
+    // Capture the entries from the RAM output registers
+    logic [17:0] entry [4];
+
+    always_ff @(posedge clk)
+      if (strobe[3]) begin
+        entry[0] <= a_entry;
+        entry[1] <= b_entry;
+      end else if (strobe[4]) begin
+        entry[2] <= a_entry;
+        entry[3] <= b_entry;
+      end
+
+    // Compare both segments with the window of each track, every edge included
+    function automatic logic confirms(logic [17:0] limits, logic valid, logic [8:0] segment);
+      return valid
+             && limits[17:12] <= segment[8:3] && segment[8:3] <= limits[11:6]
+             && $signed(limits[5:3]) <= $signed(segment[2:0]) && $signed(segment[2:0]) <= $signed(limits[2:0]);
+    endfunction
+
+    logic [1:0] found [4];
+    logic       active;
+    logic [1:0] crossing_mask;
+    logic [3:0] fallback;
+
+    always_ff @(posedge clk)
+      if (strobe[5]) begin
+        for (int i = 0; i < 4; i++)
+          for (int l = 0; l < 2; l++)
+            found[i][l] <= confirms(entry[i], segments.valid[l], segments.value[l]);
+        active        <= segments.active;
+        crossing_mask <= segments.mask;
+        fallback      <= segments.fallback;
+      end
+
+    // Limit the codes of every track that no segment confirms, and note the tracks that need one
+    logic [3:0] needs;
+    logic [3:0] confirmed;
+    logic [3:0] window_code [4][NUM_STRIP_SLOTS];
+
+    for (genvar i = 0; i < 4; i++) begin : track
+      assign window_code[i] = lookup[i].checked.window_code;
+    end
+
+    always_ff @(posedge clk)
+      if (strobe[6])
+        for (int i = 0; i < 4; i++) begin
+          logic [NUM_STRIP_SLOTS-1:0] above;
+          for (int r = 0; r < NUM_STRIP_SLOTS; r++) begin
+            above[r]   = window_code[i][r] > fallback;
+            code[i][r] <= active && found[i] == 2'b00 && above[r] ? fallback : window_code[i][r];
+          end
+          needs[i]     <= active && above != '0;
+          confirmed[i] <= found[i] != 2'b00;
+        end
+
+    // Count the checked tracks with the partners
+    function automatic logic [2:0] count(logic [3:0] tracks);
+      return 3'(tracks[0]) + 3'(tracks[1]) + 3'(tracks[2]) + 3'(tracks[3]);
+    endfunction
+
+    always_ff @(posedge clk)
+      if (strobe[CHOOSE]) begin
+        out_check_active <= active;
+        out_segment_mask <= crossing_mask;
+        out_kept         <= count(needs & confirmed);
+        out_dropped      <= count(needs & ~confirmed);
+      end
+
+`ifndef SYNTHESIS
+    // Check that each compare uses segments taken from two cycles before it up to its own cycle. A
+    // strobe in the compare cycle itself comes too late for the hold register, so it fails here too.
+    /* verilator lint_off PROCASSINIT */
+    longint unsigned cycle = 0;
+    longint unsigned taken_cycle = 0;
+    bit              taken = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk) begin
+      cycle <= cycle + 1;
+      if (rst)
+        taken <= 1'b0;
+      else if (segment_strobe) begin
+        taken       <= 1'b1;
+        taken_cycle <= cycle;
+      end
+      if (!rst && strobe[5])
+        assert (taken && cycle - taken_cycle <= 2)
+          else $error("sl_merge %0d: compare uses segments taken %0d cycles before it, outside 0 to 2%s",
+                      UNIT, cycle - taken_cycle, taken ? "" : ", none since reset");
+    end
+`endif
   end
 
 endmodule
