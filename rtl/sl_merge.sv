@@ -40,25 +40,46 @@ module sl_merge
   localparam int CHOOSE  = LATENCY - 1;
 
   if (FIELD_IMAGE) begin : segments
-    // Hold the segments and the control of a crossing from its strobe until the compare. A lane
-    // masked for the crossing carries no segment.
+    // Take the segments and the control of a crossing at its strobe. A lane masked for the
+    // crossing carries no segment.
+    logic [1:0]      arriving_valid;
+    logic            arriving_active;
+    logic [1:0]      held_valid;
+    logic [1:0][8:0] held_value;
+    logic [1:0]      held_mask;
+    logic            held_active;
+    logic [3:0]      held_fallback;
+
+    for (genvar l = 0; l < 2; l++) begin : lane
+      assign arriving_valid[l] = segment_word[l][9] && !segment_mask[l];
+    end
+
+    assign arriving_active = segment_control[0] && !(segment_mask[0] && segment_control[8])
+                             && !(segment_mask[1] && segment_control[9]);
+
+    // Hold them until the compare
+    always_ff @(posedge clk)
+      if (segment_strobe) begin
+        held_valid    <= arriving_valid;
+        held_value    <= {segment_word[1][8:0], segment_word[0][8:0]};
+        held_mask     <= segment_mask;
+        held_active   <= arriving_active;
+        held_fallback <= segment_control[7:4];
+      end
+
+    // Pass them straight to the compare when they arrive in its own cycle, the latest that the
+    // segment delay of the lane block allows
     logic [1:0]      valid;
     logic [1:0][8:0] value;
     logic [1:0]      mask;
     logic            active;
     logic [3:0]      fallback;
 
-    always_ff @(posedge clk)
-      if (segment_strobe) begin
-        for (int l = 0; l < 2; l++) begin
-          valid[l] <= segment_word[l][9] && !segment_mask[l];
-          value[l] <= segment_word[l][8:0];
-        end
-        mask     <= segment_mask;
-        active   <= segment_control[0] && !(segment_mask[0] && segment_control[8])
-                    && !(segment_mask[1] && segment_control[9]);
-        fallback <= segment_control[7:4];
-      end
+    assign valid    = segment_strobe ? arriving_valid : held_valid;
+    assign value    = segment_strobe ? {segment_word[1][8:0], segment_word[0][8:0]} : held_value;
+    assign mask     = segment_strobe ? segment_mask : held_mask;
+    assign active   = segment_strobe ? arriving_active : held_active;
+    assign fallback = segment_strobe ? segment_control[7:4] : held_fallback;
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic [2:0] unused_control;
@@ -365,26 +386,35 @@ module sl_merge
       end
 
 `ifndef SYNTHESIS
-    // Check that each compare uses segments taken from two cycles before it up to its own cycle. A
-    // strobe in the compare cycle itself comes too late for the hold register, so it fails here too.
+    // Check that each compare uses the segments of its own crossing, taken from two cycles before it
+    // up to its own cycle. The strobes repeat every crossing, so a pairing one crossing off shows
+    // only in the counts since reset.
     /* verilator lint_off PROCASSINIT */
     longint unsigned cycle = 0;
     longint unsigned taken_cycle = 0;
-    bit              taken = 1'b0;
+    longint unsigned taken = 0;
+    longint unsigned compared = 0;
     /* verilator lint_on PROCASSINIT */
 
     always_ff @(posedge clk) begin
       cycle <= cycle + 1;
-      if (rst)
-        taken <= 1'b0;
-      else if (segment_strobe) begin
-        taken       <= 1'b1;
-        taken_cycle <= cycle;
+      if (rst) begin
+        taken    <= 0;
+        compared <= 0;
+      end else begin
+        if (segment_strobe) begin
+          taken       <= taken + 1;
+          taken_cycle <= cycle;
+        end
+        if (strobe[5]) begin
+          compared <= compared + 1;
+          assert (taken + longint'(segment_strobe) == compared + 1
+                  && (segment_strobe || cycle - taken_cycle <= 2))
+            else $error("sl_merge %0d: compare %0d after %0d segment strobes, the last %0d cycles before it",
+                        UNIT, compared + 1, taken + longint'(segment_strobe),
+                        segment_strobe ? 0 : cycle - taken_cycle);
+        end
       end
-      if (!rst && strobe[5])
-        assert (taken && cycle - taken_cycle <= 2)
-          else $error("sl_merge %0d: compare uses segments taken %0d cycles before it, outside 0 to 2%s",
-                      UNIT, cycle - taken_cycle, taken ? "" : ", none since reset");
     end
 `endif
   end
