@@ -2,14 +2,14 @@
 # Out-of-context timing of every unit
 #
 # Usage: flow/ooc.sh [GROUP...]
-# GROUP is matchers, backend, lanes, control, router, readout or ethernet (all by default).
+# GROUP is matchers, backend, merge-field, lanes, control, router, readout or ethernet (all by default).
 # SEEDS lists the nextpnr seeds (default "1 2 3"), FREQ the target in MHz (160).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
 groups=("$@")
-[ ${#groups[@]} -gt 0 ] || groups=(matchers backend lanes control router readout ethernet)
+[ ${#groups[@]} -gt 0 ] || groups=(matchers backend merge-field lanes control router readout ethernet)
 read -r -a seeds <<< "${SEEDS:-1 2 3}"
 freq=${FREQ:-160}
 failed=0
@@ -59,6 +59,30 @@ for group in "${groups[@]}"; do
 
     backend)
       SEEDS="${seeds[*]}" FREQ=$freq tests/unit/backend/ooc.sh || failed=1
+      ;;
+
+    merge-field)
+      out=build/ooc/merge_field
+      top=ooc_merge_field
+      files="rtl/sl_pkg.sv rtl/sl_dpram.sv rtl/sl_tag_delay.sv rtl/sl_merge.sv tests/unit/backend/ooc_wrappers.sv"
+      mkdir -p "$out"
+      echo "ooc: synthesizing the field-image merge unit into $out"
+      yosys -q -l "$out/yosys_alone.log" -p "
+        read_slang -D SYNTHESIS -G REGISTER_INPUTS=0 --top $top $files
+        synth_ecp5 -nowidelut -top $top
+        tee -q -o $out/stat.txt stat
+      "
+      yosys -q -l "$out/yosys.log" -p "
+        read_slang -D SYNTHESIS --top $top $files
+        synth_ecp5 -nowidelut -top $top -json $out/$top.json
+      "
+      python3 tests/unit/matchers/check_ebr.py "$out/$top.json" || failed=1
+      place_unit merge-field $top "$out"
+      for seed in "${seeds[@]}"; do
+        comb=$(grep -E 'TRELLIS_COMB:' "$out/nextpnr_$seed.log" | tail -n 1 | awk '{print $3}' | tr -d / || true)
+        echo "ooc: merge-field seed $seed  TRELLIS_COMB ${comb:-missing}"
+        [ -n "$comb" ] || failed=1
+      done
       ;;
 
     lanes)

@@ -168,6 +168,71 @@ module ooc_merge
   );
 endmodule
 
+module ooc_merge_field
+  import sl_pkg::*;
+#(
+  parameter bit REGISTER_INPUTS = 1
+) (
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            in_strobe,
+  input  logic            in_bank,
+  input  logic [3:0]      in_index,
+  input  wire_track_t     in_track [4],
+  input  strip_track_t    in_slot [NUM_STRIP_SLOTS],
+  input  table_write_t    table_write,
+  input  logic            segment_strobe,
+  input  logic [1:0][9:0] segment_word,
+  input  logic [1:0]      segment_mask,
+  input  logic [9:0]      segment_control,
+  output logic            out_strobe,
+  output logic            out_bank,
+  output logic [3:0]      out_index,
+  output wire_track_t     out_track [4],
+  output partner_t        first [4],
+  output partner_t        second [4],
+  output logic            out_check_active,
+  output logic [1:0]      out_segment_mask,
+  output logic [2:0]      out_kept,
+  output logic [2:0]      out_dropped
+);
+  logic            strobe, bank;
+  logic [3:0]      index;
+  wire_track_t     track [4];
+  strip_track_t    slot [NUM_STRIP_SLOTS];
+  table_write_t    write;
+  logic            held_strobe;
+  logic [1:0][9:0] word;
+  logic [1:0]      mask;
+  logic [9:0]      control;
+
+  // Register the inputs so that their paths are timed
+  if (REGISTER_INPUTS) begin : registered
+    always_ff @(posedge clk) begin
+      {strobe, bank, index} <= {in_strobe, in_bank, in_index};
+      track <= in_track;
+      slot  <= in_slot;
+      write <= table_write;
+      {held_strobe, word, mask, control} <= {segment_strobe, segment_word, segment_mask, segment_control};
+    end
+  end else begin : direct
+    always_comb begin
+      {strobe, bank, index} = {in_strobe, in_bank, in_index};
+      track = in_track;
+      slot  = in_slot;
+      write = table_write;
+      {held_strobe, word, mask, control} = {segment_strobe, segment_word, segment_mask, segment_control};
+    end
+  end
+
+  sl_merge #(.UNIT(1), .FIELD_IMAGE(1'b1)) merge (
+    .clk, .rst, .in_strobe (strobe), .in_bank (bank), .in_index (index), .in_track (track),
+    .in_slot (slot), .table_write (write), .out_strobe, .out_bank, .out_index, .out_track, .first, .second,
+    .segment_strobe (held_strobe), .segment_word (word), .segment_mask (mask), .segment_control (control),
+    .out_check_active, .out_segment_mask, .out_kept, .out_dropped
+  );
+endmodule
+
 module ooc_sort
   import sl_pkg::*;
 #(
