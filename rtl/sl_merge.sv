@@ -67,19 +67,14 @@ module sl_merge
         held_fallback <= segment_control[7:4];
       end
 
-    // Pass them straight to the compare when they arrive in its own cycle, the latest that the
-    // segment delay of the lane block allows
+    // Pass the segments straight to the compare when they arrive in its own cycle, the latest that
+    // the segment delay of the lane block allows. The control is read one cycle later, when the
+    // held copy is always that of the crossing.
     logic [1:0]      valid;
     logic [1:0][8:0] value;
-    logic [1:0]      mask;
-    logic            active;
-    logic [3:0]      fallback;
 
-    assign valid    = segment_strobe ? arriving_valid : held_valid;
-    assign value    = segment_strobe ? {segment_word[1][8:0], segment_word[0][8:0]} : held_value;
-    assign mask     = segment_strobe ? segment_mask : held_mask;
-    assign active   = segment_strobe ? arriving_active : held_active;
-    assign fallback = segment_strobe ? segment_control[7:4] : held_fallback;
+    assign valid = segment_strobe ? arriving_valid : held_valid;
+    assign value = segment_strobe ? {segment_word[1][8:0], segment_word[0][8:0]} : held_value;
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic [2:0] unused_control;
@@ -337,21 +332,16 @@ module sl_merge
     endfunction
 
     logic [1:0] found [4];
-    logic       active;
-    logic [1:0] crossing_mask;
-    logic [3:0] fallback;
 
     always_ff @(posedge clk)
-      if (strobe[5]) begin
+      if (strobe[5])
         for (int i = 0; i < 4; i++)
           for (int l = 0; l < 2; l++)
             found[i][l] <= confirms(entry[i], segments.valid[l], segments.value[l]);
-        active        <= segments.active;
-        crossing_mask <= segments.mask;
-        fallback      <= segments.fallback;
-      end
 
     // Limit the codes of every track that no segment confirms, and note the tracks that need one
+    logic       active;
+    logic [1:0] crossing_mask;
     logic [3:0] needs;
     logic [3:0] confirmed;
     logic [3:0] window_code [4][NUM_STRIP_SLOTS];
@@ -361,16 +351,20 @@ module sl_merge
     end
 
     always_ff @(posedge clk)
-      if (strobe[6])
+      if (strobe[6]) begin
         for (int i = 0; i < 4; i++) begin
           logic [NUM_STRIP_SLOTS-1:0] above;
           for (int r = 0; r < NUM_STRIP_SLOTS; r++) begin
-            above[r]   = window_code[i][r] > fallback;
-            code[i][r] <= active && found[i] == 2'b00 && above[r] ? fallback : window_code[i][r];
+            above[r]   = window_code[i][r] > segments.held_fallback;
+            code[i][r] <= segments.held_active && found[i] == 2'b00 && above[r]
+                          ? segments.held_fallback : window_code[i][r];
           end
-          needs[i]     <= active && above != '0;
+          needs[i]     <= segments.held_active && above != '0;
           confirmed[i] <= found[i] != 2'b00;
         end
+        active        <= segments.held_active;
+        crossing_mask <= segments.held_mask;
+      end
 
     // Count the checked tracks with the partners
     function automatic logic [2:0] count(logic [3:0] tracks);
