@@ -327,7 +327,7 @@ module sl_merge
     // Compare both segments with the window of each track, every edge included
     function automatic logic confirms(logic [17:0] limits, logic valid, logic [8:0] segment);
       return valid
-             && limits[17:12] <= segment[8:3] && segment[8:3] <= limits[11:6]
+             && !(segment[8:3] < limits[17:12]) && !(limits[11:6] < segment[8:3])
              && $signed(limits[5:3]) <= $signed(segment[2:0]) && $signed(segment[2:0]) <= $signed(limits[2:0]);
     endfunction
 
