@@ -185,6 +185,9 @@ module sl_merge
 
     // Capture the codes from the RAM output registers. The second pair is taken in the last cycle
     // before filled moves on to the next crossing.
+    // Keep the window codes apart in the field image, where the code limit of the check writes code.
+    // The golden statements stay as they were in a branch of their own, because even an alias in
+    // the golden image changes how synth_ecp5 maps it.
     if (FIELD_IMAGE) begin : checked
       logic [3:0] window_code [NUM_STRIP_SLOTS];
 
