@@ -6,6 +6,7 @@ rtl/sl_clocking.sv
 rtl/sl_lane_rx.sv
 rtl/sl_deskew.sv
 rtl/sl_lane_side.sv
+rtl/sl_segment_lane.sv
 rtl/sl_lanes.sv
 rtl/sl_router.sv
 rtl/sl_decluster.sv

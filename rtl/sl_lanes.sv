@@ -433,6 +433,53 @@ module sl_lanes #(
 
     assign lane_reset = r == 0 ? left_reset : right_reset;
 
+    // Segment lane beside the receiver, on the side of its pins
+    // The receiver keeps its golden count input, so the lane adds the count of the marker frame itself.
+    if (FIELD_IMAGE) begin : segment
+      sl_segment_lane #(
+        .SEGMENT_DELAY        (SEGMENT_DELAY),
+        .TAP_PS               (TAP_PS),
+        .BIT_PS               (BIT_PS),
+        .INPUT_DELAY_PS       (INPUT_DELAY_PS),
+        .GEARING_LATENCY_BITS (GEARING_LATENCY_BITS)
+      ) lane (
+        .core_clock            (core_clock),
+        .reset                 (lane_reset),
+        .count_next            (count_ahead),
+        .phase                 (r == 0 ? 5'd0 : right_phase),
+        .reference             (reference),
+        .reference_ok          (reference_ok),
+        .reference_set         (reference_set),
+        .preset_pending        (preset_pending),
+        .capture_blocked       (capture_blocked),
+        .clear_measured        (clear_measured),
+        .read_next             (count_cycle == 2'd2),
+        .address_next          (address_next),
+        .out_strobe            (out_strobe),
+        .crossing_number       (crossing_number),
+        .crossing_synchronized (crossing_synchronized),
+        .force_mask            (segment_force_mask[r]),
+        .word_valid            (word_valid),
+        .word_index            (word_index),
+        .word_hits             (word_hits),
+        .word_error            (word_error),
+        .word_up               (word_up),
+        .aligned               (aligned),
+        .marker                (arrival[1:0]),
+        .marker_toggle         (arrival_toggle),
+        .eye_start             (eye_start),
+        .eye_length            (eye_length),
+        .segment_word          (segment_word[r]),
+        .segment_mask          (segment_mask[r]),
+        .up                    (segment_up[r]),
+        .late                  (segment_late[r]),
+        .errors                (segment_errors[r]),
+        .arrival               (segment_arrival[r]),
+        .lag                   (segment_lag[r]),
+        .measured              (segment_measured[r])
+      );
+    end
+
     sl_lane_rx #(
       .EARLIER_OF_TWO (EARLIER_OF_TWO)
     ) receiver (
@@ -720,8 +767,45 @@ module sl_lanes #(
   assign reference_valid = reference_ok;
 
   // Segment lanes
+  // The lanes send each segment 3 SEGMENT_DELAY cycles after the out_strobe of its crossing, and the
+  // control of the crossing leaves here with it
   if (FIELD_IMAGE) begin : segments
-    initial $fatal(1, "sl_lanes: the segment lanes are not built yet");
+    localparam int DELAY_CYCLES = 3 * SEGMENT_DELAY;
+
+    initial
+      if (SEGMENT_DELAY < 8)
+        $fatal(1, "sl_lanes: SEGMENT_DELAY %0d is below the largest read lag of 8", SEGMENT_DELAY);
+
+    logic [DELAY_CYCLES-2:0] strobe_line;
+    logic [9:0]              control_entry [16];
+    logic [3:0]              control_in;
+    logic [3:0]              control_out;
+
+    always_ff @(posedge core_clock)
+      if (out_strobe)
+        control_entry[control_in] <= inner_control;
+
+    always_ff @(posedge core_clock)
+      if (centre_reset) begin
+        strobe_line <= '0;
+        control_in <= '0;
+        control_out <= '0;
+        segment_strobe <= 1'b0;
+      end else begin
+        strobe_line <= {strobe_line[DELAY_CYCLES-3:0], out_strobe};
+        segment_strobe <= strobe_line[DELAY_CYCLES-2];
+        if (out_strobe)
+          control_in <= control_in + 4'd1;
+        if (strobe_line[DELAY_CYCLES-2])
+          control_out <= control_out + 4'd1;
+      end
+
+    always_ff @(posedge core_clock)
+      if (strobe_line[DELAY_CYCLES-2])
+        segment_control <= control_entry[control_out];
+
+    // Show the mask of the last crossing sent
+    assign segment_lane_masked = segment_mask;
   end else begin : no_segments
     /* verilator lint_off UNUSEDSIGNAL */
     logic [21:0] unused_segment_inputs;
