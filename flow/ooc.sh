@@ -2,14 +2,14 @@
 # Out-of-context timing of every unit
 #
 # Usage: flow/ooc.sh [GROUP...]
-# GROUP is matchers, backend, lanes, control, router, readout or ethernet (all by default).
+# GROUP is matchers, backend, lanes, lanes-field, control, router, readout or ethernet (all by default).
 # SEEDS lists the nextpnr seeds (default "1 2 3"), FREQ the target in MHz (160).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
 groups=("$@")
-[ ${#groups[@]} -gt 0 ] || groups=(matchers backend lanes control router readout ethernet)
+[ ${#groups[@]} -gt 0 ] || groups=(matchers backend lanes lanes-field control router readout ethernet)
 read -r -a seeds <<< "${SEEDS:-1 2 3}"
 freq=${FREQ:-160}
 failed=0
@@ -68,6 +68,10 @@ for group in "${groups[@]}"; do
         echo "ooc: tests/unit/lanes/ooc.sh is missing, so the lanes are not timed"
         failed=1
       fi
+      ;;
+
+    lanes-field)
+      SEEDS="${seeds[*]}" FREQ=$freq FIELD_IMAGE=1 bash tests/unit/lanes/ooc.sh || failed=1
       ;;
 
     control)

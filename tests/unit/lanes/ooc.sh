@@ -4,7 +4,15 @@ set -uo pipefail
 cd "$(dirname "$0")/../../.."
 export TMPDIR=/tmp
 
-out=${OOC_OUT:-build/lanes_timing}
+# FIELD_IMAGE=1 times the lane block of the field image alone, without the serializer
+field=${FIELD_IMAGE:-0}
+if [ "$field" = 1 ]; then
+  out=${OOC_OUT:-build/lanes_field_timing}
+  designs="sl_lanes"
+else
+  out=${OOC_OUT:-build/lanes_timing}
+  designs="sl_lanes serializer"
+fi
 seeds=${SEEDS:-"1 2 3"}
 target=${FREQ:-160}
 primitives=$(yosys-config --datdir)/lattice/cells_bb_ecp5.v
@@ -13,9 +21,10 @@ mkdir -p $out
 # Cut sl_lanes at its I/O cells
 # nextpnr rejects DELAYF and IDDRX2F out of context, so both are deleted after synthesis. The IDDRX2F
 # outputs become inputs and the DELAYF controls become outputs, so every receiver keeps its logic.
-echo "ooc: synthesizing sl_lanes (log $out/sl_lanes_yosys.log)"
-yosys -q -l $out/sl_lanes_yosys.log -p "read_slang -D SYNTHESIS $primitives rtl/sl_reset_tree.sv rtl/sl_lane_rx.sv rtl/sl_lane_side.sv \
-  rtl/sl_deskew.sv rtl/sl_lanes.sv --top sl_lanes; synth_ecp5 -nowidelut -top sl_lanes; \
+echo "ooc: synthesizing sl_lanes with FIELD_IMAGE=$field (log $out/sl_lanes_yosys.log)"
+yosys -q -l $out/sl_lanes_yosys.log -p "read_slang -D SYNTHESIS -G FIELD_IMAGE=$field $primitives rtl/sl_reset_tree.sv \
+  rtl/sl_lane_rx.sv rtl/sl_lane_side.sv rtl/sl_deskew.sv rtl/sl_segment_lane.sv rtl/sl_lanes.sv --top sl_lanes; \
+  synth_ecp5 -nowidelut -top sl_lanes; \
   tee -q -o $out/sl_lanes_stat.txt stat; \
   expose -input t:IDDRX2F %co:+[Q0,Q1,Q2,Q3] t:IDDRX2F %d; \
   expose t:DELAYF %ci:+[LOADN,MOVE,DIRECTION] t:DELAYF %d; \
@@ -23,14 +32,16 @@ yosys -q -l $out/sl_lanes_yosys.log -p "read_slang -D SYNTHESIS $primitives rtl/
   write_json $out/sl_lanes.json" || { echo "ooc: FAIL yosys on sl_lanes"; exit 1; }
 
 # Cut the serializer at its ODDRX2F inputs
-echo "ooc: synthesizing sl_output_serializer (log $out/serializer_yosys.log)"
-yosys -q -l $out/serializer_yosys.log -p "read_slang -D SYNTHESIS $primitives rtl/sl_output_serializer.sv \
-  --top sl_output_serializer; synth_ecp5 -nowidelut -top sl_output_serializer; \
-  tee -q -o $out/serializer_stat.txt stat; \
-  expose t:ODDRX2F %ci:+[D0,D1,D2,D3] t:ODDRX2F %d; delete t:ODDRX2F; opt_clean; \
-  write_json $out/serializer.json" || { echo "ooc: FAIL yosys on sl_output_serializer"; exit 1; }
+if [ "$field" != 1 ]; then
+  echo "ooc: synthesizing sl_output_serializer (log $out/serializer_yosys.log)"
+  yosys -q -l $out/serializer_yosys.log -p "read_slang -D SYNTHESIS $primitives rtl/sl_output_serializer.sv \
+    --top sl_output_serializer; synth_ecp5 -nowidelut -top sl_output_serializer; \
+    tee -q -o $out/serializer_stat.txt stat; \
+    expose t:ODDRX2F %ci:+[D0,D1,D2,D3] t:ODDRX2F %d; delete t:ODDRX2F; opt_clean; \
+    write_json $out/serializer.json" || { echo "ooc: FAIL yosys on sl_output_serializer"; exit 1; }
+fi
 
-for design in sl_lanes serializer; do
+for design in $designs; do
   if grep -qE '^ +[0-9]+ +(IDDRX2F|DELAYF|ODDRX2F)$' <(yosys -q -p "read_json $out/$design.json; stat" 2>&1); then
     echo "ooc: FAIL $design still contains I/O cells after the cut"
     exit 1
@@ -42,7 +53,7 @@ python3 tests/unit/lanes/side_paths.py $out/sl_lanes.json sl_lanes || { echo "oo
 
 # Place and route every seed of both units in parallel
 echo "ooc: nextpnr-ecp5 at $target MHz, seeds $seeds"
-for design in sl_lanes serializer; do
+for design in $designs; do
   for seed in $seeds; do
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq $target --seed $seed \
       --json $out/$design.json --report $out/${design}_seed$seed.json \
@@ -54,7 +65,7 @@ wait
 # Read the routed Fmax of every clock from each report
 failed=0
 printf '%-12s %-5s %-22s %9s  %s\n' unit seed clock "Fmax MHz" result
-for design in sl_lanes serializer; do
+for design in $designs; do
   for seed in $seeds; do
     report=$out/${design}_seed$seed.json
     if ! grep -q 'Program finished normally' $out/${design}_seed$seed.log 2>/dev/null || [ ! -f $report ]; then

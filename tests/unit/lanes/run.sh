@@ -20,7 +20,7 @@ throttle() {
   done
 }
 
-lanes_rtl="rtl/sl_reset_tree.sv rtl/sl_lane_rx.sv rtl/sl_deskew.sv rtl/sl_lane_side.sv rtl/sl_lanes.sv rtl/sl_output_serializer.sv"
+lanes_rtl="rtl/sl_reset_tree.sv rtl/sl_lane_rx.sv rtl/sl_deskew.sv rtl/sl_lane_side.sv rtl/sl_segment_lane.sv rtl/sl_lanes.sv rtl/sl_output_serializer.sv"
 
 echo "lanes: building testbenches in $out"
 $verilate --top-module tb_lane_rx -Mdir $out/lane_rx -o tb \

@@ -8,7 +8,8 @@ COMBINATIONAL = {"LUT4", "PFUMX", "L6MUX21", "CCU2C", "TRELLIS_DPR16X4"}
 
 
 def side_of(name):
-    match = re.match(r"\\?side\[(\d)\]\.", name)
+    # A segment lane sits on the side of its reserved lane's pins
+    match = re.match(r"\\?side\[(\d)\]\.", name) or re.match(r"\\?reserved\[(\d)\]\.segment\.", name)
     return int(match.group(1)) if match else None
 
 
