@@ -60,12 +60,9 @@ module sl_segment_lane #(
   // the ring. The buffer entry is not written again for at least 50 more bit periods.
   localparam int LAG_FLOOR  = 2;
 
-  // The write of the last word of a crossing must precede its read from the ring by a cycle
-  initial begin
-    if (SEGMENT_DELAY < 9)
-      $fatal(1, "sl_segment_lane: SEGMENT_DELAY %0d leaves no cycle for the compare at lag 8", SEGMENT_DELAY);
-    if (SEGMENT_DELAY > RING - 1)
-      $fatal(1, "sl_segment_lane: SEGMENT_DELAY %0d exceeds the ring of %0d crossings", SEGMENT_DELAY, RING);
+  // Stop the build when the ring of crossings cannot hold every crossing in flight
+  if (SEGMENT_DELAY < 8 || SEGMENT_DELAY > RING - 1) begin : delay_range
+    $fatal(1, "sl_segment_lane: SEGMENT_DELAY %0d outside 8 to %0d", SEGMENT_DELAY, RING - 1);
   end
 
   // Take the centre's signals
@@ -425,13 +422,36 @@ module sl_segment_lane #(
         next_out <= next_out + 4'd1;
     end
 
+  // Send a word read at lag 8 straight from the read when SEGMENT_DELAY is 8
+  // Its crossing then leaves in the cycle after the read, before the ring has the word. The compare and
+  // the mask sit in that one cycle, so a delay of 9 or more leaves this path out.
+  logic       direct;
+  logic [9:0] direct_word;
+  logic       direct_mask;
+
+  if (SEGMENT_DELAY == 8) begin : direct_read
+    assign direct = read_valid && slot_read == next_out;
+    assign direct_mask = !read_accepted || expected[0] || slipped || !entry[11] || entry[10]
+                      || (expected[10] && !entry[9] && entry[8:0] != expected[9:1]);
+    assign direct_word = direct_mask ? 10'd0 : entry[9:0];
+  end else begin : ring_read
+    assign direct = 1'b0;
+    assign direct_mask = 1'b1;
+    assign direct_word = '0;
+  end
+
   always_ff @(posedge core_clock)
     if (reset) begin
       segment_word <= '0;
       segment_mask <= 1'b1;
     end else if (go[GO_CYCLES-1]) begin
-      segment_word <= word_written[next_out] ? word_entry[next_out][9:0] : 10'd0;
-      segment_mask <= !word_written[next_out] || word_entry[next_out][10];
+      if (direct) begin
+        segment_word <= direct_word;
+        segment_mask <= direct_mask;
+      end else begin
+        segment_word <= word_written[next_out] ? word_entry[next_out][9:0] : 10'd0;
+        segment_mask <= !word_written[next_out] || word_entry[next_out][10];
+      end
     end
 
   assign up = known && checked;
