@@ -51,6 +51,24 @@ done
 # No register of one side may feed the other side in the same cycle
 python3 tests/unit/lanes/side_paths.py $out/sl_lanes.json sl_lanes || { echo "ooc: FAIL side_paths"; exit 1; }
 
+# Feed a register of the left segment lane from one of the right segment lane, which the check must catch
+if [ "$field" = 1 ]; then
+  python3 - $out/sl_lanes.json $out/sl_lanes_planted.json <<'END'
+import json, sys
+netlist = json.load(open(sys.argv[1]))
+cells = netlist["modules"]["sl_lanes"]["cells"]
+def first(prefix):
+    return next(c for n, c in sorted(cells.items()) if n.startswith(prefix) and c["type"] == "TRELLIS_FF")
+first("reserved[0].segment.")["connections"]["DI"] = first("reserved[1].segment.")["connections"]["Q"]
+json.dump(netlist, open(sys.argv[2], "w"))
+END
+  if python3 tests/unit/lanes/side_paths.py $out/sl_lanes_planted.json sl_lanes > $out/side_paths_planted.txt; then
+    echo "ooc: FAIL side_paths passed a path from the right segment lane to the left one"
+    exit 1
+  fi
+  echo "ooc: side_paths catches a planted path between the segment lanes, as it must"
+fi
+
 # Place and route every seed of both units in parallel
 echo "ooc: nextpnr-ecp5 at $target MHz, seeds $seeds"
 for design in $designs; do
