@@ -117,6 +117,9 @@ else
   echo "backend: planted fault caught"
 fi
 
+echo "backend: segment check of the field image"
+tests/unit/backend/check.sh || status=1
+
 if [ $status -ne 0 ]; then
   echo "backend: FAIL"
   exit 1

@@ -395,6 +395,7 @@ module tb_segment_check;
           crossing_t c;
           result_t   r;
           bit        wrong;
+          bit        track_wrong;
           partner_t  got_first [4];
           partner_t  got_second [4];
           sent = pending[q].pop_front();
@@ -411,19 +412,22 @@ module tb_segment_check;
               got_second[i] = second[4*q + i];
             end
             wrong = 1'b0;
-            for (int i = 0; i < 4; i++)
-              if (out_track[4*q + i] !== r.track[i] || got_first[i] !== r.first[i] || got_second[i] !== r.second[i])
+            track_wrong = 1'b0;
+            for (int i = 0; i < 4; i++) begin
+              if (out_track[4*q + i] !== r.track[i])
+                track_wrong = 1'b1;
+              if (got_first[i] !== r.first[i] || got_second[i] !== r.second[i])
                 wrong = 1'b1;
+            end
+            wrong = wrong || track_wrong;
             if (check_active[q] !== r.active || out_segment_mask[q] !== r.mask || kept[q] !== 3'(r.kept)
                 || dropped[q] !== 3'(r.dropped))
               wrong = 1'b1;
             if (wrong) begin
               case_wrong[c.label]++;
-              report_mismatch($sformatf({"%s, crossing %0d unit %0d bank %0d control %03h mask %b words %03h %03h\n",
-                                         "  rtl   partners %s | %s, active %0d mask %b kept %0d dropped %0d\n",
-                                         "  model partners %s | %s, active %0d mask %b kept %0d dropped %0d"},
+              report_mismatch($sformatf("%s, crossing %0d unit %0d bank %0d control %03h mask %b words %03h %03h%s\n  rtl   partners %s | %s, active %0d mask %b kept %0d dropped %0d\n  model partners %s | %s, active %0d mask %b kept %0d dropped %0d",
                                         names[c.label], sent.crossing, q, c.bank, c.control, c.mask, c.word[0],
-                                        c.word[1], partners_text(got_first), partners_text(got_second),
+                                        c.word[1], track_wrong ? ", wire tracks differ" : "", partners_text(got_first), partners_text(got_second),
                                         check_active[q], out_segment_mask[q], kept[q], dropped[q],
                                         partners_text(r.first), partners_text(r.second), r.active, r.mask,
                                         r.kept, r.dropped));
