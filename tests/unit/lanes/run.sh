@@ -1,8 +1,15 @@
 #!/usr/bin/env bash
 # Lane unit tests: build the Verilator testbenches and run every case
+#
+# Usage: tests/unit/lanes/run.sh [PATTERN...]
+# With patterns only the segment lane cases that match run, for example 'segments_*' (see segments.sh).
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 source tests/unit/common.sh
+
+if [ $# -gt 0 ]; then
+  exec tests/unit/lanes/segments.sh "$@"
+fi
 
 out=${LANES_OUT:-build/lanes}
 mkdir -p $out/logs
@@ -251,6 +258,12 @@ if ! python3 $here/command_offsets.py --parity-only > $log 2>&1 && grep -q 'FAIL
 else
   fail "command_offsets_parity_only: offset 4 went unnoticed on parity and marker alone (log $log)"
 fi
+
+# Segment lane cases of the field image
+log=$out/logs/segments.log
+JOBS=$jobs tests/unit/lanes/segments.sh > $log 2>&1
+grep -E '^(PASS|FAIL) ' $log
+count_results $log
 
 echo "lanes: $passed passed, $failed failed"
 echo "$passed passed, $failed failed"
