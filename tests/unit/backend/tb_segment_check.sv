@@ -381,7 +381,7 @@ module tb_segment_check;
       for (int q = 0; q < 4; q++)
         pending[q].push_back(next_crossing);
     end
-    for (int q = 0; q < 4; q++) begin
+    for (int q = 0; q < 4 && !rst; q++) begin
       if (hold_cycles[q] > 0) begin
         if (partners_of(q) != held[q])
           report_mismatch($sformatf("unit %0d partners changed before the next strobe", q));

@@ -506,6 +506,11 @@ module tb_segments;
     place_segment(0, 107);
     place_segment(1, 59);
     start_up();
+    repeat (3) @(posedge core_clock);
+    check(segment_lane_masked == 2'b11 && segment_up == 2'b00 && segment_late == 2'b00,
+          $sformatf("after the reset: masked %b, up %b, late %b", segment_lane_masked, segment_up, segment_late));
+    repeat (3 * 30) @(posedge core_clock);
+    run_checks(30, "while the lanes train");
     wait_up(2'b11, BUDGET, taken);
     check(taken >= 0, $sformatf("every lane and both segment lanes up after %0d crossings", taken));
     measure_reference();
