@@ -3,6 +3,8 @@
 #
 # Usage: tests/unit/lanes/segments.sh [PATTERN...]
 # PATTERN selects cases by name, for example 'segments_window' or 'segments_planted_*' (all by default).
+# The planted copies follow lines of rtl/sl_segment_lane.sv and rtl/sl_lanes.sv, and an edit that no longer
+# matches its line fails.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 source tests/unit/common.sh
@@ -48,6 +50,7 @@ cases=(
   "segments_planted_failed_frames_compared|failed_frames_compared|+seed=1 +scenario=parity|FAIL  three single failed frames: lane 0 words and masks"
   "segments_planted_no_force|no_force|+seed=1 +scenario=force|FAIL  forced crossings: lane 0 words and masks"
   "segments_planted_late_edge|late_edge|+seed=1 +scenario=window|FAIL  lane 0 at d = 119"
+  "segments_planted_strobe_early|strobe_early|+seed=1 +scenario=window|FAIL  d = .*segment_strobe exactly 27 cycles"
 )
 
 # Planted copies: binary, file and sed edit
@@ -57,6 +60,7 @@ planted=(
   "failed_frames_compared|sl_segment_lane.sv|s/entry\[11\] \&\& !entry\[10\] \&\& !entry\[9\];/entry[11] \&\& !entry[9];/"
   "no_force|sl_segment_lane.sv|s/force_copy <= force_mask;/force_copy <= 1'b0;/"
   "late_edge|sl_segment_lane.sv|s/distance <= 8'd119;/distance <= 8'd118;/"
+  "strobe_early|sl_lanes.sv|s/segment_strobe <= strobe_line\[DELAY_CYCLES-2\];/segment_strobe <= strobe_line[DELAY_CYCLES-3];/"
 )
 
 needed=()

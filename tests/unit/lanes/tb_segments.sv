@@ -268,16 +268,9 @@ module tb_segments;
   longint reference_delay = 0;
   int     hit_wrong = 0;
 
-  function automatic int strobe_crossing();
-    longint start;
-    real    offset;
-    start = longint'($time) - CORE_PS;
-    offset = real'(start - ORIGIN_PS - reference_delay) / real'(BIT_PS) - real'(read_lag);
-    return int'($floor(offset / 12.0 + 0.5));
-  endfunction
-
-  // Stand in for the readout and the control registers: the number of the crossing of out_strobe in the
-  // cycle after it, and the control values of the next crossing from the cycle after its out_strobe
+  // Stand in for the readout and the control registers: the number of the crossing of out_strobe from
+  // the cycle after it, and the control values of the next crossing from the same cycle on. The outputs
+  // are sampled at the falling edge, so no sample races the register updates of the rising edge.
   typedef struct {
     longint cycle;
     int     crossing;
@@ -286,23 +279,40 @@ module tb_segments;
   read_t  reads [$];
   longint cycle = 0;
   bit     tracking = 1'b0;
+  bit     update_due = 1'b0;
+  int     update_crossing;
+
+  function automatic int strobe_crossing();
+    longint start;
+    real    offset;
+    start = longint'($time) - CORE_PS / 2;
+    offset = real'(start - ORIGIN_PS - reference_delay) / real'(BIT_PS) - real'(read_lag);
+    return int'($floor(offset / 12.0 + 0.5));
+  endfunction
 
   always @(posedge core_clock) begin
     cycle++;
+    if (update_due) begin
+      crossing_number <= 9'(board_number(update_crossing));
+      crossing_synchronized <= board_synchronized(update_crossing);
+      inner_control <= control_of(update_crossing + 1);
+      segment_force_mask <= force_of(update_crossing + 1);
+      update_due = 1'b0;
+    end
+  end
+
+  always @(negedge core_clock)
     if (out_strobe && tracking) begin
       read_t r;
       r.cycle = cycle;
       r.crossing = strobe_crossing();
       reads.push_back(r);
-      crossing_number <= 9'(board_number(r.crossing));
-      crossing_synchronized <= board_synchronized(r.crossing);
-      inner_control <= control_of(r.crossing + 1);
-      segment_force_mask <= force_of(r.crossing + 1);
+      update_crossing = r.crossing;
+      update_due = 1'b1;
       for (int k = 0; k < HIT_LANES; k++)
         if (!lane_mask[k] && hits[10*k +: 10] != lane_hits(seed, k, r.crossing, MODE_RANDOM))
           hit_wrong++;
     end
-  end
 
   // Expected segments
   // expect_up says the lane is up and accepted, slip the crossings by which its read is off, and the
@@ -322,7 +332,7 @@ module tb_segments;
   int     masked_seen [2];
   int     strobes_unmatched;
 
-  always @(posedge core_clock)
+  always @(negedge core_clock)
     if (segment_strobe && tracking) begin
       read_t r;
       if (reads.size() == 0)

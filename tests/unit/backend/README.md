@@ -32,6 +32,14 @@ The `mixed` and `busy` cases run three more times each with the window tables wr
 
 Last, the script plants a wrong candidate in one vector line and requires the testbench to fail.
 
+## Segment check of the field image
+
+`run.sh` ends with `check.sh`, which you can also run alone. It builds `tb_segment_check.sv` on the four merge units with `FIELD_IMAGE=1` and drives them with crossings, segments and table writes of its own. The testbench computes every expected partner, the check-active bit, the segment mask and the kept and dropped counts from the rules of the specification (Segment window, Check and fallback threshold, Merge and coincidence window), and states the outcome of each targeted case by hand as well.
+
+The targeted cases cover a segment inside and outside its window, every edge and one step beyond it in position and angle, no segment, two segments of which one confirms, `F` of 0, 6 and 15, the check turned off, every row of the table of masked segment lanes under all four settings of `INNER_CONTROL[9:8]`, inverted windows, the all-zero entry, equal codes after the limit and the counts. Random crossings follow. Both banks of every window and segment window table are written through the write slot, with writes of other kinds and indices in between, the bank switches between crossings, and bank 1 of the segment windows is loaded again while the crossings of bank 0 are checked.
+
+The script runs the testbench at the three phases of the write bus, and with `segment_strobe` 3 and 5 cycles after `in_strobe` instead of 4. It then compares the testbench's reference with `model/segments.py` on every unit result (`segment_reference.py`) and requires each planted copy of `sl_merge.sv` listed in `tests/cases/segment_check_faults.txt` to fail. Output goes to `build/backend/segment_check/`.
+
 ## Latencies
 
 | Unit | `LATENCY` (core cycles) |
