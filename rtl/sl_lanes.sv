@@ -772,9 +772,9 @@ module sl_lanes #(
   if (FIELD_IMAGE) begin : segments
     localparam int DELAY_CYCLES = 3 * SEGMENT_DELAY;
 
-    if (SEGMENT_DELAY < 8) begin : delay_short
-      $fatal(1, "sl_lanes: SEGMENT_DELAY %0d is below the largest read lag of 8", SEGMENT_DELAY);
-    end
+    initial
+      if (SEGMENT_DELAY < 8)
+        $fatal(1, "sl_lanes: SEGMENT_DELAY %0d is below the largest read lag of 8", SEGMENT_DELAY);
 
     logic [DELAY_CYCLES-2:0] strobe_line;
     logic [9:0]              control_entry [16];

@@ -61,9 +61,9 @@ module sl_segment_lane #(
   localparam int LAG_FLOOR  = 2;
 
   // Stop the build when the ring of crossings cannot hold every crossing in flight
-  if (SEGMENT_DELAY < 8 || SEGMENT_DELAY > RING - 1) begin : delay_range
-    $fatal(1, "sl_segment_lane: SEGMENT_DELAY %0d outside 8 to %0d", SEGMENT_DELAY, RING - 1);
-  end
+  initial
+    if (SEGMENT_DELAY < 8 || SEGMENT_DELAY > RING - 1)
+      $fatal(1, "sl_segment_lane: SEGMENT_DELAY %0d outside 8 to %0d", SEGMENT_DELAY, RING - 1);
 
   // Take the centre's signals
   // The keep stops opt_merge from folding these registers with those of the side or the other lane.
