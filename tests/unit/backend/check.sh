@@ -23,7 +23,9 @@ throttle() {
 # Build the testbench on one copy of the merge unit
 build() {
   local name=$1 merge=$2
-  verilator --binary --timing -j 1 -Wno-fatal --x-assign unique --x-initial unique -Itests/unit \
+  rm -f $out/$name/tb
+  # An elaboration $fatal is a USERFATAL warning in Verilator, which must stop the build
+  verilator --binary --timing -j 1 -Wno-fatal -Werror-USERFATAL --x-assign unique --x-initial unique -Itests/unit \
     --Mdir $out/$name --top-module tb_segment_check -o tb tests/unit/backend/lint.vlt "${rtl[@]}" $merge \
     tests/unit/backend/tb_segment_check.sv > $out/logs/build_$name.log 2>&1
 }

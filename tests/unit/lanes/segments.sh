@@ -14,7 +14,8 @@ mkdir -p $out/logs
 here=tests/unit/lanes
 jobs=${JOBS:-3}
 limit=${BENCH_TIMEOUT:-1800}
-verilate="verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style -Itests/unit"
+# An elaboration $fatal is a USERFATAL warning in Verilator, which must stop the build
+verilate="verilator --binary --timing -j 1 -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style -Itests/unit"
 lanes_rtl="rtl/sl_reset_tree.sv rtl/sl_lane_rx.sv rtl/sl_deskew.sv rtl/sl_lane_side.sv rtl/sl_segment_lane.sv rtl/sl_lanes.sv"
 patterns=("$@")
 [ ${#patterns[@]} -gt 0 ] || patterns=('segments_*')
@@ -78,6 +79,7 @@ wanted() { printf '%s\n' "${needed[@]}" | grep -qx "$1"; }
 echo "segments: building testbenches in $out"
 build() {
   local binary=$1; shift
+  rm -f $out/$binary/tb
   $verilate --top-module tb_segments -Mdir $out/$binary -o tb "$@" > $out/logs/build_$binary.log 2>&1
 }
 sources="$here/lanes_tb_pkg.sv sim/ecp5_io.sv"
@@ -141,7 +143,7 @@ if selected segments_delay7; then
     cp $out/logs/build_segments_delay7.log $log
     status=1
   fi
-  if [ $status -ne 0 ] && grep -qi 'fatal' $log && ! grep -q 'passed, ' $log; then
+  if [ $status -ne 0 ] && grep -q 'SEGMENT_DELAY 7' $log && ! grep -q 'passed, ' $log; then
     echo "PASS segments_delay7: a segment delay of 7 stops at elaboration" >> $results
   else
     echo "FAIL segments_delay7: a segment delay of 7 did not stop at elaboration (log $log)" >> $results
