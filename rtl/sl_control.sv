@@ -3,8 +3,8 @@
 module sl_control
   import sl_pkg::*;
 #(
-  parameter logic [15:0] VERSION     = 16'h0101,
-  parameter logic        FIELD_IMAGE = 1'b0
+  parameter logic        FIELD_IMAGE = 1'b0,
+  parameter logic [15:0] VERSION     = FIELD_IMAGE ? 16'h0200 : 16'h0101
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -60,7 +60,26 @@ module sl_control
 
   // tables
   output logic                 active_bank,
-  output table_write_t         table_write
+  output table_write_t         table_write,
+
+  // segment lanes, field image only
+  input  logic [1:0]           segment_lane_masked,
+  input  logic [1:0]           segment_up,
+  input  logic [1:0]           segment_late,
+  input  logic [1:0][15:0]     segment_errors,
+  input  logic [1:0][7:0]      segment_arrival,
+  input  logic [1:0][3:0]      segment_lag,
+  input  logic [1:0]           segment_measured,
+  output logic [9:0]           inner_control,
+  output logic [1:0]           segment_force_mask,
+
+  // check of one crossing, at its output frame, field image only
+  input  logic                 check_strobe,
+  input  logic                 check_lost,
+  input  logic [1:0]           check_segment_valid,
+  input  logic [1:0]           check_segment_mask,
+  input  logic [4:0]           check_kept,
+  input  logic [4:0]           check_dropped
 );
 
   localparam logic [9:0] COMMAND_SOFT_RESET = 10'h2AA;
@@ -164,6 +183,8 @@ module sl_control
   logic        table_data_wait;
   logic        commit_wait;
   logic        lane_wait;
+  logic        segment_known;
+  logic        segment_slow_read;
 
   always_ff @(posedge clk)
     if (rst)
@@ -213,7 +234,7 @@ module sl_control
                            && (commit_pending || load_pending || loader_write.valid || draining);
 
   // A lane read waits one more cycle for its selected value
-  assign lane_wait = is_lane_read && !lane_selected;
+  assign lane_wait = (is_lane_read || segment_slow_read) && !lane_selected;
 
   // Take a transfer in reset at once, otherwise after its decode
   assign take = request && !done && (rst || (decoded && !table_data_wait && !commit_wait && !lane_wait));
@@ -291,6 +312,7 @@ module sl_control
 
   // read mux
   logic [31:0] read_value;
+  logic [31:0] segment_read_value;
 
   always_comb begin
     read_value = '0;
@@ -321,9 +343,9 @@ module sl_control
   // answer every request in the cycle after it is taken
   always_ff @(posedge clk) begin
     done      <= take;
-    error     <= take && (rst || !known);
-    reason    <= !take ? 2'd0 : rst ? 2'd2 : !known ? 2'd1 : 2'd0;
-    read_data <= take && !rst ? read_value : 32'd0;
+    error     <= take && (rst || !(known || segment_known));
+    reason    <= !take ? 2'd0 : rst ? 2'd2 : !(known || segment_known) ? 2'd1 : 2'd0;
+    read_data <= take && !rst ? read_value | segment_read_value : 32'd0;
   end
 
   // register writes
@@ -415,6 +437,7 @@ module sl_control
       loader_write.index   <= load_index_latched;
       loader_write.data    <= load_data;
       loader_write.address <= load_kind_latched == TABLE_WINDOW
+                              || (FIELD_IMAGE && load_kind_latched == TABLE_SEGMENT)
                              ? {load_bank_latched, load_word_latched}
                              : {2'd0, load_bank_latched, load_word_latched[8:0]};
     end else if (drive_count != 0) begin
@@ -431,6 +454,149 @@ module sl_control
       drain_count <= drain_count - 2'd1;
       draining    <= drain_count != 2'd1;
     end
+  end
+
+  // registers of the segment check
+  if (FIELD_IMAGE) begin : check_registers
+    localparam logic [15:0] ADDRESS_INNER_CONTROL      = 16'h0090;
+    localparam logic [15:0] ADDRESS_SEGMENT_STATUS     = 16'h0091;
+    localparam logic [15:0] ADDRESS_SEGMENT_FORCE_MASK = 16'h0092;
+    localparam logic [15:0] ADDRESS_SEGMENT_COUNT      = 16'h0093;
+    localparam logic [15:0] ADDRESS_SEGMENT_COUNT_1    = 16'h0094;
+    localparam logic [15:0] ADDRESS_CHECK_KEPT         = 16'h0095;
+    localparam logic [15:0] ADDRESS_CHECK_DROPPED      = 16'h0096;
+    localparam logic [15:0] ADDRESS_SEGMENT_ARRIVAL    = 16'h0097;
+    localparam logic [15:0] ADDRESS_SEGMENT_ARRIVAL_1  = 16'h0098;
+    localparam logic [15:0] ADDRESS_SEGMENT_ERRORS     = 16'h0099;
+
+    // Both settings survive every core reset and start with the configuration
+    logic [9:0] control_value = 10'h300;
+    logic [1:0] force_value = 2'b00;
+
+    assign inner_control      = control_value;
+    assign segment_force_mask = force_value;
+
+    // Decode beside the other registers
+    logic       is_inner_control;
+    logic       is_segment_force_mask;
+    logic       arrival_lane;
+    logic [8:0] segment_select;
+
+    always_ff @(posedge clk) begin
+      is_inner_control      <= address == ADDRESS_INNER_CONTROL;
+      is_segment_force_mask <= address == ADDRESS_SEGMENT_FORCE_MASK;
+      arrival_lane          <= address == ADDRESS_SEGMENT_ARRIVAL_1;
+
+      case (address)
+        ADDRESS_INNER_CONTROL, ADDRESS_SEGMENT_FORCE_MASK:
+          segment_known <= 1'b1;
+        ADDRESS_SEGMENT_STATUS, ADDRESS_SEGMENT_COUNT, ADDRESS_SEGMENT_COUNT_1, ADDRESS_CHECK_KEPT,
+        ADDRESS_CHECK_DROPPED, ADDRESS_SEGMENT_ARRIVAL, ADDRESS_SEGMENT_ARRIVAL_1, ADDRESS_SEGMENT_ERRORS:
+          segment_known <= !write;
+        default:
+          segment_known <= 1'b0;
+      endcase
+
+      segment_slow_read <= !write && (address == ADDRESS_SEGMENT_ARRIVAL || address == ADDRESS_SEGMENT_ARRIVAL_1
+                                      || address == ADDRESS_SEGMENT_ERRORS);
+
+      segment_select <= '0;
+      if (!write)
+        case (address)
+          ADDRESS_INNER_CONTROL:                             segment_select[0] <= 1'b1;
+          ADDRESS_SEGMENT_STATUS:                            segment_select[1] <= 1'b1;
+          ADDRESS_SEGMENT_FORCE_MASK:                        segment_select[2] <= 1'b1;
+          ADDRESS_SEGMENT_COUNT:                             segment_select[3] <= 1'b1;
+          ADDRESS_SEGMENT_COUNT_1:                           segment_select[4] <= 1'b1;
+          ADDRESS_CHECK_KEPT:                                segment_select[5] <= 1'b1;
+          ADDRESS_CHECK_DROPPED:                             segment_select[6] <= 1'b1;
+          ADDRESS_SEGMENT_ARRIVAL, ADDRESS_SEGMENT_ARRIVAL_1: segment_select[7] <= 1'b1;
+          ADDRESS_SEGMENT_ERRORS:                            segment_select[8] <= 1'b1;
+          default: ;
+        endcase
+    end
+
+    // settings, kept through a core reset
+    logic segment_write_taken;
+    assign segment_write_taken = take && !rst && write_held && segment_known;
+
+    always_ff @(posedge clk)
+      if (segment_write_taken) begin
+        if (is_inner_control)
+          control_value <= write_data[9:0];
+        if (is_segment_force_mask)
+          force_value <= write_data[1:0];
+      end
+
+    // Register the check of each crossing once, because it comes from the far end of the sort
+    logic       count_strobe;
+    logic       count_lost;
+    logic [1:0] count_segments;
+    logic [4:0] count_kept;
+    logic [4:0] count_dropped;
+
+    always_ff @(posedge clk) begin
+      count_strobe   <= check_strobe && !rst;
+      count_lost     <= check_lost;
+      count_segments <= check_segment_valid & ~check_segment_mask;
+      count_kept     <= check_kept;
+      count_dropped  <= check_dropped;
+    end
+
+    // check counters
+    logic [1:0][31:0] segment_count;
+    logic [31:0]      kept_count;
+    logic [31:0]      dropped_count;
+
+    always_ff @(posedge clk)
+      if (rst) begin
+        segment_count <= '0;
+        kept_count    <= '0;
+        dropped_count <= '0;
+      end else if (count_strobe) begin
+        for (int lane = 0; lane < 2; lane++)
+          segment_count[lane] <= segment_count[lane] + 32'(count_segments[lane]);
+        if (!count_lost) begin
+          kept_count    <= kept_count + 32'(count_kept);
+          dropped_count <= dropped_count + 32'(count_dropped);
+        end
+      end
+
+    // Select the arrival and the errors one cycle after decode, like the lane reads
+    logic [31:0] selected_segment_arrival;
+    logic [31:0] selected_segment_errors;
+
+    always_ff @(posedge clk) begin
+      selected_segment_arrival <= {segment_measured[arrival_lane], 19'd0, segment_lag[arrival_lane],
+                                   segment_arrival[arrival_lane]};
+      selected_segment_errors  <= {segment_errors[1], segment_errors[0]};
+    end
+
+    always_comb begin
+      segment_read_value = '0;
+      if (segment_select[0]) segment_read_value |= {22'd0, control_value};
+      if (segment_select[1]) segment_read_value |= {26'd0, segment_late, segment_up, segment_lane_masked};
+      if (segment_select[2]) segment_read_value |= {30'd0, force_value};
+      if (segment_select[3]) segment_read_value |= segment_count[0];
+      if (segment_select[4]) segment_read_value |= segment_count[1];
+      if (segment_select[5]) segment_read_value |= kept_count;
+      if (segment_select[6]) segment_read_value |= dropped_count;
+      if (segment_select[7]) segment_read_value |= selected_segment_arrival;
+      if (segment_select[8]) segment_read_value |= selected_segment_errors;
+    end
+  end else begin : no_check_registers
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [79:0] unused_segment_inputs;
+    assign unused_segment_inputs = {segment_lane_masked, segment_up, segment_late, segment_errors, segment_arrival,
+                                    segment_lag, segment_measured, check_strobe, check_lost, check_segment_valid,
+                                    check_segment_mask, check_kept, check_dropped};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign inner_control      = 10'h300;
+    assign segment_force_mask = 2'b00;
+    assign segment_known      = 1'b0;
+    assign segment_slow_read  = 1'b0;
+    assign segment_read_value = '0;
   end
 
 endmodule

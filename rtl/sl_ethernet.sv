@@ -5,6 +5,8 @@ module sl_ethernet #(
   parameter logic [31:0] IP_ADDRESS  = 32'hC0A8_0A_0A,
   parameter logic [4:0]  PHY_ADDRESS = 5'd0,
   parameter int          MDIO_SETUP_WAIT = 131072,
+  // readout event length in 32-bit words
+  parameter int          EVENT_WORDS = 42,
   // DELAYG taps of 25 ps on the receive data and on TXC
   parameter int          RECEIVE_DELAY_TAPS  = 36,
   parameter int          TRANSMIT_CLOCK_TAPS = 80
@@ -289,7 +291,7 @@ module sl_ethernet #(
   // engine leaves alone until echo_sent
   assign slot_word = echo_valid ? echo_word : engine_word;
 
-  sl_ethernet_transmit transmit (
+  sl_ethernet_transmit #(.EVENT_WORDS(EVENT_WORDS)) transmit (
     .clk             (ethernet_clock),
     .rst             (ethernet_reset),
     .board_mac,

@@ -1,6 +1,9 @@
 // Ethernet MAC transmit
 
-module sl_ethernet_transmit (
+module sl_ethernet_transmit #(
+  // readout event length in 32-bit words
+  parameter int EVENT_WORDS = 42
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -50,7 +53,7 @@ module sl_ethernet_transmit (
 
   localparam logic [15:0] REGISTER_PORT = 16'd21324;
   localparam int          GAP_BYTES     = 12;
-  localparam int          EVENT_BYTES   = 168;
+  localparam int          EVENT_BYTES   = 4 * EVENT_WORDS;
 
   typedef enum logic [1:0] {READOUT, ARP, RESPONSE, ECHO} frame_kind_t;
   typedef enum logic [2:0] {IDLE, GAP, PREAMBLE, HEADER, PAYLOAD, PAD, FCS} phase_t;

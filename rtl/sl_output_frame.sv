@@ -2,7 +2,9 @@
 
 module sl_output_frame
   import sl_pkg::*;
-(
+#(
+  parameter bit FIELD_IMAGE = 1'b0
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -12,6 +14,9 @@ module sl_output_frame
   input  candidate_t  candidate [2],
   input  logic        clock_lost,
   input  logic        any_lane_masked,
+  // check of the crossing, field image only
+  input  logic        segment_masked,
+  input  logic        check_active,
 
   output logic        out_strobe,
   output logic        out_bank,
@@ -21,11 +26,25 @@ module sl_output_frame
 
   localparam int LATENCY = 1;
 
+  // Mark how the crossing was checked, as unchecked with both segment lanes masked while the clock is lost
+  logic [1:0] check_mark;
+
+  if (FIELD_IMAGE) begin : mark
+    assign check_mark = {check_active && !segment_masked && !clock_lost, segment_masked || clock_lost};
+  end else begin : no_mark
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [1:0] unused_check;
+    assign unused_check = {segment_masked, check_active};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign check_mark = 2'b00;
+  end
+
   // Pack the payload, with empty candidates while the clock is lost
   logic [29:0] payload;
 
   always_comb begin
-    payload = {2'b00, any_lane_masked, clock_lost, candidate[1], candidate[0]};
+    payload = {check_mark, any_lane_masked, clock_lost, candidate[1], candidate[0]};
     if (clock_lost)
       payload[25:0] = '0;
   end

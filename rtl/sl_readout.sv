@@ -3,7 +3,8 @@
 module sl_readout
   import sl_pkg::*;
 #(
-  parameter int CANDIDATE_CYCLES = 35
+  parameter int CANDIDATE_CYCLES = 35,
+  parameter bit FIELD_IMAGE      = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -18,6 +19,14 @@ module sl_readout
   // sort output
   input  logic                 candidate_strobe,
   input  candidate_t           candidate [2],
+  // check of the same crossing, field image only
+  input  logic [1:0][9:0]      segment_word,
+  input  logic [1:0]           segment_mask,
+  input  logic                 check_active,
+
+  // crossing number of the crossing read, to the lane block, field image only
+  output logic [8:0]           crossing_number_read,
+  output logic                 crossing_synchronized_read,
 
   // command lane
   input  logic                 command_strobe,
@@ -51,9 +60,14 @@ module sl_readout
   localparam int CANDIDATE_PART = 11;
   localparam int COLUMNS        = 4;
   localparam int COPY_STEPS     = 11;
-  localparam int EVENT_WORDS    = 42;
+  localparam int BLOCK_END      = 42;
+  localparam int EVENT_WORDS    = FIELD_IMAGE ? 44 : BLOCK_END;
   localparam int EVENT_SLOTS    = 32;
+  localparam logic [7:0] FORMAT_VERSION = FIELD_IMAGE ? 8'd2 : 8'd1;
   localparam logic [5:0] NO_WORD = 6'd63;
+  // the segment words of version 2 take the two free places of the last step
+  localparam logic [5:0] SEGMENT_WORD_0 = FIELD_IMAGE ? 6'd42 : NO_WORD;
+  localparam logic [5:0] SEGMENT_WORD_1 = FIELD_IMAGE ? 6'd43 : NO_WORD;
 
   // Event word that each of the four write columns takes in each copy step.
   // The step is the row of the word in its event slot and the column its place
@@ -62,8 +76,8 @@ module sl_readout
   localparam logic [5:0] COLUMN_WORD [COLUMNS][COPY_STEPS] = '{
     '{6'd4,  6'd5,  6'd6,  6'd17, 6'd18, 6'd19, 6'd30, 6'd31, 6'd32, 6'd3, 6'd16},
     '{6'd7,  6'd20, 6'd33, 6'd8,  6'd9,  6'd21, 6'd22, 6'd34, 6'd35, 6'd1, 6'd29},
-    '{6'd10, 6'd11, 6'd12, 6'd23, 6'd24, 6'd25, 6'd36, 6'd37, 6'd38, 6'd0, NO_WORD},
-    '{6'd13, 6'd14, 6'd15, 6'd26, 6'd27, 6'd28, 6'd39, 6'd40, 6'd41, 6'd2, NO_WORD}
+    '{6'd10, 6'd11, 6'd12, 6'd23, 6'd24, 6'd25, 6'd36, 6'd37, 6'd38, 6'd0, SEGMENT_WORD_0},
+    '{6'd13, 6'd14, 6'd15, 6'd26, 6'd27, 6'd28, 6'd39, 6'd40, 6'd41, 6'd2, SEGMENT_WORD_1}
   };
 
   // buffer part read in each step, as {read, block}
@@ -77,7 +91,7 @@ module sl_readout
         int part;
         word = int'(COLUMN_WORD[column][step]);
         part = (word - 3) % 13 - 1;
-        if (word >= 3 && word < EVENT_WORDS && part >= 0)
+        if (word >= 3 && word < BLOCK_END && part >= 0)
           reads[step][part] = {1'b1, 2'((word - 3) / 13)};
       end
     return reads;
@@ -382,22 +396,98 @@ module sl_readout
           {block_lost[PART_READ[step][3][1:0]], block_bank[PART_READ[step][3][1:0]]} <= part_held[3][33:32];
       end
 
+  // Segment part of the buffer entry
+  logic [2:0][2:0]  block_check;
+  logic [1:0][31:0] segment_event_word;
+
+  if (FIELD_IMAGE) begin : segment_part
+    // The segment part follows the candidates, so a crossing that left the sort in a core reset reads as
+    // unchecked, with both lanes masked and no segments
+    logic [22:0] segment_write;
+
+    assign segment_write = candidate_strobe ? {segment_word, segment_mask, check_active} : 23'b11_0;
+
+    (* no_rw_check *)
+    logic [22:0] segment_memory [512];
+
+    always_ff @(posedge clk)
+      if (strobe_line[CANDIDATE_CYCLES-1])
+        segment_memory[candidate_sequence] <= segment_write;
+
+    // Read the three blocks in the first three copy steps
+    logic [8:0]  segment_address;
+    logic [22:0] segment_read;
+    logic [22:0] segment_held;
+
+    always_comb begin
+      segment_address = block_address[0];
+      for (int block = 1; block < 3; block++)
+        if (copy_step == 4'(block))
+          segment_address = block_address[block];
+    end
+
+    always_ff @(posedge clk) begin
+      segment_read <= segment_memory[segment_address];
+      segment_held <= segment_read;
+    end
+
+    logic [2:0][22:0] block_segment;
+
+    always_ff @(posedge clk)
+      for (int block = 0; block < 3; block++)
+        if (stage2_valid && stage2_step == 4'(block))
+          block_segment[block] <= segment_held;
+
+    // A crossing with the clock lost reads like one removed by a core reset
+    always_comb
+      for (int block = 0; block < 3; block++)
+        block_check[block] = block_lost[block] ? 3'b110 : {block_segment[block][2:1], block_segment[block][0]};
+
+    always_comb
+      for (int lane = 0; lane < 2; lane++) begin
+        segment_event_word[lane] = '0;
+        for (int block = 0; block < 3; block++)
+          if (!block_lost[block])
+            segment_event_word[lane][10 * (2 - block) +: 10] = block_segment[block][3 + 10 * lane +: 10];
+      end
+
+    // Give the lane block the number of each crossing read
+    always_ff @(posedge clk)
+      if (crossing_in) begin
+        crossing_number_read       <= crossing_number[8:0];
+        crossing_synchronized_read <= synchronized;
+      end
+  end else begin : no_segment_part
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [22:0] unused_segment_inputs;
+    assign unused_segment_inputs = {segment_word, segment_mask, check_active};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign block_check                = '0;
+    assign segment_event_word         = '0;
+    assign crossing_number_read       = '0;
+    assign crossing_synchronized_read = 1'b0;
+  end
+
   // Assemble the event words
   // The sort does not see the clock loss, so the candidates of a crossing
   // with the clock lost are emptied here.
   logic [EVENT_WORDS-1:0][31:0] word_value;
 
   always_comb begin
-    word_value[0] = {8'd1, 4'd0, block_lost[0] || block_lost[1] || block_lost[2], stage2_flags, 16'(EVENT_WORDS)};
+    word_value[0] = {FORMAT_VERSION, 4'd0, block_lost[0] || block_lost[1] || block_lost[2], stage2_flags, 16'(EVENT_WORDS)};
     word_value[1] = {stage2_number, 8'd0};
     word_value[2] = {block_crossing[1], 20'd0};
     for (int block = 0; block < 3; block++) begin
-      word_value[3 + 13 * block] = {block_crossing[block], block_lost[block], block_bank[block], 18'd0};
+      word_value[3 + 13 * block] = {block_crossing[block], block_lost[block], block_bank[block], block_check[block],
+                                    15'd0};
       for (int offset = 1; offset < 12; offset++)
         word_value[3 + 13 * block + offset] = part_held[offset - 1][31:0];
       word_value[3 + 13 * block + 12] = block_lost[block] ? 32'd0
         : {3'd0, part_held[CANDIDATE_PART][25:13], 3'd0, part_held[CANDIDATE_PART][12:0]};
     end
+    for (int word = BLOCK_END; word < EVENT_WORDS; word++)
+      word_value[word] = segment_event_word[word - BLOCK_END];
   end
 
   logic [COLUMNS-1:0]       column_enable;
