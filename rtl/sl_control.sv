@@ -183,6 +183,7 @@ module sl_control
   logic        table_data_wait;
   logic        commit_wait;
   logic        lane_wait;
+  logic        segment_wait;
   logic        segment_known;
   logic        segment_slow_read;
 
@@ -234,10 +235,12 @@ module sl_control
                            && (commit_pending || load_pending || loader_write.valid || draining);
 
   // A lane read waits one more cycle for its selected value
-  assign lane_wait = (is_lane_read || segment_slow_read) && !lane_selected;
+  assign lane_wait = is_lane_read && !lane_selected;
+  assign segment_wait = segment_slow_read && !lane_selected;
 
   // Take a transfer in reset at once, otherwise after its decode
-  assign take = request && !done && (rst || (decoded && !table_data_wait && !commit_wait && !lane_wait));
+  assign take = request && !done && (rst || (decoded && !table_data_wait && !commit_wait && !lane_wait
+                                                 && !segment_wait));
 
   // Select the read source at decode, so the take cycle only muxes data
   localparam int READ_BOARD_ID        = 0;

@@ -46,12 +46,25 @@ module sl_top
   localparam int FILTER_CYCLES  = 1;
   localparam int RANK_CYCLES    = 3;
   localparam int SCATTER_CYCLES = 2;
-  localparam int MERGE_CYCLES   = 6;
+  localparam int MERGE_CYCLES   = merge_cycles(FIELD_IMAGE);
   localparam int COLLECT_CYCLES = 2;
   localparam int SORT_CYCLES    = 7;
   localparam int FRAME_CYCLES   = 1;
   localparam int MIDDLE_CYCLES  = ROUTER_CYCLES + MATCHER_CYCLES + GATHER_CYCLES + FILTER_CYCLES + RANK_CYCLES
                                   + SCATTER_CYCLES + MERGE_CYCLES + COLLECT_CYCLES + SORT_CYCLES + FRAME_CYCLES;
+
+  // Segment delay of the field image in crossings, from the hit read to the merge entry (T) and on to the
+  // compare (W). The merge unit compares 5 cycles after its in_strobe, and the read registers of the lane
+  // block come before its out_strobe.
+  localparam int READ_CYCLES    = 2;
+  localparam int COMPARE_CYCLES = 5;
+  localparam int ENTRY_CYCLES   = READ_CYCLES + ROUTER_CYCLES + MATCHER_CYCLES + GATHER_CYCLES + FILTER_CYCLES
+                                  + RANK_CYCLES + SCATTER_CYCLES;
+  localparam int SEGMENT_DELAY  = (ENTRY_CYCLES + COMPARE_CYCLES - 4) / CROSSING_CYCLES;
+
+  // output pad that the build keeps free, and readout event length
+  localparam int PAD_RESERVED   = FIELD_IMAGE ? 1 : 9;
+  localparam int EVENT_WORDS    = FIELD_IMAGE ? 44 : 42;
 
   // clocks and resets
   logic left_edge_clock;
@@ -145,6 +158,23 @@ module sl_top
   logic                 command_arrival_valid;
   logic [1:0][15:0]     reserved_activity;
 
+  // segment lanes and check settings
+  logic [8:0]           crossing_number_read;
+  logic                 crossing_synchronized_read;
+  logic [9:0]           inner_control;
+  logic [1:0]           segment_force_mask;
+  logic                 segment_strobe;
+  logic [1:0][9:0]      segment_word;
+  logic [1:0]           segment_mask;
+  logic [9:0]           segment_control;
+  logic [1:0]           segment_lane_masked;
+  logic [1:0]           segment_up;
+  logic [1:0]           segment_late;
+  logic [1:0][15:0]     segment_errors;
+  logic [1:0][7:0]      segment_arrival;
+  logic [1:0][3:0]      segment_lag;
+  logic [1:0]           segment_measured;
+
   // Preset the alignment count when the core comes out of reset or holdover.
   // core_up rises at least 2 monitor cycles (5 core cycles) after core_reset falls,
   // so the preset never reaches a unit that is still in reset.
@@ -174,7 +204,10 @@ module sl_top
     .reset_out (lanes_reset)
   );
 
-  sl_lanes lanes (
+  sl_lanes #(
+    .FIELD_IMAGE   (FIELD_IMAGE),
+    .SEGMENT_DELAY (SEGMENT_DELAY)
+  ) lanes (
     .hit_lane,
     .command_lane,
     .reserved_lane,
@@ -213,23 +246,21 @@ module sl_top
     .command_arrival,
     .command_arrival_valid,
     .reserved_activity,
-    /* verilator lint_off PINCONNECTEMPTY */
-    .crossing_number       (9'd0),
-    .crossing_synchronized (1'b0),
-    .inner_control         (10'd0),
-    .segment_force_mask    (2'b00),
-    .segment_strobe        (),
-    .segment_word          (),
-    .segment_mask          (),
-    .segment_control       (),
-    .segment_lane_masked   (),
-    .segment_up            (),
-    .segment_late          (),
-    .segment_errors        (),
-    .segment_arrival       (),
-    .segment_lag           (),
-    .segment_measured      ()
-    /* verilator lint_on PINCONNECTEMPTY */
+    .crossing_number       (crossing_number_read),
+    .crossing_synchronized (crossing_synchronized_read),
+    .inner_control,
+    .segment_force_mask,
+    .segment_strobe,
+    .segment_word,
+    .segment_mask,
+    .segment_control,
+    .segment_lane_masked,
+    .segment_up,
+    .segment_late,
+    .segment_errors,
+    .segment_arrival,
+    .segment_lag,
+    .segment_measured
   );
 
   // router
@@ -516,6 +547,10 @@ module sl_top
   wire_track_t merged_track [NUM_WIRE_MATCHERS];
   partner_t    first        [NUM_WIRE_MATCHERS];
   partner_t    second       [NUM_WIRE_MATCHERS];
+  logic        merge_check_active [NUM_MERGE_UNITS];
+  logic [1:0]  merge_segment_mask [NUM_MERGE_UNITS];
+  logic [2:0]  merge_kept         [NUM_MERGE_UNITS];
+  logic [2:0]  merge_dropped      [NUM_MERGE_UNITS];
 
   for (genvar q = 0; q < NUM_MERGE_UNITS; q++) begin : merge
     logic [SCATTER_CYCLES-1:0][5:0] unit_tag;
@@ -551,6 +586,31 @@ module sl_top
       assign unit_slot[k] = unit_slot_copy[SCATTER_CYCLES-1][k];
     end
 
+    // Give each merge unit its own two copies of the segments too, which reach it 4 cycles after the tracks
+    logic            unit_segment_strobe;
+    logic [1:0][9:0] unit_segment_word;
+    logic [1:0]      unit_segment_mask;
+    logic [9:0]      unit_segment_control;
+
+    if (FIELD_IMAGE) begin : segment_scatter
+      logic [SCATTER_CYCLES-1:0][32:0] unit_segment;
+
+      (* keep *)
+      always_ff @(posedge core_clock) begin
+        unit_segment[0] <= {segment_strobe, segment_word, segment_mask, segment_control};
+        for (int c = 1; c < SCATTER_CYCLES; c++)
+          unit_segment[c] <= unit_segment[c - 1];
+      end
+
+      assign {unit_segment_strobe, unit_segment_word, unit_segment_mask, unit_segment_control}
+        = unit_segment[SCATTER_CYCLES-1];
+    end else begin : no_segment_scatter
+      assign unit_segment_strobe  = 1'b0;
+      assign unit_segment_word    = '0;
+      assign unit_segment_mask    = 2'b00;
+      assign unit_segment_control = 10'd0;
+    end
+
     for (genvar i = 0; i < 4; i++) begin : connect
       assign merged_track[4 * q + i] = unit_out[i];
       assign first[4 * q + i]        = unit_first[i];
@@ -565,7 +625,7 @@ module sl_top
       .reset_out (unit_reset)
     );
 
-    sl_merge #(.UNIT(q)) unit (
+    sl_merge #(.UNIT(q), .FIELD_IMAGE(FIELD_IMAGE)) unit (
       .clk         (core_clock),
       .rst         (unit_reset),
       .in_strobe   (unit_strobe),
@@ -580,16 +640,14 @@ module sl_top
       .out_track   (unit_out),
       .first       (unit_first),
       .second      (unit_second),
-      /* verilator lint_off PINCONNECTEMPTY */
-      .segment_strobe   (1'b0),
-      .segment_word     ('0),
-      .segment_mask     (2'b00),
-      .segment_control  (10'd0),
-      .out_check_active (),
-      .out_segment_mask (),
-      .out_kept         (),
-      .out_dropped      ()
-      /* verilator lint_on PINCONNECTEMPTY */
+      .segment_strobe   (unit_segment_strobe),
+      .segment_word     (unit_segment_word),
+      .segment_mask     (unit_segment_mask),
+      .segment_control  (unit_segment_control),
+      .out_check_active (merge_check_active[q]),
+      .out_segment_mask (merge_segment_mask[q]),
+      .out_kept         (merge_kept[q]),
+      .out_dropped      (merge_dropped[q])
     );
   end
 
@@ -720,6 +778,61 @@ module sl_top
     .candidate
   );
 
+  // Carry the check of each crossing from the merge units and its segments from the lane block to its
+  // frame, where the frame, the readout and the counters take them with the candidates
+  localparam int CHECK_LINE_CYCLES   = COLLECT_CYCLES + SORT_CYCLES;
+  localparam int SEGMENT_LINE_CYCLES = MIDDLE_CYCLES - FRAME_CYCLES - CROSSING_CYCLES * SEGMENT_DELAY;
+  logic [1:0][9:0] checked_word;
+  logic [1:0]      checked_mask;
+  logic            checked_active;
+  logic [4:0]      checked_kept;
+  logic [4:0]      checked_dropped;
+
+  if (FIELD_IMAGE) begin : check_line
+    logic [CHECK_LINE_CYCLES-1:0][12:0]   check_delay;
+    logic [SEGMENT_LINE_CYCLES-1:0][19:0] segment_delay;
+
+    // Sum the counts of the four units in the first stage
+    always_ff @(posedge core_clock) begin
+      check_delay[0] <= {merge_check_active[0], merge_segment_mask[0],
+                         5'(merge_kept[0]) + 5'(merge_kept[1]) + 5'(merge_kept[2]) + 5'(merge_kept[3]),
+                         5'(merge_dropped[0]) + 5'(merge_dropped[1]) + 5'(merge_dropped[2]) + 5'(merge_dropped[3])};
+      for (int k = 1; k < CHECK_LINE_CYCLES; k++)
+        check_delay[k] <= check_delay[k - 1];
+    end
+
+    always_ff @(posedge core_clock) begin
+      segment_delay[0] <= segment_word;
+      for (int k = 1; k < SEGMENT_LINE_CYCLES; k++)
+        segment_delay[k] <= segment_delay[k - 1];
+    end
+
+    assign {checked_active, checked_mask, checked_kept, checked_dropped} = check_delay[CHECK_LINE_CYCLES-1];
+    assign checked_word = segment_delay[SEGMENT_LINE_CYCLES-1];
+
+    // Units 1 to 3 repeat the active bit and the mask of unit 0
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [8:0] unused_check;
+    assign unused_check = {merge_check_active[1], merge_check_active[2], merge_check_active[3],
+                           merge_segment_mask[1], merge_segment_mask[2], merge_segment_mask[3]};
+    /* verilator lint_on UNUSEDSIGNAL */
+  end else begin : no_check_line
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [68:0] unused_check;
+    assign unused_check = {segment_strobe, segment_word, segment_mask, segment_control, merge_check_active[0],
+                           merge_check_active[1], merge_check_active[2], merge_check_active[3],
+                           merge_segment_mask[0], merge_segment_mask[1], merge_segment_mask[2],
+                           merge_segment_mask[3], merge_kept[0], merge_kept[1], merge_kept[2], merge_kept[3],
+                           merge_dropped[0], merge_dropped[1], merge_dropped[2], merge_dropped[3]};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign checked_word    = '0;
+    assign checked_mask    = 2'b11;
+    assign checked_active  = 1'b0;
+    assign checked_kept    = 5'd0;
+    assign checked_dropped = 5'd0;
+  end
+
   // Carry the clock-lost and any-masked state of each crossing to its frame
   localparam int STATUS_CYCLES = MIDDLE_CYCLES - FRAME_CYCLES;
   logic [STATUS_CYCLES-1:0] lost_line;
@@ -749,7 +862,7 @@ module sl_top
     .reset_out (frame_reset)
   );
 
-  sl_output_frame output_frame (
+  sl_output_frame #(.FIELD_IMAGE(FIELD_IMAGE)) output_frame (
     .clk             (core_clock),
     .rst             (frame_reset),
     .in_strobe       (sort_strobe),
@@ -758,8 +871,8 @@ module sl_top
     .candidate,
     .clock_lost      (lost_line[STATUS_CYCLES-1] || holdover),
     .any_lane_masked (masked_line[STATUS_CYCLES-2]),
-    .segment_masked  (1'b0),
-    .check_active    (1'b0),
+    .segment_masked  (|checked_mask),
+    .check_active    (checked_active),
     .out_strobe      (frame_strobe),
     .out_bank        (frame_bank),
     .out_index       (frame_index),
@@ -776,7 +889,11 @@ module sl_top
     .reset_out (serializer_reset)
   );
 
-  sl_output_serializer #(.MIDDLE_CYCLES(MIDDLE_CYCLES), .PAD_RESERVED(9), .READ_LAG_MAX(64)) serializer (
+  sl_output_serializer #(
+    .MIDDLE_CYCLES (MIDDLE_CYCLES),
+    .PAD_RESERVED  (PAD_RESERVED),
+    .READ_LAG_MAX  (64)
+  ) serializer (
     .core_clock,
     .edge_clock  (left_edge_clock),
     .reset       (serializer_reset),
@@ -857,23 +974,21 @@ module sl_top
     .soft_reset,
     .active_bank,
     .table_write,
-    /* verilator lint_off PINCONNECTEMPTY */
-    .segment_lane_masked  (2'b11),
-    .segment_up           (2'b00),
-    .segment_late         (2'b00),
-    .segment_errors       ('0),
-    .segment_arrival      ('0),
-    .segment_lag          ('0),
-    .segment_measured     (2'b00),
-    .inner_control        (),
-    .segment_force_mask   (),
-    .check_strobe         (1'b0),
-    .check_lost           (1'b0),
-    .check_segment_valid  (2'b00),
-    .check_segment_mask   (2'b11),
-    .check_kept           (5'd0),
-    .check_dropped        (5'd0),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .segment_lane_masked,
+    .segment_up,
+    .segment_late,
+    .segment_errors,
+    .segment_arrival,
+    .segment_lag,
+    .segment_measured,
+    .inner_control,
+    .segment_force_mask,
+    .check_strobe         (sort_strobe),
+    .check_lost           (lost_line[STATUS_CYCLES-1] || holdover),
+    .check_segment_valid  ({checked_word[1][9], checked_word[0][9]}),
+    .check_segment_mask   (checked_mask),
+    .check_kept           (checked_kept),
+    .check_dropped        (checked_dropped),
     .accept_latency,
     .send_enable,
     .event_number,
@@ -891,7 +1006,10 @@ module sl_top
     .reset_out (readout_reset)
   );
 
-  sl_readout #(.CANDIDATE_CYCLES(MIDDLE_CYCLES - FRAME_CYCLES)) readout (
+  sl_readout #(
+    .CANDIDATE_CYCLES (MIDDLE_CYCLES - FRAME_CYCLES),
+    .FIELD_IMAGE      (FIELD_IMAGE)
+  ) readout (
     .clk              (core_clock),
     .rst              (readout_reset),
     .in_strobe        (lanes_strobe),
@@ -901,13 +1019,11 @@ module sl_top
     .clock_lost       (holdover),
     .candidate_strobe (sort_strobe),
     .candidate,
-    .segment_word     ('0),
-    .segment_mask     (2'b11),
-    .check_active     (1'b0),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .crossing_number_read       (),
-    .crossing_synchronized_read (),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .segment_word     (checked_word),
+    .segment_mask     (checked_mask),
+    .check_active     (checked_active),
+    .crossing_number_read,
+    .crossing_synchronized_read,
     .command_strobe,
     .command_valid,
     .command_word,
@@ -940,7 +1056,8 @@ module sl_top
     .MAC_ADDRESS     (MAC_ADDRESS),
     .IP_ADDRESS      (IP_ADDRESS),
     .PHY_ADDRESS     (PHY_ADDRESS),
-    .MDIO_SETUP_WAIT (MDIO_SETUP_WAIT)
+    .MDIO_SETUP_WAIT (MDIO_SETUP_WAIT),
+    .EVENT_WORDS     (EVENT_WORDS)
   ) ethernet (
     .ethernet_clock,
     .ethernet_clock_90,
