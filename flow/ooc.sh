@@ -71,11 +71,15 @@ for group in "${groups[@]}"; do
       ;;
 
     control)
-      SEEDS="${seeds[*]}" tests/unit/control/ooc.sh || failed=1
+      for image in golden field; do
+        IMAGE=$image SEEDS="${seeds[*]}" tests/unit/control/ooc.sh || failed=1
+      done
       ;;
 
     readout)
-      SEEDS="${seeds[*]}" tests/unit/readout/ooc.sh || failed=1
+      for image in golden field; do
+        IMAGE=$image SEEDS="${seeds[*]}" tests/unit/readout/ooc.sh || failed=1
+      done
       ;;
 
     ethernet)

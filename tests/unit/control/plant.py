@@ -57,6 +57,8 @@ FAULTS = {
          "assign lane_wait = is_lane_read && !lane_selected && mutant != \"lane_early\";"),
         ("decode_kept", "decoded <= request && !done && !take;",
          "decoded <= (request || (mutant == \"decode_kept\" && decoded)) && !done && !take;"),
+        ("golden_segment", "known <= (address[15:6] == 10'h001) && !write;",
+         "known <= (address[15:6] == 10'h001 || (mutant == \"golden_segment\" && address[15:4] == 12'h009)) && !write;"),
     ],
     "rtl/sl_bus_bridge.sv": [
         ("no_cancel", "assign target_request    = target_busy && !cancel_pending;",

@@ -93,6 +93,7 @@ bad_runs=(
   "control_late_reset|BOARD_ID read in the first cycle after the reset|$out/control_planted/tb +mutant=late_reset"
   "control_lane_early|LANE_ERRORS of lane 5|$out/control_planted/tb +mutant=lane_early"
   "control_decode_kept|BOARD_ID read after a withdrawn write|$out/control_planted/tb +mutant=decode_kept"
+  "control_golden_segment|read of 0x0090 refused|$out/control_planted/tb +mutant=golden_segment"
   "bridge_no_cancel|stop 0 edges after the offer, not yet at the control unit: cancelled|$out/bridge_planted/tb +mutant=no_cancel"
 )
 results=$out/logs/bad_results.txt

@@ -240,9 +240,23 @@ module tb_control;
     write_register(TABLE_DATA, 32'h2_AAAA, DONE, "TABLE_DATA written");
     repeat (6) @(negedge clk);
     read_expect(TABLE_ADDRESS, 32'h0205_0124, "TABLE_ADDRESS incremented");
+    write_register(TABLE_ADDRESS, 32'h0302_0005, DONE, "TABLE_ADDRESS of kind 3 taken by the golden image");
+    write_register(TABLE_DATA, 32'h1_5555, DONE, "TABLE_DATA of kind 3 completes in the golden image");
+    repeat (6) @(negedge clk);
+    read_expect(TABLE_ADDRESS, 32'h0302_0006, "TABLE_ADDRESS of kind 3 incremented");
     write_register(TABLE_COMMIT, 1, DONE, "commit of bank 1");
     repeat (6) @(negedge clk);
     read_expect(TABLE_BANK, 32'h3, "TABLE_BANK shows bank 1 and the lock");
+
+    $display("segment check registers, unknown to the golden image");
+    for (int where = 16'h0090; where <= 16'h0099; where++) begin
+      transfer(1'b0, 16'(where), '0, status, result, cycles);
+      check(status == REFUSED && cycles == 2 && result == 0,
+            $sformatf("read of 0x%h refused (status %0d, %0d cycles)", 16'(where), status, cycles));
+      transfer(1'b1, 16'(where), 32'h1, status, result, cycles);
+      check(status == REFUSED && cycles == 2,
+            $sformatf("write to 0x%h refused (status %0d, %0d cycles)", 16'(where), status, cycles));
+    end
 
     $display("core reset in mid-traffic");
     write_register(ACCEPT_LATENCY, 300, DONE, "ACCEPT_LATENCY 300 accepted");

@@ -4,13 +4,19 @@ set -uo pipefail
 cd "$(dirname "$0")/../../.."
 export TMPDIR=/tmp
 
-out=${OOC_OUT:-build/readout/ooc}
+# IMAGE=field adds the segment part of the buffer entry, a thirteenth crossing buffer
+image=${IMAGE:-golden}
+case $image in
+  golden) out=${OOC_OUT:-build/readout/ooc}; overrides=""; buffers=16 ;;
+  field)  out=${OOC_OUT:-build/readout/ooc-field}; overrides="-G FIELD_IMAGE=1"; buffers=17 ;;
+  *)      echo "ooc: IMAGE must be golden or field, not $image"; exit 1 ;;
+esac
 seeds=${SEEDS:-"1 2"}
 source=${READOUT_RTL:-rtl/sl_readout.sv}
 mkdir -p $out
 
-echo "ooc: synthesizing $source (log $out/yosys.log)"
-yosys -q -l $out/yosys.log -p "read_slang -D SYNTHESIS rtl/sl_pkg.sv $source --top sl_readout; \
+echo "ooc: synthesizing $source for the $image image (log $out/yosys.log)"
+yosys -q -l $out/yosys.log -p "read_slang -D SYNTHESIS rtl/sl_pkg.sv $source --top sl_readout $overrides; \
   synth_ecp5 -nowidelut -top sl_readout -json $out/sl_readout.json; tee -q -o $out/stat.txt stat" \
   || { echo "ooc: FAIL yosys"; exit 1; }
 
@@ -22,13 +28,13 @@ count() {
 ebr=$(count DP16KD)
 lutram=$(count TRELLIS_DPR16X4)
 echo "ooc: LUT4 $(count LUT4), CCU2C $(count CCU2C), TRELLIS_FF $(count TRELLIS_FF), DP16KD ${ebr:-0}, TRELLIS_DPR16X4 ${lutram:-0}"
-if [ "${ebr:-0}" != 16 ] || [ -n "$lutram" ]; then
-  echo "ooc: FAIL the buffers need 16 DP16KD and no LUT RAM"
+if [ "${ebr:-0}" != $buffers ] || [ -n "$lutram" ]; then
+  echo "ooc: FAIL the buffers need $buffers DP16KD and no LUT RAM"
   failed=$((failed + 1))
 fi
-mapped=$(grep -cE 'mapping memory sl_readout\.(crossing_part\[[0-9]+\]\.memory|candidate_memory|derandomizer_byte\[[0-3]\]\.memory) via \$__PDPW16KD_' $out/yosys.log)
-if [ "$mapped" != 16 ]; then
-  echo "ooc: FAIL $mapped of 16 buffer memories mapped to block RAM (see $out/yosys.log)"
+mapped=$(grep -cE 'mapping memory sl_readout\.(crossing_part\[[0-9]+\]\.memory|candidate_memory|segment_part\.segment_memory|derandomizer_byte\[[0-3]\]\.memory) via \$__PDPW16KD_' $out/yosys.log)
+if [ "$mapped" != $buffers ]; then
+  echo "ooc: FAIL $mapped of $buffers buffer memories mapped to block RAM (see $out/yosys.log)"
   failed=$((failed + 1))
 fi
 if grep -E 'using FF mapping for memory sl_readout\.[a-z]' $out/yosys.log; then

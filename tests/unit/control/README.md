@@ -53,6 +53,7 @@ The testbench first tests the model alone, through a second instance that it dri
 | Withdrawn requests | a write whose `request` falls after one cycle has no effect and the next read decodes its own address, and a lane read withdrawn after two cycles leaves the next write and lane read correct |
 | Core reset | both readout settings kept through a reset, transfers and a lane read during the reset get status 2 in one cycle, and a read, a write and a lane read in the first cycle after the reset complete normally |
 | Earlier registers | `STATUS`, `COMMAND_ERRORS`, `RESERVED_ACTIVITY`, the table address, a table write and a commit |
+| Golden image | a segment-table write (kind 3) completes and moves the word address, and reads and writes of `0x0090` to `0x0099` are refused in two cycles |
 
 ## Bridge testbench
 
@@ -88,6 +89,7 @@ In the sweep of stop points, edges 0 to 2 leave the offer in the bridge and it i
 | `range`, `survive`, `zero_latency`, `counters`, `synchronized` | the matching readout register check |
 | `lane_early` (lane read taken without the extra cycle) | `LANE_ERRORS` of lane 5 |
 | `decode_kept` (decode kept after a withdrawn request) | `BOARD_ID` read after a withdrawn write |
+| `golden_segment` (golden image decodes `0x0090` to `0x009F` as known reads) | read of `0x0090` refused |
 | `no_cancel` in the bridge (time-out without the cancel) | the write of a stop at edge 0 is cancelled |
 
 ## Flash image
@@ -102,3 +104,5 @@ In the sweep of stop points, edges 0 to 2 leave the offer in the bridge and it i
 |---|---|---|---|---|---|---|
 | `sl_control` | 1,116 | 14 | 298 | 0 | 202.92 MHz | 208.51 MHz |
 | `sl_flash` | 365 | 25 | 207 | 1 | 156.79 MHz | 156.94 MHz |
+
+`IMAGE=field tests/unit/control/ooc.sh` times the control unit of the field image alone, with the registers of the segment check, into `build/control/ooc-field/`. With seeds 1 to 3 it gave 1,319 LUT4, 78 CCU2C, 511 FF and 179.02, 192.64 and 206.40 MHz. `flow/ooc.sh control` runs both images.

@@ -12,7 +12,7 @@ tests/unit/readout/run.sh
 
 `SEEDS` sets the seeds (default `1 2 3`) and `CROSSINGS` the length of each run (default 150,000 crossings). The script lints the unit, builds `tb_readout.sv` with Verilator, runs the seeds side by side, compares the events of each seed with `model/readout.py` and then runs the planted faults. The testbench is built twice, with the sort output 35 core cycles after the deskew read (`CANDIDATE_CYCLES`, the default) and with 40, and the second build runs seed 40. Last, it writes a yosys netlist of the unit and runs `tb_readout_x.v` on it with Icarus, four-state, with crossings, accepts and a core reset. That run fails on any unknown value of `event_number`, `events_dropped`, `accepts_lost`, `synchronized` or `event_ready` after the first reset ends. Icarus cannot read the RTL itself, because it does not support multi-dimensional packed arrays. Output goes to `build/readout/`. The script ends with the number of passed and failed steps and exits non-zero on any failure. It takes about 50 s.
 
-You time the unit alone with `tests/unit/readout/ooc.sh`. It synthesizes `sl_readout`, fails unless the 16 buffers map to 16 DP16KD with no LUT RAM and no memory built from flops, and places and routes it out of context with the core clock at 160 MHz and `ethernet_clock` at 167 MHz (`SEEDS`, default `1 2`).
+You time the unit alone with `tests/unit/readout/ooc.sh`. It synthesizes `sl_readout`, fails unless the 16 buffers map to 16 DP16KD with no LUT RAM and no memory built from flops, and places and routes it out of context with the core clock at 160 MHz and `ethernet_clock` at 167 MHz (`SEEDS`, default `1 2`). With `IMAGE=field` it times the readout of the field image, whose segment part of the buffer entry makes 17 DP16KD, into `build/readout/ooc-field/`. With seeds 1 to 3 that gave 709 LUT4, 71 CCU2C, 1,072 FF, and the core clock at 192.01, 189.79 and 190.59 MHz. `flow/ooc.sh readout` runs both images.
 
 ## Traffic
 
