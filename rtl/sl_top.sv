@@ -810,6 +810,23 @@ module sl_top
     assign {checked_active, checked_mask, checked_kept, checked_dropped} = check_delay[CHECK_LINE_CYCLES-1];
     assign checked_word = segment_delay[SEGMENT_LINE_CYCLES-1];
 
+`ifndef SYNTHESIS
+    // Stop when a crossing reaches its frame without its segments or its check in the taps
+    logic [SEGMENT_LINE_CYCLES-1:0] segment_strobe_line;
+    logic [CHECK_LINE_CYCLES-1:0]   check_strobe_line;
+
+    always @(posedge core_clock) begin
+      segment_strobe_line <= check_reset ? '0 : {segment_strobe_line[SEGMENT_LINE_CYCLES-2:0], segment_strobe};
+      check_strobe_line   <= check_reset ? '0 : {check_strobe_line[CHECK_LINE_CYCLES-2:0], merge_strobe[0]};
+      if (!check_reset && sort_strobe) begin
+        assert (segment_strobe_line[SEGMENT_LINE_CYCLES-1])
+          else $error("crossing at the frame without the segment strobe %0d cycles earlier", SEGMENT_LINE_CYCLES);
+        assert (check_strobe_line[CHECK_LINE_CYCLES-1])
+          else $error("crossing at the frame without the merge strobe %0d cycles earlier", CHECK_LINE_CYCLES);
+      end
+    end
+`endif
+
     // Units 1 to 3 repeat the active bit and the mask of unit 0
     /* verilator lint_off UNUSEDSIGNAL */
     logic [8:0] unused_check;
