@@ -117,13 +117,21 @@ class Checker:
         if index not in self.results:
             scenario = self.scenario
             outcome = scenario.outcome(index)
+            inner = st.field_inputs(scenario, index, outcome) if outcome.control is not None else None
             self.results[index] = trigger.process_crossing(scenario.hits[index], scenario.tables[outcome.tables],
                                                           bank=outcome.bank, lane_mask=outcome.lane_mask,
-                                                          index=scenario.number(index) % 12)
+                                                          index=scenario.number(index) % 12, inner=inner)
         return self.results[index]
 
+    def parse(self, words):
+        return readout.parse_field(words) if self.scenario.field else readout.parse(words)
+
+    def expected_event(self, results, numbers, masks, number, flags):
+        build = readout.field_event if self.scenario.field else readout.event
+        return build(results[0], results[1], results[2], numbers, lane_mask=masks, event_number=number, flags=flags)
+
     def hits_match(self, words, first):
-        blocks = readout.parse(words)["blocks"]
+        blocks = self.parse(words)["blocks"]
         for block, index in zip(blocks, (first - 1, first, first + 1)):
             if not 1 <= index < self.scenario.crossings - 1:
                 return False
@@ -150,7 +158,7 @@ class Checker:
         notes.append(f"command frames act on crossing m = own crossing {' or '.join(f'{d:+d}' for d in allowed)}, "
                      f"predicted from the command lane's arrival against the reference lane")
         if packets:
-            first_number = readout.parse(packets[0][2])["event_number"]
+            first_number = self.parse(packets[0][2])["event_number"]
             found = None
             for accept in accepts:
                 if accept["number"] != first_number:
@@ -181,7 +189,7 @@ class Checker:
                 duplicates += 1
                 continue
             previous_words = words
-            number = readout.parse(words)["event_number"]
+            number = self.parse(words)["event_number"]
             while position < len(accepts) and accepts[position]["number"] != number:
                 dropped.append(accepts[position])
                 position += 1
@@ -257,7 +265,7 @@ class Checker:
                 own = fits[0] if len(fits) == 1 else offset
             n = accept["index"] + own - latency
             before = [(index, what) for index, what in marks if index < accept["index"]]
-            got = readout.parse(words)
+            got = self.parse(words)
             if before and before[-1][1] == "crossing_counter_reset":
                 base = before[-1][0] + offset
                 numbers = [(i - base) % lanes.ORBIT for i in (n - 1, n, n + 1)]
@@ -273,9 +281,8 @@ class Checker:
                 self.problem(f"event {accept['number']} refers to index {n}, outside the stimulus")
                 continue
             results = [self.result(i) for i in (n - 1, n, n + 1)]
-            expected = readout.event(results[0], results[1], results[2], numbers,
-                                     lane_mask=[scenario.outcome(i).lane_mask for i in (n - 1, n, n + 1)],
-                                     event_number=accept["number"], flags=flags_of.get(id(accept), 0))
+            expected = self.expected_event(results, numbers, [scenario.outcome(i).lane_mask for i in (n - 1, n, n + 1)],
+                                           accept["number"], flags_of.get(id(accept), 0))
             # While lanes retrain, the mask of each crossing may hold any of the lanes that the case disturbs
             for block, index in enumerate((n - 1, n, n + 1)):
                 word = 3 + 13 * block + 11
@@ -284,7 +291,7 @@ class Checker:
                         expected[word] = words[word]
             compared += 1
             if expected != words:
-                differ = [i for i in range(readout.EVENT_WORDS) if expected[i] != words[i]]
+                differ = [i for i in range(len(expected)) if i >= len(words) or expected[i] != words[i]]
                 self.problem(f"event {accept['number']} (index {n}, received at {start} ps) differs in words "
                              f"{differ[:8]}: expected {[f'{expected[i]:08x}' for i in differ[:4]]}, "
                              f"received {[f'{words[i]:08x}' for i in differ[:4]]}")
@@ -309,7 +316,10 @@ def check(scenario, folder, renderer, records=None):
         problems = [f"{len(packets)} readout packets without a readout configured"] if packets else []
         return [], problems
     checker = Checker(scenario, renderer, records)
-    notes = checker.run(packets)
+    try:
+        notes = checker.run(packets)
+    except ValueError as error:
+        return [], [f"a readout packet cannot be parsed: {error}"]
     if scenario.minimum_events and len(packets) < scenario.minimum_events:
         checker.problem(f"only {len(packets)} events received, at least {scenario.minimum_events} expected")
     if records and "events_dropped" in records and hasattr(checker, "dropped"):

@@ -21,6 +21,7 @@ sys.path.insert(0, str(TB))
 
 import board_cases  # noqa: E402
 import cases  # noqa: E402
+import field_cases  # noqa: E402
 import network  # noqa: E402
 import readout_check  # noqa: E402
 import stimulus  # noqa: E402
@@ -67,9 +68,10 @@ def flash_instance():
     return found.group(1) if found and FLASH_MODEL.exists() else None
 
 
-def build(kind, short_start=False, coverage_jobs=None):
+def build(kind, short_start=False, coverage_jobs=None, image="golden"):
     coverage = coverage_jobs is not None
-    folder = BUILD / f"obj_{kind}{'_short' if short_start else ''}{'_coverage' if coverage else ''}"
+    field = image == "field"
+    folder = BUILD / f"obj_{kind}{'_field' if field else ''}{'_short' if short_start else ''}{'_coverage' if coverage else ''}"
     sources = [TB / "sl_tb_pkg.sv"] + design_sources(kind) + [TB / name for name in TB_SOURCES]
     sources += [TB / "sl_tb_cdc_checks.sv"] if kind == "top" else []
     # Allow #0 at run time, because the DELAYF model delays by 0 ps at tap 0
@@ -83,6 +85,8 @@ def build(kind, short_start=False, coverage_jobs=None):
         # Hierarchical references into the RTL, which the loopback and the netlist do not have
         command.append("+define+SL_TB_DESKEW_COUNTS")
         command.append("+define+SL_TB_RESET_PROBES")
+    if field:
+        command.append("+define+SL_TB_FIELD_IMAGE")
     if short_start:
         command.append("+define+SL_TB_SHORT_START")
         if top_parameter("MDIO_SETUP_WAIT"):
@@ -276,6 +280,8 @@ def simulate(name, binary, scenario, folder, timeout):
     if not any(argument.startswith("+seed=") for argument in scenario.plusargs):
         arguments.append(f"+seed={scenario.seed}")
     arguments.append(f"+verilator+seed+{scenario.seed}")
+    if scenario.field:
+        arguments.append("+field_image")
     arguments += scenario.plusargs
     data = coverage_data(name)
     if data is not None:
@@ -482,6 +488,8 @@ def main():
     parser.add_argument("--size", choices=("ci", "full"), help="short or full-length cases")
     parser.add_argument("--loopback", action="store_true", help="run against the testbench loopback model")
     parser.add_argument("--netlist", action="store_true", help="run against the synthesized netlist of sl_top")
+    parser.add_argument("--image", choices=("golden", "field"), default="golden",
+                        help="build sl_top as the golden image or the field image (FIELD_IMAGE=1)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--settle", type=int, help="crossing by which the bring-up must be done")
     parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count() or 1))
@@ -512,18 +520,25 @@ def main():
     timeout = options.timeout or (7200 if options.coverage else 3600)
 
     kind = "loopback" if options.loopback else "netlist" if options.netlist else "top"
+    if options.image == "field" and kind != "top":
+        parser.error("--image field runs on the RTL only")
     suite = options.suite or {"loopback": "selftest", "netlist": "netlist", "top": "ci"}[kind]
+    if options.image == "field" and not options.suite:
+        suite = "field-ci"
     names = options.cases or board_cases.SUITES[suite]
     unknown = [name for name in names if name not in board_cases.CASES]
     if unknown:
         parser.error(f"unknown cases: {' '.join(unknown)}")
-    size = options.size or ("full" if suite == "full" else "ci")
+    size = options.size or ("full" if suite in ("full", "field-full") else "ci")
     short_start = kind == "top" and size == "ci" and short_start_available()
     if size == "ci" and not short_start and not options.cases and "phy_setup" in names:
         names = [name for name in names if name != "phy_setup"]
         say("phy_setup left out: without PHY_RESET_BITS the PHY reset takes 13.5 ms, it runs in the full list")
+    # A field case may run on the golden image, and a golden case never runs on the field image
+    images = {name: field_cases.image_of(name, options.image) for name in names}
     say(f"{len(names)} {kind} cases, {size} size, seed {options.seed}, "
-        f"{'short' if short_start else 'full'} clock monitor hold and PHY reset")
+        f"{'short' if short_start else 'full'} clock monitor hold and PHY reset, "
+        f"images {' and '.join(sorted(set(images.values())))}")
 
     BUILD.mkdir(parents=True, exist_ok=True)
     if kind == "top":
@@ -536,7 +551,9 @@ def main():
             concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
         # Build the model while the tables and the stimulus are prepared. The netlist tells its
         # start length only after synthesis, so its cases wait for the build.
-        building = builder.submit(build, kind, short_start, options.jobs if options.coverage else None)
+        builds = {image: builder.submit(build, kind, short_start, options.jobs if options.coverage else None, image)
+                  for image in sorted(set(images.values()))}
+        building = builds[images[names[0]]] if names else builder.submit(lambda: None)
         if kind == "netlist":
             building.result()
             short_start = NETLIST_SHORT[-1]
@@ -546,9 +563,14 @@ def main():
 
         # Start the waiting cases with the most crossings first, so that a long case does not run last
         def start_ready():
-            binary = building.result()
             for name, scenario, case_folder in sorted(ready, key=lambda item: -item[1].crossings):
-                futures[name] = pool.submit(simulate, name, binary, scenario, case_folder, timeout)
+                if scenario.field != (images[name] == "field"):
+                    results[name] = (False, f"the case is written for the {'field' if scenario.field else 'golden'} "
+                                            f"image and would run on the {images[name]} image")
+                    say(results[name][1], name)
+                    continue
+                futures[name] = pool.submit(simulate, name, builds[images[name]].result(), scenario, case_folder,
+                                            timeout)
             ready.clear()
 
         for name in names:
@@ -559,9 +581,9 @@ def main():
                 say(results[name][1], name)
                 continue
             ready.append((name, scenario, case_folder))
-            if building.done():
+            if all(future.done() for future in builds.values()):
                 start_ready()
-        if not building.done():
+        if not all(future.done() for future in builds.values()):
             say(f"{len(ready)} cases prepared, waiting for the build")
         start_ready()
         for name, future in futures.items():

@@ -60,12 +60,19 @@ module sl_tb;
   assign command_lane = serial[COMMAND_LANE];
 
   // design under test
+`ifdef SL_TB_FIELD_IMAGE
+  `define SL_TB_IMAGE .FIELD_IMAGE(1'b1),
+`else
+  `define SL_TB_IMAGE
+`endif
 `ifdef SL_TB_LOOPBACK
   sl_tb_loopback dut (.*);
 `elsif SL_TB_SHORT_MDIO
-  sl_top #(.HOLD_WINDOWS(2), .PHY_RESET_BITS(12), .MDIO_SETUP_WAIT(2048)) dut (.*);
+  sl_top #(`SL_TB_IMAGE .HOLD_WINDOWS(2), .PHY_RESET_BITS(12), .MDIO_SETUP_WAIT(2048)) dut (.*);
 `elsif SL_TB_SHORT_START
-  sl_top #(.HOLD_WINDOWS(2), .PHY_RESET_BITS(12)) dut (.*);
+  sl_top #(`SL_TB_IMAGE .HOLD_WINDOWS(2), .PHY_RESET_BITS(12)) dut (.*);
+`elsif SL_TB_FIELD_IMAGE
+  sl_top #(.FIELD_IMAGE(1'b1)) dut (.*);
 `else
   sl_top dut (.*);
 `endif

@@ -55,6 +55,8 @@ module sl_tb_host
   int events_received;
   int quiet;
   bit planted_readout;
+  // The field image sends events of format version 2, two words longer
+  int event_words = 42;
   bit phy_cut_allowed;
   int cut_frames;
   longint readout_byte_times;
@@ -73,6 +75,8 @@ module sl_tb_host
     string folder;
     quiet = $test$plusargs("quiet_host");
     planted_readout = $test$plusargs("planted_readout");
+    if ($test$plusargs("field_image"))
+      event_words = 44;
     if (!$value$plusargs("stimulus=%s", folder))
       folder = ".";
     frame_log = $fopen({folder, "/frames.txt"}, "w");
@@ -117,14 +121,15 @@ module sl_tb_host
   // frames from the board
   task automatic take_readout(bytes_t frame, frame_info_t info, longint start, longint stop);
     string line;
-    if (info.destination != readout_mac || info.source != board_mac || info.ip_tos != 0 || info.ip_total != 196 ||
-        info.ip_identification != 0 || info.ip_flags != 16'h4000 || info.ip_ttl != 64 ||
-        info.ip_source != board_ip || info.udp_length != 176 || info.udp_checksum != 0 || frame.size() != 214)
+    if (info.destination != readout_mac || info.source != board_mac || info.ip_tos != 0 ||
+        info.ip_total != 16'(28 + 4 * event_words) || info.ip_identification != 0 || info.ip_flags != 16'h4000 ||
+        info.ip_ttl != 64 || info.ip_source != board_ip || info.udp_length != 16'(8 + 4 * event_words) ||
+        info.udp_checksum != 0 || frame.size() != 46 + 4 * event_words)
       fail($sformatf("readout packet headers: to %012h from %012h, IP total %0d id %0d flags %04h ttl %0d from %08h, UDP length %0d checksum %04h, %0d bytes",
                      info.destination, info.source, info.ip_total, info.ip_identification, info.ip_flags,
                      info.ip_ttl, info.ip_source, info.udp_length, info.udp_checksum, frame.size()));
     line = $sformatf("event %0d %0d", start, stop);
-    for (int i = 0; i < 42; i++)
+    for (int i = 0; i < event_words; i++)
       line = {line, $sformatf(" %08h", get32(frame, info.payload_first + 4 * i) ^
                                       (planted_readout && i == 20 ? 32'h0000_0100 : 32'h0))};
     $fdisplay(readout_log, "%s", line);

@@ -6,6 +6,7 @@ import random
 
 from model import geometry as geo
 from model import lanes
+from model import segments as model_segments
 from model import trigger
 
 BIT_PS = 2080
@@ -19,15 +20,19 @@ CHECK_BANK_SWITCH = 1
 CHECK_DISTURBED = 2
 CHECK_IGNORED = 3
 
-TABLE_KIND = {"wire": 0, "strip": 1, "window": 2}
+TABLE_KIND = {"wire": 0, "strip": 1, "window": 2, "segment": 3}
 
 
 @dataclasses.dataclass
 class Outcome:
-    # one way of deciding a crossing: table state, bank and masked lanes
+    # one way of deciding a crossing: table state, bank and masked lanes. The field image adds the
+    # INNER_CONTROL value that the crossing took, its masked segment lanes and its segment window table.
     tables: str = "base"
     bank: int = 0
     lane_mask: int = 0
+    control: int = None
+    segment_mask: int = 0
+    segment_table: str = "segment"
 
 
 @dataclasses.dataclass
@@ -65,6 +70,11 @@ class Scenario:
     loose_mask: list = dataclasses.field(default_factory=list)
     relocks: list = dataclasses.field(default_factory=list)
     reference_lane: int = None
+    field: bool = False
+    default: Outcome = dataclasses.field(default_factory=Outcome)
+    segments: dict = dataclasses.field(default_factory=dict)
+    sender_zero: int = None
+    counter_eras: list = dataclasses.field(default_factory=list)
 
     @property
     def crossings(self):
@@ -74,7 +84,27 @@ class Scenario:
         return (self.first_number + index) % lanes.ORBIT
 
     def outcome(self, index):
-        return self.normal.get(index, Outcome())
+        return self.normal.get(index, self.default)
+
+    # segment lanes of the field image
+
+    def sent_number(self, index):
+        # The sender numbers its crossings as the board does after its crossing-counter reset
+        zero = self.sender_zero if self.sender_zero is not None else -self.first_number
+        return (index - zero) % lanes.ORBIT
+
+    def segment_words(self, index):
+        words = self.segments.get(index, (0, 0))
+        idle = model_segments.idle_word(self.sent_number(index))
+        return tuple(word if (word >> 9) & 1 else idle for word in words)
+
+    def compare_number(self, index):
+        # The board's number of the crossing, or -1 while its counter is not synchronized
+        number = -1
+        for first, zero in self.counter_eras:
+            if index >= first:
+                number = -1 if zero is None else (index - zero) % lanes.ORBIT
+        return number
 
     def set_range(self, first, last, mode, normal=None, alternative=None):
         for index in range(max(first, 0), min(last, self.crossings - 1) + 1):
@@ -174,14 +204,26 @@ class Renderer:
         tables = scenario.tables.get(outcome.tables)
         self.held[id(tables)] = tables
         key = (hits, number % 12, id(tables), outcome.bank, outcome.lane_mask)
+        inner = None
+        if outcome.control is not None:
+            inner = field_inputs(scenario, index, outcome)
+            self.held[id(inner.table)] = inner.table
+            key += (id(inner.table), inner.segments, inner.lane_mask, outcome.control, inner.crossing_number)
         if key not in self.cache:
             if self.kind == "loopback":
                 self.cache[key] = loopback_frames(hits, number, outcome.lane_mask)
             else:
                 result = trigger.process_crossing(hits, scenario.tables[outcome.tables], bank=outcome.bank,
-                                                  lane_mask=outcome.lane_mask, index=number % 12)
+                                                  lane_mask=outcome.lane_mask, index=number % 12, inner=inner)
                 self.cache[key] = result.frames
         return self.cache[key]
+
+
+def field_inputs(scenario, index, outcome):
+    # What the check of the field image takes for one crossing
+    return model_segments.Inner(scenario.tables[outcome.segment_table], scenario.segment_words(index),
+                                outcome.segment_mask, model_segments.Control.unpack(outcome.control),
+                                crossing_number=scenario.compare_number(index))
 
 
 def loopback_frames(hits, number, lane_mask):
@@ -209,8 +251,9 @@ def write(scenario, folder, renderer):
         number = scenario.number(index)
         for lane, frame in enumerate(lanes.crossing_to_lane_frames(hits, number)):
             streams[lane].append(frame)
+        words = scenario.segment_words(index) if scenario.field else (0, 0)
         for lane in range(2):
-            streams[RESERVED_BASE + lane].append(lanes.encode_frame(0, lanes.marker_of(number)))
+            streams[RESERVED_BASE + lane].append(lanes.encode_frame(words[lane], lanes.marker_of(number)))
         streams[COMMAND_LANE].append(lanes.command_frame(scenario.commands.get(index, "idle"), number))
     for lane, frames in enumerate(streams):
         (folder / f"lane_{lane:02d}.hex").write_text("".join(f"{frame:03x}\n" for frame in frames))
