@@ -128,7 +128,8 @@ def outside(rng, window):
 class Field:
     """A field-image scenario: bring-up, segment table load and commit, then the checked body."""
 
-    def __init__(self, context, name, body, control=CHECKING, segment_offsets=None, latency=board_cases.LATENCY):
+    def __init__(self, context, name, body, control=CHECKING, segment_offsets=None, latency=board_cases.LATENCY,
+                 status=(0x3F, 0x0C), segment_mask=0):
         if context.kind != "top":
             raise RuntimeError(f"{name} needs the field image of sl_top")
         self.context = context
@@ -157,7 +158,7 @@ class Field:
         if len(offsets) != 1:
             raise RuntimeError(f"the command lane decodes at {offsets}, one crossing is needed")
         self.zero = reset_index + offsets[0]
-        result.sender_zero = self.zero
+        result.sender_eras = [(self.zero, self.zero)]
         result.counter_eras = [(self.zero, self.zero)]
 
         # load the shadow bank with the segment windows, commit it and turn the check on
@@ -167,16 +168,18 @@ class Field:
         self.load = settle + 20
         self.start = self.load + len(words) * WORD_CROSSINGS + LOAD_MARGIN
         self.control = control
-        result.default = Outcome(bank=1, control=control)
-        result.events += [f"at {settle + 12}", "note segment lanes up", f"poll {SEGMENT_STATUS:04x} 0000003f 0000000c 2000",
+        self.status = status
+        result.default = Outcome(bank=1, control=control, segment_mask=segment_mask)
+        result.events += [f"at {settle + 12}", "note segment lanes", f"poll {SEGMENT_STATUS:04x} {status[0]:08x} {status[1]:08x} 2000",
                           f"check 0001 ffff0001 02000001",
                           f"at {self.load}", "note loading the segment windows into bank 1",
                           "check 0020 00000003 00000000", "load segments.txt 0", "commit 1 00000003",
                           f"write {INNER_CONTROL:04x} {control:08x}", f"check {INNER_CONTROL:04x} 000003f1 {control:08x}"]
         result.hits = result.hits[:self.load] + [0] * (self.start - self.load)
         result.set_range(0, self.load - 1, st.CHECK_IGNORED)
-        result.set_range(self.load, self.start - 1, st.CHECK_BANK_SWITCH, normal=Outcome(bank=0, control=CONFIGURATION),
-                         alternative=Outcome(bank=1, control=control))
+        result.set_range(self.load, self.start - 1, st.CHECK_BANK_SWITCH,
+                         normal=Outcome(bank=0, control=CONFIGURATION, segment_mask=segment_mask),
+                         alternative=Outcome(bank=1, control=control, segment_mask=segment_mask))
         result.plusargs.append("+expect_alternative")
         result.notes.append(f"segment lanes {self.segment_d[0]:+d} and {self.segment_d[1]:+d} bits from reference "
                             f"lane {reference}, crossing number 0 at index {self.zero}, {len(words)} segment window "
@@ -221,32 +224,35 @@ class Field:
                 seen[lane] += (check.segments[lane] >> 9) & 1
         return kept, dropped, seen
 
-    def finish(self, read_counters=True, tail=300, events=8):
+    def finish(self, read_counters=True, tail=300, events=8, count_from=None):
         result = self.result
         end = len(result.hits)
-        self.accept_body(events)
+        count_from = self.start if count_from is None else count_from
+        self.accept_body(events, count_from)
         if read_counters:
-            kept, dropped, seen = self.counts(self.start, end)
+            kept, dropped, seen = self.counts(count_from, end)
             result.events += [f"after {end + 60}", "note reading the counters of the check",
                               f"check {SEGMENT_COUNT:04x} ffffffff {seen[0]:08x}",
                               f"check {SEGMENT_COUNT + 1:04x} ffffffff {seen[1]:08x}",
                               f"check {CHECK_KEPT:04x} ffffffff {kept:08x}",
                               f"check {CHECK_DROPPED:04x} ffffffff {dropped:08x}",
-                              f"check {SEGMENT_STATUS:04x} 0000003f 0000000c"]
+                              f"check {SEGMENT_STATUS:04x} {self.status[0]:08x} {self.status[1]:08x}"]
             result.notes.append(f"segments {seen[0]} and {seen[1]}, tracks kept {kept} and dropped {dropped} "
-                                f"from index {self.start} to {end}")
+                                f"from index {count_from} to {end}")
         self.quiet(tail)
         return result
 
 
-    def accept_body(self, count):
-        # Accepts that read body crossings with segments, at least 4 crossings apart
+    def accept_body(self, count, first):
+        # Accepts that read body crossings with hits or segments in exact frames, at least 4 crossings apart
         result = self.result
         delay = readout_check.command_offsets(result)[0]
-        chosen = sorted(index for index in range(self.start + 1, len(result.hits) - 1)
-                        if index in result.segments or result.hits[index])
+        chosen = sorted(index for index in range(first + 1, len(result.hits) - 1)
+                        if (index in result.segments or result.hits[index])
+                        and all(result.modes.get(other, st.CHECK_EXACT) == st.CHECK_EXACT
+                                for other in (index - 1, index, index + 1)))
         picked = []
-        for index in chosen[::max(1, len(chosen) // count)] if chosen else []:
+        for index in chosen[::max(1, len(chosen) // count)] if chosen and count else []:
             accept = index - delay + result.accept_latency
             if len(picked) < count and (not picked or accept >= picked[-1] + 4):
                 picked.append(accept)
@@ -330,21 +336,602 @@ def no_segment(context):
 
 def segment_table_golden(context):
     # Segment window words written to the golden image complete with done, and no table or decision changes
-    result = cases.scenario(context, "segment_table_golden", 1200)
     table = segment_tables(context)
     words = segment_words(table, 1)
     picked = dict(list(words.items())[:256])
+    result = cases.scenario(context, "segment_table_golden", len(picked) * WORD_CROSSINGS + LOAD_MARGIN)
     result.files["segments.txt"] = st.block_file(picked)
     start = result.settle + 20
     result.events += [f"at {start}", "note segment window words to the golden image", "check 0001 ffff0001 01010000",
                       "load segments.txt 0", "write 0022 03000005", "write 0023 0003f01c",
                       "check 0022 033f07ff 03000006", "write 0022 03040000", "write 0023 00000000",
                       "check 0022 033f07ff 03040001", "commit 1 00000003", "check 0020 00000001 00000001"]
-    result.set_range(start, result.crossings, st.CHECK_BANK_SWITCH, normal=Outcome("base", 0),
-                     alternative=Outcome("base", 1))
-    result.plusargs.append("+expect_alternative")
+    # Both banks hold the same tables, so every frame stays exact unless a RAM takes a segment word
     result.notes.append(f"{len(picked)} segment window words of merge unit 0 and one word of index 4 written, "
                         f"then bank 1 committed")
+    return result
+
+
+def traffic_crossing(setup, muons=None, noise_segments=0.1, occupancy=0.01):
+    # Noise hits and up to two muons, with each muon's own segment and an occasional noise segment,
+    # two of them at most on the lanes in a random order
+    traffic = setup.traffic
+    rng = setup.rng
+    hits = traffic.noise(occupancy)
+    found = []
+    for _ in range(rng.choice((0, 1, 1, 1, 2, 2)) if muons is None else muons):
+        muon, word = muon_segment(traffic)
+        hits |= muon
+        if word:
+            found.append(word)
+    if rng.random() < noise_segments:
+        found.append(segments.segment_word(rng.randrange(segments.POSITIONS),
+                                           rng.randint(segments.ANGLE_LOW, segments.ANGLE_HIGH)))
+    rng.shuffle(found)
+    words = (found + [0, 0])[:2]
+    if rng.random() < 0.5:
+        words = words[::-1]
+    return hits, tuple(words)
+
+
+def segment_edges(context):
+    # Each single-track muon is sent once with its segment on every edge of its window and once one step
+    # beyond each edge, in position and in angle
+    rounds = 40 if context.size == "full" else 8
+    setup = Field(context, "segment_edges", rounds)
+    rng = setup.rng
+    kept = {"edge": 0, "beyond": 0}
+    crossings = {"edge": 0, "beyond": 0}
+    found_rounds = 0
+    tries = 0
+    while found_rounds < rounds:
+        tries += 1
+        if tries > 200 * rounds:
+            raise RuntimeError(f"only {found_rounds} muons with windows that allow steps beyond their edges")
+        hits, _ = muon_segment(setup.traffic, pt=rng.choice((10.0, 20.0, 40.0)))
+        found = single_track(context.tables, setup.table, hits)
+        if found is None:
+            continue
+        low, high, angle_low, angle_high = found["window"]
+        middle_position = (low + high) // 2
+        middle_angle = (angle_low + angle_high) // 2
+        placed = [("edge", low, middle_angle), ("edge", high, middle_angle), ("edge", middle_position, angle_low),
+                  ("edge", middle_position, angle_high), ("edge", low, angle_low), ("edge", high, angle_high)]
+        beyond = [(low - 1, middle_angle), (high + 1, middle_angle), (middle_position, angle_low - 1),
+                  (middle_position, angle_high + 1)]
+        placed += [("beyond", position, angle) for position, angle in beyond
+                   if 0 <= position < segments.POSITIONS and segments.ANGLE_LOW <= angle <= segments.ANGLE_HIGH]
+        if sum(1 for kind, _, _ in placed if kind == "beyond") < 2:
+            continue
+        found_rounds += 1
+        for kind, position, angle in placed:
+            word = segments.segment_word(position, angle)
+            index = setup.append(hits, (word, 0) if rng.random() < 0.5 else (0, word))
+            first, _ = candidates_with(setup.result, index)
+            crossings[kind] += 1
+            kept[kind] += first.threshold == found["threshold"]
+            setup.append(0)
+    if kept["edge"] != crossings["edge"] or kept["beyond"]:
+        raise RuntimeError(f"the model keeps {kept['edge']} of {crossings['edge']} thresholds on the edges and "
+                           f"{kept['beyond']} of {crossings['beyond']} beyond them")
+    setup.result.notes.append(f"{crossings['edge']} segments on window edges keep their threshold, "
+                              f"{crossings['beyond']} one step beyond drop it")
+    return setup.finish()
+
+
+def two_segments(context):
+    # One segment inside the track's window and one outside, on either lane
+    count = 300 if context.size == "full" else 60
+    setup = Field(context, "two_segments", count)
+    rng = setup.rng
+    chosen = 0
+    while chosen < count:
+        hits, _ = muon_segment(setup.traffic, pt=rng.choice((6.0, 10.0, 20.0, 40.0)))
+        found = single_track(context.tables, setup.table, hits)
+        if found is None:
+            continue
+        words = [inside(rng, found["window"]), outside(rng, found["window"])]
+        if chosen % 2:
+            words.reverse()
+        index = setup.append(hits, tuple(words))
+        if candidates_with(setup.result, index)[0].threshold != found["threshold"]:
+            raise RuntimeError("a track with one of two segments inside its window lost its threshold in the model")
+        chosen += 1
+        setup.append(0)
+    setup.result.notes.append(f"{chosen} muons with one segment inside and one outside, inside on lane 0 and 1 in turn")
+    return setup.finish()
+
+
+def neighbour_crossing(context):
+    # The segment that confirms a track is sent in crossing n - 1 or n + 1 only, so crossing n drops it
+    count = 200 if context.size == "full" else 40
+    setup = Field(context, "neighbour_crossing", count)
+    rng = setup.rng
+    chosen = 0
+    while chosen < count:
+        hits, _ = muon_segment(setup.traffic, pt=rng.choice((6.0, 10.0, 20.0, 40.0)))
+        found = single_track(context.tables, setup.table, hits)
+        if found is None:
+            continue
+        word = inside(rng, found["window"])
+        lane = rng.randrange(2)
+        words = (word, 0) if lane == 0 else (0, word)
+        if chosen % 2:
+            setup.append(0, words)
+            index = setup.append(hits)
+            setup.append(0)
+        else:
+            setup.append(0)
+            index = setup.append(hits)
+            setup.append(0, words)
+        if candidates_with(setup.result, index)[0].threshold:
+            raise RuntimeError("a segment of a neighbouring crossing confirms the track in the model")
+        setup.append(0)
+        chosen += 1
+    setup.result.notes.append(f"{chosen} muons with their confirming segment one crossing early or late")
+    return setup.finish()
+
+
+def sort_detail(result):
+    # Which wire tracks leave as candidates, and the partner index of the second, as the sort chooses them
+    tracks, partners, slots = result.wire_filtered, result.partners, result.slots
+
+    def key(m, partner):
+        return (-partner.threshold, -(tracks[m].layers + slots[partner.slot].layers), tracks[m].point)
+
+    contenders = [m for m in range(len(tracks)) if tracks[m].valid and partners[m][0].threshold]
+    if not contenders:
+        return None, None, None
+    first = min(contenders, key=lambda m: key(m, partners[m][0]))
+    excluded = partners[first][0].slot
+    choices = []
+    for m in contenders:
+        if m == first:
+            continue
+        index, sharing = 0, False
+        if partners[m][0].slot == excluded:
+            if partners[m][1].threshold:
+                index = 1
+            else:
+                sharing = True
+        choices.append(((sharing, key(m, partners[m][index])), m, index))
+    if not choices:
+        return first, None, None
+    _, second, index = min(choices)
+    return first, second, index
+
+
+def strip_exclusion(context):
+    # Review row I1: two muons whose wire tracks first pair with the same strip track, under a window that
+    # favours the larger strip angle, so that the second candidate leaves with partner 2. Each muon's own
+    # segment is sent or not, and F = 4 keeps limited codes visible.
+    checked = 1200 if context.size == "full" else 240
+    control = segments.Control(1, 4, (1, 1)).pack()
+    setup = Field(context, "strip_exclusion", checked, control=control)
+    result = setup.result
+    wrong = st.copy_tables(context.tables)
+    window = model_tables_wrong()
+    for m in range(16):
+        wrong.window[m][:2048] = window[m]
+        wrong.window[m][2048:] = window[m]
+    result.tables["base"] = wrong
+    result.table_folder = None
+    rng = setup.rng
+    counts = {"partner 2 of a dropped track": 0, "partner 2 of a confirmed track": 0, "changed by the check": 0}
+    for _ in range(checked):
+        strip_a = rng.uniform(1, 31)
+        strip_b = (strip_a + rng.uniform(8, 24)) % 32
+        wire_a = rng.uniform(1, 63)
+        wire_b = (wire_a + rng.uniform(10, 54)) % 64
+        hits_a, word_a = muon_segment(setup.traffic, wire=wire_a, strip=strip_a, pt=20.0)
+        hits_b, word_b = muon_segment(setup.traffic, wire=wire_b, strip=strip_b, pt=20.0)
+        sent = [word_a if rng.random() < 0.6 else 0, word_b if rng.random() < 0.6 else 0]
+        index = setup.append(hits_a | hits_b, tuple(sent))
+        decided = setup.model(index)
+        off = setup.model(index, Outcome(bank=1, control=CONFIGURATION))
+        _, second_off, partner_off = sort_detail(off)
+        _, second_on, partner_on = sort_detail(decided)
+        confirmed = decided.check.confirmed
+        if second_off is not None and partner_off == 1 and not confirmed[second_off]:
+            counts["partner 2 of a dropped track"] += 1
+        if second_on is not None and partner_on == 1 and confirmed[second_on]:
+            counts["partner 2 of a confirmed track"] += 1
+        counts["changed by the check"] += decided.candidates != off.candidates
+    result.notes.append(", ".join(f"{value} crossings with {name}" for name, value in counts.items()))
+    if min(counts.values()) < checked // 40:
+        raise RuntimeError(f"too few crossings exercise the strip exclusion with the check: {counts}")
+    return setup.finish()
+
+
+def model_tables_wrong():
+    from model import tables as model_tables
+    return [[int(code) for code in row] for row in model_tables.wrong_pairing_window()]
+
+
+def position_zero_parity(context):
+    # Review row I4: tracks whose window contains position 0 and angle 0, and frame errors on the lane
+    # that carries their segment. With both lane bits at 0 a failed frame counts as no segment, so the
+    # word of zeros it reads as must never confirm the track.
+    count = 160 if context.size == "full" else 40
+    control = segments.Control(1, 0, (0, 0)).pack()
+    setup = Field(context, "position_zero_parity", count, control=control)
+    result = setup.result
+    rng = setup.rng
+    candidates = []
+    tries = 0
+    while len(candidates) < 6:
+        tries += 1
+        if tries > 20000:
+            raise RuntimeError("no single-track muons with a window that contains position 0 and angle 0")
+        hits, _ = muon_segment(setup.traffic, wire=rng.uniform(0, 6), pt=rng.choice((6.0, 10.0, 20.0, 40.0)))
+        found = single_track(context.tables, setup.table, hits)
+        if found is not None and found["window"][0] == 0 and found["window"][2] <= 0 <= found["window"][3]:
+            candidates.append((hits, found))
+    flips = []
+    result.events += [f"at {setup.start - 100}", f"base {SEGMENT_ERRORS:04x}"]
+    for number in range(count):
+        hits, found = candidates[number % len(candidates)]
+        lane = number % 2
+        word = inside(rng, found["window"])
+        index = setup.append(hits, (word, 0) if lane == 0 else (0, word))
+        if number % 3 == 0:
+            # one failed frame in 40 crossings stays below the second-error rule
+            flips.append((lane, index))
+            result.normal[index] = Outcome(bank=1, control=control, segment_mask=1 << lane)
+            if candidates_with(result, index)[0].threshold:
+                raise RuntimeError("a failed segment frame confirms a track in the model")
+        setup.quiet(39)
+    for lane in range(2):
+        result.flips[st.RESERVED_BASE + lane] = [(index, 9) for flipped_lane, index in flips if flipped_lane == lane]
+    errors = [sum(1 for flipped_lane, _ in flips if flipped_lane == lane) for lane in range(2)]
+    end = len(result.hits)
+    result.events += [f"after {end + 40}", "note frame errors of the segment lanes",
+                      f"grown {SEGMENT_ERRORS:04x} ffffffff {errors[0] | (errors[1] << 16):08x}"]
+    result.notes.append(f"{len(flips)} segment frames with a parity error over {count} muons whose windows hold "
+                        f"position 0, errors {errors[0]} and {errors[1]}")
+    return setup.finish()
+
+
+def traffic(setup, count):
+    first = len(setup.result.hits)
+    for _ in range(count):
+        setup.append(*traffic_crossing(setup))
+    return first
+
+
+def segment_lane_retrain(context, name, lane):
+    # Two frame errors 4 crossings apart mask a segment lane in mid-traffic and retrain it. INNER_CONTROL
+    # is 0x101, so a masked lane 0 turns the check off and a masked lane 1 carries no segment.
+    control = segments.Control(1, 0, (1, 0)).pack()
+    length = cases.DISTURBANCE + 600
+    setup = Field(context, name, length, control=control)
+    result = setup.result
+    traffic(setup, 200)
+    start = traffic(setup, cases.DISTURBANCE)
+    traffic(setup, 400)
+    result.flips[st.RESERVED_BASE + lane] = [(start, 3), (start + 4, 7)]
+    alternative = Outcome(bank=1, control=control, segment_mask=1 << lane)
+    result.set_range(start - 1, start + cases.DISTURBANCE, st.CHECK_DISTURBED, alternative=alternative)
+    result.plusargs += [f"+excuse_limit={cases.EXCUSE_LIMIT}"]
+    differ = sum(1 for index in range(start, start + cases.DISTURBANCE)
+                 if candidates_with(result, index) != candidates_with(result, index, segment_mask=1 << lane))
+    result.events += [f"at {start - 100}", f"base {SEGMENT_ERRORS:04x}",
+                      f"after {start + 20}", "note segment lane masked",
+                      f"check {SEGMENT_STATUS:04x} {1 << lane:08x} {1 << lane:08x}",
+                      f"grown {SEGMENT_ERRORS:04x} {0xFFFF << (16 * lane):08x} {2 << (16 * lane):08x}",
+                      "check 0010 ffffffff 00000000",
+                      f"after {start + cases.DISTURBANCE - 20}", "note segment lane back",
+                      f"poll {SEGMENT_STATUS:04x} 0000003f 0000000c 20"]
+    result.notes.append(f"segment lane {lane} retrains from index {start}, {differ} crossings decided differently "
+                        f"while it is masked")
+    if differ < 20:
+        raise RuntimeError("too few crossings show the masked segment lane")
+    # the counters cannot be predicted while the lane retrains
+    return setup.finish(read_counters=False, count_from=start + cases.DISTURBANCE + 1)
+
+
+def segment_window_ends(context, name="segment_window_ends", offsets=(-24, 107)):
+    # Segment lanes at the first and the last bit period of their read window, with read lags 0 and 8
+    count = 2000 if context.size == "full" else 300
+    setup = Field(context, name, count, segment_offsets=offsets)
+    traffic(setup, count)
+    lags = [max(0, -(-(d - 11) // 12)) for d in offsets]
+    setup.result.events += [f"after {len(setup.result.hits) - 20}", "note read lags of the segment lanes"]
+    setup.result.events += [f"check {SEGMENT_ARRIVAL + lane:04x} 80000f00 {0x80000000 | (lag << 8):08x}"
+                            for lane, lag in enumerate(lags)]
+    return setup.finish()
+
+
+def segment_window_beyond(context, name="segment_window_beyond", offsets=(108, -25)):
+    # Segment lanes one bit period beyond each end of the read window stay masked and late. Both lane bits
+    # of INNER_CONTROL are 0, so the check runs without segments and every track drops to F = 0.
+    count = 1000 if context.size == "full" else 200
+    control = segments.Control(1, 0, (0, 0)).pack()
+    setup = Field(context, name, count, control=control, segment_offsets=offsets, status=(0x33, 0x33),
+                  segment_mask=0x3)
+    traffic(setup, count)
+    dropped = sum(1 for index in range(setup.start, len(setup.result.hits))
+                  if candidates_with(setup.result, index) != candidates_with(setup.result, index, segment_mask=0))
+    setup.result.notes.append(f"{dropped} crossings decided differently than with both segment lanes up")
+    if dropped < count // 10:
+        raise RuntimeError("too few crossings show the late segment lanes")
+    return setup.finish()
+
+
+def switch_control(setup, control, length=SWITCH_MARGIN):
+    # Write INNER_CONTROL at the next crossing, and let the crossings of the next length crossings take
+    # either value, switching once
+    result = setup.result
+    index = len(result.hits)
+    before = result.outcome(index - 1)
+    after = Outcome(**{**vars(before), "control": control})
+    result.events += [f"at {index}", f"note INNER_CONTROL 0x{control:03x}", f"write {INNER_CONTROL:04x} {control:08x}"]
+    # The crossings that may take either value carry nothing, so that the counters stay exact
+    first = len(result.hits)
+    setup.quiet(length)
+    result.set_range(first, first + length - 1, st.CHECK_BANK_SWITCH, normal=before, alternative=after)
+    result.default = after
+    return first + length
+
+
+def soft_reset_from_command_lane(setup, reset, recovery=cases.DISTURBANCE):
+    # A soft reset from the command lane, then a crossing-counter reset that the sender applies too. No hit
+    # or segment is sent while the lanes may be masked, so that the counters of the check stay exact.
+    result = setup.result
+    for index in range(reset - 27, reset + recovery + 1):
+        result.segments.pop(index, None)
+        result.hits[index] = 0
+    result.commands[reset] = "soft_reset"
+    result.set_range(reset - 27, reset + recovery, st.CHECK_IGNORED)
+    result.command_down.append((reset, reset + recovery))
+    result.counter_eras.append((reset, None))
+    counter = reset + recovery + 40
+    result.commands[counter] = "crossing_counter_reset"
+    zero = counter + readout_check.command_offsets(result)[0]
+    result.counter_eras.append((zero, zero))
+    result.sender_eras.append((zero, zero))
+    return zero
+
+
+def check_off_soft_reset(context):
+    # The check is turned off with F = 4 and both lane bits 0, which must all survive a soft reset from the
+    # command lane, and is turned on again after it
+    control = segments.Control(1, 0, (0, 0)).pack()
+    off = segments.Control(0, 4, (0, 0)).pack()
+    setup = Field(context, "check_off_soft_reset", 0, control=control)
+    result = setup.result
+    traffic(setup, 200)
+    switch_control(setup, off)
+    traffic(setup, 200)
+    reset = len(result.hits)
+    traffic(setup, cases.DISTURBANCE + 300)
+    zero = soft_reset_from_command_lane(setup, reset)
+    result.events += [f"after {reset + cases.DISTURBANCE - 20}", "note after the soft reset",
+                      f"check {INNER_CONTROL:04x} 000003f1 {off:08x}", f"poll {SEGMENT_STATUS:04x} 0000003f 0000000c 20",
+                      f"check {SEGMENT_COUNT:04x} ffffffff 00000000"]
+    while len(result.hits) < zero + 100:
+        setup.append(*traffic_crossing(setup))
+    back = switch_control(setup, control)
+    traffic(setup, 300)
+    changed = sum(1 for index in range(back, len(result.hits))
+                  if candidates_with(result, index) != candidates_with(result, index, control=off))
+    result.notes.append(f"soft reset at index {reset}, counter reset gives crossing 0 at {zero}, "
+                        f"{changed} crossings changed when the check is on again")
+    if changed < 20:
+        raise RuntimeError("too few crossings show the check")
+    # The check is off before the reset, so the counters after it count only the crossings from the switch
+    return setup.finish(count_from=reset + cases.DISTURBANCE + 1)
+
+
+def table_commit_traffic(context):
+    # Bank 0 is loaded during traffic with new segment windows and window codes for two kinds of muons,
+    # then committed. Muon X loses its confirmation and muon Y gains it, so a crossing that took its window
+    # codes from one bank and its segment windows from the other gives a frame that neither bank gives.
+    control = segments.Control(1, 2, (1, 1)).pack()
+    setup = Field(context, "table_commit_traffic", 0, control=control)
+    result = setup.result
+    base = context.tables
+    rng = setup.rng
+    table = np.array(setup.table)
+    events = []
+    cells = set()
+    addresses = set()
+    tries = 0
+    while len(events) < 6:
+        tries += 1
+        if tries > 5000:
+            raise RuntimeError(f"only {len(events)} muons for the bank edits")
+        hits, _ = muon_segment(setup.traffic, pt=20.0, wire=rng.uniform(4, 60), strip=rng.uniform(2, 30))
+        event = cases.table_event(base, hits)
+        found = single_track(base, setup.table, hits)
+        if event is None or found is None or event["threshold"] <= 2:
+            continue
+        unit, track = found["m"] // 4, found["track"]
+        cell = (unit, segments.table_address(0, track.point, track.angle))
+        address = (event["m"], cases.window_at(event["half"], event["wire_angle"], event["strip_angle"]))
+        if cell in cells or address in addresses:
+            continue
+        kind = "X" if len(events) % 2 == 0 else "Y"
+        if kind == "X":
+            word = inside(rng, found["window"])
+            new_entry = segments.EMPTY
+        else:
+            word = outside(rng, found["window"])
+            _, position, angle = segments.unpack_segment(word)
+            new_entry = segments.window_entry(position, position, angle, angle)
+        cells.add(cell)
+        addresses.add(address)
+        code = cases.pick_code({0, 1, 2, event["threshold"]})
+        events.append({"kind": kind, "hits": hits, "word": word, "cell": cell, "entry": new_entry,
+                       "address": address, "code": code})
+
+    # the tables after the load, and the mixes of the two banks
+    loaded = table.copy()
+    loaded[:, :segments.BANK_WORDS] = table[:, segments.BANK_WORDS:]
+    edited = st.copy_tables(base)
+    for event in events:
+        unit, address = event["cell"]
+        loaded[unit][address] = event["entry"]
+        edited.window[event["address"][0]][event["address"][1]] = event["code"]
+    result.tables["segment"] = loaded
+    result.tables["edited"] = edited
+    window_swapped = st.copy_tables(edited)
+    for m in range(16):
+        window_swapped.window[m][2048:] = edited.window[m][:2048]
+    result.tables["window_from_bank_0"] = window_swapped
+    new = Outcome("edited", 0, control=control)
+    old = Outcome("edited", 1, control=control)
+    mixes = [Outcome("window_from_bank_0", 1, control=control), Outcome("base", 0, control=control)]
+
+    def frames(index, outcome):
+        return st.pack_frames(RENDERER.frames(result, index, outcome))
+
+    # traffic of the muons, with the bank 0 load in its middle
+    load_words = segment_words(loaded, 0)
+    load_words.update({("window", m, address): code for (m, address), code in
+                       ((event["address"], event["code"]) for event in events)})
+    result.default = old
+    first = len(result.hits)
+    span = len(load_words) * WORD_CROSSINGS + LOAD_MARGIN + 2 * SWITCH_MARGIN + 600
+    for number in range(span):
+        event = events[number % len(events)]
+        setup.append(event["hits"], (event["word"], 0) if number % 3 else (0, event["word"]))
+    commit = first + len(load_words) * WORD_CROSSINGS + LOAD_MARGIN + 200
+    result.set_range(commit, commit + 2 * SWITCH_MARGIN, st.CHECK_BANK_SWITCH, normal=old, alternative=new)
+    result.set_range(commit + 2 * SWITCH_MARGIN + 1, len(result.hits) - 1, st.CHECK_EXACT, normal=new)
+    result.default = new
+    separated = 0
+    for index in range(first, first + 2 * len(events)):
+        pure = {frames(index, old), frames(index, new)}
+        separated += len(pure) == 2 and any(frames(index, mix) not in pure for mix in mixes)
+    if separated < len(events):
+        raise RuntimeError(f"only {separated} of {2 * len(events)} muons separate the banks and their mixes")
+    result.files["bank0.txt"] = st.block_file(load_words)
+    result.events += [f"at {first + 20}", "note loading bank 0 during traffic", "check 0020 00000003 00000003",
+                      "load bank0.txt 0", f"at {commit}", "note commit bank 0", "commit 0 00000002"]
+    result.notes.append(f"{len(load_words)} words loaded into bank 0 from index {first + 20}, commit at index "
+                        f"{commit}, {len(events)} muons cycled, {separated} crossings of the first cycles "
+                        f"tell a mix of the banks")
+    # The tracks kept and dropped depend on the bank in the crossings around the commit
+    return setup.finish(read_counters=False)
+
+
+def reset_core_traffic(context):
+    # Register reads and writes stream through a soft reset from the command lane in mid-traffic with
+    # segments, and the first read after the reset must be served
+    setup = Field(context, "reset_core_traffic", 0)
+    result = setup.result
+    traffic(setup, 400)
+    reset = len(result.hits)
+    traffic(setup, cases.DISTURBANCE + 300)
+    zero = soft_reset_from_command_lane(setup, reset)
+    result.events += [f"at {reset - 300}", "note reads across the soft reset", "sequence register_stream",
+                      f"after {reset + cases.DISTURBANCE - 20}", f"check {INNER_CONTROL:04x} 000003f1 {CHECKING:08x}",
+                      f"poll {SEGMENT_STATUS:04x} 0000003f 0000000c 20"]
+    while len(result.hits) < zero + 300:
+        setup.append(*traffic_crossing(setup))
+    return setup.finish(count_from=reset + cases.DISTURBANCE + 1)
+
+
+def reset_ethernet_traffic(context):
+    # The Ethernet domain resets alone while readout packets with segments are on the wire. The trigger
+    # path must not notice, so every frame stays exact.
+    setup = Field(context, "reset_ethernet_traffic", 0)
+    result = setup.result
+    result.allow_duplicates = True
+    first = traffic(setup, 3000)
+    board_cases.accept_at(result, list(range(first + result.accept_latency, len(result.hits) - 100, 80)))
+    result.events += [f"at {first + 1000}", "note PHY reference phase step", "sequence ethernet_reset_in_traffic"]
+    return setup.finish(events=0)
+
+
+def clock_loss_traffic(context):
+    # The crossing clock stops for 800 crossings in mid-traffic and comes back. The segment lanes retrain
+    # with the others, and the compare starts again at the next crossing-counter reset.
+    loss = 800
+    setup = Field(context, "clock_loss_traffic", 0)
+    result = setup.result
+    traffic(setup, 300)
+    stop = len(result.hits)
+    back = min(cases.RETURN_CROSSINGS, cases.return_crossings(context, 0))
+    setup.quiet(loss + back - 1000)
+    traffic(setup, 1000)
+    result.set_range(stop - 32, stop + loss + back, st.CHECK_IGNORED)
+    for index in range(stop - 32, stop + loss + back + 1):
+        result.segments.pop(index, None)
+    result.plusargs += [f"+clock_stop={stop}", f"+clock_stop_crossings={loss}", "+phy_ppm_tenths=-3970",
+                        f"+phy_ppm_from_ps={stop * st.CROSSING_PS}", f"+return_expected={stop + loss}"]
+    result.relocks.append(stop + loss)
+    result.command_down.append((stop, stop + loss + back))
+    result.counter_eras.append((stop, None))
+    counter = stop + loss + back + 20
+    result.commands[counter] = "crossing_counter_reset"
+    zero = counter + readout_check.command_offsets(result)[0]
+    result.counter_eras.append((zero, zero))
+    result.sender_eras.append((zero, zero))
+    result.events += [f"after {stop + loss // 2}", "note reading STATUS during the loss", "check 0002 00000003 00000002",
+                      f"after {stop + loss + back - 20}", "check 0002 00000003 00000001",
+                      f"poll {SEGMENT_STATUS:04x} 0000003f 0000000c 20"]
+    while len(result.hits) < zero + 400:
+        setup.append(*traffic_crossing(setup))
+    result.notes.append(f"crossing clock stopped for {loss} crossings at index {stop}, crossing 0 again at {zero}")
+    return setup.finish(read_counters=False, count_from=zero)
+
+
+def readout_segments(context):
+    # Accepts under the trigger rules at about 100 kHz over traffic with segments
+    count = 40000 if context.size == "full" else 5000
+    setup = Field(context, "readout_segments", count)
+    result = setup.result
+    first = traffic(setup, count)
+    accepts = board_cases.rule_accepts(setup.rng, first + result.accept_latency + 10, len(result.hits) - 20)
+    board_cases.accept_at(result, accepts)
+    result.minimum_events = len(accepts)
+    span = (accepts[-1] - accepts[0]) * st.CROSSING_PS / 1e6
+    result.notes.append(f"{len(accepts)} accepts over {span:.0f} us, {len(accepts) / span * 1000:.1f} kHz")
+    setup.finish(events=0)
+    result.events += [f"after {len(result.hits) - 300}", "record event_number 0102", "record events_dropped 0103"]
+    return result
+
+
+# planted faults that the field cases must catch
+
+def planted_window_edges(context):
+    # The expected frames take every segment window one step narrower on each edge, as if the edges were
+    # exclusive, so the segments on the edges must show as mismatches
+    result = segment_edges(context)
+    narrow = np.array(result.tables["segment"])
+    low, high = (narrow >> 12) & 0x3F, (narrow >> 6) & 0x3F
+    angle_low, angle_high = (narrow >> 3) & 0x7, narrow & 0x7
+    reached = narrow != segments.EMPTY
+    narrow = np.where(reached, ((low + 1) << 12) | ((high - 1) << 6) | (((angle_low + 1) & 7) << 3)
+                      | ((angle_high - 1) & 7), narrow)
+    result.tables["segment"] = narrow
+    result.name = "planted_window_edges"
+    result.expect_failure = True
+    result.notes.append("expected frames from windows one step narrower on every edge, the checker must report "
+                        "mismatches")
+    return result
+
+
+def planted_sender_numbering(context):
+    # The sender numbers its crossings one later than the board, so the compare must mask both segment
+    # lanes as late while the expected frames assume them up
+    result = segment_inside(context)
+    result.sender_eras = [(first, zero - 1) for first, zero in result.sender_eras]
+    result.name = "planted_sender_numbering"
+    result.expect_failure = True
+    result.notes.append("segment words numbered one crossing late, the checker must report mismatches")
+    return result
+
+
+def planted_segment_readout(context):
+    # One segment field bit of every captured event is inverted, so the readout comparison must fail
+    result = segment_inside(context)
+    result.name = "planted_segment_readout"
+    result.plusargs.append("+planted_readout_word=42")
+    result.expect_failure = "readout"
+    result.notes.append("bit 10 of word 42 of every event inverted, the readout comparison must fail")
     return result
 
 
@@ -352,12 +939,50 @@ CASES = {
     "segment_inside": segment_inside,
     "segment_outside": segment_outside,
     "no_segment": no_segment,
+    "segment_edges": segment_edges,
+    "two_segments": two_segments,
+    "neighbour_crossing": neighbour_crossing,
+    "strip_exclusion": strip_exclusion,
+    "position_zero_parity": position_zero_parity,
+    "segment_lane_retrain_off": lambda context: segment_lane_retrain(context, "segment_lane_retrain_off", 0),
+    "segment_lane_retrain_none": lambda context: segment_lane_retrain(context, "segment_lane_retrain_none", 1),
+    "segment_window_ends": segment_window_ends,
+    "segment_window_beyond": segment_window_beyond,
+    "segment_window_beyond_far": lambda context: segment_window_beyond(context, "segment_window_beyond_far",
+                                                                       (119, -36)),
+    "check_off_soft_reset": check_off_soft_reset,
     "segment_table_golden": segment_table_golden,
+    "table_commit_traffic": table_commit_traffic,
+    "reset_core_traffic": reset_core_traffic,
+    "reset_ethernet_traffic": reset_ethernet_traffic,
+    "clock_loss_traffic": clock_loss_traffic,
+    "readout_segments": readout_segments,
+    "planted_window_edges": planted_window_edges,
+    "planted_sender_numbering": planted_sender_numbering,
+    "planted_segment_readout": planted_segment_readout,
 }
 IMAGES = {"segment_table_golden": "golden"}
 
+# The register and Ethernet sequences that place an access in the first cycle after a reset, on the field image
+FIRST_CYCLE = {"field_writes_across_core_reset": "writes_across_core_reset",
+               "field_ethernet_reset_first_read": "ethernet_reset_first_read"}
+
+
+def first_cycle_case(name, golden):
+    def build(context):
+        result = board_cases.CASES[golden](context)
+        result.name = name
+        result.field = True
+        result.default = Outcome(control=CONFIGURATION)
+        return result
+    return build
+
+
+for case_name, golden_name in FIRST_CYCLE.items():
+    CASES[case_name] = first_cycle_case(case_name, golden_name)
+
 SUITES = {
-    "field-ci": list(CASES),
+    "field-ci": [name for name in CASES if name not in ("segment_window_beyond_far",)],
     "field-full": list(CASES),
 }
 

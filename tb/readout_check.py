@@ -15,6 +15,7 @@ READ_AFTER_REFERENCE = 45
 ARRIVAL_SPREAD = 0.15
 LINK_BYTE_PS = 8000
 SPEC_OCCUPANCY_100KHZ = 18.72
+SPEC_FIELD_OCCUPANCY_100KHZ = 19.36
 DERANDOMIZER_EVENTS = 32
 
 
@@ -138,6 +139,9 @@ class Checker:
             expected = readout.crossing_block(self.result(index), 0, self.scenario.hits[index],
                                               self.scenario.outcome(index).lane_mask)
             if block["hits"] != sum(word << (32 * i) for i, word in enumerate(expected[1:11])):
+                return False
+            # Segment words without a segment carry the crossing number, which tells repeated hits apart
+            if self.scenario.field and block["segments"] != tuple(self.result(index).check.segments):
                 return False
         return True
 
@@ -304,9 +308,10 @@ class Checker:
             wire_ps = sum(end - start + LINK_BYTE_PS * 13 for start, end, _ in packets[:-1])
             span = packets[-1][0] - packets[0][0]
             rate = (len(packets) - 1) / span * 1e12
+            occupancy = SPEC_FIELD_OCCUPANCY_100KHZ if scenario.field else SPEC_OCCUPANCY_100KHZ
             notes.append(f"readout link occupancy {100.0 * wire_ps / span:.2f}% measured at {rate / 1000:.1f} kHz "
-                         f"of events, the specification gives {SPEC_OCCUPANCY_100KHZ:.2f}% at 100 kHz, "
-                         f"{SPEC_OCCUPANCY_100KHZ * rate / 100000:.2f}% at this rate")
+                         f"of events, the specification gives {occupancy:.2f}% at 100 kHz, "
+                         f"{occupancy * rate / 100000:.2f}% at this rate")
         return notes
 
 

@@ -38,6 +38,9 @@ module sl_tb_frame_watch
   bit     lost_seen;
   bit     cleared_after_lost;
   int     lost_after_clear;
+  bit     field_image;
+
+  initial field_image = $test$plusargs("field_image");
 
   function automatic logic [29:0] payload_of(logic [35:0] frames_in);
     logic [29:0] payload;
@@ -61,6 +64,13 @@ module sl_tb_frame_watch
         violations++;
         if (violations <= 6)
           $display("[%0t] watch: FAILED frame with the clock-lost bit and a candidate, payload 0x%08h", at, payload);
+      end
+      // A clock-lost frame of the field image marks both segment lanes masked and the check not run
+      if (field_image && payload[29:28] != 2'b01) begin
+        violations++;
+        if (violations <= 6)
+          $display("[%0t] watch: FAILED clock-lost frame with P[29:28] = %b, 01 expected in the field image", at,
+                   payload[29:28]);
       end
     end else if (lost_seen && !cleared_after_lost) begin
       cleared_after_lost = 1'b1;

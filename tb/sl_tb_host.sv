@@ -55,6 +55,7 @@ module sl_tb_host
   int events_received;
   int quiet;
   bit planted_readout;
+  int planted_word = 20;
   // The field image sends events of format version 2, two words longer
   int event_words = 42;
   bit phy_cut_allowed;
@@ -77,6 +78,8 @@ module sl_tb_host
     planted_readout = $test$plusargs("planted_readout");
     if ($test$plusargs("field_image"))
       event_words = 44;
+    if ($value$plusargs("planted_readout_word=%d", planted_word))
+      planted_readout = 1'b1;
     if (!$value$plusargs("stimulus=%s", folder))
       folder = ".";
     frame_log = $fopen({folder, "/frames.txt"}, "w");
@@ -131,7 +134,7 @@ module sl_tb_host
     line = $sformatf("event %0d %0d", start, stop);
     for (int i = 0; i < event_words; i++)
       line = {line, $sformatf(" %08h", get32(frame, info.payload_first + 4 * i) ^
-                                      (planted_readout && i == 20 ? 32'h0000_0100 : 32'h0))};
+                                      (planted_readout && i == planted_word ? (planted_word == 20 ? 32'h0000_0100 : 32'h0000_0400) : 32'h0))};
     $fdisplay(readout_log, "%s", line);
     events_received++;
     if (first_event_ps < 0)

@@ -91,7 +91,8 @@
   endtask
 
   // run the scheduled accesses of the case
-  bytes_t kept_request;
+  bytes_t      kept_request;
+  logic [31:0] base_value [logic [15:0]];
 
   task automatic run_events();
     int          file;
@@ -140,6 +141,16 @@
         bus_read(address[15:0], data);
         register_check($sformatf("0x%04h reads 0x%08h, expected at least 0x%08h under mask 0x%08h", address[15:0],
                                  data, value, mask), (data & mask) >= value);
+      end else if ($sscanf(line, "base %h", address) == 1) begin
+        bus_read(address[15:0], data);
+        base_value[address[15:0]] = data;
+        $display("[%0t] case: 0x%04h reads 0x%08h at crossing %0d", $time, address[15:0], data,
+                 crossing_now(latest_offset));
+      end else if ($sscanf(line, "grown %h %h %h", address, mask, value) == 3) begin
+        bus_read(address[15:0], data);
+        register_check($sformatf("0x%04h grew by 0x%08h from 0x%08h, expected 0x%08h under mask 0x%08h",
+                                 address[15:0], data - base_value[address[15:0]], base_value[address[15:0]], value,
+                                 mask), ((data - base_value[address[15:0]]) & mask) == value);
       end else if ($sscanf(line, "reference %d", n) == 1) begin
         logic [31:0] reference;
         bus_read(REFERENCE_ARRIVAL, reference);

@@ -73,7 +73,7 @@ class Scenario:
     field: bool = False
     default: Outcome = dataclasses.field(default_factory=Outcome)
     segments: dict = dataclasses.field(default_factory=dict)
-    sender_zero: int = None
+    sender_eras: list = dataclasses.field(default_factory=list)
     counter_eras: list = dataclasses.field(default_factory=list)
 
     @property
@@ -89,8 +89,11 @@ class Scenario:
     # segment lanes of the field image
 
     def sent_number(self, index):
-        # The sender numbers its crossings as the board does after its crossing-counter reset
-        zero = self.sender_zero if self.sender_zero is not None else -self.first_number
+        # The sender numbers its crossings as the board does after each crossing-counter reset
+        zero = -self.first_number
+        for first, value in self.sender_eras:
+            if index >= first:
+                zero = value
         return (index - zero) % lanes.ORBIT
 
     def segment_words(self, index):
