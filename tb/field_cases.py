@@ -170,9 +170,10 @@ class Field:
         self.control = control
         self.status = status
         result.default = Outcome(bank=1, control=control, segment_mask=segment_mask)
-        result.events += [f"at {settle + 12}", "note segment lanes", f"poll {SEGMENT_STATUS:04x} {status[0]:08x} {status[1]:08x} 2000",
+        # The readout set-up before them takes longer than the 10 crossings to these steps, so they follow it
+        result.events += [f"after {settle + 12}", "note segment lanes", f"poll {SEGMENT_STATUS:04x} {status[0]:08x} {status[1]:08x} 2000",
                           f"check 0001 ffff0001 02000001",
-                          f"at {self.load}", "note loading the segment windows into bank 1",
+                          f"after {self.load}", "note loading the segment windows into bank 1",
                           "check 0020 00000003 00000000", "load segments.txt 0", "commit 1 00000003",
                           f"write {INNER_CONTROL:04x} {control:08x}", f"check {INNER_CONTROL:04x} 000003f1 {control:08x}"]
         result.hits = result.hits[:self.load] + [0] * (self.start - self.load)
@@ -665,7 +666,8 @@ def switch_control(setup, control, length=SWITCH_MARGIN):
     index = len(result.hits)
     before = result.outcome(index - 1)
     after = Outcome(**{**vars(before), "control": control})
-    result.events += [f"at {index}", f"note INNER_CONTROL 0x{control:03x}", f"write {INNER_CONTROL:04x} {control:08x}"]
+    result.events += [f"after {index}", f"note INNER_CONTROL 0x{control:03x}",
+                      f"write {INNER_CONTROL:04x} {control:08x}"]
     # The crossings that may take either value carry nothing, so that the counters stay exact
     first = len(result.hits)
     setup.quiet(length)

@@ -186,6 +186,55 @@ The runner reads the labels from the file in the way that the capture classifier
 
 The CI list is every case above except `phases_4` to `phases_6`, `clock_loss`, `clock_loss_phase`, `clock_loss_osc_fast`, `clock_loss_osc_slow` and `netlist_smoke`, with short runs. The full list runs them all except `clock_loss_short` and `netlist_smoke`, with the longer versions of the traffic cases, and starts the longest cases first.
 
+## Field image
+
+`--image field` builds `sl_top #(.FIELD_IMAGE(1))` into its own folder (`obj_top_field_short`, or `obj_top_field` for the full-length list) and runs the field cases, by default the list `field-ci`. The full list is `--suite field-full`. A case is built for one image: every field case runs on the field image except `segment_table_golden`, which runs on the golden image in any list, and a golden case given with `--image field` fails at once.
+
+```
+python3 tb/run.py --image field                       # the field-ci list
+python3 tb/run.py --image field --suite field-full
+python3 tb/run.py --image field segment_edges
+```
+
+In a field case the reserved lanes carry segment words. A crossing without a segment carries the low 9 bits of its crossing number, numbered as the board numbers it after its crossing-counter reset, and the testbench applies every crossing-counter reset of the case to its own numbering at the same crossing. Each case places the command lane so that a command acts on exactly one crossing, and the segment lanes a whole number of bit periods `d` from the reference lane (random from -20 to +100 unless the case sets them).
+
+Every field case starts the same way, after the bring-up:
+
+1. Read `SEGMENT_STATUS` until both segment lanes are up, and check that `FIRMWARE` reads `0x0200` with bit 0 set.
+2. Write the four `segment_Q.hex` files of the model (bank 1 half) into the shadow bank with table blocks of kind 3, 4,096 words.
+3. Commit bank 1 and write `INNER_CONTROL`.
+
+The load takes about 7 crossings a word, so the body of a case starts about 34,800 crossings after the settle crossing. Until then the lanes carry no hits, and the frames may switch once from the check off to the value written. The testbench generates the segment window tables once per model and keeps them in the table folder with a stamp of the model sources. The model cannot know the content of a segment window EBR before it is written, so it reads an unwritten bank as windows that confirm nothing, and every case keeps the check off until it has loaded that bank.
+
+The expected frames come from `model.trigger.process_crossing` with the check inputs of each crossing: the segment words, the segment lanes masked for it, the `INNER_CONTROL` value it took, its bank and the crossing number for the compare. The readout events are compared with `model.readout.field_event` (format version 2, 44 words), and the host expects packets of 44 words with IPv4 total length 204 and UDP length 184. The readout checker also compares the segment fields when it places the first event, because the crossing numbers in the segment words tell repeated hits apart. With `+field_image` the frame watcher checks that every frame with the clock-lost bit has `P[28]` at 1 and `P[29]` at 0. At its end, a case reads `SEGMENT_COUNT`, `CHECK_KEPT` and `CHECK_DROPPED` and compares them with the model's sums over its body, where no crossing may take either of two values.
+
+| Case | What it does |
+|---|---|
+| `segment_inside` | Single-track muons, each with one segment inside its track's window on a random lane. Every threshold must be kept (`F` = 0). |
+| `segment_outside` | The same muons with the segment outside the window in position, angle or both. Every candidate must drop. |
+| `no_segment` | Mixed traffic with crossing numbers only on both lanes, so no crossing keeps a candidate. |
+| `segment_edges` | Each muon once with its segment on each edge of its window and at two corners, and once one step beyond each edge in position and in angle where the step is inside the word's range. The model must keep every edge and drop every step beyond. |
+| `two_segments` | One segment inside and one outside the window, inside on lane 0 and lane 1 in turn. |
+| `neighbour_crossing` | The confirming segment in crossing `n - 1` or `n + 1` only, so crossing `n` drops its track. |
+| `strip_exclusion` | Review row I1. Two muons under the window that favours the larger strip angle, so that the second candidate leaves with partner 2, and each muon's own segment sent in 60% of the crossings, with `F` = 4. The case asks for crossings in which the partner 2 of an unconfirmed track would have left without the check, and crossings in which the partner 2 of a confirmed track leaves with it. |
+| `position_zero_parity` | Review row I4. Tracks whose window holds position 0 and angle 0, `INNER_CONTROL` 0x001 (a masked lane carries no segment), and a parity error on the lane with the segment in every third muon, 40 crossings apart. The failed frame must not confirm the track, and `SEGMENT_ERRORS` must grow by the number of errors. |
+| `segment_lane_retrain_off`, `segment_lane_retrain_none` | Review row I2. Two frame errors 4 crossings apart on segment lane 0 (its bit of `INNER_CONTROL` at 1, check off) or lane 1 (bit at 0, no segment) in mixed traffic with segments. While the lane retrains each frame may be the clean one or the one with the lane masked. The lane must show masked and back up within 1,000 crossings. |
+| `segment_window_ends` | Review row I3. Segment lanes at `d` = -24 and +107, the ends of the read window, with exact frames and read lags 0 and 8 in `SEGMENT_ARRIVAL`. |
+| `segment_window_beyond`, `segment_window_beyond_far` | Segment lanes at `d` = +108 and -25 (full list also +119 and -36), which must stay masked and late. With both lane bits 0 every track drops to `F` = 0. |
+| `check_off_soft_reset` | `INNER_CONTROL` written to 0x040 (check off, `F` = 4), then a soft reset from the command lane. The value must survive, the frames must stay unchecked, and the check is then turned on again. |
+| `segment_table_golden` | Review row I5, on the golden image. 256 segment window words and one word of index 4 written with kind 3 complete with done and increment `TABLE_ADDRESS`, and after a commit of bank 1 every frame stays exact. |
+| `table_commit_traffic` | Bank 0 loaded during traffic with new segment windows and window codes for six muons, then committed. Muons of one kind lose their confirmation and of the other kind gain it, with `F` = 2, so a crossing that mixed the banks gives a frame that neither bank gives. |
+| `reset_core_traffic` | Register reads and writes stream through a soft reset from the command lane in traffic with segments. `INNER_CONTROL` keeps its value. |
+| `reset_ethernet_traffic` | A PHY reference phase step resets the Ethernet domain alone while events with segments are sent, with every frame exact. |
+| `field_writes_across_core_reset`, `field_ethernet_reset_first_read` | The sequences of `writes_across_core_reset` and `ethernet_reset_first_read` on the field image, which place an access in the first cycle after a core reset and after an Ethernet reset. |
+| `clock_loss_traffic` | The crossing clock stops for 800 crossings in traffic. After the return and a crossing-counter reset, frames and events with segments are exact again. |
+| `readout_segments` | Accepts under the trigger rules at about 100 kHz over traffic with muon and noise segments. |
+| `planted_window_edges` | The stimulus of `segment_edges` with the expected frames of windows one step narrower on every edge. Passes only when the checker reports mismatches. |
+| `planted_sender_numbering` | The stimulus of `segment_inside` with the segment words numbered one crossing late. The compare must mask both lanes, which the checker must report. |
+| `planted_segment_readout` | The stimulus of `segment_inside` with bit 10 of word 42 of every captured event inverted. The readout comparison must fail. |
+
+`field-ci` holds every case above except `segment_window_beyond_far`, in their short versions, and `field-full` holds them all.
+
 ## Gate-level netlist
 
 `--netlist` synthesizes `sl_top` with yosys (`read_slang` of `flow/rtl_files.f` with the ECP5 black boxes, `synth_ecp5`, `write_verilog -noattr`) into `netlist/sl_top_netlist.v`, and builds the same testbench against it with the cell models that yosys installs (`cells_sim_ecp5.v`, found with `yosys-config --datdir`) and the models in `sim/` for the clock and I/O primitives. The synthesized tables are empty, so the smoke case loads the words it needs through the Ethernet port. The flash and MDIO pins stay as yosys tristate cells (`$_TBUF_`), for which the runner writes a one-line model into the build folder. The installed `cells_sim_ecp5.v` declares `DP16KD` as a black box, so every block RAM would read 0. The runner therefore writes a copy of the cell models without it into the build folder, and `DP16KD` comes from `sim/ecp5_ebr.sv`. The netlist comes from the committed `flow/synth.ys` with its outputs moved into the build folder, and the short start parameters are set with `read_slang -G` when `sl_top` has them.
