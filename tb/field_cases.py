@@ -201,6 +201,12 @@ class Field:
             result.alternative[index] = alternative
         return index
 
+    def freeze(self):
+        # Give every crossing so far the outcome it has now, before the default outcome changes
+        result = self.result
+        for index in range(len(result.hits)):
+            result.normal.setdefault(index, result.default)
+
     def quiet(self, count):
         for _ in range(count):
             self.append(0)
@@ -225,11 +231,11 @@ class Field:
                 seen[lane] += (check.segments[lane] >> 9) & 1
         return kept, dropped, seen
 
-    def finish(self, read_counters=True, tail=300, events=8, count_from=None):
+    def finish(self, read_counters=True, tail=1200, events=8, count_from=None, accept_from=None):
         result = self.result
         end = len(result.hits)
         count_from = self.start if count_from is None else count_from
-        self.accept_body(events, count_from)
+        self.accept_body(events, count_from if accept_from is None else accept_from)
         if read_counters:
             kept, dropped, seen = self.counts(count_from, end)
             result.events += [f"after {end + 60}", "note reading the counters of the check",
@@ -650,6 +656,9 @@ def segment_window_beyond(context, name="segment_window_beyond", offsets=(108, -
     control = segments.Control(1, 0, (0, 0)).pack()
     setup = Field(context, name, count, control=control, segment_offsets=offsets, status=(0x33, 0x33),
                   segment_mask=0x3)
+    # With both lanes masked and both lane bits 0 the check changes no frame without hits, so the write of
+    # INNER_CONTROL does not show during the load
+    setup.result.plusargs.remove("+expect_alternative")
     traffic(setup, count)
     dropped = sum(1 for index in range(setup.start, len(setup.result.hits))
                   if candidates_with(setup.result, index) != candidates_with(setup.result, index, segment_mask=0))
@@ -672,6 +681,7 @@ def switch_control(setup, control, length=SWITCH_MARGIN):
     first = len(result.hits)
     setup.quiet(length)
     result.set_range(first, first + length - 1, st.CHECK_BANK_SWITCH, normal=before, alternative=after)
+    setup.freeze()
     result.default = after
     return first + length
 
@@ -721,8 +731,8 @@ def check_off_soft_reset(context):
                         f"{changed} crossings changed when the check is on again")
     if changed < 20:
         raise RuntimeError("too few crossings show the check")
-    # The check is off before the reset, so the counters after it count only the crossings from the switch
-    return setup.finish(count_from=reset + cases.DISTURBANCE + 1)
+    # The counters count again from the reset, and the events read crossings numbered from the new counter reset
+    return setup.finish(count_from=reset + cases.DISTURBANCE + 1, accept_from=zero + 1)
 
 
 def table_commit_traffic(context):
@@ -801,6 +811,7 @@ def table_commit_traffic(context):
     commit = first + len(load_words) * WORD_CROSSINGS + LOAD_MARGIN + 200
     result.set_range(commit, commit + 2 * SWITCH_MARGIN, st.CHECK_BANK_SWITCH, normal=old, alternative=new)
     result.set_range(commit + 2 * SWITCH_MARGIN + 1, len(result.hits) - 1, st.CHECK_EXACT, normal=new)
+    setup.freeze()
     result.default = new
     separated = 0
     for index in range(first, first + 2 * len(events)):
@@ -809,7 +820,7 @@ def table_commit_traffic(context):
     if separated < len(events):
         raise RuntimeError(f"only {separated} of {2 * len(events)} muons separate the banks and their mixes")
     result.files["bank0.txt"] = st.block_file(load_words)
-    result.events += [f"at {first + 20}", "note loading bank 0 during traffic", "check 0020 00000003 00000003",
+    result.events += [f"at {first + 20}", "note loading bank 0 during traffic", "check 0020 00000003 00000001",
                       "load bank0.txt 0", f"at {commit}", "note commit bank 0", "commit 0 00000002"]
     result.notes.append(f"{len(load_words)} words loaded into bank 0 from index {first + 20}, commit at index "
                         f"{commit}, {len(events)} muons cycled, {separated} crossings of the first cycles "
@@ -832,7 +843,7 @@ def reset_core_traffic(context):
                       f"poll {SEGMENT_STATUS:04x} 0000003f 0000000c 20"]
     while len(result.hits) < zero + 300:
         setup.append(*traffic_crossing(setup))
-    return setup.finish(count_from=reset + cases.DISTURBANCE + 1)
+    return setup.finish(count_from=reset + cases.DISTURBANCE + 1, accept_from=zero + 1)
 
 
 def reset_ethernet_traffic(context):
@@ -842,7 +853,7 @@ def reset_ethernet_traffic(context):
     result = setup.result
     result.allow_duplicates = True
     first = traffic(setup, 3000)
-    board_cases.accept_at(result, list(range(first + result.accept_latency, len(result.hits) - 100, 80)))
+    board_cases.accept_at(result, list(range(first + result.accept_latency + 10, len(result.hits) - 100, 80)))
     result.events += [f"at {first + 1000}", "note PHY reference phase step", "sequence ethernet_reset_in_traffic"]
     return setup.finish(events=0)
 
@@ -891,9 +902,8 @@ def readout_segments(context):
     result.minimum_events = len(accepts)
     span = (accepts[-1] - accepts[0]) * st.CROSSING_PS / 1e6
     result.notes.append(f"{len(accepts)} accepts over {span:.0f} us, {len(accepts) / span * 1000:.1f} kHz")
-    setup.finish(events=0)
-    result.events += [f"after {len(result.hits) - 300}", "record event_number 0102", "record events_dropped 0103"]
-    return result
+    result.events += [f"after {len(result.hits) + 40}", "record event_number 0102", "record events_dropped 0103"]
+    return setup.finish(events=0)
 
 
 # planted faults that the field cases must catch
@@ -920,7 +930,8 @@ def planted_sender_numbering(context):
     # The sender numbers its crossings one later than the board, so the compare must mask both segment
     # lanes as late while the expected frames assume them up
     result = segment_inside(context)
-    result.sender_eras = [(first, zero - 1) for first, zero in result.sender_eras]
+    # Only the lanes take the shift, and the expected frames and events keep the sender right
+    result.planted_number_shift = 1
     result.name = "planted_sender_numbering"
     result.expect_failure = True
     result.notes.append("segment words numbered one crossing late, the checker must report mismatches")

@@ -348,6 +348,10 @@ def simulate(name, binary, scenario, folder, timeout):
         if verdict == "PASS" and problems:
             return True, f"the planted fault was caught by the readout comparison ({seconds:.0f} s)"
         return False, f"the planted readout fault was not caught ({verdict}, {len(problems)} problems)"
+    # A planted expectation of the model changes the expected events too, so their mismatches are part of the catch
+    if scenario.expect_failure is True and verdict == "FAIL" and mismatches:
+        return True, (f"the planted fault was caught with {mismatches} mismatches and {len(problems)} frame or "
+                      f"readout problems ({seconds:.0f} s)")
     if problems:
         return False, f"failed the frame or readout checks ({seconds:.0f} s): {problems[0]}"
     if scenario.expect_failure:

@@ -75,6 +75,7 @@ class Scenario:
     segments: dict = dataclasses.field(default_factory=dict)
     sender_eras: list = dataclasses.field(default_factory=list)
     counter_eras: list = dataclasses.field(default_factory=list)
+    planted_number_shift: int = 0
 
     @property
     def crossings(self):
@@ -96,9 +97,9 @@ class Scenario:
                 zero = value
         return (index - zero) % lanes.ORBIT
 
-    def segment_words(self, index):
+    def segment_words(self, index, shift=0):
         words = self.segments.get(index, (0, 0))
-        idle = model_segments.idle_word(self.sent_number(index))
+        idle = model_segments.idle_word(self.sent_number(index) + shift)
         return tuple(word if (word >> 9) & 1 else idle for word in words)
 
     def compare_number(self, index):
@@ -254,7 +255,7 @@ def write(scenario, folder, renderer):
         number = scenario.number(index)
         for lane, frame in enumerate(lanes.crossing_to_lane_frames(hits, number)):
             streams[lane].append(frame)
-        words = scenario.segment_words(index) if scenario.field else (0, 0)
+        words = scenario.segment_words(index, scenario.planted_number_shift) if scenario.field else (0, 0)
         for lane in range(2):
             streams[RESERVED_BASE + lane].append(lanes.encode_frame(words[lane], lanes.marker_of(number)))
         streams[COMMAND_LANE].append(lanes.command_frame(scenario.commands.get(index, "idle"), number))
