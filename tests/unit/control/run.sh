@@ -34,6 +34,16 @@ $verilate --top-module tb_control -Mdir $out/control -o tb rtl/sl_pkg.sv rtl/sl_
   > $out/logs/build_control.log 2>&1 &
 $verilate --top-module tb_control -Mdir $out/control_planted -o tb rtl/sl_pkg.sv $out/planted/sl_control.sv \
   $here/tb_control.sv > $out/logs/build_control_planted.log 2>&1 &
+# The field build reaches the check counters for their wrap through this path
+counters=+define+COUNTERS=control.check_registers
+$verilate --top-module tb_control_field -Mdir $out/control_field -o tb $counters rtl/sl_pkg.sv rtl/sl_control.sv \
+  $here/tb_control_field.sv > $out/logs/build_control_field.log 2>&1 &
+$verilate --top-module tb_control_field -Mdir $out/control_field_planted -o tb $counters rtl/sl_pkg.sv \
+  $out/planted/sl_control.sv $here/tb_control_field.sv > $out/logs/build_control_field_planted.log 2>&1 &
+$verilate --top-module tb_control_field -GFIELD_IMAGE=0 -Mdir $out/control_golden -o tb rtl/sl_pkg.sv \
+  rtl/sl_control.sv $here/tb_control_field.sv > $out/logs/build_control_golden.log 2>&1 &
+$verilate --top-module tb_control_field -GFIELD_IMAGE=0 -Mdir $out/control_golden_planted -o tb rtl/sl_pkg.sv \
+  $out/planted/sl_control.sv $here/tb_control_field.sv > $out/logs/build_control_golden_planted.log 2>&1 &
 $verilate --top-module tb_bridge -Mdir $out/bridge -o tb rtl/sl_pkg.sv rtl/sl_control.sv rtl/sl_bus_bridge.sv \
   $here/tb_bridge.sv > $out/logs/build_bridge.log 2>&1 &
 $verilate --top-module tb_bridge -Mdir $out/bridge_planted -o tb rtl/sl_pkg.sv $out/planted/sl_control.sv \
@@ -47,7 +57,8 @@ $verilate --top-module tb_bridge -Mdir $out/bridge_planted -o tb rtl/sl_pkg.sv $
 ) > $out/logs/build_images.log 2>&1 &
 wait
 
-for binary in flash flash_planted control control_planted bridge bridge_planted; do
+for binary in flash flash_planted control control_planted control_field control_field_planted control_golden \
+  control_golden_planted bridge bridge_planted; do
   [ -x $out/$binary/tb ] || fail "build of $binary, see $out/logs/build_$binary.log"
 done
 
@@ -66,6 +77,8 @@ run_bad() {
 echo "control: testbenches"
 run_bench tb_flash timeout 120 $out/flash/tb
 run_bench tb_control timeout 120 $out/control/tb
+run_bench tb_control_field timeout 120 $out/control_field/tb
+run_bench tb_control_field_golden timeout 120 $out/control_golden/tb
 run_bench tb_bridge timeout 120 $out/bridge/tb
 
 echo "control: bad inputs and planted faults, each must fail its check"
@@ -93,6 +106,10 @@ bad_runs=(
   "control_late_reset|BOARD_ID read in the first cycle after the reset|$out/control_planted/tb +mutant=late_reset"
   "control_lane_early|LANE_ERRORS of lane 5|$out/control_planted/tb +mutant=lane_early"
   "control_decode_kept|BOARD_ID read after a withdrawn write|$out/control_planted/tb +mutant=decode_kept"
+  "field_early_request|INNER_CONTROL read in the first cycle after the reset keeps 0x1F1|$out/control_field/tb +bad=early"
+  "field_status|SEGMENT_STATUS with lane 1 masked and late, lane 0 up|$out/control_field/tb +bad=status"
+  "field_kept|CHECK_KEPT after 300 crossings|$out/control_field/tb +bad=kept"
+  "field_boundary|INNER_CONTROL write at phase 0: old value at the boundaries|$out/control_field/tb +bad=boundary"
   "bridge_no_cancel|stop 0 edges after the offer, not yet at the control unit: cancelled|$out/bridge_planted/tb +mutant=no_cancel"
 )
 results=$out/logs/bad_results.txt
@@ -105,6 +122,8 @@ done
 # A planted fault must leave the testbench clean when it is off
 run_bench tb_flash_planted_off timeout 120 $out/flash_planted/tb
 run_bench tb_control_planted_off timeout 120 $out/control_planted/tb
+run_bench tb_control_field_planted_off timeout 120 $out/control_field_planted/tb
+run_bench tb_control_field_golden_planted_off timeout 120 $out/control_golden_planted/tb
 run_bench tb_bridge_planted_off timeout 120 $out/bridge_planted/tb
 wait
 sort $results

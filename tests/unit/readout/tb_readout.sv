@@ -3,12 +3,14 @@
 `timescale 1ps / 1ps
 
 module tb_readout #(
-  parameter int CANDIDATE_CYCLES = 35
+  parameter int CANDIDATE_CYCLES = 35,
+  parameter bit FIELD_IMAGE      = 1'b0
 );
   import sl_pkg::*;
 
   localparam longint CORE_PERIOD   = 8317;
-  localparam int     EVENT_WORDS   = 42;
+  localparam int     EVENT_WORDS   = FIELD_IMAGE ? 44 : 42;
+  localparam int     VERSION       = FIELD_IMAGE ? 2 : 1;
   localparam int     SLOTS         = 32;
   localparam longint COPY_CYCLES   = 11;
   localparam longint COMMIT_CYCLES = 14;
@@ -118,6 +120,9 @@ module tb_readout #(
     logic [31:0] mask;
     logic [12:0] first;
     logic [12:0] second;
+    logic [1:0][9:0] segments;
+    logic [1:0]  segment_mask;
+    bit          check;
     bit          delivered;
   } record_t;
 
@@ -197,12 +202,45 @@ module tb_readout #(
   int covered_accept_after_reset = 0;
   int covered_latencies = 0;
   int covered_empty_candidates = 0;
+  int covered_crossing_reads [2] = '{0, 0};
+  int covered_masked_words = 0;
+  int covered_cut_segments = 0;
+  int covered_lost_segments = 0;
+  int covered_marks [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
+  // Mark bits of block word 0 in format version 2, as {lane 1 masked, lane 0 masked, check active}
+  function automatic logic [2:0] block_mark(record_t entry);
+    if (!FIELD_IMAGE)
+      return 3'b000;
+    if ((entry.lost || !entry.delivered) && plant != "lost_mark")
+      return 3'b110;
+    return {entry.segment_mask, entry.check};
+  endfunction
+
+  // Segment field of one lane in words 42 and 43
+  function automatic logic [9:0] segment_field(int index, int lane);
+    record_t entry;
+    entry = records[index];
+    if ((entry.lost || !entry.delivered) && plant != "lost_segments")
+      return '0;
+    if (entry.segment_mask[lane] && plant != "masked_word")
+      return '0;
+    return entry.segments[lane];
+  endfunction
+
+  function automatic logic [31:0] segment_word(int block, int lane);
+    if (plant == "segment_order")
+      return {2'd0, segment_field(block + 1, lane), segment_field(block, lane), segment_field(block - 1, lane)};
+    return {2'd0, segment_field(block - 1, lane), segment_field(block, lane), segment_field(block + 1, lane)};
+  endfunction
 
   function automatic logic [31:0] block_word(int index, int offset);
     record_t entry;
     entry = records[index];
+    if (offset == 0 && plant == "mark_shift")
+      return {12'(entry.number), entry.lost, entry.bank, 1'b0, block_mark(entry), 14'd0};
     if (offset == 0)
-      return {12'(entry.number), entry.lost, entry.bank, 18'd0};
+      return {12'(entry.number), entry.lost, entry.bank, block_mark(entry), 15'd0};
     if (offset <= 10)
       return entry.hits[32 * (offset - 1) +: 32];
     if (offset == 11)
@@ -220,12 +258,15 @@ module tb_readout #(
     value.number = number;
     value.flags  = {4'd0, lost, flags};
     value.start  = start;
-    value.words[0] = {8'd1, value.flags, 16'd42};
+    value.words[0] = {8'(plant == "version" ? 1 : VERSION), value.flags, 16'(EVENT_WORDS)};
     value.words[1] = {24'(number), 8'd0};
     value.words[2] = {12'(records[block].number), 20'd0};
     for (int crossing = 0; crossing < 3; crossing++)
       for (int offset = 0; offset < 13; offset++)
         value.words[3 + 13 * crossing + offset] = block_word(block - 1 + crossing, offset);
+    if (FIELD_IMAGE)
+      for (int lane = 0; lane < 2; lane++)
+        value.words[EVENT_WORDS - 2 + lane] = segment_word(block, lane);
     return value;
   endfunction
 
@@ -238,6 +279,17 @@ module tb_readout #(
     while (releases_possible < release_times.size()
            && release_times[releases_possible] < start_time - 3 * CORE_PERIOD + 20)
       releases_possible++;
+  endtask
+
+  // Compare the number and flag that the lane block gets for a crossing, one cycle after its strobe
+  task automatic check_crossing_read(int number, bit synchronized_now);
+    int expected_number;
+    expected_number = plant == "crossing_number" ? number + 1 : number;
+    if (crossing_number_read !== 9'(expected_number) || crossing_synchronized_read !== synchronized_now)
+      fail("crossing_read", $sformatf("crossing %0d read as %0d, synchronized %b, expected %0d and %b", number,
+                                      crossing_number_read, crossing_synchronized_read, 9'(expected_number),
+                                      synchronized_now));
+    covered_crossing_reads[synchronized_now]++;
   endtask
 
   // Advance the reference by one core cycle, given the outcome the unit shows now
@@ -279,6 +331,8 @@ module tb_readout #(
       int number;
       number = reference_crossing_reset ? 0 : reference_count;
       records[reference_sequence].number = number;
+      if (FIELD_IMAGE)
+        check_crossing_read(number, synchronized_before);
       reference_count = number == ORBIT - 1 ? 0 : number + 1;
       reference_crossing_reset = 0;
 
@@ -396,6 +450,17 @@ module tb_readout #(
     return since_accept >= 4 && bucket < 8 && !(targeted_accept - crossings >= 0 && targeted_accept - crossings <= 4);
   endfunction
 
+  // Segment words of both lanes, a third of them without a segment and some all zero
+  function automatic logic [1:0][9:0] random_segments();
+    logic [1:0][9:0] value;
+    for (int lane = 0; lane < 2; lane++) begin
+      value[lane] = 10'($urandom);
+      if ($urandom_range(0, 9) == 0)
+        value[lane] = '0;
+    end
+    return value;
+  endfunction
+
   function automatic logic [319:0] random_hits(logic [31:0] mask);
     logic [319:0] value;
     for (int word = 0; word < 10; word++)
@@ -460,6 +525,9 @@ module tb_readout #(
         entry.mask      = masked_lanes;
         entry.first     = 13'($urandom);
         entry.second    = 13'($urandom);
+        entry.segments  = random_segments();
+        entry.segment_mask = {$urandom_range(0, 5) == 0, $urandom_range(0, 5) == 0};
+        entry.check     = $urandom_range(0, 2) != 0;
         entry.delivered = 0;
         records.push_back(entry);
         flights.push_back('{cycle + longint'(CANDIDATE_CYCLES) + (plant == "sort_late" ? 1 : plant == "sort_early" ? -1 : 0),
@@ -724,6 +792,21 @@ module tb_readout #(
     for (int crossing = 0; crossing < 3; crossing++)
       if (!records[value.block - 1 + crossing].delivered)
         covered_empty_candidates++;
+    if (FIELD_IMAGE)
+      for (int crossing = 0; crossing < 3; crossing++) begin
+        record_t entry;
+        entry = records[value.block - 1 + crossing];
+        if (entry.lost && entry.segments != '0)
+          covered_lost_segments++;
+        else if (!entry.delivered && entry.segments != '0)
+          covered_cut_segments++;
+        else if (!entry.lost && entry.delivered) begin
+          covered_marks[{entry.segment_mask, entry.check}]++;
+          for (int lane = 0; lane < 2; lane++)
+            if (entry.segment_mask[lane] && entry.segments[lane] != '0)
+              covered_masked_words++;
+        end
+      end
 
     // Pass the event and its crossings to the model check
     if (dump_file != 0) begin
@@ -734,8 +817,12 @@ module tb_readout #(
       for (int crossing = 0; crossing < 3; crossing++) begin
         record_t entry;
         entry = records[value.block - 1 + crossing];
-        $fwrite(dump_file, "crossing %0d %0d %0d %080h %08h %04h %04h %0d\n", entry.number, entry.lost,
+        $fwrite(dump_file, "crossing %0d %0d %0d %080h %08h %04h %04h %0d", entry.number, entry.lost,
                 entry.bank, entry.hits, entry.mask, entry.first, entry.second, entry.delivered);
+        if (FIELD_IMAGE)
+          $fwrite(dump_file, " %03h %03h %0d %0d", entry.segments[0], entry.segments[1], entry.segment_mask,
+                  entry.check);
+        $fwrite(dump_file, "\n");
       end
     end
   endtask
@@ -756,6 +843,15 @@ module tb_readout #(
              covered_resets, covered_accept_after_reset, covered_crossing_resets, covered_event_resets);
     $display("readout: discarded frames %0d with %0d accepts, accept latencies %0d",
              covered_lost_frames, covered_lost_accepts, covered_latencies);
+    if (FIELD_IMAGE) begin
+      $display("readout: crossing reads %0d not synchronized and %0d synchronized", covered_crossing_reads[0],
+               covered_crossing_reads[1]);
+      $display("readout: masked lanes with a word %0d, clock-lost crossings with segments %0d, cut by a reset %0d",
+               covered_masked_words, covered_lost_segments, covered_cut_segments);
+      $display("readout: marks %0d %0d %0d %0d %0d %0d %0d %0d", covered_marks[0], covered_marks[1],
+               covered_marks[2], covered_marks[3], covered_marks[4], covered_marks[5], covered_marks[6],
+               covered_marks[7]);
+    end
 
     // A case that did not happen is a failure, not a pass
     if (plant == "" || plant == "short") begin
@@ -771,6 +867,15 @@ module tb_readout #(
       if (covered_resets < 2 || covered_accept_after_reset < 2) fail("coverage", "core resets missing");
       if (covered_empty_candidates == 0) fail("coverage", "no event with candidates lost at a reset");
       if (covered_lost_accepts == 0) fail("coverage", "no accept in a discarded frame");
+      if (FIELD_IMAGE) begin
+        if (covered_crossing_reads[0] == 0 || covered_crossing_reads[1] == 0)
+          fail("coverage", "crossing reads not seen both synchronized and not");
+        if (covered_masked_words == 0) fail("coverage", "no masked segment lane with a word");
+        if (covered_lost_segments == 0) fail("coverage", "no clock-lost crossing with segments");
+        if (covered_cut_segments == 0) fail("coverage", "no crossing with segments cut by a core reset");
+        for (int mark = 0; mark < 8; mark++)
+          if (covered_marks[mark] == 0) fail("coverage", $sformatf("mark %03b never read", 3'(mark)));
+      end
     end
 
     if (dump_file != 0)
