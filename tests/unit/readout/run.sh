@@ -7,6 +7,7 @@ source tests/unit/common.sh
 out=build/readout
 here=tests/unit/readout
 seeds=${SEEDS:-"1 2 3"}
+field_seeds=${FIELD_SEEDS:-"11 12"}
 crossings=${CROSSINGS:-150000}
 mkdir -p $out/logs
 
@@ -28,8 +29,9 @@ build() {
 }
 build tb &
 build tb40 -GCANDIDATE_CYCLES=40 &
+build field -GFIELD_IMAGE=1 -GCANDIDATE_CYCLES=42 &
 wait
-for binary in tb tb40; do
+for binary in tb tb40 field; do
   if [ ! -x $out/$binary/tb_readout ] || grep -q '%Error' $out/logs/build_$binary.log; then
     fail "build of $binary (log $out/logs/build_$binary.log)"
     echo "readout: $passed passed, $failed failed"
@@ -62,6 +64,30 @@ for seed in $seeds 40; do
   fi
 done
 
+# Field image: format version 2 with the segment words, the sort output 42 cycles after the deskew read
+echo "readout: field image, seeds $field_seeds, $crossings crossings each"
+for seed in $field_seeds; do
+  $out/field/tb_readout +verilator+seed+$seed +crossings=$crossings +dump=$out/events_field$seed.txt \
+    > $out/logs/field$seed.log 2>&1 &
+done
+wait
+for seed in $field_seeds; do
+  log=$out/logs/field$seed.log
+  grep -E '^readout: (events|copies|flags|resets|crossing reads|masked|marks)' $log \
+    | sed "s/^readout:/  field seed $seed:/"
+  if grep -q '^readout: PASS' $log; then
+    pass "field seed $seed"
+  else
+    fail "field seed $seed (log $log)"
+    grep -E '^FAIL|%Error' $log | head -n 5
+  fi
+  if python3 $here/check_events.py --field $out/events_field$seed.txt > $out/logs/model_field$seed.log 2>&1; then
+    pass "field seed $seed against model/readout.py: $(grep -oE '[0-9]+ events compared' $out/logs/model_field$seed.log)"
+  else
+    fail "field seed $seed against model/readout.py (log $out/logs/model_field$seed.log)"
+  fi
+done
+
 # Every check must catch its planted fault
 plants=(
   "latency|^FAIL words"
@@ -75,12 +101,29 @@ plants=(
   "missing|^FAIL missing"
   "short|^FAIL coverage"
 )
+# Plants of the field build, run as field_NAME
+field_plants=(
+  "version|^FAIL words: event [0-9]+ word 0 is 02"
+  "mark_shift|^FAIL words: event [0-9]+ word (3|16|29) is"
+  "segment_order|^FAIL words: event [0-9]+ word 4[23] is"
+  "masked_word|^FAIL words: event [0-9]+ word 4[23] is"
+  "lost_segments|^FAIL words: event [0-9]+ word 4[23] is"
+  "lost_mark|^FAIL words: event [0-9]+ word (3|16|29) is"
+  "crossing_number|^FAIL crossing_read"
+  "copy_long|^FAIL drop rule: event [0-9]+ stored, expected a drop"
+  "short|^FAIL coverage"
+)
+for entry in "${field_plants[@]}"; do
+  plants+=("field_$entry")
+done
 echo "readout: ${#plants[@]} planted faults"
 for entry in "${plants[@]}"; do
   name=${entry%%|*}
   length=60000
-  [ $name = short ] && length=4000
-  $out/tb/tb_readout +verilator+seed+1 +crossings=$length +plant=$name > $out/logs/plant_$name.log 2>&1 &
+  [ ${name#field_} = short ] && length=4000
+  binary=$out/tb/tb_readout
+  [ ${name#field_} != $name ] && binary=$out/field/tb_readout
+  $binary +verilator+seed+1 +crossings=$length +plant=${name#field_} > $out/logs/plant_$name.log 2>&1 &
 done
 wait
 for entry in "${plants[@]}"; do
@@ -112,6 +155,24 @@ elif grep -q 'MISMATCH' $out/logs/model_planted.log; then
   pass "plant model_hit caught: $(grep -m1 MISMATCH $out/logs/model_planted.log | cut -c1-90)"
 else
   fail "plant model_hit failed without a mismatch (log $out/logs/model_planted.log)"
+fi
+
+# The field model check must catch one flipped bit of a segment word
+first_field=$(echo $field_seeds | awk '{print $1}')
+python3 - $out/events_field$first_field.txt $out/events_field_planted.txt <<'EOF'
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+fields = lines[0].split()
+fields[3 + 42] = f"{int(fields[3 + 42], 16) ^ (1 << 12):08x}"
+lines[0] = " ".join(fields)
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+EOF
+if python3 $here/check_events.py --field $out/events_field_planted.txt > $out/logs/model_field_planted.log 2>&1; then
+  fail "plant model_segment passed"
+elif grep -q 'MISMATCH' $out/logs/model_field_planted.log; then
+  pass "plant model_segment caught: $(grep -m1 MISMATCH $out/logs/model_field_planted.log | cut -c1-90)"
+else
+  fail "plant model_segment failed without a mismatch (log $out/logs/model_field_planted.log)"
 fi
 
 # Four-state run of the netlist with Icarus, and once without the configuration values

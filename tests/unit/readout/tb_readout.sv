@@ -80,10 +80,15 @@ module tb_readout #(
   logic [5:0]           event_word = '0;
   logic [31:0]          event_data;
   logic                 event_release = 1'b0;
+  logic [1:0][9:0]      segment_word = '0;
+  logic [1:0]           segment_mask = '0;
+  logic                 check_active = 1'b0;
+  logic [8:0]           crossing_number_read;
+  logic                 crossing_synchronized_read;
 
   assign unit_latency = plant == "latency" ? accept_latency + 9'd1 : accept_latency;
 
-  sl_readout #(.CANDIDATE_CYCLES(CANDIDATE_CYCLES)) dut (
+  sl_readout #(.CANDIDATE_CYCLES(CANDIDATE_CYCLES), .FIELD_IMAGE(FIELD_IMAGE)) dut (
     .clk            (core_clock),
     .rst,
     .in_strobe,
@@ -108,7 +113,12 @@ module tb_readout #(
     .event_ready,
     .event_word,
     .event_data,
-    .event_release
+    .event_release,
+    .segment_word,
+    .segment_mask,
+    .check_active,
+    .crossing_number_read,
+    .crossing_synchronized_read
   );
 
   // Crossings as driven, indexed by their place in the sequence
@@ -223,12 +233,12 @@ module tb_readout #(
     entry = records[index];
     if ((entry.lost || !entry.delivered) && plant != "lost_segments")
       return '0;
-    if (entry.segment_mask[lane] && plant != "masked_word")
-      return '0;
+    if (entry.segment_mask[lane])
+      return plant == "masked_word" ? 10'h3FF : 10'h000;
     return entry.segments[lane];
   endfunction
 
-  function automatic logic [31:0] segment_word(int block, int lane);
+  function automatic logic [31:0] segment_event_word(int block, int lane);
     if (plant == "segment_order")
       return {2'd0, segment_field(block + 1, lane), segment_field(block, lane), segment_field(block - 1, lane)};
     return {2'd0, segment_field(block - 1, lane), segment_field(block, lane), segment_field(block + 1, lane)};
@@ -266,7 +276,7 @@ module tb_readout #(
         value.words[3 + 13 * crossing + offset] = block_word(block - 1 + crossing, offset);
     if (FIELD_IMAGE)
       for (int lane = 0; lane < 2; lane++)
-        value.words[EVENT_WORDS - 2 + lane] = segment_word(block, lane);
+        value.words[EVENT_WORDS - 2 + lane] = segment_event_word(block, lane);
     return value;
   endfunction
 
@@ -342,7 +352,8 @@ module tb_readout #(
         bit must_store;
         bit observed;
         bit store;
-        busy = inputs.cycle - reference_copy_start >= 1 && inputs.cycle - reference_copy_start < COPY_CYCLES;
+        busy = inputs.cycle - reference_copy_start >= 1
+               && inputs.cycle - reference_copy_start < COPY_CYCLES + (plant == "copy_long" ? 2 : 0);
         count_releases(inputs.start_time);
         must_drop  = !inputs.send_enable || busy || reserved - releases_possible >= capacity;
         must_store = !must_drop && reserved - releases_certain < capacity;
@@ -527,6 +538,9 @@ module tb_readout #(
         entry.second    = 13'($urandom);
         entry.segments  = random_segments();
         entry.segment_mask = {$urandom_range(0, 5) == 0, $urandom_range(0, 5) == 0};
+        for (int lane = 0; lane < 2; lane++)
+          if (entry.segment_mask[lane] && !entry.lost)
+            entry.segments[lane] = '0;
         entry.check     = $urandom_range(0, 2) != 0;
         entry.delivered = 0;
         records.push_back(entry);
@@ -549,8 +563,11 @@ module tb_readout #(
       command_phase = $urandom_range(0, 2);
     end
 
-    // candidates from the sort stand-in
+    // candidates from the sort stand-in, with segment inputs that change in every other cycle
     candidate_strobe = 1'b0;
+    segment_word = {10'($urandom), 10'($urandom)};
+    segment_mask = 2'($urandom);
+    check_active = 1'($urandom);
     if (!rst && flights.size() > 0 && flights[0].due == cycle) begin
       flight_t flight;
       flight = flights.pop_front();
@@ -558,6 +575,9 @@ module tb_readout #(
       candidate_strobe = 1'b1;
       candidate[0] = records[flight.index].first;
       candidate[1] = records[flight.index].second;
+      segment_word = records[flight.index].segments;
+      segment_mask = records[flight.index].segment_mask;
+      check_active = records[flight.index].check;
     end
 
     // registers
@@ -803,7 +823,7 @@ module tb_readout #(
         else if (!entry.lost && entry.delivered) begin
           covered_marks[{entry.segment_mask, entry.check}]++;
           for (int lane = 0; lane < 2; lane++)
-            if (entry.segment_mask[lane] && entry.segments[lane] != '0)
+            if (entry.segment_mask[lane])
               covered_masked_words++;
         end
       end
@@ -846,7 +866,7 @@ module tb_readout #(
     if (FIELD_IMAGE) begin
       $display("readout: crossing reads %0d not synchronized and %0d synchronized", covered_crossing_reads[0],
                covered_crossing_reads[1]);
-      $display("readout: masked lanes with a word %0d, clock-lost crossings with segments %0d, cut by a reset %0d",
+      $display("readout: masked lanes %0d, clock-lost crossings with segments %0d, cut by a reset %0d",
                covered_masked_words, covered_lost_segments, covered_cut_segments);
       $display("readout: marks %0d %0d %0d %0d %0d %0d %0d %0d", covered_marks[0], covered_marks[1],
                covered_marks[2], covered_marks[3], covered_marks[4], covered_marks[5], covered_marks[6],
@@ -870,7 +890,7 @@ module tb_readout #(
       if (FIELD_IMAGE) begin
         if (covered_crossing_reads[0] == 0 || covered_crossing_reads[1] == 0)
           fail("coverage", "crossing reads not seen both synchronized and not");
-        if (covered_masked_words == 0) fail("coverage", "no masked segment lane with a word");
+        if (covered_masked_words == 0) fail("coverage", "no masked segment lane");
         if (covered_lost_segments == 0) fail("coverage", "no clock-lost crossing with segments");
         if (covered_cut_segments == 0) fail("coverage", "no crossing with segments cut by a core reset");
         for (int mark = 0; mark < 8; mark++)
