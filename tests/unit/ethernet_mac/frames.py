@@ -14,6 +14,9 @@ BROADCAST = b"\xff" * 6
 PREAMBLE = b"\x55" * 7 + b"\xd5"
 PRIORITY = ["readout", "arp", "response", "echo"]
 
+# Words of a readout event, 42 in the golden image and 44 in the field image
+event_words = 42
+
 
 def checksum(data):
     if len(data) % 2:
@@ -314,7 +317,7 @@ def transmit_requests(rng, count):
         mac = bytes([0x02, 0x10, 0, 0, index >> 8 & 0xFF, index & 0xFF])
         ip = bytes([10, 0, index >> 8 & 0xFF, index & 0xFF])
         if kind == "readout":
-            words = [rng.randrange(1 << 32) for _ in range(42)]
+            words = [rng.randrange(1 << 32) for _ in range(event_words)]
             items.append({"kind": kind, "cycle": cycle, "words": words})
         elif kind == "arp":
             items.append({"kind": kind, "cycle": cycle, "mac": mac, "ip": ip})
@@ -360,7 +363,7 @@ def write_transmit(path, seed, count):
 def expected_frame(item, board, readout):
     kind = item["kind"]
     if kind == "readout":
-        payload = struct.pack("!42I", *item["words"])
+        payload = struct.pack(f"!{event_words}I", *item["words"])
         body = ipv4(board[1], readout[1], 17, udp(REGISTER_PORT, readout[2], payload))
         return ethernet(readout[0], board[0], 0x0800, body)
     if kind == "arp":
@@ -432,7 +435,8 @@ def decode(frame, board, readout):
     source_port, destination_port, length, udp_checksum = struct.unpack("!HHHH", datagram[20:28])
     if source_port != REGISTER_PORT or udp_checksum != 0 or length != total - 20:
         problems.append("UDP fields")
-    if data[0:6] == readout[0] and header[16:20] == readout[1] and destination_port == readout[2] and total == 196:
+    if data[0:6] == readout[0] and header[16:20] == readout[1] and destination_port == readout[2] \
+            and total == 28 + 4 * event_words:
         return "readout", problems
     return "response", problems
 
@@ -573,7 +577,10 @@ def main():
     parser.add_argument("--count", type=int, default=60)
     parser.add_argument("--plant", action="store_true", help="receive: plant one wrong expectation per check")
     parser.add_argument("--fault")
+    parser.add_argument("--event-words", type=int, default=42, help="words of a readout event")
     args = parser.parse_args()
+    global event_words
+    event_words = args.event_words
     if args.command == "receive":
         write_receive(args.out, args.seed, args.plant)
     elif args.command == "transmit":

@@ -30,6 +30,8 @@ for seed in $seeds; do
   python3 $here/frames.py transmit --seed $seed --out $out/transmit_seed$seed.txt || fail "frames transmit seed $seed"
 done
 python3 $here/frames.py receive --seed 1 --plant --out $out/receive_planted.txt || fail "frames receive planted"
+python3 $here/frames.py transmit --seed 1 --event-words 44 --out $out/transmit_field.txt \
+  || fail "frames transmit of the field image"
 
 # Mutants of the units, each edit aimed at one testbench check
 mutate() {
@@ -59,12 +61,13 @@ build() {
 }
 build receive tb_ethernet_receive rtl/sl_ethernet_receive.sv $here/tb_ethernet_receive.sv &
 build transmit tb_ethernet_transmit rtl/sl_ethernet_transmit.sv $here/tb_ethernet_transmit.sv &
+build transmit_field tb_ethernet_transmit -GEVENT_WORDS=44 rtl/sl_ethernet_transmit.sv $here/tb_ethernet_transmit.sv &
 build mdio tb_mdio rtl/sl_mdio.sv $here/tb_mdio.sv &
 build receive_mutant tb_ethernet_receive $out/mutants/receive_mutant.sv $here/tb_ethernet_receive.sv &
 build transmit_mutant tb_ethernet_transmit $out/mutants/transmit_mutant.sv $here/tb_ethernet_transmit.sv &
 build mdio_mutant tb_mdio $out/mutants/mdio_mutant.sv $here/tb_mdio.sv &
 wait
-for name in receive transmit mdio receive_mutant transmit_mutant mdio_mutant; do
+for name in receive transmit transmit_field mdio receive_mutant transmit_mutant mdio_mutant; do
   [ -x $out/$name/tb ] || fail "build of $name (log $out/logs/build_$name.log)"
 done
 
@@ -109,6 +112,23 @@ if python3 $here/frames.py check --seed 1 --dump $out/transmit_reset.dump > $out
   pass "decode_reset: $(head -1 $out/logs/decode_reset.log | sed 's/^decode: //')"
 else
   fail "decode_reset: no frame cut, or a check failed (log $out/logs/decode_reset.log)"
+fi
+
+# Readout packets of 44 words in the field image, IPv4 total length 204 and UDP length 184
+run_bench transmit_field $out/transmit_field/tb +stimulus=$out/transmit_field.txt +dump=$out/transmit_field.dump
+log=$out/logs/decode_field.log
+if python3 $here/frames.py check --seed 1 --event-words 44 --dump $out/transmit_field.dump > $log 2>&1; then
+  pass "decode_field: $(head -1 $log | sed 's/^decode: //')"
+else
+  fail "decode_field (log $log)"
+fi
+# The same packets must fail the decoder that expects 42 words
+log=$out/logs/decode_field_as_golden.log
+if ! python3 $here/frames.py check --seed 1 --dump $out/transmit_field.dump > $log 2>&1 \
+    && grep -q "FAIL.*readout" $log; then
+  pass "decode_field_as_golden: the 44-word packets fail the 42-word decode"
+else
+  fail "decode_field_as_golden: 44-word packets passed as 42-word ones (log $log)"
 fi
 
 echo "ethernet_mac: MDIO"

@@ -2,7 +2,9 @@
 
 `timescale 1ps / 1fs
 
-module tb_ethernet_transmit;
+module tb_ethernet_transmit #(
+  parameter int EVENT_WORDS = 42
+);
 
   `include "kind_check.svh"
 
@@ -129,7 +131,7 @@ module tb_ethernet_transmit;
   logic       rgmii_tx_control;
   logic [3:0] rgmii_tx_data;
 
-  sl_ethernet_transmit dut (
+  sl_ethernet_transmit #(.EVENT_WORDS(EVENT_WORDS)) dut (
     .clk(ethernet_clock), .rst, .board_mac, .board_ip, .readout_mac, .readout_ip, .readout_port,
     .event_ready, .event_word, .event_data, .event_release,
     .arp_valid, .arp_mac, .arp_ip, .arp_release,
@@ -233,7 +235,7 @@ module tb_ethernet_transmit;
         "readout_event": begin
           kind = 0;
           status = $fscanf(file, "%h", request.cycle);
-          request.length = 42;
+          request.length = EVENT_WORDS;
         end
         "arp": begin
           kind = 1;
