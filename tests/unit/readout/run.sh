@@ -19,19 +19,24 @@ else
   fail "lint (log $out/logs/lint.log)"
 fi
 
+echo "readout: planting faults in a copy under $out/planted"
+python3 $here/plant.py $out/planted || fail "planting the faults"
+
 # Build the testbench with the sort output 35 cycles after the deskew read, and
 # once more with 40 to show that the unit follows its parameter
 echo "readout: building tb_readout (logs $out/logs/build*.log)"
 build() {
+  local unit=${unit:-rtl/sl_readout.sv}
   verilator --binary --timing -j 4 -Wno-fatal --timescale 1ps/1ps --x-assign unique --x-initial unique \
     --Mdir $out/$1 --top-module tb_readout -o tb_readout "${@:2}" $here/lint.vlt rtl/sl_pkg.sv \
-    rtl/sl_readout.sv $here/tb_readout.sv > $out/logs/build_$1.log 2>&1
+    $unit $here/tb_readout.sv > $out/logs/build_$1.log 2>&1
 }
 build tb &
 build tb40 -GCANDIDATE_CYCLES=40 &
 build field -GFIELD_IMAGE=1 -GCANDIDATE_CYCLES=42 &
+unit=$out/planted/sl_readout.sv build field_planted -GFIELD_IMAGE=1 -GCANDIDATE_CYCLES=42 &
 wait
-for binary in tb tb40 field; do
+for binary in tb tb40 field field_planted; do
   if [ ! -x $out/$binary/tb_readout ] || grep -q '%Error' $out/logs/build_$binary.log; then
     fail "build of $binary (log $out/logs/build_$binary.log)"
     echo "readout: $passed passed, $failed failed"
@@ -155,6 +160,41 @@ elif grep -q 'MISMATCH' $out/logs/model_planted.log; then
   pass "plant model_hit caught: $(grep -m1 MISMATCH $out/logs/model_planted.log | cut -c1-90)"
 else
   fail "plant model_hit failed without a mismatch (log $out/logs/model_planted.log)"
+fi
+
+# Faults planted in the segment part of the unit, and the planted copy with every fault off
+mutants=(
+  "version|^FAIL words: event [0-9]+ word 0 is 01"
+  "mark_swap|^FAIL words: event [0-9]+ word (3|16|29) is"
+  "cut_mark|^FAIL words: event [0-9]+ word (3|16|29) is"
+  "lost_segments|^FAIL words: event [0-9]+ word 4[23] is"
+  "segment_order|^FAIL words: event [0-9]+ word 4[23] is"
+  "number_read|^FAIL crossing_read"
+  "synchronized_read|^FAIL crossing_read"
+)
+echo "readout: ${#mutants[@]} faults planted in the unit"
+for entry in "${mutants[@]}"; do
+  name=${entry%%|*}
+  $out/field_planted/tb_readout +verilator+seed+1 +crossings=60000 +mutant=$name > $out/logs/mutant_$name.log 2>&1 &
+done
+$out/field_planted/tb_readout +verilator+seed+1 +crossings=60000 > $out/logs/mutant_off.log 2>&1 &
+wait
+for entry in "${mutants[@]}"; do
+  name=${entry%%|*}
+  pattern=${entry#*|}
+  log=$out/logs/mutant_$name.log
+  if grep -q '^readout: PASS' $log; then
+    fail "mutant $name passed"
+  elif grep -qE "$pattern" $log; then
+    pass "mutant $name caught: $(grep -m1 -E "$pattern" $log | cut -c1-90)"
+  else
+    fail "mutant $name failed without the expected message (log $log)"
+  fi
+done
+if grep -q '^readout: PASS' $out/logs/mutant_off.log; then
+  pass "planted copy with every fault off"
+else
+  fail "planted copy with every fault off (log $out/logs/mutant_off.log)"
 fi
 
 # The field model check must catch one flipped bit of a segment word
