@@ -57,6 +57,37 @@ FAULTS = {
          "assign lane_wait = is_lane_read && !lane_selected && mutant != \"lane_early\";"),
         ("decode_kept", "decoded <= request && !done && !take;",
          "decoded <= (request || (mutant == \"decode_kept\" && decoded)) && !done && !take;"),
+        ("field_firmware", "read_value |= {VERSION, 15'd0, FIELD_IMAGE};",
+         "read_value |= {mutant == \"field_firmware\" ? 16'h0101 : VERSION, 15'd0, FIELD_IMAGE};"),
+        ("field_survive", "    always_ff @(posedge clk)\n      if (segment_write_taken) begin\n",
+         "    always_ff @(posedge clk)\n      if (rst && mutant == \"field_survive\") begin\n"
+         "        control_value <= 10'h300;\n        force_value   <= 2'b00;\n"
+         "      end else if (segment_write_taken) begin\n"),
+        ("field_in_reset", "assign segment_write_taken = take && !rst && write_held && segment_known;",
+         "assign segment_write_taken = take && (!rst || mutant == \"field_in_reset\") && write_held"
+         " && segment_known;"),
+        ("field_slow_read", "assign segment_wait = segment_slow_read && !lane_selected;",
+         "assign segment_wait = segment_slow_read && !lane_selected && mutant != \"field_slow_read\";"),
+        ("field_status", "{26'd0, segment_late, segment_up, segment_lane_masked}",
+         "(mutant == \"field_status\" ? {26'd0, segment_up, segment_late, segment_lane_masked}"
+         " : {26'd0, segment_late, segment_up, segment_lane_masked})"),
+        ("field_bank", "? {load_bank_latched, load_word_latched}",
+         "? {load_bank_latched && mutant != \"field_bank\", load_word_latched}"),
+        ("field_lost", "if (!count_lost) begin", "if (!count_lost || mutant == \"field_lost\") begin"),
+        ("field_segment_mask", "count_segments <= check_segment_valid & ~check_segment_mask;",
+         "count_segments <= check_segment_valid & (mutant == \"field_segment_mask\" ? 2'b11 : ~check_segment_mask);"),
+        ("field_wrap", "kept_count    <= kept_count + 32'(count_kept);",
+         "kept_count    <= mutant == \"field_wrap\" && kept_count > 32'hFFFF_FF00 ? 32'hFFFF_FFFF"
+         " : kept_count + 32'(count_kept);"),
+        ("field_clear", "      if (rst) begin\n        segment_count <= '0;",
+         "      if (rst && mutant != \"field_clear\") begin\n        segment_count <= '0;"),
+        ("field_late", "    assign inner_control      = control_value;\n",
+         "    logic [9:0] control_late;\n    always_ff @(posedge clk)\n      control_late <= control_value;\n"
+         "    assign inner_control      = mutant == \"field_late\" ? control_late : control_value;\n"),
+        ("field_index", "loader_write.index   <= load_index_latched;",
+         "loader_write.index   <= mutant == \"field_index\" ? {4'd0, load_index_latched[1:0]} : load_index_latched;"),
+        ("golden_known", "    assign segment_known      = 1'b0;",
+         "    assign segment_known      = mutant == \"golden_known\";"),
     ],
     "rtl/sl_bus_bridge.sv": [
         ("no_cancel", "assign target_request    = target_busy && !cancel_pending;",
