@@ -9,7 +9,7 @@ tests/unit/control/run.sh
 tests/unit/control/ooc.sh
 ```
 
-`run.sh` lints `sl_flash` and `sl_control` with `verilator --lint-only -Wall`, builds the three testbenches and their planted copies with `verilator --binary --timing`, runs them, and then runs every bad input and planted fault listed below, each of which must fail its own check. It also builds a blank design (`tests/cases/flash_blank.v`) into two bitstreams that differ in their usercode and tests `scripts/flash_image.py` with them. Output goes to `build/control/`, and the script exits non-zero on any failure. It took 141 s on two cores (`taskset -c 2,3 make unit-control`), most of it in the six Verilator builds.
+`run.sh` lints `sl_flash` and `sl_control` with `verilator --lint-only -Wall`, builds the four testbenches and their planted copies, the field-image one for both images, with `verilator --binary --timing`, runs them, and then runs every bad input and planted fault listed below, each of which must fail its own check. It also builds a blank design (`tests/cases/flash_blank.v`) into two bitstreams that differ in their usercode and tests `scripts/flash_image.py` with them. Output goes to `build/control/`, and the script exits non-zero on any failure. It took 141 s on two cores (`taskset -c 2,3 make unit-control`), most of it in the six Verilator builds. With the field-image testbench it builds ten, and the run took 53 s on two cores (`taskset -c 6,7 make unit-control`).
 
 ## Flash controller testbench
 
@@ -54,6 +54,23 @@ The testbench first tests the model alone, through a second instance that it dri
 | Core reset | both readout settings kept through a reset, transfers and a lane read during the reset get status 2 in one cycle, and a read, a write and a lane read in the first cycle after the reset complete normally |
 | Earlier registers | `STATUS`, `COMMAND_ERRORS`, `RESERVED_ACTIVITY`, the table address, a table write and a commit |
 
+## Field-image control testbench
+
+`tb_control_field.sv` drives `sl_control` with the registers of the inner-station check, built once as the field image (`FIELD_IMAGE=1`) and once as the golden image. It times every transfer like `tb_control`: three cycles to `done` for `SEGMENT_ARRIVAL` and `SEGMENT_ERRORS`, two for every other read, write and refusal, one during a reset. A reference counts the check inputs of every crossing (`check_strobe` with its lost bit, segment valid bits, lane masks and the kept and dropped sums) and is compared with the four counters.
+
+| Group | Checks |
+|---|---|
+| Configuration | `inner_control` 0x300 and `segment_force_mask` 0 before the first reset ends, `FIRMWARE` 0x02000001, `INNER_CONTROL` 0x0300, `SEGMENT_STATUS` 0x0003 with both lanes masked and down, every other register 0 |
+| Status fields | `SEGMENT_STATUS` with each lane masked, up and late in turn, `SEGMENT_ARRIVAL` of both lanes with the measured bit and the read lag, `SEGMENT_ERRORS` with a saturated lane, back to back with other reads |
+| Writes | all ones to `INNER_CONTROL` and `SEGMENT_FORCE_MASK` read back in the listed fields only, refused writes to `SEGMENT_STATUS` and `0x0093` to `0x0099`, refused transfers to `0x009A` |
+| Counters | 300 random crossings with clock-lost crossings and masked lanes, a clock-lost crossing that still counts its segments but no track, and the wrap of all four counters from 0xFFFFFFF8 |
+| Core resets | a write as the reset starts and writes during it get the in-reset status and change nothing, both settings read back in the first cycle after a plain reset, a soft reset from `CONTROL[1]` and one from the command lane, and the counters read 0 after each |
+| Writes in mid-crossing | `INNER_CONTROL` and `SEGMENT_FORCE_MASK` written at each phase of the crossing strobe: every crossing boundary up to the take sees the old value, every boundary after `done` the new one, and the output changes once, in the cycle of `done` |
+| Segment window tables | words of kind 3 to units 0 to 3 leave the loader once with their index, `{shadow bank, word}` and data, also after a commit of bank 1, and words to index 4 and 63 complete with `done`, move the word address and reach no unit |
+| Golden image | `FIRMWARE` 0x01010000, reads and writes of `0x0090` to `0x0099` refused in two cycles, the check outputs at their tied values, and kind 3 words that complete and move the word address without a write of another kind |
+
+No bus write reaches the counters near their wrap, so the field build sets them to 0xFFFFFFF8 through the hierarchical path `control.check_registers` that `run.sh` gives with `+define+COUNTERS`. A renamed block or counter therefore stops the build, and the run fails.
+
 ## Bridge testbench
 
 `tb_bridge.sv` connects `sl_bus_bridge` to `sl_control` as `sl_ethernet` and `sl_top` do, with the Ethernet transmit clock at 125 MHz and a core clock at 120.24 MHz that the testbench stops. `core_up` falls 30 ns after the clock stops and rises 40 ns after it starts again.
@@ -89,6 +106,24 @@ In the sweep of stop points, edges 0 to 2 leave the offer in the bridge and it i
 | `lane_early` (lane read taken without the extra cycle) | `LANE_ERRORS` of lane 5 |
 | `decode_kept` (decode kept after a withdrawn request) | `BOARD_ID` read after a withdrawn write |
 | `no_cancel` in the bridge (time-out without the cancel) | the write of a stop at edge 0 is cancelled |
+
+Bad inputs and faults of the field-image testbench:
+
+| Run | Check that must fail |
+|---|---|
+| `+bad=early` | `INNER_CONTROL` read in the first cycle after the reset |
+| `+bad=status`, `+bad=kept` (wrong expected value) | `SEGMENT_STATUS` of lane 1, `CHECK_KEPT` after 300 crossings |
+| `+bad=boundary` (the reference expects the old value after `done`) | `INNER_CONTROL` write at phase 0, boundary check |
+| `field_firmware` (`FIRMWARE` of release 1.1) | `FIRMWARE` reads 0x0200 with the field bit |
+| `field_survive` (settings cleared by a reset) | `INNER_CONTROL` read in the first cycle after the reset |
+| `field_in_reset` (writes taken during a reset) | check outputs kept during the reset |
+| `field_slow_read` (arrival read without the extra cycle) | `SEGMENT_ARRIVAL` of lane 0 |
+| `field_status` (up and late fields swapped) | `SEGMENT_STATUS` of lane 0 |
+| `field_bank`, `field_index` (segment word without the bank bit, index taken modulo 4) | the write to unit 0, the word to index 4 |
+| `field_lost`, `field_segment_mask` (kept counted on a clock-lost crossing, mask ignored) | `CHECK_KEPT`, `SEGMENT_COUNT` after 300 crossings |
+| `field_wrap`, `field_clear` (counters saturate, are not cleared by a reset) | `CHECK_KEPT` after wrapping, `SEGMENT_COUNT` after the reset |
+| `field_late` (`inner_control` one cycle after `done`) | `INNER_CONTROL` write at phase 0, change in the cycle of `done` |
+| `golden_known` (golden image takes `0x0090` to `0x0099`) | read of 0x0090 refused |
 
 ## Flash image
 

@@ -43,6 +43,8 @@ An engine model reads each place that is offered, word by word with the two-cycl
 
 `frames.py check` then decodes the dump on its own. It checks the preamble, the FCS (zlib), the 64-byte minimum, the 12-byte gap, the IPv4 header checksum, the ICMP checksum, the ARP fields and the zero padding, and it compares every frame byte for byte with one it builds from the request. A frame must not start while a request of a higher kind has waited for 16 cycles or more, and every request must be sent exactly once. A third run resets the transmitter in the middle of a response, and the decoder requires that frame to be broken and the response to be sent again in full.
 
+The transmit testbench takes the event length as the parameter `EVENT_WORDS`. `run.sh` builds it a second time with 44 words, as the field image sends them, writes the requests with `frames.py transmit --event-words 44` and decodes the dump with the same option, which checks every readout packet byte for byte with the IPv4 total length of 204 and the UDP length of 184. The same dump must fail the 42-word decode.
+
 ## MDIO
 
 The testbench has a clause 22 PHY model at address 3 that answers reads 300 ns after the rising MDC edge. It checks the set-up write of `0x1140` to register 0 after `phy_ready`, a host write and read back, a read of an absent PHY (`0xFFFF` from the pull-up), that a start is ignored while busy, the MDC phases of 25 cycles, that the data changes only while MDC is low, that the master never drives during the read turnaround, and a reset in the middle of a read followed by the set-up write again.

@@ -65,3 +65,38 @@ Each check is shown to fail once. The script runs the testbench with these plant
 | `short` | a run of 4,000 crossings | `coverage` |
 | `model_hit` | one hit bit flipped in the event dump | `check_events.py` |
 | `noinit` | the four-state netlist without the configuration values of the pointers and flags | the four-state run |
+
+## Field image
+
+`run.sh` builds the testbench a third time with `FIELD_IMAGE=1` and the sort output 42 core cycles after the deskew read, as the top of the field image sets it, and runs seeds 11 and 12 (`FIELD_SEEDS`). With every candidate strobe the testbench drives the segment words, lane masks and check bit of the crossing, with the word 0 on a masked lane, and in every other cycle it drives random values on those inputs. Clock-lost crossings carry random segment inputs too. Each event is the 44-word record of format version 2 and is checked word by word against the reference:
+
+| Word | Expected |
+|---|---|
+| 0 | format version 2 and length 44 |
+| 0 of each block | `[17:16]` the lane masks and `[15]` the check bit of the crossing, or `110` for a crossing with the clock lost or cut from the sort by a core reset |
+| 42, 43 | the words of lane 0 and lane 1 for crossings `n - 1`, `n` and `n + 1` in `[29:20]`, `[19:10]` and `[9:0]`, 0 for a masked lane, a clock-lost crossing and a crossing cut by a reset |
+
+The reference also compares `crossing_number_read` and `crossing_synchronized_read` in the cycle after every crossing strobe with the low 9 bits of the crossing's number and the synchronized flag at its strobe (`crossing_read`). The copy time is checked as in the golden build, because an accept exactly 4 crossings after the one before must be stored. The field coverage needs crossing reads with the counter synchronized and not, a masked lane, a clock-lost crossing and a cut crossing with segments, and all eight mark values. `check_events.py --field` compares the events with `field_event` of `model/readout.py`.
+
+| Plant of the field build | Fault | Caught by |
+|---|---|---|
+| `version`, `mark_shift`, `segment_order`, `masked_word` | the reference expects version 1, the marks one bit lower, the crossings of words 42 and 43 reversed, 0x3FF for a masked lane | `words` |
+| `lost_segments`, `lost_mark` | the reference keeps the segments or the marks of a clock-lost or cut crossing | `words` |
+| `crossing_number` | the reference expects the number plus one | `crossing_read` |
+| `copy_long` | the reference counts a copy as running for 13 cycles | `drop rule` |
+| `short` | a run of 4,000 crossings | `coverage` |
+| `model_segment` | one bit of word 42 flipped in the dump | `check_events.py --field` |
+
+`plant.py` writes a copy of the unit to `build/readout/planted/` with seven faults in its segment part, each switched on by `+mutant=NAME`. The copy must pass with every fault off, and each fault must fail its check in a run of 60,000 crossings.
+
+| Fault | Caught by |
+|---|---|
+| `version` (format version 1 in word 0) | `words`, word 0 |
+| `mark_swap` (the two lane mask bits swapped) | `words`, block word 0 |
+| `cut_mark` (a crossing cut by a reset written with both lanes unmasked) | `words`, block word 0 |
+| `lost_segments` (the segments of a clock-lost crossing kept) | `words`, word 42 or 43 |
+| `segment_order` (crossing `n - 1` in bits 9 to 0) | `words`, word 42 or 43 |
+| `number_read`, `synchronized_read` (number plus one, flag always 0) | `crossing_read` |
+
+The segment inputs are 0 for a masked lane at the port, so this testbench cannot show that a nonzero word of a masked lane would be cleared. The four-state run covers the golden build only.
+
