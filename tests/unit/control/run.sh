@@ -86,6 +86,7 @@ bad_runs=(
   "field_early_request|INNER_CONTROL read in the first cycle after the reset keeps 0x1F1|$out/control_field/tb +bad=early"
   "field_status|SEGMENT_STATUS with lane 1 masked and late, lane 0 up|$out/control_field/tb +bad=status"
   "field_kept|CHECK_KEPT after 300 crossings|$out/control_field/tb +bad=kept"
+  "field_count_cycle|CHECK_KEPT read 0 cycles after a count contains the count|$out/control_field/tb +bad=count_cycle"
   "field_boundary|INNER_CONTROL write at phase 0: old value at the boundaries|$out/control_field/tb +bad=boundary"
   "field_firmware|FIRMWARE reads 0x0200 with the field bit|$out/control_field_planted/tb +mutant=field_firmware"
   "field_survive|INNER_CONTROL read in the first cycle after the reset keeps 0x1F1|$out/control_field_planted/tb +mutant=field_survive"

@@ -301,6 +301,49 @@ module tb_control_field #(
     read_expect(CHECK_DROPPED, count_dropped, $sformatf("CHECK_DROPPED %s", when));
   endtask
 
+  // Count one kept track in the cycle offset from the first cycle of a CHECK_KEPT read. The port list of
+  // the unit registers the check once, so the read, taken one cycle after its request, contains a count
+  // from two cycles before the take and earlier.
+  task automatic read_beside_count(int offset);
+    logic [31:0] earlier;
+    logic [31:0] result;
+    int          cycles;
+    bit          answered;
+    bit          counted;
+    string       outcome;
+    earlier  = count_kept;
+    answered = 1'b0;
+    cycles   = 0;
+    result   = '0;
+    check_lost          = 1'b0;
+    check_segment_valid = 2'b00;
+    check_segment_mask  = 2'b00;
+    check_kept          = 5'd1;
+    check_dropped       = 5'd0;
+    for (int step = 0; step < 10; step++) begin
+      check_strobe = step == 3 + offset;
+      if (step == 3) begin
+        request = 1'b1;
+        write   = 1'b0;
+        address = CHECK_KEPT;
+      end
+      @(negedge clk);
+      if (request && done) begin
+        answered = !error;
+        result   = read_data;
+        cycles   = step - 2;
+        request  = 1'b0;
+      end
+    end
+    check_strobe = 1'b0;
+    count_kept++;
+    counted = offset <= (bad == "count_cycle" ? 0 : -1);
+    outcome = counted ? "contains the count" : "leaves the count out";
+    check(answered && cycles == 2 && result == earlier + (counted ? 1 : 0),
+          $sformatf("CHECK_KEPT read %0d cycles after a count %s (%0d, earlier %0d, %0d cycles)", -offset, outcome,
+                    result, earlier, cycles));
+  endtask
+
   // Write a check register at the given phase of the crossing strobe and compare the outputs at every
   // crossing boundary around it
   task automatic write_at_phase(logic [15:0] where, logic [31:0] value, int phase);
@@ -491,6 +534,10 @@ module tb_control_field #(
       drive_check(1'b0, 2'b11, 2'b11, 5'd0, 5'd0);
       repeat (6) @(negedge clk);
       read_counters("after a clock-lost crossing and one with both lanes masked");
+
+      $display("read and count in neighbouring cycles");
+      for (int offset = -3; offset <= 1; offset++)
+        read_beside_count(offset);
 
       $display("counter wrap");
       preload_counters(32'hFFFF_FFF8);

@@ -64,6 +64,7 @@ The testbench first tests the model alone, through a second instance that it dri
 | Status fields | `SEGMENT_STATUS` with each lane masked, up and late in turn, `SEGMENT_ARRIVAL` of both lanes with the measured bit and the read lag, `SEGMENT_ERRORS` with a saturated lane, back to back with other reads |
 | Writes | all ones to `INNER_CONTROL` and `SEGMENT_FORCE_MASK` read back in the listed fields only, refused writes to `SEGMENT_STATUS` and `0x0093` to `0x0099`, refused transfers to `0x009A` |
 | Counters | 300 random crossings with clock-lost crossings and masked lanes, a clock-lost crossing that still counts its segments but no track, and the wrap of all four counters from 0xFFFFFFF8 |
+| Read beside a count | a `CHECK_KEPT` read whose request comes 3 to -1 cycles after a count contains the count when it comes 1 cycle or more after it, as the port list of the unit gives (the check is registered once before it counts) |
 | Core resets | a write as the reset starts and writes during it get the in-reset status and change nothing, both settings read back in the first cycle after a plain reset, a soft reset from `CONTROL[1]` and one from the command lane, and the counters read 0 after each |
 | Writes in mid-crossing | `INNER_CONTROL` and `SEGMENT_FORCE_MASK` written at each phase of the crossing strobe: every crossing boundary up to the take sees the old value, every boundary after `done` the new one, and the output changes once, in the cycle of `done` |
 | Segment window tables | words of kind 3 to units 0 to 3 leave the loader once with their index, `{shadow bank, word}` and data, also after a commit of bank 1, and words to index 4 and 63 complete with `done`, move the word address and reach no unit |
@@ -114,6 +115,7 @@ Bad inputs and faults of the field-image testbench:
 | `+bad=early` | `INNER_CONTROL` read in the first cycle after the reset |
 | `+bad=status`, `+bad=kept` (wrong expected value) | `SEGMENT_STATUS` of lane 1, `CHECK_KEPT` after 300 crossings |
 | `+bad=boundary` (the reference expects the old value after `done`) | `INNER_CONTROL` write at phase 0, boundary check |
+| `+bad=count_cycle` (the reference expects a count in the cycle of the request) | `CHECK_KEPT` read 0 cycles after a count |
 | `field_firmware` (`FIRMWARE` of release 1.1) | `FIRMWARE` reads 0x0200 with the field bit |
 | `field_survive` (settings cleared by a reset) | `INNER_CONTROL` read in the first cycle after the reset |
 | `field_in_reset` (writes taken during a reset) | check outputs kept during the reset |
