@@ -34,6 +34,16 @@ $verilate --top-module tb_control -Mdir $out/control -o tb rtl/sl_pkg.sv rtl/sl_
   > $out/logs/build_control.log 2>&1 &
 $verilate --top-module tb_control -Mdir $out/control_planted -o tb rtl/sl_pkg.sv $out/planted/sl_control.sv \
   $here/tb_control.sv > $out/logs/build_control_planted.log 2>&1 &
+# The field build reaches the check counters for their wrap through this path
+counters=+define+COUNTERS=control.check_registers
+$verilate --top-module tb_control_field -Mdir $out/control_field -o tb $counters rtl/sl_pkg.sv rtl/sl_control.sv \
+  $here/tb_control_field.sv > $out/logs/build_control_field.log 2>&1 &
+$verilate --top-module tb_control_field -Mdir $out/control_field_planted -o tb $counters rtl/sl_pkg.sv \
+  $out/planted/sl_control.sv $here/tb_control_field.sv > $out/logs/build_control_field_planted.log 2>&1 &
+$verilate --top-module tb_control_field -GFIELD_IMAGE=0 -Mdir $out/control_golden -o tb rtl/sl_pkg.sv \
+  rtl/sl_control.sv $here/tb_control_field.sv > $out/logs/build_control_golden.log 2>&1 &
+$verilate --top-module tb_control_field -GFIELD_IMAGE=0 -Mdir $out/control_golden_planted -o tb rtl/sl_pkg.sv \
+  $out/planted/sl_control.sv $here/tb_control_field.sv > $out/logs/build_control_golden_planted.log 2>&1 &
 $verilate --top-module tb_bridge -Mdir $out/bridge -o tb rtl/sl_pkg.sv rtl/sl_control.sv rtl/sl_bus_bridge.sv \
   $here/tb_bridge.sv > $out/logs/build_bridge.log 2>&1 &
 $verilate --top-module tb_bridge -Mdir $out/bridge_planted -o tb rtl/sl_pkg.sv $out/planted/sl_control.sv \
@@ -47,7 +57,8 @@ $verilate --top-module tb_bridge -Mdir $out/bridge_planted -o tb rtl/sl_pkg.sv $
 ) > $out/logs/build_images.log 2>&1 &
 wait
 
-for binary in flash flash_planted control control_planted bridge bridge_planted; do
+for binary in flash flash_planted control control_planted control_field control_field_planted control_golden \
+  control_golden_planted bridge bridge_planted; do
   [ -x $out/$binary/tb ] || fail "build of $binary, see $out/logs/build_$binary.log"
 done
 
@@ -66,10 +77,30 @@ run_bad() {
 echo "control: testbenches"
 run_bench tb_flash timeout 120 $out/flash/tb
 run_bench tb_control timeout 120 $out/control/tb
+run_bench tb_control_field timeout 120 $out/control_field/tb
+run_bench tb_control_field_golden timeout 120 $out/control_golden/tb
 run_bench tb_bridge timeout 120 $out/bridge/tb
 
 echo "control: bad inputs and planted faults, each must fail its check"
 bad_runs=(
+  "field_early_request|INNER_CONTROL read in the first cycle after the reset keeps 0x1F1|$out/control_field/tb +bad=early"
+  "field_status|SEGMENT_STATUS with lane 1 masked and late, lane 0 up|$out/control_field/tb +bad=status"
+  "field_kept|CHECK_KEPT after 300 crossings|$out/control_field/tb +bad=kept"
+  "field_count_cycle|CHECK_KEPT read 0 cycles after a count contains the count|$out/control_field/tb +bad=count_cycle"
+  "field_boundary|INNER_CONTROL write at phase 0: old value at the boundaries|$out/control_field/tb +bad=boundary"
+  "field_firmware|FIRMWARE reads 0x0200 with the field bit|$out/control_field_planted/tb +mutant=field_firmware"
+  "field_survive|INNER_CONTROL read in the first cycle after the reset keeps 0x1F1|$out/control_field_planted/tb +mutant=field_survive"
+  "field_in_reset|check outputs kept during the reset|$out/control_field_planted/tb +mutant=field_in_reset"
+  "field_slow_read|SEGMENT_ARRIVAL of lane 0, measured, lag 1, arrival 17|$out/control_field_planted/tb +mutant=field_slow_read"
+  "field_status_bits|SEGMENT_STATUS with lane 0 masked and late, lane 1 up|$out/control_field_planted/tb +mutant=field_status"
+  "field_bank|segment word to unit 0: one write of kind 3|$out/control_field_planted/tb +mutant=field_bank"
+  "field_lost|CHECK_KEPT after 300 crossings|$out/control_field_planted/tb +mutant=field_lost"
+  "field_segment_mask|SEGMENT_COUNT of lane 0 after 300 crossings|$out/control_field_planted/tb +mutant=field_segment_mask"
+  "field_wrap|CHECK_KEPT after wrapping|$out/control_field_planted/tb +mutant=field_wrap"
+  "field_clear|SEGMENT_COUNT of lane 0 cleared by the reset|$out/control_field_planted/tb +mutant=field_clear"
+  "field_late|INNER_CONTROL write at phase 0: one change, seen in the cycle of done|$out/control_field_planted/tb +mutant=field_late"
+  "field_index|segment word to index 4: no write that a merge unit or another table takes|$out/control_field_planted/tb +mutant=field_index"
+  "golden_known|read of 0x0090 refused|$out/control_golden_planted/tb +mutant=golden_known"
   "flash_corrupt|page 0x010100 holds the buffer|$out/flash/tb +bad=corrupt"
   "flash_early_request|command in the first cycle after the reset gets busy|$out/flash/tb +bad=early"
   "model_unprotected|model: erase of the golden slot ignored and flagged|$out/flash/tb +probe_status1=00"
@@ -106,6 +137,8 @@ done
 # A planted fault must leave the testbench clean when it is off
 run_bench tb_flash_planted_off timeout 120 $out/flash_planted/tb
 run_bench tb_control_planted_off timeout 120 $out/control_planted/tb
+run_bench tb_control_field_planted_off timeout 120 $out/control_field_planted/tb
+run_bench tb_control_field_golden_planted_off timeout 120 $out/control_golden_planted/tb
 run_bench tb_bridge_planted_off timeout 120 $out/bridge_planted/tb
 wait
 sort $results
