@@ -2,7 +2,7 @@
 # Out-of-context timing of every unit
 #
 # Usage: flow/ooc.sh [GROUP...]
-# GROUP is matchers, backend, lanes, lanes-field, control, router, readout or ethernet (all by default).
+# GROUP is matchers, backend, merge-field, lanes, lanes-field, control, router, readout or ethernet (all by default).
 # SEEDS lists the nextpnr seeds (default "1 2 3"), FREQ the target in MHz (160).
 set -euo pipefail
 cd "$(dirname "$0")/.."
