@@ -329,6 +329,8 @@ module sl_segment_lane #(
     end
 
   // Register every reason to mask the word a cycle before they are combined
+  // Only a good word without a segment of a lane that nothing else masks for the crossing is compared,
+  // so a forced crossing never marks the lane late.
   logic [9:0] word_checked;
   logic       frame_good;
   logic       frame_failed;
@@ -345,7 +347,7 @@ module sl_segment_lane #(
     frame_good <= entry[11] && !entry[10];
     low_equal <= entry[4:0] == expected[5:1];
     high_equal <= entry[8:5] == expected[9:6];
-    compared <= expected[10] && read_accepted && entry[11] && !entry[10] && !entry[9];
+    compared <= expected[10] && read_accepted && !expected[0] && entry[11] && !entry[10] && !entry[9];
     held <= !read_accepted || expected[0] || slipped;
     slot_checked <= slot_read;
   end
