@@ -13,13 +13,14 @@ SIM_FILES := $(wildcard sim/*.sv)
 CLOCKING_TEST := tests/unit/clocking/run.sh
 PNR_CHECKS    := tests/unit/pnr_checks/run.sh
 
-.PHONY: ci ebr-drivers tb-ci-top tb-ci-loopback clocking pnr-checks units unit-readout unit-ethernet-mac unit-ethernet-engine unit-ethernet-seeds unit-control unit-serializer unit-dpram unit-lanes unit-matchers unit-backend fourstate tb-netlist coverage coverage-check faults lint test-model tables physics tb-ci tb-full synth pack pnr pnr-seeds images ooc pins model results clean
+.PHONY: ci ebr-drivers tb-ci-top tb-ci-field tb-field-full synth-field pack-field pnr-seeds-field tb-ci-loopback clocking pnr-checks units unit-readout unit-ethernet-mac unit-ethernet-engine unit-ethernet-seeds unit-control unit-serializer unit-dpram unit-lanes unit-matchers unit-backend fourstate tb-netlist coverage coverage-check faults lint test-model tables physics tb-ci tb-full synth pack pnr pnr-seeds images ooc pins model results clean
 
 # Start the longest chains first: synthesis, then the top-level testbench build and its cases
-ci: synth tb-ci-top tb-ci-loopback faults units clocking pnr-checks test-model lint pins coverage-check pack ebr-drivers
+ci: synth synth-field tb-ci-top tb-ci-field tb-ci-loopback faults units clocking pnr-checks test-model lint pins coverage-check pack pack-field ebr-drivers
 
 lint:
 	verilator --lint-only -Wall rtl/lint.vlt $(SIM_FILES) $(RTL_FILES) --top-module sl_top
+	verilator --lint-only -Wall -GFIELD_IMAGE=1 rtl/lint.vlt $(SIM_FILES) $(RTL_FILES) --top-module sl_top
 
 pins:
 	$(PYTHON) scripts/check_pins.py constraints/sl_top.lpf
@@ -88,6 +89,13 @@ tb-ci: tb-ci-top tb-ci-loopback
 tb-ci-top:
 	$(PYTHON) tb/run.py --suite ci --jobs $(TB_JOBS)
 
+# short cases of the field image, with its own Verilator build
+tb-ci-field:
+	$(PYTHON) tb/run.py --image field --suite field-ci --jobs $(TB_JOBS)
+
+tb-field-full:
+	$(PYTHON) tb/run.py --image field --suite field-full --jobs $(TB_JOBS)
+
 tb-ci-loopback:
 	$(PYTHON) tb/run.py --loopback --jobs $(TB_JOBS)
 
@@ -110,14 +118,23 @@ tb-netlist:
 synth:
 	flow/synth.sh
 
+synth-field:
+	IMAGE=field flow/synth.sh
+
 pack: synth
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/synth/sl_top.json \
 	  --lpf constraints/sl_top.lpf --pack-only --log $(BUILD)/synth/pack.log > /dev/null
 	grep -A30 "Device utilisation" $(BUILD)/synth/pack.log | grep -E "TRELLIS_(COMB|FF|IO)|DP16KD|EHXPLLL"
 
+pack-field: synth-field
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/synth-field/sl_top.json \
+	  --lpf constraints/sl_top.lpf --pack-only --log $(BUILD)/synth-field/pack.log > /dev/null
+	grep -A30 "Device utilisation" $(BUILD)/synth-field/pack.log | grep -E "TRELLIS_(COMB|FF|IO)|DP16KD|EHXPLLL"
+
 # Pattern and window RAM pins that a flip-flop drives straight, on the netlist and on a case that has one
-ebr-drivers: synth
+ebr-drivers: synth synth-field
 	$(PYTHON) tests/unit/matchers/check_ebr_drivers.py $(BUILD)/synth/sl_top.json
+	$(PYTHON) tests/unit/matchers/check_ebr_drivers.py $(BUILD)/synth-field/sl_top.json
 	mkdir -p $(BUILD)/ebr_drivers
 	yosys -q -l $(BUILD)/ebr_drivers/yosys.log -p "read_slang --keep-hierarchy tests/cases/ebr_straight_driver.sv \
 	  --top ebr_straight_driver; setattr -mod -set keep_hierarchy 1 sl_*; \
@@ -133,6 +150,9 @@ pnr: synth
 
 pnr-seeds: synth
 	SEED=$(SEED) flow/pnr_seeds.sh 1 2 3 4
+
+pnr-seeds-field: synth-field
+	IMAGE=field SEED=$(SEED) flow/pnr_seeds.sh 1 2 3 4
 
 ooc:
 	flow/ooc.sh

@@ -12,24 +12,31 @@ if [[ " ${seeds[*]} " != *" $committed "* ]]; then
   exit 1
 fi
 
+# the golden image by default, IMAGE=field for the field image
+case ${IMAGE:-golden} in
+  golden) base=build/pnr ;;
+  field)  base=build/pnr-field ;;
+  *)      echo "pnr_seeds: IMAGE must be golden or field, not $IMAGE"; exit 1 ;;
+esac
+
 # start one nextpnr per seed, since nextpnr uses one core
 declare -A runs
 for seed in "${seeds[@]}"; do
-  mkdir -p build/pnr/seed$seed
-  flow/pnr.sh "$seed" > build/pnr/seed$seed/pnr.out 2>&1 &
+  mkdir -p $base/seed$seed
+  flow/pnr.sh "$seed" > $base/seed$seed/pnr.out 2>&1 &
   runs[$seed]=$!
   echo "pnr_seeds: seed $seed started"
 done
 
 # report every seed, passed or not
-table=build/pnr/seeds.txt
+table=$base/seeds.txt
 printf "%-5s %-10s %-6s %-44s %s\n" Seed Result Hold Crossings Clocks > $table
 others=0
 committed_passed=0
 for seed in "${seeds[@]}"; do
   wait "${runs[$seed]}"
   status=$?
-  out=build/pnr/seed$seed
+  out=$base/seed$seed
   echo "pnr_seeds: seed $seed exit $status"
   grep -E "MISSED|met$|^hold|^timing:|^cdc:" $out/pnr.out | sed "s/^/  seed $seed: /"
   hold=$(sed -n 's/^hold: \([0-9]*\) violation.*/\1/p' $out/summary.txt 2>/dev/null)
