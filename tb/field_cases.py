@@ -718,9 +718,10 @@ def check_off_soft_reset(context):
     reset = len(result.hits)
     traffic(setup, cases.DISTURBANCE + 300)
     zero = soft_reset_from_command_lane(setup, reset)
-    result.events += [f"after {reset + cases.DISTURBANCE - 20}", "note after the soft reset",
-                      f"check {INNER_CONTROL:04x} 000003f1 {off:08x}", f"poll {SEGMENT_STATUS:04x} 0000003f 0000000c 20",
-                      f"check {SEGMENT_COUNT:04x} ffffffff 00000000"]
+    # The lanes carry no segment until the reset has been over for 1,000 crossings, so the counter must read 0
+    result.events += [f"after {reset + cases.DISTURBANCE // 2}", "note after the soft reset",
+                      f"check {SEGMENT_COUNT:04x} ffffffff 00000000", f"check {INNER_CONTROL:04x} 000003f1 {off:08x}",
+                      f"after {reset + cases.DISTURBANCE - 20}", f"poll {SEGMENT_STATUS:04x} 0000003f 0000000c 20"]
     while len(result.hits) < zero + 100:
         setup.append(*traffic_crossing(setup))
     back = switch_control(setup, control)
