@@ -60,13 +60,10 @@ module sl_segment_lane #(
   // the ring. The buffer entry is not written again for at least 50 more bit periods.
   localparam int LAG_FLOOR  = 2;
 
-  // The write of the last word of a crossing must precede its read from the ring by a cycle
-  initial begin
-    if (SEGMENT_DELAY < 9)
-      $fatal(1, "sl_segment_lane: SEGMENT_DELAY %0d leaves no cycle for the compare at lag 8", SEGMENT_DELAY);
-    if (SEGMENT_DELAY > RING - 1)
-      $fatal(1, "sl_segment_lane: SEGMENT_DELAY %0d exceeds the ring of %0d crossings", SEGMENT_DELAY, RING);
-  end
+  // Stop the build when the ring of crossings cannot hold every crossing in flight
+  initial
+    if (SEGMENT_DELAY < 8 || SEGMENT_DELAY > RING - 1)
+      $fatal(1, "sl_segment_lane: SEGMENT_DELAY %0d outside 8 to %0d", SEGMENT_DELAY, RING - 1);
 
   // Take the centre's signals
   // The keep stops opt_merge from folding these registers with those of the side or the other lane.
@@ -332,6 +329,8 @@ module sl_segment_lane #(
     end
 
   // Register every reason to mask the word a cycle before they are combined
+  // Only a good word without a segment of a lane that nothing else masks for the crossing is compared,
+  // so a forced crossing never marks the lane late.
   logic [9:0] word_checked;
   logic       frame_good;
   logic       frame_failed;
@@ -348,7 +347,7 @@ module sl_segment_lane #(
     frame_good <= entry[11] && !entry[10];
     low_equal <= entry[4:0] == expected[5:1];
     high_equal <= entry[8:5] == expected[9:6];
-    compared <= expected[10] && read_accepted && entry[11] && !entry[10] && !entry[9];
+    compared <= expected[10] && read_accepted && !expected[0] && entry[11] && !entry[10] && !entry[9];
     held <= !read_accepted || expected[0] || slipped;
     slot_checked <= slot_read;
   end
@@ -425,13 +424,36 @@ module sl_segment_lane #(
         next_out <= next_out + 4'd1;
     end
 
+  // Send a word read at lag 8 straight from the read when SEGMENT_DELAY is 8
+  // Its crossing then leaves in the cycle after the read, before the ring has the word. The compare and
+  // the mask sit in that one cycle, so a delay of 9 or more leaves this path out.
+  logic       direct;
+  logic [9:0] direct_word;
+  logic       direct_mask;
+
+  if (SEGMENT_DELAY == 8) begin : direct_read
+    assign direct = read_valid && slot_read == next_out;
+    assign direct_mask = !read_accepted || expected[0] || slipped || !entry[11] || entry[10]
+                      || (expected[10] && !entry[9] && entry[8:0] != expected[9:1]);
+    assign direct_word = direct_mask ? 10'd0 : entry[9:0];
+  end else begin : ring_read
+    assign direct = 1'b0;
+    assign direct_mask = 1'b1;
+    assign direct_word = '0;
+  end
+
   always_ff @(posedge core_clock)
     if (reset) begin
       segment_word <= '0;
       segment_mask <= 1'b1;
     end else if (go[GO_CYCLES-1]) begin
-      segment_word <= word_written[next_out] ? word_entry[next_out][9:0] : 10'd0;
-      segment_mask <= !word_written[next_out] || word_entry[next_out][10];
+      if (direct) begin
+        segment_word <= direct_word;
+        segment_mask <= direct_mask;
+      end else begin
+        segment_word <= word_written[next_out] ? word_entry[next_out][9:0] : 10'd0;
+        segment_mask <= !word_written[next_out] || word_entry[next_out][10];
+      end
     end
 
   assign up = known && checked;
