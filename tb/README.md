@@ -235,6 +235,37 @@ The expected frames come from `model.trigger.process_crossing` with the check in
 
 `field-ci` holds every case above except `segment_window_beyond_far`, in their short versions, and `field-full` holds them all.
 
+The field-ci list was run with `tb/run.py --image field --jobs 3` on three cores, on the merge of the lane, merge and glue branches in commit 42e2015 (RTL of f-glue 8b8b9d4, f-lanes ae2d1ee and f-merge f1e0ae1). All 24 cases passed in 1,259 s including both Verilator builds, and every one of the 16 bound crossing assertions passed at least once. The segment windows took 715.7 us to load (4,096 words, 7.0 crossings a word). The run before it, on the merge in commit 55aefd5 (f-glue d640c83), found only faults of the testbench, which were fixed before this run. The full-length list and `segment_window_beyond_far` have not been run.
+
+| Case | field-ci (s) |
+|---|---|
+| `segment_inside` | 63 |
+| `segment_outside` | 116 |
+| `no_segment` | 101 |
+| `segment_edges` | 152 |
+| `two_segments` | 125 |
+| `neighbour_crossing` | 82 |
+| `strip_exclusion` | 127 |
+| `position_zero_parity` | 100 |
+| `segment_lane_retrain_off` | 89 |
+| `segment_lane_retrain_none` | 119 |
+| `segment_window_ends` | 130 |
+| `segment_window_beyond` | 136 |
+| `check_off_soft_reset` | 92 |
+| `segment_table_golden` | 22 |
+| `table_commit_traffic` | 267 |
+| `reset_core_traffic` | 131 |
+| `reset_ethernet_traffic` | 70 |
+| `clock_loss_traffic` | 230 |
+| `readout_segments` | 210 |
+| `planted_window_edges` | caught, 73 |
+| `planted_sender_numbering` | caught, 134 |
+| `planted_segment_readout` | caught, 130 |
+| `field_writes_across_core_reset` | 45 |
+| `field_ethernet_reset_first_read` | 31 |
+
+These parts of the field image are not checked by the cases. The frames of the crossings whose values may switch (a write of `INNER_CONTROL`, a commit) carry no hits, except in `table_commit_traffic`, so a crossing that mixed two `INNER_CONTROL` values between merge units shows only in `P[29]`. While a segment lane retrains, each crossing may take the masked or the clean frame on its own, so the moment of the mask is not checked, and neither are the counters of those cases. The readout fields of a crossing cut by a core reset are never read. A segment lane that slips by 12 crossings is only imitated by a sender that numbers its words one crossing late. No case resets the monitor domain alone.
+
 ## Gate-level netlist
 
 `--netlist` synthesizes `sl_top` with yosys (`read_slang` of `flow/rtl_files.f` with the ECP5 black boxes, `synth_ecp5`, `write_verilog -noattr`) into `netlist/sl_top_netlist.v`, and builds the same testbench against it with the cell models that yosys installs (`cells_sim_ecp5.v`, found with `yosys-config --datdir`) and the models in `sim/` for the clock and I/O primitives. The synthesized tables are empty, so the smoke case loads the words it needs through the Ethernet port. The flash and MDIO pins stay as yosys tristate cells (`$_TBUF_`), for which the runner writes a one-line model into the build folder. The installed `cells_sim_ecp5.v` declares `DP16KD` as a black box, so every block RAM would read 0. The runner therefore writes a copy of the cell models without it into the build folder, and `DP16KD` comes from `sim/ecp5_ebr.sv`. The netlist comes from the committed `flow/synth.ys` with its outputs moved into the build folder, and the short start parameters are set with `read_slang -G` when `sl_top` has them.
