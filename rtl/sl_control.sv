@@ -526,7 +526,7 @@ module sl_control
     always_ff @(posedge clk)
       if (segment_write_taken) begin
         if (is_inner_control)
-          control_value <= write_data[9:0];
+          control_value <= write_data[9:0] & 10'h3F1;
         if (is_segment_force_mask)
           force_value <= write_data[1:0];
       end

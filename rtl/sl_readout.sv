@@ -205,13 +205,22 @@ module sl_readout
 
   // Skip the collision bypass. With an accept latency of 24 to 400 crossings
   // the copy never reads an entry while it is written.
+  // Gate the write addresses with their enables, so a LUT sits between each address register and the EBR
+  // pins. A flip-flop wired straight to an EBR address pin can fall below the hold bound of the global
+  // clock skew (0.42 ns between tiles, assumed).
+  logic [8:0] crossing_address;
+  logic [8:0] candidate_address;
+
+  assign crossing_address  = write_sequence & {9{crossing_in}};
+  assign candidate_address = candidate_sequence & {9{strobe_line[CANDIDATE_CYCLES-1]}};
+
   for (genvar part = 0; part < CANDIDATE_PART; part++) begin : crossing_part
     (* no_rw_check *)
     logic [35:0] memory [512];
 
     always_ff @(posedge clk)
       if (crossing_in)
-        memory[write_sequence] <= part_write[part];
+        memory[crossing_address] <= part_write[part];
 
     always_ff @(posedge clk)
       crossing_read[part] <= memory[part_address[part]];
@@ -222,7 +231,7 @@ module sl_readout
 
   always_ff @(posedge clk)
     if (strobe_line[CANDIDATE_CYCLES-1])
-      candidate_memory[candidate_sequence] <= candidate_write;
+      candidate_memory[candidate_address] <= candidate_write;
 
   always_ff @(posedge clk)
     candidate_read <= candidate_memory[part_address[CANDIDATE_PART]];
@@ -412,7 +421,7 @@ module sl_readout
 
     always_ff @(posedge clk)
       if (strobe_line[CANDIDATE_CYCLES-1])
-        segment_memory[candidate_sequence] <= segment_write;
+        segment_memory[candidate_address] <= segment_write;
 
     // Read the three blocks in the first three copy steps
     logic [8:0]  segment_address;
@@ -545,13 +554,18 @@ module sl_readout
 
   assign read_address = {read_pointer[4:0], WORD_PLACE[event_word][3:0], WORD_PLACE[event_word][5:4]};
 
+  // Gate the write address with the column writes, for hold as above
+  logic [8:0] derandomizer_address;
+
+  assign derandomizer_address = write_address & {9{|column_write}};
+
   for (genvar lane = 0; lane < 4; lane++) begin : derandomizer_byte
     logic [7:0] memory [2048];
 
     always_ff @(posedge clk)
       for (int column = 0; column < COLUMNS; column++)
         if (column_write[column])
-          memory[{write_address, 2'(column)}] <= column_write_data[column][8 * lane +: 8];
+          memory[{derandomizer_address, 2'(column)}] <= column_write_data[column][8 * lane +: 8];
 
     always_ff @(posedge ethernet_clock)
       byte_read[lane] <= memory[read_address];
