@@ -358,7 +358,7 @@ module sl_segment_lane #(
       frame_failed <= 1'b0;
     end else begin
       checked_valid <= read_valid;
-      frame_failed <= read_valid && entry[11] && entry[10];
+      frame_failed <= read_valid && aligned_core && entry[11] && entry[10];
     end
 
   assign mismatch = compared && !(low_equal && high_equal);
@@ -391,7 +391,9 @@ module sl_segment_lane #(
     if (word_store)
       word_entry[slot_stored] <= {word_masked, word_kept};
 
-  // Count failed frames at the read, as for the hit lanes
+  // Count failed frames at the read, as for the hit lanes, but only while the receiver is aligned. The
+  // first read after a core reset takes a buffer entry from before the reset, which is no frame of the
+  // retrained lane.
   always_ff @(posedge core_clock)
     if (reset)
       errors <= '0;

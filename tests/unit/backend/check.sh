@@ -2,7 +2,7 @@
 # Segment check of the merge units in the field image
 #
 # Usage: tests/unit/backend/check.sh
-# SEED sets the testbench seed, JOBS the runs at once (3 by default).
+# SEED sets the testbench seed, JOBS the runs at once (3 by default), PLANTED=0 leaves out the planted copies.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 source tests/unit/common.sh
@@ -42,6 +42,13 @@ while IFS='|' read -r name edit; do
   faults+=("$name|$edit")
 done < tests/cases/segment_check_faults.txt
 [ ${#faults[@]} -gt 0 ] || fail "no planted faults in tests/cases/segment_check_faults.txt"
+
+# The planted-fault check of the design runs this script on its own planted copy, so it leaves the
+# copies of the list out with PLANTED=0
+if [ "${PLANTED:-1}" = 0 ]; then
+  echo "segment_check: PLANTED=0, the ${#faults[@]} planted copies of the list are not built or run"
+  faults=()
+fi
 
 echo "segment_check: building the testbench and ${#faults[@]} planted copies"
 build field rtl/sl_merge.sv &

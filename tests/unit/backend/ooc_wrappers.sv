@@ -320,6 +320,7 @@ module ooc_frame
 
   sl_output_frame framing (
     .clk, .rst, .in_strobe (strobe), .in_bank (bank), .in_index (index), .candidate (held),
-    .clock_lost (lost), .any_lane_masked (masked), .out_strobe, .out_bank, .out_index, .frame
+    .clock_lost (lost), .any_lane_masked (masked), .segment_masked (1'b0), .check_active (1'b0), .out_strobe,
+    .out_bank, .out_index, .frame
   );
 endmodule

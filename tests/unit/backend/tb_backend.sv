@@ -135,6 +135,7 @@ module tb_backend;
     .clk, .rst,
     .in_strobe (sort_strobe), .in_bank (sort_bank), .in_index (sort_index), .candidate (sort_candidate),
     .clock_lost (status_late[0][0]), .any_lane_masked (status_late[0][1]),
+    .segment_masked (1'b0), .check_active (1'b0),
     .out_strobe (frame_strobe), .out_bank (frame_bank), .out_index (frame_index), .frame
   );
 
@@ -189,6 +190,7 @@ module tb_backend;
     .clk, .rst,
     .in_strobe (drive_strobe), .in_bank (drive_bank), .in_index (drive_index), .candidate (drive_candidate),
     .clock_lost (drive_lost), .any_lane_masked (drive_masked),
+    .segment_masked (1'b0), .check_active (1'b0),
     .out_strobe (alone_frame_strobe), .out_bank (alone_frame_bank), .out_index (alone_frame_index),
     .frame (alone_frame)
   );
