@@ -2,13 +2,14 @@
 # Back-end unit tests against the model
 #
 # Usage: tests/unit/backend/run.sh [CASE...]
-# CASE is single, edges, two, noise, mixed or busy (all of them by default).
+# CASE is single, edges, two, noise, mixed or busy (all of them, and the segment check, by default).
 # SEED sets the vector seed.
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 out=build/backend
 seed=${SEED:-1}
 cases=("$@")
+whole=$([ ${#cases[@]} -eq 0 ] && echo 1 || echo 0)
 [ ${#cases[@]} -gt 0 ] || cases=(single edges two noise mixed busy)
 mkdir -p "$out/vectors"
 
@@ -117,8 +118,13 @@ else
   echo "backend: planted fault caught"
 fi
 
-echo "backend: segment check of the field image"
-tests/unit/backend/check.sh || status=1
+# The segment check runs with the whole list, and tests/unit/backend/check.sh runs it alone
+if [ $whole = 1 ]; then
+  echo "backend: segment check of the field image"
+  tests/unit/backend/check.sh || status=1
+else
+  echo "backend: segment check of the field image left out, because cases were named (run tests/unit/backend/check.sh)"
+fi
 
 if [ $status -ne 0 ]; then
   echo "backend: FAIL"
