@@ -1,7 +1,7 @@
 Design review
 =============
 
-This table keeps every fault that has been shown in the design, with its fix and the test or run that covers it. Rows R1 to R14 are the findings of the Design review of the sector logic architecture, by finding number. Rows P1 to P6 come from the Murphi models of the register protocol and from reading the control RTL. Rows S1 to S5 are the cases of a second review of the plan, and rows F1 to F9 are faults found while the specification was written. A fault is serious when it can lose or corrupt a crossing or an event, move the latency or stop the board from triggering, and minor otherwise. Tests not yet written carry the name they will have and are marked planned. Top-level testbench cases are named by their ``+case`` name in ``tb/``. Rows T1 to T3 were found by the four-state run, the top-level testbench and place and route of the whole design. Rows C1 to C5 come from a review of two later architecture changes, the registered core reset tree and the deskew read moved one core cycle later (pad of 10 cycles), by a reviewer who read only the specification and the change. Rows L1 and L2 were found by the lanes unit testbench. Rows I1 to I5 are the findings of the review of the inner-station plan. Rows N1 to N11 come from a review of the specification of that change, by a reviewer who read only the requirements, the specification and the change.
+This table keeps every fault that has been shown in the design, with its fix and the test or run that covers it. Rows R1 to R14 are the findings of the Design review of the sector logic architecture, by finding number. Rows P1 to P6 come from the Murphi models of the register protocol and from reading the control RTL. Rows S1 to S5 are the cases of a second review of the plan, and rows F1 to F9 are faults found while the specification was written. A fault is serious when it can lose or corrupt a crossing or an event, move the latency or stop the board from triggering, and minor otherwise. Tests not yet written carry the name they will have and are marked planned. Top-level testbench cases are named by their ``+case`` name in ``tb/``. Rows T1 to T3 were found by the four-state run, the top-level testbench and place and route of the whole design. Rows C1 to C5 come from a review of two later architecture changes, the registered core reset tree and the deskew read moved one core cycle later (pad of 10 cycles), by a reviewer who read only the specification and the change. Rows L1 and L2 were found by the lanes unit testbench. Rows I1 to I5 are the findings of the review of the inner-station plan. Rows N1 to N11 come from a review of the specification of that change, by a reviewer who read only the requirements, the specification and the change. Rows G1 to G3 were found while the field image was built, tested and placed. Field testbench cases are the ``+case`` names of the field image in ``tb/`` (``--image field``).
 
 .. list-table::
    :header-rows: 1
@@ -236,32 +236,32 @@ This table keeps every fault that has been shown in the design, with its fix and
      - One segment check per wire track, made at its partner 1 code, could not cover both partners that the sort uses. A background track with partner 1 at code 10 on the first candidate's strip track and partner 2 at code 5 was checked at code 10 only, and the strip exclusion then sent it as candidate 2 at code 5, never checked.
      - serious
      - The segment window is keyed on the wire track (local M3 point and wire angle) and read in the merge unit beside the window lookups, and a failed check limits every code of the track to the fallback code before the two best partners are kept.
-     - ``tests/model/test_segments.py::test_strip_exclusion_cannot_send_an_unchecked_partner`` and ``::test_partner_order_follows_the_limited_codes``. Testbench case ``inner_strip_exclusion`` (planned).
+     - ``tests/model/test_segments.py::test_strip_exclusion_cannot_send_an_unchecked_partner`` and ``::test_partner_order_follows_the_limited_codes``. Field testbench case ``strip_exclusion``, and the cases of equal codes after the limit in ``tests/unit/backend/check.sh``.
    * - I2
      - During a 784-crossing retrain of reserved lane 1, every track that only its segment would confirm left at the fallback threshold while the output frame flagged hit lanes only, and a dead segment lane made the loss permanent.
      - serious
      - ``P[28]`` of the output frame, ``SEGMENT_STATUS`` and the readout mark the masked segment lanes, ``INNER_CONTROL[9:8]`` chooses per lane between turning the check off and carrying no segment, and ``INNER_CONTROL`` survives every core reset.
-     - ``tests/model/test_segments.py::test_masked_lane_under_each_setting`` and ``::test_check_off_gives_the_golden_result_but_for_the_mask_bit``. Testbench cases ``segment_lane_masked_off``, ``segment_lane_masked_no_segment`` (each retrained within 1,000 crossings while the hit lanes trigger) and ``inner_check_off_soft_reset`` (planned).
+     - ``tests/model/test_segments.py::test_masked_lane_under_each_setting`` and ``::test_check_off_gives_the_golden_result_but_for_the_mask_bit``. Field testbench cases ``segment_lane_retrain_off`` and ``segment_lane_retrain_none`` (each lane masked in mid-traffic and back within 1,000 crossings while the hit lanes trigger, with the crossing at which the mask starts left unchecked) and ``check_off_soft_reset``.
    * - I3
      - Segment lanes in the hit lanes' deskew moved the latency or stayed masked. A segment lane 5 bits after the latest hit lane became the reference and every candidate left 5 bits late, and one a crossing after it stayed masked as late although the check needs its segment about 11 crossings later.
      - serious
      - Segment lanes take no part in the measure of ``R`` or the preset, and each has its own read lag of 0 to 8 crossings for arrivals from -24 to +107 bit periods after ``R``, with a delay to the check that row N8 derives.
-     - Testbench cases ``segment_lanes_window_ends`` (``d`` of -24 and +107) and ``segment_lane_late`` (one crossing beyond), with the latency checked on every crossing (planned).
+     - Field testbench cases ``segment_window_ends`` (``d`` of -24 and +107, read lags 0 and 8) and ``segment_window_beyond`` (+108 and -25), with the output checker on every frame. The arrivals +119 and -36 of ``segment_window_beyond_far`` are in the full list only, which has not been run. ``tests/unit/lanes`` case ``segments_window`` (both lanes from ``d`` = -24 to +107, then +108, +119 and -30) and its planted copy ``late_edge``.
    * - I4
      - A frame that fails parity reads as zero, so with a plain 10-bit word a segment at position 0 and angle 0 could confirm a track, and the ranges of 10 bits need 20 bits, more than an 18-bit EBR port.
      - minor
      - A valid bit and 9 bits of position (6) and angle (3), with the valid bit at 0 meaning no segment, and an entry of exactly 18 bits.
-     - ``tests/model/test_segments.py::test_zero_word_from_a_failed_frame_never_confirms`` and ``::test_all_zero_and_invalid_words_are_no_segment``. Testbench case ``segment_parity_errors``, with a window that holds position 0 (planned).
+     - ``tests/model/test_segments.py::test_zero_word_from_a_failed_frame_never_confirms`` and ``::test_all_zero_and_invalid_words_are_no_segment``. Field testbench case ``position_zero_parity``, with a window that holds position 0 and angle 0.
    * - I5
      - The golden slot is protected and the flash controller writes the field slot only, so the fallback in the field is the first release, which takes segment-table writes without a RAM and sends events of the old format.
      - minor
      - The fallback is stated as release 1.x, a segment-table write to it completes with done and changes nothing, the field image's events have format version 2, and a host reads the version and image bit of ``FIRMWARE`` before it loads segment tables.
-     - ``tests/model/test_segments.py::test_field_event_carries_the_segments``. Testbench case ``segment_table_write_golden`` (planned).
+     - ``tests/model/test_segments.py::test_field_event_carries_the_segments``. Field testbench case ``segment_table_golden``, which runs on the golden image. The golden build of the field-image control testbench (planted ``golden_known``).
    * - N1
      - The marker period of 144 bit periods let a segment lane outside its window alias into it. A lane 48 bit periods before ``R`` was taken as ``d = +96`` with ``k = 8`` and checked crossing ``n`` with the segment of crossing ``n + 12``, and a lane 125 bit periods after ``R`` was taken as ``d = -19`` and used crossing ``n - 12``. In both the lane looked up, ``P[28]`` was 0 and the check was active. No arrival range was stated for the sender.
      - serious
      - The sender's arrival (-24 to +107 bit periods after ``R``) and its crossing numbering are interface assumptions. A word without a segment carries the low 9 bits of its crossing number, and the receiver compares them on good frames once the crossing counter is synchronized. A mismatch masks the lane and reports it as late. A failed frame still reads as zero and is not compared.
-     - ``tests/model/test_segments.py::test_every_slipped_arrival_fails_the_numbering_compare``, ``::test_slipped_segment_lane_is_masked_and_reported`` and ``::test_sender_numbers_the_words_without_a_segment``. Testbench cases ``segment_lane_slip_early`` (-48 bit periods) and ``segment_lane_slip_late`` (+125) (planned).
+     - ``tests/model/test_segments.py::test_every_slipped_arrival_fails_the_numbering_compare``, ``::test_slipped_segment_lane_is_masked_and_reported`` and ``::test_sender_numbers_the_words_without_a_segment``. ``tests/unit/lanes`` case ``segments_compare`` (a lane 130 bit periods after ``R``, read 12 crossings late, and a lane numbered one crossing late, compared from a crossing-counter reset on) and its planted copy ``no_compare``. The field testbench case ``planted_sender_numbering`` imitates a slip with a sender that numbers one crossing late. No test places a lane 48 bit periods before ``R`` or 125 after it.
    * - N2
      - With ``INNER_CONTROL`` at ``0x0361`` (``F`` = 6) codes 1 to 6 never needed a segment, so a noise track with window code 4 and no segment left the board as a 6 GeV candidate, against the requirement that a candidate keeps its threshold only with a segment inside its window. At 5% occupancy the fake rate stayed 3.61 kHz at 3 GeV and 1.16 kHz at 6 GeV with the check.
      - serious
@@ -271,44 +271,59 @@ This table keeps every fault that has been shown in the design, with its fix and
      - The merge units grow from 16 to 24 EBRs (50%) and by about 130 LUTs each against the 90 of a tenth, while the specification measured the tenth against the whole image only and gave no LUT figure.
      - minor
      - The specification estimates the growth of every unit in LUT4 and EBR and reads the tenth, as the architecture does, as the growth of the whole image (about 1,540 LUT4 or 2.7%, and 9 EBRs or 7.2%). It states plainly that the merge units grow by 35% in LUT4 and from 16 to 24 EBRs and the control by 18%. A compressed window in the reserved pattern bits, which would keep the merge units within a tenth, is not used.
-     - Synthesis of the field image per unit against the golden image of the same commit (planned).
+     - Synthesis of both images at the integration commit, per unit, in Size of the change of the specification. The whole image grows by 1,173 LUT4 (2.0%) and 9 EBRs (7.2%), the merge units by 616 LUT4 (20%) and from 16 to 24 EBRs, and the readout by 117 LUT4 (16%) and one EBR.
    * - N4
      - ``P[28]`` did not mark every unchecked crossing. With ``INNER_CONTROL[0]`` at 0 and both segment lanes up it was 0, and after a fallback to the golden image every crossing had it at 0, so the 10 GeV fake rate at 5% occupancy rose from 0.0018 to 0.441 kHz in frames that looked checked.
      - minor
      - ``P[29]`` is 1 only when the check is active and neither segment lane is masked for the crossing, and the golden image sends 0 there. ``P[28]`` stays the mask bit.
-     - ``tests/model/test_segments.py::test_checked_bit_needs_the_check_and_both_segment_lanes``. Testbench case ``inner_checked_bit`` (planned).
+     - ``tests/model/test_segments.py::test_checked_bit_needs_the_check_and_both_segment_lanes``. The output checker of every field testbench case compares ``P[28]`` and ``P[29]`` with the model, among them ``check_off_soft_reset`` (check off with both lanes up) and ``segment_table_golden`` (golden image), and the frame watcher requires ``P[28]`` at 1 and ``P[29]`` at 0 in every clock-lost frame.
    * - N5
      - One failed segment frame lowered thresholds without a mark. The lane stayed up until a second error within 16 crossings, so the failed frame read as a crossing without a segment, a 20 GeV track dropped to the fallback code with ``P[28]`` at 0, and a lane with one error every 17 crossings lost 1 segment in 17 unmarked.
      - minor
      - A crossing whose segment frame failed counts as masked on that lane, so ``INNER_CONTROL[9:8]``, ``P[28]`` and the readout mask bit apply to it. The error is still counted in ``SEGMENT_ERRORS``.
-     - ``tests/model/test_segments.py::test_failed_frame_masks_its_lane_for_the_crossing``. Testbench case ``segment_parity_errors`` (planned, with row I4).
+     - ``tests/model/test_segments.py::test_failed_frame_masks_its_lane_for_the_crossing``. Field testbench case ``position_zero_parity``. ``tests/unit/lanes`` case ``segments_parity`` (three single failed frames, each masking its crossing only, then a second error within 16 crossings that retrains the lane) and its planted copy ``failed_frames_compared``.
    * - N6
      - A soft reset from the command lane cleared ``SEGMENT_FORCE_MASK``, so a lane forced out for sending the segments of the wrong crossing came back after its retrain. The force also acted at the lane's own read, up to 8 crossings after the hit read, and so changed crossings already in flight.
      - minor
      - ``SEGMENT_FORCE_MASK`` survives every core reset and is sampled when the crossing leaves the deskew buffers, and it travels with the crossing like ``INNER_CONTROL``.
-     - Testbench cases ``inner_check_off_soft_reset`` with a forced lane and ``segment_force_mask_in_flight`` (planned).
+     - ``tests/unit/lanes`` case ``segments_force`` (``SEGMENT_FORCE_MASK`` and ``INNER_CONTROL`` changed on every crossing, each crossing checked against the values of its hit read) and its planted copy ``no_force``. The field-image control testbench reads both settings back in the first cycle after a plain reset and after soft resets from ``CONTROL[1]`` and from the command lane (planted ``field_survive``). No top-level case forces a segment lane.
    * - N7
      - The check was on at configuration before any segment table was loaded, and the table load procedure named only the wire, strip and window files. A host tool of release 1.x would have left every track above code 6 at 8 GeV on every crossing with ``P[28]`` at 0.
      - minor
      - ``INNER_CONTROL`` is ``0x0300`` at configuration (check off, ``F`` = 0). The host sets ``INNER_CONTROL[0]`` after it has loaded and committed the segment tables, and ``segment_Q.hex`` is part of the table load procedure of the field image.
-     - ``tests/model/test_segments.py::test_check_is_off_at_configuration``. Testbench case ``inner_configuration_check_off`` (planned).
+     - ``tests/model/test_segments.py::test_check_is_off_at_configuration``. The field-image control testbench reads ``INNER_CONTROL`` as 0x0300 and ``SEGMENT_FORCE_MASK`` as 0 at configuration. No top-level case checks the frames before the first write of ``INNER_CONTROL``, because they carry no hits.
    * - N8
      - The segment path was fixed at 28 cycles, while the latency rule lets the RTL move cycles between the fixed stages and the pad. With the matchers 5 cycles shorter the compare in cycle 27 would have taken the segments of crossing ``n - 1``. The specification also left 4 cycles from the arrival of the segments to the compare, more than the 3 of a crossing, without saying what held them.
      - minor
      - The segment delay ``N`` is derived from the stage lengths of the RTL with ``T + W - 2 ≤ 3 N + 4 ≤ T + W``, so the segments of crossing ``n`` reach the compare no later than its tracks and one register per lane holds them. ``N`` is now 9 crossings, and a build with ``N`` below 8 stops at elaboration.
-     - Elaboration check of the segment delay, shown failing on a build with shorter stages (planned).
+     - ``tests/unit/lanes`` cases ``segments_delay7`` (a segment delay of 7 must stop at elaboration) and ``segments_delay8`` (the window scenario at the smallest delay). The simulation assertion of each merge unit checks the segment strobe of every compare, and ``tests/unit/backend/check.sh`` runs the segment strobe 3, 4 and 5 cycles after ``in_strobe``. No test builds ``sl_top`` with shorter stages.
    * - N9
      - ``SEGMENT_COUNT`` had 16 saturating bits per lane and only a core reset cleared it. At the 3.8 MHz of segments that the model puts on lane 0 it stuck at 65,535 after about 17 ms and gave no rate.
      - minor
      - Two 32-bit wrapping counters, one address per lane (``0x0093`` and ``0x0094``), whose differences give the rate.
-     - Testbench case ``segment_counters`` (planned).
+     - Every field testbench case but the two retrain cases reads ``SEGMENT_COUNT``, ``CHECK_KEPT`` and ``CHECK_DROPPED`` at its end and compares them with the model's sums. The field-image control testbench counts 300 random crossings with clock-lost crossings and masked lanes, and wraps all four counters from 0xFFFFFFF8 (planted ``field_wrap`` and ``field_clear``).
    * - N10
      - The version 2 readout fields had no rule for a crossing cut by a core reset or marked clock-lost, and the model wrote the segment words and active bit of the check for a clock-lost crossing (``0x2B0`` recorded, check active).
      - minor
      - Such a crossing reads 0 in both segment fields, 1 in both mask bits and 0 in the check bit, and a clock-lost crossing has ``P[28]`` at 1 and ``P[29]`` at 0. The model does the same.
-     - ``tests/model/test_segments.py::test_clock_lost_or_cut_crossing_reads_as_unchecked``. Testbench case ``clock_loss`` with segments (planned).
+     - ``tests/model/test_segments.py::test_clock_lost_or_cut_crossing_reads_as_unchecked``. Field testbench case ``clock_loss_traffic``, whose frame watcher requires ``P[28]`` at 1 and ``P[29]`` at 0 in every clock-lost frame. The field build of ``tests/unit/readout`` writes clock-lost and cut crossings with random segment inputs and compares their events with ``model/readout.py``. No top-level case reads the event of a cut crossing.
    * - N11
      - The reference model document gave windows of 3 to 7 positions by 1 to 4 angles, while the generator (seed 11, 400,000 muons) gives 2 to 8 positions (17 cells of 2 at the sector edges and 53 of 8) and 1 to 5 angles (15 cells of 5). The interface gave the wait behind a full derandomizer as 32 packets of 234 byte times (59.9 µs), while the field image's packets take 242, 7,744 byte times (61.95 µs).
      - minor
      - Both figures corrected.
      - A run of the generator gave the same counts. None beyond reading for the interface.
+   * - G1
+     - A write of ``INNER_CONTROL`` stored bits 3 to 1, which the interface leaves out of the register and gives as 0, so a host that wrote all ones read them back as ones.
+     - minor
+     - The write is masked with 0x3F1, so bits 3 to 1 always read 0.
+     - Field-image control testbench, group Writes (all ones written to ``INNER_CONTROL`` and ``SEGMENT_FORCE_MASK`` read back in the listed fields only), which found it.
+   * - G2
+     - In the first place and route of the field image, seed 3 left a derandomizer address pin 0.012 ns below the hold bound of 0.42 ns of the clock skew, because ``readout.write_address`` drove the pin straight from its flip-flop.
+     - serious
+     - Each readout RAM takes its write address through an AND with its write enable, so a LUT sits in front of the pins. The readout is shared by both images, so the golden netlist gains these LUTs too.
+     - Place and route of the field image, runs/2026-12-22-field-pnr. The RAM driver check of CI (``make ebr-drivers``) looks at the matcher and merge RAMs only, so no CI check finds a readout RAM pin driven straight by a flip-flop.
+   * - G3
+     - The hold register of the segments in the merge unit is loaded at ``segment_strobe``, so segments that arrive in the compare cycle itself, which the rule ``T + W - 2 ≤ 3 N + 4 ≤ T + W`` allows at its upper end, would have been compared with the segments of the crossing before.
+     - serious
+     - Segments that arrive in the compare cycle go straight to the compare. The active bit, the fallback code and the masks are read from the hold register one cycle later, at the code limit, when it always holds those of the crossing.
+     - ``tests/unit/backend/check.sh``, which runs the segment strobe 3, 4 and 5 cycles after ``in_strobe`` (2 cycles before the compare, 1 before it and in its cycle) with the simulation assertion of each merge unit on every compare.
