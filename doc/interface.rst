@@ -972,12 +972,12 @@ These registers are served in the core domain of the field image. The golden ima
    * - ``0x0090``
      - ``INNER_CONTROL``
      - RW
-     - ``[0]`` check on, ``[7:4]`` fallback code ``F``, ``[8]`` a masked segment lane 0 turns the check off (1) or carries no segment (0), ``[9]`` the same for segment lane 1
+     - ``[0]`` check on, ``[7:4]`` fallback code ``F``, ``[8]`` a masked segment lane 0 turns the check off (1) or carries no segment (0), ``[9]`` the same for segment lane 1, ``[3:1]`` and ``[31:10]`` read 0
      - survives a core reset, ``0x0300`` at configuration (check off, ``F`` = 0, both bits 1)
    * - ``0x0091``
      - ``SEGMENT_STATUS``
      - RO
-     - ``[1:0]`` segment lane masked, ``[3:2]`` segment lane trained, aligned and measured, ``[5:4]`` segment lane late
+     - ``[1:0]`` segment lane masked for the last crossing that left the lane block, ``[3:2]`` segment lane trained, aligned and measured, ``[5:4]`` segment lane late
      - ``0x0003``
    * - ``0x0092``
      - ``SEGMENT_FORCE_MASK``
@@ -1002,7 +1002,7 @@ These registers are served in the core domain of the field image. The golden ima
    * - ``0x0097``, ``0x0098``
      - ``SEGMENT_ARRIVAL``
      - RO
-     - ``[7:0]`` measured arrival of segment lane ``address - 0x97``, ``[11:8]`` its read lag ``k`` in crossings, ``[31]`` measured
+     - ``[7:0]`` measured arrival of segment lane ``address - 0x97``, ``[11:8]`` its read lag ``k`` in crossings (a lane with ``k`` of 0 or 1 is read at 2), ``[31]`` measured
      - 0
    * - ``0x0099``
      - ``SEGMENT_ERRORS``
@@ -1010,11 +1010,11 @@ These registers are served in the core domain of the field image. The golden ima
      - ``[15:0]`` frame errors of segment lane 0, ``[31:16]`` of lane 1, saturating
      - 0
 
-Every core reset clears these registers except ``INNER_CONTROL`` and ``SEGMENT_FORCE_MASK``, which keep a lane that you have forced out of the check masked across a soft reset from the command lane. A write of ``INNER_CONTROL`` takes every bit of the word, so you write the fallback code and both lane bits each time. Reads of ``SEGMENT_ARRIVAL`` and ``SEGMENT_ERRORS`` take 3 cycles to ``done``, like those of ``LANE_ARRIVAL``, and every other transfer of this table takes 2.
+Every core reset clears these registers except ``INNER_CONTROL`` and ``SEGMENT_FORCE_MASK``, which keep a lane that you have forced out of the check masked across a soft reset from the command lane. A write of ``INNER_CONTROL`` takes bits 0 and 4 to 9 of the word and ignores the others, so you write the fallback code and both lane bits each time, and bits 3 to 1 always read 0. Reads of ``SEGMENT_ARRIVAL`` and ``SEGMENT_ERRORS`` take 3 cycles to ``done``, like those of ``LANE_ARRIVAL``, and every other transfer of this table takes 2.
 
-A segment lane is late in ``SEGMENT_STATUS`` when its arrival lies beyond its window or when a word without a segment failed the crossing-number compare. ``SEGMENT_ARRIVAL`` tells the two apart, because a lane whose compare failed has an arrival inside the window. Such a lane delivers the words of another crossing, and you correct the sender's timing or numbering. The lane stays late until it is retrained or ``R`` changes.
+A segment lane is late in ``SEGMENT_STATUS`` when its arrival lies beyond its window or when a word without a segment failed the crossing-number compare. ``SEGMENT_ARRIVAL`` tells the two apart, because a lane whose compare failed has an arrival inside the window. Such a lane delivers the words of another crossing, and you correct the sender's timing or numbering. The lane stays late until it is retrained or ``R`` is set, by a measure command or a write, even to the value it had.
 
-The counters count at the check, once per crossing. ``SEGMENT_COUNT`` counts a segment lane's word when its valid bit is 1 and the lane is not masked for the crossing. While the check is active, each valid wire track with a window code above ``F`` counts once, in ``CHECK_KEPT`` when a segment confirms it and in ``CHECK_DROPPED`` otherwise. A crossing with the check off counts in neither, and neither does a crossing with the clock-lost bit set. ``CHECK_DROPPED`` over the sum of both is the share of the checked tracks that lost their threshold. The 32-bit counters wrap after about 1,100 s at the 3.8 MHz of segments that the model gives one lane, so you take rates from the differences of two reads.
+The counters count once per crossing, when the crossing reaches its output frame. ``SEGMENT_COUNT`` counts a segment lane's word when its valid bit is 1 and the lane is not masked for the crossing, on every crossing, a crossing with the clock-lost bit set included. While the check is active, each valid wire track with a window code above ``F`` counts once, in ``CHECK_KEPT`` when a segment confirms it and in ``CHECK_DROPPED`` otherwise, summed over the four merge units. A crossing with the check off counts in neither, and neither does a crossing with the clock-lost bit set, so only these two counters skip the clock-lost crossings. The lane masks that ``SEGMENT_COUNT`` uses, like the active bit and the masks of ``P[29:28]`` and of the readout, are those of merge unit 0. Every merge unit takes the same segments and control for a crossing, so the other units hold the same values. ``CHECK_DROPPED`` over the sum of both is the share of the checked tracks that lost their threshold. The 32-bit counters wrap after about 1,100 s at the 3.8 MHz of segments that the model gives one lane, so you take rates from the differences of two reads.
 
 Segment window tables
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1068,7 +1068,7 @@ Where requests meet in the field image
    * - A segment-table write or a commit while the trigger runs
      - The write goes to the shadow bank only, and a commit switches the segment window tables with the other tables at one crossing boundary. Each crossing reads its window and its segment window from the bank it took at the deskew buffers, so no decision of a crossing in flight changes.
    * - A write of ``INNER_CONTROL`` or ``SEGMENT_FORCE_MASK`` in the middle of a crossing
-     - The new value applies from the first crossing that leaves the deskew buffers at a crossing boundary after the write completes, and every crossing in flight keeps the value it took. No crossing mixes the two values, in any merge unit.
+     - Each crossing takes the value when it leaves the lane block, two core cycles after its deskew read. A crossing that leaves the lane block in the cycle of ``done`` or later takes the new value, so a crossing read from the deskew buffers up to 2 cycles before ``done`` takes it too, and every crossing before it keeps the value it took. No crossing mixes the two values, in any merge unit.
    * - A ``SEGMENT_FORCE_MASK`` write while the lane trains
      - The force acts on the crossings from that boundary on and does not stop the training. When the force is released, the lane counts as masked only for the reasons that remain, from the first crossing taken after the write.
    * - A core reset, a soft reset from the command lane included, with the check off or a lane forced

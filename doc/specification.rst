@@ -1057,7 +1057,7 @@ The check runs in each merge unit for each valid wire track, after its four wind
 
 The configuration value of ``F`` is 0, so a track that no segment confirms gives no candidate, and every threshold keeps its code only with a segment inside its window, as the requirements ask. You can raise ``F``. Codes up to a raised ``F`` then leave the board without a segment, which departs from that rule for those codes. With ``F`` at 6 (8 GeV) only the thresholds of 10 GeV and above need a segment, and with ``F`` at 15 the check changes nothing. The reference model document gives the efficiency and fake rate for ``F`` of 0 and 6.
 
-The check is active for a crossing when ``INNER_CONTROL[0]`` is 1 and no segment lane that is masked for that crossing has its bit in ``INNER_CONTROL[9:8]`` set. A masked segment lane whose bit is 0 carries no segment. The value of ``INNER_CONTROL`` is taken when the crossing leaves the deskew buffers and travels with it like the bank bit, so a write never changes the check of a crossing in flight. ``INNER_CONTROL`` survives every core reset, a soft reset from the command lane included, and is set only at configuration, to ``0x0300`` (check off, ``F`` = 0, both lane bits 1). The check stays off until you have loaded and committed the segment window tables and set ``INNER_CONTROL[0]``, because the segment window EBRs hold no defined windows before that.
+The check is active for a crossing when ``INNER_CONTROL[0]`` is 1 and no segment lane that is masked for that crossing has its bit in ``INNER_CONTROL[9:8]`` set. A masked segment lane whose bit is 0 carries no segment. The value of ``INNER_CONTROL`` is taken when the crossing leaves the lane block, two core cycles after its deskew read, and travels with it like the bank bit, so a write never changes the check of a crossing in flight. ``INNER_CONTROL`` survives every core reset, a soft reset from the command lane included, and is set only at configuration, to ``0x0300`` (check off, ``F`` = 0, both lane bits 1). The check stays off until you have loaded and committed the segment window tables and set ``INNER_CONTROL[0]``, because the segment window EBRs hold no defined windows before that.
 
 .. list-table:: Segment lanes masked for a crossing
    :header-rows: 1
@@ -1098,7 +1098,7 @@ The check is active for a crossing when ``INNER_CONTROL[0]`` is 1 and no segment
 A segment lane is masked for crossing ``n`` when any of these holds:
 
 - it is masked at its own read of crossing ``n``, because it trains, retrains or is late,
-- ``SEGMENT_FORCE_MASK`` holds it when crossing ``n`` leaves the deskew buffers,
+- ``SEGMENT_FORCE_MASK`` holds it when crossing ``n`` leaves the lane block,
 - its frame of crossing ``n`` fails parity or the marker,
 - its word of crossing ``n`` fails the crossing-number compare.
 
@@ -1115,14 +1115,18 @@ Each segment lane has its own arrival ``A``, measured like that of a hit lane, a
 
 ``k = max(0, ceil((d - 11) / 12))``
 
-from 0 to 8 crossings. Its word of crossing ``n`` is read from its deskew buffer ``k`` crossings after the hit lanes read crossing ``n`` and then delayed by ``N - k`` crossings, where ``N`` is the segment delay of Latency of the field image, so every segment of crossing ``n`` leaves the lane block ``N`` crossings and two read registers after the hit read of crossing ``n``. The read at ``k`` keeps the 4 bit periods of margin of the hit read for a lane up to ``12 k + 11`` bit periods after ``R``. The mask bit of the lane for crossing ``n`` travels with the segment word to the check, the output frame and the readout. A segment lane with ``d`` from +108 to +119, one crossing beyond its window, stays masked and is reported as late. A lane from 25 to 36 bit periods before ``R`` looks the same and is reported as late too. Whenever ``R`` changes, ``k`` is set again at the next crossing boundary.
+from 0 to 8 crossings. Its word of crossing ``n`` is read from its deskew buffer ``j = max(k, 2)`` crossings after the hit lanes read crossing ``n`` and then delayed by ``N - j`` crossings, where ``N`` is the segment delay of Latency of the field image, so every segment of crossing ``n`` leaves the lane block ``N`` crossings and two read registers after the hit read of crossing ``n``. A lane with ``k`` of 0 or 1 is read 2 crossings after the hit read, because the number of crossing ``n`` that its word is compared with (Crossing number on a segment lane) comes from the readout one cycle after the crossing leaves the lane block and is stored in the lane only after the hit read of crossing ``n + 1``. ``SEGMENT_ARRIVAL`` still reports ``k``. The read at ``k`` of 2 or more keeps the 4 bit periods of margin of the hit read for a lane up to ``12 k + 11`` bit periods after ``R``.
+
+The later read of the early lanes holds their words longer in the buffer, and the earliest accepted lane sets the margin (Deskew buffer depth gives the write and read times). A lane at ``d`` = -24 writes its word of crossing ``n`` from -12 to +6 bit periods after ``R`` and the word is read 24 bit periods after the hit read of crossing ``n``, from 69 to 80 bit periods after ``R``. The longest hold is 92 bit periods, so the entry is written again at least 52 bit periods after the read, and at most 8 of the 12 entries hold words at once.
+
+The mask bit of the lane for crossing ``n`` travels with the segment word to the check, the output frame and the readout. A segment lane with ``d`` from +108 to +119, one crossing beyond its window, stays masked and is reported as late. A lane from 25 to 36 bit periods before ``R`` looks the same and is reported as late too. Whenever ``R`` changes, ``k`` is set again at the next crossing boundary.
 
 Crossing number on a segment lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The marker period of 144 bit periods cannot tell an arrival from one 144 bit periods earlier or later. A lane that arrives from 96 to 37 bit periods before ``R`` is taken as an accepted ``d`` and reads the word of crossing ``n + 12`` as crossing ``n``, and a lane from 120 to 143 bit periods after ``R`` reads that of crossing ``n - 12``. Every other arrival beyond the window and its late ranges moves the read by a multiple of 12 crossings in the same way, and the lane would look up.
 
-The receiver therefore compares ``h8`` to ``h0`` of every good frame whose valid bit is 0 with the low 9 bits of the number of the crossing it is read as. The number and the synchronized flag are those that the readout gives crossing ``n`` when it leaves the deskew buffers, and they travel with the crossing to the compare. Only a lane that is otherwise up for the crossing is compared. A mismatch masks the lane for that crossing and from then on, and reports it as late in ``SEGMENT_STATUS``. The lane stays masked and late until it is retrained (after frame errors, at a preset of the alignment count or at a core reset) or ``R`` changes, because its arrival alone never shows the slip. A slip of 12 crossings changes the low 9 bits of every crossing number, across the orbit wrap too, so it is found at the first word without a segment.
+The receiver therefore compares ``h8`` to ``h0`` of every good frame whose valid bit is 0 with the low 9 bits of the number of the crossing it is read as. The number and the synchronized flag are those that the readout gives crossing ``n`` when it leaves the deskew buffers, and they travel with the crossing to the compare. Only a lane that is otherwise up for the crossing and not forced by ``SEGMENT_FORCE_MASK`` for it is compared, so a forced crossing never marks a lane late. A mismatch masks the lane for that crossing and from then on, and reports it as late in ``SEGMENT_STATUS``. The lane stays masked and late until it is retrained (after frame errors, at a preset of the alignment count or at a core reset) or ``R`` is set, by a measure command or a write, whatever its new value. Its arrival alone never shows the slip, so a lane that still delivers the words of another crossing fails the compare again at its next word without a segment. A slip of 12 crossings changes the low 9 bits of every crossing number, across the orbit wrap too, so it is found at the first word without a segment.
 
 The compare needs a synchronized crossing counter. From configuration, a core reset or a relock until the next crossing-counter reset, the board's numbers bear no relation to those of the sender, so nothing is compared and a slipped lane is used unnoticed. A crossing-counter reset in crossing ``m`` gives crossing ``m`` the number 0, and crossing ``m`` is the first one compared after such a period. A crossing-counter reset while the counter is already synchronized leaves the compare running, because every crossing in flight keeps the number that it took at its own deskew read. A frame that fails parity or the marker reads as zero and is not compared, so it can neither make a segment nor a false mismatch, although a word without a segment is no longer all zero.
 
@@ -1194,11 +1198,11 @@ The segment window lookup runs beside the window lookups and adds no cycle. The 
 
 The total stays 72 core cycles, 288 bit periods, on every crossing. Of the 9 pad cycles that the golden image keeps, the field image uses 2, and the 7 others stay available for retiming the check, besides the closure cycle. The elaboration check of the pad therefore asks for at least 9 cycles in the golden image and at least 1 in the field image.
 
-The segment delay follows the stage lengths of the RTL, because the RTL may move cycles between the fixed stages and the pad. Let ``T`` be the core cycles from the hit read of crossing ``n`` to the entry of its tracks into the merge units and ``W`` the cycles from that entry to the compare, both summed from the stage parameters of the RTL. The segments of crossing ``n`` reach the merge units ``3 N + 4`` cycles after its hit read (2 read registers in the lane block and 2 of scatter), and each merge unit holds them in one register per lane until the compare. The RTL must meet this rule:
+The segment delay follows the stage lengths of the RTL, because the RTL may move cycles between the fixed stages and the pad. Let ``T`` be the core cycles from the hit read of crossing ``n`` to the entry of its tracks into the merge units and ``W`` the cycles from that entry to the compare, both summed from the stage parameters of the RTL. The segments of crossing ``n`` reach the merge units ``3 N + 4`` cycles after its hit read (2 read registers in the lane block and 2 of scatter), and each merge unit holds them in one register per lane from their strobe until the compare. Segments that arrive in the compare cycle itself, at the upper end of the rule below, would replace the held segments only after the compare, so they go straight to the compare instead. The active bit, the fallback code and the masks of the crossing are read from the register one cycle later, at the code limit, when it always holds those of the crossing. The RTL must meet this rule:
 
 ``T + W - 2 ≤ 3 N + 4 ≤ T + W``, with ``N ≥ 8``
 
-so the segments of crossing ``n`` reach the compare no later than its tracks and before the segments of crossing ``n + 1`` replace them. The lane block takes ``N = floor((T + W - 4) / 3)``, and a build with ``N`` below 8, the largest read lag, stops at elaboration. With the present stages the tracks enter the merge units 27 cycles after the hit read (2 read registers, 3 router, 14 matchers, 2 gather, 1 edge filter, 3 strip ranking, 2 scatter), and the compare takes the segments 5 cycles later, so ``T + W`` is 32 and ``N`` is 9.
+so the segments of crossing ``n`` reach the compare no later than its tracks and before the segments of crossing ``n + 1`` replace them. The lane block takes ``N = floor((T + W - 4) / 3)``, and a build with ``N`` below 8, the largest read lag, stops at elaboration, as does one with ``N`` above 15, because each segment lane keeps the crossings in flight in a ring of 16 entries. With the present stages the tracks enter the merge units 27 cycles after the hit read (2 read registers, 3 router, 14 matchers, 2 gather, 1 edge filter, 3 strip ranking, 2 scatter), and the compare takes the segments 5 cycles later, so ``T + W`` is 32 and ``N`` is 9.
 
 .. list-table:: Segment path of crossing ``n`` with the present stages, in core cycles after its hit read
    :header-rows: 1
@@ -1206,11 +1210,11 @@ so the segments of crossing ``n`` reach the compare no later than its tracks and
    * - Step
      - Cycles
    * - Read at the lane's own read point
-     - ``3 k``
+     - ``3 max(k, 2)``
    * - Read registers
      - 2
    * - Delay
-     - ``3 (9 - k)``
+     - ``3 (9 - max(k, 2))``
    * - Leaving the lane block
      - 29
    * - Scatter to the merge units
@@ -1222,67 +1226,155 @@ so the segments of crossing ``n`` reach the compare no later than its tracks and
 
 A stage that becomes 5 cycles shorter, with 5 cycles more of pad, gives ``T + W`` of 27 and ``N`` of 7, so that build stops at elaboration instead of checking crossing ``n`` with the segments of crossing ``n - 1``.
 
+The top level times the field image from the ``out_strobe`` of the lane block, which comes two cycles after the hit read. The segment words for the readout and ``SEGMENT_COUNT`` travel from the lane block to the frame on a line of 15 registers, and the active bit and the masks of merge unit 0, with the kept and dropped counts of all four units, on a line of 9. Every merge unit takes the same segments and control for a crossing, so units 1 to 3 repeat the active bit and the masks of unit 0. In simulation ``sl_top`` requires every sort ``out_strobe`` to follow the segment strobe by 15 cycles and the ``out_strobe`` of merge unit 0 by 9.
+
+.. list-table:: Field image timing of crossing ``n``, in core cycles after its ``out_strobe`` from the lane block
+   :header-rows: 1
+
+   * - Event
+     - Cycles
+   * - Tracks enter the merge units (``in_strobe``)
+     - 25
+   * - ``segment_strobe`` of the lane block (``3 N``)
+     - 27
+   * - Segments at the merge units, 4 cycles after their ``in_strobe``
+     - 29
+   * - Compare
+     - 30
+   * - Code limit
+     - 31
+   * - Merge ``out_strobe`` (8 cycles)
+     - 33
+   * - Sort ``out_strobe``, output frame input, readout candidate write, count of the check
+     - 42
+   * - Output frame to the serializer
+     - 43
+
 Size of the change
 ~~~~~~~~~~~~~~~~~~
 
-The requirements let the change grow the existing units by at most a tenth. The architecture (Sector logic architecture, Inner-station coincidence) reads this as the growth of the whole image, with a budget of about 5,800 LUT4 and 12 EBRs, a tenth of the first release, and this specification follows that reading. The table gives the growth of every unit, estimated from the structure of the logic, against the synthesis of the golden image at commit 515a323. The estimates are to be replaced by the synthesis figures of the field image.
+The requirements let the change grow the existing units by at most a tenth. The architecture (Sector logic architecture, Inner-station coincidence) reads this as the growth of the whole image, with a budget of about 5,800 LUT4 and 12 EBRs, a tenth of the first release, and this specification follows that reading. The table gives the synthesis of both images at the integration commit (``flow/synth.sh``, LUT4 as ``scripts/utilisation.py`` counts them), with the growth that was estimated from the structure of the logic before the RTL was written.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Golden LUT4
-     - Added LUT4
+     - Field LUT4
+     - Growth
+     - Estimated growth
      - Golden EBR
-     - Added EBR
-     - What is added
+     - Field EBR
    * - Lane block
-     - 15,942
-     - 250 (1.6%)
+     - 15,728
+     - 16,267
+     - +539 (+3.4%)
+     - 250
      - 0
      - 0
-     - two read points and delays, the crossing-number compare with its delayed numbers, the late rule
    * - Merge and coincidence window (4)
-     - 2,484
-     - 880 (35%)
+     - 3,037
+     - 3,653
+     - +616 (+20.3%)
+     - 880
      - 16
-     - 8 (50%)
-     - per unit 32 magnitude compares of 6 or 3 bits (110 LUT4), 16 code limits (96) and the count of tracks that need a segment (14)
-   * - Control, table loader, counters
-     - 1,927
-     - 350 (18%)
+     - 24
+   * - Control, table loader, counters, boot
+     - 2,122
+     - 2,103
+     - -19
+     - 350
      - 1
-     - 0
-     - ``CHECK_KEPT`` and ``CHECK_DROPPED`` with their track counts, two 32-bit segment counters, two error counters, the register read path, the table kind 3
+     - 1
    * - Readout and derandomizer
-     - 705
-     - 50 (7%)
+     - 711
+     - 828
+     - +117 (+16.5%)
+     - 50
      - 16
-     - 1 (6%)
-     - 23 more bits in the buffer entry, the copy of 44 words, the version field
+     - 17
    * - Sort and output framing
-     - 3,006
+     - 2,788
+     - 2,778
+     - -10
      - 5
      - 0
      - 0
-     - ``P[29:28]``
    * - Ethernet MAC, register bus, readout packets
-     - 3,635
+     - 3,960
+     - 3,859
+     - -101 (-2.6%)
      - 5
      - 4
+     - 4
+   * - Top level and glue
+     - 3,215
+     - 3,246
+     - +31
      - 0
-     - packet lengths
-   * - Every other unit
-     - 30,236
      - 0
-     - 88
      - 0
-     -
+   * - Wire matchers (16)
+     - 22,045
+     - 22,045
+     - 0
+     - 0
+     - 64
+     - 64
+   * - Strip matchers (8)
+     - 4,974
+     - 4,974
+     - 0
+     - 0
+     - 24
+     - 24
+   * - Hit router
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
    * - Whole image
-     - 57,935
+     - 58,580
+     - 59,753
+     - +1,173 (+2.0%)
      - about 1,540 (2.7%)
      - 125
-     - 9 (7.2%)
-     - within 5,794 LUT4 and 12 EBRs
+     - 134
 
-The whole image stays well within a tenth in LUT4 and in EBRs. The merge units grow by 35% in LUT4 and from 16 to 24 EBRs, and the control by 18%, which is more than a tenth of those units. Keeping the merge units within a tenth would need a compressed window in the reserved bits of the wire pattern words, carried with the wire track, which this release does not use. The segment delays, the travelling control bits, the compare pipeline and the counters add about 1,800 flip-flops if they are all built from flip-flops, which the logic cells hold beside the LUTs.
+The whole image grows by 1,173 LUT4 (2.0%) and 9 EBRs (7.2%), well within a tenth in LUT4 and in EBRs and within the budget of 5,794 LUT4 and 12 EBRs. Its flip-flops grow from 51,962 to 54,972. The merge units grow by 20% in LUT4 and from 16 to 24 EBRs, and the readout by 16% in LUT4, which is more than a tenth of those units. Keeping the merge units within a tenth would need a compressed window in the reserved bits of the wire pattern words, carried with the wire track, which this release does not use. The lane block grows by 539 LUT4 against the 250 estimated. The control, the sort and the Ethernet units read 19, 10 and 101 LUT4 fewer in the field image than in the golden image.
+
+The golden image itself maps to 58,580 LUT4 at this commit, against 57,975 at release 1.1, with the same logic. The abc mapping of the merge units changes with the text of the module, and one merge unit in the context of the whole design went from 615 to 753 LUT4.
+
+Each new or changed unit was also placed and routed alone with ``nextpnr-ecp5 --out-of-context`` at 160 MHz on three seeds.
+
+.. list-table:: Out-of-context maximum frequency at 160 MHz (MHz)
+   :header-rows: 1
+
+   * - Unit
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - Lane block, field image
+     - 176.27
+     - 164.53
+     - 160.08
+   * - Merge unit, field image
+     - 190.19
+     - 209.03
+     - 209.42
+   * - Merge unit, golden image
+     - 190.33
+     - 193.24
+     - 191.72
+   * - Control, field image
+     - 179.02
+     - 192.64
+     - 206.40
+   * - Readout, field image (core clock)
+     - 192.01
+     - 189.79
+     - 190.59
+
+Every unit meets 160 MHz on every seed. The lane block of seed 3 keeps only 0.08 MHz, and its limiting paths on the three seeds lie in logic that the golden image has too: ``record_any`` to ``preset_shift``, the left reset tree to ``reserved[0].held`` and the right reset tree to ``reserved[1].receiver.evaluate``.

@@ -106,7 +106,7 @@ Units
    * - ``sl_readout``
      - 1
      - the crossing from the deskew read, the candidates from the sort, command frames
-     - 42-word events on ``ethernet_clock``
+     - 42-word events on ``ethernet_clock`` (44 words in the field image)
 
 Lane block
 ----------
@@ -141,7 +141,7 @@ The middle pipeline runs from the deskew read to the output serializer. Its leng
    * - scatter to the merge units
      - 2
    * - merge and coincidence window
-     - 6
+     - 6 (8 in the field image)
    * - collect at the sort
      - 2
    * - sort
@@ -149,7 +149,9 @@ The middle pipeline runs from the deskew read to the output serializer. Its leng
    * - output frame
      - 1
    * - total (``MIDDLE_CYCLES``)
-     - 41
+     - 41 (43 in the field image)
 
 The lanes take ``read_lag`` bit periods (49 to 60) from the reference arrival to the deskew read. The serializer adds the rest of the 288 bit periods, which leaves 11 core cycles of pad at ``MIDDLE_CYCLES`` = 41. Nine of them are kept for the inner-station coincidence, and ``sl_top`` sets ``PAD_RESERVED`` of the serializer to 9, so a build whose pad falls below 9 cycles stops at elaboration. The candidates of a crossing leave the sort 40 cycles after the crossing leaves the deskew buffers.
+
+In the field image the segment compare and the code limit add 2 cycles to each merge unit, so ``MIDDLE_CYCLES`` is 43 and the candidates leave the sort 42 cycles after the crossing leaves the lane block. ``sl_top`` sets ``PAD_RESERVED`` to 1 in the field image, so the same total of 72 core cycles holds. The lane block then also sends the segments of each crossing, with their masks and the ``INNER_CONTROL`` value that the crossing took, 27 cycles after the crossing leaves it (Latency of the field image in the specification).
 

@@ -46,11 +46,13 @@ The script runs the testbench at the three phases of the write bus, and with `se
 |---|---|
 | `sl_edge_filter` | 1 |
 | `sl_strip_rank` | 3 |
-| `sl_merge` | 6 |
+| `sl_merge` | 6 golden, 8 field |
 | `sl_sort` | 7 |
 | `sl_output_frame` | 1 |
 
 The window RAM of a merge unit sees its crossing one cycle after `in_strobe`. Slots 0 and 1 are read in that cycle on ports A and B, slots 2 and 3 in the next, and port B writes in the third. The codes come out of the EBR output registers two cycles after each read. The write bus is sampled in the cycle before the write, and its three-cycle hold always covers exactly one such cycle.
+
+In the field image the segment window RAMs follow the same schedule beside the window RAMs. The segments are compared 5 cycles after `in_strobe` and the codes limited in the next cycle, so the two best partners are chosen 7 cycles after `in_strobe` instead of 5, and `LATENCY` is 8. Segments whose strobe comes in the compare cycle itself go straight to the compare.
 
 ## Out-of-context timing
 
