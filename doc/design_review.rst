@@ -301,7 +301,7 @@ This table keeps every fault that has been shown in the design, with its fix and
      - ``SEGMENT_COUNT`` had 16 saturating bits per lane and only a core reset cleared it. At the 3.8 MHz of segments that the model puts on lane 0 it stuck at 65,535 after about 17 ms and gave no rate.
      - minor
      - Two 32-bit wrapping counters, one address per lane (``0x0093`` and ``0x0094``), whose differences give the rate.
-     - Every field testbench case but the two retrain cases reads ``SEGMENT_COUNT``, ``CHECK_KEPT`` and ``CHECK_DROPPED`` at its end and compares them with the model's sums. The field-image control testbench counts 300 random crossings with clock-lost crossings and masked lanes, and wraps all four counters from 0xFFFFFFF8 (planted ``field_wrap`` and ``field_clear``).
+     - The field testbench cases read ``SEGMENT_COUNT``, ``CHECK_KEPT`` and ``CHECK_DROPPED`` at their end and compare them with the model's sums, except the two retrain cases, ``table_commit_traffic``, ``clock_loss_traffic`` and the golden case. The field-image control testbench counts 300 random crossings with clock-lost crossings and masked lanes, and wraps all four counters from 0xFFFFFFF8 (planted ``field_wrap`` and ``field_clear``).
    * - N10
      - The version 2 readout fields had no rule for a crossing cut by a core reset or marked clock-lost, and the model wrote the segment words and active bit of the check for a clock-lost crossing (``0x2B0`` recorded, check active).
      - minor

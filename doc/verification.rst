@@ -24,6 +24,10 @@ The matcher and back-end testbenches read vectors and tables written by the mode
      - ``tests/unit/backend/run.sh [CASE...]``
    * - lane block, deskew, output serializer
      - ``tests/unit/lanes/run.sh``
+   * - segment lanes of the lane block, field image
+     - ``tests/unit/lanes/segments.sh [PATTERN...]``
+   * - segment check of the four merge units, field image
+     - ``tests/unit/backend/check.sh``
    * - clocking
      - ``tests/unit/clocking/run.sh``
    * - ``sl_readout``
@@ -45,12 +49,47 @@ The matcher and back-end testbenches read vectors and tables written by the mode
 
 ``tests/unit/lanes/quick.sh`` is the check of the planted faults in the lane files. It builds the lane block testbench once and runs seven of its scenarios at seed 1 (``skew``, ``preset``, ``commands``, ``restart``, ``hold``, ``alignment`` and ``return``) side by side, each stopped after 150 s, so that a fault that keeps the lanes down fails within the time limit of the planted-fault check. It takes about 90 s on an idle machine. ``make unit-lanes`` runs every scenario at two seeds with the planted copies of its own.
 
+Field-image units
+~~~~~~~~~~~~~~~~~
+
+The units that the inner-station check adds or changes have testbenches of their own, and each is seen to fail on its planted faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Command
+     - Runs
+     - Planted faults
+   * - ``tb_segments.sv``, the lane block with its segment lanes
+     - ``tests/unit/lanes/segments.sh``, in ``make unit-lanes``
+     - 15 cases: the scenarios ``window`` (seeds 1 and 2), ``compare``, ``parity``, ``force`` and ``preset``, the golden image, a segment delay of 8, a segment delay of 7 that must stop at elaboration, and the 6 planted copies
+     - 6 copies of ``sl_segment_lane.sv`` and ``sl_lanes.sv``, each judged by the failure that it must show
+   * - ``tb_segment_check.sv``, the four merge units with ``FIELD_IMAGE=1``
+     - ``tests/unit/backend/check.sh``, at the end of ``make unit-backend``
+     - 35 checks in each of 5 runs: the three phases of the write bus with ``segment_strobe`` 4 cycles after ``in_strobe``, and ``segment_strobe`` 3 and 5 cycles after it. The reference of the testbench is compared with ``model/segments.py`` on every unit result.
+     - 10 copies of ``sl_merge.sv``, listed in ``tests/cases/segment_check_faults.txt``
+   * - ``tb_control_field.sv``, ``sl_control`` with the registers of the check, built as the field and the golden image
+     - ``tests/unit/control/run.sh``, in ``make unit-control``
+     - register timing, status fields, writes, counters against a reference of the check inputs, reads beside a count, core resets
+     - 5 bad references of the testbench, and 13 of the 22 faults that ``plant.py`` plants in its copy of ``sl_control.sv``, 12 on the field build and one on the golden build
+   * - ``tb_readout.sv``, built with ``FIELD_IMAGE=1`` and the sort output 42 core cycles after the deskew read
+     - ``tests/unit/readout/run.sh``, in ``make unit-readout``
+     - seeds 11 and 12, whose events are compared with ``field_event`` of ``model/readout.py``
+     - 7 faults planted in the segment part of a copy of the unit by ``plant.py``, and 9 bad references of the testbench and one of the dump
+
+``make unit-control`` and ``make unit-readout`` are part of ``make units`` and so of CI, and ``make unit-lanes`` and ``make unit-backend`` run outside it. ``tests/unit/backend/check.sh`` passed at commit 1476994 with ``JOBS=1`` in about 11 minutes on one core, including its 11 builds: 17 of 17 steps, with 35 of 35 checks in each of the 5 runs, no difference from the model in 166,944 unit results, and all 10 planted copies caught. ``tests/unit/control/run.sh`` passed 59 of 59 steps at the same commit on one core in about 4 minutes, with 138 of 138 checks on the field build, 32 of 32 on the golden build and every bad reference and planted fault of the field testbench caught. ``tests/unit/readout/run.sh`` passed 44 of 44 steps there on one core in about 3 minutes. Seeds 11 and 12 of the field build ran 150,000 crossings each and gave 340 and 323 events equal to ``model/readout.py``, and the 7 planted faults and every bad reference of the field build were caught. ``tests/unit/lanes/segments.sh`` was not run for this document.
+
 Top-level testbench
 -------------------
 
 ``make tb-ci`` runs the short cases of the top-level testbench and ``make tb-full`` runs every case at full length. Both call ``tb/run.py``, which lists its cases with ``--list``. ``make tb-netlist`` keeps its tables in ``build/tb/netlist/tables`` and ``make coverage`` in ``build/tb/coverage/tables``, apart from those of ``make tb-full`` in ``build/tb/tables``, and a lock file beside each table folder holds a second run of the same kind until the first has written its tables, so the targets can run at once. Every simulation has a wall-clock limit (``--timeout``), and a case that reaches it fails.
 
 The readout comparison places every event at the crossing ``m`` that Decode timing of a command in the specification gives for the stimulus, so a decode that is off by a constant fails. ``tb/README.md`` describes the cases and their checks.
+
+The field image has lists of its own, built from ``sl_top`` with ``FIELD_IMAGE=1``. ``make tb-ci-field`` runs the 24 short cases of ``field-ci`` and ``make tb-field-full`` runs the full-length list ``field-full``. The testbench README records a run of ``field-ci`` with three jobs on commit 42e2015, in which all 24 cases passed in 1,259 s. That commit lacks the write mask of ``INNER_CONTROL``, the gated write addresses of the readout RAMs and later changes to the output checker and the sequences of the testbench, and no later run of the list is recorded. The list ``field-full``, with the case ``segment_window_beyond_far`` that only it holds, has not been run, and neither have the line coverage, the netlist smoke case or the four-state run of the field image.
+
+Besides ``make tb-ci-field``, CI lints both images, synthesizes and packs the field image (``make synth-field`` and ``make pack-field``) and runs the RAM driver check on the netlists of both images (``make ebr-drivers``). That check looks at the pattern and window RAMs of the matchers and the merge units, not at the readout RAMs.
 
 Coverage
 --------
@@ -301,6 +340,8 @@ The draw gives each row the fastest check that covers its file.
      - ``tests/unit/ethernet_engine/run.sh``
    * - ``sl_control.sv``, ``sl_flash.sv``
      - ``tests/unit/control/run.sh``
+   * - ``sl_segment_lane.sv``
+     - ``tests/unit/lanes/segments.sh``, given to the rows by hand, because the draw table has no entry for the file
 
 The matcher testbenches are compiled with ``-O1`` instead of the Verilator default ``-Os``. On a loaded 15-core machine the wire matcher testbench took 136 s to 190 s to compile at ``-Os`` and 27 s to 56 s at ``-O1``, and the simulation time hardly changed.
 
@@ -312,3 +353,5 @@ Drawing rows
 The table must be committed before its first run. After a draw, run only the dry run, commit the table, and then run the checks.
 
 Rows F08 to F17 were drawn in the lines that the lane read register, the cancelled transfers, the held board address, the hold buffers, the reset changes and the aligner's done register changed. Rows F08 to F16 were run once from a copy of the table before they were committed, against the rule above. That run found F13 surviving the matcher test, which simulates the behavioural branch of ``sl_dpram.sv`` while F13 swaps an address pin of its synthesis branch, so ``tests/unit/dpram`` was written and given to F13 as its check, and the draw table now gives that test to ``sl_dpram.sv``. It found F16 surviving as well, and F16 is set to ``equivalent`` with its argument and replaced by F17. No row was dropped or redrawn for any other reason. Row F18 was drawn in ``sl_sort.sv`` after the sort was rewritten, and rows F19 to F21 in the lane receiver, the lane block and the lane side after their changes for the preset gate and the arrival capture. F19 first survived ``tests/unit/lanes/quick.sh``, because the sweep it inverts kept the lanes down and the script then waited past the time limit of the run. The limit of 150 s per scenario was added, and F19 to F21 are now caught.
+
+Rows F22 to F25 were drawn in the RTL of the field image and committed before any run: F22 and F23 in ``sl_segment_lane.sv``, checked by ``tests/unit/lanes/segments.sh``, F24 in the segment window RAM of ``sl_merge.sv``, checked by ``tests/unit/backend/check.sh`` instead of the back-end check of the draw table, and F25 in the register decode of ``sl_control.sv``, checked by ``tests/unit/control/run.sh``. No run of the planted-fault check with these rows is recorded yet. Both segment scripts build several copies of the design, so whether they finish within the 420 s of a check has not been shown.
