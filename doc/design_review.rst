@@ -318,7 +318,7 @@ This table keeps every fault that has been shown in the design, with its fix and
      - The write is masked with 0x3F1, so bits 3 to 1 always read 0.
      - Field-image control testbench, group Writes (all ones written to ``INNER_CONTROL`` and ``SEGMENT_FORCE_MASK`` read back in the listed fields only), which found it.
    * - G2
-     - In the first place and route of the field image, seed 3 left a derandomizer address pin 0.012 ns below the hold bound of 0.42 ns of the clock skew, because ``readout.write_address`` drove the pin straight from its flip-flop.
+     - In the first place and route of the field image, seed 3 left a derandomizer address pin 0.012 ns below the hold bound of 0.42 ns of the clock skew (assumed), because ``readout.write_address`` drove the pin straight from its flip-flop.
      - serious
      - Each readout RAM takes its write address through an AND with its write enable, so a LUT sits in front of the pins. The readout is shared by both images, so the golden netlist gains these LUTs too.
      - Place and route of the field image, runs/2026-12-22-field-pnr. The RAM driver check of CI (``make ebr-drivers``) looks at the matcher and merge RAMs only, so no CI check finds a readout RAM pin driven straight by a flip-flop.
