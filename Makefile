@@ -169,7 +169,7 @@ faults:
 model:
 	formal/run.sh
 
-results: ci unit-ethernet-seeds unit-lanes unit-matchers unit-backend physics tb-full tb-netlist coverage pnr-seeds ooc fourstate
+results: ci unit-ethernet-seeds unit-lanes unit-matchers unit-backend physics tb-full tb-field-full tb-netlist coverage pnr-seeds pnr-seeds-field ooc fourstate
 	$(MAKE) images
 
 clean:

@@ -352,13 +352,23 @@ module sl_segment_lane #(
     slot_checked <= slot_read;
   end
 
+  // Count failed frames from the first alignment of the receiver after a reset. The reads before it take
+  // buffer entries from before the reset, which are no frames of the retrained lane.
+  logic counting;
+
+  always_ff @(posedge core_clock)
+    if (reset)
+      counting <= 1'b0;
+    else if (aligned_core)
+      counting <= 1'b1;
+
   always_ff @(posedge core_clock)
     if (reset) begin
       checked_valid <= 1'b0;
       frame_failed <= 1'b0;
     end else begin
       checked_valid <= read_valid;
-      frame_failed <= read_valid && aligned_core && entry[11] && entry[10];
+      frame_failed <= read_valid && counting && entry[11] && entry[10];
     end
 
   assign mismatch = compared && !(low_equal && high_equal);
@@ -391,9 +401,7 @@ module sl_segment_lane #(
     if (word_store)
       word_entry[slot_stored] <= {word_masked, word_kept};
 
-  // Count failed frames at the read, as for the hit lanes, but only while the receiver is aligned. The
-  // first read after a core reset takes a buffer entry from before the reset, which is no frame of the
-  // retrained lane.
+  // Count failed frames at the read, as for the hit lanes
   always_ff @(posedge core_clock)
     if (reset)
       errors <= '0;

@@ -1,6 +1,6 @@
 # maratea-sl
 
-Production image of the endcap muon trigger sector logic on one ECP5 LFE5U-85F-8 (CABGA381). The board receives 320 hit bits per 40.08 MHz crossing on 32 lanes at 480.96 Mb/s, finds wire and strip tracks with 16 wire and 8 strip pattern matchers, applies the coincidence windows and sends the best two candidates on three output lanes exactly 24 crossings after the hits reach the pins of the latest lane. A bit-exact Python model (`model/`) generates the pattern and window tables and gives the efficiency and fake-rate figures.
+Production image of the endcap muon trigger sector logic on one ECP5 LFE5U-85F-8 (CABGA381), built as the golden image and as the field image, which adds the inner-station coincidence. The board receives 320 hit bits per 40.08 MHz crossing on 32 lanes at 480.96 Mb/s, finds wire and strip tracks with 16 wire and 8 strip pattern matchers, applies the coincidence windows and sends the best two candidates on three output lanes exactly 24 crossings after the hits reach the pins of the latest lane. A bit-exact Python model (`model/`) generates the pattern and window tables and gives the efficiency and fake-rate figures.
 
 ## Test command
 
@@ -8,7 +8,7 @@ CI (`.ci/run`) runs this command on a clean checkout:
 
     make -j 8 -O ci
 
-It runs eight steps at a time and starts the longest first, so synthesis and the Verilator builds of the top-level testbench begin at once, and the testbench runs `TB_JOBS` cases at a time (12 unless you set it), those with the most crossings first. It lints the RTL, checks the pin plan against the Trellis database, runs the clocking unit test, the place-and-route checks on small designs (hold, crossings, capture classifier, hold against clock skew, placement regions), the readout, Ethernet, control, output serializer and EBR wrapper unit testbenches, the model's pytest suite, the planted-fault check and the check that the coverage report rejects bad data, and runs the short top-level testbench cases in Verilator against the loopback model and the RTL. It synthesizes the whole design with yosys, packs it for the device with nextpnr-ecp5 and checks that no flip-flop drives an address, enable or write-enable pin of a pattern or window RAM straight (`make ebr-drivers`).
+It runs eight steps at a time and starts the longest first, so synthesis and the Verilator builds of the top-level testbench begin at once, and the testbench runs `TB_JOBS` cases at a time (12 unless you set it), those with the most crossings first. It lints the RTL, checks the pin plan against the Trellis database, runs the clocking unit test, the place-and-route checks on small designs (hold, crossings, capture classifier, hold against clock skew, placement regions), the readout, Ethernet, control, output serializer and EBR wrapper unit testbenches, the model's pytest suite, the planted-fault check and the check that the coverage report rejects bad data, and runs the short top-level testbench cases in Verilator against the loopback model and the RTL. It synthesizes the whole design with yosys, packs it for the device with nextpnr-ecp5 and checks that no flip-flop drives an address, enable or write-enable pin of a pattern or window RAM straight (`make ebr-drivers`). It does the same for the field image (`FIELD_IMAGE=1`): lint, synthesis, pack, the RAM driver check and the short field-image cases (`make tb-ci-field`) on a Verilator build of its own.
 
 Full-size runs are outside CI:
 
@@ -16,12 +16,14 @@ Full-size runs are outside CI:
 |---|---|
 | `make physics` | efficiency turn-on and fake rate from the model |
 | `make tb-full` | every top-level testbench case at full length |
+| `make tb-field-full` | every field-image case at full length |
 | `make coverage` | the full-length list with line coverage of `rtl/`, failing below 90% |
 | `make tb-netlist` | the smoke case on the synthesized netlist |
 | `make fourstate` | the four-state run of the netlist in Icarus after reset |
 | `make unit-lanes`, `unit-matchers`, `unit-backend` | the trigger-path unit testbenches |
 | `make pnr SEED=n` | place and route of the whole design with one seed, the hold, skew, crossing and I/O budget checks, and the bitstream |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
+| `make pnr-seeds-field` | seeds 1 to 4 of the field image side by side, in `build/pnr-field` |
 | `make ooc` | out-of-context timing of every unit |
 | `make images` | the field image with the committed seed, and the flash file with both images read back |
 | `make model` | the Murphi models of the register protocol (needs `rumur`) |
@@ -66,7 +68,7 @@ Over the whole sector at 100 GeV the lowest threshold keeps 91.5% of the muons, 
 
 Fake rate of noise-only crossings, 10^6 crossings per occupancy. At 0.5% and 2% per channel no crossing gave a candidate, so the rate is below 3.0e-6 per crossing (0.12 kHz) at every threshold. At the worst-case 5% it is 9.0e-5 per crossing (3.61 kHz) at 3 GeV, 1.16 kHz at 6 GeV, 0.44 kHz at 10 GeV and 0.16 kHz at 20 GeV.
 
-The field image's inner-station check exists in the specification and the model only. The same command gives its figures at commit d34da64 in 515 s on one core, with the figures above unchanged. The inner station's geometry, resolution, efficiency (0.95) and noise of 0.1 segments per crossing are assumed (`doc/model.rst`, Inner station). The check is on with the configuration value of the fallback code (`F` = 0), so a track without a segment gives no candidate. The rows for `F` = 6 show a host setting that leaves the thresholds up to 8 GeV unchecked, which departs from the requirements, and they equal the figures of commit 2e8b1c4.
+The field image's inner-station check is modelled in `model/segments.py`, which the field-image testbench cases compare at the pins. The same command gives its figures at commit d34da64 in 515 s on one core, with the figures above unchanged. The inner station's geometry, resolution, efficiency (0.95) and noise of 0.1 segments per crossing are assumed (`doc/model.rst`, Inner station). The check is on with the configuration value of the fallback code (`F` = 0), so a track without a segment gives no candidate. The rows for `F` = 6 show a host setting that leaves the thresholds up to 8 GeV unchecked, which departs from the requirements, and they equal the figures of commit 2e8b1c4.
 
 | Threshold (GeV) | 3 | 6 | 8 | 10 | 12 | 16 | 20 | 25 | 30 |
 |---|---|---|---|---|---|---|---|---|---|
@@ -81,6 +83,23 @@ The field image's inner-station check exists in the specification and the model 
 | With the check, `F` = 6 | 3.61 | 1.16 | 0.0018 | 0.0007 | 0.0005 |
 
 Every checked threshold keeps 0.946 to 0.948 of its efficiency. At 0.5% and 2% the fake rate stays below 0.12 kHz with and without the check, because no noise crossing gave a candidate. The rates with the check rest on the 90, 29, 11, 4 and 3 fake crossings of the run. Noise segments take the place of the muons' own segments, and at one noise segment per crossing the checked thresholds keep 0.86 of their efficiency. The check stops helping at about 9 noise segments per crossing (370 MHz in the sector), where the efficiency ratio over the square root of the fake ratio falls to 1.
+
+## Release 2.0, in progress
+
+Release 2.0 adds the inner-station coincidence as the field image (`FIELD_IMAGE=1`), on the pins, clocks and 24-crossing latency of release 1.1. Its RTL is on main: the segment lanes beside the reserved lane receivers (`rtl/sl_segment_lane.sv`), the segment check in the merge units (`rtl/sl_merge.sv`), the check registers 0x0090 to 0x0099 and table kind 3 in the control unit, readout format version 2 with 44-word events and a 13th EBR, `P[29:28]` of the output frame, and `FIRMWARE` 0x0200 with the image bit set. The golden image keeps its behaviour and formats. Release 2.0 is not finished: the committed seed of the field image does not close, and the release runs have not been made.
+
+| Item | Result | Run |
+|---|---|---|
+| Growth of the field image against the golden image of the same commit | 59,791 against 58,556 LUT4 (+2.1%), 134 against 125 EBRs (+7.2%), within a tenth in both; per unit in `doc/specification.rst`, Size of the change | `flow/synth.sh`, 098c3de (runs/2026-12-22-field-pnr) |
+| Field image on seeds 1 to 4 | seeds 1, 2 and 4 pass every check (core 132.08, 127.37 and 120.98 MHz); committed seed 3 misses the core clock (119.47 MHz, reset branch of the readout) and the hold bound of the clock skew (0.140 ns at the DELAYF of the command lane) after two attempts | runs/2026-12-22-field-pnr, 098c3de |
+| Golden image on seed 3 | every check passes, core 134.81 MHz | runs/2026-12-22-field-pnr, 098c3de |
+| New stages out of context at 160 MHz, seeds 1 to 3 | field lane block 176.27, 164.53 and 160.08 MHz; field merge unit 190.19, 209.03 and 209.42 MHz; field control 179.02, 192.64 and 206.40 MHz; field readout 192.01, 189.79 and 190.59 MHz | unit runs of `flow/ooc.sh` on the commits that built each unit (`doc/specification.rst`, Size of the change) |
+| Field-image top-level cases | `field-ci`, 24 cases, 24 passed in CI on a clean clone of 1476994 (1,247 s on a loaded machine), every crossing assertion fired; `field-full` not run | 1476994 |
+| Golden CI list on the merged RTL | 72 of 72 | 1476994 |
+| Unit benches of the new units | segment lanes 15 cases (6 planted copies caught), segment check 5 runs of 35 checks (10 planted faults caught), control field bench (planted faults caught), readout field seeds 11 and 12 against the model (7 planted RTL faults caught) | `doc/verification.rst` |
+| Planted-fault rows | F22 to F26 drawn from the new RTL; F23, F24, F25 and F26 caught; F22 shown equivalent | `tests/faults.csv` |
+
+Not run for release 2.0: `make tb-field-full`, `make tb-full`, `make coverage`, `make tb-netlist`, `make fourstate`, `make ooc` as a whole, the flash file with both images, and CI on a release commit.
 
 ## Release 1.1
 
@@ -149,7 +168,7 @@ Figures below name their run and commit.
 | Place and route at 120.24 MHz | every seed of 1 to 4 meets every clock with hold clean, every crossing classified and bounded, hold above the assumed skew bound, every I/O budget with margin, every constrained cell in its region and the bitstream packed (runs/2026-12-22-release-1.1, 809839a). Core clock 126.60 to 134.26 MHz, committed seed 3 at 132.12 MHz. |
 | Line coverage of the RTL by the top-level testbench | 98.99% of the lines of `rtl/` (2,938 of 2,968) with the full list at 515a323 (`make coverage`, 3,547 s), against the 90% of the requirements. The target exited with an error because three cases failed (see the full list). |
 | Four-state run (Icarus) after reset | `make fourstate` passes at 515a323: no control output is unknown after the reset of its domain, up to 115.7 µs, and both planted cases are caught (3,554 s with synthesis). |
-| Inner-station coincidence | specified, reviewed and modelled; the RTL of the field image is not on main yet |
+| Inner-station coincidence (field image) | specified, reviewed, modelled and built; unit benches and 24 short top-level cases pass; the field image closes on seeds 1, 2 and 4 but not on the committed seed 3 (Release 2.0 above) |
 
 Utilisation from `flow/synth.sh` at commit 515a323 (yosys LUT4, a 16x4 LUT RAM counted as 4), beside the estimates of the requirements. The core reset stays on the flip-flops' LSR input in 40 nets, and the other synchronous resets are mapped into logic. nextpnr packs this into 69,691 TRELLIS_COMB (83.3% of 83,640), 50,133 flip-flops and 125 of 208 EBRs (runs/2026-12-22-release).
 
@@ -206,4 +225,17 @@ The inner-station coincidence of the later field image may grow the existing uni
 33. CI passed in 636 s at commit 3f83b75 on a machine that other runs shared, under its 20-minute aim (1,499 to 1,846 s at release 1.0). No run on an idle machine was made.
 34. The sort was rewritten for release 1.1 to meet 160 MHz out of context. It is compared with the model by `tests/unit/backend` and by every top-level case, and planted-fault row F18 is caught, but no proof of its equivalence with the sort of release 1.0 is in the repository.
 35. The planted-fault check stops each check after 420 s. The lane rows run `tests/unit/lanes/quick.sh`, about 90 s on an idle machine with 150 s per scenario, so a heavily loaded machine can turn a caught fault into a time-out, which fails the run.
-36. The inner-station coincidence of release 2.0 is on main in the specification, the interface and the model only (`model/segments.py`). Its RTL, top-level cases, growth figures and closure are not on main yet.
+36. The field image does not close on the committed seed 3 after two attempts (runs/2026-12-22-field-pnr). The first try failed the hold bound of the clock skew by 0.012 ns at a readout RAM address pin, which 098c3de mended. On the second run seeds 1, 2 and 4 pass every check, and seed 3 misses the core clock at 119.47 MHz on the readout's reset branch, whose reset enters the unit's enables through `command_decoded` and `crossing_in` and crosses the die, and falls 0.280 ns below the hold bound at the MOVE pin of the command lane's DELAYF, which a flip-flop drives straight. A buffer in front of the DELAYF control pins and a registered reset term in the readout's enables follow from the reports and have not been tried.
+37. The golden image takes 58,556 LUT4 at 098c3de against 57,975 at release 1.1. Its logic is unchanged but for the LUTs in front of the readout's RAM write addresses, and the rest is the abc mapping of the merge units, which moves with the text of the module (615 to 753 LUT4 per unit in the whole design, 571 to 601 alone). The golden image of release 1.1 in the protected slot is not affected.
+38. The field lane block meets 160 MHz out of context on seed 3 with no margin (160.08 MHz). Its limiting paths on every seed are logic of the golden lane block (reset branches and `record_any`).
+39. A segment lane is accepted after two marker frames in a row give the same arrival, while a hit lane is accepted after two scans of its side, although the specification trains and accepts segment lanes exactly like hit lanes.
+40. With a segment delay of 8, the lag-8 segment goes straight from its read to the output, with the compare and the mask in one cycle. The present stages give a delay of 9, and no build with 8 has been timed.
+41. A segment-table write with a word address of 1,024 to 2,047 lands on word address minus 1,024, as the wire pattern tables do. The interface does not say what such a write does.
+42. The merge units pair each crossing with the segments of the right strobe by counting strobes since their reset, so a simulation assertion can fire falsely if the lane block and the merge units leave a core reset far apart. `sl_top` takes the compare cycle of the merge units as a constant (5), and only simulation assertions catch a mismatch with `sl_merge`.
+43. The field-image top-level cases leave these unchecked: `field-full` has not been run; no field case runs a planted RTL copy (the three planted cases change expectations or stimulus); the crossings where an `INNER_CONTROL` write or a commit takes effect carry hits only in `table_commit_traffic`; the first masked crossing of a retraining segment lane is not checked, and the counters are not read in the retrain, clock-loss and commit cases; no event reads a crossing cut by a core reset; a 12-crossing slip of a segment lane is only imitated by a numbering fault, and no case places a lane at -48 or +125 bit periods; no case forces a segment lane or resets the monitor domain alone; the accesses in the first cycle after a reset use the registers of release 1.1; the model takes an unwritten segment bank as confirming nothing, which no case reaches.
+44. The segment lane bench runs every segment lane at the bit phase of the reference lane, so the boundaries of the read lag at fractional phases are untested, runs seed 1 (window cases also seed 2), and has no core reset or relock. The segment check bench has no reset in traffic. The segment lane bench first sampled on the rising clock edge and read `segment_strobe` a cycle early, and `tb_lanes.sv` samples the same way; its checks pass, but the same race has not been ruled out there.
+45. `make coverage` has not been run with the field image. The golden full list never builds `rtl/sl_segment_lane.sv`, which the coverage report requires to have lines, and the constant functions of that file are not in the report's exclusions.
+46. The arrival conversion of `rtl/sl_segment_lane.sv` repeats the one of `rtl/sl_lane_side.sv`.
+47. 116 EBR pins outside the matchers and merge units (the Ethernet RAMs and the read side of the readout) are still driven straight by a flip-flop, and `make ebr-drivers` counts but does not check them.
+48. CI on 1476994 took 1,252 s on a machine that five nextpnr runs shared, and failed on three planted-fault rows, which the later commits mend (F22 equivalent, lighter checks, the back-end lint). It has not been timed on an idle machine with the field image.
+49. The planted-fault rows F23, F24 and F26 run the named segment lane cases or the segment check without its own planted copies, so that a row stays within the 420 s limit. The check of F24 was changed to this after its first run.
