@@ -235,7 +235,7 @@ The inner-station coincidence of the later field image may grow the existing uni
 43. The field-image top-level cases leave these unchecked: `field-full` has not been run; no field case runs a planted RTL copy (the three planted cases change expectations or stimulus); the crossings where an `INNER_CONTROL` write or a commit takes effect carry hits only in `table_commit_traffic`; the first masked crossing of a retraining segment lane is not checked, and the counters are not read in the retrain, clock-loss and commit cases; no event reads a crossing cut by a core reset; a 12-crossing slip of a segment lane is only imitated by a numbering fault, and no case places a lane at -48 or +125 bit periods; no case forces a segment lane or resets the monitor domain alone; the accesses in the first cycle after a reset use the registers of release 1.1; the model takes an unwritten segment bank as confirming nothing, which no case reaches.
 44. The segment lane bench runs every segment lane at the bit phase of the reference lane, so the boundaries of the read lag at fractional phases are untested, runs seed 1 (window cases also seed 2), and has no core reset or relock. The segment check bench has no reset in traffic. The segment lane bench first sampled on the rising clock edge and read `segment_strobe` a cycle early, and `tb_lanes.sv` samples the same way; its checks pass, but the same race has not been ruled out there.
 45. `make coverage` has not been run with the field image. The golden full list never builds `rtl/sl_segment_lane.sv`, which the coverage report requires to have lines, and the constant functions of that file are not in the report's exclusions.
-46. The arrival conversion of `rtl/sl_segment_lane.sv` repeats the one of `rtl/sl_lane_side.sv`.
+46. Code of the field image repeats older code: the arrival conversion of `rtl/sl_segment_lane.sv` that of `rtl/sl_lane_side.sv`, and the set-up, drivers and checks of the new unit benches (`tb_segments.sv`, `tb_control_field.sv`, `tb_segment_check.sv`) those of `tb_lanes.sv`, `tb_control.sv` and `tb_backend.sv`. `duplicates --change --base 82941f9` lists 74 such pairs; none has been folded into shared code.
 47. 116 EBR pins outside the matchers and merge units (the Ethernet RAMs and the read side of the readout) are still driven straight by a flip-flop, and `make ebr-drivers` counts but does not check them.
 48. CI on 1476994 took 1,252 s on a machine that five nextpnr runs shared, and failed on three planted-fault rows, which the later commits mend (F22 equivalent, lighter checks, the back-end lint). It has not been timed on an idle machine with the field image.
 49. The planted-fault rows F23, F24 and F26 run the named segment lane cases or the segment check without its own planted copies, so that a row stays within the 420 s limit. The check of F24 was changed to this after its first run.
