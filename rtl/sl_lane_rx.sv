@@ -49,14 +49,20 @@ module sl_lane_rx #(
   logic       delay_limit;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Pass the delay controls through a LUT each, because a flip-flop wired straight to the I/O cell can
+  // fall below the hold bound of the global clock skew, as at the EBR pins
+  logic [2:0] delay_control;
+
+  sl_hold_buffer #(.WIDTH(3)) delay_control_buffer (.in({load_n, move, direction}), .out(delay_control));
+
   DELAYF #(
     .DEL_MODE  ("USER_DEFINED"),
     .DEL_VALUE (0)
   ) delay_cell (
     .A         (pin),
-    .LOADN     (load_n),
-    .MOVE      (move),
-    .DIRECTION (direction),
+    .LOADN     (delay_control[2]),
+    .MOVE      (delay_control[1]),
+    .DIRECTION (delay_control[0]),
     .Z         (delayed),
     .CFLAG     (delay_limit)
   );

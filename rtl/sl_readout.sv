@@ -8,6 +8,8 @@ module sl_readout
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  // copy of rst for the crossing and command strobes
+  input  logic                 rst_gate,
 
   // crossing read from the deskew buffers
   input  logic                 in_strobe,
@@ -127,8 +129,10 @@ module sl_readout
   logic command_decoded;
   logic crossing_in;
 
-  assign command_decoded = command_strobe && command_valid && !rst;
-  assign crossing_in     = in_strobe && !rst;
+  // Gate the strobes with a copy of the reset of their own, so that the branch register that drives
+  // every reset of the unit does not also reach each enable through these LUTs across the die
+  assign command_decoded = command_strobe && command_valid && !rst_gate;
+  assign crossing_in     = in_strobe && !rst_gate;
 
   // crossing numbers
   logic [11:0] crossing_count;

@@ -1023,12 +1023,21 @@ module sl_top
     .reset_out (readout_reset)
   );
 
+  logic readout_gate_reset;
+
+  sl_reset_tree #(.STAGES(2)) readout_gate_reset_tree (
+    .clk       (core_clock),
+    .reset_in  (core_reset),
+    .reset_out (readout_gate_reset)
+  );
+
   sl_readout #(
     .CANDIDATE_CYCLES (MIDDLE_CYCLES - FRAME_CYCLES),
     .FIELD_IMAGE      (FIELD_IMAGE)
   ) readout (
     .clk              (core_clock),
     .rst              (readout_reset),
+    .rst_gate         (readout_gate_reset),
     .in_strobe        (lanes_strobe),
     .in_bank          (lanes_bank),
     .hits,

@@ -22,7 +22,7 @@ mkdir -p $out
 # nextpnr rejects DELAYF and IDDRX2F out of context, so both are deleted after synthesis. The IDDRX2F
 # outputs become inputs and the DELAYF controls become outputs, so every receiver keeps its logic.
 echo "ooc: synthesizing sl_lanes with FIELD_IMAGE=$field (log $out/sl_lanes_yosys.log)"
-yosys -q -l $out/sl_lanes_yosys.log -p "read_slang -D SYNTHESIS -G FIELD_IMAGE=$field $primitives rtl/sl_reset_tree.sv \
+yosys -q -l $out/sl_lanes_yosys.log -p "read_slang -D SYNTHESIS -G FIELD_IMAGE=$field $primitives rtl/sl_reset_tree.sv rtl/sl_dpram.sv \
   rtl/sl_lane_rx.sv rtl/sl_lane_side.sv rtl/sl_deskew.sv rtl/sl_segment_lane.sv rtl/sl_lanes.sv --top sl_lanes; \
   synth_ecp5 -nowidelut -top sl_lanes; \
   tee -q -o $out/sl_lanes_stat.txt stat; \

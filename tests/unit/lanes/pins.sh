@@ -6,7 +6,7 @@ export TMPDIR=/tmp
 
 out=${PINS_OUT:-build/lanes/pins}
 seed=${SEED:-1}
-rtl=${LANES_RTL:-"rtl/sl_reset_tree.sv rtl/sl_lane_rx.sv rtl/sl_lane_side.sv rtl/sl_deskew.sv rtl/sl_lanes.sv"}
+rtl=${LANES_RTL:-"rtl/sl_reset_tree.sv rtl/sl_dpram.sv rtl/sl_lane_rx.sv rtl/sl_lane_side.sv rtl/sl_deskew.sv rtl/sl_lanes.sv"}
 top=${PIN_TOP:-tests/unit/lanes/lanes_pin_top.sv}
 mkdir -p $out
 

@@ -11,7 +11,7 @@ jobs=${JOBS:-7}
 # Each case takes well under a minute, and a planted fault that keeps the lanes down must fail within the
 # time limit of the planted-fault check
 bench_limit=${BENCH_TIME_LIMIT:-150}
-lanes_rtl="rtl/sl_reset_tree.sv rtl/sl_lane_rx.sv rtl/sl_deskew.sv rtl/sl_lane_side.sv rtl/sl_lanes.sv rtl/sl_output_serializer.sv"
+lanes_rtl="rtl/sl_reset_tree.sv rtl/sl_dpram.sv rtl/sl_lane_rx.sv rtl/sl_deskew.sv rtl/sl_lane_side.sv rtl/sl_lanes.sv rtl/sl_output_serializer.sv"
 
 # Build the block testbench
 echo "lanes_quick: building tb_lanes in $out"

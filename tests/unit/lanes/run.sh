@@ -27,14 +27,14 @@ throttle() {
   done
 }
 
-lanes_rtl="rtl/sl_reset_tree.sv rtl/sl_lane_rx.sv rtl/sl_deskew.sv rtl/sl_lane_side.sv rtl/sl_segment_lane.sv rtl/sl_lanes.sv rtl/sl_output_serializer.sv"
+lanes_rtl="rtl/sl_reset_tree.sv rtl/sl_dpram.sv rtl/sl_lane_rx.sv rtl/sl_deskew.sv rtl/sl_lane_side.sv rtl/sl_segment_lane.sv rtl/sl_lanes.sv rtl/sl_output_serializer.sv"
 
 echo "lanes: building testbenches in $out"
 $verilate --top-module tb_lane_rx -Mdir $out/lane_rx -o tb \
-  $here/lanes_tb_pkg.sv sim/ecp5_io.sv rtl/sl_lane_rx.sv $here/tb_lane_rx.sv > $out/logs/build_lane_rx.log 2>&1 &
+  $here/lanes_tb_pkg.sv sim/ecp5_io.sv rtl/sl_dpram.sv rtl/sl_lane_rx.sv $here/tb_lane_rx.sv > $out/logs/build_lane_rx.log 2>&1 &
 throttle
 $verilate --top-module tb_lane_rx -Mdir $out/lane_rx_no_rule -o tb -DNO_EARLIER_RULE \
-  $here/lanes_tb_pkg.sv sim/ecp5_io.sv rtl/sl_lane_rx.sv $here/tb_lane_rx.sv > $out/logs/build_lane_rx_no_rule.log 2>&1 &
+  $here/lanes_tb_pkg.sv sim/ecp5_io.sv rtl/sl_dpram.sv rtl/sl_lane_rx.sv $here/tb_lane_rx.sv > $out/logs/build_lane_rx_no_rule.log 2>&1 &
 throttle
 $verilate --top-module tb_lanes -Mdir $out/lanes -o tb \
   $here/lanes_tb_pkg.sv sim/ecp5_io.sv $lanes_rtl $here/tb_lanes.sv > $out/logs/build_lanes.log 2>&1 &

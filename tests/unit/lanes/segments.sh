@@ -16,7 +16,7 @@ jobs=${JOBS:-3}
 limit=${BENCH_TIMEOUT:-1800}
 # An elaboration $fatal is a USERFATAL warning in Verilator, which must stop the build
 verilate="verilator --binary --timing -j 1 -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style -Itests/unit"
-lanes_rtl="rtl/sl_reset_tree.sv rtl/sl_lane_rx.sv rtl/sl_deskew.sv rtl/sl_lane_side.sv rtl/sl_segment_lane.sv rtl/sl_lanes.sv"
+lanes_rtl="rtl/sl_reset_tree.sv rtl/sl_dpram.sv rtl/sl_lane_rx.sv rtl/sl_deskew.sv rtl/sl_lane_side.sv rtl/sl_segment_lane.sv rtl/sl_lanes.sv"
 patterns=("$@")
 [ ${#patterns[@]} -gt 0 ] || patterns=('segments_*')
 

@@ -7,7 +7,7 @@ export TMPDIR=/tmp
 out=${SIZE_OUT:-build/lanes/size}
 mkdir -p $out
 primitives=$(yosys-config --datdir)/lattice/cells_bb_ecp5.v
-sources=${SIZE_SOURCES:-$(echo rtl/sl_reset_tree.sv rtl/sl_lane_*.sv rtl/sl_deskew.sv rtl/sl_lanes.sv)}
+sources=${SIZE_SOURCES:-$(echo rtl/sl_reset_tree.sv rtl/sl_dpram.sv rtl/sl_lane_*.sv rtl/sl_deskew.sv rtl/sl_lanes.sv)}
 
 # Synthesize as the full flow does, sl_lanes flattened, then again with every submodule kept
 # SIZE_REPORT_ONLY=1 reads the netlists of an earlier run instead.

@@ -9,7 +9,7 @@ mkdir -p $out
 primitives=$(yosys-config --datdir)/lattice/cells_bb_ecp5.v
 
 echo "synth: sl_lanes alone (log $out/sl_lanes.log)"
-yosys -q -l $out/sl_lanes.log -p "read_slang -D SYNTHESIS $primitives rtl/sl_reset_tree.sv rtl/sl_lane_rx.sv rtl/sl_lane_side.sv rtl/sl_deskew.sv \
+yosys -q -l $out/sl_lanes.log -p "read_slang -D SYNTHESIS $primitives rtl/sl_reset_tree.sv rtl/sl_dpram.sv rtl/sl_lane_rx.sv rtl/sl_lane_side.sv rtl/sl_deskew.sv \
   rtl/sl_lanes.sv --top sl_lanes; synth_ecp5 -top sl_lanes -json $out/sl_lanes.json; \
   tee -q -o $out/sl_lanes_stat.txt stat"
 grep -E '^ +[0-9]+ +(LUT4|CCU2C|PFUMX|L6MUX21|TRELLIS_DPR16X4|TRELLIS_FF|IDDRX2F|DELAYF)$' $out/sl_lanes_stat.txt
@@ -22,7 +22,7 @@ grep -E '^ +[0-9]+ +(LUT4|CCU2C|PFUMX|L6MUX21|TRELLIS_DPR16X4|TRELLIS_FF|ODDRX2F
 # nextpnr rejects DELAYF and IDDRX2F out of context, so the receiver is cut at its I/O cell:
 # the IDDRX2F outputs become inputs and the DELAYF controls become outputs.
 echo "synth: one sl_lane_rx, cut at the I/O cell, placed and routed out of context at 160 MHz"
-yosys -q -l $out/lane_rx.log -p "read_slang -D SYNTHESIS $primitives rtl/sl_lane_rx.sv --top sl_lane_rx; \
+yosys -q -l $out/lane_rx.log -p "read_slang -D SYNTHESIS $primitives rtl/sl_dpram.sv rtl/sl_lane_rx.sv --top sl_lane_rx; \
   synth_ecp5 -top sl_lane_rx; tee -q -o $out/lane_rx_stat.txt stat; delete t:IDDRX2F t:DELAYF; \
   expose -input w:sample; expose w:load_n w:move w:direction; opt_clean; write_json $out/lane_rx_core.json"
 grep -E '^ +[0-9]+ +(LUT4|CCU2C|PFUMX|L6MUX21|TRELLIS_DPR16X4|TRELLIS_FF)$' $out/lane_rx_stat.txt

@@ -91,6 +91,7 @@ module tb_readout #(
   sl_readout #(.CANDIDATE_CYCLES(CANDIDATE_CYCLES), .FIELD_IMAGE(FIELD_IMAGE)) dut (
     .clk            (core_clock),
     .rst,
+    .rst_gate       (rst),
     .in_strobe,
     .in_bank,
     .hits,

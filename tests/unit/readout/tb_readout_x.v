@@ -29,6 +29,7 @@ module tb_readout_x;
   sl_readout dut (
     .clk              (clk),
     .rst              (rst),
+    .rst_gate         (rst),
     .in_strobe        (in_strobe),
     .in_bank          (1'b0),
     .hits             (hits),
