@@ -1253,7 +1253,7 @@ The top level times the field image from the ``out_strobe`` of the lane block, w
 Size of the change
 ~~~~~~~~~~~~~~~~~~
 
-The requirements let the change grow the existing units by at most a tenth. The architecture (Sector logic architecture, Inner-station coincidence) reads this as the growth of the whole image, with a budget of about 5,800 LUT4 and 12 EBRs, a tenth of the first release, and this specification follows that reading. The table gives the synthesis of both images at the integration commit (``flow/synth.sh``, LUT4 as ``scripts/utilisation.py`` counts them), with the growth that was estimated from the structure of the logic before the RTL was written.
+The requirements let the change grow the existing units by at most a tenth. The architecture (Sector logic architecture, Inner-station coincidence) reads this as the growth of the whole image, with a budget of about 5,800 LUT4 and 12 EBRs, a tenth of the first release, and this specification follows that reading. The table gives the synthesis of both images at commit a5352d4 (``flow/synth.sh``, LUT4 as ``scripts/utilisation.py`` counts them), with the growth that was estimated from the structure of the logic before the RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -1266,9 +1266,9 @@ The requirements let the change grow the existing units by at most a tenth. The 
      - Golden EBR
      - Field EBR
    * - Lane block
-     - 15,728
-     - 16,267
-     - +539 (+3.4%)
+     - 15,845
+     - 16,354
+     - +509 (+3.2%)
      - 250
      - 0
      - 0
@@ -1281,15 +1281,15 @@ The requirements let the change grow the existing units by at most a tenth. The 
      - 24
    * - Control, table loader, counters, boot
      - 2,122
-     - 2,103
-     - -19
+     - 2,119
+     - -3
      - 350
      - 1
      - 1
    * - Readout and derandomizer
-     - 711
-     - 828
-     - +117 (+16.5%)
+     - 736
+     - 855
+     - +119 (+16.2%)
      - 50
      - 16
      - 17
@@ -1308,9 +1308,9 @@ The requirements let the change grow the existing units by at most a tenth. The 
      - 4
      - 4
    * - Top level and glue
-     - 3,215
-     - 3,246
-     - +31
+     - 3,216
+     - 3,241
+     - +25
      - 0
      - 0
      - 0
@@ -1336,16 +1336,16 @@ The requirements let the change grow the existing units by at most a tenth. The 
      - 0
      - 0
    * - Whole image
-     - 58,580
-     - 59,753
-     - +1,173 (+2.0%)
+     - 58,723
+     - 59,878
+     - +1,155 (+2.0%)
      - about 1,540 (2.7%)
      - 125
      - 134
 
-The whole image grows by 1,173 LUT4 (2.0%) and 9 EBRs (7.2%), well within a tenth in LUT4 and in EBRs and within the budget of 5,794 LUT4 and 12 EBRs. Its flip-flops grow from 51,962 to 54,972. The merge units grow by 20% in LUT4 and from 16 to 24 EBRs, and the readout by 16% in LUT4, which is more than a tenth of those units. Keeping the merge units within a tenth would need a compressed window in the reserved bits of the wire pattern words, carried with the wire track, which this release does not use. The lane block grows by 539 LUT4 against the 250 estimated. The control, the sort and the Ethernet units read 19, 10 and 101 LUT4 fewer in the field image than in the golden image.
+The whole image grows by 1,155 LUT4 (2.0%) and 9 EBRs (7.2%), well within a tenth in LUT4 and in EBRs and within the budget of 5,794 LUT4 and 12 EBRs. Its flip-flops grow from 51,964 to 54,973. The merge units grow by 20% in LUT4 and from 16 to 24 EBRs, and the readout by 16% in LUT4, which is more than a tenth of those units. Keeping the merge units within a tenth would need a compressed window in the reserved bits of the wire pattern words, carried with the wire track, which this release does not use. The lane block grows by 509 LUT4 against the 250 estimated. The sort and the Ethernet units read 10 and 101 LUT4 fewer in the field image than in the golden image, and the control 3 fewer.
 
-The golden image itself maps to 58,580 LUT4 at this commit, against 57,975 at release 1.1, with the same logic. The abc mapping of the merge units changes with the text of the module, and one merge unit in the context of the whole design went from 615 to 753 LUT4.
+The golden image itself maps to 58,723 LUT4 at this commit, against 57,975 at release 1.1. Its logic differs only in the LUTs in front of the readout's RAM write addresses and the DELAYF controls. The rest is the abc mapping of the merge units, which changes with the text of the module: one merge unit in the context of the whole design went from 615 to 753 LUT4.
 
 Each new or changed unit was also placed and routed alone with ``nextpnr-ecp5 --out-of-context`` at 160 MHz on three seeds.
 

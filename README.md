@@ -90,14 +90,14 @@ Release 2.0 adds the inner-station coincidence as the field image (`FIELD_IMAGE=
 
 | Item | Result | Run |
 |---|---|---|
-| Growth of the field image against the golden image of the same commit | 59,791 against 58,556 LUT4 (+2.1%), 134 against 125 EBRs (+7.2%), within a tenth in both; per unit in `doc/specification.rst`, Size of the change | `flow/synth.sh`, 098c3de (runs/2026-12-22-field-pnr) |
-| Field image on seeds 1 to 4 | seeds 1, 2 and 4 pass every check (core 132.08, 127.37 and 120.98 MHz); committed seed 3 misses the core clock (119.47 MHz, reset branch of the readout) and the hold bound of the clock skew (0.140 ns at the DELAYF of the command lane) after two attempts | runs/2026-12-22-field-pnr, 098c3de |
-| Golden image on seed 3 | every check passes, core 134.81 MHz | runs/2026-12-22-field-pnr, 098c3de |
+| Growth of the field image against the golden image of the same commit | 59,878 against 58,723 LUT4 (+2.0%), 134 against 125 EBRs (+7.2%), within a tenth in both; per unit in `doc/specification.rst`, Size of the change | `flow/synth.sh`, a5352d4 (runs/2026-12-22-field-pnr) |
+| Field image on seeds 1 to 4 | seeds 1, 2 and 4 pass every check (core 122.43, 123.12 and 123.62 MHz, hold at least 0.443 ns against the 0.42 ns bound); committed seed 3 misses the core clock at 117.08 MHz on the readout, which spreads over the die, after three attempts (NOT met) | runs/2026-12-22-field-pnr, a5352d4 |
+| Golden image on seed 3 | every check passes, core 136.26 MHz, hold 0.448 ns between tiles | runs/2026-12-22-field-pnr, a5352d4 |
 | New stages out of context at 160 MHz, seeds 1 to 3 | field lane block 176.27, 164.53 and 160.08 MHz; field merge unit 190.19, 209.03 and 209.42 MHz; field control 179.02, 192.64 and 206.40 MHz; field readout 192.01, 189.79 and 190.59 MHz | unit runs of `flow/ooc.sh` on the commits that built each unit (`doc/specification.rst`, Size of the change) |
 | Field-image top-level cases | `field-ci`, 24 cases, 24 passed in CI on a clean clone of 1476994 (1,247 s on a loaded machine), every crossing assertion fired; `field-full` not run | 1476994 |
 | Golden CI list on the merged RTL | 72 of 72 | 1476994 |
 | Unit benches of the new units | segment lanes 15 cases (6 planted copies caught), segment check 5 runs of 35 checks (10 planted faults caught), control field bench (planted faults caught), readout field seeds 11 and 12 against the model (7 planted RTL faults caught) | `doc/verification.rst` |
-| Planted-fault rows | F22 to F26 drawn from the new RTL; F23, F24, F25 and F26 caught; F22 shown equivalent | `tests/faults.csv` |
+| Planted-fault rows | F22 to F27 drawn from the new RTL; F23, F24, F25 and F27 caught; F22 and F26 marked equivalent with their reasons (F26 only within the specification, which leaves the crossings after an R change free) | `tests/faults.csv` |
 
 Not run for release 2.0: `make tb-field-full`, `make tb-full`, `make coverage`, `make tb-netlist`, `make fourstate`, `make ooc` as a whole, the flash file with both images, and CI on a release commit.
 
@@ -168,7 +168,7 @@ Figures below name their run and commit.
 | Place and route at 120.24 MHz | every seed of 1 to 4 meets every clock with hold clean, every crossing classified and bounded, hold above the assumed skew bound, every I/O budget with margin, every constrained cell in its region and the bitstream packed (runs/2026-12-22-release-1.1, 809839a). Core clock 126.60 to 134.26 MHz, committed seed 3 at 132.12 MHz. |
 | Line coverage of the RTL by the top-level testbench | 98.99% of the lines of `rtl/` (2,938 of 2,968) with the full list at 515a323 (`make coverage`, 3,547 s), against the 90% of the requirements. The target exited with an error because three cases failed (see the full list). |
 | Four-state run (Icarus) after reset | `make fourstate` passes at 515a323: no control output is unknown after the reset of its domain, up to 115.7 µs, and both planted cases are caught (3,554 s with synthesis). |
-| Inner-station coincidence (field image) | specified, reviewed, modelled and built; unit benches and 24 short top-level cases pass; the field image closes on seeds 1, 2 and 4 but not on the committed seed 3 (Release 2.0 above) |
+| Inner-station coincidence (field image) | specified, reviewed, modelled and built; unit benches and 24 short top-level cases pass; the field image closes on seeds 1, 2 and 4 but not on the committed seed 3 after three attempts (Release 2.0 above) |
 
 Utilisation from `flow/synth.sh` at commit 515a323 (yosys LUT4, a 16x4 LUT RAM counted as 4), beside the estimates of the requirements. The core reset stays on the flip-flops' LSR input in 40 nets, and the other synchronous resets are mapped into logic. nextpnr packs this into 69,691 TRELLIS_COMB (83.3% of 83,640), 50,133 flip-flops and 125 of 208 EBRs (runs/2026-12-22-release).
 
@@ -225,8 +225,8 @@ The inner-station coincidence of the later field image may grow the existing uni
 33. CI passed in 636 s at commit 3f83b75 on a machine that other runs shared, under its 20-minute aim (1,499 to 1,846 s at release 1.0). No run on an idle machine was made.
 34. The sort was rewritten for release 1.1 to meet 160 MHz out of context. It is compared with the model by `tests/unit/backend` and by every top-level case, and planted-fault row F18 is caught, but no proof of its equivalence with the sort of release 1.0 is in the repository.
 35. The planted-fault check stops each check after 420 s. The lane rows run `tests/unit/lanes/quick.sh`, about 90 s on an idle machine with 150 s per scenario, so a heavily loaded machine can turn a caught fault into a time-out, which fails the run.
-36. The field image does not close on the committed seed 3 after two attempts (runs/2026-12-22-field-pnr). The first try failed the hold bound of the clock skew by 0.012 ns at a readout RAM address pin, which 098c3de mended. On the second run seeds 1, 2 and 4 pass every check, and seed 3 misses the core clock at 119.47 MHz on the readout's reset branch, whose reset enters the unit's enables through `command_decoded` and `crossing_in` and crosses the die, and falls 0.280 ns below the hold bound at the MOVE pin of the command lane's DELAYF, which a flip-flop drives straight. A buffer in front of the DELAYF control pins and a registered reset term in the readout's enables follow from the reports and have not been tried.
-37. The golden image takes 58,556 LUT4 at 098c3de against 57,975 at release 1.1. Its logic is unchanged but for the LUTs in front of the readout's RAM write addresses, and the rest is the abc mapping of the merge units, which moves with the text of the module (615 to 753 LUT4 per unit in the whole design, 571 to 601 alone). The golden image of release 1.1 in the protected slot is not affected.
+36. The field image does not close on the committed seed 3 after three attempts (runs/2026-12-22-field-pnr); seeds 1, 2 and 4 pass every check. The first try failed the hold bound of the clock skew by 0.012 ns at a readout RAM address pin, which 098c3de mended. The second run missed the core clock at 119.47 MHz on the readout's reset branch and fell 0.280 ns below the hold bound at the MOVE pin of the command lane's DELAYF. The third (a5352d4) buffers every DELAYF control, which clears the hold on every seed, and gives the reset term of the readout's strobes a branch of its own, which did not help: seed 3 reaches 117.08 MHz, limited by the readout's decoded strobes at x 22 driving its counters at x 94 (8.54 ns). The fixes that follow are a register between the decoded strobes and the counters, or a placement region for the readout. Seeds 1 and 4 are limited by a new path from the alignment count to the read address of segment lane 0 (8.17 and 8.09 ns).
+37. The golden image takes 58,723 LUT4 at a5352d4 against 57,975 at release 1.1. Its logic is unchanged but for the LUTs in front of the readout's RAM write addresses and the DELAYF controls, and the rest is the abc mapping of the merge units, which moves with the text of the module (615 to 753 LUT4 per unit in the whole design, 571 to 601 alone). The golden image of release 1.1 in the protected slot is not affected.
 38. The field lane block meets 160 MHz out of context on seed 3 with no margin (160.08 MHz). Its limiting paths on every seed are logic of the golden lane block (reset branches and `record_any`).
 39. A segment lane is accepted after two marker frames in a row give the same arrival, while a hit lane is accepted after two scans of its side, although the specification trains and accepts segment lanes exactly like hit lanes.
 40. With a segment delay of 8, the lag-8 segment goes straight from its read to the output, with the compare and the mask in one cycle. The present stages give a delay of 9, and no build with 8 has been timed.
@@ -238,4 +238,4 @@ The inner-station coincidence of the later field image may grow the existing uni
 46. Code of the field image repeats older code: the arrival conversion of `rtl/sl_segment_lane.sv` that of `rtl/sl_lane_side.sv`, and the set-up, drivers and checks of the new unit benches (`tb_segments.sv`, `tb_control_field.sv`, `tb_segment_check.sv`) those of `tb_lanes.sv`, `tb_control.sv` and `tb_backend.sv`. `duplicates --change --base 82941f9` lists 74 such pairs; none has been folded into shared code.
 47. 116 EBR pins outside the matchers and merge units (the Ethernet RAMs and the read side of the readout) are still driven straight by a flip-flop, and `make ebr-drivers` counts but does not check them.
 48. CI on 1476994 took 1,252 s on a machine that five nextpnr runs shared, and failed on three planted-fault rows, which the later commits mend (F22 equivalent, lighter checks, the back-end lint). It has not been timed on an idle machine with the field image.
-49. The planted-fault rows F23, F24 and F26 run the named segment lane cases or the segment check without its own planted copies, so that a row stays within the 420 s limit. The check of F24 was changed to this after its first run.
+49. The planted-fault rows F23, F24, F26 and F27 run the named segment lane cases or the segment check without its own planted copies, so that a row stays within the 420 s limit. The check of F24 was changed to this after its first run.
