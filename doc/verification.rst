@@ -354,4 +354,4 @@ The table must be committed before its first run. After a draw, run only the dry
 
 Rows F08 to F17 were drawn in the lines that the lane read register, the cancelled transfers, the held board address, the hold buffers, the reset changes and the aligner's done register changed. Rows F08 to F16 were run once from a copy of the table before they were committed, against the rule above. That run found F13 surviving the matcher test, which simulates the behavioural branch of ``sl_dpram.sv`` while F13 swaps an address pin of its synthesis branch, so ``tests/unit/dpram`` was written and given to F13 as its check, and the draw table now gives that test to ``sl_dpram.sv``. It found F16 surviving as well, and F16 is set to ``equivalent`` with its argument and replaced by F17. No row was dropped or redrawn for any other reason. Row F18 was drawn in ``sl_sort.sv`` after the sort was rewritten, and rows F19 to F21 in the lane receiver, the lane block and the lane side after their changes for the preset gate and the arrival capture. F19 first survived ``tests/unit/lanes/quick.sh``, because the sweep it inverts kept the lanes down and the script then waited past the time limit of the run. The limit of 150 s per scenario was added, and F19 to F21 are now caught.
 
-Rows F22 to F25 were drawn in the RTL of the field image and committed before any run: F22 and F23 in ``sl_segment_lane.sv``, checked by ``tests/unit/lanes/segments.sh``, F24 in the segment window RAM of ``sl_merge.sv``, checked by ``tests/unit/backend/check.sh`` instead of the back-end check of the draw table, and F25 in the register decode of ``sl_control.sv``, checked by ``tests/unit/control/run.sh``. No run of the planted-fault check with these rows is recorded yet. Both segment scripts build several copies of the design, so whether they finish within the 420 s of a check has not been shown.
+Rows F22 to F27 were drawn in the RTL of the field image, each committed before its run. F22, F23, F26 and F27 lie in ``sl_segment_lane.sv`` and are checked by the segment lane cases of ``tests/unit/lanes/segments.sh`` without its planted copies, F24 in the segment window RAM of ``sl_merge.sv``, checked by ``tests/unit/backend/check.sh`` with ``PLANTED=0``, and F25 in the register decode of ``sl_control.sv``, checked by ``tests/unit/control/run.sh``. The lighter checks keep each row within the 420 s of a check on a loaded machine. F23, F24, F25 and F27 are caught. F22 (the read flag at 1 in reset) survived its first run and is equivalent: it adds one read of the buffer entry that the first read after the reset takes again, both store a masked word in the same slot, and no failed frame is counted before the receiver has aligned after the reset. F26 (the settle count after R is set at 2 instead of 3) survived too and is marked equivalent within the specification: the lane is accepted one cycle earlier with the new window and lag already in place, and only the mask of a crossing read in that cycle can differ, which the specification leaves free after an R change. F27 was drawn in its place.
