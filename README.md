@@ -94,8 +94,8 @@ Release 2.0 adds the inner-station coincidence as the field image (`FIELD_IMAGE=
 | Field image on seeds 1 to 4 | seeds 1, 2 and 4 pass every check (core 122.43, 123.12 and 123.62 MHz, hold at least 0.443 ns against the 0.42 ns bound); committed seed 3 misses the core clock at 117.08 MHz on the readout, which spreads over the die, after three attempts (NOT met) | runs/2026-12-22-field-pnr, a5352d4 |
 | Golden image on seed 3 | every check passes, core 136.26 MHz, hold 0.448 ns between tiles | runs/2026-12-22-field-pnr, a5352d4 |
 | New stages out of context at 160 MHz, seeds 1 to 3 | field lane block 176.27, 164.53 and 160.08 MHz; field merge unit 190.19, 209.03 and 209.42 MHz; field control 179.02, 192.64 and 206.40 MHz; field readout 192.01, 189.79 and 190.59 MHz | unit runs of `flow/ooc.sh` on the commits that built each unit (`doc/specification.rst`, Size of the change) |
-| Field-image top-level cases | `field-ci`, 24 cases, 24 passed in CI on a clean clone of 1476994 (1,247 s on a loaded machine), every crossing assertion fired; `field-full` not run | 1476994 |
-| Golden CI list on the merged RTL | 72 of 72 | 1476994 |
+| Field-image top-level cases | `field-ci`, 24 cases, 24 passed in CI on a clean clone of 0c1697f (914 s), every crossing assertion fired; `field-full` not run | 0c1697f |
+| CI on a clean checkout | `.ci/run` with an empty HOME passed in 914 s: 72 of 72 golden and 24 of 24 field-image top cases, 11 loopback cases, 24 planted faults caught | 0c1697f, which differs from this commit in documents only |
 | Unit benches of the new units | segment lanes 15 cases (6 planted copies caught), segment check 5 runs of 35 checks (10 planted faults caught), control field bench (planted faults caught), readout field seeds 11 and 12 against the model (7 planted RTL faults caught) | `doc/verification.rst` |
 | Planted-fault rows | F22 to F27 drawn from the new RTL; F23, F24, F25 and F27 caught; F22 and F26 marked equivalent with their reasons (F26 only within the specification, which leaves the crossings after an R change free) | `tests/faults.csv` |
 
@@ -237,5 +237,5 @@ The inner-station coincidence of the later field image may grow the existing uni
 45. `make coverage` has not been run with the field image. The golden full list never builds `rtl/sl_segment_lane.sv`, which the coverage report requires to have lines, and the constant functions of that file are not in the report's exclusions.
 46. Code of the field image repeats older code: the arrival conversion of `rtl/sl_segment_lane.sv` that of `rtl/sl_lane_side.sv`, and the set-up, drivers and checks of the new unit benches (`tb_segments.sv`, `tb_control_field.sv`, `tb_segment_check.sv`) those of `tb_lanes.sv`, `tb_control.sv` and `tb_backend.sv`. `duplicates --change --base 82941f9` lists 74 such pairs; none has been folded into shared code.
 47. 116 EBR pins outside the matchers and merge units (the Ethernet RAMs and the read side of the readout) are still driven straight by a flip-flop, and `make ebr-drivers` counts but does not check them.
-48. CI on 1476994 took 1,252 s on a machine that five nextpnr runs shared, and failed on three planted-fault rows, which the later commits mend (F22 equivalent, lighter checks, the back-end lint). It has not been timed on an idle machine with the field image.
+48. CI with the field image takes 914 s on a clean clone of 0c1697f, on a machine with no other run, against 666 s for release 1.1. The field-image cases are the longest step (914 s for the 24 cases with their Verilator build), because each case loads 4,096 segment window words before its body.
 49. The planted-fault rows F23, F24, F26 and F27 run the named segment lane cases or the segment check without its own planted copies, so that a row stays within the 420 s limit. The check of F24 was changed to this after its first run.
