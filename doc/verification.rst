@@ -87,7 +87,7 @@ Top-level testbench
 
 The readout comparison places every event at the crossing ``m`` that Decode timing of a command in the specification gives for the stimulus, so a decode that is off by a constant fails. ``tb/README.md`` describes the cases and their checks.
 
-The field image has lists of its own, built from ``sl_top`` with ``FIELD_IMAGE=1``. ``make tb-ci-field`` runs the 24 short cases of ``field-ci`` and ``make tb-field-full`` runs the full-length list ``field-full``. The testbench README records a run of ``field-ci`` with three jobs on commit 42e2015, in which all 24 cases passed in 1,259 s. That commit lacks the write mask of ``INNER_CONTROL``, the gated write addresses of the readout RAMs and later changes to the output checker and the sequences of the testbench, and no later run of the list is recorded. The list ``field-full``, with the case ``segment_window_beyond_far`` that only it holds, has not been run, and neither have the line coverage, the netlist smoke case or the four-state run of the field image.
+The field image has lists of its own, built from ``sl_top`` with ``FIELD_IMAGE=1``. ``make tb-ci-field`` runs the 24 short cases of ``field-ci`` and ``make tb-field-full`` runs the full-length list ``field-full``. On a clean clone of commit 0c1697f, CI passed all 24 cases of ``field-ci``, and ``make tb-field-full`` passed all 25 cases of ``field-full`` (the 24 and ``segment_window_beyond_far``) in 651 s, with the three planted cases caught and every crossing assertion fired. The line coverage, the netlist smoke case and the four-state run have not been run with the field image.
 
 Besides ``make tb-ci-field``, CI lints both images, synthesizes and packs the field image (``make synth-field`` and ``make pack-field``) and runs the RAM driver check on the netlists of both images (``make ebr-drivers``). That check looks at the pattern and window RAMs of the matchers and the merge units, not at the readout RAMs.
 

@@ -94,12 +94,12 @@ Release 2.0 adds the inner-station coincidence as the field image (`FIELD_IMAGE=
 | Field image on seeds 1 to 4 | seeds 1, 2 and 4 pass every check (core 122.43, 123.12 and 123.62 MHz, hold at least 0.443 ns against the 0.42 ns bound); committed seed 3 misses the core clock at 117.08 MHz on the readout, which spreads over the die, after three attempts (NOT met) | runs/2026-12-22-field-pnr, a5352d4 |
 | Golden image on seed 3 | every check passes, core 136.26 MHz, hold 0.448 ns between tiles | runs/2026-12-22-field-pnr, a5352d4 |
 | New stages out of context at 160 MHz, seeds 1 to 3 | field lane block 176.27, 164.53 and 160.08 MHz; field merge unit 190.19, 209.03 and 209.42 MHz; field control 179.02, 192.64 and 206.40 MHz; field readout 192.01, 189.79 and 190.59 MHz | unit runs of `flow/ooc.sh` on the commits that built each unit (`doc/specification.rst`, Size of the change) |
-| Field-image top-level cases | `field-ci`, 24 cases, 24 passed in CI on a clean clone of 0c1697f (914 s), every crossing assertion fired; `field-full` not run | 0c1697f |
+| Field-image top-level cases | `field-ci`, 24 of 24 in CI on a clean clone of 0c1697f (914 s); `make tb-field-full`, 25 of 25 at full length (651 s), the three planted cases caught, every crossing assertion fired | 0c1697f |
 | CI on a clean checkout | `.ci/run` with an empty HOME passed in 914 s: 72 of 72 golden and 24 of 24 field-image top cases, 11 loopback cases, 24 planted faults caught | 0c1697f, which differs from this commit in documents only |
 | Unit benches of the new units | segment lanes 15 cases (6 planted copies caught), segment check 5 runs of 35 checks (10 planted faults caught), control field bench (planted faults caught), readout field seeds 11 and 12 against the model (7 planted RTL faults caught) | `doc/verification.rst` |
 | Planted-fault rows | F22 to F27 drawn from the new RTL; F23, F24, F25 and F27 caught; F22 and F26 marked equivalent with their reasons (F26 only within the specification, which leaves the crossings after an R change free) | `tests/faults.csv` |
 
-Not run for release 2.0: `make tb-field-full`, `make tb-full`, `make coverage`, `make tb-netlist`, `make fourstate`, `make ooc` as a whole, the flash file with both images, and CI on a release commit.
+Not run for release 2.0: `make tb-full`, `make coverage`, `make tb-netlist`, `make fourstate`, `make ooc` as a whole, the flash file with both images, and CI on a release commit.
 
 ## Release 1.1
 
@@ -232,7 +232,7 @@ The inner-station coincidence of the later field image may grow the existing uni
 40. With a segment delay of 8, the lag-8 segment goes straight from its read to the output, with the compare and the mask in one cycle. The present stages give a delay of 9, and no build with 8 has been timed.
 41. A segment-table write with a word address of 1,024 to 2,047 lands on word address minus 1,024, as the wire pattern tables do. The interface does not say what such a write does.
 42. The merge units pair each crossing with the segments of the right strobe by counting strobes since their reset, so a simulation assertion can fire falsely if the lane block and the merge units leave a core reset far apart. `sl_top` takes the compare cycle of the merge units as a constant (5), and only simulation assertions catch a mismatch with `sl_merge`.
-43. The field-image top-level cases leave these unchecked: `field-full` has not been run; no field case runs a planted RTL copy (the three planted cases change expectations or stimulus); the crossings where an `INNER_CONTROL` write or a commit takes effect carry hits only in `table_commit_traffic`; the first masked crossing of a retraining segment lane is not checked, and the counters are not read in the retrain, clock-loss and commit cases; no event reads a crossing cut by a core reset; a 12-crossing slip of a segment lane is only imitated by a numbering fault, and no case places a lane at -48 or +125 bit periods; no case forces a segment lane or resets the monitor domain alone; the accesses in the first cycle after a reset use the registers of release 1.1; the model takes an unwritten segment bank as confirming nothing, which no case reaches.
+43. The field-image top-level cases leave these unchecked: no field case runs a planted RTL copy (the three planted cases change expectations or stimulus); the crossings where an `INNER_CONTROL` write or a commit takes effect carry hits only in `table_commit_traffic`; the first masked crossing of a retraining segment lane is not checked, and the counters are not read in the retrain, clock-loss and commit cases; no event reads a crossing cut by a core reset; a 12-crossing slip of a segment lane is only imitated by a numbering fault, and no case places a lane at -48 or +125 bit periods; no case forces a segment lane or resets the monitor domain alone; the accesses in the first cycle after a reset use the registers of release 1.1; the model takes an unwritten segment bank as confirming nothing, which no case reaches.
 44. The segment lane bench runs every segment lane at the bit phase of the reference lane, so the boundaries of the read lag at fractional phases are untested, runs seed 1 (window cases also seed 2), and has no core reset or relock. The segment check bench has no reset in traffic. The segment lane bench first sampled on the rising clock edge and read `segment_strobe` a cycle early, and `tb_lanes.sv` samples the same way; its checks pass, but the same race has not been ruled out there.
 45. `make coverage` has not been run with the field image. The golden full list never builds `rtl/sl_segment_lane.sv`, which the coverage report requires to have lines, and the constant functions of that file are not in the report's exclusions.
 46. Code of the field image repeats older code: the arrival conversion of `rtl/sl_segment_lane.sv` that of `rtl/sl_lane_side.sv`, and the set-up, drivers and checks of the new unit benches (`tb_segments.sv`, `tb_control_field.sv`, `tb_segment_check.sv`) those of `tb_lanes.sv`, `tb_control.sv` and `tb_backend.sv`. `duplicates --change --base 82941f9` lists 74 such pairs; none has been folded into shared code.
