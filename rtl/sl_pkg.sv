@@ -27,6 +27,11 @@ package sl_pkg;
     return field_image ? 8 : 6;
   endfunction
 
+  // Words of a readout event, with the two segment words of format version 2 in the field image
+  function automatic int event_words(bit field_image);
+    return field_image ? 44 : 42;
+  endfunction
+
   typedef struct packed {
     logic        valid;
     logic [5:0]  point;

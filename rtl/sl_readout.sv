@@ -63,7 +63,7 @@ module sl_readout
   localparam int COLUMNS        = 4;
   localparam int COPY_STEPS     = 11;
   localparam int BLOCK_END      = 42;
-  localparam int EVENT_WORDS    = FIELD_IMAGE ? 44 : BLOCK_END;
+  localparam int EVENT_WORDS    = event_words(FIELD_IMAGE);
   localparam int EVENT_SLOTS    = 32;
   localparam logic [7:0] FORMAT_VERSION = FIELD_IMAGE ? 8'd2 : 8'd1;
   localparam logic [5:0] NO_WORD = 6'd63;

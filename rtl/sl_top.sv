@@ -64,7 +64,7 @@ module sl_top
 
   // output pad that the build keeps free, and readout event length
   localparam int PAD_RESERVED   = FIELD_IMAGE ? 1 : 9;
-  localparam int EVENT_WORDS    = FIELD_IMAGE ? 44 : 42;
+  localparam int EVENT_WORDS    = event_words(FIELD_IMAGE);
 
   // clocks and resets
   logic left_edge_clock;
