@@ -41,6 +41,8 @@ module sl_lanes #(
 
   // aligned crossing
   output logic              out_strobe,
+  // the value that out_strobe takes in the next cycle, for a register of the readout's strobe
+  output logic              out_strobe_next,
   output logic              out_bank,
   output logic [3:0]        out_index,
   output logic [319:0]      hits,
@@ -60,6 +62,8 @@ module sl_lanes #(
   output logic              command_strobe,
   output logic [9:0]        command_word,
   output logic              command_valid,
+  // the value that command_valid takes in the next cycle, for a register of the readout's strobe
+  output logic              command_valid_next,
   output logic              command_up,
   output logic [15:0]       command_errors,
   output logic [7:0]        command_arrival,
@@ -246,6 +250,54 @@ module sl_lanes #(
     else if (count_cycle == 2'd2)
       read_address <= address_next;
 
+  // Read strobe and address of the segment lanes, from registers
+  // A segment lane sits beside its pins at the edge of the die, and its read address took the longest
+  // route of the field image from the count. Here both are registered one cycle ahead: a read
+  // (count_cycle 2) always follows cycle 1 of the same crossing, where the crossing of the next cycle
+  // is count_crossing or the preset's, and read_crossing of the next cycle follows from its update below.
+  // (unused in the golden image)
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic       segment_read_next;
+  logic [3:0] segment_address_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  if (FIELD_IMAGE) begin : segment_read
+    logic [3:0] crossing_ahead;
+    logic [3:0] after_ahead;
+    logic [3:0] read_crossing_ahead;
+    logic [3:0] address_ahead;
+
+    always_comb begin
+      crossing_ahead = preset_commit ? preset_crossing : count_crossing;
+      after_ahead = crossing_ahead == 4'd11 ? 4'd0 : crossing_ahead + 4'd1;
+      if (reference == reference_seen && !(boundary_bits < reference_target))
+        read_crossing_ahead = boundary >= 5'd12 ? 4'(boundary - 5'd12) : boundary[3:0];
+      else
+        read_crossing_ahead = read_crossing;
+      address_ahead = after_ahead >= read_crossing_ahead ? after_ahead - read_crossing_ahead
+                                                         : after_ahead + 4'd12 - read_crossing_ahead;
+    end
+
+    always_ff @(posedge core_clock) begin
+      segment_read_next <= !centre_reset && cycle_next == 2'd2;
+      segment_address_next <= address_ahead;
+    end
+
+`ifndef SYNTHESIS
+    // The registered pair must equal the read strobe and the address of the count in every cycle
+    always @(posedge core_clock)
+      if (!centre_reset) begin
+        assert (segment_read_next == (count_cycle == 2'd2))
+          else $error("segment read strobe %b, count cycle %0d", segment_read_next, count_cycle);
+        assert (!segment_read_next || segment_address_next == address_next)
+          else $error("segment read address %0d, count address %0d", segment_address_next, address_next);
+      end
+`endif
+  end else begin : no_segment_read
+    assign segment_read_next = 1'b0;
+    assign segment_address_next = '0;
+  end
+
   // Sides of the die
   // A side takes every signal from here into a register of its own and sends back only registers, so
   // no path crosses more than half the die in a cycle.
@@ -410,6 +462,8 @@ module sl_lanes #(
         command_errors <= command_errors + 16'd1;
     end
 
+  assign command_valid_next = command_decode && !command_word_error && command_known && !centre_reset;
+
   // Reserved lanes, counted only
   // Drop frames from a preset until the retrained receivers have left their old alignment.
   localparam int HELD_CYCLES = 22;
@@ -453,8 +507,8 @@ module sl_lanes #(
         .preset_pending        (preset_pending),
         .capture_blocked       (capture_blocked),
         .clear_measured        (clear_measured),
-        .read_next             (count_cycle == 2'd2),
-        .address_next          (address_next),
+        .read_next             (segment_read_next),
+        .address_next          (segment_address_next),
         .out_strobe            (out_strobe),
         .crossing_number       (crossing_number),
         .crossing_synchronized (crossing_synchronized),
@@ -762,6 +816,8 @@ module sl_lanes #(
         out_index <= read_index;
       end
     end
+
+  assign out_strobe_next = read_valid && !centre_reset;
 
   assign reference_arrival = reference;
   assign reference_valid = reference_ok;

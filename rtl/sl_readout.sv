@@ -8,11 +8,10 @@ module sl_readout
 ) (
   input  logic                 clk,
   input  logic                 rst,
-  // copy of rst for the crossing and command strobes
-  input  logic                 rst_gate,
 
-  // crossing read from the deskew buffers
-  input  logic                 in_strobe,
+  // crossing read from the deskew buffers: the lane block's strobe without the cycles of rst, from a
+  // register outside the unit
+  input  logic                 crossing_in,
   input  logic                 in_bank,
   input  logic [NUM_HITS-1:0]  hits,
   input  logic [NUM_LANES-1:0] lane_mask,
@@ -30,7 +29,9 @@ module sl_readout
   output logic [8:0]           crossing_number_read,
   output logic                 crossing_synchronized_read,
 
-  // command lane
+  // command lane; command_decoded is command_strobe && command_valid without the cycles of rst, from a
+  // register outside the unit
+  input  logic                 command_decoded,
   input  logic                 command_strobe,
   input  logic                 command_valid,
   input  logic [9:0]           command_word,
@@ -125,14 +126,6 @@ module sl_readout
       binary[i] = ^(value >> i);
     return binary;
   endfunction
-
-  logic command_decoded;
-  logic crossing_in;
-
-  // Gate the strobes with a copy of the reset of their own, so that the branch register that drives
-  // every reset of the unit does not also reach each enable through these LUTs across the die
-  assign command_decoded = command_strobe && command_valid && !rst_gate;
-  assign crossing_in     = in_strobe && !rst_gate;
 
   // crossing numbers
   logic [11:0] crossing_count;

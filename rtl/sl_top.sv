@@ -135,6 +135,7 @@ module sl_top
   logic [NUM_LANES-1:0] force_mask;
   logic                 retrain;
   logic                 lanes_strobe;
+  logic                 lanes_strobe_next;
   logic                 lanes_bank;
   logic [3:0]           lanes_index;
   logic [NUM_HITS-1:0]  hits;
@@ -153,6 +154,7 @@ module sl_top
   logic                 command_strobe;
   logic [9:0]           command_word;
   logic                 command_valid;
+  logic                 command_valid_next;
   logic [15:0]          command_errors;
   logic [7:0]           command_arrival;
   logic                 command_arrival_valid;
@@ -226,6 +228,7 @@ module sl_top
     .retrain,
     .preset,
     .out_strobe            (lanes_strobe),
+    .out_strobe_next       (lanes_strobe_next),
     .out_bank              (lanes_bank),
     .out_index             (lanes_index),
     .hits,
@@ -241,6 +244,7 @@ module sl_top
     .command_strobe,
     .command_word,
     .command_valid,
+    .command_valid_next,
     .command_up,
     .command_errors,
     .command_arrival,
@@ -1023,13 +1027,39 @@ module sl_top
     .reset_out (readout_reset)
   );
 
-  logic readout_gate_reset;
+  // Crossing and command strobes of the readout, each from a register of its own
+  // The registers take the values that the lane block's strobes have in the next cycle, gated with a
+  // reset branch one stage shorter than the readout's, so they equal lanes_strobe && !readout_reset and
+  // command_strobe && command_valid && !readout_reset in every cycle (asserted below). No LUT with the
+  // reset then sits in front of the readout's counters, which lie across the die from the lane block.
+  logic readout_gate_early;
+  /* verilator lint_off PROCASSINIT */
+  logic readout_crossing = 1'b0;
+  logic readout_command = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
-  sl_reset_tree #(.STAGES(2)) readout_gate_reset_tree (
+  sl_reset_tree #(.STAGES(1)) readout_gate_tree (
     .clk       (core_clock),
     .reset_in  (core_reset),
-    .reset_out (readout_gate_reset)
+    .reset_out (readout_gate_early)
   );
+
+  (* keep *)
+  always_ff @(posedge core_clock) begin
+    readout_crossing <= lanes_strobe_next && !readout_gate_early;
+    readout_command  <= command_valid_next && !readout_gate_early;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge core_clock) begin
+    assert (readout_crossing == (lanes_strobe && !readout_reset))
+      else $error("readout crossing strobe %b, lane strobe %b, reset %b", readout_crossing, lanes_strobe,
+                  readout_reset);
+    assert (readout_command == (command_strobe && command_valid && !readout_reset))
+      else $error("readout command strobe %b, command strobe %b valid %b, reset %b", readout_command,
+                  command_strobe, command_valid, readout_reset);
+  end
+`endif
 
   sl_readout #(
     .CANDIDATE_CYCLES (MIDDLE_CYCLES - FRAME_CYCLES),
@@ -1037,8 +1067,7 @@ module sl_top
   ) readout (
     .clk              (core_clock),
     .rst              (readout_reset),
-    .rst_gate         (readout_gate_reset),
-    .in_strobe        (lanes_strobe),
+    .crossing_in      (readout_crossing),
     .in_bank          (lanes_bank),
     .hits,
     .lane_mask,
@@ -1050,6 +1079,7 @@ module sl_top
     .check_active     (checked_active),
     .crossing_number_read,
     .crossing_synchronized_read,
+    .command_decoded  (readout_command),
     .command_strobe,
     .command_valid,
     .command_word,

@@ -539,6 +539,9 @@ def run(args):
                 verdict, detail = "error", f"{type(error).__name__}: {error}"
             results[task["name"]] = (verdict, detail)
             say(f"{task['name']} {verdict}: {detail}")
+            # A copy's build takes about 0.9 GB; keep the logs, and the whole copy of a row that went wrong
+            if verdict in ("caught", "clean") and not args.dry_run:
+                shutil.rmtree(work / task["name"] / "build", ignore_errors=True)
     elapsed = time.monotonic() - start
 
     # Summary

@@ -91,14 +91,15 @@ module tb_readout #(
   sl_readout #(.CANDIDATE_CYCLES(CANDIDATE_CYCLES), .FIELD_IMAGE(FIELD_IMAGE)) dut (
     .clk            (core_clock),
     .rst,
-    .rst_gate       (rst),
-    .in_strobe,
+    // the strobes that sl_top registers in front of the unit
+    .crossing_in    (in_strobe && !rst),
     .in_bank,
     .hits,
     .lane_mask,
     .clock_lost,
     .candidate_strobe,
     .candidate,
+    .command_decoded (command_strobe && command_valid && !rst),
     .command_strobe,
     .command_valid,
     .command_word,
