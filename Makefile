@@ -102,9 +102,9 @@ tb-ci-loopback:
 tb-full:
 	$(PYTHON) tb/run.py --suite full
 
-# line coverage of rtl/ by the full-length list, outside CI
+# line coverage of rtl/ by the full-length lists of both images, outside CI
 coverage: coverage-check
-	$(PYTHON) tb/run.py --coverage --suite full --jobs $(TB_JOBS)
+	$(PYTHON) tb/run.py --coverage --suite all-full --jobs $(TB_JOBS)
 
 # the coverage report must reject faulty data
 coverage-check:

@@ -94,9 +94,9 @@ Besides ``make tb-ci-field``, CI lints both images, synthesizes and packs the fi
 Coverage
 --------
 
-``make coverage`` measures the line coverage of ``rtl/`` by the full-length list of the top-level testbench, and fails when it is below 90%. It runs outside CI, because it takes as long as ``make tb-full``. ``TB_JOBS`` sets how many cases run at once and how many jobs build the model (8 by default).
+``make coverage`` measures the line coverage of ``rtl/`` by the full-length lists of the top-level testbench for both images (suite ``all-full``: the golden list and the field-image cases), and fails when it is below 90%. It runs outside CI, because it takes as long as ``make tb-full``. ``TB_JOBS`` sets how many cases run at once and how many jobs build the model (8 by default).
 
-The target first runs ``make coverage-check`` and then ``tb/run.py --coverage --suite full``. The runner builds a model of its own (``build/tb/obj_top_coverage``) with ``--coverage-line``, and a configuration file in that folder turns the coverage of ``tb/`` and ``sim/`` off. Each case writes its own data file, ``build/tb/coverage/data/<case>.dat``, through ``+verilator+coverage+file+``, and the case folders and tables of the run are kept under ``build/tb/coverage``. After the last case the runner hands the list of cases, with their verdicts and data files, to ``scripts/coverage_report.py``. The script checks every line of every data file, merges the files with ``verilator_coverage`` into ``merged.dat`` and ``coverage.info`` (lcov), prints the figures of every file and writes them to ``report.txt`` with the text of each missed line. You can run the script again on the same data:
+The target first runs ``make coverage-check`` and then ``tb/run.py --coverage --suite all-full``. The runner builds a model of its own for each image (``build/tb/obj_top_coverage`` and ``build/tb/obj_top_field_coverage``) with ``--coverage-line``, and a configuration file in that folder turns the coverage of ``tb/`` and ``sim/`` off. Each case writes its own data file, ``build/tb/coverage/data/<case>.dat``, through ``+verilator+coverage+file+``, and the case folders and tables of the run are kept under ``build/tb/coverage``. After the last case the runner hands the list of cases, with their verdicts and data files, to ``scripts/coverage_report.py``. The script checks every line of every data file, merges the files with ``verilator_coverage`` into ``merged.dat`` and ``coverage.info`` (lcov), prints the figures of every file and writes them to ``report.txt`` with the text of each missed line. You can run the script again on the same data:
 
 .. code-block:: sh
 

@@ -31,6 +31,9 @@ ELABORATION_ONLY = [
     ("sl_router.sv", "wire_channel_used"),
     ("sl_router.sv", "strip_channel_used"),
     ("sl_router.sv", "quarter_bit_used"),
+    ("sl_segment_lane.sv", "position_eighths"),
+    ("sl_segment_lane.sv", "lower_edges"),
+    ("sl_segment_lane.sv", "lags"),
 ]
 
 

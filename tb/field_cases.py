@@ -998,6 +998,8 @@ for case_name, golden_name in FIRST_CYCLE.items():
 SUITES = {
     "field-ci": [name for name in CASES if name not in ("segment_window_beyond_far",)],
     "field-full": list(CASES),
+    # both images at full length, for the line coverage of rtl/
+    "all-full": board_cases.SUITES["full"] + [name for name in CASES if name not in board_cases.SUITES["full"]],
 }
 
 board_cases.CASES.update(CASES)

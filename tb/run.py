@@ -533,7 +533,7 @@ def main():
     unknown = [name for name in names if name not in board_cases.CASES]
     if unknown:
         parser.error(f"unknown cases: {' '.join(unknown)}")
-    size = options.size or ("full" if suite in ("full", "field-full") else "ci")
+    size = options.size or ("full" if suite in ("full", "field-full", "all-full") else "ci")
     short_start = kind == "top" and size == "ci" and short_start_available()
     if size == "ci" and not short_start and not options.cases and "phy_setup" in names:
         names = [name for name in names if name != "phy_setup"]
@@ -603,7 +603,7 @@ def main():
     print(f"{passed} passed, {failed} failed in {time.monotonic() - started:.0f} s")
     counted = True
     if kind == "top":
-        require = options.cdc_all_passed or (suite == "full" and not options.cases)
+        require = options.cdc_all_passed or (suite in ("full", "all-full") and not options.cases)
         counted = cdc_summary(names, COVERAGE_ROOT or BUILD, require)
     if options.coverage and not coverage_report(names, results, options.threshold):
         return 1

@@ -17,7 +17,7 @@ Full-size runs are outside CI:
 | `make physics` | efficiency turn-on and fake rate from the model |
 | `make tb-full` | every top-level testbench case at full length |
 | `make tb-field-full` | every field-image case at full length |
-| `make coverage` | the full-length list with line coverage of `rtl/`, failing below 90% |
+| `make coverage` | the full-length lists of both images with line coverage of `rtl/`, failing below 90% |
 | `make tb-netlist` | the smoke case on the synthesized netlist |
 | `make fourstate` | the four-state run of the netlist in Icarus after reset |
 | `make unit-lanes`, `unit-matchers`, `unit-backend` | the trigger-path unit testbenches |
