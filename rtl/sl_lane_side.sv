@@ -35,6 +35,10 @@ module sl_lane_side #(
   input  logic                    check_start,
   input  logic [7:0]              check_candidate,
 
+  // read strobe and address of the buffers, for the segment lane beside this side
+  output logic                    read_strobe,
+  output logic [3:0]              read_address,
+
   // to the centre, all registered
   output logic                    scan_end,
   output logic                    find_done,
@@ -83,8 +87,6 @@ module sl_lane_side #(
   logic             side_preset_pending;
   logic             side_capture_blocked;
   logic             side_clear_measured;
-  logic             read_strobe;
-  logic [3:0]       read_address;
   logic             side_measure_start;
   logic             side_check_start;
   logic [7:0]       side_candidate;

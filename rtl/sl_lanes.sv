@@ -250,54 +250,6 @@ module sl_lanes #(
     else if (count_cycle == 2'd2)
       read_address <= address_next;
 
-  // Read strobe and address of the segment lanes, from registers
-  // A segment lane sits beside its pins at the edge of the die, and its read address took the longest
-  // route of the field image from the count. Here both are registered one cycle ahead: a read
-  // (count_cycle 2) always follows cycle 1 of the same crossing, where the crossing of the next cycle
-  // is count_crossing or the preset's, and read_crossing of the next cycle follows from its update below.
-  // (unused in the golden image)
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic       segment_read_next;
-  logic [3:0] segment_address_next;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  if (FIELD_IMAGE) begin : segment_read
-    logic [3:0] crossing_ahead;
-    logic [3:0] after_ahead;
-    logic [3:0] read_crossing_ahead;
-    logic [3:0] address_ahead;
-
-    always_comb begin
-      crossing_ahead = preset_commit ? preset_crossing : count_crossing;
-      after_ahead = crossing_ahead == 4'd11 ? 4'd0 : crossing_ahead + 4'd1;
-      if (reference == reference_seen && !(boundary_bits < reference_target))
-        read_crossing_ahead = boundary >= 5'd12 ? 4'(boundary - 5'd12) : boundary[3:0];
-      else
-        read_crossing_ahead = read_crossing;
-      address_ahead = after_ahead >= read_crossing_ahead ? after_ahead - read_crossing_ahead
-                                                         : after_ahead + 4'd12 - read_crossing_ahead;
-    end
-
-    always_ff @(posedge core_clock) begin
-      segment_read_next <= !centre_reset && cycle_next == 2'd2;
-      segment_address_next <= address_ahead;
-    end
-
-`ifndef SYNTHESIS
-    // The registered pair must equal the read strobe and the address of the count in every cycle
-    always @(posedge core_clock)
-      if (!centre_reset) begin
-        assert (segment_read_next == (count_cycle == 2'd2))
-          else $error("segment read strobe %b, count cycle %0d", segment_read_next, count_cycle);
-        assert (!segment_read_next || segment_address_next == address_next)
-          else $error("segment read address %0d, count address %0d", segment_address_next, address_next);
-      end
-`endif
-  end else begin : no_segment_read
-    assign segment_read_next = 1'b0;
-    assign segment_address_next = '0;
-  end
-
   // Sides of the die
   // A side takes every signal from here into a register of its own and sends back only registers, so
   // no path crosses more than half the die in a cycle.
@@ -313,6 +265,11 @@ module sl_lanes #(
   logic [1:0][7:0]   find_candidate;
   logic [1:0]        check_done;
   logic [1:0]        check_ok;
+  // (read by the segment lanes of the field image only)
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]        side_read_strobe;
+  logic [1:0][3:0]   side_read_address;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]        pick_found;
   logic [1:0][8:0]   pick_difference;
   logic [1:0]        record_any;
@@ -364,6 +321,8 @@ module sl_lanes #(
       .read_next             (count_cycle == 2'd2),
       .address_load          (count_cycle == 2'd2),
       .address_next          (address_next),
+      .read_strobe           (side_read_strobe[s]),
+      .read_address          (side_read_address[s]),
       .measure_start         (measure_start),
       .check_start           (check_start),
       .check_candidate       (chosen),
@@ -507,8 +466,8 @@ module sl_lanes #(
         .preset_pending        (preset_pending),
         .capture_blocked       (capture_blocked),
         .clear_measured        (clear_measured),
-        .read_next             (segment_read_next),
-        .address_next          (segment_address_next),
+        .read_strobe           (side_read_strobe[r]),
+        .read_address          (side_read_address[r]),
         .out_strobe            (out_strobe),
         .crossing_number       (crossing_number),
         .crossing_synchronized (crossing_synchronized),

@@ -21,8 +21,9 @@ module sl_segment_lane #(
   input  logic        preset_pending,
   input  logic        capture_blocked,
   input  logic        clear_measured,
-  input  logic        read_next,
-  input  logic [3:0]  address_next,
+  // read strobe and address of the side's buffers, which this lane reads at the same points
+  input  logic        read_strobe,
+  input  logic [3:0]  read_address,
   input  logic        out_strobe,
   input  logic [8:0]  crossing_number,
   input  logic        crossing_synchronized,
@@ -79,8 +80,6 @@ module sl_segment_lane #(
   logic       synchronized_copy;
   logic       force_copy;
   logic       strobe_copy;
-  logic       read_strobe;
-  logic [3:0] read_address;
 
   (* keep *)
   always_ff @(posedge core_clock) begin
@@ -97,19 +96,12 @@ module sl_segment_lane #(
     force_copy <= force_mask;
   end
 
-  // Read at the first cycle after a reset, as the sides do
   (* keep *)
   always_ff @(posedge core_clock)
-    if (reset) begin
+    if (reset)
       strobe_copy <= 1'b0;
-      read_strobe <= 1'b1;
-      read_address <= '0;
-    end else begin
+    else
       strobe_copy <= out_strobe;
-      read_strobe <= read_next;
-      if (read_next)
-        read_address <= address_next;
-    end
 
   // Arrival at the pin, converted as in the sides
   localparam int POSITIONS    = 16;
