@@ -90,21 +90,27 @@ module sl_ethernet_receive (
   logic       line_valid;
   logic       line_error;
   logic [7:0] line_byte;
+  logic       line_delimiter;
+  logic       line_preamble;
 
+  // Decode the preamble and delimiter bytes on their way in, because the frame start feeds the
+  // enables of every frame register and its compare set the longest path of this clock
   always_ff @(posedge rx_clock) begin
-    line_valid <= rx_control_rise;
-    line_error <= rx_control_rise ^ rx_control_fall;
-    line_byte  <= {rx_data_fall, rx_data_rise};
+    line_valid     <= rx_control_rise;
+    line_error     <= rx_control_rise ^ rx_control_fall;
+    line_byte      <= {rx_data_fall, rx_data_rise};
+    line_delimiter <= {rx_data_fall, rx_data_rise} == 8'hD5;
+    line_preamble  <= {rx_data_fall, rx_data_rise} == 8'h55;
   end
 
   // Start delimiter after preamble bytes, or right after RX_DV rises
   logic preamble = 1'b0;
   logic frame_start;
 
-  assign frame_start = line_valid && preamble && line_byte == 8'hD5;
+  assign frame_start = line_valid && preamble && line_delimiter;
 
   always_ff @(posedge rx_clock)
-    preamble <= !line_valid || (preamble && line_byte == 8'h55);
+    preamble <= !line_valid || (preamble && line_preamble);
 
   // Count frame starts in Gray code
   logic [15:0] start_count = '0;
