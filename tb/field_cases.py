@@ -18,6 +18,7 @@ from stimulus import BIT_PS, Outcome
 
 INNER_CONTROL = 0x0090
 SEGMENT_STATUS = 0x0091
+SEGMENT_FORCE_MASK = 0x0092
 SEGMENT_COUNT = 0x0093
 CHECK_KEPT = 0x0095
 CHECK_DROPPED = 0x0096
@@ -31,6 +32,9 @@ WORD_CROSSINGS = 8
 LOAD_MARGIN = 2000
 SWITCH_MARGIN = 200
 BODY_GAP = 40
+# A gap holds about ten register reads of 1.6 us each and a readout packet or two ahead of them
+READ_GAP = 1200
+COUNTERS = (SEGMENT_COUNT, SEGMENT_COUNT + 1, CHECK_KEPT, CHECK_DROPPED)
 
 
 def image_of(name, default):
@@ -606,6 +610,49 @@ def traffic(setup, count):
     return first
 
 
+# counters read between stretches of traffic
+
+def stretch_counts(setup, first, last, outcome=None):
+    # The growth of SEGMENT_COUNT of both lanes, CHECK_KEPT and CHECK_DROPPED over a range of crossings
+    kept = dropped = 0
+    seen = [0, 0]
+    for index in range(first, last):
+        check = setup.model(index, outcome or setup.result.outcome(index)).check
+        kept += check.kept
+        dropped += check.dropped
+        for lane in range(2):
+            seen[lane] += (check.segments[lane] >> 9) & 1
+    return (seen[0], seen[1], kept, dropped)
+
+
+def status_value(masked):
+    # SEGMENT_STATUS with both lanes up and not late, and the lanes of the mask masked
+    return 0x0C | masked
+
+
+def base_before_body(setup):
+    # Five reads take about 320 crossings, and the segment window load ends about 6,000 before the body
+    setup.result.events += [f"after {setup.start - 1000}", "note counters before the body",
+                            f"base {SEGMENT_ERRORS:04x}"] + [f"base {address:04x}" for address in COUNTERS]
+
+
+def read_gap(setup, note, first=None, outcome=None, checks=()):
+    # Quiet crossings in which the counters are read. The growth since the last base read must equal the
+    # model's sums over the crossings from first, and the counters are then read again as the next base.
+    result = setup.result
+    gap = len(result.hits)
+    setup.quiet(READ_GAP)
+    result.events += [f"after {gap + 60}", f"note {note}"]
+    if first is not None:
+        counts = stretch_counts(setup, first, gap, outcome)
+        result.events += [f"grown {address:04x} ffffffff {value:08x}" for address, value in zip(COUNTERS, counts)]
+        result.notes.append(f"{note}: segments {counts[0]} and {counts[1]}, tracks kept {counts[2]} and dropped "
+                            f"{counts[3]} from index {first} to {gap}")
+    result.events += list(checks)
+    result.events += [f"base {address:04x}" for address in COUNTERS]
+    return gap + READ_GAP
+
+
 def segment_lane_retrain(context, name, lane):
     # Two frame errors 4 crossings apart mask a segment lane in mid-traffic and retrain it. INNER_CONTROL
     # is 0x101, so a masked lane 0 turns the check off and a masked lane 1 carries no segment.
@@ -635,6 +682,59 @@ def segment_lane_retrain(context, name, lane):
         raise RuntimeError("too few crossings show the masked segment lane")
     # the counters cannot be predicted while the lane retrains
     return setup.finish(read_counters=False, count_from=start + cases.DISTURBANCE + 1)
+
+
+def segment_lane_retrain_counted(context, name, lane):
+    # Two frame errors 4 crossings apart retrain a segment lane in mid-traffic, as in segment_lane_retrain,
+    # with the counters read in quiet gaps before the errors, at the end of the retrain and at the end.
+    # With lane 1, whose masked crossings carry no segment, every segment of the retrain goes on lane 0, so
+    # the counters do not depend on which crossings the mask takes and are compared across the retrain.
+    control = segments.Control(1, 0, (1, 0)).pack()
+    setup = Field(context, name, 0, control=control)
+    result = setup.result
+    masked = Outcome(bank=1, control=control, segment_mask=1 << lane)
+    base_before_body(setup)
+    first = traffic(setup, 300)
+    read_gap(setup, "counters before the frame errors", first,
+             checks=[f"check {SEGMENT_STATUS:04x} 0000003f {status_value(0):08x}"])
+
+    # retrain in traffic
+    start = len(result.hits)
+    for _ in range(cases.DISTURBANCE):
+        hits, words = traffic_crossing(setup)
+        if lane == 1:
+            words = ([word for word in words if word] + [0])[:1] + [0]
+        setup.append(hits, tuple(words))
+    result.flips[st.RESERVED_BASE + lane] = [(start, 3), (start + 4, 7)]
+    result.set_range(start - 1, start + cases.DISTURBANCE, st.CHECK_DISTURBED, alternative=masked)
+    result.plusargs += [f"+excuse_limit={cases.EXCUSE_LIMIT}"]
+    result.events += [f"after {start + 20}", "note segment lane masked",
+                      f"check {SEGMENT_STATUS:04x} {1 << lane:08x} {1 << lane:08x}",
+                      f"grown {SEGMENT_ERRORS:04x} {0xFFFF << (16 * lane):08x} {2 << (16 * lane):08x}",
+                      "check 0010 ffffffff 00000000",
+                      f"after {start + cases.DISTURBANCE - 20}", "note segment lane back",
+                      f"poll {SEGMENT_STATUS:04x} 0000003f 0000000c 20"]
+    either = [index for index in range(start - 1, len(result.hits))
+              if stretch_counts(setup, index, index + 1) != stretch_counts(setup, index, index + 1, masked)]
+    if lane == 1 and either:
+        raise RuntimeError(f"{len(either)} crossings of the retrain count differently with the lane masked")
+    read_gap(setup, "counters at the end of the retrain", None if either else start,
+             checks=[f"check {SEGMENT_STATUS:04x} 0000003f {status_value(0):08x}"])
+
+    # traffic with the lane up again
+    after = traffic(setup, 400)
+    end = len(result.hits)
+    counts = stretch_counts(setup, after, end)
+    result.events += [f"after {end + 60}", "note counters after the retrain"]
+    result.events += [f"grown {address:04x} ffffffff {value:08x}" for address, value in zip(COUNTERS, counts)]
+    result.events += [f"check {SEGMENT_STATUS:04x} 0000003f {status_value(0):08x}",
+                      f"grown {SEGMENT_ERRORS:04x} ffffffff {2 << (16 * lane):08x}"]
+    differ = sum(1 for index in range(start, start + cases.DISTURBANCE)
+                 if candidates_with(result, index) != candidates_with(result, index, segment_mask=1 << lane))
+    result.notes.append(f"segment lane {lane} retrains from index {start}, {differ} crossings decided differently "
+                        f"while it is masked, {len(either)} counted differently, counters after it from {after} to "
+                        f"{end}: {counts}")
+    return setup.finish(read_counters=False, accept_from=setup.start)
 
 
 def segment_window_ends(context, name="segment_window_ends", offsets=(-24, 107)):
@@ -736,12 +836,12 @@ def check_off_soft_reset(context):
     return setup.finish(count_from=reset + cases.DISTURBANCE + 1, accept_from=zero + 1)
 
 
-def table_commit_traffic(context):
+def table_commit_traffic(context, name="table_commit_traffic", counted=False):
     # Bank 0 is loaded during traffic with new segment windows and window codes for two kinds of muons,
     # then committed. Muon X loses its confirmation and muon Y gains it, so a crossing that took its window
     # codes from one bank and its segment windows from the other gives a frame that neither bank gives.
     control = segments.Control(1, 2, (1, 1)).pack()
-    setup = Field(context, "table_commit_traffic", 0, control=control)
+    setup = Field(context, name, 0, control=control)
     result = setup.result
     base = context.tables
     rng = setup.rng
@@ -805,15 +905,18 @@ def table_commit_traffic(context):
                        ((event["address"], event["code"]) for event in events)})
     result.default = old
     first = len(result.hits)
-    span = len(load_words) * WORD_CROSSINGS + LOAD_MARGIN + 2 * SWITCH_MARGIN + 600
-    for number in range(span):
-        event = events[number % len(events)]
-        setup.append(event["hits"], (event["word"], 0) if number % 3 else (0, event["word"]))
-    commit = first + len(load_words) * WORD_CROSSINGS + LOAD_MARGIN + 200
-    result.set_range(commit, commit + 2 * SWITCH_MARGIN, st.CHECK_BANK_SWITCH, normal=old, alternative=new)
-    result.set_range(commit + 2 * SWITCH_MARGIN + 1, len(result.hits) - 1, st.CHECK_EXACT, normal=new)
-    setup.freeze()
-    result.default = new
+    if counted:
+        commit = commit_with_reads(setup, events, load_words, old, new)
+    else:
+        span = len(load_words) * WORD_CROSSINGS + LOAD_MARGIN + 2 * SWITCH_MARGIN + 600
+        for number in range(span):
+            event = events[number % len(events)]
+            setup.append(event["hits"], (event["word"], 0) if number % 3 else (0, event["word"]))
+        commit = first + len(load_words) * WORD_CROSSINGS + LOAD_MARGIN + 200
+        result.set_range(commit, commit + 2 * SWITCH_MARGIN, st.CHECK_BANK_SWITCH, normal=old, alternative=new)
+        result.set_range(commit + 2 * SWITCH_MARGIN + 1, len(result.hits) - 1, st.CHECK_EXACT, normal=new)
+        setup.freeze()
+        result.default = new
     separated = 0
     for index in range(first, first + 2 * len(events)):
         pure = {frames(index, old), frames(index, new)}
@@ -821,13 +924,54 @@ def table_commit_traffic(context):
     if separated < len(events):
         raise RuntimeError(f"only {separated} of {2 * len(events)} muons separate the banks and their mixes")
     result.files["bank0.txt"] = st.block_file(load_words)
-    result.events += [f"at {first + 20}", "note loading bank 0 during traffic", "check 0020 00000003 00000001",
-                      "load bank0.txt 0", f"at {commit}", "note commit bank 0", "commit 0 00000002"]
+    if not counted:
+        result.events += [f"at {first + 20}", "note loading bank 0 during traffic", "check 0020 00000003 00000001",
+                          "load bank0.txt 0", f"at {commit}", "note commit bank 0", "commit 0 00000002"]
     result.notes.append(f"{len(load_words)} words loaded into bank 0 from index {first + 20}, commit at index "
                         f"{commit}, {len(events)} muons cycled, {separated} crossings of the first cycles "
                         f"tell a mix of the banks")
     # The tracks kept and dropped depend on the bank in the crossings around the commit
     return setup.finish(read_counters=False)
+
+
+def commit_with_reads(setup, events, load_words, old, new):
+    # The traffic of table_commit_traffic with the counters read in a quiet gap before the commit and
+    # again after the crossings that may take either bank, then compared at the end
+    result = setup.result
+    first = len(result.hits)
+    sent = [0]
+
+    def cycle(count):
+        for _ in range(count):
+            event = events[sent[0] % len(events)]
+            setup.append(event["hits"], (event["word"], 0) if sent[0] % 3 else (0, event["word"]))
+            sent[0] += 1
+
+    base_before_body(setup)
+    result.events += [f"at {first + 20}", "note loading bank 0 during traffic", "check 0020 00000003 00000001",
+                      "load bank0.txt 0"]
+    cycle(len(load_words) * WORD_CROSSINGS + LOAD_MARGIN)
+    read_gap(setup, "counters of the load", first)
+
+    # commit in traffic
+    commit = len(result.hits)
+    result.events += [f"at {commit}", "note commit bank 0", "commit 0 00000002"]
+    cycle(2 * SWITCH_MARGIN + 1)
+    result.set_range(commit, commit + 2 * SWITCH_MARGIN, st.CHECK_BANK_SWITCH, normal=old, alternative=new)
+    setup.freeze()
+    result.default = new
+    read_gap(setup, "counters after the commit took effect", checks=["check 0020 00000003 00000000"])
+
+    # traffic on bank 0
+    after = len(result.hits)
+    cycle(1800 if setup.context.size == "full" else 600)
+    end = len(result.hits)
+    counts = stretch_counts(setup, after, end)
+    result.events += [f"after {end + 60}", "note counters after the commit"]
+    result.events += [f"grown {address:04x} ffffffff {value:08x}" for address, value in zip(COUNTERS, counts)]
+    result.notes.append(f"counters after the commit: segments {counts[0]} and {counts[1]}, tracks kept {counts[2]} "
+                        f"and dropped {counts[3]} from index {after} to {end}")
+    return commit
 
 
 def reset_core_traffic(context):
@@ -907,6 +1051,75 @@ def readout_segments(context):
     return setup.finish(events=0)
 
 
+def switch_force(setup, mask, note):
+    # Write SEGMENT_FORCE_MASK at the next crossing in traffic, and let the crossings of the next
+    # SWITCH_MARGIN take either value, switching once
+    result = setup.result
+    index = len(result.hits)
+    before = result.outcome(index - 1)
+    after = Outcome(**{**vars(before), "segment_mask": mask})
+    result.events += [f"after {index}", f"note {note}", f"write {SEGMENT_FORCE_MASK:04x} {mask:08x}"]
+    traffic(setup, SWITCH_MARGIN)
+    result.set_range(index - 2, index + SWITCH_MARGIN - 1, st.CHECK_BANK_SWITCH, normal=before, alternative=after)
+    setup.freeze()
+    result.default = after
+    return index
+
+
+def segment_force_mask(context, name, lane, planted=False):
+    # A segment lane forced masked through SEGMENT_FORCE_MASK in mid-traffic and released again, while the
+    # hit lanes trigger. INNER_CONTROL is 0x101, so a forced lane 0 turns the check off and a forced lane 1
+    # carries no segment. The counters are read in quiet gaps before, during and after the force.
+    control = segments.Control(1, 0, (1, 0)).pack()
+    stretch = 1500 if context.size == "full" else 500
+    setup = Field(context, name, 0, control=control)
+    result = setup.result
+    mask = 1 << lane
+    free = Outcome(bank=1, control=control)
+    base_before_body(setup)
+
+    # traffic with the lane up
+    first = traffic(setup, stretch)
+    read_gap(setup, "counters before the force", first,
+             checks=[f"check {SEGMENT_STATUS:04x} 0000003f {status_value(0):08x}",
+                     f"check {SEGMENT_FORCE_MASK:04x} ffffffff 00000000"])
+
+    # force the lane in traffic, then a stretch with the lane forced
+    force = switch_force(setup, mask, f"segment lane {lane} forced masked")
+    # A planted copy expects the counters and the status of a lane that was never forced
+    shown = 0 if planted else mask
+    read_gap(setup, "counters after the force took effect",
+             checks=[f"check {SEGMENT_STATUS:04x} 0000003f {status_value(shown):08x}",
+                     f"check {SEGMENT_FORCE_MASK:04x} ffffffff {mask:08x}", "check 0010 ffffffff 00000000"])
+    first = traffic(setup, stretch)
+    forced_from = first
+    read_gap(setup, "counters of the forced stretch", first, outcome=free if planted else None,
+             checks=[f"check {SEGMENT_STATUS:04x} 0000003f {status_value(shown):08x}"])
+    forced_to = len(result.hits) - READ_GAP
+
+    # release the force in traffic, then a stretch with the lane up again
+    release = switch_force(setup, 0, "force released")
+    read_gap(setup, "counters after the release took effect",
+             checks=[f"check {SEGMENT_STATUS:04x} 0000003f {status_value(0):08x}",
+                     f"check {SEGMENT_FORCE_MASK:04x} ffffffff 00000000"])
+    first = traffic(setup, stretch)
+    end = len(result.hits)
+    counts = stretch_counts(setup, first, end)
+    result.events += [f"after {end + 60}", "note counters after the release"]
+    result.events += [f"grown {address:04x} ffffffff {value:08x}" for address, value in zip(COUNTERS, counts)]
+    result.events += [f"check {SEGMENT_STATUS:04x} 0000003f {status_value(0):08x}",
+                      f"grown {SEGMENT_ERRORS:04x} ffffffff 00000000", "check 0010 ffffffff 00000000"]
+
+    differ = sum(1 for index in range(forced_from, forced_to)
+                 if candidates_with(result, index) != candidates_with(result, index, segment_mask=0))
+    seen = stretch_counts(setup, forced_from, forced_to, free)[lane]
+    result.notes.append(f"segment lane {lane} forced at index {force} and released at {release}, {differ} crossings "
+                        f"decided differently and {seen} segments of the lane unused while it is forced")
+    if differ < 20 or seen < 20:
+        raise RuntimeError("too few crossings show the forced segment lane")
+    return setup.finish(read_counters=False, events=12, accept_from=setup.start)
+
+
 # planted faults that the field cases must catch
 
 def planted_window_edges(context):
@@ -949,6 +1162,17 @@ def planted_segment_readout(context):
     return result
 
 
+def planted_force_counters(context):
+    # The stimulus of segment_force_mask_none with the counters and SEGMENT_STATUS of the forced stretch
+    # expected as if the lane were up, while the frames keep the right expectation
+    result = segment_force_mask(context, "segment_force_mask_none", 1, planted=True)
+    result.name = "planted_force_counters"
+    result.expect_failure = "registers"
+    result.notes.append("counters and SEGMENT_STATUS of the forced stretch expected with the lane up, the register "
+                        "checks must fail")
+    return result
+
+
 CASES = {
     "segment_inside": segment_inside,
     "segment_outside": segment_outside,
@@ -974,6 +1198,14 @@ CASES = {
     "planted_window_edges": planted_window_edges,
     "planted_sender_numbering": planted_sender_numbering,
     "planted_segment_readout": planted_segment_readout,
+    "segment_force_mask_off": lambda context: segment_force_mask(context, "segment_force_mask_off", 0),
+    "segment_force_mask_none": lambda context: segment_force_mask(context, "segment_force_mask_none", 1),
+    "planted_force_counters": planted_force_counters,
+    "segment_lane_retrain_counted_off": lambda context: segment_lane_retrain_counted(
+        context, "segment_lane_retrain_counted_off", 0),
+    "segment_lane_retrain_counted_none": lambda context: segment_lane_retrain_counted(
+        context, "segment_lane_retrain_counted_none", 1),
+    "table_commit_counted": lambda context: table_commit_traffic(context, "table_commit_counted", counted=True),
 }
 IMAGES = {"segment_table_golden": "golden"}
 

@@ -293,6 +293,7 @@ def simulate(name, binary, scenario, folder, timeout):
     begin = time.monotonic()
     verdict = None
     mismatches = None
+    register_failures = other_failures = None
     last_error = ""
     passes = {}
     unparsed = []
@@ -322,6 +323,10 @@ def simulate(name, binary, scenario, folder, timeout):
             found = re.search(r"TB SUMMARY .* mismatches (\d+)", line)
             if found:
                 mismatches = int(found.group(1))
+            found = re.search(r"TB SUMMARY .* register failures (\d+), transfer failures (\d+), host failures (\d+)",
+                              line)
+            if found:
+                register_failures, other_failures = int(found.group(1)), int(found.group(2)) + int(found.group(3))
             if line.startswith("CDC PASSES"):
                 found = re.fullmatch(r"CDC PASSES (\S+) (\w+) (\d+)", line)
                 if found:
@@ -348,6 +353,12 @@ def simulate(name, binary, scenario, folder, timeout):
         if verdict == "PASS" and problems:
             return True, f"the planted fault was caught by the readout comparison ({seconds:.0f} s)"
         return False, f"the planted readout fault was not caught ({verdict}, {len(problems)} problems)"
+    # A planted register expectation must fail only the register checks, with frames and events exact
+    if scenario.expect_failure == "registers":
+        if verdict == "FAIL" and mismatches == 0 and not problems and register_failures and other_failures == 0:
+            return True, f"the planted fault was caught by {register_failures} register checks ({seconds:.0f} s)"
+        return False, (f"the planted register fault was not caught alone ({verdict}, {mismatches} mismatches, "
+                       f"{register_failures} register failures, {len(problems)} problems)")
     # A planted expectation of the model changes the expected events too, so their mismatches are part of the catch
     if scenario.expect_failure is True and verdict == "FAIL" and mismatches:
         return True, (f"the planted fault was caught with {mismatches} mismatches and {len(problems)} frame or "
