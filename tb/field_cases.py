@@ -1227,8 +1227,12 @@ def first_cycle_case(name, golden):
 for case_name, golden_name in FIRST_CYCLE.items():
     CASES[case_name] = first_cycle_case(case_name, golden_name)
 
+# Cases that take well over a minute at CI size run in the full list only
+FULL_ONLY = ("segment_window_beyond_far", "segment_force_mask_off", "segment_force_mask_none", "planted_force_counters",
+             "segment_lane_retrain_counted_off", "segment_lane_retrain_counted_none", "table_commit_counted")
+
 SUITES = {
-    "field-ci": [name for name in CASES if name not in ("segment_window_beyond_far",)],
+    "field-ci": [name for name in CASES if name not in FULL_ONLY],
     "field-full": list(CASES),
     # both images at full length, for the line coverage of rtl/
     "all-full": board_cases.SUITES["full"] + [name for name in CASES if name not in board_cases.SUITES["full"]],
