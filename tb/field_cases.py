@@ -1036,6 +1036,50 @@ def clock_loss_traffic(context):
     return setup.finish(read_counters=False, count_from=zero)
 
 
+def clock_loss_counted(context):
+    # The crossing clock stops for 800 crossings as in clock_loss_traffic, with every crossing from the
+    # stop to the end of the return quiet. The counters must hold during the loss, and CHECK_KEPT and
+    # CHECK_DROPPED, which skip the clock-lost crossings, must hold until the lanes are back. SEGMENT_COUNT
+    # takes the words of clock-lost crossings too, and a segment lane that drifts against the holdover clock
+    # can deliver a word cut at another boundary, so its base is read again after the return.
+    loss = 800
+    setup = Field(context, "clock_loss_counted", 0)
+    result = setup.result
+    base_before_body(setup)
+    first = traffic(setup, 300)
+    read_gap(setup, "counters before the clock loss", first)
+    stop = len(result.hits)
+    back = min(cases.RETURN_CROSSINGS, cases.return_crossings(context, 0))
+    setup.quiet(loss + back)
+    result.set_range(stop - 32, stop + loss + back, st.CHECK_IGNORED)
+    result.plusargs += [f"+clock_stop={stop}", f"+clock_stop_crossings={loss}", "+phy_ppm_tenths=-3970",
+                        f"+phy_ppm_from_ps={stop * st.CROSSING_PS}", f"+return_expected={stop + loss}"]
+    result.relocks.append(stop + loss)
+    result.command_down.append((stop, stop + loss + back))
+    result.counter_eras.append((stop, None))
+    counter = stop + loss + back + 20
+    result.commands[counter] = "crossing_counter_reset"
+    zero = counter + readout_check.command_offsets(result)[0]
+    result.counter_eras.append((zero, zero))
+    result.sender_eras.append((zero, zero))
+    result.events += [f"after {stop + loss // 2}", "note counters during the loss", "check 0002 00000003 00000002"]
+    result.events += [f"grown {address:04x} ffffffff 00000000" for address in COUNTERS]
+    result.events += [f"after {stop + loss + back - 20}", "check 0002 00000003 00000001",
+                      f"poll {SEGMENT_STATUS:04x} 0000003f 0000000c 20"]
+    read_gap(setup, "counters after the return",
+             checks=[f"grown {address:04x} ffffffff 00000000" for address in (CHECK_KEPT, CHECK_DROPPED)])
+
+    # traffic after the return
+    after = traffic(setup, 600)
+    end = len(result.hits)
+    counts = stretch_counts(setup, after, end)
+    result.events += [f"after {end + 60}", "note counters of the traffic after the return"]
+    result.events += [f"grown {address:04x} ffffffff {value:08x}" for address, value in zip(COUNTERS, counts)]
+    result.notes.append(f"crossing clock stopped for {loss} crossings at index {stop}, crossing 0 again at {zero}, "
+                        f"counters from {after} to {end} {counts}")
+    return setup.finish(read_counters=False, accept_from=zero)
+
+
 def readout_segments(context):
     # Accepts under the trigger rules at about 100 kHz over traffic with segments
     count = 40000 if context.size == "full" else 5000
@@ -1206,6 +1250,7 @@ CASES = {
     "segment_lane_retrain_counted_none": lambda context: segment_lane_retrain_counted(
         context, "segment_lane_retrain_counted_none", 1),
     "table_commit_counted": lambda context: table_commit_traffic(context, "table_commit_counted", counted=True),
+    "clock_loss_counted": clock_loss_counted,
 }
 IMAGES = {"segment_table_golden": "golden"}
 
@@ -1229,7 +1274,8 @@ for case_name, golden_name in FIRST_CYCLE.items():
 
 # Cases that take well over a minute at CI size run in the full list only
 FULL_ONLY = ("segment_window_beyond_far", "segment_force_mask_off", "segment_force_mask_none", "planted_force_counters",
-             "segment_lane_retrain_counted_off", "segment_lane_retrain_counted_none", "table_commit_counted")
+             "segment_lane_retrain_counted_off", "segment_lane_retrain_counted_none", "table_commit_counted",
+             "clock_loss_counted")
 
 SUITES = {
     "field-ci": [name for name in CASES if name not in FULL_ONLY],

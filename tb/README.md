@@ -230,11 +230,16 @@ The expected frames come from `model.trigger.process_crossing` with the check in
 | `field_writes_across_core_reset`, `field_ethernet_reset_first_read` | The sequences of `writes_across_core_reset` and `ethernet_reset_first_read` on the field image, which place an access in the first cycle after a core reset and after an Ethernet reset. |
 | `clock_loss_traffic` | The crossing clock stops for 800 crossings in traffic. After the return and a crossing-counter reset, frames and events with segments are exact again. |
 | `readout_segments` | Accepts under the trigger rules at about 100 kHz over traffic with muon and noise segments. |
+| `segment_force_mask_off`, `segment_force_mask_none` | Segment lane 0 (its bit of `INNER_CONTROL` at 1, check off) or lane 1 (bit at 0, no segment) forced masked through `SEGMENT_FORCE_MASK` in mixed traffic with segments, held for 500 crossings of traffic (1,500 at full length) and released. The 200 crossings of traffic after each write may take either value and must switch exactly once, and every other frame is exact. `SEGMENT_STATUS` and `SEGMENT_FORCE_MASK` are read in quiet gaps of 1,200 crossings before the force, after each switch and between the stretches, with both `SEGMENT_COUNT` registers, `CHECK_KEPT` and `CHECK_DROPPED`, whose growth over each stretch between two gaps must equal the model's sums. `SEGMENT_ERRORS` must not grow. |
+| `segment_lane_retrain_counted_off`, `segment_lane_retrain_counted_none` | The frame errors of `segment_lane_retrain_off` and `segment_lane_retrain_none`, with the counters read in quiet gaps before the errors and once the lane is back, and at the end. With lane 1 every segment of the retrain is sent on lane 0, so the counts do not depend on the crossings that the mask takes and their growth across the retrain is compared too. With lane 0 the gap after the retrain only takes the base for the last stretch. `SEGMENT_ERRORS` must grow by 2. |
+| `table_commit_counted` | The load and commit of bank 0 of `table_commit_traffic`, with the counters read in a quiet gap between the load and the commit, and again after the 401 crossings of traffic in which the frames may switch banks. Their growth over the load and over the traffic on bank 0 must equal the model's sums, and `TABLE_BANK` must read bank 0 unlocked in the second gap. |
+| `clock_loss_counted` | The crossing clock stops for 800 crossings as in `clock_loss_traffic`, with every crossing from the stop to the end of the return quiet. The four counters read in a gap before the loss must not grow while the clock is lost, `CHECK_KEPT` and `CHECK_DROPPED` must still hold in a quiet gap after the lanes are back, and all four must then grow by exactly the model's sums over the traffic after the return. `SEGMENT_COUNT` is not compared across the return, because it takes the words of clock-lost crossings, and a segment lane that drifts against the holdover clock can deliver a word cut at another boundary with its valid bit set. |
 | `planted_window_edges` | The stimulus of `segment_edges` with the expected frames of windows one step narrower on every edge. Passes only when the checker reports mismatches. |
 | `planted_sender_numbering` | The stimulus of `segment_inside` with the segment words numbered one crossing late. The compare must mask both lanes, which the checker must report. |
 | `planted_segment_readout` | The stimulus of `segment_inside` with bit 10 of word 42 of every captured event inverted. The readout comparison must fail. |
+| `planted_force_counters` | The stimulus of `segment_force_mask_none` with the counters and `SEGMENT_STATUS` of the forced stretch expected as if the lane were up. The case passes only when register checks fail while every frame and event is exact (planted mode `registers` of the runner). |
 
-`field-ci` holds every case above except `segment_window_beyond_far`, in their short versions, and `field-full` holds them all.
+`field-ci` holds every case above in their short versions except `segment_window_beyond_far` and the cases from `segment_force_mask_off` to `clock_loss_counted` and `planted_force_counters`, which take over a minute each, and `field-full` holds them all.
 
 The field-ci list was run with `tb/run.py --image field --jobs 3` on three cores, on the merge of the lane, merge and glue branches in commit 42e2015 (RTL of f-glue 8b8b9d4, f-lanes ae2d1ee and f-merge f1e0ae1). All 24 cases passed in 1,259 s including both Verilator builds, and every one of the 16 bound crossing assertions passed at least once. The segment windows took 715.7 us to load (4,096 words, 7.0 crossings a word). The run before it, on the merge in commit 55aefd5 (f-glue d640c83), found only faults of the testbench, which were fixed before this run. The full-length list and `segment_window_beyond_far` have not been run.
 
@@ -265,7 +270,9 @@ The field-ci list was run with `tb/run.py --image field --jobs 3` on three cores
 | `field_writes_across_core_reset` | 45 |
 | `field_ethernet_reset_first_read` | 31 |
 
-These parts of the field image are not checked by the cases. The frames of the crossings whose values may switch (a write of `INNER_CONTROL`, a commit) carry no hits, except in `table_commit_traffic`, so a crossing that mixed two `INNER_CONTROL` values between merge units shows only in `P[29]`. While a segment lane retrains, each crossing may take the masked or the clean frame on its own, so the moment of the mask is not checked, and neither are the counters of those cases. The readout fields of a crossing cut by a core reset are never read. A segment lane that slips by 12 crossings is only imitated by a sender that numbers its words one crossing late. No case resets the monitor domain alone.
+A counter of the check counts a crossing when it reaches its output frame, and a register read takes about 64 crossings, so a value read during traffic depends on the crossings in flight. The cases from `segment_force_mask_off` to `clock_loss_counted` therefore read the counters in quiet gaps of 1,200 crossings and compare the growth between two gaps with the model's sums over the crossings between them. A stretch that holds crossings which may take either of two values is compared only where both values give the same counts, as in the retrain of `segment_lane_retrain_counted_none`, and otherwise the next gap takes a new base.
+
+These parts of the field image are not checked by the cases. The frames of the crossings in which an `INNER_CONTROL` write takes effect carry no hits, so a crossing that mixed two `INNER_CONTROL` values between merge units shows only in `P[29]`. The writes of `SEGMENT_FORCE_MASK` and the commits take effect in traffic. While a segment lane retrains, each crossing may take the masked or the clean frame on its own, so the moment of the mask is not checked. No counter is compared over crossings in which a write or a commit takes effect or a lane retrains with traffic that it changes, and `SEGMENT_COUNT` is not compared across the return from a clock loss. The readout fields of a crossing cut by a core reset are never read. A segment lane that slips by 12 crossings is only imitated by a sender that numbers its words one crossing late. No case resets the monitor domain alone, because the design has no reset of that domain but configuration (Clocks and resets, Monitor domain reset).
 
 ## Gate-level netlist
 
