@@ -89,6 +89,8 @@ The readout comparison places every event at the crossing ``m`` that Decode timi
 
 The field image has lists of its own, built from ``sl_top`` with ``FIELD_IMAGE=1``. ``make tb-ci-field`` runs the 24 short cases of ``field-ci`` and ``make tb-field-full`` runs the full-length list ``field-full``. On a clean clone of commit 0c1697f, CI passed all 24 cases of ``field-ci``, and ``make tb-field-full`` passed all 25 cases of ``field-full`` (the 24 and ``segment_window_beyond_far``) in 651 s, with the three planted cases caught and every crossing assertion fired. The line coverage, the netlist smoke case and the four-state run have not been run with the field image.
 
+Seven cases of ``field-full`` check what the first list left open: a segment lane forced masked through ``SEGMENT_FORCE_MASK`` in traffic under both settings of its bit of ``INNER_CONTROL`` (``segment_force_mask_off``, ``segment_force_mask_none``), the counters of the check after a segment lane retrain, a commit in traffic and a loss of the crossing clock (``segment_lane_retrain_counted_off``, ``segment_lane_retrain_counted_none``, ``table_commit_counted``, ``clock_loss_counted``), and segment lanes 125 and -48 bit periods from the reference, which only the crossing-number compare can find (``segment_lane_slip``). The counters count a crossing when it reaches its output frame and a register read takes about 64 crossings, so these cases read the counters in quiet gaps of 1,200 crossings and compare the growth between two gaps with the sums of the model. ``planted_force_counters`` expects the counters and ``SEGMENT_STATUS`` of a lane that was never forced, with the right frames, and passes only when register checks fail while every frame and event is exact. Each of these cases takes more than a minute at CI size, so none is in ``field-ci``. ``tb/README.md`` gives the results.
+
 Besides ``make tb-ci-field``, CI lints both images, synthesizes and packs the field image (``make synth-field`` and ``make pack-field``) and runs the RAM driver check on the netlists of both images (``make ebr-drivers``). That check looks at the pattern and window RAMs of the matchers and the merge units, not at the readout RAMs.
 
 Coverage

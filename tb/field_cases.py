@@ -768,6 +768,16 @@ def segment_window_beyond(context, name="segment_window_beyond", offsets=(108, -
     return setup.finish()
 
 
+def segment_lane_slip(context):
+    # Segment lanes 144 bit periods from the accepted arrivals -19 and +96, so that they read the words of
+    # crossings n - 12 and n + 12. Only the crossing-number compare can find them, and SEGMENT_ARRIVAL must
+    # show both inside the window, with read lags 0 and 8.
+    result = segment_window_beyond(context, "segment_lane_slip", (125, -48))
+    result.events += ["note read lags of the slipped lanes",
+                      f"check {SEGMENT_ARRIVAL:04x} 80000f00 80000000", f"check {SEGMENT_ARRIVAL + 1:04x} 80000f00 80000800"]
+    return result
+
+
 def switch_control(setup, control, length=SWITCH_MARGIN):
     # Write INNER_CONTROL at the next crossing, and let the crossings of the next length crossings take
     # either value, switching once
@@ -1251,6 +1261,7 @@ CASES = {
         context, "segment_lane_retrain_counted_none", 1),
     "table_commit_counted": lambda context: table_commit_traffic(context, "table_commit_counted", counted=True),
     "clock_loss_counted": clock_loss_counted,
+    "segment_lane_slip": segment_lane_slip,
 }
 IMAGES = {"segment_table_golden": "golden"}
 
@@ -1275,7 +1286,7 @@ for case_name, golden_name in FIRST_CYCLE.items():
 # Cases that take well over a minute at CI size run in the full list only
 FULL_ONLY = ("segment_window_beyond_far", "segment_force_mask_off", "segment_force_mask_none", "planted_force_counters",
              "segment_lane_retrain_counted_off", "segment_lane_retrain_counted_none", "table_commit_counted",
-             "clock_loss_counted")
+             "clock_loss_counted", "segment_lane_slip")
 
 SUITES = {
     "field-ci": [name for name in CASES if name not in FULL_ONLY],

@@ -234,12 +234,13 @@ The expected frames come from `model.trigger.process_crossing` with the check in
 | `segment_lane_retrain_counted_off`, `segment_lane_retrain_counted_none` | The frame errors of `segment_lane_retrain_off` and `segment_lane_retrain_none`, with the counters read in quiet gaps before the errors and once the lane is back, and at the end. With lane 1 every segment of the retrain is sent on lane 0, so the counts do not depend on the crossings that the mask takes and their growth across the retrain is compared too. With lane 0 the gap after the retrain only takes the base for the last stretch. `SEGMENT_ERRORS` must grow by 2. |
 | `table_commit_counted` | The load and commit of bank 0 of `table_commit_traffic`, with the counters read in a quiet gap between the load and the commit, and again after the 401 crossings of traffic in which the frames may switch banks. Their growth over the load and over the traffic on bank 0 must equal the model's sums, and `TABLE_BANK` must read bank 0 unlocked in the second gap. |
 | `clock_loss_counted` | The crossing clock stops for 800 crossings as in `clock_loss_traffic`, with every crossing from the stop to the end of the return quiet. The four counters read in a gap before the loss must not grow while the clock is lost, `CHECK_KEPT` and `CHECK_DROPPED` must still hold in a quiet gap after the lanes are back, and all four must then grow by exactly the model's sums over the traffic after the return. `SEGMENT_COUNT` is not compared across the return, because it takes the words of clock-lost crossings, and a segment lane that drifts against the holdover clock can deliver a word cut at another boundary with its valid bit set. |
+| `segment_lane_slip` | Segment lanes at `d` = +125 and -48, 144 bit periods from the accepted arrivals -19 and +96, so that they read the words of crossings `n - 12` and `n + 12`. The crossing-number compare must mask both and report them late from the first word without a segment, with both lane bits 0 every track drops to `F` = 0, and `SEGMENT_ARRIVAL` must still show both measured inside the window with read lags 0 and 8. |
 | `planted_window_edges` | The stimulus of `segment_edges` with the expected frames of windows one step narrower on every edge. Passes only when the checker reports mismatches. |
 | `planted_sender_numbering` | The stimulus of `segment_inside` with the segment words numbered one crossing late. The compare must mask both lanes, which the checker must report. |
 | `planted_segment_readout` | The stimulus of `segment_inside` with bit 10 of word 42 of every captured event inverted. The readout comparison must fail. |
 | `planted_force_counters` | The stimulus of `segment_force_mask_none` with the counters and `SEGMENT_STATUS` of the forced stretch expected as if the lane were up. The case passes only when register checks fail while every frame and event is exact (planted mode `registers` of the runner). |
 
-`field-ci` holds every case above in their short versions except `segment_window_beyond_far` and the cases from `segment_force_mask_off` to `clock_loss_counted` and `planted_force_counters`, which take over a minute each, and `field-full` holds them all.
+`field-ci` holds every case above in their short versions except `segment_window_beyond_far` and the cases from `segment_force_mask_off` to `segment_lane_slip` and `planted_force_counters`, which take over a minute each, and `field-full` holds them all.
 
 The field-ci list was run with `tb/run.py --image field --jobs 3` on three cores, on the merge of the lane, merge and glue branches in commit 42e2015 (RTL of f-glue 8b8b9d4, f-lanes ae2d1ee and f-merge f1e0ae1). All 24 cases passed in 1,259 s including both Verilator builds, and every one of the 16 bound crossing assertions passed at least once. The segment windows took 715.7 us to load (4,096 words, 7.0 crossings a word). The run before it, on the merge in commit 55aefd5 (f-glue d640c83), found only faults of the testbench, which were fixed before this run. The full-length list and `segment_window_beyond_far` have not been run.
 
