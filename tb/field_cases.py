@@ -707,6 +707,9 @@ def segment_lane_retrain_counted(context, name, lane):
         setup.append(hits, tuple(words))
     result.flips[st.RESERVED_BASE + lane] = [(start, 3), (start + 4, 7)]
     result.set_range(start - 1, start + cases.DISTURBANCE, st.CHECK_DISTURBED, alternative=masked)
+    # The failed frame masks its own crossing whatever the lane does at its read, so that crossing is exact.
+    # A lane that arrives well before its read can take the mask of the second error from earlier crossings.
+    result.set_range(start, start, st.CHECK_EXACT, normal=masked)
     result.plusargs += [f"+excuse_limit={cases.EXCUSE_LIMIT}"]
     result.events += [f"after {start + 20}", "note segment lane masked",
                       f"check {SEGMENT_STATUS:04x} {1 << lane:08x} {1 << lane:08x}",

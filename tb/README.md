@@ -231,7 +231,7 @@ The expected frames come from `model.trigger.process_crossing` with the check in
 | `clock_loss_traffic` | The crossing clock stops for 800 crossings in traffic. After the return and a crossing-counter reset, frames and events with segments are exact again. |
 | `readout_segments` | Accepts under the trigger rules at about 100 kHz over traffic with muon and noise segments. |
 | `segment_force_mask_off`, `segment_force_mask_none` | Segment lane 0 (its bit of `INNER_CONTROL` at 1, check off) or lane 1 (bit at 0, no segment) forced masked through `SEGMENT_FORCE_MASK` in mixed traffic with segments, held for 500 crossings of traffic (1,500 at full length) and released. The 200 crossings of traffic after each write may take either value and must switch exactly once, and every other frame is exact. `SEGMENT_STATUS` and `SEGMENT_FORCE_MASK` are read in quiet gaps of 1,200 crossings before the force, after each switch and between the stretches, with both `SEGMENT_COUNT` registers, `CHECK_KEPT` and `CHECK_DROPPED`, whose growth over each stretch between two gaps must equal the model's sums. `SEGMENT_ERRORS` must not grow. |
-| `segment_lane_retrain_counted_off`, `segment_lane_retrain_counted_none` | The frame errors of `segment_lane_retrain_off` and `segment_lane_retrain_none`, with the counters read in quiet gaps before the errors and once the lane is back, and at the end. With lane 1 every segment of the retrain is sent on lane 0, so the counts do not depend on the crossings that the mask takes and their growth across the retrain is compared too. With lane 0 the gap after the retrain only takes the base for the last stretch. `SEGMENT_ERRORS` must grow by 2. |
+| `segment_lane_retrain_counted_off`, `segment_lane_retrain_counted_none` | The frame errors of `segment_lane_retrain_off` and `segment_lane_retrain_none`, with the counters read in quiet gaps before the errors and once the lane is back, and at the end. With lane 1 every segment of the retrain is sent on lane 0, so the counts do not depend on the crossings that the mask takes and their growth across the retrain is compared too. With lane 0 the gap after the retrain only takes the base for the last stretch. The crossing of the first failed frame must leave with the lane masked, because the failed frame masks its own crossing, while the crossings around it may take either frame as in the older cases. `SEGMENT_ERRORS` must grow by 2. |
 | `table_commit_counted` | The load and commit of bank 0 of `table_commit_traffic`, with the counters read in a quiet gap between the load and the commit, and again after the 401 crossings of traffic in which the frames may switch banks. Their growth over the load and over the traffic on bank 0 must equal the model's sums, and `TABLE_BANK` must read bank 0 unlocked in the second gap. |
 | `clock_loss_counted` | The crossing clock stops for 800 crossings as in `clock_loss_traffic`, with every crossing from the stop to the end of the return quiet. The four counters read in a gap before the loss must not grow while the clock is lost, `CHECK_KEPT` and `CHECK_DROPPED` must still hold in a quiet gap after the lanes are back, and all four must then grow by exactly the model's sums over the traffic after the return. `SEGMENT_COUNT` is not compared across the return, because it takes the words of clock-lost crossings, and a segment lane that drifts against the holdover clock can deliver a word cut at another boundary with its valid bit set. |
 | `segment_lane_slip` | Segment lanes at `d` = +125 and -48, 144 bit periods from the accepted arrivals -19 and +96, so that they read the words of crossings `n - 12` and `n + 12`. The crossing-number compare must mask both and report them late from the first word without a segment, with both lane bits 0 every track drops to `F` = 0, and `SEGMENT_ARRIVAL` must still show both measured inside the window with read lags 0 and 8. |
@@ -273,7 +273,7 @@ The field-ci list was run with `tb/run.py --image field --jobs 3` on three cores
 
 A counter of the check counts a crossing when it reaches its output frame, and a register read takes about 64 crossings, so a value read during traffic depends on the crossings in flight. The cases from `segment_force_mask_off` to `clock_loss_counted` therefore read the counters in quiet gaps of 1,200 crossings and compare the growth between two gaps with the model's sums over the crossings between them. A stretch that holds crossings which may take either of two values is compared only where both values give the same counts, as in the retrain of `segment_lane_retrain_counted_none`, and otherwise the next gap takes a new base.
 
-These parts of the field image are not checked by the cases. The frames of the crossings in which an `INNER_CONTROL` write takes effect carry no hits, so a crossing that mixed two `INNER_CONTROL` values between merge units shows only in `P[29]`. The writes of `SEGMENT_FORCE_MASK` and the commits take effect in traffic. While a segment lane retrains, each crossing may take the masked or the clean frame on its own, so the moment of the mask is not checked. No counter is compared over crossings in which a write or a commit takes effect or a lane retrains with traffic that it changes, and `SEGMENT_COUNT` is not compared across the return from a clock loss. The readout fields of a crossing cut by a core reset are never read. A segment lane that slips by 12 crossings is only imitated by a sender that numbers its words one crossing late. No case resets the monitor domain alone, because the design has no reset of that domain but configuration (Clocks and resets, Monitor domain reset).
+These parts of the field image are not checked by the cases. The frames of the crossings in which an `INNER_CONTROL` write takes effect carry no hits, so a crossing that mixed two `INNER_CONTROL` values between merge units shows only in `P[29]`. The writes of `SEGMENT_FORCE_MASK` and the commits take effect in traffic. While a segment lane retrains, each crossing other than that of the first failed frame may take the masked or the clean frame on its own, so the moment of the lane mask is not checked. No counter is compared over crossings in which a write or a commit takes effect or a lane retrains with traffic that it changes, and `SEGMENT_COUNT` is not compared across the return from a clock loss. The readout fields of a crossing cut by a core reset are never read. A segment lane that slips by 12 crossings is only imitated by a sender that numbers its words one crossing late. No case resets the monitor domain alone, because the design has no reset of that domain but configuration (Clocks and resets, Monitor domain reset).
 
 ## Gate-level netlist
 
