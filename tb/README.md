@@ -271,6 +271,19 @@ The field-ci list was run with `tb/run.py --image field --jobs 3` on three cores
 | `field_writes_across_core_reset` | 45 |
 | `field_ethernet_reset_first_read` | 31 |
 
+The cases added after that run were run on the RTL of commit 5ed2e06, three cores shared, with `tb/run.py --image field NAME... --jobs 2` and the same with `--size full`. Every one passed and the planted case was caught at both sizes. The first run of `clock_loss_counted` compared `SEGMENT_COUNT` across the return and found lane 0 one segment higher than the model, counted between crossings 44,064 and 45,064, while the board was still on holdover after the clock had returned, so the case now reads that counter's base again after the return. The list `field-ci` passed 24 of 24 on the same commit in 866 s with `--jobs 2`, including the build of the golden image, and every one of the 16 bound crossing assertions passed at least once.
+
+| Case | CI (s) | Full (s) |
+|---|---|---|
+| `segment_force_mask_off` | 82 | 111 |
+| `segment_force_mask_none` | 87 | 110 |
+| `segment_lane_retrain_counted_off` | 66 | 90 |
+| `segment_lane_retrain_counted_none` | 69 | 94 |
+| `table_commit_counted` | 135 | 159 |
+| `clock_loss_counted` | 79 | 142 |
+| `segment_lane_slip` | 79 | 95 |
+| `planted_force_counters` | caught, 80 | caught, 108 |
+
 A counter of the check counts a crossing when it reaches its output frame, and a register read takes about 64 crossings, so a value read during traffic depends on the crossings in flight. The cases from `segment_force_mask_off` to `clock_loss_counted` therefore read the counters in quiet gaps of 1,200 crossings and compare the growth between two gaps with the model's sums over the crossings between them. A stretch that holds crossings which may take either of two values is compared only where both values give the same counts, as in the retrain of `segment_lane_retrain_counted_none`, and otherwise the next gap takes a new base.
 
 These parts of the field image are not checked by the cases. The frames of the crossings in which an `INNER_CONTROL` write takes effect carry no hits, so a crossing that mixed two `INNER_CONTROL` values between merge units shows only in `P[29]`. The writes of `SEGMENT_FORCE_MASK` and the commits take effect in traffic. While a segment lane retrains, each crossing other than that of the first failed frame may take the masked or the clean frame on its own, so the moment of the lane mask is not checked. No counter is compared over crossings in which a write or a commit takes effect or a lane retrains with traffic that it changes, and `SEGMENT_COUNT` is not compared across the return from a clock loss. The readout fields of a crossing cut by a core reset are never read. A segment lane that slips by 12 crossings is only imitated by a sender that numbers its words one crossing late. No case resets the monitor domain alone, because the design has no reset of that domain but configuration (Clocks and resets, Monitor domain reset).
