@@ -776,8 +776,8 @@ def segment_lane_slip(context):
     # crossings n - 12 and n + 12. Only the crossing-number compare can find them, and SEGMENT_ARRIVAL must
     # show both inside the window, with read lags 0 and 8.
     result = segment_window_beyond(context, "segment_lane_slip", (125, -48))
-    result.events += ["note read lags of the slipped lanes",
-                      f"check {SEGMENT_ARRIVAL:04x} 80000f00 80000000", f"check {SEGMENT_ARRIVAL + 1:04x} 80000f00 80000800"]
+    result.events += ["note read lags of the slipped lanes", f"check {SEGMENT_ARRIVAL:04x} 80000f00 80000000",
+                      f"check {SEGMENT_ARRIVAL + 1:04x} 80000f00 80000800"]
     return result
 
 

@@ -273,6 +273,8 @@ The field-ci list was run with `tb/run.py --image field --jobs 3` on three cores
 
 The cases added after that run were run on the RTL of commit 5ed2e06, three cores shared, with `tb/run.py --image field NAME... --jobs 2` and the same with `--size full`. Every one passed and the planted case was caught at both sizes. The first run of `clock_loss_counted` compared `SEGMENT_COUNT` across the return and found lane 0 one segment higher than the model, counted between crossings 44,064 and 45,064, while the board was still on holdover after the clock had returned, so the case now reads that counter's base again after the return. The list `field-ci` passed 24 of 24 on the same commit in 866 s with `--jobs 2`, including the build of the golden image, and every one of the 16 bound crossing assertions passed at least once.
 
+On the RTL of commit aa01861, which reads the segment lanes' buffers with the read registers of their side, the eight cases ran again with the same commands: 8 of 8 passed at CI size in 586 s and at full size in 812 s (both including the Verilator build), with the planted case caught each time. The list `field-ci` has not been run on aa01861.
+
 | Case | CI (s) | Full (s) |
 |---|---|---|
 | `segment_force_mask_off` | 82 | 111 |
