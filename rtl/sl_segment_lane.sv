@@ -282,19 +282,23 @@ module sl_segment_lane #(
   // Read the word of crossing n - k at the hit read of crossing n
   logic [3:0]  lag_address;
   logic [3:0]  read_slot;
-  logic [3:0]  lag_used;
+  logic [15:0][3:0] lag_map;
   logic [11:0] entry;
   logic [10:0] expected;
   logic        read_valid;
   logic        read_accepted;
   logic [3:0]  slot_read;
 
+  // Keep the buffer address of every read address for the lag, because the read address comes from
+  // the side's register, which may lie far from this lane, and a subtraction after it set the
+  // longest path of the lane block out of context
   always_ff @(posedge core_clock) begin
-    lag_used <= lag_read;
     read_slot <= next_crossing + 4'd1 - lag_read;
+    for (int address = 0; address < 16; address++)
+      lag_map[address] <= 4'(address) >= lag_read ? 4'(address) - lag_read : 4'(address) + 4'd12 - lag_read;
   end
 
-  assign lag_address = read_address >= lag_used ? read_address - lag_used : read_address + 4'd12 - lag_used;
+  assign lag_address = lag_map[read_address];
 
   sl_deskew buffer (
     .write_clock  (core_clock),
