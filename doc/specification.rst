@@ -1253,7 +1253,7 @@ The top level times the field image from the ``out_strobe`` of the lane block, w
 Size of the change
 ~~~~~~~~~~~~~~~~~~
 
-The requirements let the change grow the existing units by at most a tenth. The architecture (Sector logic architecture, Inner-station coincidence) reads this as the growth of the whole image, with a budget of about 5,800 LUT4 and 12 EBRs, a tenth of the first release, and this specification follows that reading. The table gives the synthesis of both images at commit a5352d4 (``flow/synth.sh``, LUT4 as ``scripts/utilisation.py`` counts them), with the growth that was estimated from the structure of the logic before the RTL was written.
+The requirements let the change grow the existing units by at most a tenth. The architecture (Sector logic architecture, Inner-station coincidence) reads this as the growth of the whole image, with a budget of about 5,800 LUT4 and 12 EBRs, a tenth of the first release, and this specification follows that reading. The table gives the synthesis of both images at the release 2.0 commit (``flow/synth.sh`` on the RTL of fd51a45, LUT4 as ``scripts/utilisation.py`` counts them), with the growth that was estimated from the structure of the logic before the RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -1266,9 +1266,9 @@ The requirements let the change grow the existing units by at most a tenth. The 
      - Golden EBR
      - Field EBR
    * - Lane block
-     - 15,845
-     - 16,354
-     - +509 (+3.2%)
+     - 15,839
+     - 16,451
+     - +612 (+3.9%)
      - 250
      - 0
      - 0
@@ -1280,37 +1280,37 @@ The requirements let the change grow the existing units by at most a tenth. The 
      - 16
      - 24
    * - Control, table loader, counters, boot
-     - 2,122
-     - 2,119
-     - -3
+     - 1,935
+     - 2,139
+     - +204 (+10.5%)
      - 350
      - 1
      - 1
    * - Readout and derandomizer
-     - 736
-     - 855
-     - +119 (+16.2%)
+     - 685
+     - 798
+     - +113 (+16.5%)
      - 50
      - 16
      - 17
    * - Sort and output framing
-     - 2,788
-     - 2,778
-     - -10
+     - 2,780
+     - 2,776
+     - -4
      - 5
      - 0
      - 0
    * - Ethernet MAC, register bus, readout packets
-     - 3,960
-     - 3,859
-     - -101 (-2.6%)
+     - 3,951
+     - 3,969
+     - +18
      - 5
      - 4
      - 4
    * - Top level and glue
-     - 3,216
-     - 3,241
-     - +25
+     - 3,222
+     - 3,245
+     - +23
      - 0
      - 0
      - 0
@@ -1336,16 +1336,16 @@ The requirements let the change grow the existing units by at most a tenth. The 
      - 0
      - 0
    * - Whole image
-     - 58,723
-     - 59,878
-     - +1,155 (+2.0%)
+     - 58,468
+     - 60,050
+     - +1,582 (+2.7%)
      - about 1,540 (2.7%)
      - 125
      - 134
 
-The whole image grows by 1,155 LUT4 (2.0%) and 9 EBRs (7.2%), well within a tenth in LUT4 and in EBRs and within the budget of 5,794 LUT4 and 12 EBRs. Its flip-flops grow from 51,964 to 54,973. The merge units grow by 20% in LUT4 and from 16 to 24 EBRs, and the readout by 16% in LUT4, which is more than a tenth of those units. Keeping the merge units within a tenth would need a compressed window in the reserved bits of the wire pattern words, carried with the wire track, which this release does not use. The lane block grows by 509 LUT4 against the 250 estimated. The sort and the Ethernet units read 10 and 101 LUT4 fewer in the field image than in the golden image, and the control 3 fewer.
+The whole image grows by 1,582 LUT4 (2.7%) and 9 EBRs (7.2%), well within a tenth in LUT4 and in EBRs and within the budget of 5,794 LUT4 and 12 EBRs. Its flip-flops grow from 51,967 to 55,028, and nextpnr packs the two images into 70,270 and 72,926 TRELLIS_COMB (84.0% and 87.2% of 83,640). The merge units grow by 20% in LUT4 and from 16 to 24 EBRs, and the readout by 16% in LUT4, which is more than a tenth of those units. Keeping the merge units within a tenth would need a compressed window in the reserved bits of the wire pattern words, carried with the wire track, which this release does not use. The lane block grows by 612 LUT4 against the 250 estimated, of which the lag map of the two segment lanes (16 read addresses each) takes about 100. The sort reads 4 LUT4 fewer in the field image than in the golden image.
 
-The golden image itself maps to 58,723 LUT4 at this commit, against 57,975 at release 1.1. Its logic differs only in the LUTs in front of the readout's RAM write addresses and the DELAYF controls. The rest is the abc mapping of the merge units, which changes with the text of the module: one merge unit in the context of the whole design went from 615 to 753 LUT4.
+The golden image itself maps to 58,468 LUT4 at this commit, against 57,975 at release 1.1. Its logic differs in the LUTs in front of the readout's RAM write addresses and the DELAYF controls, the two registered strobes of the readout and the registered byte compares of the RGMII receive side. The rest is the abc mapping of the merge units, which changes with the text of the module: one merge unit in the context of the whole design went from 615 to 753 LUT4.
 
 Each new or changed unit was also placed and routed alone with ``nextpnr-ecp5 --out-of-context`` at 160 MHz on three seeds.
 
@@ -1357,9 +1357,13 @@ Each new or changed unit was also placed and routed alone with ``nextpnr-ecp5 --
      - Seed 2
      - Seed 3
    * - Lane block, field image
-     - 176.27
-     - 164.53
-     - 160.08
+     - 163.45
+     - 166.75
+     - 152.84
+   * - Lane block, golden image
+     - 181.79
+     - 156.20
+     - 175.78
    * - Merge unit, field image
      - 190.19
      - 209.03
@@ -1369,12 +1373,12 @@ Each new or changed unit was also placed and routed alone with ``nextpnr-ecp5 --
      - 193.24
      - 191.72
    * - Control, field image
-     - 179.02
-     - 192.64
-     - 206.40
+     - 185.87
+     - 180.90
+     - 177.49
    * - Readout, field image (core clock)
-     - 192.01
-     - 189.79
-     - 190.59
+     - 189.90
+     - 187.30
+     - 190.66
 
-Every unit meets 160 MHz on every seed. The lane block of seed 3 keeps only 0.08 MHz, and its limiting paths on the three seeds lie in logic that the golden image has too: ``record_any`` to ``preset_shift``, the left reset tree to ``reserved[0].held`` and the right reset tree to ``reserved[1].receiver.evaluate``.
+The figures come from ``make ooc`` on 290cf1d and, for the field lane block, ``flow/ooc.sh lanes-field`` on fd51a45, whose RTL is that of the release (runs/2026-12-23-release-2.0). Every unit but the lane block meets 160 MHz on every seed. The field lane block misses on seed 3 (152.84 MHz) on the path from the read address register of the left side, which the segment lane shares since the full design closed with it, through the lag map to the segment buffer: out of context nothing holds the two ends together, and the route alone takes 1.94 ns. The golden lane block misses on seed 2 (156.20 MHz) in the preset logic of the count, which release 1.1 already missed on one seed of three.

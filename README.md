@@ -84,22 +84,31 @@ The field image's inner-station check is modelled in `model/segments.py`, which 
 
 Every checked threshold keeps 0.946 to 0.948 of its efficiency. At 0.5% and 2% the fake rate stays below 0.12 kHz with and without the check, because no noise crossing gave a candidate. The rates with the check rest on the 90, 29, 11, 4 and 3 fake crossings of the run. Noise segments take the place of the muons' own segments, and at one noise segment per crossing the checked thresholds keep 0.86 of their efficiency. The check stops helping at about 9 noise segments per crossing (370 MHz in the sector), where the efficiency ratio over the square root of the fake ratio falls to 1.
 
-## Release 2.0, in progress
+## Release 2.0
 
-Release 2.0 adds the inner-station coincidence as the field image (`FIELD_IMAGE=1`), on the pins, clocks and 24-crossing latency of release 1.1. Its RTL is on main: the segment lanes beside the reserved lane receivers (`rtl/sl_segment_lane.sv`), the segment check in the merge units (`rtl/sl_merge.sv`), the check registers 0x0090 to 0x0099 and table kind 3 in the control unit, readout format version 2 with 44-word events and a 13th EBR, `P[29:28]` of the output frame, and `FIRMWARE` 0x0200 with the image bit set. The golden image keeps its behaviour and formats. Release 2.0 is not finished: the committed seed of the field image does not close, and the release runs have not been made.
+Release 2.0 is commit 201b132. It adds the inner-station coincidence as the field image (`FIELD_IMAGE=1`), on the pins, clocks and 24-crossing latency of release 1.1: the segment lanes beside the reserved lane receivers (`rtl/sl_segment_lane.sv`), the segment check in the merge units (`rtl/sl_merge.sv`), the check registers 0x0090 to 0x0099 and table kind 3 in the control unit, readout format version 2 with 44-word events and a 13th EBR, `P[29:28]` of the output frame, and `FIRMWARE` 0x0200 with the image bit set. The golden image keeps its behaviour and formats. For closure the readout now takes its crossing and command strobes from two registers in `sl_top`, the segment lanes read their buffers with the read registers of their side through a map of the lag, and the RGMII receive side registers its preamble and delimiter compares.
 
-| Item | Result | Run |
+The runs started from clean checkouts with an empty `build/` and an empty HOME on one 15-core machine (runs/2026-12-23-release-2.0). The field image was placed and routed on fd51a45, whose RTL and flow equal those of the release. The golden image, the full list, the netlist smoke case, the four-state run and the out-of-context runs ran on 290cf1d, whose golden netlist is byte for byte that of the release (the two differ only in the segment lanes and in field-image cases). Coverage, the field-image list and CI ran on the release commit.
+
+| Sign-off item | Result | Run |
 |---|---|---|
-| Growth of the field image against the golden image of the same commit | 59,878 against 58,723 LUT4 (+2.0%), 134 against 125 EBRs (+7.2%), within a tenth in both; per unit in `doc/specification.rst`, Size of the change | `flow/synth.sh`, a5352d4 (runs/2026-12-22-field-pnr) |
-| Field image on seeds 1 to 4 | seeds 1, 2 and 4 pass every check (core 122.43, 123.12 and 123.62 MHz, hold at least 0.443 ns against the 0.42 ns bound); committed seed 3 misses the core clock at 117.08 MHz on the readout, which spreads over the die, after three attempts (NOT met) | runs/2026-12-22-field-pnr, a5352d4 |
-| Golden image on seed 3 | every check passes, core 136.26 MHz, hold 0.448 ns between tiles | runs/2026-12-22-field-pnr, a5352d4 |
-| New stages out of context at 160 MHz, seeds 1 to 3 | field lane block 176.27, 164.53 and 160.08 MHz; field merge unit 190.19, 209.03 and 209.42 MHz; field control 179.02, 192.64 and 206.40 MHz; field readout 192.01, 189.79 and 190.59 MHz | unit runs of `flow/ooc.sh` on the commits that built each unit (`doc/specification.rst`, Size of the change) |
-| Field-image top-level cases | `field-ci`, 24 of 24 in CI on a clean clone of 0c1697f (914 s); `make tb-field-full`, 25 of 25 at full length (651 s), the three planted cases caught, every crossing assertion fired | 0c1697f |
-| CI on a clean checkout | `.ci/run` with an empty HOME passed in 914 s: 72 of 72 golden and 24 of 24 field-image top cases, 11 loopback cases, 24 planted faults caught | 0c1697f, which differs from this commit in documents only |
-| Unit benches of the new units | segment lanes 15 cases (6 planted copies caught), segment check 5 runs of 35 checks (10 planted faults caught), control field bench (planted faults caught), readout field seeds 11 and 12 against the model (7 planted RTL faults caught) | `doc/verification.rst` |
-| Planted-fault rows | F22 to F27 drawn from the new RTL; F23, F24, F25 and F27 caught; F22 and F26 marked equivalent with their reasons (F26 only within the specification, which leaves the crossings after an R change free) | `tests/faults.csv` |
+| Growth of the field image against the golden image of the same commit | 60,050 against 58,468 LUT4 (+2.7%), 134 against 125 EBRs (+7.2%), 72,926 against 70,270 TRELLIS_COMB, within a tenth in both; per unit in `doc/specification.rst`, Size of the change | fd51a45 |
+| Field image, every clock met with hold on the committed seed and at least one other | met on all four seeds: core 135.21, 128.73, 125.91 (seed 3, committed) and 129.92 MHz, RGMII receive 166.83 MHz or more, hold clean | runs/2026-12-23-release-2.0, fd51a45 |
+| Hold against the skew of the global network (0.42 ns, assumed) | smallest core slack between tiles 0.443 ns on seeds 2 and 3 and 0.466 ns on seeds 1 and 4 | fd51a45 |
+| Crossings, I/O budgets, regions, bitstream | every crossing listed and bounded, every I/O budget with margin (RGMII receive set-up 0.090 ns, transmit 0.122 ns, on assumed figures), 9 of 9 constrained cells in their regions, bitstream packed, on every seed | fd51a45 |
+| Golden image on the committed seed | every check passes, core 137.49 MHz, hold 0.466 ns between tiles | 290cf1d and fd51a45 (same netlist, same result) |
+| Pin lines of the constraints | unchanged since release 1.1 | `constraints/sl_top.lpf` |
+| Flash file with both images | assembled and read back: field image at 0x000000, golden image at 0xc00000 and the jump | `make images`, fd51a45 |
+| Full list of the golden image | 78 of 78, every crossing assertion fired | `make tb-full`, 290cf1d, 1,534 s |
+| Field-image list | TB_FIELD_FULL | `make tb-field-full`, 201b132 |
+| Line coverage of `rtl/`, at least 90% | TB_COVERAGE | `make coverage`, 201b132 |
+| Smoke case on the synthesized netlist | passed | `make tb-netlist`, 290cf1d, 1,098 s |
+| Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, 290cf1d, 1,240 s |
+| Out-of-context timing at 160 MHz | NOT met by the lane block: field image 163.45, 166.75 and 152.84 MHz (fd51a45), golden image 181.79, 156.20 and 175.78 MHz; every other unit meets 160 MHz on every seed (known issues 2 and 38) | `make ooc`, 290cf1d; `flow/ooc.sh lanes-field`, fd51a45 |
+| CI on a clean checkout | TB_CI | `.ci/run`, 201b132 |
+| Physics with and without the check | the figures of Physics figures above; the model is unchanged since d34da64, and `make physics` on the release commit gave the same efficiencies and fake rates in 228 s | `make physics`, 201b132 |
 
-Not run for release 2.0: `make tb-full`, `make coverage`, `make tb-netlist`, `make fourstate`, `make ooc` as a whole, the flash file with both images, and CI on a release commit.
+The field image closed on the committed seed after six attempts with different causes (runs/2026-12-22-field-pnr and runs/2026-12-23-release-2.0): the hold of a readout RAM address, the readout's reset branch, the readout's decoded strobes across the die, a registered segment read address whose logic the placer moved beside the far segment lane, and the RGMII receive frame start (0.07 ns short on seed 3).
 
 ## Release 1.1
 
@@ -191,7 +200,7 @@ The inner-station coincidence of the later field image may grow the existing uni
 ## Known issues
 
 1. The design uses 57,975 LUT4 against 52,300 in the estimate, and nextpnr fills 83.4% of the logic cells (69,777 TRELLIS_COMB, release 1.1 run). The core reset stays on the flip-flops' LSR input (40 LSR nets, each from a reset branch), which saved 986 LUT4 against mapping every synchronous reset into logic (runs/2026-12-22-reset-tree). Most of the reset logic comes from clears that yosys derives from other logic, which still go into LUTs, because the tiles beside the lane pins could not be legalised with hundreds of small LSR nets (runs/2026-12-21-pnr-third). Where a branch reset and another clear of one register meet, yosys folds them into one reset, which goes into LUTs too (212 of 2,237 branch-reset bits), and no check counts it.
-2. The lane block misses 160 MHz out of context on one seed of three after three attempts (runs/2026-12-22-release-1.1). The first registered the preset gate beside each reserved lane and the arrival capture (153.33, 154.87 and 162.28 MHz on seeds 1 to 3), the second made the training state one-hot with registered events and registered the read of the offset check (151.24, 176.15 and 167.59 MHz), and the third gave each lane its own copy of the side's read flag and let the preset decisions read `capture_blocked` (175.99, 174.76 and 157.46 MHz, the release 1.1 RTL). Release 1.0 reached 136.76 to 156.01 MHz. The slowest seed is limited by one endpoint, a register of the left reset branch that the placer put at (80, 8), 5.03 ns of route from the reset of reserved lane 0's `held` register at (3, 47), because nothing anchors the block's ports out of context. In the full design that path is not the worst of any seed, and the worst core path of seed 1 lies in the lane block (`lanes.reference_target` to `lanes.read_lag`, 7.90 ns, 126.60 MHz). Out of context the lane block takes 12,300 LUT4, 18,394 TRELLIS_COMB and 12,582 flip-flops (13,092 LUT4 and 19,168 TRELLIS_COMB at release 1.0), and in the whole design 15,688 LUT4 against the 6,400 of the estimate. The worst-case retrain of one receiver takes 801 of the 1,000 crossings of the recovery budget, and four checkers that step through the 12 offsets would take 1,617, so the offsets are still checked in parallel (specification, Recovery budget).
+2. The lane block misses 160 MHz out of context on one seed of three after three attempts (runs/2026-12-22-release-1.1). The first registered the preset gate beside each reserved lane and the arrival capture (153.33, 154.87 and 162.28 MHz on seeds 1 to 3), the second made the training state one-hot with registered events and registered the read of the offset check (151.24, 176.15 and 167.59 MHz), and the third gave each lane its own copy of the side's read flag and let the preset decisions read `capture_blocked` (175.99, 174.76 and 157.46 MHz, the release 1.1 RTL). Release 1.0 reached 136.76 to 156.01 MHz. The slowest seed is limited by one endpoint, a register of the left reset branch that the placer put at (80, 8), 5.03 ns of route from the reset of reserved lane 0's `held` register at (3, 47), because nothing anchors the block's ports out of context. In the full design that path is not the worst of any seed, and the worst core path of seed 1 lies in the lane block (`lanes.reference_target` to `lanes.read_lag`, 7.90 ns, 126.60 MHz). Out of context the lane block takes 12,300 LUT4, 18,394 TRELLIS_COMB and 12,582 flip-flops (13,092 LUT4 and 19,168 TRELLIS_COMB at release 1.0), and in the whole design 15,688 LUT4 against the 6,400 of the estimate. The worst-case retrain of one receiver takes 801 of the 1,000 crossings of the recovery budget, and four checkers that step through the 12 offsets would take 1,617, so the offsets are still checked in parallel (specification, Recovery budget). At 290cf1d (release 2.0) the golden lane block reaches 181.79, 156.20 and 175.78 MHz, seed 2 limited by the preset logic of the count (`count_cycle` through `preset_dividing` to the reset of `preset_shift`, 6.40 ns).
 3. The wire matchers, the strip matchers, the sort with the output framing and the Ethernet unit against their estimates: see the utilisation table. The hold buffers in front of the pattern and window RAMs cost 1,040 LUTs; sharing the strip matcher's identical address bits over its three RAMs would save about 184 and is not made.
 4. The static placer of nextpnr did not finish legalising the whole design in 18 to 20 minutes on any seed, so `flow/pnr.sh` uses HeAP. The four seeds of the release 1.1 run took 1,259 s side by side.
 5. nextpnr-ecp5 leaves the mode of the edge-clock bridge out of the configuration. `flow/pnr.sh` writes it before `ecppack`, and the switch to the holdover clock depends on it. The bridge select has not been seen to switch on a board.
@@ -225,17 +234,20 @@ The inner-station coincidence of the later field image may grow the existing uni
 33. CI passed in 636 s at commit 3f83b75 on a machine that other runs shared, under its 20-minute aim (1,499 to 1,846 s at release 1.0). No run on an idle machine was made.
 34. The sort was rewritten for release 1.1 to meet 160 MHz out of context. It is compared with the model by `tests/unit/backend` and by every top-level case, and planted-fault row F18 is caught, but no proof of its equivalence with the sort of release 1.0 is in the repository.
 35. The planted-fault check stops each check after 420 s. The lane rows run `tests/unit/lanes/quick.sh`, about 90 s on an idle machine with 150 s per scenario, so a heavily loaded machine can turn a caught fault into a time-out, which fails the run.
-36. The field image does not close on the committed seed 3 after three attempts (runs/2026-12-22-field-pnr); seeds 1, 2 and 4 pass every check. The first try failed the hold bound of the clock skew by 0.012 ns at a readout RAM address pin, which 098c3de mended. The second run missed the core clock at 119.47 MHz on the readout's reset branch and fell 0.280 ns below the hold bound at the MOVE pin of the command lane's DELAYF. The third (a5352d4) buffers every DELAYF control, which clears the hold on every seed, and gives the reset term of the readout's strobes a branch of its own, which did not help: seed 3 reaches 117.08 MHz, limited by the readout's decoded strobes at x 22 driving its counters at x 94 (8.54 ns). The fixes that follow are a register between the decoded strobes and the counters, or a placement region for the readout. Seeds 1 and 4 are limited by a new path from the alignment count to the read address of segment lane 0 (8.17 and 8.09 ns).
-37. The golden image takes 58,723 LUT4 at a5352d4 against 57,975 at release 1.1. Its logic is unchanged but for the LUTs in front of the readout's RAM write addresses and the DELAYF controls, and the rest is the abc mapping of the merge units, which moves with the text of the module (615 to 753 LUT4 per unit in the whole design, 571 to 601 alone). The golden image of release 1.1 in the protected slot is not affected.
-38. The field lane block meets 160 MHz out of context on seed 3 with no margin (160.08 MHz). Its limiting paths on every seed are logic of the golden lane block (reset branches and `record_any`).
+36. The field image needed six place-and-route attempts to close on the committed seed 3 (runs/2026-12-22-field-pnr, runs/2026-12-23-release-2.0). 0cb276c failed the hold bound at a readout RAM address (mended by gating the address, 098c3de); 098c3de missed the core clock on the readout's reset branch and the hold bound at a DELAYF MOVE pin; a5352d4 cleared the hold but missed at 117.08 MHz on the readout's decoded strobes; 5ed2e06 registered those strobes and met seed 3 (125.36 MHz), but its registered segment read address pulled the count logic beside the far segment lane and missed seeds 1, 2 and 4 (108.68 to 113.53 MHz); aa01861 read the side's registers and met the core clock on every seed (128.47 to 134.55 MHz) but missed the RGMII receive clock on seed 3 by 0.07 ns; 290cf1d registered the receive compares and passed seeds 2, 3 and 4 (seed 1 at 116.16 MHz on `control.lane_index` to `control.selected_arrival`, 8.61 ns). The release RTL (fd51a45) passes all four seeds, but its core clock keeps 5.66 MHz of margin on seed 3 (7.94 ns from the left side's read address through the lag map of segment lane 0), and the path from `control.lane_index` to `control.selected_arrival`, a 32-way status multiplexer, is 7.27 to 8.61 ns on every run of both images.
+37. The golden image takes 58,468 LUT4 at release 2.0 against 57,975 at release 1.1. Its logic differs in the LUTs in front of the readout's RAM write addresses and the DELAYF controls, the two registered readout strobes and the registered byte compares of the RGMII receive side, and the rest is the abc mapping of the merge units, which moves with the text of the module (615 to 753 LUT4 per unit in the whole design, 571 to 601 alone). The golden image of release 1.1 in the protected slot is not affected.
+38. The field lane block misses 160 MHz out of context on seed 3 (163.45, 166.75 and 152.84 MHz on fd51a45). The segment lanes read their buffers with the side's read registers, which closed the full design on every seed, and out of context the placer puts that register 1.94 ns of route from segment lane 1, before the lag map and the buffer read. With the lane's own register (a5352d4) the block reached 176.27, 164.53 and 160.08 MHz but the full design missed seed 3, and with the side's register and a subtraction for the lag (aa01861) it reached 154.44, 164.10 and 144.28 MHz.
 39. A segment lane is accepted after two marker frames in a row give the same arrival, while a hit lane is accepted after two scans of its side, although the specification trains and accepts segment lanes exactly like hit lanes.
 40. With a segment delay of 8, the lag-8 segment goes straight from its read to the output, with the compare and the mask in one cycle. The present stages give a delay of 9, and no build with 8 has been timed.
 41. A segment-table write with a word address of 1,024 to 2,047 lands on word address minus 1,024, as the wire pattern tables do. The interface does not say what such a write does.
 42. The merge units pair each crossing with the segments of the right strobe by counting strobes since their reset, so a simulation assertion can fire falsely if the lane block and the merge units leave a core reset far apart. `sl_top` takes the compare cycle of the merge units as a constant (5), and only simulation assertions catch a mismatch with `sl_merge`.
-43. The field-image top-level cases leave these unchecked: no field case runs a planted RTL copy (the three planted cases change expectations or stimulus); the crossings where an `INNER_CONTROL` write or a commit takes effect carry hits only in `table_commit_traffic`; the first masked crossing of a retraining segment lane is not checked, and the counters are not read in the retrain, clock-loss and commit cases; no event reads a crossing cut by a core reset; a 12-crossing slip of a segment lane is only imitated by a numbering fault, and no case places a lane at -48 or +125 bit periods; no case forces a segment lane or resets the monitor domain alone; the accesses in the first cycle after a reset use the registers of release 1.1; the model takes an unwritten segment bank as confirming nothing, which no case reaches.
+43. The field-image top-level cases leave these unchecked: no field case runs a planted RTL copy (the four planted cases change expectations or stimulus); the crossings where an `INNER_CONTROL` write or a commit takes effect carry hits only in `table_commit_traffic`, and the counters are never compared over the crossings where a write or commit takes effect or over a retrain whose traffic the mask changes; in a retrain only the crossing of the first failed frame is checked exactly, not the crossing from which the whole lane is masked; the exact crossing of a `SEGMENT_FORCE_MASK` switch against the completion of its write is not checked; no event reads a crossing cut by a core reset; the accesses in the first cycle after a reset use the registers of release 1.1; the model takes an unwritten segment bank as confirming nothing, which no case reaches. The monitor domain has no reset but the one at configuration (clock and reset plan), so no case resets it alone. The eight cases added for release 2.0 (`segment_force_mask_off` and `_none`, `segment_lane_retrain_counted_off` and `_none`, `table_commit_counted`, `clock_loss_counted`, `segment_lane_slip`, `planted_force_counters`) take 66 to 135 s each at CI size and run in `make tb-field-full` only.
 44. The segment lane bench runs every segment lane at the bit phase of the reference lane, so the boundaries of the read lag at fractional phases are untested, runs seed 1 (window cases also seed 2), and has no core reset or relock. The segment check bench has no reset in traffic. The segment lane bench first sampled on the rising clock edge and read `segment_strobe` a cycle early, and `tb_lanes.sv` samples the same way; its checks pass, but the same race has not been ruled out there.
 45. `make coverage` has not been run with the field image. The golden full list never builds `rtl/sl_segment_lane.sv`, which the coverage report requires to have lines, and the constant functions of that file are not in the report's exclusions.
-46. Code of the field image repeats older code: the arrival conversion of `rtl/sl_segment_lane.sv` that of `rtl/sl_lane_side.sv`, and the set-up, drivers and checks of the new unit benches (`tb_segments.sv`, `tb_control_field.sv`, `tb_segment_check.sv`) those of `tb_lanes.sv`, `tb_control.sv` and `tb_backend.sv`. `duplicates --change --base 82941f9` lists 74 such pairs; none has been folded into shared code.
+46. Code of the field image repeats older code: the arrival conversion of `rtl/sl_segment_lane.sv` that of `rtl/sl_lane_side.sv`, and the set-up, drivers and checks of the new unit benches (`tb_segments.sv`, `tb_control_field.sv`, `tb_segment_check.sv`) those of `tb_lanes.sv`, `tb_control.sv` and `tb_backend.sv`. `duplicates --change --base 82941f9` lists 74 such pairs; none has been folded into shared code. At release 2.0, `duplicates --change --base d1b3e54` lists one more pair: the clock stop and return set-up of `clock_loss_counted` repeats that of `clock_loss_traffic` in `tb/field_cases.py` (10 lines), not folded.
 47. 116 EBR pins outside the matchers and merge units (the Ethernet RAMs and the read side of the readout) are still driven straight by a flip-flop, and `make ebr-drivers` counts but does not check them.
 48. CI with the field image takes 914 s on a clean clone of 0c1697f, on a machine with no other run, against 666 s for release 1.1. The field-image cases are the longest step (914 s for the 24 cases with their Verilator build), because each case loads 4,096 segment window words before its body.
 49. The planted-fault rows F23, F24, F26 and F27 run the named segment lane cases or the segment check without its own planted copies, so that a row stays within the 420 s limit. The check of F24 was changed to this after its first run.
+50. `SEGMENT_COUNT` counts the segment words of crossings in holdover, and a segment lane that drifts against the holdover clock can deliver a mis-cut word with its valid bit set, which `clock_loss_counted` saw once (lane 0 counted 0x156 words against 0x155 expected, between crossings 44,064 and 45,064). The case therefore compares `CHECK_KEPT` and `CHECK_DROPPED` across the return of the clock but not `SEGMENT_COUNT`, and a host that takes a segment rate across a clock loss can read it too high.
+51. The two readout strobes of `sl_top` and the shared read registers of the segment lanes rest on exact equality with the signals they replace. The strobes are asserted equal to the lane strobes without the readout's reset in every cycle of every top-level simulation, and the segment lanes' registers are those of their side by construction (same reset, same load), but neither is proved formally, and the netlist runs have no assertions.
+52. `tb/run.py` builds Verilator models with `-j 0`, which takes every core, keys its build stamp on the spelling of `--build`, so the same folder named two ways builds again, and lets a CI-size and a full-size run of one case share `cases/NAME`. `after_checks` stops with a traceback instead of failing the case when `frames.txt` is corrupt.
