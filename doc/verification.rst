@@ -157,7 +157,7 @@ The script fails when any of these holds:
 Results
 ~~~~~~~
 
-The figures below come from ``make coverage TB_JOBS=4`` on a clean checkout of commit 515a323, with seed 1, on a 15-core machine that place and route and other release runs shared (runs/2026-12-22-release). The 69 cases of the full list ran in 3,547 s, including the build of the model. The line coverage of ``rtl/`` is 98.99% (2,938 of 2,968 lines), and 96.45% (2,938 of 3,046) when the left-out functions are counted. The target exits with an error, because three cases of the list failed on their own short wait for the crossing clock (the testbench README gives the cause and the rerun), and their data is counted.
+The figures below come from ``make coverage TB_JOBS=8`` on a clean checkout of commit 201b132 (release 2.0), with seed 1, on a 15-core machine that CI and the field-image list shared (runs/2026-12-23-release-2.0). The 111 cases of both images' full-length lists (78 golden, 33 field image) passed and ran in 2,372 s, including the builds of both models. The line coverage of ``rtl/`` is 99.16% (3,425 of 3,454 lines), and 96.53% (3,425 of 3,548) when the 12 left-out functions are counted.
 
 .. list-table::
    :header-rows: 1
@@ -183,27 +183,31 @@ The figures below come from ``make coverage TB_JOBS=4`` on a clean checkout of c
      - 169
      - 99.41%
    * - ``sl_lane_rx.sv``
-     - 230
-     - 235
-     - 97.87%
+     - 267
+     - 269
+     - 99.26%
    * - ``sl_lane_side.sv``
-     - 248
-     - 249
-     - 99.60%
+     - 265
+     - 266
+     - 99.62%
    * - ``sl_request_engine.sv``
      - 354
      - 357
      - 99.16%
-   * - the other 26 files with points
-     - 1,453
-     - 1,453
+   * - ``sl_segment_lane.sv``
+     - 164
+     - 166
+     - 98.80%
+   * - the other 25 files with points
+     - 1,722
+     - 1,722
      - 100%
    * - total
-     - 2,938
-     - 2,968
-     - 98.99%
+     - 3,425
+     - 3,454
+     - 99.16%
 
-The 30 lines that no case reaches are these.
+The 29 lines that no case reaches are these.
 
 .. list-table::
    :header-rows: 1
@@ -217,18 +221,21 @@ The 30 lines that no case reaches are these.
    * - ``sl_clocking.sv`` 555, 556, 562, 563
      - aligner left when the request drops in its settle or check step
      - Needs the crossing clock to be lost within the 12 core cycles of an alignment step.
-   * - ``sl_clocking.sv`` 401, 402, 576, 577, ``sl_lane_rx.sv`` 491 to 493, ``sl_request_engine.sv`` 558, 649, 650, ``sl_flash.sv`` 398
+   * - ``sl_clocking.sv`` 401, 402, 576, 577, ``sl_request_engine.sv`` 558, 649, 650, ``sl_flash.sv`` 398
      - ``default`` of a ``case``
      - Every state or address that the ``case`` can see has its own branch.
-   * - ``sl_ethernet_transmit.sv`` 137 to 140
+   * - ``sl_ethernet_transmit.sv`` 140 to 143
      - frame with neither payload nor padding
      - A frame without payload is always padded to 60 bytes, by 18 or 26 bytes.
-   * - ``sl_lane_rx.sv`` 278, 279
+   * - ``sl_lane_rx.sv`` 322, 323
      - ``EARLIER_OF_TWO`` at 0
      - ``sl_top`` keeps the parameter at 1.
-   * - ``sl_lane_side.sv`` 635
+   * - ``sl_lane_side.sv`` 665
      - measure that finds no latest lane
      - Needs arrivals spread over more than 71 bit periods, beyond the 0 to 4 crossings of skew of the specification. The lane block testbench (``spread``) runs it.
+   * - ``sl_segment_lane.sv`` 457, 458
+     - the segment of a lane read at the segment delay itself (``SEGMENT_DELAY`` of 8)
+     - ``sl_top`` builds the field image with a segment delay of 9. The segment lane bench (``segments.sh``) builds a delay of 8.
 
 Planted faults
 --------------

@@ -100,15 +100,17 @@ The runs started from clean checkouts with an empty `build/` and an empty HOME o
 | Pin lines of the constraints | unchanged since release 1.1 | `constraints/sl_top.lpf` |
 | Flash file with both images | assembled and read back: field image at 0x000000, golden image at 0xc00000 and the jump | `make images`, fd51a45 |
 | Full list of the golden image | 78 of 78, every crossing assertion fired | `make tb-full`, 290cf1d, 1,534 s |
-| Field-image list | TB_FIELD_FULL | `make tb-field-full`, 201b132 |
-| Line coverage of `rtl/`, at least 90% | TB_COVERAGE | `make coverage`, 201b132 |
+| Field-image list | 33 of 33 at full length, the four planted cases caught (`planted_force_counters` by 5 register checks with every frame and event exact), every crossing assertion fired | `make tb-field-full TB_JOBS=4`, 201b132, 1,471 s |
+| Line coverage of `rtl/`, at least 90% | 99.16% (3,425 of 3,454 lines) over both images' full lists, 111 of 111 cases passed, every crossing assertion fired; `rtl/sl_segment_lane.sv` 98.80% | `make coverage TB_JOBS=8`, 201b132, 2,372 s |
 | Smoke case on the synthesized netlist | passed | `make tb-netlist`, 290cf1d, 1,098 s |
 | Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, 290cf1d, 1,240 s |
-| Out-of-context timing at 160 MHz | NOT met by the lane block: field image 163.45, 166.75 and 152.84 MHz (fd51a45), golden image 181.79, 156.20 and 175.78 MHz; every other unit meets 160 MHz on every seed (known issues 2 and 38) | `make ooc`, 290cf1d; `flow/ooc.sh lanes-field`, fd51a45 |
-| CI on a clean checkout | TB_CI | `.ci/run`, 201b132 |
+| Out-of-context timing at 160 MHz | NOT met by the lane block: field image 163.45, 166.75 and 152.84 MHz (fd51a45), golden image 181.79, 156.20 and 175.78 MHz; every other unit meets its target on every seed (known issues 2 and 38) | `make ooc`, 290cf1d; `flow/ooc.sh lanes-field`, fd51a45 |
+| CI on a clean checkout | passed with an empty HOME in 1,212 s beside the coverage run (8 cases at a time): 72 of 72 golden and 24 of 24 field-image top cases, 11 loopback cases, 24 planted faults caught, every crossing assertion fired; 3.5 GB of `build/` | `.ci/run`, 201b132 |
 | Physics with and without the check | the figures of Physics figures above; the model is unchanged since d34da64, and `make physics` on the release commit gave the same efficiencies and fake rates in 228 s | `make physics`, 201b132 |
 
-The field image closed on the committed seed after six attempts with different causes (runs/2026-12-22-field-pnr and runs/2026-12-23-release-2.0): the hold of a readout RAM address, the readout's reset branch, the readout's decoded strobes across the die, a registered segment read address whose logic the placer moved beside the far segment lane, and the RGMII receive frame start (0.07 ns short on seed 3).
+The field image met the sign-off rule at the sixth place-and-route attempt (290cf1d, seeds 2, 3 and 4) and every seed at the seventh, the release RTL. The attempts before failed on the hold of a readout RAM address, the readout's reset branch, the readout's decoded strobes across the die, a registered segment read address whose logic the placer moved beside the far segment lane, and the RGMII receive frame start (0.07 ns short on seed 3), each mended from its report (runs/2026-12-22-field-pnr, runs/2026-12-23-release-2.0, README known issue 36).
+
+Not run for release 2.0: the netlist smoke case and the four-state run of the field image (both ran on the golden image), and seeds 1, 2 and 4 of the golden image.
 
 ## Release 1.1
 
@@ -173,11 +175,11 @@ Figures below name their run and commit.
 | Reference model and tables | bit-exact model, 206 model tests passing (`make test-model` at commit d34da64) |
 | Trigger path RTL at full size (32 lanes, 16 wire and 8 strip matchers, 4 merge units, sort, output) | built; every unit matches the model in its unit testbench |
 | Readout and derandomizer, Ethernet (MAC, ARP, IPv4, UDP, ICMP echo, MDIO, register protocol), control, flash controller and reboot | built at full size; unit testbenches pass in CI and catch their planted faults |
-| Top-level testbench, through the board's pins only | 78 full-length and 72 CI cases reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. Release 1.1: full list 78 of 78 at 3bb8839. |
-| Place and route at 120.24 MHz | every seed of 1 to 4 meets every clock with hold clean, every crossing classified and bounded, hold above the assumed skew bound, every I/O budget with margin, every constrained cell in its region and the bitstream packed (runs/2026-12-22-release-1.1, 809839a). Core clock 126.60 to 134.26 MHz, committed seed 3 at 132.12 MHz. |
-| Line coverage of the RTL by the top-level testbench | 98.99% of the lines of `rtl/` (2,938 of 2,968) with the full list at 515a323 (`make coverage`, 3,547 s), against the 90% of the requirements. The target exited with an error because three cases failed (see the full list). |
-| Four-state run (Icarus) after reset | `make fourstate` passes at 515a323: no control output is unknown after the reset of its domain, up to 115.7 µs, and both planted cases are caught (3,554 s with synthesis). |
-| Inner-station coincidence (field image) | specified, reviewed, modelled and built; unit benches and 24 short top-level cases pass; the field image closes on seeds 1, 2 and 4 but not on the committed seed 3 after three attempts (Release 2.0 above) |
+| Top-level testbench, through the board's pins only | 78 golden and 33 field-image full-length cases, and 72 golden and 24 field-image CI cases, reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. Release 2.0: golden full list 78 of 78 at 290cf1d, field-image list 33 of 33 at 201b132. |
+| Place and route at 120.24 MHz | field image of release 2.0: every seed of 1 to 4 meets every clock with hold clean, every crossing classified and bounded, hold above the assumed skew bound, every I/O budget with margin, every constrained cell in its region and the bitstream packed (runs/2026-12-23-release-2.0, fd51a45), core clock 125.91 to 135.21 MHz, committed seed 3 at 125.91 MHz. Golden image on seed 3: 137.49 MHz. |
+| Line coverage of the RTL by the top-level testbench | 99.16% of the lines of `rtl/` (3,425 of 3,454) with the full lists of both images at 201b132 (`make coverage`, 2,372 s), against the 90% of the requirements; every case passed. |
+| Four-state run (Icarus) after reset | `make fourstate` passes at 290cf1d (golden image): no control output is unknown after the reset of its domain, and both planted cases are caught (1,240 s with synthesis). |
+| Inner-station coincidence (field image) | specified, reviewed, modelled and built; closes on all four seeds; release 2.0 (above) |
 
 Utilisation from `flow/synth.sh` at commit 515a323 (yosys LUT4, a 16x4 LUT RAM counted as 4), beside the estimates of the requirements. The core reset stays on the flip-flops' LSR input in 40 nets, and the other synchronous resets are mapped into logic. nextpnr packs this into 69,691 TRELLIS_COMB (83.3% of 83,640), 50,133 flip-flops and 125 of 208 EBRs (runs/2026-12-22-release).
 
@@ -243,10 +245,10 @@ The inner-station coincidence of the later field image may grow the existing uni
 42. The merge units pair each crossing with the segments of the right strobe by counting strobes since their reset, so a simulation assertion can fire falsely if the lane block and the merge units leave a core reset far apart. `sl_top` takes the compare cycle of the merge units as a constant (5), and only simulation assertions catch a mismatch with `sl_merge`.
 43. The field-image top-level cases leave these unchecked: no field case runs a planted RTL copy (the four planted cases change expectations or stimulus); the crossings where an `INNER_CONTROL` write or a commit takes effect carry hits only in `table_commit_traffic`, and the counters are never compared over the crossings where a write or commit takes effect or over a retrain whose traffic the mask changes; in a retrain only the crossing of the first failed frame is checked exactly, not the crossing from which the whole lane is masked; the exact crossing of a `SEGMENT_FORCE_MASK` switch against the completion of its write is not checked; no event reads a crossing cut by a core reset; the accesses in the first cycle after a reset use the registers of release 1.1; the model takes an unwritten segment bank as confirming nothing, which no case reaches. The monitor domain has no reset but the one at configuration (clock and reset plan), so no case resets it alone. The eight cases added for release 2.0 (`segment_force_mask_off` and `_none`, `segment_lane_retrain_counted_off` and `_none`, `table_commit_counted`, `clock_loss_counted`, `segment_lane_slip`, `planted_force_counters`) take 66 to 135 s each at CI size and run in `make tb-field-full` only.
 44. The segment lane bench runs every segment lane at the bit phase of the reference lane, so the boundaries of the read lag at fractional phases are untested, runs seed 1 (window cases also seed 2), and has no core reset or relock. The segment check bench has no reset in traffic. The segment lane bench first sampled on the rising clock edge and read `segment_strobe` a cycle early, and `tb_lanes.sv` samples the same way; its checks pass, but the same race has not been ruled out there.
-45. `make coverage` has not been run with the field image. The golden full list never builds `rtl/sl_segment_lane.sv`, which the coverage report requires to have lines, and the constant functions of that file are not in the report's exclusions.
+45. `make coverage` runs the full lists of both images (suite `all-full`) and measures lines only. The two lines of `rtl/sl_segment_lane.sv` that the release build leaves unreached are the direct path of a segment delay of 8 (known issue 40), which only the segment lane bench builds, and the coverage of that bench is not measured.
 46. Code of the field image repeats older code: the arrival conversion of `rtl/sl_segment_lane.sv` that of `rtl/sl_lane_side.sv`, and the set-up, drivers and checks of the new unit benches (`tb_segments.sv`, `tb_control_field.sv`, `tb_segment_check.sv`) those of `tb_lanes.sv`, `tb_control.sv` and `tb_backend.sv`. `duplicates --change --base 82941f9` lists 74 such pairs; none has been folded into shared code. At release 2.0, `duplicates --change --base d1b3e54` lists one more pair: the clock stop and return set-up of `clock_loss_counted` repeats that of `clock_loss_traffic` in `tb/field_cases.py` (10 lines), not folded.
 47. 116 EBR pins outside the matchers and merge units (the Ethernet RAMs and the read side of the readout) are still driven straight by a flip-flop, and `make ebr-drivers` counts but does not check them.
-48. CI with the field image takes 914 s on a clean clone of 0c1697f, on a machine with no other run, against 666 s for release 1.1. The field-image cases are the longest step (914 s for the 24 cases with their Verilator build), because each case loads 4,096 segment window words before its body.
+48. CI with the field image takes 789 s on a clean clone of d1b3e54 on a machine with no other run, and 1,166 to 1,212 s at 5ed2e06 and 201b132 beside place and route or the coverage run, against 666 s for release 1.1 and the 20-minute aim. The field-image cases are the longest step (1,211 s for the 24 cases with their Verilator build at 201b132), because each case loads 4,096 segment window words before its body.
 49. The planted-fault rows F23, F24, F26 and F27 run the named segment lane cases or the segment check without its own planted copies, so that a row stays within the 420 s limit. The check of F24 was changed to this after its first run.
 50. `SEGMENT_COUNT` counts the segment words of crossings in holdover, and a segment lane that drifts against the holdover clock can deliver a mis-cut word with its valid bit set, which `clock_loss_counted` saw once (lane 0 counted 0x156 words against 0x155 expected, between crossings 44,064 and 45,064). The case therefore compares `CHECK_KEPT` and `CHECK_DROPPED` across the return of the clock but not `SEGMENT_COUNT`, and a host that takes a segment rate across a clock loss can read it too high.
 51. The two readout strobes of `sl_top` and the shared read registers of the segment lanes rest on exact equality with the signals they replace. The strobes are asserted equal to the lane strobes without the readout's reset in every cycle of every top-level simulation, and the segment lanes' registers are those of their side by construction (same reset, same load), but neither is proved formally, and the netlist runs have no assertions.

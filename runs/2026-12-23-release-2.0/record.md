@@ -6,6 +6,7 @@ Every run started from a clean clone with an empty `build/` and an empty HOME on
 |---|---|---|---|---|
 | CI, after the disk of the machine had filled | `.ci/run` | d1b3e54 | passed, 72 golden and 24 field-image top cases, 11 loopback cases | 789 |
 | CI | `.ci/run` | 5ed2e06 | passed, with five place-and-route processes beside it | 1,166 |
+| CI, release | `.ci/run` | 201b132 | passed, 72 golden and 24 field-image top cases, 11 loopback cases, 24 planted faults caught, beside the coverage run | 1,212 |
 | Field image, fourth attempt | `make pnr-seeds-field` | 5ed2e06 | seed 3 passed (core 125.36 MHz), seeds 1, 2 and 4 missed the core clock | 2,184 |
 | Golden image | `make pnr SEED=3` | 5ed2e06 | passed, core 148.21 MHz | 1,934 |
 | Field image, fifth attempt | `make pnr-seeds-field` | aa01861 | seeds 1, 2 and 4 passed; seed 3 missed the RGMII receive clock at 123.92 MHz | 1,928 |
@@ -19,6 +20,8 @@ Every run started from a clean clone with an empty `build/` and an empty HOME on
 | Flash file | `make images` | fd51a45 | both images assembled and read back | 16 |
 | Full list, golden image | `make tb-full` | 290cf1d | 78 of 78, 16 of 16 crossing assertions fired | 1,534 |
 | Field-image list | `make tb-field-full TB_JOBS=5` | aa01861 | 25 of 25 | 742 |
+| Field-image list | `make tb-field-full TB_JOBS=4` | 201b132 | 33 of 33, four planted cases caught, 16 of 16 crossing assertions fired | 1,471 |
+| Line coverage | `make coverage TB_JOBS=8` | 201b132 | 99.16% of the lines of `rtl/` (3,425 of 3,454), 111 of 111 cases of both images passed (`coverage_201b132.txt`) | 2,372 |
 | Netlist smoke case | `make tb-netlist` | 290cf1d | passed | 1,098 |
 | Four-state run | `make fourstate` | 290cf1d | passed | 1,240 |
 | Out of context | `make ooc` | 290cf1d | exit 2: the lane block of both images below 160 MHz on some seeds, every other unit above its target (`ooc_290cf1d.txt`) | 920 |
