@@ -75,3 +75,5 @@ The golden image of 098c3de, placed again on seed 3, meets every clock with hold
 ## Not run
 
 Seeds 1, 2 and 4 of the golden image were not placed again. The second run's RTL lacks the failed-frame count of the segment lanes of 53e80b7, which the third run includes. The placement picture is `placement_field_seed3.png` (seed 3 of the second run).
+
+The attempts that followed, and the release closure on every seed, are recorded in runs/2026-12-23-release-2.0.
