@@ -108,12 +108,24 @@ def build(kind, short_start=False, coverage_jobs=None, image="golden"):
         digest.update(path.read_bytes())
     stamp = folder / "sources.sha256"
     binary = folder / "sl_tb"
+    # Hold the folder while checking and building, because two runs side by side (the golden and the
+    # field-image CI lists) need the same golden model, and the second would otherwise build it again
+    folder.mkdir(parents=True, exist_ok=True)
+    with open(folder / "build.lock", "w") as lock:
+        try:
+            fcntl.flock(lock, fcntl.LOCK_EX | fcntl.LOCK_NB)
+        except BlockingIOError:
+            say(f"waiting for another run building {folder.name}")
+            fcntl.flock(lock, fcntl.LOCK_EX)
+        return build_locked(folder, command, sources, digest, stamp, binary)
+
+
+def build_locked(folder, command, sources, digest, stamp, binary):
     if binary.exists() and stamp.exists() and stamp.read_text() == digest.hexdigest():
         say(f"{folder.name} build is up to date ({len(sources)} sources)")
         return binary
 
     say(f"building {folder.name} with Verilator ({len(sources)} sources)")
-    folder.mkdir(parents=True, exist_ok=True)
     log = folder / "build.log"
     begin = time.monotonic()
     # Compile at -O1, which builds several times faster than the default -Os and runs about as fast

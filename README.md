@@ -248,7 +248,7 @@ The inner-station coincidence of the later field image may grow the existing uni
 45. `make coverage` runs the full lists of both images (suite `all-full`) and measures lines only. The two lines of `rtl/sl_segment_lane.sv` that the release build leaves unreached are the direct path of a segment delay of 8 (known issue 40), which only the segment lane bench builds, and the coverage of that bench is not measured.
 46. Code of the field image repeats older code: the arrival conversion of `rtl/sl_segment_lane.sv` that of `rtl/sl_lane_side.sv`, and the set-up, drivers and checks of the new unit benches (`tb_segments.sv`, `tb_control_field.sv`, `tb_segment_check.sv`) those of `tb_lanes.sv`, `tb_control.sv` and `tb_backend.sv`. `duplicates --change --base 82941f9` lists 74 such pairs; none has been folded into shared code. At release 2.0, `duplicates --change --base d1b3e54` lists one more pair: the clock stop and return set-up of `clock_loss_counted` repeats that of `clock_loss_traffic` in `tb/field_cases.py` (10 lines), not folded.
 47. 116 EBR pins outside the matchers and merge units (the Ethernet RAMs and the read side of the readout) are still driven straight by a flip-flop, and `make ebr-drivers` counts but does not check them.
-48. CI with the field image takes 789 s on a clean clone of d1b3e54 on a machine with no other run, and 1,166 to 1,212 s at 5ed2e06 and 201b132 beside place and route or the coverage run, against 666 s for release 1.1 and the 20-minute aim. The field-image cases are the longest step (1,211 s for the 24 cases with their Verilator build at 201b132), because each case loads 4,096 segment window words before its body.
+48. CI with the field image took 789 s on a clean clone of d1b3e54 on a machine with no other run, 1,166 to 1,212 s at 5ed2e06 and 201b132 beside place and route or the coverage run, and 1,238 s at 7cc60f4 on an idle machine, over the 20-minute aim. At 7cc60f4 the field-image list built the golden short model a second time (440 s), because it checked the model's stamp 3 s before the golden list had written it. `tb/run.py` now holds a lock on the model folder while it checks and builds. The field-image cases stay the longest step, because each loads 4,096 segment window words before its body.
 49. The planted-fault rows F23, F24, F26 and F27 run the named segment lane cases or the segment check without its own planted copies, so that a row stays within the 420 s limit. The check of F24 was changed to this after its first run.
 50. `SEGMENT_COUNT` counts the segment words of crossings in holdover, and a segment lane that drifts against the holdover clock can deliver a mis-cut word with its valid bit set, which `clock_loss_counted` saw once (lane 0 counted 0x156 words against 0x155 expected, between crossings 44,064 and 45,064). The case therefore compares `CHECK_KEPT` and `CHECK_DROPPED` across the return of the clock but not `SEGMENT_COUNT`, and a host that takes a segment rate across a clock loss can read it too high.
 51. The two readout strobes of `sl_top` and the shared read registers of the segment lanes rest on exact equality with the signals they replace. The strobes are asserted equal to the lane strobes without the readout's reset in every cycle of every top-level simulation, and the segment lanes' registers are those of their side by construction (same reset, same load), but neither is proved formally, and the netlist runs have no assertions.
