@@ -105,7 +105,7 @@ The runs started from clean checkouts with an empty `build/` and an empty HOME o
 | Smoke case on the synthesized netlist | passed | `make tb-netlist`, 290cf1d, 1,098 s |
 | Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, 290cf1d, 1,240 s |
 | Out-of-context timing at 160 MHz | NOT met by the lane block: field image 163.45, 166.75 and 152.84 MHz (fd51a45), golden image 181.79, 156.20 and 175.78 MHz; every other unit meets its target on every seed (known issues 2 and 38) | `make ooc`, 290cf1d; `flow/ooc.sh lanes-field`, fd51a45 |
-| CI on a clean checkout | passed with an empty HOME in 1,212 s beside the coverage run (8 cases at a time): 72 of 72 golden and 24 of 24 field-image top cases, 11 loopback cases, 24 planted faults caught, every crossing assertion fired; 3.5 GB of `build/` | `.ci/run`, 201b132 |
+| CI on a clean checkout | passed with an empty HOME in 1,212 s beside the coverage run (8 cases at a time): 72 of 72 golden and 24 of 24 field-image top cases, 11 loopback cases, 24 planted faults caught, every crossing assertion fired; 3.5 GB of `build/`. Passed again in 928 s on an idle machine at 10ca906, which adds the model-folder lock of `tb/run.py` and documents | `.ci/run`, 201b132 and 10ca906 |
 | Physics with and without the check | the figures of Physics figures above; the model is unchanged since d34da64, and `make physics` on the release commit gave the same efficiencies and fake rates in 228 s | `make physics`, 201b132 |
 
 The field image met the sign-off rule at the sixth place-and-route attempt (290cf1d, seeds 2, 3 and 4) and every seed at the seventh, the release RTL. The attempts before failed on the hold of a readout RAM address, the readout's reset branch, the readout's decoded strobes across the die, a registered segment read address whose logic the placer moved beside the far segment lane, and the RGMII receive frame start (0.07 ns short on seed 3), each mended from its report (runs/2026-12-22-field-pnr, runs/2026-12-23-release-2.0, README known issue 36).
@@ -248,7 +248,7 @@ The inner-station coincidence of the later field image may grow the existing uni
 45. `make coverage` runs the full lists of both images (suite `all-full`) and measures lines only. The two lines of `rtl/sl_segment_lane.sv` that the release build leaves unreached are the direct path of a segment delay of 8 (known issue 40), which only the segment lane bench builds, and the coverage of that bench is not measured.
 46. Code of the field image repeats older code: the arrival conversion of `rtl/sl_segment_lane.sv` that of `rtl/sl_lane_side.sv`, and the set-up, drivers and checks of the new unit benches (`tb_segments.sv`, `tb_control_field.sv`, `tb_segment_check.sv`) those of `tb_lanes.sv`, `tb_control.sv` and `tb_backend.sv`. `duplicates --change --base 82941f9` lists 74 such pairs; none has been folded into shared code. At release 2.0, `duplicates --change --base d1b3e54` lists one more pair: the clock stop and return set-up of `clock_loss_counted` repeats that of `clock_loss_traffic` in `tb/field_cases.py` (10 lines), not folded.
 47. 116 EBR pins outside the matchers and merge units (the Ethernet RAMs and the read side of the readout) are still driven straight by a flip-flop, and `make ebr-drivers` counts but does not check them.
-48. CI with the field image took 789 s on a clean clone of d1b3e54 on a machine with no other run, 1,166 to 1,212 s at 5ed2e06 and 201b132 beside place and route or the coverage run, and 1,238 s at 7cc60f4 on an idle machine, over the 20-minute aim. At 7cc60f4 the field-image list built the golden short model a second time (440 s), because it checked the model's stamp 3 s before the golden list had written it. `tb/run.py` now holds a lock on the model folder while it checks and builds. The field-image cases stay the longest step, because each loads 4,096 segment window words before its body.
+48. CI with the field image takes 928 s on a clean clone of 10ca906 on a machine with no other run, under the 20-minute aim, against 666 s for release 1.1. At 7cc60f4 it took 1,238 s, because the field-image list checked the golden short model's stamp 3 s before the golden list had written it and built the model a second time (440 s); `tb/run.py` now holds a lock on the model folder while it checks and builds, and at 10ca906 the field-image list waited 3 s and found the model up to date. Beside place and route or the coverage run, CI took 1,166 to 1,212 s (5ed2e06, 201b132). The field-image cases are the longest step (927 s with their Verilator build), because each case loads 4,096 segment window words before its body.
 49. The planted-fault rows F23, F24, F26 and F27 run the named segment lane cases or the segment check without its own planted copies, so that a row stays within the 420 s limit. The check of F24 was changed to this after its first run.
 50. `SEGMENT_COUNT` counts the segment words of crossings in holdover, and a segment lane that drifts against the holdover clock can deliver a mis-cut word with its valid bit set, which `clock_loss_counted` saw once (lane 0 counted 0x156 words against 0x155 expected, between crossings 44,064 and 45,064). The case therefore compares `CHECK_KEPT` and `CHECK_DROPPED` across the return of the clock but not `SEGMENT_COUNT`, and a host that takes a segment rate across a clock loss can read it too high.
 51. The two readout strobes of `sl_top` and the shared read registers of the segment lanes rest on exact equality with the signals they replace. The strobes are asserted equal to the lane strobes without the readout's reset in every cycle of every top-level simulation, and the segment lanes' registers are those of their side by construction (same reset, same load), but neither is proved formally, and the netlist runs have no assertions.

@@ -7,6 +7,8 @@ Every run started from a clean clone with an empty `build/` and an empty HOME on
 | CI, after the disk of the machine had filled | `.ci/run` | d1b3e54 | passed, 72 golden and 24 field-image top cases, 11 loopback cases | 789 |
 | CI | `.ci/run` | 5ed2e06 | passed, with five place-and-route processes beside it | 1,166 |
 | CI, release | `.ci/run` | 201b132 | passed, 72 golden and 24 field-image top cases, 11 loopback cases, 24 planted faults caught, beside the coverage run | 1,212 |
+| CI | `.ci/run` | 7cc60f4 | passed on an idle machine, over the 20-minute aim: the field-image list built the golden short model a second time (440 s) | 1,238 |
+| CI | `.ci/run` | 10ca906 | passed on an idle machine, the field-image list waiting on the lock of the golden model | 928 |
 | Field image, fourth attempt | `make pnr-seeds-field` | 5ed2e06 | seed 3 passed (core 125.36 MHz), seeds 1, 2 and 4 missed the core clock | 2,184 |
 | Golden image | `make pnr SEED=3` | 5ed2e06 | passed, core 148.21 MHz | 1,934 |
 | Field image, fifth attempt | `make pnr-seeds-field` | aa01861 | seeds 1, 2 and 4 passed; seed 3 missed the RGMII receive clock at 123.92 MHz | 1,928 |
