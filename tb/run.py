@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import contextlib
 import fcntl
 import hashlib
 import os
@@ -111,13 +112,20 @@ def build(kind, short_start=False, coverage_jobs=None, image="golden"):
     # Hold the folder while checking and building, because two runs side by side (the golden and the
     # field-image CI lists) need the same golden model, and the second would otherwise build it again
     folder.mkdir(parents=True, exist_ok=True)
-    with open(folder / "build.lock", "w") as lock:
+    with held(folder / "build.lock", f"building {folder.name}"):
+        return build_locked(folder, command, sources, digest, stamp, binary)
+
+
+@contextlib.contextmanager
+def held(path, what):
+    # Wait for another run of tb/run.py that holds the same lock file
+    with open(path, "w") as lock:
         try:
             fcntl.flock(lock, fcntl.LOCK_EX | fcntl.LOCK_NB)
         except BlockingIOError:
-            say(f"waiting for another run building {folder.name}")
+            say(f"waiting for another run {what}")
             fcntl.flock(lock, fcntl.LOCK_EX)
-        return build_locked(folder, command, sources, digest, stamp, binary)
+        yield
 
 
 def build_locked(folder, command, sources, digest, stamp, binary):
@@ -234,12 +242,7 @@ def base_tables(kind):
     for path in sorted((ROOT / "model").glob("*.py")):
         digest.update(path.read_bytes())
     stamp = folder / "model.sha256"
-    with open(root / "tables.lock", "w") as lock:
-        try:
-            fcntl.flock(lock, fcntl.LOCK_EX | fcntl.LOCK_NB)
-        except BlockingIOError:
-            say(f"waiting for another run that holds {root / 'tables.lock'}")
-            fcntl.flock(lock, fcntl.LOCK_EX)
+    with held(root / "tables.lock", f"that holds {root / 'tables.lock'}"):
         if not (stamp.exists() and stamp.read_text() == digest.hexdigest()):
             say(f"generating the pattern and window tables with the model into {folder}")
             stamp.unlink(missing_ok=True)
