@@ -625,6 +625,11 @@ def stretch_counts(setup, first, last, outcome=None):
     return (seen[0], seen[1], kept, dropped)
 
 
+def grown(counts, addresses=COUNTERS):
+    # Register checks of the growth of each counter since its base
+    return [f"grown {address:04x} ffffffff {value:08x}" for address, value in zip(addresses, counts)]
+
+
 def status_value(masked):
     # SEGMENT_STATUS with both lanes up and not late, and the lanes of the mask masked
     return 0x0C | masked
@@ -645,7 +650,7 @@ def read_gap(setup, note, first=None, outcome=None, checks=()):
     result.events += [f"after {gap + 60}", f"note {note}"]
     if first is not None:
         counts = stretch_counts(setup, first, gap, outcome)
-        result.events += [f"grown {address:04x} ffffffff {value:08x}" for address, value in zip(COUNTERS, counts)]
+        result.events += grown(counts)
         result.notes.append(f"{note}: segments {counts[0]} and {counts[1]}, tracks kept {counts[2]} and dropped "
                             f"{counts[3]} from index {first} to {gap}")
     result.events += list(checks)
@@ -729,7 +734,7 @@ def segment_lane_retrain_counted(context, name, lane):
     end = len(result.hits)
     counts = stretch_counts(setup, after, end)
     result.events += [f"after {end + 60}", "note counters after the retrain"]
-    result.events += [f"grown {address:04x} ffffffff {value:08x}" for address, value in zip(COUNTERS, counts)]
+    result.events += grown(counts)
     result.events += [f"check {SEGMENT_STATUS:04x} 0000003f {status_value(0):08x}",
                       f"grown {SEGMENT_ERRORS:04x} ffffffff {2 << (16 * lane):08x}"]
     differ = sum(1 for index in range(start, start + cases.DISTURBANCE)
@@ -981,7 +986,7 @@ def commit_with_reads(setup, events, load_words, old, new):
     end = len(result.hits)
     counts = stretch_counts(setup, after, end)
     result.events += [f"after {end + 60}", "note counters after the commit"]
-    result.events += [f"grown {address:04x} ffffffff {value:08x}" for address, value in zip(COUNTERS, counts)]
+    result.events += grown(counts)
     result.notes.append(f"counters after the commit: segments {counts[0]} and {counts[1]}, tracks kept {counts[2]} "
                         f"and dropped {counts[3]} from index {after} to {end}")
     return commit
@@ -1016,6 +1021,22 @@ def reset_ethernet_traffic(context):
     return setup.finish(events=0)
 
 
+def stop_crossing_clock(result, stop, loss, back):
+    # Stop the crossing clock for loss crossings at stop, with the lanes up again back crossings after the
+    # return, and reset the crossing counter after that. Returns the index of the new crossing 0.
+    result.plusargs += [f"+clock_stop={stop}", f"+clock_stop_crossings={loss}", "+phy_ppm_tenths=-3970",
+                        f"+phy_ppm_from_ps={stop * st.CROSSING_PS}", f"+return_expected={stop + loss}"]
+    result.relocks.append(stop + loss)
+    result.command_down.append((stop, stop + loss + back))
+    result.counter_eras.append((stop, None))
+    counter = stop + loss + back + 20
+    result.commands[counter] = "crossing_counter_reset"
+    zero = counter + readout_check.command_offsets(result)[0]
+    result.counter_eras.append((zero, zero))
+    result.sender_eras.append((zero, zero))
+    return zero
+
+
 def clock_loss_traffic(context):
     # The crossing clock stops for 800 crossings in mid-traffic and comes back. The segment lanes retrain
     # with the others, and the compare starts again at the next crossing-counter reset.
@@ -1030,16 +1051,7 @@ def clock_loss_traffic(context):
     result.set_range(stop - 32, stop + loss + back, st.CHECK_IGNORED)
     for index in range(stop - 32, stop + loss + back + 1):
         result.segments.pop(index, None)
-    result.plusargs += [f"+clock_stop={stop}", f"+clock_stop_crossings={loss}", "+phy_ppm_tenths=-3970",
-                        f"+phy_ppm_from_ps={stop * st.CROSSING_PS}", f"+return_expected={stop + loss}"]
-    result.relocks.append(stop + loss)
-    result.command_down.append((stop, stop + loss + back))
-    result.counter_eras.append((stop, None))
-    counter = stop + loss + back + 20
-    result.commands[counter] = "crossing_counter_reset"
-    zero = counter + readout_check.command_offsets(result)[0]
-    result.counter_eras.append((zero, zero))
-    result.sender_eras.append((zero, zero))
+    zero = stop_crossing_clock(result, stop, loss, back)
     result.events += [f"after {stop + loss // 2}", "note reading STATUS during the loss", "check 0002 00000003 00000002",
                       f"after {stop + loss + back - 20}", "check 0002 00000003 00000001",
                       f"poll {SEGMENT_STATUS:04x} 0000003f 0000000c 20"]
@@ -1065,29 +1077,20 @@ def clock_loss_counted(context):
     back = min(cases.RETURN_CROSSINGS, cases.return_crossings(context, 0))
     setup.quiet(loss + back)
     result.set_range(stop - 32, stop + loss + back, st.CHECK_IGNORED)
-    result.plusargs += [f"+clock_stop={stop}", f"+clock_stop_crossings={loss}", "+phy_ppm_tenths=-3970",
-                        f"+phy_ppm_from_ps={stop * st.CROSSING_PS}", f"+return_expected={stop + loss}"]
-    result.relocks.append(stop + loss)
-    result.command_down.append((stop, stop + loss + back))
-    result.counter_eras.append((stop, None))
-    counter = stop + loss + back + 20
-    result.commands[counter] = "crossing_counter_reset"
-    zero = counter + readout_check.command_offsets(result)[0]
-    result.counter_eras.append((zero, zero))
-    result.sender_eras.append((zero, zero))
+    zero = stop_crossing_clock(result, stop, loss, back)
     result.events += [f"after {stop + loss // 2}", "note counters during the loss", "check 0002 00000003 00000002"]
-    result.events += [f"grown {address:04x} ffffffff 00000000" for address in COUNTERS]
+    result.events += grown((0, 0, 0, 0))
     result.events += [f"after {stop + loss + back - 20}", "check 0002 00000003 00000001",
                       f"poll {SEGMENT_STATUS:04x} 0000003f 0000000c 20"]
     read_gap(setup, "counters after the return",
-             checks=[f"grown {address:04x} ffffffff 00000000" for address in (CHECK_KEPT, CHECK_DROPPED)])
+             checks=grown((0, 0), (CHECK_KEPT, CHECK_DROPPED)))
 
     # traffic after the return
     after = traffic(setup, 600)
     end = len(result.hits)
     counts = stretch_counts(setup, after, end)
     result.events += [f"after {end + 60}", "note counters of the traffic after the return"]
-    result.events += [f"grown {address:04x} ffffffff {value:08x}" for address, value in zip(COUNTERS, counts)]
+    result.events += grown(counts)
     result.notes.append(f"crossing clock stopped for {loss} crossings at index {stop}, crossing 0 again at {zero}, "
                         f"counters from {after} to {end} {counts}")
     return setup.finish(read_counters=False, accept_from=zero)
@@ -1163,7 +1166,7 @@ def segment_force_mask(context, name, lane, planted=False):
     end = len(result.hits)
     counts = stretch_counts(setup, first, end)
     result.events += [f"after {end + 60}", "note counters after the release"]
-    result.events += [f"grown {address:04x} ffffffff {value:08x}" for address, value in zip(COUNTERS, counts)]
+    result.events += grown(counts)
     result.events += [f"check {SEGMENT_STATUS:04x} 0000003f {status_value(0):08x}",
                       f"grown {SEGMENT_ERRORS:04x} ffffffff 00000000", "check 0010 ffffffff 00000000"]
 
