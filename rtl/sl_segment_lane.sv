@@ -289,27 +289,62 @@ module sl_segment_lane #(
   logic        read_accepted;
   logic [3:0]  slot_read;
 
-  // Keep the buffer address of every read address for the lag, because the read address comes from
-  // the side's register, which may lie far from this lane, and a subtraction after it set the
-  // longest path of the lane block out of context
   always_ff @(posedge core_clock) begin
     read_slot <= next_crossing + 4'd1 - lag_read;
     for (int address = 0; address < 16; address++)
       lag_map[address] <= 4'(address) >= lag_read ? 4'(address) - lag_read : 4'(address) + 4'd12 - lag_read;
   end
 
-  assign lag_address = lag_map[read_address];
+  // Register the buffer address of the read, and read the buffer a cycle later
+  // The read address comes from the side's register, which may lie far from this lane, so only the lag
+  // map may follow it in a cycle. Every write is delayed by the same cycle, so the late read returns
+  // exactly the entry that a read at the side's address would have returned, even where a write lands
+  // on it.
+  logic        write_valid;
+  logic [3:0]  write_index;
+  logic [11:0] write_data;
+  logic [11:0] buffer [12];
 
-  sl_deskew buffer (
-    .write_clock  (core_clock),
-    .write_enable (word_valid),
-    .write_index  (word_index),
-    .write_data   ({word_up, word_error, word_hits}),
-    .read_clock   (core_clock),
-    .read_enable  (read_strobe),
-    .read_index   (lag_address),
-    .read_data    (entry)
-  );
+  always_ff @(posedge core_clock)
+    lag_address <= lag_map[read_address];
+
+  always_ff @(posedge core_clock) begin
+    write_valid <= word_valid;
+    write_index <= word_index;
+    write_data <= {word_up, word_error, word_hits};
+  end
+
+  always_ff @(posedge core_clock)
+    if (write_valid)
+      buffer[write_index] <= write_data;
+
+  assign entry = buffer[lag_address];
+
+`ifndef SYNTHESIS
+  // Check the late read against a read of the undelayed writes at the side's address
+  /* verilator lint_off PROCASSINIT */
+  logic [11:0] shadow [12];
+  logic [11:0] shadow_written = '0;
+  logic [11:0] shadow_entry;
+  logic        shadow_known = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge core_clock) begin
+    if (word_valid) begin
+      shadow[word_index] <= {word_up, word_error, word_hits};
+      shadow_written[word_index] <= 1'b1;
+    end
+    if (read_strobe) begin
+      shadow_entry <= shadow[lag_map[read_address]];
+      shadow_known <= shadow_written[lag_map[read_address]];
+    end
+  end
+
+  always @(posedge core_clock)
+    if (read_valid && shadow_known)
+      assert (entry == shadow_entry)
+        else $error("segment buffer read %03h where the read at the side's address gives %03h", entry, shadow_entry);
+`endif
 
   always_ff @(posedge core_clock)
     if (reset)
