@@ -689,6 +689,29 @@ module sl_lanes #(
 
   assign preset_commit = preset_apply && preset_ready && count_cycle == 2'd1;
 
+  // Load and divide the shift apart from the decisions, to keep the enables short
+  // The pick is taken in every cycle before the load, and the division is set up in every cycle of the
+  // load. Both match what the decisions below would write wherever the result is read, because a preset
+  // or a slip clears the division before its registers are read again. Only a clear of the pending flag
+  // also holds the division back, so its step waits for that.
+  logic preset_clearing;
+  logic preset_stepping;
+
+  assign preset_clearing = preset_pending && !capture_blocked && record_any == 2'b00;
+  assign preset_stepping = preset_dividing && !preset_apply && !preset_clearing;
+
+  always_ff @(posedge core_clock) begin
+    if (!preset_loading)
+      preset_raw <= pick_found[0] ? pick_difference[0] : pick_difference[1];
+    if (preset_loading) begin
+      preset_rest <= preset_signed < 0 ? preset_raw + 9'd150 : preset_raw + 9'd6;
+      preset_shift <= '0;
+    end else if (preset_stepping) begin
+      preset_rest <= preset_rest - 9'd12;
+      preset_shift <= preset_shift == 4'd11 ? 4'd0 : preset_shift + 4'd1;
+    end
+  end
+
   always_ff @(posedge core_clock)
     if (centre_reset) begin
       preset_pending <= 1'b1;
@@ -711,7 +734,7 @@ module sl_lanes #(
         hold_count <= 5'(HOLD_CYCLES);
         capture_blocked <= 1'b1;
         clear_measured <= 1'b1;
-      end else if (preset_pending && !capture_blocked && record_any == 2'b00) begin
+      end else if (preset_clearing) begin
         preset_pending <= 1'b0;
         hold_count <= 5'(HOLD_CYCLES);
         capture_blocked <= 1'b1;
@@ -719,16 +742,11 @@ module sl_lanes #(
       end else if (preset_pending && !preset_loading && !preset_dividing && !capture_blocked && scan_end == 2'b11
                    && pick_found != 2'b00) begin
         preset_loading <= 1'b1;
-        preset_raw <= pick_found[0] ? pick_difference[0] : pick_difference[1];
       end else if (preset_loading) begin
         preset_loading <= 1'b0;
         preset_dividing <= 1'b1;
-        preset_rest <= preset_signed < 0 ? preset_raw + 9'd150 : preset_raw + 9'd6;
-        preset_shift <= '0;
         preset_apply <= (preset_signed < 0 ? preset_raw + 9'd150 : preset_raw + 9'd6) < 9'd12;
       end else if (preset_dividing && !preset_apply) begin
-        preset_rest <= preset_rest - 9'd12;
-        preset_shift <= preset_shift == 4'd11 ? 4'd0 : preset_shift + 4'd1;
         preset_apply <= preset_rest < 9'd24;
       end else if (preset_commit) begin
         preset_pending <= 1'b0;
@@ -746,6 +764,33 @@ module sl_lanes #(
     if (!centre_reset)
       assert (capture_blocked == (hold_count != '0))
         else $error("capture_blocked %0d with hold_count %0d", capture_blocked, hold_count);
+
+  // Check the division against registers written only where the decisions are taken
+  logic [8:0] decided_raw;
+  logic [8:0] decided_rest;
+  logic [3:0] decided_shift;
+
+  always @(posedge core_clock)
+    if (!centre_reset && !preset && !count_slipped && !preset_clearing)
+      if (preset_pending && !preset_loading && !preset_dividing && !capture_blocked && scan_end == 2'b11
+          && pick_found != 2'b00)
+        decided_raw <= pick_found[0] ? pick_difference[0] : pick_difference[1];
+      else if (preset_loading) begin
+        decided_rest <= decided_raw[8] ? decided_raw + 9'd150 : decided_raw + 9'd6;
+        decided_shift <= '0;
+      end else if (preset_dividing && !preset_apply) begin
+        decided_rest <= decided_rest - 9'd12;
+        decided_shift <= decided_shift == 4'd11 ? 4'd0 : decided_shift + 4'd1;
+      end
+
+  always @(posedge core_clock)
+    if (!centre_reset) begin
+      assert (!preset_loading || preset_raw == decided_raw)
+        else $error("preset_raw %0d where the decisions give %0d", preset_raw, decided_raw);
+      assert (!preset_dividing || (preset_rest == decided_rest && preset_shift == decided_shift))
+        else $error("preset_rest %0d and preset_shift %0d where the decisions give %0d and %0d", preset_rest,
+                    preset_shift, decided_rest, decided_shift);
+    end
 `endif
 
   // Tag the crossing read from the buffers
