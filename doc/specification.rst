@@ -435,7 +435,7 @@ A lane in use is masked at the next crossing boundary after its second frame err
 
 Every receiver is also retrained at each preset of the alignment count, that is after a core reset and after every switch of the core clock to holdover and back (Return from holdover). Until the retrain reaches it, a receiver cuts frames at its old word boundary, and a frame of an idle lane cut at another boundary passes parity with one hit bit set. A reserved-lane frame with hits that the receiver delivers in core cycle ``t`` is therefore counted in ``RESERVED_ACTIVITY`` in cycle ``t + 25``, unless a preset comes in one of the cycles from ``t - 7`` to ``t + 23``. For a preset in cycle ``P`` the frames delivered from ``P - 23`` to ``P + 7`` are not counted. Each reserved lane takes the preset into a register beside its pins, because the preset comes from the centre of the die, and the frame waits one cycle with it, so the count comes one cycle after the last cycle of the window.
 
-The command lane has no such delay, because it would move the decode of every command. Instead no command frame that the receiver delivers from cycle ``P + 1`` on is decoded until the command receiver is up again after its retrain. A frame of that time is neither passed to the readout nor counted in ``COMMAND_ERRORS``, and the command lane counts as not up, so every crossing of that time counts in ``ACCEPTS_LOST``. A frame that the command receiver delivers between a switch of the core clock and the preset is still decoded, because the lane block learns of the switch only from the preset. Such a frame is cut at the old word boundary. It is discarded and counted unless the cut happens to give a codeword with good parity and the expected marker, which a few pairs of frames do (a crossing-counter reset and the frame after it, cut 5 bits late, read as an accept, as the table of Word alignment of the command lane shows for ``k = 5``).
+The command lane has no such delay, because it would move the decode of every command. Instead no command frame that the receiver delivers from cycle ``P + 1`` on is decoded until the command receiver is up again after its retrain. After a switch of the core clock the hold starts earlier, in the first core cycle after the clock starts again, because the restart of CLKDIVF can move the word boundary before the preset reaches the lanes. The clocking unit sets ``switch_hold`` in the lane block while the core clock is stopped (steps 2 to 4 of a switch, clock and reset plan, Clock monitor and holdover), and the preset that follows the switch clears it, from where the hold of the preset goes on. A frame of either time is neither passed to the readout nor counted in ``COMMAND_ERRORS``, and the command lane counts as not up, so every crossing of that time counts in ``ACCEPTS_LOST``. Without the early hold, a frame cut at the old boundary after the switch could read as a codeword with good parity and the expected marker, as a crossing-counter reset and the frame after it do when cut 5 bits late (an accept, see the table of Word alignment of the command lane for ``k = 5``). A core reset also clears ``switch_hold``, because the command receiver then trains from the start. After a core reset alone the clocks keep running and the boundary stays, so the hold starts with the preset.
 
 Recovery budget
 ~~~~~~~~~~~~~~~

@@ -22,6 +22,8 @@ module sl_clocking #(
   output logic core_reset,
   output logic core_strobe,
   input  logic soft_reset,
+  // high while the core clock is stopped in a switch
+  output logic clock_switching,
 
   // right banks, on the same clocks
   output logic right_edge_clock,
@@ -159,6 +161,8 @@ module sl_clocking #(
     .ALIGNWD (core_alignwd),
     .CDIVX   (core_clock)
   );
+
+  assign clock_switching = divider_reset;
 
   // The right lanes need no PLL of their own, so their clocks are the left ones and their
   // status reads locked. The ports stay until the lane receivers drop their right domain.

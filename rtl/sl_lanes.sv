@@ -38,6 +38,8 @@ module sl_lanes #(
   input  logic [31:0]       force_mask,
   input  logic              retrain,
   input  logic              preset,
+  // high while the core clock is stopped in a switch to or from holdover (monitor domain)
+  input  logic              clock_switching,
 
   // aligned crossing
   output logic              out_strobe,
@@ -399,8 +401,21 @@ module sl_lanes #(
     else if (command_aligned)
       command_hold <= 1'b0;
 
-  assign command_decode = command_word_valid && command_word_up && !command_hold;
-  assign command_up = command_aligned && !command_hold;
+  // Hold the decode from a switch of the core clock until its preset
+  // The set is high only while the core clock is stopped, and when it falls the register already holds 1,
+  // so the set crosses from the monitor domain without a synchronizer. A core reset clears it, because
+  // the command receiver then trains from the start. Its name is kept for the crossing check, which
+  // yosys otherwise drops for a flop with an asynchronous set.
+  (* keep *) logic switch_hold = 1'b1;
+
+  always_ff @(posedge core_clock or posedge clock_switching)
+    if (clock_switching)
+      switch_hold <= 1'b1;
+    else if (centre_reset || preset)
+      switch_hold <= 1'b0;
+
+  assign command_decode = command_word_valid && command_word_up && !command_hold && !switch_hold;
+  assign command_up = command_aligned && !command_hold && !switch_hold;
 
   // Count a bad frame a cycle later, because the command receiver sits at the edge of the die
   logic command_failed;

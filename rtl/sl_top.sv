@@ -88,6 +88,7 @@ module sl_top
   logic right_locked;
   logic ethernet_locked;
   logic soft_reset;
+  logic clock_switching;
 
   sl_clocking #(
     .HOLD_WINDOWS   (HOLD_WINDOWS),
@@ -100,6 +101,7 @@ module sl_top
     .core_reset,
     .core_strobe,
     .soft_reset,
+    .clock_switching,
     .right_edge_clock,
     .right_word_clock,
     .right_reset,
@@ -227,6 +229,7 @@ module sl_top
     .force_mask,
     .retrain,
     .preset,
+    .clock_switching,
     .out_strobe            (lanes_strobe),
     .out_strobe_next       (lanes_strobe_next),
     .out_bank              (lanes_bank),

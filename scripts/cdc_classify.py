@@ -54,9 +54,10 @@ PASS_THROUGH = {"DELAYF": ("Z", r"A"), "DELAYG": ("Z", r"A")}
 PIN_SINKS = {"USRMCLK": r"USRMCLKI|USRMCLKTS"}
 DELAYF_CONTROLS = r"LOADN|MOVE|DIRECTION"
 
-KINDS = ("two flops", "Gray", "held", "related clock", "interface", "clock control", "output", "gearing cell")
-CHECKED = {"two flops", "Gray", "held", "related clock", "interface", "clock control"}
-NEEDS_ASSERTION = {"Gray", "held"}
+KINDS = ("two flops", "Gray", "held", "related clock", "interface", "clock control", "stopped clock", "output",
+         "gearing cell")
+CHECKED = {"two flops", "Gray", "held", "related clock", "interface", "clock control", "stopped clock"}
+NEEDS_ASSERTION = {"Gray", "held", "stopped clock"}
 STAGES_AFTER_SYNCHRONIZER = 3
 
 
@@ -647,6 +648,17 @@ class Classifier:
         if source_kinds == {"clock"}:
             capture["structure"] = "related clock" if self.related(group) else "clock sampled as data"
             return capture
+
+        # an asynchronous set or reset straight from a register, taken while the capture clock is stopped
+        if kind == "TRELLIS_FF" and group["ports"] == {"LSR"}:
+            straight = not any(cones.logic_between(bit) for bit in group["bits"])
+            if cell["parameters"].get("SRMODE") != "ASYNC":
+                capture["detail"] = "the reset is synchronous"
+            elif straight and source_kinds == {"register"} and len(group["foreign"]) == 1:
+                capture["structure"] = "stopped clock"
+                return capture
+            else:
+                capture["detail"] = "the asynchronous set or reset comes through logic or from several sources"
 
         if kind == "TRELLIS_FF" and group["ports"] <= {"DI", "M"} and len(group["foreign"]) == 1:
             bit = group["bits"][0]

@@ -4,7 +4,8 @@ module cdc_held_bus (
   input  logic       slow_clock,
   input  logic [7:0] data,
   output logic [7:0] result,
-  output logic [3:0] count_seen
+  output logic [3:0] count_seen,
+  output logic       stopped_hold
 );
   // Offer a word with a toggle once the last one is answered
   logic [7:0] held = '0;
@@ -48,4 +49,18 @@ module cdc_held_bus (
     gray_second <= gray_first;
     count_seen  <= gray_second;
   end
+
+  // Set a slow flag asynchronously from a fast register, as while the slow clock is stopped
+  logic stop_request = 1'b0;
+
+  always_ff @(posedge fast_clock)
+    stop_request <= held[7] && !held[6];
+
+  initial stopped_hold = 1'b1;
+
+  always_ff @(posedge slow_clock or posedge stop_request)
+    if (stop_request)
+      stopped_hold <= 1'b1;
+    else if (offer_sync[1])
+      stopped_hold <= 1'b0;
 endmodule

@@ -72,6 +72,7 @@ module lanes_pin_top (
     .force_mask            ({stir, stir} & {32{stir[4] && stir[6]}}),
     .retrain               (&stir[4:0]),
     .preset                (&stir[9:5]),
+    .clock_switching       (stir[10]),
     .out_strobe,
     .out_bank,
     .out_index,

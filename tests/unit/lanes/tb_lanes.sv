@@ -156,6 +156,7 @@ module tb_lanes;
     .force_mask            (force_mask),
     .retrain               (retrain),
     .preset                (preset),
+    .clock_switching       (1'b0),
     .out_strobe            (out_strobe),
     .out_bank              (out_bank),
     .out_index             (out_index),

@@ -208,6 +208,7 @@ module tb_segments;
     .force_mask            ('0),
     .retrain               (retrain),
     .preset                (preset),
+    .clock_switching       (1'b0),
     .out_strobe            (out_strobe),
     .out_bank              (out_bank),
     .out_index             (out_index),

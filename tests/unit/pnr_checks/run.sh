@@ -110,6 +110,9 @@ json.dump(report, open(sys.argv[2], 'w'))" $run/report.json $out/no_detail/repor
       python3 scripts/cdc_classify.py $out/cdc_bus_no_enable/classify.json --table tests/cases/cdc_bus_no_enable.rst \
       --assertions $checks
     result $? "cdc_classify fails on the bus that cdc_bus_no_enable takes without a synchronized enable"
+    grep -q "stopped_hold .*FAIL: STRUCTURE LOGIC FROM ANOTHER CLOCK, LISTED AS stopped clock" \
+      $out/cdc_bus_no_enable/classify.txt
+    result $? "cdc_classify fails on the asynchronous set that cdc_bus_no_enable takes through logic"
     grep "FAIL" $out/cdc_bus_no_enable/classify.txt | sed 's/^/  /'
 
     # List the held word as two flops, drop the Gray assertion, rename one capture
@@ -122,6 +125,15 @@ json.dump(report, open(sys.argv[2], 'w'))" $run/report.json $out/no_detail/repor
       python3 scripts/cdc_classify.py $run/classify.json --table tests/cases/cdc_held_bus.rst \
       --assertions $out/no_gray_assertion.sv
     result $? "cdc_classify fails on a Gray row without its testbench assertion"
+    grep -v "stopped_hold_set" $checks > $out/no_stopped_assertion.sv
+    expect_fail 2 "NO ASSERTION stopped_hold_set" $out/no_stopped_assertion.txt \
+      python3 scripts/cdc_classify.py $run/classify.json --table tests/cases/cdc_held_bus.rst \
+      --assertions $out/no_stopped_assertion.sv
+    result $? "cdc_classify fails on a stopped-clock row without its testbench assertion"
+    sed 's/^     - stopped clock$/     - two flops/' tests/cases/cdc_held_bus.rst > $out/stopped_as_two_flops.rst
+    expect_fail 2 "STRUCTURE STOPPED CLOCK, LISTED AS two flops" $out/stopped_as_two_flops.txt \
+      python3 scripts/cdc_classify.py $run/classify.json --table $out/stopped_as_two_flops.rst --assertions $checks
+    result $? "cdc_classify fails on an asynchronous set listed as two flops"
     sed 's/``answer_sync\[0\]``/``answer_copy[0]``/' tests/cases/cdc_held_bus.rst > $out/renamed_capture.rst
     expect_fail 2 "UNLISTED" $out/renamed_capture.txt \
       python3 scripts/cdc_classify.py $run/classify.json --table $out/renamed_capture.rst --assertions $checks
