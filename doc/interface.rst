@@ -475,7 +475,7 @@ These registers are served in the core domain.
    * - ``0x0001``
      - ``FIRMWARE``
      - RO
-     - ``[31:24]`` major and ``[23:16]`` minor version of the release, so release 1.1 reads ``0x0101`` in ``[31:16]``, ``[0]`` image, 0 golden and 1 field
+     - ``[31:24]`` major and ``[23:16]`` minor version of the release, so the golden image of release 1.2 reads ``0x0102`` in ``[31:16]``, ``[0]`` image, 0 golden and 1 field
      - build
    * - ``0x0002``
      - ``STATUS``
@@ -599,7 +599,7 @@ These registers are served in the core domain. Those marked as surviving a core 
    * - ``0x0104``
      - ``ACCEPTS_LOST``
      - RO
-     - ``[15:0]`` crossings in which an accept may have been lost, in a discarded command frame, while the command lane was masked, or from a preset until the command lane was aligned again, saturating
+     - ``[15:0]`` crossings in which an accept may have been lost, in a discarded command frame, while the command lane was masked, or from a switch of the core clock or a preset until the command lane was aligned again, saturating
      - 0
 
 While ``READOUT_CONTROL[0]`` is 0 every accept still takes an event number, and its event is dropped and counted. The first event sent afterwards has flag 0 set.
@@ -822,6 +822,8 @@ The table gives what you see wherever two requests, or a request and the trigger
      - The readout packet goes first (Transmit order above), and so does every readout packet that waits at a later frame boundary. A response, echo reply or ARP reply can therefore wait behind the whole derandomizer, 32 packets of 234 byte times (59.9 µs), and behind the events that arrive meanwhile. A retransmission in that time does no harm, because a repeat gets the cached response and a request of reads only is answered again.
    * - A core transfer during a switch to or from holdover
      - A transfer offered before the switch completes with its own status when the core clock runs again. A transfer that starts while ``core_up`` is low gets the in-reset status at once.
+   * - Commands around a switch to or from holdover
+     - No command is decoded from the first core cycle after the switch until the command lane is aligned again after its retrain, so a command of that time has no effect and every crossing of that time counts in ``ACCEPTS_LOST``. The crossing counter stays unsynchronized until the next crossing-counter reset after the switch back.
    * - A domain whose clock stays stopped while a transfer waits
      - The in-reset status after 65.5 µs, and the bridge cancels the transfer. It can still take effect only when the control unit already had its request in the cycle in which the clock stopped (Register bus), so read back what a ``TABLE_DATA`` or ``CONTROL`` write does before you repeat it.
    * - ``CONTROL[0]`` and ``CONTROL[2]`` in one write
@@ -952,7 +954,7 @@ Each rule below was set by a counterexample of the models, and each counterexamp
 Inner-station coincidence
 -------------------------
 
-Everything in this section exists in the field image of release 2.0 only. The specification's Inner-station coincidence section gives the segment word, the window rule, the crossing-number compare and the timing. The golden image in the protected flash slot stays release 1.x, and it is what runs after a fallback, so you read ``FIRMWARE`` before you load segment tables or rely on the check. The field image reads ``0x0200`` or higher in ``FIRMWARE[31:16]`` and 1 in ``FIRMWARE[0]``. The golden image reads ``0x0100`` or ``0x0101`` and 0. A field image of release 1.x also reads 1 in ``FIRMWARE[0]`` and has no check, so you compare the version too. In the output frame, ``P[29]`` at 1 tells the central trigger that the check ran on a crossing with both segment lanes, and the golden image always sends 0 there.
+Everything in this section exists only in field images of release 2.0 and later. The specification's Inner-station coincidence section gives the segment word, the window rule, the crossing-number compare and the timing. The golden image in the protected flash slot stays release 1.x, and it is what runs after a fallback, so you read ``FIRMWARE`` before you load segment tables or rely on the check. The field image reads ``0x0200`` or higher in ``FIRMWARE[31:16]`` and 1 in ``FIRMWARE[0]``. The golden image reads ``0x0100``, ``0x0101`` or ``0x0102`` and 0. A field image of release 1.x also reads 1 in ``FIRMWARE[0]`` and has no check, so you compare the version too. In the output frame, ``P[29]`` at 1 tells the central trigger that the check ran on a crossing with both segment lanes, and the golden image always sends 0 there.
 
 In the field image the reserved lanes carry the segment words and still feed ``RESERVED_ACTIVITY`` as before. Words without a segment carry the crossing number, so a segment lane that is up counts on nearly every crossing and its field saturates within about 2 ms.
 
