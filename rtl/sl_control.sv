@@ -4,7 +4,7 @@ module sl_control
   import sl_pkg::*;
 #(
   parameter logic        FIELD_IMAGE = 1'b0,
-  parameter logic [15:0] VERSION     = FIELD_IMAGE ? 16'h0200 : 16'h0101
+  parameter logic [15:0] VERSION     = FIELD_IMAGE ? 16'h0201 : 16'h0102
 ) (
   input  logic                 clk,
   input  logic                 rst,

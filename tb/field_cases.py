@@ -176,7 +176,7 @@ class Field:
         result.default = Outcome(bank=1, control=control, segment_mask=segment_mask)
         # The readout set-up before them takes longer than the 10 crossings to these steps, so they follow it
         result.events += [f"after {settle + 12}", "note segment lanes", f"poll {SEGMENT_STATUS:04x} {status[0]:08x} {status[1]:08x} 2000",
-                          f"check 0001 ffff0001 02000001",
+                          f"check 0001 ffff0001 02010001",
                           f"after {self.load}", "note loading the segment windows into bank 1",
                           "check 0020 00000003 00000000", "load segments.txt 0", "commit 1 00000003",
                           f"write {INNER_CONTROL:04x} {control:08x}", f"check {INNER_CONTROL:04x} 000003f1 {control:08x}"]
@@ -353,7 +353,7 @@ def segment_table_golden(context):
     result = cases.scenario(context, "segment_table_golden", len(picked) * WORD_CROSSINGS + LOAD_MARGIN)
     result.files["segments.txt"] = st.block_file(picked)
     start = result.settle + 20
-    result.events += [f"at {start}", "note segment window words to the golden image", "check 0001 ffff0001 01010000",
+    result.events += [f"at {start}", "note segment window words to the golden image", "check 0001 ffff0001 01020000",
                       "load segments.txt 0", "write 0022 03000005", "write 0023 0003f01c",
                       "check 0022 033f07ff 03000006", "write 0022 03040000", "write 0023 00000000",
                       "check 0022 033f07ff 03040001", "commit 1 00000003", "check 0020 00000001 00000001"]

@@ -1163,7 +1163,7 @@
                                transfers[2 * i][15:0], statuses[i]), statuses[i] == REFUSED);
     expect_read("BOARD_ID after the refused write", BOARD_ID, BOARD_ID_VALUE);
     bus_read(FIRMWARE, value);
-    register_check($sformatf("FIRMWARE 0x%08h reads release 1.1 of the golden image", value), value == 32'h0101_0000);
+    register_check($sformatf("FIRMWARE 0x%08h reads release 1.2 of the golden image", value), value == 32'h0102_0000);
 
     // readout settings and their ranges
     expect_read("ACCEPT_LATENCY at configuration", ACCEPT_LATENCY, 32'd0);

@@ -167,7 +167,7 @@ module tb_control;
     repeat (4) @(negedge clk);
     end_reset(bad == "early");
     read_expect(BOARD_ID, 32'h534C3031, "BOARD_ID read in the first cycle after the reset");
-    read_expect(FIRMWARE, 32'h0101_0000, "FIRMWARE reads version 1.1 of the golden image");
+    read_expect(FIRMWARE, 32'h0102_0000, "FIRMWARE reads version 1.2 of the golden image");
 
     $display("readout registers");
     read_expect(ACCEPT_LATENCY, 0, "ACCEPT_LATENCY reads 0");

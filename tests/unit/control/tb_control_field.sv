@@ -462,8 +462,8 @@ module tb_control_field #(
                     segment_force_mask));
     repeat (4) @(negedge clk);
     end_reset(bad == "early");
-    read_expect(FIRMWARE, FIELD_IMAGE ? 32'h0200_0001 : 32'h0101_0000,
-                FIELD_IMAGE ? "FIRMWARE reads 0x0200 with the field bit" : "FIRMWARE reads 0x0101 of the golden image");
+    read_expect(FIRMWARE, FIELD_IMAGE ? 32'h0201_0001 : 32'h0102_0000,
+                FIELD_IMAGE ? "FIRMWARE reads 0x0201 with the field bit" : "FIRMWARE reads 0x0102 of the golden image");
 
     if (!FIELD_IMAGE) begin
       $display("golden image");

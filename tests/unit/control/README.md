@@ -118,7 +118,7 @@ Bad inputs and faults of the field-image testbench:
 | `+bad=status`, `+bad=kept` (wrong expected value) | `SEGMENT_STATUS` of lane 1, `CHECK_KEPT` after 300 crossings |
 | `+bad=boundary` (the reference expects the old value after `done`) | `INNER_CONTROL` write at phase 0, boundary check |
 | `+bad=count_cycle` (the reference expects a count in the cycle of the request) | `CHECK_KEPT` read 0 cycles after a count |
-| `field_firmware` (`FIRMWARE` of release 1.1) | `FIRMWARE` reads 0x0200 with the field bit |
+| `field_firmware` (`FIRMWARE` of release 1.1) | `FIRMWARE` reads 0x0201 with the field bit |
 | `field_survive` (settings cleared by a reset) | `INNER_CONTROL` read in the first cycle after the reset |
 | `field_in_reset` (writes taken during a reset) | check outputs kept during the reset |
 | `field_slow_read` (arrival read without the extra cycle) | `SEGMENT_ARRIVAL` of lane 0 |
