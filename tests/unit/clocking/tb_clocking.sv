@@ -21,6 +21,7 @@ module tb_clocking;
   logic core_clock;
   logic core_reset;
   logic core_strobe;
+  logic clock_switching;
   logic right_edge_clock;
   logic right_word_clock;
   logic right_reset;
