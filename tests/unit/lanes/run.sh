@@ -92,7 +92,11 @@ throttle
 build_planted no_code_check sl_lane_rx.sv "s/failed_next = failed || !parity_good\[r\] || !code_good\[r\]/failed_next = failed || !parity_good[r]/" &
 throttle
 build_planted no_command_hold sl_lanes.sv \
-  "s/assign command_decode = command_word_valid \&\& command_word_up \&\& !command_hold;/assign command_decode = command_word_valid \&\& command_word_up;/" &
+  "s/assign command_decode = command_word_valid \&\& command_word_up \&\& !command_hold \&\& !switch_hold;/assign command_decode = command_word_valid \&\& command_word_up \&\& !switch_hold;/" &
+# A copy of the block that steps the preset division by 11, which the division check must catch in the
+# preset case
+throttle
+build_planted division_step sl_lanes.sv "s/preset_rest <= preset_rest - 9'd12;/preset_rest <= preset_rest - 9'd11;/" &
 
 throttle
 $verilate --top-module tb_output_serializer -Mdir $out/serializer -o tb \
@@ -221,6 +225,12 @@ caught lanes_cut_no_command_hold 'FAIL  no command frame decoded from the cycle 
   "the cut case fails when commands are decoded from the preset on, as it must" \
   "the cut case passed with commands decoded from the preset on" \
   $out/no_command_hold/tb +seed=1 +scenario=cut
+
+# The division check must see a preset division that differs from the one the decisions take
+caught lanes_preset_division_step 'preset_rest .* where the decisions give' \
+  "the division check fails on a division stepped by 11, as it must" \
+  "the division check passed a division stepped by 11" \
+  $out/division_step/tb +seed=1 +scenario=preset
 
 # Beyond the gearing window R must be off when a right lane is the reference
 log=$out/logs/lanes_reference_right_skew1990.log

@@ -52,6 +52,7 @@ cases=(
   "segments_planted_no_force|no_force|+seed=1 +scenario=force|FAIL  forced crossings: lane 0 words and masks"
   "segments_planted_late_edge|late_edge|+seed=1 +scenario=window|FAIL  lane 0 at d = 119"
   "segments_planted_strobe_early|strobe_early|+seed=1 +scenario=window|FAIL  d = .*segment_strobe exactly 27 cycles"
+  "segments_planted_lag_unmapped|lag_unmapped|+seed=1 +scenario=window|segment buffer read .* where the read at the side's address gives"
 )
 
 # Planted copies: binary, file and sed edit
@@ -62,6 +63,7 @@ planted=(
   "no_force|sl_segment_lane.sv|s/force_copy <= force_mask;/force_copy <= 1'b0;/"
   "late_edge|sl_segment_lane.sv|s/distance <= 8'd119;/distance <= 8'd118;/"
   "strobe_early|sl_lanes.sv|s/segment_strobe <= strobe_line\[DELAY_CYCLES-2\];/segment_strobe <= strobe_line[DELAY_CYCLES-3];/"
+  "lag_unmapped|sl_segment_lane.sv|s/lag_address <= lag_map\[read_address\];/lag_address <= read_address;/"
 )
 
 needed=()
