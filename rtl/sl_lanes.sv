@@ -690,12 +690,6 @@ module sl_lanes #(
 
   assign preset_signed = signed'(preset_raw);
 
-  // Tell from the raw difference alone whether the rounded shift is 0
-  // The range equals (raw + 150 or raw + 6) < 12 modulo 512, and keeps both adders off the load.
-  function automatic logic preset_fits(logic [8:0] raw);
-    return raw <= 9'd5 || (raw >= 9'd362 && raw <= 9'd373);
-  endfunction
-
   // Add the shift to the crossing a cycle ahead. In cycle 1 of a crossing the count kept its crossing
   // through the cycle before, so the registered sum is current when the shift has been ready that long.
   always_ff @(posedge core_clock)
@@ -766,7 +760,7 @@ module sl_lanes #(
       end else if (preset_loading) begin
         preset_loading <= 1'b0;
         preset_dividing <= 1'b1;
-        preset_apply <= preset_fits(preset_raw);
+        preset_apply <= (preset_signed < 0 ? preset_raw + 9'd150 : preset_raw + 9'd6) < 9'd12;
       end else if (preset_dividing && !preset_apply) begin
         preset_apply <= preset_rest < 9'd24;
       end else if (preset_commit) begin
@@ -785,12 +779,6 @@ module sl_lanes #(
     if (!centre_reset)
       assert (capture_blocked == (hold_count != '0))
         else $error("capture_blocked %0d with hold_count %0d", capture_blocked, hold_count);
-
-  // Check the range of preset_fits against the sums that it replaces
-  initial
-    for (int raw = 0; raw < 512; raw++)
-      if (preset_fits(9'(raw)) != ((raw >= 256 ? 9'(raw + 150) : 9'(raw + 6)) < 9'd12))
-        $error("preset_fits(%0d) differs from the rounded sum", raw);
 
   // Check the division against registers written only where the decisions are taken
   logic [8:0] decided_raw;

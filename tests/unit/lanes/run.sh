@@ -97,9 +97,6 @@ build_planted no_command_hold sl_lanes.sv \
 # preset case
 throttle
 build_planted division_step sl_lanes.sv "s/preset_rest <= preset_rest - 9'd12;/preset_rest <= preset_rest - 9'd11;/" &
-# A copy of the block whose shortcut for a shift of 0 takes one raw value too many, which its check must catch
-throttle
-build_planted fits_wide sl_lanes.sv "s/raw <= 9'd373);/raw <= 9'd374);/" &
 
 throttle
 $verilate --top-module tb_output_serializer -Mdir $out/serializer -o tb \
@@ -234,10 +231,6 @@ caught lanes_preset_division_step 'preset_rest .* where the decisions give' \
   "the division check fails on a division stepped by 11, as it must" \
   "the division check passed a division stepped by 11" \
   $out/division_step/tb +seed=1 +scenario=preset
-caught lanes_preset_fits_wide 'preset_fits(374) differs from the rounded sum' \
-  "the range check fails on a shortcut that takes raw 374, as it must" \
-  "the range check passed a shortcut that takes raw 374" \
-  $out/fits_wide/tb +seed=1 +scenario=preset
 
 # Beyond the gearing window R must be off when a right lane is the reference
 log=$out/logs/lanes_reference_right_skew1990.log
