@@ -954,6 +954,28 @@ def commit_across_core_reset(context):
     return result
 
 
+def write_before_core_reset(context, name="write_before_core_reset", planted=False):
+    # Soft resets from the command lane 1,500 crossings apart, each met by one write of ACCEPT_LATENCY.
+    # The first reset and two writes give the delays, and the writes are then timed against the others.
+    resets = 32 if context.size == "full" else 16
+    result = scenario(context, "write_before_core_reset", 200 + resets * 1500)
+    result.name = name
+    indices = [result.settle + 200 + 1500 * k for k in range(resets)]
+    for index in indices:
+        result.commands[index] = "soft_reset"
+        result.command_down.append((index, index + DISTURBANCE))
+    result.set_range(indices[0] - 27, result.crossings, st.CHECK_IGNORED)
+    result.plusargs += [f"+soft_resets={resets}"] + [f"+soft_reset_{k + 1}={index}" for k, index in enumerate(indices)]
+    result.events += [f"at {indices[0] - 60}", "note writes of ACCEPT_LATENCY timed against soft resets",
+                      "sequence write_before_core_reset"]
+    if planted:
+        result.plusargs.append("+planted_write_before_reset")
+        result.expect_failure = "registers"
+        result.notes.append("the write in the last cycle before the window is expected with the other outcome")
+    result.notes.append(f"{resets} soft resets from the command lane from index {indices[0]}, 1500 apart")
+    return result
+
+
 def core_reset_during_measure(context):
     # Two soft resets while a measure runs, then a measure once the lanes are up again
     result = scenario(context, "core_reset_during_measure", 3600)
@@ -985,10 +1007,13 @@ def force_mask_boundary(context):
     return result
 
 
-RESET_MEETINGS = ["commit_across_core_reset", "core_reset_during_measure", "force_mask_boundary"]
+RESET_MEETINGS = ["commit_across_core_reset", "write_before_core_reset", "core_reset_during_measure",
+                  "force_mask_boundary"]
 CASES.update({name: globals()[name] for name in RESET_MEETINGS})
+CASES["planted_write_before_reset"] = lambda context: write_before_core_reset(context, "planted_write_before_reset",
+                                                                              planted=True)
 # The writes around the soft reset are swept over many attempts, which takes a longer run
 CASES["writes_across_core_reset"] = lambda context: quick(context, "writes_across_core_reset",
                                                           "writes_across_core_reset", 60000)
 for suite in ("ci", "full"):
-    SUITES[suite] += RESET_MEETINGS
+    SUITES[suite] += RESET_MEETINGS + ["planted_write_before_reset"]

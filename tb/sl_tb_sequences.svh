@@ -374,6 +374,7 @@
       "commit_during_lock": commit_during_lock();
       "reboot_flash_transfers": reboot_flash_transfers();
       "commit_across_core_reset": commit_across_core_reset();
+      "write_before_core_reset": write_before_core_reset();
       "measure_across_core_reset": measure_across_core_reset();
       "force_mask_boundary": force_mask_boundary();
       default: register_check($sformatf("sequence %s exists", name), 1'b0);
@@ -1958,6 +1959,8 @@
   longint     reset_fall_ps = -1;
   longint     up_fall_cycle = -1;
   longint     up_rise_cycle = -1;
+  longint     up_fall_ps = -1;
+  longint     up_rise_ps = -1;
   int         table_writes;
   bus_event_t control_takes [$];
   bus_event_t master_acts [$];
@@ -1988,10 +1991,14 @@
   // A bridge acts on a transfer when it answers it at once or offers it to its domain
   always @(negedge dut.ethernet.core_bridge.clk) begin
     master_cycle++;
-    if (dut.ethernet.core_bridge.up_seen && !master_up_last)
+    if (dut.ethernet.core_bridge.up_seen && !master_up_last) begin
       up_rise_cycle = master_cycle;
-    if (!dut.ethernet.core_bridge.up_seen && master_up_last)
+      up_rise_ps = $time;
+    end
+    if (!dut.ethernet.core_bridge.up_seen && master_up_last) begin
       up_fall_cycle = master_cycle;
+      up_fall_ps = $time;
+    end
     master_up_last = dut.ethernet.core_bridge.up_seen;
     if (probe_on) begin
       if (dut.ethernet.core_bridge.request && !dut.ethernet.core_bridge.done && !dut.ethernet.core_bridge.waiting
@@ -2019,6 +2026,8 @@
     reset_fall_ps = -1;
     up_fall_cycle = -1;
     up_rise_cycle = -1;
+    up_fall_ps = -1;
+    up_rise_ps = -1;
     probe_on = 1'b1;
   endtask
 
@@ -2348,6 +2357,314 @@
     register_check($sformatf("TABLE_ADDRESS 0x%08h after the reset, 0 expected", data), data == 32'h0);
     bus_read(TABLE_BANK, data);
     register_check($sformatf("TABLE_BANK 0x%08h after the reset, bank 0 active", data), data[0] == 1'b0);
+`else
+    register_check("the reset probes exist in this build", 1'b0);
+`endif
+  endtask
+
+
+  // Edges of the monitor clock, which takes the soft reset from the core and drops core_up, and of the
+  // Ethernet clock of the bridge, so that a sequence can predict when the bridge will see a coming reset
+`ifdef SL_TB_RESET_PROBES
+  bit     edges_on;
+  longint monitor_first_ps = -1;
+  longint monitor_last_ps;
+  longint monitor_periods;
+  longint ethernet_first_ps = -1;
+  longint ethernet_last_ps;
+  longint ethernet_periods;
+  longint soft_toggle_ps = -1;
+  longint core_down_ps = -1;
+  longint core_back_ps = -1;
+
+  always @(posedge dut.monitor_clock)
+    if (edges_on) begin
+      if (monitor_first_ps < 0)
+        monitor_first_ps = $time;
+      else
+        monitor_periods++;
+      monitor_last_ps = $time;
+    end
+
+  always @(posedge dut.ethernet.core_bridge.clk)
+    if (edges_on) begin
+      if (ethernet_first_ps < 0)
+        ethernet_first_ps = $time;
+      else
+        ethernet_periods++;
+      ethernet_last_ps = $time;
+    end
+
+  // Sample the soft reset toggle and core_up in the middle of their own clock's cycle, and keep the
+  // time of the rising edge that changed them
+  bit     soft_toggle_last;
+  bit     core_up_last;
+  longint monitor_rise_ps;
+
+  always @(negedge dut.control.clk) begin
+    if (dut.clocks.soft_toggle != soft_toggle_last)
+      soft_toggle_ps = $time - CORE_PS / 2;
+    soft_toggle_last = dut.clocks.soft_toggle;
+  end
+
+  always @(posedge dut.monitor_clock)
+    monitor_rise_ps = $time;
+
+  always @(negedge dut.monitor_clock) begin
+    if (!dut.core_up && core_up_last)
+      core_down_ps = monitor_rise_ps;
+    if (dut.core_up && !core_up_last)
+      core_back_ps = monitor_rise_ps;
+    core_up_last = dut.core_up;
+  end
+
+  task automatic edges_start();
+    monitor_first_ps = -1;
+    monitor_periods = 0;
+    ethernet_first_ps = -1;
+    ethernet_periods = 0;
+    edges_on = 1'b1;
+  endtask
+
+  // first edge of a clock after a time, from the mean period since edges_start
+  function automatic longint edge_after(longint time_ps, bit monitor);
+    longint first = monitor ? monitor_first_ps : ethernet_first_ps;
+    longint last = monitor ? monitor_last_ps : ethernet_last_ps;
+    longint periods = monitor ? monitor_periods : ethernet_periods;
+    real    period = real'(last - first) / real'(periods);
+    real    count = $floor(real'(time_ps - first) / period) + 1.0;
+    return first + longint'(count * period);
+  endfunction
+`endif
+
+  // Writes of ACCEPT_LATENCY, one request each, timed against soft resets from the command lane. The
+  // first reset gives the delays from the command's pin to core_up and to the bridge, and two writes
+  // give the latency from the send to the cycle in which the core bridge acts. Each later reset then
+  // gets one write aimed at a chosen cycle of the bridge: the last cycle before it sees the core down,
+  // a cycle inside the window and the first cycle after it. A miss moves the send time by a step of an
+  // eighth of an Ethernet cycle, alternately later and earlier.
+  //
+  // A write that the bridge offers while it still sees the core up reaches the control unit either
+  // before the reset begins or in its first cycles, and the interface does not say which. It must then
+  // be done and read back after the reset, or have the in-reset status and leave the last done value.
+  // With +planted_write_before_reset the write of the last cycle before the window is expected with
+  // the value of the other status, so the case must fail.
+  localparam int BEFORE_WINDOW = 0;
+  localparam int IN_WINDOW = 1;
+  localparam int AFTER_WINDOW = 2;
+
+  task automatic write_before_core_reset();
+`ifdef SL_TB_RESET_PROBES
+    string       target_names [3] = '{"last cycle before the window", "window", "first cycle after the window"};
+    bit          planted = $test$plusargs("planted_write_before_reset");
+    int          resets;
+    longint      pins [$];
+    longint      toggle_delay;
+    longint      fall_delay;
+    longint      fall_offset;
+    longint      rise_delay;
+    longint      rise_offset;
+    longint      latency_sum = 0;
+    int          latency_count = 0;
+    real         cycle_ps;
+    logic [31:0] kept;
+    logic [31:0] data;
+    int          landed [3] = '{0, 0, 0};
+    int          tries [3] = '{0, 0, 0};
+    int          target = BEFORE_WINDOW;
+    int          misses = 0;
+    int          before_done = 0;
+    int          before_in_reset = 0;
+    int          wrong = 0;
+
+    if (!$value$plusargs("soft_resets=%d", resets) || resets < 4) begin
+      register_check("+soft_resets of 4 or more is given", 1'b0);
+      return;
+    end
+    for (int k = 0; k < resets; k++) begin
+      int crossing;
+      if (!$value$plusargs($sformatf("soft_reset_%0d=%%d", k + 1), crossing)) begin
+        register_check($sformatf("+soft_reset_%0d is given", k + 1), 1'b0);
+        return;
+      end
+      pins.push_back(pin_time(crossing, offsets[COMMAND_LANE]));
+    end
+    edges_start();
+
+    // measure the first reset from the pin to core_up and to the bridge
+    probe_start();
+    #(pins[0] + 40 * CROSSING_PS - $time);
+    if (!dut.ethernet.core_bridge.up_seen)
+      wait (dut.ethernet.core_bridge.up_seen);
+    probe_on = 1'b0;
+    if (soft_toggle_ps < pins[0] || core_down_ps < soft_toggle_ps || core_back_ps < core_down_ps
+        || up_fall_ps < core_down_ps || up_rise_ps < core_back_ps) begin
+      register_check($sformatf("the first soft reset is seen at the clocking unit and at the bridge: pin %0d, toggle %0d, core_up %0d to %0d, bridge %0d to %0d ps",
+                               pins[0], soft_toggle_ps, core_down_ps, core_back_ps, up_fall_ps, up_rise_ps), 1'b0);
+      return;
+    end
+    cycle_ps = real'(ethernet_last_ps - ethernet_first_ps) / real'(ethernet_periods);
+    toggle_delay = soft_toggle_ps - pins[0];
+    fall_delay = core_down_ps - edge_after(soft_toggle_ps, 1'b1);
+    fall_offset = up_fall_ps - edge_after(core_down_ps, 1'b0);
+    rise_delay = core_back_ps - core_down_ps;
+    rise_offset = up_rise_ps - edge_after(core_back_ps, 1'b0);
+    $display("[%0t] case: soft reset %0d ns after the pin in the core, core_up low %0d ns after it to %0d ns, the bridge sees it %0d ns after the pin for %0d cycles",
+             $time, toggle_delay / 1000, (core_down_ps - soft_toggle_ps) / 1000, (core_back_ps - soft_toggle_ps) / 1000,
+             (up_fall_ps - pins[0]) / 1000, up_rise_cycle - up_fall_cycle);
+    bus_poll(STATUS, 32'h3, 32'h1, 2000, data, core_answers);
+
+    // measure the latency of the request at two phases, away from any reset
+    kept = 32'd40;
+    for (int k = 0; k < 2; k++) begin
+      words_t transfers;
+      words_t values;
+      int     statuses [$];
+      int     status;
+      longint sent_ps;
+      transfers = {transfer(OP_WRITE, ACCEPT_LATENCY), kept + 32'(k)};
+      #(k * 3_100 + 1);
+      sent_ps = $time;
+      probe_start();
+      transfers_with_results(transfers, statuses, values, status);
+      probe_on = 1'b0;
+      foreach (master_acts[i])
+        if (!master_acts[i].monitor && master_acts[i].write && master_acts[i].address == ACCEPT_LATENCY) begin
+          latency_sum += master_acts[i].time_ps - sent_ps;
+          latency_count++;
+        end
+      register_check($sformatf("latency write %0d: statuses %p", k, statuses),
+                     status == EXECUTED && statuses.size() == 1 && statuses[0] == DONE);
+    end
+    kept = kept + 32'd1;
+    register_check("the latency of the write request is measured", latency_count == 2);
+    if (latency_count != 2)
+      return;
+    $display("[%0t] case: the core bridge acts on the write %0d ns after it is sent, Ethernet cycle %.1f ps",
+             $time, latency_sum / latency_count / 1000, cycle_ps);
+
+    // one write for each later reset
+    for (int k = 1; k < resets; k++) begin
+      logic [31:0] value;
+      words_t      values;
+      int          statuses [$];
+      int          status;
+      longint      down_ps;
+      longint      fall_ps;
+      longint      rise_ps;
+      longint      aim_ps;
+      longint      step_ps;
+      longint      sent_ps;
+      longint      act_ps;
+      longint      act_cycle;
+      int          from_start;
+      int          from_end;
+      int          landing;
+      bit          taken;
+      bit          taken_in_reset;
+      bit          written;
+      bit          good;
+      int          next;
+
+      // predict the bridge's view of the reset, and aim at the chosen cycle
+      value = 32'(50 + k);
+      down_ps = edge_after(pins[k] + toggle_delay, 1'b1) + fall_delay;
+      fall_ps = edge_after(down_ps, 1'b0) + fall_offset;
+      rise_ps = edge_after(down_ps + rise_delay, 1'b0) + rise_offset;
+      step_ps = longint'(cycle_ps / 8.0) * ((misses + 1) / 2) * (misses % 2 == 0 ? 1 : -1);
+      case (target)
+        BEFORE_WINDOW: aim_ps = fall_ps - longint'(cycle_ps);
+        IN_WINDOW: aim_ps = fall_ps + 2 * longint'(cycle_ps);
+        default: aim_ps = rise_ps;
+      endcase
+      sent_ps = aim_ps - latency_sum / latency_count + step_ps;
+      if (sent_ps <= $time) begin
+        register_check($sformatf("attempt %0d is sent before its reset", k), 1'b0);
+        continue;
+      end
+      #(sent_ps - $time);
+      probe_start();
+      tries[target]++;
+      act_ps = -1;
+      act_cycle = 0;
+      taken = 1'b0;
+      taken_in_reset = 1'b0;
+      transfers_with_results({transfer(OP_WRITE, ACCEPT_LATENCY), value}, statuses, values, status);
+      if ($time < pins[k] + 40 * CROSSING_PS)
+        #(pins[k] + 40 * CROSSING_PS - $time);
+      if (!dut.ethernet.core_bridge.up_seen)
+        wait (dut.ethernet.core_bridge.up_seen);
+      probe_on = 1'b0;
+      foreach (master_acts[i])
+        if (!master_acts[i].monitor && master_acts[i].write && master_acts[i].address == ACCEPT_LATENCY) begin
+          act_ps = master_acts[i].time_ps;
+          act_cycle = master_acts[i].cycle;
+        end
+      foreach (control_takes[i])
+        if (control_takes[i].write && control_takes[i].address == ACCEPT_LATENCY) begin
+          taken = 1'b1;
+          taken_in_reset = control_takes[i].in_reset;
+        end
+      if (status != EXECUTED || statuses.size() != 1 || act_ps < 0 || up_fall_ps < 0 || up_rise_ps < 0) begin
+        register_check($sformatf("attempt %0d: request status %0d, statuses %p, act %0d, bridge down %0d to %0d",
+                                 k, status, statuses, act_ps, up_fall_ps, up_rise_ps), 1'b0);
+        wrong++;
+        continue;
+      end
+      latency_sum += act_ps - sent_ps;
+      latency_count++;
+      from_start = int'(act_cycle - up_fall_cycle);
+      from_end = int'(act_cycle - up_rise_cycle);
+      bus_read(ACCEPT_LATENCY, data);
+
+      // the outcome that the interface allows where the write landed
+      landing = from_start < 0 ? BEFORE_WINDOW : from_end < 0 ? IN_WINDOW : AFTER_WINDOW;
+      written = statuses[0] == DONE;
+      if (landing == BEFORE_WINDOW)
+        good = (statuses[0] == DONE || statuses[0] == IN_RESET) && taken && taken_in_reset != written
+               && data == ((planted && from_start == -1 ? !written : written) ? value : kept);
+      else if (landing == IN_WINDOW)
+        good = statuses[0] == IN_RESET && data == kept && !taken;
+      else
+        good = statuses[0] == DONE && data == value && taken && !taken_in_reset;
+      $display("[%0t] case: attempt %0d for the %s, step %0d ps: write %0d at the bridge %0d cycles into the window and %0d from its end (fall %0d ps from the prediction), status %0d, %s, ACCEPT_LATENCY %0d after the reset",
+               $time, k, target_names[target], step_ps, value, from_start, from_end, up_fall_ps - fall_ps,
+               statuses[0], !taken ? "not offered to the control unit" : taken_in_reset ?
+               "taken by the control unit in its reset" : "taken by the control unit before its reset", data);
+      register_check($sformatf("attempt %0d: write %0d with status %0d, %0d cycles into the window and %0d from its end, reads %0d after the reset, %0d before",
+                               k, value, statuses[0], from_start, from_end, data, kept), good);
+      if (!good)
+        wrong++;
+      if (written)
+        kept = value;
+
+      // count the landing
+      if (from_start == -1) begin
+        landed[BEFORE_WINDOW]++;
+        if (written)
+          before_done++;
+        else
+          before_in_reset++;
+      end else if (landing == IN_WINDOW)
+        landed[IN_WINDOW]++;
+      else if (from_end == 0)
+        landed[AFTER_WINDOW]++;
+      // Aim at the first cycle not yet reached, and at the last one before the window once all are
+      next = landed[BEFORE_WINDOW] == 0 ? BEFORE_WINDOW : landed[IN_WINDOW] == 0 ? IN_WINDOW
+             : landed[AFTER_WINDOW] == 0 ? AFTER_WINDOW : BEFORE_WINDOW;
+      misses = next == target ? misses + 1 : 0;
+      target = next;
+    end
+
+    $display("[%0t] case: %0d, %0d and %0d attempts for the last cycle before the window, the window and the first cycle after, landed %p; before the window %0d done and %0d in reset",
+             $time, tries[BEFORE_WINDOW], tries[IN_WINDOW], tries[AFTER_WINDOW], landed, before_done, before_in_reset);
+    register_check("a write in the last cycle before the window", landed[BEFORE_WINDOW] > 0);
+    register_check("a write in the window", landed[IN_WINDOW] > 0);
+    register_check("a write in the first cycle after the window", landed[AFTER_WINDOW] > 0);
+    register_check($sformatf("%0d writes with an outcome that the interface does not allow", wrong), wrong == 0);
+    bus_read(ACCEPT_LATENCY, data);
+    register_check($sformatf("ACCEPT_LATENCY %0d at the end, the last write that was done %0d", data, kept),
+                   data == kept);
 `else
     register_check("the reset probes exist in this build", 1'b0);
 `endif
