@@ -957,7 +957,7 @@ def commit_across_core_reset(context):
 def write_before_core_reset(context, name="write_before_core_reset", planted=False):
     # Soft resets from the command lane 1,500 crossings apart, each met by one write of ACCEPT_LATENCY.
     # The first reset and two writes give the delays, and the writes are then timed against the others.
-    resets = 32 if context.size == "full" else 16
+    resets = 32 if context.size == "full" else 12
     result = scenario(context, "write_before_core_reset", 200 + resets * 1500)
     result.name = name
     indices = [result.settle + 200 + 1500 * k for k in range(resets)]

@@ -2437,18 +2437,15 @@
   endfunction
 `endif
 
-  // Writes of ACCEPT_LATENCY, one request each, timed against soft resets from the command lane. The
-  // first reset gives the delays from the command's pin to core_up and to the bridge, and two writes
-  // give the latency from the send to the cycle in which the core bridge acts. Each later reset then
-  // gets one write aimed at a chosen cycle of the bridge: the last cycle before it sees the core down,
-  // a cycle inside the window and the first cycle after it. A miss moves the send time by a step of an
-  // eighth of an Ethernet cycle, alternately later and earlier.
+  // One ACCEPT_LATENCY write per soft reset from the command lane, aimed at a chosen cycle of the core
+  // bridge. The first reset and two writes give the delays, and the bridge's view of each later reset
+  // is predicted from the monitor and Ethernet clock edges. A miss moves the send time by an eighth of
+  // an Ethernet cycle, alternately later and earlier.
   //
-  // A write that the bridge offers while it still sees the core up reaches the control unit either
-  // before the reset begins or in its first cycles, and the interface does not say which. It must then
-  // be done and read back after the reset, or have the in-reset status and leave the last done value.
-  // With +planted_write_before_reset the write of the last cycle before the window is expected with
-  // the value of the other status, so the case must fail.
+  // The interface does not say whether a write offered in the last cycle before the bridge sees the
+  // core down reaches the control unit before its reset or in it, so either outcome passes: done and
+  // read back after the reset, or the in-reset status with the last done value kept. With
+  // +planted_write_before_reset that write is expected with the other outcome.
   localparam int BEFORE_WINDOW = 0;
   localparam int IN_WINDOW = 1;
   localparam int AFTER_WINDOW = 2;
@@ -2465,14 +2462,14 @@
     longint      rise_delay;
     longint      rise_offset;
     longint      latency_sum = 0;
-    int          latency_count = 0;
+    longint      latency_count = 0;
     real         cycle_ps;
     logic [31:0] kept;
     logic [31:0] data;
     int          landed [3] = '{0, 0, 0};
     int          tries [3] = '{0, 0, 0};
     int          target = BEFORE_WINDOW;
-    int          misses = 0;
+    longint      misses = 0;
     int          before_done = 0;
     int          before_in_reset = 0;
     int          wrong = 0;
@@ -2509,9 +2506,9 @@
     fall_offset = up_fall_ps - edge_after(core_down_ps, 1'b0);
     rise_delay = core_back_ps - core_down_ps;
     rise_offset = up_rise_ps - edge_after(core_back_ps, 1'b0);
-    $display("[%0t] case: soft reset %0d ns after the pin in the core, core_up low %0d ns after it to %0d ns, the bridge sees it %0d ns after the pin for %0d cycles",
+    $display("[%0t] case: soft reset %0d ns after the pin in the core, core_up low %0d ns after it to %0d ns, the bridge sees it %0d ns after the pin for %0d cycles, the control unit is in reset from %0d ns",
              $time, toggle_delay / 1000, (core_down_ps - soft_toggle_ps) / 1000, (core_back_ps - soft_toggle_ps) / 1000,
-             (up_fall_ps - pins[0]) / 1000, up_rise_cycle - up_fall_cycle);
+             (up_fall_ps - pins[0]) / 1000, up_rise_cycle - up_fall_cycle, (reset_rise_ps - pins[0]) / 1000);
     bus_poll(STATUS, 32'h3, 32'h1, 2000, data, core_answers);
 
     // measure the latency of the request at two phases, away from any reset
@@ -2571,7 +2568,7 @@
       down_ps = edge_after(pins[k] + toggle_delay, 1'b1) + fall_delay;
       fall_ps = edge_after(down_ps, 1'b0) + fall_offset;
       rise_ps = edge_after(down_ps + rise_delay, 1'b0) + rise_offset;
-      step_ps = longint'(cycle_ps / 8.0) * ((misses + 1) / 2) * (misses % 2 == 0 ? 1 : -1);
+      step_ps = longint'(cycle_ps / 8.0) * ((misses + 1) / 2 % 4) * (misses % 2 == 0 ? 1 : -1);
       case (target)
         BEFORE_WINDOW: aim_ps = fall_ps - longint'(cycle_ps);
         IN_WINDOW: aim_ps = fall_ps + 2 * longint'(cycle_ps);
@@ -2579,7 +2576,7 @@
       endcase
       sent_ps = aim_ps - latency_sum / latency_count + step_ps;
       if (sent_ps <= $time) begin
-        register_check($sformatf("attempt %0d is sent before its reset", k), 1'b0);
+        register_check($sformatf("attempt %0d can be sent at its aimed time", k), 1'b0);
         continue;
       end
       #(sent_ps - $time);
@@ -2627,8 +2624,9 @@
         good = statuses[0] == IN_RESET && data == kept && !taken;
       else
         good = statuses[0] == DONE && data == value && taken && !taken_in_reset;
-      $display("[%0t] case: attempt %0d for the %s, step %0d ps: write %0d at the bridge %0d cycles into the window and %0d from its end (fall %0d ps from the prediction), status %0d, %s, ACCEPT_LATENCY %0d after the reset",
+      $display("[%0t] case: attempt %0d for the %s, step %0d ps: write %0d at the bridge %0d cycles into the window and %0d from its end (fall %0d ps from the prediction, control unit reset %0d ps after it), status %0d, %s, ACCEPT_LATENCY %0d after the reset",
                $time, k, target_names[target], step_ps, value, from_start, from_end, up_fall_ps - fall_ps,
+               reset_rise_ps - up_fall_ps,
                statuses[0], !taken ? "not offered to the control unit" : taken_in_reset ?
                "taken by the control unit in its reset" : "taken by the control unit before its reset", data);
       register_check($sformatf("attempt %0d: write %0d with status %0d, %0d cycles into the window and %0d from its end, reads %0d after the reset, %0d before",

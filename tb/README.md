@@ -94,7 +94,7 @@ The readout checker predicts crossing `m` of every command frame from the stimul
 
 ## Reset probes
 
-The RTL build (not the netlist or the loopback) reads a few signals of `sl_top` by hierarchical name, so that the cases that meet a core reset know where each transfer falls: the reset and the bus takes of `sl_control`, the crossing strobe, the table write port of the loader and both register bus bridges of `sl_ethernet`. They are sampled on the falling clock edges, so that each sample holds the values that the next rising edge takes. The probes only watch. A case that needs them fails in a build without them.
+The RTL build (not the netlist or the loopback) reads a few signals of `sl_top` by hierarchical name, so that the cases that meet a core reset know where each transfer falls: the reset and the bus takes of `sl_control`, the crossing strobe, the table write port of the loader and both register bus bridges of `sl_ethernet`, and for `write_before_core_reset` the soft reset toggle and `core_up` of `sl_clocking` and the edges of the monitor and Ethernet clocks. They are sampled on the falling clock edges, so that each sample holds the values that the next rising edge takes. The probes only watch. A case that needs them fails in a build without them.
 
 ## Crossing assertions
 
@@ -178,10 +178,12 @@ The runner reads the labels from the file in the way that the capture classifier
 | `force_mask_during_retrain` | Lanes 12 and 20 get bit errors and are forced masked while they retrain. Lane 20 is released while it still trains and is unmasked only once it is up, lane 12 shows in `LANE_UP` while it is still forced and is unmasked at the release. |
 | `sending_off_while_events_wait` | Sending goes off while the packets of 20 accepts 4 crossings apart still wait in the derandomizer. All 20 arrive, and the 4 accepts after it are dropped and counted. |
 | `two_hosts_one_register` | Host 0 writes `TABLE_ADDRESS` while a request of 90 writes and read-backs of host 1 executes. Every read of host 1 returns its own write, and host 0's value is left at the end. |
-| `writes_across_core_reset` | A soft reset through `CONTROL[1]`, followed in the same request by spacer reads and writes of `READOUT_PORT`, one write of `ACCEPT_LATENCY`, a write of `FLASH_ADDRESS` and reads of both. The reset probes give the cycle in which the core bridge acts on the write, against the window in which it sees the core down. Without spacers the write lands 1 to 5 cycles into the window and must get the in-reset status and change nothing. Three attempts measure how far one spacer read and one spacer write move the write, and the combinations are then tried in the order of their predicted distance until the write lands exactly in the first cycle after the window, where it must be done and read back. Every read that is done returns the last write that was done, and every flash transfer is done, also while the control unit is in reset. A write that follows the soft reset cannot land before the window, so the last cycle before it is not reached. |
+| `writes_across_core_reset` | A soft reset through `CONTROL[1]`, followed in the same request by spacer reads and writes of `READOUT_PORT`, one write of `ACCEPT_LATENCY`, a write of `FLASH_ADDRESS` and reads of both. The reset probes give the cycle in which the core bridge acts on the write, against the window in which it sees the core down. Without spacers the write lands 1 to 5 cycles into the window and must get the in-reset status and change nothing. Three attempts measure how far one spacer read and one spacer write move the write, and the combinations are then tried in the order of their predicted distance until the write lands exactly in the first cycle after the window, where it must be done and read back. Every read that is done returns the last write that was done, and every flash transfer is done, also while the control unit is in reset. A write that follows the soft reset cannot land before the window, so the last cycle before it is left to `write_before_core_reset`. |
 | `commit_during_lock` | Commits of bank 1, of bank 1 again and of bank 0 in one request, then a table write that waits out the new lock. Two commits in one request take no longer than one commit and two reads. |
 | `reboot_flash_transfers` | A `REBOOT` key during an erase gets the busy status and leaves nothing pending. After a key that is taken, `FLASH_BUFFER`, `FLASH_COMMAND` and a second key are busy, while `FLASH_ADDRESS` and `FLASH_STATUS` are served. The case ends before the reconfiguration. |
 | `commit_across_core_reset` | Three soft resets from the command lane, 1,500 crossings apart. The first gives the delay from the command's pin to the reset of the control unit, and a read gives the latency of a request. A commit of bank 1 is sent to be taken six core cycles before the second reset, followed by 40 reads of `TABLE_BANK`. The commit's own read of `TABLE_BANK` can fall into the reset, and the commit then has the in-reset status, which is its status by the rule of Transfer status in the interface although the write took effect. Every read that is done shows bank 1, locked from the commit's boundary for 24 crossings, and at least one read after the reset still sees the lock. A write of `TABLE_ADDRESS`, a commit of bank 0 and a `TABLE_DATA` write are sent so that the commit is taken about 12 crossings before the third reset, and the write still waits for the lock when the reset begins. It gets the in-reset status, no table write reaches a RAM, and `TABLE_ADDRESS` reads 0 after the reset. |
+| `write_before_core_reset` | Soft resets from the command lane 1,500 crossings apart (12 at CI size, 32 at full size), each met by a request of one `ACCEPT_LATENCY` write. The first reset gives the delays from the command's pin to the fall of `core_up` and to the bridge, and two writes give the time from sending a request to the cycle in which the core bridge acts on it. The bridge's view of each later reset is predicted from the edges of the monitor and Ethernet clocks, and the write is aimed at one cycle of the bridge: the last cycle before it sees the core down, then a cycle in the window, then the first cycle after it. A write that misses its cycle moves the next send time by an eighth of an Ethernet cycle, alternately later and earlier, and the resets left over aim at the last cycle before the window again. `ACCEPT_LATENCY` is read after every reset. A write in the window must get the in-reset status without being offered to the control unit, and a write in the first cycle after it must be done and read back. A write that the bridge offers before the window reaches the control unit either before its reset or in it. The interface does not say which for the last cycle, because it gives neither the delay from the fall of `core_up` to the reset of the control unit nor that of an offer, so both outcomes pass. The write must then be done and read back, or have the in-reset status and leave the last value that was done (Transfer status, and A request to a domain in reset, in the interface), and the control unit must have taken it out of reset exactly when it is done. The case prints how many writes of the last cycle landed each way. |
+| `planted_write_before_reset` | The stimulus of `write_before_core_reset` with every write of the last cycle before the window expected with the outcome of the other status (`+planted_write_before_reset`). The case passes only when register checks fail while every frame is exact (planted mode `registers` of the runner). |
 | `core_reset_during_measure` | `REFERENCE_ARRIVAL` is written 4 bit periods later than measured, and a measure and a soft reset follow, first as two writes of one request and then as one write of 3 to `CONTROL`. The first read after each reset still shows the written value. Once every lane is up again the measured value is written back, and every lane must then be accepted and the frames must be exact. |
 | `force_mask_boundary` | Lane 9 forced masked and released, with the reference lane on a whole bit at a count of 3 modulo 12, so that the testbench knows which crossing each boundary reads. Both times the frames must switch at the crossing that is read from the deskew buffers at the first crossing boundary two or more core cycles after the control unit takes the write of `LANE_FORCE_MASK`. |
 
