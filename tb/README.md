@@ -300,6 +300,8 @@ These parts of the field image are not checked by the cases. The frames of the c
 
 The CI column comes from `.ci/run` on a clean checkout of commit 515a323, with seed 1 and `--jobs 8`, on a machine that place and route shared: the 63 cases passed in 999 s wall time, including the Verilator build and the generation of the tables. The full column comes from `make tb-full` (`tb/run.py --suite full --jobs 8`) on a clean checkout of the same commit, where 66 of the 69 cases passed in 2,723 s. `two_hosts_one_register`, `writes_across_core_reset` and `commit_during_lock` waited 4,000 crossings for the crossing clock and had 16,000 crossings of stimulus, too little for the full-size hold of the clock monitor, and passed at full length on commit 3b571cd, which gives them 30,000 and 40,000 (`tb/run.py --size full --jobs 3`, 64 s for the three). The smoke case on the netlist passed on 515a323 with `--netlist` (runs/2026-12-22-release). A dash marks a case that the list does not hold. The rows of `writes_across_core_reset`, `commit_across_core_reset`, `core_reset_during_measure` and `force_mask_boundary` come from a later run on the RTL of commit bd30718 with the reset probes and pass counts: `tb/run.py --suite ci --jobs 3` on two cores (64 of 66 passed in 1,384 s, every one of the 16 bound crossing assertions passed at least once) and `tb/run.py --size full --jobs 1` for the four cases. `force_mask_boundary` fails because both writes of `LANE_FORCE_MASK` were taken in the last core cycle before a boundary and the lane switched one crossing after the crossing read there. `commit_across_core_reset` fails because its `TABLE_DATA` write reached the core bridge after the window had begun, so it did not wait at the control unit when the reset began.
 
+The rows of `write_before_core_reset` and `planted_write_before_reset` come from `tb/run.py write_before_core_reset planted_write_before_reset writes_across_core_reset commit_across_core_reset --jobs 3` and the same with `--size full`, on three shared cores, with the testbench of commit 5efc090 and the RTL of c88a6e6. All four passed or were caught at both sizes, `writes_across_core_reset` in 12 and 39 s and `commit_across_core_reset` in 18 and 46 s. The search reached the last cycle before the window, the window and the first cycle after it with one attempt each at both sizes, and so it did at CI size with `--seed 2` and `--seed 3`. Of the writes that landed in the last cycle before the window, 9 of 9 at CI size and 27 of 28 at full size got the in-reset status, with the control unit in reset 20 to 29 ns after the bridge first saw the core down. The one at full size that was done met a reset 34 ns after it. The planted copy failed 10 register checks at CI size and 29 at full size, one for each of those writes and one for their total.
+
 | Case | CI | CI time (s) | Full | Full time (s) |
 |---|---|---|---|---|
 | `table_load` | pass | 46 | pass | 2072 |
@@ -372,6 +374,8 @@ The CI column comes from `.ci/run` on a clean checkout of commit 515a323, with s
 | `commit_during_lock` | pass | 13 | fail at 515a323, pass at 3b571cd | 20, 52 |
 | `reboot_flash_transfers` | pass | 8 | pass | 7 |
 | `commit_across_core_reset` | fail | 24 | fail | 86 |
+| `write_before_core_reset` | pass | 40 | pass | 136 |
+| `planted_write_before_reset` | caught | 39 | caught | 133 |
 | `core_reset_during_measure` | pass | 41 | pass | 88 |
 | `force_mask_boundary` | fail | 16 | fail | 153 |
 | `clock_loss_short` | pass | 38 | - | - |
