@@ -797,7 +797,7 @@ The table gives what you see wherever two requests, or a request and the trigger
    * - A host that restarts while one of its requests is still in the network
      - The old request can still be executed once, before or after your new query. Your new requests carry a new tag, so they are never taken for a repeat of it. If it is executed after the query, your first request gets the stale status, and you continue from the number in it.
    * - A request to a domain in reset
-     - Each transfer to that domain completes at once with the in-reset status and changes nothing, so a register that survives the reset keeps the value of the last write that was done. The request still counts as executed, and its repeat returns the same statuses, so after the reset you must send the transfers again with a new number. While the core is in reset, the query, echo requests, ARP and the addresses from ``0x0200`` to ``0x03FF`` are served.
+     - Each transfer to that domain completes at once with the in-reset status and changes nothing, so a register that survives the reset keeps the value of the last write that was done. The request still counts as executed, and its repeat returns the same statuses, so after the reset you must send the transfers again with a new number. While the core is in reset, the query, echo requests, ARP and the addresses from ``0x0200`` to ``0x03FF`` are served. A transfer that reaches the core domain in the last cycles before a core reset begins, for example before a soft reset from the command lane, either completes with done or gets the in-reset status and changes nothing, and its status tells you which.
    * - A reset of the Ethernet domain while a request executes
      - No response. The request is recorded as executed when it starts, so its repeat gets the interrupted status and is not executed again.
    * - A core reset after a ``TABLE_DATA`` write has completed
