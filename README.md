@@ -230,7 +230,7 @@ The inner-station coincidence of the later field image may grow the existing uni
 27. The testbench crossing clock runs at 24,960 ps, which equals the holdover rate, so the clock-loss cases move the PHY reference by 397 ppm (200 ppm in the short case) when the clock stops.
 28. The capture classifier (`scripts/cdc_classify.py`) reads the synthesized netlist, not the routed one. Gray steps and held buses are asserted in the top-level testbench (`tb/sl_tb_cdc_checks.sv`), not proved. The full list records each assertion's pass count and fails when one never fired (16 of 16 bound instances fired at d33b6c6), but the unit scripts do not include the checks. The held rule is a reachability test (a synchronizer output within three registers of the enable), every LUT input counts as a dependency, and buses are told apart by source register name. `held_arp_capture` cannot fail on the old every-cycle copy, because simulation has no metastability. The crossing phase sample is taken as a related clock, and its margin rests on the placement constraint and the budget.
 29. Line coverage (`make coverage`) gives points to blocks of statements only, so the continuous assignments of `rtl/` are not measured, and neither toggle nor expression coverage is.
-30. `writes_across_core_reset` reaches a write in the reset window and in the first cycle after it, but not in the last cycle before it, because a write in the request of the soft reset always follows the reset. Readout packets before responses is checked in the MAC unit test only.
+30. `write_before_core_reset` times one `ACCEPT_LATENCY` write per soft reset from the command lane into the core bridge's last cycle before it sees the core down, a cycle inside that window and the first cycle after it. A write in the last cycle before the window reaches the control unit before its reset or in it, and the interface lets either happen, so the case accepts done with the new value read back after the reset, or the in-reset status with the last done value kept. On the RTL of c88a6e6, 9 of 9 such writes at CI size and 27 of 28 at full size got the in-reset status, because the control unit entered its reset 20 to 29 ns after the bridge first saw the core down, and the one write that was done met a reset 34 ns after it. Only the rule of the last cycle before the window has a planted copy (`planted_write_before_reset`), the monitor bridge and the field image are not exercised, and the case reads `soft_toggle` and `core_up` of `sl_clocking` by name, so a rename stops its build. `writes_across_core_reset` still reaches only the window and the first cycle after it, because its soft reset is a `CONTROL[1]` write in the same request. Readout packets before responses is checked in the MAC unit test only.
 31. `several_lanes_flips` and `several_lanes_quiet` leave the disturbed lanes' hits unchecked while they retrain. `right_lanes_late`, `right_lanes_late_count7`, `planted_stale_hits` and the reset probes force or read internal names of `sl_lanes`, the control unit and the core bridge, so a rename of those signals stops their build.
 32. The table lock of `tb/run.py` does not stop a run with a newer model from rewriting the tables under a simulation of the same kind.
 33. CI passed in 636 s at commit 3f83b75 on a machine that other runs shared, under its 20-minute aim (1,499 to 1,846 s at release 1.0). No run on an idle machine was made.
