@@ -94,6 +94,15 @@ throttle
 build_planted no_command_hold sl_lanes.sv \
   "s/assign command_decode = command_word_valid \&\& command_word_up \&\& !command_hold;/assign command_decode = command_word_valid \&\& command_word_up;/" &
 
+# Copies that decode commands through the hold of a clock switch, keep the hold after its preset, or end it
+# at the first core edge, which the command_switch case must catch
+throttle
+build_planted no_switch_hold sl_lanes.sv "s/assign command_decode = \(.*\) \&\& !switch_hold;/assign command_decode = \1;/" &
+throttle
+build_planted switch_hold_kept sl_lanes.sv "s/else if (centre_reset || preset)\$/else if (centre_reset)/" &
+throttle
+build_planted switch_hold_short sl_lanes.sv "s/else if (centre_reset || preset)\$/else/" &
+
 throttle
 $verilate --top-module tb_output_serializer -Mdir $out/serializer -o tb \
   $here/lanes_tb_pkg.sv sim/ecp5_io.sv rtl/sl_output_serializer.sv $here/tb_output_serializer.sv \
@@ -106,7 +115,7 @@ wait
 
 for binary in lane_rx lane_rx_no_rule lanes serializer serializer_27 command_only no_check count_twice \
               no_return_retrain no_hold_back stale_pick stale_hits hold_late hold_open no_code_check \
-              no_command_hold; do
+              no_command_hold no_switch_hold switch_hold_kept switch_hold_short; do
   if [ ! -x $out/$binary/tb ]; then
     echo "lanes: FAIL build of $binary, see $out/logs/build_$binary.log"
     failed=$((failed + 1))
@@ -116,7 +125,8 @@ done
 jobs_list=()
 for seed in $seeds; do
   jobs_list+=("lane_rx_seed$seed $out/lane_rx/tb +seed=$seed")
-  for scenario in skew groups late preset fallback spread commands reference return restart hold alignment cut; do
+  for scenario in skew groups late preset fallback spread commands reference return restart hold alignment cut \
+                  command_switch; do
     jobs_list+=("lanes_${scenario}_seed$seed $out/lanes/tb +seed=$seed +scenario=$scenario")
   done
 done
@@ -221,6 +231,25 @@ caught lanes_cut_no_command_hold 'FAIL  no command frame decoded from the cycle 
   "the cut case fails when commands are decoded from the preset on, as it must" \
   "the cut case passed with commands decoded from the preset on" \
   $out/no_command_hold/tb +seed=1 +scenario=cut
+
+# Without the set from the divider reset, or with a copy that loses the hold, the switch case must read an
+# accept from a cut frame or keep the command lane down
+caught lanes_command_switch_no_set 'FAIL  no accept decoded from a cut frame from the second core edge' \
+  "the switch case decodes an accept without clock_switching, as it must" \
+  "the switch case passed without clock_switching" \
+  $out/lanes/tb +seed=1 +scenario=command_switch +no_switch_set
+caught lanes_command_switch_no_switch_hold 'FAIL  no accept decoded from a cut frame from the second core edge' \
+  "the switch case fails when the decode ignores the hold, as it must" \
+  "the switch case passed with the decode ignoring the hold" \
+  $out/no_switch_hold/tb +seed=1 +scenario=command_switch
+caught lanes_command_switch_hold_kept 'FAIL  command lane up -1 crossings after the restart' \
+  "the switch case fails when the preset leaves the hold set, as it must" \
+  "the switch case passed with the hold kept after the preset" \
+  $out/switch_hold_kept/tb +seed=1 +scenario=command_switch
+caught lanes_command_switch_hold_short 'FAIL  no accept decoded from a cut frame from the second core edge' \
+  "the switch case fails when the hold ends at the first core edge, as it must" \
+  "the switch case passed with the hold ending at the first core edge" \
+  $out/switch_hold_short/tb +seed=1 +scenario=command_switch
 
 # Beyond the gearing window R must be off when a right lane is the reference
 log=$out/logs/lanes_reference_right_skew1990.log

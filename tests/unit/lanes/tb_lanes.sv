@@ -30,6 +30,9 @@ module tb_lanes;
   logic   core_clock;
   logic   right_edge_clock = 1'b0;
   longint right_skew;
+  // edge clocks held low and the divider held in reset, as in a switch of the core clock
+  bit     edges_stopped = 1'b0;
+  logic   divider_reset = 1'b0;
 
   initial forever #(BIT_PS) base_clock = !base_clock;
 
@@ -38,21 +41,28 @@ module tb_lanes;
     fork
       begin
         #(EDGE_DELAY_PS);
-        left_edge_clock = value;
+        left_edge_clock = value && !edges_stopped;
       end
       begin
         #(EDGE_DELAY_PS + right_skew);
-        right_edge_clock = value;
+        right_edge_clock = value && !edges_stopped;
       end
     join_none
   end
 
   CLKDIVF core_divider (
     .CLKI    (left_edge_clock),
-    .RST     (1'b0),
+    .RST     (divider_reset),
     .ALIGNWD (1'b0),
     .CDIVX   (core_clock)
   );
+
+  // The clocking unit drives clock_switching from the divider reset. With +no_switch_set it stays low,
+  // as before the lane block had the input.
+  bit   switch_set;
+  logic clock_switching;
+
+  assign clock_switching = divider_reset && switch_set;
 
   // crossing strobe, one core cycle in three
   logic [1:0] strobe_count = '0;
@@ -156,7 +166,7 @@ module tb_lanes;
     .force_mask            (force_mask),
     .retrain               (retrain),
     .preset                (preset),
-    .clock_switching       (1'b0),
+    .clock_switching       (clock_switching),
     .out_strobe            (out_strobe),
     .out_bank              (out_bank),
     .out_index             (out_index),
@@ -1187,26 +1197,78 @@ module tb_lanes;
     retrain_command("8 accepts 4 crossings apart", '{2, 6, 10, 14, 18, 22, 26, 30});
   endtask
 
+  // Send crossing-counter resets on 12 crossings, the first one lead crossings after the command receiver
+  // reaches index 3, and return 4 crossings later
+  // Cut 5 bits late, a reset and the idle or reset after it read as an accept with good parity.
+  task automatic send_counter_resets(int lead);
+    int first;
+    while (dut.side[0].lanes.lane[16].receiver.index != 4'd3)
+      @(posedge core_clock);
+    first = command_crossing() + lead;
+    for (int n = first; n < first + 12; n++)
+      command_schedule[n] = 10'h3E0;
+    show_commands = 1'b1;
+    repeat (3 * 4) @(posedge core_clock);
+  endtask
+
+  // Watch the command lane from the next core cycle until it is up again after its retrain
+  // No frame may be decoded or counted and command_up must stay low until the receiver has left UP and come
+  // back. The error count is taken after the first cycle, which can still count a frame from before.
+  task automatic watch_command_hold(string from, string origin);
+    int          start;
+    int          held;
+    int          accepts;
+    int          taken;
+    bit          down;
+    bit          up_early;
+    bit          first;
+    logic [15:0] errors_before;
+    start = crossing_now();
+    held = 0;
+    accepts = 0;
+    taken = -1;
+    down = 1'b0;
+    up_early = 1'b0;
+    first = 1'b1;
+    errors_before = command_errors;
+    while (crossing_now() - start < BUDGET) begin
+      @(posedge core_clock);
+      #1;
+      if (first)
+        errors_before = command_errors;
+      first = 1'b0;
+      if (command_strobe || command_valid)
+        held++;
+      if (command_strobe && command_valid && command_word == 10'h01F)
+        accepts++;
+      if (!receiver_up[COMMAND])
+        down = 1'b1;
+      if (command_up && !down)
+        up_early = 1'b1;
+      if (command_up && down) begin
+        taken = crossing_now() - start;
+        break;
+      end
+    end
+    show_commands = 1'b0;
+    check(held == 0, $sformatf("no command frame decoded %s to the lane up (%0d)", from, held));
+    check(accepts == 0, $sformatf("no accept decoded from a cut frame %s (%0d)", from, accepts));
+    check(command_errors == errors_before,
+          $sformatf("no frame counted in command_errors %s (%0d)", from, command_errors - errors_before));
+    check(!up_early, $sformatf("command_up low %s until the receiver is up again", from));
+    check(taken >= 0, $sformatf("command lane up %0d crossings after %s", taken, origin));
+  endtask
+
   // Switch the core clock while crossing-counter resets are sent, with the lanes 7 bits later after it.
   // The command receiver then cuts every frame 5 bits late, where a reset and the next frame read as an
   // accept with good parity, until the retrain of the preset reaches it.
   task automatic scenario_cut();
-    int start;
     int early;
-    int held;
-    int taken;
-    bit down;
-    bit up_early;
     $display("cut: switch of the core clock during crossing-counter resets, frames cut 5 bits late");
     random_skews(4);
     lane_mode[COMMAND] = MODE_SCHEDULED;
     start_and_measure("every lane up, command lane idle");
-    while (dut.side[0].lanes.lane[16].receiver.index != 4'd3)
-      @(posedge core_clock);
-    for (int n = command_crossing() + 2; n < command_crossing() + 14; n++)
-      command_schedule[n] = 10'h3E0;
-    show_commands = 1'b1;
-    repeat (3 * 4) @(posedge core_clock);
+    send_counter_resets(2);
 
     // Move the lanes and count the accepts decoded before the preset
     @(posedge core_clock);
@@ -1228,33 +1290,85 @@ module tb_lanes;
       early++;
 
     // From the cycle after the preset no frame may be decoded until the lane is up again
-    start = crossing_now();
-    held = 0;
-    taken = -1;
-    down = 1'b0;
-    up_early = 1'b0;
-    while (crossing_now() - start < BUDGET) begin
-      @(posedge core_clock);
-      #1;
-      if (command_strobe)
-        held++;
-      if (!receiver_up[COMMAND])
-        down = 1'b1;
-      if (command_up && !down)
-        up_early = 1'b1;
-      if (command_up && down) begin
-        taken = crossing_now() - start;
-        break;
-      end
-    end
-    show_commands = 1'b0;
     $display("  note  %0d accepts decoded from cut frames between the switch and the preset (not checked)", early);
-    check(held == 0, $sformatf("no command frame decoded from the cycle after the preset to the lane up (%0d)",
-                               held));
-    check(!up_early, "command_up low from the cycle after the preset until the receiver is up again");
-    check(taken >= 0, $sformatf("command lane up %0d crossings after the preset", taken));
+    watch_command_hold("from the cycle after the preset", "the preset");
     command_schedule.delete();
     check_decode("after the switch");
+  endtask
+
+  // Stop the core clock as the clocking unit does in a switch, and move every lane by shift_ps while it is
+  // stopped
+  // The edge clocks stop low after a core cycle, the divider is held in reset, and both start again so
+  // that exactly STOP_CYCLES core edges are missed, a whole number of 12 crossings. The alignment count
+  // and the receivers then keep their crossing, and only the shift moves the word boundary. The task
+  // returns after the divider leaves reset, before the first core edge.
+  localparam int STOP_CYCLES = 108;
+
+  longint restart_time;
+  longint first_edge_time;
+
+  task automatic stop_core(longint shift_ps);
+    longint last;
+    @(posedge core_clock);
+    last = longint'($time);
+
+    // Stop the edge clocks after their fall, then hold the divider
+    #(3 * BIT_PS + 1);
+    edges_stopped = 1'b1;
+    #(BIT_PS);
+    divider_reset = 1'b1;
+    for (int k = 0; k < PINS; k++)
+      lane_delay[k] += shift_ps;
+
+    // Start the edge clocks and release the divider between two rising edges
+    restart_time = last + longint'(STOP_CYCLES + 1) * CORE_PS;
+    #(restart_time - 3 * BIT_PS + 1 - longint'($time));
+    edges_stopped = 1'b0;
+    #(2 * BIT_PS);
+    divider_reset = 1'b0;
+  endtask
+
+  // Switch the core clock during crossing-counter resets, with every lane 5 bits earlier after it
+  // The command receiver cuts every frame 5 bits late until the retrain of the preset reaches it, so a
+  // decode from the restart on reads accepts. The preset follows 8 core cycles after the restart.
+  task automatic scenario_command_switch();
+    int stopped;
+    $display("command_switch: core clock stopped for %0d cycles during crossing-counter resets, lanes 5 bits earlier after it",
+             STOP_CYCLES);
+    if (!switch_set)
+      $display("command_switch: clock_switching held low");
+    random_skews(3);
+    lane_mode[COMMAND] = MODE_SCHEDULED;
+    start_and_measure("every lane up, command lane idle");
+    send_counter_resets(2 + STOP_CYCLES / 3);
+
+    // Stop the clocks, and preset 8 core cycles after the restart
+    stopped = crossing_now();
+    stop_core(-5 * BIT_PS);
+    check(!command_up, $sformatf("command_up low before the restart, %0d crossings after the stop",
+                                 crossing_now() - stopped));
+    fork
+      begin
+        @(posedge core_clock);
+        first_edge_time = longint'($time);
+        repeat (7) @(posedge core_clock);
+        preset <= 1'b1;
+        @(posedge core_clock);
+        preset <= 1'b0;
+      end
+    join_none
+
+    // From the second core edge on no frame may be decoded until the lane is up again
+    watch_command_hold("from the second core edge after the restart", "the restart");
+    check(first_edge_time == restart_time,
+          $sformatf("first core edge %0d ps after the end of the stop", first_edge_time - restart_time));
+    command_schedule.delete();
+    check_decode("after the switch");
+    begin
+      int taken;
+      wait_up('1, BUDGET, taken);
+      check(taken >= 0, $sformatf("every lane up after the switch, %0d crossings after the command lane", taken));
+    end
   endtask
 
   initial begin
@@ -1265,6 +1379,7 @@ module tb_lanes;
     void'($urandom(seed));
     if (!$value$plusargs("right_skew=%d", right_skew))
       right_skew = 0;
+    switch_set = !$test$plusargs("no_switch_set");
     $display("tb_lanes: scenario %s, seed %0d, right edge clock skew %0d ps", scenario, seed, right_skew);
     for (int k = 0; k < PINS; k++) begin
       lane_delay[k] = 0;
@@ -1294,6 +1409,7 @@ module tb_lanes;
       "hold":     scenario_hold();
       "alignment": scenario_alignment();
       "cut":      scenario_cut();
+      "command_switch": scenario_command_switch();
       default:  check(1'b0, {"unknown scenario ", scenario});
     endcase
     $display("tb_lanes %s: %0d passed, %0d failed", scenario, passed, failed);
