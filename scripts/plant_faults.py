@@ -313,7 +313,9 @@ def draw(args):
     unknown = operators - set(OPERATORS)
     if unknown:
         raise SystemExit(f"plant_faults: unknown operators {sorted(unknown)}")
-    say(f"drawing {args.count} rows from {len(args.files)} files with seed {seed}")
+    lines_wanted = re.compile(args.lines) if args.lines else None
+    say(f"drawing {args.count} rows from {len(args.files)} files with seed {seed}"
+        + (f", in the lines that match '{args.lines}'" if args.lines else ""))
 
     # Collect lines with at least one site, skipping repeated and already used lines
     used = {(row["file"], row["anchor"]) for row in rows}
@@ -326,6 +328,8 @@ def draw(args):
         lines = [normalize(line) for line in text.splitlines()]
         for line in lines:
             if not line or lines.count(line) > 1 or (name, line) in used:
+                continue
+            if lines_wanted and not lines_wanted.search(line):
                 continue
             sites = [site for site in sites_of(path, line, text) if site[0] in operators]
             if sites:
@@ -573,6 +577,7 @@ def main():
     draw_parser.add_argument("--count", type=int, default=1)
     draw_parser.add_argument("--seed", type=int, help="random when not given, and recorded in every row")
     draw_parser.add_argument("--check", help="check command of the new rows instead of the usual one")
+    draw_parser.add_argument("--lines", help="regular expression, draw only lines that match it (the lines of a change)")
 
     run_parser = commands.add_parser("run", help="plant every active row and run its check")
     run_parser.add_argument("--table", default=str(TABLE))

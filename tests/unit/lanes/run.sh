@@ -92,7 +92,7 @@ throttle
 build_planted no_code_check sl_lane_rx.sv "s/failed_next = failed || !parity_good\[r\] || !code_good\[r\]/failed_next = failed || !parity_good[r]/" &
 throttle
 build_planted no_command_hold sl_lanes.sv \
-  "s/assign command_decode = command_word_valid \&\& command_word_up \&\& !command_hold;/assign command_decode = command_word_valid \&\& command_word_up;/" &
+  "s/assign command_decode = command_word_valid \&\& command_word_up \&\& !command_hold/assign command_decode = command_word_valid \&\& command_word_up/" &
 
 # Copies that decode commands through the hold of a clock switch, keep the hold after its preset, or end it
 # at the first core edge, which the command_switch case must catch
