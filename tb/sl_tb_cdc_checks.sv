@@ -259,6 +259,78 @@ module sl_tb_bridge_crossings (
 
 endmodule
 
+// Command hold across a switch of the core clock
+module sl_tb_lanes_crossings (
+  input logic core_clock,
+  input logic clock_switching,
+  input logic switch_hold,
+  input logic centre_reset,
+  input logic preset,
+  input logic command_strobe,
+  input logic command_up
+);
+
+  // Count the high periods of clock_switching, and flag the first core edge after each one
+  int   switches = 0;
+  int   switches_seen = 0;
+  logic first_edge;
+
+  always_ff @(posedge clock_switching) switches <= switches + 1;
+  always_ff @(posedge core_clock) switches_seen <= switches;
+
+  assign first_edge = switches != switches_seen;
+
+  // The set is high only while the core clock is stopped, and the flop holds 1 when the clock starts
+  stopped_switch_hold: assert property (@(posedge core_clock) !clock_switching)
+    else $error("%m: clock_switching high at a core edge");
+
+  stopped_switch_hold_set: assert property (@(posedge core_clock) first_edge |-> switch_hold)
+    else $error("%m: switch_hold low at the first core edge after a switch");
+
+  // Open a window at the first core edge after a switch, and close it once command_up is high after the
+  // next preset or core reset. The first edge can still show a frame decoded before the stop, so the
+  // window is checked from the second edge on.
+  logic window = 1'b0;
+  logic window_preset = 1'b0;
+
+  always_ff @(posedge core_clock) begin
+    if (first_edge)
+      window_preset <= 1'b0;
+    else if (preset || centre_reset)
+      window_preset <= 1'b1;
+    if (first_edge)
+      window <= 1'b1;
+    else if (command_up && window_preset)
+      window <= 1'b0;
+  end
+
+  switch_command_hold: assert property (@(posedge core_clock)
+    window |-> !command_strobe && (window_preset || !command_up))
+    else $error("%m: command %s after a switch of the core clock, before the command lane is up again",
+                command_strobe ? "decoded" : "lane up");
+
+  // Count the switches and the windows that closed
+  int stopped_switch_hold_passes = 0;
+  int stopped_switch_hold_set_passes = 0;
+  int switch_command_hold_passes = 0;
+
+  always_ff @(posedge core_clock) begin
+    if (first_edge) begin
+      stopped_switch_hold_passes <= stopped_switch_hold_passes + 1;
+      stopped_switch_hold_set_passes <= stopped_switch_hold_set_passes + 1;
+    end
+    if (window && !first_edge && command_up && window_preset)
+      switch_command_hold_passes <= switch_command_hold_passes + 1;
+  end
+
+  final begin
+    $display("CDC PASSES %m stopped_switch_hold %0d", stopped_switch_hold_passes);
+    $display("CDC PASSES %m stopped_switch_hold_set %0d", stopped_switch_hold_set_passes);
+    $display("CDC PASSES %m switch_command_hold %0d", switch_command_hold_passes);
+  end
+
+endmodule
+
 bind sl_readout sl_tb_readout_crossings readout_crossings (
   .clk            (clk),
   .ethernet_clock (ethernet_clock),
@@ -311,4 +383,14 @@ bind sl_bus_bridge sl_tb_bridge_crossings bridge_crossings (
   .result_error  (result_error),
   .result_reason (result_reason),
   .result_data   (result_data)
+);
+
+bind sl_lanes sl_tb_lanes_crossings lanes_crossings (
+  .core_clock      (core_clock),
+  .clock_switching (clock_switching),
+  .switch_hold     (switch_hold),
+  .centre_reset    (centre_reset),
+  .preset          (preset),
+  .command_strobe  (command_strobe),
+  .command_up      (command_up)
 );

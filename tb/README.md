@@ -98,7 +98,7 @@ The RTL build (not the netlist or the loopback) reads a few signals of `sl_top` 
 
 ## Crossing assertions
 
-`sl_tb_cdc_checks.sv` binds the Gray and held assertions of the crossing table (clock and reset plan) into `sl_readout`, `sl_ethernet_receive` and both register bus bridges. Each assertion counts the cycles in which it had something to check, and prints the count at the end of the run in a line `CDC PASSES <instance> <label> <count>`.
+`sl_tb_cdc_checks.sv` binds the Gray, held and stopped-clock assertions of the crossing table (clock and reset plan) into `sl_readout`, `sl_ethernet_receive`, both register bus bridges and `sl_lanes`. Each assertion counts the cycles in which it had something to check, and prints the count at the end of the run in a line `CDC PASSES <instance> <label> <count>`.
 
 | Assertion | Counted in a cycle in which |
 |---|---|
@@ -107,6 +107,18 @@ The RTL build (not the netlist or the loopback) reads a few signals of `sl_top` 
 | `held_place_fields` | a place is held by the engine |
 | `held_arp_sender`, `held_answer` | the held value or its toggle changes |
 | `held_offer`, `held_board_address` | an offer waits for its answer |
+| `stopped_switch_hold`, `stopped_switch_hold_set` | the core clock starts after a switch (first core edge after a high period of `clock_switching`) |
+| `switch_command_hold` | a hold window closes, that is `command_up` is high again after the preset or core reset that follows a switch |
+
+The assertions in `sl_lanes` check the stopped-clock crossing of `switch_hold` and the command hold that it gives:
+
+| Assertion | Rule |
+|---|---|
+| `stopped_switch_hold` | `clock_switching` is low at every core edge |
+| `stopped_switch_hold_set` | `switch_hold` is 1 at the first core edge after each high period of `clock_switching` |
+| `switch_command_hold` | from the second core edge after a switch until `command_up` is high after the next preset or core reset, `command_strobe` is low, and `command_up` is low until that preset |
+
+Every case has at least one switch, from holdover to the crossing clock at bring-up, so all three count in every case. `clock_loss_short` adds the switch to holdover, and `clock_loss` the return as well. At CI size and seed 1 they passed with 2 and 3 switches and as many closed windows (14 s and 76 s of simulation, 388 s with the build on 3 cores).
 
 The runner reads the labels from the file in the way that the capture classifier does. A case of the RTL build fails when its log lacks the line of a label or has a line that the runner cannot parse. At the end of a list the runner writes the counts of every bound instance, with the cases in which each one passed, to `cdc_counts.txt` in the build folder, and prints a summary line. The full list (`--suite full`, also `make tb-full` and `make coverage`) fails when an instance never passed in any case, and `--cdc-all-passed` applies the same rule to any list.
 
