@@ -1,0 +1,77 @@
+# Lane block unit tests
+
+`sl_lanes` trains the 32 hit lanes, the command lane and the two reserved lanes, deskews the hit lanes to the reference arrival and decodes the command lane. The testbench `tb_lanes.sv` drives the pins of the block from one time base, with a skew and a bit phase per lane, and divides the core clock from the left edge clock through the CLKDIVF model of `sim/ecp5_io.sv`, as on the device. It checks every aligned crossing against the transmitted one, the read time against the pin arrival of the reference lane, and the output frame of lane 0 at the pin 288 bit periods later through `sl_output_serializer`.
+
+## Running
+
+You run the tests from the repository root:
+
+```
+tests/unit/lanes/run.sh
+tests/unit/lanes/quick.sh
+```
+
+`run.sh` builds the receiver, block and serializer testbenches and the planted copies below, runs every scenario at seeds 1 and 2 (`SEEDS`), the right edge clock skews, the failing runs and `command_offsets.py`, and then the segment lane cases of `segments.sh`. `JOBS` sets the runs at once (default 4). Output goes to `build/lanes/` (`LANES_OUT` moves it). `make unit-lanes` runs it outside CI. It passed 71 of 71 steps with `JOBS=3` in 944 s on a loaded machine, with every planted copy and failing run caught.
+
+`quick.sh` is the check of the planted-fault rows in the lane files. It builds the block testbench once and runs `skew`, `preset`, `commands`, `restart`, `hold`, `alignment`, `return` and `command_switch` at seed 1, each stopped after 150 s (`BENCH_TIME_LIMIT`). It took 44 s with `JOBS=3` on a loaded machine, most of it the build.
+
+You run one scenario with `build/lanes/lanes/tb +seed=1 +scenario=NAME`. Both scripts end with a line `N passed, N failed`.
+
+## Scenarios
+
+| Scenario | What it shows |
+|---|---|
+| `skew` | 32 lanes with skews of 0 to 4 crossings and random bit phases, with hits, commands and both reserved lanes checked |
+| `groups` | lanes 16 to 31 exactly 4 crossings after lanes 0 to 15, then the other way round |
+| `late` | a lane absent at the measure arrives 20 bit periods late and stays masked and reported late, and a lane with two parity errors is back within 1,000 crossings |
+| `preset` | a count slip of 2 crossings restored by a preset from the command lane marker, then a core reset |
+| `fallback` | the preset taken from a hit lane while the command lane is absent or masked |
+| `spread` | three lane groups with no latest lane leave R invalid, until the last group moves in |
+| `commands` | 10 command frames with one or two flipped bits, each discarded and counted once |
+| `reference` | a right lane and then a left lane the latest at eight bit phases |
+| `return` | a switch to holdover and back, modelled as a lane shift and a count slip, with idle reserved lanes that must count nothing |
+| `restart` | a core reset in mid-traffic, with the first crossing read after it |
+| `hold` | reserved frames counted 25 cycles after delivery, and none from `P - 23` to `P + 7` around a preset `P` |
+| `alignment` | the command lane retrained under accepts 12 crossings apart and 4 crossings apart, exactly one offset passing |
+| `cut` | every lane moved 7 bits later during crossing-counter resets, with the preset 8 cycles later. No command frame may be decoded or counted from the cycle after the preset until the command lane is up again. |
+| `command_switch` | the core clock stopped as in a switch, during crossing-counter resets, and every lane 5 bits earlier when it starts again (below) |
+
+### Clock switch
+
+In `command_switch` the bench stops the core clock the way the clocking unit does. It holds both edge clocks low, then holds CLKDIVF in reset and drives `clock_switching` from that reset. After 108 missed core edges (36 crossings, about 0.9 us) the edge clocks start again, and the divider leaves reset one bit period before the first core edge. A whole number of 12 crossings is missed, so the alignment count and the receivers keep their crossing, and only the shift of the lanes moves the word boundary. The command receiver then cuts every frame 5 bits late, where a crossing-counter reset and the idle or crossing-counter reset after it read as an accept with good parity (specification, Word alignment of the command lane). The preset follows 8 core cycles after the restart. The stimulus of the resets and the watch of the hold are shared with `cut`.
+
+| Check | Window |
+|---|---|
+| no `command_strobe`, no `command_valid` and no accept | from the second core edge after the restart until `command_up` is high again after the retrain |
+| no frame counted in `command_errors` | the same, from the count after the first edge, which can still count a frame from before the stop |
+| `command_up` low | before the restart, and from the second core edge until the receiver has left UP and come back |
+| command lane up within 1,000 crossings | from the restart |
+| first core edge | exactly 109 core periods after the last edge before the stop |
+| later commands | two accepts on an idle lane decode exactly as sent, and every lane is up |
+
+With `+no_switch_set` the bench holds `clock_switching` low, as the lane block saw it before it had the input. The case then decodes one accept from a cut frame, counts a discarded frame and shows `command_up` high, and `run.sh` expects that failure.
+
+## Planted copies
+
+`run.sh` builds each copy with one sed edit and fails when the edit leaves its file unchanged.
+
+| Copy | Edit | Caught by |
+|---|---|---|
+| `command_only` | the preset pick takes the command lane only | `fallback` |
+| `no_check` | the check of the measure always passes | `spread` |
+| `count_twice` | a discarded command frame counts 2 | `commands` |
+| `no_return_retrain`, `no_hold_back`, `stale_pick` | no retrain at a preset, reserved frames counted at once, a preset pick from before the clear | `return` |
+| `stale_hits` | the first read after a reset keeps the old hits | `restart` |
+| `hold_late`, `hold_open` | reserved frames counted 26 cycles late, or in `P + 7` | `hold` |
+| `no_code_check` | the command receiver passes an offset on parity and marker alone | `alignment` |
+| `no_command_hold` | the command decode ignores the hold of a preset | `cut` |
+| `no_switch_hold` | the command decode ignores `switch_hold` | `command_switch` |
+| `switch_hold_kept` | the preset no longer clears `switch_hold` | `command_switch` |
+| `switch_hold_short` | `switch_hold` is cleared at the first core edge | `command_switch` |
+
+## Limits
+
+- The switch stops the clocks for a whole number of 12 crossings, so the alignment count never slips in `command_switch`. The slip of a real switch is covered by `return`, which does not stop the clocks.
+- `command_switch` runs with the right edge clock skew given by `+right_skew` (0 by default). Its stop and restart times assume a skew within one bit period.
+- `cut` decodes no accept between its shift and its preset at seeds 1 to 3, because the first frame after the shift is discarded and the preset follows before the next one is decoded. Its note line prints the count, which is not checked, so that scenario alone does not show a cut accept.
+- The bench reads the receiver index, its alignment state and the reserved word registers of `sl_lanes` by hierarchical name, so a rename stops the build.
