@@ -288,19 +288,20 @@ module sl_tb_lanes_crossings (
     else $error("%m: switch_hold low at the first core edge after a switch");
 
   // Open a window at the first core edge after a switch, and close it once command_up is high after the
-  // next preset or core reset. The first edge can still show a frame decoded before the stop, so the
-  // window is checked from the second edge on.
+  // next preset. The first edge can still show a frame decoded before the stop, so the window is checked
+  // from the second edge on. A core reset closes it at once, because the command receiver then trains
+  // from the start and its own state keeps the decode off.
   logic window = 1'b0;
   logic window_preset = 1'b0;
 
   always_ff @(posedge core_clock) begin
     if (first_edge)
       window_preset <= 1'b0;
-    else if (preset || centre_reset)
+    else if (preset)
       window_preset <= 1'b1;
     if (first_edge)
       window <= 1'b1;
-    else if (command_up && window_preset)
+    else if (centre_reset || (command_up && window_preset))
       window <= 1'b0;
   end
 
@@ -319,7 +320,7 @@ module sl_tb_lanes_crossings (
       stopped_switch_hold_passes <= stopped_switch_hold_passes + 1;
       stopped_switch_hold_set_passes <= stopped_switch_hold_set_passes + 1;
     end
-    if (window && !first_edge && command_up && window_preset)
+    if (window && !first_edge && (centre_reset || (command_up && window_preset)))
       switch_command_hold_passes <= switch_command_hold_passes + 1;
   end
 

@@ -108,7 +108,7 @@ The RTL build (not the netlist or the loopback) reads a few signals of `sl_top` 
 | `held_arp_sender`, `held_answer` | the held value or its toggle changes |
 | `held_offer`, `held_board_address` | an offer waits for its answer |
 | `stopped_switch_hold`, `stopped_switch_hold_set` | the core clock starts after a switch (first core edge after a high period of `clock_switching`) |
-| `switch_command_hold` | a hold window closes, that is `command_up` is high again after the preset or core reset that follows a switch |
+| `switch_command_hold` | a hold window closes, that is `command_up` is high again after the preset that follows a switch, or a core reset comes first |
 
 The assertions in `sl_lanes` check the stopped-clock crossing of `switch_hold` and the command hold that it gives:
 
@@ -116,7 +116,7 @@ The assertions in `sl_lanes` check the stopped-clock crossing of `switch_hold` a
 |---|---|
 | `stopped_switch_hold` | `clock_switching` is low at every core edge |
 | `stopped_switch_hold_set` | `switch_hold` is 1 at the first core edge after each high period of `clock_switching` |
-| `switch_command_hold` | from the second core edge after a switch until `command_up` is high after the next preset or core reset, `command_strobe` is low, and `command_up` is low until that preset |
+| `switch_command_hold` | from the second core edge after a switch until `command_up` is high after the next preset, `command_strobe` is low, and `command_up` is low until that preset. A core reset ends the window, because the command receiver then trains from the start. |
 
 Every case has at least one switch, from holdover to the crossing clock at bring-up, so all three count in every case. `clock_loss_short` adds the switch to holdover, and `clock_loss` the return as well. At CI size and seed 1 they passed with 2 and 3 switches and as many closed windows (14 s and 76 s of simulation, 388 s with the build on 3 cores).
 
