@@ -118,7 +118,15 @@ The assertions in `sl_lanes` check the stopped-clock crossing of `switch_hold` a
 | `stopped_switch_hold_set` | `switch_hold` is 1 at the first core edge after each high period of `clock_switching` |
 | `switch_command_hold` | from the second core edge after a switch until `command_up` is high after the next preset, `command_strobe` is low, and `command_up` is low until that preset. A core reset ends the window, because the command receiver then trains from the start. |
 
-Every case has at least one switch, from holdover to the crossing clock at bring-up, so all three count in every case. `clock_loss_short` adds the switch to holdover, and `clock_loss` the return as well. At CI size and seed 1 they passed with 2 and 3 switches and as many closed windows (14 s and 76 s of simulation, 388 s with the build on 3 cores).
+A case that reaches the end of bring-up has a switch, from holdover to the crossing clock, so the three assertions count in it. `clock_loss_short` adds the switch to holdover, and `clock_loss` the return as well. The CI list (`--suite ci`, seed 1) passed 72 of 72 cases in 1,149 s with 3 jobs, every crossing assertion fired, and the switch assertions counted 68 switches in 65 cases and 64 closed windows in 61. The 7 register and host cases without a switch end before it, and 4 cases end with the window still open. `clock_loss` and `clock_loss_phase` passed at CI size with 3 switches and 3 closed windows each.
+
+Each assertion was seen to fail on a copy of the RTL, run with `clock_loss_short` at CI size, and each copy stopped at its assertion at the bring-up switch (80 us):
+
+| Copy | Failing assertion |
+|---|---|
+| the set of `switch_hold` loads 0 | `stopped_switch_hold_set` |
+| `clock_switching` is the divider reset or the edge-clock stop, so it rises while the core clock still runs | `stopped_switch_hold` |
+| the command decode ignores `switch_hold` | `switch_command_hold` |
 
 The runner reads the labels from the file in the way that the capture classifier does. A case of the RTL build fails when its log lacks the line of a label or has a line that the runner cannot parse. At the end of a list the runner writes the counts of every bound instance, with the cases in which each one passed, to `cdc_counts.txt` in the build folder, and prints a summary line. The full list (`--suite full`, also `make tb-full` and `make coverage`) fails when an instance never passed in any case, and `--cdc-all-passed` applies the same rule to any list.
 
