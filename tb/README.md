@@ -118,7 +118,7 @@ The assertions in `sl_lanes` check the stopped-clock crossing of `switch_hold` a
 | `stopped_switch_hold_set` | `switch_hold` is 1 at the first core edge after each high period of `clock_switching` |
 | `switch_command_hold` | from the second core edge after a switch until `command_up` is high after the next preset, `command_strobe` is low, and `command_up` is low until that preset. A core reset ends the window, because the command receiver then trains from the start. |
 
-A case that reaches the end of bring-up has a switch, from holdover to the crossing clock, so the three assertions count in it. `clock_loss_short` adds the switch to holdover, and `clock_loss` the return as well. The CI list (`--suite ci`, seed 1) passed 72 of 72 cases in 1,149 s with 3 jobs, every crossing assertion fired, and the switch assertions counted 68 switches in 65 cases and 64 closed windows in 61. The 7 register and host cases without a switch end before it, and 4 cases end with the window still open. `clock_loss` and `clock_loss_phase` passed at CI size with 3 switches and 3 closed windows each.
+A case that reaches the end of bring-up has a switch, from holdover to the crossing clock, so the three assertions count in it. `clock_loss_short` adds the switch to holdover, and `clock_loss` the return as well. The CI list (`--suite ci`, seed 1) passed 72 of 72 cases in 1,149 s with 3 jobs, every crossing assertion fired, and the switch assertions counted 68 switches in 65 cases and 64 closed windows in 61. Seven cases count no switch (`host_restart_query`, `restart_with_request_in_flight`, `two_hosts_stale_read_back`, `sequence_wrap`, `reference_arrival_range`, `request_lengths`, `reboot_flash_transfers`), and 4 cases end with the window still open. `clock_loss` and `clock_loss_phase` passed at CI size with 3 switches and 3 closed windows each.
 
 Each assertion was seen to fail on a copy of the RTL, run with `clock_loss_short` at CI size, and each copy stopped at its assertion at the bring-up switch (80 us):
 
