@@ -92,11 +92,21 @@ throttle
 build_planted no_code_check sl_lane_rx.sv "s/failed_next = failed || !parity_good\[r\] || !code_good\[r\]/failed_next = failed || !parity_good[r]/" &
 throttle
 build_planted no_command_hold sl_lanes.sv \
-  "s/assign command_decode = command_word_valid \&\& command_word_up \&\& !command_hold \&\& !switch_hold;/assign command_decode = command_word_valid \&\& command_word_up \&\& !switch_hold;/" &
+  "s/assign command_decode = command_word_valid \&\& command_word_up \&\& !command_hold/assign command_decode = command_word_valid \&\& command_word_up/" &
+
 # A copy of the block that steps the preset division by 11, which the division check must catch in the
 # preset case
 throttle
 build_planted division_step sl_lanes.sv "s/preset_rest <= preset_rest - 9'd12;/preset_rest <= preset_rest - 9'd11;/" &
+
+# Copies that decode commands through the hold of a clock switch, keep the hold after its preset, or end it
+# at the first core edge, which the command_switch case must catch
+throttle
+build_planted no_switch_hold sl_lanes.sv "s/assign command_decode = \(.*\) \&\& !switch_hold;/assign command_decode = \1;/" &
+throttle
+build_planted switch_hold_kept sl_lanes.sv "s/else if (centre_reset || preset)\$/else if (centre_reset)/" &
+throttle
+build_planted switch_hold_short sl_lanes.sv "s/else if (centre_reset || preset)\$/else/" &
 
 throttle
 $verilate --top-module tb_output_serializer -Mdir $out/serializer -o tb \
@@ -110,7 +120,7 @@ wait
 
 for binary in lane_rx lane_rx_no_rule lanes serializer serializer_27 command_only no_check count_twice \
               no_return_retrain no_hold_back stale_pick stale_hits hold_late hold_open no_code_check \
-              no_command_hold; do
+              no_command_hold division_step no_switch_hold switch_hold_kept switch_hold_short; do
   if [ ! -x $out/$binary/tb ]; then
     echo "lanes: FAIL build of $binary, see $out/logs/build_$binary.log"
     failed=$((failed + 1))
@@ -120,7 +130,8 @@ done
 jobs_list=()
 for seed in $seeds; do
   jobs_list+=("lane_rx_seed$seed $out/lane_rx/tb +seed=$seed")
-  for scenario in skew groups late preset fallback spread commands reference return restart hold alignment cut; do
+  for scenario in skew groups late preset fallback spread commands reference return restart hold alignment cut \
+                  command_switch; do
     jobs_list+=("lanes_${scenario}_seed$seed $out/lanes/tb +seed=$seed +scenario=$scenario")
   done
 done
@@ -231,6 +242,24 @@ caught lanes_preset_division_step 'preset_rest .* where the decisions give' \
   "the division check fails on a division stepped by 11, as it must" \
   "the division check passed a division stepped by 11" \
   $out/division_step/tb +seed=1 +scenario=preset
+# Without the set from the divider reset, or with a copy that loses the hold, the switch case must read an
+# accept from a cut frame or keep the command lane down
+caught lanes_command_switch_no_set 'FAIL  no accept decoded from a cut frame from the second core edge' \
+  "the switch case decodes an accept without clock_switching, as it must" \
+  "the switch case passed without clock_switching" \
+  $out/lanes/tb +seed=1 +scenario=command_switch +no_switch_set
+caught lanes_command_switch_no_switch_hold 'FAIL  no accept decoded from a cut frame from the second core edge' \
+  "the switch case fails when the decode ignores the hold, as it must" \
+  "the switch case passed with the decode ignoring the hold" \
+  $out/no_switch_hold/tb +seed=1 +scenario=command_switch
+caught lanes_command_switch_hold_kept 'FAIL  command lane up -1 crossings after the restart' \
+  "the switch case fails when the preset leaves the hold set, as it must" \
+  "the switch case passed with the hold kept after the preset" \
+  $out/switch_hold_kept/tb +seed=1 +scenario=command_switch
+caught lanes_command_switch_hold_short 'FAIL  no accept decoded from a cut frame from the second core edge' \
+  "the switch case fails when the hold ends at the first core edge, as it must" \
+  "the switch case passed with the hold ending at the first core edge" \
+  $out/switch_hold_short/tb +seed=1 +scenario=command_switch
 
 # Beyond the gearing window R must be off when a right lane is the reference
 log=$out/logs/lanes_reference_right_skew1990.log
