@@ -230,8 +230,8 @@ This table keeps every fault that has been shown in the design, with its fix and
    * - L2
      - After a switch of the core clock the command receiver cut frames at its old word boundary until its retrain, and a cut frame that formed a codeword with good parity and marker was decoded as a command that was not sent.
      - serious
-     - No command is decoded or counted from the cycle after a preset until the command receiver is aligned again. Frames between the switch and its preset are still decoded (README known issues).
-     - ``cut`` scenario of ``tests/unit/lanes`` and its planted copy ``no_command_hold``.
+     - No command is decoded or counted from the cycle after a preset until the command receiver is aligned again, and after a switch from the first core cycle after the clock starts again, through ``switch_hold``, which the CLKDIVF reset sets while the core clock is stopped.
+     - ``cut`` and ``command_switch`` scenarios of ``tests/unit/lanes`` with the planted copies ``no_command_hold``, ``no_switch_hold``, ``switch_hold_kept`` and ``switch_hold_short`` and the run without the set (``+no_switch_set``), planted-fault rows F29 to F31, and the assertions ``stopped_switch_hold``, ``stopped_switch_hold_set`` and ``switch_command_hold`` of the top-level testbench.
    * - I1
      - One segment check per wire track, made at its partner 1 code, could not cover both partners that the sort uses. A background track with partner 1 at code 10 on the first candidate's strip track and partner 2 at code 5 was checked at code 10 only, and the strip exclusion then sent it as candidate 2 at code 5, never checked.
      - serious

@@ -222,7 +222,7 @@ The inner-station coincidence of the later field image may grow the existing uni
 19. The Murphi models leave out two hosts that both restart (the run passed 90 million states without finishing) and the clock crossing from the Ethernet receive to the transmit domain.
 20. Two EBR models exist: `sim/ecp5_ebr.sv` for Verilator and the model in `tests/fourstate/cell_models.v` for Icarus, which cannot read the first.
 21. The four-state run drives no lane traffic, register access, soft reset or clock loss, and Icarus treats an unknown `if` condition as false, so a flop with a known start value and an unknown enable keeps its value there instead of going to x. The bus bridge's `error`, `reason` and `read_data` now start unknown until the first completion, which the Ethernet unit reads only with `done`.
-22. A command frame that the command receiver delivers between a switch of the core clock and the preset that follows it is still decoded, because the lane block learns of the switch only from the preset. Such a frame is cut at the old word boundary and is discarded and counted unless the cut gives a codeword with good parity and the expected marker, as a crossing-counter reset and the frame after it do when cut 5 bits late, which read as an accept (specification, Word alignment of the command lane). From the preset on no command is decoded until the command lane is aligned again. A real reserved frame delivered within 23 cycles before a preset is not counted.
+22. No command is decoded from the first core cycle after a switch of the core clock until the command lane is aligned again. `switch_hold` in the lane block is set asynchronously by the CLKDIVF reset of the clocking unit while the core clock is stopped, and the preset that follows the switch or a core reset clears it. The release of the set as the clock starts is not timed: it rests on the register already holding 1 and on the preset coming several cycles later, which the top-level testbench asserts at every switch (`stopped_switch_hold`, `stopped_switch_hold_set`, `switch_command_hold`), and which has not been seen on a board. The lane bench shows the hazard that the hold removes only through one cut frame (`command_switch` with `+no_switch_set` decodes an accept that was not sent), with a stop of exactly 36 crossings at one restart phase, and no top-level case sends the cut pair around a switch. On the switch back the preset can come before the aligner's slip of CLKDIVF, which could move the word boundary by 2 bits after the retrain has started, and no case checks it. A real reserved frame delivered within 23 cycles before a preset is not counted.
 23. The smoke case on the synthesized netlist takes about 26 minutes, so it runs outside CI with `make tb-netlist`.
 24. A table word takes about 7 crossings on the register bus, so a full bank of 69,632 words loads in 12.2 ms (`table_load`).
 25. The decode offset of 22 bit periods in Decode timing of a command was measured on the RTL in 31 cases, not derived, and rests on the simulator's start of a crossing at the rising edge of the crossing clock. On a board, crossing `m` is taken from `COMMAND_ARRIVAL` and `REFERENCE_ARRIVAL`. No planted-fault row moves crossing `m` alone: rows are drawn by script from a fixed list of operators, and the nearest line (`READ_OFFSET` in `sl_lanes.sv`) is caught first by the serializer's range assertion.
