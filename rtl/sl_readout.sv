@@ -551,17 +551,21 @@ module sl_readout
 
   assign read_address = {read_pointer[4:0], WORD_PLACE[event_word][3:0], WORD_PLACE[event_word][5:4]};
 
-  // Gate the write address with the column writes, for hold as above
-  logic [8:0] derandomizer_address;
+  // Gate the write address with the column writes, and pass the column writes through a LUT each, for
+  // hold as above. The column writes reach the EBR pins that act as byte enables of the 36-bit write.
+  logic [8:0]         derandomizer_address;
+  logic [COLUMNS-1:0] column_enable_pin;
 
   assign derandomizer_address = write_address & {9{|column_write}};
+
+  sl_hold_buffer #(.WIDTH(COLUMNS)) column_write_buffer (.in(column_write), .out(column_enable_pin));
 
   for (genvar lane = 0; lane < 4; lane++) begin : derandomizer_byte
     logic [7:0] memory [2048];
 
     always_ff @(posedge clk)
       for (int column = 0; column < COLUMNS; column++)
-        if (column_write[column])
+        if (column_enable_pin[column])
           memory[{derandomizer_address, 2'(column)}] <= column_write_data[column][8 * lane +: 8];
 
     always_ff @(posedge ethernet_clock)

@@ -16,7 +16,7 @@ source=${READOUT_RTL:-rtl/sl_readout.sv}
 mkdir -p $out
 
 echo "ooc: synthesizing $source for the $image image (log $out/yosys.log)"
-yosys -q -l $out/yosys.log -p "read_slang -D SYNTHESIS rtl/sl_pkg.sv $source --top sl_readout $overrides; \
+yosys -q -l $out/yosys.log -p "read_slang -D SYNTHESIS rtl/sl_pkg.sv rtl/sl_dpram.sv $source --top sl_readout $overrides; \
   synth_ecp5 -nowidelut -top sl_readout -json $out/sl_readout.json; tee -q -o $out/stat.txt stat" \
   || { echo "ooc: FAIL yosys"; exit 1; }
 

@@ -12,7 +12,7 @@ crossings=${CROSSINGS:-150000}
 mkdir -p $out/logs
 
 echo "readout: lint sl_readout"
-if verilator --lint-only -Wall $here/lint.vlt rtl/sl_pkg.sv rtl/sl_readout.sv --top-module sl_readout \
+if verilator --lint-only -Wall $here/lint.vlt rtl/sl_pkg.sv rtl/sl_dpram.sv rtl/sl_readout.sv --top-module sl_readout \
   > $out/logs/lint.log 2>&1; then
   pass "lint"
 else
@@ -29,7 +29,7 @@ build() {
   local unit=${unit:-rtl/sl_readout.sv}
   verilator --binary --timing -j 4 -Wno-fatal --timescale 1ps/1ps --x-assign unique --x-initial unique \
     --Mdir $out/$1 --top-module tb_readout -o tb_readout "${@:2}" $here/lint.vlt rtl/sl_pkg.sv \
-    $unit $here/tb_readout.sv > $out/logs/build_$1.log 2>&1
+    rtl/sl_dpram.sv $unit $here/tb_readout.sv > $out/logs/build_$1.log 2>&1
 }
 build tb &
 build tb40 -GCANDIDATE_CYCLES=40 &
@@ -218,9 +218,9 @@ fi
 # Four-state run of the netlist with Icarus, and once without the configuration values
 echo "readout: four-state run with Icarus (logs $out/logs/four_state*.log)"
 four_state() {
-  yosys -q -p "read_slang -D SYNTHESIS rtl/sl_pkg.sv rtl/sl_readout.sv --top sl_readout; proc; opt; \
+  yosys -q -p "read_slang -D SYNTHESIS rtl/sl_pkg.sv rtl/sl_dpram.sv rtl/sl_readout.sv --top sl_readout; proc; opt; \
     memory -nomap; opt_clean; $2 write_verilog -noattr $out/netlist_$1.v" > $out/logs/four_state_$1.log 2>&1 \
-    && iverilog -g2005 -o $out/four_state_$1 $out/netlist_$1.v $here/tb_readout_x.v >> $out/logs/four_state_$1.log 2>&1 \
+    && iverilog -g2005 -o $out/four_state_$1 $out/netlist_$1.v $here/lut4_x.v $here/tb_readout_x.v >> $out/logs/four_state_$1.log 2>&1 \
     && vvp -n $out/four_state_$1 >> $out/logs/four_state_$1.log 2>&1
 }
 four_state plain ""
