@@ -366,3 +366,5 @@ Rows F08 to F17 were drawn in the lines that the lane read register, the cancell
 Rows F22 to F27 were drawn in the RTL of the field image, each committed before its run. F22, F23, F26 and F27 lie in ``sl_segment_lane.sv`` and are checked by the segment lane cases of ``tests/unit/lanes/segments.sh`` without its planted copies, F24 in the segment window RAM of ``sl_merge.sv``, checked by ``tests/unit/backend/check.sh`` with ``PLANTED=0``, and F25 in the register decode of ``sl_control.sv``, checked by ``tests/unit/control/run.sh``. The lighter checks keep each row within the 420 s of a check on a loaded machine. F23, F24, F25 and F27 are caught. F22 (the read flag at 1 in reset) survived its first run and is equivalent: it adds one read of the buffer entry that the first read after the reset takes again, both store a masked word in the same slot, and no failed frame is counted before the receiver has aligned after the reset. F26 (the settle count after R is set at 2 instead of 3) survived too and is marked equivalent within the specification: the lane is accepted one cycle earlier with the new window and lag already in place, and only the mask of a crossing read in that cycle can differ, which the specification leaves free after an R change. F27 was drawn in its place.
 
 Rows F28 to F31 were drawn with ``--lines 'switch_hold|clock_switching'`` in the four lines of ``sl_lanes.sv`` that hold the command decode after a switch of the core clock, and are checked by ``tests/unit/lanes/quick.sh``. Each row was committed before its first run. F29 (the set tested inverted) and F31 (the clear loading 1) keep the command lane down and fail ``skew``. F30 (the set loading 0) fails only ``command_switch``, which reads an accept from a cut frame. F28 (the reset value of ``switch_hold`` at 0) survived and is equivalent, because the centre reset branch starts at 1 and clears ``switch_hold`` at the first core edge, before the command receiver is aligned. F31 was drawn in its place and caught. With ``--jobs 1`` on 3 cores the run of the four rows took 283 s, about 60 s per check.
+
+Rows F32 and F33 were drawn with ``--lines`` in the lines of ``sl_lanes.sv`` that load and step the preset division apart from the preset decisions, F34 and F35 in the lag map and the delayed buffer writes of ``sl_segment_lane.sv``, and F36 in the buffered column writes of the derandomizer in ``sl_readout.sv``, each committed before its first run. F32 and F33 are checked by ``tests/unit/lanes/quick.sh``, F34 and F35 by the segment lane cases of ``tests/unit/lanes/segments.sh`` without its planted copies, and F36 by ``tests/unit/readout/run.sh``. All five are caught, in 187 s (F32, which keeps the lanes from their preset), 33 to 43 s (F33 to F35) and 13 s (F36).
