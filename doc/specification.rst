@@ -1347,6 +1347,8 @@ The whole image grows by 1,582 LUT4 (2.7%) and 9 EBRs (7.2%), well within a tent
 
 The golden image itself maps to 58,468 LUT4 at this commit, against 57,975 at release 1.1. Its logic differs in the LUTs in front of the readout's RAM write addresses and the DELAYF controls, the two registered strobes of the readout and the registered byte compares of the RGMII receive side. The rest is the abc mapping of the merge units, which changes with the text of the module: one merge unit in the context of the whole design went from 615 to 753 LUT4.
 
+At release 2.1 (e09ee1e) the golden image takes 58,298 LUT4 and the field image 59,965, a growth of 1,667 LUT4 (2.9%), with 125 and 134 EBRs, and nextpnr packs them into 70,100 and 72,839 TRELLIS_COMB (83.8% and 87.1%). The lane block takes 15,806 and 16,443 LUT4 there (runs/2026-12-23-release-2.1).
+
 Each new or changed unit was also placed and routed alone with ``nextpnr-ecp5 --out-of-context`` at 160 MHz on three seeds.
 
 .. list-table:: Out-of-context maximum frequency at 160 MHz (MHz)
@@ -1357,13 +1359,13 @@ Each new or changed unit was also placed and routed alone with ``nextpnr-ecp5 --
      - Seed 2
      - Seed 3
    * - Lane block, field image
-     - 163.45
-     - 166.75
-     - 152.84
+     - 167.48
+     - 171.47
+     - 171.94
    * - Lane block, golden image
-     - 181.79
-     - 156.20
-     - 175.78
+     - 181.32
+     - 178.28
+     - 160.44
    * - Merge unit, field image
      - 190.19
      - 209.03
@@ -1373,12 +1375,12 @@ Each new or changed unit was also placed and routed alone with ``nextpnr-ecp5 --
      - 193.24
      - 191.72
    * - Control, field image
-     - 185.87
-     - 180.90
-     - 177.49
+     - 199.44
+     - 182.75
+     - 193.99
    * - Readout, field image (core clock)
-     - 189.90
-     - 187.30
-     - 190.66
+     - 188.01
+     - 189.79
+     - 189.54
 
-The figures come from ``make ooc`` on 290cf1d and, for the field lane block, ``flow/ooc.sh lanes-field`` on fd51a45, whose RTL is that of the release (runs/2026-12-23-release-2.0). Every unit but the lane block meets 160 MHz on every seed. The field lane block misses on seed 3 (152.84 MHz) on the path from the read address register of the left side, which the segment lane shares since the full design closed with it, through the lag map to the segment buffer: out of context nothing holds the two ends together, and the route alone takes 1.94 ns. The golden lane block misses on seed 2 (156.20 MHz) in the preset logic of the count, which release 1.1 already missed on one seed of three.
+The figures come from ``make ooc`` on e09ee1e, the commit of release 2.1 (runs/2026-12-23-release-2.1), where every unit meets its target on every seed. Release 2.0 missed on the lane block, on the path from the read address register of a side through the lag map to the segment buffer (field image, 152.84 MHz on seed 3), and in the preset logic of the count (golden image, 156.20 MHz on seed 2). Each segment lane now registers the output of its lag map and reads its buffer a cycle later with its writes delayed by the same cycle, and the data registers of the preset division no longer sit in the priority chain of the preset decisions. The golden lane block passes seed 3 by 0.02 ns, on the load of the division (``preset_raw`` to ``preset_apply``).
