@@ -84,6 +84,40 @@ The field image's inner-station check is modelled in `model/segments.py`, which 
 
 Every checked threshold keeps 0.946 to 0.948 of its efficiency. At 0.5% and 2% the fake rate stays below 0.12 kHz with and without the check, because no noise crossing gave a candidate. The rates with the check rest on the 90, 29, 11, 4 and 3 fake crossings of the run. Noise segments take the place of the muons' own segments, and at one noise segment per crossing the checked thresholds keep 0.86 of their efficiency. The check stops helping at about 9 noise segments per crossing (370 MHz in the sector), where the efficiency ratio over the square root of the fake ratio falls to 1.
 
+## Release 2.1
+
+Release 2.1 is commit e09ee1e. Its field image reads `FIRMWARE` 0x0201 and its golden image, which is release 1.2 of the golden image, reads 0x0102. It changes both images:
+
+- No command is decoded from the first core cycle after a switch of the core clock until the command lane is aligned again. Before, a frame cut at the old word boundary between the restart of the core clock and the preset could be decoded as a command that was not sent (design review row L2). `switch_hold` in the lane block is set asynchronously by the CLKDIVF reset while the core clock is stopped, a crossing of the new kind "stopped clock" in the clock and reset plan. The lane bench case `command_switch` decodes an accept from a cut frame without the set and none with it, and three assertions of the top-level testbench check every switch.
+- The lane block meets 160 MHz out of context on every seed of both images. The data registers of the preset division leave the priority chain of the preset decisions, and each segment lane registers the output of its lag map and reads its buffer a cycle later, with its writes delayed by the same cycle (runs/2026-12-23-lanes-ooc). Simulation checks compare both with the logic they replace.
+- The column writes of the derandomizer reach their RAM pins through hold buffers, because seed 1 of the golden image fell 0.012 ns below the hold bound there on a trial run.
+- The testbench gains `write_before_core_reset`, which lands a write in the core bridge's last cycle before a core reset from the command lane, and its planted copy. Planted-fault rows F28 to F36 cover the changed RTL.
+
+The runs started from clean clones of e09ee1e with an empty `build/` and an empty HOME on one 15-core machine, several side by side (runs/2026-12-23-release-2.1). CI ran on 8d03f30 and the lane unit test on 2063cfe, which differ from e09ee1e only in documents and run records, and in the readout RTL, which the lane test does not read.
+
+| Sign-off item | Result | Run |
+|---|---|---|
+| Golden image, every clock met with hold on seeds 1 to 4 | met on all four seeds: core 147.19, 131.48, 139.63 (seed 3, committed) and 147.84 MHz | `make pnr-seeds`, 1,538 s |
+| Field image, every clock met with hold on seeds 1 to 4 | met on all four seeds: core 140.59, 132.73, 126.89 (seed 3, committed) and 136.99 MHz | `make pnr-seeds-field`, 1,731 s |
+| Hold against the skew of the global network (0.42 ns, assumed) | smallest core slack between tiles 0.443 ns in both images | both runs above |
+| Crossings, I/O budgets, regions, bitstream | every crossing listed and bounded (the asynchronous set of `switch_hold` 3.93 ns or less against 8.0 ns), every capture classified, every I/O budget with margin, every constrained cell in its region, every bitstream packed, on every seed of both images | both runs above |
+| Growth of the field image | 59,965 against 58,298 LUT4 (+2.9%), 134 against 125 EBRs (+7.2%), 72,839 against 70,100 TRELLIS_COMB | `flow/synth.sh`, both images |
+| Full list of the golden image | 80 of 80, every crossing assertion fired (19 of 19), `write_before_core_reset` and its planted copy included | `make tb-full`, 1,266 s |
+| Field-image list | 33 of 33, the four planted cases caught, every crossing assertion fired | `make tb-field-full TB_JOBS=4`, 1,168 s |
+| Line coverage of `rtl/`, at least 90% | 99.17% (3,467 of 3,496 lines) over both images' full lists, 113 of 113 cases passed, every crossing assertion fired (`coverage_e09ee1e.txt`) | `make coverage TB_JOBS=6`, 2,300 s |
+| Smoke case on the synthesized netlist | passed | `make tb-netlist`, 983 s |
+| Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, 1,102 s |
+| Out-of-context timing at 160 MHz | met by every unit on every seed, the lane block at 181.32, 178.28 and 160.44 MHz (golden) and 167.48, 171.47 and 171.94 MHz (field) | `make ooc`, 850 s |
+| Flash file with both images | assembled and read back: field image at 0x000000, golden image at 0xc00000 and the jump, each matching its seed-3 bitstream | `make images`, 3,953 s (both images placed again on seed 3) |
+| CI on a clean checkout | passed with an empty HOME in 769 s: 74 of 74 golden and 24 of 24 field-image top cases, 11 loopback cases, 32 planted faults caught, every crossing assertion fired | `.ci/run`, 8d03f30, whose RTL, flow and tests are those of e09ee1e |
+| Physics | the figures of Physics figures above, unchanged | `make physics`, 215 s |
+| Lane block unit test | 73 of 73 with every planted copy caught | `make unit-lanes`, 2063cfe (lane RTL of the release), 446 s |
+| Planted faults in the changed RTL | F29 to F36 caught, F28 equivalent (doc/verification.rst, Drawing rows) | `scripts/plant_faults.py run` on tables of these rows |
+
+The field image keeps 6.64 MHz of margin on its committed seed, where `control.lane_index` to `control.selected_arrival` (7.88 ns) is again the worst path (known issue 36).
+
+Not run for release 2.1: the netlist smoke case and the four-state run of the field image (both ran on the golden image), and any run on a board.
+
 ## Release 2.0
 
 Release 2.0 is commit 201b132. It adds the inner-station coincidence as the field image (`FIELD_IMAGE=1`), on the pins, clocks and 24-crossing latency of release 1.1: the segment lanes beside the reserved lane receivers (`rtl/sl_segment_lane.sv`), the segment check in the merge units (`rtl/sl_merge.sv`), the check registers 0x0090 to 0x0099 and table kind 3 in the control unit, readout format version 2 with 44-word events and a 13th EBR, `P[29:28]` of the output frame, and `FIRMWARE` 0x0200 with the image bit set. The golden image keeps its behaviour and formats. For closure the readout now takes its crossing and command strobes from two registers in `sl_top`, the segment lanes read their buffers with the read registers of their side through a map of the lag, and the RGMII receive side registers its preamble and delimiter compares.
@@ -175,34 +209,34 @@ Figures below name their run and commit.
 | Reference model and tables | bit-exact model, 206 model tests passing (`make test-model` at commit d34da64) |
 | Trigger path RTL at full size (32 lanes, 16 wire and 8 strip matchers, 4 merge units, sort, output) | built; every unit matches the model in its unit testbench |
 | Readout and derandomizer, Ethernet (MAC, ARP, IPv4, UDP, ICMP echo, MDIO, register protocol), control, flash controller and reboot | built at full size; unit testbenches pass in CI and catch their planted faults |
-| Top-level testbench, through the board's pins only | 78 golden and 33 field-image full-length cases, and 72 golden and 24 field-image CI cases, reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. Release 2.0: golden full list 78 of 78 at 290cf1d, field-image list 33 of 33 at 201b132. |
-| Place and route at 120.24 MHz | field image of release 2.0: every seed of 1 to 4 meets every clock with hold clean, every crossing classified and bounded, hold above the assumed skew bound, every I/O budget with margin, every constrained cell in its region and the bitstream packed (runs/2026-12-23-release-2.0, fd51a45), core clock 125.91 to 135.21 MHz, committed seed 3 at 125.91 MHz. Golden image on seed 3: 137.49 MHz. |
-| Line coverage of the RTL by the top-level testbench | 99.16% of the lines of `rtl/` (3,425 of 3,454) with the full lists of both images at 201b132 (`make coverage`, 2,372 s), against the 90% of the requirements; every case passed. |
-| Four-state run (Icarus) after reset | `make fourstate` passes at 290cf1d (golden image): no control output is unknown after the reset of its domain, and both planted cases are caught (1,240 s with synthesis). |
-| Inner-station coincidence (field image) | specified, reviewed, modelled and built; closes on all four seeds; release 2.0 (above) |
+| Top-level testbench, through the board's pins only | 80 golden and 33 field-image full-length cases, and 74 golden and 24 field-image CI cases, reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. Release 2.1 (e09ee1e): golden full list 80 of 80, field-image list 33 of 33, 19 of 19 crossing assertions fired in each. |
+| Place and route at 120.24 MHz | release 2.1 (e09ee1e), both images: every seed of 1 to 4 meets every clock with hold clean, every crossing classified and bounded, hold above the assumed skew bound, every I/O budget with margin, every constrained cell in its region and the bitstream packed (runs/2026-12-23-release-2.1). Core clock 131.48 to 147.84 MHz in the golden image (committed seed 3 at 139.63 MHz) and 126.89 to 140.59 MHz in the field image (committed seed 3 at 126.89 MHz). |
+| Line coverage of the RTL by the top-level testbench | 99.17% of the lines of `rtl/` (3,467 of 3,496) with the full lists of both images at e09ee1e (`make coverage`, 2,300 s), against the 90% of the requirements; every case passed. |
+| Four-state run (Icarus) after reset | `make fourstate` passes at e09ee1e (golden image): no control output is unknown after the reset of its domain, and both planted cases are caught (1,102 s with synthesis). |
+| Inner-station coincidence (field image) | specified, reviewed, modelled and built; closes on all four seeds; release 2.1 (above) |
 
-Utilisation from `flow/synth.sh` at commit 515a323 (yosys LUT4, a 16x4 LUT RAM counted as 4), beside the estimates of the requirements. The core reset stays on the flip-flops' LSR input in 40 nets, and the other synchronous resets are mapped into logic. nextpnr packs this into 69,691 TRELLIS_COMB (83.3% of 83,640), 50,133 flip-flops and 125 of 208 EBRs (runs/2026-12-22-release).
+Utilisation from `flow/synth.sh` at release 2.1 (e09ee1e, yosys LUT4 as `scripts/utilisation.py` counts them, a 16x4 LUT RAM counted as 4), beside the estimates of the requirements. The core reset stays on the flip-flops' LSR input in 40 nets, and the other synchronous resets are mapped into logic. nextpnr packs the golden image into 70,100 TRELLIS_COMB (83.8% of 83,640) and the field image into 72,839 (87.1%), with 125 and 134 of 208 EBRs (runs/2026-12-23-release-2.1).
 
-| Unit | LUT4 | FF | EBR | Estimate LUT | Estimate EBR |
-|---|---|---|---|---|---|
-| Lane receivers (35) and lane block | 15,942 | 10,702 | 0 | 6,400 | 0 |
-| Hit router | 0 | 2,641 | 0 | 2,500 | 0 |
-| Wire pattern matchers (16) | 22,045 | 19,334 | 64 | 20,800 | 64 |
-| Strip pattern matchers (8) | 4,974 | 5,220 | 24 | 8,800 | 24 |
-| Merge and coincidence window (4) | 2,484 | 1,472 | 16 | 3,600 | 16 |
-| Sort, edge filters, ranking and output framing | 3,006 | 1,065 | 0 | 2,400 | 0 |
-| Readout and derandomizer | 705 | 976 | 16 | 1,800 | 16 |
-| Ethernet MAC, register bus, readout packets | 3,635 | 3,034 | 4 | 3,500 | 8 |
-| Control, table loader, counters, flash, clocking | 1,927 | 645 | 1 | 2,500 | 2 |
-| Top-level glue and hand-off registers | 3,217 | 5,044 | 0 | | |
-| Total | 57,935 | 50,133 | 125 | 52,300 | 130 |
+| Unit | Golden LUT4 | Golden FF | Golden EBR | Field LUT4 | Field EBR | Estimate LUT | Estimate EBR |
+|---|---|---|---|---|---|---|---|
+| Lane receiver | 15,806 | 12,583 | 0 | 16,443 | 0 | 6,400 | 0 |
+| Hit router | 0 | 2,641 | 0 | 0 | 0 | 2,500 | 0 |
+| Wire pattern matcher | 22,045 | 19,334 | 64 | 22,045 | 64 | 20,800 | 64 |
+| Strip pattern matcher | 4,974 | 5,220 | 24 | 4,974 | 24 | 8,800 | 24 |
+| Merge and coincidence window | 3,037 | 1,472 | 16 | 3,653 | 24 | 3,600 | 16 |
+| Sort and output framing | 2,777 | 1,014 | 0 | 2,778 | 0 | 2,400 | 0 |
+| Readout and derandomizer | 692 | 976 | 16 | 796 | 17 | 1,800 | 16 |
+| Ethernet, register bus, packets | 3,839 | 3,036 | 4 | 3,936 | 4 | 3,500 | 8 |
+| Control, loader, counters, boot | 1,905 | 645 | 1 | 2,098 | 1 | 2,500 | 2 |
+| Top level and glue | 3,223 | 5,047 | 0 | 3,242 | 0 |  |  |
+| Total | 58,298 | 51,968 | 125 | 59,965 | 134 | 52,300 | 130 |
 
-The inner-station coincidence of the later field image may grow the existing units by up to a tenth. On the release run that takes the logic from 69,691 to about 76,660 TRELLIS_COMB (91.7% of the device) and the RAMs from 125 to about 138 EBRs (66% of 208), on the same pins. The release closes with 1.6% to 8.2% of margin on the core clock at 83.3% of the logic cells, so the change must expect a harder closure at 92%, and the 9 pad cycles kept for it are its latency.
+The field image grows the golden image by 1,667 LUT4 (2.9%) and 9 EBRs (7.2%), within the tenth that the requirements allow, and closes on every seed with 5.5% to 16.9% of margin on the core clock at 87.1% of the logic cells.
 
 ## Known issues
 
-1. The design uses 57,975 LUT4 against 52,300 in the estimate, and nextpnr fills 83.4% of the logic cells (69,777 TRELLIS_COMB, release 1.1 run). The core reset stays on the flip-flops' LSR input (40 LSR nets, each from a reset branch), which saved 986 LUT4 against mapping every synchronous reset into logic (runs/2026-12-22-reset-tree). Most of the reset logic comes from clears that yosys derives from other logic, which still go into LUTs, because the tiles beside the lane pins could not be legalised with hundreds of small LSR nets (runs/2026-12-21-pnr-third). Where a branch reset and another clear of one register meet, yosys folds them into one reset, which goes into LUTs too (212 of 2,237 branch-reset bits), and no check counts it.
-2. The lane block misses 160 MHz out of context on one seed of three after three attempts (runs/2026-12-22-release-1.1). The first registered the preset gate beside each reserved lane and the arrival capture (153.33, 154.87 and 162.28 MHz on seeds 1 to 3), the second made the training state one-hot with registered events and registered the read of the offset check (151.24, 176.15 and 167.59 MHz), and the third gave each lane its own copy of the side's read flag and let the preset decisions read `capture_blocked` (175.99, 174.76 and 157.46 MHz, the release 1.1 RTL). Release 1.0 reached 136.76 to 156.01 MHz. The slowest seed is limited by one endpoint, a register of the left reset branch that the placer put at (80, 8), 5.03 ns of route from the reset of reserved lane 0's `held` register at (3, 47), because nothing anchors the block's ports out of context. In the full design that path is not the worst of any seed, and the worst core path of seed 1 lies in the lane block (`lanes.reference_target` to `lanes.read_lag`, 7.90 ns, 126.60 MHz). Out of context the lane block takes 12,300 LUT4, 18,394 TRELLIS_COMB and 12,582 flip-flops (13,092 LUT4 and 19,168 TRELLIS_COMB at release 1.0), and in the whole design 15,688 LUT4 against the 6,400 of the estimate. The worst-case retrain of one receiver takes 801 of the 1,000 crossings of the recovery budget, and four checkers that step through the 12 offsets would take 1,617, so the offsets are still checked in parallel (specification, Recovery budget). At 290cf1d (release 2.0) the golden lane block reaches 181.79, 156.20 and 175.78 MHz, seed 2 limited by the preset logic of the count (`count_cycle` through `preset_dividing` to the reset of `preset_shift`, 6.40 ns).
+1. The golden image uses 58,298 LUT4 against 52,300 in the estimate, and nextpnr fills 83.8% of the logic cells (70,100 TRELLIS_COMB, release 2.1 run), the field image 59,965 LUT4 and 87.1% (72,839). The core reset stays on the flip-flops' LSR input (40 LSR nets, each from a reset branch), which saved 986 LUT4 against mapping every synchronous reset into logic (runs/2026-12-22-reset-tree). Most of the reset logic comes from clears that yosys derives from other logic, which still go into LUTs, because the tiles beside the lane pins could not be legalised with hundreds of small LSR nets (runs/2026-12-21-pnr-third). Where a branch reset and another clear of one register meet, yosys folds them into one reset, which goes into LUTs too (212 of 2,237 branch-reset bits), and no check counts it.
+2. The lane block meets 160 MHz out of context on every seed of both images since release 2.1 (`make ooc` on e09ee1e: golden 181.32, 178.28 and 160.44 MHz, field 167.48, 171.47 and 171.94 MHz), at the fourth attempt (runs/2026-12-23-lanes-ooc), which took the data registers of the preset division out of the priority chain of the preset decisions and registered the lag map output of each segment lane. Golden seed 3 passes by 0.02 ns on the load of the division (`preset_raw` to `preset_apply`), and a one-line change there (0a029fd) put it at 159.24 MHz, so the margin is at the level of placement noise. Both changes are compared with the logic they replace by simulation checks in the RTL only, and a bounded equivalence check of the old and new preset logic (`sat -seq 70`) did not end within 15 minutes. The three earlier attempts of release 1.1 reached 153.33 to 176.15 MHz and release 1.0 136.76 to 156.01 MHz. Out of context the golden lane block takes 12,391 LUT4, 18,485 TRELLIS_COMB and 12,583 flip-flops, and in the whole design 15,806 LUT4 against the 6,400 of the estimate. The worst-case retrain of one receiver takes 801 of the 1,000 crossings of the recovery budget, and four checkers that step through the 12 offsets would take 1,617, so the offsets are still checked in parallel (specification, Recovery budget).
 3. The wire matchers, the strip matchers, the sort with the output framing and the Ethernet unit against their estimates: see the utilisation table. The hold buffers in front of the pattern and window RAMs cost 1,040 LUTs; sharing the strip matcher's identical address bits over its three RAMs would save about 184 and is not made.
 4. The static placer of nextpnr did not finish legalising the whole design in 18 to 20 minutes on any seed, so `flow/pnr.sh` uses HeAP. The four seeds of the release 1.1 run took 1,259 s side by side.
 5. nextpnr-ecp5 leaves the mode of the edge-clock bridge out of the configuration. `flow/pnr.sh` writes it before `ecppack`, and the switch to the holdover clock depends on it. The bridge select has not been seen to switch on a board.
@@ -236,9 +270,9 @@ The inner-station coincidence of the later field image may grow the existing uni
 33. CI passed in 636 s at commit 3f83b75 on a machine that other runs shared, under its 20-minute aim (1,499 to 1,846 s at release 1.0). No run on an idle machine was made.
 34. The sort was rewritten for release 1.1 to meet 160 MHz out of context. It is compared with the model by `tests/unit/backend` and by every top-level case, and planted-fault row F18 is caught, but no proof of its equivalence with the sort of release 1.0 is in the repository.
 35. The planted-fault check stops each check after 420 s. The lane rows run `tests/unit/lanes/quick.sh`, about 90 s on an idle machine with 150 s per scenario, so a heavily loaded machine can turn a caught fault into a time-out, which fails the run.
-36. The field image needed six place-and-route attempts to close on the committed seed 3 (runs/2026-12-22-field-pnr, runs/2026-12-23-release-2.0). 0cb276c failed the hold bound at a readout RAM address (mended by gating the address, 098c3de); 098c3de missed the core clock on the readout's reset branch and the hold bound at a DELAYF MOVE pin; a5352d4 cleared the hold but missed at 117.08 MHz on the readout's decoded strobes; 5ed2e06 registered those strobes and met seed 3 (125.36 MHz), but its registered segment read address pulled the count logic beside the far segment lane and missed seeds 1, 2 and 4 (108.68 to 113.53 MHz); aa01861 read the side's registers and met the core clock on every seed (128.47 to 134.55 MHz) but missed the RGMII receive clock on seed 3 by 0.07 ns; 290cf1d registered the receive compares and passed seeds 2, 3 and 4 (seed 1 at 116.16 MHz on `control.lane_index` to `control.selected_arrival`, 8.61 ns). The release RTL (fd51a45) passes all four seeds, but its core clock keeps 5.66 MHz of margin on seed 3 (7.94 ns from the left side's read address through the lag map of segment lane 0), and the path from `control.lane_index` to `control.selected_arrival`, a 32-way status multiplexer, is 7.27 to 8.61 ns on every run of both images.
-37. The golden image takes 58,468 LUT4 at release 2.0 against 57,975 at release 1.1. Its logic differs in the LUTs in front of the readout's RAM write addresses and the DELAYF controls, the two registered readout strobes and the registered byte compares of the RGMII receive side, and the rest is the abc mapping of the merge units, which moves with the text of the module (615 to 753 LUT4 per unit in the whole design, 571 to 601 alone). The golden image of release 1.1 in the protected slot is not affected.
-38. The field lane block misses 160 MHz out of context on seed 3 (163.45, 166.75 and 152.84 MHz on fd51a45). The segment lanes read their buffers with the side's read registers, which closed the full design on every seed, and out of context the placer puts that register 1.94 ns of route from segment lane 1, before the lag map and the buffer read. With the lane's own register (a5352d4) the block reached 176.27, 164.53 and 160.08 MHz but the full design missed seed 3, and with the side's register and a subtraction for the lag (aa01861) it reached 154.44, 164.10 and 144.28 MHz.
+36. The field image needed six place-and-route attempts to close on the committed seed 3 (runs/2026-12-22-field-pnr, runs/2026-12-23-release-2.0). 0cb276c failed the hold bound at a readout RAM address (mended by gating the address, 098c3de); 098c3de missed the core clock on the readout's reset branch and the hold bound at a DELAYF MOVE pin; a5352d4 cleared the hold but missed at 117.08 MHz on the readout's decoded strobes; 5ed2e06 registered those strobes and met seed 3 (125.36 MHz), but its registered segment read address pulled the count logic beside the far segment lane and missed seeds 1, 2 and 4 (108.68 to 113.53 MHz); aa01861 read the side's registers and met the core clock on every seed (128.47 to 134.55 MHz) but missed the RGMII receive clock on seed 3 by 0.07 ns; 290cf1d registered the receive compares and passed seeds 2, 3 and 4 (seed 1 at 116.16 MHz on `control.lane_index` to `control.selected_arrival`, 8.61 ns). The release RTL (fd51a45) passes all four seeds, but its core clock keeps 5.66 MHz of margin on seed 3 (7.94 ns from the left side's read address through the lag map of segment lane 0), and the path from `control.lane_index` to `control.selected_arrival`, a 32-way status multiplexer, is 7.27 to 8.61 ns on every run of both images. At release 2.1 (e09ee1e) the field image passes all four seeds with 6.64 MHz of margin on seed 3 (126.89 MHz), limited again by that multiplexer (7.88 ns, 6.61 ns of it route), which has not been registered.
+37. The golden image takes 58,298 LUT4 at release 2.1 and 58,468 at release 2.0, against 57,975 at release 1.1. Its logic differs in the LUTs in front of the readout's RAM write addresses and the DELAYF controls, the two registered readout strobes and the registered byte compares of the RGMII receive side, and the rest is the abc mapping of the merge units, which moves with the text of the module (615 to 753 LUT4 per unit in the whole design, 571 to 601 alone). Release 2.1 changes the golden image too (release 1.2 of the golden image, `FIRMWARE` 0x0102), and a board that keeps release 1.1 in its protected slot falls back to an image whose command decode is not held after a switch of the core clock.
+38. Each segment lane reads its buffer one cycle after its side's read address, from a registered lag map output, and delays its writes by the same cycle, so that a read returns the entry a read at the side's address would have returned (release 2.1). A simulation check compares every read with a copy of the undelayed buffer, but no case of the lane benches makes a write land on the entry being read, so that collision has not been exercised. The segment lanes no longer use `sl_deskew`, so its margin counter of close reads does not cover them. Release 2.0 had reached 163.45, 166.75 and 152.84 MHz out of context with the lag map after the route.
 39. A segment lane is accepted after two marker frames in a row give the same arrival, while a hit lane is accepted after two scans of its side, although the specification trains and accepts segment lanes exactly like hit lanes.
 40. With a segment delay of 8, the lag-8 segment goes straight from its read to the output, with the compare and the mask in one cycle. The present stages give a delay of 9, and no build with 8 has been timed.
 41. A segment-table write with a word address of 1,024 to 2,047 lands on word address minus 1,024, as the wire pattern tables do. The interface does not say what such a write does.
@@ -246,9 +280,9 @@ The inner-station coincidence of the later field image may grow the existing uni
 43. The field-image top-level cases leave these unchecked: no field case runs a planted RTL copy (the four planted cases change expectations or stimulus); the crossings where an `INNER_CONTROL` write or a commit takes effect carry hits only in `table_commit_traffic`, and the counters are never compared over the crossings where a write or commit takes effect or over a retrain whose traffic the mask changes; in a retrain only the crossing of the first failed frame is checked exactly, not the crossing from which the whole lane is masked; the exact crossing of a `SEGMENT_FORCE_MASK` switch against the completion of its write is not checked; no event reads a crossing cut by a core reset; the accesses in the first cycle after a reset use the registers of release 1.1; the model takes an unwritten segment bank as confirming nothing, which no case reaches. The monitor domain has no reset but the one at configuration (clock and reset plan), so no case resets it alone. The eight cases added for release 2.0 (`segment_force_mask_off` and `_none`, `segment_lane_retrain_counted_off` and `_none`, `table_commit_counted`, `clock_loss_counted`, `segment_lane_slip`, `planted_force_counters`) take 66 to 135 s each at CI size and run in `make tb-field-full` only.
 44. The segment lane bench runs every segment lane at the bit phase of the reference lane, so the boundaries of the read lag at fractional phases are untested, runs seed 1 (window cases also seed 2), and has no core reset or relock. The segment check bench has no reset in traffic. The segment lane bench first sampled on the rising clock edge and read `segment_strobe` a cycle early, and `tb_lanes.sv` samples the same way; its checks pass, but the same race has not been ruled out there.
 45. `make coverage` runs the full lists of both images (suite `all-full`) and measures lines only. The two lines of `rtl/sl_segment_lane.sv` that the release build leaves unreached are the direct path of a segment delay of 8 (known issue 40), which only the segment lane bench builds, and the coverage of that bench is not measured.
-46. Code of the field image repeats older code: the arrival conversion of `rtl/sl_segment_lane.sv` that of `rtl/sl_lane_side.sv`, and the set-up, drivers and checks of the new unit benches (`tb_segments.sv`, `tb_control_field.sv`, `tb_segment_check.sv`) those of `tb_lanes.sv`, `tb_control.sv` and `tb_backend.sv`. `duplicates --change --base 82941f9` lists 74 such pairs; none has been folded into shared code. The clock stop and return set-up that `clock_loss_counted` repeated from `clock_loss_traffic` and the counter growth checks of the release 2.0 cases now come from `stop_crossing_clock` and `grown` in `tb/field_cases.py`; the stimulus and checks that `tb/run.py` writes for the 10 cases that use them are byte for byte those of before, at CI and full size.
-47. 116 EBR pins outside the matchers and merge units (the Ethernet RAMs and the read side of the readout) are still driven straight by a flip-flop, and `make ebr-drivers` counts but does not check them.
-48. CI with the field image takes 928 s on a clean clone of 10ca906 on a machine with no other run, under the 20-minute aim, against 666 s for release 1.1. At 7cc60f4 it took 1,238 s, because the field-image list checked the golden short model's stamp 3 s before the golden list had written it and built the model a second time (440 s); `tb/run.py` now holds a lock on the model folder while it checks and builds, and at 10ca906 the field-image list waited 3 s and found the model up to date. Beside place and route or the coverage run, CI took 1,166 to 1,212 s (5ed2e06, 201b132). The field-image cases are the longest step (927 s with their Verilator build), because each case loads 4,096 segment window words before its body.
+46. Code of the field image repeats older code: the arrival conversion of `rtl/sl_segment_lane.sv` that of `rtl/sl_lane_side.sv`, and the set-up, drivers and checks of the new unit benches (`tb_segments.sv`, `tb_control_field.sv`, `tb_segment_check.sv`) those of `tb_lanes.sv`, `tb_control.sv` and `tb_backend.sv`. `duplicates --change --base 82941f9` lists 74 such pairs; none has been folded into shared code. The clock stop and return set-up that `clock_loss_counted` repeated from `clock_loss_traffic` and the counter growth checks of the release 2.0 cases now come from `stop_crossing_clock` and `grown` in `tb/field_cases.py`; the stimulus and checks that `tb/run.py` writes for the 10 cases that use them are byte for byte those of before, at CI and full size. `duplicates --change --base c88a6e6` lists one pair for release 2.1, the pass counts and their `final` display of the new lane checker in `tb/sl_tb_cdc_checks.sv`, which repeat the shape of the other checkers there, and it is not folded.
+47. At release 2.1, 141 address, enable and write-enable pins of EBRs outside the matchers and merge units in the golden image and 144 in the field image (the Ethernet RAMs and the read side of the readout) are still driven straight by a flip-flop, and `make ebr-drivers` counts but does not check them. The column writes of the derandomizer, which act as byte enables, fell 0.012 ns below the hold bound on seed 1 of a trial run (f51e516) and now pass through hold buffers. The other pins kept 0.443 ns or more on every seed of the release runs.
+48. CI with the field image takes 928 s on a clean clone of 10ca906 on a machine with no other run, under the 20-minute aim, against 666 s for release 1.1. At 7cc60f4 it took 1,238 s, because the field-image list checked the golden short model's stamp 3 s before the golden list had written it and built the model a second time (440 s); `tb/run.py` now holds a lock on the model folder while it checks and builds, and at 10ca906 the field-image list waited 3 s and found the model up to date. Beside place and route or the coverage run, CI took 1,166 to 1,212 s (5ed2e06, 201b132). The field-image cases are the longest step (927 s with their Verilator build), because each case loads 4,096 segment window words before its body. At release 2.1 CI took 769 s on a clean clone of 8d03f30 beside one place-and-route process, with 74 golden cases and 32 planted faults.
 49. The planted-fault rows F23, F24, F26 and F27 run the named segment lane cases or the segment check without its own planted copies, so that a row stays within the 420 s limit. The check of F24 was changed to this after its first run.
 50. `SEGMENT_COUNT` counts the segment words of crossings in holdover, and a segment lane that drifts against the holdover clock can deliver a mis-cut word with its valid bit set, which `clock_loss_counted` saw once (lane 0 counted 0x156 words against 0x155 expected, between crossings 44,064 and 45,064). The case therefore compares `CHECK_KEPT` and `CHECK_DROPPED` across the return of the clock but not `SEGMENT_COUNT`, and a host that takes a segment rate across a clock loss can read it too high.
 51. The two readout strobes of `sl_top` and the shared read registers of the segment lanes rest on exact equality with the signals they replace. The strobes are asserted equal to the lane strobes without the readout's reset in every cycle of every top-level simulation, and the segment lanes' registers are those of their side by construction (same reset, same load), but neither is proved formally, and the netlist runs have no assertions.
