@@ -112,6 +112,12 @@ module sl_ethernet_receive (
   always_ff @(posedge rx_clock)
     preamble <= !line_valid || (preamble && line_preamble);
 
+  // Note RX_ER on a preamble byte, which fails the frame like an error on its data
+  logic preamble_error = 1'b0;
+
+  always_ff @(posedge rx_clock)
+    preamble_error <= line_valid && (preamble_error || line_error);
+
   // Count frame starts in Gray code
   logic [15:0] start_count = '0;
   logic [15:0] start_count_next;
@@ -220,7 +226,7 @@ module sl_ethernet_receive (
 
   always_ff @(posedge rx_clock)
     if (frame_start) begin
-      line_fault    <= 1'b0;
+      line_fault    <= preamble_error || line_error;
       to_board      <= 1'b1;
       to_broadcast  <= 1'b1;
       type_ip       <= 1'b1;

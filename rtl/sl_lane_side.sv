@@ -62,6 +62,7 @@ module sl_lane_side #(
 
   // command lane
   output logic                    command_word_valid,
+  output logic [3:0]              command_word_index,
   output logic [9:0]              command_word_hits,
   output logic                    command_word_error,
   output logic                    command_word_up,
@@ -176,11 +177,10 @@ module sl_lane_side #(
     logic       capture;
     logic       scanned;
     logic       write;
-    // Commands are not deskewed and the command lane is never accepted, and the delay setting is for
-    // debugging in simulation
+    logic [3:0] word_index;
+    // The command lane is never accepted, and the delay setting is for debugging in simulation
     /* verilator lint_off UNUSEDSIGNAL */
     logic       checked;
-    logic [3:0] word_index;
     logic [6:0] delay_taps;
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -293,6 +293,7 @@ module sl_lane_side #(
       );
     end else begin : command
       assign command_word_valid = word_valid;
+      assign command_word_index = word_index;
       assign command_word_hits = word_hits;
       assign command_word_error = word_error;
       assign command_word_up = word_up;
@@ -302,6 +303,7 @@ module sl_lane_side #(
 
   if (!WITH_COMMAND) begin : no_command
     assign command_word_valid = 1'b0;
+    assign command_word_index = '0;
     assign command_word_hits = '0;
     assign command_word_error = 1'b0;
     assign command_word_up = 1'b0;

@@ -47,6 +47,10 @@ module sl_lanes #(
   output logic              out_strobe_next,
   output logic              out_bank,
   output logic [3:0]        out_index,
+  // change of the crossing number at the next out_strobe beyond its step of one, where the read point
+  // has moved, and its strobe, one cycle after the read
+  output logic [3:0]        out_skip,
+  output logic              out_skip_strobe,
   output logic [319:0]      hits,
   output logic [31:0]       lane_mask,
 
@@ -252,6 +256,25 @@ module sl_lanes #(
     else if (count_cycle == 2'd2)
       read_address <= address_next;
 
+  // Carry a move of the read point to the crossing numbers
+  // A read crossing k later reads the entry of the crossing k earlier, so the number steps by one less
+  // k. The nearer of the two ways round the 12 entries is taken, so k runs from -5 to 6.
+  logic [3:0] read_crossing_used;
+  logic [3:0] read_moved;
+  logic [3:0] read_skip;
+
+  assign read_moved = read_crossing >= read_crossing_used ? read_crossing - read_crossing_used
+                                                          : read_crossing + 4'd12 - read_crossing_used;
+
+  always_ff @(posedge core_clock)
+    if (centre_reset) begin
+      read_crossing_used <= 4'(FIRST_BOUNDARY);
+      read_skip <= '0;
+    end else if (count_cycle == 2'd2) begin
+      read_crossing_used <= read_crossing;
+      read_skip <= read_moved <= 4'd6 ? 4'd0 - read_moved : 4'd12 - read_moved;
+    end
+
   // Sides of the die
   // A side takes every signal from here into a register of its own and sends back only registers, so
   // no path crosses more than half the die in a cycle.
@@ -282,6 +305,7 @@ module sl_lanes #(
   logic [1:0][15:0][15:0] side_errors;
   logic [1:0][15:0][7:0]  side_arrival;
   logic              command_word_valid;
+  logic [3:0]        command_word_index;
   logic [9:0]        command_word_hits;
   logic              command_word_error;
   logic              command_word_up;
@@ -289,6 +313,7 @@ module sl_lanes #(
 
   for (genvar s = 0; s < 2; s++) begin : side
     logic       unused_valid;
+    logic [3:0] unused_index;
     logic [9:0] unused_hits;
     logic       unused_error;
     logic       unused_up;
@@ -344,6 +369,7 @@ module sl_lanes #(
       .lane_errors           (side_errors[s]),
       .lane_arrival          (side_arrival[s]),
       .command_word_valid    (unused_valid),
+      .command_word_index    (unused_index),
       .command_word_hits     (unused_hits),
       .command_word_error    (unused_error),
       .command_word_up       (unused_up),
@@ -354,6 +380,7 @@ module sl_lanes #(
 
     if (s == 0) begin : command
       assign command_word_valid = unused_valid;
+      assign command_word_index = unused_index;
       assign command_word_hits = unused_hits;
       assign command_word_error = unused_error;
       assign command_word_up = unused_up;
@@ -369,15 +396,6 @@ module sl_lanes #(
   assign lane_late = {side_late[1], side_late[0]};
   assign lane_errors = {side_errors[1], side_errors[0]};
   assign lane_arrival = {side_arrival[1], side_arrival[0]};
-
-  // Decode commands, discarding frames that fail or are no codeword
-  logic command_known;
-
-  always_comb
-    case (command_word_hits)
-      10'h000, 10'h01F, 10'h3E0, 10'h3FF, 10'h2AA: command_known = 1'b1;
-      default:                                     command_known = 1'b0;
-    endcase
 
   // Hold the decode from the cycle after a preset until the command receiver is up again
   // The retrain reaches the receiver 3 cycles after the preset, and until then the receiver cuts frames
@@ -414,8 +432,104 @@ module sl_lanes #(
     else if (centre_reset || preset)
       switch_hold <= 1'b0;
 
-  assign command_decode = command_word_valid && command_word_up && !command_hold && !switch_hold;
   assign command_up = command_aligned && !command_hold && !switch_hold;
+
+  // Crossing of a command word from the reported arrival
+  // The receiver delivers a word in the cycle that its sampled position gives, and that position moves
+  // with the DELAYF setting, while the crossing that the word acts on must follow from COMMAND_ARRIVAL
+  // alone. The word of index i acts on the crossing boundary of count crossing i + ceil((A + 22) / 12).
+  // A word that comes one crossing early waits for that crossing, and any other word decodes at once.
+  localparam int COMMAND_OFFSET = 22;
+
+  typedef logic [143:0][3:0] command_table_t;
+
+  function automatic command_table_t command_reads();
+    command_table_t table_value;
+    for (int arrival = 0; arrival < 144; arrival++)
+      table_value[arrival] = 4'(((arrival + COMMAND_OFFSET + 11) / 12) % 12);
+    return table_value;
+  endfunction
+
+  localparam command_table_t COMMAND_READ = command_reads();
+
+  logic [3:0] command_read;
+  logic       command_timed;
+  logic [3:0] acted_next;
+  logic [3:0] acted_index;
+  logic [3:0] early_index;
+
+  always_ff @(posedge core_clock)
+    if (centre_reset) begin
+      command_read <= '0;
+      command_timed <= 1'b0;
+    end else begin
+      command_read <= command_arrival < 8'd144 ? COMMAND_READ[command_arrival] : '0;
+      command_timed <= command_arrival_valid && command_arrival < 8'd144;
+    end
+
+  // Take the crossing that a decode in the next cycle acts on, and the indices that belong to it
+  // A decode in cycle 0 of a crossing reaches the readout before that crossing's boundary, and a decode
+  // in cycle 1 or 2 the next one.
+  assign acted_next = cycle_next == 2'd0 ? crossing_next : crossing_next == 4'd11 ? 4'd0 : crossing_next + 4'd1;
+
+  always_ff @(posedge core_clock) begin
+    acted_index <= acted_next >= command_read ? acted_next - command_read : acted_next + 4'd12 - command_read;
+    early_index <= acted_next + 4'd1 >= command_read ? acted_next + 4'd1 - command_read
+                                                     : acted_next + 4'd13 - command_read;
+  end
+
+  // Hold an early word until cycle 1 of the next crossing
+  // A word that comes while another waits sends the waiting one on and takes its place. That happens
+  // only where A or the receiver's alignment has just changed.
+  logic       word_arrives;
+  logic       word_early;
+  logic       word_known;
+  logic       held_valid;
+  logic [9:0] held_hits;
+  logic       held_error;
+  logic       held_known;
+  logic       held_release;
+  logic       decoded_error;
+  logic       decoded_known;
+
+  assign word_arrives = command_word_valid && command_word_up && !command_hold && !switch_hold;
+  assign word_early = command_timed && command_word_index == early_index;
+  assign held_release = held_valid && (count_cycle == 2'd1 || word_arrives);
+
+  always_comb
+    case (command_word_hits)
+      10'h000, 10'h01F, 10'h3E0, 10'h3FF, 10'h2AA: word_known = 1'b1;
+      default:                                     word_known = 1'b0;
+    endcase
+
+  always_ff @(posedge core_clock)
+    if (centre_reset || preset || switch_hold)
+      held_valid <= 1'b0;
+    else if (word_arrives && (word_early || held_release))
+      held_valid <= 1'b1;
+    else if (held_release)
+      held_valid <= 1'b0;
+
+  always_ff @(posedge core_clock)
+    if (word_arrives && (word_early || held_release)) begin
+      held_hits <= command_word_hits;
+      held_error <= command_word_error;
+      held_known <= word_known;
+    end
+
+  // Decode commands, discarding frames that fail or are no codeword
+  assign command_decode = held_release || (word_arrives && !word_early);
+  assign decoded_error = held_release ? held_error : command_word_error;
+  assign decoded_known = held_release ? held_known : word_known;
+
+`ifndef SYNTHESIS
+  // Check that no word comes later than the crossing its arrival gives
+  always @(posedge core_clock)
+    if (!centre_reset && word_arrives && command_timed)
+      assert (command_word_index == acted_index || command_word_index == early_index)
+        else $error("command word of index %0d decoded for index %0d, with COMMAND_ARRIVAL %0d",
+                    command_word_index, acted_index, command_arrival);
+`endif
 
   // Count a bad frame a cycle later, because the command receiver sits at the edge of the die
   logic command_failed;
@@ -428,15 +542,15 @@ module sl_lanes #(
       command_errors <= '0;
     end else begin
       command_strobe <= command_decode;
-      command_valid <= command_decode && !command_word_error && command_known;
-      command_failed <= command_decode && (command_word_error || !command_known);
+      command_valid <= command_decode && !decoded_error && decoded_known;
+      command_failed <= command_decode && (decoded_error || !decoded_known);
       if (command_decode)
-        command_word <= command_word_hits;
+        command_word <= held_release ? held_hits : command_word_hits;
       if (command_failed && command_errors != 16'hFFFF)
         command_errors <= command_errors + 16'd1;
     end
 
-  assign command_valid_next = command_decode && !command_word_error && command_known && !centre_reset;
+  assign command_valid_next = command_decode && !decoded_error && decoded_known && !centre_reset;
 
   // Reserved lanes, counted only
   // Drop frames from a preset until the retrained receivers have left their old alignment.
@@ -837,6 +951,16 @@ module sl_lanes #(
     end
 
   assign out_strobe_next = read_valid && !centre_reset;
+
+  always_ff @(posedge core_clock)
+    if (centre_reset)
+      out_skip_strobe <= 1'b0;
+    else
+      out_skip_strobe <= read_strobe && read_skip != '0;
+
+  always_ff @(posedge core_clock)
+    if (read_strobe)
+      out_skip <= read_skip;
 
   assign reference_arrival = reference;
   assign reference_valid = reference_ok;

@@ -12,6 +12,10 @@ module sl_readout
   // crossing read from the deskew buffers: the lane block's strobe without the cycles of rst, from a
   // register outside the unit
   input  logic                 crossing_in,
+  // change of the next crossing number beyond its step of one, where the read point has moved, and its
+  // strobe, between two crossing_in
+  input  logic [3:0]           crossing_skip,
+  input  logic                 crossing_skip_strobe,
   input  logic                 in_bank,
   input  logic [NUM_HITS-1:0]  hits,
   input  logic [NUM_LANES-1:0] lane_mask,
@@ -134,6 +138,22 @@ module sl_readout
 
   assign crossing_number = crossing_reset_pending ? 12'd0 : crossing_count;
 
+  // Keep the numbers with their crossings when the read point moves
+  // Only a synchronized count follows the move, so the count after a core reset or a relock runs as
+  // before.
+  logic signed [12:0] skipped_sum;
+  logic [11:0]        skipped_count;
+
+  always_comb begin
+    skipped_sum = signed'({1'b0, crossing_count}) + 13'(signed'(crossing_skip));
+    if (skipped_sum < 0)
+      skipped_count = 12'(skipped_sum + 13'sd3564);
+    else if (skipped_sum > 13'sd3563)
+      skipped_count = 12'(skipped_sum - 13'sd3564);
+    else
+      skipped_count = 12'(skipped_sum);
+  end
+
   always_ff @(posedge clk)
     if (rst) begin
       crossing_count         <= '0;
@@ -143,6 +163,8 @@ module sl_readout
       if (crossing_in) begin
         crossing_count         <= crossing_number == LAST_CROSSING ? 12'd0 : crossing_number + 12'd1;
         crossing_reset_pending <= 1'b0;
+      end else if (crossing_skip_strobe && synchronized) begin
+        crossing_count         <= skipped_count;
       end
       if (command_decoded && command_word == COMMAND_CROSSING_RESET)
         crossing_reset_pending <= 1'b1;

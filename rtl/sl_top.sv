@@ -140,6 +140,8 @@ module sl_top
   logic                 lanes_strobe_next;
   logic                 lanes_bank;
   logic [3:0]           lanes_index;
+  logic [3:0]           lanes_skip;
+  logic                 lanes_skip_strobe;
   logic [NUM_HITS-1:0]  hits;
   logic [NUM_LANES-1:0] lane_mask;
   logic [NUM_LANES-1:0] lane_up;
@@ -234,6 +236,8 @@ module sl_top
     .out_strobe_next       (lanes_strobe_next),
     .out_bank              (lanes_bank),
     .out_index             (lanes_index),
+    .out_skip              (lanes_skip),
+    .out_skip_strobe       (lanes_skip_strobe),
     .hits,
     .lane_mask,
     .lane_up,
@@ -1071,6 +1075,8 @@ module sl_top
     .clk              (core_clock),
     .rst              (readout_reset),
     .crossing_in      (readout_crossing),
+    .crossing_skip    (lanes_skip),
+    .crossing_skip_strobe (lanes_skip_strobe),
     .in_bank          (lanes_bank),
     .hits,
     .lane_mask,

@@ -35,6 +35,8 @@ module lanes_pin_top (
   logic              out_strobe;
   logic              out_bank;
   logic [3:0]        out_index;
+  logic [3:0]        out_skip;
+  logic              out_skip_strobe;
   logic [319:0]      hits;
   logic [31:0]       lane_mask;
   logic [31:0]       lane_up;
@@ -76,6 +78,8 @@ module lanes_pin_top (
     .out_strobe,
     .out_bank,
     .out_index,
+    .out_skip,
+    .out_skip_strobe,
     .hits,
     .lane_mask,
     .lane_up,
@@ -125,7 +129,7 @@ module lanes_pin_top (
     for (int g = 0; g < 8; g++)
       group_fold[g] <= ^lane_fold[4*g +: 4];
     side_fold <= {^group_fold[7:4], ^group_fold[3:0]};
-    status_fold <= {^{out_strobe, out_bank, out_index, reference_arrival, reference_valid, read_lag},
+    status_fold <= {^{out_strobe, out_bank, out_index, out_skip, out_skip_strobe, reference_arrival, reference_valid, read_lag},
                     ^{preset_pending, command_strobe, command_word, command_valid, command_up},
                     ^{command_errors, command_arrival, command_arrival_valid},
                     ^reserved_activity};

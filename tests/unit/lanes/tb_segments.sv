@@ -158,6 +158,8 @@ module tb_segments;
   logic              out_strobe;
   logic              out_bank;
   logic [3:0]        out_index;
+  logic [3:0]        out_skip;
+  logic              out_skip_strobe;
   logic [319:0]      hits;
   logic [31:0]       lane_mask;
   logic [31:0]       lane_up;
@@ -212,6 +214,8 @@ module tb_segments;
     .out_strobe            (out_strobe),
     .out_bank              (out_bank),
     .out_index             (out_index),
+    .out_skip              (out_skip),
+    .out_skip_strobe       (out_skip_strobe),
     .hits                  (hits),
     .lane_mask             (lane_mask),
     .lane_up               (lane_up),

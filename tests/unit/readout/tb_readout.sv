@@ -93,6 +93,8 @@ module tb_readout #(
     .rst,
     // the strobes that sl_top registers in front of the unit
     .crossing_in    (in_strobe && !rst),
+    .crossing_skip  (4'd0),
+    .crossing_skip_strobe (1'b0),
     .in_bank,
     .hits,
     .lane_mask,
