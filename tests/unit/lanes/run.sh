@@ -92,7 +92,7 @@ throttle
 build_planted no_code_check sl_lane_rx.sv "s/failed_next = failed || !parity_good\[r\] || !code_good\[r\]/failed_next = failed || !parity_good[r]/" &
 throttle
 build_planted no_command_hold sl_lanes.sv \
-  "s/assign command_decode = command_word_valid \&\& command_word_up \&\& !command_hold/assign command_decode = command_word_valid \&\& command_word_up/" &
+  "s/assign word_arrives = command_word_valid \&\& command_word_up \&\& !command_hold/assign word_arrives = command_word_valid \&\& command_word_up/" &
 
 # A copy of the block that steps the preset division by 11, which the division check must catch in the
 # preset case
@@ -102,7 +102,7 @@ build_planted division_step sl_lanes.sv "s/preset_rest <= preset_rest - 9'd12;/p
 # Copies that decode commands through the hold of a clock switch, keep the hold after its preset, or end it
 # at the first core edge, which the command_switch case must catch
 throttle
-build_planted no_switch_hold sl_lanes.sv "s/assign command_decode = \(.*\) \&\& !switch_hold;/assign command_decode = \1;/" &
+build_planted no_switch_hold sl_lanes.sv "s/assign word_arrives = \(.*\) \&\& !switch_hold;/assign word_arrives = \1;/" &
 throttle
 build_planted switch_hold_kept sl_lanes.sv "s/else if (centre_reset || preset)\$/else if (centre_reset)/" &
 throttle
