@@ -457,6 +457,7 @@ module sl_lanes #(
   logic [3:0] acted_next;
   logic [3:0] acted_index;
   logic [3:0] early_index;
+  logic       index_timed;
 
   always_ff @(posedge core_clock)
     if (centre_reset) begin
@@ -473,6 +474,7 @@ module sl_lanes #(
   assign acted_next = cycle_next == 2'd0 ? crossing_next : crossing_next == 4'd11 ? 4'd0 : crossing_next + 4'd1;
 
   always_ff @(posedge core_clock) begin
+    index_timed <= command_timed && !centre_reset;
     acted_index <= acted_next >= command_read ? acted_next - command_read : acted_next + 4'd12 - command_read;
     early_index <= acted_next + 4'd1 >= command_read ? acted_next + 4'd1 - command_read
                                                      : acted_next + 4'd13 - command_read;
@@ -493,7 +495,7 @@ module sl_lanes #(
   logic       decoded_known;
 
   assign word_arrives = command_word_valid && command_word_up && !command_hold && !switch_hold;
-  assign word_early = command_timed && command_word_index == early_index;
+  assign word_early = index_timed && command_word_index == early_index;
   assign held_release = held_valid && (count_cycle == 2'd1 || word_arrives);
 
   always_comb
@@ -525,7 +527,7 @@ module sl_lanes #(
 `ifndef SYNTHESIS
   // Check that no word comes later than the crossing its arrival gives
   always @(posedge core_clock)
-    if (!centre_reset && word_arrives && command_timed)
+    if (!centre_reset && word_arrives && index_timed)
       assert (command_word_index == acted_index || command_word_index == early_index)
         else $error("command word of index %0d decoded for index %0d, with COMMAND_ARRIVAL %0d",
                     command_word_index, acted_index, command_arrival);
