@@ -450,7 +450,7 @@ After a reset of the Ethernet domain, the next transfer to a domain waits until 
 Registers
 ---------
 
-After configuration the core runs on the holdover clock until the clock monitor accepts the crossing clock. From then on ``STATUS[0]`` reads 1 and ``STATUS[1]`` reads 0, and only then do the lanes train, so you wait for it and then for ``LANE_UP`` before you write ``CONTROL[0]`` to measure the reference arrival.
+After configuration the core runs on the holdover clock until the clock monitor accepts the crossing clock. From then on ``STATUS[0]`` reads 1 and ``STATUS[1]`` reads 0. The lanes also train on the holdover clock and train again after the switch, so you wait for ``STATUS[0]`` and then for ``LANE_UP`` before you write ``CONTROL[0]`` to measure the reference arrival. The holdover clock runs 397 ppm off the senders, so the lanes slip and retrain on it, and ``LANE_ERRORS`` and ``COMMAND_ERRORS`` can hold errors of that time. You take them as differences from a read after bring-up.
 
 Addresses count 32-bit registers. Fields not listed read as 0 and ignore writes. No register changes when it is read. Each group below names the clock domain that serves it, and a transfer to that group completes with the in-reset status while its domain is in reset.
 
@@ -505,7 +505,7 @@ These registers are served in the core domain.
    * - ``0x0013``
      - ``REFERENCE_ARRIVAL``
      - RW
-     - ``[7:0]`` reference arrival in bit periods, 0 to 143, ``[31]`` valid
+     - ``[7:0]`` reference arrival in bit periods, 0 to 143, ``[31]`` valid. A write takes ``[31]`` as written, ``STATUS[5]`` reads it, and no lane is accepted while it is 0.
      - survives a core reset, 0 at configuration
    * - ``0x0015``
      - ``LANE_UP``
@@ -525,7 +525,7 @@ These registers are served in the core domain.
    * - ``0x0022``
      - ``TABLE_ADDRESS``
      - RW
-     - ``[25:24]`` kind, ``[21:16]`` index, ``[10:0]`` word address within a bank
+     - ``[25:24]`` kind (0 wire pattern, 1 strip pattern, 2 coincidence window, 3 segment window), ``[21:16]`` index, ``[10:0]`` word address within a bank
      - 0
    * - ``0x0023``
      - ``TABLE_DATA``
@@ -541,7 +541,7 @@ These registers are served in the core domain.
      - ``LANE_ARRIVAL``
      - RO
      - ``[7:0]`` measured arrival of lane ``address - 0x60``, ``[31]`` measured
-     - 0
+     - ``[31]`` 0, ``[7:0]`` kept until the lane is measured again
    * - ``0x0080``
      - ``COMMAND_ARRIVAL``
      - RO
@@ -555,12 +555,12 @@ These registers are served in the core domain.
    * - ``0x0082``
      - ``RESERVED_ACTIVITY``
      - RO
-     - ``[15:0]`` reserved lane 0 frames with a hit, ``[31:16]`` reserved lane 1, saturating. A frame is counted 25 core cycles after it is delivered, and not at all when a preset comes from 7 cycles before to 23 cycles after it.
+     - ``[15:0]`` reserved lane 0 frames with a hit, ``[31:16]`` reserved lane 1, saturating. A frame that fails parity or the marker, or arrives while the lane trains, reads as zero hits and is not counted. A frame is counted 25 core cycles after it is delivered, and not at all when a preset comes from 7 cycles before to 23 cycles after it.
      - 0
    * - ``0x0083``
      - ``ETHERNET_RECEIVE``
      - RO
-     - ``[15:0]`` frame starts seen on the RGMII receive pins, also of dropped frames and during a reset of the Ethernet domain, wrapping
+     - ``[15:0]`` frame starts seen on the RGMII receive pins, also of dropped frames and during a reset of the Ethernet domain, wrapping. A frame starts at a 0xD5 byte that follows the rise of RX_DV with only 0x55 bytes before it. Anything else on the receive pins (a false carrier, a burst without a delimiter, a preamble byte other than 0x55) is ignored and counted neither here nor in ``ETHERNET_REJECTED``.
      - 0 at configuration
 
 Readout
@@ -579,7 +579,7 @@ These registers are served in the core domain. Those marked as surviving a core 
    * - ``0x0100``
      - ``ACCEPT_LATENCY``
      - RW
-     - ``[8:0]`` accept latency in crossings. A value outside the range that the Readout buffer section of the specification derives is refused, and the register keeps its value. The whole written word is compared with the range, so a value with any bit above bit 8 set is refused.
+     - ``[8:0]`` accept latency, 24 to 400 crossings. A value outside that range is refused, and the register keeps its value. The whole written word is compared with the range, so a value with any bit above bit 8 set is refused.
      - survives a core reset, 0 at configuration
    * - ``0x0101``
      - ``READOUT_CONTROL``
@@ -663,7 +663,7 @@ These registers are served by the Ethernet unit on the Ethernet transmit clock, 
      - Write ``[31]`` 1 for a write and 0 for a read, ``[25:21]`` PHY address, ``[20:16]`` PHY register, ``[15:0]`` data to write, which starts one MDIO access. Read ``[31]`` access running, ``[15:0]`` data of the last read access. A write while an access runs gets the busy status.
      - 0
 
-A new board address applies to frames that arrive after the response to the request that wrote it. That response still leaves from the old address. If the Ethernet domain is reset before that response has left, the new address applies at the reset.
+A new board address applies to frames whose start delimiter arrives 0.2 µs or more after the last byte of the response to the request that wrote it, and an earlier frame can still be compared with the old address. That response still leaves from the old address. If the Ethernet domain is reset before that response has left, the new address applies at the reset.
 
 Flash
 ~~~~~
@@ -1005,14 +1005,14 @@ These registers are served in the core domain of the field image. The golden ima
      - ``SEGMENT_ARRIVAL``
      - RO
      - ``[7:0]`` measured arrival of segment lane ``address - 0x97``, ``[11:8]`` its read lag ``k`` in crossings (a lane with ``k`` of 0 or 1 is read at 2), ``[31]`` measured
-     - 0
+     - ``[31]`` 0, ``[11:0]`` kept until the lane is measured again
    * - ``0x0099``
      - ``SEGMENT_ERRORS``
      - RO
      - ``[15:0]`` frame errors of segment lane 0, ``[31:16]`` of lane 1, saturating
      - 0
 
-Every core reset clears these registers except ``INNER_CONTROL`` and ``SEGMENT_FORCE_MASK``, which keep a lane that you have forced out of the check masked across a soft reset from the command lane. A write of ``INNER_CONTROL`` takes bits 0 and 4 to 9 of the word and ignores the others, so you write the fallback code and both lane bits each time, and bits 3 to 1 always read 0. Reads of ``SEGMENT_ARRIVAL`` and ``SEGMENT_ERRORS`` take 3 cycles to ``done``, like those of ``LANE_ARRIVAL``, and every other transfer of this table takes 2.
+Every core reset clears these registers except ``INNER_CONTROL`` and ``SEGMENT_FORCE_MASK``, which keep a lane that you have forced out of the check masked across a soft reset from the command lane, and ``SEGMENT_ARRIVAL``, of which it clears bit 31 only. A write of ``INNER_CONTROL`` takes bits 0 and 4 to 9 of the word and ignores the others, so you write the fallback code and both lane bits each time, and bits 3 to 1 always read 0. Reads of ``SEGMENT_ARRIVAL`` and ``SEGMENT_ERRORS`` take 3 cycles to ``done``, like those of ``LANE_ARRIVAL``, and every other transfer of this table takes 2.
 
 A segment lane is late in ``SEGMENT_STATUS`` when its arrival lies beyond its window or when a word without a segment failed the crossing-number compare. ``SEGMENT_ARRIVAL`` tells the two apart, because a lane whose compare failed has an arrival inside the window. Such a lane delivers the words of another crossing, and you correct the sender's timing or numbering. The lane stays late until it is retrained or ``R`` is set, by a measure command or a write, even to the value it had.
 

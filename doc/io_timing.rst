@@ -325,7 +325,7 @@ Two budgets depend on where the placer puts a clock cell or a single flip-flop, 
      - 0.950 ns
      - 0.950 ns
 
-The region keeps the route from CLKOS between 1.0 and 1.3 ns, against 0.95 to 2.01 ns without it in the sixth run, so the phase sample keeps at least 0.805 ns on every seed. Note that on seed 4 the flip-flop sits at X13/Y93, one tile outside the region, although ``flow/preplace.py`` constrains it. No check of the flow compares the placed site with the region, so a seed can lose the region without a warning. The RGMII receive set-up keeps 0.090 ns on every seed, because every seed took the shorter route from RXC to its DCCA, and it is the smallest margin of the RGMII budgets.
+The region keeps the route from CLKOS between 1.0 and 1.3 ns, against 0.95 to 2.01 ns without it in the sixth run, so the phase sample keeps at least 0.805 ns on every seed. Note that on seed 4 the flip-flop sits at X13/Y93, one tile outside the region, although ``flow/preplace.py`` constrains it. ``scripts/region_check.py`` runs on every seed in ``flow/pnr.sh`` and fails on a cell outside its region or off its pinned site, and ``flow/preplace.py`` pins the flip-flop to X12/Y92. The RGMII receive set-up keeps 0.090 ns on every seed, because every seed took the shorter route from RXC to its DCCA, and it is the smallest margin of the RGMII budgets.
 
 PHY reset and reconfiguration request
 -------------------------------------

@@ -716,7 +716,7 @@ The readout numbers every crossing that leaves the deskew buffers. The number ha
    * - accept
      - Takes the next event number and copies crossings ``n - 1``, ``n`` and ``n + 1``, with ``n = m - L``.
    * - any frame that is discarded, and every crossing while the command lane is not up
-     - Counts in ``ACCEPTS_LOST`` and sets flag 1 of the next event.
+     - Counts in ``ACCEPTS_LOST`` and sets flag 1 of the next event that is stored.
 
 Every accept takes an event number, also when its event is dropped. An event is dropped when sending is off or the derandomizer is full, and flag 0 is then set on the next event that is stored. Flag 2 is set when the counter was not synchronized at the decode of the accept.
 
@@ -901,7 +901,7 @@ A clock monitor in the monitor clock domain (OSCG, 38.75 MHz nominal) watches th
      - A period of the divided clock is 399 ns, at most 18 monitor cycles with the oscillator 15% fast.
    * - Frequency
      - A window of 1,024 monitor cycles must hold 50 to 85 rising edges of the divided clock.
-     - Nominal 65.6 edges. The oscillator is known only to 15%, so the window catches a clock that is grossly off, not a small drift.
+     - Nominal 66.2 edges. The oscillator is known only to 15%, so the window catches a clock that is grossly off, not a small drift.
    * - Left PLL
      - Its lock output low is a loss.
      -
@@ -916,7 +916,7 @@ Only a loss of the crossing clock or of the left PLL lock switches the core and 
 
 No other PLL moves the core to holdover. The right banks take the left edge clock through the edge-clock bridge, so there is no right PLL. A right PLL referenced to the core clock would be unlocked by every switch of the core clock, and if its unlock started holdover, each switch back would unlock it again and the board could stay in holdover although the crossing clock is good.
 
-The clock-lost bit is attached to a crossing when it leaves the deskew buffers and travels with it to the output frame. It is set on every crossing read from the moment the monitor declares the loss until the preset that follows the switch back. The output stage also empties the candidates and sets the bit in every frame it sends while the loss is declared. Frames sent before the monitor has seen the loss, at most 0.6 µs after the clock stops, are not forced.
+The clock-lost bit is attached to a crossing when it leaves the deskew buffers and travels with it to the output frame. It is set on every crossing read from the moment the monitor declares the loss until the preset that follows the switch back. The output stage also empties the candidates and sets the bit in every frame it builds while the loss is declared. The stop rule declares the loss 67 to 68 monitor cycles after the last rising edge of the divided clock, 64 cycles of the rule and 3 to 4 cycles of the synchronizer, the edge detect and the switch register. That edge comes 0 to 399 ns before the stop, so while the left PLL stays locked the loss is declared 1.33 to 1.75 µs after the stop at 38.75 MHz (67 x 25.8 ns - 399 ns to 68 x 25.8 ns), and 1.10 to 2.06 µs over the oscillator's tolerance of 15%. The core clock then stops for the switch. The clock-lost bit and the empty candidates start with the first frame that the output stage builds after the core clock restarts on the holdover clock, from the third core cycle on, because the holdover state passes a two-flop synchronizer. The frames of the last 3 or 4 crossings before the core clock stopped wait in the output pad and leave after the restart without them.
 
 Return from holdover
 ~~~~~~~~~~~~~~~~~~~~

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 source flow/stage.sh
 export TMPDIR=/tmp
 
-# The golden and the field image differ only in the FIRMWARE image bit
+# The field image adds the segment lanes, the segment check and 9 EBRs
 image=${IMAGE:-golden}
 case $image in
   golden) out=build/synth; overrides="" ;;

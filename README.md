@@ -100,7 +100,7 @@ The runs started from clean clones of e09ee1e with an empty `build/` and an empt
 | Golden image, every clock met with hold on seeds 1 to 4 | met on all four seeds: core 147.19, 131.48, 139.63 (seed 3, committed) and 147.84 MHz | `make pnr-seeds`, 1,538 s |
 | Field image, every clock met with hold on seeds 1 to 4 | met on all four seeds: core 140.59, 132.73, 126.89 (seed 3, committed) and 136.99 MHz | `make pnr-seeds-field`, 1,731 s |
 | Hold against the skew of the global network (0.42 ns, assumed) | smallest core slack between tiles 0.443 ns in both images | both runs above |
-| Crossings, I/O budgets, regions, bitstream | every crossing listed and bounded (the asynchronous set of `switch_hold` 3.93 ns or less against 8.0 ns), every capture classified, every I/O budget with margin, every constrained cell in its region, every bitstream packed, on every seed of both images | both runs above |
+| Crossings, I/O budgets, regions, bitstream | every crossing listed and bounded (the asynchronous set of `switch_hold` bounded by 22.4 ns in its row and checked against 8.0 ns, the smallest bound of the monitor-to-core rows), every capture classified, every I/O budget with margin, every constrained cell in its region, every bitstream packed, on every seed of both images | both runs above |
 | Growth of the field image | 59,965 against 58,298 LUT4 (+2.9%), 134 against 125 EBRs (+7.2%), 72,839 against 70,100 TRELLIS_COMB | `flow/synth.sh`, both images |
 | Full list of the golden image | 80 of 80, every crossing assertion fired (19 of 19), `write_before_core_reset` and its planted copy included | `make tb-full`, 1,266 s |
 | Field-image list | 33 of 33, the four planted cases caught, every crossing assertion fired | `make tb-field-full TB_JOBS=4`, 1,168 s |
