@@ -1253,7 +1253,7 @@ The top level times the field image from the ``out_strobe`` of the lane block, w
 Size of the change
 ~~~~~~~~~~~~~~~~~~
 
-The requirements let the change grow the existing units by at most a tenth. The architecture (Sector logic architecture, Inner-station coincidence) reads this as the growth of the whole image, with a budget of about 5,800 LUT4 and 12 EBRs, a tenth of the first release, and this specification follows that reading. The table gives the synthesis of both images at the release 2.0 commit (``flow/synth.sh`` on the RTL of fd51a45, LUT4 as ``scripts/utilisation.py`` counts them), with the growth that was estimated from the structure of the logic before the RTL was written.
+The requirements let the change grow the existing units by at most a tenth. The architecture (Sector logic architecture, Inner-station coincidence) also gives the whole image a budget of about 5,800 LUT4 and 12 EBRs, a tenth of the first release. The field image meets that budget but not the per-unit target, because three units grow by more than a tenth. The table gives the synthesis of both images at the release 2.0 commit (``flow/synth.sh`` on the RTL of fd51a45, LUT4 as ``scripts/utilisation.py`` counts them), with the growth that was estimated from the structure of the logic before the RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -1343,11 +1343,11 @@ The requirements let the change grow the existing units by at most a tenth. The 
      - 125
      - 134
 
-The whole image grows by 1,582 LUT4 (2.7%) and 9 EBRs (7.2%), well within a tenth in LUT4 and in EBRs and within the budget of 5,794 LUT4 and 12 EBRs. Its flip-flops grow from 51,967 to 55,028, and nextpnr packs the two images into 70,270 and 72,926 TRELLIS_COMB (84.0% and 87.2% of 83,640). The merge units grow by 20% in LUT4 and from 16 to 24 EBRs, and the readout by 16% in LUT4, which is more than a tenth of those units. Keeping the merge units within a tenth would need a compressed window in the reserved bits of the wire pattern words, carried with the wire track, which this release does not use. The lane block grows by 612 LUT4 against the 250 estimated, of which the lag map of the two segment lanes (16 read addresses each) takes about 100. The sort reads 4 LUT4 fewer in the field image than in the golden image.
+The whole image grows by 1,582 LUT4 (2.7%) and 9 EBRs (7.2%), within the budget of 5,794 LUT4 and 12 EBRs. Its flip-flops grow from 51,967 to 55,028, and nextpnr packs the two images into 70,270 and 72,926 TRELLIS_COMB (84.0% and 87.2% of 83,640). The merge units grow by 20.3% in LUT4 and from 16 to 24 EBRs (50%), the readout by 16.5% in LUT4 and the control unit by 10.5%, so the target of at most a tenth per existing unit is not met for these three units. A merge unit takes about 760 LUT4 on average and 4 EBRs in the golden image. Its segment window table alone takes 2 EBRs, and the addressing of that table, the compares, the code limit and the counts of the check add 154 LUT4 per unit against a tenth of about 76. Keeping the merge units within a tenth would need a compressed window in the reserved bits of the wire pattern words, carried with the wire track, which is not built. The lane block grows by 612 LUT4 against the 250 estimated, of which the lag map of the two segment lanes (16 read addresses each) takes about 100. The sort reads 4 LUT4 fewer in the field image than in the golden image.
 
 The golden image itself maps to 58,468 LUT4 at this commit, against 57,975 at release 1.1. Its logic differs in the LUTs in front of the readout's RAM write addresses and the DELAYF controls, the two registered strobes of the readout and the registered byte compares of the RGMII receive side. The rest is the abc mapping of the merge units, which changes with the text of the module: one merge unit in the context of the whole design went from 615 to 753 LUT4.
 
-At release 2.1 (e09ee1e) the golden image takes 58,298 LUT4 and the field image 59,965, a growth of 1,667 LUT4 (2.9%), with 125 and 134 EBRs, and nextpnr packs them into 70,100 and 72,839 TRELLIS_COMB (83.8% and 87.1%). The lane block takes 15,806 and 16,443 LUT4 there (runs/2026-12-23-release-2.1).
+At release 2.1 (e09ee1e) the golden image takes 58,298 LUT4 and the field image 59,965, a growth of 1,667 LUT4 (2.9%), with 125 and 134 EBRs, and nextpnr packs them into 70,100 and 72,839 TRELLIS_COMB (83.8% and 87.1%). The lane block takes 15,806 and 16,443 LUT4 there, the merge units 3,037 and 3,653, the readout 692 and 796 (+15.0%) and the control unit 1,905 and 2,098 (+10.1%), so the per-unit target is not met at release 2.1 either (runs/2026-12-23-release-2.1).
 
 Each new or changed unit was also placed and routed alone with ``nextpnr-ecp5 --out-of-context`` at 160 MHz on three seeds.
 

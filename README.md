@@ -101,7 +101,7 @@ The runs started from clean clones of e09ee1e with an empty `build/` and an empt
 | Field image, every clock met with hold on seeds 1 to 4 | met on all four seeds: core 140.59, 132.73, 126.89 (seed 3, committed) and 136.99 MHz | `make pnr-seeds-field`, 1,731 s |
 | Hold against the skew of the global network (0.42 ns, assumed) | smallest core slack between tiles 0.443 ns in both images | both runs above |
 | Crossings, I/O budgets, regions, bitstream | every crossing listed and bounded (the asynchronous set of `switch_hold` bounded by 22.4 ns in its row and checked against 8.0 ns, the smallest bound of the monitor-to-core rows), every capture classified, every I/O budget with margin, every constrained cell in its region, every bitstream packed, on every seed of both images | both runs above |
-| Growth of the field image | 59,965 against 58,298 LUT4 (+2.9%), 134 against 125 EBRs (+7.2%), 72,839 against 70,100 TRELLIS_COMB | `flow/synth.sh`, both images |
+| Growth of the field image, each existing unit by at most a tenth | NOT met: the merge units grow by 20.3% in LUT4 and 50% in EBRs, the readout by 15.0% and the control unit by 10.1% in LUT4 (known issue 53). The whole image takes 59,965 against 58,298 LUT4 (+2.9%), 134 against 125 EBRs (+7.2%), 72,839 against 70,100 TRELLIS_COMB | `flow/synth.sh`, both images |
 | Full list of the golden image | 80 of 80, every crossing assertion fired (19 of 19), `write_before_core_reset` and its planted copy included | `make tb-full`, 1,266 s |
 | Field-image list | 33 of 33, the four planted cases caught, every crossing assertion fired | `make tb-field-full TB_JOBS=4`, 1,168 s |
 | Line coverage of `rtl/`, at least 90% | 99.17% (3,467 of 3,496 lines) over both images' full lists, 113 of 113 cases passed, every crossing assertion fired (`coverage_e09ee1e.txt`) | `make coverage TB_JOBS=6`, 2,300 s |
@@ -126,7 +126,7 @@ The runs started from clean checkouts with an empty `build/` and an empty HOME o
 
 | Sign-off item | Result | Run |
 |---|---|---|
-| Growth of the field image against the golden image of the same commit | 60,050 against 58,468 LUT4 (+2.7%), 134 against 125 EBRs (+7.2%), 72,926 against 70,270 TRELLIS_COMB, within a tenth in both; per unit in `doc/specification.rst`, Size of the change | fd51a45 |
+| Growth of the field image against the golden image of the same commit, each existing unit by at most a tenth | NOT met: the merge units grow by 20.3% in LUT4 and 50% in EBRs, the readout by 16.5% and the control unit by 10.5% in LUT4 (known issue 53, and per unit in `doc/specification.rst`, Size of the change). The whole image takes 60,050 against 58,468 LUT4 (+2.7%), 134 against 125 EBRs (+7.2%), 72,926 against 70,270 TRELLIS_COMB | fd51a45 |
 | Field image, every clock met with hold on the committed seed and at least one other | met on all four seeds: core 135.21, 128.73, 125.91 (seed 3, committed) and 129.92 MHz, RGMII receive 166.83 MHz or more, hold clean | runs/2026-12-23-release-2.0, fd51a45 |
 | Hold against the skew of the global network (0.42 ns, assumed) | smallest core slack between tiles 0.443 ns on seeds 2 and 3 and 0.466 ns on seeds 1 and 4 | fd51a45 |
 | Crossings, I/O budgets, regions, bitstream | every crossing listed and bounded, every I/O budget with margin (RGMII receive set-up 0.090 ns, transmit 0.122 ns, on assumed figures), 9 of 9 constrained cells in their regions, bitstream packed, on every seed | fd51a45 |
@@ -213,7 +213,7 @@ Figures below name their run and commit.
 | Place and route at 120.24 MHz | release 2.1 (e09ee1e), both images: every seed of 1 to 4 meets every clock with hold clean, every crossing classified and bounded, hold above the assumed skew bound, every I/O budget with margin, every constrained cell in its region and the bitstream packed (runs/2026-12-23-release-2.1). Core clock 131.48 to 147.84 MHz in the golden image (committed seed 3 at 139.63 MHz) and 126.89 to 140.59 MHz in the field image (committed seed 3 at 126.89 MHz). |
 | Line coverage of the RTL by the top-level testbench | 99.17% of the lines of `rtl/` (3,467 of 3,496) with the full lists of both images at e09ee1e (`make coverage`, 2,300 s), against the 90% of the requirements; every case passed. |
 | Four-state run (Icarus) after reset | `make fourstate` passes at e09ee1e (golden image): no control output is unknown after the reset of its domain, and both planted cases are caught (1,102 s with synthesis). |
-| Inner-station coincidence (field image) | specified, reviewed, modelled and built; closes on all four seeds; release 2.1 (above) |
+| Inner-station coincidence (field image) | specified, reviewed, modelled and built; closes on all four seeds; release 2.1 (above). It grows three existing units by more than the tenth that the requirements allow (known issue 53). |
 
 Utilisation from `flow/synth.sh` at release 2.1 (e09ee1e, yosys LUT4 as `scripts/utilisation.py` counts them, a 16x4 LUT RAM counted as 4), beside the estimates of the requirements. The core reset stays on the flip-flops' LSR input in 40 nets, and the other synchronous resets are mapped into logic. nextpnr packs the golden image into 70,100 TRELLIS_COMB (83.8% of 83,640) and the field image into 72,839 (87.1%), with 125 and 134 of 208 EBRs (runs/2026-12-23-release-2.1).
 
@@ -231,7 +231,7 @@ Utilisation from `flow/synth.sh` at release 2.1 (e09ee1e, yosys LUT4 as `scripts
 | Top level and glue | 3,223 | 5,047 | 0 | 3,242 | 0 |  |  |
 | Total | 58,298 | 51,968 | 125 | 59,965 | 134 | 52,300 | 130 |
 
-The field image grows the golden image by 1,667 LUT4 (2.9%) and 9 EBRs (7.2%), within the tenth that the requirements allow, and closes on every seed with 5.5% to 16.9% of margin on the core clock at 87.1% of the logic cells.
+The field image grows the golden image by 1,667 LUT4 (2.9%) and 9 EBRs (7.2%) and closes on every seed with 5.5% to 16.9% of margin on the core clock at 87.1% of the logic cells. It does not meet the requirement that the existing units grow by at most a tenth, because the merge units grow by 20.3% in LUT4 and 50% in EBRs, the readout by 15.0% and the control unit by 10.1% in LUT4 (known issue 53).
 
 ## Known issues
 
@@ -287,3 +287,6 @@ The field image grows the golden image by 1,667 LUT4 (2.9%) and 9 EBRs (7.2%), w
 50. `SEGMENT_COUNT` counts the segment words of crossings in holdover, and a segment lane that drifts against the holdover clock can deliver a mis-cut word with its valid bit set, which `clock_loss_counted` saw once (lane 0 counted 0x156 words against 0x155 expected, between crossings 44,064 and 45,064). The case therefore compares `CHECK_KEPT` and `CHECK_DROPPED` across the return of the clock but not `SEGMENT_COUNT`, and a host that takes a segment rate across a clock loss can read it too high.
 51. The two readout strobes of `sl_top` and the shared read registers of the segment lanes rest on exact equality with the signals they replace. The strobes are asserted equal to the lane strobes without the readout's reset in every cycle of every top-level simulation, and the segment lanes' registers are those of their side by construction (same reset, same load), but neither is proved formally, and the netlist runs have no assertions.
 52. `tb/run.py` builds Verilator models with `-j 0`, which takes every core, keys its build stamp on the spelling of `--build`, so the same folder named two ways builds again, and lets a CI-size and a full-size run of one case share `cases/NAME`. `after_checks` stops with a traceback instead of failing the case when `frames.txt` is corrupt.
+53. The field image does not meet the requirement that the inner-station coincidence grow the existing units by at most a tenth, although the whole image stays within the architecture's budget of about 5,800 LUT4 and 12 EBRs. Three units grow by more. At release 2.0 (`flow/synth.sh` on fd51a45, specification, Size of the change) the four merge units grow from 3,037 to 3,653 LUT4 (+20.3%) and from 16 to 24 EBRs (+50%), the readout from 685 to 798 LUT4 (+16.5%) and from 16 to 17 EBRs (+6.3%), and the control unit from 1,935 to 2,139 LUT4 (+10.5%) with 1 EBR in both images. At release 2.1 (`flow/synth.sh` on e09ee1e, the utilisation table above, runs/2026-12-23-release-2.1) the merge units have the same figures, the readout grows from 692 to 796 LUT4 (+15.0%) and from 16 to 17 EBRs, and the control unit from 1,905 to 2,098 LUT4 (+10.1%) with 1 EBR. In that run the flip-flops grow by 84% in the merge units (1,472 to 2,712), 33% in the control unit (645 to 855), 11% in the readout (976 to 1,079) and 15% in the top-level glue (5,047 to 5,798). Every other unit stays within a tenth in LUT4 and EBRs (lane receiver +4.0% in LUT4, Ethernet +2.5%, sort and top level under 1%, matchers and router unchanged).
+
+    The cause is the segment check inside each merge unit. A merge unit takes about 760 LUT4 and 4 EBRs in the golden image, so a tenth of it is about 76 LUT4 and less than one EBR. Its segment window table (1K x 18 per bank) takes 2 EBRs of 2K x 9 of its own. The check adds 154 LUT4 per unit on average, in the address multiplexers and hold buffers of that table, eight window compares (four tracks against two segments, each with two 6-bit position limits and two 3-bit signed angle limits), the limit of the 16 window codes of the crossing to the fallback code and the kept and dropped counts, and about 310 flip-flops per unit that hold the table entries, the segments, the codes and the tracks until the two best partners are chosen. The readout grows by the segment part of its buffer (512 x 23 bits, its 17th EBR) and the two segment words of each event, and the control unit by the ten registers of the check (0x0090 to 0x0099), four of them 32-bit counters, and table kind 3. The compressed window in the reserved bits of the wire pattern words, which the specification names as the way to keep the merge units within a tenth, is not built.
