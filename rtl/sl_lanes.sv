@@ -481,12 +481,14 @@ module sl_lanes #(
   end
 
   // Hold an early word until cycle 1 of the next crossing
-  // A word that comes while another waits sends the waiting one on and takes its place. That happens
-  // only where A or the receiver's alignment has just changed.
+  // A word that comes while another waits sends the waiting one on and takes its place, and if it is not
+  // early it decodes in the next cycle, which acts on the same crossing where the two met in cycle 1.
+  // Two words meet only where A or the receiver's alignment has just changed.
   logic       word_arrives;
   logic       word_early;
   logic       word_known;
   logic       held_valid;
+  logic       held_next;
   logic [9:0] held_hits;
   logic       held_error;
   logic       held_known;
@@ -496,7 +498,7 @@ module sl_lanes #(
 
   assign word_arrives = command_word_valid && command_word_up && !command_hold && !switch_hold;
   assign word_early = index_timed && command_word_index == early_index;
-  assign held_release = held_valid && (count_cycle == 2'd1 || word_arrives);
+  assign held_release = held_valid && (count_cycle == 2'd1 || held_next || word_arrives);
 
   always_comb
     case (command_word_hits)
@@ -507,10 +509,12 @@ module sl_lanes #(
   always_ff @(posedge core_clock)
     if (centre_reset || preset || switch_hold)
       held_valid <= 1'b0;
-    else if (word_arrives && (word_early || held_release))
+    else if (word_arrives && (word_early || held_release)) begin
       held_valid <= 1'b1;
-    else if (held_release)
+      held_next <= !word_early;
+    end else if (held_release) begin
       held_valid <= 1'b0;
+    end
 
   always_ff @(posedge core_clock)
     if (word_arrives && (word_early || held_release)) begin
