@@ -201,7 +201,7 @@ The board has one MAC address and one IPv4 address. Their values at configuratio
 - ARP requests (operation 1) whose target protocol address is the board's IPv4 address, sent to the broadcast address or to the board's MAC address,
 - IPv4 frames to the board's MAC and IPv4 addresses with a header length of 5, the more-fragments flag and the fragment offset at 0 and a correct header checksum, that carry UDP to port 21324 (``0x534C``) with a UDP length of the total length less 20, or an ICMP echo request (type 8, code 0) with a correct ICMP checksum.
 
-A frame must also be 64 to 1,518 bytes long from the destination address to the end of the frame check sequence, hold the whole IPv4 datagram, have a correct frame check sequence and arrive without RX_ER. The preamble may have any number of 0x55 bytes, none included. A register request carries at most 1,472 bytes of UDP payload, and an echo request at most 1,472 bytes of ICMP message. The UDP checksum of a request is not checked, and the board sends its own UDP packets with a checksum of 0. Every other frame is dropped and counted in ``ETHERNET_REJECTED``, also frames for other stations.
+A frame must also be 64 to 1,518 bytes long from the destination address to the end of the frame check sequence, hold the whole IPv4 datagram, have a correct frame check sequence and arrive without RX_ER, which counts on every byte from the rise of RX_DV, the preamble and the delimiter included. The preamble may have any number of 0x55 bytes, none included. A register request carries at most 1,472 bytes of UDP payload, and an echo request at most 1,472 bytes of ICMP message. The UDP checksum of a request is not checked, and the board sends its own UDP packets with a checksum of 0. Every other frame is dropped and counted in ``ETHERNET_REJECTED``, also frames for other stations.
 
 Register requests and echo requests share two places. The request being executed keeps its place until its response has left, so one request can wait while another is executed. Whether a place is free is decided when byte 34 of the frame arrives, and a request that finds both taken is dropped and counted. An ARP request waits in a place of its own, and one that arrives while it is taken is dropped and counted.
 
@@ -809,7 +809,7 @@ The table gives what you see wherever two requests, or a request and the trigger
    * - A core reset before a measure has set ``REFERENCE_ARRIVAL``
      - The measure is abandoned and ``REFERENCE_ARRIVAL`` keeps its value. Wait for ``LANE_UP`` after the reset and measure again.
    * - A measure command or a write of ``REFERENCE_ARRIVAL`` while the trigger runs
-     - The read point of every deskew buffer moves at the next crossing boundary. Output frames sent in the 24 crossings after that boundary can repeat or skip a crossing, and their bit phase moves with ``R mod 4``, so the receiver of the output lanes may have to align again. From then on every frame has the fixed latency. In one request the last of them wins.
+     - The read point of every deskew buffer moves at the next crossing boundary. Output frames sent in the 24 crossings after that boundary can repeat or skip a crossing, and their bit phase moves with ``R mod 4``, so the receiver of the output lanes may have to align again. From then on every frame has the fixed latency. Every crossing keeps the number that the crossing-counter reset gave it, so the block of a repeated crossing carries its number again. A measure that changes ``COMMAND_ARRIVAL`` moves the crossing of later command frames (specification, Decode timing of a command). In one request the last of them wins.
    * - A ``LANE_FORCE_MASK`` write and a lane in training
      - A forced lane is masked from the crossing read at the first crossing boundary that comes two or more core cycles after the control unit takes the write, whatever its training state, because the mask passes a register of the control unit and one of each side of the lane block. It goes on training, so ``LANE_UP`` can show it while ``LANE_MASK`` does too. When the force is released, the lane is unmasked at the same boundary if it is up, and otherwise once it is up.
    * - An ``ACCEPT_LATENCY`` write while accepts arrive

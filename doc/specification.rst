@@ -702,7 +702,7 @@ Crossing numbers run from 0 to 3,563 and wrap. The field image sends format vers
 Crossing numbers and accepts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The readout numbers every crossing that leaves the deskew buffers. The number has 12 bits, runs from 0 to 3,563 and wraps. A command frame belongs to the crossing that leaves the deskew buffers at the first crossing boundary after the frame is decoded, which is called crossing ``m`` of that command. The command lane's cables are fixed, so this relation stays the same after a relock or a retraining, except for a command lane within 0.15 bit periods of a step of Decode timing of a command, and you find it when you calibrate the accept latency.
+The readout numbers every crossing that leaves the deskew buffers. The number has 12 bits, runs from 0 to 3,563 and wraps. When a measure or a write of ``R`` moves the read point ``k`` crossings later, the first crossing read at the new point is numbered ``k - 1`` lower than the next number would be (``k`` taken the nearer way round the 12 buffer entries, from -5 to 6), so every crossing keeps its number while the counter is synchronized. A counter that is not synchronized steps by one. A command frame belongs to the crossing that leaves the deskew buffers at the first crossing boundary after the frame is decoded, which is called crossing ``m`` of that command. The command lane's cables are fixed, so this relation stays the same after a relock or a retraining, except for a command lane within 0.15 bit periods of a step of Decode timing of a command, and you find it when you calibrate the accept latency.
 
 .. list-table::
    :header-rows: 1
@@ -729,7 +729,7 @@ A core reset sets the crossing counter, the event number, ``EVENTS_DROPPED`` and
 Decode timing of a command
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The command lane has the receiver of a hit lane but no deskew buffer. Its word passes one decode register on its way to the readout, and the readout starts the copy of an accept at the next crossing boundary, which comes two core cycles after the buffers of that crossing are read. With the receiver's own latency, a command frame acts on the first crossing whose deskew read comes at least 22 bit periods after the first bit of the frame reached the pin, counted in core bit time. The 22 bit periods are a property of the RTL, and the readout comparison of the top-level testbench checks them in every case with events.
+The command lane has the receiver of a hit lane but no deskew buffer. The receiver delivers a word in the core cycle that its sampled bit position gives, and that position moves with the delay setting that the training chooses, so the lane block times every word from the recorded arrival ``A`` instead. The word of buffer index ``i`` (the marker frame has index 0) is decoded for the crossing boundary of count crossing ``i + ceil((A + 22) / 12)``, and a word that the receiver delivers one crossing before that boundary waits for it in one register. The readout starts the copy of an accept at that boundary, which comes two core cycles after the buffers of that crossing are read. A command frame therefore acts on the first crossing whose deskew read comes at least 22 bit periods after ``A``, counted in core bit time. The 22 bit periods are a property of the RTL. The receiver must deliver every word by then, which an assertion in the lane block checks in every simulation, and the readout comparison of the top-level testbench checks the crossing in every case with events. Until ``A`` is first recorded (``COMMAND_ARRIVAL[31]`` 0), a word is decoded when the receiver delivers it.
 
 Crossing ``m`` of a command frame follows from the arrival ``A`` of the command lane (``COMMAND_ARRIVAL``) and the reference arrival ``R``. Take ``d = A - R`` modulo 144 in -72 to 71 and the read offset ``D = c - R`` of Deskew and reference arrival (45 to 56). For the command frame that is sent with the hit frames of crossing ``j``, crossing ``m`` is
 
@@ -780,6 +780,8 @@ so ``m - j = k`` for every ``d`` from ``12 k + D - 33`` to ``12 k + D - 22``. Th
      - 12 to 23
      - 15 to 26
      - 23 to 34
+
+A measure that changes ``A`` changes ``m - j`` for the frames that follow. Where it drops by one, two command frames act on the same crossing and a second accept is dropped (Crossing numbers and accepts), and where it rises by one, one crossing gets no command frame.
 
 The steps are exact in the arrivals that the board reports. An arrival is the pin time rounded to the bit grid to within 0.15 bit periods, so a command lane whose first bit reaches the pin within 0.15 bit periods of a half bit at a step can report either value after a retrain or a relock, and its ``m`` then differs by one crossing between trainings. Read ``COMMAND_ARRIVAL`` and ``REFERENCE_ARRIVAL`` after every measure and take ``m`` from them rather than from an earlier calibration.
 
