@@ -465,7 +465,7 @@ module sl_lanes #(
       command_timed <= 1'b0;
     end else begin
       command_read <= command_arrival < 8'd144 ? COMMAND_READ[command_arrival] : '0;
-      command_timed <= command_arrival_valid && command_arrival < 8'd144;
+      command_timed <= command_arrival_valid && command_arrival < 8'd144 && !preset_pending;
     end
 
   // Take the crossing that a decode in the next cycle acts on, and the indices that belong to it
@@ -530,8 +530,18 @@ module sl_lanes #(
 
 `ifndef SYNTHESIS
   // Check that no word comes later than the crossing its arrival gives
+  // The check holds from the record of A until the command lane trains again, because a stimulus can
+  // move the lane while it trains, which leaves the record stale until the next measure.
+  logic command_fresh = 1'b0;
+
   always @(posedge core_clock)
-    if (!centre_reset && word_arrives && index_timed)
+    if (centre_reset || lanes_retrain || !command_aligned)
+      command_fresh <= 1'b0;
+    else if (reference_set)
+      command_fresh <= 1'b1;
+
+  always @(posedge core_clock)
+    if (!centre_reset && word_arrives && index_timed && command_fresh)
       assert (command_word_index == acted_index || command_word_index == early_index)
         else $error("command word of index %0d decoded for index %0d, with COMMAND_ARRIVAL %0d",
                     command_word_index, acted_index, command_arrival);
