@@ -531,14 +531,23 @@ module sl_lanes #(
 `ifndef SYNTHESIS
   // Check that no word comes later than the crossing its arrival gives
   // The check holds from the record of A until the command lane trains again, because a stimulus can
-  // move the lane while it trains, which leaves the record stale until the next measure.
-  logic command_fresh = 1'b0;
+  // move the lane while it trains, which leaves the record stale until the next measure. It starts when
+  // the indices of the new record are in their registers, 4 cycles after R is set, and a count that
+  // jumps by other means than its preset, which a testbench can force, ends it too.
+  logic       command_fresh = 1'b0;
+  logic [3:0] record_line = '0;
+  logic [3:0] crossing_expected = '0;
 
-  always @(posedge core_clock)
-    if (centre_reset || lanes_retrain || !command_aligned)
+  always @(posedge core_clock) begin
+    record_line <= {record_line[2:0], reference_set};
+    crossing_expected <= crossing_next;
+    if (centre_reset || lanes_retrain || !command_aligned || count_crossing != crossing_expected)
       command_fresh <= 1'b0;
-    else if (reference_set)
+    else if (reference_set || record_line[2:0] != '0)
+      command_fresh <= 1'b0;
+    else if (record_line[3])
       command_fresh <= 1'b1;
+  end
 
   always @(posedge core_clock)
     if (!centre_reset && word_arrives && index_timed && command_fresh)
