@@ -108,6 +108,11 @@ build_planted switch_hold_kept sl_lanes.sv "s/else if (centre_reset || preset)\$
 throttle
 build_planted switch_hold_short sl_lanes.sv "s/else if (centre_reset || preset)\$/else/" &
 
+# A copy that times commands 12 bit periods too early, which the timing check must catch in the reference
+# case
+throttle
+build_planted command_early sl_lanes.sv "s/localparam int COMMAND_OFFSET = 22;/localparam int COMMAND_OFFSET = 10;/" &
+
 throttle
 $verilate --top-module tb_output_serializer -Mdir $out/serializer -o tb \
   $here/lanes_tb_pkg.sv sim/ecp5_io.sv rtl/sl_output_serializer.sv $here/tb_output_serializer.sv \
@@ -120,7 +125,7 @@ wait
 
 for binary in lane_rx lane_rx_no_rule lanes serializer serializer_27 command_only no_check count_twice \
               no_return_retrain no_hold_back stale_pick stale_hits hold_late hold_open no_code_check \
-              no_command_hold division_step no_switch_hold switch_hold_kept switch_hold_short; do
+              no_command_hold division_step no_switch_hold switch_hold_kept switch_hold_short command_early; do
   if [ ! -x $out/$binary/tb ]; then
     echo "lanes: FAIL build of $binary, see $out/logs/build_$binary.log"
     failed=$((failed + 1))
@@ -236,6 +241,12 @@ caught lanes_cut_no_command_hold 'FAIL  no command frame decoded from the cycle 
   "the cut case fails when commands are decoded from the preset on, as it must" \
   "the cut case passed with commands decoded from the preset on" \
   $out/no_command_hold/tb +seed=1 +scenario=cut
+
+# Timed 12 bit periods too early, every command word comes a crossing after the one its arrival gives
+caught lanes_reference_command_early 'Assertion failed in tb_lanes.dut: command word of index' \
+  "the reference case fails when commands are timed a crossing early, as it must" \
+  "the reference case passed with commands timed a crossing early" \
+  $out/command_early/tb +seed=1 +scenario=reference
 
 # The division check must see a preset division that differs from the one the decisions take
 caught lanes_preset_division_step 'preset_rest .* where the decisions give' \

@@ -68,6 +68,7 @@ With `+no_switch_set` the bench holds `clock_switching` low, as the lane block s
 | `no_switch_hold` | the command decode ignores `switch_hold` | `command_switch` |
 | `switch_hold_kept` | the preset no longer clears `switch_hold` | `command_switch` |
 | `switch_hold_short` | `switch_hold` is cleared at the first core edge | `command_switch` |
+| `command_early` | commands are timed from `A + 10` instead of `A + 22` | the timing check of the lane block in `reference` |
 
 ## Limits
 
