@@ -177,7 +177,7 @@ module sl_control
   logic        is_accept_latency;
   logic        is_readout_control;
   logic        is_lane_read;
-  logic [4:0]  lane_index;
+  logic        lane_side;
   logic        lane_selected;
   logic        take;
   logic        table_data_wait;
@@ -204,7 +204,7 @@ module sl_control
     is_accept_latency  <= address == ADDRESS_ACCEPT_LATENCY;
     is_readout_control <= address == ADDRESS_READOUT_CONTROL;
     is_lane_read     <= !write && (address[15:5] == 11'h002 || address[15:5] == 11'h003);
-    lane_index       <= address[4:0];
+    lane_side        <= address[4];
 
     // Check written values at decode as well, because the master holds write_data
     case (address)
@@ -265,16 +265,24 @@ module sl_control
   localparam int READ_EVENTS_DROPPED  = 19;
   localparam int READ_ACCEPTS_LOST    = 20;
 
-  logic [20:0] read_select;
-  logic [15:0] selected_errors;
-  logic [8:0]  selected_arrival;
+  logic [20:0]      read_select;
+  logic [1:0][15:0] side_errors;
+  logic [1:0][8:0]  side_arrival;
+  logic [15:0]      selected_errors;
+  logic [8:0]       selected_arrival;
 
-  // Select the lane values from the registered lane index in the cycle after decode, because the
-  // lane values come from both edges of the die and the address from the Ethernet unit. A lane
-  // register therefore reads the value of the cycle before the take.
+  // Select the lane values on each side of the die in the decode cycle and between the sides in the
+  // cycle after, because the lane values come from both edges of the die and the address from the
+  // Ethernet unit. A lane register therefore reads the value of two cycles before the take.
+  always_ff @(posedge clk)
+    for (int side = 0; side < 2; side++) begin
+      side_errors[side]  <= lane_errors[{1'(side), address[3:0]}];
+      side_arrival[side] <= lane_arrival[{1'(side), address[3:0]}];
+    end
+
   always_ff @(posedge clk) begin
-    selected_errors  <= lane_errors[lane_index];
-    selected_arrival <= lane_arrival[lane_index];
+    selected_errors  <= side_errors[lane_side];
+    selected_arrival <= side_arrival[lane_side];
   end
 
   always_ff @(posedge clk)
