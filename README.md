@@ -259,7 +259,7 @@ The field image grows the golden image by 1,667 LUT4 (2.9%) and 9 EBRs (7.2%) an
 22. No command is decoded from the first core cycle after a switch of the core clock until the command lane is aligned again. `switch_hold` in the lane block is set asynchronously by the CLKDIVF reset of the clocking unit while the core clock is stopped, and the preset that follows the switch or a core reset clears it. The release of the set as the clock starts is not timed: it rests on the register already holding 1 and on the preset coming several cycles later, which the top-level testbench asserts at every switch (`stopped_switch_hold`, `stopped_switch_hold_set`, `switch_command_hold`), and which has not been seen on a board. The lane bench shows the hazard that the hold removes only through one cut frame (`command_switch` with `+no_switch_set` decodes an accept that was not sent), with a stop of exactly 36 crossings at one restart phase, and no top-level case sends the cut pair around a switch. On the switch back the preset can come before the aligner's slip of CLKDIVF, which could move the word boundary by 2 bits after the retrain has started, and no case checks it. A real reserved frame delivered within 23 cycles before a preset is not counted.
 23. The smoke case on the synthesized netlist takes about 26 minutes, so it runs outside CI with `make tb-netlist`.
 24. A table word takes about 7 crossings on the register bus, so a full bank of 69,632 words loads in 12.2 ms (`table_load`).
-25. The decode offset of 22 bit periods in Decode timing of a command was measured on the RTL in 31 cases, not derived, and rests on the simulator's start of a crossing at the rising edge of the crossing clock. On a board, crossing `m` is taken from `COMMAND_ARRIVAL` and `REFERENCE_ARRIVAL`. No planted-fault row moves crossing `m` alone: rows are drawn by script from a fixed list of operators, and the nearest line (`READ_OFFSET` in `sl_lanes.sv`) is caught first by the serializer's range assertion.
+25. Crossing `m` of a command follows from `COMMAND_ARRIVAL` and the buffer index of the word, not from the cycle in which the receiver delivers it (Decode timing of a command). The offset of 22 bit periods holds only while the receiver delivers every word by then. It is not derived: the lane block asserts it in every simulation from 4 cycles after `R` is set until the command lane trains again or the count jumps, and the planted copy `command_early` of the lane bench shows that assertion failing. Before the first record of `A` and while a preset is pending, a word decodes when it is delivered, and so does a word that comes neither in its crossing nor one crossing early. The record is kept over a retrain and a relock, so a command lane whose cable moves acts on the crossing of its old arrival until the next measure.
 26. The clocking unit test moves the oscillator model by ±150,000 ppm of its period, which is +17.6% and −13.0% in frequency, so its slow end does not reach −15%. The top-level cases `clock_loss_osc_fast` and `clock_loss_osc_slow` use the exact ends.
 27. The testbench crossing clock runs at 24,960 ps, which equals the holdover rate, so the clock-loss cases move the PHY reference by 397 ppm (200 ppm in the short case) when the clock stops.
 28. The capture classifier (`scripts/cdc_classify.py`) reads the synthesized netlist, not the routed one. Gray steps and held buses are asserted in the top-level testbench (`tb/sl_tb_cdc_checks.sv`), not proved. The full list records each assertion's pass count and fails when one never fired (16 of 16 bound instances fired at d33b6c6), but the unit scripts do not include the checks. The held rule is a reachability test (a synchronizer output within three registers of the enable), every LUT input counts as a dependency, and buses are told apart by source register name. `held_arp_capture` cannot fail on the old every-cycle copy, because simulation has no metastability. The crossing phase sample is taken as a related clock, and its margin rests on the placement constraint and the budget.
