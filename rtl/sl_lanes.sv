@@ -48,7 +48,7 @@ module sl_lanes #(
   output logic              out_bank,
   output logic [3:0]        out_index,
   // change of the crossing number at the next out_strobe beyond its step of one, where the read point
-  // has moved, and its strobe, one cycle after the read
+  // has moved, and its strobe, in the cycle of the read
   output logic [3:0]        out_skip,
   output logic              out_skip_strobe,
   output logic [319:0]      hits,
@@ -261,18 +261,23 @@ module sl_lanes #(
   // k. The nearer of the two ways round the 12 entries is taken, so k runs from -5 to 6.
   logic [3:0] read_crossing_used;
   logic [3:0] read_moved;
-  logic [3:0] read_skip;
+  logic [3:0] moved_skip;
 
   assign read_moved = read_crossing >= read_crossing_used ? read_crossing - read_crossing_used
                                                           : read_crossing + 4'd12 - read_crossing_used;
+  assign moved_skip = read_moved <= 4'd6 ? 4'd0 - read_moved : 4'd12 - read_moved;
 
   always_ff @(posedge core_clock)
     if (centre_reset) begin
       read_crossing_used <= 4'(FIRST_BOUNDARY);
-      read_skip <= '0;
-    end else if (count_cycle == 2'd2) begin
-      read_crossing_used <= read_crossing;
-      read_skip <= read_moved <= 4'd6 ? 4'd0 - read_moved : 4'd12 - read_moved;
+      out_skip <= '0;
+      out_skip_strobe <= 1'b0;
+    end else begin
+      out_skip_strobe <= count_cycle == 2'd2 && moved_skip != '0;
+      if (count_cycle == 2'd2) begin
+        read_crossing_used <= read_crossing;
+        out_skip <= moved_skip;
+      end
     end
 
   // Sides of the die
@@ -470,8 +475,9 @@ module sl_lanes #(
 
   // Take the crossing that a decode in the next cycle acts on, and the indices that belong to it
   // A decode in cycle 0 of a crossing reaches the readout before that crossing's boundary, and a decode
-  // in cycle 1 or 2 the next one.
-  assign acted_next = cycle_next == 2'd0 ? crossing_next : crossing_next == 4'd11 ? 4'd0 : crossing_next + 4'd1;
+  // in cycle 1 or 2 the next one, so the next cycle acts on the crossing after the present one. Only a
+  // preset or a slip of the count breaks that, and the timing is off while their preset is pending.
+  assign acted_next = crossing_after;
 
   always_ff @(posedge core_clock) begin
     index_timed <= command_timed && !centre_reset;
@@ -976,16 +982,6 @@ module sl_lanes #(
     end
 
   assign out_strobe_next = read_valid && !centre_reset;
-
-  always_ff @(posedge core_clock)
-    if (centre_reset)
-      out_skip_strobe <= 1'b0;
-    else
-      out_skip_strobe <= read_strobe && read_skip != '0;
-
-  always_ff @(posedge core_clock)
-    if (read_strobe)
-      out_skip <= read_skip;
 
   assign reference_arrival = reference;
   assign reference_valid = reference_ok;

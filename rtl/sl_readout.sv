@@ -13,7 +13,7 @@ module sl_readout
   // register outside the unit
   input  logic                 crossing_in,
   // change of the next crossing number beyond its step of one, where the read point has moved, and its
-  // strobe, between two crossing_in
+  // strobe, at least two cycles before the next crossing_in
   input  logic [3:0]           crossing_skip,
   input  logic                 crossing_skip_strobe,
   input  logic                 in_bank,
@@ -140,19 +140,22 @@ module sl_readout
 
   // Keep the numbers with their crossings when the read point moves
   // Only a synchronized count follows the move, so the count after a core reset or a relock runs as
-  // before.
+  // before. The sum and both wrapped sums are registered in the cycle of the strobe, and the signs pick
+  // one in the next.
+  logic               skip_pending;
   logic signed [12:0] skipped_sum;
+  logic [11:0]        skipped_up;
+  logic signed [12:0] skipped_down;
   logic [11:0]        skipped_count;
 
-  always_comb begin
-    skipped_sum = signed'({1'b0, crossing_count}) + 13'(signed'(crossing_skip));
-    if (skipped_sum < 0)
-      skipped_count = 12'(skipped_sum + 13'sd3564);
-    else if (skipped_sum > 13'sd3563)
-      skipped_count = 12'(skipped_sum - 13'sd3564);
-    else
-      skipped_count = 12'(skipped_sum);
+  always_ff @(posedge clk) begin
+    skip_pending <= crossing_skip_strobe && synchronized && !rst;
+    skipped_sum  <= signed'({1'b0, crossing_count}) + 13'(signed'(crossing_skip));
+    skipped_up   <= 12'(signed'({1'b0, crossing_count}) + 13'(signed'(crossing_skip)) + 13'sd3564);
+    skipped_down <= signed'({1'b0, crossing_count}) + 13'(signed'(crossing_skip)) - 13'sd3564;
   end
+
+  assign skipped_count = skipped_sum[12] ? skipped_up : !skipped_down[12] ? skipped_down[11:0] : skipped_sum[11:0];
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -163,7 +166,7 @@ module sl_readout
       if (crossing_in) begin
         crossing_count         <= crossing_number == LAST_CROSSING ? 12'd0 : crossing_number + 12'd1;
         crossing_reset_pending <= 1'b0;
-      end else if (crossing_skip_strobe && synchronized) begin
+      end else if (skip_pending) begin
         crossing_count         <= skipped_count;
       end
       if (command_decoded && command_word == COMMAND_CROSSING_RESET)
