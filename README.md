@@ -236,7 +236,7 @@ The field image grows the golden image by 1,667 LUT4 (2.9%) and 9 EBRs (7.2%) an
 ## Known issues
 
 1. The golden image uses 58,298 LUT4 against 52,300 in the estimate, and nextpnr fills 83.8% of the logic cells (70,100 TRELLIS_COMB, release 2.1 run), the field image 59,965 LUT4 and 87.1% (72,839). The core reset stays on the flip-flops' LSR input (40 LSR nets, each from a reset branch), which saved 986 LUT4 against mapping every synchronous reset into logic (runs/2026-12-22-reset-tree). Most of the reset logic comes from clears that yosys derives from other logic, which still go into LUTs, because the tiles beside the lane pins could not be legalised with hundreds of small LSR nets (runs/2026-12-21-pnr-third). Where a branch reset and another clear of one register meet, yosys folds them into one reset, which goes into LUTs too (212 of 2,237 branch-reset bits), and no check counts it.
-2. The lane block meets 160 MHz out of context on every seed of both images since release 2.1 (`make ooc` on e09ee1e: golden 181.32, 178.28 and 160.44 MHz, field 167.48, 171.47 and 171.94 MHz), at the fourth attempt (runs/2026-12-23-lanes-ooc), which took the data registers of the preset division out of the priority chain of the preset decisions and registered the lag map output of each segment lane. Golden seed 3 passes by 0.02 ns on the load of the division (`preset_raw` to `preset_apply`), and a one-line change there (0a029fd) put it at 159.24 MHz, so the margin is at the level of placement noise. Both changes are compared with the logic they replace by simulation checks in the RTL only, and a bounded equivalence check of the old and new preset logic (`sat -seq 70`) did not end within 15 minutes. The three earlier attempts of release 1.1 reached 153.33 to 176.15 MHz and release 1.0 136.76 to 156.01 MHz. Out of context the golden lane block takes 12,391 LUT4, 18,485 TRELLIS_COMB and 12,583 flip-flops, and in the whole design 15,806 LUT4 against the 6,400 of the estimate. The worst-case retrain of one receiver takes 801 of the 1,000 crossings of the recovery budget, and four checkers that step through the 12 offsets would take 1,617, so the offsets are still checked in parallel (specification, Recovery budget).
+2. The lane block meets 160 MHz out of context on every seed of both images since release 2.1 (`make ooc` on e09ee1e: golden 181.32, 178.28 and 160.44 MHz, field 167.48, 171.47 and 171.94 MHz), at the fourth attempt (runs/2026-12-23-lanes-ooc), which took the data registers of the preset division out of the priority chain of the preset decisions and registered the lag map output of each segment lane. Golden seed 3 passes by 0.02 ns on the load of the division (`preset_raw` to `preset_apply`), and a one-line change there (0a029fd) put it at 159.24 MHz, so the margin is at the level of placement noise. Both changes are compared with the logic they replace by simulation checks in the RTL only, and a bounded equivalence check of the old and new preset logic (`sat -seq 70`) did not end within 15 minutes. The three earlier attempts of release 1.1 reached 153.33 to 176.15 MHz and release 1.0 136.76 to 156.01 MHz. Out of context the golden lane block takes 12,391 LUT4, 18,485 TRELLIS_COMB and 12,583 flip-flops, and in the whole design 15,806 LUT4 against the 6,400 of the estimate. The worst-case retrain of one receiver takes 801 of the 1,000 crossings of the recovery budget, and four checkers that step through the 12 offsets would take 1,617, so the offsets are still checked in parallel (specification, Recovery budget). With the mends of the crossing numbers and the command timing (05b8480), `flow/ooc.sh lanes lanes-field readout` gives the golden lane block 170.10, 162.47 and 179.28 MHz and the field lane block 178.13, 153.87 and 164.31 MHz: field seed 2 misses 160 MHz on the fanout of the right side's reset to the enables of its hit registers (6.50 ns, 2.68 ns of it one route), a path that this change did not touch. The readout meets 186.99 MHz or more on every seed of both images.
 3. The wire matchers, the strip matchers, the sort with the output framing and the Ethernet unit against their estimates: see the utilisation table. The hold buffers in front of the pattern and window RAMs cost 1,040 LUTs; sharing the strip matcher's identical address bits over its three RAMs would save about 184 and is not made.
 4. The static placer of nextpnr did not finish legalising the whole design in 18 to 20 minutes on any seed, so `flow/pnr.sh` uses HeAP. The four seeds of the release 1.1 run took 1,259 s side by side.
 5. nextpnr-ecp5 leaves the mode of the edge-clock bridge out of the configuration. `flow/pnr.sh` writes it before `ecppack`, and the switch to the holdover clock depends on it. The bridge select has not been seen to switch on a board.
