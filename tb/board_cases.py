@@ -1017,3 +1017,11 @@ CASES["writes_across_core_reset"] = lambda context: quick(context, "writes_acros
                                                           "writes_across_core_reset", 60000)
 for suite in ("ci", "full"):
     SUITES[suite] += RESET_MEETINGS + ["planted_write_before_reset"]
+
+
+# RX_ER on the preamble and the start delimiter
+
+CASES["ethernet_preamble_errors"] = lambda context: quick(context, "ethernet_preamble_errors",
+                                                         "ethernet_preamble_errors", 24000)
+for suite in ("ci", "full"):
+    SUITES[suite].append("ethernet_preamble_errors")

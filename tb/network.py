@@ -7,6 +7,8 @@ BROKEN = {
     "bad FCS": "fcs",
     "bad IPv4 header checksum": "ip_checksum",
 }
+# Frames broken only by RX_ER, whose bytes must decode without a fault
+LINE_ERROR = "receive error"
 
 
 def fcs_good(frame):
@@ -76,6 +78,6 @@ def check(path):
             elif label in BROKEN:
                 if BROKEN[label] not in faults:
                     problems.append(f"frame '{label}' at {time_ps} ps decodes without the fault {BROKEN[label]}")
-            elif faults and label in ("good", "in flight", "duplicate", "repeat"):
+            elif faults and (label in ("good", "in flight", "duplicate", "repeat") or label.startswith(LINE_ERROR)):
                 problems.append(f"frame to the board at {time_ps} ps: {', '.join(faults)}")
     return counts, problems

@@ -97,10 +97,15 @@ module sl_tb_host
       $display("[%0t] host: %s", $time, what);
   endtask
 
-  // send one frame through the PHY
+  // send one frame through the PHY, with RX_ER on frame byte error_byte when it is not negative
   task automatic transmit(bytes_t frame, string label = "good", int error_byte = -1);
+    transmit_line_error(frame, label, error_byte < 0 ? -1 : error_byte + 8);
+  endtask
+
+  // RX_ER on a byte of the line, where 0 to 6 are the preamble and 7 the start delimiter
+  task automatic transmit_line_error(bytes_t frame, string label, int line_byte);
     phy.outgoing.push_back(frame);
-    phy.outgoing_error.push_back(error_byte);
+    phy.outgoing_error.push_back(line_byte);
     phy.outgoing_note.push_back(label);
     $fdisplay(frame_log, "to %0d %s %s", $time, label, hex_of(frame));
   endtask

@@ -19,7 +19,8 @@ module sl_tb_phy
   timeunit 1ps;
   timeprecision 1ps;
 
-  // frames toward the board, each with the byte at which RX_ER is raised (-1 for none)
+  // Frames toward the board, each with the byte at which RX_ER is raised, counted on the line from the
+  // first preamble byte (0 to 6 the preamble, 7 the delimiter, 8 the first byte of the frame, -1 for none)
   bytes_t outgoing [$];
   int     outgoing_error [$];
   string  outgoing_note [$];
@@ -71,7 +72,7 @@ module sl_tb_phy
       // preamble and start delimiter ahead of the frame
       current = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
       foreach (outgoing[0][i]) current.push_back(outgoing[0][i]);
-      current_error = outgoing_error[0] < 0 ? -1 : outgoing_error[0] + 8;
+      current_error = outgoing_error[0];
       void'(outgoing.pop_front());
       void'(outgoing_error.pop_front());
       void'(outgoing_note.pop_front());

@@ -355,6 +355,7 @@
       "replay_during_next_request": replay_during_next_request();
       "repeat_during_execution": repeat_during_execution();
       "ethernet_errors": ethernet_errors();
+      "ethernet_preamble_errors": ethernet_preamble_errors();
       "register_stream": register_stream();
       "ethernet_reset_in_traffic": ethernet_reset_in_traffic();
       "ethernet_registers": ethernet_registers();
@@ -933,6 +934,58 @@
       host.host_next[0] = number + 4;
       host.drop_late_responses(0);
     end
+  endtask
+
+  // Send one read request of BOARD_ID as it is, with RX_ER on one byte of the line, and check that it is
+  // answered or dropped and counted. The frame goes out once, so a dropped request is never sent again.
+  task automatic preamble_error_read(string label, bytes_t frame, logic [31:0] number, int line_byte, bit answered);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    words_t      response;
+    bit          found;
+    bus_read(ETHERNET_REJECTED, count_before);
+    host.transmit_line_error(frame, line_byte < 0 ? "good" : label, line_byte);
+    host.wait_response(0, number, host.host_tag[0], 1, 20_000_000, response, found);
+    host.drop_late_responses(0);
+    bus_read(ETHERNET_REJECTED, count_after);
+    if (answered) begin
+      register_check($sformatf("%s: the read of BOARD_ID %s", label,
+                               found ? $sformatf("reads 0x%08h", response.size() > 5 ? response[5] : 32'hX) :
+                                       "got no response"),
+                     found && response.size() > 5 && response[5] == BOARD_ID_VALUE);
+      register_check($sformatf("%s: ETHERNET_REJECTED moves from %0d to %0d, expected no change", label,
+                               count_before[15:0], count_after[15:0]), count_after[15:0] == count_before[15:0]);
+    end else begin
+      register_check($sformatf("%s: the read of BOARD_ID %s, expected no response", label,
+                               found ? $sformatf("reads 0x%08h", response.size() > 5 ? response[5] : 32'hX) :
+                                       "got no response"), !found);
+      register_check($sformatf("%s: ETHERNET_REJECTED moves from %0d to %0d, expected one more", label,
+                               count_before[15:0], count_after[15:0]), count_after[15:0] == count_before[15:0] + 16'd1);
+    end
+    $display("[%0t] case: %s, %0s, ETHERNET_REJECTED %0d to %0d", $time, label,
+             found ? $sformatf("answered") : $sformatf("not answered"), count_before[15:0], count_after[15:0]);
+  endtask
+
+  // RX_ER on each preamble byte and on the start delimiter drops the frame, as on a data byte
+  task automatic ethernet_preamble_errors();
+    logic [31:0] number;
+    logic [31:0] first;
+    logic [31:0] last;
+    bytes_t      frame;
+    connect(1'b0);
+    number = host.host_next[0];
+    frame = host.request_frame(0, number, host.host_tag[0], {transfer(OP_READ, BOARD_ID)});
+    bus_read(ETHERNET_REJECTED, first);
+    for (int line_byte = 0; line_byte < 8; line_byte++)
+      preamble_error_read(line_byte < 7 ? $sformatf("receive error on preamble byte %0d", line_byte) :
+                                          "receive error on the start delimiter", frame, number, line_byte, 1'b0);
+    bus_read(ETHERNET_REJECTED, last);
+    register_check($sformatf("ETHERNET_REJECTED rose by %0d over the 8 frames with RX_ER before the data, exactly 8 expected",
+                             last[15:0] - first[15:0]), last[15:0] - first[15:0] == 16'd8);
+
+    // the same frame with RX_ER on data byte 13, then clean
+    preamble_error_read("receive error on data byte 13", frame, number, 8 + 13, 1'b0);
+    preamble_error_read("clean read of BOARD_ID", frame, number, -1, 1'b1);
   endtask
 
   // Transfers to the core on both sides of the switches to and from holdover

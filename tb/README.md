@@ -28,7 +28,7 @@ The CI list runs with a shortened start when `sl_top` has the parameters `HOLD_W
 | `hit_lane`, `reserved_lane`, `command_lane` | Bit by bit at 2,080 ps per bit, `h0` first, from the frames of `model.lanes`. Each lane has its own offset in ps (0 to 4 crossings of skew plus any phase), and can drift, get inverted bits at chosen crossings, carry no signal until a chosen crossing, or carry none inside chosen windows of crossings. The command lane sends idle codewords except where a case schedules a command. |
 | `timing_clock` | 24,960 ps with a random phase. A case can stop it and bring it back on its old phase or shifted by a number of ps, with every lane shifted alike. Note that 24,960 ps (40.064 MHz) is exactly the rate of the holdover clock from a nominal PHY reference, so the clock-loss cases move the PHY reference to make holdover run at another rate. |
 | `phy_clock` | 8,000 ps, off nominal by `+phy_ppm_tenths` (tenths of a ppm). A case can step its phase, which unlocks the Ethernet PLL and resets the Ethernet domain alone. |
-| `rgmii_rx_*` | The PHY model, on its own clock at 125 MHz off nominal by `+rx_ppm_tenths`, with the data changing a quarter period ahead of each RXC edge (the PHY delays RXC). Frames get 7 preamble bytes, the delimiter and a gap of 12 bytes. |
+| `rgmii_rx_*` | The PHY model, on its own clock at 125 MHz off nominal by `+rx_ppm_tenths`, with the data changing a quarter period ahead of each RXC edge (the PHY delays RXC). Frames get 7 preamble bytes, the delimiter and a gap of 12 bytes. A case can raise `RX_ER` on any one byte from the first preamble byte on, which the PHY sends as `RX_DV` xor `RX_ER` on the falling edge of RXC. |
 | `mdio_data` | The PHY model answers clause 22 reads and writes at address 0 (identifier `0x0141 0x0DD1`). It drives read data 10 ns after the rising edge of MDC. |
 | `flash_select_n`, `flash_data` | `sim/flash_model.sv`, clocked from the `USRMCLK` model inside the flash controller. Before the model exists the pins only have pull-ups. |
 | `reconfigure_n` | A pull-up. The pin must never be pulled low unless a case reboots the board. |
@@ -164,6 +164,7 @@ The runner reads the labels from the file in the way that the capture classifier
 | `drift_phy_plus`, `drift_phy_minus` | The PHY's receive clock at +100 ppm and its reference at -100 ppm, and the other way round, with readout packets and table blocks on the link at once |
 | `phy_setup` | The control register of the PHY is written with `0x1140` within 1.4 ms after `phy_reset_n` rises (the unit waits 131,072 transmit cycles, 2,048 in the short build through `MDIO_SETUP_WAIT`), and `MDIO_ACCESS` reads the PHY identifier and writes register 4 |
 | `ethernet_errors` | Bad FCS, a short and an oversize frame, other MAC, IPv4 address and port, broadcast, TCP, a fragment, a bad header checksum, IPv4 options, an unknown EtherType, ARP for another address and `RX_ER` are each dropped and counted in `ETHERNET_REJECTED`. Unknown opcodes, version 2, a wrong length, a query with another transfer and a response that would be too long get the malformed status. Repeated, older and foreign-tag numbers get the cached response or the stale status, and a third request behind an executing one is dropped and counted. |
+| `ethernet_preamble_errors` | One read of `BOARD_ID` with a correct FCS, sent once with `RX_ER` on each of the 7 preamble bytes and on the start delimiter in turn. None may be answered, and each must add one to `ETHERNET_REJECTED`, 8 over the eight frames. The same frame with `RX_ER` on data byte 13 is dropped and counted as well, and the clean frame is answered without a count. The host sends each frame once and waits 20 us for an answer, and the Python decoder checks that the bytes of every frame with `RX_ER` are sound. |
 | `ethernet_registers` | The address registers, echo requests of 64 and 1,472 bytes answered and of 1,473 bytes not, and a change of the board's IPv4 address |
 | `host_restart_query` | A host restarts with a new tag and continues from its query, and a host that skips the query continues from the stale status (S4) |
 | `restart_with_request_in_flight` | A crashed host's request 0 arrives after the new host's query. Its response is ignored, the new request 0 gets the stale status, and request 1 runs. |
