@@ -1019,6 +1019,64 @@ for suite in ("ci", "full"):
     SUITES[suite] += RESET_MEETINGS + ["planted_write_before_reset"]
 
 
+# crossing numbers across a move of the read point
+
+MOVE_BITS = 33
+MOVE_LATENCY = 30
+# The write takes effect within about 100 crossings of its request, and frames of the 24 crossings after
+# that can repeat or skip a crossing
+MOVE_IGNORED = (-26, 300)
+
+
+def narrow_offsets(name, seed, spread_bits=24):
+    # Every hit lane within spread_bits of the others, so that R can move MOVE_BITS later with every
+    # lane still from -72 to +11 bit periods after it once the reference sits on its bit
+    rng = st.rng_for(name + "/offsets", seed)
+    return st.random_offsets(rng, [0] * st.STIMULUS_LANES, spread_ps=spread_bits * st.BIT_PS)
+
+
+def move_reference(result, index, bits):
+    # Write REFERENCE_ARRIVAL at crossing index, bits from the measured value, and leave the frames of the
+    # crossings around the move unchecked
+    result.reference_moves.append((index, bits))
+    first = index + MOVE_IGNORED[0]
+    result.set_range(first, index + MOVE_IGNORED[1], st.CHECK_IGNORED)
+    result.plusargs.append(f"+reference_move_{len(result.reference_moves)}={first},{bits}")
+    result.events += [f"at {index}", f"note REFERENCE_ARRIVAL {bits:+d} bit periods from the measured value",
+                      f"move_reference {bits}", f"after {index + MOVE_IGNORED[1]}",
+                      "check 0010 ffffffff 00000000", "check 0011 ffffffff 00000000", "check 0002 00000004 00000004"]
+    return index + MOVE_IGNORED[1]
+
+
+def reference_move_numbers(context):
+    # A crossing-counter reset, then writes of REFERENCE_ARRIVAL that move the read point 33 bit periods
+    # later and back. Every event must carry the numbers that the reset gave its crossings.
+    name = "reference_move_numbers"
+    result = scenario(context, name, 2400, offsets=narrow_offsets(name, context.seed))
+    reference, lead = place_command_lane(result)
+    result.reference_lane = reference
+    ready = with_readout(result, result.settle + 10, latency=MOVE_LATENCY)
+    first = first_accept(result, ready)
+    accepts = [first, first + 100]
+    later = move_reference(result, first + 300, MOVE_BITS)
+    accepts += [later + 100, later + 200, later + 300]
+    back = move_reference(result, later + 500, 0)
+    accepts += [back + 100, back + 200, back + 300]
+    accept_at(result, accepts)
+    result.minimum_events = len(accepts)
+    result.events += [f"after {accepts[-1] + 400}", "record event_number 0102", "record events_dropped 0103"]
+    offsets = [readout_check.command_offsets(result, index)[0] for index in accepts]
+    result.notes.append(f"reference lane {reference}, command lane {lead:+d} bits, crossing-counter reset at index "
+                        f"{ready}, R {MOVE_BITS:+d} at index {first + 300} and back at {later + 500}, accepts "
+                        f"{accepts} decoded at {offsets} crossings from their own")
+    return result
+
+
+CASES["reference_move_numbers"] = reference_move_numbers
+for suite in ("ci", "full"):
+    SUITES[suite].append("reference_move_numbers")
+
+
 # RX_ER on the preamble and the start delimiter
 
 CASES["ethernet_preamble_errors"] = lambda context: quick(context, "ethernet_preamble_errors",

@@ -34,21 +34,32 @@ def ceil_div(value, divisor):
     return -(-value // divisor)
 
 
-def command_offsets(scenario):
+def reference_move(scenario, index):
+    """Bit periods by which REFERENCE_ARRIVAL differs from the measured value for a command frame of crossing index."""
+    bits = 0
+    for first, moved in scenario.reference_moves:
+        if index is not None and index >= first:
+            bits = moved
+    return bits
+
+
+def command_offsets(scenario, index=None):
     """Crossing m of a command frame less the frame's own crossing, from the stimulus.
 
     The arrivals are the pin times of the command lane and the reference lane against the rising edge of the
     crossing clock, which starts a crossing in simulation. Either of two values is allowed only where an
-    arrival lies so near a half bit that the board can round it either way.
+    arrival lies so near a half bit that the board can round it either way. A frame of crossing index takes
+    R moved as the writes of REFERENCE_ARRIVAL before it moved it, and without index the measured R.
     """
     reference = scenario.reference_lane if scenario.reference_lane is not None else st.latest_lane(scenario.offsets_ps)
+    moved = reference_move(scenario, index)
     values = set()
     for command_shift in (-ARRIVAL_SPREAD, ARRIVAL_SPREAD):
         for reference_shift in (-ARRIVAL_SPREAD, ARRIVAL_SPREAD):
             command = round((scenario.offsets_ps[st.COMMAND_LANE] - scenario.timing_phase_ps) / st.BIT_PS
                             + command_shift)
             reference_arrival = round((scenario.offsets_ps[reference] - scenario.timing_phase_ps) / st.BIT_PS
-                                      + reference_shift)
+                                      + reference_shift) + moved
             read = 12 * ceil_div(reference_arrival + READ_AFTER_REFERENCE, 12)
             lead = command + DECODE_BITS - read
             values.add(ceil_div(lead, 12))
@@ -161,6 +172,14 @@ class Checker:
         offset = allowed[0]
         notes.append(f"command frames act on crossing m = own crossing {' or '.join(f'{d:+d}' for d in allowed)}, "
                      f"predicted from the command lane's arrival against the reference lane")
+
+        # A write of REFERENCE_ARRIVAL moves the read of every crossing by whole crossings, and crossing m with it
+        def moved(index):
+            return command_offsets(scenario, index)[0] - allowed[0]
+
+        for first, bits in scenario.reference_moves:
+            notes.append(f"REFERENCE_ARRIVAL {bits:+d} bit periods from the measured value for command frames from "
+                         f"index {first} on, crossing m moves by {moved(first):+d}")
         if packets:
             first_number = self.parse(packets[0][2])["event_number"]
             found = None
@@ -263,15 +282,16 @@ class Checker:
         compared = 0
         for accept, start, end, words in matched:
             # A frame on a step of the decode may act on either crossing, each event on its own
-            own = offset
+            move = moved(accept["index"])
+            own = offset + move
             if len(allowed) > 1:
-                fits = [d for d in allowed if self.hits_match(words, accept["index"] + d - latency)]
-                own = fits[0] if len(fits) == 1 else offset
+                fits = [d + move for d in allowed if self.hits_match(words, accept["index"] + d + move - latency)]
+                own = fits[0] if len(fits) == 1 else own
             n = accept["index"] + own - latency
             before = [(index, what) for index, what in marks if index < accept["index"]]
             got = self.parse(words)
             if before and before[-1][1] == "crossing_counter_reset":
-                base = before[-1][0] + offset
+                base = before[-1][0] + offset + moved(before[-1][0])
                 numbers = [(i - base) % lanes.ORBIT for i in (n - 1, n, n + 1)]
             elif before and before[-1] == (followed, "soft_reset") and "core_reset_first" in self.records:
                 base = self.records["core_reset_first"]
@@ -295,6 +315,11 @@ class Checker:
                         expected[word] = words[word]
             compared += 1
             if expected != words:
+                for block, index in enumerate((n - 1, n, n + 1)):
+                    carried = got["blocks"][block]["crossing"]
+                    if carried != numbers[block]:
+                        self.problem(f"event {accept['number']} (index {n}): the block of crossing index {index} "
+                                     f"carries crossing number 0x{carried:03x}, 0x{numbers[block]:03x} expected")
                 differ = [i for i in range(len(expected)) if i >= len(words) or expected[i] != words[i]]
                 self.problem(f"event {accept['number']} (index {n}, received at {start} ps) differs in words "
                              f"{differ[:8]}: expected {[f'{expected[i]:08x}' for i in differ[:4]]}, "

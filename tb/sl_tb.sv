@@ -443,6 +443,8 @@ module sl_tb;
   endtask
 
   // compare the measured arrivals with the stimulus
+  logic [31:0] measured_reference;
+
   task automatic check_arrivals();
     words_t      addresses;
     words_t      values;
@@ -467,6 +469,7 @@ module sl_tb;
         transfer_failures++;
 
     reference = values[0];
+    measured_reference = reference;
     register_check("REFERENCE_ARRIVAL[31] valid", reference[31]);
     register_check($sformatf("REFERENCE_ARRIVAL %0d within 0 to 143", reference[7:0]), reference[7:0] < 144);
     $display("[%0t] arrivals: reference %0d, testbench reference lane %0d", $time, reference[7:0], reference_lane);

@@ -39,6 +39,10 @@ module sl_tb_output_checker
   bit shift_chosen;
   longint return_shift_ps;
   int return_shift_crossing;
+  localparam int MAX_MOVES = 4;
+  int move_count;
+  int move_crossing [MAX_MOVES];
+  int move_bits [MAX_MOVES];
   int search_bits = SEARCH_BITS;
   int progress_every;
   bit expect_alternative;
@@ -341,6 +345,17 @@ module sl_tb_output_checker
     if (!$value$plusargs("return_shift_ps=%d", return_shift_ps) ||
         !$value$plusargs("return_shift_crossing=%d", return_shift_crossing))
       return_shift_ps = 0;
+    // Moves of REFERENCE_ARRIVAL, each the first crossing that takes it and its shift from the measured value
+    for (int k = 1; k <= MAX_MOVES; k++) begin
+      string text;
+      if (!$value$plusargs($sformatf("reference_move_%0d=%%s", k), text))
+        break;
+      if ($sscanf(text, "%d,%d", move_crossing[move_count], move_bits[move_count]) != 2)
+        $fatal(1, "+reference_move_%0d=%s is not a crossing and a number of bit periods", k, text);
+      $display("[%0t] checker: frames from crossing %0d on start %0d bit periods after the reference lane's latency target",
+               $time, move_crossing[move_count], move_bits[move_count]);
+      move_count++;
+    end
 
     wait (armed);
     earliest_ps = BIT_PS;
@@ -352,6 +367,11 @@ module sl_tb_output_checker
       target = reference_ps + longint'(n) * CROSSING_PS + LATENCY_BITS * BIT_PS;
       if (return_shift_ps != 0 && n >= return_shift_crossing)
         target += return_shift_ps;
+      for (int k = move_count - 1; k >= 0; k--)
+        if (n >= move_crossing[k]) begin
+          target += longint'(move_bits[k]) * BIT_PS;
+          break;
+        end
       if (target + WAIT_BITS * BIT_PS > $time)
         #(target + WAIT_BITS * BIT_PS - $time);
 

@@ -151,7 +151,9 @@
         register_check($sformatf("0x%04h grew by 0x%08h from 0x%08h, expected 0x%08h under mask 0x%08h",
                                  address[15:0], data - base_value[address[15:0]], base_value[address[15:0]], value,
                                  mask), ((data - base_value[address[15:0]]) & mask) == value);
-      end else if ($sscanf(line, "reference %d", n) == 1) begin
+      end else if ($sscanf(line, "move_reference %d", n) == 1)
+        move_reference(n);
+      else if ($sscanf(line, "reference %d", n) == 1) begin
         logic [31:0] reference;
         bus_read(REFERENCE_ARRIVAL, reference);
         bus_read(LANE_ARRIVAL + 16'(n), data);
@@ -204,6 +206,17 @@
         register_check($sformatf("event line understood: %s", line.substr(0, line.len() - 2)), 1'b0);
     end
     $fclose(file);
+  endtask
+
+  // Write REFERENCE_ARRIVAL as the measured value plus a number of bit periods, modulo 144
+  task automatic move_reference(int bits);
+    logic [31:0] moved = {1'b1, 23'd0, 8'((int'(measured_reference[7:0]) + bits % 144 + 144) % 144)};
+    logic [31:0] value;
+    $display("[%0t] case: REFERENCE_ARRIVAL 0x%08h written, %0d bit periods from the measured 0x%08h, at crossing %0d",
+             $time, moved, bits, measured_reference, crossing_now(latest_offset));
+    bus_write(REFERENCE_ARRIVAL, moved);
+    bus_read(REFERENCE_ARRIVAL, value);
+    register_check($sformatf("REFERENCE_ARRIVAL reads 0x%08h after the write of 0x%08h", value, moved), value == moved);
   endtask
 
   // Count the reads of the deskew buffers that follow the write of their entry by less than a core cycle

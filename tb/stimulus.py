@@ -76,6 +76,7 @@ class Scenario:
     sender_eras: list = dataclasses.field(default_factory=list)
     counter_eras: list = dataclasses.field(default_factory=list)
     planted_number_shift: int = 0
+    reference_moves: list = dataclasses.field(default_factory=list)
 
     @property
     def crossings(self):

@@ -92,6 +92,8 @@ Some cases give a crossing more than one acceptable frame:
 
 The readout checker predicts crossing `m` of every command frame from the stimulus, with the rule of Decode timing of a command in the specification: `m - j = ceil((A + 22 - c) / 12)`, where `A` and `R` are the pin times of the command lane and the reference lane against the rising edge of the crossing clock (which starts a crossing in simulation), rounded to the bit, and `c = 12 ceil((R + 45) / 12)`. Each arrival is also taken 0.15 bit periods either way, because the board measures it to that, and where this changes `m` both values are allowed and each event is placed by its hits. The first event is also searched at every offset from -12 to +6, so that a wrong prediction is reported with the offset that the board used. Every event of a case is compared at the predicted crossing, so a decode that is wrong by a constant fails, and so does one that moves after a retrain, a core reset or a relock.
 
+A case can write `REFERENCE_ARRIVAL` as the measured value plus a number of bit periods (the event `move_reference N`). The readout checker then takes `R` moved by that amount for every command frame sent from that crossing on, so crossing `m` moves by whole crossings with the read point, while every crossing keeps the number that the last crossing-counter reset gave it. The output checker takes `+reference_move_K=N,B` (K from 1 to 4) and expects the frames of crossing `N` and later `B` bit periods after the latency target. The frames of the crossings around a move are not checked, because the interface lets frames of the 24 crossings after it repeat or skip a crossing. When an event differs, the checker prints each block whose crossing number is wrong before the words that differ.
+
 ## Reset probes
 
 The RTL build (not the netlist or the loopback) reads a few signals of `sl_top` by hierarchical name, so that the cases that meet a core reset know where each transfer falls: the reset and the bus takes of `sl_control`, the crossing strobe, the table write port of the loader and both register bus bridges of `sl_ethernet`, and for `write_before_core_reset` the soft reset toggle and `core_up` of `sl_clocking` and the edges of the monitor and Ethernet clocks. They are sampled on the falling clock edges, so that each sample holds the values that the next rising edge takes. The probes only watch. A case that needs them fails in a build without them.
@@ -205,6 +207,7 @@ The runner reads the labels from the file in the way that the capture classifier
 | `commit_across_core_reset` | Three soft resets from the command lane, 1,500 crossings apart. The first gives the delay from the command's pin to the reset of the control unit, and a read gives the latency of a request. A commit of bank 1 is sent to be taken six core cycles before the second reset, followed by 40 reads of `TABLE_BANK`. The commit's own read of `TABLE_BANK` can fall into the reset, and the commit then has the in-reset status, which is its status by the rule of Transfer status in the interface although the write took effect. Every read that is done shows bank 1, locked from the commit's boundary for 24 crossings, and at least one read after the reset still sees the lock. A write of `TABLE_ADDRESS`, a commit of bank 0 and a `TABLE_DATA` write are sent so that the commit is taken about 12 crossings before the third reset, and the write still waits for the lock when the reset begins. It gets the in-reset status, no table write reaches a RAM, and `TABLE_ADDRESS` reads 0 after the reset. |
 | `write_before_core_reset` | Soft resets from the command lane 1,500 crossings apart (12 at CI size, 32 at full size), each met by a request of one `ACCEPT_LATENCY` write. The first reset gives the delays from the command's pin to the fall of `core_up` and to the bridge, and two writes give the time from sending a request to the cycle in which the core bridge acts on it. The bridge's view of each later reset is predicted from the edges of the monitor and Ethernet clocks, and the write is aimed at one cycle of the bridge: the last cycle before it sees the core down, then a cycle in the window, then the first cycle after it. A write that misses its cycle moves the next send time by an eighth of an Ethernet cycle, alternately later and earlier, and the resets left over aim at the last cycle before the window again. `ACCEPT_LATENCY` is read after every reset. A write in the window must get the in-reset status without being offered to the control unit, and a write in the first cycle after it must be done and read back. A write that the bridge offers before the window reaches the control unit either before its reset or in it. The interface does not say which for the last cycle, because it gives neither the delay from the fall of `core_up` to the reset of the control unit nor that of an offer, so both outcomes pass. The write must then be done and read back, or have the in-reset status and leave the last value that was done (Transfer status, and A request to a domain in reset, in the interface), and the control unit must have taken it out of reset exactly when it is done. The case prints how many writes of the last cycle landed each way. |
 | `planted_write_before_reset` | The stimulus of `write_before_core_reset` with every write of the last cycle before the window expected with the outcome of the other status (`+planted_write_before_reset`). The case passes only when register checks fail while every frame is exact (planted mode `registers` of the runner). |
+| `reference_move_numbers` | Every hit lane within 24 bit periods of the latest and the reference lane on a whole bit, a crossing-counter reset, `ACCEPT_LATENCY` 30 and two events. `REFERENCE_ARRIVAL` is then written 33 bit periods later than measured and, 800 crossings later, back to the measured value, with three events after each write. `LANE_MASK` and `LANE_LATE` must read 0 and `STATUS[2]` 1 after each write, the frames must follow `R` at 288 bit periods, and every block of every event must carry the number that the crossing-counter reset gave its crossing. |
 | `core_reset_during_measure` | `REFERENCE_ARRIVAL` is written 4 bit periods later than measured, and a measure and a soft reset follow, first as two writes of one request and then as one write of 3 to `CONTROL`. The first read after each reset still shows the written value. Once every lane is up again the measured value is written back, and every lane must then be accepted and the frames must be exact. |
 | `force_mask_boundary` | Lane 9 forced masked and released, with the reference lane on a whole bit at a count of 3 modulo 12, so that the testbench knows which crossing each boundary reads. Both times the frames must switch at the crossing that is read from the deskew buffers at the first crossing boundary two or more core cycles after the control unit takes the write of `LANE_FORCE_MASK`. |
 
