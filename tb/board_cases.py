@@ -1041,7 +1041,7 @@ def move_reference(result, index, bits):
     result.reference_moves.append((index, bits))
     first = index + MOVE_IGNORED[0]
     result.set_range(first, index + MOVE_IGNORED[1], st.CHECK_IGNORED)
-    result.plusargs.append(f"+reference_move_{len(result.reference_moves)}={first},{bits}")
+    result.plusargs.append(f"+reference_move_{len(result.reference_moves)}={first},{bits},{index + MOVE_IGNORED[1]}")
     result.events += [f"at {index}", f"note REFERENCE_ARRIVAL {bits:+d} bit periods from the measured value",
                       f"move_reference {bits}", f"after {index + MOVE_IGNORED[1]}",
                       "check 0010 ffffffff 00000000", "check 0011 ffffffff 00000000", "check 0002 00000004 00000004"]

@@ -133,12 +133,12 @@ class Field:
     """A field-image scenario: bring-up, segment table load and commit, then the checked body."""
 
     def __init__(self, context, name, body, control=CHECKING, segment_offsets=None, latency=board_cases.LATENCY,
-                 status=(0x3F, 0x0C), segment_mask=0):
+                 status=(0x3F, 0x0C), segment_mask=0, offsets=None):
         if context.kind != "top":
             raise RuntimeError(f"{name} needs the field image of sl_top")
         self.context = context
         self.table = segment_tables(context)
-        result = cases.scenario(context, name, 0)
+        result = cases.scenario(context, name, 0, offsets=offsets)
         result.field = True
         self.result = result
         self.rng = result.traffic.rng
@@ -786,6 +786,43 @@ def segment_lane_slip(context):
     return result
 
 
+def reference_move_segments(context):
+    # Writes of REFERENCE_ARRIVAL move the read point 33 bit periods later and back in traffic with segments.
+    # The senders number their crossings from the same crossing-counter reset, so the compare must pass
+    # after each move, with both segment lanes up, not late, and the check on.
+    # A register read in this traffic takes about 64 crossings, and the reads after a move must end before
+    # the next one
+    name = "reference_move_segments"
+    stretch = 1500 if context.size == "full" else 800
+    setup = Field(context, name, 0, segment_offsets=(40, 75), latency=board_cases.MOVE_LATENCY,
+                  offsets=board_cases.narrow_offsets(name, context.seed))
+    result = setup.result
+    status = f"check {SEGMENT_STATUS:04x} 0000003f {status_value(0):08x}"
+    stretches = [traffic(setup, stretch)]
+    moves = []
+    for bits in (board_cases.MOVE_BITS, 0):
+        moves.append(len(result.hits))
+        traffic(setup, board_cases.MOVE_IGNORED[1])
+        board_cases.move_reference(result, moves[-1], bits)
+        result.events.append(status)
+        stretches.append(traffic(setup, stretch))
+    result.events += [f"after {len(result.hits) + 20}", "note segment lanes after the moves", status]
+    setup.finish(read_counters=False, events=0)
+
+    # Three accepts in the middle of each stretch, each decoded with R as the writes left it
+    accepts = []
+    for first in stretches:
+        for index in range(first + stretch // 4, first + 3 * stretch // 4, stretch // 6 + 1):
+            accept = index + result.accept_latency
+            accepts.append(accept - readout_check.command_offsets(result, accept)[0])
+    board_cases.accept_at(result, accepts)
+    result.minimum_events = len(accepts)
+    result.events += [f"after {accepts[-1] + 400}", "record event_number 0102", "record events_dropped 0103"]
+    result.notes.append(f"segment lanes +40 and +75 bits, R {board_cases.MOVE_BITS:+d} at index {moves[0]} and back "
+                        f"at {moves[1]}, accepts {accepts}")
+    return result
+
+
 def switch_control(setup, control, length=SWITCH_MARGIN):
     # Write INNER_CONTROL at the next crossing, and let the crossings of the next length crossings take
     # either value, switching once
@@ -1268,6 +1305,7 @@ CASES = {
     "table_commit_counted": lambda context: table_commit_traffic(context, "table_commit_counted", counted=True),
     "clock_loss_counted": clock_loss_counted,
     "segment_lane_slip": segment_lane_slip,
+    "reference_move_segments": reference_move_segments,
 }
 IMAGES = {"segment_table_golden": "golden"}
 

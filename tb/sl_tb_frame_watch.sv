@@ -79,6 +79,35 @@ module sl_tb_frame_watch
     end
   endtask
 
+  // Times around the moves of REFERENCE_ARRIVAL, in which the frames shift by whole bits
+  localparam int MAX_MOVES = 4;
+  int     move_count;
+  longint pause_from_ps [MAX_MOVES];
+  longint pause_to_ps [MAX_MOVES];
+
+  initial
+    for (int k = 1; k <= MAX_MOVES; k++) begin
+      string text;
+      int    first;
+      int    bits;
+      int    last;
+      if (!$value$plusargs($sformatf("reference_move_%0d=%%s", k), text))
+        break;
+      if ($sscanf(text, "%d,%d,%d", first, bits, last) != 3)
+        $fatal(1, "+reference_move_%0d=%s is not a first crossing, a number of bit periods and a last crossing", k,
+               text);
+      pause_from_ps[move_count] = longint'(first) * CROSSING_PS;
+      pause_to_ps[move_count] = longint'(last + 30) * CROSSING_PS;
+      move_count++;
+    end
+
+  function automatic bit paused(longint at);
+    for (int k = 0; k < move_count; k++)
+      if (at >= pause_from_ps[k] && at < pause_to_ps[k])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic take_bit(logic [2:0] value, longint at);
     int o = int'(bit_count % 12);
     logic [35:0] frame;
@@ -88,6 +117,17 @@ module sl_tb_frame_watch
     for (int j = 0; j < 3; j++)
       window[12 * j +: 12] = {value[j], window[12 * j + 1 +: 11]};
     frame = window;
+
+    // Take no frame while the output moves, because a frame cut at the old alignment can pass the
+    // parity and marker checks, and align again afterwards
+    if (paused(at)) begin
+      locked = 1'b0;
+      for (int i = 0; i < 12; i++) begin
+        good[i] = 0;
+        since[i] = -1;
+      end
+      return;
+    end
     parity_good = ^frame[11:0] && ^frame[23:12] && ^frame[35:24];
     marker = frame[10];
 

@@ -345,13 +345,16 @@ module sl_tb_output_checker
     if (!$value$plusargs("return_shift_ps=%d", return_shift_ps) ||
         !$value$plusargs("return_shift_crossing=%d", return_shift_crossing))
       return_shift_ps = 0;
-    // Moves of REFERENCE_ARRIVAL, each the first crossing that takes it and its shift from the measured value
+    // Moves of REFERENCE_ARRIVAL, each the first crossing that takes it and its shift from the measured value,
+    // and the last crossing left unchecked
     for (int k = 1; k <= MAX_MOVES; k++) begin
       string text;
+      int    last;
       if (!$value$plusargs($sformatf("reference_move_%0d=%%s", k), text))
         break;
-      if ($sscanf(text, "%d,%d", move_crossing[move_count], move_bits[move_count]) != 2)
-        $fatal(1, "+reference_move_%0d=%s is not a crossing and a number of bit periods", k, text);
+      if ($sscanf(text, "%d,%d,%d", move_crossing[move_count], move_bits[move_count], last) != 3)
+        $fatal(1, "+reference_move_%0d=%s is not a first crossing, a number of bit periods and a last crossing", k,
+               text);
       $display("[%0t] checker: frames from crossing %0d on start %0d bit periods after the reference lane's latency target",
                $time, move_crossing[move_count], move_bits[move_count]);
       move_count++;
