@@ -1017,3 +1017,92 @@ CASES["writes_across_core_reset"] = lambda context: quick(context, "writes_acros
                                                           "writes_across_core_reset", 60000)
 for suite in ("ci", "full"):
     SUITES[suite] += RESET_MEETINGS + ["planted_write_before_reset"]
+
+
+# decode crossing of a command at every phase of the command lane
+
+PHASE_CROSSINGS = 1300
+PHASE_MEASURE = 1000
+PHASE_ACCEPTS = (1200, 1220, 1240)
+PHASE_LATENCY = 30
+EIGHTH_PS = st.BIT_PS // 8
+# The CI sweep takes the bit around the step of A from 2 to 3 modulo 12 and four phases elsewhere
+SHORT_PHASES = (4, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 60, 92)
+
+
+def command_phases(context, name="command_phases", count=0):
+    # The command lane steps through every eighth of a bit of one crossing of the alignment count and is
+    # retrained at each phase by two marker errors. A measure then records COMMAND_ARRIVAL, and three
+    # accepts 20 crossings apart are compared at the crossing m that those arrivals give. The reference
+    # lane sits on a whole bit at a count of count modulo 12, so that R and its read offset D never move.
+    eighths = list(range(96)) if context.size == "full" else list(SHORT_PHASES)
+    rng = st.rng_for(f"{name}/offsets", context.seed)
+    reference = rng.randrange(geo.NUM_LANES)
+    skews = [rng.randrange(4) for _ in range(st.STIMULUS_LANES)]
+    skews[reference] = 4
+    first = context.settle + 200
+    result = scenario(context, name, 200 + len(eighths) * PHASE_CROSSINGS,
+                      offsets=st.random_offsets(rng, skews))
+    result.name = name
+    offsets = result.offsets_ps
+    timing = result.timing_phase_ps
+    arrival = readout_check.ceil_div(offsets[reference] - timing, st.BIT_PS)
+    arrival += (count - arrival) % 12
+    offsets[reference] = timing + arrival * st.BIT_PS
+    if st.latest_lane(offsets) != reference:
+        raise RuntimeError(f"lane {reference} is not the latest lane")
+    result.reference_lane = reference
+
+    # Every phase counts from the start of the crossing of the alignment count that follows the reference's
+    crossing_start = arrival - count + 12
+    offsets[st.COMMAND_LANE] = timing + crossing_start * st.BIT_PS + eighths[0] * EIGHTH_PS
+
+    # readout without a crossing-counter reset, so that the numbers of every event follow the first one
+    result.accept_latency = PHASE_LATENCY
+    result.sending.append((context.settle + 160, 1))
+    result.events += [f"at {context.settle + 10}", f"note readout on with accept latency {PHASE_LATENCY}",
+                      f"readout {PHASE_LATENCY}"]
+
+    flips = []
+    drifts = []
+    accepts = []
+    previous = eighths[0]
+    for label, eighth in enumerate(eighths):
+        start = first + label * PHASE_CROSSINGS
+        if eighth != previous:
+            drifts.append((start, (eighth - previous) * EIGHTH_PS, 1))
+        previous = eighth
+        flips += [(start, 10), (start + 4, 10)]
+        result.command_down.append((start, start + DISTURBANCE))
+        # After a measure, even one that leaves R alone, the board masks every lane for a few crossings
+        # and unmasks them again over a crossing or two
+        result.set_range(start + PHASE_MEASURE - 10, start + PHASE_MEASURE + 100, st.CHECK_DISTURBED,
+                         alternative=Outcome(lane_mask=0xFFFFFFFF))
+        phase_accepts = [start + offset for offset in PHASE_ACCEPTS]
+        accepts += phase_accepts
+        result.decode_phases.append({"index": label, "eighths": eighth, "first": start,
+                                     "last": start + PHASE_CROSSINGS - 1, "accepts": phase_accepts,
+                                     "command_bits": crossing_start + eighth / 8, "reference_bits": arrival})
+        result.events += [f"at {start}", f"note phase {label}: command lane {eighth / 8:.3f} bit periods into a "
+                                         f"crossing, retrained by two marker errors",
+                          f"at {start + PHASE_MEASURE}", f"note phase {label}: measure", "write 0003 00000001",
+                          f"after {start + PHASE_MEASURE + 40}", f"record command_arrival_{label} 0080",
+                          f"record reference_arrival_{label} 0013"]
+    result.flips[st.COMMAND_LANE] = flips
+    result.drifts[st.COMMAND_LANE] = drifts
+    result.plusargs.append(f"+excuse_limit={2 * len(eighths)}")
+    accept_at(result, accepts)
+    result.minimum_events = len(accepts)
+    result.events += [f"after {result.crossings - 300}", "record event_number 0102", "record events_dropped 0103"]
+    result.notes.append(f"reference lane {reference} at count {arrival % 12} modulo 12, command lane at "
+                        f"{len(eighths)} phases from {eighths[0] / 8:.3f} to {eighths[-1] / 8:.3f} bit periods "
+                        f"into a crossing, {PHASE_CROSSINGS} crossings each from index {first}")
+    return result
+
+
+CASES.update({
+    "command_phases": command_phases,
+    "command_phases_count1": lambda context: command_phases(context, "command_phases_count1", 1),
+})
+SUITES["ci"] += ["command_phases"]
+SUITES["full"] += ["command_phases", "command_phases_count1"]

@@ -1289,6 +1289,28 @@ def first_cycle_case(name, golden):
 for case_name, golden_name in FIRST_CYCLE.items():
     CASES[case_name] = first_cycle_case(case_name, golden_name)
 
+def field_command_phases(context):
+    # The command lane sweep of command_phases on the field image, with the check off as configured and
+    # the segment lanes placed inside their window, so that every frame and event keeps both lanes up
+    result = board_cases.command_phases(context, "field_command_phases")
+    result.field = True
+    result.default = Outcome(control=CONFIGURATION)
+    result.tables["segment"] = undefined_bank(segment_tables(context), 0)
+    for index, outcome in result.alternative.items():
+        result.alternative[index] = Outcome(lane_mask=outcome.lane_mask, control=CONFIGURATION)
+    rng = result.traffic.rng
+    distances = [rng.randint(-20, 100) for _ in range(2)]
+    for lane, d in enumerate(distances):
+        result.offsets_ps[st.RESERVED_BASE + lane] = result.offsets_ps[result.reference_lane] + d * BIT_PS
+    # after the readout set-up, as in every field case
+    result.events[3:3] = [f"after {result.settle + 12}", "note segment lanes",
+                          f"poll {SEGMENT_STATUS:04x} 0000003f 0000000c 2000", "check 0001 ffff0001 02010001"]
+    result.notes.append(f"segment lanes {distances[0]:+d} and {distances[1]:+d} bits from the reference lane")
+    return result
+
+
+CASES["field_command_phases"] = field_command_phases
+
 # Cases that take well over a minute at CI size run in the full list only
 FULL_ONLY = ("segment_window_beyond_far", "segment_force_mask_off", "segment_force_mask_none", "planted_force_counters",
              "segment_lane_retrain_counted_off", "segment_lane_retrain_counted_none", "table_commit_counted",

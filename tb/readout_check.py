@@ -1,5 +1,7 @@
 # Comparison of the captured readout packets with the model
 
+import math
+
 from model import lanes
 from model import readout
 from model import trigger
@@ -52,6 +54,24 @@ def command_offsets(scenario):
             read = 12 * ceil_div(reference_arrival + READ_AFTER_REFERENCE, 12)
             lead = command + DECODE_BITS - read
             values.add(ceil_div(lead, 12))
+    return sorted(values)
+
+
+def decode_rule(command, reference):
+    """m - j of Decode timing of a command from the reported arrivals, with d and the read offset D."""
+    d = (command - reference + 72) % 144 - 72
+    read_offset = 12 * ceil_div(reference + READ_AFTER_REFERENCE, 12) - reference
+    return ceil_div(d + DECODE_BITS - read_offset, 12), d, read_offset
+
+
+def reported_differences(command_bits, reference_bits):
+    # The values of A - R that the pin times allow, each arrival rounded after a shift of up to 0.15 bit periods
+    values = set()
+    for command_shift in (-ARRIVAL_SPREAD, ARRIVAL_SPREAD):
+        for reference_shift in (-ARRIVAL_SPREAD, ARRIVAL_SPREAD):
+            command = int(math.floor(command_bits + command_shift + 0.5))
+            reference = int(math.floor(reference_bits + reference_shift + 0.5))
+            values.add(command - reference)
     return sorted(values)
 
 
@@ -148,6 +168,79 @@ class Checker:
     def problem(self, text):
         self.problems.append(text)
 
+    # command lane phases
+
+    def phase_of(self, index):
+        for phase in self.scenario.decode_phases:
+            if phase["first"] <= index <= phase["last"]:
+                return phase
+        return None
+
+    def phase_predictions(self, notes):
+        # m - j of each phase by the rule, from the arrivals read after its measure
+        predicted = {}
+        self.phase_arrivals = {}
+        for phase in self.scenario.decode_phases:
+            label = phase["index"]
+            command = self.records.get(f"command_arrival_{label}")
+            reference = self.records.get(f"reference_arrival_{label}")
+            if command is None or reference is None:
+                self.problem(f"phase {label}: COMMAND_ARRIVAL or REFERENCE_ARRIVAL was not read")
+                continue
+            if not (command >> 31) & 1 or not (reference >> 31) & 1 or (command & 0xFF) > 143 or (reference & 0xFF) > 143:
+                self.problem(f"phase {label}: COMMAND_ARRIVAL 0x{command:08x} or REFERENCE_ARRIVAL 0x{reference:08x} "
+                             f"is not a valid arrival")
+                continue
+            value, d, read_offset = decode_rule(command & 0xFF, reference & 0xFF)
+            predicted[label] = value
+            self.phase_arrivals[label] = (command & 0xFF, reference & 0xFF, d, read_offset)
+
+            # The arrivals must be the pin times rounded to within 0.15 bit periods
+            possible = reported_differences(phase["command_bits"], phase["reference_bits"])
+            if d not in possible:
+                self.problem(f"phase {label}: COMMAND_ARRIVAL {command & 0xFF} and REFERENCE_ARRIVAL "
+                             f"{reference & 0xFF} give d = {d:+d}, the pin times "
+                             f"({phase['command_bits'] - phase['reference_bits']:.3f} bit periods apart) allow "
+                             f"{' or '.join(f'{value:+d}' for value in possible)}")
+        return predicted
+
+    def phase_table(self, matched, predicted, notes):
+        # One line per phase with the m - j of the rule and the m - j at which each event's hits were found
+        latency = self.scenario.accept_latency
+        seen = {}
+        for accept, _, _, words in matched:
+            phase = self.phase_of(accept["index"])
+            if phase is None:
+                self.problem(f"the accept at index {accept['index']} lies in no phase of the command lane")
+                continue
+            fits = [d for d in OFFSETS if self.hits_match(words, accept["index"] + d - latency)]
+            seen.setdefault(phase["index"], []).append((accept["index"], fits))
+        for phase in self.scenario.decode_phases:
+            label = phase["index"]
+            events = seen.get(label, [])
+            shown = " ".join("/".join(f"{d:+d}" for d in fits) if fits else "none" for _, fits in events) or "no event"
+            if label not in predicted:
+                notes.append(f"phase {label} ({phase['eighths'] / 8:6.3f} bit periods): arrivals not read, "
+                             f"seen m - j {shown}")
+                continue
+            command, reference, d, read_offset = self.phase_arrivals[label]
+            want = predicted[label]
+            wrong = [index for index, fits in events if fits != [want]]
+            missing = len(phase["accepts"]) - len(events)
+            verdict = "pass" if not wrong and not missing else "MISMATCH"
+            notes.append(f"phase {label} ({phase['eighths'] / 8:6.3f} bit periods): A {command:3d} R {reference:3d} "
+                         f"(d {d:+d}, D {read_offset}), predicted m - j {want:+d}, seen {shown}  {verdict}")
+            if wrong:
+                got = {index: fits for index, fits in events}
+                self.problem(f"phase {label} ({phase['eighths'] / 8:.3f} bit periods): COMMAND_ARRIVAL {command} and "
+                             f"REFERENCE_ARRIVAL {reference} give m - j = {want:+d}, the accepts at indices "
+                             + ", ".join(f"{index} act on "
+                                         + ("no crossing" if not got[index] else
+                                            " or ".join(f"{value:+d}" for value in got[index]))
+                                         for index in wrong))
+            if missing:
+                self.problem(f"phase {label}: {missing} of its {len(phase['accepts'])} events were not received")
+
     def run(self, packets):
         scenario = self.scenario
         latency = scenario.accept_latency
@@ -156,12 +249,20 @@ class Checker:
 
         # Crossing n of an accept is its own crossing + D - L, with D predicted from the stimulus. The first
         # event is also searched at every D, so that a wrong prediction is reported with what the board did.
+        # A case that moves the command lane between phases predicts D for each phase from the arrivals that
+        # the board reported after the measure of that phase.
+        phased = bool(scenario.decode_phases)
+        predicted = self.phase_predictions(notes) if phased else {}
         allowed = command_offsets(scenario)
         self.allowed = allowed
         offset = allowed[0]
-        notes.append(f"command frames act on crossing m = own crossing {' or '.join(f'{d:+d}' for d in allowed)}, "
-                     f"predicted from the command lane's arrival against the reference lane")
-        if packets:
+        if phased:
+            notes.append(f"command frames act on crossing m = own crossing + the m - j of its phase, predicted from "
+                         f"COMMAND_ARRIVAL and REFERENCE_ARRIVAL read after the measure of each phase")
+        else:
+            notes.append(f"command frames act on crossing m = own crossing {' or '.join(f'{d:+d}' for d in allowed)}, "
+                         f"predicted from the command lane's arrival against the reference lane")
+        if packets and not phased:
             first_number = self.parse(packets[0][2])["event_number"]
             found = None
             for accept in accepts:
@@ -204,6 +305,8 @@ class Checker:
             position += 1
         dropped += accepts[position:]
         received_end = {id(accept): end for accept, _, end, _ in matched}
+        if phased:
+            self.phase_table(matched, predicted, notes)
 
         # every drop must have a reason
         stall_drops = 0
@@ -264,7 +367,12 @@ class Checker:
         for accept, start, end, words in matched:
             # A frame on a step of the decode may act on either crossing, each event on its own
             own = offset
-            if len(allowed) > 1:
+            if phased:
+                phase = self.phase_of(accept["index"])
+                if phase is None or phase["index"] not in predicted:
+                    continue
+                own = predicted[phase["index"]]
+            elif len(allowed) > 1:
                 fits = [d for d in allowed if self.hits_match(words, accept["index"] + d - latency)]
                 own = fits[0] if len(fits) == 1 else offset
             n = accept["index"] + own - latency

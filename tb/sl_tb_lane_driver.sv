@@ -12,7 +12,7 @@ module sl_tb_lane_driver
   timeunit 1ps;
   timeprecision 1ps;
 
-  localparam int MAX_EVENTS = 64;
+  localparam int MAX_EVENTS = 256;
 
   logic [11:0] frames [MAX_CROSSINGS];
   string       folder;
@@ -56,18 +56,24 @@ module sl_tb_lane_driver
     while ($fgets(line, file) > 0) begin
       if ($sscanf(line, "offset %d", a) == 1)
         offset_ps = a;
-      else if ($sscanf(line, "drift %d %d %d", a, b, c) == 3 && drift_count < MAX_EVENTS) begin
+      else if ($sscanf(line, "drift %d %d %d", a, b, c) == 3) begin
+        if (drift_count == MAX_EVENTS)
+          $fatal(1, "lane %0d: more than %0d drift steps in %s", LANE, MAX_EVENTS, name);
         drift_start[drift_count] = int'(a);
         drift_ps[drift_count] = b;
         drift_ramp[drift_count] = int'(c);
         drift_count++;
-      end else if ($sscanf(line, "flip %d %d", a, b) == 2 && flip_count < MAX_EVENTS) begin
+      end else if ($sscanf(line, "flip %d %d", a, b) == 2) begin
+        if (flip_count == MAX_EVENTS)
+          $fatal(1, "lane %0d: more than %0d inverted bits in %s", LANE, MAX_EVENTS, name);
         flip_crossing[flip_count] = int'(a);
         flip_bit[flip_count] = int'(b);
         flip_count++;
       end else if ($sscanf(line, "absent %d", a) == 1)
         absent_until = int'(a);
-      else if ($sscanf(line, "quiet %d %d", a, b) == 2 && quiet_count < MAX_EVENTS) begin
+      else if ($sscanf(line, "quiet %d %d", a, b) == 2) begin
+        if (quiet_count == MAX_EVENTS)
+          $fatal(1, "lane %0d: more than %0d quiet windows in %s", LANE, MAX_EVENTS, name);
         quiet_first[quiet_count] = int'(a);
         quiet_last[quiet_count] = int'(b);
         quiet_count++;

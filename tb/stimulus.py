@@ -70,6 +70,7 @@ class Scenario:
     loose_mask: list = dataclasses.field(default_factory=list)
     relocks: list = dataclasses.field(default_factory=list)
     reference_lane: int = None
+    decode_phases: list = dataclasses.field(default_factory=list)
     field: bool = False
     default: Outcome = dataclasses.field(default_factory=Outcome)
     segments: dict = dataclasses.field(default_factory=dict)
