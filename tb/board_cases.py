@@ -1030,7 +1030,7 @@ EIGHTH_PS = st.BIT_PS // 8
 SHORT_PHASES = (4, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 60, 92)
 
 
-def command_phases(context, name="command_phases", count=0):
+def command_phases(context, name="command_phases", count=0, lead=200):
     # The command lane steps through every eighth of a bit of one crossing of the alignment count and is
     # retrained at each phase by two marker errors. A measure then records COMMAND_ARRIVAL, and three
     # accepts 20 crossings apart are compared at the crossing m that those arrivals give. The reference
@@ -1040,8 +1040,8 @@ def command_phases(context, name="command_phases", count=0):
     reference = rng.randrange(geo.NUM_LANES)
     skews = [rng.randrange(4) for _ in range(st.STIMULUS_LANES)]
     skews[reference] = 4
-    first = context.settle + 200
-    result = scenario(context, name, 200 + len(eighths) * PHASE_CROSSINGS,
+    first = context.settle + lead
+    result = scenario(context, name, lead + len(eighths) * PHASE_CROSSINGS,
                       offsets=st.random_offsets(rng, skews))
     result.name = name
     offsets = result.offsets_ps

@@ -1292,12 +1292,17 @@ for case_name, golden_name in FIRST_CYCLE.items():
 def field_command_phases(context):
     # The command lane sweep of command_phases on the field image, with the check off as configured and
     # the segment lanes placed inside their window, so that every frame and event keeps both lanes up
-    result = board_cases.command_phases(context, "field_command_phases")
+    result = board_cases.command_phases(context, "field_command_phases", lead=400)
     result.field = True
     result.default = Outcome(control=CONFIGURATION)
     result.tables["segment"] = undefined_bank(segment_tables(context), 0)
     for index, outcome in result.alternative.items():
         result.alternative[index] = Outcome(lane_mask=outcome.lane_mask, control=CONFIGURATION)
+
+    # A measure also masks the segment lanes for a crossing, which sets P[28] in one more frame of each phase
+    phases = len(result.decode_phases)
+    result.plusargs = [argument for argument in result.plusargs if not argument.startswith("+excuse_limit=")]
+    result.plusargs += [f"+excuse_limit={3 * phases}", "+excuse_segment_mask"]
     rng = result.traffic.rng
     distances = [rng.randint(-20, 100) for _ in range(2)]
     for lane, d in enumerate(distances):

@@ -42,6 +42,8 @@ module sl_tb_output_checker
   int search_bits = SEARCH_BITS;
   int progress_every;
   bit expect_alternative;
+  // the field image sets P[28] in a frame whose segment lanes are masked
+  bit excuse_segment_mask;
   int reports;
 
   // bank switch and disturbance state
@@ -153,7 +155,7 @@ module sl_tb_output_checker
       good &= ^frames[12 * j +: 12];
       good &= frames[12 * j + 10] == clean[12 * j + 10];
     end
-    good &= frames[33:32] == 2'b00;
+    good &= frames[33] == 1'b0 && (excuse_segment_mask || frames[32] == 1'b0);
     return good;
   endfunction
 
@@ -332,6 +334,7 @@ module sl_tb_output_checker
     if (!$value$plusargs("progress=%d", progress_every))
       progress_every = 200;
     expect_alternative = $test$plusargs("expect_alternative");
+    excuse_segment_mask = $test$plusargs("excuse_segment_mask");
     void'($value$plusargs("search_bits=%d", search_bits));
     if ($value$plusargs("core_reset_first=%d", reset_first) &&
         !($value$plusargs("core_reset_last=%d", reset_last) &&

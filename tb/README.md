@@ -25,7 +25,7 @@ The CI list runs with a shortened start when `sl_top` has the parameters `HOLD_W
 
 | Pins | Driver |
 |---|---|
-| `hit_lane`, `reserved_lane`, `command_lane` | Bit by bit at 2,080 ps per bit, `h0` first, from the frames of `model.lanes`. Each lane has its own offset in ps (0 to 4 crossings of skew plus any phase), and can drift, get inverted bits at chosen crossings, carry no signal until a chosen crossing, or carry none inside chosen windows of crossings. The command lane sends idle codewords except where a case schedules a command. |
+| `hit_lane`, `reserved_lane`, `command_lane` | Bit by bit at 2,080 ps per bit, `h0` first, from the frames of `model.lanes`. Each lane has its own offset in ps (0 to 4 crossings of skew plus any phase), and can drift, get inverted bits at chosen crossings, carry no signal until a chosen crossing, or carry none inside chosen windows of crossings, up to 256 of each kind, and the run stops with an error at one more. The command lane sends idle codewords except where a case schedules a command. |
 | `timing_clock` | 24,960 ps with a random phase. A case can stop it and bring it back on its old phase or shifted by a number of ps, with every lane shifted alike. Note that 24,960 ps (40.064 MHz) is exactly the rate of the holdover clock from a nominal PHY reference, so the clock-loss cases move the PHY reference to make holdover run at another rate. |
 | `phy_clock` | 8,000 ps, off nominal by `+phy_ppm_tenths` (tenths of a ppm). A case can step its phase, which unlocks the Ethernet PLL and resets the Ethernet domain alone. |
 | `rgmii_rx_*` | The PHY model, on its own clock at 125 MHz off nominal by `+rx_ppm_tenths`, with the data changing a quarter period ahead of each RXC edge (the PHY delays RXC). Frames get 7 preamble bytes, the delimiter and a gap of 12 bytes. |
@@ -91,6 +91,8 @@ Some cases give a crossing more than one acceptable frame:
 | Core reset | from 40 crossings before a soft reset until its lanes are back, set with `+core_reset_first` and `+core_reset_last`: the clean frame until the reset reaches the output, then all lanes held low, then the frame with every lane masked and no candidate. Its marker counts from the first crossing read after the reset (entry 0 of the buffers, so it carries the marker) and, once the alignment count has been preset, follows the crossing numbering of the stimulus. After that, the clean frame or any well-formed frame while the lanes come back. One frame cut off by the reset is allowed. The checker prints the crossing that carries the first crossing read after the reset, and the readout checker numbers the crossings from there. |
 
 The readout checker predicts crossing `m` of every command frame from the stimulus, with the rule of Decode timing of a command in the specification: `m - j = ceil((A + 22 - c) / 12)`, where `A` and `R` are the pin times of the command lane and the reference lane against the rising edge of the crossing clock (which starts a crossing in simulation), rounded to the bit, and `c = 12 ceil((R + 45) / 12)`. Each arrival is also taken 0.15 bit periods either way, because the board measures it to that, and where this changes `m` both values are allowed and each event is placed by its hits. The first event is also searched at every offset from -12 to +6, so that a wrong prediction is reported with the offset that the board used. Every event of a case is compared at the predicted crossing, so a decode that is wrong by a constant fails, and so does one that moves after a retrain, a core reset or a relock.
+
+The cases that move the command lane from phase to phase (`command_phases`, `command_phases_count1` and `field_command_phases`) take `m - j` of each phase from `COMMAND_ARRIVAL` and `REFERENCE_ARRIVAL` as read after the measure of that phase, with `d = A - R` and `D = c - R`, and allow no other value, because the specification makes the steps exact in the reported arrivals. `d` itself must lie within the rounding of the two pin times, each taken 0.15 bit periods either way. Each event is also searched at every offset from -12 to +6, and the runner prints one line per phase with both arrivals, the predicted `m - j` and the offset at which the hits of each of its events were found.
 
 ## Reset probes
 
@@ -205,9 +207,11 @@ The runner reads the labels from the file in the way that the capture classifier
 | `write_before_core_reset` | Soft resets from the command lane 1,500 crossings apart (12 at CI size, 32 at full size), each met by a request of one `ACCEPT_LATENCY` write. The first reset gives the delays from the command's pin to the fall of `core_up` and to the bridge, and two writes give the time from sending a request to the cycle in which the core bridge acts on it. The bridge's view of each later reset is predicted from the edges of the monitor and Ethernet clocks, and the write is aimed at one cycle of the bridge: the last cycle before it sees the core down, then a cycle in the window, then the first cycle after it. A write that misses its cycle moves the next send time by an eighth of an Ethernet cycle, alternately later and earlier, and the resets left over aim at the last cycle before the window again. `ACCEPT_LATENCY` is read after every reset. A write in the window must get the in-reset status without being offered to the control unit, and a write in the first cycle after it must be done and read back. A write that the bridge offers before the window reaches the control unit either before its reset or in it. The interface does not say which for the last cycle, because it gives neither the delay from the fall of `core_up` to the reset of the control unit nor that of an offer, so both outcomes pass. The write must then be done and read back, or have the in-reset status and leave the last value that was done (Transfer status, and A request to a domain in reset, in the interface), and the control unit must have taken it out of reset exactly when it is done. The case prints how many writes of the last cycle landed each way. |
 | `planted_write_before_reset` | The stimulus of `write_before_core_reset` with every write of the last cycle before the window expected with the outcome of the other status (`+planted_write_before_reset`). The case passes only when register checks fail while every frame is exact (planted mode `registers` of the runner). |
 | `core_reset_during_measure` | `REFERENCE_ARRIVAL` is written 4 bit periods later than measured, and a measure and a soft reset follow, first as two writes of one request and then as one write of 3 to `CONTROL`. The first read after each reset still shows the written value. Once every lane is up again the measured value is written back, and every lane must then be accepted and the frames must be exact. |
+| `command_phases` | Accepts with the command lane at every eighth of a bit of one crossing of the alignment count, 96 phases at full length. The CI size takes 16 phases, the 13 from 2.125 to 3.625 bit periods, where `A` passes from 2 to 3 modulo 12, and 0.5, 7.5 and 11.5 bit periods. The reference lane sits on a whole bit at a count of 0 modulo 12, so `D` = 48. At each phase, 1,300 crossings long, the command lane moves later, two marker errors retrain it, a measure 1,000 crossings after the first error records `COMMAND_ARRIVAL`, both arrivals are read, and three accepts 20 crossings apart with an accept latency of 30 must copy the crossings that the rule gives from those arrivals. After each measure the board masks every lane for about 6 crossings and unmasks them over one or two more, although `R` keeps its value, which the interface does not list. The frames from 10 crossings before each measure to 100 after it may therefore be the clean frame or the frame with every lane masked, with at most two other well-formed frames per phase. |
+| `command_phases_count1` | As `command_phases` with the reference lane at a count of 1 modulo 12, so `D` = 47 |
 | `force_mask_boundary` | Lane 9 forced masked and released, with the reference lane on a whole bit at a count of 3 modulo 12, so that the testbench knows which crossing each boundary reads. Both times the frames must switch at the crossing that is read from the deskew buffers at the first crossing boundary two or more core cycles after the control unit takes the write of `LANE_FORCE_MASK`. |
 
-The CI list is every case above except `phases_4` to `phases_6`, `clock_loss`, `clock_loss_phase`, `clock_loss_osc_fast`, `clock_loss_osc_slow` and `netlist_smoke`, with short runs. The full list runs them all except `clock_loss_short` and `netlist_smoke`, with the longer versions of the traffic cases, and starts the longest cases first.
+The CI list is every case above except `phases_4` to `phases_6`, `clock_loss`, `clock_loss_phase`, `clock_loss_osc_fast`, `clock_loss_osc_slow`, `command_phases_count1` and `netlist_smoke`, with short runs. The full list runs them all except `clock_loss_short` and `netlist_smoke`, with the longer versions of the traffic cases, and starts the longest cases first.
 
 ## Field image
 
@@ -257,6 +261,7 @@ The expected frames come from `model.trigger.process_crossing` with the check in
 | `table_commit_counted` | The load and commit of bank 0 of `table_commit_traffic`, with the counters read in a quiet gap between the load and the commit, and again after the 401 crossings of traffic in which the frames may switch banks. Their growth over the load and over the traffic on bank 0 must equal the model's sums, and `TABLE_BANK` must read bank 0 unlocked in the second gap. |
 | `clock_loss_counted` | The crossing clock stops for 800 crossings as in `clock_loss_traffic`, with every crossing from the stop to the end of the return quiet. The four counters read in a gap before the loss must not grow while the clock is lost, `CHECK_KEPT` and `CHECK_DROPPED` must still hold in a quiet gap after the lanes are back, and all four must then grow by exactly the model's sums over the traffic after the return. `SEGMENT_COUNT` is not compared across the return, because it takes the words of clock-lost crossings, and a segment lane that drifts against the holdover clock can deliver a word cut at another boundary with its valid bit set. |
 | `segment_lane_slip` | Segment lanes at `d` = +125 and -48, 144 bit periods from the accepted arrivals -19 and +96, so that they read the words of crossings `n - 12` and `n + 12`. The crossing-number compare must mask both and report them late from the first word without a segment, with both lane bits 0 every track drops to `F` = 0, and `SEGMENT_ARRIVAL` must still show both measured inside the window with read lags 0 and 8. |
+| `field_command_phases` | The sweep of `command_phases` on the field image, with `INNER_CONTROL` as configured (check off), no segment table loaded and the segment lanes a random -20 to +100 bit periods from the reference lane. Every event is compared in format version 2 with its segment words. A measure also masks the segment lanes for one crossing, which sets `P[28]` in one more frame of each phase, so three other well-formed frames per phase are allowed and `P[28]` may be set in them (`+excuse_segment_mask`). The first phase starts 400 crossings after the settle crossing, behind the wait for the segment lanes. |
 | `planted_window_edges` | The stimulus of `segment_edges` with the expected frames of windows one step narrower on every edge. Passes only when the checker reports mismatches. |
 | `planted_sender_numbering` | The stimulus of `segment_inside` with the segment words numbered one crossing late. The compare must mask both lanes, which the checker must report. |
 | `planted_segment_readout` | The stimulus of `segment_inside` with bit 10 of word 42 of every captured event inverted. The readout comparison must fail. |
