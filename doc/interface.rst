@@ -1082,7 +1082,7 @@ Where requests meet in the field image
    * - A segment frame that fails parity or the marker
      - The lane is masked for that crossing only, the error is counted in ``SEGMENT_ERRORS``, and a second error within 16 crossings masks the lane and retrains it.
    * - A measure command or a write of ``REFERENCE_ARRIVAL``
-     - The segment lanes do not take part. Their read lags are set again against the new ``R`` at the next crossing boundary, so segments, like output frames, can repeat or skip a crossing in the 24 crossings after it, and a segment lane that falls outside its window becomes late. A lane that was late after a failed compare is compared again.
+     - The segment lanes do not take part. Their read lags are set again against the new ``R`` at the next crossing boundary, and a segment lane that falls outside its window becomes late. When ``R`` changes, each segment lane is masked for the 24 crossings that follow, because its words can join other crossings while the read point moves, so the check treats those crossings as it treats a masked lane. A lane that was late after a failed compare is compared again.
    * - A register read and a count of the check in the same cycle
      - As for the other counters, the read returns the value of the cycle in which it is taken.
    * - A readout packet and a register response waiting together

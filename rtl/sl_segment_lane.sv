@@ -227,6 +227,8 @@ module sl_segment_lane #(
   logic       late_window;
   logic [3:0] lag_read;
   logic [1:0] reference_settle;
+  logic [7:0] reference_before;
+  logic [4:0] move_settle;
   logic       slipped;
   logic       accepted;
 
@@ -247,12 +249,27 @@ module sl_segment_lane #(
     else if (reference_settle != '0)
       reference_settle <= reference_settle - 2'd1;
 
+  // Hold the lane off for 24 crossings after a change of R
+  // The hit read moves within 6 crossings of the change and the lag at once, so for up to k crossings
+  // after the move a word joins the ring entry of another crossing and would fail the crossing-number
+  // compare. A new R that equals the old one moves nothing.
+  always_ff @(posedge core_clock)
+    reference_before <= lane_reference;
+
+  always_ff @(posedge core_clock)
+    if (reset)
+      move_settle <= '0;
+    else if (lane_reference_set && lane_reference != reference_before)
+      move_settle <= 5'd24;
+    else if (move_settle != '0 && strobe_copy)
+      move_settle <= move_settle - 5'd1;
+
   always_ff @(posedge core_clock)
     if (reset)
       accepted <= 1'b0;
     else
       accepted <= known && checked && aligned_core && lane_reference_ok && !lane_preset_pending && !late_window
-                  && !slipped && reference_settle == '0 && !lane_reference_set;
+                  && !slipped && reference_settle == '0 && move_settle == '0 && !lane_reference_set;
 
   // Crossing ring
   // Every crossing takes an entry at its out_strobe, with its number, synchronized flag and forced mask.
