@@ -702,7 +702,7 @@ Crossing numbers run from 0 to 3,563 and wrap. The field image sends format vers
 Crossing numbers and accepts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The readout numbers every crossing that leaves the deskew buffers. The number has 12 bits, runs from 0 to 3,563 and wraps. A command frame belongs to the crossing that leaves the deskew buffers at the first crossing boundary after the frame is decoded, which is called crossing ``m`` of that command. The command lane's cables are fixed, so this relation stays the same after a relock or a retraining, except for a command lane within 0.15 bit periods of a step of Decode timing of a command, and you find it when you calibrate the accept latency.
+The readout numbers every crossing that leaves the deskew buffers. The number has 12 bits, runs from 0 to 3,563 and wraps. When a measure or a write of ``R`` moves the read point ``k`` crossings later, the first crossing read at the new point is numbered ``k - 1`` lower than the next number would be (``k`` taken the nearer way round the 12 buffer entries, from -5 to 6), so every crossing keeps its number while the counter is synchronized. A counter that is not synchronized steps by one. A command frame belongs to the crossing that leaves the deskew buffers at the first crossing boundary after the frame is decoded, which is called crossing ``m`` of that command. The command lane's cables are fixed, so this relation stays the same after a relock or a retraining, except for a command lane within 0.15 bit periods of a step of Decode timing of a command, and you find it when you calibrate the accept latency.
 
 .. list-table::
    :header-rows: 1
@@ -716,7 +716,7 @@ The readout numbers every crossing that leaves the deskew buffers. The number ha
    * - accept
      - Takes the next event number and copies crossings ``n - 1``, ``n`` and ``n + 1``, with ``n = m - L``.
    * - any frame that is discarded, and every crossing while the command lane is not up
-     - Counts in ``ACCEPTS_LOST`` and sets flag 1 of the next event.
+     - Counts in ``ACCEPTS_LOST`` and sets flag 1 of the next event that is stored.
 
 Every accept takes an event number, also when its event is dropped. An event is dropped when sending is off or the derandomizer is full, and flag 0 is then set on the next event that is stored. Flag 2 is set when the counter was not synchronized at the decode of the accept.
 
@@ -729,7 +729,7 @@ A core reset sets the crossing counter, the event number, ``EVENTS_DROPPED`` and
 Decode timing of a command
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The command lane has the receiver of a hit lane but no deskew buffer. Its word passes one decode register on its way to the readout, and the readout starts the copy of an accept at the next crossing boundary, which comes two core cycles after the buffers of that crossing are read. With the receiver's own latency, a command frame acts on the first crossing whose deskew read comes at least 22 bit periods after the first bit of the frame reached the pin, counted in core bit time. The 22 bit periods are a property of the RTL, and the readout comparison of the top-level testbench checks them in every case with events.
+The command lane has the receiver of a hit lane but no deskew buffer. The receiver delivers a word in the core cycle that its sampled bit position gives, and that position moves with the delay setting that the training chooses, so the lane block times every word from the recorded arrival ``A`` instead. The word of buffer index ``i`` (the marker frame has index 0) is decoded for the crossing boundary of count crossing ``i + ceil((A + 22) / 12)``, and a word that the receiver delivers one crossing before that boundary waits for it in one register. The readout starts the copy of an accept at that boundary, which comes two core cycles after the buffers of that crossing are read. A command frame therefore acts on the first crossing whose deskew read comes at least 22 bit periods after ``A``, counted in core bit time. The 22 bit periods are a property of the RTL. The receiver must deliver every word by then, which an assertion in the lane block checks in every simulation, and the readout comparison of the top-level testbench checks the crossing in every case with events. Until ``A`` is first recorded (``COMMAND_ARRIVAL[31]`` 0), a word is decoded when the receiver delivers it.
 
 Crossing ``m`` of a command frame follows from the arrival ``A`` of the command lane (``COMMAND_ARRIVAL``) and the reference arrival ``R``. Take ``d = A - R`` modulo 144 in -72 to 71 and the read offset ``D = c - R`` of Deskew and reference arrival (45 to 56). For the command frame that is sent with the hit frames of crossing ``j``, crossing ``m`` is
 
@@ -780,6 +780,8 @@ so ``m - j = k`` for every ``d`` from ``12 k + D - 33`` to ``12 k + D - 22``. Th
      - 12 to 23
      - 15 to 26
      - 23 to 34
+
+A measure that changes ``A`` changes ``m - j`` for the frames that follow. Where it drops by one, two command frames act on the same crossing and a second accept is dropped (Crossing numbers and accepts), and where it rises by one, one crossing gets no command frame.
 
 The steps are exact in the arrivals that the board reports. An arrival is the pin time rounded to the bit grid to within 0.15 bit periods, so a command lane whose first bit reaches the pin within 0.15 bit periods of a half bit at a step can report either value after a retrain or a relock, and its ``m`` then differs by one crossing between trainings. Read ``COMMAND_ARRIVAL`` and ``REFERENCE_ARRIVAL`` after every measure and take ``m`` from them rather than from an earlier calibration.
 
@@ -901,7 +903,7 @@ A clock monitor in the monitor clock domain (OSCG, 38.75 MHz nominal) watches th
      - A period of the divided clock is 399 ns, at most 18 monitor cycles with the oscillator 15% fast.
    * - Frequency
      - A window of 1,024 monitor cycles must hold 50 to 85 rising edges of the divided clock.
-     - Nominal 65.6 edges. The oscillator is known only to 15%, so the window catches a clock that is grossly off, not a small drift.
+     - Nominal 66.2 edges. The oscillator is known only to 15%, so the window catches a clock that is grossly off, not a small drift.
    * - Left PLL
      - Its lock output low is a loss.
      -
@@ -916,7 +918,7 @@ Only a loss of the crossing clock or of the left PLL lock switches the core and 
 
 No other PLL moves the core to holdover. The right banks take the left edge clock through the edge-clock bridge, so there is no right PLL. A right PLL referenced to the core clock would be unlocked by every switch of the core clock, and if its unlock started holdover, each switch back would unlock it again and the board could stay in holdover although the crossing clock is good.
 
-The clock-lost bit is attached to a crossing when it leaves the deskew buffers and travels with it to the output frame. It is set on every crossing read from the moment the monitor declares the loss until the preset that follows the switch back. The output stage also empties the candidates and sets the bit in every frame it sends while the loss is declared. Frames sent before the monitor has seen the loss, at most 0.6 µs after the clock stops, are not forced.
+The clock-lost bit is attached to a crossing when it leaves the deskew buffers and travels with it to the output frame. It is set on every crossing read from the moment the monitor declares the loss until the preset that follows the switch back. The output stage also empties the candidates and sets the bit in every frame it builds while the loss is declared. The stop rule declares the loss 67 to 68 monitor cycles after the last rising edge of the divided clock, 64 cycles of the rule and 3 to 4 cycles of the synchronizer, the edge detect and the switch register. That edge comes 0 to 399 ns before the stop, so while the left PLL stays locked the loss is declared 1.33 to 1.75 µs after the stop at 38.75 MHz (67 x 25.8 ns - 399 ns to 68 x 25.8 ns), and 1.10 to 2.06 µs over the oscillator's tolerance of 15%. The core clock then stops for the switch. The clock-lost bit and the empty candidates start with the first frame that the output stage builds after the core clock restarts on the holdover clock, from the third core cycle on, because the holdover state passes a two-flop synchronizer. The frames of the last 3 or 4 crossings before the core clock stopped wait in the output pad and leave after the restart without them.
 
 Return from holdover
 ~~~~~~~~~~~~~~~~~~~~
@@ -1253,7 +1255,7 @@ The top level times the field image from the ``out_strobe`` of the lane block, w
 Size of the change
 ~~~~~~~~~~~~~~~~~~
 
-The requirements let the change grow the existing units by at most a tenth. The architecture (Sector logic architecture, Inner-station coincidence) reads this as the growth of the whole image, with a budget of about 5,800 LUT4 and 12 EBRs, a tenth of the first release, and this specification follows that reading. The table gives the synthesis of both images at the release 2.0 commit (``flow/synth.sh`` on the RTL of fd51a45, LUT4 as ``scripts/utilisation.py`` counts them), with the growth that was estimated from the structure of the logic before the RTL was written.
+The requirements let the change grow the existing units by at most a tenth. The architecture (Sector logic architecture, Inner-station coincidence) also gives the whole image a budget of about 5,800 LUT4 and 12 EBRs, a tenth of the first release. The field image meets that budget but not the per-unit target, because three units grow by more than a tenth. The table gives the synthesis of both images at the release 2.0 commit (``flow/synth.sh`` on the RTL of fd51a45, LUT4 as ``scripts/utilisation.py`` counts them), with the growth that was estimated from the structure of the logic before the RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -1343,11 +1345,11 @@ The requirements let the change grow the existing units by at most a tenth. The 
      - 125
      - 134
 
-The whole image grows by 1,582 LUT4 (2.7%) and 9 EBRs (7.2%), well within a tenth in LUT4 and in EBRs and within the budget of 5,794 LUT4 and 12 EBRs. Its flip-flops grow from 51,967 to 55,028, and nextpnr packs the two images into 70,270 and 72,926 TRELLIS_COMB (84.0% and 87.2% of 83,640). The merge units grow by 20% in LUT4 and from 16 to 24 EBRs, and the readout by 16% in LUT4, which is more than a tenth of those units. Keeping the merge units within a tenth would need a compressed window in the reserved bits of the wire pattern words, carried with the wire track, which this release does not use. The lane block grows by 612 LUT4 against the 250 estimated, of which the lag map of the two segment lanes (16 read addresses each) takes about 100. The sort reads 4 LUT4 fewer in the field image than in the golden image.
+The whole image grows by 1,582 LUT4 (2.7%) and 9 EBRs (7.2%), within the budget of 5,794 LUT4 and 12 EBRs. Its flip-flops grow from 51,967 to 55,028, and nextpnr packs the two images into 70,270 and 72,926 TRELLIS_COMB (84.0% and 87.2% of 83,640). The merge units grow by 20.3% in LUT4 and from 16 to 24 EBRs (50%), the readout by 16.5% in LUT4 and the control unit by 10.5%, so the target of at most a tenth per existing unit is not met for these three units. A merge unit takes about 760 LUT4 on average and 4 EBRs in the golden image. Its segment window table alone takes 2 EBRs, and the addressing of that table, the compares, the code limit and the counts of the check add 154 LUT4 per unit against a tenth of about 76. Keeping the merge units within a tenth would need a compressed window in the reserved bits of the wire pattern words, carried with the wire track, which is not built. The lane block grows by 612 LUT4 against the 250 estimated, of which the lag map of the two segment lanes (16 read addresses each) takes about 100. The sort reads 4 LUT4 fewer in the field image than in the golden image.
 
 The golden image itself maps to 58,468 LUT4 at this commit, against 57,975 at release 1.1. Its logic differs in the LUTs in front of the readout's RAM write addresses and the DELAYF controls, the two registered strobes of the readout and the registered byte compares of the RGMII receive side. The rest is the abc mapping of the merge units, which changes with the text of the module: one merge unit in the context of the whole design went from 615 to 753 LUT4.
 
-At release 2.1 (e09ee1e) the golden image takes 58,298 LUT4 and the field image 59,965, a growth of 1,667 LUT4 (2.9%), with 125 and 134 EBRs, and nextpnr packs them into 70,100 and 72,839 TRELLIS_COMB (83.8% and 87.1%). The lane block takes 15,806 and 16,443 LUT4 there (runs/2026-12-23-release-2.1).
+At release 2.1 (e09ee1e) the golden image takes 58,298 LUT4 and the field image 59,965, a growth of 1,667 LUT4 (2.9%), with 125 and 134 EBRs, and nextpnr packs them into 70,100 and 72,839 TRELLIS_COMB (83.8% and 87.1%). The lane block takes 15,806 and 16,443 LUT4 there, the merge units 3,037 and 3,653, the readout 692 and 796 (+15.0%) and the control unit 1,905 and 2,098 (+10.1%), so the per-unit target is not met at release 2.1 either (runs/2026-12-23-release-2.1).
 
 Each new or changed unit was also placed and routed alone with ``nextpnr-ecp5 --out-of-context`` at 160 MHz on three seeds.
 

@@ -92,7 +92,7 @@ throttle
 build_planted no_code_check sl_lane_rx.sv "s/failed_next = failed || !parity_good\[r\] || !code_good\[r\]/failed_next = failed || !parity_good[r]/" &
 throttle
 build_planted no_command_hold sl_lanes.sv \
-  "s/assign command_decode = command_word_valid \&\& command_word_up \&\& !command_hold/assign command_decode = command_word_valid \&\& command_word_up/" &
+  "s/assign word_arrives = command_word_valid \&\& command_word_up \&\& !command_hold/assign word_arrives = command_word_valid \&\& command_word_up/" &
 
 # A copy of the block that steps the preset division by 11, which the division check must catch in the
 # preset case
@@ -102,11 +102,16 @@ build_planted division_step sl_lanes.sv "s/preset_rest <= preset_rest - 9'd12;/p
 # Copies that decode commands through the hold of a clock switch, keep the hold after its preset, or end it
 # at the first core edge, which the command_switch case must catch
 throttle
-build_planted no_switch_hold sl_lanes.sv "s/assign command_decode = \(.*\) \&\& !switch_hold;/assign command_decode = \1;/" &
+build_planted no_switch_hold sl_lanes.sv "s/assign word_arrives = \(.*\) \&\& !switch_hold;/assign word_arrives = \1;/" &
 throttle
 build_planted switch_hold_kept sl_lanes.sv "s/else if (centre_reset || preset)\$/else if (centre_reset)/" &
 throttle
 build_planted switch_hold_short sl_lanes.sv "s/else if (centre_reset || preset)\$/else/" &
+
+# A copy that times commands 12 bit periods too early, which the timing check must catch in the reference
+# case
+throttle
+build_planted command_early sl_lanes.sv "s/localparam int COMMAND_OFFSET = 22;/localparam int COMMAND_OFFSET = 10;/" &
 
 throttle
 $verilate --top-module tb_output_serializer -Mdir $out/serializer -o tb \
@@ -120,7 +125,7 @@ wait
 
 for binary in lane_rx lane_rx_no_rule lanes serializer serializer_27 command_only no_check count_twice \
               no_return_retrain no_hold_back stale_pick stale_hits hold_late hold_open no_code_check \
-              no_command_hold division_step no_switch_hold switch_hold_kept switch_hold_short; do
+              no_command_hold division_step no_switch_hold switch_hold_kept switch_hold_short command_early; do
   if [ ! -x $out/$binary/tb ]; then
     echo "lanes: FAIL build of $binary, see $out/logs/build_$binary.log"
     failed=$((failed + 1))
@@ -236,6 +241,12 @@ caught lanes_cut_no_command_hold 'FAIL  no command frame decoded from the cycle 
   "the cut case fails when commands are decoded from the preset on, as it must" \
   "the cut case passed with commands decoded from the preset on" \
   $out/no_command_hold/tb +seed=1 +scenario=cut
+
+# Timed 12 bit periods too early, every command word comes a crossing after the one its arrival gives
+caught lanes_reference_command_early 'Assertion failed in tb_lanes.dut: command word of index' \
+  "the reference case fails when commands are timed a crossing early, as it must" \
+  "the reference case passed with commands timed a crossing early" \
+  $out/command_early/tb +seed=1 +scenario=reference
 
 # The division check must see a preset division that differs from the one the decisions take
 caught lanes_preset_division_step 'preset_rest .* where the decisions give' \

@@ -100,8 +100,8 @@ The runs started from clean clones of e09ee1e with an empty `build/` and an empt
 | Golden image, every clock met with hold on seeds 1 to 4 | met on all four seeds: core 147.19, 131.48, 139.63 (seed 3, committed) and 147.84 MHz | `make pnr-seeds`, 1,538 s |
 | Field image, every clock met with hold on seeds 1 to 4 | met on all four seeds: core 140.59, 132.73, 126.89 (seed 3, committed) and 136.99 MHz | `make pnr-seeds-field`, 1,731 s |
 | Hold against the skew of the global network (0.42 ns, assumed) | smallest core slack between tiles 0.443 ns in both images | both runs above |
-| Crossings, I/O budgets, regions, bitstream | every crossing listed and bounded (the asynchronous set of `switch_hold` 3.93 ns or less against 8.0 ns), every capture classified, every I/O budget with margin, every constrained cell in its region, every bitstream packed, on every seed of both images | both runs above |
-| Growth of the field image | 59,965 against 58,298 LUT4 (+2.9%), 134 against 125 EBRs (+7.2%), 72,839 against 70,100 TRELLIS_COMB | `flow/synth.sh`, both images |
+| Crossings, I/O budgets, regions, bitstream | every crossing listed and bounded (the asynchronous set of `switch_hold` bounded by 22.4 ns in its row and checked against 8.0 ns, the smallest bound of the monitor-to-core rows), every capture classified, every I/O budget with margin, every constrained cell in its region, every bitstream packed, on every seed of both images | both runs above |
+| Growth of the field image, each existing unit by at most a tenth | NOT met: the merge units grow by 20.3% in LUT4 and 50% in EBRs, the readout by 15.0% and the control unit by 10.1% in LUT4 (known issue 53). The whole image takes 59,965 against 58,298 LUT4 (+2.9%), 134 against 125 EBRs (+7.2%), 72,839 against 70,100 TRELLIS_COMB | `flow/synth.sh`, both images |
 | Full list of the golden image | 80 of 80, every crossing assertion fired (19 of 19), `write_before_core_reset` and its planted copy included | `make tb-full`, 1,266 s |
 | Field-image list | 33 of 33, the four planted cases caught, every crossing assertion fired | `make tb-field-full TB_JOBS=4`, 1,168 s |
 | Line coverage of `rtl/`, at least 90% | 99.17% (3,467 of 3,496 lines) over both images' full lists, 113 of 113 cases passed, every crossing assertion fired (`coverage_e09ee1e.txt`) | `make coverage TB_JOBS=6`, 2,300 s |
@@ -126,7 +126,7 @@ The runs started from clean checkouts with an empty `build/` and an empty HOME o
 
 | Sign-off item | Result | Run |
 |---|---|---|
-| Growth of the field image against the golden image of the same commit | 60,050 against 58,468 LUT4 (+2.7%), 134 against 125 EBRs (+7.2%), 72,926 against 70,270 TRELLIS_COMB, within a tenth in both; per unit in `doc/specification.rst`, Size of the change | fd51a45 |
+| Growth of the field image against the golden image of the same commit, each existing unit by at most a tenth | NOT met: the merge units grow by 20.3% in LUT4 and 50% in EBRs, the readout by 16.5% and the control unit by 10.5% in LUT4 (known issue 53, and per unit in `doc/specification.rst`, Size of the change). The whole image takes 60,050 against 58,468 LUT4 (+2.7%), 134 against 125 EBRs (+7.2%), 72,926 against 70,270 TRELLIS_COMB | fd51a45 |
 | Field image, every clock met with hold on the committed seed and at least one other | met on all four seeds: core 135.21, 128.73, 125.91 (seed 3, committed) and 129.92 MHz, RGMII receive 166.83 MHz or more, hold clean | runs/2026-12-23-release-2.0, fd51a45 |
 | Hold against the skew of the global network (0.42 ns, assumed) | smallest core slack between tiles 0.443 ns on seeds 2 and 3 and 0.466 ns on seeds 1 and 4 | fd51a45 |
 | Crossings, I/O budgets, regions, bitstream | every crossing listed and bounded, every I/O budget with margin (RGMII receive set-up 0.090 ns, transmit 0.122 ns, on assumed figures), 9 of 9 constrained cells in their regions, bitstream packed, on every seed | fd51a45 |
@@ -213,7 +213,7 @@ Figures below name their run and commit.
 | Place and route at 120.24 MHz | release 2.1 (e09ee1e), both images: every seed of 1 to 4 meets every clock with hold clean, every crossing classified and bounded, hold above the assumed skew bound, every I/O budget with margin, every constrained cell in its region and the bitstream packed (runs/2026-12-23-release-2.1). Core clock 131.48 to 147.84 MHz in the golden image (committed seed 3 at 139.63 MHz) and 126.89 to 140.59 MHz in the field image (committed seed 3 at 126.89 MHz). |
 | Line coverage of the RTL by the top-level testbench | 99.17% of the lines of `rtl/` (3,467 of 3,496) with the full lists of both images at e09ee1e (`make coverage`, 2,300 s), against the 90% of the requirements; every case passed. |
 | Four-state run (Icarus) after reset | `make fourstate` passes at e09ee1e (golden image): no control output is unknown after the reset of its domain, and both planted cases are caught (1,102 s with synthesis). |
-| Inner-station coincidence (field image) | specified, reviewed, modelled and built; closes on all four seeds; release 2.1 (above) |
+| Inner-station coincidence (field image) | specified, reviewed, modelled and built; closes on all four seeds; release 2.1 (above). It grows three existing units by more than the tenth that the requirements allow (known issue 53). |
 
 Utilisation from `flow/synth.sh` at release 2.1 (e09ee1e, yosys LUT4 as `scripts/utilisation.py` counts them, a 16x4 LUT RAM counted as 4), beside the estimates of the requirements. The core reset stays on the flip-flops' LSR input in 40 nets, and the other synchronous resets are mapped into logic. nextpnr packs the golden image into 70,100 TRELLIS_COMB (83.8% of 83,640) and the field image into 72,839 (87.1%), with 125 and 134 of 208 EBRs (runs/2026-12-23-release-2.1).
 
@@ -231,12 +231,12 @@ Utilisation from `flow/synth.sh` at release 2.1 (e09ee1e, yosys LUT4 as `scripts
 | Top level and glue | 3,223 | 5,047 | 0 | 3,242 | 0 |  |  |
 | Total | 58,298 | 51,968 | 125 | 59,965 | 134 | 52,300 | 130 |
 
-The field image grows the golden image by 1,667 LUT4 (2.9%) and 9 EBRs (7.2%), within the tenth that the requirements allow, and closes on every seed with 5.5% to 16.9% of margin on the core clock at 87.1% of the logic cells.
+The field image grows the golden image by 1,667 LUT4 (2.9%) and 9 EBRs (7.2%) and closes on every seed with 5.5% to 16.9% of margin on the core clock at 87.1% of the logic cells. It does not meet the requirement that the existing units grow by at most a tenth, because the merge units grow by 20.3% in LUT4 and 50% in EBRs, the readout by 15.0% and the control unit by 10.1% in LUT4 (known issue 53).
 
 ## Known issues
 
 1. The golden image uses 58,298 LUT4 against 52,300 in the estimate, and nextpnr fills 83.8% of the logic cells (70,100 TRELLIS_COMB, release 2.1 run), the field image 59,965 LUT4 and 87.1% (72,839). The core reset stays on the flip-flops' LSR input (40 LSR nets, each from a reset branch), which saved 986 LUT4 against mapping every synchronous reset into logic (runs/2026-12-22-reset-tree). Most of the reset logic comes from clears that yosys derives from other logic, which still go into LUTs, because the tiles beside the lane pins could not be legalised with hundreds of small LSR nets (runs/2026-12-21-pnr-third). Where a branch reset and another clear of one register meet, yosys folds them into one reset, which goes into LUTs too (212 of 2,237 branch-reset bits), and no check counts it.
-2. The lane block meets 160 MHz out of context on every seed of both images since release 2.1 (`make ooc` on e09ee1e: golden 181.32, 178.28 and 160.44 MHz, field 167.48, 171.47 and 171.94 MHz), at the fourth attempt (runs/2026-12-23-lanes-ooc), which took the data registers of the preset division out of the priority chain of the preset decisions and registered the lag map output of each segment lane. Golden seed 3 passes by 0.02 ns on the load of the division (`preset_raw` to `preset_apply`), and a one-line change there (0a029fd) put it at 159.24 MHz, so the margin is at the level of placement noise. Both changes are compared with the logic they replace by simulation checks in the RTL only, and a bounded equivalence check of the old and new preset logic (`sat -seq 70`) did not end within 15 minutes. The three earlier attempts of release 1.1 reached 153.33 to 176.15 MHz and release 1.0 136.76 to 156.01 MHz. Out of context the golden lane block takes 12,391 LUT4, 18,485 TRELLIS_COMB and 12,583 flip-flops, and in the whole design 15,806 LUT4 against the 6,400 of the estimate. The worst-case retrain of one receiver takes 801 of the 1,000 crossings of the recovery budget, and four checkers that step through the 12 offsets would take 1,617, so the offsets are still checked in parallel (specification, Recovery budget).
+2. The lane block meets 160 MHz out of context on every seed of both images since release 2.1 (`make ooc` on e09ee1e: golden 181.32, 178.28 and 160.44 MHz, field 167.48, 171.47 and 171.94 MHz), at the fourth attempt (runs/2026-12-23-lanes-ooc), which took the data registers of the preset division out of the priority chain of the preset decisions and registered the lag map output of each segment lane. Golden seed 3 passes by 0.02 ns on the load of the division (`preset_raw` to `preset_apply`), and a one-line change there (0a029fd) put it at 159.24 MHz, so the margin is at the level of placement noise. Both changes are compared with the logic they replace by simulation checks in the RTL only, and a bounded equivalence check of the old and new preset logic (`sat -seq 70`) did not end within 15 minutes. The three earlier attempts of release 1.1 reached 153.33 to 176.15 MHz and release 1.0 136.76 to 156.01 MHz. Out of context the golden lane block takes 12,391 LUT4, 18,485 TRELLIS_COMB and 12,583 flip-flops, and in the whole design 15,806 LUT4 against the 6,400 of the estimate. The worst-case retrain of one receiver takes 801 of the 1,000 crossings of the recovery budget, and four checkers that step through the 12 offsets would take 1,617, so the offsets are still checked in parallel (specification, Recovery budget). With the mends of the crossing numbers and the command timing (05b8480), `flow/ooc.sh lanes lanes-field readout` gives the golden lane block 170.10, 162.47 and 179.28 MHz and the field lane block 178.13, 153.87 and 164.31 MHz: field seed 2 misses 160 MHz on the fanout of the right side's reset to the enables of its hit registers (6.50 ns, 2.68 ns of it one route), a path that this change did not touch. The readout meets 186.99 MHz or more on every seed of both images.
 3. The wire matchers, the strip matchers, the sort with the output framing and the Ethernet unit against their estimates: see the utilisation table. The hold buffers in front of the pattern and window RAMs cost 1,040 LUTs; sharing the strip matcher's identical address bits over its three RAMs would save about 184 and is not made.
 4. The static placer of nextpnr did not finish legalising the whole design in 18 to 20 minutes on any seed, so `flow/pnr.sh` uses HeAP. The four seeds of the release 1.1 run took 1,259 s side by side.
 5. nextpnr-ecp5 leaves the mode of the edge-clock bridge out of the configuration. `flow/pnr.sh` writes it before `ecppack`, and the switch to the holdover clock depends on it. The bridge select has not been seen to switch on a board.
@@ -259,7 +259,7 @@ The field image grows the golden image by 1,667 LUT4 (2.9%) and 9 EBRs (7.2%), w
 22. No command is decoded from the first core cycle after a switch of the core clock until the command lane is aligned again. `switch_hold` in the lane block is set asynchronously by the CLKDIVF reset of the clocking unit while the core clock is stopped, and the preset that follows the switch or a core reset clears it. The release of the set as the clock starts is not timed: it rests on the register already holding 1 and on the preset coming several cycles later, which the top-level testbench asserts at every switch (`stopped_switch_hold`, `stopped_switch_hold_set`, `switch_command_hold`), and which has not been seen on a board. The lane bench shows the hazard that the hold removes only through one cut frame (`command_switch` with `+no_switch_set` decodes an accept that was not sent), with a stop of exactly 36 crossings at one restart phase, and no top-level case sends the cut pair around a switch. On the switch back the preset can come before the aligner's slip of CLKDIVF, which could move the word boundary by 2 bits after the retrain has started, and no case checks it. A real reserved frame delivered within 23 cycles before a preset is not counted.
 23. The smoke case on the synthesized netlist takes about 26 minutes, so it runs outside CI with `make tb-netlist`.
 24. A table word takes about 7 crossings on the register bus, so a full bank of 69,632 words loads in 12.2 ms (`table_load`).
-25. The decode offset of 22 bit periods in Decode timing of a command was measured on the RTL in 31 cases, not derived, and rests on the simulator's start of a crossing at the rising edge of the crossing clock. On a board, crossing `m` is taken from `COMMAND_ARRIVAL` and `REFERENCE_ARRIVAL`. No planted-fault row moves crossing `m` alone: rows are drawn by script from a fixed list of operators, and the nearest line (`READ_OFFSET` in `sl_lanes.sv`) is caught first by the serializer's range assertion.
+25. Crossing `m` of a command follows from `COMMAND_ARRIVAL` and the buffer index of the word, not from the cycle in which the receiver delivers it (Decode timing of a command). The offset of 22 bit periods holds only while the receiver delivers every word by then. It is not derived: the lane block asserts it in every simulation from 4 cycles after `R` is set until the command lane trains again or the count jumps, and the planted copy `command_early` of the lane bench shows that assertion failing. Before the first record of `A` and while a preset is pending, a word decodes when it is delivered, and so does a word that comes neither in its crossing nor one crossing early. The record is kept over a retrain and a relock, so a command lane whose cable moves acts on the crossing of its old arrival until the next measure.
 26. The clocking unit test moves the oscillator model by ±150,000 ppm of its period, which is +17.6% and −13.0% in frequency, so its slow end does not reach −15%. The top-level cases `clock_loss_osc_fast` and `clock_loss_osc_slow` use the exact ends.
 27. The testbench crossing clock runs at 24,960 ps, which equals the holdover rate, so the clock-loss cases move the PHY reference by 397 ppm (200 ppm in the short case) when the clock stops.
 28. The capture classifier (`scripts/cdc_classify.py`) reads the synthesized netlist, not the routed one. Gray steps and held buses are asserted in the top-level testbench (`tb/sl_tb_cdc_checks.sv`), not proved. The full list records each assertion's pass count and fails when one never fired (16 of 16 bound instances fired at d33b6c6), but the unit scripts do not include the checks. The held rule is a reachability test (a synchronizer output within three registers of the enable), every LUT input counts as a dependency, and buses are told apart by source register name. `held_arp_capture` cannot fail on the old every-cycle copy, because simulation has no metastability. The crossing phase sample is taken as a related clock, and its margin rests on the placement constraint and the budget.
@@ -287,3 +287,6 @@ The field image grows the golden image by 1,667 LUT4 (2.9%) and 9 EBRs (7.2%), w
 50. `SEGMENT_COUNT` counts the segment words of crossings in holdover, and a segment lane that drifts against the holdover clock can deliver a mis-cut word with its valid bit set, which `clock_loss_counted` saw once (lane 0 counted 0x156 words against 0x155 expected, between crossings 44,064 and 45,064). The case therefore compares `CHECK_KEPT` and `CHECK_DROPPED` across the return of the clock but not `SEGMENT_COUNT`, and a host that takes a segment rate across a clock loss can read it too high.
 51. The two readout strobes of `sl_top` and the shared read registers of the segment lanes rest on exact equality with the signals they replace. The strobes are asserted equal to the lane strobes without the readout's reset in every cycle of every top-level simulation, and the segment lanes' registers are those of their side by construction (same reset, same load), but neither is proved formally, and the netlist runs have no assertions.
 52. `tb/run.py` builds Verilator models with `-j 0`, which takes every core, keys its build stamp on the spelling of `--build`, so the same folder named two ways builds again, and lets a CI-size and a full-size run of one case share `cases/NAME`. `after_checks` stops with a traceback instead of failing the case when `frames.txt` is corrupt.
+53. The field image does not meet the requirement that the inner-station coincidence grow the existing units by at most a tenth, although the whole image stays within the architecture's budget of about 5,800 LUT4 and 12 EBRs. Three units grow by more. At release 2.0 (`flow/synth.sh` on fd51a45, specification, Size of the change) the four merge units grow from 3,037 to 3,653 LUT4 (+20.3%) and from 16 to 24 EBRs (+50%), the readout from 685 to 798 LUT4 (+16.5%) and from 16 to 17 EBRs (+6.3%), and the control unit from 1,935 to 2,139 LUT4 (+10.5%) with 1 EBR in both images. At release 2.1 (`flow/synth.sh` on e09ee1e, the utilisation table above, runs/2026-12-23-release-2.1) the merge units have the same figures, the readout grows from 692 to 796 LUT4 (+15.0%) and from 16 to 17 EBRs, and the control unit from 1,905 to 2,098 LUT4 (+10.1%) with 1 EBR. In that run the flip-flops grow by 84% in the merge units (1,472 to 2,712), 33% in the control unit (645 to 855), 11% in the readout (976 to 1,079) and 15% in the top-level glue (5,047 to 5,798). Every other unit stays within a tenth in LUT4 and EBRs (lane receiver +4.0% in LUT4, Ethernet +2.5%, sort and top level under 1%, matchers and router unchanged).
+
+    The cause is the segment check inside each merge unit. A merge unit takes about 760 LUT4 and 4 EBRs in the golden image, so a tenth of it is about 76 LUT4 and less than one EBR. Its segment window table (1K x 18 per bank) takes 2 EBRs of 2K x 9 of its own. The check adds 154 LUT4 per unit on average, in the address multiplexers and hold buffers of that table, eight window compares (four tracks against two segments, each with two 6-bit position limits and two 3-bit signed angle limits), the limit of the 16 window codes of the crossing to the fallback code and the kept and dropped counts, and about 310 flip-flops per unit that hold the table entries, the segments, the codes and the tracks until the two best partners are chosen. The readout grows by the segment part of its buffer (512 x 23 bits, its 17th EBR) and the two segment words of each event, and the control unit by the ten registers of the check (0x0090 to 0x0099), four of them 32-bit counters, and table kind 3. The compressed window in the reserved bits of the wire pattern words, which the specification names as the way to keep the merge units within a tenth, is not built.
