@@ -1023,25 +1023,31 @@ for suite in ("ci", "full"):
 
 PHASE_CROSSINGS = 1300
 PHASE_MEASURE = 1000
-PHASE_ACCEPTS = (1200, 1220, 1240)
+ACCEPTS_FROM = 1200
 PHASE_LATENCY = 30
 EIGHTH_PS = st.BIT_PS // 8
-# The CI sweep takes the bit around the step of A from 2 to 3 modulo 12 and four phases elsewhere
+# The CI sweep takes the bit around the step of A from 2 to 3 modulo 12 and three phases elsewhere
 SHORT_PHASES = (4, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 60, 92)
+# Every whole-crossing distance of an accepted command lane, -6 to +5 crossings from the reference lane's
+# crossing, which puts ceil((A + 22) / 12) at every value modulo 12 whatever the crossing index of the count
+SKEW_CROSSINGS = range(-7, 5)
+SKEW_PHASES = {"full": range(19, 28), "ci": (24,)}
 
 
-def command_phases(context, name="command_phases", count=0, lead=200):
+def command_phases(context, name="command_phases", count=0, lead=200, points=None):
     # The command lane steps through every eighth of a bit of one crossing of the alignment count and is
     # retrained at each phase by two marker errors. A measure then records COMMAND_ARRIVAL, and three
-    # accepts 20 crossings apart are compared at the crossing m that those arrivals give. The reference
+    # accepts are compared at the crossing m that those arrivals give. The reference
     # lane sits on a whole bit at a count of count modulo 12, so that R and its read offset D never move.
-    eighths = list(range(96)) if context.size == "full" else list(SHORT_PHASES)
+    # A point is a number of whole crossings and an eighth of a bit from the start of a crossing.
+    if points is None:
+        points = [(0, eighth) for eighth in (range(96) if context.size == "full" else SHORT_PHASES)]
     rng = st.rng_for(f"{name}/offsets", context.seed)
     reference = rng.randrange(geo.NUM_LANES)
     skews = [rng.randrange(4) for _ in range(st.STIMULUS_LANES)]
     skews[reference] = 4
     first = context.settle + lead
-    result = scenario(context, name, lead + len(eighths) * PHASE_CROSSINGS,
+    result = scenario(context, name, lead + len(points) * PHASE_CROSSINGS,
                       offsets=st.random_offsets(rng, skews))
     result.name = name
     offsets = result.offsets_ps
@@ -1055,7 +1061,14 @@ def command_phases(context, name="command_phases", count=0, lead=200):
 
     # Every phase counts from the start of the crossing of the alignment count that follows the reference's
     crossing_start = arrival - count + 12
-    offsets[st.COMMAND_LANE] = timing + crossing_start * st.BIT_PS + eighths[0] * EIGHTH_PS
+    positions = [96 * crossings + eighth for crossings, eighth in points]
+    offsets[st.COMMAND_LANE] = timing + crossing_start * st.BIT_PS + positions[0] * EIGHTH_PS
+
+    # Move every lane by whole crossings when the command lane would start before the origin
+    later = max(0, readout_check.ceil_div(-offsets[st.COMMAND_LANE], st.CROSSING_PS))
+    result.offsets_ps = offsets = [offset + later * st.CROSSING_PS for offset in offsets]
+    arrival += 12 * later
+    crossing_start += 12 * later
 
     # readout without a crossing-counter reset, so that the numbers of every event follow the first one
     result.accept_latency = PHASE_LATENCY
@@ -1066,43 +1079,56 @@ def command_phases(context, name="command_phases", count=0, lead=200):
     flips = []
     drifts = []
     accepts = []
-    previous = eighths[0]
-    for label, eighth in enumerate(eighths):
+    for label, ((crossings, eighth), position) in enumerate(zip(points, positions)):
         start = first + label * PHASE_CROSSINGS
-        if eighth != previous:
-            drifts.append((start, (eighth - previous) * EIGHTH_PS, 1))
-        previous = eighth
+        if label and position != positions[label - 1]:
+            drifts.append((start, (position - positions[label - 1]) * EIGHTH_PS, 1))
         flips += [(start, 10), (start + 4, 10)]
         result.command_down.append((start, start + DISTURBANCE))
         # After a measure, even one that leaves R alone, the board masks every lane for a few crossings
         # and unmasks them again over a crossing or two
         result.set_range(start + PHASE_MEASURE - 10, start + PHASE_MEASURE + 100, st.CHECK_DISTURBED,
                          alternative=Outcome(lane_mask=0xFFFFFFFF))
-        phase_accepts = [start + offset for offset in PHASE_ACCEPTS]
+        # Accepts in the marker frame, in the frame before a marker and in one of the other ten frames in turn,
+        # because the decode of a word goes by its index in the marker period
+        marker = start + ACCEPTS_FROM + (-result.number(start + ACCEPTS_FROM)) % 12
+        phase_accepts = [marker, marker + 23, marker + 36 + 1 + label % 10]
         accepts += phase_accepts
-        result.decode_phases.append({"index": label, "eighths": eighth, "first": start,
+        where = f"{eighth / 8:6.3f} bit periods"
+        if crossings:
+            where += f", {abs(crossings)} crossings {'later' if crossings > 0 else 'earlier'}"
+        result.decode_phases.append({"index": label, "eighths": eighth, "where": where, "first": start,
                                      "last": start + PHASE_CROSSINGS - 1, "accepts": phase_accepts,
-                                     "command_bits": crossing_start + eighth / 8, "reference_bits": arrival})
-        result.events += [f"at {start}", f"note phase {label}: command lane {eighth / 8:.3f} bit periods into a "
-                                         f"crossing, retrained by two marker errors",
+                                     "command_bits": crossing_start + position / 8, "reference_bits": arrival})
+        result.events += [f"at {start}", f"note phase {label}: command lane {where.strip()} into a crossing, "
+                                         f"retrained by two marker errors",
                           f"at {start + PHASE_MEASURE}", f"note phase {label}: measure", "write 0003 00000001",
                           f"after {start + PHASE_MEASURE + 40}", f"record command_arrival_{label} 0080",
                           f"record reference_arrival_{label} 0013"]
     result.flips[st.COMMAND_LANE] = flips
     result.drifts[st.COMMAND_LANE] = drifts
-    result.plusargs.append(f"+excuse_limit={2 * len(eighths)}")
+    result.plusargs.append(f"+excuse_limit={2 * len(points)}")
     accept_at(result, accepts)
     result.minimum_events = len(accepts)
     result.events += [f"after {result.crossings - 300}", "record event_number 0102", "record events_dropped 0103"]
     result.notes.append(f"reference lane {reference} at count {arrival % 12} modulo 12, command lane at "
-                        f"{len(eighths)} phases from {eighths[0] / 8:.3f} to {eighths[-1] / 8:.3f} bit periods "
-                        f"into a crossing, {PHASE_CROSSINGS} crossings each from index {first}")
+                        f"{len(points)} phases from {result.decode_phases[0]['where'].strip()} to "
+                        f"{result.decode_phases[-1]['where'].strip()} into a crossing, {PHASE_CROSSINGS} crossings "
+                        f"each from index {first}")
     return result
+
+
+def command_phases_skews(context):
+    # The bit around the step of A from 2 to 3 modulo 12 at each whole-crossing distance of the command lane
+    phases = SKEW_PHASES["full" if context.size == "full" else "ci"]
+    return command_phases(context, "command_phases_skews",
+                          points=[(crossings, eighth) for crossings in SKEW_CROSSINGS for eighth in phases])
 
 
 CASES.update({
     "command_phases": command_phases,
     "command_phases_count1": lambda context: command_phases(context, "command_phases_count1", 1),
+    "command_phases_skews": command_phases_skews,
 })
-SUITES["ci"] += ["command_phases"]
-SUITES["full"] += ["command_phases", "command_phases_count1"]
+SUITES["ci"] += ["command_phases", "command_phases_skews"]
+SUITES["full"] += ["command_phases", "command_phases_count1", "command_phases_skews"]

@@ -220,7 +220,7 @@ class Checker:
             events = seen.get(label, [])
             shown = " ".join("/".join(f"{d:+d}" for d in fits) if fits else "none" for _, fits in events) or "no event"
             if label not in predicted:
-                notes.append(f"phase {label} ({phase['eighths'] / 8:6.3f} bit periods): arrivals not read, "
+                notes.append(f"phase {label} ({phase['where']}): arrivals not read, "
                              f"seen m - j {shown}")
                 continue
             command, reference, d, read_offset = self.phase_arrivals[label]
@@ -228,11 +228,11 @@ class Checker:
             wrong = [index for index, fits in events if fits != [want]]
             missing = len(phase["accepts"]) - len(events)
             verdict = "pass" if not wrong and not missing else "MISMATCH"
-            notes.append(f"phase {label} ({phase['eighths'] / 8:6.3f} bit periods): A {command:3d} R {reference:3d} "
+            notes.append(f"phase {label} ({phase['where']}): A {command:3d} R {reference:3d} "
                          f"(d {d:+d}, D {read_offset}), predicted m - j {want:+d}, seen {shown}  {verdict}")
             if wrong:
                 got = {index: fits for index, fits in events}
-                self.problem(f"phase {label} ({phase['eighths'] / 8:.3f} bit periods): COMMAND_ARRIVAL {command} and "
+                self.problem(f"phase {label} ({phase['where'].strip()}): COMMAND_ARRIVAL {command} and "
                              f"REFERENCE_ARRIVAL {reference} give m - j = {want:+d}, the accepts at indices "
                              + ", ".join(f"{index} act on "
                                          + ("no crossing" if not got[index] else

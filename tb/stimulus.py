@@ -263,7 +263,10 @@ def write(scenario, folder, renderer):
     for lane, frames in enumerate(streams):
         (folder / f"lane_{lane:02d}.hex").write_text("".join(f"{frame:03x}\n" for frame in frames))
 
-    # lane timing
+    # lane timing, which the lane driver takes from the origin on
+    if min(scenario.offsets_ps) < 0:
+        raise RuntimeError(f"lane {scenario.offsets_ps.index(min(scenario.offsets_ps))} starts "
+                           f"{-min(scenario.offsets_ps)} ps before the origin")
     for lane in range(STIMULUS_LANES):
         lines = [f"offset {scenario.offsets_ps[lane]}"]
         lines += [f"drift {start} {amount} {ramp}" for start, amount, ramp in scenario.drifts.get(lane, [])]
