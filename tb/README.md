@@ -93,7 +93,8 @@ Some cases give a crossing more than one acceptable frame:
 The readout checker predicts crossing `m` of every command frame from the stimulus, with the rule of Decode timing of a command in the specification: `m - j = ceil((A + 22 - c) / 12)`, where `A` and `R` are the pin times of the command lane and the reference lane against the rising edge of the crossing clock (which starts a crossing in simulation), rounded to the bit, and `c = 12 ceil((R + 45) / 12)`. Each arrival is also taken 0.15 bit periods either way, because the board measures it to that, and where this changes `m` both values are allowed and each event is placed by its hits. The first event is also searched at every offset from -12 to +6, so that a wrong prediction is reported with the offset that the board used. Every event of a case is compared at the predicted crossing, so a decode that is wrong by a constant fails, and so does one that moves after a retrain, a core reset or a relock.
 
 A case can write `REFERENCE_ARRIVAL` as the measured value plus a number of bit periods (the event `move_reference N`). The readout checker then takes `R` moved by that amount for every command frame sent from that crossing on, so crossing `m` moves by whole crossings with the read point, while every crossing keeps the number that the last crossing-counter reset gave it. The output checker takes `+reference_move_K=N,B,L` (K from 1 to 4) and expects the frames of crossing `N` and later `B` bit periods after the latency target. The frames of crossings `N` to `L` around a move are not checked, because the interface lets frames of the 24 crossings after it repeat or skip a crossing, and the frame watch takes no frame from the time of crossing `N` to that of crossing `L + 30` and aligns again afterwards, because a frame cut at the old alignment can pass its parity and marker checks. When an event differs, the checker prints each block whose crossing number is wrong before the words that differ.
-The cases that move the command lane from phase to phase (`command_phases`, `command_phases_count1` and `field_command_phases`) take `m - j` of each phase from `COMMAND_ARRIVAL` and `REFERENCE_ARRIVAL` as read after the measure of that phase, with `d = A - R` and `D = c - R`, and allow no other value, because the specification makes the steps exact in the reported arrivals. `d` itself must lie within the rounding of the two pin times, each taken 0.15 bit periods either way. Each event is also searched at every offset from -12 to +6, and the runner prints one line per phase with both arrivals, the predicted `m - j` and the offset at which the hits of each of its events were found.
+
+The cases that move the command lane from phase to phase (`command_phases`, `command_phases_count1`, `command_phases_skews` and `field_command_phases`) take `m - j` of each phase from `COMMAND_ARRIVAL` and `REFERENCE_ARRIVAL` as read after the measure of that phase, with `d = A - R` and `D = c - R`, and allow no other value, because the specification makes the steps exact in the reported arrivals. `d` itself must lie within the rounding of the two pin times, each taken 0.15 bit periods either way. Each event is also searched at every offset from -12 to +6, and the runner prints one line per phase with both arrivals, the predicted `m - j` and the offset at which the hits of each of its events were found.
 
 ## Reset probes
 
@@ -210,8 +211,9 @@ The runner reads the labels from the file in the way that the capture classifier
 | `planted_write_before_reset` | The stimulus of `write_before_core_reset` with every write of the last cycle before the window expected with the outcome of the other status (`+planted_write_before_reset`). The case passes only when register checks fail while every frame is exact (planted mode `registers` of the runner). |
 | `reference_move_numbers` | Every hit lane within 24 bit periods of the latest and the reference lane on a whole bit, a crossing-counter reset, `ACCEPT_LATENCY` 30 and two events. `REFERENCE_ARRIVAL` is then written 33 bit periods later than measured and, 800 crossings later, back to the measured value, with three events after each write. `LANE_MASK` and `LANE_LATE` must read 0 and `STATUS[2]` 1 after each write, the frames must follow `R` at 288 bit periods, and every block of every event must carry the number that the crossing-counter reset gave its crossing. |
 | `core_reset_during_measure` | `REFERENCE_ARRIVAL` is written 4 bit periods later than measured, and a measure and a soft reset follow, first as two writes of one request and then as one write of 3 to `CONTROL`. The first read after each reset still shows the written value. Once every lane is up again the measured value is written back, and every lane must then be accepted and the frames must be exact. |
-| `command_phases` | Accepts with the command lane at every eighth of a bit of one crossing of the alignment count, 96 phases at full length. The CI size takes 16 phases, the 13 from 2.125 to 3.625 bit periods, where `A` passes from 2 to 3 modulo 12, and 0.5, 7.5 and 11.5 bit periods. The reference lane sits on a whole bit at a count of 0 modulo 12, so `D` = 48. At each phase, 1,300 crossings long, the command lane moves later, two marker errors retrain it, a measure 1,000 crossings after the first error records `COMMAND_ARRIVAL`, both arrivals are read, and three accepts 20 crossings apart with an accept latency of 30 must copy the crossings that the rule gives from those arrivals. After each measure the board masks every lane for about 6 crossings and unmasks them over one or two more, although `R` keeps its value, which the interface does not list. The frames from 10 crossings before each measure to 100 after it may therefore be the clean frame or the frame with every lane masked, with at most two other well-formed frames per phase. |
+| `command_phases` | Accepts with the command lane at every eighth of a bit of one crossing of the alignment count, 96 phases at full length. The CI size takes 16 phases, the 13 from 2.125 to 3.625 bit periods, where `A` passes from 2 to 3 modulo 12, and 0.5, 7.5 and 11.5 bit periods. The reference lane sits on a whole bit at a count of 0 modulo 12, so `D` = 48. At each phase, 1,300 crossings long, the command lane moves later, two marker errors retrain it, a measure 1,000 crossings after the first error records `COMMAND_ARRIVAL`, both arrivals are read, and three accepts with an accept latency of 30 must copy the crossings that the rule gives from those arrivals. The accepts are sent in the marker frame, in the frame before a marker and in one of the other ten frames in turn, because a command word is decoded by its index in the marker period. After each measure the board masks every lane for about 6 crossings and unmasks them over one or two more, although `R` keeps its value, which the interface does not list. The frames from 10 crossings before each measure to 100 after it may therefore be the clean frame or the frame with every lane masked, with at most two other well-formed frames per phase. |
 | `command_phases_count1` | As `command_phases` with the reference lane at a count of 1 modulo 12, so `D` = 47 |
+| `command_phases_skews` | As `command_phases`, with the command lane at 12 whole-crossing distances from the reference lane (-6 to +5 crossings), so that `ceil((A + 22) / 12)` takes every value modulo 12 whatever the crossing index of the alignment count. At each distance it takes the 9 phases from 2.375 to 3.375 bit periods into a crossing, and at CI size only 3.0 bit periods. |
 | `force_mask_boundary` | Lane 9 forced masked and released, with the reference lane on a whole bit at a count of 3 modulo 12, so that the testbench knows which crossing each boundary reads. Both times the frames must switch at the crossing that is read from the deskew buffers at the first crossing boundary two or more core cycles after the control unit takes the write of `LANE_FORCE_MASK`. |
 
 The CI list is every case above except `phases_4` to `phases_6`, `clock_loss`, `clock_loss_phase`, `clock_loss_osc_fast`, `clock_loss_osc_slow`, `command_phases_count1` and `netlist_smoke`, with short runs. The full list runs them all except `clock_loss_short` and `netlist_smoke`, with the longer versions of the traffic cases, and starts the longest cases first.
