@@ -460,6 +460,7 @@ module sl_lanes #(
   logic [3:0] command_read;
   logic       command_timed;
   logic [3:0] acted_next;
+  logic [3:0] acted_value;
   logic [3:0] acted_index;
   logic [3:0] early_index;
   logic       index_timed;
@@ -478,12 +479,12 @@ module sl_lanes #(
   // in cycle 1 or 2 the next one, so the next cycle acts on the crossing after the present one. Only a
   // preset or a slip of the count breaks that, and the timing is off while their preset is pending.
   assign acted_next = crossing_after;
+  assign acted_value = acted_next >= command_read ? acted_next - command_read : acted_next + 4'd12 - command_read;
 
   always_ff @(posedge core_clock) begin
     index_timed <= command_timed && !centre_reset;
-    acted_index <= acted_next >= command_read ? acted_next - command_read : acted_next + 4'd12 - command_read;
-    early_index <= acted_next + 4'd1 >= command_read ? acted_next + 4'd1 - command_read
-                                                     : acted_next + 4'd13 - command_read;
+    acted_index <= acted_value;
+    early_index <= acted_value == 4'd11 ? 4'd0 : acted_value + 4'd1;
   end
 
   // Hold an early word until cycle 1 of the next crossing
