@@ -87,6 +87,29 @@ Top-level testbench
 
 The readout comparison places every event at the crossing ``m`` that Decode timing of a command in the specification gives for the stimulus, so a decode that is off by a constant fails. ``tb/README.md`` describes the cases and their checks.
 
+These cases check the crossing numbers over a move of the read point, the decode crossing of a command and RX_ER before the start delimiter. The CI sizes of the first four were run on the RTL of release 2.1 (e09ee1e) with the testbench of 7d7993d and failed there, and they pass on 7d7993d (runs/2026-12-24-mends). ``command_phases_count1`` and ``field_command_phases`` were not run on the RTL of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+     - Failure on the RTL of release 2.1
+   * - ``reference_move_numbers``
+     - ``REFERENCE_ARRIVAL`` written 33 bit periods later than measured and back, with events after each write
+     - the block of crossing index 6243 carries crossing number 0x2e3, 0x2e0 expected
+   * - ``reference_move_segments`` (field image)
+     - the same writes with segment lanes whose senders number crossings from the same crossing-counter reset
+     - the block of crossing index 41287 carries crossing number 0x08f, 0x08c expected, and both lanes late
+   * - ``ethernet_preamble_errors``
+     - a read of ``BOARD_ID`` with RX_ER on each of the seven preamble bytes and on the delimiter
+     - all eight answered, ``ETHERNET_REJECTED`` unchanged
+   * - ``command_phases``, and ``command_phases_count1`` and ``field_command_phases`` like it
+     - crossing ``m`` at every eighth of a bit of command-lane phase across a crossing (16 phases at CI size, 96 at full length), from the arrivals read after the measure of each phase
+     - at 2.5 to 3.25 bit periods (``A`` 123, ``R`` 108) the accepts act on ``m - j`` = -1 where the rule gives 0
+
+The lane bench adds the planted copy ``command_early``, which times commands 12 bit periods early, and the timing check of the lane block must fail on it in the ``reference`` scenario.
+
 The field image has lists of its own, built from ``sl_top`` with ``FIELD_IMAGE=1``. ``make tb-ci-field`` runs the 24 short cases of ``field-ci`` and ``make tb-field-full`` runs the full-length list ``field-full``. On a clean clone of commit 0c1697f, CI passed all 24 cases of ``field-ci``, and ``make tb-field-full`` passed all 25 cases of ``field-full`` (the 24 and ``segment_window_beyond_far``) in 651 s, with the three planted cases caught and every crossing assertion fired. The line coverage, the netlist smoke case and the four-state run have not been run with the field image.
 
 Seven cases of ``field-full`` check what the first list left open: a segment lane forced masked through ``SEGMENT_FORCE_MASK`` in traffic under both settings of its bit of ``INNER_CONTROL`` (``segment_force_mask_off``, ``segment_force_mask_none``), the counters of the check after a segment lane retrain, a commit in traffic and a loss of the crossing clock (``segment_lane_retrain_counted_off``, ``segment_lane_retrain_counted_none``, ``table_commit_counted``, ``clock_loss_counted``), and segment lanes 125 and -48 bit periods from the reference, which only the crossing-number compare can find (``segment_lane_slip``). The counters count a crossing when it reaches its output frame and a register read takes about 64 crossings, so these cases read the counters in quiet gaps of 1,200 crossings and compare the growth between two gaps with the sums of the model. ``planted_force_counters`` expects the counters and ``SEGMENT_STATUS`` of a lane that was never forced, with the right frames, and passes only when register checks fail while every frame and event is exact. Each of these cases takes more than a minute at CI size, so none is in ``field-ci``. ``tb/README.md`` gives the results.

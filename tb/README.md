@@ -92,7 +92,7 @@ Some cases give a crossing more than one acceptable frame:
 
 The readout checker predicts crossing `m` of every command frame from the stimulus, with the rule of Decode timing of a command in the specification: `m - j = ceil((A + 22 - c) / 12)`, where `A` and `R` are the pin times of the command lane and the reference lane against the rising edge of the crossing clock (which starts a crossing in simulation), rounded to the bit, and `c = 12 ceil((R + 45) / 12)`. Each arrival is also taken 0.15 bit periods either way, because the board measures it to that, and where this changes `m` both values are allowed and each event is placed by its hits. The first event is also searched at every offset from -12 to +6, so that a wrong prediction is reported with the offset that the board used. Every event of a case is compared at the predicted crossing, so a decode that is wrong by a constant fails, and so does one that moves after a retrain, a core reset or a relock.
 
-A case can write `REFERENCE_ARRIVAL` as the measured value plus a number of bit periods (the event `move_reference N`). The readout checker then takes `R` moved by that amount for every command frame sent from that crossing on, so crossing `m` moves by whole crossings with the read point, while every crossing keeps the number that the last crossing-counter reset gave it. The output checker takes `+reference_move_K=N,B,L` (K from 1 to 4) and expects the frames of crossing `N` and later `B` bit periods after the latency target. The frames of crossings `N` to `L` around a move are not checked, because the interface lets frames of the 24 crossings after it repeat or skip a crossing, and the frame watch takes no frame from the time of crossing `N` to that of crossing `L + 30` and aligns again afterwards, because a frame cut at the old alignment can pass its parity and marker checks. When an event differs, the checker prints each block whose crossing number is wrong before the words that differ.
+A case can write `REFERENCE_ARRIVAL` as the measured value plus a number of bit periods (the event `move_reference N`). The readout checker then takes `R` moved by that amount for every command frame sent from that crossing on, so crossing `m` moves by whole crossings with the read point, while every crossing keeps the number that the last crossing-counter reset gave it. The output checker takes `+reference_move_K=N,B,L` (K from 1 to 4) and expects the frames of crossing `N` and later `B` bit periods after the latency target. The frames of crossings `N` to `L` around a move are not checked, because the interface lets frames of the 24 crossings after it repeat or skip a crossing, and the frame watch takes no frame from the time of crossing `N` to that of crossing `L + 30` and aligns again afterwards, because a frame cut at the old alignment can pass its parity and marker checks. The cases place their events clear of the crossings around a move, because the testbench does not know the boundary at which the write takes effect, so the numbers of repeated or skipped crossings are not checked. When an event differs, the checker prints each block whose crossing number is wrong before the words that differ.
 
 The cases that move the command lane from phase to phase (`command_phases`, `command_phases_count1`, `command_phases_skews` and `field_command_phases`) take `m - j` of each phase from `COMMAND_ARRIVAL` and `REFERENCE_ARRIVAL` as read after the measure of that phase, with `d = A - R` and `D = c - R`, and allow no other value, because the specification makes the steps exact in the reported arrivals. `d` itself must lie within the rounding of the two pin times, each taken 0.15 bit periods either way. Each event is also searched at every offset from -12 to +6, and the runner prints one line per phase with both arrivals, the predicted `m - j` and the offset at which the hits of each of its events were found.
 
