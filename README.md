@@ -84,6 +84,34 @@ The field image's inner-station check is modelled in `model/segments.py`, which 
 
 Every checked threshold keeps 0.946 to 0.948 of its efficiency. At 0.5% and 2% the fake rate stays below 0.12 kHz with and without the check, because no noise crossing gave a candidate. The rates with the check rest on the 90, 29, 11, 4 and 3 fake crossings of the run. Noise segments take the place of the muons' own segments, and at one noise segment per crossing the checked thresholds keep 0.86 of their efficiency. The check stops helping at about 9 noise segments per crossing (370 MHz in the sector), where the efficiency ratio over the square root of the fake ratio falls to 1.
 
+## Layout of 3743db0
+
+Commit 3743db0 mends three faults of release 2.1 in both images, and both images are placed and routed again. `FIRMWARE` still reads 0x0201 in the field image and 0x0102 in the golden image (known issue 54).
+
+- A measure or a write of `REFERENCE_ARRIVAL` that moves the read point no longer shifts the crossing numbers. The lane block passes the move to the readout, which steps its synchronized count with it, so every crossing keeps the number that the crossing-counter reset gave it (specification, Crossing numbers and accepts). In the field image each segment lane is also masked for the 24 crossings after a change of `R`, in which its words could join other crossings, so its crossing-number compare holds over the move.
+- The crossing that a command acts on follows from `COMMAND_ARRIVAL` at every pin phase. The command word carries its buffer index, and a word that the receiver delivers one crossing before the crossing that its recorded arrival gives waits for it (specification, Decode timing of a command). Before, the decode followed the sampled bit position, which includes the DELAYF setting, and acted one crossing early from 2.5 to 3.25 bit periods into a crossing.
+- RX_ER on a preamble byte or on the start delimiter fails the frame, which is dropped and counted in `ETHERNET_REJECTED`.
+- For closure, the control unit selects a lane's errors and arrival on each side of the die in the decode cycle and between the sides in the next, because the field image missed the core clock on seed 3 of b7ce1d7 on the 32-way multiplexer there (117.88 MHz). The new logic of the lane block and the readout was shortened after its first out-of-context run (known issue 2).
+- The top-level testbench gains `reference_move_numbers`, `reference_move_segments`, `ethernet_preamble_errors`, `command_phases`, `command_phases_count1`, `command_phases_skews` and `field_command_phases`. The CI sizes of the first four failed on the RTL of release 2.1 and pass on 3743db0 (verification document, Top-level testbench). `command_phases_skews` also found the last fault of the mend itself: with the read offset of the command lane at 0, the early index wrapped to 12 instead of 0 on 7d7993d. The lane bench gains the planted copy `command_early`.
+
+The runs started from clean clones with an empty `build/` and an empty HOME on one 15-core machine, several side by side, at times with a load of 40 (runs/2026-12-24-mends). Both images were placed and routed on 3743db0. Coverage, the netlist smoke case, the four-state run, the out-of-context runs and CI ran on 7d7993d, whose RTL differs from 3743db0 only in the wrap of that index, one line of the lane block.
+
+| Sign-off item | Result | Run |
+|---|---|---|
+| Golden image, every clock met with hold on seeds 1 to 4 | met on all four seeds: core 143.18, 149.43, 146.35 (seed 3, committed) and 147.17 MHz | `make pnr-seeds`, 3743db0, 3,088 s |
+| Field image, every clock met with hold on seeds 1 to 4 | met on all four seeds: core 132.66, 125.28, 138.03 (seed 3, committed) and 137.89 MHz | `make pnr-seeds-field`, 3743db0, 3,461 s |
+| Hold against the skew of the global network (0.42 ns, assumed) | smallest core slack between tiles 0.443 ns in both images | both runs above |
+| Crossings, I/O budgets, regions, bitstream | every crossing listed and bounded, every capture classified, every I/O budget with margin, every constrained cell in its region, every bitstream packed, on every seed of both images | both runs above |
+| Growth of the field image, each existing unit by at most a tenth | NOT met (known issue 53) | `flow/synth.sh`, both images |
+| Full lists of both images, line coverage of `rtl/` of at least 90% | 99.05% (3,545 of 3,579 lines), but the target exits with an error, because 3 of the 119 cases of 7d7993d failed: `lane_force_mask` and `command_phases_count1` on the wrap of the early command index that 3743db0 mends, and `field_command_phases` at full length with 20 frames that carry `P[28]` beyond the frames its sweep allows, which it also does on 3743db0 (known issue 61) | `make coverage TB_JOBS=6`, 7d7993d, 5,670 s |
+| Smoke case on the synthesized netlist | passed | `make tb-netlist`, 7d7993d, 2,304 s |
+| Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, 7d7993d, 2,622 s |
+| Out-of-context timing at 160 MHz | met by every unit on every seed, the lane block at 170.10, 162.47 and 179.28 MHz (golden) and 167.87, 164.45 and 168.29 MHz (field), the control unit at 160.51 MHz or more | `make ooc`, 7d7993d, 2,303 s |
+| Lane block unit test | 74 of 74 with every planted copy caught, `command_early` included | `make unit-lanes`, 3743db0, 785 s |
+| CI on a clean checkout | passed with an empty HOME in 1,353 s beside the place-and-route runs: 78 of 78 golden and 26 of 26 field-image top cases, 11 loopback cases, 32 planted faults caught, every crossing assertion fired | `.ci/run`, 7e49459 (RTL, flow and tests of 3743db0 and its documents) |
+
+Not run for this layout: `make tb-full` and `make tb-field-full` on their own (their cases ran at full length inside `make coverage`), `make images`, `make physics` (the model has not changed since release 2.1), the netlist smoke case and the four-state run of the field image, and any run on a board.
+
 ## Release 2.1
 
 Release 2.1 is commit e09ee1e. Its field image reads `FIRMWARE` 0x0201 and its golden image, which is release 1.2 of the golden image, reads 0x0102. It changes both images:
@@ -209,34 +237,34 @@ Figures below name their run and commit.
 | Reference model and tables | bit-exact model, 206 model tests passing (`make test-model` at commit d34da64) |
 | Trigger path RTL at full size (32 lanes, 16 wire and 8 strip matchers, 4 merge units, sort, output) | built; every unit matches the model in its unit testbench |
 | Readout and derandomizer, Ethernet (MAC, ARP, IPv4, UDP, ICMP echo, MDIO, register protocol), control, flash controller and reboot | built at full size; unit testbenches pass in CI and catch their planted faults |
-| Top-level testbench, through the board's pins only | 80 golden and 33 field-image full-length cases, and 74 golden and 24 field-image CI cases, reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. Release 2.1 (e09ee1e): golden full list 80 of 80, field-image list 33 of 33, 19 of 19 crossing assertions fired in each. |
-| Place and route at 120.24 MHz | release 2.1 (e09ee1e), both images: every seed of 1 to 4 meets every clock with hold clean, every crossing classified and bounded, hold above the assumed skew bound, every I/O budget with margin, every constrained cell in its region and the bitstream packed (runs/2026-12-23-release-2.1). Core clock 131.48 to 147.84 MHz in the golden image (committed seed 3 at 139.63 MHz) and 126.89 to 140.59 MHz in the field image (committed seed 3 at 126.89 MHz). |
-| Line coverage of the RTL by the top-level testbench | 99.17% of the lines of `rtl/` (3,467 of 3,496) with the full lists of both images at e09ee1e (`make coverage`, 2,300 s), against the 90% of the requirements; every case passed. |
-| Four-state run (Icarus) after reset | `make fourstate` passes at e09ee1e (golden image): no control output is unknown after the reset of its domain, and both planted cases are caught (1,102 s with synthesis). |
-| Inner-station coincidence (field image) | specified, reviewed, modelled and built; closes on all four seeds; release 2.1 (above). It grows three existing units by more than the tenth that the requirements allow (known issue 53). |
+| Top-level testbench, through the board's pins only | 85 golden and 35 field-image full-length cases, and 78 golden and 26 field-image CI cases, reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. At 3743db0 and 7e49459: CI 78 of 78 and 26 of 26; in `make coverage` on 7d7993d, 116 of the 119 full-length cases passed (known issue 61 and the sign-off table of the layout of 3743db0). |
+| Place and route at 120.24 MHz | 3743db0, both images: every seed of 1 to 4 meets every clock with hold clean, every crossing classified and bounded, hold above the assumed skew bound, every I/O budget with margin, every constrained cell in its region and the bitstream packed (runs/2026-12-24-mends). Core clock 143.18 to 149.43 MHz in the golden image (committed seed 3 at 146.35 MHz) and 125.28 to 138.03 MHz in the field image (committed seed 3 at 138.03 MHz). |
+| Line coverage of the RTL by the top-level testbench | 99.05% of the lines of `rtl/` (3,545 of 3,579) with the full lists of both images at 7d7993d (`make coverage`, 5,670 s), against the 90% of the requirements; the target exits with an error because 3 of 119 cases failed (layout of 3743db0, known issue 61). Release 2.1: 99.17% with every case passed. |
+| Four-state run (Icarus) after reset | `make fourstate` passes at 7d7993d (golden image), whose RTL differs from 3743db0 in one line of the lane block: no control output is unknown after the reset of its domain, and both planted cases are caught (2,622 s with synthesis). |
+| Inner-station coincidence (field image) | specified, reviewed, modelled and built; closes on all four seeds at 3743db0 (above). It grows three existing units by more than the tenth that the requirements allow (known issue 53). |
 
-Utilisation from `flow/synth.sh` at release 2.1 (e09ee1e, yosys LUT4 as `scripts/utilisation.py` counts them, a 16x4 LUT RAM counted as 4), beside the estimates of the requirements. The core reset stays on the flip-flops' LSR input in 40 nets, and the other synchronous resets are mapped into logic. nextpnr packs the golden image into 70,100 TRELLIS_COMB (83.8% of 83,640) and the field image into 72,839 (87.1%), with 125 and 134 of 208 EBRs (runs/2026-12-23-release-2.1).
+Utilisation from `flow/synth.sh` at 3743db0 (yosys LUT4 as `scripts/utilisation.py` counts them, a 16x4 LUT RAM counted as 4), beside the estimates of the requirements. The core reset stays on the flip-flops' LSR input in 40 nets, and the other synchronous resets are mapped into logic. nextpnr packs the golden image into 70,604 TRELLIS_COMB (84.4% of 83,640) and the field image into 73,240 (87.6%), with 125 and 134 of 208 EBRs on seed 3 (runs/2026-12-24-mends).
 
 | Unit | Golden LUT4 | Golden FF | Golden EBR | Field LUT4 | Field EBR | Estimate LUT | Estimate EBR |
 |---|---|---|---|---|---|---|---|
-| Lane receiver | 15,806 | 12,583 | 0 | 16,443 | 0 | 6,400 | 0 |
+| Lane receiver | 15,896 | 12,620 | 0 | 16,560 | 0 | 6,400 | 0 |
 | Hit router | 0 | 2,641 | 0 | 0 | 0 | 2,500 | 0 |
-| Wire pattern matcher | 22,045 | 19,334 | 64 | 22,045 | 64 | 20,800 | 64 |
+| Wire pattern matcher | 22,157 | 19,334 | 64 | 22,121 | 64 | 20,800 | 64 |
 | Strip pattern matcher | 4,974 | 5,220 | 24 | 4,974 | 24 | 8,800 | 24 |
-| Merge and coincidence window | 3,037 | 1,472 | 16 | 3,653 | 24 | 3,600 | 16 |
-| Sort and output framing | 2,777 | 1,014 | 0 | 2,778 | 0 | 2,400 | 0 |
-| Readout and derandomizer | 692 | 976 | 16 | 796 | 17 | 1,800 | 16 |
-| Ethernet, register bus, packets | 3,839 | 3,036 | 4 | 3,936 | 4 | 3,500 | 8 |
-| Control, loader, counters, boot | 1,905 | 645 | 1 | 2,098 | 1 | 2,500 | 2 |
-| Top level and glue | 3,223 | 5,047 | 0 | 3,242 | 0 |  |  |
-| Total | 58,298 | 51,968 | 125 | 59,965 | 134 | 52,300 | 130 |
+| Merge and coincidence window | 2,904 | 1,472 | 16 | 3,632 | 24 | 3,600 | 16 |
+| Sort and output framing | 2,776 | 1,014 | 0 | 2,775 | 0 | 2,400 | 0 |
+| Readout and derandomizer | 720 | 1,011 | 16 | 815 | 17 | 1,800 | 16 |
+| Ethernet, register bus, packets | 3,956 | 3,037 | 4 | 4,086 | 4 | 3,500 | 8 |
+| Control, loader, counters, boot | 2,157 | 691 | 1 | 2,079 | 1 | 2,500 | 2 |
+| Top level and glue | 3,214 | 5,047 | 0 | 3,256 | 0 |  |  |
+| Total | 58,754 | 52,087 | 125 | 60,298 | 134 | 52,300 | 130 |
 
-The field image grows the golden image by 1,667 LUT4 (2.9%) and 9 EBRs (7.2%) and closes on every seed with 5.5% to 16.9% of margin on the core clock at 87.1% of the logic cells. It does not meet the requirement that the existing units grow by at most a tenth, because the merge units grow by 20.3% in LUT4 and 50% in EBRs, the readout by 15.0% and the control unit by 10.1% in LUT4 (known issue 53).
+The field image grows the golden image by 1,544 LUT4 (2.6%) and 9 EBRs (7.2%) at 3743db0. It does not meet the requirement that the existing units grow by at most a tenth, because the merge units grow by 25.1% in LUT4 and 50% in EBRs and the readout by 13.2% in LUT4 (known issue 53). It closes on every seed with 4.2% to 14.8% of margin on the core clock.
 
 ## Known issues
 
 1. The golden image uses 58,298 LUT4 against 52,300 in the estimate, and nextpnr fills 83.8% of the logic cells (70,100 TRELLIS_COMB, release 2.1 run), the field image 59,965 LUT4 and 87.1% (72,839). The core reset stays on the flip-flops' LSR input (40 LSR nets, each from a reset branch), which saved 986 LUT4 against mapping every synchronous reset into logic (runs/2026-12-22-reset-tree). Most of the reset logic comes from clears that yosys derives from other logic, which still go into LUTs, because the tiles beside the lane pins could not be legalised with hundreds of small LSR nets (runs/2026-12-21-pnr-third). Where a branch reset and another clear of one register meet, yosys folds them into one reset, which goes into LUTs too (212 of 2,237 branch-reset bits), and no check counts it.
-2. The lane block meets 160 MHz out of context on every seed of both images since release 2.1 (`make ooc` on e09ee1e: golden 181.32, 178.28 and 160.44 MHz, field 167.48, 171.47 and 171.94 MHz), at the fourth attempt (runs/2026-12-23-lanes-ooc), which took the data registers of the preset division out of the priority chain of the preset decisions and registered the lag map output of each segment lane. Golden seed 3 passes by 0.02 ns on the load of the division (`preset_raw` to `preset_apply`), and a one-line change there (0a029fd) put it at 159.24 MHz, so the margin is at the level of placement noise. Both changes are compared with the logic they replace by simulation checks in the RTL only, and a bounded equivalence check of the old and new preset logic (`sat -seq 70`) did not end within 15 minutes. The three earlier attempts of release 1.1 reached 153.33 to 176.15 MHz and release 1.0 136.76 to 156.01 MHz. Out of context the golden lane block takes 12,391 LUT4, 18,485 TRELLIS_COMB and 12,583 flip-flops, and in the whole design 15,806 LUT4 against the 6,400 of the estimate. The worst-case retrain of one receiver takes 801 of the 1,000 crossings of the recovery budget, and four checkers that step through the 12 offsets would take 1,617, so the offsets are still checked in parallel (specification, Recovery budget). With the mends of the crossing numbers and the command timing (05b8480), `flow/ooc.sh lanes lanes-field readout` gives the golden lane block 170.10, 162.47 and 179.28 MHz and the field lane block 178.13, 153.87 and 164.31 MHz: field seed 2 misses 160 MHz on the fanout of the right side's reset to the enables of its hit registers (6.50 ns, 2.68 ns of it one route), a path that this change did not touch. The readout meets 186.99 MHz or more on every seed of both images.
+2. The lane block meets 160 MHz out of context on every seed of both images at release 2.1 (`make ooc` on e09ee1e: golden 181.32, 178.28 and 160.44 MHz, field 167.48, 171.47 and 171.94 MHz), at the fourth attempt (runs/2026-12-23-lanes-ooc), which took the data registers of the preset division out of the priority chain of the preset decisions and registered the lag map output of each segment lane. Golden seed 3 passes by 0.02 ns on the load of the division (`preset_raw` to `preset_apply`), and a one-line change there (0a029fd) put it at 159.24 MHz, so the margin is at the level of placement noise. Both changes are compared with the logic they replace by simulation checks in the RTL only, and a bounded equivalence check of the old and new preset logic (`sat -seq 70`) did not end within 15 minutes. The three earlier attempts of release 1.1 reached 153.33 to 176.15 MHz and release 1.0 136.76 to 156.01 MHz. Out of context the golden lane block takes 12,391 LUT4, 18,485 TRELLIS_COMB and 12,583 flip-flops, and in the whole design 15,806 LUT4 against the 6,400 of the estimate. The worst-case retrain of one receiver takes 801 of the 1,000 crossings of the recovery budget, and four checkers that step through the 12 offsets would take 1,617, so the offsets are still checked in parallel (specification, Recovery budget). At 7d7993d, with the mends of the crossing numbers and the command timing, `make ooc` gives the golden lane block 170.10, 162.47 and 179.28 MHz and the field lane block 167.87, 164.45 and 168.29 MHz. A first version of those mends (289c6b1) missed on golden seeds 1 and 2 (146.35 and 151.33 MHz, from the next-state count into the command indices) and on every field seed, and a second (05b8480) on field seed 2 at 153.87 MHz, on the fanout of the right side's reset to the enables of its hit registers (runs/2026-12-24-mends).
 3. The wire matchers, the strip matchers, the sort with the output framing and the Ethernet unit against their estimates: see the utilisation table. The hold buffers in front of the pattern and window RAMs cost 1,040 LUTs; sharing the strip matcher's identical address bits over its three RAMs would save about 184 and is not made.
 4. The static placer of nextpnr did not finish legalising the whole design in 18 to 20 minutes on any seed, so `flow/pnr.sh` uses HeAP. The four seeds of the release 1.1 run took 1,259 s side by side.
 5. nextpnr-ecp5 leaves the mode of the edge-clock bridge out of the configuration. `flow/pnr.sh` writes it before `ecppack`, and the switch to the holdover clock depends on it. The bridge select has not been seen to switch on a board.
@@ -270,7 +298,7 @@ The field image grows the golden image by 1,667 LUT4 (2.9%) and 9 EBRs (7.2%) an
 33. CI passed in 636 s at commit 3f83b75 on a machine that other runs shared, under its 20-minute aim (1,499 to 1,846 s at release 1.0). No run on an idle machine was made.
 34. The sort was rewritten for release 1.1 to meet 160 MHz out of context. It is compared with the model by `tests/unit/backend` and by every top-level case, and planted-fault row F18 is caught, but no proof of its equivalence with the sort of release 1.0 is in the repository.
 35. The planted-fault check stops each check after 420 s. The lane rows run `tests/unit/lanes/quick.sh`, about 90 s on an idle machine with 150 s per scenario, so a heavily loaded machine can turn a caught fault into a time-out, which fails the run.
-36. The field image needed six place-and-route attempts to close on the committed seed 3 (runs/2026-12-22-field-pnr, runs/2026-12-23-release-2.0). 0cb276c failed the hold bound at a readout RAM address (mended by gating the address, 098c3de); 098c3de missed the core clock on the readout's reset branch and the hold bound at a DELAYF MOVE pin; a5352d4 cleared the hold but missed at 117.08 MHz on the readout's decoded strobes; 5ed2e06 registered those strobes and met seed 3 (125.36 MHz), but its registered segment read address pulled the count logic beside the far segment lane and missed seeds 1, 2 and 4 (108.68 to 113.53 MHz); aa01861 read the side's registers and met the core clock on every seed (128.47 to 134.55 MHz) but missed the RGMII receive clock on seed 3 by 0.07 ns; 290cf1d registered the receive compares and passed seeds 2, 3 and 4 (seed 1 at 116.16 MHz on `control.lane_index` to `control.selected_arrival`, 8.61 ns). The release RTL (fd51a45) passes all four seeds, but its core clock keeps 5.66 MHz of margin on seed 3 (7.94 ns from the left side's read address through the lag map of segment lane 0), and the path from `control.lane_index` to `control.selected_arrival`, a 32-way status multiplexer, is 7.27 to 8.61 ns on every run of both images. At release 2.1 (e09ee1e) the field image passes all four seeds with 6.64 MHz of margin on seed 3 (126.89 MHz), limited again by that multiplexer (7.88 ns, 6.61 ns of it route), which has not been registered.
+36. The field image needed six place-and-route attempts to close on the committed seed 3 (runs/2026-12-22-field-pnr, runs/2026-12-23-release-2.0). 0cb276c failed the hold bound at a readout RAM address (mended by gating the address, 098c3de); 098c3de missed the core clock on the readout's reset branch and the hold bound at a DELAYF MOVE pin; a5352d4 cleared the hold but missed at 117.08 MHz on the readout's decoded strobes; 5ed2e06 registered those strobes and met seed 3 (125.36 MHz), but its registered segment read address pulled the count logic beside the far segment lane and missed seeds 1, 2 and 4 (108.68 to 113.53 MHz); aa01861 read the side's registers and met the core clock on every seed (128.47 to 134.55 MHz) but missed the RGMII receive clock on seed 3 by 0.07 ns; 290cf1d registered the receive compares and passed seeds 2, 3 and 4 (seed 1 at 116.16 MHz on `control.lane_index` to `control.selected_arrival`, 8.61 ns). The release RTL (fd51a45) passes all four seeds, but its core clock keeps 5.66 MHz of margin on seed 3 (7.94 ns from the left side's read address through the lag map of segment lane 0), and the path from `control.lane_index` to `control.selected_arrival`, a 32-way status multiplexer, is 7.27 to 8.61 ns on every run of both images. At release 2.1 (e09ee1e) the field image passes all four seeds with 6.64 MHz of margin on seed 3 (126.89 MHz), limited again by that multiplexer (7.88 ns, 6.61 ns of it route). At b7ce1d7 it missed seed 3 at 117.88 MHz on that multiplexer (8.48 ns, 7.22 ns of it route), and from 289c6b1 on the control unit selects the lane values on each side of the die from the address in the decode cycle and between the sides in the next. At 3743db0 the field image passes all four seeds, with 17.78 MHz of margin on seed 3 (138.03 MHz), where the worst path now runs from `lanes.reference_held` to `lanes.read_crossing` (7.25 ns); seed 2 keeps 5.03 MHz (125.28 MHz).
 37. The golden image takes 58,298 LUT4 at release 2.1 and 58,468 at release 2.0, against 57,975 at release 1.1. Its logic differs in the LUTs in front of the readout's RAM write addresses and the DELAYF controls, the two registered readout strobes and the registered byte compares of the RGMII receive side, and the rest is the abc mapping of the merge units, which moves with the text of the module (615 to 753 LUT4 per unit in the whole design, 571 to 601 alone). Release 2.1 changes the golden image too (release 1.2 of the golden image, `FIRMWARE` 0x0102), and a board that keeps release 1.1 in its protected slot falls back to an image whose command decode is not held after a switch of the core clock.
 38. Each segment lane reads its buffer one cycle after its side's read address, from a registered lag map output, and delays its writes by the same cycle, so that a read returns the entry a read at the side's address would have returned (release 2.1). A simulation check compares every read with a copy of the undelayed buffer, but no case of the lane benches makes a write land on the entry being read, so that collision has not been exercised. The segment lanes no longer use `sl_deskew`, so its margin counter of close reads does not cover them. Release 2.0 had reached 163.45, 166.75 and 152.84 MHz out of context with the lag map after the route.
 39. A segment lane is accepted after two marker frames in a row give the same arrival, while a hit lane is accepted after two scans of its side, although the specification trains and accepts segment lanes exactly like hit lanes.
@@ -280,7 +308,7 @@ The field image grows the golden image by 1,667 LUT4 (2.9%) and 9 EBRs (7.2%) an
 43. The field-image top-level cases leave these unchecked: no field case runs a planted RTL copy (the four planted cases change expectations or stimulus); the crossings where an `INNER_CONTROL` write or a commit takes effect carry hits only in `table_commit_traffic`, and the counters are never compared over the crossings where a write or commit takes effect or over a retrain whose traffic the mask changes; in a retrain only the crossing of the first failed frame is checked exactly, not the crossing from which the whole lane is masked; the exact crossing of a `SEGMENT_FORCE_MASK` switch against the completion of its write is not checked; no event reads a crossing cut by a core reset; the accesses in the first cycle after a reset use the registers of release 1.1; the model takes an unwritten segment bank as confirming nothing, which no case reaches. The monitor domain has no reset but the one at configuration (clock and reset plan), so no case resets it alone. The eight cases added for release 2.0 (`segment_force_mask_off` and `_none`, `segment_lane_retrain_counted_off` and `_none`, `table_commit_counted`, `clock_loss_counted`, `segment_lane_slip`, `planted_force_counters`) take 66 to 135 s each at CI size and run in `make tb-field-full` only.
 44. The segment lane bench runs every segment lane at the bit phase of the reference lane, so the boundaries of the read lag at fractional phases are untested, runs seed 1 (window cases also seed 2), and has no core reset or relock. The segment check bench has no reset in traffic. The segment lane bench first sampled on the rising clock edge and read `segment_strobe` a cycle early, and `tb_lanes.sv` samples the same way; its checks pass, but the same race has not been ruled out there.
 45. `make coverage` runs the full lists of both images (suite `all-full`) and measures lines only. The two lines of `rtl/sl_segment_lane.sv` that the release build leaves unreached are the direct path of a segment delay of 8 (known issue 40), which only the segment lane bench builds, and the coverage of that bench is not measured.
-46. Code of the field image repeats older code: the arrival conversion of `rtl/sl_segment_lane.sv` that of `rtl/sl_lane_side.sv`, and the set-up, drivers and checks of the new unit benches (`tb_segments.sv`, `tb_control_field.sv`, `tb_segment_check.sv`) those of `tb_lanes.sv`, `tb_control.sv` and `tb_backend.sv`. `duplicates --change --base 82941f9` lists 74 such pairs; none has been folded into shared code. The clock stop and return set-up that `clock_loss_counted` repeated from `clock_loss_traffic` and the counter growth checks of the release 2.0 cases now come from `stop_crossing_clock` and `grown` in `tb/field_cases.py`; the stimulus and checks that `tb/run.py` writes for the 10 cases that use them are byte for byte those of before, at CI and full size. `duplicates --change --base c88a6e6` lists one pair for release 2.1, the pass counts and their `final` display of the new lane checker in `tb/sl_tb_cdc_checks.sv`, which repeat the shape of the other checkers there, and it is not folded.
+46. Code of the field image repeats older code: the arrival conversion of `rtl/sl_segment_lane.sv` that of `rtl/sl_lane_side.sv`, and the set-up, drivers and checks of the new unit benches (`tb_segments.sv`, `tb_control_field.sv`, `tb_segment_check.sv`) those of `tb_lanes.sv`, `tb_control.sv` and `tb_backend.sv`. `duplicates --change --base 82941f9` lists 74 such pairs; none has been folded into shared code. The clock stop and return set-up that `clock_loss_counted` repeated from `clock_loss_traffic` and the counter growth checks of the release 2.0 cases now come from `stop_crossing_clock` and `grown` in `tb/field_cases.py`; the stimulus and checks that `tb/run.py` writes for the 10 cases that use them are byte for byte those of before, at CI and full size. `duplicates --change --base c88a6e6` lists one pair for release 2.1, the pass counts and their `final` display of the new lane checker in `tb/sl_tb_cdc_checks.sv`, which repeat the shape of the other checkers there, and it is not folded. `duplicates --change --base a4574b8` lists one pair for the mends of 3743db0, the six lines that drop the lock of the output frame watch in `tb/sl_tb_frame_watch.sv` both at a pause and at a bad frame, not folded, beside seven pairs of a `case` shape that it marks as boilerplate.
 47. At release 2.1, 141 address, enable and write-enable pins of EBRs outside the matchers and merge units in the golden image and 144 in the field image (the Ethernet RAMs and the read side of the readout) are still driven straight by a flip-flop, and `make ebr-drivers` counts but does not check them. The column writes of the derandomizer, which act as byte enables, fell 0.012 ns below the hold bound on seed 1 of a trial run (f51e516) and now pass through hold buffers. The other pins kept 0.443 ns or more on every seed of the release runs.
 48. CI with the field image takes 928 s on a clean clone of 10ca906 on a machine with no other run, under the 20-minute aim, against 666 s for release 1.1. At 7cc60f4 it took 1,238 s, because the field-image list checked the golden short model's stamp 3 s before the golden list had written it and built the model a second time (440 s); `tb/run.py` now holds a lock on the model folder while it checks and builds, and at 10ca906 the field-image list waited 3 s and found the model up to date. Beside place and route or the coverage run, CI took 1,166 to 1,212 s (5ed2e06, 201b132). The field-image cases are the longest step (927 s with their Verilator build), because each case loads 4,096 segment window words before its body. At release 2.1 CI took 769 s on a clean clone of 8d03f30 beside one place-and-route process, with 74 golden cases and 32 planted faults.
 49. The planted-fault rows F23, F24, F26 and F27 run the named segment lane cases or the segment check without its own planted copies, so that a row stays within the 420 s limit. The check of F24 was changed to this after its first run.
@@ -289,4 +317,14 @@ The field image grows the golden image by 1,667 LUT4 (2.9%) and 9 EBRs (7.2%) an
 52. `tb/run.py` builds Verilator models with `-j 0`, which takes every core, keys its build stamp on the spelling of `--build`, so the same folder named two ways builds again, and lets a CI-size and a full-size run of one case share `cases/NAME`. `after_checks` stops with a traceback instead of failing the case when `frames.txt` is corrupt.
 53. The field image does not meet the requirement that the inner-station coincidence grow the existing units by at most a tenth, although the whole image stays within the architecture's budget of about 5,800 LUT4 and 12 EBRs. Three units grow by more. At release 2.0 (`flow/synth.sh` on fd51a45, specification, Size of the change) the four merge units grow from 3,037 to 3,653 LUT4 (+20.3%) and from 16 to 24 EBRs (+50%), the readout from 685 to 798 LUT4 (+16.5%) and from 16 to 17 EBRs (+6.3%), and the control unit from 1,935 to 2,139 LUT4 (+10.5%) with 1 EBR in both images. At release 2.1 (`flow/synth.sh` on e09ee1e, the utilisation table above, runs/2026-12-23-release-2.1) the merge units have the same figures, the readout grows from 692 to 796 LUT4 (+15.0%) and from 16 to 17 EBRs, and the control unit from 1,905 to 2,098 LUT4 (+10.1%) with 1 EBR. In that run the flip-flops grow by 84% in the merge units (1,472 to 2,712), 33% in the control unit (645 to 855), 11% in the readout (976 to 1,079) and 15% in the top-level glue (5,047 to 5,798). Every other unit stays within a tenth in LUT4 and EBRs (lane receiver +4.0% in LUT4, Ethernet +2.5%, sort and top level under 1%, matchers and router unchanged).
 
+    At 3743db0 (`flow/synth.sh`, the utilisation table above) the merge units grow from 2,904 to 3,632 LUT4 (+25.1%) and from 16 to 24 EBRs, the readout from 720 to 815 LUT4 (+13.2%) and from 16 to 17 EBRs, and the control unit reads 2,157 LUT4 in the golden image and 2,079 in the field image. The LUT4 of a unit moves by up to a tenth between syntheses of nearly equal RTL: the golden control unit took 1,916 LUT4 at 7d7993d, whose RTL differs from 3743db0 in one line of the lane block, and the golden merge units 2,648. The growth of the control unit lies within that spread, while that of the merge units in EBRs and LUT4 and that of the readout do not.
+
     The cause is the segment check inside each merge unit. A merge unit takes about 760 LUT4 and 4 EBRs in the golden image, so a tenth of it is about 76 LUT4 and less than one EBR. Its segment window table (1K x 18 per bank) takes 2 EBRs of 2K x 9 of its own. The check adds 154 LUT4 per unit on average, in the address multiplexers and hold buffers of that table, eight window compares (four tracks against two segments, each with two 6-bit position limits and two 3-bit signed angle limits), the limit of the 16 window codes of the crossing to the fallback code and the kept and dropped counts, and about 310 flip-flops per unit that hold the table entries, the segments, the codes and the tracks until the two best partners are chosen. The readout grows by the segment part of its buffer (512 x 23 bits, its 17th EBR) and the two segment words of each event, and the control unit by the ten registers of the check (0x0090 to 0x0099), four of them 32-bit counters, and table kind 3. The compressed window in the reserved bits of the wire pattern words, which the specification names as the way to keep the merge units within a tenth, is not built.
+54. `FIRMWARE` reads 0x0201 in the field image and 0x0102 in the golden image at 7d7993d, as at release 2.1, although both images changed, so a host cannot tell the two layouts apart by that register.
+55. Each segment lane is masked for the 24 crossings after every change of `R`, so with both bits of `INNER_CONTROL[9:8]` at 1 the check is off for those crossings. The 24 are a margin over the 6 crossings in which the hit read moves and the lag of at most 9, not a derived bound. `reference_move_segments` moves `R` 33 bit periods later and back by writes only. No case moves `R` by a measure after the lanes moved, moves it earlier than measured, or checks the crossings between the change and the end of the hold.
+56. The crossing numbers follow a move of the read point of -5 to +6 crossings, the nearer way round the 12 buffer entries. A write of `R` that moves the read further is numbered as the other way round. The top-level cases place their events clear of the crossings around a move, so the numbers of the repeated and skipped crossings themselves are not checked.
+57. After each measure the board masks every lane for about 6 crossings and unmasks them over one or two more, although `R` keeps its value (`command_phases`), and the interface does not give that time. A measure that changes `COMMAND_ARRIVAL` can put two command frames on one crossing, and the readout then drops a second accept as it drops any accept decoded before the boundary of the first. No case sends commands across such a change.
+58. The changed lines of the lane block, the readout, the control unit, the Ethernet receiver and the segment lanes have no planted-fault row of `tests/faults.csv`. The top-level cases that failed on the RTL of release 2.1 and the lane bench copy `command_early` are their only planted checks. The design review table has no row for the command timing from `COMMAND_ARRIVAL` or for the hold of the segment lanes after a change of `R`.
+59. Documents that still disagree with the RTL or the runs: the Holdover section says the clock-lost bit is set until the preset that follows the switch back, while `holdover` falls at the switch back, about 8 core cycles before the preset. Review row N3 of the design review still reads the tenth as growth of the whole image, with figures of a5352d4. The Timing pair section of the I/O timing budgets and the floorplan still describe seed 4 of an old run outside its region, from before the flip-flop was pinned. runs/2026-12-23-release-2.1 keeps "3.93 ns or less" for the set of `switch_hold`.
+60. The events parser of the testbench (`$sscanf` in `tb/sl_tb_sequences.svh`) takes the first pattern that matches a line, so `reference %d` also matched `reference_move 0`, and the event was named `move_reference` to avoid it. The parser itself depends on the order of its patterns.
+61. `field_command_phases` failed at full length inside `make coverage` on 7d7993d: 20 frames of the last phases (crossings 138,456 to 139,757) carry `P[28]`, the mark of a masked segment lane, where the case expects the clean or the fully masked frame. R stayed at 0x18 through the sweep, so the hold of the segment lanes after a change of `R` does not apply, and 288 frames of the other phases were excused, the three per phase that the case allows around each measure. The frames follow the measures of phases 90 and 91 (command lane 11.25 and 11.375 bit periods into a crossing) by 52 to 57 crossings. The case fails the same way on 3743db0 (`tb/run.py --image field --size full field_command_phases`, 821 s), and it was not run at full length on the RTL of release 2.1. The cause has not been found.
