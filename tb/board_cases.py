@@ -1028,20 +1028,20 @@ PHASE_LATENCY = 30
 EIGHTH_PS = st.BIT_PS // 8
 # The CI sweep takes the bit around the step of A from 2 to 3 modulo 12 and three phases elsewhere
 SHORT_PHASES = (4, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 60, 92)
-# Every whole-crossing distance of an accepted command lane, -6 to +5 crossings from the reference lane's
-# crossing, which puts ceil((A + 22) / 12) at every value modulo 12 whatever the crossing index of the count
-SKEW_CROSSINGS = range(-7, 5)
+# Every whole-crossing distance of an accepted command lane from the reference lane's crossing, which puts
+# ceil((A + 22) / 12) at every value modulo 12 whatever the crossing index of the count
+SKEW_CROSSINGS = range(-6, 6)
 SKEW_PHASES = {"full": range(19, 28), "ci": (24,)}
 
 
 def command_phases(context, name="command_phases", count=0, lead=200, points=None):
     # The command lane steps through every eighth of a bit of one crossing of the alignment count and is
     # retrained at each phase by two marker errors. A measure then records COMMAND_ARRIVAL, and three
-    # accepts are compared at the crossing m that those arrivals give. The reference
-    # lane sits on a whole bit at a count of count modulo 12, so that R and its read offset D never move.
-    # A point is a number of whole crossings and an eighth of a bit from the start of a crossing.
+    # accepts are compared at the crossing m that those arrivals give. The reference lane sits on a whole
+    # bit at a count of count modulo 12, so that R and its read offset D never move. A point is a number
+    # of whole crossings from the reference lane's crossing and an eighth of a bit into that crossing.
     if points is None:
-        points = [(0, eighth) for eighth in (range(96) if context.size == "full" else SHORT_PHASES)]
+        points = [(1, eighth) for eighth in (range(96) if context.size == "full" else SHORT_PHASES)]
     rng = st.rng_for(f"{name}/offsets", context.seed)
     reference = rng.randrange(geo.NUM_LANES)
     skews = [rng.randrange(4) for _ in range(st.STIMULUS_LANES)]
@@ -1059,8 +1059,8 @@ def command_phases(context, name="command_phases", count=0, lead=200, points=Non
         raise RuntimeError(f"lane {reference} is not the latest lane")
     result.reference_lane = reference
 
-    # Every phase counts from the start of the crossing of the alignment count that follows the reference's
-    crossing_start = arrival - count + 12
+    # Every phase counts from the start of the reference lane's crossing of the alignment count
+    crossing_start = arrival - count
     positions = [96 * crossings + eighth for crossings, eighth in points]
     offsets[st.COMMAND_LANE] = timing + crossing_start * st.BIT_PS + positions[0] * EIGHTH_PS
 
@@ -1094,14 +1094,14 @@ def command_phases(context, name="command_phases", count=0, lead=200, points=Non
         marker = start + ACCEPTS_FROM + (-result.number(start + ACCEPTS_FROM)) % 12
         phase_accepts = [marker, marker + 23, marker + 36 + 1 + label % 10]
         accepts += phase_accepts
-        where = f"{eighth / 8:6.3f} bit periods"
-        if crossings:
-            where += f", {abs(crossings)} crossings {'later' if crossings > 0 else 'earlier'}"
+        where = f"{eighth / 8:6.3f} bit periods into a crossing"
+        if len({distance for distance, _ in points}) > 1:
+            where += f", {crossings:+d} crossings from the reference lane's"
         result.decode_phases.append({"index": label, "eighths": eighth, "where": where, "first": start,
                                      "last": start + PHASE_CROSSINGS - 1, "accepts": phase_accepts,
                                      "command_bits": crossing_start + position / 8, "reference_bits": arrival})
-        result.events += [f"at {start}", f"note phase {label}: command lane {where.strip()} into a crossing, "
-                                         f"retrained by two marker errors",
+        result.events += [f"at {start}", f"note phase {label}: command lane {where.strip()}, retrained by two "
+                                         f"marker errors",
                           f"at {start + PHASE_MEASURE}", f"note phase {label}: measure", "write 0003 00000001",
                           f"after {start + PHASE_MEASURE + 40}", f"record command_arrival_{label} 0080",
                           f"record reference_arrival_{label} 0013"]
@@ -1113,8 +1113,8 @@ def command_phases(context, name="command_phases", count=0, lead=200, points=Non
     result.events += [f"after {result.crossings - 300}", "record event_number 0102", "record events_dropped 0103"]
     result.notes.append(f"reference lane {reference} at count {arrival % 12} modulo 12, command lane at "
                         f"{len(points)} phases from {result.decode_phases[0]['where'].strip()} to "
-                        f"{result.decode_phases[-1]['where'].strip()} into a crossing, {PHASE_CROSSINGS} crossings "
-                        f"each from index {first}")
+                        f"{result.decode_phases[-1]['where'].strip()}, {PHASE_CROSSINGS} crossings each from index "
+                        f"{first}")
     return result
 
 
