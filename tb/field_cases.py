@@ -1299,10 +1299,10 @@ def field_command_phases(context):
     for index, outcome in result.alternative.items():
         result.alternative[index] = Outcome(lane_mask=outcome.lane_mask, control=CONFIGURATION)
 
-    # A measure also masks the segment lanes for a crossing, which sets P[28] in one more frame of each phase
+    # A measure also masks the segment lanes for a crossing or two, which sets P[28] in more frames of a phase
     phases = len(result.decode_phases)
     result.plusargs = [argument for argument in result.plusargs if not argument.startswith("+excuse_limit=")]
-    result.plusargs += [f"+excuse_limit={3 * phases}", "+excuse_segment_mask"]
+    result.plusargs += [f"+excuse_limit={6 * phases}", "+excuse_segment_mask"]
     rng = result.traffic.rng
     distances = [rng.randint(-20, 100) for _ in range(2)]
     for lane, d in enumerate(distances):

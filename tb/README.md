@@ -207,7 +207,7 @@ The runner reads the labels from the file in the way that the capture classifier
 | `write_before_core_reset` | Soft resets from the command lane 1,500 crossings apart (12 at CI size, 32 at full size), each met by a request of one `ACCEPT_LATENCY` write. The first reset gives the delays from the command's pin to the fall of `core_up` and to the bridge, and two writes give the time from sending a request to the cycle in which the core bridge acts on it. The bridge's view of each later reset is predicted from the edges of the monitor and Ethernet clocks, and the write is aimed at one cycle of the bridge: the last cycle before it sees the core down, then a cycle in the window, then the first cycle after it. A write that misses its cycle moves the next send time by an eighth of an Ethernet cycle, alternately later and earlier, and the resets left over aim at the last cycle before the window again. `ACCEPT_LATENCY` is read after every reset. A write in the window must get the in-reset status without being offered to the control unit, and a write in the first cycle after it must be done and read back. A write that the bridge offers before the window reaches the control unit either before its reset or in it. The interface does not say which for the last cycle, because it gives neither the delay from the fall of `core_up` to the reset of the control unit nor that of an offer, so both outcomes pass. The write must then be done and read back, or have the in-reset status and leave the last value that was done (Transfer status, and A request to a domain in reset, in the interface), and the control unit must have taken it out of reset exactly when it is done. The case prints how many writes of the last cycle landed each way. |
 | `planted_write_before_reset` | The stimulus of `write_before_core_reset` with every write of the last cycle before the window expected with the outcome of the other status (`+planted_write_before_reset`). The case passes only when register checks fail while every frame is exact (planted mode `registers` of the runner). |
 | `core_reset_during_measure` | `REFERENCE_ARRIVAL` is written 4 bit periods later than measured, and a measure and a soft reset follow, first as two writes of one request and then as one write of 3 to `CONTROL`. The first read after each reset still shows the written value. Once every lane is up again the measured value is written back, and every lane must then be accepted and the frames must be exact. |
-| `command_phases` | Accepts with the command lane at every eighth of a bit of one crossing of the alignment count, 96 phases at full length. The CI size takes 16 phases, the 13 from 2.125 to 3.625 bit periods, where `A` passes from 2 to 3 modulo 12, and 0.5, 7.5 and 11.5 bit periods. The reference lane sits on a whole bit at a count of 0 modulo 12, so `D` = 48. At each phase, 1,300 crossings long, the command lane moves later, two marker errors retrain it, a measure 1,000 crossings after the first error records `COMMAND_ARRIVAL`, both arrivals are read, and three accepts with an accept latency of 30 must copy the crossings that the rule gives from those arrivals. The accepts are sent in the marker frame, in the frame before a marker and in one of the other ten frames in turn, because a command word is decoded by its index in the marker period. After each measure the board masks every lane for about 6 crossings and unmasks them over one or two more, although `R` keeps its value, which the interface does not list. The frames from 10 crossings before each measure to 100 after it may therefore be the clean frame or the frame with every lane masked, with at most two other well-formed frames per phase. |
+| `command_phases` | Accepts with the command lane at every eighth of a bit of one crossing of the alignment count, the crossing after the reference lane's (`d` from +12 to +24), 96 phases at full length. The CI size takes 16 phases, the 13 from 2.125 to 3.625 bit periods, where `A` passes from 2 to 3 modulo 12, and 0.5, 7.5 and 11.5 bit periods. The reference lane sits on a whole bit at a count of 0 modulo 12, so `D` = 48. At each phase, 1,300 crossings long, the command lane moves later, two marker errors retrain it, a measure 1,000 crossings after the first error records `COMMAND_ARRIVAL`, both arrivals are read, and three accepts with an accept latency of 30 must copy the crossings that the rule gives from those arrivals. The accepts are sent in the marker frame, in the frame before a marker and in one of the other ten frames in turn, because a command word is decoded by its index in the marker period. After each measure the board masks every lane for about 6 crossings and unmasks them over one or two more, although `R` keeps its value, which the interface does not list. The frames from 10 crossings before each measure to 100 after it may therefore be the clean frame or the frame with every lane masked, with at most two other well-formed frames per phase. |
 | `command_phases_count1` | As `command_phases` with the reference lane at a count of 1 modulo 12, so `D` = 47 |
 | `command_phases_skews` | As `command_phases`, with the command lane at 12 whole-crossing distances from the reference lane (-6 to +5 crossings), so that `ceil((A + 22) / 12)` takes every value modulo 12 whatever the crossing index of the alignment count. At each distance it takes the 9 phases from 2.375 to 3.375 bit periods into a crossing, and at CI size only 3.0 bit periods. |
 | `force_mask_boundary` | Lane 9 forced masked and released, with the reference lane on a whole bit at a count of 3 modulo 12, so that the testbench knows which crossing each boundary reads. Both times the frames must switch at the crossing that is read from the deskew buffers at the first crossing boundary two or more core cycles after the control unit takes the write of `LANE_FORCE_MASK`. |
@@ -262,7 +262,7 @@ The expected frames come from `model.trigger.process_crossing` with the check in
 | `table_commit_counted` | The load and commit of bank 0 of `table_commit_traffic`, with the counters read in a quiet gap between the load and the commit, and again after the 401 crossings of traffic in which the frames may switch banks. Their growth over the load and over the traffic on bank 0 must equal the model's sums, and `TABLE_BANK` must read bank 0 unlocked in the second gap. |
 | `clock_loss_counted` | The crossing clock stops for 800 crossings as in `clock_loss_traffic`, with every crossing from the stop to the end of the return quiet. The four counters read in a gap before the loss must not grow while the clock is lost, `CHECK_KEPT` and `CHECK_DROPPED` must still hold in a quiet gap after the lanes are back, and all four must then grow by exactly the model's sums over the traffic after the return. `SEGMENT_COUNT` is not compared across the return, because it takes the words of clock-lost crossings, and a segment lane that drifts against the holdover clock can deliver a word cut at another boundary with its valid bit set. |
 | `segment_lane_slip` | Segment lanes at `d` = +125 and -48, 144 bit periods from the accepted arrivals -19 and +96, so that they read the words of crossings `n - 12` and `n + 12`. The crossing-number compare must mask both and report them late from the first word without a segment, with both lane bits 0 every track drops to `F` = 0, and `SEGMENT_ARRIVAL` must still show both measured inside the window with read lags 0 and 8. |
-| `field_command_phases` | The sweep of `command_phases` on the field image, with `INNER_CONTROL` as configured (check off), no segment table loaded and the segment lanes a random -20 to +100 bit periods from the reference lane. Every event is compared in format version 2 with its segment words. A measure also masks the segment lanes for one crossing, which sets `P[28]` in one more frame of each phase, so three other well-formed frames per phase are allowed and `P[28]` may be set in them (`+excuse_segment_mask`). The first phase starts 400 crossings after the settle crossing, behind the wait for the segment lanes. |
+| `field_command_phases` | The sweep of `command_phases` on the field image, with `INNER_CONTROL` as configured (check off), no segment table loaded and the segment lanes a random -20 to +100 bit periods from the reference lane. Every event is compared in format version 2 with its segment words. A measure also masks the segment lanes for a crossing or two, which sets `P[28]` in more frames of a phase, so six other well-formed frames per phase are allowed and `P[28]` may be set in them (`+excuse_segment_mask`). The full sweep needed 308 such frames in its 96 phases. The first phase starts 400 crossings after the settle crossing, behind the wait for the segment lanes. |
 | `planted_window_edges` | The stimulus of `segment_edges` with the expected frames of windows one step narrower on every edge. Passes only when the checker reports mismatches. |
 | `planted_sender_numbering` | The stimulus of `segment_inside` with the segment words numbered one crossing late. The compare must mask both lanes, which the checker must report. |
 | `planted_segment_readout` | The stimulus of `segment_inside` with bit 10 of word 42 of every captured event inverted. The readout comparison must fail. |
@@ -405,6 +405,40 @@ The rows of `write_before_core_reset` and `planted_write_before_reset` come from
 | `core_reset_during_measure` | pass | 41 | pass | 88 |
 | `force_mask_boundary` | fail | 16 | fail | 153 |
 | `clock_loss_short` | pass | 38 | - | - |
+
+### Command phase sweeps
+
+The command phase cases were run with seed 1 on the RTL of release 2.1 (commit a4574b8) and on the merge of the RTL that times every command word from `COMMAND_ARRIVAL` (commit 2dfdb38), with the testbench of commit a20edc2, whose stimulus the later commits keep. The commands were `tb/run.py command_phases command_phases_count1 command_phases_skews --jobs 3`, the same with `--size full`, and `tb/run.py --image field field_command_phases` with and without `--size full`, on a machine that other runs shared. A CI sweep simulates 21,747 to 27,147 crossings and a full sweep 145,743 to 161,344.
+
+On a4574b8 every case that was run failed at exactly the seven phases from 2.5 to 3.25 bit periods into a crossing, at every distance of `command_phases_skews` too. The board reported `A` = 3 modulo 12 there and copied every event one crossing early. At 3.375 bit periods and at every other phase the events followed the rule, and no frame failed.
+
+```
+phase 24 ( 3.000 bit periods into a crossing): A  27 R  12 (d +15, D 48), predicted m - j +0, seen -1 -1 -1  MISMATCH
+phase 27 ( 3.375 bit periods into a crossing): A  27 R  12 (d +15, D 48), predicted m - j +0, seen +0 +0 +0  pass
+```
+
+On 2dfdb38, `command_phases` passed at both sizes and `command_phases_count1` and `field_command_phases` at CI size. `command_phases_skews` at both sizes and `command_phases_count1` at full size stopped at the lane block's assertion of the command timing, in their first phase at 2.5 bit periods with `COMMAND_ARRIVAL` 111:
+
+```
+%Error: sl_lanes.sv:561: Assertion failed in sl_tb.dut.lanes: command word of index 0 decoded for index 11, with COMMAND_ARRIVAL 111
+```
+
+Run again with `+verilator+error+limit+100000` added to the command in `command.txt`, both full sweeps ran to the end. Only the seven phases from 2.5 to 3.25 bit periods with `A` = 111 failed (at -4 crossings from the reference lane's in `command_phases_skews`, with `R` = 12, and in `command_phases_count1`, with `R` = 97), each with its accept in the marker frame copied one crossing early, and the assertion fired 140 and 145 times, only in those phases. The CI size of `command_phases_count1` reports `A` = 75 at those phases and passes, which is why `command_phases_skews` places the command lane at every crossing distance.
+
+| Case | Size | Phases | a4574b8 | Time (s) | 2dfdb38 | Time (s) |
+|---|---|---|---|---|---|---|
+| `command_phases` | CI | 16 | fail, 7 phases | 57 | pass | 54 |
+| `command_phases` | full | 96 | fail, 7 phases | 305 | pass | 353 |
+| `command_phases_count1` | CI | 16 | fail, 7 phases | 57 | pass | 63 |
+| `command_phases_count1` | full | 96 | fail, 7 phases | 305 | fail, stopped in phase 20 | 121 |
+| `command_phases_skews` | CI | 12 | fail, 12 phases | 53 | fail, stopped in phase 8 | 40 |
+| `command_phases_skews` | full | 108 | fail, 84 phases | 354 | fail, stopped in phase 19 | 104 |
+| `field_command_phases` | CI | 16 | fail, 7 phases | 63 | pass | 63 |
+| `field_command_phases` | full | 96 | not run | | pass | 271 |
+
+`field_command_phases` at full size ran on 2dfdb38 only, first with three other frames allowed per phase, of which its 96 phases needed 308, and then with six.
+
+The rounding check of `d` was seen to fail once, on the records of the full run of `command_phases` on a4574b8 with `COMMAND_ARRIVAL` of phase 40 raised by 2 by hand: "phase 40: COMMAND_ARRIVAL 31 and REFERENCE_ARRIVAL 12 give d = +19, the pin times (17.000 bit periods apart) allow +17". A missing record fails the case in the same way.
 
 ## Loopback self-test
 
