@@ -176,7 +176,7 @@ class Checker:
                 return phase
         return None
 
-    def phase_predictions(self, notes):
+    def phase_predictions(self):
         # m - j of each phase by the rule, from the arrivals read after its measure
         predicted = {}
         self.phase_arrivals = {}
@@ -187,7 +187,8 @@ class Checker:
             if command is None or reference is None:
                 self.problem(f"phase {label}: COMMAND_ARRIVAL or REFERENCE_ARRIVAL was not read")
                 continue
-            if not (command >> 31) & 1 or not (reference >> 31) & 1 or (command & 0xFF) > 143 or (reference & 0xFF) > 143:
+            valid = (command >> 31) & 1 and (reference >> 31) & 1
+            if not valid or (command & 0xFF) > 143 or (reference & 0xFF) > 143:
                 self.problem(f"phase {label}: COMMAND_ARRIVAL 0x{command:08x} or REFERENCE_ARRIVAL 0x{reference:08x} "
                              f"is not a valid arrival")
                 continue
@@ -220,8 +221,7 @@ class Checker:
             events = seen.get(label, [])
             shown = " ".join("/".join(f"{d:+d}" for d in fits) if fits else "none" for _, fits in events) or "no event"
             if label not in predicted:
-                notes.append(f"phase {label} ({phase['where']}): arrivals not read, "
-                             f"seen m - j {shown}")
+                notes.append(f"phase {label} ({phase['where']}): arrivals not read, seen m - j {shown}")
                 continue
             command, reference, d, read_offset = self.phase_arrivals[label]
             want = predicted[label]
@@ -252,7 +252,7 @@ class Checker:
         # A case that moves the command lane between phases predicts D for each phase from the arrivals that
         # the board reported after the measure of that phase.
         phased = bool(scenario.decode_phases)
-        predicted = self.phase_predictions(notes) if phased else {}
+        predicted = self.phase_predictions() if phased else {}
         allowed = command_offsets(scenario)
         self.allowed = allowed
         offset = allowed[0]
