@@ -28,7 +28,7 @@ The CI list runs with a shortened start when `sl_top` has the parameters `HOLD_W
 | `hit_lane`, `reserved_lane`, `command_lane` | Bit by bit at 2,080 ps per bit, `h0` first, from the frames of `model.lanes`. Each lane has its own offset in ps (0 to 4 crossings of skew plus any phase), and can drift, get inverted bits at chosen crossings, carry no signal until a chosen crossing, or carry none inside chosen windows of crossings, up to 256 of each kind, and the run stops with an error at one more. The command lane sends idle codewords except where a case schedules a command. |
 | `timing_clock` | 24,960 ps with a random phase. A case can stop it and bring it back on its old phase or shifted by a number of ps, with every lane shifted alike. Note that 24,960 ps (40.064 MHz) is exactly the rate of the holdover clock from a nominal PHY reference, so the clock-loss cases move the PHY reference to make holdover run at another rate. |
 | `phy_clock` | 8,000 ps, off nominal by `+phy_ppm_tenths` (tenths of a ppm). A case can step its phase, which unlocks the Ethernet PLL and resets the Ethernet domain alone. |
-| `rgmii_rx_*` | The PHY model, on its own clock at 125 MHz off nominal by `+rx_ppm_tenths`, with the data changing a quarter period ahead of each RXC edge (the PHY delays RXC). Frames get 7 preamble bytes, the delimiter and a gap of 12 bytes. |
+| `rgmii_rx_*` | The PHY model, on its own clock at 125 MHz off nominal by `+rx_ppm_tenths`, with the data changing a quarter period ahead of each RXC edge (the PHY delays RXC). Frames get 7 preamble bytes, the delimiter and a gap of 12 bytes. A case can raise `RX_ER` on any one byte from the first preamble byte on, which the PHY sends as `RX_DV` xor `RX_ER` on the falling edge of RXC. |
 | `mdio_data` | The PHY model answers clause 22 reads and writes at address 0 (identifier `0x0141 0x0DD1`). It drives read data 10 ns after the rising edge of MDC. |
 | `flash_select_n`, `flash_data` | `sim/flash_model.sv`, clocked from the `USRMCLK` model inside the flash controller. Before the model exists the pins only have pull-ups. |
 | `reconfigure_n` | A pull-up. The pin must never be pulled low unless a case reboots the board. |
@@ -91,6 +91,8 @@ Some cases give a crossing more than one acceptable frame:
 | Core reset | from 40 crossings before a soft reset until its lanes are back, set with `+core_reset_first` and `+core_reset_last`: the clean frame until the reset reaches the output, then all lanes held low, then the frame with every lane masked and no candidate. Its marker counts from the first crossing read after the reset (entry 0 of the buffers, so it carries the marker) and, once the alignment count has been preset, follows the crossing numbering of the stimulus. After that, the clean frame or any well-formed frame while the lanes come back. One frame cut off by the reset is allowed. The checker prints the crossing that carries the first crossing read after the reset, and the readout checker numbers the crossings from there. |
 
 The readout checker predicts crossing `m` of every command frame from the stimulus, with the rule of Decode timing of a command in the specification: `m - j = ceil((A + 22 - c) / 12)`, where `A` and `R` are the pin times of the command lane and the reference lane against the rising edge of the crossing clock (which starts a crossing in simulation), rounded to the bit, and `c = 12 ceil((R + 45) / 12)`. Each arrival is also taken 0.15 bit periods either way, because the board measures it to that, and where this changes `m` both values are allowed and each event is placed by its hits. The first event is also searched at every offset from -12 to +6, so that a wrong prediction is reported with the offset that the board used. Every event of a case is compared at the predicted crossing, so a decode that is wrong by a constant fails, and so does one that moves after a retrain, a core reset or a relock.
+
+A case can write `REFERENCE_ARRIVAL` as the measured value plus a number of bit periods (the event `move_reference N`). The readout checker then takes `R` moved by that amount for every command frame sent from that crossing on, so crossing `m` moves by whole crossings with the read point, while every crossing keeps the number that the last crossing-counter reset gave it. The output checker takes `+reference_move_K=N,B,L` (K from 1 to 4) and expects the frames of crossing `N` and later `B` bit periods after the latency target. The frames of crossings `N` to `L` around a move are not checked, because the interface lets frames of the 24 crossings after it repeat or skip a crossing, and the frame watch takes no frame from the time of crossing `N` to that of crossing `L + 30` and aligns again afterwards, because a frame cut at the old alignment can pass its parity and marker checks. The cases place their events clear of the crossings around a move, because the testbench does not know the boundary at which the write takes effect, so the numbers of repeated or skipped crossings are not checked. When an event differs, the checker prints each block whose crossing number is wrong before the words that differ.
 
 The cases that move the command lane from phase to phase (`command_phases`, `command_phases_count1`, `command_phases_skews` and `field_command_phases`) take `m - j` of each phase from `COMMAND_ARRIVAL` and `REFERENCE_ARRIVAL` as read after the measure of that phase, with `d = A - R` and `D = c - R`, and allow no other value, because the specification makes the steps exact in the reported arrivals. `d` itself must lie within the rounding of the two pin times, each taken 0.15 bit periods either way. Each event is also searched at every offset from -12 to +6, and the runner prints one line per phase with both arrivals, the predicted `m - j` and the offset at which the hits of each of its events were found.
 
@@ -166,6 +168,7 @@ The runner reads the labels from the file in the way that the capture classifier
 | `drift_phy_plus`, `drift_phy_minus` | The PHY's receive clock at +100 ppm and its reference at -100 ppm, and the other way round, with readout packets and table blocks on the link at once |
 | `phy_setup` | The control register of the PHY is written with `0x1140` within 1.4 ms after `phy_reset_n` rises (the unit waits 131,072 transmit cycles, 2,048 in the short build through `MDIO_SETUP_WAIT`), and `MDIO_ACCESS` reads the PHY identifier and writes register 4 |
 | `ethernet_errors` | Bad FCS, a short and an oversize frame, other MAC, IPv4 address and port, broadcast, TCP, a fragment, a bad header checksum, IPv4 options, an unknown EtherType, ARP for another address and `RX_ER` are each dropped and counted in `ETHERNET_REJECTED`. Unknown opcodes, version 2, a wrong length, a query with another transfer and a response that would be too long get the malformed status. Repeated, older and foreign-tag numbers get the cached response or the stale status, and a third request behind an executing one is dropped and counted. |
+| `ethernet_preamble_errors` | One read of `BOARD_ID` with a correct FCS, sent once with `RX_ER` on each of the 7 preamble bytes and on the start delimiter in turn. None may be answered, and each must add one to `ETHERNET_REJECTED`, 8 over the eight frames. The same frame with `RX_ER` on data byte 13 is dropped and counted as well, and the clean frame is answered without a count. The host sends each frame once and waits 20 us for an answer, and the Python decoder checks that the bytes of every frame with `RX_ER` are sound. |
 | `ethernet_registers` | The address registers, echo requests of 64 and 1,472 bytes answered and of 1,473 bytes not, and a change of the board's IPv4 address |
 | `host_restart_query` | A host restarts with a new tag and continues from its query, and a host that skips the query continues from the stale status (S4) |
 | `restart_with_request_in_flight` | A crashed host's request 0 arrives after the new host's query. Its response is ignored, the new request 0 gets the stale status, and request 1 runs. |
@@ -206,6 +209,7 @@ The runner reads the labels from the file in the way that the capture classifier
 | `commit_across_core_reset` | Three soft resets from the command lane, 1,500 crossings apart. The first gives the delay from the command's pin to the reset of the control unit, and a read gives the latency of a request. A commit of bank 1 is sent to be taken six core cycles before the second reset, followed by 40 reads of `TABLE_BANK`. The commit's own read of `TABLE_BANK` can fall into the reset, and the commit then has the in-reset status, which is its status by the rule of Transfer status in the interface although the write took effect. Every read that is done shows bank 1, locked from the commit's boundary for 24 crossings, and at least one read after the reset still sees the lock. A write of `TABLE_ADDRESS`, a commit of bank 0 and a `TABLE_DATA` write are sent so that the commit is taken about 12 crossings before the third reset, and the write still waits for the lock when the reset begins. It gets the in-reset status, no table write reaches a RAM, and `TABLE_ADDRESS` reads 0 after the reset. |
 | `write_before_core_reset` | Soft resets from the command lane 1,500 crossings apart (12 at CI size, 32 at full size), each met by a request of one `ACCEPT_LATENCY` write. The first reset gives the delays from the command's pin to the fall of `core_up` and to the bridge, and two writes give the time from sending a request to the cycle in which the core bridge acts on it. The bridge's view of each later reset is predicted from the edges of the monitor and Ethernet clocks, and the write is aimed at one cycle of the bridge: the last cycle before it sees the core down, then a cycle in the window, then the first cycle after it. A write that misses its cycle moves the next send time by an eighth of an Ethernet cycle, alternately later and earlier, and the resets left over aim at the last cycle before the window again. `ACCEPT_LATENCY` is read after every reset. A write in the window must get the in-reset status without being offered to the control unit, and a write in the first cycle after it must be done and read back. A write that the bridge offers before the window reaches the control unit either before its reset or in it. The interface does not say which for the last cycle, because it gives neither the delay from the fall of `core_up` to the reset of the control unit nor that of an offer, so both outcomes pass. The write must then be done and read back, or have the in-reset status and leave the last value that was done (Transfer status, and A request to a domain in reset, in the interface), and the control unit must have taken it out of reset exactly when it is done. The case prints how many writes of the last cycle landed each way. |
 | `planted_write_before_reset` | The stimulus of `write_before_core_reset` with every write of the last cycle before the window expected with the outcome of the other status (`+planted_write_before_reset`). The case passes only when register checks fail while every frame is exact (planted mode `registers` of the runner). |
+| `reference_move_numbers` | Every hit lane within 24 bit periods of the latest and the reference lane on a whole bit, a crossing-counter reset, `ACCEPT_LATENCY` 30 and two events. `REFERENCE_ARRIVAL` is then written 33 bit periods later than measured and, 800 crossings later, back to the measured value, with three events after each write. `LANE_MASK` and `LANE_LATE` must read 0 and `STATUS[2]` 1 after each write, the frames must follow `R` at 288 bit periods, and every block of every event must carry the number that the crossing-counter reset gave its crossing. |
 | `core_reset_during_measure` | `REFERENCE_ARRIVAL` is written 4 bit periods later than measured, and a measure and a soft reset follow, first as two writes of one request and then as one write of 3 to `CONTROL`. The first read after each reset still shows the written value. Once every lane is up again the measured value is written back, and every lane must then be accepted and the frames must be exact. |
 | `command_phases` | Accepts with the command lane at every eighth of a bit of one crossing of the alignment count, the crossing after the reference lane's (`d` from +12 to +24), 96 phases at full length. The CI size takes 16 phases, the 13 from 2.125 to 3.625 bit periods, where `A` passes from 2 to 3 modulo 12, and 0.5, 7.5 and 11.5 bit periods. The reference lane sits on a whole bit at a count of 0 modulo 12, so `D` = 48. At each phase, 1,300 crossings long, the command lane moves later, two marker errors retrain it, a measure 1,000 crossings after the first error records `COMMAND_ARRIVAL`, both arrivals are read, and three accepts with an accept latency of 30 must copy the crossings that the rule gives from those arrivals. The accepts are sent in the marker frame, in the frame before a marker and in one of the other ten frames in turn, because a command word is decoded by its index in the marker period. After each measure the board masks every lane for about 6 crossings and unmasks them over one or two more, although `R` keeps its value, which the interface does not list. The frames from 10 crossings before each measure to 100 after it may therefore be the clean frame or the frame with every lane masked, with at most two other well-formed frames per phase. |
 | `command_phases_count1` | As `command_phases` with the reference lane at a count of 1 modulo 12, so `D` = 47 |
@@ -262,6 +266,7 @@ The expected frames come from `model.trigger.process_crossing` with the check in
 | `table_commit_counted` | The load and commit of bank 0 of `table_commit_traffic`, with the counters read in a quiet gap between the load and the commit, and again after the 401 crossings of traffic in which the frames may switch banks. Their growth over the load and over the traffic on bank 0 must equal the model's sums, and `TABLE_BANK` must read bank 0 unlocked in the second gap. |
 | `clock_loss_counted` | The crossing clock stops for 800 crossings as in `clock_loss_traffic`, with every crossing from the stop to the end of the return quiet. The four counters read in a gap before the loss must not grow while the clock is lost, `CHECK_KEPT` and `CHECK_DROPPED` must still hold in a quiet gap after the lanes are back, and all four must then grow by exactly the model's sums over the traffic after the return. `SEGMENT_COUNT` is not compared across the return, because it takes the words of clock-lost crossings, and a segment lane that drifts against the holdover clock can deliver a word cut at another boundary with its valid bit set. |
 | `segment_lane_slip` | Segment lanes at `d` = +125 and -48, 144 bit periods from the accepted arrivals -19 and +96, so that they read the words of crossings `n - 12` and `n + 12`. The crossing-number compare must mask both and report them late from the first word without a segment, with both lane bits 0 every track drops to `F` = 0, and `SEGMENT_ARRIVAL` must still show both measured inside the window with read lags 0 and 8. |
+| `reference_move_segments` | Segment lanes at `d` = +40 and +75 and every hit lane within 24 bit periods of the reference, `ACCEPT_LATENCY` 30, and traffic with segments in which `REFERENCE_ARRIVAL` is written 33 bit periods later than measured and then back, with 800 crossings of traffic after each write (1,500 at full length) and three events in each stretch. The senders number their crossings from the same crossing-counter reset, so after each write `SEGMENT_STATUS` must read both lanes up and neither late or masked, the frames must be exact with `P[28]` clear, and every event must carry the numbers of the reset. |
 | `field_command_phases` | The sweep of `command_phases` on the field image, with `INNER_CONTROL` as configured (check off), no segment table loaded and the segment lanes a random -20 to +100 bit periods from the reference lane. Every event is compared in format version 2 with its segment words. A measure also masks the segment lanes for a crossing or two, which sets `P[28]` in more frames of a phase, so six other well-formed frames per phase are allowed and `P[28]` may be set in them (`+excuse_segment_mask`). The full sweep needed 308 such frames in its 96 phases. The first phase starts 400 crossings after the settle crossing, behind the wait for the segment lanes. |
 | `planted_window_edges` | The stimulus of `segment_edges` with the expected frames of windows one step narrower on every edge. Passes only when the checker reports mismatches. |
 | `planted_sender_numbering` | The stimulus of `segment_inside` with the segment words numbered one crossing late. The compare must mask both lanes, which the checker must report. |
