@@ -87,7 +87,7 @@ Top-level testbench
 
 The readout comparison places every event at the crossing ``m`` that Decode timing of a command in the specification gives for the stimulus, so a decode that is off by a constant fails. ``tb/README.md`` describes the cases and their checks.
 
-These cases check the crossing numbers over a move of the read point, the decode crossing of a command and RX_ER before the start delimiter. The CI sizes of the first four were run on the RTL of release 2.1 (e09ee1e) with the testbench of 7d7993d and failed there, and they pass on 7d7993d (runs/2026-12-24-mends). ``command_phases_count1`` and ``field_command_phases`` were not run on the RTL of release 2.1.
+These cases check the crossing numbers over a move of the read point, the decode crossing of a command and RX_ER before the start delimiter. The CI sizes of the first four were run on the RTL of release 2.1 (e09ee1e) with the testbench of 7d7993d and failed there, and they pass on 7d7993d (runs/2026-12-24-mends). ``command_phases_count1`` and ``command_phases_skews`` at both sizes and ``field_command_phases`` at CI size failed there too, at the same phases, on the same RTL checked out at a4574b8 (testbench guide, Command phase sweeps).
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +104,7 @@ These cases check the crossing numbers over a move of the read point, the decode
    * - ``ethernet_preamble_errors``
      - a read of ``BOARD_ID`` with RX_ER on each of the seven preamble bytes and on the delimiter
      - all eight answered, ``ETHERNET_REJECTED`` unchanged
-   * - ``command_phases``, and ``command_phases_count1`` and ``field_command_phases`` like it
+   * - ``command_phases``, and ``command_phases_count1``, ``command_phases_skews`` and ``field_command_phases`` like it
      - crossing ``m`` at every eighth of a bit of command-lane phase across a crossing (16 phases at CI size, 96 at full length), from the arrivals read after the measure of each phase
      - at 2.5 to 3.25 bit periods (``A`` 123, ``R`` 108) the accepts act on ``m - j`` = -1 where the rule gives 0
 

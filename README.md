@@ -292,4 +292,3 @@ The field image grows the golden image by 1,667 LUT4 (2.9%) and 9 EBRs (7.2%) an
     The cause is the segment check inside each merge unit. A merge unit takes about 760 LUT4 and 4 EBRs in the golden image, so a tenth of it is about 76 LUT4 and less than one EBR. Its segment window table (1K x 18 per bank) takes 2 EBRs of 2K x 9 of its own. The check adds 154 LUT4 per unit on average, in the address multiplexers and hold buffers of that table, eight window compares (four tracks against two segments, each with two 6-bit position limits and two 3-bit signed angle limits), the limit of the 16 window codes of the crossing to the fallback code and the kept and dropped counts, and about 310 flip-flops per unit that hold the table entries, the segments, the codes and the tracks until the two best partners are chosen. The readout grows by the segment part of its buffer (512 x 23 bits, its 17th EBR) and the two segment words of each event, and the control unit by the ten registers of the check (0x0090 to 0x0099), four of them 32-bit counters, and table kind 3. The compressed window in the reserved bits of the wire pattern words, which the specification names as the way to keep the merge units within a tenth, is not built.
 
 54. A measure command while the trigger runs, also one that leaves `R` unchanged, masks every hit lane for about 6 crossings, and the lanes come back over one or two more. The field image also masks the segment lanes for a crossing or two (`P[28]`). The interface (Where requests meet) says only that frames of the next 24 crossings can repeat or skip a crossing. The command phase cases of the top-level testbench accept these frames from 10 crossings before each measure to 100 after it.
-55. With `COMMAND_ARRIVAL` 111 and the command lane's pin 2.5 to 3.25 bit periods into a crossing, an accept in the marker frame acts on the crossing before the one that Decode timing of a command gives, and the lane block's assertion of the command timing stops the simulation ("command word of index 0 decoded for index 11"). `command_phases_skews` fails at both sizes and `command_phases_count1` at full size on 2dfdb38. Every other phase, crossing distance and frame index of the sweeps follows the rule (tb/README.md, Command phase sweeps).

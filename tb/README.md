@@ -413,7 +413,7 @@ The rows of `write_before_core_reset` and `planted_write_before_reset` come from
 
 ### Command phase sweeps
 
-The command phase cases were run with seed 1 on the RTL of release 2.1 (commit a4574b8) and on the merge of the RTL that times every command word from `COMMAND_ARRIVAL` (commit 2dfdb38), with the testbench of commit a20edc2, whose stimulus the later commits keep. The commands were `tb/run.py command_phases command_phases_count1 command_phases_skews --jobs 3`, the same with `--size full`, and `tb/run.py --image field field_command_phases` with and without `--size full`, on a machine that other runs shared. A CI sweep simulates 21,747 to 27,147 crossings and a full sweep 145,743 to 161,344.
+The command phase cases were run with seed 1 on the RTL of release 2.1 (checked out at commit a4574b8), on the merge of the RTL that times every command word from `COMMAND_ARRIVAL` (commit 2dfdb38), and on commit 997b913, which adds the wrap of the early command index at 12. The testbench was that of commit a20edc2 or later, all with the same stimulus. The commands were `tb/run.py command_phases command_phases_count1 command_phases_skews --jobs 3`, the same with `--size full`, and `tb/run.py --image field field_command_phases` with and without `--size full`, on a machine that other runs shared. A CI sweep simulates 21,747 to 27,147 crossings and a full sweep 145,743 to 161,344.
 
 On a4574b8 every case that was run failed at exactly the seven phases from 2.5 to 3.25 bit periods into a crossing, at every distance of `command_phases_skews` too. The board reported `A` = 3 modulo 12 there and copied every event one crossing early. At 3.375 bit periods and at every other phase the events followed the rule, and no frame failed.
 
@@ -428,18 +428,18 @@ On 2dfdb38, `command_phases` passed at both sizes and `command_phases_count1` an
 %Error: sl_lanes.sv:561: Assertion failed in sl_tb.dut.lanes: command word of index 0 decoded for index 11, with COMMAND_ARRIVAL 111
 ```
 
-Run again with `+verilator+error+limit+100000` added to the command in `command.txt`, both full sweeps ran to the end. Only the seven phases from 2.5 to 3.25 bit periods with `A` = 111 failed (at -4 crossings from the reference lane's in `command_phases_skews`, with `R` = 12, and in `command_phases_count1`, with `R` = 97), each with its accept in the marker frame copied one crossing early, and the assertion fired 140 and 145 times, only in those phases. The CI size of `command_phases_count1` reports `A` = 75 at those phases and passes, which is why `command_phases_skews` places the command lane at every crossing distance.
+Run again with `+verilator+error+limit+100000` added to the command in `command.txt`, both full sweeps ran to the end. Only the seven phases from 2.5 to 3.25 bit periods with `A` = 111 failed (at -4 crossings from the reference lane's in `command_phases_skews`, with `R` = 12, and in `command_phases_count1`, with `R` = 97), each with its accept in the marker frame copied one crossing early, and the assertion fired 140 and 145 times, only in those phases. The CI size of `command_phases_count1` reports `A` = 75 at those phases and passes, which is why `command_phases_skews` places the command lane at every crossing distance. On 997b913 every phase of every sweep follows the rule.
 
-| Case | Size | Phases | a4574b8 | Time (s) | 2dfdb38 | Time (s) |
-|---|---|---|---|---|---|---|
-| `command_phases` | CI | 16 | fail, 7 phases | 57 | pass | 54 |
-| `command_phases` | full | 96 | fail, 7 phases | 305 | pass | 353 |
-| `command_phases_count1` | CI | 16 | fail, 7 phases | 57 | pass | 63 |
-| `command_phases_count1` | full | 96 | fail, 7 phases | 305 | fail, stopped in phase 20 | 121 |
-| `command_phases_skews` | CI | 12 | fail, 12 phases | 53 | fail, stopped in phase 8 | 40 |
-| `command_phases_skews` | full | 108 | fail, 84 phases | 354 | fail, stopped in phase 19 | 104 |
-| `field_command_phases` | CI | 16 | fail, 7 phases | 63 | pass | 63 |
-| `field_command_phases` | full | 96 | not run | | pass | 271 |
+| Case | Size | Phases | a4574b8 | Time (s) | 2dfdb38 | Time (s) | 997b913 | Time (s) |
+|---|---|---|---|---|---|---|---|---|
+| `command_phases` | CI | 16 | fail, 7 phases | 57 | pass | 54 | pass | 55 |
+| `command_phases` | full | 96 | fail, 7 phases | 305 | pass | 353 | pass | 265 |
+| `command_phases_count1` | CI | 16 | fail, 7 phases | 57 | pass | 63 | pass | 60 |
+| `command_phases_count1` | full | 96 | fail, 7 phases | 305 | fail, stopped in phase 20 | 121 | pass | 266 |
+| `command_phases_skews` | CI | 12 | fail, 12 phases | 53 | fail, stopped in phase 8 | 40 | pass | 53 |
+| `command_phases_skews` | full | 108 | fail, 84 phases | 354 | fail, stopped in phase 19 | 104 | pass | 291 |
+| `field_command_phases` | CI | 16 | fail, 7 phases | 63 | pass | 63 | pass | 47 |
+| `field_command_phases` | full | 96 | not run | | pass | 271 | pass | 252 |
 
 `field_command_phases` at full size ran on 2dfdb38 only, first with three other frames allowed per phase, of which its 96 phases needed 308, and then with six.
 
