@@ -211,7 +211,7 @@ The runner reads the labels from the file in the way that the capture classifier
 | `planted_write_before_reset` | The stimulus of `write_before_core_reset` with every write of the last cycle before the window expected with the outcome of the other status (`+planted_write_before_reset`). The case passes only when register checks fail while every frame is exact (planted mode `registers` of the runner). |
 | `reference_move_numbers` | Every hit lane within 24 bit periods of the latest and the reference lane on a whole bit, a crossing-counter reset, `ACCEPT_LATENCY` 30 and two events. `REFERENCE_ARRIVAL` is then written 33 bit periods later than measured and, 800 crossings later, back to the measured value, with three events after each write. `LANE_MASK` and `LANE_LATE` must read 0 and `STATUS[2]` 1 after each write, the frames must follow `R` at 288 bit periods, and every block of every event must carry the number that the crossing-counter reset gave its crossing. |
 | `core_reset_during_measure` | `REFERENCE_ARRIVAL` is written 4 bit periods later than measured, and a measure and a soft reset follow, first as two writes of one request and then as one write of 3 to `CONTROL`. The first read after each reset still shows the written value. Once every lane is up again the measured value is written back, and every lane must then be accepted and the frames must be exact. |
-| `command_phases` | Accepts with the command lane at every eighth of a bit of one crossing of the alignment count, 96 phases at full length. The CI size takes 16 phases, the 13 from 2.125 to 3.625 bit periods, where `A` passes from 2 to 3 modulo 12, and 0.5, 7.5 and 11.5 bit periods. The reference lane sits on a whole bit at a count of 0 modulo 12, so `D` = 48. At each phase, 1,300 crossings long, the command lane moves later, two marker errors retrain it, a measure 1,000 crossings after the first error records `COMMAND_ARRIVAL`, both arrivals are read, and three accepts with an accept latency of 30 must copy the crossings that the rule gives from those arrivals. The accepts are sent in the marker frame, in the frame before a marker and in one of the other ten frames in turn, because a command word is decoded by its index in the marker period. After each measure the board masks every lane for about 6 crossings and unmasks them over one or two more, although `R` keeps its value, which the interface does not list. The frames from 10 crossings before each measure to 100 after it may therefore be the clean frame or the frame with every lane masked, with at most two other well-formed frames per phase. |
+| `command_phases` | Accepts with the command lane at every eighth of a bit of one crossing of the alignment count, the crossing after the reference lane's (`d` from +12 to +24), 96 phases at full length. The CI size takes 16 phases, the 13 from 2.125 to 3.625 bit periods, where `A` passes from 2 to 3 modulo 12, and 0.5, 7.5 and 11.5 bit periods. The reference lane sits on a whole bit at a count of 0 modulo 12, so `D` = 48. At each phase, 1,300 crossings long, the command lane moves later, two marker errors retrain it, a measure 1,000 crossings after the first error records `COMMAND_ARRIVAL`, both arrivals are read, and three accepts with an accept latency of 30 must copy the crossings that the rule gives from those arrivals. The accepts are sent in the marker frame, in the frame before a marker and in one of the other ten frames in turn, because a command word is decoded by its index in the marker period. After each measure the board masks every lane for about 6 crossings and unmasks them over one or two more, although `R` keeps its value, which the interface does not list. The frames from 10 crossings before each measure to 100 after it may therefore be the clean frame or the frame with every lane masked, with at most two other well-formed frames per phase. |
 | `command_phases_count1` | As `command_phases` with the reference lane at a count of 1 modulo 12, so `D` = 47 |
 | `command_phases_skews` | As `command_phases`, with the command lane at 12 whole-crossing distances from the reference lane (-6 to +5 crossings), so that `ceil((A + 22) / 12)` takes every value modulo 12 whatever the crossing index of the alignment count. At each distance it takes the 9 phases from 2.375 to 3.375 bit periods into a crossing, and at CI size only 3.0 bit periods. |
 | `force_mask_boundary` | Lane 9 forced masked and released, with the reference lane on a whole bit at a count of 3 modulo 12, so that the testbench knows which crossing each boundary reads. Both times the frames must switch at the crossing that is read from the deskew buffers at the first crossing boundary two or more core cycles after the control unit takes the write of `LANE_FORCE_MASK`. |
@@ -267,7 +267,7 @@ The expected frames come from `model.trigger.process_crossing` with the check in
 | `clock_loss_counted` | The crossing clock stops for 800 crossings as in `clock_loss_traffic`, with every crossing from the stop to the end of the return quiet. The four counters read in a gap before the loss must not grow while the clock is lost, `CHECK_KEPT` and `CHECK_DROPPED` must still hold in a quiet gap after the lanes are back, and all four must then grow by exactly the model's sums over the traffic after the return. `SEGMENT_COUNT` is not compared across the return, because it takes the words of clock-lost crossings, and a segment lane that drifts against the holdover clock can deliver a word cut at another boundary with its valid bit set. |
 | `segment_lane_slip` | Segment lanes at `d` = +125 and -48, 144 bit periods from the accepted arrivals -19 and +96, so that they read the words of crossings `n - 12` and `n + 12`. The crossing-number compare must mask both and report them late from the first word without a segment, with both lane bits 0 every track drops to `F` = 0, and `SEGMENT_ARRIVAL` must still show both measured inside the window with read lags 0 and 8. |
 | `reference_move_segments` | Segment lanes at `d` = +40 and +75 and every hit lane within 24 bit periods of the reference, `ACCEPT_LATENCY` 30, and traffic with segments in which `REFERENCE_ARRIVAL` is written 33 bit periods later than measured and then back, with 800 crossings of traffic after each write (1,500 at full length) and three events in each stretch. The senders number their crossings from the same crossing-counter reset, so after each write `SEGMENT_STATUS` must read both lanes up and neither late or masked, the frames must be exact with `P[28]` clear, and every event must carry the numbers of the reset. |
-| `field_command_phases` | The sweep of `command_phases` on the field image, with `INNER_CONTROL` as configured (check off), no segment table loaded and the segment lanes a random -20 to +100 bit periods from the reference lane. Every event is compared in format version 2 with its segment words. A measure also masks the segment lanes for one crossing, which sets `P[28]` in one more frame of each phase, so three other well-formed frames per phase are allowed and `P[28]` may be set in them (`+excuse_segment_mask`). The first phase starts 400 crossings after the settle crossing, behind the wait for the segment lanes. |
+| `field_command_phases` | The sweep of `command_phases` on the field image, with `INNER_CONTROL` as configured (check off), no segment table loaded and the segment lanes a random -20 to +100 bit periods from the reference lane. Every event is compared in format version 2 with its segment words. A measure also masks the segment lanes for a crossing or two, which sets `P[28]` in more frames of a phase, so six other well-formed frames per phase are allowed and `P[28]` may be set in them (`+excuse_segment_mask`). The first phase starts 400 crossings after the settle crossing, behind the wait for the segment lanes. |
 | `planted_window_edges` | The stimulus of `segment_edges` with the expected frames of windows one step narrower on every edge. Passes only when the checker reports mismatches. |
 | `planted_sender_numbering` | The stimulus of `segment_inside` with the segment words numbered one crossing late. The compare must mask both lanes, which the checker must report. |
 | `planted_segment_readout` | The stimulus of `segment_inside` with bit 10 of word 42 of every captured event inverted. The readout comparison must fail. |
