@@ -6,9 +6,9 @@ Production image of the endcap muon trigger sector logic on one ECP5 LFE5U-85F-8
 
 CI (`.ci/run`) runs this command on a clean checkout:
 
-    make -j 8 -O ci
+    make -j 8 -O -k ci
 
-It runs eight steps at a time and starts the longest first, so synthesis and the Verilator builds of the top-level testbench begin at once, and the testbench runs `TB_JOBS` cases at a time (12 unless you set it), those with the most crossings first. It lints the RTL, checks the pin plan against the Trellis database, runs the clocking unit test, the place-and-route checks on small designs (hold, crossings, capture classifier, hold against clock skew, placement regions), the readout, Ethernet, control, output serializer and EBR wrapper unit testbenches, the model's pytest suite, the planted-fault check and the check that the coverage report rejects bad data, and runs the short top-level testbench cases in Verilator against the loopback model and the RTL. It synthesizes the whole design with yosys, packs it for the device with nextpnr-ecp5 and checks that no flip-flop drives an address, enable or write-enable pin of a pattern or window RAM straight (`make ebr-drivers`). It does the same for the field image (`FIELD_IMAGE=1`): lint, synthesis, pack, the RAM driver check and the short field-image cases (`make tb-ci-field`) on a Verilator build of its own.
+It runs eight steps at a time, goes on past a failed step and starts the longest first, so synthesis and the Verilator builds of the top-level testbench begin at once, and the testbench runs `TB_JOBS` cases at a time (12 unless you set it), those with the most crossings first. It lints the RTL, checks the pin plan against the Trellis database, runs the clocking unit test, the place-and-route checks on small designs (hold, crossings, capture classifier, hold against clock skew, placement regions), the readout, Ethernet, control, output serializer and EBR wrapper unit testbenches, the model's pytest suite, the planted-fault check and the check that the coverage report rejects bad data, and runs the short top-level testbench cases in Verilator against the loopback model and the RTL. It synthesizes the whole design with yosys, packs it for the device with nextpnr-ecp5 and checks that no flip-flop drives an address, enable or write-enable pin of a pattern or window RAM straight (`make ebr-drivers`). It does the same for the field image (`FIELD_IMAGE=1`): lint, synthesis, pack, the RAM driver check and the short field-image cases (`make tb-ci-field`) on a Verilator build of its own.
 
 Full-size runs are outside CI:
 
