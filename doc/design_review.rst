@@ -270,8 +270,8 @@ This table keeps every fault that has been shown in the design, with its fix and
    * - N3
      - The merge units grow from 16 to 24 EBRs (50%) and by about 130 LUTs each against the 90 of a tenth, while the specification measured the tenth against the whole image only and gave no LUT figure.
      - minor
-     - The specification estimates the growth of every unit in LUT4 and EBR and reads the tenth, as the architecture does, as the growth of the whole image (about 1,540 LUT4 or 2.7%, and 9 EBRs or 7.2%). It states plainly that the merge units grow by 35% in LUT4 and from 16 to 24 EBRs and the control by 18%. A compressed window in the reserved pattern bits, which would keep the merge units within a tenth, is not used.
-     - Synthesis of both images at commit a5352d4, per unit, in Size of the change of the specification. The whole image grows by 1,155 LUT4 (2.0%) and 9 EBRs (7.2%), the merge units by 616 LUT4 (20%) and from 16 to 24 EBRs, and the readout by 119 LUT4 (16%) and one EBR.
+     - None in the design. The tenth is read per unit, and the merge units, the readout and the control unit do not meet it. The specification (Size of the change) and the README known issues give each unit's growth and the cause. A compressed window in the reserved pattern bits, which would keep the merge units within a tenth, is not built.
+     - Synthesis of both images per unit at 3743db0 (README, Utilisation): the merge units grow from 2,904 to 3,632 LUT4 (+25.1%) and from 16 to 24 EBRs, the readout from 720 to 815 LUT4 (+13.2%) and from 16 to 17 EBRs.
    * - N4
      - ``P[28]`` did not mark every unchecked crossing. With ``INNER_CONTROL[0]`` at 0 and both segment lanes up it was 0, and after a fallback to the golden image every crossing had it at 0, so the 10 GeV fake rate at 5% occupancy rose from 0.0018 to 0.441 kHz in frames that looked checked.
      - minor

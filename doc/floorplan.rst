@@ -194,6 +194,6 @@ The short end of the same problem is hold. A register placed in the tile beside 
 Placement constraints
 ---------------------
 
-The flow places one cell by region. ``flow/preplace.py``, which ``flow/pnr.sh`` passes to nextpnr with ``--pre-place``, keeps the crossing phase sample (``clocks.phase_sample``) in x = 2 to 12 and y = 84 to 93, beside the left PLL at X2/Y94, so that its route from CLKOS stays short on every seed (I/O timing budgets, Timing pair). The placer puts the flip-flop at x = 12, the edge of the region farthest from the PLL, on seeds 1 to 3, and on seed 4 it sits at X13/Y93, one tile outside the region. ``flow/preplace.py`` also pins it to X12/Y92, and ``scripts/region_check.py`` runs on every seed in ``flow/pnr.sh`` and fails on a cell outside its region or off its pinned site. A region of x = 3 to 4 and y = 92 to 94 could not be legalised on two seeds of four of an earlier release attempt (commit 515a323), because the receivers of the lower left lanes fill the tiles beside the PLL. ``constraints/sl_top.lpf`` locates every pin, and the ``BEL`` attribute in ``rtl/sl_clocking.sv`` fixes the site of each PLL (clock and reset plan, PLL settings). nextpnr chooses the sites of ECLKSYNCB, CLKDIVF and the DCCAs itself, and on every seed of this run it placed the core clock's CLKDIVF at X126/Y46 on the right edge, as in the sixth run.
+The flow places one cell by region. ``flow/preplace.py``, which ``flow/pnr.sh`` passes to nextpnr with ``--pre-place``, keeps the crossing phase sample (``clocks.phase_sample``) in x = 2 to 12 and y = 84 to 93, beside the left PLL at X2/Y94, so that its route from CLKOS stays short on every seed (I/O timing budgets, Timing pair). ``flow/preplace.py`` also pins it to X12/Y92, at the edge of the region farthest from the PLL, and ``scripts/region_check.py`` runs on every seed in ``flow/pnr.sh`` and fails on a cell outside its region or off its pinned site. A region of x = 3 to 4 and y = 92 to 94 could not be legalised on two seeds of four of an earlier release attempt (commit 515a323), because the receivers of the lower left lanes fill the tiles beside the PLL. ``constraints/sl_top.lpf`` locates every pin, and the ``BEL`` attribute in ``rtl/sl_clocking.sv`` fixes the site of each PLL (clock and reset plan, PLL settings). nextpnr chooses the sites of ECLKSYNCB, CLKDIVF and the DCCAs itself, and on every seed of this run it placed the core clock's CLKDIVF at X126/Y46 on the right edge, as in the sixth run.
 
 ``flow/floorplan.py`` draws the regions of the architecture: four column bands with one wire matcher beside each EBR row, the strip matchers on the outer rows, the merge units on the middle rows, and the router copies in the regions of their loads. ``flow/pnr.sh`` does not apply it, because a trial on the netlist of the first run stayed in strict legalisation for 17 minutes (``runs/2026-12-21-pnr-second``). Its regions have not been checked for room since, and the release run meets every clock without them. A region for the merge units and for each matcher with its own EBRs is the change that would remove the split EBRs and the longest matcher and merge paths above.

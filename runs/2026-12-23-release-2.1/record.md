@@ -40,7 +40,7 @@ The worst core path of the field image on seed 3 is the status multiplexer of th
 
     posedge core_clock -> posedge core_clock: 7.88 ns, control.lane_index -> control.selected_arrival
 
-On the other field seeds it lies in the lane centre (`lanes.reference_held` to `lanes.boundary_bits`, 7.11 ns) or between the core bridge and the table loader of the control unit (7.30 and 7.53 ns). The read of the segment buffers, which limited release 2.0 (7.40 to 7.94 ns) and seed 4 of the first trial (8.36 ns), is no longer the worst path of any seed. The asynchronous set of `switch_hold` routes in 3.93 ns or less from the clocking unit. The placement picture is `placement_field_seed3.png`.
+On the other field seeds it lies in the lane centre (`lanes.reference_held` to `lanes.boundary_bits`, 7.11 ns) or between the core bridge and the table loader of the control unit (7.30 and 7.53 ns). The read of the segment buffers, which limited release 2.0 (7.40 to 7.94 ns) and seed 4 of the first trial (8.36 ns), is no longer the worst path of any seed. The 3.93 ns of the monitor to core clock line of the summary is the path from `clocks.power_count` to `clocks.core_inputs.first`. The asynchronous set of `switch_hold` is bounded by 22.4 ns in the crossing table and checked by `scripts/cdc_report.py` against 8.0 ns, the smallest bound of the monitor-to-core rows. The placement picture is `placement_field_seed3.png`.
 
 ## Cause and fix
 
