@@ -918,7 +918,7 @@ Only a loss of the crossing clock or of the left PLL lock switches the core and 
 
 No other PLL moves the core to holdover. The right banks take the left edge clock through the edge-clock bridge, so there is no right PLL. A right PLL referenced to the core clock would be unlocked by every switch of the core clock, and if its unlock started holdover, each switch back would unlock it again and the board could stay in holdover although the crossing clock is good.
 
-The clock-lost bit is attached to a crossing when it leaves the deskew buffers and travels with it to the output frame. It is set on every crossing read from the moment the monitor declares the loss until the core clock restarts on the crossing clock, about 8 core cycles before the preset that follows the switch back. The output stage also empties the candidates and sets the bit in every frame it builds while the loss is declared. The stop rule declares the loss 67 to 68 monitor cycles after the last rising edge of the divided clock, 64 cycles of the rule and 3 to 4 cycles of the synchronizer, the edge detect and the switch register. That edge comes 0 to 399 ns before the stop, so while the left PLL stays locked the loss is declared 1.33 to 1.75 µs after the stop at 38.75 MHz (67 x 25.8 ns - 399 ns to 68 x 25.8 ns), and 1.10 to 2.06 µs over the oscillator's tolerance of 15%. The core clock then stops for the switch. The clock-lost bit and the empty candidates start with the first frame that the output stage builds after the core clock restarts on the holdover clock, from the third core cycle on, because the holdover state passes a two-flop synchronizer. The frames of the last 3 or 4 crossings before the core clock stopped wait in the output pad and leave after the restart without them.
+The clock-lost bit is attached to a crossing when it leaves the deskew buffers and travels with it to the output frame. It is set on every crossing read from the moment the monitor declares the loss until the core clock restarts on the crossing clock, a few core cycles before the preset that follows the switch back. The output stage also empties the candidates and sets the bit in every frame it builds while the loss is declared. The stop rule declares the loss 67 to 68 monitor cycles after the last rising edge of the divided clock, 64 cycles of the rule and 3 to 4 cycles of the synchronizer, the edge detect and the switch register. That edge comes 0 to 399 ns before the stop, so while the left PLL stays locked the loss is declared 1.33 to 1.75 µs after the stop at 38.75 MHz (67 x 25.8 ns - 399 ns to 68 x 25.8 ns), and 1.10 to 2.06 µs over the oscillator's tolerance of 15%. The core clock then stops for the switch. The clock-lost bit and the empty candidates start with the first frame that the output stage builds after the core clock restarts on the holdover clock, from the third core cycle on, because the holdover state passes a two-flop synchronizer. The frames of the last 3 or 4 crossings before the core clock stopped wait in the output pad and leave after the restart without them.
 
 Return from holdover
 ~~~~~~~~~~~~~~~~~~~~
