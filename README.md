@@ -323,7 +323,7 @@ The field image grows the golden image by 1,544 LUT4 (2.6%) and 9 EBRs (7.2%) at
 54. `FIRMWARE` reads 0x0201 in the field image and 0x0102 in the golden image at 7d7993d, as at release 2.1, although both images changed, so a host cannot tell the two layouts apart by that register.
 55. Each segment lane is masked for the 24 crossings after every change of `R`, so with both bits of `INNER_CONTROL[9:8]` at 1 the check is off for those crossings. The 24 are a margin over the 6 crossings in which the hit read moves and the lag of at most 9, not a derived bound. `reference_move_segments` moves `R` 33 bit periods later and back by writes only. No case moves `R` by a measure after the lanes moved, moves it earlier than measured, or checks the crossings between the change and the end of the hold.
 56. The crossing numbers follow a move of the read point of -5 to +6 crossings, the nearer way round the 12 buffer entries. A write of `R` that moves the read further is numbered as the other way round. The top-level cases place their events clear of the crossings around a move, so the numbers of the repeated and skipped crossings themselves are not checked.
-57. After each measure the board masks every lane for about 6 crossings and unmasks them over one or two more, although `R` keeps its value (`command_phases`), and the interface does not give that time. A measure that changes `COMMAND_ARRIVAL` can put two command frames on one crossing, and the readout then drops a second accept as it drops any accept decoded before the boundary of the first. No case sends commands across such a change. In the field image the segment lanes are masked and come back with the hit lanes, so 3 or 4 frames after each measure carry `P[28]` or a partly masked set of lanes (`field_command_phases` at full length on 3743db0, 308 frames over 96 measures). The command phase cases accept such frames only from 10 crossings before each measure to 100 after it, and they limit their number for the whole case (two per measure in the golden image, six in the field image), not for each measure.
+57. After each measure the board masks every lane for about 6 crossings and unmasks them over one or two more, although `R` keeps its value (`command_phases`), and the interface does not give that time. A measure that changes `COMMAND_ARRIVAL` can put two command frames on one crossing, and the readout then drops a second accept as it drops any accept decoded before the boundary of the first. No case sends commands across such a change. In the field image the segment lanes are masked and come back with the hit lanes, so 3 or 4 frames after each measure carry `P[28]` or a partly masked set of lanes (`field_command_phases` at full length on 55d5dce, 308 frames over 96 measures, passed). The command phase cases accept such frames only from 10 crossings before each measure to 100 after it, and they limit their number for the whole case (two per measure in the golden image, six in the field image), not for each measure.
 58. The changed lines of the lane block, the readout, the control unit, the Ethernet receiver and the segment lanes have no planted-fault row of `tests/faults.csv`. The top-level cases that failed on the RTL of release 2.1 and the lane bench copy `command_early` are their only planted checks. The design review table has no row for the command timing from `COMMAND_ARRIVAL` or for the hold of the segment lanes after a change of `R`.
 59. One CI run of ffe4553 on a clean checkout failed with exit status 2 after 1,043 s, and only the end of its output was kept, in which all 26 field-image cases passed. The failed step is not known. The same commit passed `.ci/run` in a clean clone with an empty HOME in 1,136 s on an idle machine. Several steps end on a time limit (420 s for each planted-fault check, 120 s for the control and Ethernet unit benches), which a crowded machine can reach. CI now goes on past a failed step and names the failed steps at the end of its output.
 60. The events parser of the testbench (`$sscanf` in `tb/sl_tb_sequences.svh`) takes the first pattern that matches a line, so `reference %d` also matched `reference_move 0`, and the event was named `move_reference` to avoid it. The parser itself depends on the order of its patterns.

@@ -43,4 +43,8 @@ checker: 4 mismatches on crossings 139752 to 139765
 checker: 3 mismatches on crossings 144954 to 144967
 ```
 
-The case now allows six per phase, still only from 10 crossings before each measure to 100 after it.
+The case now allows six per phase, still only from 10 crossings before each measure to 100 after it. On 55d5dce the full sweep passes with 308 such frames (`tb/run.py --image field --size full field_command_phases` in a clean clone, 1,187 s beside a coverage run and CI):
+
+```
+TB SUMMARY case field_command_phases: crossings 19464 to 145940, mismatches 0, alternative 556, excused 308, ...
+```
