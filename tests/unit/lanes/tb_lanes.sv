@@ -341,6 +341,51 @@ module tb_lanes;
         join_none
     end
 
+  // Check the skips of the crossing numbers against the buffer index of every crossing read
+  // Between two out_strobes the index must step by one plus the skips reported in between, taken the
+  // nearer way round the 12 entries. A reset or a jump of the alignment count moves the index without a
+  // move of R, so the check waits 4 crossings after either.
+  int skip_sum = 0;
+  int skip_quiet = 0;
+  int index_before = -1;
+  int moves_seen = 0;
+  int skips_wrong = 0;
+  int count_before = 0;
+
+  always @(posedge core_clock) begin
+    int count_now;
+    int step;
+    #1;
+    count_now = 3 * int'(dut.count_crossing) + int'(dut.count_cycle);
+    if (dut.centre_reset || count_now != (count_before + 1) % 36)
+      skip_quiet = 12;
+    count_before = count_now;
+    if (skip_quiet > 0) begin
+      skip_quiet--;
+      index_before = -1;
+      skip_sum = 0;
+    end else begin
+      if (out_skip_strobe)
+        skip_sum += int'($signed(out_skip));
+      if (out_strobe) begin
+        if (index_before >= 0) begin
+          step = (int'(out_index) - index_before + 23) % 12;
+          if (step > 5)
+            step -= 12;
+          if (step != 0)
+            moves_seen++;
+          if (step != skip_sum) begin
+            if (skips_wrong < 3)
+              $display("    index %0d after %0d, skips %0d reported", out_index, index_before, skip_sum);
+            skips_wrong++;
+          end
+        end
+        index_before = int'(out_index);
+        skip_sum = 0;
+      end
+    end
+  end
+
   // Find the output frame of crossing n at the pin, 288 bit periods after the reference lane
   int  outputs_checked;
   int  outputs_wrong;
@@ -413,6 +458,9 @@ module tb_lanes;
                     what, outputs_checked, output_worst, outputs_wrong));
     check(margin_reads == 0, $sformatf("%s: no deskew read within one core cycle of its write (%0d)", what,
                                        margin_reads));
+    check(skips_wrong == 0,
+          $sformatf("%s: every step of the crossing index beyond one reported by out_skip (%0d moves, %0d wrong)",
+                    what, moves_seen, skips_wrong));
   endtask
 
   // pin arrival of lane k in core bit time

@@ -1,6 +1,6 @@
 # Lane block unit tests
 
-`sl_lanes` trains the 32 hit lanes, the command lane and the two reserved lanes, deskews the hit lanes to the reference arrival and decodes the command lane. The testbench `tb_lanes.sv` drives the pins of the block from one time base, with a skew and a bit phase per lane, and divides the core clock from the left edge clock through the CLKDIVF model of `sim/ecp5_io.sv`, as on the device. It checks every aligned crossing against the transmitted one, the read time against the pin arrival of the reference lane, and the output frame of lane 0 at the pin 288 bit periods later through `sl_output_serializer`.
+`sl_lanes` trains the 32 hit lanes, the command lane and the two reserved lanes, deskews the hit lanes to the reference arrival and decodes the command lane. The testbench `tb_lanes.sv` drives the pins of the block from one time base, with a skew and a bit phase per lane, and divides the core clock from the left edge clock through the CLKDIVF model of `sim/ecp5_io.sv`, as on the device. It checks every aligned crossing against the transmitted one, the read time against the pin arrival of the reference lane, and the output frame of lane 0 at the pin 288 bit periods later through `sl_output_serializer`. Every scenario that runs its checks also compares `out_skip` with the buffer index of the crossings read: between two `out_strobe` pulses the index must step by one plus the skips reported in between, taken the nearer way round the 12 entries (specification, Crossing numbers and accepts). The comparison waits 4 crossings after a core reset or a jump of the alignment count, which move the index without a move of `R`. The move at the first measure is the only one in most scenarios, so few values of the skip are seen.
 
 ## Running
 
