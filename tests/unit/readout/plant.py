@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of sl_readout with planted faults in its segment part, each switched on by +mutant=NAME."""
+"""Copy of sl_readout with planted faults in its segment part and its crossing-number skip, each switched on by +mutant=NAME."""
 
 import sys
 from pathlib import Path
@@ -29,6 +29,10 @@ FAULTS = [
      "crossing_number_read       <= crossing_number[8:0] + 9'(mutant == \"number_read\");"),
     ("synchronized_read", "crossing_synchronized_read <= synchronized;",
      "crossing_synchronized_read <= synchronized && mutant != \"synchronized_read\";"),
+    ("skip_unsynchronized", "skip_pending <= crossing_skip_strobe && synchronized && !rst;",
+     "skip_pending <= crossing_skip_strobe && (synchronized || mutant == \"skip_unsynchronized\") && !rst;"),
+    ("skip_wrap", "+ 13'(signed'(crossing_skip)) - 13'sd3564;",
+     "+ 13'(signed'(crossing_skip)) - (mutant == \"skip_wrap\" ? 13'sd3563 : 13'sd3564);"),
 ]
 
 

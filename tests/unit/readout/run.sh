@@ -104,6 +104,7 @@ plants=(
   "capacity|^FAIL drop rule"
   "dropped|^FAIL events_dropped"
   "missing|^FAIL missing"
+  "skip_ignored|^FAIL words"
   "short|^FAIL coverage"
 )
 # Plants of the field build, run as field_NAME
@@ -162,7 +163,7 @@ else
   fail "plant model_hit failed without a mismatch (log $out/logs/model_planted.log)"
 fi
 
-# Faults planted in the segment part of the unit, and the planted copy with every fault off
+# Faults planted in the segment part and the skip of the unit, and the planted copy with every fault off
 mutants=(
   "version|^FAIL words: event [0-9]+ word 0 is 01"
   "mark_swap|^FAIL words: event [0-9]+ word (3|16|29) is"
@@ -171,6 +172,8 @@ mutants=(
   "segment_order|^FAIL words: event [0-9]+ word 4[23] is"
   "number_read|^FAIL crossing_read"
   "synchronized_read|^FAIL crossing_read"
+  "skip_unsynchronized|^FAIL crossing_read"
+  "skip_wrap|^FAIL crossing_read"
 )
 echo "readout: ${#mutants[@]} faults planted in the unit"
 for entry in "${mutants[@]}"; do

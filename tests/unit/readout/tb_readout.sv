@@ -58,6 +58,8 @@ module tb_readout #(
   // unit under test
   logic                 rst = 1'b1;
   logic                 in_strobe = 1'b0;
+  logic [3:0]           crossing_skip = '0;
+  logic                 crossing_skip_strobe = 1'b0;
   logic                 in_bank = 1'b0;
   logic [NUM_HITS-1:0]  hits = '0;
   logic [NUM_LANES-1:0] lane_mask = '0;
@@ -93,8 +95,8 @@ module tb_readout #(
     .rst,
     // the strobes that sl_top registers in front of the unit
     .crossing_in    (in_strobe && !rst),
-    .crossing_skip  (4'd0),
-    .crossing_skip_strobe (1'b0),
+    .crossing_skip,
+    .crossing_skip_strobe,
     .in_bank,
     .hits,
     .lane_mask,
@@ -165,6 +167,8 @@ module tb_readout #(
   typedef struct {
     bit          rst;
     bit          in_strobe;
+    bit          skip_strobe;
+    int          skip;
     bit          command_strobe;
     bit          command_valid;
     logic [9:0]  command_word;
@@ -221,6 +225,8 @@ module tb_readout #(
   int covered_cut_segments = 0;
   int covered_lost_segments = 0;
   int covered_marks [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int covered_skips [2] = '{0, 0};
+  int covered_skip_wraps [2] = '{0, 0};
 
   // Mark bits of block word 0 in format version 2, as {lane 1 masked, lane 0 masked, check active}
   function automatic logic [2:0] block_mark(record_t entry);
@@ -341,6 +347,20 @@ module tb_readout #(
       return;
     end
 
+    // Renumber from the skip of a move of the read point, only while synchronized
+    if (inputs.skip_strobe) begin
+      covered_skips[synchronized_before]++;
+      if (synchronized_before && plant != "skip_ignored") begin
+        int moved;
+        moved = reference_count + inputs.skip;
+        if (moved < 0)
+          covered_skip_wraps[0]++;
+        if (moved >= ORBIT)
+          covered_skip_wraps[1]++;
+        reference_count = moved < 0 ? moved + ORBIT : moved >= ORBIT ? moved - ORBIT : moved;
+      end
+    end
+
     if (crossing) begin
       int number;
       number = reference_crossing_reset ? 0 : reference_count;
@@ -458,6 +478,7 @@ module tb_readout #(
   int     busy_test = 0;
   int     pair_state = 0;
   int     targeted_accept = -1;
+  int     since_skip = 0;
   logic [31:0] masked_lanes = '0;
 
   // Keep random accepts clear of the targeted one, so that it is never dropped for a running copy
@@ -517,6 +538,29 @@ module tb_readout #(
     if (rst)
       flights.delete();
 
+    // Move the read point now and then, one cycle after a crossing strobe
+    // Skips come more often near the ends of the orbit, so that the numbers wrap both ways.
+    crossing_skip_strobe = 1'b0;
+    crossing_skip = '0;
+    if (!rst && phase == 1 && since_skip >= 50) begin
+      int skip;
+      skip = 0;
+      if (crossings == 50 || $urandom_range(0, 299) == 0) begin
+        skip = int'($urandom_range(0, 10)) - 6;
+        if (skip >= 0)
+          skip++;
+      end else if (reference_count <= 4 && $urandom_range(0, 2) == 0) begin
+        skip = -int'($urandom_range(1, 6));
+      end else if (reference_count >= ORBIT - 5 && $urandom_range(0, 2) == 0) begin
+        skip = int'($urandom_range(1, 5));
+      end
+      if (skip != 0) begin
+        crossing_skip_strobe = 1'b1;
+        crossing_skip = 4'(skip);
+        since_skip = 0;
+      end
+    end
+
     // crossings
     in_strobe = 1'b0;
     if (!rst) begin
@@ -560,6 +604,7 @@ module tb_readout #(
           end
         end
         since_accept++;
+        since_skip++;
       end
       phase = phase == 2 ? 0 : phase + 1;
     end else begin
@@ -719,6 +764,8 @@ module tb_readout #(
       drive_cycle();
       previous.rst             = rst;
       previous.in_strobe       = in_strobe;
+      previous.skip_strobe     = crossing_skip_strobe;
+      previous.skip            = int'($signed(crossing_skip));
       previous.command_strobe  = command_strobe;
       previous.command_valid   = command_valid;
       previous.command_word    = command_word;
@@ -867,6 +914,8 @@ module tb_readout #(
              covered_resets, covered_accept_after_reset, covered_crossing_resets, covered_event_resets);
     $display("readout: discarded frames %0d with %0d accepts, accept latencies %0d",
              covered_lost_frames, covered_lost_accepts, covered_latencies);
+    $display("readout: skips %0d not synchronized and %0d synchronized, wrapped below 0 %0d and above %0d %0d",
+             covered_skips[0], covered_skips[1], covered_skip_wraps[0], ORBIT - 1, covered_skip_wraps[1]);
     if (FIELD_IMAGE) begin
       $display("readout: crossing reads %0d not synchronized and %0d synchronized", covered_crossing_reads[0],
                covered_crossing_reads[1]);
@@ -891,6 +940,10 @@ module tb_readout #(
       if (covered_resets < 2 || covered_accept_after_reset < 2) fail("coverage", "core resets missing");
       if (covered_empty_candidates == 0) fail("coverage", "no event with candidates lost at a reset");
       if (covered_lost_accepts == 0) fail("coverage", "no accept in a discarded frame");
+      if (covered_skips[0] == 0 || covered_skips[1] == 0)
+        fail("coverage", "skips not seen both synchronized and not");
+      if (covered_skip_wraps[0] == 0 || covered_skip_wraps[1] == 0)
+        fail("coverage", "skips that wrap the number not seen both ways");
       if (FIELD_IMAGE) begin
         if (covered_crossing_reads[0] == 0 || covered_crossing_reads[1] == 0)
           fail("coverage", "crossing reads not seen both synchronized and not");

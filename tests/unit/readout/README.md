@@ -33,12 +33,13 @@ A run drives one crossing every three core cycles with random hits, lane masks w
 | Accept of a crossing whose candidates the reset removed | one accept latency after each reset |
 | Accept latency changed | 65%, 84% (400) and 92% (24) |
 | Accepts exactly 4 crossings apart, then 2 apart, then two before one crossing boundary | 95% |
+| Read point moved (`crossing_skip` of -6 to 5, one cycle after a crossing strobe) | crossing 50, one crossing in 300 at random, and one in 3 of the 5 crossings at each end of the orbit, at least 50 crossings apart |
 
 One frame in a thousand is discarded, and one accept in twenty, except the accepts that the table places. Each core reset restarts the crossing strobe and the command frames at a random phase.
 
 ## Checks
 
-The testbench holds a reference of the unit in SystemVerilog. It keeps every crossing as driven and builds the expected event when the copy starts. The reference cannot know exactly when a release on the read side reaches the core clock, so it allows either outcome only while the occupancy seen by the core is between the two bounds that the synchronizer delay gives, and takes the unit's outcome there.
+The testbench holds a reference of the unit in SystemVerilog. It keeps every crossing as driven and builds the expected event when the copy starts. A skip moves the number of the next crossing by its value, wrapped into 0 to 3,563, only while the counter is synchronized (specification, Crossing numbers and accepts). The reference cannot know exactly when a release on the read side reaches the core clock, so it allows either outcome only while the occupancy seen by the core is between the two bounds that the synchronizer delay gives, and takes the unit's outcome there.
 
 | Check | What fails it |
 |---|---|
@@ -46,7 +47,7 @@ The testbench holds a reference of the unit in SystemVerilog. It keeps every cro
 | `event_number`, `events_dropped`, `accepts_lost`, `synchronized` | a register output that differs from the reference in any cycle |
 | `drop rule` | an event dropped with a free slot, sending on and no copy running, or stored without one |
 | `missing` | an expected event not read by the end of the run |
-| `coverage` | a case of the table above that did not happen |
+| `coverage` | a case of the table above that did not happen, or no skip with the counter synchronized and not, or no skip that wraps the number below 0 and above 3,563 |
 | candidate pairing (assertion in `sl_readout`) | a candidate strobe that does not come exactly `CANDIDATE_CYCLES` after its crossing, except right after a core reset |
 | `check_events.py` | an event that differs from the words `model/readout.py` builds from the same crossings |
 
@@ -62,6 +63,7 @@ Each check is shown to fail once. The script runs the testbench with these plant
 | `capacity` | the reference allows 33 events | `drop rule` |
 | `dropped` | the reference does not count drops with sending off | `events_dropped` |
 | `missing` | the reference expects one event more | `missing` |
+| `skip_ignored` | the reference numbers crossings without the skips | `words` |
 | `short` | a run of 4,000 crossings | `coverage` |
 | `model_hit` | one hit bit flipped in the event dump | `check_events.py` |
 | `noinit` | the four-state netlist without the configuration values of the pointers and flags | the four-state run |
@@ -87,7 +89,7 @@ The reference also compares `crossing_number_read` and `crossing_synchronized_re
 | `short` | a run of 4,000 crossings | `coverage` |
 | `model_segment` | one bit of word 42 flipped in the dump | `check_events.py --field` |
 
-`plant.py` writes a copy of the unit to `build/readout/planted/` with seven faults in its segment part, each switched on by `+mutant=NAME`. The copy must pass with every fault off, and each fault must fail its check in a run of 60,000 crossings.
+`plant.py` writes a copy of the unit to `build/readout/planted/` with seven faults in its segment part and two in its skip, each switched on by `+mutant=NAME`. The copy must pass with every fault off, and each fault must fail its check in a run of 60,000 crossings.
 
 | Fault | Caught by |
 |---|---|
@@ -97,6 +99,8 @@ The reference also compares `crossing_number_read` and `crossing_synchronized_re
 | `lost_segments` (the segments of a clock-lost crossing kept) | `words`, word 42 or 43 |
 | `segment_order` (crossing `n - 1` in bits 9 to 0) | `words`, word 42 or 43 |
 | `number_read`, `synchronized_read` (number plus one, flag always 0) | `crossing_read` |
+| `skip_unsynchronized` (a skip taken with the counter not synchronized) | `crossing_read` |
+| `skip_wrap` (a number above 3,563 wrapped by 3,563) | `crossing_read` |
 
 The segment inputs are 0 for a masked lane at the port, so this testbench cannot show that a nonzero word of a masked lane would be cleared. The four-state run covers the golden build only.
 
