@@ -133,6 +133,8 @@ def receive_cases(rng):
     frame, _ = good_udp(data(30))
     cases.append(send("bad fcs", frame, reject, with_fcs=bytes(a ^ b for a, b in zip(fcs(frame), b"\x00\x01\x00\x00"))))
     cases.append(send("receive error", frame, reject, error=40))
+    for index in range(len(PREAMBLE)):
+        cases.append(send(f"receive error on line byte {index}", frame, reject, error=index))
     short = ethernet(BOARD_MAC, host_mac, 0x0800, ipv4(host_ip, BOARD_IP, 17, udp(40000, REGISTER_PORT, data(4))),
                      pad=False)
     cases.append(send("short frame", short, reject))

@@ -29,7 +29,7 @@ An engine model reads each place that is offered, word by word with the two-cycl
 | UDP register requests of 5, 12, 20, 40, 41 and 1,472 bytes, one without DF, one with only a start delimiter and one with a 10-byte preamble | place |
 | ICMP echo requests of 41, 64 and 1,472 bytes | place, as echo |
 | ARP requests for the board address, broadcast and unicast | ARP place |
-| Bad FCS, RX_ER in the frame, a 50-byte frame, UDP payload of 1,473 bytes, ICMP message of 1,473 bytes, a 1,534-byte frame | rejected |
+| Bad FCS, RX_ER in the frame, RX_ER on each of the 7 preamble bytes and on the start delimiter, a 50-byte frame, UDP payload of 1,473 bytes, ICMP message of 1,473 bytes, a 1,534-byte frame | rejected |
 | Other MAC, broadcast UDP, other IP, other port, IP options, more fragments, fragment offset, bad IP checksum, UDP length not matching, datagram longer than the frame, TCP, ICMP timestamp, bad ICMP checksum, IPv6 | rejected |
 | ARP reply, ARP request for another address | rejected |
 | Three requests and an echo while the engine holds the places, two ARP requests while it holds the ARP place | two places and one ARP place, the rest rejected |
