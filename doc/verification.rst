@@ -391,3 +391,39 @@ Rows F22 to F27 were drawn in the RTL of the field image, each committed before 
 Rows F28 to F31 were drawn with ``--lines 'switch_hold|clock_switching'`` in the four lines of ``sl_lanes.sv`` that hold the command decode after a switch of the core clock, and are checked by ``tests/unit/lanes/quick.sh``. Each row was committed before its first run. F29 (the set tested inverted) and F31 (the clear loading 1) keep the command lane down and fail ``skew``. F30 (the set loading 0) fails only ``command_switch``, which reads an accept from a cut frame. F28 (the reset value of ``switch_hold`` at 0) survived and is equivalent, because the centre reset branch starts at 1 and clears ``switch_hold`` at the first core edge, before the command receiver is aligned. F31 was drawn in its place and caught. With ``--jobs 1`` on 3 cores the run of the four rows took 283 s, about 60 s per check.
 
 Rows F32 and F33 were drawn with ``--lines`` in the lines of ``sl_lanes.sv`` that load and step the preset division apart from the preset decisions, F34 and F35 in the lag map and the delayed buffer writes of ``sl_segment_lane.sv``, and F36 in the buffered column writes of the derandomizer in ``sl_readout.sv``, each committed before its first run. F32 and F33 are checked by ``tests/unit/lanes/quick.sh``, F34 and F35 by the segment lane cases of ``tests/unit/lanes/segments.sh`` without its planted copies, and F36 by ``tests/unit/readout/run.sh``. All five are caught, in 187 s (F32, which keeps the lanes from their preset), 33 to 43 s (F33 to F35) and 13 s (F36).
+
+Rows F37 to F42 were drawn with ``--lines`` in the lines that commit 3743db0 changed, each committed before its first run. F37 lies in the command timing of ``sl_lanes.sv``, F38 in its crossing-number skip, F39 and F42 in the skip of ``sl_readout.sv``, F40 in the hold of ``sl_segment_lane.sv`` after a change of ``R`` and F41 in the lane select of ``sl_control.sv``. The changed lines of ``sl_ethernet_receive.sv`` offer no site for any operator, so they have no row. The receive bench of ``tests/unit/ethernet_mac`` sends RX_ER on each preamble byte and on the start delimiter instead, and it fails on a copy whose ``line_fault`` ignores ``preamble_error``.
+
+.. list-table:: Rows F37 to F42, ``run --any-rows --jobs 4`` on tables of these rows
+   :header-rows: 1
+
+   * - Row
+     - Outcome
+     - Caught by
+     - Check time
+   * - F37
+     - caught
+     - the command timing assertion of the lane block, in 7 of the 8 cases of ``quick.sh``
+     - 55 s
+   * - F38
+     - survived at b7f21a0, caught at d3d567e
+     - the ``out_skip`` comparison of the lane bench, in ``skew``, ``preset``, ``restart`` and ``return``
+     - 53 s, then 51 s
+   * - F39
+     - equivalent
+     - none, because the planted bit is bit 12 of a sum that is cut to 12 bits (a yosys ``sat`` proof of the two expressions)
+     - 40 s
+   * - F40
+     - caught
+     - ``segments_window`` (35 of 101 checks failed)
+     - 41 s
+   * - F41
+     - caught
+     - ``tb_control`` (8 checks) and ``tb_bridge`` (1 check)
+     - 52 s
+   * - F42
+     - caught
+     - the lint of ``tests/unit/readout/run.sh`` (an out-of-range select) and its four-state run, while its simulation passes
+     - 36 s
+
+F37 to F41 ran at commit b7f21a0 and F42 at 7514b41. F38 survived because the lane bench did not look at ``out_skip``, which it now compares with the buffer index of the crossings read. The readout bench tied its skip inputs to 0. It now drives skips of -6 to 5 and numbers its reference from them, and two faults planted in the skip by ``plant.py`` fail ``crossing_read``. F39 was replaced by F42.
