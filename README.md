@@ -324,6 +324,6 @@ The field image grows the golden image by 1,544 LUT4 (2.6%) and 9 EBRs (7.2%) at
 55. Each segment lane is masked for the 24 crossings after every change of `R`, so with both bits of `INNER_CONTROL[9:8]` at 1 the check is off for those crossings. The 24 are a margin over the 6 crossings in which the hit read moves and the lag of at most 9, not a derived bound. `reference_move_segments` moves `R` 33 bit periods later and back by writes only. No case moves `R` by a measure after the lanes moved, moves it earlier than measured, or checks the crossings between the change and the end of the hold.
 56. The crossing numbers follow a move of the read point of -5 to +6 crossings, the nearer way round the 12 buffer entries. A write of `R` that moves the read further is numbered as the other way round. The top-level cases place their events clear of the crossings around a move, so the numbers of the repeated and skipped crossings themselves are not checked.
 57. After each measure the board masks every lane for about 6 crossings and unmasks them over one or two more, although `R` keeps its value (`command_phases`), and the interface does not give that time. A measure that changes `COMMAND_ARRIVAL` can put two command frames on one crossing, and the readout then drops a second accept as it drops any accept decoded before the boundary of the first. No case sends commands across such a change. In the field image the segment lanes are masked and come back with the hit lanes, so 3 or 4 frames after each measure carry `P[28]` or a partly masked set of lanes (`field_command_phases` at full length on 3743db0, 308 frames over 96 measures). The command phase cases accept such frames only from 10 crossings before each measure to 100 after it, and they limit their number for the whole case (two per measure in the golden image, six in the field image), not for each measure.
-58. The lines that 3743db0 changed have planted-fault rows F37 to F42 (doc/verification.rst, Drawing rows), except those of the Ethernet receiver, where the operators find no site. Its preamble check is covered by the receive bench of `tests/unit/ethernet_mac` and by `ethernet_preamble_errors`. F37 is caught only by the command timing assertion of the lane block, and F42 only by the lint and the four-state run of `tests/unit/readout/run.sh`. F39 is equivalent. The lane bench sees few values of `out_skip`, mostly that of the move at the first measure. The design review table has no row for the command timing from `COMMAND_ARRIVAL` or for the hold of the segment lanes after a change of `R`.
+58. The lines that 3743db0 changed have planted-fault rows F37 to F42 (doc/verification.rst, Drawing rows), except those of the Ethernet receiver, where the operators find no site. The receive bench of `tests/unit/ethernet_mac` fails on a copy of the receiver whose `line_fault` ignores `preamble_error`, and the top-level case `ethernet_preamble_errors` checks the same rule. F37 is caught only by the command timing assertion of the lane block, and F42 only by the lint and the four-state run of `tests/unit/readout/run.sh`. F39 is equivalent. The lane bench sees few values of `out_skip`, mostly that of the move at the first measure. The design review table has no row for the command timing from `COMMAND_ARRIVAL` or for the hold of the segment lanes after a change of `R`.
 59. Documents that still disagree with the RTL or the runs: the Holdover section says the clock-lost bit is set until the preset that follows the switch back, while `holdover` falls at the switch back, about 8 core cycles before the preset. Review row N3 of the design review still reads the tenth as growth of the whole image, with figures of a5352d4. The Timing pair section of the I/O timing budgets and the floorplan still describe seed 4 of an old run outside its region, from before the flip-flop was pinned. runs/2026-12-23-release-2.1 keeps "3.93 ns or less" for the set of `switch_hold`.
 60. The events parser of the testbench (`$sscanf` in `tb/sl_tb_sequences.svh`) takes the first pattern that matches a line, so `reference %d` also matched `reference_move 0`, and the event was named `move_reference` to avoid it. The parser itself depends on the order of its patterns.
