@@ -426,4 +426,4 @@ Rows F37 to F42 were drawn with ``--lines`` in the lines that commit 3743db0 cha
      - the lint of ``tests/unit/readout/run.sh`` (an out-of-range select) and its four-state run, while its simulation passes
      - 36 s
 
-F37 to F41 ran at commit b7f21a0 and F42 at 7514b41. F38 survived because the lane bench did not look at ``out_skip``, which it now compares with the buffer index of the crossings read. The readout bench tied its skip inputs to 0. It now drives skips of -6 to 5 and numbers its reference from them, and two faults planted in the skip by ``plant.py`` fail ``crossing_read``. F39 was replaced by F42.
+F37 to F41 ran at commit b7f21a0 and F42 at 7514b41. F38 survived because the lane bench did not look at ``out_skip``, which it now compares with the buffer index of the crossings read. The readout bench tied its skip inputs to 0. It now drives skips of -6 to 5 and numbers its reference from them, and two faults planted in the skip by ``plant.py`` fail ``crossing_read``. F39 was replaced by F42. ``make faults FAULT_JOBS=10`` then passed at commit e22590a with 37 faults caught and 13 clean copies in 454 s, on a machine whose load fell from about 15 to 0 during the run. The new rows took 37 to 60 s each there, and the longest checks were F19 and F32 (197 s and 204 s).
