@@ -108,6 +108,15 @@ module sl_tb_frame_watch
     return 1'b0;
   endfunction
 
+  // restart the word alignment on every offset
+  function automatic void drop_lock();
+    locked = 1'b0;
+    for (int i = 0; i < 12; i++) begin
+      good[i] = 0;
+      since[i] = -1;
+    end
+  endfunction
+
   task automatic take_bit(logic [2:0] value, longint at);
     int o = int'(bit_count % 12);
     logic [35:0] frame;
@@ -121,11 +130,7 @@ module sl_tb_frame_watch
     // Take no frame while the output moves, because a frame cut at the old alignment can pass the
     // parity and marker checks, and align again afterwards
     if (paused(at)) begin
-      locked = 1'b0;
-      for (int i = 0; i < 12; i++) begin
-        good[i] = 0;
-        since[i] = -1;
-      end
+      drop_lock();
       return;
     end
     parity_good = ^frame[11:0] && ^frame[23:12] && ^frame[35:24];
@@ -149,11 +154,7 @@ module sl_tb_frame_watch
       return;
     index = (index + 1) % 12;
     if (!(parity_good && marker == (index == 0) && frame[10] == frame[22] && frame[10] == frame[34])) begin
-      locked = 1'b0;
-      for (int i = 0; i < 12; i++) begin
-        good[i] = 0;
-        since[i] = -1;
-      end
+      drop_lock();
       return;
     end
     take_frame(frame, at);
