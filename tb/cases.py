@@ -296,6 +296,28 @@ def planted_late(context):
     return result
 
 
+EVENT_FORMS = ["at 900", "after 950", "write 0012 00000000", "write 0023 00000000 200", "status 0012 00000000 0",
+               "check 0002 00000003 00000001", "poll 0010 ffffffff 00000000 20", "atleast 0040 0000ffff 00000002",
+               "base 0040", "grown 0040 ffffffff 00000000", "move_reference -33", "reference 5", "arrival 7 -1250",
+               "show 0002", "mark", "deskew mark", "deskew check 000000ff", "elapsed 20", "load table.txt 0",
+               "commitload 1 00000003 locked.txt", "commit 1 00000003", "keepcommit 1 00000003", "resend 1",
+               "readout 30", "sending 0", "record event_number 0102", "phystep 2000", "sequence reference_write",
+               "note one line of every event form"]
+BAD_EVENTS = ["reference_move 0", "write 0012", "poll 0010 ffffffff 00000000 2o", "at 900 950"]
+
+
+def planted_events(context):
+    # One line of every event form and four bad lines: an unknown keyword that starts with a known one,
+    # a missing argument, a bad number and an extra argument. The testbench must reject exactly the four
+    # before the bring-up.
+    result = scenario(context, "planted_events", 100)
+    result.events = EVENT_FORMS[:10] + BAD_EVENTS[:2] + EVENT_FORMS[10:20] + BAD_EVENTS[2:] + EVENT_FORMS[20:]
+    result.bad_event_lines = [result.events.index(line) + 1 for line in BAD_EVENTS]
+    result.expect_failure = "events"
+    result.notes.append(f"events.txt lines {result.bad_event_lines} must be rejected and no other")
+    return result
+
+
 def monitor_window_ps(osc_ppm):
     # Window of 1,024 cycles of the OSCG model, 310 MHz / 8 with its period moved by osc_ppm
     return 1024 * 2 * (1.0e6 / 310.0 * 8 / 2 * (1.0 - osc_ppm * 1.0e-6))
@@ -591,6 +613,7 @@ CASES = {
     "table_commit": table_commit,
     "planted_swap": planted_swap,
     "planted_late": planted_late,
+    "planted_events": planted_events,
     "constant_hit": constant_hit,
     "bit_errors": bit_errors,
     "soft_reset": soft_reset,
@@ -605,5 +628,5 @@ SUITES = {
              "drift_most", "phases_1", "phases_2", "phases_3", "phases_4", "phases_5", "phases_6", "table_commit",
              "planted_swap", "planted_late", "constant_hit", "bit_errors", "soft_reset", "clock_loss"],
     "selftest": ["phases_1", "skew_plus4", "skew_minus4", "orbit_wrap", "drift_one_bit", "drift_most",
-                 "bit_errors", "planted_swap", "planted_late"],
+                 "bit_errors", "planted_swap", "planted_late", "planted_events"],
 }

@@ -312,6 +312,7 @@ def simulate(name, binary, scenario, folder, timeout):
     last_error = ""
     passes = {}
     unparsed = []
+    bad_events = []
     # Give the simulator a terminal, so that it prints each line as it goes and not at the end
     main_side, simulator_side = os.openpty()
     with open(folder / "sim.log", "w") as log:
@@ -342,6 +343,9 @@ def simulate(name, binary, scenario, folder, timeout):
                               line)
             if found:
                 register_failures, other_failures = int(found.group(1)), int(found.group(2)) + int(found.group(3))
+            found = re.search(r"events: FAILED events\.txt line (\d+)", line)
+            if found:
+                bad_events.append(int(found.group(1)))
             if line.startswith("CDC PASSES"):
                 found = re.fullmatch(r"CDC PASSES (\S+) (\w+) (\d+)", line)
                 if found:
@@ -363,6 +367,14 @@ def simulate(name, binary, scenario, folder, timeout):
             return False, f"unparsed pass count line: {unparsed[0]}"
         if missing:
             return False, f"no pass count of the crossing assertions {' '.join(missing)} ({verdict}, {seconds:.0f} s)"
+    # A planted events file must be rejected at exactly its bad lines, before anything is simulated
+    if scenario.expect_failure == "events":
+        if verdict == "FAIL" and bad_events == scenario.bad_event_lines:
+            return True, f"the planted events were rejected at lines {bad_events} ({seconds:.0f} s)"
+        return False, (f"the planted events were not rejected as expected ({verdict}, lines {bad_events} rejected, "
+                       f"{scenario.bad_event_lines} expected)")
+    if bad_events:
+        return False, f"events.txt lines {bad_events} do not parse ({seconds:.0f} s)"
     problems = after_checks(name, scenario, folder)
     if scenario.expect_failure == "readout":
         if verdict == "PASS" and problems:

@@ -544,6 +544,7 @@ module sl_tb;
       finish_run(1'b1, "");
     end
 
+    read_events();
     #(CROSSING_PS);
     bring_up();
     check_arrivals();

@@ -90,13 +90,129 @@
                    (results[1] & 32'h3) == expect_bank);
   endtask
 
+  // Events of events.txt. The keyword (the first word, the first two for deskew) alone chooses the
+  // event, and the arguments must have exactly the kinds that it takes, so the order of the events
+  // below does not matter.
+  string event_lines [$];
+  string event_words [$];
+  int    event_first;
+
+  // split a line into words and return its keyword
+  function automatic string event_keyword(string line);
+    int start = -1;
+    event_words = {};
+    for (int i = 0; i <= line.len(); i++) begin
+      byte c = i < line.len() ? line.getc(i) : 8'h20;
+      if (c == 8'h20 || c == 8'h09 || c == 8'h0a || c == 8'h0d) begin
+        if (start >= 0)
+          event_words.push_back(line.substr(start, i - 1));
+        start = -1;
+      end else if (start < 0)
+        start = i;
+    end
+    if (event_words.size() == 0)
+      return "";
+    event_first = event_words[0] == "deskew" && event_words.size() > 1 ? 2 : 1;
+    return event_first == 2 ? {"deskew ", event_words[1]} : event_words[0];
+  endfunction
+
+  // check one word against its kind: d decimal, h hexadecimal of up to 32 bits, s text
+  function automatic bit word_is(string word, byte kind);
+    int first = kind == "d" && word.len() > 1 && word.getc(0) == "-" ? 1 : 0;
+    if (kind == "s")
+      return 1'b1;
+    if (word.len() - first > (kind == "d" ? 9 : 8))
+      return 1'b0;
+    for (int i = first; i < word.len(); i++) begin
+      byte c = word.getc(i);
+      if (!(c >= "0" && c <= "9") && !(kind == "h" && (c >= "a" && c <= "f" || c >= "A" && c <= "F")))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit arguments_are(string kinds);
+    if (event_words.size() - event_first != kinds.len())
+      return 1'b0;
+    for (int i = 0; i < kinds.len(); i++)
+      if (!word_is(event_words[event_first + i], kinds.getc(i)))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // what is wrong with a line, or nothing
+  function automatic string event_problem(string line);
+    string keyword = event_keyword(line);
+    bit    good;
+    case (keyword)
+      "": return "";
+      "at", "after", "move_reference", "reference", "elapsed", "resend", "readout", "sending", "phystep":
+        good = arguments_are("d");
+      "write": good = arguments_are("hh") || arguments_are("hhd");
+      "status": good = arguments_are("hhd");
+      "check", "atleast", "grown": good = arguments_are("hhh");
+      "poll": good = arguments_are("hhhd");
+      "base", "show", "deskew check": good = arguments_are("h");
+      "arrival": good = arguments_are("dd");
+      "mark", "deskew mark": good = arguments_are("");
+      "load": good = arguments_are("sd");
+      "commitload": good = arguments_are("dhs");
+      "commit", "keepcommit": good = arguments_are("dh");
+      "record": good = arguments_are("sh");
+      "sequence": good = arguments_are("s");
+      "note": good = event_words.size() > 1;
+      default: return $sformatf("unknown event '%s'", keyword);
+    endcase
+    return good ? "" : $sformatf("the arguments of '%s' do not parse", keyword);
+  endfunction
+
+  function automatic int decimal_argument(int position);
+    int value;
+    void'($sscanf(event_words[event_first + position], "%d", value));
+    return value;
+  endfunction
+
+  function automatic logic [31:0] hex_argument(int position);
+    logic [31:0] value;
+    void'($sscanf(event_words[event_first + position], "%h", value));
+    return value;
+  endfunction
+
+  // Read every line before the bring-up and fail the case on the first bad one, so that a mistyped
+  // event can neither be skipped nor cost a bring-up.
+  task automatic read_events();
+    int    file;
+    int    bad;
+    int    first_bad;
+    string line;
+    string problem;
+
+    file = $fopen({folder, "/events.txt"}, "r");
+    if (file == 0)
+      finish_run(1'b0, $sformatf("%s/events.txt does not open", folder));
+    while ($fgets(line, file) > 0) begin
+      event_lines.push_back(line);
+      problem = event_problem(line);
+      if (problem != "") begin
+        if (bad == 0)
+          first_bad = event_lines.size();
+        bad++;
+        $display("[%0t] events: FAILED events.txt line %0d, %s: %s", $time, event_lines.size(), problem,
+                 line.substr(0, line.len() - (line.getc(line.len() - 1) == 8'h0a ? 2 : 1)));
+      end
+    end
+    $fclose(file);
+    $display("[%0t] events: %0d lines read, %0d do not parse", $time, event_lines.size(), bad);
+    if (bad > 0)
+      finish_run(1'b0, $sformatf("%0d lines of events.txt do not parse, the first is line %0d", bad, first_bad));
+  endtask
+
   // run the scheduled accesses of the case
   bytes_t      kept_request;
   logic [31:0] base_value [logic [15:0]];
 
   task automatic run_events();
-    int          file;
-    string       line;
+    string       keyword;
     string       text;
     int          n;
     int          limit;
@@ -106,106 +222,134 @@
     logic [31:0] value;
     logic [31:0] data;
     bit          matched;
-    longint      shift_ps;
     longint      mark_ps;
 
-    file = $fopen({folder, "/events.txt"}, "r");
-    if (file == 0)
-      return;
-    while ($fgets(line, file) > 0) begin
-      if ($sscanf(line, "at %d", n) == 1) begin
-        if (crossing_now(latest_offset) > n + 2)
-          register_check($sformatf("event for crossing %0d ran late at crossing %0d", n,
-                                   crossing_now(latest_offset)), 1'b0);
-        wait_crossing(n, latest_offset);
-      end else if ($sscanf(line, "after %d", n) == 1)
-        wait_crossing(n, latest_offset);
-      else if ($sscanf(line, "write %h %h %d", address, value, limit) == 3)
-        bus_write(address[15:0], value, longint'(limit) * CROSSING_PS);
-      else if ($sscanf(line, "write %h %h", address, value) == 2)
-        bus_write(address[15:0], value);
-      else if ($sscanf(line, "status %h %h %d", address, value, want) == 3) begin
-        int status;
-        host.write_register(address[15:0], value, status);
-        register_check($sformatf("write 0x%04h = 0x%08h completes with transfer status %0d, expected %0d",
-                                 address[15:0], value, status, want), status == want);
-      end else if ($sscanf(line, "check %h %h %h", address, mask, value) == 3) begin
-        bus_read(address[15:0], data);
-        register_check($sformatf("0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h", address[15:0], data,
-                                 value, mask), (data & mask) == value);
-      end else if ($sscanf(line, "poll %h %h %h %d", address, mask, value, limit) == 4) begin
-        bus_poll(address[15:0], mask, value, limit, data, matched);
-        register_check($sformatf("0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h within %0d crossings",
-                                 address[15:0], data, value, mask, limit), matched);
-      end else if ($sscanf(line, "atleast %h %h %h", address, mask, value) == 3) begin
-        bus_read(address[15:0], data);
-        register_check($sformatf("0x%04h reads 0x%08h, expected at least 0x%08h under mask 0x%08h", address[15:0],
-                                 data, value, mask), (data & mask) >= value);
-      end else if ($sscanf(line, "base %h", address) == 1) begin
-        bus_read(address[15:0], data);
-        base_value[address[15:0]] = data;
-        $display("[%0t] case: 0x%04h reads 0x%08h at crossing %0d", $time, address[15:0], data,
-                 crossing_now(latest_offset));
-      end else if ($sscanf(line, "grown %h %h %h", address, mask, value) == 3) begin
-        bus_read(address[15:0], data);
-        register_check($sformatf("0x%04h grew by 0x%08h from 0x%08h, expected 0x%08h under mask 0x%08h",
-                                 address[15:0], data - base_value[address[15:0]], base_value[address[15:0]], value,
-                                 mask), ((data - base_value[address[15:0]]) & mask) == value);
-      end else if ($sscanf(line, "move_reference %d", n) == 1)
-        move_reference(n);
-      else if ($sscanf(line, "reference %d", n) == 1) begin
-        logic [31:0] reference;
-        bus_read(REFERENCE_ARRIVAL, reference);
-        bus_read(LANE_ARRIVAL + 16'(n), data);
-        register_check($sformatf("REFERENCE_ARRIVAL 0x%08h is the arrival 0x%08h of lane %0d", reference, data, n),
-                       reference[31] && data[31] && reference[7:0] == data[7:0]);
-      end else if ($sscanf(line, "arrival %d %d", n, shift_ps) == 2)
-        check_moved_arrival(n, shift_ps);
-      else if ($sscanf(line, "show %h", address) == 1) begin
-        bus_read(address[15:0], data);
-        $display("[%0t] case: 0x%04h reads 0x%08h at crossing %0d", $time, address[15:0], data,
-                 crossing_now(latest_offset));
-      end else if (line.substr(0, 3) == "mark")
-        mark_ps = $time;
-      else if (line.substr(0, 10) == "deskew mark")
-        deskew_mark();
-      else if ($sscanf(line, "deskew check %h", value) == 1)
-        deskew_check(value);
-      else if ($sscanf(line, "elapsed %d", n) == 1) begin
-        $display("[%0t] case: %0d crossings since the mark, at least %0d expected", $time,
-                 ($time - mark_ps) / CROSSING_PS, n);
-        register_check($sformatf("%0d crossings since the mark, expected at least %0d",
-                                 ($time - mark_ps) / CROSSING_PS, n), $time - mark_ps >= longint'(n) * CROSSING_PS);
-      end else if ($sscanf(line, "load %s %d", text, n) == 2)
-        load_blocks(text, n != 0, 1'b0, 0, 0);
-      else if ($sscanf(line, "commitload %d %h %s", n, value, text) == 3)
-        load_blocks(text, 1'b0, 1'b1, n, value);
-      else if ($sscanf(line, "commit %d %h", n, value) == 2) begin
-        bytes_t unused;
-        commit_bank(n, value, unused);
-      end else if ($sscanf(line, "keepcommit %d %h", n, value) == 2)
-        commit_bank(n, value, kept_request);
-      else if ($sscanf(line, "resend %d", want) == 1)
-        resend_kept(want);
-      else if ($sscanf(line, "readout %d", n) == 1) begin
-        bus_write(ACCEPT_LATENCY, 32'(n));
-        bus_write(READOUT_CONTROL, 32'h1);
-      end else if ($sscanf(line, "sending %d", n) == 1)
-        bus_write(READOUT_CONTROL, 32'(n));
-      else if ($sscanf(line, "record %s %h", text, address) == 2) begin
-        bus_read(address[15:0], data);
-        $display("[%0t] record %s 0x%08h", $time, text, data);
-      end else if ($sscanf(line, "phystep %d", shift_ps) == 1)
-        step_phy_clock(shift_ps);
-      else if ($sscanf(line, "sequence %s", text) == 1)
-        run_sequence(text);
-      else if ($sscanf(line, "note %s", text) == 1)
-        $display("[%0t] case: %s at crossing %0d", $time, line.substr(5, line.len() - 2),
-                 crossing_now(latest_offset));
-      else if (line.len() > 1)
-        register_check($sformatf("event line understood: %s", line.substr(0, line.len() - 2)), 1'b0);
+    foreach (event_lines[line_index]) begin
+      keyword = event_keyword(event_lines[line_index]);
+      case (keyword)
+        "": ;
+        "at": begin
+          n = decimal_argument(0);
+          if (crossing_now(latest_offset) > n + 2)
+            register_check($sformatf("event for crossing %0d ran late at crossing %0d", n,
+                                     crossing_now(latest_offset)), 1'b0);
+          wait_crossing(n, latest_offset);
+        end
+        "after": wait_crossing(decimal_argument(0), latest_offset);
+        "write": begin
+          address = hex_argument(0);
+          if (event_words.size() == 4)
+            bus_write(address[15:0], hex_argument(1), longint'(decimal_argument(2)) * CROSSING_PS);
+          else
+            bus_write(address[15:0], hex_argument(1));
+        end
+        "status": begin
+          int status;
+          address = hex_argument(0);
+          value = hex_argument(1);
+          want = decimal_argument(2);
+          host.write_register(address[15:0], value, status);
+          register_check($sformatf("write 0x%04h = 0x%08h completes with transfer status %0d, expected %0d",
+                                   address[15:0], value, status, want), status == want);
+        end
+        "check": begin
+          address = hex_argument(0);
+          mask = hex_argument(1);
+          value = hex_argument(2);
+          bus_read(address[15:0], data);
+          register_check($sformatf("0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h", address[15:0], data,
+                                   value, mask), (data & mask) == value);
+        end
+        "poll": begin
+          address = hex_argument(0);
+          mask = hex_argument(1);
+          value = hex_argument(2);
+          limit = decimal_argument(3);
+          bus_poll(address[15:0], mask, value, limit, data, matched);
+          register_check($sformatf("0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h within %0d crossings",
+                                   address[15:0], data, value, mask, limit), matched);
+        end
+        "atleast": begin
+          address = hex_argument(0);
+          mask = hex_argument(1);
+          value = hex_argument(2);
+          bus_read(address[15:0], data);
+          register_check($sformatf("0x%04h reads 0x%08h, expected at least 0x%08h under mask 0x%08h", address[15:0],
+                                   data, value, mask), (data & mask) >= value);
+        end
+        "base": begin
+          address = hex_argument(0);
+          bus_read(address[15:0], data);
+          base_value[address[15:0]] = data;
+          $display("[%0t] case: 0x%04h reads 0x%08h at crossing %0d", $time, address[15:0], data,
+                   crossing_now(latest_offset));
+        end
+        "grown": begin
+          address = hex_argument(0);
+          mask = hex_argument(1);
+          value = hex_argument(2);
+          bus_read(address[15:0], data);
+          register_check($sformatf("0x%04h grew by 0x%08h from 0x%08h, expected 0x%08h under mask 0x%08h",
+                                   address[15:0], data - base_value[address[15:0]], base_value[address[15:0]], value,
+                                   mask), ((data - base_value[address[15:0]]) & mask) == value);
+        end
+        "move_reference": move_reference(decimal_argument(0));
+        "reference": begin
+          logic [31:0] reference;
+          n = decimal_argument(0);
+          bus_read(REFERENCE_ARRIVAL, reference);
+          bus_read(LANE_ARRIVAL + 16'(n), data);
+          register_check($sformatf("REFERENCE_ARRIVAL 0x%08h is the arrival 0x%08h of lane %0d", reference, data, n),
+                         reference[31] && data[31] && reference[7:0] == data[7:0]);
+        end
+        "arrival": check_moved_arrival(decimal_argument(0), longint'(decimal_argument(1)));
+        "show": begin
+          address = hex_argument(0);
+          bus_read(address[15:0], data);
+          $display("[%0t] case: 0x%04h reads 0x%08h at crossing %0d", $time, address[15:0], data,
+                   crossing_now(latest_offset));
+        end
+        "mark": mark_ps = $time;
+        "deskew mark": deskew_mark();
+        "deskew check": deskew_check(hex_argument(0));
+        "elapsed": begin
+          n = decimal_argument(0);
+          $display("[%0t] case: %0d crossings since the mark, at least %0d expected", $time,
+                   ($time - mark_ps) / CROSSING_PS, n);
+          register_check($sformatf("%0d crossings since the mark, expected at least %0d",
+                                   ($time - mark_ps) / CROSSING_PS, n), $time - mark_ps >= longint'(n) * CROSSING_PS);
+        end
+        "load": load_blocks(event_words[1], decimal_argument(1) != 0, 1'b0, 0, 0);
+        "commitload": load_blocks(event_words[3], 1'b0, 1'b1, decimal_argument(0), hex_argument(1));
+        "commit": begin
+          bytes_t unused;
+          commit_bank(decimal_argument(0), hex_argument(1), unused);
+        end
+        "keepcommit": commit_bank(decimal_argument(0), hex_argument(1), kept_request);
+        "resend": resend_kept(decimal_argument(0));
+        "readout": begin
+          bus_write(ACCEPT_LATENCY, 32'(decimal_argument(0)));
+          bus_write(READOUT_CONTROL, 32'h1);
+        end
+        "sending": bus_write(READOUT_CONTROL, 32'(decimal_argument(0)));
+        "record": begin
+          address = hex_argument(1);
+          bus_read(address[15:0], data);
+          $display("[%0t] record %s 0x%08h", $time, event_words[1], data);
+        end
+        "phystep": step_phy_clock(longint'(decimal_argument(0)));
+        "sequence": run_sequence(event_words[1]);
+        "note": begin
+          text = event_words[1];
+          for (int i = 2; i < event_words.size(); i++)
+            text = {text, " ", event_words[i]};
+          $display("[%0t] case: %s at crossing %0d", $time, text, crossing_now(latest_offset));
+        end
+        // A keyword that read_events accepts must have its action here
+        default: finish_run(1'b0, $sformatf("events.txt line %0d: event '%s' has no action", line_index + 1,
+                                            keyword));
+      endcase
     end
-    $fclose(file);
   endtask
 
   // Write REFERENCE_ARRIVAL as the measured value plus a number of bit periods, modulo 144

@@ -78,6 +78,7 @@ class Scenario:
     counter_eras: list = dataclasses.field(default_factory=list)
     planted_number_shift: int = 0
     reference_moves: list = dataclasses.field(default_factory=list)
+    bad_event_lines: list = dataclasses.field(default_factory=list)
 
     @property
     def crossings(self):
