@@ -21,6 +21,35 @@ The runner ends with one line per case and the line `N passed, N failed in S s`,
 
 The CI list runs with a shortened start when `sl_top` has the parameters `HOLD_WINDOWS` and `PHY_RESET_BITS`: the binary is then built with `sl_top #(.HOLD_WINDOWS(2), .PHY_RESET_BITS(12), .MDIO_SETUP_WAIT(2048))` (the last one when it exists), so the clock monitor releases the crossing clock after about 2,100 crossings instead of 17,000 and the PHY reset ends after 106 us instead of 13.5 ms. The full-length list always keeps the real values. The first summary line says which one is in use.
 
+## Events
+
+The scheduled accesses of a case are written by the case into `events.txt`, one event a line, and run in order after the bring-up. The first word of a line is its keyword (the first two for `deskew mark` and `deskew check`), and the keyword alone chooses the event, so no event can take the line of another whatever their order. The arguments must then have exactly the number and kinds that the event takes: a decimal number of up to 9 digits with an optional minus sign, a hexadecimal number of up to 8 digits, or one word of text. A line without words is ignored.
+
+| Event | Arguments | Action |
+|---|---|---|
+| `at`, `after` | crossing | Wait for the crossing. `at` also fails when the crossing has passed by more than 2. |
+| `write` | address, value, optional limit in crossings | Register write, done expected |
+| `status` | address, value, status | Register write with that transfer status expected |
+| `check`, `atleast` | address, mask, value | Read, with the masked value equal to or at least the value |
+| `poll` | address, mask, value, crossings | Read until the masked value matches |
+| `base`, `grown` | address (`grown` also mask and value) | Keep a register's value, then check its growth since |
+| `show`, `record` | address (`record` a name first) | Print a register, `record` for the runner's checks after the run |
+| `reference` | lane | `REFERENCE_ARRIVAL` equals the arrival of the lane |
+| `move_reference` | bit periods | Write `REFERENCE_ARRIVAL` as the measured value plus that many |
+| `arrival` | lane, ps | The arrival of the lane moved by that many ps from the stimulus |
+| `mark`, `elapsed` | none, crossings | At least that many crossings since the mark |
+| `deskew mark`, `deskew check` | none, lanes | No deskew read of those lanes within a core cycle of its write since the mark |
+| `load` | file, tolerant | Table blocks from a file of the case folder (tolerant: a block may and must once find the core in reset) |
+| `commitload` | bank, `TABLE_BANK`, file | A commit and the table blocks of a file in one request |
+| `commit`, `keepcommit` | bank, `TABLE_BANK` | Commit a bank, `keepcommit` keeping a copy of the request |
+| `resend` | status | Send the kept request again and expect that status |
+| `readout`, `sending` | accept latency, 0 or 1 | Readout on with that accept latency, sending off or on |
+| `phystep` | ps | Step the phase of the PHY reference |
+| `sequence` | name | Run a protocol sequence of `sl_tb_sequences.svh` |
+| `note` | text | Print the text with the crossing |
+
+The testbench reads the whole file before the bring-up. Each line with an unknown keyword or with arguments that do not parse is printed as `events: FAILED events.txt line N`, and the case then fails at once, so a bad line is never skipped and costs no bring-up. The self-test case `planted_events` holds one line of every form above and four bad lines (an unknown keyword that begins with a known one, a missing argument, a bad number and an extra argument), and the runner passes it only when exactly those four lines are rejected.
+
 ## What is driven
 
 | Pins | Driver |
@@ -148,6 +177,7 @@ The runner reads the labels from the file in the way that the capture classifier
 | `table_commit` | Words loaded into bank 1 with table blocks and committed while crossings are in flight, then a word for bank 0 in the commit's own request while bank 0 is locked, a repeated commit of bank 1, and a commit of bank 0 |
 | `table_load` | A table set loaded into bank 1 through Ethernet (the window of matcher 6 in CI, all 69,632 words at full length), then committed, with every decision checked before and after. The case prints the time of the load. |
 | `planted_swap`, `planted_late` | Two swapped lanes, and output lanes seen two bits and 100 ps late. These pass only when the checker reports mismatches. |
+| `planted_events` | An events file with one line of every form and four bad lines. It passes only when exactly the four bad lines are rejected, before the bring-up. It runs in the self-test list. |
 | `planted_readout` | One hit bit of every captured event is inverted. This passes only when the readout comparison fails. |
 | `constant_hit` | Channel `h5` of lane 17 stuck on during training, then muons through that lane (S2) |
 | `bit_errors` | Two inverted bits on lane 12, four crossings apart: masked, counted in `LANE_ERRORS` and up again within 1,000 crossings |
