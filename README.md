@@ -94,7 +94,7 @@ Commit 3743db0 mends three faults of release 2.1 in both images, and both images
 - For closure, the control unit selects a lane's errors and arrival on each side of the die in the decode cycle and between the sides in the next, because the field image missed the core clock on seed 3 of b7ce1d7 on the 32-way multiplexer there (117.88 MHz). The new logic of the lane block and the readout was shortened after its first out-of-context run (known issue 2).
 - The top-level testbench gains `reference_move_numbers`, `reference_move_segments`, `ethernet_preamble_errors`, `command_phases`, `command_phases_count1`, `command_phases_skews` and `field_command_phases`. The CI sizes of the first four failed on the RTL of release 2.1 and pass on 3743db0 (verification document, Top-level testbench). `command_phases_skews` also found the last fault of the mend itself: with the read offset of the command lane at 0, the early index wrapped to 12 instead of 0 on 7d7993d. The lane bench gains the planted copy `command_early`.
 
-The runs started from clean clones with an empty `build/` and an empty HOME on one 15-core machine, several side by side, at times with a load of 40 (runs/2026-12-24-mends). Both images were placed and routed on 3743db0. Coverage, the netlist smoke case, the four-state run, the out-of-context runs and CI ran on 7d7993d, whose RTL differs from 3743db0 only in the wrap of that index, one line of the lane block.
+The runs started from clean clones with an empty `build/` and an empty HOME on one 15-core machine, several side by side, at times with a load of 40 (runs/2026-12-24-mends). Both images were placed and routed on 3743db0. The out-of-context runs ran on 7d7993d, whose RTL differs from 3743db0 only in the wrap of that index, one line of the lane block. Coverage ran on 55d5dce and the netlist smoke case and the four-state run on f27f2f4, which carry the RTL, flow and constraints of 3743db0 and later testbench commits.
 
 | Sign-off item | Result | Run |
 |---|---|---|
@@ -103,9 +103,9 @@ The runs started from clean clones with an empty `build/` and an empty HOME on o
 | Hold against the skew of the global network (0.42 ns, assumed) | smallest core slack between tiles 0.443 ns in both images | both runs above |
 | Crossings, I/O budgets, regions, bitstream | every crossing listed and bounded, every capture classified, every I/O budget with margin, every constrained cell in its region, every bitstream packed, on every seed of both images | both runs above |
 | Growth of the field image, each existing unit by at most a tenth | NOT met (known issue 53) | `flow/synth.sh`, both images |
-| Full lists of both images, line coverage of `rtl/` of at least 90% | 99.05% (3,545 of 3,579 lines), but the target exits with an error, because 3 of the 119 cases of 7d7993d failed: `lane_force_mask` and `command_phases_count1` on the wrap of the early command index that 3743db0 mends, and `field_command_phases` at full length with 20 frames that carry `P[28]` beyond the frames its sweep allows, which it also does on 3743db0 (known issue 61) | `make coverage TB_JOBS=6`, 7d7993d, 5,670 s |
-| Smoke case on the synthesized netlist | passed | `make tb-netlist`, 7d7993d, 2,304 s |
-| Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, 7d7993d, 2,622 s |
+| Full lists of both images, line coverage of `rtl/` of at least 90% | 99.05% (3,545 of 3,579 lines), all 120 full-length cases of both images passed | `make coverage TB_JOBS=6`, 55d5dce, 3,953 s |
+| Smoke case on the synthesized netlist | passed | `make tb-netlist`, f27f2f4, 1,445 s |
+| Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, f27f2f4, 1,616 s |
 | Out-of-context timing at 160 MHz | met by every unit on every seed, the lane block at 170.10, 162.47 and 179.28 MHz (golden) and 167.87, 164.45 and 168.29 MHz (field), the control unit at 160.51 MHz or more | `make ooc`, 7d7993d, 2,303 s |
 | Lane block unit test | 74 of 74 with every planted copy caught, `command_early` included | `make unit-lanes`, 3743db0, 785 s |
 | CI on a clean checkout | passed with an empty HOME in 1,353 s beside the place-and-route runs: 78 of 78 golden and 26 of 26 field-image top cases, 11 loopback cases, 32 planted faults caught, every crossing assertion fired | `.ci/run`, 7e49459 (RTL, flow and tests of 3743db0 and its documents) |
@@ -133,8 +133,8 @@ The runs started from clean clones of e09ee1e with an empty `build/` and an empt
 | Full list of the golden image | 80 of 80, every crossing assertion fired (19 of 19), `write_before_core_reset` and its planted copy included | `make tb-full`, 1,266 s |
 | Field-image list | 33 of 33, the four planted cases caught, every crossing assertion fired | `make tb-field-full TB_JOBS=4`, 1,168 s |
 | Line coverage of `rtl/`, at least 90% | 99.17% (3,467 of 3,496 lines) over both images' full lists, 113 of 113 cases passed, every crossing assertion fired (`coverage_e09ee1e.txt`) | `make coverage TB_JOBS=6`, 2,300 s |
-| Smoke case on the synthesized netlist | passed | `make tb-netlist`, 983 s |
-| Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, 1,102 s |
+| Smoke case on the synthesized netlist | passed | `make tb-netlist`, f27f2f4, 1,445 s |
+| Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, f27f2f4, 1,616 s |
 | Out-of-context timing at 160 MHz | met by every unit on every seed, the lane block at 181.32, 178.28 and 160.44 MHz (golden) and 167.48, 171.47 and 171.94 MHz (field) | `make ooc`, 850 s |
 | Flash file with both images | assembled and read back: field image at 0x000000, golden image at 0xc00000 and the jump, each matching its seed-3 bitstream | `make images`, 3,953 s (both images placed again on seed 3) |
 | CI on a clean checkout | passed with an empty HOME in 769 s: 74 of 74 golden and 24 of 24 field-image top cases, 11 loopback cases, 32 planted faults caught, every crossing assertion fired | `.ci/run`, 8d03f30, whose RTL, flow and tests are those of e09ee1e |
@@ -164,8 +164,8 @@ The runs started from clean checkouts with an empty `build/` and an empty HOME o
 | Full list of the golden image | 78 of 78, every crossing assertion fired | `make tb-full`, 290cf1d, 1,534 s |
 | Field-image list | 33 of 33 at full length, the four planted cases caught (`planted_force_counters` by 5 register checks with every frame and event exact), every crossing assertion fired | `make tb-field-full TB_JOBS=4`, 201b132, 1,471 s |
 | Line coverage of `rtl/`, at least 90% | 99.16% (3,425 of 3,454 lines) over both images' full lists, 111 of 111 cases passed, every crossing assertion fired; `rtl/sl_segment_lane.sv` 98.80% | `make coverage TB_JOBS=8`, 201b132, 2,372 s |
-| Smoke case on the synthesized netlist | passed | `make tb-netlist`, 290cf1d, 1,098 s |
-| Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, 290cf1d, 1,240 s |
+| Smoke case on the synthesized netlist | passed | `make tb-netlist`, f27f2f4, 1,445 s |
+| Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, f27f2f4, 1,616 s |
 | Out-of-context timing at 160 MHz | NOT met by the lane block: field image 163.45, 166.75 and 152.84 MHz (fd51a45), golden image 181.79, 156.20 and 175.78 MHz; every other unit meets its target on every seed (known issues 2 and 38) | `make ooc`, 290cf1d; `flow/ooc.sh lanes-field`, fd51a45 |
 | CI on a clean checkout | passed with an empty HOME in 1,212 s beside the coverage run (8 cases at a time): 72 of 72 golden and 24 of 24 field-image top cases, 11 loopback cases, 24 planted faults caught, every crossing assertion fired; 3.5 GB of `build/`. Passed again in 928 s on an idle machine at 10ca906, which adds the model-folder lock of `tb/run.py` and documents | `.ci/run`, 201b132 and 10ca906 |
 | Physics with and without the check | the figures of Physics figures above; the model is unchanged since d34da64, and `make physics` on the release commit gave the same efficiencies and fake rates in 228 s | `make physics`, 201b132 |
@@ -222,8 +222,8 @@ Release 1.0 is commit 3b571cd. Its RTL, constraints and model are those of commi
 | CI on a clean checkout | passed in 1,846 s on the shared machine, 63 of 63 top cases; passed again in 1,499 s (63 of 63 in 829 s) at e6ed1a6, which differs from 3b571cd in documents and run records only | 515a323, e6ed1a6 |
 | Full-length list | 66 of 69 at 515a323; the three failures were the testbench's own short wait, and the three passed at full length on 3b571cd | runs/2026-12-22-release |
 | Line coverage of `rtl/`, at least 90% | 98.99% (2,938 of 2,968 lines); the target exits with an error because of the same three cases | 515a323 |
-| Smoke case on the synthesized netlist | passed (2,281 s) | 515a323 |
-| Four-state run after reset | passed, no unknown control output up to 115.7 µs, both planted cases caught | 515a323 |
+| Smoke case on the synthesized netlist | passed | `make tb-netlist`, f27f2f4, 1,445 s |
+| Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, f27f2f4, 1,616 s |
 | Out-of-context timing at 160 MHz | not met by the lane block (136.76 to 156.01 MHz) and by the sort on one seed of three (159.41 MHz); every other unit met | 515a323 |
 | Estimates of 52,300 LUTs and 130 EBRs | 57,935 LUT4 (over), 125 EBRs | 515a323 |
 
@@ -237,10 +237,10 @@ Figures below name their run and commit.
 | Reference model and tables | bit-exact model, 206 model tests passing (`make test-model` at commit d34da64) |
 | Trigger path RTL at full size (32 lanes, 16 wire and 8 strip matchers, 4 merge units, sort, output) | built; every unit matches the model in its unit testbench |
 | Readout and derandomizer, Ethernet (MAC, ARP, IPv4, UDP, ICMP echo, MDIO, register protocol), control, flash controller and reboot | built at full size; unit testbenches pass in CI and catch their planted faults |
-| Top-level testbench, through the board's pins only | 85 golden and 35 field-image full-length cases, and 78 golden and 26 field-image CI cases, reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. At 3743db0 and 7e49459: CI 78 of 78 and 26 of 26; in `make coverage` on 7d7993d, 116 of the 119 full-length cases passed (known issue 61 and the sign-off table of the layout of 3743db0). |
+| Top-level testbench, through the board's pins only | 85 golden and 35 field-image full-length cases, and 78 golden and 26 field-image CI cases, reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. At 55d5dce: CI 78 of 78 and 26 of 26, and all 120 full-length cases in `make coverage`. The events parser and the `planted_events` self-test case were added after that run. |
 | Place and route at 120.24 MHz | 3743db0, both images: every seed of 1 to 4 meets every clock with hold clean, every crossing classified and bounded, hold above the assumed skew bound, every I/O budget with margin, every constrained cell in its region and the bitstream packed (runs/2026-12-24-mends). Core clock 143.18 to 149.43 MHz in the golden image (committed seed 3 at 146.35 MHz) and 125.28 to 138.03 MHz in the field image (committed seed 3 at 138.03 MHz). |
-| Line coverage of the RTL by the top-level testbench | 99.05% of the lines of `rtl/` (3,545 of 3,579) with the full lists of both images at 7d7993d (`make coverage`, 5,670 s), against the 90% of the requirements; the target exits with an error because 3 of 119 cases failed (layout of 3743db0, known issue 61). Release 2.1: 99.17% with every case passed. |
-| Four-state run (Icarus) after reset | `make fourstate` passes at 7d7993d (golden image), whose RTL differs from 3743db0 in one line of the lane block: no control output is unknown after the reset of its domain, and both planted cases are caught (2,622 s with synthesis). |
+| Line coverage of the RTL by the top-level testbench | 99.05% of the lines of `rtl/` (3,545 of 3,579) with the full lists of both images at 55d5dce (`make coverage`, 3,953 s, all 120 cases passed), against the 90% of the requirements. Release 2.1: 99.17%. |
+| Four-state run (Icarus) after reset | `make fourstate` passes at f27f2f4 (golden image, RTL of 3743db0): no control output is unknown after the reset of its domain, and both planted cases are caught (1,616 s with synthesis). |
 | Inner-station coincidence (field image) | specified, reviewed, modelled and built; closes on all four seeds at 3743db0 (above). It grows three existing units by more than the tenth that the requirements allow (known issue 53). |
 
 Utilisation from `flow/synth.sh` at 3743db0 (yosys LUT4 as `scripts/utilisation.py` counts them, a 16x4 LUT RAM counted as 4), beside the estimates of the requirements. The core reset stays on the flip-flops' LSR input in 40 nets, and the other synchronous resets are mapped into logic. nextpnr packs the golden image into 70,604 TRELLIS_COMB (84.4% of 83,640) and the field image into 73,240 (87.6%), with 125 and 134 of 208 EBRs on seed 3 (runs/2026-12-24-mends).

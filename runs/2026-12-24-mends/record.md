@@ -22,6 +22,12 @@ The mends change the crossing numbers over a move of the read point, the decode 
 | New phase cases | `tb/run.py command_phases command_phases_skews` in the main checkout | 3743db0 RTL | both pass | 615 |
 | Field phase sweep at full length | `tb/run.py --image field --size full field_command_phases` in the main checkout | 3743db0 RTL | fails as in coverage, the same 20 frames | 821 |
 | CI | `.ci/run` | 7e49459 (RTL and tests of 3743db0) | passed: 78 golden and 26 field-image top cases, 11 loopback cases, 32 planted faults caught, every crossing assertion fired | 1,353 |
+| Field phase sweep at full length, six disturbed frames allowed per measure | `tb/run.py --image field --size full field_command_phases` | 55d5dce | passed, 308 frames excused (`command_phase_sweeps.md`) | 1,187 |
+| CI | `.ci/run` | ffe4553 | passed on an idle machine; an earlier CI run of the same commit had failed with exit status 2 after 1,043 s, with only the end of its output kept and no failed step named in it | 1,136 |
+| CI, goes on past a failed step | `.ci/run` | 55d5dce | passed beside the coverage run | 1,091 |
+| Line coverage | `make coverage TB_JOBS=6` | 55d5dce | 99.05% of the lines of `rtl/` (3,545 of 3,579), all 120 cases passed (`coverage_55d5dce.txt`) | 3,953 |
+| Netlist smoke case | `make tb-netlist` | f27f2f4 | passed (`netlist_fourstate_f27f2f4.txt`) | 1,445 |
+| Four-state run | `make fourstate` | f27f2f4 | passed, no unknown control output, both planted cases caught | 1,616 |
 
 ## Cause and fix
 
