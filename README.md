@@ -108,7 +108,7 @@ The runs started from clean clones with an empty `build/` and an empty HOME on o
 | Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, f27f2f4, 1,616 s |
 | Out-of-context timing at 160 MHz | met by every unit on every seed, the lane block at 170.10, 162.47 and 179.28 MHz (golden) and 167.87, 164.45 and 168.29 MHz (field), the control unit at 160.51 MHz or more | `make ooc`, 7d7993d, 2,303 s |
 | Lane block unit test | 74 of 74 with every planted copy caught, `command_early` included | `make unit-lanes`, 3743db0, 785 s |
-| CI on a clean checkout | passed with an empty HOME in 1,353 s beside the place-and-route runs: 78 of 78 golden and 26 of 26 field-image top cases, 11 loopback cases, 32 planted faults caught, every crossing assertion fired | `.ci/run`, 7e49459 (RTL, flow and tests of 3743db0 and its documents) |
+| CI on a clean checkout | passed with an empty HOME in 1,159 s: 78 of 78 golden and 26 of 26 field-image top cases, 12 loopback cases, 37 planted faults caught, every crossing assertion fired | `.ci/run`, 5783478 (RTL, flow and constraints of 3743db0) |
 
 Not run for this layout: `make tb-full` and `make tb-field-full` on their own (their cases ran at full length inside `make coverage`), `make images`, `make physics` (the model has not changed since release 2.1), the netlist smoke case and the four-state run of the field image, and any run on a board.
 

@@ -28,6 +28,7 @@ The mends change the crossing numbers over a move of the read point, the decode 
 | Line coverage | `make coverage TB_JOBS=6` | 55d5dce | 99.05% of the lines of `rtl/` (3,545 of 3,579), all 120 cases passed (`coverage_55d5dce.txt`) | 3,953 |
 | Netlist smoke case | `make tb-netlist` | f27f2f4 | passed (`netlist_fourstate_f27f2f4.txt`) | 1,445 |
 | Four-state run | `make fourstate` | f27f2f4 | passed, no unknown control output, both planted cases caught | 1,616 |
+| CI with the planted-fault rows F37 to F42 and the events parser | `.ci/run` | 5783478 | passed: 78 golden and 26 field-image top cases, 12 loopback cases, 37 planted faults caught | 1,166 |
 
 ## Cause and fix
 
