@@ -133,8 +133,8 @@ The runs started from clean clones of e09ee1e with an empty `build/` and an empt
 | Full list of the golden image | 80 of 80, every crossing assertion fired (19 of 19), `write_before_core_reset` and its planted copy included | `make tb-full`, 1,266 s |
 | Field-image list | 33 of 33, the four planted cases caught, every crossing assertion fired | `make tb-field-full TB_JOBS=4`, 1,168 s |
 | Line coverage of `rtl/`, at least 90% | 99.17% (3,467 of 3,496 lines) over both images' full lists, 113 of 113 cases passed, every crossing assertion fired (`coverage_e09ee1e.txt`) | `make coverage TB_JOBS=6`, 2,300 s |
-| Smoke case on the synthesized netlist | passed | `make tb-netlist`, f27f2f4, 1,445 s |
-| Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, f27f2f4, 1,616 s |
+| Smoke case on the synthesized netlist | passed | `make tb-netlist`, 983 s |
+| Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, 1,102 s |
 | Out-of-context timing at 160 MHz | met by every unit on every seed, the lane block at 181.32, 178.28 and 160.44 MHz (golden) and 167.48, 171.47 and 171.94 MHz (field) | `make ooc`, 850 s |
 | Flash file with both images | assembled and read back: field image at 0x000000, golden image at 0xc00000 and the jump, each matching its seed-3 bitstream | `make images`, 3,953 s (both images placed again on seed 3) |
 | CI on a clean checkout | passed with an empty HOME in 769 s: 74 of 74 golden and 24 of 24 field-image top cases, 11 loopback cases, 32 planted faults caught, every crossing assertion fired | `.ci/run`, 8d03f30, whose RTL, flow and tests are those of e09ee1e |
@@ -164,8 +164,8 @@ The runs started from clean checkouts with an empty `build/` and an empty HOME o
 | Full list of the golden image | 78 of 78, every crossing assertion fired | `make tb-full`, 290cf1d, 1,534 s |
 | Field-image list | 33 of 33 at full length, the four planted cases caught (`planted_force_counters` by 5 register checks with every frame and event exact), every crossing assertion fired | `make tb-field-full TB_JOBS=4`, 201b132, 1,471 s |
 | Line coverage of `rtl/`, at least 90% | 99.16% (3,425 of 3,454 lines) over both images' full lists, 111 of 111 cases passed, every crossing assertion fired; `rtl/sl_segment_lane.sv` 98.80% | `make coverage TB_JOBS=8`, 201b132, 2,372 s |
-| Smoke case on the synthesized netlist | passed | `make tb-netlist`, f27f2f4, 1,445 s |
-| Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, f27f2f4, 1,616 s |
+| Smoke case on the synthesized netlist | passed | `make tb-netlist`, 290cf1d, 1,098 s |
+| Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, 290cf1d, 1,240 s |
 | Out-of-context timing at 160 MHz | NOT met by the lane block: field image 163.45, 166.75 and 152.84 MHz (fd51a45), golden image 181.79, 156.20 and 175.78 MHz; every other unit meets its target on every seed (known issues 2 and 38) | `make ooc`, 290cf1d; `flow/ooc.sh lanes-field`, fd51a45 |
 | CI on a clean checkout | passed with an empty HOME in 1,212 s beside the coverage run (8 cases at a time): 72 of 72 golden and 24 of 24 field-image top cases, 11 loopback cases, 24 planted faults caught, every crossing assertion fired; 3.5 GB of `build/`. Passed again in 928 s on an idle machine at 10ca906, which adds the model-folder lock of `tb/run.py` and documents | `.ci/run`, 201b132 and 10ca906 |
 | Physics with and without the check | the figures of Physics figures above; the model is unchanged since d34da64, and `make physics` on the release commit gave the same efficiencies and fake rates in 228 s | `make physics`, 201b132 |
@@ -222,8 +222,8 @@ Release 1.0 is commit 3b571cd. Its RTL, constraints and model are those of commi
 | CI on a clean checkout | passed in 1,846 s on the shared machine, 63 of 63 top cases; passed again in 1,499 s (63 of 63 in 829 s) at e6ed1a6, which differs from 3b571cd in documents and run records only | 515a323, e6ed1a6 |
 | Full-length list | 66 of 69 at 515a323; the three failures were the testbench's own short wait, and the three passed at full length on 3b571cd | runs/2026-12-22-release |
 | Line coverage of `rtl/`, at least 90% | 98.99% (2,938 of 2,968 lines); the target exits with an error because of the same three cases | 515a323 |
-| Smoke case on the synthesized netlist | passed | `make tb-netlist`, f27f2f4, 1,445 s |
-| Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, f27f2f4, 1,616 s |
+| Smoke case on the synthesized netlist | passed (2,281 s) | 515a323 |
+| Four-state run after reset | passed, no unknown control output up to 115.7 µs, both planted cases caught | 515a323 |
 | Out-of-context timing at 160 MHz | not met by the lane block (136.76 to 156.01 MHz) and by the sort on one seed of three (159.41 MHz); every other unit met | 515a323 |
 | Estimates of 52,300 LUTs and 130 EBRs | 57,935 LUT4 (over), 125 EBRs | 515a323 |
 
