@@ -702,7 +702,7 @@ Crossing numbers run from 0 to 3,563 and wrap. The field image sends format vers
 Crossing numbers and accepts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The readout numbers every crossing that leaves the deskew buffers. The number has 12 bits, runs from 0 to 3,563 and wraps. When a measure or a write of ``R`` moves the read point ``k`` crossings later, the first crossing read at the new point is numbered ``k`` lower than the next number would be (``k`` taken the nearer way round the 12 buffer entries, from -5 to 6), so every crossing keeps its number while the counter is synchronized. A counter that is not synchronized steps by one. A command frame belongs to the crossing that leaves the deskew buffers at the first crossing boundary after the frame is decoded, which is called crossing ``m`` of that command. The command lane's cables are fixed, so this relation stays the same after a relock or a retraining, except for a command lane within 0.15 bit periods of a step of Decode timing of a command, and you find it when you calibrate the accept latency.
+The readout numbers every crossing that leaves the deskew buffers. The number has 12 bits, runs from 0 to 3,563 and wraps. When a measure or a write of ``R`` moves the read point ``k`` crossings later, the first crossing read at the new point is numbered ``k`` lower than the next number would be, so every crossing keeps its number while the counter is synchronized. A counter that is not synchronized steps by one. The read count ``c`` gives ``k`` only modulo 12, so the way round comes from an anchor: the accepted hit lane with the lowest number just before the change, or ``R`` itself when no hit lane is accepted. With ``A`` the anchor's arrival, the age ``(c - A)`` modulo 144 of its word at the read, taken from 9 to 152, changes by ``12 k``. An accepted lane's age lies from 34 to 128, so ``k`` is exact for every change that leaves the anchor accepted, which allows moves from -7 to 7 crossings. In general ``k`` lies from -11 to 11. A command frame belongs to the crossing that leaves the deskew buffers at the first crossing boundary after the frame is decoded, which is called crossing ``m`` of that command. The command lane's cables are fixed, so this relation stays the same after a relock or a retraining, except for a command lane within 0.15 bit periods of a step of Decode timing of a command, and you find it when you calibrate the accept latency.
 
 .. list-table::
    :header-rows: 1

@@ -49,6 +49,9 @@ module sl_lane_side #(
   output logic                    pick_found,
   output logic [8:0]              pick_difference,
   output logic                    record_any,
+  // arrival of the first accepted lane
+  output logic                    anchor_found,
+  output logic [7:0]              anchor_arrival,
 
   // aligned hits, from the read two cycles after read_next
   output logic [10*LANES-1:0]     hits,
@@ -317,6 +320,22 @@ module sl_lane_side #(
 
   always_ff @(posedge core_clock)
     record_any <= |record_valid[LANES-1:0] || (WITH_COMMAND && record_valid[ENTRIES-1]);
+
+  // Pick the first accepted lane for the anchor of a move of the read point
+  logic [LANES-1:0] first_accepted;
+  logic [7:0]       first_arrival;
+
+  always_comb begin
+    first_arrival = '0;
+    for (int k = 0; k < LANES; k++)
+      first_arrival = first_arrival | (arrival_held[k] & {8{first_accepted[k]}});
+  end
+
+  always_ff @(posedge core_clock) begin
+    first_accepted <= accepted & ~(accepted - LANES'(1));
+    anchor_found <= |first_accepted;
+    anchor_arrival <= first_arrival;
+  end
 
   // Arrival at the pin
   // The marker position counts the first bit of a marker frame where it sits in the history. The pin

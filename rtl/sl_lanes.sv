@@ -49,7 +49,7 @@ module sl_lanes #(
   output logic [3:0]        out_index,
   // change of the crossing number at the next out_strobe beyond its step of one, where the read point
   // has moved, and its strobe, in the cycle of the read
-  output logic [3:0]        out_skip,
+  output logic [4:0]        out_skip,
   output logic              out_skip_strobe,
   output logic [319:0]      hits,
   output logic [31:0]       lane_mask,
@@ -258,14 +258,64 @@ module sl_lanes #(
 
   // Carry a move of the read point to the crossing numbers
   // A read crossing k later reads the entry of the crossing k earlier, so the number steps by one less
-  // k. The nearer of the two ways round the 12 entries is taken, so k runs from -5 to 6.
-  logic [3:0] read_crossing_used;
-  logic [3:0] read_moved;
-  logic [3:0] moved_skip;
+  // k. The change of read_crossing gives k only modulo 12, and the anchor gives the way round: the age
+  // (c - A) of the anchor's word at the read, taken from 9 to 152 bit periods, changes by 12 k. The
+  // anchor is the first accepted lane, or R where none is accepted, and it is held from a change of R
+  // until the move is carried. An accepted lane's age lies from 34 to 128 at every R that accepts it,
+  // so k is exact for every move that keeps the anchor accepted.
+  localparam int AGE_FIRST = 9;
+  localparam int AGE_LAST  = AGE_FIRST + 143;
 
-  assign read_moved = read_crossing >= read_crossing_used ? read_crossing - read_crossing_used
-                                                          : read_crossing + 4'd12 - read_crossing_used;
-  assign moved_skip = read_moved <= 4'd6 ? 4'd0 - read_moved : 4'd12 - read_moved;
+  typedef logic [11:0][4:0] skip_table_t;
+
+  logic [1:0]       anchor_found;
+  logic [1:0][7:0]  anchor_arrival;
+  logic [7:0]       anchor;
+  logic signed [9:0] anchor_offset;
+  logic [7:0]       anchor_age;
+  logic             reference_counting;
+  logic             counting_last;
+  logic             move_open;
+  logic [3:0]       read_crossing_used;
+  skip_table_t      move_skip;
+
+  assign reference_counting = reference != reference_seen || boundary_bits < reference_target;
+
+  always_ff @(posedge core_clock)
+    counting_last <= reference_counting;
+
+  always_ff @(posedge core_clock)
+    if (centre_reset)
+      move_open <= 1'b0;
+    else if (reference_counting)
+      move_open <= 1'b1;
+    else if (count_cycle == 2'd2 && !counting_last)
+      move_open <= 1'b0;
+
+  always_ff @(posedge core_clock)
+    if (!move_open && !reference_counting)
+      anchor <= anchor_found[0] ? anchor_arrival[0] : anchor_found[1] ? anchor_arrival[1] : reference;
+
+  // Age of the anchor at the read point in use, from 9 to 152
+  always_ff @(posedge core_clock) begin
+    anchor_offset <= signed'(10'(12 * read_crossing_used)) - signed'(10'(anchor));
+    if (anchor_offset < 10'(AGE_FIRST - 144))
+      anchor_age <= 8'(anchor_offset + 10'sd288);
+    else if (anchor_offset < 10'(AGE_FIRST))
+      anchor_age <= 8'(anchor_offset + 10'sd144);
+    else
+      anchor_age <= 8'(anchor_offset);
+  end
+
+  // Skip for every read_crossing that a move can give
+  always_ff @(posedge core_clock)
+    for (int crossing = 0; crossing < 12; crossing++) begin
+      logic [3:0] moved;
+
+      moved = 4'(crossing) >= read_crossing_used ? 4'(crossing) - read_crossing_used
+                                                 : 4'(crossing) + 4'd12 - read_crossing_used;
+      move_skip[crossing] <= 9'(anchor_age) + 9'(12 * moved) > 9'(AGE_LAST) ? 5'd12 - 5'(moved) : 5'd0 - 5'(moved);
+    end
 
   always_ff @(posedge core_clock)
     if (centre_reset) begin
@@ -273,10 +323,10 @@ module sl_lanes #(
       out_skip <= '0;
       out_skip_strobe <= 1'b0;
     end else begin
-      out_skip_strobe <= count_cycle == 2'd2 && moved_skip != '0;
+      out_skip_strobe <= count_cycle == 2'd2 && move_skip[read_crossing] != '0;
       if (count_cycle == 2'd2) begin
         read_crossing_used <= read_crossing;
-        out_skip <= moved_skip;
+        out_skip <= move_skip[read_crossing];
       end
     end
 
@@ -367,6 +417,8 @@ module sl_lanes #(
       .pick_found            (pick_found[s]),
       .pick_difference       (pick_difference[s]),
       .record_any            (record_any[s]),
+      .anchor_found          (anchor_found[s]),
+      .anchor_arrival        (anchor_arrival[s]),
       .hits                  (side_hits[s]),
       .lane_mask             (side_mask[s]),
       .lane_up               (side_up[s]),

@@ -14,7 +14,7 @@ module sl_readout
   input  logic                 crossing_in,
   // change of the next crossing number beyond its step of one, where the read point has moved, and its
   // strobe, at least two cycles before the next crossing_in
-  input  logic [3:0]           crossing_skip,
+  input  logic [4:0]           crossing_skip,
   input  logic                 crossing_skip_strobe,
   input  logic                 in_bank,
   input  logic [NUM_HITS-1:0]  hits,

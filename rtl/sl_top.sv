@@ -140,7 +140,7 @@ module sl_top
   logic                 lanes_strobe_next;
   logic                 lanes_bank;
   logic [3:0]           lanes_index;
-  logic [3:0]           lanes_skip;
+  logic [4:0]           lanes_skip;
   logic                 lanes_skip_strobe;
   logic [NUM_HITS-1:0]  hits;
   logic [NUM_LANES-1:0] lane_mask;

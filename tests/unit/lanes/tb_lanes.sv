@@ -127,7 +127,7 @@ module tb_lanes;
   logic              out_strobe;
   logic              out_bank;
   logic [3:0]        out_index;
-  logic [3:0]        out_skip;
+  logic [4:0]        out_skip;
   logic              out_skip_strobe;
   logic [319:0]      hits;
   logic [31:0]       lane_mask;

@@ -58,7 +58,7 @@ module tb_readout #(
   // unit under test
   logic                 rst = 1'b1;
   logic                 in_strobe = 1'b0;
-  logic [3:0]           crossing_skip = '0;
+  logic [4:0]           crossing_skip = '0;
   logic                 crossing_skip_strobe = 1'b0;
   logic                 in_bank = 1'b0;
   logic [NUM_HITS-1:0]  hits = '0;
@@ -556,7 +556,7 @@ module tb_readout #(
       end
       if (skip != 0) begin
         crossing_skip_strobe = 1'b1;
-        crossing_skip = 4'(skip);
+        crossing_skip = 5'(skip);
         since_skip = 0;
       end
     end

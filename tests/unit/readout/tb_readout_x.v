@@ -30,7 +30,7 @@ module tb_readout_x;
     .clk              (clk),
     .rst              (rst),
     .crossing_in      (in_strobe && !rst),
-    .crossing_skip    (4'd0),
+    .crossing_skip    (5'd0),
     .crossing_skip_strobe (1'b0),
     .in_bank          (1'b0),
     .hits             (hits),
