@@ -731,7 +731,7 @@ Decode timing of a command
 
 The command lane has the receiver of a hit lane but no deskew buffer. The receiver delivers a word in the core cycle that its sampled bit position gives, and that position moves with the delay setting that the training chooses, so the lane block times every word from the recorded arrival ``A`` instead. The word of buffer index ``i`` (the marker frame has index 0) is decoded for the crossing boundary of count crossing ``i + ceil((A + 22) / 12)``, and a word that the receiver delivers one crossing before that boundary waits for it in one register. The readout starts the copy of an accept at that boundary, which comes two core cycles after the buffers of that crossing are read. A command frame therefore acts on the first crossing whose deskew read comes at least 22 bit periods after ``A``, counted in core bit time. The 22 bit periods are a property of the RTL. The receiver must deliver every word by then, which an assertion in the lane block checks in every simulation, and the readout comparison of the top-level testbench checks the crossing in every case with events. Until ``A`` is first recorded (``COMMAND_ARRIVAL[31]`` 0), a word is decoded when the receiver delivers it.
 
-Crossing ``m`` of a command frame follows from the arrival ``A`` of the command lane (``COMMAND_ARRIVAL``) and the reference arrival ``R``. Take ``d = A - R`` modulo 144 in -72 to 71 and the read offset ``D = c - R`` of Deskew and reference arrival (45 to 56). For the command frame that is sent with the hit frames of crossing ``j``, crossing ``m`` is
+Crossing ``m`` of a command frame follows from the arrival ``A`` of the command lane (``COMMAND_ARRIVAL``) and the reference arrival ``R``. Take ``d`` as the distance in bit periods from ``R`` to the pin arrival of the command lane, and ``D = c - R`` as the read offset of Deskew and reference arrival (45 to 56). ``d`` equals ``A - R`` modulo 144, taken in -72 to 71, only while the command lane reaches the pin from 72 bit periods before ``R`` to 71 after it. A write of ``R`` that puts the command lane further from ``R`` gives an ``m`` 12 crossings away from the value that ``A - R`` modulo 144 gives, earlier when the lane lies before ``R``. For the command frame that is sent with the hit frames of crossing ``j``, crossing ``m`` is
 
 ``m = j + ceil((d + 22 - D) / 12)``
 
