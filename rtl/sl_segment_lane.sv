@@ -251,8 +251,8 @@ module sl_segment_lane #(
 
   // Hold the lane off for 24 crossings after a change of R
   // The hit read moves within 6 crossings of the change and the lag at once, so for up to k crossings
-  // after the move a word joins the ring entry of another crossing and would fail the crossing-number
-  // compare. A new R that equals the old one moves nothing.
+  // after the move, at most 11, a word joins the ring entry of another crossing and would fail the
+  // crossing-number compare. A new R that equals the old one moves nothing.
   always_ff @(posedge core_clock)
     reference_before <= lane_reference;
 
