@@ -322,19 +322,31 @@ module sl_lane_side #(
     record_any <= |record_valid[LANES-1:0] || (WITH_COMMAND && record_valid[ENTRIES-1]);
 
   // Pick the first accepted lane for the anchor of a move of the read point
-  logic [LANES-1:0] first_accepted;
-  logic [7:0]       first_arrival;
+  // The pick takes four cycles, because the lanes' flags and arrivals lie across the side. The centre
+  // holds the anchor from a change of R, so the pick only has to be from before it.
+  logic [LANES-1:0]       accepted_held;
+  logic [LANES-1:0]       first_accepted;
+  logic [GROUPS-1:0][7:0] group_next;
+  logic [GROUPS-1:0][7:0] group_arrival;
+  logic                   group_found;
+  logic [7:0]             anchor_next;
 
   always_comb begin
-    first_arrival = '0;
+    group_next = '0;
     for (int k = 0; k < LANES; k++)
-      first_arrival = first_arrival | (arrival_held[k] & {8{first_accepted[k]}});
+      group_next[k / 4] = group_next[k / 4] | (arrival_held[k] & {8{first_accepted[k]}});
+    anchor_next = '0;
+    for (int group = 0; group < GROUPS; group++)
+      anchor_next = anchor_next | group_arrival[group];
   end
 
   always_ff @(posedge core_clock) begin
-    first_accepted <= accepted & ~(accepted - LANES'(1));
-    anchor_found <= |first_accepted;
-    anchor_arrival <= first_arrival;
+    accepted_held <= accepted;
+    first_accepted <= accepted_held & ~(accepted_held - LANES'(1));
+    group_arrival <= group_next;
+    group_found <= |first_accepted;
+    anchor_arrival <= anchor_next;
+    anchor_found <= group_found;
   end
 
   // Arrival at the pin

@@ -266,18 +266,29 @@ module sl_lanes #(
   localparam int AGE_FIRST = 9;
   localparam int AGE_LAST  = AGE_FIRST + 143;
 
+  typedef logic [15:0][7:0] crossing_bits_t;
   typedef logic [11:0][4:0] skip_table_t;
 
-  logic [1:0]       anchor_found;
-  logic [1:0][7:0]  anchor_arrival;
-  logic [7:0]       anchor;
+  function automatic crossing_bits_t crossing_bits();
+    crossing_bits_t table_value;
+    for (int crossing = 0; crossing < 16; crossing++)
+      table_value[crossing] = 8'(12 * (crossing % 12));
+    return table_value;
+  endfunction
+
+  localparam crossing_bits_t CROSSING_BITS = crossing_bits();
+
+  logic [1:0]        anchor_found;
+  logic [1:0][7:0]   anchor_arrival;
+  logic [7:0]        anchor;
   logic signed [9:0] anchor_offset;
-  logic [7:0]       anchor_age;
-  logic             reference_counting;
-  logic             counting_last;
-  logic             move_open;
-  logic [3:0]       read_crossing_used;
-  skip_table_t      move_skip;
+  logic [7:0]        anchor_age;
+  logic [3:0]        read_moved;
+  logic              reference_counting;
+  logic              counting_last;
+  logic              move_open;
+  logic [3:0]        read_crossing_used;
+  skip_table_t       move_skip;
 
   assign reference_counting = reference != reference_seen || boundary_bits < reference_target;
 
@@ -292,13 +303,14 @@ module sl_lanes #(
     else if (count_cycle == 2'd2 && !counting_last)
       move_open <= 1'b0;
 
+  // Take R from reference_seen, which keeps the old R in the cycle after a change
   always_ff @(posedge core_clock)
-    if (!move_open && !reference_counting)
-      anchor <= anchor_found[0] ? anchor_arrival[0] : anchor_found[1] ? anchor_arrival[1] : reference;
+    if (!move_open && !counting_last)
+      anchor <= anchor_found[0] ? anchor_arrival[0] : anchor_found[1] ? anchor_arrival[1] : reference_seen;
 
   // Age of the anchor at the read point in use, from 9 to 152
   always_ff @(posedge core_clock) begin
-    anchor_offset <= signed'(10'(12 * read_crossing_used)) - signed'(10'(anchor));
+    anchor_offset <= signed'({2'b00, CROSSING_BITS[read_crossing_used]}) - signed'({2'b00, anchor});
     if (anchor_offset < 10'(AGE_FIRST - 144))
       anchor_age <= 8'(anchor_offset + 10'sd288);
     else if (anchor_offset < 10'(AGE_FIRST))
@@ -307,15 +319,34 @@ module sl_lanes #(
       anchor_age <= 8'(anchor_offset);
   end
 
-  // Skip for every read_crossing that a move can give
+  // Skip for every move modulo 12, taken the way round that keeps the age up to 152
   always_ff @(posedge core_clock)
-    for (int crossing = 0; crossing < 12; crossing++) begin
-      logic [3:0] moved;
+    for (int moved = 0; moved < 12; moved++)
+      move_skip[moved] <= anchor_age > 8'(AGE_LAST - 12 * moved) ? 5'(12 - moved) : 5'(-moved);
 
-      moved = 4'(crossing) >= read_crossing_used ? 4'(crossing) - read_crossing_used
-                                                 : 4'(crossing) + 4'd12 - read_crossing_used;
-      move_skip[crossing] <= 9'(anchor_age) + 9'(12 * moved) > 9'(AGE_LAST) ? 5'd12 - 5'(moved) : 5'd0 - 5'(moved);
-    end
+  assign read_moved = read_crossing >= read_crossing_used ? read_crossing - read_crossing_used
+                                                          : read_crossing + 4'd12 - read_crossing_used;
+
+`ifndef SYNTHESIS
+  // Check that the skip table holds the anchor and the read point in use wherever the read point moves
+  function automatic logic [4:0] skip_for(logic [7:0] arrival, logic [3:0] used, logic [3:0] crossing);
+    int age;
+    int moved;
+
+    age = (12 * int'(used) - int'(arrival) + 288) % 144;
+    if (age < AGE_FIRST)
+      age += 144;
+    moved = (int'(crossing) - int'(used) + 12) % 12;
+    return age + 12 * moved > AGE_LAST ? 5'(12 - moved) : 5'(-moved);
+  endfunction
+
+  always @(posedge core_clock)
+    if (!centre_reset && count_cycle == 2'd2 && read_crossing != read_crossing_used)
+      assert (move_skip[read_moved] == skip_for(anchor, read_crossing_used, read_crossing))
+        else $error("skip %0d for read crossing %0d from %0d, where anchor %0d gives %0d",
+                    $signed(move_skip[read_moved]), read_crossing, read_crossing_used, anchor,
+                    $signed(skip_for(anchor, read_crossing_used, read_crossing)));
+`endif
 
   always_ff @(posedge core_clock)
     if (centre_reset) begin
@@ -323,10 +354,10 @@ module sl_lanes #(
       out_skip <= '0;
       out_skip_strobe <= 1'b0;
     end else begin
-      out_skip_strobe <= count_cycle == 2'd2 && move_skip[read_crossing] != '0;
+      out_skip_strobe <= count_cycle == 2'd2 && read_moved != '0;
       if (count_cycle == 2'd2) begin
         read_crossing_used <= read_crossing;
-        out_skip <= move_skip[read_crossing];
+        out_skip <= move_skip[read_moved];
       end
     end
 
@@ -500,16 +531,18 @@ module sl_lanes #(
 
   typedef logic [143:0][3:0] command_table_t;
 
-  function automatic command_table_t command_reads();
+  function automatic command_table_t command_reads(int earlier);
     command_table_t table_value;
     for (int arrival = 0; arrival < 144; arrival++)
-      table_value[arrival] = 4'(((arrival + COMMAND_OFFSET + 11) / 12) % 12);
+      table_value[arrival] = 4'(((arrival + COMMAND_OFFSET + 11) / 12 + 12 - earlier) % 12);
     return table_value;
   endfunction
 
-  localparam command_table_t COMMAND_READ = command_reads();
+  localparam command_table_t COMMAND_READ  = command_reads(0);
+  localparam command_table_t COMMAND_EARLY = command_reads(1);
 
   logic [3:0] command_read;
+  logic [3:0] command_early;
   logic       command_timed;
   logic [3:0] acted_next;
   logic [3:0] acted_value;
@@ -520,9 +553,11 @@ module sl_lanes #(
   always_ff @(posedge core_clock)
     if (centre_reset) begin
       command_read <= '0;
+      command_early <= 4'd11;
       command_timed <= 1'b0;
     end else begin
       command_read <= command_arrival < 8'd144 ? COMMAND_READ[command_arrival] : '0;
+      command_early <= command_arrival < 8'd144 ? COMMAND_EARLY[command_arrival] : 4'd11;
       command_timed <= command_arrival_valid && command_arrival < 8'd144 && !preset_pending;
     end
 
@@ -536,8 +571,17 @@ module sl_lanes #(
   always_ff @(posedge core_clock) begin
     index_timed <= command_timed && !centre_reset;
     acted_index <= acted_value;
-    early_index <= acted_value == 4'd11 ? 4'd0 : acted_value + 4'd1;
+    early_index <= acted_next >= command_early ? acted_next - command_early
+                                               : acted_next + 4'd12 - command_early;
   end
+
+`ifndef SYNTHESIS
+  // Check the early index against the acted index, from which it is no longer derived for timing
+  always @(posedge core_clock)
+    if (!centre_reset)
+      assert (early_index == (acted_index == 4'd11 ? 4'd0 : acted_index + 4'd1))
+        else $error("early index %0d with acted index %0d", early_index, acted_index);
+`endif
 
   // Hold an early word until cycle 1 of the next crossing
   // A word that comes while another waits sends the waiting one on and takes its place, and if it is not
