@@ -260,9 +260,8 @@ module sl_lanes #(
   // A read crossing k later reads the entry of the crossing k earlier, so the number steps by one less
   // k. The change of read_crossing gives k only modulo 12, and the anchor gives the way round: the age
   // (c - A) of the anchor's word at the read, taken from 9 to 152 bit periods, changes by 12 k. The
-  // anchor is the first accepted lane, or R where none is accepted, and it is held from a change of R
-  // until the move is carried. An accepted lane's age lies from 34 to 128 at every R that accepts it,
-  // so k is exact for every move that keeps the anchor accepted.
+  // anchor is the first accepted lane, or R where none is accepted. An accepted lane's age lies from
+  // 34 to 128 at every R that accepts it, so k is exact for every move that keeps the anchor accepted.
   localparam int AGE_FIRST = 9;
   localparam int AGE_LAST  = AGE_FIRST + 143;
 
@@ -284,29 +283,24 @@ module sl_lanes #(
   logic signed [9:0] anchor_offset;
   logic [7:0]        anchor_age;
   logic [3:0]        read_moved;
-  logic              reference_counting;
-  logic              counting_last;
-  logic              move_open;
+  logic [4:0]        move_wait;
+  logic              reference_set;
   logic [3:0]        read_crossing_used;
   skip_table_t       move_skip;
 
-  assign reference_counting = reference != reference_seen || boundary_bits < reference_target;
+  // Hold the anchor for 31 cycles after R is set or the count restarts
+  // The read point settles at most 18 cycles after R is set and the skip goes out within 3 more, so the
+  // skip always takes the anchor from before the change. A register flag keeps the comparisons of the
+  // search off the enable.
+  always_ff @(posedge core_clock)
+    if (centre_reset || reference_set)
+      move_wait <= 5'd31;
+    else if (move_wait != '0)
+      move_wait <= move_wait - 5'd1;
 
   always_ff @(posedge core_clock)
-    counting_last <= reference_counting;
-
-  always_ff @(posedge core_clock)
-    if (centre_reset)
-      move_open <= 1'b0;
-    else if (reference_counting)
-      move_open <= 1'b1;
-    else if (count_cycle == 2'd2 && !counting_last)
-      move_open <= 1'b0;
-
-  // Take R from reference_seen, which keeps the old R in the cycle after a change
-  always_ff @(posedge core_clock)
-    if (!move_open && !counting_last)
-      anchor <= anchor_found[0] ? anchor_arrival[0] : anchor_found[1] ? anchor_arrival[1] : reference_seen;
+    if (move_wait == '0 && !reference_set)
+      anchor <= anchor_found[0] ? anchor_arrival[0] : anchor_found[1] ? anchor_arrival[1] : reference;
 
   // Age of the anchor at the read point in use, from 9 to 152
   always_ff @(posedge core_clock) begin
@@ -367,7 +361,6 @@ module sl_lanes #(
   logic              measure_start;
   logic              check_start;
   logic [7:0]        chosen;
-  logic              reference_set;
   logic              capture_blocked;
   logic              clear_measured;
   logic [1:0]        scan_end;
