@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Lane block check of the planted faults: one build and eight cases at seed 1
+# Lane block check of the planted faults: one build and nine cases at seed 1
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 source tests/unit/common.sh
@@ -21,10 +21,11 @@ if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Itests/un
   exit 1
 fi
 
-# Run the cases that touch training, alignment, presets, commands, resets, the reserved count and a clock switch
+# Run the cases that touch training, alignment, presets, commands, resets, the reserved count, a clock switch
+# and writes of R
 results=$out/logs/results.txt
 : > $results
-for scenario in skew preset commands restart hold alignment return command_switch; do
+for scenario in skew preset commands restart hold alignment return command_switch moves; do
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
   echo "lanes_quick: running $scenario"
   run_bench lanes_$scenario $out/lanes/tb +seed=1 +scenario=$scenario >> $results &
@@ -33,4 +34,4 @@ wait
 sort $results
 count_results $results
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ] && [ $passed -eq 8 ]
+[ $failed -eq 0 ] && [ $passed -eq 9 ]

@@ -136,7 +136,7 @@ jobs_list=()
 for seed in $seeds; do
   jobs_list+=("lane_rx_seed$seed $out/lane_rx/tb +seed=$seed")
   for scenario in skew groups late preset fallback spread commands reference return restart hold alignment cut \
-                  command_switch; do
+                  command_switch moves; do
     jobs_list+=("lanes_${scenario}_seed$seed $out/lanes/tb +seed=$seed +scenario=$scenario")
   done
 done

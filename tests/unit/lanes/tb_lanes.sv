@@ -121,6 +121,8 @@ module tb_lanes;
   logic              core_reset = 1'b1;
   logic [4:0]        right_phase = '0;
   logic              measure = 1'b0;
+  logic              reference_write = 1'b0;
+  logic [7:0]        reference_write_value = '0;
   logic              retrain = 1'b0;
   logic              preset = 1'b0;
   logic [31:0]       force_mask = '0;
@@ -162,9 +164,9 @@ module tb_lanes;
     .core_strobe           (core_strobe),
     .bank                  (1'b0),
     .measure               (measure),
-    .reference_write       (1'b0),
-    .reference_write_value (8'd0),
-    .reference_write_valid (1'b0),
+    .reference_write       (reference_write),
+    .reference_write_value (reference_write_value),
+    .reference_write_valid (1'b1),
     .force_mask            (force_mask),
     .retrain               (retrain),
     .preset                (preset),
@@ -341,16 +343,48 @@ module tb_lanes;
         join_none
     end
 
-  // Check the skips of the crossing numbers against the buffer index of every crossing read
-  // Between two out_strobes the index must step by one plus the skips reported in between, taken the
-  // nearer way round the 12 entries. A reset or a jump of the alignment count moves the index without a
-  // move of R, so the check waits 4 crossings after either.
-  int skip_sum = 0;
-  int skip_quiet = 0;
-  int index_before = -1;
-  int moves_seen = 0;
-  int skips_wrong = 0;
-  int count_before = 0;
+  // Check the skips of the crossing numbers against the true move of the read point
+  // A change of R moves the read point k crossings, and the first crossing read at the new point must
+  // come with a skip of -k. The move is the change of the age (c - A) of a word at the read, with
+  // c = 12 ceil((R + 45) / 12) and the age taken from 9 to 152 bit periods, where A is the pin arrival of
+  // the first lane read unmasked before the change, or R itself when every lane was masked. A core reset
+  // restarts the read point, and the crossing counter is not synchronized after it, so the first skip
+  // after a reset need only agree with the buffer index. Every other read must come without a skip, and
+  // the buffer index must step by one plus the skip modulo 12. A reset or a jump of the alignment count
+  // moves the index without a move of R, so the index is not compared for 4 crossings after either, and
+  // a skip in that time ends the move.
+  localparam int MOVE_READS = 12;
+
+  int          skip_sum = 0;
+  int          skip_quiet = 0;
+  int          index_before = -1;
+  int          moves_seen = 0;
+  int          skips_wrong = 0;
+  int          count_before = 0;
+  logic [7:0]  reference_before = '0;
+  logic [7:0]  reference_from;
+  logic [31:0] mask_read = '1;
+  bit          move_pending = 1'b0;
+  bit          move_free = 1'b0;
+  int          move_expected = 0;
+  int          move_reads = 0;
+  int          move_anchor = -1;
+  real         anchor_bits;
+
+  function automatic real read_age(logic [7:0] reference, real arrival);
+    real age;
+    age = real'(12 * ((int'(reference) + READ_OFFSET + 11) / 12)) - arrival;
+    while (age >= 153.0)
+      age -= 144.0;
+    while (age < 9.0)
+      age += 144.0;
+    return age;
+  endfunction
+
+  // The move that a change of R from reference_from gives, for the anchor taken at the change
+  function automatic int true_move(logic [7:0] reference);
+    return int'($floor((read_age(reference, anchor_bits) - read_age(reference_from, anchor_bits)) / 12.0 + 0.5));
+  endfunction
 
   always @(posedge core_clock) begin
     int count_now;
@@ -360,27 +394,66 @@ module tb_lanes;
     if (dut.centre_reset || count_now != (count_before + 1) % 36)
       skip_quiet = 12;
     count_before = count_now;
+
+    // Take the anchor at the first change of R, and the move from there to the latest R
+    if (dut.centre_reset) begin
+      move_pending = 1'b1;
+      move_free = 1'b1;
+      move_reads = 0;
+      reference_before = reference_arrival;
+    end else if (reference_arrival != reference_before) begin
+      if (!move_pending || move_free) begin
+        move_free = 1'b0;
+        reference_from = reference_before;
+        move_anchor = -1;
+        for (int k = HIT_LANES - 1; k >= 0; k--)
+          if (!mask_read[k])
+            move_anchor = k;
+        anchor_bits = move_anchor >= 0 ? true_arrival(move_anchor) : real'(reference_before);
+        move_pending = 1'b1;
+      end
+      move_expected = true_move(reference_arrival);
+      move_reads = 0;
+      $display("    R %0d after %0d, anchor %s, true move %0d crossings", reference_arrival, reference_from,
+               move_anchor >= 0 ? $sformatf("lane %0d", move_anchor) : "R", move_expected);
+      reference_before = reference_arrival;
+    end
+
     if (skip_quiet > 0) begin
       skip_quiet--;
       index_before = -1;
       skip_sum = 0;
+      if (out_skip_strobe && !dut.centre_reset) begin
+        move_pending = 1'b0;
+        move_free = 1'b0;
+      end
     end else begin
       if (out_skip_strobe)
         skip_sum += int'($signed(out_skip));
       if (out_strobe) begin
-        if (index_before >= 0) begin
-          step = (int'(out_index) - index_before + 23) % 12;
-          if (step > 5)
-            step -= 12;
-          if (step != 0)
+        step = index_before >= 0 ? (int'(out_index) - index_before + 23) % 12 : 0;
+        if (move_pending && (step != 0 || skip_sum != 0 || move_reads == MOVE_READS)) begin
+          if (move_free ? skip_sum != 0 : move_expected != 0)
             moves_seen++;
-          if (step != skip_sum) begin
-            if (skips_wrong < 3)
-              $display("    index %0d after %0d, skips %0d reported", out_index, index_before, skip_sum);
+          if ((!move_free && skip_sum != -move_expected)
+              || (index_before >= 0 && ((step - skip_sum) % 12 + 12) % 12 != 0)) begin
+            if (skips_wrong < 12)
+              $display("    index %0d after %0d, skip %0d reported, move of %0d crossings", out_index,
+                       index_before, skip_sum, move_expected);
             skips_wrong++;
           end
+          move_pending = 1'b0;
+          move_free = 1'b0;
+        end else if (!move_pending && (step != 0 || skip_sum != 0)) begin
+          if (skips_wrong < 12)
+            $display("    index %0d after %0d, skip %0d reported without a change of R", out_index, index_before,
+                     skip_sum);
+          skips_wrong++;
         end
+        if (move_pending)
+          move_reads++;
         index_before = int'(out_index);
+        mask_read = lane_mask;
         skip_sum = 0;
       end
     end
@@ -610,6 +683,136 @@ module tb_lanes;
     check(reserved_activity[0] > 16'd50 && reserved_activity[1] > 16'd50,
           $sformatf("reserved lanes counted %0d and %0d frames with hits", reserved_activity[0],
                     reserved_activity[1]));
+  endtask
+
+  // Write R across the whole range that accepts every lane, with every lane at one pin time
+  // R from 11 bit periods before the lanes to 72 after them moves the read point by up to 7 crossings
+  // either way. A measure from the far end moves it back by 6.
+  int     moves_done [int];
+  logic [31:0] late_expected = '0;
+  int     measured;
+  int     written_bits;
+  longint measured_delay;
+
+  function automatic int read_count(int bits);
+    return 12 * ((measured + bits + 144 + READ_OFFSET + 11) / 12);
+  endfunction
+
+  task automatic write_reference(int bits, string what);
+    $display("moves: %s, R %0d bit periods from the measured %0d", what, bits, measured);
+    @(posedge core_clock);
+    reference_write <= 1'b1;
+    reference_write_value <= 8'((measured + bits + 144) % 144);
+    @(posedge core_clock);
+    reference_write <= 1'b0;
+    // Every lane is read against the new R after a scan or two
+    repeat (250) @(posedge core_clock);
+    written_bits = bits;
+    reference_delay = measured_delay + longint'(bits) * BIT_PS;
+    moves_done[move_expected] = 1;
+    check(lane_mask == mask_expected && (lane_late == late_expected || force_mask != '0),
+          $sformatf("%s: R %0d, lanes masked %h and late %h (expected %h and %h)", what, reference_arrival,
+                    lane_mask, lane_late, mask_expected, late_expected));
+    run_checks(20, what);
+  endtask
+
+  // Retrain every lane after a move of the lanes, and measure again
+  task automatic retrain_and_measure(string what, output int low, output int high);
+    int taken;
+    pulse_retrain();
+    repeat (20) @(posedge core_clock);
+    wait_up('1, BUDGET, taken);
+    check(taken >= 0, $sformatf("every lane retrained %s after %0d crossings", what, taken));
+    measure_ends(low, high);
+  endtask
+
+  // Measure R and find the reported arrivals of the earliest and the latest lane from it
+  task automatic measure_ends(output int low, output int high);
+    measure_reference('1);
+    measured = int'(reference_arrival);
+    measured_delay = reference_delay;
+    written_bits = 0;
+    low = 0;
+    high = 0;
+    for (int k = 0; k < HIT_LANES; k++) begin
+      int d;
+      d = (int'(lane_arrival[k]) - measured + 216) % 144 - 72;
+      if (d < low) low = d;
+      if (d > high) high = d;
+    end
+    $display("moves: R %0d, lanes from %0d to %0d bit periods after it", measured, low, high);
+  endtask
+
+  task automatic scenario_moves();
+    longint base;
+    int     low;
+    int     high;
+    int     far;
+    $display("moves: every lane at one pin time, R written from 11 bit periods before it to 72 after it");
+    random_skews(0);
+    base = 2 * CROSSING_PS + longint'($urandom_range(int'(CROSSING_PS) - 1, 0));
+    for (int k = 0; k < HIT_LANES; k++)
+      lane_delay[k] = base - longint'($urandom_range(300, 0));
+    start_up();
+    begin
+      int taken;
+      wait_up('1, BUDGET, taken);
+      check(taken >= 0, $sformatf("every lane up after %0d crossings", taken));
+    end
+    measure_ends(low, high);
+    mask_expected = '0;
+
+    // Move the lanes 3 bit periods later when their count modulo 12 leaves no move of 7 crossings
+    if (read_count(low + 72) - read_count(high - 11) != 84) begin
+      for (int k = 0; k < HIT_LANES; k++)
+        lane_delay[k] += 3 * BIT_PS;
+      retrain_and_measure("3 bit periods later", low, high);
+    end
+    run_checks(20, "measured");
+
+    // The setting from which 77 bit periods back reach a read count 6 crossings earlier
+    far = low + 72;
+    while (read_count(far) - read_count(far - 77) != 72 && far > high + 66)
+      far--;
+    write_reference(high - 11, "R 11 bit periods before the latest lane");
+    write_reference(low + 72, "R 72 bit periods after the earliest lane");
+    write_reference(high - 11, "R 11 bit periods before the latest lane again");
+    write_reference(far, "R at the start of a move of -6 crossings");
+    write_reference(far - 77, "R 77 bit periods earlier");
+    write_reference(low + 72, "R 72 bit periods after the earliest lane again");
+    $display("moves: a measure from R %0d bit periods after the measured %0d", written_bits, measured);
+    measure_reference('1);
+    moves_done[move_expected] = 1;
+    run_checks(20, "measured again");
+
+    // The anchor is the first lane of the left side: with lanes 16 to 31 40 bit periods earlier, the age
+    // of their words leaves its window in a move of 7 crossings that leaves them late
+    $display("moves: lanes 16 to 31 40 bit periods earlier");
+    for (int k = 16; k < HIT_LANES; k++)
+      lane_delay[k] -= 40 * BIT_PS;
+    retrain_and_measure("with lanes 16 to 31 earlier", low, high);
+    write_reference(-11, "R 11 bit periods before lanes 0 to 15");
+    mask_expected = 32'hFFFF0000;
+    late_expected = 32'hFFFF0000;
+    write_reference(72, "R 72 bit periods after lanes 0 to 15, lanes 16 to 31 late");
+    mask_expected = '0;
+    late_expected = '0;
+    write_reference(-11, "R 11 bit periods before lanes 0 to 15 again");
+
+    // With every lane forced masked R is its own anchor. From 136 (c = 48, age 56) to 90 (c = 0) the age
+    // of R at the read reaches 152, the top of its window, a move of 8 crossings.
+    $display("moves: every lane forced masked, R from 136 to 90");
+    force_mask = '1;
+    mask_expected = '1;
+    repeat (30) @(posedge core_clock);
+    write_reference(136 - measured, "R 136 with every lane masked");
+    write_reference(90 - measured, "R 90 with every lane masked");
+    force_mask = '0;
+    mask_expected = '0;
+    measure_reference('1);
+    run_checks(20, "measured after the forced mask");
+    check(moves_done.exists(7) && moves_done.exists(-7) && moves_done.exists(-6) && moves_done.exists(8),
+          "moves of 7, -7, -6 and 8 crossings made");
   endtask
 
   // Two groups exactly four crossings apart, first the right group late, then the left group
@@ -1462,6 +1665,7 @@ module tb_lanes;
       "alignment": scenario_alignment();
       "cut":      scenario_cut();
       "command_switch": scenario_command_switch();
+      "moves":    scenario_moves();
       default:  check(1'b0, {"unknown scenario ", scenario});
     endcase
     $display("tb_lanes %s: %0d passed, %0d failed", scenario, passed, failed);
