@@ -227,6 +227,7 @@ module tb_readout #(
   int covered_marks [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
   int covered_skips [2] = '{0, 0};
   int covered_skip_wraps [2] = '{0, 0};
+  int covered_far_skips [2] = '{0, 0};
 
   // Mark bits of block word 0 in format version 2, as {lane 1 masked, lane 0 masked, check active}
   function automatic logic [2:0] block_mark(record_t entry);
@@ -353,6 +354,10 @@ module tb_readout #(
       if (synchronized_before && plant != "skip_ignored") begin
         int moved;
         moved = reference_count + inputs.skip;
+        if (inputs.skip <= -6)
+          covered_far_skips[0]++;
+        if (inputs.skip >= 6)
+          covered_far_skips[1]++;
         if (moved < 0)
           covered_skip_wraps[0]++;
         if (moved >= ORBIT)
@@ -546,13 +551,13 @@ module tb_readout #(
       int skip;
       skip = 0;
       if (crossings == 50 || $urandom_range(0, 299) == 0) begin
-        skip = int'($urandom_range(0, 10)) - 6;
+        skip = int'($urandom_range(0, 21)) - 11;
         if (skip >= 0)
           skip++;
-      end else if (reference_count <= 4 && $urandom_range(0, 2) == 0) begin
-        skip = -int'($urandom_range(1, 6));
-      end else if (reference_count >= ORBIT - 5 && $urandom_range(0, 2) == 0) begin
-        skip = int'($urandom_range(1, 5));
+      end else if (reference_count <= 10 && $urandom_range(0, 2) == 0) begin
+        skip = -int'($urandom_range(1, 11));
+      end else if (reference_count >= ORBIT - 11 && $urandom_range(0, 2) == 0) begin
+        skip = int'($urandom_range(1, 11));
       end
       if (skip != 0) begin
         crossing_skip_strobe = 1'b1;
@@ -916,6 +921,8 @@ module tb_readout #(
              covered_lost_frames, covered_lost_accepts, covered_latencies);
     $display("readout: skips %0d not synchronized and %0d synchronized, wrapped below 0 %0d and above %0d %0d",
              covered_skips[0], covered_skips[1], covered_skip_wraps[0], ORBIT - 1, covered_skip_wraps[1]);
+    $display("readout: synchronized skips of -6 to -11 %0d and of 6 to 11 %0d", covered_far_skips[0],
+             covered_far_skips[1]);
     if (FIELD_IMAGE) begin
       $display("readout: crossing reads %0d not synchronized and %0d synchronized", covered_crossing_reads[0],
                covered_crossing_reads[1]);
@@ -944,6 +951,8 @@ module tb_readout #(
         fail("coverage", "skips not seen both synchronized and not");
       if (covered_skip_wraps[0] == 0 || covered_skip_wraps[1] == 0)
         fail("coverage", "skips that wrap the number not seen both ways");
+      if (covered_far_skips[0] == 0 || covered_far_skips[1] == 0)
+        fail("coverage", "synchronized skips of 6 to 11 crossings not seen both ways");
       if (FIELD_IMAGE) begin
         if (covered_crossing_reads[0] == 0 || covered_crossing_reads[1] == 0)
           fail("coverage", "crossing reads not seen both synchronized and not");
