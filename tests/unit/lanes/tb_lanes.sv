@@ -748,9 +748,10 @@ module tb_lanes;
     int     low;
     int     high;
     int     far;
+    int     shift;
     $display("moves: every lane at one pin time, R written from 11 bit periods before it to 72 after it");
     random_skews(0);
-    base = 2 * CROSSING_PS + longint'($urandom_range(int'(CROSSING_PS) - 1, 0));
+    base = 6 * CROSSING_PS + longint'($urandom_range(int'(CROSSING_PS) - 1, 0));
     for (int k = 0; k < HIT_LANES; k++)
       lane_delay[k] = base - longint'($urandom_range(300, 0));
     start_up();
@@ -809,8 +810,23 @@ module tb_lanes;
     write_reference(90 - measured, "R 90 with every lane masked");
     force_mask = '0;
     mask_expected = '0;
-    measure_reference('1);
-    run_checks(20, "measured after the forced mask");
+
+    // With every lane at arrival 136, R from 136 to 90 takes the age of the anchor lane to 152 and leaves
+    // every lane late. A lane stays accepted until its next scan, so the anchor keeps that age at the new
+    // read point for a few crossings, and no skip may come from it.
+    shift = (136 - measured + 216) % 144 - 72;
+    $display("moves: every lane %0d bit periods later, at arrival 136", shift);
+    for (int k = 0; k < HIT_LANES; k++)
+      lane_delay[k] += longint'(shift + (k >= 16 ? 40 : 0)) * BIT_PS;
+    retrain_and_measure("at arrival 136", low, high);
+    check(measured == 136 && low == 0 && high == 0,
+          $sformatf("R %0d and every lane from %0d to %0d bit periods after it", measured, low, high));
+    mask_expected = '1;
+    late_expected = '1;
+    write_reference(90 - measured, "R 90 with every lane at 136 and late");
+    mask_expected = '0;
+    late_expected = '0;
+    write_reference(0, "R 136 again");
     check(moves_done.exists(7) && moves_done.exists(-7) && moves_done.exists(-6) && moves_done.exists(8),
           "moves of 7, -7, -6 and 8 crossings made");
   endtask
