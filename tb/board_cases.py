@@ -1035,15 +1035,20 @@ def narrow_offsets(name, seed, spread_bits=24):
     return st.random_offsets(rng, [0] * st.STIMULUS_LANES, spread_ps=spread_bits * st.BIT_PS)
 
 
-def move_reference(result, index, bits):
-    # Write REFERENCE_ARRIVAL at crossing index, bits from the measured value, and leave the frames of the
-    # crossings around the move unchecked
+def move_reference(result, index, bits, measure_lane=None):
+    # Write REFERENCE_ARRIVAL at crossing index, bits from the measured value, or measure it again from
+    # measure_lane, and leave the frames of the crossings around the move unchecked
     result.reference_moves.append((index, bits))
     first = index + MOVE_IGNORED[0]
     result.set_range(first, index + MOVE_IGNORED[1], st.CHECK_IGNORED)
     result.plusargs.append(f"+reference_move_{len(result.reference_moves)}={first},{bits},{index + MOVE_IGNORED[1]}")
-    result.events += [f"at {index}", f"note REFERENCE_ARRIVAL {bits:+d} bit periods from the measured value",
-                      f"move_reference {bits}", f"after {index + MOVE_IGNORED[1]}",
+    if measure_lane is None:
+        action = [f"note REFERENCE_ARRIVAL {bits:+d} bit periods from the measured value", f"move_reference {bits}"]
+        after = []
+    else:
+        action = ["note measure of REFERENCE_ARRIVAL", "write 0003 00000001"]
+        after = [f"reference {measure_lane}"]
+    result.events += [f"at {index}"] + action + [f"after {index + MOVE_IGNORED[1]}"] + after + [
                       "check 0010 ffffffff 00000000", "check 0011 ffffffff 00000000", "check 0002 00000004 00000004"]
     return index + MOVE_IGNORED[1]
 
@@ -1075,6 +1080,108 @@ def reference_move_numbers(context):
 CASES["reference_move_numbers"] = reference_move_numbers
 for suite in ("ci", "full"):
     SUITES[suite].append("reference_move_numbers")
+
+
+# crossing numbers across moves of the read point of up to 7 crossings
+
+# Settings of R in bit periods from the measured value, None for a measure. With every hit lane at one
+# pin time, -11 puts them at d = +11 and +72 at d = -72, so the read point moves 7 crossings at most
+# phases, and -5 after +72 moves it 77 bit periods earlier, 6 crossings.
+FAR_SETTINGS = (-11, 72, -11, 72, None, 72, -5)
+FAR_MOVES_WANTED = (7, -7, -6)
+# The measured R at a count of 0 modulo 12 gives the moves -1, 7, -7, 7, -6, 6 and -6
+FAR_COUNT = 0
+FAR_COMMAND_LEAD = 5
+# Every other hit lane up to 0.29 bit periods before the reference lane, so that with the 0.15 bit periods
+# of the arrival measure every lane reports the same arrival
+FAR_SPREAD_PS = 600
+
+
+def read_count(reference):
+    return 12 * readout_check.ceil_div(reference + readout_check.READ_AFTER_REFERENCE, 12)
+
+
+def place_together(result, count=FAR_COUNT, lead=FAR_COMMAND_LEAD, spread_ps=FAR_SPREAD_PS):
+    # Put every hit lane's first bit within spread_ps before one whole bit at a count of count modulo 12,
+    # the reference lane on that bit and the command lane lead bit periods after it
+    rng = st.rng_for(result.name + "/together", result.seed)
+    offsets = result.offsets_ps
+    phase = result.timing_phase_ps
+    arrival = readout_check.ceil_div(st.CROSSING_PS, st.BIT_PS)
+    arrival += (count - arrival) % 12
+    pin = phase + arrival * st.BIT_PS
+    reference = rng.randrange(geo.NUM_LANES)
+    for lane in range(geo.NUM_LANES):
+        offsets[lane] = pin - (0 if lane == reference else rng.randrange(spread_ps))
+    offsets[st.COMMAND_LANE] = pin + lead * st.BIT_PS
+    if st.latest_lane(offsets) != reference:
+        raise RuntimeError(f"lane {reference} is not the latest lane")
+    return reference, lead
+
+
+def far_moves(result, settings=FAR_SETTINGS):
+    """R, the read count c and the move k of each setting, from the measured R of the stimulus."""
+    reference = result.reference_lane
+    measured = round((result.offsets_ps[reference] - result.timing_phase_ps) / st.BIT_PS)
+    rows = []
+    before = measured
+    for bits in settings:
+        after = measured + (bits or 0)
+        k = (read_count(after) - read_count(before)) // 12
+        # Every hit lane must stay accepted, from its arrival rounded either way
+        for lane in range(geo.NUM_LANES):
+            pin = (result.offsets_ps[lane] - result.timing_phase_ps) / st.BIT_PS
+            for shift in (-readout_check.ARRIVAL_SPREAD, readout_check.ARRIVAL_SPREAD):
+                d = round(pin + shift) - after
+                if not -72 <= d <= 11:
+                    raise RuntimeError(f"lane {lane} at d = {d:+d} with R {after % 144}, not accepted")
+        rows.append({"bits": bits, "count": after % 12, "offset": read_count(after) - after, "k": k,
+                     "d": measured - after})
+        before = after
+    missing = [k for k in FAR_MOVES_WANTED if k not in [row["k"] for row in rows]]
+    if missing:
+        raise RuntimeError(f"the settings give no move of {missing} crossings")
+    return measured % 12, rows
+
+
+def reference_move_far(context):
+    # Every hit lane at one pin time and writes of R from -11 to +72 bit periods from the measured value,
+    # which move the read point by 7 crossings either way and by -6, and a measure from +72. Every event
+    # after each move must carry the numbers that the crossing-counter reset gave its crossings.
+    name = "reference_move_far"
+    result = scenario(context, name, 600 + 700 * len(FAR_SETTINGS))
+    reference, lead = place_together(result)
+    result.reference_lane = reference
+    measured, rows = far_moves(result)
+    ready = with_readout(result, result.settle + 10, latency=MOVE_LATENCY)
+    first = first_accept(result, ready)
+    accepts = [first, first + 100]
+    index = first + 300
+    for row in rows:
+        settled = move_reference(result, index, row["bits"] or 0,
+                                 measure_lane=reference if row["bits"] is None else None)
+        row["index"] = index
+        row["accepts"] = [settled + 100, settled + 200]
+        accepts += row["accepts"]
+        index = settled + 400
+    accept_at(result, accepts)
+    result.minimum_events = len(accepts)
+    result.events += [f"after {accepts[-1] + 400}", "record event_number 0102", "record events_dropped 0103"]
+    result.notes.append(f"reference lane {reference}, measured R at a count of {measured} modulo 12, every hit lane "
+                        f"within {FAR_SPREAD_PS} ps before it, command lane {lead:+d} bits, crossing-counter reset at "
+                        f"index {ready}, accepts at {first} and {first + 100}")
+    for row in rows:
+        setting = "measure" if row["bits"] is None else f"write of measured R {row['bits']:+d}"
+        offsets = [readout_check.command_offsets(result, accept)[0] for accept in row["accepts"]]
+        result.notes.append(f"{setting} at index {row['index']}: R at a count of {row['count']} modulo 12, "
+                            f"D = c - R = {row['offset']}, every hit lane at d {row['d']:+d}, predicted k "
+                            f"{row['k']:+d}, accepts {row['accepts']} decoded at {offsets} crossings from their own")
+    return result
+
+
+CASES["reference_move_far"] = reference_move_far
+for suite in ("ci", "full"):
+    SUITES[suite].append("reference_move_far")
 
 
 # RX_ER on the preamble and the start delimiter

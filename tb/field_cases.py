@@ -133,7 +133,7 @@ class Field:
     """A field-image scenario: bring-up, segment table load and commit, then the checked body."""
 
     def __init__(self, context, name, body, control=CHECKING, segment_offsets=None, latency=board_cases.LATENCY,
-                 status=(0x3F, 0x0C), segment_mask=0, offsets=None):
+                 status=(0x3F, 0x0C), segment_mask=0, offsets=None, place=board_cases.place_command_lane):
         if context.kind != "top":
             raise RuntimeError(f"{name} needs the field image of sl_top")
         self.context = context
@@ -147,7 +147,7 @@ class Field:
 
         # lanes: a reference on a whole bit with a single decode crossing for commands, segment lanes placed
         # in bit periods from it
-        reference, _ = board_cases.place_command_lane(result)
+        reference, _ = place(result)
         result.reference_lane = reference
         self.reference = reference
         self.segment_d = list(segment_offsets) if segment_offsets is not None else [self.rng.randint(-20, 100)
@@ -786,6 +786,11 @@ def segment_lane_slip(context):
     return result
 
 
+# Segment lanes after the hit lanes, inside their window from R 11 bit periods before the hit lanes to 72
+# after them
+FAR_SEGMENT_OFFSETS = (50, 90)
+
+
 def reference_move_segments(context):
     # Writes of REFERENCE_ARRIVAL move the read point 33 bit periods later and back in traffic with segments.
     # The senders number their crossings from the same crossing-counter reset, so the compare must pass
@@ -820,6 +825,51 @@ def reference_move_segments(context):
     result.events += [f"after {accepts[-1] + 400}", "record event_number 0102", "record events_dropped 0103"]
     result.notes.append(f"segment lanes +40 and +75 bits, R {board_cases.MOVE_BITS:+d} at index {moves[0]} and back "
                         f"at {moves[1]}, accepts {accepts}")
+    return result
+
+
+def reference_move_far_segments(context):
+    # The settings of R of reference_move_far in traffic with segments. The segment lanes sit 50 and 90 bit
+    # periods after the hit lanes, inside their window (d from -22 to +101) at every R of the case. After
+    # the hold that follows each move both must be up and not late, with the compare passing.
+    name = "reference_move_far_segments"
+    stretch = 1000 if context.size == "full" else 500
+    setup = Field(context, name, 0, segment_offsets=FAR_SEGMENT_OFFSETS, latency=board_cases.MOVE_LATENCY,
+                  place=board_cases.place_together)
+    result = setup.result
+    measured, rows = board_cases.far_moves(result)
+    for lane, offset in enumerate(FAR_SEGMENT_OFFSETS):
+        window = [offset + row["d"] for row in rows] + [offset]
+        if min(window) < -24 or max(window) > 107:
+            raise RuntimeError(f"segment lane {lane} leaves its window, d from {min(window):+d} to {max(window):+d}")
+    status = f"check {SEGMENT_STATUS:04x} 0000003f {status_value(0):08x}"
+    stretches = [traffic(setup, stretch)]
+    for row in rows:
+        row["index"] = len(result.hits)
+        traffic(setup, board_cases.MOVE_IGNORED[1])
+        board_cases.move_reference(result, row["index"], row["bits"] or 0,
+                                   measure_lane=setup.reference if row["bits"] is None else None)
+        result.events.append(status)
+        stretches.append(traffic(setup, stretch))
+    result.events += [f"after {len(result.hits) + 20}", "note segment lanes after the moves", status]
+    setup.finish(read_counters=False, events=0)
+
+    # Two accepts in the middle of each stretch, each decoded with R as the settings left it
+    accepts = []
+    for first in stretches:
+        for index in (first + stretch // 3, first + 2 * stretch // 3):
+            accept = index + result.accept_latency
+            accepts.append(accept - readout_check.command_offsets(result, accept)[0])
+    board_cases.accept_at(result, accepts)
+    result.minimum_events = len(accepts)
+    result.events += [f"after {accepts[-1] + 400}", "record event_number 0102", "record events_dropped 0103"]
+    result.notes.append(f"segment lanes {FAR_SEGMENT_OFFSETS[0]:+d} and {FAR_SEGMENT_OFFSETS[1]:+d} bits, measured R "
+                        f"at a count of {measured} modulo 12, accepts {accepts}")
+    for row in rows:
+        setting = "measure" if row["bits"] is None else f"write of measured R {row['bits']:+d}"
+        result.notes.append(f"{setting} at index {row['index']}: D = c - R = {row['offset']}, hit lanes at d "
+                            f"{row['d']:+d}, segment lanes at d {FAR_SEGMENT_OFFSETS[0] + row['d']:+d} and "
+                            f"{FAR_SEGMENT_OFFSETS[1] + row['d']:+d}, predicted k {row['k']:+d}")
     return result
 
 
@@ -1306,6 +1356,7 @@ CASES = {
     "clock_loss_counted": clock_loss_counted,
     "segment_lane_slip": segment_lane_slip,
     "reference_move_segments": reference_move_segments,
+    "reference_move_far_segments": reference_move_far_segments,
 }
 IMAGES = {"segment_table_golden": "golden"}
 

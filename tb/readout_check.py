@@ -421,6 +421,11 @@ class Checker:
                     if first <= index <= last and (words[word] & ~lanes_allowed) == (expected[word] & ~lanes_allowed):
                         expected[word] = words[word]
             compared += 1
+            if scenario.reference_moves:
+                carried = [block["crossing"] for block in got["blocks"]]
+                notes.append(f"event {accept['number']} (accept index {accept['index']}, crossing index {n}): "
+                             f"crossing numbers {' '.join(f'0x{number:03x}' for number in carried)}, expected "
+                             f"{' '.join(f'0x{number:03x}' for number in numbers)}")
             if expected != words:
                 for block, index in enumerate((n - 1, n, n + 1)):
                     carried = got["blocks"][block]["crossing"]

@@ -80,7 +80,7 @@ module sl_tb_frame_watch
   endtask
 
   // Times around the moves of REFERENCE_ARRIVAL, in which the frames shift by whole bits
-  localparam int MAX_MOVES = 4;
+  localparam int MAX_MOVES = 8;
   int     move_count;
   longint pause_from_ps [MAX_MOVES];
   longint pause_to_ps [MAX_MOVES];

@@ -39,7 +39,7 @@ module sl_tb_output_checker
   bit shift_chosen;
   longint return_shift_ps;
   int return_shift_crossing;
-  localparam int MAX_MOVES = 4;
+  localparam int MAX_MOVES = 8;
   int move_count;
   int move_crossing [MAX_MOVES];
   int move_bits [MAX_MOVES];
