@@ -47,7 +47,7 @@ The matcher and back-end testbenches read vectors and tables written by the mode
 
 ``tests/unit/ethernet_engine/run.sh`` runs ``ethernet_reset_random`` at the first 12 of the 100 fixed seeds of ``tests/cases/ethernet_engine_seeds.txt`` in CI, and ``make unit-ethernet-seeds`` runs all 100. Before the transmitter model of the testbench was mended, 21 of the 100 seeds failed with the previous request's response after a reset, and after it all 100 pass (the README gives the run).
 
-``tests/unit/lanes/quick.sh`` is the check of the planted faults in the lane files. It builds the lane block testbench once and runs eight of its scenarios at seed 1 (``skew``, ``preset``, ``commands``, ``restart``, ``hold``, ``alignment``, ``return`` and ``command_switch``) side by side, each stopped after 150 s, so that a fault that keeps the lanes down fails within the time limit of the planted-fault check. It takes about 90 s on an idle machine. ``tests/unit/lanes/README.md`` lists the scenarios and the planted copies of ``run.sh``. ``make unit-lanes`` runs every scenario at two seeds with the planted copies of its own.
+``tests/unit/lanes/quick.sh`` is the check of the planted faults in the lane files. It builds the lane block testbench once and runs nine of its scenarios at seed 1 (``skew``, ``preset``, ``commands``, ``restart``, ``hold``, ``alignment``, ``return``, ``command_switch`` and ``moves``) side by side, each stopped after 150 s, so that a fault that keeps the lanes down fails within the time limit of the planted-fault check. It takes about 90 s on an idle machine. ``tests/unit/lanes/README.md`` lists the scenarios and the planted copies of ``run.sh``. ``make unit-lanes`` runs every scenario at two seeds with the planted copies of its own.
 
 Field-image units
 ~~~~~~~~~~~~~~~~~
@@ -109,6 +109,23 @@ These cases check the crossing numbers over a move of the read point, the decode
      - at 2.5 to 3.25 bit periods (``A`` 123, ``R`` 108) the accepts act on ``m - j`` = -1 where the rule gives 0
 
 The lane bench adds the planted copy ``command_early``, which times commands 12 bit periods early, and the timing check of the lane block must fail on it in the ``reference`` scenario.
+
+Two more cases check the crossing numbers over moves of the read point of up to 7 crossings either way. Every hit lane's first bit lies within 0.29 bit periods before the reference lane's, which sits on a whole bit at a count of 0 modulo 12, and the command lane follows 5 bit periods later. After a crossing-counter reset, ``REFERENCE_ARRIVAL`` is written to the measured value -11 (every hit lane at ``d`` = +11), +72 (``d`` = -72), -11 and +72, then measured again, and then written to +72 and -5, so that the read point moves by -1, +7, -7, +7, -6, +6 and -6 crossings. Two events follow each move. Both cases were run at CI size on the RTL of ad527b8, with the testbench of b17d272 copied into a checkout of that commit, and failed there, and they pass on b17d272.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+     - Failure on the RTL of ad527b8
+   * - ``reference_move_far``
+     - the numbers of 16 events after the seven moves, with every lane accepted and ``STATUS[2]`` set after each
+     - after each move of +7 the blocks carry numbers 12 higher (0x5a6 for crossing number 0x59a) and after the last move of -6 12 lower (0x554 for 0x560)
+   * - ``reference_move_far_segments`` (field image)
+     - the same moves with segment lanes 50 and 90 bit periods after the hit lanes, both up and not late after each move
+     - ``SEGMENT_STATUS`` reads 0x3f (both segment lanes masked and late) after the same moves, 2,641 frames differ in ``P[28]``, and the events carry the same wrong numbers
+
+The lane bench compares ``out_skip`` with the move that the anchor rule of the specification gives, and its ``moves`` scenario writes ``R`` across the whole accepted range (``tests/unit/lanes/README.md``). On the lane block of ad527b8 that scenario fails at every move of +7, -7, -6 and +8 crossings.
 
 The field image has lists of its own, built from ``sl_top`` with ``FIELD_IMAGE=1``. ``make tb-ci-field`` runs the 24 short cases of ``field-ci`` and ``make tb-field-full`` runs the full-length list ``field-full``. On a clean clone of commit 0c1697f, CI passed all 24 cases of ``field-ci``, and ``make tb-field-full`` passed all 25 cases of ``field-full`` (the 24 and ``segment_window_beyond_far``) in 651 s, with the three planted cases caught and every crossing assertion fired. The line coverage, the netlist smoke case and the four-state run have not been run with the field image.
 
@@ -426,4 +443,47 @@ Rows F37 to F42 were drawn with ``--lines`` in the lines that commit 3743db0 cha
      - the lint of ``tests/unit/readout/run.sh`` (an out-of-range select) and its four-state run, while its simulation passes
      - 36 s
 
-F37 to F41 ran at commit b7f21a0 and F42 at 7514b41. F38 survived because the lane bench did not look at ``out_skip``, which it now compares with the buffer index of the crossings read. The readout bench tied its skip inputs to 0. It now drives skips of -6 to 5 and numbers its reference from them, and two faults planted in the skip by ``plant.py`` fail ``crossing_read``. F39 was replaced by F42. ``make faults FAULT_JOBS=10`` then passed at commit e22590a with 37 faults caught and 13 clean copies in 454 s, on a machine whose load fell from about 15 to 0 during the run. The new rows took 37 to 60 s each there, and the longest checks were F19 and F32 (197 s and 204 s).
+F37 to F41 ran at commit b7f21a0 and F42 at 7514b41. F38 survived because the lane bench did not look at ``out_skip``, which it now compares with the move that the anchor rule of the specification gives. The readout bench tied its skip inputs to 0. It now drives skips of -11 to 11, the range of the 5-bit ``crossing_skip``, and numbers its reference from them, and two faults planted in the skip by ``plant.py`` fail ``crossing_read``. F39 was replaced by F42. ``make faults FAULT_JOBS=10`` then passed at commit e22590a with 37 faults caught and 13 clean copies in 454 s, on a machine whose load fell from about 15 to 0 during the run. The new rows took 37 to 60 s each there, and the longest checks were F19 and F32 (197 s and 204 s).
+
+F38 is set to ``removed``, because its line, the choice of the nearer way round for the skip, was deleted when the skip became a table taken from the age of an anchor lane. Rows F43 to F47 were then drawn with ``--lines`` in the new logic of ``sl_lanes.sv`` and ``sl_lane_side.sv``, one in each part, and committed before their first run. F45 survived and is equivalent, so F48 was drawn in its place from the same lines. All are checked by ``tests/unit/lanes/quick.sh``.
+
+.. list-table:: Rows F43 to F48, ``run --any-rows --jobs 3`` with ``JOBS=2`` at commit 18d86c8
+   :header-rows: 1
+
+   * - Row
+     - Line
+     - Outcome
+     - Caught by
+     - Check time
+   * - F43
+     - the move of each entry of the skip table
+     - caught
+     - ``moves``, ``skew``, ``preset``, ``restart`` and ``return``
+     - 83 s
+   * - F44
+     - the anchor choice, taking the right side's arrival
+     - caught
+     - ``moves``, where lanes 16 to 31 sit 40 bit periods earlier and their age leaves its window in the move of +7
+     - 82 s
+   * - F45
+     - the wrap of the anchor age by 288
+     - equivalent
+     - none. The age of 153 needs ``read_crossing_used`` 0 with anchor 136. ``R`` = 136 reads at crossing 4, a lane at 136 is late at every ``R`` that reads at crossing 0, and a change of ``R`` clears every check, so no sampled state holds that pair. The pair of a new read crossing and the old anchor lasts one cycle and reaches ``move_skip`` in cycle 0, which ``out_skip`` never samples. ``moves`` with every lane at 136 and ``R`` 136 to 90 passes on the copy.
+     - 75 s (first run)
+   * - F46
+     - ``move_open`` set while ``R`` is not counted
+     - caught
+     - ``moves``
+     - 86 s
+   * - F47
+     - ``first_accepted`` empty
+     - caught
+     - ``moves``, where the anchor falls back to ``R`` and the move of -7 wraps
+     - 83 s
+   * - F48
+     - the wrap of the anchor age by 144, inverted
+     - caught
+     - ``moves``, ``skew``, ``preset``, ``restart`` and ``return``
+     - 81 s
+
+The clean copy passed in 81 s, and the run took 192 s. The first run of F43 to F47, at commit 4655997 before ``moves`` had its last two steps, caught the same four rows.

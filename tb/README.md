@@ -121,7 +121,7 @@ Some cases give a crossing more than one acceptable frame:
 
 The readout checker predicts crossing `m` of every command frame from the stimulus, with the rule of Decode timing of a command in the specification: `m - j = ceil((A + 22 - c) / 12)`, where `A` and `R` are the pin times of the command lane and the reference lane against the rising edge of the crossing clock (which starts a crossing in simulation), rounded to the bit, and `c = 12 ceil((R + 45) / 12)`. Each arrival is also taken 0.15 bit periods either way, because the board measures it to that, and where this changes `m` both values are allowed and each event is placed by its hits. The first event is also searched at every offset from -12 to +6, so that a wrong prediction is reported with the offset that the board used. Every event of a case is compared at the predicted crossing, so a decode that is wrong by a constant fails, and so does one that moves after a retrain, a core reset or a relock.
 
-A case can write `REFERENCE_ARRIVAL` as the measured value plus a number of bit periods (the event `move_reference N`). The readout checker then takes `R` moved by that amount for every command frame sent from that crossing on, so crossing `m` moves by whole crossings with the read point, while every crossing keeps the number that the last crossing-counter reset gave it. The output checker takes `+reference_move_K=N,B,L` (K from 1 to 4) and expects the frames of crossing `N` and later `B` bit periods after the latency target. The frames of crossings `N` to `L` around a move are not checked, because the interface lets frames of the 24 crossings after it repeat or skip a crossing, and the frame watch takes no frame from the time of crossing `N` to that of crossing `L + 30` and aligns again afterwards, because a frame cut at the old alignment can pass its parity and marker checks. The cases place their events clear of the crossings around a move, because the testbench does not know the boundary at which the write takes effect, so the numbers of repeated or skipped crossings are not checked. When an event differs, the checker prints each block whose crossing number is wrong before the words that differ.
+A case can write `REFERENCE_ARRIVAL` as the measured value plus a number of bit periods (the event `move_reference N`). The readout checker then takes `R` moved by that amount for every command frame sent from that crossing on, so crossing `m` moves by whole crossings with the read point, while every crossing keeps the number that the last crossing-counter reset gave it. A measure in place of the write counts as a move of 0 bit periods, because it sets `R` back to the measured value. The output checker takes `+reference_move_K=N,B,L` (K from 1 to 8) and expects the frames of crossing `N` and later `B` bit periods after the latency target. The frames of crossings `N` to `L` around a move are not checked, because the interface lets frames of the 24 crossings after it repeat or skip a crossing, and the frame watch takes no frame from the time of crossing `N` to that of crossing `L + 30` and aligns again afterwards, because a frame cut at the old alignment can pass its parity and marker checks. The cases place their events clear of the crossings around a move, because the testbench does not know the boundary at which the write takes effect, so the numbers of repeated or skipped crossings are not checked. When an event differs, the checker prints each block whose crossing number is wrong before the words that differ, and in a case that moves `R` it prints the numbers of every event beside the expected ones.
 
 The cases that move the command lane from phase to phase (`command_phases`, `command_phases_count1`, `command_phases_skews` and `field_command_phases`) take `m - j` of each phase from `COMMAND_ARRIVAL` and `REFERENCE_ARRIVAL` as read after the measure of that phase, with `d = A - R` and `D = c - R`, and allow no other value, because the specification makes the steps exact in the reported arrivals. `d` itself must lie within the rounding of the two pin times, each taken 0.15 bit periods either way. Each event is also searched at every offset from -12 to +6, and the runner prints one line per phase with both arrivals, the predicted `m - j` and the offset at which the hits of each of its events were found.
 
@@ -240,6 +240,7 @@ The runner reads the labels from the file in the way that the capture classifier
 | `write_before_core_reset` | Soft resets from the command lane 1,500 crossings apart (12 at CI size, 32 at full size), each met by a request of one `ACCEPT_LATENCY` write. The first reset gives the delays from the command's pin to the fall of `core_up` and to the bridge, and two writes give the time from sending a request to the cycle in which the core bridge acts on it. The bridge's view of each later reset is predicted from the edges of the monitor and Ethernet clocks, and the write is aimed at one cycle of the bridge: the last cycle before it sees the core down, then a cycle in the window, then the first cycle after it. A write that misses its cycle moves the next send time by an eighth of an Ethernet cycle, alternately later and earlier, and the resets left over aim at the last cycle before the window again. `ACCEPT_LATENCY` is read after every reset. A write in the window must get the in-reset status without being offered to the control unit, and a write in the first cycle after it must be done and read back. A write that the bridge offers before the window reaches the control unit either before its reset or in it. The interface does not say which for the last cycle, because it gives neither the delay from the fall of `core_up` to the reset of the control unit nor that of an offer, so both outcomes pass. The write must then be done and read back, or have the in-reset status and leave the last value that was done (Transfer status, and A request to a domain in reset, in the interface), and the control unit must have taken it out of reset exactly when it is done. The case prints how many writes of the last cycle landed each way. |
 | `planted_write_before_reset` | The stimulus of `write_before_core_reset` with every write of the last cycle before the window expected with the outcome of the other status (`+planted_write_before_reset`). The case passes only when register checks fail while every frame is exact (planted mode `registers` of the runner). |
 | `reference_move_numbers` | Every hit lane within 24 bit periods of the latest and the reference lane on a whole bit, a crossing-counter reset, `ACCEPT_LATENCY` 30 and two events. `REFERENCE_ARRIVAL` is then written 33 bit periods later than measured and, 800 crossings later, back to the measured value, with three events after each write. `LANE_MASK` and `LANE_LATE` must read 0 and `STATUS[2]` 1 after each write, the frames must follow `R` at 288 bit periods, and every block of every event must carry the number that the crossing-counter reset gave its crossing. |
+| `reference_move_far` | Every hit lane's first bit within 0.29 bit periods before the reference lane's, on a whole bit at a count of 0 modulo 12, and the command lane 5 bit periods after them, a crossing-counter reset, `ACCEPT_LATENCY` 30 and two events. `REFERENCE_ARRIVAL` is then written to the measured value -11 (every hit lane at `d` = +11), +72 (`d` = -72), -11 and +72, measured again, and written to +72 and -5, 700 crossings apart, which moves the read point by -1, +7, -7, +7, -6, +6 and -6 crossings. After each move `LANE_MASK` and `LANE_LATE` must read 0 and `STATUS[2]` 1 (and `REFERENCE_ARRIVAL` the arrival of the reference lane after the measure), two events follow, and every block must carry the number that the crossing-counter reset gave its crossing. The runner prints `R` modulo 12, `D`, `d` and the predicted move of each step and the numbers of every event. |
 | `core_reset_during_measure` | `REFERENCE_ARRIVAL` is written 4 bit periods later than measured, and a measure and a soft reset follow, first as two writes of one request and then as one write of 3 to `CONTROL`. The first read after each reset still shows the written value. Once every lane is up again the measured value is written back, and every lane must then be accepted and the frames must be exact. |
 | `command_phases` | Accepts with the command lane at every eighth of a bit of one crossing of the alignment count, the crossing after the reference lane's (`d` from +12 to +24), 96 phases at full length. The CI size takes 16 phases, the 13 from 2.125 to 3.625 bit periods, where `A` passes from 2 to 3 modulo 12, and 0.5, 7.5 and 11.5 bit periods. The reference lane sits on a whole bit at a count of 0 modulo 12, so `D` = 48. At each phase, 1,300 crossings long, the command lane moves later, two marker errors retrain it, a measure 1,000 crossings after the first error records `COMMAND_ARRIVAL`, both arrivals are read, and three accepts with an accept latency of 30 must copy the crossings that the rule gives from those arrivals. The accepts are sent in the marker frame, in the frame before a marker and in one of the other ten frames in turn, because a command word is decoded by its index in the marker period. After each measure the board masks every lane for about 6 crossings and unmasks them over one or two more, although `R` keeps its value, which the interface does not list. The frames from 10 crossings before each measure to 100 after it may therefore be the clean frame or the frame with every lane masked, with at most two other well-formed frames per phase. |
 | `command_phases_count1` | As `command_phases` with the reference lane at a count of 1 modulo 12, so `D` = 47 |
@@ -297,6 +298,7 @@ The expected frames come from `model.trigger.process_crossing` with the check in
 | `clock_loss_counted` | The crossing clock stops for 800 crossings as in `clock_loss_traffic`, with every crossing from the stop to the end of the return quiet. The four counters read in a gap before the loss must not grow while the clock is lost, `CHECK_KEPT` and `CHECK_DROPPED` must still hold in a quiet gap after the lanes are back, and all four must then grow by exactly the model's sums over the traffic after the return. `SEGMENT_COUNT` is not compared across the return, because it takes the words of clock-lost crossings, and a segment lane that drifts against the holdover clock can deliver a word cut at another boundary with its valid bit set. |
 | `segment_lane_slip` | Segment lanes at `d` = +125 and -48, 144 bit periods from the accepted arrivals -19 and +96, so that they read the words of crossings `n - 12` and `n + 12`. The crossing-number compare must mask both and report them late from the first word without a segment, with both lane bits 0 every track drops to `F` = 0, and `SEGMENT_ARRIVAL` must still show both measured inside the window with read lags 0 and 8. |
 | `reference_move_segments` | Segment lanes at `d` = +40 and +75 and every hit lane within 24 bit periods of the reference, `ACCEPT_LATENCY` 30, and traffic with segments in which `REFERENCE_ARRIVAL` is written 33 bit periods later than measured and then back, with 800 crossings of traffic after each write (1,500 at full length) and three events in each stretch. The senders number their crossings from the same crossing-counter reset, so after each write `SEGMENT_STATUS` must read both lanes up and neither late or masked, the frames must be exact with `P[28]` clear, and every event must carry the numbers of the reset. |
+| `reference_move_far_segments` | The moves of `reference_move_far` in traffic with segments, with the segment lanes 50 and 90 bit periods after the hit lanes, so that their `d` stays from -22 to +101, inside their window, at every `R` of the case. 500 crossings of traffic (1,000 at full length) and two events follow the 300 unchecked crossings of each move. After each move `SEGMENT_STATUS` must read both lanes up and neither late nor masked, the frames must be exact with `P[28]` clear, and every event must carry the numbers of the crossing-counter reset. |
 | `field_command_phases` | The sweep of `command_phases` on the field image, with `INNER_CONTROL` as configured (check off), no segment table loaded and the segment lanes a random -20 to +100 bit periods from the reference lane. Every event is compared in format version 2 with its segment words. A measure also masks the segment lanes for a crossing or two, which sets `P[28]` in more frames of a phase, so six other well-formed frames per phase are allowed and `P[28]` may be set in them (`+excuse_segment_mask`). The first phase starts 400 crossings after the settle crossing, behind the wait for the segment lanes. |
 | `planted_window_edges` | The stimulus of `segment_edges` with the expected frames of windows one step narrower on every edge. Passes only when the checker reports mismatches. |
 | `planted_sender_numbering` | The stimulus of `segment_inside` with the segment words numbered one crossing late. The compare must mask both lanes, which the checker must report. |
@@ -351,6 +353,8 @@ On the RTL of commit aa01861, which reads the segment lanes' buffers with the re
 
 A counter of the check counts a crossing when it reaches its output frame, and a register read takes about 64 crossings, so a value read during traffic depends on the crossings in flight. The cases from `segment_force_mask_off` to `clock_loss_counted` therefore read the counters in quiet gaps of 1,200 crossings and compare the growth between two gaps with the model's sums over the crossings between them. A stretch that holds crossings which may take either of two values is compared only where both values give the same counts, as in the retrain of `segment_lane_retrain_counted_none`, and otherwise the next gap takes a new base.
 
+On commit b17d272 the list `field-ci` passed 27 of 27 with `tb/run.py --image field --suite field-ci --jobs 6` in 547 s, with the field build up to date, and every one of the 19 bound crossing assertions passed at least once. `reference_move_far_segments` took 94 s there. The list `field-full` has not been run on that commit.
+
 These parts of the field image are not checked by the cases. The frames of the crossings in which an `INNER_CONTROL` write takes effect carry no hits, so a crossing that mixed two `INNER_CONTROL` values between merge units shows only in `P[29]`. The writes of `SEGMENT_FORCE_MASK` and the commits take effect in traffic. While a segment lane retrains, each crossing other than that of the first failed frame may take the masked or the clean frame on its own, so the moment of the lane mask is not checked. No counter is compared over crossings in which a write or a commit takes effect or a lane retrains with traffic that it changes, and `SEGMENT_COUNT` is not compared across the return from a clock loss. The readout fields of a crossing cut by a core reset are never read. A segment lane that slips by 12 crossings is only imitated by a sender that numbers its words one crossing late. No case resets the monitor domain alone, because the design has no reset of that domain but configuration (Clocks and resets, Monitor domain reset).
 
 ## Gate-level netlist
@@ -362,6 +366,8 @@ These parts of the field image are not checked by the cases. The frames of the c
 The CI column comes from `.ci/run` on a clean checkout of commit 515a323, with seed 1 and `--jobs 8`, on a machine that place and route shared: the 63 cases passed in 999 s wall time, including the Verilator build and the generation of the tables. The full column comes from `make tb-full` (`tb/run.py --suite full --jobs 8`) on a clean checkout of the same commit, where 66 of the 69 cases passed in 2,723 s. `two_hosts_one_register`, `writes_across_core_reset` and `commit_during_lock` waited 4,000 crossings for the crossing clock and had 16,000 crossings of stimulus, too little for the full-size hold of the clock monitor, and passed at full length on commit 3b571cd, which gives them 30,000 and 40,000 (`tb/run.py --size full --jobs 3`, 64 s for the three). The smoke case on the netlist passed on 515a323 with `--netlist` (runs/2026-12-22-release). A dash marks a case that the list does not hold. The rows of `writes_across_core_reset`, `commit_across_core_reset`, `core_reset_during_measure` and `force_mask_boundary` come from a later run on the RTL of commit bd30718 with the reset probes and pass counts: `tb/run.py --suite ci --jobs 3` on two cores (64 of 66 passed in 1,384 s, every one of the 16 bound crossing assertions passed at least once) and `tb/run.py --size full --jobs 1` for the four cases. `force_mask_boundary` fails because both writes of `LANE_FORCE_MASK` were taken in the last core cycle before a boundary and the lane switched one crossing after the crossing read there. `commit_across_core_reset` fails because its `TABLE_DATA` write reached the core bridge after the window had begun, so it did not wait at the control unit when the reset began.
 
 The rows of `write_before_core_reset` and `planted_write_before_reset` come from `tb/run.py write_before_core_reset planted_write_before_reset writes_across_core_reset commit_across_core_reset --jobs 3` and the same with `--size full`, on three shared cores, with the testbench of commit 5efc090 and the RTL of c88a6e6. All four passed or were caught at both sizes, `writes_across_core_reset` in 12 and 39 s and `commit_across_core_reset` in 18 and 46 s. The search reached the last cycle before the window, the window and the first cycle after it with one attempt each at both sizes, and so it did at CI size with `--seed 2` and `--seed 3`. Of the writes that landed in the last cycle before the window, 9 of 9 at CI size and 27 of 28 at full size got the in-reset status, with the control unit in reset 20 to 29 ns after the bridge first saw the core down. The one at full size that was done met a reset 34 ns after it. The planted copy failed 10 register checks at CI size and 29 at full size, one for each of those writes and one for their total.
+
+On commit b17d272 the list `ci` passed 79 of 79 with `tb/run.py --suite ci --jobs 6` in 300 s, with the Verilator build up to date, on a machine shared with place and route, and every one of the 19 bound crossing assertions passed at least once. `reference_move_far` took 23 s there and `reference_move_numbers` 19 s. The full list has not been run on that commit, so the table below has no row for `reference_move_far`.
 
 | Case | CI | CI time (s) | Full | Full time (s) |
 |---|---|---|---|---|

@@ -1,6 +1,6 @@
 # Lane block unit tests
 
-`sl_lanes` trains the 32 hit lanes, the command lane and the two reserved lanes, deskews the hit lanes to the reference arrival and decodes the command lane. The testbench `tb_lanes.sv` drives the pins of the block from one time base, with a skew and a bit phase per lane, and divides the core clock from the left edge clock through the CLKDIVF model of `sim/ecp5_io.sv`, as on the device. It checks every aligned crossing against the transmitted one, the read time against the pin arrival of the reference lane, and the output frame of lane 0 at the pin 288 bit periods later through `sl_output_serializer`. Every scenario that runs its checks also compares `out_skip` with the buffer index of the crossings read: between two `out_strobe` pulses the index must step by one plus the skips reported in between, taken the nearer way round the 12 entries (specification, Crossing numbers and accepts). The comparison waits 4 crossings after a core reset or a jump of the alignment count, which move the index without a move of `R`. The move at the first measure is the only one in most scenarios, so few values of the skip are seen.
+`sl_lanes` trains the 32 hit lanes, the command lane and the two reserved lanes, deskews the hit lanes to the reference arrival and decodes the command lane. The testbench `tb_lanes.sv` drives the pins of the block from one time base, with a skew and a bit phase per lane, and divides the core clock from the left edge clock through the CLKDIVF model of `sim/ecp5_io.sv`, as on the device. It checks every aligned crossing against the transmitted one, the read time against the pin arrival of the reference lane, and the output frame of lane 0 at the pin 288 bit periods later through `sl_output_serializer`. Every scenario also compares `out_skip` with the true move of the read point. At each change of `R` the bench takes the anchor of Crossing numbers and accepts in the specification, the first lane read unmasked before the change or `R` itself when every lane was masked, and the move `k` is the change of the age `(c - A)` of its word at the read, taken from 9 to 152 bit periods, over 12. The bench takes `A` from the pin time of its own stimulus. The first crossing read at the new point must come with a skip of `-k`, every other read with none, and the buffer index must step by one plus the skip modulo 12. After a core reset the crossing counter is not synchronized, so the first skip need only agree with the index. The index is not compared for 4 crossings after a core reset or a jump of the alignment count, which move it without a move of `R`. In most scenarios the first measure is the only move, and `moves` makes the far ones.
 
 ## Running
 
@@ -13,7 +13,7 @@ tests/unit/lanes/quick.sh
 
 `run.sh` builds the receiver, block and serializer testbenches and the planted copies below, runs every scenario at seeds 1 and 2 (`SEEDS`), the right edge clock skews, the failing runs and `command_offsets.py`, and then the segment lane cases of `segments.sh`. `JOBS` sets the runs at once (default 4). Output goes to `build/lanes/` (`LANES_OUT` moves it). `make unit-lanes` runs it outside CI. On commit 2063cfe it passed 73 of 73 steps with `JOBS=4` in 446 s, with every planted copy and failing run caught.
 
-`quick.sh` is the check of the planted-fault rows in the lane files. It builds the block testbench once and runs `skew`, `preset`, `commands`, `restart`, `hold`, `alignment`, `return` and `command_switch` at seed 1, each stopped after 150 s (`BENCH_TIME_LIMIT`). It took 44 s with `JOBS=3` on a loaded machine, most of it the build.
+`quick.sh` is the check of the planted-fault rows in the lane files. It builds the block testbench once and runs `skew`, `preset`, `commands`, `restart`, `hold`, `alignment`, `return`, `command_switch` and `moves` at seed 1, each stopped after 150 s (`BENCH_TIME_LIMIT`). It took 79 s with `JOBS=3` on a loaded machine at commit 2b5873a, most of it the build.
 
 You run one scenario with `build/lanes/lanes/tb +seed=1 +scenario=NAME`. Both scripts end with a line `N passed, N failed`.
 
@@ -35,6 +35,7 @@ You run one scenario with `build/lanes/lanes/tb +seed=1 +scenario=NAME`. Both sc
 | `alignment` | the command lane retrained under accepts 12 crossings apart and 4 crossings apart, exactly one offset passing |
 | `cut` | every lane moved 7 bits later during crossing-counter resets, with the preset 8 cycles later. No command frame may be decoded or counted from the cycle after the preset until the command lane is up again. |
 | `command_switch` | the core clock stopped as in a switch, during crossing-counter resets, and every lane 5 bits earlier when it starts again (below) |
+| `moves` | writes of `R` across the whole range that accepts every lane, with moves of the read point from -7 to +8 crossings (below) |
 
 ### Clock switch
 
@@ -50,6 +51,20 @@ In `command_switch` the bench stops the core clock the way the clocking unit doe
 | later commands | two accepts on an idle lane decode exactly as sent, and every lane is up |
 
 With `+no_switch_set` the bench holds `clock_switching` low, as the lane block saw it before it had the input. The case then decodes one accept from a cut frame, counts a discarded frame and shows `command_up` high, and `run.sh` expects that failure.
+
+### Moves of the read point
+
+In `moves` every hit lane sits within 300 ps of one pin time. The bench measures `R` and then writes it through `reference_write`, each time checking that the lanes are masked and late as expected and running 20 crossings of its checks. When the count of the lanes leaves no move of 7 crossings, it first moves them 3 bit periods later and retrains them.
+
+| Step | `R` | Move (crossings) |
+|---|---|---|
+| writes from the measured value | -11, +72, -11, +72 or up to 6 less, 77 less than that, +72 | -1 or 0, +7, -7, +7 or +6, -6, +6 or +7 |
+| measure | the measured value | -6 |
+| lanes 16 to 31 40 bit periods earlier | -11, +72 (lanes 16 to 31 late), -11 | -1 or 0, +7, -7 |
+| every lane forced masked, `R` its own anchor | 136, 90 | any, +8 (age 152) |
+| every lane at arrival 136 | 90 (every lane late), 136 | +8 (age 152), +4 |
+
+With lanes 16 to 31 earlier, the first lane of the right side would give a move of -5 for the move of +7. From 136 to 90 the age of the anchor reaches 152, the top of its window. On the lane block of ad527b8, with the bench's `out_skip` cut to its 4 bits, `moves` fails at every move of +7, -7, -6 and +8 crossings and passes those of -1, +5 and +6.
 
 ## Planted copies
 

@@ -33,7 +33,7 @@ A run drives one crossing every three core cycles with random hits, lane masks w
 | Accept of a crossing whose candidates the reset removed | one accept latency after each reset |
 | Accept latency changed | 65%, 84% (400) and 92% (24) |
 | Accepts exactly 4 crossings apart, then 2 apart, then two before one crossing boundary | 95% |
-| Read point moved (`crossing_skip` of -6 to 5, one cycle after a crossing strobe) | crossing 50, one crossing in 300 at random, and one in 3 of the 5 crossings at each end of the orbit, at least 50 crossings apart |
+| Read point moved (`crossing_skip` of -11 to 11, one cycle after a crossing strobe) | crossing 50, one crossing in 300 at random, and one in 3 of the 11 crossings at each end of the orbit, at least 50 crossings apart |
 
 One frame in a thousand is discarded, and one accept in twenty, except the accepts that the table places. Each core reset restarts the crossing strobe and the command frames at a random phase.
 
@@ -47,7 +47,7 @@ The testbench holds a reference of the unit in SystemVerilog. It keeps every cro
 | `event_number`, `events_dropped`, `accepts_lost`, `synchronized` | a register output that differs from the reference in any cycle |
 | `drop rule` | an event dropped with a free slot, sending on and no copy running, or stored without one |
 | `missing` | an expected event not read by the end of the run |
-| `coverage` | a case of the table above that did not happen, or no skip with the counter synchronized and not, or no skip that wraps the number below 0 and above 3,563 |
+| `coverage` | a case of the table above that did not happen, or no skip with the counter synchronized and not, or no skip that wraps the number below 0 and above 3,563, or no synchronized skip of -6 to -11 and of 6 to 11 |
 | candidate pairing (assertion in `sl_readout`) | a candidate strobe that does not come exactly `CANDIDATE_CYCLES` after its crossing, except right after a core reset |
 | `check_events.py` | an event that differs from the words `model/readout.py` builds from the same crossings |
 
