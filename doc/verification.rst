@@ -486,4 +486,4 @@ F38 is set to ``removed``, because its line, the choice of the nearer way round 
      - ``moves``, ``skew``, ``preset``, ``restart`` and ``return``
      - 81 s
 
-The clean copy passed in 81 s, and the run took 192 s. The first run of F43 to F47, at commit 4655997 before ``moves`` had its last two steps, caught the same four rows.
+The clean copy passed in 81 s, and the run took 192 s. The first run of F43 to F47, at commit 4655997 before ``moves`` had its last two steps, caught the same four rows. ``make faults FAULT_JOBS=2`` with ``JOBS=2`` then passed on the tree of commit b17d272 with 41 faults caught and 13 clean copies in 1,724 s. F43 to F48 took 84 to 94 s each there, and the longest checks were F19 and F32 (222 s and 223 s).
