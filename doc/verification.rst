@@ -445,9 +445,11 @@ Rows F37 to F42 were drawn with ``--lines`` in the lines that commit 3743db0 cha
 
 F37 to F41 ran at commit b7f21a0 and F42 at 7514b41. F38 survived because the lane bench did not look at ``out_skip``, which it now compares with the move that the anchor rule of the specification gives. The readout bench tied its skip inputs to 0. It now drives skips of -11 to 11, the range of the 5-bit ``crossing_skip``, and numbers its reference from them, and two faults planted in the skip by ``plant.py`` fail ``crossing_read``. F39 was replaced by F42. ``make faults FAULT_JOBS=10`` then passed at commit e22590a with 37 faults caught and 13 clean copies in 454 s, on a machine whose load fell from about 15 to 0 during the run. The new rows took 37 to 60 s each there, and the longest checks were F19 and F32 (197 s and 204 s).
 
-F38 is set to ``removed``, because its line, the choice of the nearer way round for the skip, was deleted when the skip became a table taken from the age of an anchor lane. Rows F43 to F47 were then drawn with ``--lines`` in the new logic of ``sl_lanes.sv`` and ``sl_lane_side.sv``, one in each part, and committed before their first run. F45 survived and is equivalent, so F48 was drawn in its place from the same lines. All are checked by ``tests/unit/lanes/quick.sh``.
+F38 is set to ``removed``, because its line, the choice of the nearer way round for the skip, was deleted when the skip became a table taken from the age of an anchor lane. Rows F43 to F48 were drawn in that anchor rule. The skip table is now indexed by the move modulo 12, and the anchor is held by the counter ``move_wait`` for 31 cycles after ``R`` is set, so the lines of F43 (a modulo subtraction per table entry) and F46 (the ``move_open`` flag) are gone and both rows are ``removed``. The line of F47 now takes ``accepted_held``, and the row follows it with the same fault. F44, F45 and F48 are unchanged.
 
-.. list-table:: Rows F43 to F48, ``run --any-rows --jobs 3`` with ``JOBS=2`` at commit 18d86c8
+Rows F49 to F57 were drawn with ``--lines`` in the new lines, one part at a time, and committed before their first run: the load and count of ``move_wait``, the anchor enable, the ``move_skip`` table, ``read_moved``, ``COMMAND_EARLY`` and the pick of the first accepted lane in ``sl_lane_side.sv``. F51 does not build, because the swap took the width of the cast ``8'(...)`` as its operand, so it is ``removed`` and F55 was drawn in the loop of the same table. F49 and F54 are equivalent, so F56 and F57 were drawn in their parts. Every row is checked by ``tests/unit/lanes/quick.sh``.
+
+.. list-table:: Rows F44 to F57, ``run --any-rows --jobs 2`` with ``JOBS=2`` at commits 9972a2d and 5c654c2
    :header-rows: 1
 
    * - Row
@@ -455,35 +457,72 @@ F38 is set to ``removed``, because its line, the choice of the nearer way round 
      - Outcome
      - Caught by
      - Check time
-   * - F43
-     - the move of each entry of the skip table
-     - caught
-     - ``moves``, ``skew``, ``preset``, ``restart`` and ``return``
-     - 83 s
    * - F44
      - the anchor choice, taking the right side's arrival
      - caught
-     - ``moves``, where lanes 16 to 31 sit 40 bit periods earlier and their age leaves its window in the move of +7
-     - 82 s
+     - ``moves``, where lanes 16 to 31 sit 40 bit periods earlier
+     - 78 s
    * - F45
      - the wrap of the anchor age by 288
      - equivalent
-     - none. The age of 153 needs ``read_crossing_used`` 0 with anchor 136. ``R`` = 136 reads at crossing 4, a lane at 136 is late at every ``R`` that reads at crossing 0, and a change of ``R`` clears every check, so no sampled state holds that pair. The pair of a new read crossing and the old anchor lasts one cycle and reaches ``move_skip`` in cycle 0, which ``out_skip`` never samples. ``moves`` with every lane at 136 and ``R`` 136 to 90 passes on the copy.
-     - 75 s (first run)
-   * - F46
-     - ``move_open`` set while ``R`` is not counted
-     - caught
-     - ``moves``
-     - 86 s
+     - none. The copy gives age 153 instead of 152 only where ``anchor_offset`` is -136, which changes only ``move_skip[0]``, and that entry reaches ``out_skip`` only while ``read_moved`` is 0 and ``out_skip_strobe`` is low.
+     - 75 s, at 18d86c8
    * - F47
      - ``first_accepted`` empty
      - caught
-     - ``moves``, where the anchor falls back to ``R`` and the move of -7 wraps
-     - 83 s
+     - ``moves``
+     - 76 s
    * - F48
      - the wrap of the anchor age by 144, inverted
      - caught
-     - ``moves``, ``skew``, ``preset``, ``restart`` and ``return``
-     - 81 s
+     - ``commands`` and ``moves``
+     - 70 s
+   * - F49
+     - ``move_wait`` loaded with 30
+     - equivalent within the specification
+     - none. The hold of 30 cycles still covers the 21 cycles in which the read point settles and the skip goes out. The copy loads the anchor one cycle earlier, and the anchors differ through a move only when ``R`` is set again exactly 32 cycles after the previous setting. There the copy takes the anchor that the specification names, the lane accepted just before the change, while the design keeps the anchor from before the previous setting. This is an argument from the RTL, not a proof.
+     - 72 s
+   * - F50
+     - the anchor enable, inverted
+     - caught
+     - ``moves``
+     - 70 s
+   * - F51
+     - the ``move_skip`` comparison, operands swapped
+     - removed
+     - does not build
+     - none
+   * - F52
+     - ``read_moved``, comparison inverted
+     - caught
+     - every case but ``hold``, which stop before their summary
+     - 66 s
+   * - F53
+     - ``COMMAND_EARLY`` taken as ``COMMAND_READ``
+     - caught
+     - all nine cases, which stop before their summary
+     - 64 s
+   * - F54
+     - a 9-bit mask in the group pick
+     - equivalent
+     - none. The OR is cut to the 8 bits of ``group_next``, so the low 8 bits are the same for every input (a yosys ``sat`` proof of the two expressions, which fails with a 7-bit mask).
+     - 80 s
+   * - F55
+     - the ``move_skip`` loop, comparison inverted
+     - caught
+     - every case but ``hold``, which stop before their summary
+     - 71 s
+   * - F56
+     - the ``move_wait`` count, comparison inverted
+     - caught
+     - ``moves`` (2 checks)
+     - 90 s
+   * - F57
+     - the group loop of the pick, comparison inverted
+     - survived, a listed miss
+     - none. The copy gives every found anchor the arrival 0. A skip taken from arrival 0 equals the one from every arrival of 136 to 143 and 0 to 3, and at seed 1 the anchor lanes of ``moves`` sit at 142 and then at 136.
+     - 91 s
 
-The clean copy passed in 81 s, and the run took 192 s. The first run of F43 to F47, at commit 4655997 before ``moves`` had its last two steps, caught the same four rows. ``make faults FAULT_JOBS=2`` with ``JOBS=2`` then passed on the tree of commit b17d272 with 41 faults caught and 13 clean copies in 1,724 s. F43 to F48 took 84 to 94 s each there, and the longest checks were F19 and F32 (222 s and 223 s).
+The clean copy passed in 81 s and 95 s, and the two runs took 426 s and 209 s. F57 is not equivalent, because an anchor at any of the other 132 arrivals gives another skip for some moves, and it stays active until the lane bench moves the read point with its anchor lanes outside that class.
+
+``make faults FAULT_JOBS=3`` with ``JOBS=2`` failed at commit 76abc2b in 1,222 s, with 44 of 45 active faults caught, F57 surviving, 13 clean copies passing, 8 rows equivalent and 4 removed. The new rows took 61 s to 85 s each there, and the longest checks were F19 and F32 (229 s and 208 s). The run fails until F57 is caught.
