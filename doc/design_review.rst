@@ -271,7 +271,7 @@ This table keeps every fault that has been shown in the design, with its fix and
      - The merge units grow from 16 to 24 EBRs (50%) and by about 130 LUTs each against the 90 of a tenth, while the specification measured the tenth against the whole image only and gave no LUT figure.
      - minor
      - None in the design. The tenth is read per unit, and the merge units, the readout and the control unit do not meet it. The specification (Size of the change) and the README known issues give each unit's growth and the cause. A compressed window in the reserved pattern bits, which would keep the merge units within a tenth, is not built.
-     - Synthesis of both images per unit at 3743db0 (README, Utilisation): the merge units grow from 2,904 to 3,632 LUT4 (+25.1%) and from 16 to 24 EBRs, the readout from 720 to 815 LUT4 (+13.2%) and from 16 to 17 EBRs.
+     - Synthesis of both images per unit at 713f03c (README, Utilisation): the merge units grow from 2,695 to 3,708 LUT4 (+37.6%) and from 16 to 24 EBRs, the readout from 715 to 826 LUT4 (+15.5%) and from 16 to 17 EBRs.
    * - N4
      - ``P[28]`` did not mark every unchecked crossing. With ``INNER_CONTROL[0]`` at 0 and both segment lanes up it was 0, and after a fallback to the golden image every crossing had it at 0, so the 10 GeV fake rate at 5% occupancy rose from 0.0018 to 0.441 kHz in frames that looked checked.
      - minor

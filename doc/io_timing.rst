@@ -140,7 +140,7 @@ Timing pair
 
 The timing pair reaches the left PLL on its dedicated input P3 (0.250 ns in routed.json). The phase detector runs at 40.08 MHz against a lowest 3.125 MHz and the VCO at 480.96 MHz against a lowest 400 MHz (clock and reset plan, PLL settings). The timing pair is assumed to carry at most 0.1 ns of jitter peak to peak, against an input jitter tolerance of the PLL assumed at 0.5 ns.
 
-The crossing phase sample is the one timing exception of the clock and reset plan. CLKOS edges lie one VCO period (2.079 ns) from every core edge at the PLL. CLKOS reaches the sample flip-flop through the fabric, while the core clock takes 0.350 ns from ECLKSYNCB to the bank buffer and from CLKDIVF into DCCA (routed.json), and nextpnr gives the global network itself no delay. The sample therefore moves towards one CLKOS edge by the difference of the two routes. Without a placement region the route took 0.950 to 2.014 ns on the four seeds of the sixth run (``runs/2026-12-21-pnr-sixth``), and seed 4 kept only 0.083 ns. ``flow/preplace.py`` therefore keeps ``clocks.phase_sample`` in a region of x 2 to 12 and y 84 to 93 beside the left PLL at X2/Y94. A region of x 3 to 4 and y 92 to 94 could not be legalised on seeds 3 and 4 of a release attempt at commit 515a323, because the lane receivers fill the tiles beside the PLL. It also pins the flip-flop to X12/Y92, and the route from CLKOS takes 0.949 to 1.292 ns in the layout of 3743db0 (Other seeds). On seed 3 the route takes 1.290 ns in the golden image and 1.292 ns in the field image (routed.json), and the sample moves up to 0.942 ns. With the flip-flop's hold of 0.232 ns (database) and a phase error of 0.1 ns between the PLL outputs (assumed), 0.805 ns remain. The global network delays the core clock further, which moves the sample the other way, so the sample keeps 0.05 ns for any insertion delay of the global network up to 2.64 ns (2.35 ns on seed 1, which has the shortest route). nextpnr only warns when a region names a cell that does not exist, so the script stops when ``clocks.phase_sample_TRELLIS_FF_Q`` is missing.
+The crossing phase sample is the one timing exception of the clock and reset plan. CLKOS edges lie one VCO period (2.079 ns) from every core edge at the PLL. CLKOS reaches the sample flip-flop through the fabric, while the core clock takes 0.350 ns from ECLKSYNCB to the bank buffer and from CLKDIVF into DCCA (routed.json), and nextpnr gives the global network itself no delay. The sample therefore moves towards one CLKOS edge by the difference of the two routes. Without a placement region the route took 0.950 to 2.014 ns on the four seeds of the sixth run (``runs/2026-12-21-pnr-sixth``), and seed 4 kept only 0.083 ns. ``flow/preplace.py`` therefore keeps ``clocks.phase_sample`` in a region of x 2 to 12 and y 84 to 93 beside the left PLL at X2/Y94. A region of x 3 to 4 and y 92 to 94 could not be legalised on seeds 3 and 4 of a release attempt at commit 515a323, because the lane receivers fill the tiles beside the PLL. It also pins the flip-flop to X12/Y92, and the route from CLKOS takes 0.949 to 1.292 ns in the layout of 713f03c (Other seeds). On seed 3 the route takes 1.290 ns in the golden image and 1.292 ns in the field image (routed.json), and the sample moves up to 0.942 ns. With the flip-flop's hold of 0.232 ns (database) and a phase error of 0.1 ns between the PLL outputs (assumed), 0.805 ns remain. The global network delays the core clock further, which moves the sample the other way, so the sample keeps 0.05 ns for any insertion delay of the global network up to 2.64 ns (2.35 ns on seed 1, which has the shortest route). nextpnr only warns when a region names a cell that does not exist, so the script stops when ``clocks.phase_sample_TRELLIS_FF_Q`` is missing.
 
 Output lanes
 ------------
@@ -284,9 +284,9 @@ The flash clock takes about as long through the fabric as the data, so set-up ke
 Other seeds
 -----------
 
-Two budgets depend on the route to a clock cell or to a single flip-flop, so they change with the seed. ``flow/preplace.py`` pins the phase sample flip-flop to X12/Y92, and ``scripts/region_check.py`` runs on every seed in ``flow/pnr.sh`` and fails on a cell outside its region or off its pinned site. In the layout of 3743db0 the other budgets stay within 1.7 ns of the figures of seed 3 on seeds 1, 2 and 4 of both images, and none of them loses its margin.
+Two budgets depend on the route to a clock cell or to a single flip-flop, so they change with the seed. ``flow/preplace.py`` pins the phase sample flip-flop to X12/Y92, and ``scripts/region_check.py`` runs on every seed in ``flow/pnr.sh`` and fails on a cell outside its region or off its pinned site. In the layout of 713f03c the other budgets stay within 2.4 ns of the figures of seed 3 on seeds 1, 2 and 4 of both images (the largest difference is the read data of the flash in the field image), and none of them loses its margin.
 
-.. list-table:: Layout of 3743db0, from ``scripts/io_budget.py`` on each seed (``make pnr-seeds`` and ``make pnr-seeds-field``)
+.. list-table:: Layout of 713f03c, from ``scripts/io_budget.py`` on each seed (``make pnr-seeds`` and ``make pnr-seeds-field``)
    :header-rows: 1
 
    * - Figure
@@ -297,42 +297,42 @@ Two budgets depend on the route to a clock cell or to a single flip-flop, so the
      - Seed 4
    * - CLKOS to the phase sample flip-flop (routed.json)
      - golden
-     - 1.269 ns
-     - 0.999 ns
-     - 1.290 ns
+     - 1.033 ns
+     - 1.267 ns
+     - 1.292 ns
      - 1.292 ns
    * - Phase sample to the nearest CLKOS edge
      - golden
-     - 0.828 ns
-     - 1.098 ns
-     - 0.807 ns
+     - 1.064 ns
+     - 0.830 ns
+     - 0.805 ns
      - 0.805 ns
    * - RGMII receive, set-up and hold at the IDDRX1F
      - golden
      - 0.090 and 0.950 ns
-     - 0.462 and 0.578 ns
+     - 0.090 and 0.950 ns
      - 0.090 and 0.950 ns
      - 0.090 and 0.950 ns
    * - CLKOS to the phase sample flip-flop (routed.json)
      - field
-     - 1.292 ns
+     - 1.267 ns
      - 0.949 ns
-     - 1.292 ns
-     - 0.999 ns
+     - 1.033 ns
+     - 1.263 ns
    * - Phase sample to the nearest CLKOS edge
      - field
-     - 0.805 ns
+     - 0.830 ns
      - 1.148 ns
-     - 0.805 ns
-     - 1.098 ns
+     - 1.064 ns
+     - 0.834 ns
    * - RGMII receive, set-up and hold at the IDDRX1F
      - field
-     - 0.461 and 0.579 ns
      - 0.090 and 0.950 ns
+     - 0.462 and 0.578 ns
      - 0.090 and 0.950 ns
      - 0.090 and 0.950 ns
 
-The pinned site keeps the route from CLKOS between 0.95 and 1.3 ns, against 0.95 to 2.01 ns without a region in the sixth run, so the phase sample keeps at least 0.805 ns on every seed. The RGMII receive set-up keeps 0.090 ns on the seeds that took the shorter route from RXC to its DCCA (0.574 ns) and 0.46 ns on the two that took the longer (0.945 ns), where hold falls to 0.578 ns. It is the smallest margin of the RGMII budgets.
+The pinned site keeps the route from CLKOS between 0.95 and 1.3 ns, against 0.95 to 2.01 ns without a region in the sixth run, so the phase sample keeps at least 0.805 ns on every seed. The RGMII receive set-up keeps 0.090 ns on the seeds that took the shorter route from RXC to its DCCA (0.574 ns) and 0.46 ns on the one that took the longer (0.946 ns, field seed 2), where hold falls to 0.578 ns. It is the smallest margin of the RGMII budgets.
 
 PHY reset and reconfiguration request
 -------------------------------------

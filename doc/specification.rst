@@ -702,7 +702,7 @@ Crossing numbers run from 0 to 3,563 and wrap. The field image sends format vers
 Crossing numbers and accepts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The readout numbers every crossing that leaves the deskew buffers. The number has 12 bits, runs from 0 to 3,563 and wraps. When a measure or a write of ``R`` moves the read point ``k`` crossings later, the first crossing read at the new point is numbered ``k`` lower than the next number would be, so every crossing keeps its number while the counter is synchronized. A counter that is not synchronized steps by one. The read count ``c`` gives ``k`` only modulo 12, so the way round comes from an anchor: the accepted hit lane with the lowest number just before the change, or ``R`` itself when no hit lane is accepted. With ``A`` the anchor's arrival, the age ``(c - A)`` modulo 144 of its word at the read, taken from 9 to 152, changes by ``12 k``. An accepted lane's age lies from 34 to 128, so ``k`` is exact for every change that leaves the anchor accepted, which allows moves from -7 to 7 crossings. In general ``k`` lies from -11 to 11. A command frame belongs to the crossing that leaves the deskew buffers at the first crossing boundary after the frame is decoded, which is called crossing ``m`` of that command. The command lane's cables are fixed, so this relation stays the same after a relock or a retraining, except for a command lane within 0.15 bit periods of a step of Decode timing of a command, and you find it when you calibrate the accept latency.
+The readout numbers every crossing that leaves the deskew buffers. The number has 12 bits, runs from 0 to 3,563 and wraps. When a measure or a write of ``R`` moves the read point ``k`` crossings later, the first crossing read at the new point is numbered ``k`` lower than the next number would be, so every crossing keeps its number while the counter is synchronized. A counter that is not synchronized steps by one. The read count ``c`` gives ``k`` only modulo 12, so the way round comes from an anchor: the accepted hit lane with the lowest number just before the change, or ``R`` itself when no hit lane is accepted. The anchor is held for 31 core cycles after ``R`` is set, so two settings of ``R`` within that time both take the anchor from before the first. With ``A`` the anchor's arrival, the age ``(c - A)`` modulo 144 of its word at the read, taken from 9 to 152, changes by ``12 k``. An accepted lane's age lies from 34 to 128, so ``k`` is exact for every change that leaves the anchor accepted, which allows moves from -7 to 7 crossings. In general ``k`` lies from -11 to 11. A command frame belongs to the crossing that leaves the deskew buffers at the first crossing boundary after the frame is decoded, which is called crossing ``m`` of that command. The command lane's cables are fixed, so this relation stays the same after a relock or a retraining, except for a command lane within 0.15 bit periods of a step of Decode timing of a command, and you find it when you calibrate the accept latency.
 
 .. list-table::
    :header-rows: 1
@@ -1128,7 +1128,7 @@ Crossing number on a segment lane
 
 The marker period of 144 bit periods cannot tell an arrival from one 144 bit periods earlier or later. A lane that arrives from 96 to 37 bit periods before ``R`` is taken as an accepted ``d`` and reads the word of crossing ``n + 12`` as crossing ``n``, and a lane from 120 to 143 bit periods after ``R`` reads that of crossing ``n - 12``. Every other arrival beyond the window and its late ranges moves the read by a multiple of 12 crossings in the same way, and the lane would look up.
 
-The receiver therefore compares ``h8`` to ``h0`` of every good frame whose valid bit is 0 with the low 9 bits of the number of the crossing it is read as. The number and the synchronized flag are those that the readout gives crossing ``n`` when it leaves the deskew buffers, and they travel with the crossing to the compare. Only a lane that is otherwise up for the crossing and not forced by ``SEGMENT_FORCE_MASK`` for it is compared, so a forced crossing never marks a lane late. A mismatch masks the lane for that crossing and from then on, and reports it as late in ``SEGMENT_STATUS``. The lane stays masked and late until it is retrained (after frame errors, at a preset of the alignment count or at a core reset) or ``R`` is set, by a measure command or a write, whatever its new value. Its arrival alone never shows the slip, so a lane that still delivers the words of another crossing fails the compare again at its next word without a segment. A slip of 12 crossings changes the low 9 bits of every crossing number, across the orbit wrap too, so it is found at the first word without a segment. A change of ``R`` moves the hit read within 6 crossings and the lane's lag at once, so in the crossings between, a word can join the entry of another crossing. Each segment lane is therefore masked, and not compared, for the 24 crossings after every change of ``R``, and a measure that gives the same ``R`` masks it for one crossing only.
+The receiver therefore compares ``h8`` to ``h0`` of every good frame whose valid bit is 0 with the low 9 bits of the number of the crossing it is read as. The number and the synchronized flag are those that the readout gives crossing ``n`` when it leaves the deskew buffers, and they travel with the crossing to the compare. Only a lane that is otherwise up for the crossing and not forced by ``SEGMENT_FORCE_MASK`` for it is compared, so a forced crossing never marks a lane late. A mismatch masks the lane for that crossing and from then on, and reports it as late in ``SEGMENT_STATUS``. The lane stays masked and late until it is retrained (after frame errors, at a preset of the alignment count or at a core reset) or ``R`` is set, by a measure command or a write, whatever its new value. Its arrival alone never shows the slip, so a lane that still delivers the words of another crossing fails the compare again at its next word without a segment. A slip of 12 crossings changes the low 9 bits of every crossing number, across the orbit wrap too, so it is found at the first word without a segment. A change of ``R`` moves the hit read, by up to 11 crossings, within 6 crossings of the change and the lane's lag at once, so in the crossings between, a word can join the entry of another crossing. Each segment lane is therefore masked, and not compared, for the 24 crossings after every change of ``R``, and a measure that gives the same ``R`` masks it for one crossing only.
 
 The compare needs a synchronized crossing counter. From configuration, a core reset or a relock until the next crossing-counter reset, the board's numbers bear no relation to those of the sender, so nothing is compared and a slipped lane is used unnoticed. A crossing-counter reset in crossing ``m`` gives crossing ``m`` the number 0, and crossing ``m`` is the first one compared after such a period. A crossing-counter reset while the counter is already synchronized leaves the compare running, because every crossing in flight keeps the number that it took at its own deskew read. A frame that fails parity or the marker reads as zero and is not compared, so it can neither make a segment nor a false mismatch, although a word without a segment is no longer all zero.
 
