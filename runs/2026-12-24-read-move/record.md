@@ -21,3 +21,34 @@ The lane block took every move of the read point the nearer way round the 12 buf
 | Lane bench scenario `moves` on the old skip | `tests/unit/lanes` copy with the skip of ad527b8 | ad527b8 RTL | 14 of 100 checks fail, for example `skip 5 reported, move of 7 crossings` | not kept |
 | Lane block unit test | `make unit-lanes` | 1af95df (RTL of 713f03c and the new benches) | 76 of 76, every planted copy caught | 721 |
 | Line coverage | `make coverage TB_JOBS=6` | 1af95df (RTL of 713f03c and the new cases) | 98.87% of the lines of `rtl/` (3,589 of 3,630), all 122 cases passed, 19 of 19 crossing assertions fired (`coverage_1af95df.txt`) | 3,445 |
+
+## Cause and fix
+
+The change of `read_crossing` gives the move of the read point only modulo 12, and the lane block took it from -5 to 6. The read points of `R` and of `R` + 72 lie 6 entries apart both ways round, so a move of 7 looked like one of 5 the other way. A lane accepted before and after a change keeps the age of its word at the read, `(c - A)` modulo 144, from 34 to 128 bit periods, so the change of that age gives the true move. Each side now picks its first accepted hit lane, the centre takes side 0's, then side 1's, then `R`, holds it after `R` is set, and tabulates the skip for every move modulo 12 from the anchor's age taken from 9 to 152.
+
+The first version missed 160 MHz out of context by far, because yosys mapped `12 * moved` into a MULT18X18D and each table entry did a modulo subtraction:
+
+    logic  3.07  11.55 Source move_skip_..._MULT18X18D_A3.P2
+
+Twelve times a crossing now comes from a table and the skip is tabulated by the move. The next versions missed on the pick of the first accepted lane straight from the flags of a side (`side[1].lanes.known` to `first_accepted`, 6.22 ns), now four registered stages, and on the enable of the anchor behind the comparisons of the read-point search. The early command index, which the extra logic pushed below 160 MHz on field seeds 2 and 3, now comes from a table of the read crossing less one.
+
+The field layout of 836b2b7 met the core clock on seeds 1, 3 and 4, but seeds 3 and 4 ended in the anchor's hold flag, behind the search comparisons that yosys shared with the read-lag enable across the die:
+
+    routing  1.95  5.48 Net lanes.boundary_bits_..._LUT4_D_Z[3] (59,52) -> (37,40)
+    setup    0.00  8.07 Source lanes.counting_last_TRELLIS_FF_Q.M
+
+713f03c holds the anchor for a fixed 31 cycles after `reference_set`, so its enable comes from two registers. The worst core path of the committed field seed is again the lane select of the control unit (8.04 ns, README known issue 36), and that of the golden seed 3 the read-point search from `reference_held` (7.38 ns), which also limited seed 3 of 3743db0 (6.83 ns).
+
+| Committed seed 3, core clock | 3743db0 | 836b2b7 | 713f03c |
+|---|---|---|---|
+| Golden | 146.35 MHz | 137.01 MHz | 135.59 MHz |
+| Field | 138.03 MHz | 123.90 MHz | 124.32 MHz |
+
+## Not run or not met
+
+- `make tb-full` and `make tb-field-full` on their own: the full lists ran inside `make coverage`.
+- `make ooc` for the units other than the lane block and the readout, `make images` and `make physics` (the model is unchanged since release 2.1).
+- The netlist smoke case and the four-state run cover the golden image only.
+- `FIRMWARE` was not raised (README known issue 54).
+- The core clock margin of the committed field seed fell from 14.8% to 3.4%.
+- No run on a board.
