@@ -325,7 +325,7 @@ The field image grows the golden image by 2,003 LUT4 (3.4%) and 9 EBRs (7.2%) at
 33. CI passed in 636 s at commit 3f83b75 on a machine that other runs shared, under its 20-minute aim (1,499 to 1,846 s at release 1.0). No run on an idle machine was made.
 34. The sort was rewritten for release 1.1 to meet 160 MHz out of context. It is compared with the model by `tests/unit/backend` and by every top-level case, and planted-fault row F18 is caught, but no proof of its equivalence with the sort of release 1.0 is in the repository.
 35. The planted-fault check stops each check after 420 s. The lane rows run `tests/unit/lanes/quick.sh`, about 90 s on an idle machine with 150 s per scenario, so a heavily loaded machine can turn a caught fault into a time-out, which fails the run.
-36. The field image needed six place-and-route attempts to close on the committed seed 3 (runs/2026-12-22-field-pnr, runs/2026-12-23-release-2.0). 0cb276c failed the hold bound at a readout RAM address (mended by gating the address, 098c3de); 098c3de missed the core clock on the readout's reset branch and the hold bound at a DELAYF MOVE pin; a5352d4 cleared the hold but missed at 117.08 MHz on the readout's decoded strobes; 5ed2e06 registered those strobes and met seed 3 (125.36 MHz), but its registered segment read address pulled the count logic beside the far segment lane and missed seeds 1, 2 and 4 (108.68 to 113.53 MHz); aa01861 read the side's registers and met the core clock on every seed (128.47 to 134.55 MHz) but missed the RGMII receive clock on seed 3 by 0.07 ns; 290cf1d registered the receive compares and passed seeds 2, 3 and 4 (seed 1 at 116.16 MHz on `control.lane_index` to `control.selected_arrival`, 8.61 ns). The release RTL (fd51a45) passes all four seeds, but its core clock keeps 5.66 MHz of margin on seed 3 (7.94 ns from the left side's read address through the lag map of segment lane 0), and the path from `control.lane_index` to `control.selected_arrival`, a 32-way status multiplexer, is 7.27 to 8.61 ns on every run of both images. At release 2.1 (e09ee1e) the field image passes all four seeds with 6.64 MHz of margin on seed 3 (126.89 MHz), limited again by that multiplexer (7.88 ns, 6.61 ns of it route). At b7ce1d7 it missed seed 3 at 117.88 MHz on that multiplexer (8.48 ns, 7.22 ns of it route), and from 289c6b1 on the control unit selects the lane values on each side of the die from the address in the decode cycle and between the sides in the next. At 3743db0 the field image passes all four seeds, with 17.78 MHz of margin on seed 3 (138.03 MHz), where the worst path now runs from `lanes.reference_held` to `lanes.read_crossing` (7.25 ns); seed 2 keeps 5.03 MHz (125.28 MHz).
+36. The field image needed six place-and-route attempts to close on the committed seed 3 (runs/2026-12-22-field-pnr, runs/2026-12-23-release-2.0). 0cb276c failed the hold bound at a readout RAM address (mended by gating the address, 098c3de); 098c3de missed the core clock on the readout's reset branch and the hold bound at a DELAYF MOVE pin; a5352d4 cleared the hold but missed at 117.08 MHz on the readout's decoded strobes; 5ed2e06 registered those strobes and met seed 3 (125.36 MHz), but its registered segment read address pulled the count logic beside the far segment lane and missed seeds 1, 2 and 4 (108.68 to 113.53 MHz); aa01861 read the side's registers and met the core clock on every seed (128.47 to 134.55 MHz) but missed the RGMII receive clock on seed 3 by 0.07 ns; 290cf1d registered the receive compares and passed seeds 2, 3 and 4 (seed 1 at 116.16 MHz on `control.lane_index` to `control.selected_arrival`, 8.61 ns). The release RTL (fd51a45) passes all four seeds, but its core clock keeps 5.66 MHz of margin on seed 3 (7.94 ns from the left side's read address through the lag map of segment lane 0), and the path from `control.lane_index` to `control.selected_arrival`, a 32-way status multiplexer, is 7.27 to 8.61 ns on every run of both images. At release 2.1 (e09ee1e) the field image passes all four seeds with 6.64 MHz of margin on seed 3 (126.89 MHz), limited again by that multiplexer (7.88 ns, 6.61 ns of it route). At b7ce1d7 it missed seed 3 at 117.88 MHz on that multiplexer (8.48 ns, 7.22 ns of it route), and from 289c6b1 on the control unit selects the lane values on each side of the die from the address in the decode cycle and between the sides in the next. At 3743db0 the field image passes all four seeds, with 17.78 MHz of margin on seed 3 (138.03 MHz), where the worst path now runs from `lanes.reference_held` to `lanes.read_crossing` (7.25 ns); seed 2 keeps 5.03 MHz (125.28 MHz). At 713f03c the committed field seed 3 keeps 4.07 MHz (124.32 MHz), and its worst path is again that lane select (8.04 ns).
 37. The golden image takes 58,298 LUT4 at release 2.1 and 58,468 at release 2.0, against 57,975 at release 1.1. Its logic differs in the LUTs in front of the readout's RAM write addresses and the DELAYF controls, the two registered readout strobes and the registered byte compares of the RGMII receive side, and the rest is the abc mapping of the merge units, which moves with the text of the module (615 to 753 LUT4 per unit in the whole design, 571 to 601 alone). Release 2.1 changes the golden image too (release 1.2 of the golden image, `FIRMWARE` 0x0102), and a board that keeps release 1.1 in its protected slot falls back to an image whose command decode is not held after a switch of the core clock.
 38. Each segment lane reads its buffer one cycle after its side's read address, from a registered lag map output, and delays its writes by the same cycle, so that a read returns the entry a read at the side's address would have returned (release 2.1). A simulation check compares every read with a copy of the undelayed buffer, but no case of the lane benches makes a write land on the entry being read, so that collision has not been exercised. The segment lanes no longer use `sl_deskew`, so its margin counter of close reads does not cover them. Release 2.0 had reached 163.45, 166.75 and 152.84 MHz out of context with the lag map after the route.
 39. A segment lane is accepted after two marker frames in a row give the same arrival, while a hit lane is accepted after two scans of its side, although the specification trains and accepts segment lanes exactly like hit lanes.
