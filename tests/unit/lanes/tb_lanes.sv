@@ -749,6 +749,7 @@ module tb_lanes;
     int     high;
     int     far;
     int     shift;
+    int     far_moves [$];
     $display("moves: every lane at one pin time, R written from 11 bit periods before it to 72 after it");
     random_skews(0);
     base = 6 * CROSSING_PS + longint'($urandom_range(int'(CROSSING_PS) - 1, 0));
@@ -827,6 +828,27 @@ module tb_lanes;
     mask_expected = '0;
     late_expected = '0;
     write_reference(0, "R 136 again");
+
+    // Move every lane to arrival 80, far from the anchors above
+    // Every anchor from 136 to 3 gives the skips of arrival 0, so a pick that loses the arrival passes the
+    // steps above. From R 69 (c = 120, age 40) to 8 (c = 60, age 124) the move is 7 crossings, where
+    // arrival 0 (age 120) gives 5 the other way, and the move back is -7, where arrival 0 gives +5.
+    shift = (80 - measured + 216) % 144 - 72;
+    $display("moves: every lane %0d bit periods later, at arrival 80", shift);
+    for (int k = 0; k < HIT_LANES; k++)
+      lane_delay[k] += longint'(shift) * BIT_PS;
+    retrain_and_measure("at arrival 80", low, high);
+    check(measured == 80 && low == 0 && high == 0,
+          $sformatf("R %0d and every lane from %0d to %0d bit periods after it", measured, low, high));
+    run_checks(20, "measured at arrival 80");
+    write_reference(-11, "R 11 bit periods before the lanes at 80");
+    write_reference(72, "R 72 bit periods after the lanes at 80");
+    far_moves.push_back(move_expected);
+    write_reference(-11, "R 11 bit periods before the lanes at 80 again");
+    far_moves.push_back(move_expected);
+    check(far_moves.size() == 2 && far_moves[0] == 7 && far_moves[1] == -7 && move_anchor == 0,
+          $sformatf("moves of %0d and %0d crossings from anchor lane %0d at arrival 80", far_moves[0],
+                    far_moves[1], move_anchor));
     check(moves_done.exists(7) && moves_done.exists(-7) && moves_done.exists(-6) && moves_done.exists(8),
           "moves of 7, -7, -6 and 8 crossings made");
   endtask
