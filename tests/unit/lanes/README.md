@@ -13,7 +13,7 @@ tests/unit/lanes/quick.sh
 
 `run.sh` builds the receiver, block and serializer testbenches and the planted copies below, runs every scenario at seeds 1 and 2 (`SEEDS`), the right edge clock skews, the failing runs and `command_offsets.py`, and then the segment lane cases of `segments.sh`. `JOBS` sets the runs at once (default 4). Output goes to `build/lanes/` (`LANES_OUT` moves it). `make unit-lanes` runs it outside CI. On commit 2063cfe it passed 73 of 73 steps with `JOBS=4` in 446 s, with every planted copy and failing run caught. On commit 8484566, with `moves` at both seeds, it passed 76 of 76 with `JOBS=4` in about 16 minutes on a machine shared with place and route.
 
-`quick.sh` is the check of the planted-fault rows in the lane files. It builds the block testbench once and runs `skew`, `preset`, `commands`, `restart`, `hold`, `alignment`, `return`, `command_switch` and `moves` at seed 1, each stopped after 150 s (`BENCH_TIME_LIMIT`). It took 79 s with `JOBS=3` on a loaded machine at commit 2b5873a, most of it the build.
+`quick.sh` is the check of the planted-fault rows in the lane files. It builds the block testbench once and runs `skew`, `preset`, `commands`, `restart`, `hold`, `alignment`, `return`, `command_switch` and `moves` at seed 1, each stopped after 150 s (`BENCH_TIME_LIMIT`). It took 110 s with `JOBS=3` on a loaded machine at commit 16bcc98, most of it the build, and `moves` itself took about 9 s.
 
 You run one scenario with `build/lanes/lanes/tb +seed=1 +scenario=NAME`. Both scripts end with a line `N passed, N failed`.
 
@@ -63,8 +63,9 @@ In `moves` every hit lane sits within 300 ps of one pin time. The bench measures
 | lanes 16 to 31 40 bit periods earlier | -11, +72 (lanes 16 to 31 late), -11 | -1 or 0, +7, -7 |
 | every lane forced masked, `R` its own anchor | 136, 90 | any, +8 (age 152) |
 | every lane at arrival 136 | 90 (every lane late), 136 | +8 (age 152), +4 |
+| every lane at arrival 80 | measure (80), -11, +72, -11 | -5, -1, +7, -7 |
 
-With lanes 16 to 31 earlier, the first lane of the right side would give a move of -5 for the move of +7. From 136 to 90 the age of the anchor reaches 152, the top of its window. On the lane block of ad527b8, with the bench's `out_skip` cut to its 4 bits, `moves` fails at every move of +7, -7, -6 and +8 crossings and passes those of -1, +5 and +6.
+With lanes 16 to 31 earlier, the first lane of the right side would give a move of -5 for the move of +7. From 136 to 90 the age of the anchor reaches 152, the top of its window. Every anchor from 136 to 3 gives the same skips as arrival 0, so the last step moves the lanes to arrival 80, where a pick that loses the anchor arrival reports the moves of +7 and -7 the other way round. On the lane block of ad527b8, with the bench's `out_skip` cut to its 4 bits, `moves` fails at every move of +7, -7, -6 and +8 crossings and passes those of -1, +5 and +6.
 
 ## Planted copies
 
