@@ -107,7 +107,7 @@ The runs started from clean clones with an empty `build/` and an empty HOME on o
 | Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, 713f03c, 1,234 s |
 | Out-of-context timing at 160 MHz | met by the lane block on every seed, 164.99, 170.10 and 181.82 MHz (golden) and 180.38, 176.27 and 167.42 MHz (field), and by the readout at 186.60 MHz or more; the other units are unchanged and were not run again | `tests/unit/lanes/ooc.sh` and `tests/unit/readout/ooc.sh` in the working checkout, 713f03c |
 | Lane block unit test | 76 of 76 with every planted copy caught, the scenario `moves` included | `make unit-lanes`, 1af95df, 721 s |
-| CI on a clean checkout | CI_RESULT | CI_RUN |
+| CI on a clean checkout | passed with an empty HOME in 1,237 s beside a planted-fault run: 79 of 79 golden and 27 of 27 field-image top cases, 12 loopback cases, 45 planted faults caught, every crossing assertion fired | `.ci/run`, 1c962e0 (RTL, flow and constraints of 713f03c) |
 
 Not run for this layout: `make tb-full` and `make tb-field-full` on their own (their cases ran at full length inside `make coverage`), `make ooc` for the units other than the lane block and the readout, `make images`, `make physics` (the model has not changed since release 2.1), the netlist smoke case and the four-state run of the field image, and any run on a board.
 
@@ -264,7 +264,7 @@ Figures below name their run and commit.
 | Reference model and tables | bit-exact model, 206 model tests passing (`make test-model` at commit d34da64) |
 | Trigger path RTL at full size (32 lanes, 16 wire and 8 strip matchers, 4 merge units, sort, output) | built; every unit matches the model in its unit testbench |
 | Readout and derandomizer, Ethernet (MAC, ARP, IPv4, UDP, ICMP echo, MDIO, register protocol), control, flash controller and reboot | built at full size; unit testbenches pass in CI and catch their planted faults |
-| Top-level testbench, through the board's pins only | 86 golden and 36 field-image full-length cases, and 79 golden and 27 field-image CI cases, reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. At 1af95df (RTL of 713f03c): all 122 full-length cases in `make coverage`. CI_STATUS |
+| Top-level testbench, through the board's pins only | 86 golden and 36 field-image full-length cases, and 79 golden and 27 field-image CI cases, reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. At 1af95df (RTL of 713f03c): all 122 full-length cases in `make coverage`. At 1c962e0: CI 79 of 79 and 27 of 27. |
 | Place and route at 120.24 MHz | 713f03c, both images: every seed of 1 to 4 meets every clock with hold clean, every crossing classified and bounded, hold above the assumed skew bound, every I/O budget with margin, every constrained cell in its region and the bitstream packed (runs/2026-12-24-read-move). Core clock 127.08 to 136.33 MHz in the golden image (committed seed 3 at 135.59 MHz) and 124.32 to 135.24 MHz in the field image (committed seed 3 at 124.32 MHz). |
 | Line coverage of the RTL by the top-level testbench | 98.87% of the lines of `rtl/` (3,589 of 3,630) with the full lists of both images at 1af95df (`make coverage`, 3,445 s, all 122 cases passed), against the 90% of the requirements. The lines of the lane block that no case reaches include the wrap of the anchor's age by 288 (planted-fault row F45). |
 | Four-state run (Icarus) after reset | `make fourstate` passes at 713f03c (golden image): no control output is unknown after the reset of its domain, and both planted cases are caught (1,234 s with synthesis). |

@@ -21,6 +21,8 @@ The lane block took every move of the read point the nearer way round the 12 buf
 | Lane bench scenario `moves` on the old skip | `tests/unit/lanes` copy with the skip of ad527b8 | ad527b8 RTL | 14 of 100 checks fail, for example `skip 5 reported, move of 7 crossings` | not kept |
 | Lane block unit test | `make unit-lanes` | 1af95df (RTL of 713f03c and the new benches) | 76 of 76, every planted copy caught | 721 |
 | Line coverage | `make coverage TB_JOBS=6` | 1af95df (RTL of 713f03c and the new cases) | 98.87% of the lines of `rtl/` (3,589 of 3,630), all 122 cases passed, 19 of 19 crossing assertions fired (`coverage_1af95df.txt`) | 3,445 |
+| CI | `.ci/run` | e2eb4a9 | failed only in the planted-fault check: F57 survived, because the anchor lanes of the lane bench scenario `moves` sat where an arrival of 0 gives the same skip | 1,230 |
+| CI | `.ci/run` | 1c962e0 (`moves` with every lane at arrival 80) | passed beside a planted-fault run: 79 golden and 27 field-image top cases, 12 loopback cases, 45 planted faults caught, every crossing assertion fired | 1,245 |
 
 ## Cause and fix
 
