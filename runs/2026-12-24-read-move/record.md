@@ -23,6 +23,7 @@ The lane block took every move of the read point the nearer way round the 12 buf
 | Line coverage | `make coverage TB_JOBS=6` | 1af95df (RTL of 713f03c and the new cases) | 98.87% of the lines of `rtl/` (3,589 of 3,630), all 122 cases passed, 19 of 19 crossing assertions fired (`coverage_1af95df.txt`) | 3,445 |
 | CI | `.ci/run` | e2eb4a9 | failed only in the planted-fault check: F57 survived, because the anchor lanes of the lane bench scenario `moves` sat where an arrival of 0 gives the same skip | 1,230 |
 | CI | `.ci/run` | 1c962e0 (`moves` with every lane at arrival 80) | passed beside a planted-fault run: 79 golden and 27 field-image top cases, 12 loopback cases, 45 planted faults caught, every crossing assertion fired | 1,245 |
+| CI | `.ci/run` | dc80bab | passed with no other run on the machine apart from a code-duplication scan in its first minutes: 79 golden and 27 field-image top cases, 12 loopback cases, 45 planted faults caught, 19 of 19 crossing assertions fired; `.ci/run` reported 1,248 s | 1,252 |
 
 ## Cause and fix
 
