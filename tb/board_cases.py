@@ -60,6 +60,13 @@ def accept_at(result, indices, traffic=None):
     result.minimum_events = max(result.minimum_events, 1)
 
 
+def accept_every(result, indices):
+    # Accept at every index, expect an event from each, and record the event counters after the last
+    accept_at(result, indices)
+    result.minimum_events = len(indices)
+    result.events += [f"after {indices[-1] + 400}", "record event_number 0102", "record events_dropped 0103"]
+
+
 def first_accept(result, after):
     return after + result.accept_latency + 40
 
@@ -580,7 +587,7 @@ def place_command_lane(result, lead=6):
     arrival = -(-(offsets[reference] - phase) // st.BIT_PS)
     arrival += (-readout_check.READ_AFTER_REFERENCE - arrival) % 12
     offsets[reference] = phase + arrival * st.BIT_PS
-    read = 12 * readout_check.ceil_div(arrival + readout_check.READ_AFTER_REFERENCE, 12)
+    read = readout_check.read_count(arrival)
     choices = [read - readout_check.DECODE_BITS + lead - 12 * k for k in range(12)]
     command = min((bits for bits in choices if 0 <= phase + bits * st.BIT_PS < 5 * st.CROSSING_PS),
                   key=lambda bits: abs(bits - arrival + 24))
@@ -1067,9 +1074,7 @@ def reference_move_numbers(context):
     accepts += [later + 100, later + 200, later + 300]
     back = move_reference(result, later + 500, 0)
     accepts += [back + 100, back + 200, back + 300]
-    accept_at(result, accepts)
-    result.minimum_events = len(accepts)
-    result.events += [f"after {accepts[-1] + 400}", "record event_number 0102", "record events_dropped 0103"]
+    accept_every(result, accepts)
     offsets = [readout_check.command_offsets(result, index)[0] for index in accepts]
     result.notes.append(f"reference lane {reference}, command lane {lead:+d} bits, crossing-counter reset at index "
                         f"{ready}, R {MOVE_BITS:+d} at index {first + 300} and back at {later + 500}, accepts "
@@ -1095,10 +1100,6 @@ FAR_COMMAND_LEAD = 5
 # Every other hit lane up to 0.29 bit periods before the reference lane, so that with the 0.15 bit periods
 # of the arrival measure every lane reports the same arrival
 FAR_SPREAD_PS = 600
-
-
-def read_count(reference):
-    return 12 * readout_check.ceil_div(reference + readout_check.READ_AFTER_REFERENCE, 12)
 
 
 def place_together(result, count=FAR_COUNT, lead=FAR_COMMAND_LEAD, spread_ps=FAR_SPREAD_PS):
@@ -1127,7 +1128,7 @@ def far_moves(result, settings=FAR_SETTINGS):
     before = measured
     for bits in settings:
         after = measured + (bits or 0)
-        k = (read_count(after) - read_count(before)) // 12
+        k = (readout_check.read_count(after) - readout_check.read_count(before)) // 12
         # Every hit lane must stay accepted, from its arrival rounded either way
         for lane in range(geo.NUM_LANES):
             pin = (result.offsets_ps[lane] - result.timing_phase_ps) / st.BIT_PS
@@ -1135,8 +1136,9 @@ def far_moves(result, settings=FAR_SETTINGS):
                 d = round(pin + shift) - after
                 if not -72 <= d <= 11:
                     raise RuntimeError(f"lane {lane} at d = {d:+d} with R {after % 144}, not accepted")
-        rows.append({"bits": bits, "count": after % 12, "offset": read_count(after) - after, "k": k,
-                     "d": measured - after})
+        rows.append({"bits": bits, "count": after % 12, "offset": readout_check.read_count(after) - after, "k": k,
+                     "d": measured - after, "measure_lane": reference if bits is None else None,
+                     "setting": "measure" if bits is None else f"write of measured R {bits:+d}"})
         before = after
     missing = [k for k in FAR_MOVES_WANTED if k not in [row["k"] for row in rows]]
     if missing:
@@ -1158,22 +1160,18 @@ def reference_move_far(context):
     accepts = [first, first + 100]
     index = first + 300
     for row in rows:
-        settled = move_reference(result, index, row["bits"] or 0,
-                                 measure_lane=reference if row["bits"] is None else None)
+        settled = move_reference(result, index, row["bits"] or 0, measure_lane=row["measure_lane"])
         row["index"] = index
         row["accepts"] = [settled + 100, settled + 200]
         accepts += row["accepts"]
         index = settled + 400
-    accept_at(result, accepts)
-    result.minimum_events = len(accepts)
-    result.events += [f"after {accepts[-1] + 400}", "record event_number 0102", "record events_dropped 0103"]
+    accept_every(result, accepts)
     result.notes.append(f"reference lane {reference}, measured R at a count of {measured} modulo 12, every hit lane "
                         f"within {FAR_SPREAD_PS} ps before it, command lane {lead:+d} bits, crossing-counter reset at "
                         f"index {ready}, accepts at {first} and {first + 100}")
     for row in rows:
-        setting = "measure" if row["bits"] is None else f"write of measured R {row['bits']:+d}"
         offsets = [readout_check.command_offsets(result, accept)[0] for accept in row["accepts"]]
-        result.notes.append(f"{setting} at index {row['index']}: R at a count of {row['count']} modulo 12, "
+        result.notes.append(f"{row['setting']} at index {row['index']}: R at a count of {row['count']} modulo 12, "
                             f"D = c - R = {row['offset']}, every hit lane at d {row['d']:+d}, predicted k "
                             f"{row['k']:+d}, accepts {row['accepts']} decoded at {offsets} crossings from their own")
     return result

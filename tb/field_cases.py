@@ -791,6 +791,36 @@ def segment_lane_slip(context):
 FAR_SEGMENT_OFFSETS = (50, 90)
 
 
+def moves_in_traffic(setup, stretch, moves):
+    # Traffic of stretch crossings, then for each (bits, measure_lane) of moves a move of R as
+    # board_cases.move_reference makes it, SEGMENT_STATUS checked after its hold and stretch crossings more,
+    # and SEGMENT_STATUS checked once more at the end. Returns the first index of each stretch and of each move.
+    result = setup.result
+    status = f"check {SEGMENT_STATUS:04x} 0000003f {status_value(0):08x}"
+    stretches = [traffic(setup, stretch)]
+    indices = []
+    for bits, measure_lane in moves:
+        indices.append(len(result.hits))
+        traffic(setup, board_cases.MOVE_IGNORED[1])
+        board_cases.move_reference(result, indices[-1], bits, measure_lane=measure_lane)
+        result.events.append(status)
+        stretches.append(traffic(setup, stretch))
+    result.events += [f"after {len(result.hits) + 20}", "note segment lanes after the moves", status]
+    return stretches, indices
+
+
+def accepts_in_stretches(result, stretches, offsets):
+    # An accept at each of offsets into every stretch, its command sent so that it decodes for that crossing
+    # with R as the moves left it
+    accepts = []
+    for first in stretches:
+        for offset in offsets:
+            accept = first + offset + result.accept_latency
+            accepts.append(accept - readout_check.command_offsets(result, accept)[0])
+    board_cases.accept_every(result, accepts)
+    return accepts
+
+
 def reference_move_segments(context):
     # Writes of REFERENCE_ARRIVAL move the read point 33 bit periods later and back in traffic with segments.
     # The senders number their crossings from the same crossing-counter reset, so the compare must pass
@@ -802,27 +832,11 @@ def reference_move_segments(context):
     setup = Field(context, name, 0, segment_offsets=(40, 75), latency=board_cases.MOVE_LATENCY,
                   offsets=board_cases.narrow_offsets(name, context.seed))
     result = setup.result
-    status = f"check {SEGMENT_STATUS:04x} 0000003f {status_value(0):08x}"
-    stretches = [traffic(setup, stretch)]
-    moves = []
-    for bits in (board_cases.MOVE_BITS, 0):
-        moves.append(len(result.hits))
-        traffic(setup, board_cases.MOVE_IGNORED[1])
-        board_cases.move_reference(result, moves[-1], bits)
-        result.events.append(status)
-        stretches.append(traffic(setup, stretch))
-    result.events += [f"after {len(result.hits) + 20}", "note segment lanes after the moves", status]
+    stretches, moves = moves_in_traffic(setup, stretch, [(board_cases.MOVE_BITS, None), (0, None)])
     setup.finish(read_counters=False, events=0)
 
-    # Three accepts in the middle of each stretch, each decoded with R as the writes left it
-    accepts = []
-    for first in stretches:
-        for index in range(first + stretch // 4, first + 3 * stretch // 4, stretch // 6 + 1):
-            accept = index + result.accept_latency
-            accepts.append(accept - readout_check.command_offsets(result, accept)[0])
-    board_cases.accept_at(result, accepts)
-    result.minimum_events = len(accepts)
-    result.events += [f"after {accepts[-1] + 400}", "record event_number 0102", "record events_dropped 0103"]
+    # Three accepts in the middle of each stretch
+    accepts = accepts_in_stretches(result, stretches, range(stretch // 4, 3 * stretch // 4, stretch // 6 + 1))
     result.notes.append(f"segment lanes +40 and +75 bits, R {board_cases.MOVE_BITS:+d} at index {moves[0]} and back "
                         f"at {moves[1]}, accepts {accepts}")
     return result
@@ -842,32 +856,17 @@ def reference_move_far_segments(context):
         window = [offset + row["d"] for row in rows] + [offset]
         if min(window) < -24 or max(window) > 107:
             raise RuntimeError(f"segment lane {lane} leaves its window, d from {min(window):+d} to {max(window):+d}")
-    status = f"check {SEGMENT_STATUS:04x} 0000003f {status_value(0):08x}"
-    stretches = [traffic(setup, stretch)]
-    for row in rows:
-        row["index"] = len(result.hits)
-        traffic(setup, board_cases.MOVE_IGNORED[1])
-        board_cases.move_reference(result, row["index"], row["bits"] or 0,
-                                   measure_lane=setup.reference if row["bits"] is None else None)
-        result.events.append(status)
-        stretches.append(traffic(setup, stretch))
-    result.events += [f"after {len(result.hits) + 20}", "note segment lanes after the moves", status]
+    stretches, moves = moves_in_traffic(setup, stretch, [(row["bits"] or 0, row["measure_lane"]) for row in rows])
+    for row, index in zip(rows, moves):
+        row["index"] = index
     setup.finish(read_counters=False, events=0)
 
-    # Two accepts in the middle of each stretch, each decoded with R as the settings left it
-    accepts = []
-    for first in stretches:
-        for index in (first + stretch // 3, first + 2 * stretch // 3):
-            accept = index + result.accept_latency
-            accepts.append(accept - readout_check.command_offsets(result, accept)[0])
-    board_cases.accept_at(result, accepts)
-    result.minimum_events = len(accepts)
-    result.events += [f"after {accepts[-1] + 400}", "record event_number 0102", "record events_dropped 0103"]
+    # Two accepts in the middle of each stretch
+    accepts = accepts_in_stretches(result, stretches, (stretch // 3, 2 * stretch // 3))
     result.notes.append(f"segment lanes {FAR_SEGMENT_OFFSETS[0]:+d} and {FAR_SEGMENT_OFFSETS[1]:+d} bits, measured R "
                         f"at a count of {measured} modulo 12, accepts {accepts}")
     for row in rows:
-        setting = "measure" if row["bits"] is None else f"write of measured R {row['bits']:+d}"
-        result.notes.append(f"{setting} at index {row['index']}: D = c - R = {row['offset']}, hit lanes at d "
+        result.notes.append(f"{row['setting']} at index {row['index']}: D = c - R = {row['offset']}, hit lanes at d "
                             f"{row['d']:+d}, segment lanes at d {FAR_SEGMENT_OFFSETS[0] + row['d']:+d} and "
                             f"{FAR_SEGMENT_OFFSETS[1] + row['d']:+d}, predicted k {row['k']:+d}")
     return result

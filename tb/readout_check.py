@@ -36,6 +36,11 @@ def ceil_div(value, divisor):
     return -(-value // divisor)
 
 
+def read_count(reference):
+    """The count c = 12 ceil((R + 45) / 12) at which the deskew buffers are read for reference arrival R."""
+    return 12 * ceil_div(reference + READ_AFTER_REFERENCE, 12)
+
+
 def reference_move(scenario, index):
     """Bit periods by which REFERENCE_ARRIVAL differs from the measured value for a command frame of crossing index."""
     bits = 0
@@ -62,7 +67,7 @@ def command_offsets(scenario, index=None):
                             + command_shift)
             reference_arrival = round((scenario.offsets_ps[reference] - scenario.timing_phase_ps) / st.BIT_PS
                                       + reference_shift) + moved
-            read = 12 * ceil_div(reference_arrival + READ_AFTER_REFERENCE, 12)
+            read = read_count(reference_arrival)
             lead = command + DECODE_BITS - read
             values.add(ceil_div(lead, 12))
     return sorted(values)
@@ -71,7 +76,7 @@ def command_offsets(scenario, index=None):
 def decode_rule(command, reference):
     """m - j of Decode timing of a command from the reported arrivals, with d and the read offset D."""
     d = (command - reference + 72) % 144 - 72
-    read_offset = 12 * ceil_div(reference + READ_AFTER_REFERENCE, 12) - reference
+    read_offset = read_count(reference) - reference
     return ceil_div(d + DECODE_BITS - read_offset, 12), d, read_offset
 
 

@@ -335,7 +335,7 @@ The field image grows the golden image by 2,003 LUT4 (3.4%) and 9 EBRs (7.2%) at
 43. The field-image top-level cases leave these unchecked: no field case runs a planted RTL copy (the four planted cases change expectations or stimulus); the crossings where an `INNER_CONTROL` write or a commit takes effect carry hits only in `table_commit_traffic`, and the counters are never compared over the crossings where a write or commit takes effect or over a retrain whose traffic the mask changes; in a retrain only the crossing of the first failed frame is checked exactly, not the crossing from which the whole lane is masked; the exact crossing of a `SEGMENT_FORCE_MASK` switch against the completion of its write is not checked; no event reads a crossing cut by a core reset; the accesses in the first cycle after a reset use the registers of release 1.1; the model takes an unwritten segment bank as confirming nothing, which no case reaches. The monitor domain has no reset but the one at configuration (clock and reset plan), so no case resets it alone. The eight cases added for release 2.0 (`segment_force_mask_off` and `_none`, `segment_lane_retrain_counted_off` and `_none`, `table_commit_counted`, `clock_loss_counted`, `segment_lane_slip`, `planted_force_counters`) take 66 to 135 s each at CI size and run in `make tb-field-full` only.
 44. The segment lane bench runs every segment lane at the bit phase of the reference lane, so the boundaries of the read lag at fractional phases are untested, runs seed 1 (window cases also seed 2), and has no core reset or relock. The segment check bench has no reset in traffic. The segment lane bench first sampled on the rising clock edge and read `segment_strobe` a cycle early, and `tb_lanes.sv` samples the same way; its checks pass, but the same race has not been ruled out there.
 45. `make coverage` runs the full lists of both images (suite `all-full`) and measures lines only. The two lines of `rtl/sl_segment_lane.sv` that the release build leaves unreached are the direct path of a segment delay of 8 (known issue 40), which only the segment lane bench builds, and the coverage of that bench is not measured.
-46. Code of the field image repeats older code: the arrival conversion of `rtl/sl_segment_lane.sv` that of `rtl/sl_lane_side.sv`, and the set-up, drivers and checks of the new unit benches (`tb_segments.sv`, `tb_control_field.sv`, `tb_segment_check.sv`) those of `tb_lanes.sv`, `tb_control.sv` and `tb_backend.sv`. `duplicates --change --base 82941f9` lists 74 such pairs; none has been folded into shared code. The clock stop and return set-up that `clock_loss_counted` repeated from `clock_loss_traffic` and the counter growth checks of the release 2.0 cases now come from `stop_crossing_clock` and `grown` in `tb/field_cases.py`; the stimulus and checks that `tb/run.py` writes for the 10 cases that use them are byte for byte those of before, at CI and full size. `duplicates --change --base c88a6e6` lists one pair for release 2.1, the pass counts and their `final` display of the new lane checker in `tb/sl_tb_cdc_checks.sv`, which repeat the shape of the other checkers there, and it is not folded. The six lines that drop the lock of the output frame watch in `tb/sl_tb_frame_watch.sv`, which the mends of 3743db0 repeated at a pause and at a bad frame, are now the function `drop_lock`, and `duplicates --change --base a4574b8` lists only the seven pairs of a `case` shape that it marks as boilerplate. `duplicates --change --base ad527b8` lists two pairs in the new top-level cases, the accepts and event records that end `reference_move_far_segments` and `reference_move_segments`, and `reference_move_far` and `reference_move_numbers`, a tail that nine cases share, and two pairs of lane bench boilerplate, and none is folded.
+46. Code of the field image repeats older code: the arrival conversion of `rtl/sl_segment_lane.sv` that of `rtl/sl_lane_side.sv`, and the set-up, drivers and checks of the new unit benches (`tb_segments.sv`, `tb_control_field.sv`, `tb_segment_check.sv`) those of `tb_lanes.sv`, `tb_control.sv` and `tb_backend.sv`. `duplicates --change --base 82941f9` lists 74 such pairs; none has been folded into shared code. The clock stop and return set-up that `clock_loss_counted` repeated from `clock_loss_traffic` and the counter growth checks of the release 2.0 cases now come from `stop_crossing_clock` and `grown` in `tb/field_cases.py`; the stimulus and checks that `tb/run.py` writes for the 10 cases that use them are byte for byte those of before, at CI and full size. `duplicates --change --base c88a6e6` lists one pair for release 2.1, the pass counts and their `final` display of the new lane checker in `tb/sl_tb_cdc_checks.sv`, which repeat the shape of the other checkers there, and it is not folded. The six lines that drop the lock of the output frame watch in `tb/sl_tb_frame_watch.sv`, which the mends of 3743db0 repeated at a pause and at a bad frame, are now the function `drop_lock`, and `duplicates --change --base a4574b8` lists only the seven pairs of a `case` shape that it marks as boilerplate. The moves of `R` in traffic and the accepts in its stretches, which `reference_move_far_segments` repeated from `reference_move_segments`, now come from `moves_in_traffic` and `accepts_in_stretches` in `tb/field_cases.py`, the accepts and counter records that end four move cases from `accept_every` in `tb/board_cases.py`, and the read count of the deskew buffers from `read_count` in `tb/readout_check.py`; every scenario that the CI lists of both images and six full-length cases write at seed 1 is unchanged by this. `duplicates --change --base ad527b8` then lists one pair of the same shape in the notes and case registration of `reference_move_far` and `reference_move_numbers`, and two pairs of lane bench boilerplate, the wrap into a window of 144 bit periods in `read_age` of `tb_lanes.sv` beside that of `bits_at` there and in `tb_lane_rx.sv`, which are not folded.
 47. At release 2.1, 141 address, enable and write-enable pins of EBRs outside the matchers and merge units in the golden image and 144 in the field image (the Ethernet RAMs and the read side of the readout) are still driven straight by a flip-flop, and `make ebr-drivers` counts but does not check them. The column writes of the derandomizer, which act as byte enables, fell 0.012 ns below the hold bound on seed 1 of a trial run (f51e516) and now pass through hold buffers. The other pins kept 0.443 ns or more on every seed of the release runs.
 48. CI with the field image takes 928 s on a clean clone of 10ca906 on a machine with no other run, under the 20-minute aim, against 666 s for release 1.1. At 7cc60f4 it took 1,238 s, because the field-image list checked the golden short model's stamp 3 s before the golden list had written it and built the model a second time (440 s); `tb/run.py` now holds a lock on the model folder while it checks and builds, and at 10ca906 the field-image list waited 3 s and found the model up to date. Beside place and route or the coverage run, CI took 1,166 to 1,212 s (5ed2e06, 201b132). The field-image cases are the longest step (927 s with their Verilator build), because each case loads 4,096 segment window words before its body. At release 2.1 CI took 769 s on a clean clone of 8d03f30 beside one place-and-route process, with 74 golden cases and 32 planted faults. At dc80bab, with 79 golden and 27 field-image cases and 45 planted faults, `.ci/run` on a clean clone with an empty HOME took 1,248 s, 48 s over the aim, with no other run on the machine apart from a code-duplication scan in its first minutes. The field-image list (1,247 s) and the golden list (1,199 s) set its length.
 49. The planted-fault rows F23, F24, F26 and F27 run the named segment lane cases or the segment check without its own planted copies, so that a row stays within the 420 s limit. The check of F24 was changed to this after its first run.
