@@ -349,7 +349,7 @@ The field image grows the golden image by 2,003 LUT4 (3.4%) and 9 EBRs (7.2%) at
     The cause is the segment check inside each merge unit. A merge unit takes about 760 LUT4 and 4 EBRs in the golden image, so a tenth of it is about 76 LUT4 and less than one EBR. Its segment window table (1K x 18 per bank) takes 2 EBRs of 2K x 9 of its own. The check adds 154 LUT4 per unit on average, in the address multiplexers and hold buffers of that table, eight window compares (four tracks against two segments, each with two 6-bit position limits and two 3-bit signed angle limits), the limit of the 16 window codes of the crossing to the fallback code and the kept and dropped counts, and about 310 flip-flops per unit that hold the table entries, the segments, the codes and the tracks until the two best partners are chosen. The readout grows by the segment part of its buffer (512 x 23 bits, its 17th EBR) and the two segment words of each event, and the control unit by the ten registers of the check (0x0090 to 0x0099), four of them 32-bit counters, and table kind 3. The compressed window in the reserved bits of the wire pattern words, which the specification names as the way to keep the merge units within a tenth, is not built.
 54. `FIRMWARE` reads 0x0201 in the field image and 0x0102 in the golden image at 713f03c, as at release 2.1, although both images have changed twice since then, so a host cannot tell the three layouts apart by that register.
 55. Each segment lane is masked for the 24 crossings after every change of `R`, so with both bits of `INNER_CONTROL[9:8]` at 1 the check is off for those crossings. The 24 are a margin over the 6 crossings in which the hit read moves and the lag of at most 9, not a derived bound. `reference_move_segments` moves `R` 33 bit periods later and back by writes, and `reference_move_far_segments` moves it by up to 7 crossings either way by writes and a measure, and both read `SEGMENT_STATUS` after each hold. No case moves `R` by a measure after the lanes moved or checks the crossings between the change and the end of the hold.
-56. The crossing numbers follow a move of the read point by the anchor rule of the specification (Crossing numbers and accepts), which takes the way round the 12 buffer entries from the accepted hit lane with the lowest number, or from `R` when no hit lane is accepted. The rule is exact while the anchor stays accepted, which covers every move from -7 to 7 crossings (`reference_move_far`, `reference_move_far_segments`, the lane bench scenario `moves`). Where the hit lanes lie so far apart that a write of `R` makes the anchor late while other lanes stay accepted, the numbers follow the anchor's words, and `k` can reach 11. The lane block holds the anchor for 31 cycles after `R` is set, against at most 18 cycles for the read point to settle and 3 for the skip to go out, which is counted from the RTL, not proved. A simulation check of the lane block compares every skip with the anchor and read point in use, but not that the anchor dates from before the change. The top-level cases place their events clear of the crossings around a move, so the numbers of the repeated and skipped crossings themselves are not checked.
+56. The crossing numbers follow a move of the read point by the anchor rule of the specification (Crossing numbers and accepts), which takes the way round the 12 buffer entries from the accepted hit lane with the lowest number, or from `R` when no hit lane is accepted. The rule is exact while the anchor stays accepted, which covers every move from -7 to 7 crossings (`reference_move_far`, `reference_move_far_segments`, the lane bench scenario `moves`). Where the hit lanes lie so far apart that a write of `R` makes the anchor late while other lanes stay accepted, the numbers follow the anchor's words, and `k` can reach 11. Where no hit lane is accepted, `R` is its own anchor, with an age at the read of 45 to 56 bit periods in its window of 9 to 152, so a write that moves `R` more than 36 to 47 bit periods earlier is carried as a later move of the read point, the other way round the 12 entries: with every lane forced masked, `R` from 136 to 90 moves the read count from 48 to 0 and the lane bench scenario `moves` sees a skip of -8, not +4. The crossing numbers then differ by 12 from those of the nearer way round until the next crossing-counter reset, and no top-level case writes `R` with every hit lane masked. The lane block holds the anchor for 31 cycles after `R` is set, against at most 18 cycles for the read point to settle and 3 for the skip to go out, which is counted from the RTL, not proved. A simulation check of the lane block compares every skip with the anchor and read point in use, but not that the anchor dates from before the change. The top-level cases place their events clear of the crossings around a move, so the numbers of the repeated and skipped crossings themselves are not checked.
 57. After each measure the board masks every lane for about 6 crossings and unmasks them over one or two more, although `R` keeps its value (`command_phases`), and the interface does not give that time. A measure that changes `COMMAND_ARRIVAL` can put two command frames on one crossing, and the readout then drops a second accept as it drops any accept decoded before the boundary of the first. No case sends commands across such a change. In the field image the segment lanes are masked and come back with the hit lanes, so 3 or 4 frames after each measure carry `P[28]` or a partly masked set of lanes (`field_command_phases` at full length on 55d5dce, 308 frames over 96 measures, passed). The command phase cases accept such frames only from 10 crossings before each measure to 100 after it, and they limit their number for the whole case (two per measure in the golden image, six in the field image), not for each measure.
 58. The lines that 3743db0 changed have planted-fault rows F37 to F42 (doc/verification.rst, Drawing rows), except those of the Ethernet receiver, where the operators find no site. The receive bench of `tests/unit/ethernet_mac` fails on a copy of the receiver whose `line_fault` ignores `preamble_error`, and the top-level case `ethernet_preamble_errors` checks the same rule. F37 is caught only by the command timing assertion of the lane block, and F42 only by the lint and the four-state run of `tests/unit/readout/run.sh`. F39 is equivalent. The anchor rule of 713f03c has rows F43 to F57. F43, F46 and F51 are removed (two lines deleted, one copy that does not build), F45, F49 and F54 are equivalent, and F49 and F45 rest on arguments from the RTL, not on proofs. The lane bench scenario `moves` checks `out_skip` against the true move for moves of -7 to +8 crossings. The design review table has no row for the command timing from `COMMAND_ARRIVAL`, for the hold of the segment lanes after a change of `R` or for the anchor rule.
 59. One CI run of ffe4553 on a clean checkout failed with exit status 2 after 1,043 s, and only the end of its output was kept, in which all 26 field-image cases passed. The failed step is not known. The same commit passed `.ci/run` in a clean clone with an empty HOME in 1,136 s on an idle machine. Several steps end on a time limit (420 s for each planted-fault check, 120 s for the control and Ethernet unit benches), which a crowded machine can reach. CI now goes on past a failed step and names the failed steps at the end of its output.
