@@ -47,7 +47,7 @@ The matcher and back-end testbenches read vectors and tables written by the mode
 
 ``tests/unit/ethernet_engine/run.sh`` runs ``ethernet_reset_random`` at the first 12 of the 100 fixed seeds of ``tests/cases/ethernet_engine_seeds.txt`` in CI, and ``make unit-ethernet-seeds`` runs all 100. Before the transmitter model of the testbench was mended, 21 of the 100 seeds failed with the previous request's response after a reset, and after it all 100 pass (the README gives the run).
 
-``tests/unit/lanes/quick.sh`` is the check of the planted faults in the lane files. It builds the lane block testbench once and runs nine of its scenarios at seed 1 (``skew``, ``preset``, ``commands``, ``restart``, ``hold``, ``alignment``, ``return``, ``command_switch`` and ``moves``) side by side, each stopped after 150 s, so that a fault that keeps the lanes down fails within the time limit of the planted-fault check. It takes about 90 s on an idle machine. ``tests/unit/lanes/README.md`` lists the scenarios and the planted copies of ``run.sh``. ``make unit-lanes`` runs every scenario at two seeds with the planted copies of its own.
+``tests/unit/lanes/quick.sh`` is the check of the planted faults in the lane files. It builds the lane block testbench once and runs nine of its scenarios at seed 1 (``skew``, ``preset``, ``commands``, ``restart``, ``hold``, ``alignment``, ``return``, ``command_switch`` and ``moves``) side by side, each stopped after 150 s. At the first failing scenario it stops the others and fails, so a planted fault that keeps the lanes down in one scenario ends the check there instead of waiting for the 150 s limit of another; a clean copy runs all nine. ``tests/unit/lanes/README.md`` lists the scenarios and the planted copies of ``run.sh``. ``make unit-lanes`` runs every scenario at two seeds with the planted copies of its own.
 
 Field-image units
 ~~~~~~~~~~~~~~~~~
@@ -388,7 +388,7 @@ The draw gives each row the fastest check that covers its file.
    * - request engine, bus bridge, Ethernet wrapper
      - ``tests/unit/ethernet_engine/run.sh``
    * - ``sl_control.sv``, ``sl_flash.sv``
-     - ``tests/unit/control/run.sh``
+     - ``tests/unit/control/run.sh benches``: the five testbenches alone, without the lint, the planted copies, the bad inputs and the flash image of the full script
    * - ``sl_segment_lane.sv``
      - ``tests/unit/lanes/segments.sh``, given to the rows by hand, because the draw table has no entry for the file
 
@@ -403,7 +403,7 @@ The table must be committed before its first run. After a draw, run only the dry
 
 Rows F08 to F17 were drawn in the lines that the lane read register, the cancelled transfers, the held board address, the hold buffers, the reset changes and the aligner's done register changed. Rows F08 to F16 were run once from a copy of the table before they were committed, against the rule above. That run found F13 surviving the matcher test, which simulates the behavioural branch of ``sl_dpram.sv`` while F13 swaps an address pin of its synthesis branch, so ``tests/unit/dpram`` was written and given to F13 as its check, and the draw table now gives that test to ``sl_dpram.sv``. It found F16 surviving as well, and F16 is set to ``equivalent`` with its argument and replaced by F17. No row was dropped or redrawn for any other reason. Row F18 was drawn in ``sl_sort.sv`` after the sort was rewritten, and rows F19 to F21 in the lane receiver, the lane block and the lane side after their changes for the preset gate and the arrival capture. F19 first survived ``tests/unit/lanes/quick.sh``, because the sweep it inverts kept the lanes down and the script then waited past the time limit of the run. The limit of 150 s per scenario was added, and F19 to F21 are now caught.
 
-Rows F22 to F27 were drawn in the RTL of the field image, each committed before its run. F22, F23, F26 and F27 lie in ``sl_segment_lane.sv`` and are checked by the segment lane cases of ``tests/unit/lanes/segments.sh`` without its planted copies, F24 in the segment window RAM of ``sl_merge.sv``, checked by ``tests/unit/backend/check.sh`` with ``PLANTED=0``, and F25 in the register decode of ``sl_control.sv``, checked by ``tests/unit/control/run.sh``. The lighter checks keep each row within the 420 s of a check on a loaded machine. F23, F24, F25 and F27 are caught. F22 (the read flag at 1 in reset) survived its first run and is equivalent: it adds one read of the buffer entry that the first read after the reset takes again, both store a masked word in the same slot, and no failed frame is counted before the receiver has aligned after the reset. F26 (the settle count after R is set at 2 instead of 3) survived too and is marked equivalent within the specification: the lane is accepted one cycle earlier with the new window and lag already in place, and only the mask of a crossing read in that cycle can differ, which the specification leaves free after an R change. F27 was drawn in its place.
+Rows F22 to F27 were drawn in the RTL of the field image, each committed before its run. F22, F23, F26 and F27 lie in ``sl_segment_lane.sv`` and are checked by the segment lane cases of ``tests/unit/lanes/segments.sh`` without its planted copies, F24 in the segment window RAM of ``sl_merge.sv``, checked by ``tests/unit/backend/check.sh`` with ``PLANTED=0``, and F25 in the register decode of ``sl_control.sv``, now checked by ``tests/unit/control/run.sh benches`` like every row of that file. The lighter checks keep each row within the 420 s of a check on a loaded machine. F23, F24, F25 and F27 are caught. F22 (the read flag at 1 in reset) survived its first run and is equivalent: it adds one read of the buffer entry that the first read after the reset takes again, both store a masked word in the same slot, and no failed frame is counted before the receiver has aligned after the reset. F26 (the settle count after R is set at 2 instead of 3) survived too and is marked equivalent within the specification: the lane is accepted one cycle earlier with the new window and lag already in place, and only the mask of a crossing read in that cycle can differ, which the specification leaves free after an R change. F27 was drawn in its place.
 
 Rows F28 to F31 were drawn with ``--lines 'switch_hold|clock_switching'`` in the four lines of ``sl_lanes.sv`` that hold the command decode after a switch of the core clock, and are checked by ``tests/unit/lanes/quick.sh``. Each row was committed before its first run. F29 (the set tested inverted) and F31 (the clear loading 1) keep the command lane down and fail ``skew``. F30 (the set loading 0) fails only ``command_switch``, which reads an accept from a cut frame. F28 (the reset value of ``switch_hold`` at 0) survived and is equivalent, because the centre reset branch starts at 1 and clears ``switch_hold`` at the first core edge, before the command receiver is aligned. F31 was drawn in its place and caught. With ``--jobs 1`` on 3 cores the run of the four rows took 283 s, about 60 s per check.
 

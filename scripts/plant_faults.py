@@ -36,6 +36,7 @@ IO_TYPES = ("LVDS", "LVCMOS33", "LVCMOS25", "LVCMOS18", "LVCMOS15", "LVCMOS12")
 MATCHER_CHECK = "MAKEFLAGS=OPT_FAST=-O1 tests/unit/matchers/run.sh stress"
 BACKEND_CHECK = "tests/unit/backend/run.sh busy two"
 LANES_CHECK = "tests/unit/lanes/quick.sh"
+CONTROL_CHECK = "tests/unit/control/run.sh benches"
 CHECKS = {
     "constraints/": "python3 scripts/check_pins.py constraints/sl_top.lpf",
     "rtl/sl_wire_matcher.sv": MATCHER_CHECK,
@@ -63,8 +64,8 @@ CHECKS = {
     "rtl/sl_request_engine.sv": "tests/unit/ethernet_engine/run.sh",
     "rtl/sl_bus_bridge.sv": "tests/unit/ethernet_engine/run.sh",
     "rtl/sl_ethernet.sv": "tests/unit/ethernet_engine/run.sh",
-    "rtl/sl_control.sv": "tests/unit/control/run.sh",
-    "rtl/sl_flash.sv": "tests/unit/control/run.sh",
+    "rtl/sl_control.sv": CONTROL_CHECK,
+    "rtl/sl_flash.sv": CONTROL_CHECK,
     "rtl/sl_output_serializer.sv": "tests/unit/serializer/run.sh",
     "rtl/sl_clocking.sv": "tests/unit/clocking/run.sh sim",
 }

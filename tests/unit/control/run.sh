@@ -4,6 +4,13 @@ set -uo pipefail
 cd "$(dirname "$0")/../../.."
 source tests/unit/common.sh
 
+# "benches" builds and runs the five testbenches alone, without the lint, the planted copies, the bad inputs and
+# the flash image: the check of the planted-fault rows in sl_control.sv and sl_flash.sv
+mode=${1:-all}
+case $mode in
+  all|benches) ;;
+  *) echo "control: FAIL unknown mode $mode (all or benches)"; exit 2 ;;
+esac
 out=${CONTROL_OUT:-build/control}
 here=tests/unit/control
 rm -rf $out/logs $out/image
@@ -11,54 +18,64 @@ mkdir -p $out/logs $out/image
 verilate="verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Itests/unit -I$here"
 flash_files="sim/ecp5_clocks.sv sim/flash_model.sv"
 
-echo "control: lint"
-if verilator --lint-only -Wall rtl/lint.vlt sim/ecp5_clocks.sv rtl/sl_flash.sv --top-module sl_flash \
-     > $out/logs/lint_flash.log 2>&1 \
-   && verilator --lint-only -Wall rtl/lint.vlt rtl/sl_pkg.sv rtl/sl_control.sv --top-module sl_control \
-     > $out/logs/lint_control.log 2>&1; then
-  pass "lint of sl_flash and sl_control"
-else
-  fail "lint, see $out/logs/lint_*.log"
+if [ $mode = all ]; then
+  echo "control: lint"
+  if verilator --lint-only -Wall rtl/lint.vlt sim/ecp5_clocks.sv rtl/sl_flash.sv --top-module sl_flash \
+       > $out/logs/lint_flash.log 2>&1 \
+     && verilator --lint-only -Wall rtl/lint.vlt rtl/sl_pkg.sv rtl/sl_control.sv --top-module sl_control \
+       > $out/logs/lint_control.log 2>&1; then
+    pass "lint of sl_flash and sl_control"
+  else
+    fail "lint, see $out/logs/lint_*.log"
+  fi
+
+  echo "control: planting faults in copies under $out/planted"
+  python3 $here/plant.py $out/planted || fail "planting the faults"
 fi
 
-echo "control: planting faults in copies under $out/planted"
-python3 $here/plant.py $out/planted || fail "planting the faults"
-
-# Build the testbenches and the two flash images side by side
-echo "control: building testbenches and flash images"
-$verilate --top-module tb_flash -Mdir $out/flash -o tb $flash_files rtl/sl_flash.sv $here/tb_flash.sv \
-  > $out/logs/build_flash.log 2>&1 &
-$verilate --top-module tb_flash -Mdir $out/flash_planted -o tb $flash_files $out/planted/sl_flash.sv \
-  $here/tb_flash.sv > $out/logs/build_flash_planted.log 2>&1 &
-$verilate --top-module tb_control -Mdir $out/control -o tb rtl/sl_pkg.sv rtl/sl_control.sv $here/tb_control.sv \
-  > $out/logs/build_control.log 2>&1 &
-$verilate --top-module tb_control -Mdir $out/control_planted -o tb rtl/sl_pkg.sv $out/planted/sl_control.sv \
-  $here/tb_control.sv > $out/logs/build_control_planted.log 2>&1 &
+# Build the testbenches, with the planted copies and the two flash images in the full run, side by side. Each
+# build is named by its folder; a folder ending in _planted takes the planted copies.
 # The field build reaches the check counters for their wrap through this path
 counters=+define+COUNTERS=control.check_registers
-$verilate --top-module tb_control_field -Mdir $out/control_field -o tb $counters rtl/sl_pkg.sv rtl/sl_control.sv \
-  $here/tb_control_field.sv > $out/logs/build_control_field.log 2>&1 &
-$verilate --top-module tb_control_field -Mdir $out/control_field_planted -o tb $counters rtl/sl_pkg.sv \
-  $out/planted/sl_control.sv $here/tb_control_field.sv > $out/logs/build_control_field_planted.log 2>&1 &
-$verilate --top-module tb_control_field -GFIELD_IMAGE=0 -Mdir $out/control_golden -o tb rtl/sl_pkg.sv \
-  rtl/sl_control.sv $here/tb_control_field.sv > $out/logs/build_control_golden.log 2>&1 &
-$verilate --top-module tb_control_field -GFIELD_IMAGE=0 -Mdir $out/control_golden_planted -o tb rtl/sl_pkg.sv \
-  $out/planted/sl_control.sv $here/tb_control_field.sv > $out/logs/build_control_golden_planted.log 2>&1 &
-$verilate --top-module tb_bridge -Mdir $out/bridge -o tb rtl/sl_pkg.sv rtl/sl_control.sv rtl/sl_bus_bridge.sv \
-  $here/tb_bridge.sv > $out/logs/build_bridge.log 2>&1 &
-$verilate --top-module tb_bridge -Mdir $out/bridge_planted -o tb rtl/sl_pkg.sv $out/planted/sl_control.sv \
-  $out/planted/sl_bus_bridge.sv $here/tb_bridge.sv > $out/logs/build_bridge_planted.log 2>&1 &
-(
-  yosys -q -p "synth_ecp5 -top flash_blank -json $out/image/blank.json" tests/cases/flash_blank.v \
-  && nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $out/image/blank.json \
-       --lpf tests/cases/flash_blank.lpf --textcfg $out/image/blank.config --quiet --log $out/image/nextpnr.log \
-  && ecppack --usercode 1 $out/image/blank.config $out/image/golden.bit \
-  && ecppack --usercode 2 $out/image/blank.config $out/image/field.bit
-) > $out/logs/build_images.log 2>&1 &
+build() {
+  local name=$1 top=$2 control=rtl/sl_control.sv flash=rtl/sl_flash.sv bridge=rtl/sl_bus_bridge.sv; shift 2
+  if [[ $name == *_planted ]]; then
+    control=$out/planted/sl_control.sv flash=$out/planted/sl_flash.sv bridge=$out/planted/sl_bus_bridge.sv
+  fi
+  local files
+  case $top in
+    tb_flash) files="$flash_files $flash" ;;
+    tb_bridge) files="rtl/sl_pkg.sv $control $bridge" ;;
+    *) files="rtl/sl_pkg.sv $control" ;;
+  esac
+  # shellcheck disable=SC2086
+  $verilate --top-module $top -Mdir $out/$name -o tb "$@" $files $here/$top.sv > $out/logs/build_$name.log 2>&1
+}
+binaries="flash control control_field control_golden bridge"
+[ $mode = all ] && binaries="$binaries flash_planted control_planted control_field_planted control_golden_planted \
+  bridge_planted"
+echo "control: building $binaries"
+for binary in $binaries; do
+  case $binary in
+    flash*) build $binary tb_flash & ;;
+    control_field*) build $binary tb_control_field $counters & ;;
+    control_golden*) build $binary tb_control_field -GFIELD_IMAGE=0 & ;;
+    control*) build $binary tb_control & ;;
+    bridge*) build $binary tb_bridge & ;;
+  esac
+done
+if [ $mode = all ]; then
+  (
+    yosys -q -p "synth_ecp5 -top flash_blank -json $out/image/blank.json" tests/cases/flash_blank.v \
+    && nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $out/image/blank.json \
+         --lpf tests/cases/flash_blank.lpf --textcfg $out/image/blank.config --quiet --log $out/image/nextpnr.log \
+    && ecppack --usercode 1 $out/image/blank.config $out/image/golden.bit \
+    && ecppack --usercode 2 $out/image/blank.config $out/image/field.bit
+  ) > $out/logs/build_images.log 2>&1 &
+fi
 wait
 
-for binary in flash flash_planted control control_planted control_field control_field_planted control_golden \
-  control_golden_planted bridge bridge_planted; do
+for binary in $binaries; do
   [ -x $out/$binary/tb ] || fail "build of $binary, see $out/logs/build_$binary.log"
 done
 
@@ -80,6 +97,11 @@ run_bench tb_control timeout 120 $out/control/tb
 run_bench tb_control_field timeout 120 $out/control_field/tb
 run_bench tb_control_field_golden timeout 120 $out/control_golden/tb
 run_bench tb_bridge timeout 120 $out/bridge/tb
+if [ $mode = benches ]; then
+  echo "control: $passed passed, $failed failed (testbenches alone)"
+  [ $failed -eq 0 ] && [ $passed -eq 5 ]
+  exit
+fi
 
 echo "control: bad inputs and planted faults, each must fail its check"
 bad_runs=(

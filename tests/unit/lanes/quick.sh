@@ -25,13 +25,33 @@ fi
 # and writes of R
 results=$out/logs/results.txt
 : > $results
-for scenario in skew preset commands restart hold alignment return command_switch moves; do
+scenarios="skew preset commands restart hold alignment return command_switch moves"
+# A planted fault is caught by its first failing scenario, so the script stops the others then, and a fault that
+# keeps the lanes down does not wait for the time limit of every scenario. A clean copy runs all nine.
+stopped=""
+for scenario in $scenarios; do
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+  grep -q '^FAIL' $results && break
   echo "lanes_quick: running $scenario"
   run_bench lanes_$scenario $out/lanes/tb +seed=1 +scenario=$scenario >> $results &
 done
+while [ -n "$(jobs -rp)" ] && ! grep -q '^FAIL' $results; do wait -n; done
+if grep -q '^FAIL' $results; then
+  # Stop each running scenario's shell before its time limit process, so that neither writes a result
+  for pid in $(jobs -rp); do
+    children=$(pgrep -P $pid)
+    kill $pid 2>/dev/null
+    # shellcheck disable=SC2086
+    [ -n "$children" ] && kill $children 2>/dev/null
+  done
+  wait
+  for scenario in $scenarios; do
+    grep -q " lanes_$scenario: " $results || stopped="$stopped $scenario"
+  done
+fi
 wait
 sort $results
 count_results $results
+[ -n "$stopped" ] && echo "lanes_quick: not run or stopped after the first failure:$stopped"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ] && [ $passed -eq 9 ]

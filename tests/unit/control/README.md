@@ -11,6 +11,8 @@ tests/unit/control/ooc.sh
 
 `run.sh` lints `sl_flash` and `sl_control` with `verilator --lint-only -Wall`, builds the four testbenches and their planted copies, the field-image one for both images, with `verilator --binary --timing`, runs them, and then runs every bad input and planted fault listed below, each of which must fail its own check. It also builds a blank design (`tests/cases/flash_blank.v`) into two bitstreams that differ in their usercode and tests `scripts/flash_image.py` with them. Output goes to `build/control/`, and the script exits non-zero on any failure. It took 141 s on two cores (`taskset -c 2,3 make unit-control`), most of it in the six Verilator builds. With the field-image testbench it builds ten, and the run took 53 s on two cores (`taskset -c 6,7 make unit-control`).
 
+`run.sh benches` builds and runs the five testbenches alone (`tb_flash`, `tb_control`, `tb_control_field` for both images and `tb_bridge`), without the lint, the planted copies, the bad inputs and the flash image, and passes when all five pass. It is the check of the planted-fault rows in `sl_control.sv` and `sl_flash.sv`, which keeps each such row to five Verilator builds while the planted-fault check runs ten rows at a time.
+
 ## Flash controller testbench
 
 `tb_flash.sv` drives `sl_flash` through a bus master that checks that every transfer completes two cycles after its request, or one cycle during a reset. The flash pins go to `sim/flash_model.sv`, and the flash clock is taken from the `USRMCLK` model. The monitor clock runs at 38.75 MHz.
