@@ -107,7 +107,7 @@ The runs started from clean clones with an empty `build/` and an empty HOME on o
 | Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, 713f03c, 1,234 s |
 | Out-of-context timing at 160 MHz | met by the lane block on every seed, 164.99, 170.10 and 181.82 MHz (golden) and 180.38, 176.27 and 167.42 MHz (field), and by the readout at 186.60 MHz or more; the other units are unchanged and were not run again | `tests/unit/lanes/ooc.sh` and `tests/unit/readout/ooc.sh` in the working checkout, 713f03c |
 | Lane block unit test | 76 of 76 with every planted copy caught, the scenario `moves` included | `make unit-lanes`, 1af95df, 721 s |
-| CI on a clean checkout | passed with an empty HOME in 1,237 s beside a planted-fault run: 79 of 79 golden and 27 of 27 field-image top cases, 12 loopback cases, 45 planted faults caught, every crossing assertion fired | `.ci/run`, 1c962e0 (RTL, flow and constraints of 713f03c) |
+| CI on a clean checkout | passed with an empty HOME in 1,206 s with no other run on the machine: 79 of 79 golden and 27 of 27 field-image top cases, 12 loopback cases, 45 planted faults caught (the longest check 163 s), every crossing assertion fired | `.ci/run`, 99ee408 (RTL, flow and constraints of 713f03c) |
 
 Not run for this layout: `make tb-full` and `make tb-field-full` on their own (their cases ran at full length inside `make coverage`), `make ooc` for the units other than the lane block and the readout, `make images`, `make physics` (the model has not changed since release 2.1), the netlist smoke case and the four-state run of the field image, and any run on a board.
 
@@ -264,7 +264,7 @@ Figures below name their run and commit.
 | Reference model and tables | bit-exact model, 206 model tests passing (`make test-model` at commit d34da64) |
 | Trigger path RTL at full size (32 lanes, 16 wire and 8 strip matchers, 4 merge units, sort, output) | built; every unit matches the model in its unit testbench |
 | Readout and derandomizer, Ethernet (MAC, ARP, IPv4, UDP, ICMP echo, MDIO, register protocol), control, flash controller and reboot | built at full size; unit testbenches pass in CI and catch their planted faults |
-| Top-level testbench, through the board's pins only | 86 golden and 36 field-image full-length cases, and 79 golden and 27 field-image CI cases, reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. At 1af95df (RTL of 713f03c): all 122 full-length cases in `make coverage`. At 1c962e0: CI 79 of 79 and 27 of 27. |
+| Top-level testbench, through the board's pins only | 86 golden and 36 field-image full-length cases, and 79 golden and 27 field-image CI cases, reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. At 1af95df (RTL of 713f03c): all 122 full-length cases in `make coverage`. At 99ee408: CI 79 of 79 and 27 of 27. |
 | Place and route at 120.24 MHz | 713f03c, both images: every seed of 1 to 4 meets every clock with hold clean, every crossing classified and bounded, hold above the assumed skew bound, every I/O budget with margin, every constrained cell in its region and the bitstream packed (runs/2026-12-24-read-move). Core clock 127.08 to 136.33 MHz in the golden image (committed seed 3 at 135.59 MHz) and 124.32 to 135.24 MHz in the field image (committed seed 3 at 124.32 MHz). |
 | Line coverage of the RTL by the top-level testbench | 98.87% of the lines of `rtl/` (3,589 of 3,630) with the full lists of both images at 1af95df (`make coverage`, 3,445 s, all 122 cases passed), against the 90% of the requirements. The lines of the lane block that no case reaches include the wrap of the anchor's age by 288 (planted-fault row F45). |
 | Four-state run (Icarus) after reset | `make fourstate` passes at 713f03c (golden image): no control output is unknown after the reset of its domain, and both planted cases are caught (1,234 s with synthesis). |
@@ -324,7 +324,7 @@ The field image grows the golden image by 2,003 LUT4 (3.4%) and 9 EBRs (7.2%) at
 32. The table lock of `tb/run.py` does not stop a run with a newer model from rewriting the tables under a simulation of the same kind.
 33. CI passed in 636 s at commit 3f83b75 on a machine that other runs shared, under its 20-minute aim (1,499 to 1,846 s at release 1.0). No run on an idle machine was made.
 34. The sort was rewritten for release 1.1 to meet 160 MHz out of context. It is compared with the model by `tests/unit/backend` and by every top-level case, and planted-fault row F18 is caught, but no proof of its equivalence with the sort of release 1.0 is in the repository.
-35. The planted-fault check stops each check after 420 s. The lane rows run `tests/unit/lanes/quick.sh`, about 90 s on an idle machine with 150 s per scenario, so a heavily loaded machine can turn a caught fault into a time-out, which fails the run.
+35. The planted-fault check stops each check after 420 s, and a check that runs past it fails the run. A CI run of 9d6057c on a clean checkout failed after 1,099 s on two such time-outs, F25 and F32. The lane check `tests/unit/lanes/quick.sh` then waited for all nine scenarios, and F32 and F19 keep the lanes down in `restart`, which ran to its 150 s limit; the rows of `sl_control.sv` ran the whole control unit script with ten Verilator builds and a place and route of a blank design. With the planted-fault check alone on a clean clone of 9d6057c (load average up to 57 on 15 cores), F32 took 258 s, F19 253 s and the control rows 168 to 182 s. The lane check now stops at its first failing scenario, and the control rows run the five testbenches alone (`tests/unit/control/run.sh benches`). In the CI run of 99ee408 every check ended within 163 s (the clean copy of the lane check) and the whole step took 591 s. A machine loaded beyond CI's own load can still turn a caught fault into a time-out.
 36. The field image needed six place-and-route attempts to close on the committed seed 3 (runs/2026-12-22-field-pnr, runs/2026-12-23-release-2.0). 0cb276c failed the hold bound at a readout RAM address (mended by gating the address, 098c3de); 098c3de missed the core clock on the readout's reset branch and the hold bound at a DELAYF MOVE pin; a5352d4 cleared the hold but missed at 117.08 MHz on the readout's decoded strobes; 5ed2e06 registered those strobes and met seed 3 (125.36 MHz), but its registered segment read address pulled the count logic beside the far segment lane and missed seeds 1, 2 and 4 (108.68 to 113.53 MHz); aa01861 read the side's registers and met the core clock on every seed (128.47 to 134.55 MHz) but missed the RGMII receive clock on seed 3 by 0.07 ns; 290cf1d registered the receive compares and passed seeds 2, 3 and 4 (seed 1 at 116.16 MHz on `control.lane_index` to `control.selected_arrival`, 8.61 ns). The release RTL (fd51a45) passes all four seeds, but its core clock keeps 5.66 MHz of margin on seed 3 (7.94 ns from the left side's read address through the lag map of segment lane 0), and the path from `control.lane_index` to `control.selected_arrival`, a 32-way status multiplexer, is 7.27 to 8.61 ns on every run of both images. At release 2.1 (e09ee1e) the field image passes all four seeds with 6.64 MHz of margin on seed 3 (126.89 MHz), limited again by that multiplexer (7.88 ns, 6.61 ns of it route). At b7ce1d7 it missed seed 3 at 117.88 MHz on that multiplexer (8.48 ns, 7.22 ns of it route), and from 289c6b1 on the control unit selects the lane values on each side of the die from the address in the decode cycle and between the sides in the next. At 3743db0 the field image passes all four seeds, with 17.78 MHz of margin on seed 3 (138.03 MHz), where the worst path now runs from `lanes.reference_held` to `lanes.read_crossing` (7.25 ns); seed 2 keeps 5.03 MHz (125.28 MHz). At 713f03c the committed field seed 3 keeps 4.07 MHz (124.32 MHz), and its worst path is again that lane select (8.04 ns).
 37. The golden image takes 58,298 LUT4 at release 2.1 and 58,468 at release 2.0, against 57,975 at release 1.1. Its logic differs in the LUTs in front of the readout's RAM write addresses and the DELAYF controls, the two registered readout strobes and the registered byte compares of the RGMII receive side, and the rest is the abc mapping of the merge units, which moves with the text of the module (615 to 753 LUT4 per unit in the whole design, 571 to 601 alone). Release 2.1 changes the golden image too (release 1.2 of the golden image, `FIRMWARE` 0x0102), and a board that keeps release 1.1 in its protected slot falls back to an image whose command decode is not held after a switch of the core clock.
 38. Each segment lane reads its buffer one cycle after its side's read address, from a registered lag map output, and delays its writes by the same cycle, so that a read returns the entry a read at the side's address would have returned (release 2.1). A simulation check compares every read with a copy of the undelayed buffer, but no case of the lane benches makes a write land on the entry being read, so that collision has not been exercised. The segment lanes no longer use `sl_deskew`, so its margin counter of close reads does not cover them. Release 2.0 had reached 163.45, 166.75 and 152.84 MHz out of context with the lag map after the route.
@@ -335,9 +335,9 @@ The field image grows the golden image by 2,003 LUT4 (3.4%) and 9 EBRs (7.2%) at
 43. The field-image top-level cases leave these unchecked: no field case runs a planted RTL copy (the four planted cases change expectations or stimulus); the crossings where an `INNER_CONTROL` write or a commit takes effect carry hits only in `table_commit_traffic`, and the counters are never compared over the crossings where a write or commit takes effect or over a retrain whose traffic the mask changes; in a retrain only the crossing of the first failed frame is checked exactly, not the crossing from which the whole lane is masked; the exact crossing of a `SEGMENT_FORCE_MASK` switch against the completion of its write is not checked; no event reads a crossing cut by a core reset; the accesses in the first cycle after a reset use the registers of release 1.1; the model takes an unwritten segment bank as confirming nothing, which no case reaches. The monitor domain has no reset but the one at configuration (clock and reset plan), so no case resets it alone. The eight cases added for release 2.0 (`segment_force_mask_off` and `_none`, `segment_lane_retrain_counted_off` and `_none`, `table_commit_counted`, `clock_loss_counted`, `segment_lane_slip`, `planted_force_counters`) take 66 to 135 s each at CI size and run in `make tb-field-full` only.
 44. The segment lane bench runs every segment lane at the bit phase of the reference lane, so the boundaries of the read lag at fractional phases are untested, runs seed 1 (window cases also seed 2), and has no core reset or relock. The segment check bench has no reset in traffic. The segment lane bench first sampled on the rising clock edge and read `segment_strobe` a cycle early, and `tb_lanes.sv` samples the same way; its checks pass, but the same race has not been ruled out there.
 45. `make coverage` runs the full lists of both images (suite `all-full`) and measures lines only. The two lines of `rtl/sl_segment_lane.sv` that the release build leaves unreached are the direct path of a segment delay of 8 (known issue 40), which only the segment lane bench builds, and the coverage of that bench is not measured.
-46. Code of the field image repeats older code: the arrival conversion of `rtl/sl_segment_lane.sv` that of `rtl/sl_lane_side.sv`, and the set-up, drivers and checks of the new unit benches (`tb_segments.sv`, `tb_control_field.sv`, `tb_segment_check.sv`) those of `tb_lanes.sv`, `tb_control.sv` and `tb_backend.sv`. `duplicates --change --base 82941f9` lists 74 such pairs; none has been folded into shared code. The clock stop and return set-up that `clock_loss_counted` repeated from `clock_loss_traffic` and the counter growth checks of the release 2.0 cases now come from `stop_crossing_clock` and `grown` in `tb/field_cases.py`; the stimulus and checks that `tb/run.py` writes for the 10 cases that use them are byte for byte those of before, at CI and full size. `duplicates --change --base c88a6e6` lists one pair for release 2.1, the pass counts and their `final` display of the new lane checker in `tb/sl_tb_cdc_checks.sv`, which repeat the shape of the other checkers there, and it is not folded. The six lines that drop the lock of the output frame watch in `tb/sl_tb_frame_watch.sv`, which the mends of 3743db0 repeated at a pause and at a bad frame, are now the function `drop_lock`, and `duplicates --change --base a4574b8` lists only the seven pairs of a `case` shape that it marks as boilerplate. The moves of `R` in traffic and the accepts in its stretches, which `reference_move_far_segments` repeated from `reference_move_segments`, now come from `moves_in_traffic` and `accepts_in_stretches` in `tb/field_cases.py`, the accepts and counter records that end four move cases from `accept_every` in `tb/board_cases.py`, and the read count of the deskew buffers from `read_count` in `tb/readout_check.py`; every scenario that the CI lists of both images and six full-length cases write at seed 1 is unchanged by this. `duplicates --change --base ad527b8` then lists one pair of the same shape in the notes and case registration of `reference_move_far` and `reference_move_numbers`, and two pairs of lane bench boilerplate, the wrap into a window of 144 bit periods in `read_age` of `tb_lanes.sv` beside that of `bits_at` there and in `tb_lane_rx.sv`, which are not folded.
+46. Code of the field image repeats older code: the arrival conversion of `rtl/sl_segment_lane.sv` that of `rtl/sl_lane_side.sv`, and the set-up, drivers and checks of the new unit benches (`tb_segments.sv`, `tb_control_field.sv`, `tb_segment_check.sv`) those of `tb_lanes.sv`, `tb_control.sv` and `tb_backend.sv`. `duplicates --change --base 82941f9` lists 74 such pairs; none has been folded into shared code. The clock stop and return set-up that `clock_loss_counted` repeated from `clock_loss_traffic` and the counter growth checks of the release 2.0 cases now come from `stop_crossing_clock` and `grown` in `tb/field_cases.py`; the stimulus and checks that `tb/run.py` writes for the 10 cases that use them are byte for byte those of before, at CI and full size. `duplicates --change --base c88a6e6` lists one pair for release 2.1, the pass counts and their `final` display of the new lane checker in `tb/sl_tb_cdc_checks.sv`, which repeat the shape of the other checkers there, and it is not folded. The six lines that drop the lock of the output frame watch in `tb/sl_tb_frame_watch.sv`, which the mends of 3743db0 repeated at a pause and at a bad frame, are now the function `drop_lock`, and `duplicates --change --base a4574b8` lists only the seven pairs of a `case` shape that it marks as boilerplate. The moves of `R` in traffic and the accepts in its stretches, which `reference_move_far_segments` repeated from `reference_move_segments`, now come from `moves_in_traffic` and `accepts_in_stretches` in `tb/field_cases.py`, the accepts and counter records that end four move cases from `accept_every` in `tb/board_cases.py`, and the read count of the deskew buffers from `read_count` in `tb/readout_check.py`; every scenario that the CI lists of both images and six full-length cases write at seed 1 is unchanged by this. `duplicates --change --base ad527b8` then lists one pair of the same shape in the notes and case registration of `reference_move_far` and `reference_move_numbers`, and two pairs of lane bench boilerplate, the wrap into a window of 144 bit periods in `read_age` of `tb_lanes.sv` beside that of `bits_at` there and in `tb_lane_rx.sv`, which are not folded. `duplicates --change --base 9d6057c` lists the lint and planting steps at the head of `tests/unit/control/run.sh`, indented into the full mode, beside the same shape in `tests/unit/readout/run.sh`; they were there before and are not folded.
 47. At release 2.1, 141 address, enable and write-enable pins of EBRs outside the matchers and merge units in the golden image and 144 in the field image (the Ethernet RAMs and the read side of the readout) are still driven straight by a flip-flop, and `make ebr-drivers` counts but does not check them. The column writes of the derandomizer, which act as byte enables, fell 0.012 ns below the hold bound on seed 1 of a trial run (f51e516) and now pass through hold buffers. The other pins kept 0.443 ns or more on every seed of the release runs.
-48. CI with the field image takes 928 s on a clean clone of 10ca906 on a machine with no other run, under the 20-minute aim, against 666 s for release 1.1. At 7cc60f4 it took 1,238 s, because the field-image list checked the golden short model's stamp 3 s before the golden list had written it and built the model a second time (440 s); `tb/run.py` now holds a lock on the model folder while it checks and builds, and at 10ca906 the field-image list waited 3 s and found the model up to date. Beside place and route or the coverage run, CI took 1,166 to 1,212 s (5ed2e06, 201b132). The field-image cases are the longest step (927 s with their Verilator build), because each case loads 4,096 segment window words before its body. At release 2.1 CI took 769 s on a clean clone of 8d03f30 beside one place-and-route process, with 74 golden cases and 32 planted faults. At dc80bab, with 79 golden and 27 field-image cases and 45 planted faults, `.ci/run` on a clean clone with an empty HOME took 1,248 s, 48 s over the aim, with no other run on the machine apart from a code-duplication scan in its first minutes. The field-image list (1,247 s) and the golden list (1,199 s) set its length.
+48. CI with the field image takes 928 s on a clean clone of 10ca906 on a machine with no other run, under the 20-minute aim, against 666 s for release 1.1. At 7cc60f4 it took 1,238 s, because the field-image list checked the golden short model's stamp 3 s before the golden list had written it and built the model a second time (440 s); `tb/run.py` now holds a lock on the model folder while it checks and builds, and at 10ca906 the field-image list waited 3 s and found the model up to date. Beside place and route or the coverage run, CI took 1,166 to 1,212 s (5ed2e06, 201b132). The field-image cases are the longest step (927 s with their Verilator build), because each case loads 4,096 segment window words before its body. At release 2.1 CI took 769 s on a clean clone of 8d03f30 beside one place-and-route process, with 74 golden cases and 32 planted faults. At dc80bab, with 79 golden and 27 field-image cases and 45 planted faults, `.ci/run` on a clean clone with an empty HOME took 1,248 s, 48 s over the aim, with no other run on the machine apart from a code-duplication scan in its first minutes. The field-image list (1,247 s) and the golden list (1,199 s) set its length. At 99ee408 it took 1,206 s on a clean clone with no other run, 6 s over the aim; the Verilator builds of the loopback, golden and field-image testbenches took 796, 907 and 916 s beside the two syntheses (851 and 867 s) and the planted-fault check (591 s), and the field-image list ended last (1,205 s).
 49. The planted-fault rows F23, F24, F26 and F27 run the named segment lane cases or the segment check without its own planted copies, so that a row stays within the 420 s limit. The check of F24 was changed to this after its first run.
 50. `SEGMENT_COUNT` counts the segment words of crossings in holdover, and a segment lane that drifts against the holdover clock can deliver a mis-cut word with its valid bit set, which `clock_loss_counted` saw once (lane 0 counted 0x156 words against 0x155 expected, between crossings 44,064 and 45,064). The case therefore compares `CHECK_KEPT` and `CHECK_DROPPED` across the return of the clock but not `SEGMENT_COUNT`, and a host that takes a segment rate across a clock loss can read it too high.
 51. The two readout strobes of `sl_top` and the shared read registers of the segment lanes rest on exact equality with the signals they replace. The strobes are asserted equal to the lane strobes without the readout's reset in every cycle of every top-level simulation, and the segment lanes' registers are those of their side by construction (same reset, same load), but neither is proved formally, and the netlist runs have no assertions.
@@ -352,5 +352,5 @@ The field image grows the golden image by 2,003 LUT4 (3.4%) and 9 EBRs (7.2%) at
 56. The crossing numbers follow a move of the read point by the anchor rule of the specification (Crossing numbers and accepts), which takes the way round the 12 buffer entries from the accepted hit lane with the lowest number, or from `R` when no hit lane is accepted. The rule is exact while the anchor stays accepted, which covers every move from -7 to 7 crossings (`reference_move_far`, `reference_move_far_segments`, the lane bench scenario `moves`). Where the hit lanes lie so far apart that a write of `R` makes the anchor late while other lanes stay accepted, the numbers follow the anchor's words, and `k` can reach 11. Where no hit lane is accepted, `R` is its own anchor, with an age at the read of 45 to 56 bit periods in its window of 9 to 152, so a write that moves `R` more than 36 to 47 bit periods earlier is carried as a later move of the read point, the other way round the 12 entries: with every lane forced masked, `R` from 136 to 90 moves the read count from 48 to 0 and the lane bench scenario `moves` sees a skip of -8, not +4. The crossing numbers then differ by 12 from those of the nearer way round until the next crossing-counter reset, and no top-level case writes `R` with every hit lane masked. The lane block holds the anchor for 31 cycles after `R` is set, against at most 18 cycles for the read point to settle and 3 for the skip to go out, which is counted from the RTL, not proved. A simulation check of the lane block compares every skip with the anchor and read point in use, but not that the anchor dates from before the change. The top-level cases place their events clear of the crossings around a move, so the numbers of the repeated and skipped crossings themselves are not checked.
 57. After each measure the board masks every lane for about 6 crossings and unmasks them over one or two more, although `R` keeps its value (`command_phases`), and the interface does not give that time. A measure that changes `COMMAND_ARRIVAL` can put two command frames on one crossing, and the readout then drops a second accept as it drops any accept decoded before the boundary of the first. No case sends commands across such a change. In the field image the segment lanes are masked and come back with the hit lanes, so 3 or 4 frames after each measure carry `P[28]` or a partly masked set of lanes (`field_command_phases` at full length on 55d5dce, 308 frames over 96 measures, passed). The command phase cases accept such frames only from 10 crossings before each measure to 100 after it, and they limit their number for the whole case (two per measure in the golden image, six in the field image), not for each measure.
 58. The lines that 3743db0 changed have planted-fault rows F37 to F42 (doc/verification.rst, Drawing rows), except those of the Ethernet receiver, where the operators find no site. The receive bench of `tests/unit/ethernet_mac` fails on a copy of the receiver whose `line_fault` ignores `preamble_error`, and the top-level case `ethernet_preamble_errors` checks the same rule. F37 is caught only by the command timing assertion of the lane block, and F42 only by the lint and the four-state run of `tests/unit/readout/run.sh`. F39 is equivalent. The anchor rule of 713f03c has rows F43 to F57. F43, F46 and F51 are removed (two lines deleted, one copy that does not build), F45, F49 and F54 are equivalent, and F49 and F45 rest on arguments from the RTL, not on proofs. The lane bench scenario `moves` checks `out_skip` against the true move for moves of -7 to +8 crossings. The design review table has no row for the command timing from `COMMAND_ARRIVAL`, for the hold of the segment lanes after a change of `R` or for the anchor rule.
-59. One CI run of ffe4553 on a clean checkout failed with exit status 2 after 1,043 s, and only the end of its output was kept, in which all 26 field-image cases passed. The failed step is not known. The same commit passed `.ci/run` in a clean clone with an empty HOME in 1,136 s on an idle machine. Several steps end on a time limit (420 s for each planted-fault check, 120 s for the control and Ethernet unit benches), which a crowded machine can reach. CI now goes on past a failed step and names the failed steps at the end of its output.
+59. One CI run of ffe4553 on a clean checkout failed with exit status 2 after 1,043 s, and only the end of its output was kept, in which all 26 field-image cases passed. The failed step is not known. The same commit passed `.ci/run` in a clean clone with an empty HOME in 1,136 s on an idle machine. Several steps end on a time limit (420 s for each planted-fault check, 120 s for the control and Ethernet unit benches), which a crowded machine can reach. CI now goes on past a failed step and names the failed steps at the end of its output. The failed CI run of 9d6057c named its step: two planted-fault checks ran past their limit (known issue 35).
 60. The lane files (`lane_NN.cfg`, read by `tb/sl_tb_lane_driver.sv`) and the table block files (`load_blocks` in `tb/sl_tb_sequences.svh`) are still read by trying one `$sscanf` pattern after another, and a line that fits none of them is skipped without a failure. So is a table word that does not parse. The events file no longer has this weakness (tb/README.md, Events).
