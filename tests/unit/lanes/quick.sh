@@ -3,6 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 source tests/unit/common.sh
+# pgrep finds the time limit process of a scenario that the first failure stops
+command -v pgrep > /dev/null || { echo "lanes_quick: FAIL pgrep (procps) not found"; exit 1; }
 
 out=${LANES_OUT:-build/lanes_quick}
 mkdir -p $out/logs
