@@ -49,7 +49,7 @@ module sl_lane_side #(
   output logic                    pick_found,
   output logic [8:0]              pick_difference,
   output logic                    record_any,
-  // arrival of the first accepted lane
+  // arrival of the first lane that qualifies for the anchor of a move of the read point
   output logic                    anchor_found,
   output logic [7:0]              anchor_arrival,
 
@@ -321,11 +321,54 @@ module sl_lane_side #(
   always_ff @(posedge core_clock)
     record_any <= |record_valid[LANES-1:0] || (WITH_COMMAND && record_valid[ENTRIES-1]);
 
-  // Pick the first accepted lane for the anchor of a move of the read point
-  // The pick takes four cycles, because the lanes' flags and arrivals lie across the side. The centre
-  // holds the anchor from a change of R, so the pick only has to be from before it.
-  logic [LANES-1:0]       accepted_held;
-  logic [LANES-1:0]       first_accepted;
+  // Qualify the hit lanes for the anchor of a move of the read point
+  // A lane qualifies when its arrival gives d = A - R from -72 to +11 against R before a change and
+  // against every R set in the change, whether it is forced, late or down. The arrival is the measured
+  // one while the lane is measured and the recorded one otherwise. Arrivals and flags are held from the
+  // setting of R until 31 cycles after the last setting, as the centre holds its read point and anchor,
+  // because the setting overwrites the record. Between changes the flags follow the current R.
+  logic [4:0]             anchor_wait;
+  logic                   anchor_hold;
+  logic [LANES-1:0][7:0]  anchor_source;
+  logic [LANES-1:0]       anchor_known;
+  logic [LANES-1:0]       in_window;
+  logic [LANES-1:0]       qualified;
+
+  (* keep *)
+  always_ff @(posedge core_clock)
+    if (reset) begin
+      anchor_wait <= '0;
+      anchor_hold <= 1'b0;
+    end else if (side_reference_set) begin
+      anchor_wait <= 5'd30;
+      anchor_hold <= 1'b1;
+    end else begin
+      if (anchor_wait != '0)
+        anchor_wait <= anchor_wait - 5'd1;
+      anchor_hold <= anchor_wait != '0;
+    end
+
+  for (genvar k = 0; k < LANES; k++) begin : anchor_lane
+    logic signed [8:0] offset;
+
+    // d lies from -72 to +11 where A - R, taken from -143 to 143, does or lies 144 away
+    assign offset = signed'({1'b0, anchor_source[k]}) - signed'({1'b0, side_reference});
+
+    always_ff @(posedge core_clock) begin
+      if (!anchor_hold) begin
+        anchor_source[k] <= known[k] ? arrival_held[k] : record[k];
+        anchor_known[k] <= known[k] || record_valid[k];
+      end
+      in_window[k] <= anchor_known[k] && (offset >= -9'sd72 && offset <= 9'sd11 || offset >= 9'sd72
+                                          || offset <= -9'sd133);
+      qualified[k] <= anchor_hold ? qualified[k] && in_window[k] : in_window[k];
+    end
+  end
+
+  // Pick the first qualified lane
+  // The pick takes four cycles, because the lanes' flags and arrivals lie across the side.
+  logic [LANES-1:0]       qualified_held;
+  logic [LANES-1:0]       first_qualified;
   logic [GROUPS-1:0][7:0] group_next;
   logic [GROUPS-1:0][7:0] group_arrival;
   logic                   group_found;
@@ -334,17 +377,17 @@ module sl_lane_side #(
   always_comb begin
     group_next = '0;
     for (int k = 0; k < LANES; k++)
-      group_next[k / 4] = group_next[k / 4] | (arrival_held[k] & {8{first_accepted[k]}});
+      group_next[k / 4] = group_next[k / 4] | (anchor_source[k] & {8{first_qualified[k]}});
     anchor_next = '0;
     for (int group = 0; group < GROUPS; group++)
       anchor_next = anchor_next | group_arrival[group];
   end
 
   always_ff @(posedge core_clock) begin
-    accepted_held <= accepted;
-    first_accepted <= accepted_held & ~(accepted_held - LANES'(1));
+    qualified_held <= qualified;
+    first_qualified <= qualified_held & ~(qualified_held - LANES'(1));
     group_arrival <= group_next;
-    group_found <= |first_accepted;
+    group_found <= |first_qualified;
     anchor_arrival <= anchor_next;
     anchor_found <= group_found;
   end

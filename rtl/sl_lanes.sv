@@ -222,6 +222,10 @@ module sl_lanes #(
     reference_target <= 9'(reference) + 9'(READ_OFFSET);
 
   // Start from the values for R = 0 in a reset, so that read_lag is always in its range
+  // The read point moves at the earliest 12 cycles after R is set, when the anchor of the move is in
+  // place (read_open, below).
+  logic read_open;
+
   always_ff @(posedge core_clock)
     if (centre_reset) begin
       reference_seen <= reference;
@@ -236,7 +240,7 @@ module sl_lanes #(
     end else if (boundary_bits < reference_target) begin
       boundary_bits <= boundary_bits + 9'd12;
       boundary <= boundary + 5'd1;
-    end else begin
+    end else if (read_open) begin
       read_crossing <= boundary >= 5'd12 ? 4'(boundary - 5'd12) : boundary[3:0];
       read_lag <= 7'(boundary_bits - 9'(reference) + 9'(4 * READ_STAGES));
     end
@@ -260,8 +264,10 @@ module sl_lanes #(
   // A read crossing k later reads the entry of the crossing k earlier, so the number steps by one less
   // k. The change of read_crossing gives k only modulo 12, and the anchor gives the way round: the age
   // (c - A) of the anchor's word at the read, taken from 9 to 152 bit periods, changes by 12 k. The
-  // anchor is the first accepted lane, or R where none is accepted. An accepted lane's age lies from
-  // 34 to 128 at every R that accepts it, so k is exact for every move that keeps the anchor accepted.
+  // anchor is the first hit lane that qualifies in the sides, where its d lies from -72 to +11 against
+  // R before the move and every R set in it. Its age then lies from 34 to 128 both before and after,
+  // so k is exact. Where no lane qualifies the anchor stays, so such moves add up to the change of its
+  // age and a move there and back cancels. R is the anchor only until a lane has been found.
   localparam int AGE_FIRST = 9;
   localparam int AGE_LAST  = AGE_FIRST + 143;
 
@@ -285,13 +291,19 @@ module sl_lanes #(
   logic [3:0]        read_moved;
   logic [4:0]        move_wait;
   logic              reference_set;
+  logic              anchor_take;
+  /* verilator lint_off PROCASSINIT */
+  logic              anchor_valid = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic [3:0]        read_crossing_used;
   skip_table_t       move_skip;
 
   // Hold the anchor for 31 cycles after R is set or the count restarts
-  // The read point settles at most 18 cycles after R is set and the skip goes out within 3 more, so the
-  // skip always takes the anchor from before the change. A register flag keeps the comparisons of the
-  // search off the enable.
+  // The sides qualify their lanes against the new R and pick the first in 7 cycles, and the anchor is
+  // taken from there 9 cycles after R is set. The read point may move from 12 cycles after R is set,
+  // settles at most 18 cycles after it and the skip goes out within 3 more, so the skip always takes
+  // the anchor of the change. Between changes the anchor follows the sides' pick. A register flag
+  // keeps the comparisons of the search off the enable of the read point.
   always_ff @(posedge core_clock)
     if (centre_reset || reference_set)
       move_wait <= 5'd31;
@@ -299,8 +311,17 @@ module sl_lanes #(
       move_wait <= move_wait - 5'd1;
 
   always_ff @(posedge core_clock)
-    if (move_wait == '0 && !reference_set)
-      anchor <= anchor_found[0] ? anchor_arrival[0] : anchor_found[1] ? anchor_arrival[1] : reference;
+    read_open <= !centre_reset && !reference_set && move_wait <= 5'd20;
+
+  assign anchor_take = (move_wait == '0 && !reference_set) || move_wait == 5'd23;
+
+  always_ff @(posedge core_clock)
+    if (anchor_take && anchor_found != 2'b00) begin
+      anchor <= anchor_found[0] ? anchor_arrival[0] : anchor_arrival[1];
+      anchor_valid <= 1'b1;
+    end else if (anchor_take && !anchor_valid) begin
+      anchor <= reference;
+    end
 
   // Age of the anchor at the read point in use, from 9 to 152
   always_ff @(posedge core_clock) begin
