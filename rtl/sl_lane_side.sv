@@ -326,7 +326,8 @@ module sl_lane_side #(
   // against every R set in the change, whether it is forced, late or down. The arrival is the measured
   // one while the lane is measured and the recorded one otherwise. Arrivals and flags are held from the
   // setting of R until 31 cycles after the last setting, as the centre holds its read point and anchor,
-  // because the setting overwrites the record. Between changes the flags follow the current R.
+  // because the setting overwrites the record. Between changes the flags follow the current R. The
+  // first lane is found 8 cycles after R is set.
   logic [4:0]             anchor_wait;
   logic                   anchor_hold;
   logic [LANES-1:0][7:0]  anchor_source;
@@ -350,17 +351,21 @@ module sl_lane_side #(
 
   for (genvar k = 0; k < LANES; k++) begin : anchor_lane
     logic signed [8:0] offset;
-
-    // d lies from -72 to +11 where A - R, taken from -143 to 143, does or lies 144 away
-    assign offset = signed'({1'b0, anchor_source[k]}) - signed'({1'b0, side_reference});
+    logic              offset_known;
 
     always_ff @(posedge core_clock) begin
       if (!anchor_hold) begin
         anchor_source[k] <= known[k] ? arrival_held[k] : record[k];
         anchor_known[k] <= known[k] || record_valid[k];
       end
-      in_window[k] <= anchor_known[k] && (offset >= -9'sd72 && offset <= 9'sd11 || offset >= 9'sd72
-                                          || offset <= -9'sd133);
+
+      // Compare a cycle after the subtraction, because a subtraction and three comparisons miss the clock
+      offset <= signed'({1'b0, anchor_source[k]}) - signed'({1'b0, side_reference});
+      offset_known <= anchor_known[k];
+
+      // d lies from -72 to +11 where A - R, taken from -143 to 143, does or lies 144 away
+      in_window[k] <= offset_known && (offset >= -9'sd72 && offset <= 9'sd11 || offset >= 9'sd72
+                                       || offset <= -9'sd133);
       qualified[k] <= anchor_hold ? qualified[k] && in_window[k] : in_window[k];
     end
   end

@@ -222,7 +222,7 @@ module sl_lanes #(
     reference_target <= 9'(reference) + 9'(READ_OFFSET);
 
   // Start from the values for R = 0 in a reset, so that read_lag is always in its range
-  // The read point moves at the earliest 12 cycles after R is set, when the anchor of the move is in
+  // The read point moves at the earliest 15 cycles after R is set, when the anchor of the move is in
   // place (read_open, below).
   logic read_open;
 
@@ -299,8 +299,8 @@ module sl_lanes #(
   skip_table_t       move_skip;
 
   // Hold the anchor for 31 cycles after R is set or the count restarts
-  // The sides qualify their lanes against the new R and pick the first in 7 cycles, and the anchor is
-  // taken from there 9 cycles after R is set. The read point may move from 12 cycles after R is set,
+  // The sides qualify their lanes against the new R and pick the first in 8 cycles, and the anchor is
+  // taken from there 11 cycles after R is set. The read point may move from 15 cycles after R is set,
   // settles at most 18 cycles after it and the skip goes out within 3 more, so the skip always takes
   // the anchor of the change. Between changes the anchor follows the sides' pick. A register flag
   // keeps the comparisons of the search off the enable of the read point.
@@ -311,9 +311,9 @@ module sl_lanes #(
       move_wait <= move_wait - 5'd1;
 
   always_ff @(posedge core_clock)
-    read_open <= !centre_reset && !reference_set && move_wait <= 5'd20;
+    read_open <= !centre_reset && !reference_set && move_wait <= 5'd19;
 
-  assign anchor_take = (move_wait == '0 && !reference_set) || move_wait == 5'd23;
+  assign anchor_take = (move_wait == '0 && !reference_set) || move_wait == 5'd22;
 
   always_ff @(posedge core_clock)
     if (anchor_take && anchor_found != 2'b00) begin
