@@ -523,6 +523,6 @@ Rows F49 to F57 were drawn with ``--lines`` in the new lines, one part at a time
      - ``moves``, in its step with every lane at arrival 80 (4 checks). The copy gives every found anchor the arrival 0, whose skips equal those of every arrival from 136 to 143 and 0 to 3, where the anchor lanes of the earlier steps sit at seed 1 (142, then 136).
      - 91 s, then 98 s
 
-The clean copy passed in 81 s and 95 s, and the two runs took 426 s and 209 s. F57 is not equivalent, because an anchor at any of the other 132 arrivals gives another skip for some moves. ``moves`` therefore ends with every lane retrained at arrival 80, a measure there and writes of ``R`` 69, 8 and 69, which move the read point by -5, -1, +7 and -7 crossings. Where the true moves are -5, +7 and -7, the copy reports skips of -7, 5 and -5. A build of the copy fails ``moves`` at seeds 1 and 2 with 4 failed checks, and ``run --any-rows --jobs 2`` with ``JOBS=2`` on a table of row F57 alone caught it at commit 16bcc98 in 111 s, with the clean copy passing in 97 s.
+The clean copy passed in 81 s and 95 s, and the two runs took 426 s and 209 s. F57 is not equivalent, because an anchor at any of the other 132 arrivals gives another skip for some moves. ``moves`` therefore has a step with every lane retrained at arrival 80, a measure there and writes of ``R`` 69, 8 and 69, which move the read point by -5, -1, +7 and -7 crossings. Where the true moves are -5, +7 and -7, the copy reports skips of -7, 5 and -5. A build of the copy fails ``moves`` at seeds 1 and 2 with 4 failed checks, and ``run --any-rows --jobs 2`` with ``JOBS=2`` on a table of row F57 alone caught it at commit 16bcc98 in 111 s, with the clean copy passing in 97 s.
 
 ``make faults FAULT_JOBS=3`` with ``JOBS=2`` failed at commit 76abc2b in 1,222 s, with 44 of 45 active faults caught, F57 surviving, 13 clean copies passing, 8 rows equivalent and 4 removed. Inside ``.ci/run`` at commit 1c962e0, which has the step at arrival 80, the planted-fault check passed in 769 s with all 45 active faults caught. The new rows took 61 s to 85 s each there, and the longest checks were F19 and F32 (229 s and 208 s).

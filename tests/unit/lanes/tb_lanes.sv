@@ -314,11 +314,35 @@ module tb_lanes;
   real    timing_worst;
   logic [31:0] mask_expected;
 
+  // Crossing numbers kept from out_skip, against the crossings that the unmasked lanes deliver
+  // The bench numbers every read one more than the read before plus its skip, and a crossing read with
+  // unmasked lanes whose hits are all those of the transmitted crossing must keep the offset of the first
+  // such read. The offset is taken again after a core reset or a jump of the alignment count, and after a
+  // wrong number, so that every wrong move fails once. It is also taken again when the bench moves a hit
+  // lane, because a cable that changes while no lane is read can move the crossings by a whole 12 that no
+  // arrival shows.
+  int number_kept = 0;
+  bit number_lost = 1'b1;
+  int number_offset;
+  int numbers_compared;
+  int numbers_wrong = 0;
+  int numbers_reported = 0;
+  longint delay_seen [HIT_LANES];
+
+  always @(posedge core_clock)
+    for (int k = 0; k < HIT_LANES; k++)
+      if (lane_delay[k] != delay_seen[k]) begin
+        delay_seen[k] = lane_delay[k];
+        number_lost = 1'b1;
+      end
+
   always @(posedge core_clock)
     if (out_strobe && checking) begin
       longint start;
       real    offset;
       int     n;
+      bit     read_true;
+      bit     read_unmasked;
       start = longint'($time) - CORE_PS;
       offset = real'(start - ORIGIN_PS - reference_delay) / real'(BIT_PS) - real'(read_lag);
       n = int'($floor(offset / 12.0 + 0.5));
@@ -334,42 +358,85 @@ module tb_lanes;
           $display("    crossing %0d: mask %h, expected %h", n, lane_mask, mask_expected);
         mask_wrong++;
       end
-      for (int k = 0; k < HIT_LANES; k++)
-        if (hits[10*k +: 10] != (lane_mask[k] ? 10'd0 : lane_hits(seed, k, n, lane_mode[k])))
+      read_true = 1'b1;
+      read_unmasked = 1'b0;
+      for (int k = 0; k < HIT_LANES; k++) begin
+        if (hits[10*k +: 10] != (lane_mask[k] ? 10'd0 : lane_hits(seed, k, n, lane_mode[k]))) begin
           data_wrong++;
+          read_true = 1'b0;
+        end
+        if (!lane_mask[k])
+          read_unmasked = 1'b1;
+      end
+
+      // Compare the kept number with the crossing that the lanes deliver
+      if (read_true && read_unmasked) begin
+        if (number_lost) begin
+          number_offset = n - number_kept;
+          number_lost = 1'b0;
+        end else begin
+          numbers_compared++;
+          if (n - number_kept != number_offset) begin
+            if (numbers_wrong - numbers_reported < 3)
+              $display("    crossing %0d numbered %0d lower than the crossing that its lanes deliver", n,
+                       n - number_kept - number_offset);
+            numbers_wrong++;
+            number_offset = n - number_kept;
+          end
+        end
+      end
+
       if (checking && check_outputs)
         fork
           check_output(n);
         join_none
     end
 
-  // Check the skips of the crossing numbers against the true move of the read point
+  // Check the skips of the crossing numbers against the move that the anchor lane gives
   // A change of R moves the read point k crossings, and the first crossing read at the new point must
-  // come with a skip of -k. The move is the change of the age (c - A) of a word at the read, with
-  // c = 12 ceil((R + 45) / 12) and the age taken from 9 to 152 bit periods, where A is the pin arrival of
-  // the first lane read unmasked before the change, or R itself when every lane was masked. A core reset
-  // restarts the read point, and the crossing counter is not synchronized after it, so the first skip
-  // after a reset need only agree with the buffer index. Every other read must come without a skip, and
-  // the buffer index must step by one plus the skip modulo 12. A reset or a jump of the alignment count
-  // moves the index without a move of R, so the index is not compared for 4 crossings after either, and
-  // a skip in that time ends the move.
-  localparam int MOVE_READS = 12;
+  // come with a skip of -k. The move is the change of the age (c - A) of the anchor's word at the read,
+  // with c = 12 ceil((R + 45) / 12) and the age taken from 9 to 152 bit periods. A hit lane's arrival A is
+  // its LANE_ARRIVAL while it is up, and otherwise the one recorded when R was last set before the change.
+  // The anchor of a change is the lowest lane whose arrival gives d from -72 to +11 against R before the
+  // change and against every value set in it, settings less than CHANGE_CYCLES apart making one change.
+  // Between changes it is the lowest lane with such a d against R. Where none has one, the anchor stays
+  // the lane last found, and before any lane is found it is R itself. A core reset restarts the read
+  // point, and the crossing counter is not synchronized after it, so the first skip after a reset need
+  // only agree with the buffer index. Every other read must come without a skip, and the buffer index must
+  // step by one plus the skip modulo 12. A reset or a jump of the alignment count moves the index without
+  // a move of R, so the index is not compared for 4 crossings after either, and a skip in that time ends
+  // the move.
+  localparam int MOVE_READS    = 12;
+  localparam int CHANGE_CYCLES = 31;
 
   int          skip_sum = 0;
   int          skip_quiet = 0;
   int          index_before = -1;
   int          moves_seen = 0;
   int          skips_wrong = 0;
+  int          skips_reported = 0;
   int          count_before = 0;
   logic [7:0]  reference_before = '0;
   logic [7:0]  reference_from;
-  logic [31:0] mask_read = '1;
   bit          move_pending = 1'b0;
   bit          move_free = 1'b0;
   int          move_expected = 0;
+  int          move_carried = 0;
   int          move_reads = 0;
   int          move_anchor = -1;
+  bit          move_qualified;
   real         anchor_bits;
+
+  // Arrivals recorded with R, those taken at the start of a change, and the values set in it
+  int          recorded_arrival [HIT_LANES];
+  bit          recorded [HIT_LANES];
+  int          change_arrival [HIT_LANES];
+  bit          change_known [HIT_LANES];
+  bit          change_measured [HIT_LANES];
+  int          change_values [$];
+  int          anchor_found = -1;
+  int          core_cycles = 0;
+  int          change_cycle = -CHANGE_CYCLES;
 
   function automatic real read_age(logic [7:0] reference, real arrival);
     real age;
@@ -386,43 +453,101 @@ module tb_lanes;
     return int'($floor((read_age(reference, anchor_bits) - read_age(reference_from, anchor_bits)) / 12.0 + 0.5));
   endfunction
 
+  // d = A - R from -72 to +11
+  function automatic bit in_range(int arrival, int reference);
+    return (arrival - reference + 216) % 144 - 72 <= 11;
+  endfunction
+
+  // Arrival of hit lane k for the anchor, if it has one
+  function automatic bit anchor_arrival(int k, output int arrival);
+    arrival = lane_up[k] ? int'(lane_arrival[k]) : recorded_arrival[k];
+    return lane_up[k] || recorded[k];
+  endfunction
+
+  // A lane qualifies against R before the change and every value set in it
+  function automatic bit qualifies(int k);
+    if (!change_known[k] || !in_range(change_arrival[k], int'(reference_from)))
+      return 1'b0;
+    foreach (change_values[i])
+      if (!in_range(change_arrival[k], change_values[i]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   always @(posedge core_clock) begin
     int count_now;
     int step;
+    int arrival;
     #1;
+    core_cycles++;
     count_now = 3 * int'(dut.count_crossing) + int'(dut.count_cycle);
     if (dut.centre_reset || count_now != (count_before + 1) % 36)
       skip_quiet = 12;
     count_before = count_now;
 
-    // Take the anchor at the first change of R, and the move from there to the latest R
+    // Open a change at a setting of R, or add the setting to the open change
     if (dut.centre_reset) begin
       move_pending = 1'b1;
       move_free = 1'b1;
       move_reads = 0;
       reference_before = reference_arrival;
+      change_cycle = core_cycles - CHANGE_CYCLES;
     end else if (reference_arrival != reference_before) begin
-      if (!move_pending || move_free) begin
+      if (core_cycles - change_cycle >= CHANGE_CYCLES) begin
+        move_carried = move_pending && !move_free ? move_expected : 0;
         move_free = 1'b0;
         reference_from = reference_before;
-        move_anchor = -1;
-        for (int k = HIT_LANES - 1; k >= 0; k--)
-          if (!mask_read[k])
-            move_anchor = k;
-        anchor_bits = move_anchor >= 0 ? true_arrival(move_anchor) : real'(reference_before);
-        move_pending = 1'b1;
+        change_values.delete();
+        for (int k = 0; k < HIT_LANES; k++) begin
+          change_known[k] = anchor_arrival(k, change_arrival[k]);
+          change_measured[k] = lane_up[k];
+        end
       end
-      move_expected = true_move(reference_arrival);
+      change_values.push_back(int'(reference_arrival));
+      change_cycle = core_cycles;
+
+      // Take the lowest qualifying lane, else the lane last found, else R
+      move_anchor = -1;
+      for (int k = HIT_LANES - 1; k >= 0; k--)
+        if (qualifies(k))
+          move_anchor = k;
+      move_qualified = move_anchor >= 0;
+      if (!move_qualified)
+        move_anchor = anchor_found;
+      if (move_anchor >= 0 && change_known[move_anchor])
+        anchor_bits = real'(change_arrival[move_anchor]);
+      else if (move_anchor >= 0)
+        anchor_bits = real'(recorded_arrival[move_anchor]);
+      else
+        anchor_bits = real'(reference_from);
+      move_expected = move_carried + true_move(reference_arrival);
+      move_pending = 1'b1;
       move_reads = 0;
-      $display("    R %0d after %0d, anchor %s, true move %0d crossings", reference_arrival, reference_from,
-               move_anchor >= 0 ? $sformatf("lane %0d", move_anchor) : "R", move_expected);
+      $display("    R %0d after %0d, anchor %s, move %0d crossings", reference_arrival, reference_from,
+               move_anchor < 0 ? "R" : $sformatf("lane %0d at %0d (%s, %s)", move_anchor, int'(anchor_bits),
+                                                  change_measured[move_anchor] ? "measured" : "recorded",
+                                                  move_qualified ? string'("qualifies") : string'("last found")),
+               move_expected);
+
+      // Record the arrivals of the lanes that are up
+      for (int k = 0; k < HIT_LANES; k++) begin
+        recorded[k] = lane_up[k];
+        recorded_arrival[k] = int'(lane_arrival[k]);
+      end
+      anchor_found = move_anchor;
       reference_before = reference_arrival;
+    end else if (core_cycles - change_cycle >= CHANGE_CYCLES) begin
+      // Find the anchor between changes
+      for (int k = HIT_LANES - 1; k >= 0; k--)
+        if (anchor_arrival(k, arrival) && in_range(arrival, int'(reference_arrival)))
+          anchor_found = k;
     end
 
     if (skip_quiet > 0) begin
       skip_quiet--;
       index_before = -1;
       skip_sum = 0;
+      number_lost = 1'b1;
       if (out_skip_strobe && !dut.centre_reset) begin
         move_pending = 1'b0;
         move_free = 1'b0;
@@ -437,7 +562,7 @@ module tb_lanes;
             moves_seen++;
           if ((!move_free && skip_sum != -move_expected)
               || (index_before >= 0 && ((step - skip_sum) % 12 + 12) % 12 != 0)) begin
-            if (skips_wrong < 12)
+            if (skips_wrong - skips_reported < 12)
               $display("    index %0d after %0d, skip %0d reported, move of %0d crossings", out_index,
                        index_before, skip_sum, move_expected);
             skips_wrong++;
@@ -445,7 +570,7 @@ module tb_lanes;
           move_pending = 1'b0;
           move_free = 1'b0;
         end else if (!move_pending && (step != 0 || skip_sum != 0)) begin
-          if (skips_wrong < 12)
+          if (skips_wrong - skips_reported < 12)
             $display("    index %0d after %0d, skip %0d reported without a change of R", out_index, index_before,
                      skip_sum);
           skips_wrong++;
@@ -453,7 +578,7 @@ module tb_lanes;
         if (move_pending)
           move_reads++;
         index_before = int'(out_index);
-        mask_read = lane_mask;
+        number_kept += 1 + skip_sum;
         skip_sum = 0;
       end
     end
@@ -509,6 +634,7 @@ module tb_lanes;
     outputs_checked = 0;
     outputs_wrong = 0;
     output_worst = 0.0;
+    numbers_compared = 0;
     for (int k = 0; k < HIT_LANES; k++)
       close_before[k] = close_reads[k];
     checking = 1'b1;
@@ -531,9 +657,14 @@ module tb_lanes;
                     what, outputs_checked, output_worst, outputs_wrong));
     check(margin_reads == 0, $sformatf("%s: no deskew read within one core cycle of its write (%0d)", what,
                                        margin_reads));
-    check(skips_wrong == 0,
+    check(skips_wrong == skips_reported,
           $sformatf("%s: every step of the crossing index beyond one reported by out_skip (%0d moves, %0d wrong)",
-                    what, moves_seen, skips_wrong));
+                    what, moves_seen, skips_wrong - skips_reported));
+    check(numbers_wrong == numbers_reported && (numbers_compared > 0 || mask_expected == '1),
+          $sformatf("%s: crossing numbers kept from out_skip equal to the transmitted crossings (%0d compared, %0d wrong)",
+                    what, numbers_compared, numbers_wrong - numbers_reported));
+    skips_reported = skips_wrong;
+    numbers_reported = numbers_wrong;
   endtask
 
   // pin arrival of lane k in core bit time
@@ -801,8 +932,9 @@ module tb_lanes;
     late_expected = '0;
     write_reference(-11, "R 11 bit periods before lanes 0 to 15 again");
 
-    // With every lane forced masked R is its own anchor. From 136 (c = 48, age 56) to 90 (c = 0) the age
-    // of R at the read reaches 152, the top of its window, a move of 8 crossings.
+    // Forced lanes keep their part in the anchor. Where no lane lies from -72 to +11 against both 136 and
+    // 90, the lane found at 136 stays the anchor, and its age at the read rises to the top of its window
+    // (lane 0 at 142 goes from 50 to 146 at seed 1, a move of 8 crossings).
     $display("moves: every lane forced masked, R from 136 to 90");
     force_mask = '1;
     mask_expected = '1;
@@ -814,7 +946,8 @@ module tb_lanes;
 
     // With every lane at arrival 136, R from 136 to 90 takes the age of the anchor lane to 152 and leaves
     // every lane late. A lane stays accepted until its next scan, so the anchor keeps that age at the new
-    // read point for a few crossings, and no skip may come from it.
+    // read point for a few crossings, and no skip may come from it. No lane qualifies for the move back,
+    // so lane 0 stays the anchor and the move of -8 cancels the +8.
     shift = (136 - measured + 216) % 144 - 72;
     $display("moves: every lane %0d bit periods later, at arrival 136", shift);
     for (int k = 0; k < HIT_LANES; k++)
@@ -822,6 +955,7 @@ module tb_lanes;
     retrain_and_measure("at arrival 136", low, high);
     check(measured == 136 && low == 0 && high == 0,
           $sformatf("R %0d and every lane from %0d to %0d bit periods after it", measured, low, high));
+    run_checks(20, "measured at arrival 136");
     mask_expected = '1;
     late_expected = '1;
     write_reference(90 - measured, "R 90 with every lane at 136 and late");
@@ -851,6 +985,77 @@ module tb_lanes;
                     far_moves[1], move_anchor));
     check(moves_done.exists(7) && moves_done.exists(-7) && moves_done.exists(-6) && moves_done.exists(8),
           "moves of 7, -7, -6 and 8 crossings made");
+
+    // Move R 63 bit periods earlier while every lane is forced masked
+    // The forced lanes qualify, so the move is -5. R as its own anchor would age from 49 to 133 and give +7.
+    $display("moves: every lane forced masked while R moves from 63 bit periods after the lanes back to them");
+    write_reference(0, "R at the lanes at 80");
+    write_reference(63, "R 63 bit periods after the lanes");
+    force_mask = '1;
+    mask_expected = '1;
+    repeat (30) @(posedge core_clock);
+    write_reference(0, "R back at the lanes with every lane forced");
+    check(move_expected == -5 && move_anchor == 0 && move_qualified,
+          $sformatf("forced: move of %0d crossings from lane %0d, which qualifies (%0d)", move_expected, move_anchor,
+                    move_qualified));
+    force_mask = '0;
+    mask_expected = '0;
+    repeat (30) @(posedge core_clock);
+    run_checks(20, "force released");
+
+    // Move R back while every hit lane is down
+    // The lanes qualify with the arrivals recorded when R was set 63 bit periods after them.
+    $display("moves: every hit lane down while R moves from 63 bit periods after the lanes back to them");
+    write_reference(63, "R 63 bit periods after the lanes, before they go down");
+    for (int k = 0; k < HIT_LANES; k++)
+      lane_enabled[k] = 1'b0;
+    begin
+      int cycles;
+      cycles = 0;
+      while (lane_up != '0 && cycles < 3 * BUDGET) begin
+        @(posedge core_clock);
+        cycles++;
+      end
+      check(lane_up == '0, $sformatf("every hit lane down %0d core cycles after its signal stops", cycles));
+    end
+
+    // Leave the sides a few scans to take the lanes out, as a host would after it reads LANE_UP
+    repeat (250) @(posedge core_clock);
+    mask_expected = '1;
+    write_reference(0, "R back at the lanes with every hit lane down");
+    check(lane_up == '0 && move_expected == -5 && move_anchor == 0 && move_qualified,
+          $sformatf("down: move of %0d crossings from lane %0d, which qualifies (%0d), lanes up %h", move_expected,
+                    move_anchor, move_qualified, lane_up));
+    for (int k = 0; k < HIT_LANES; k++)
+      lane_enabled[k] = 1'b1;
+    begin
+      int taken;
+      wait_up('1, BUDGET, taken);
+      check(taken >= 0, $sformatf("every hit lane back and measured after %0d crossings", taken));
+    end
+    repeat (200) @(posedge core_clock);
+    mask_expected = '0;
+    run_checks(20, "lanes back");
+
+    // Lane 0 40 bit periods after the others, and R 48 bit periods earlier, which leaves lane 0 late
+    // Lane 1 qualifies at d = -40 and +8, so the move is -4. Lane 0 would age from 48 to 144 and give +8.
+    $display("moves: lane 0 40 bit periods after the other lanes");
+    lane_delay[0] += 40 * BIT_PS;
+    retrain_and_measure("with lane 0 later", low, high);
+    check(measured == 120 && low == -40 && high == 0,
+          $sformatf("R %0d and the lanes from %0d to %0d bit periods after it", measured, low, high));
+    run_checks(20, "lane 0 40 bit periods later");
+    mask_expected = 32'h1;
+    late_expected = 32'h1;
+    write_reference(-48, "R 48 bit periods earlier, lane 0 late");
+    check(move_expected == -4 && move_anchor == 1 && move_qualified,
+          $sformatf("lane 0 late: move of %0d crossings from lane %0d, which qualifies (%0d)", move_expected,
+                    move_anchor, move_qualified));
+    mask_expected = '0;
+    late_expected = '0;
+    write_reference(0, "R back at lane 0");
+    check(move_expected == 4 && move_anchor == 1,
+          $sformatf("lane 0 back: move of %0d crossings from lane %0d", move_expected, move_anchor));
   endtask
 
   // Two groups exactly four crossings apart, first the right group late, then the left group
@@ -1706,6 +1911,9 @@ module tb_lanes;
       "moves":    scenario_moves();
       default:  check(1'b0, {"unknown scenario ", scenario});
     endcase
+    check(skips_wrong == skips_reported && numbers_wrong == numbers_reported,
+          $sformatf("no wrong skip (%0d) or crossing number (%0d) after the last checks", skips_wrong - skips_reported,
+                    numbers_wrong - numbers_reported));
     $display("tb_lanes %s: %0d passed, %0d failed", scenario, passed, failed);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
