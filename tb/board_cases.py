@@ -1033,6 +1033,7 @@ MOVE_LATENCY = 30
 # The write takes effect within about 100 crossings of its request, and frames of the 24 crossings after
 # that can repeat or skip a crossing
 MOVE_IGNORED = (-26, 300)
+STEP_SPACING = 400
 
 
 def narrow_offsets(name, seed, spread_bits=24):
@@ -1042,9 +1043,10 @@ def narrow_offsets(name, seed, spread_bits=24):
     return st.random_offsets(rng, [0] * st.STIMULUS_LANES, spread_ps=spread_bits * st.BIT_PS)
 
 
-def move_reference(result, index, bits, measure_lane=None):
+def move_reference(result, index, bits, measure_lane=None, masked=0, late=0):
     # Write REFERENCE_ARRIVAL at crossing index, bits from the measured value, or measure it again from
-    # measure_lane, and leave the frames of the crossings around the move unchecked
+    # measure_lane, and leave the frames of the crossings around the move unchecked. LANE_MASK must then
+    # read the lanes of masked and late, and LANE_LATE those of late.
     result.reference_moves.append((index, bits))
     first = index + MOVE_IGNORED[0]
     result.set_range(first, index + MOVE_IGNORED[1], st.CHECK_IGNORED)
@@ -1056,7 +1058,8 @@ def move_reference(result, index, bits, measure_lane=None):
         action = ["note measure of REFERENCE_ARRIVAL", "write 0003 00000001"]
         after = [f"reference {measure_lane}"]
     result.events += [f"at {index}"] + action + [f"after {index + MOVE_IGNORED[1]}"] + after + [
-                      "check 0010 ffffffff 00000000", "check 0011 ffffffff 00000000", "check 0002 00000004 00000004"]
+                      f"check 0010 ffffffff {masked | late:08x}", f"check 0011 ffffffff {late:08x}",
+                      "check 0002 00000004 00000004"]
     return index + MOVE_IGNORED[1]
 
 
@@ -1102,48 +1105,95 @@ FAR_COMMAND_LEAD = 5
 FAR_SPREAD_PS = 600
 
 
-def place_together(result, count=FAR_COUNT, lead=FAR_COMMAND_LEAD, spread_ps=FAR_SPREAD_PS):
-    # Put every hit lane's first bit within spread_ps before one whole bit at a count of count modulo 12,
-    # the reference lane on that bit and the command lane lead bit periods after it
+def place_together(result, count=FAR_COUNT, lead=FAR_COMMAND_LEAD, early_ps=(0, FAR_SPREAD_PS), reference=None):
+    # Put the reference lane (a random one unless given) on one whole bit at a count of count modulo 12,
+    # every other hit lane's first bit from early_ps[0] to early_ps[1] before it and the command lane lead
+    # bit periods after it
     rng = st.rng_for(result.name + "/together", result.seed)
     offsets = result.offsets_ps
     phase = result.timing_phase_ps
-    arrival = readout_check.ceil_div(st.CROSSING_PS, st.BIT_PS)
+    arrival = readout_check.ceil_div(st.CROSSING_PS, st.BIT_PS) + 12 * (early_ps[1] // st.CROSSING_PS)
     arrival += (count - arrival) % 12
     pin = phase + arrival * st.BIT_PS
-    reference = rng.randrange(geo.NUM_LANES)
+    if reference is None:
+        reference = rng.randrange(geo.NUM_LANES)
     for lane in range(geo.NUM_LANES):
-        offsets[lane] = pin - (0 if lane == reference else rng.randrange(spread_ps))
+        offsets[lane] = pin - (0 if lane == reference else rng.randrange(*early_ps))
     offsets[st.COMMAND_LANE] = pin + lead * st.BIT_PS
     if st.latest_lane(offsets) != reference:
         raise RuntimeError(f"lane {reference} is not the latest lane")
     return reference, lead
 
 
-def far_moves(result, settings=FAR_SETTINGS):
-    """R, the read count c and the move k of each setting, from the measured R of the stimulus."""
+def far_moves(result, settings=FAR_SETTINGS, wanted=FAR_MOVES_WANTED, late=None):
+    """R, the read count c and the move k of each setting, from the measured R of the stimulus.
+
+    late gives for each setting the mask of the hit lanes that it leaves late, none by default."""
     reference = result.reference_lane
     measured = round((result.offsets_ps[reference] - result.timing_phase_ps) / st.BIT_PS)
     rows = []
     before = measured
-    for bits in settings:
+    for position, bits in enumerate(settings):
         after = measured + (bits or 0)
         k = (readout_check.read_count(after) - readout_check.read_count(before)) // 12
-        # Every hit lane must stay accepted, from its arrival rounded either way
+        lanes_late = late[position] if late else 0
+        # Every other hit lane must stay accepted, from its arrival rounded either way
         for lane in range(geo.NUM_LANES):
             pin = (result.offsets_ps[lane] - result.timing_phase_ps) / st.BIT_PS
             for shift in (-readout_check.ARRIVAL_SPREAD, readout_check.ARRIVAL_SPREAD):
-                d = round(pin + shift) - after
-                if not -72 <= d <= 11:
+                d = (round(pin + shift) - after + 72) % 144 - 72
+                if (lanes_late >> lane) & 1 and not 12 <= d <= 71:
+                    raise RuntimeError(f"lane {lane} at d = {d:+d} with R {after % 144}, not late")
+                if not (lanes_late >> lane) & 1 and not -72 <= d <= 11:
                     raise RuntimeError(f"lane {lane} at d = {d:+d} with R {after % 144}, not accepted")
         rows.append({"bits": bits, "count": after % 12, "offset": readout_check.read_count(after) - after, "k": k,
-                     "d": measured - after, "measure_lane": reference if bits is None else None,
+                     "d": measured - after, "measure_lane": reference if bits is None else None, "late": lanes_late,
                      "setting": "measure" if bits is None else f"write of measured R {bits:+d}"})
         before = after
-    missing = [k for k in FAR_MOVES_WANTED if k not in [row["k"] for row in rows]]
+    missing = [k for k in wanted if k not in [row["k"] for row in rows]]
     if missing:
         raise RuntimeError(f"the settings give no move of {missing} crossings")
     return measured % 12, rows
+
+
+def move_case(context, name, settings, checked=None, place=place_together, wanted=FAR_MOVES_WANTED, late=None):
+    # Lanes placed for the settings of R, readout on with a crossing-counter reset, and two accepts
+    checked = 600 + 700 * len(settings) if checked is None else checked
+    result = scenario(context, name, checked)
+    reference, _ = place(result)
+    result.reference_lane = reference
+    measured, rows = far_moves(result, settings, wanted, late)
+    ready = with_readout(result, result.settle + 10, latency=MOVE_LATENCY)
+    first = first_accept(result, ready)
+    return result, measured, rows, ready, [first, first + 100]
+
+
+def together_note(result, measured, ready):
+    return (f"reference lane {result.reference_lane}, measured R at a count of {measured} modulo 12, every hit lane "
+            f"within {FAR_SPREAD_PS} ps before it, command lane {FAR_COMMAND_LEAD:+d} bits, crossing-counter reset at "
+            f"index {ready}")
+
+
+def run_moves(result, rows, index, accepts_after, masked=0):
+    # Each setting of rows from index on, 400 crossings after the unchecked crossings of the one before, with
+    # accepts accepts_after crossings after its own. Returns the accepts and the index of the next step.
+    accepts = []
+    for row in rows:
+        settled = move_reference(result, index, row["bits"] or 0, measure_lane=row["measure_lane"], masked=masked,
+                                 late=row["late"])
+        row["index"] = index
+        row["accepts"] = [settled + after for after in accepts_after]
+        accepts += row["accepts"]
+        index = settled + STEP_SPACING
+        if masked | row["late"]:
+            mask_crossings(result, settled, index - 1, masked | row["late"])
+    return accepts, index
+
+
+def mask_crossings(result, first, last, mask):
+    # The lanes of mask masked from first to last, whatever the check mode
+    for index in range(first, last + 1):
+        result.normal[index] = Outcome(lane_mask=mask)
 
 
 def reference_move_far(context):
@@ -1151,35 +1201,168 @@ def reference_move_far(context):
     # which move the read point by 7 crossings either way and by -6, and a measure from +72. Every event
     # after each move must carry the numbers that the crossing-counter reset gave its crossings.
     name = "reference_move_far"
-    result = scenario(context, name, 600 + 700 * len(FAR_SETTINGS))
-    reference, lead = place_together(result)
-    result.reference_lane = reference
-    measured, rows = far_moves(result)
-    ready = with_readout(result, result.settle + 10, latency=MOVE_LATENCY)
-    first = first_accept(result, ready)
-    accepts = [first, first + 100]
-    index = first + 300
-    for row in rows:
-        settled = move_reference(result, index, row["bits"] or 0, measure_lane=row["measure_lane"])
-        row["index"] = index
-        row["accepts"] = [settled + 100, settled + 200]
-        accepts += row["accepts"]
-        index = settled + 400
+    result, measured, rows, ready, accepts = move_case(context, name, FAR_SETTINGS)
+    result.notes.append(together_note(result, measured, ready) + f", accepts at {accepts[0]} and {accepts[1]}")
+    accepts += run_moves(result, rows, accepts[0] + 300, (100, 200))[0]
     accept_every(result, accepts)
-    result.notes.append(f"reference lane {reference}, measured R at a count of {measured} modulo 12, every hit lane "
-                        f"within {FAR_SPREAD_PS} ps before it, command lane {lead:+d} bits, crossing-counter reset at "
-                        f"index {ready}, accepts at {first} and {first + 100}")
+    move_notes(result, rows)
+    return result
+
+
+def move_notes(result, rows, lanes_at="every hit lane"):
     for row in rows:
         offsets = [readout_check.command_offsets(result, accept)[0] for accept in row["accepts"]]
         result.notes.append(f"{row['setting']} at index {row['index']}: R at a count of {row['count']} modulo 12, "
-                            f"D = c - R = {row['offset']}, every hit lane at d {row['d']:+d}, predicted k "
+                            f"D = c - R = {row['offset']}, {lanes_at} at d {row['d']:+d}, predicted k "
                             f"{row['k']:+d}, accepts {row['accepts']} decoded at {offsets} crossings from their own")
-    return result
 
 
 CASES["reference_move_far"] = reference_move_far
 for suite in ("ci", "full"):
     SUITES[suite].append("reference_move_far")
+
+
+# crossing numbers across moves of R while the hit lanes are forced, down or late
+
+# R 63 bit periods after the hit lanes, and back. The move back takes the read point 5 crossings earlier,
+# further than the 45 to 56 bit periods from R to the read, so R itself cannot give its way round.
+FORCED_SETTINGS = (63, 0)
+FORCED_MOVES = (5, -5)
+ALL_LANES = (1 << geo.NUM_LANES) - 1
+STEP_ACCEPTS = (60, 90)
+# A LANE_FORCE_MASK write takes effect well within this many crossings of the crossing at which it is sent
+FORCE_SPAN = 200
+# The hit lanes lose their signal DOWN_WAIT crossings before the move back and must be up again within
+# RETURN_SPAN crossings of its return, about two delay sweeps
+DOWN_WAIT = 300
+RETURN_SPAN = 1600
+
+
+def step_accepts(settled):
+    return [settled + after for after in STEP_ACCEPTS]
+
+
+def force_lanes(result, index, mask, before):
+    # Write LANE_FORCE_MASK at index, with the frames switching once from the lanes of before masked to
+    # those of mask
+    last = index + FORCE_SPAN
+    result.set_range(index - 2, last, st.CHECK_BANK_SWITCH, normal=Outcome(lane_mask=before),
+                     alternative=Outcome(lane_mask=mask))
+    if "+expect_alternative" not in result.plusargs:
+        result.plusargs.append("+expect_alternative")
+    result.events += [f"at {index}", f"note LANE_FORCE_MASK 0x{mask:08x}", f"write 0012 {mask:08x}",
+                      f"after {last}", f"check 0012 ffffffff {mask:08x}", f"check 0010 ffffffff {mask:08x}"]
+    return last
+
+
+def place_below(result):
+    # As place_together, with no other lane on the reference lane's own ps, where it would tie it as the latest
+    return place_together(result, early_ps=(1, FAR_SPREAD_PS))
+
+
+def moved_later(context, name, checked):
+    # The lanes of reference_move_far, and R written 63 bit periods later with every hit lane accepted
+    result, measured, rows, ready, accepts = move_case(context, name, FORCED_SETTINGS, checked, place=place_below,
+                                                       wanted=FORCED_MOVES)
+    result.notes.append(together_note(result, measured, ready))
+    moved, index = run_moves(result, rows[:1], accepts[0] + 300, STEP_ACCEPTS)
+    return result, rows, accepts + moved, index
+
+
+def reference_move_forced(context):
+    # Every hit lane at one pin time, R written 63 bit periods later, every hit lane forced masked, R written
+    # back and the force released. Every event must carry the numbers of the crossing-counter reset, those
+    # read with every lane forced too.
+    result, rows, accepts, index = moved_later(context, "reference_move_forced", 3400)
+
+    # move back with every lane forced
+    forced = force_lanes(result, index, ALL_LANES, 0)
+    accepts += step_accepts(forced)
+    mask_crossings(result, forced + 1, forced + STEP_SPACING - 1, ALL_LANES)
+    moved, release = run_moves(result, rows[1:], forced + STEP_SPACING, STEP_ACCEPTS, masked=ALL_LANES)
+    accepts += moved
+
+    # force released
+    released = force_lanes(result, release, 0, ALL_LANES)
+    accepts += step_accepts(released)
+    accept_every(result, accepts)
+    result.notes.append(f"every hit lane forced masked from index {index} to {release}, accepts {accepts}")
+    move_notes(result, rows)
+    return result
+
+
+def reference_move_down(context):
+    # Every hit lane at one pin time and R written 63 bit periods later. Every hit lane then carries no
+    # signal, R is written back while none is up, and the lanes come back, train and are accepted against
+    # it. Every event must carry the numbers of the crossing-counter reset.
+    result, rows, accepts, quiet = moved_later(context, "reference_move_down", 4500)
+
+    # every hit lane down, R written back
+    result.events += [f"after {quiet + 40}", "note every hit lane without signal", "poll 0015 ffffffff 00000000 200",
+                      "check 0010 ffffffff ffffffff"]
+    moved, end = run_moves(result, rows[1:], quiet + DOWN_WAIT, STEP_ACCEPTS, masked=ALL_LANES)
+    accepts += moved
+
+    # The lanes carry no hits while they go down and come back, so that a masked lane changes only the
+    # any-lane-masked bit
+    up = end + RETURN_SPAN
+    for lane in range(geo.NUM_LANES):
+        result.quiet[lane] = [(quiet, end)]
+    for index in range(quiet - 40, up + 1):
+        result.hits[index] = 0
+
+    # With R 63 bit periods after the lanes, their words wait about 10 crossings for the read, so the mask
+    # can take crossings read up to 10 crossings before the signal stops
+    result.set_range(quiet - 12, quiet + 40, st.CHECK_DISTURBED, normal=Outcome(),
+                     alternative=Outcome(lane_mask=ALL_LANES))
+    mask_crossings(result, quiet + 41, end, ALL_LANES)
+    result.set_range(end + 1, up, st.CHECK_DISTURBED, normal=Outcome(lane_mask=ALL_LANES), alternative=Outcome())
+    result.loose_mask += [(quiet - 12, quiet + 40, ALL_LANES), (end + 1, up, ALL_LANES)]
+
+    # every hit lane back
+    result.events += [f"after {end + 600}", "note every hit lane back", f"poll 0015 ffffffff ffffffff {RETURN_SPAN}",
+                      "poll 0010 ffffffff 00000000 200", "check 0011 ffffffff 00000000"]
+    accepts += step_accepts(up)
+    accept_every(result, accepts)
+    result.notes.append(f"every hit lane without signal from index {quiet} to {end} and up by {up}, accepts {accepts}")
+    move_notes(result, rows)
+    return result
+
+
+# Lane 0 alone 38.5 to 41 bit periods after lanes 1 to 31, so that R 48 bit periods earlier leaves lane 0
+# late and lanes 1 to 31 at d from +7 to +10
+ANCHOR_EARLY_PS = (77 * st.BIT_PS // 2, 41 * st.BIT_PS)
+ANCHOR_SETTINGS = (-48, 0)
+ANCHOR_LATE = (1, 0)
+ANCHOR_MOVES = (-4, 4)
+
+
+def place_anchor_late(result):
+    return place_together(result, early_ps=ANCHOR_EARLY_PS, reference=0)
+
+
+def reference_move_anchor_late(context):
+    # Lane 0 is the reference and the lowest lane. A write of R 48 bit periods earlier leaves it late while
+    # lanes 1 to 31 stay accepted, and R is then written back. Every event must carry the numbers of the
+    # crossing-counter reset, those read with lane 0 masked too.
+    result, measured, rows, ready, accepts = move_case(context, "reference_move_anchor_late", ANCHOR_SETTINGS,
+                                                       place=place_anchor_late, wanted=ANCHOR_MOVES, late=ANCHOR_LATE)
+    result.notes.append(f"lane 0 on a measured R at a count of {measured} modulo 12, lanes 1 to 31 from "
+                        f"{ANCHOR_EARLY_PS[0]} to {ANCHOR_EARLY_PS[1]} ps before it, crossing-counter reset at index "
+                        f"{ready}, accepts at {accepts[0]} and {accepts[1]}")
+    accepts += run_moves(result, rows, accepts[0] + 300, STEP_ACCEPTS)[0]
+    accept_every(result, accepts)
+    move_notes(result, rows, "lane 0")
+    return result
+
+
+CASES.update({
+    "reference_move_forced": reference_move_forced,
+    "reference_move_down": reference_move_down,
+    "reference_move_anchor_late": reference_move_anchor_late,
+})
+for suite in ("ci", "full"):
+    SUITES[suite] += ["reference_move_forced", "reference_move_down", "reference_move_anchor_late"]
 
 
 # RX_ER on the preamble and the start delimiter

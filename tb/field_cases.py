@@ -1,5 +1,6 @@
 # Cases of the field image
 
+import dataclasses
 import hashlib
 import pathlib
 
@@ -791,20 +792,26 @@ def segment_lane_slip(context):
 FAR_SEGMENT_OFFSETS = (50, 90)
 
 
-def moves_in_traffic(setup, stretch, moves):
+def moves_in_traffic(setup, stretch, moves, late=None):
     # Traffic of stretch crossings, then for each (bits, measure_lane) of moves a move of R as
     # board_cases.move_reference makes it, SEGMENT_STATUS checked after its hold and stretch crossings more,
-    # and SEGMENT_STATUS checked once more at the end. Returns the first index of each stretch and of each move.
+    # and SEGMENT_STATUS checked once more at the end. late gives for each move the hit lanes that it leaves
+    # late, which are masked until the next move. Returns the first index of each stretch and of each move.
     result = setup.result
     status = f"check {SEGMENT_STATUS:04x} 0000003f {status_value(0):08x}"
     stretches = [traffic(setup, stretch)]
     indices = []
-    for bits, measure_lane in moves:
+    for position, (bits, measure_lane) in enumerate(moves):
+        lanes_late = late[position] if late else 0
         indices.append(len(result.hits))
         traffic(setup, board_cases.MOVE_IGNORED[1])
-        board_cases.move_reference(result, indices[-1], bits, measure_lane=measure_lane)
+        board_cases.move_reference(result, indices[-1], bits, measure_lane=measure_lane, late=lanes_late)
         result.events.append(status)
         stretches.append(traffic(setup, stretch))
+        if lanes_late:
+            masked = dataclasses.replace(result.default, lane_mask=lanes_late)
+            for index in range(stretches[-1], len(result.hits)):
+                result.normal[index] = masked
     result.events += [f"after {len(result.hits) + 20}", "note segment lanes after the moves", status]
     return stretches, indices
 
@@ -842,34 +849,47 @@ def reference_move_segments(context):
     return result
 
 
-def reference_move_far_segments(context):
+def reference_move_far_segments(context, name="reference_move_far_segments", segment_offsets=FAR_SEGMENT_OFFSETS,
+                                place=board_cases.place_together, settings=board_cases.FAR_SETTINGS,
+                                wanted=board_cases.FAR_MOVES_WANTED, late=None, accepts_after=None):
     # The settings of R of reference_move_far in traffic with segments. The segment lanes sit 50 and 90 bit
     # periods after the hit lanes, inside their window (d from -22 to +101) at every R of the case. After
     # the hold that follows each move both must be up and not late, with the compare passing.
-    name = "reference_move_far_segments"
     stretch = 1000 if context.size == "full" else 500
-    setup = Field(context, name, 0, segment_offsets=FAR_SEGMENT_OFFSETS, latency=board_cases.MOVE_LATENCY,
-                  place=board_cases.place_together)
+    setup = Field(context, name, 0, segment_offsets=segment_offsets, latency=board_cases.MOVE_LATENCY, place=place)
     result = setup.result
-    measured, rows = board_cases.far_moves(result)
-    for lane, offset in enumerate(FAR_SEGMENT_OFFSETS):
+    measured, rows = board_cases.far_moves(result, settings, wanted, late)
+    for lane, offset in enumerate(segment_offsets):
         window = [offset + row["d"] for row in rows] + [offset]
         if min(window) < -24 or max(window) > 107:
             raise RuntimeError(f"segment lane {lane} leaves its window, d from {min(window):+d} to {max(window):+d}")
-    stretches, moves = moves_in_traffic(setup, stretch, [(row["bits"] or 0, row["measure_lane"]) for row in rows])
+    stretches, moves = moves_in_traffic(setup, stretch, [(row["bits"] or 0, row["measure_lane"]) for row in rows],
+                                        [row["late"] for row in rows])
     for row, index in zip(rows, moves):
         row["index"] = index
     setup.finish(read_counters=False, events=0)
 
-    # Two accepts in the middle of each stretch
-    accepts = accepts_in_stretches(result, stretches, (stretch // 3, 2 * stretch // 3))
-    result.notes.append(f"segment lanes {FAR_SEGMENT_OFFSETS[0]:+d} and {FAR_SEGMENT_OFFSETS[1]:+d} bits, measured R "
+    # Two accepts in the middle of each stretch unless given
+    accepts = accepts_in_stretches(result, stretches, accepts_after or (stretch // 3, 2 * stretch // 3))
+    result.notes.append(f"segment lanes {segment_offsets[0]:+d} and {segment_offsets[1]:+d} bits, measured R "
                         f"at a count of {measured} modulo 12, accepts {accepts}")
     for row in rows:
-        result.notes.append(f"{row['setting']} at index {row['index']}: D = c - R = {row['offset']}, hit lanes at d "
-                            f"{row['d']:+d}, segment lanes at d {FAR_SEGMENT_OFFSETS[0] + row['d']:+d} and "
-                            f"{FAR_SEGMENT_OFFSETS[1] + row['d']:+d}, predicted k {row['k']:+d}")
+        result.notes.append(f"{row['setting']} at index {row['index']}: D = c - R = {row['offset']}, reference lane at "
+                            f"d {row['d']:+d}, segment lanes at d {segment_offsets[0] + row['d']:+d} and "
+                            f"{segment_offsets[1] + row['d']:+d}, predicted k {row['k']:+d}, late lanes "
+                            f"0x{row['late']:08x}")
     return result
+
+
+# Segment lanes inside their window at the R of lane 0 and at R 48 bit periods earlier
+ANCHOR_SEGMENT_OFFSETS = (-10, 45)
+
+
+def reference_move_anchor_late_segments(context):
+    # The moves of reference_move_anchor_late in traffic with segments, with lane 0 masked while it is late
+    return reference_move_far_segments(context, "reference_move_anchor_late_segments", ANCHOR_SEGMENT_OFFSETS,
+                                       board_cases.place_anchor_late, board_cases.ANCHOR_SETTINGS,
+                                       board_cases.ANCHOR_MOVES, board_cases.ANCHOR_LATE, board_cases.STEP_ACCEPTS)
 
 
 def switch_control(setup, control, length=SWITCH_MARGIN):
@@ -1356,6 +1376,7 @@ CASES = {
     "segment_lane_slip": segment_lane_slip,
     "reference_move_segments": reference_move_segments,
     "reference_move_far_segments": reference_move_far_segments,
+    "reference_move_anchor_late_segments": reference_move_anchor_late_segments,
 }
 IMAGES = {"segment_table_golden": "golden"}
 

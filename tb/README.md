@@ -241,6 +241,9 @@ The runner reads the labels from the file in the way that the capture classifier
 | `planted_write_before_reset` | The stimulus of `write_before_core_reset` with every write of the last cycle before the window expected with the outcome of the other status (`+planted_write_before_reset`). The case passes only when register checks fail while every frame is exact (planted mode `registers` of the runner). |
 | `reference_move_numbers` | Every hit lane within 24 bit periods of the latest and the reference lane on a whole bit, a crossing-counter reset, `ACCEPT_LATENCY` 30 and two events. `REFERENCE_ARRIVAL` is then written 33 bit periods later than measured and, 800 crossings later, back to the measured value, with three events after each write. `LANE_MASK` and `LANE_LATE` must read 0 and `STATUS[2]` 1 after each write, the frames must follow `R` at 288 bit periods, and every block of every event must carry the number that the crossing-counter reset gave its crossing. |
 | `reference_move_far` | Every hit lane's first bit within 0.29 bit periods before the reference lane's, on a whole bit at a count of 0 modulo 12, and the command lane 5 bit periods after them, a crossing-counter reset, `ACCEPT_LATENCY` 30 and two events. `REFERENCE_ARRIVAL` is then written to the measured value -11 (every hit lane at `d` = +11), +72 (`d` = -72), -11 and +72, measured again, and written to +72 and -5, 700 crossings apart, which moves the read point by -1, +7, -7, +7, -6, +6 and -6 crossings. After each move `LANE_MASK` and `LANE_LATE` must read 0 and `STATUS[2]` 1 (and `REFERENCE_ARRIVAL` the arrival of the reference lane after the measure), two events follow, and every block must carry the number that the crossing-counter reset gave its crossing. The runner prints `R` modulo 12, `D`, `d` and the predicted move of each step and the numbers of every event. |
+| `reference_move_forced` | The lanes of `reference_move_far`, a crossing-counter reset, `ACCEPT_LATENCY` 30 and two events. `REFERENCE_ARRIVAL` is written 63 bit periods later than measured (every hit lane at `d` = -63, the read point 5 crossings later), every hit lane is then held by `LANE_FORCE_MASK`, the measured value is written back, which moves the read point 5 crossings earlier while no hit lane is accepted, and the force is released. The frames must switch once at each write of `LANE_FORCE_MASK`, `LANE_MASK` is checked after every step and `LANE_LATE` after each write of `R`. Two events follow each step, 60 and 90 crossings after its unchecked crossings, and every block must carry the number that the crossing-counter reset gave its crossing, also while every lane is forced. |
+| `reference_move_down` | The first write of `reference_move_forced`, after which every hit lane carries no signal. Once `LANE_UP` reads 0 the measured value is written back, and 400 crossings after its unchecked crossings the signal returns. Every lane must then train and be accepted within 1,600 crossings. The lanes carry no hits from 40 crossings before they go down until then, so a masked lane changes only the any-lane-masked bit. Two events follow each write and two the return, and every block must carry the number that the crossing-counter reset gave its crossing. |
+| `reference_move_anchor_late` | Lane 0 is the reference lane, on a whole bit at a count of 0 modulo 12, and lanes 1 to 31 reach their pins 38.5 to 41 bit periods before it. `REFERENCE_ARRIVAL` is written 48 bit periods earlier than measured and then back. The first write moves the read point 4 crossings earlier and leaves lane 0 late (`d` = +48) while lanes 1 to 31 stay accepted at `d` from +7 to +10. `LANE_MASK` and `LANE_LATE` must show lane 0 alone between the writes and no lane after them, the frames must be exact with lane 0 masked between them, and two events follow each write. Every block must carry the number that the crossing-counter reset gave its crossing. |
 | `core_reset_during_measure` | `REFERENCE_ARRIVAL` is written 4 bit periods later than measured, and a measure and a soft reset follow, first as two writes of one request and then as one write of 3 to `CONTROL`. The first read after each reset still shows the written value. Once every lane is up again the measured value is written back, and every lane must then be accepted and the frames must be exact. |
 | `command_phases` | Accepts with the command lane at every eighth of a bit of one crossing of the alignment count, the crossing after the reference lane's (`d` from +12 to +24), 96 phases at full length. The CI size takes 16 phases, the 13 from 2.125 to 3.625 bit periods, where `A` passes from 2 to 3 modulo 12, and 0.5, 7.5 and 11.5 bit periods. The reference lane sits on a whole bit at a count of 0 modulo 12, so `D` = 48. At each phase, 1,300 crossings long, the command lane moves later, two marker errors retrain it, a measure 1,000 crossings after the first error records `COMMAND_ARRIVAL`, both arrivals are read, and three accepts with an accept latency of 30 must copy the crossings that the rule gives from those arrivals. The accepts are sent in the marker frame, in the frame before a marker and in one of the other ten frames in turn, because a command word is decoded by its index in the marker period. After each measure the board masks every lane for about 6 crossings and unmasks them over one or two more, although `R` keeps its value, which the interface does not list. The frames from 10 crossings before each measure to 100 after it may therefore be the clean frame or the frame with every lane masked, with at most two other well-formed frames per phase. |
 | `command_phases_count1` | As `command_phases` with the reference lane at a count of 1 modulo 12, so `D` = 47 |
@@ -299,6 +302,7 @@ The expected frames come from `model.trigger.process_crossing` with the check in
 | `segment_lane_slip` | Segment lanes at `d` = +125 and -48, 144 bit periods from the accepted arrivals -19 and +96, so that they read the words of crossings `n - 12` and `n + 12`. The crossing-number compare must mask both and report them late from the first word without a segment, with both lane bits 0 every track drops to `F` = 0, and `SEGMENT_ARRIVAL` must still show both measured inside the window with read lags 0 and 8. |
 | `reference_move_segments` | Segment lanes at `d` = +40 and +75 and every hit lane within 24 bit periods of the reference, `ACCEPT_LATENCY` 30, and traffic with segments in which `REFERENCE_ARRIVAL` is written 33 bit periods later than measured and then back, with 800 crossings of traffic after each write (1,500 at full length) and three events in each stretch. The senders number their crossings from the same crossing-counter reset, so after each write `SEGMENT_STATUS` must read both lanes up and neither late or masked, the frames must be exact with `P[28]` clear, and every event must carry the numbers of the reset. |
 | `reference_move_far_segments` | The moves of `reference_move_far` in traffic with segments, with the segment lanes 50 and 90 bit periods after the hit lanes, so that their `d` stays from -22 to +101, inside their window, at every `R` of the case. 500 crossings of traffic (1,000 at full length) and two events follow the 300 unchecked crossings of each move. After each move `SEGMENT_STATUS` must read both lanes up and neither late nor masked, the frames must be exact with `P[28]` clear, and every event must carry the numbers of the crossing-counter reset. |
+| `reference_move_anchor_late_segments` | The lanes and writes of `reference_move_anchor_late` in traffic with segments, with the segment lanes at `d` = -10 and +45 (+38 and +93 while `R` is 48 bit periods earlier). After each write `SEGMENT_STATUS` must read both lanes up and neither late nor masked, the frames must be exact with `P[28]` clear and lane 0 masked while it is late, and two events follow 60 and 90 crossings after the unchecked crossings of each write. |
 | `field_command_phases` | The sweep of `command_phases` on the field image, with `INNER_CONTROL` as configured (check off), no segment table loaded and the segment lanes a random -20 to +100 bit periods from the reference lane. Every event is compared in format version 2 with its segment words. A measure also masks the segment lanes for a crossing or two, which sets `P[28]` in more frames of a phase, so six other well-formed frames per phase are allowed and `P[28]` may be set in them (`+excuse_segment_mask`). The first phase starts 400 crossings after the settle crossing, behind the wait for the segment lanes. |
 | `planted_window_edges` | The stimulus of `segment_edges` with the expected frames of windows one step narrower on every edge. Passes only when the checker reports mismatches. |
 | `planted_sender_numbering` | The stimulus of `segment_inside` with the segment words numbered one crossing late. The compare must mask both lanes, which the checker must report. |
