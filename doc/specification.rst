@@ -702,7 +702,7 @@ Crossing numbers run from 0 to 3,563 and wrap. The field image sends format vers
 Crossing numbers and accepts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The readout numbers every crossing that leaves the deskew buffers. The number has 12 bits, runs from 0 to 3,563 and wraps. When a measure or a write of ``R`` moves the read point ``k`` crossings later, the first crossing read at the new point is numbered ``k`` lower than the next number would be, so every crossing keeps its number while the counter is synchronized. A counter that is not synchronized steps by one. The read count ``c`` gives ``k`` only modulo 12, so the way round comes from an anchor lane. A hit lane's arrival for this rule is its measured arrival while the lane is measured, and otherwise the arrival recorded with ``R`` when ``R`` was last set before the change (Alignment count after a relock or core reset). Settings of ``R`` less than 31 core cycles apart form one change. A hit lane qualifies when that arrival gives ``d = A - R`` (modulo 144, taken in -72 to 71) from -72 to +11 against ``R`` before the change and against every value set in the change so far, whether the lane is held by ``LANE_FORCE_MASK``, late against one of the values, or not up. The anchor is taken 11 core cycles after each setting that is not followed by another within those 11 cycles, and it is then the qualifying hit lane with the lowest number. Between changes the anchor is the lowest-numbered hit lane whose arrival gives ``d`` from -72 to +11 against the current ``R``. Where no hit lane qualifies, or none has such a ``d``, the anchor stays the lane last taken, and before any hit lane has an arrival it is the current value of ``R``, the new one at a take. With ``A`` the anchor's arrival, the age ``(c - A)`` modulo 144 of its word at the read, taken from 9 to 152, changes by ``12 k``. A lane with ``d`` from -72 to +11 has an age of 34 to 128 at the read, so ``k`` is exact for every change for which a hit lane qualifies, and the words of every such lane keep their crossing numbers whether the lane is accepted, forced, late or down at the time. Changes for which no hit lane qualifies add up to the change of the anchor's age, so such a change and a change back cancel exactly, and the numbers are exact again at the first ``R`` after them at which the anchor reaches the pin from 72 bit periods before ``R`` to 36 after it. ``k`` lies from -11 to 11. The read point moves at the earliest 15 core cycles after ``R`` is set, when the anchor has been found. A command frame belongs to the crossing that leaves the deskew buffers at the first crossing boundary after the frame is decoded, which is called crossing ``m`` of that command. The command lane's cables are fixed, so this relation stays the same after a relock or a retraining, except for a command lane within 0.15 bit periods of a step of Decode timing of a command, and you find it when you calibrate the accept latency.
+The readout numbers every crossing that leaves the deskew buffers. The number has 12 bits, runs from 0 to 3,563 and wraps. When a measure or a write of ``R`` moves the read point ``k`` crossings later, the first crossing read at the new point is numbered ``k`` lower than the next number would be, so every crossing keeps its number while the counter is synchronized. A counter that is not synchronized steps by one. The read count ``c`` gives ``k`` only modulo 12, so the way round comes from an anchor lane. A hit lane's arrival for this rule is its measured arrival while the lane is measured, and otherwise the arrival recorded with ``R`` when ``R`` was last set before the change (Alignment count after a relock or core reset). Settings of ``R`` less than 31 core cycles apart form one change. A hit lane qualifies when that arrival gives ``d = A - R`` (modulo 144, taken in -72 to 71) from -72 to +11 against ``R`` before the change and against every value set in the change so far, whether the lane is held by ``LANE_FORCE_MASK``, late against one of the values, or not up. The anchor is taken 11 core cycles after each setting that is not followed by another within those 11 cycles, and it is then the qualifying hit lane with the lowest number. Between changes the anchor is the lowest-numbered hit lane whose arrival gives ``d`` from -72 to +11 against the current ``R``. Where no hit lane qualifies, or none has such a ``d``, the anchor stays the arrival last taken, and until a hit lane is first taken it is the current value of ``R``, the new one at a take. With ``A`` the anchor's arrival, the age ``(c - A)`` modulo 144 of its word at the read, taken from 9 to 152, changes by ``12 k``. A lane with ``d`` from -72 to +11 has an age of 34 to 128 at the read, so ``k`` is exact for every change for which a hit lane qualifies, and the words of every such lane keep their crossing numbers whether the lane is accepted, forced, late or down at the time. Changes for which no hit lane qualifies add up to the change of the anchor's age, so such a change and a change back cancel exactly, and the numbers are exact again at the first ``R`` after them at which the anchor reaches the pin from 72 bit periods before ``R`` to 36 after it. ``k`` lies from -11 to 11. The read point moves at the earliest 15 core cycles after ``R`` is set, when the anchor has been found. A command frame belongs to the crossing that leaves the deskew buffers at the first crossing boundary after the frame is decoded, which is called crossing ``m`` of that command. The command lane's cables are fixed, so this relation stays the same after a relock or a retraining, except for a command lane within 0.15 bit periods of a step of Decode timing of a command, and you find it when you calibrate the accept latency.
 
 .. list-table::
    :header-rows: 1

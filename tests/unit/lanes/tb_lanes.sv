@@ -399,15 +399,17 @@ module tb_lanes;
   // its LANE_ARRIVAL while it is up, and otherwise the one recorded when R was last set before the change.
   // The anchor of a change is the lowest lane whose arrival gives d from -72 to +11 against R before the
   // change and against every value set in it, settings less than CHANGE_CYCLES apart making one change.
-  // Between changes it is the lowest lane with such a d against R. Where none has one, the anchor stays
-  // the lane last found, and before any lane is found it is R itself. A core reset restarts the read
-  // point, and the crossing counter is not synchronized after it, so the first skip after a reset need
-  // only agree with the buffer index. Every other read must come without a skip, and the buffer index must
-  // step by one plus the skip modulo 12. A reset or a jump of the alignment count moves the index without
-  // a move of R, so the index is not compared for 4 crossings after either, and a skip in that time ends
-  // the move.
+  // It is taken TAKE_CYCLES after each setting that no other setting follows within that time. Between
+  // changes it is the lowest lane with such a d against R. Where none has one, the anchor stays the lane
+  // last taken, and before any lane is taken it is R itself, the new value at a take. A core reset
+  // restarts the read point, and the crossing counter is not synchronized after it, so the first skip
+  // after a reset need only agree with the buffer index. Every other read must come without a skip, and
+  // the buffer index must step by one plus the skip modulo 12. A reset or a jump of the alignment count
+  // moves the index without a move of R, so the index is not compared for 4 crossings after either, and a
+  // skip in that time ends the move.
   localparam int MOVE_READS    = 12;
   localparam int CHANGE_CYCLES = 31;
+  localparam int TAKE_CYCLES   = 11;
 
   int          skip_sum = 0;
   int          skip_quiet = 0;
@@ -437,6 +439,7 @@ module tb_lanes;
   int          anchor_found = -1;
   int          core_cycles = 0;
   int          change_cycle = -CHANGE_CYCLES;
+  int          setting_gap;
 
   function automatic real read_age(logic [7:0] reference, real arrival);
     real age;
@@ -504,9 +507,10 @@ module tb_lanes;
         end
       end
       change_values.push_back(int'(reference_arrival));
+      setting_gap = core_cycles - change_cycle;
       change_cycle = core_cycles;
 
-      // Take the lowest qualifying lane, else the lane last found, else R
+      // Find the lowest qualifying lane, else the lane last taken, else the new R
       move_anchor = -1;
       for (int k = HIT_LANES - 1; k >= 0; k--)
         if (qualifies(k))
@@ -519,14 +523,14 @@ module tb_lanes;
       else if (move_anchor >= 0)
         anchor_bits = real'(recorded_arrival[move_anchor]);
       else
-        anchor_bits = real'(reference_from);
+        anchor_bits = real'(reference_arrival);
       move_expected = move_carried + true_move(reference_arrival);
       move_pending = 1'b1;
       move_reads = 0;
       $display("    R %0d after %0d, anchor %s, move %0d crossings", reference_arrival, reference_from,
                move_anchor < 0 ? "R" : $sformatf("lane %0d at %0d (%s, %s)", move_anchor, int'(anchor_bits),
                                                   change_measured[move_anchor] ? "measured" : "recorded",
-                                                  move_qualified ? string'("qualifies") : string'("last found")),
+                                                  move_qualified ? string'("qualifies") : string'("last taken")),
                move_expected);
 
       // Record the arrivals of the lanes that are up
@@ -534,8 +538,11 @@ module tb_lanes;
         recorded[k] = lane_up[k];
         recorded_arrival[k] = int'(lane_arrival[k]);
       end
-      anchor_found = move_anchor;
       reference_before = reference_arrival;
+    end else if (core_cycles - change_cycle == TAKE_CYCLES) begin
+      // Take the anchor only when no other setting came within TAKE_CYCLES
+      if (move_qualified)
+        anchor_found = move_anchor;
     end else if (core_cycles - change_cycle >= CHANGE_CYCLES) begin
       // Find the anchor between changes
       for (int k = HIT_LANES - 1; k >= 0; k--)
@@ -829,14 +836,17 @@ module tb_lanes;
     return 12 * ((measured + bits + 144 + READ_OFFSET + 11) / 12);
   endfunction
 
-  task automatic write_reference(int bits, string what);
-    $display("moves: %s, R %0d bit periods from the measured %0d", what, bits, measured);
+  // Write R for one core cycle, the given bit periods from the measured value
+  task automatic pulse_reference(int bits);
     @(posedge core_clock);
     reference_write <= 1'b1;
     reference_write_value <= 8'((measured + bits + 144) % 144);
     @(posedge core_clock);
     reference_write <= 1'b0;
-    // Every lane is read against the new R after a scan or two
+  endtask
+
+  // Check the lanes and the reads a scan or two after the last setting
+  task automatic settle_reference(int bits, string what);
     repeat (250) @(posedge core_clock);
     written_bits = bits;
     reference_delay = measured_delay + longint'(bits) * BIT_PS;
@@ -845,6 +855,22 @@ module tb_lanes;
           $sformatf("%s: R %0d, lanes masked %h and late %h (expected %h and %h)", what, reference_arrival,
                     lane_mask, lane_late, mask_expected, late_expected));
     run_checks(20, what);
+  endtask
+
+  task automatic write_reference(int bits, string what);
+    $display("moves: %s, R %0d bit periods from the measured %0d", what, bits, measured);
+    pulse_reference(bits);
+    settle_reference(bits, what);
+  endtask
+
+  // Write R twice, the second setting the given number of core cycles after the first
+  task automatic write_reference_twice(int first, int bits, int cycles, string what);
+    $display("moves: %s, R %0d and %0d core cycles later %0d bit periods from the measured %0d", what, first,
+             cycles, bits, measured);
+    pulse_reference(first);
+    repeat (cycles - 2) @(posedge core_clock);
+    pulse_reference(bits);
+    settle_reference(bits, what);
   endtask
 
   // Retrain every lane after a move of the lanes, and measure again
@@ -872,6 +898,32 @@ module tb_lanes;
       if (d > high) high = d;
     end
     $display("moves: R %0d, lanes from %0d to %0d bit periods after it", measured, low, high);
+  endtask
+
+  // Stop the signal of every hit lane and wait until each one is down
+  task automatic stop_hit_lanes();
+    int cycles;
+    for (int k = 0; k < HIT_LANES; k++)
+      lane_enabled[k] = 1'b0;
+    cycles = 0;
+    while (lane_up != '0 && cycles < 3 * BUDGET) begin
+      @(posedge core_clock);
+      cycles++;
+    end
+    check(lane_up == '0, $sformatf("every hit lane down %0d core cycles after its signal stops", cycles));
+
+    // Leave the sides a few scans to take the lanes out, as a host would after it reads LANE_UP
+    repeat (250) @(posedge core_clock);
+  endtask
+
+  // Start every hit lane again and wait until each one is trained and measured
+  task automatic start_hit_lanes();
+    int taken;
+    for (int k = 0; k < HIT_LANES; k++)
+      lane_enabled[k] = 1'b1;
+    wait_up('1, BUDGET, taken);
+    check(taken >= 0, $sformatf("every hit lane back and measured after %0d crossings", taken));
+    repeat (200) @(posedge core_clock);
   endtask
 
   task automatic scenario_moves();
@@ -1007,33 +1059,13 @@ module tb_lanes;
     // The lanes qualify with the arrivals recorded when R was set 63 bit periods after them.
     $display("moves: every hit lane down while R moves from 63 bit periods after the lanes back to them");
     write_reference(63, "R 63 bit periods after the lanes, before they go down");
-    for (int k = 0; k < HIT_LANES; k++)
-      lane_enabled[k] = 1'b0;
-    begin
-      int cycles;
-      cycles = 0;
-      while (lane_up != '0 && cycles < 3 * BUDGET) begin
-        @(posedge core_clock);
-        cycles++;
-      end
-      check(lane_up == '0, $sformatf("every hit lane down %0d core cycles after its signal stops", cycles));
-    end
-
-    // Leave the sides a few scans to take the lanes out, as a host would after it reads LANE_UP
-    repeat (250) @(posedge core_clock);
+    stop_hit_lanes();
     mask_expected = '1;
     write_reference(0, "R back at the lanes with every hit lane down");
     check(lane_up == '0 && move_expected == -5 && move_anchor == 0 && move_qualified,
           $sformatf("down: move of %0d crossings from lane %0d, which qualifies (%0d), lanes up %h", move_expected,
                     move_anchor, move_qualified, lane_up));
-    for (int k = 0; k < HIT_LANES; k++)
-      lane_enabled[k] = 1'b1;
-    begin
-      int taken;
-      wait_up('1, BUDGET, taken);
-      check(taken >= 0, $sformatf("every hit lane back and measured after %0d crossings", taken));
-    end
-    repeat (200) @(posedge core_clock);
+    start_hit_lanes();
     mask_expected = '0;
     run_checks(20, "lanes back");
 
@@ -1056,6 +1088,50 @@ module tb_lanes;
     write_reference(0, "R back at lane 0");
     check(move_expected == 4 && move_anchor == 1,
           $sformatf("lane 0 back: move of %0d crossings from lane %0d", move_expected, move_anchor));
+
+    // Write R 48 bit periods earlier and 6 core cycles later 72 bit periods after lane 0
+    // Lane 1 qualifies against 120 and the first setting but not the second, so no lane qualifies for the
+    // change and lane 0, the lane last taken, stays the anchor. Lane 0 ages from 48 to 120 at d = -72 and
+    // gives +6, where lane 1 would age from 88 to 16 and give -6.
+    $display("moves: R 48 bit periods earlier and 6 core cycles later 72 bit periods after lane 0");
+    mask_expected = 32'hFFFFFFFE;
+    late_expected = 32'hFFFFFFFE;
+    write_reference_twice(-48, 72, 6, "R 72 bit periods after lane 0, lanes 1 to 31 late");
+    check(change_values.size() == 2 && setting_gap == 6 && move_expected == 6 && move_anchor == 0
+          && !move_qualified,
+          $sformatf("%0d settings %0d core cycles apart in one change: move of %0d crossings from lane %0d, %s",
+                    change_values.size(), setting_gap, move_expected, move_anchor,
+                    move_qualified ? string'("which qualifies") : string'("last taken")));
+    mask_expected = '0;
+    late_expected = '0;
+    write_reference(0, "R back at lane 0 after two settings");
+    check(move_expected == -6 && move_anchor == 0 && move_qualified,
+          $sformatf("lane 0 back after two settings: move of %0d crossings from lane %0d, which qualifies (%0d)",
+                    move_expected, move_anchor, move_qualified));
+
+    // Write R 48 bit periods earlier while every hit lane is down
+    // Lanes 1 to 31 qualify with the arrivals recorded at the last setting, where lane 0 does not, so the
+    // move is -4. A pick without the recorded arrivals keeps lane 0 and gives +8.
+    $display("moves: every hit lane down while R moves 48 bit periods earlier, lane 0 late when the lanes return");
+    stop_hit_lanes();
+    mask_expected = '1;
+    write_reference(-48, "R 48 bit periods earlier with every hit lane down");
+    check(lane_up == '0 && move_expected == -4 && move_anchor == 1 && move_qualified && !change_measured[1],
+          $sformatf("down, lane 0 out: move of %0d crossings from lane %0d, which qualifies (%0d), lanes up %h",
+                    move_expected, move_anchor, move_qualified, lane_up));
+    start_hit_lanes();
+    mask_expected = 32'h1;
+    late_expected = 32'h1;
+    check(lane_mask == mask_expected && lane_late == late_expected,
+          $sformatf("lanes back: masked %h and late %h (expected %h and %h)", lane_mask, lane_late, mask_expected,
+                    late_expected));
+    run_checks(20, "lanes back with lane 0 late");
+    mask_expected = '0;
+    late_expected = '0;
+    write_reference(0, "R back at lane 0 with every lane up");
+    check(move_expected == 4 && move_anchor == 1 && move_qualified,
+          $sformatf("lane 0 back after the lanes: move of %0d crossings from lane %0d, which qualifies (%0d)",
+                    move_expected, move_anchor, move_qualified));
   endtask
 
   // Two groups exactly four crossings apart, first the right group late, then the left group
