@@ -127,6 +127,27 @@ Two more cases check the crossing numbers over moves of the read point of up to 
 
 The lane bench compares ``out_skip`` with the move that the anchor rule of the specification gives, and its ``moves`` scenario writes ``R`` across the whole accepted range (``tests/unit/lanes/README.md``). On the lane block of ad527b8 that scenario fails at every move of +7, -7, -6 and +8 crossings.
 
+Four cases check the crossing numbers over writes of ``R`` for which the anchor lane is not accepted at one of the values, written from the rule of Crossing numbers and accepts in the specification. In ``reference_move_forced`` and ``reference_move_down`` every hit lane lies at one pin time, ``R`` is written 63 bit periods later than measured and then back, 5 crossings earlier, while every hit lane is held by ``LANE_FORCE_MASK`` or carries no signal until ``LANE_UP`` reads 0. In ``reference_move_anchor_late`` lane 0 is the reference lane and lanes 1 to 31 reach their pins 38.5 to 41 bit periods before it, and ``R`` is written 48 bit periods earlier, which leaves lane 0 late, and back. Two events follow each step. The cases were run on the RTL of 1ce268c (that of 713f03c) with the testbench of 82f1200 copied into a checkout of that commit, and pass on 2882918 and 89c8e51.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+     - Failure on the RTL of 713f03c
+   * - ``reference_move_forced``
+     - the numbers of the events after the write back and after the force is released
+     - the block of crossing index 7508 carries crossing number 0x7c3, 0x7cf expected, and the numbers stay 12 low after the release
+   * - ``reference_move_down``
+     - the numbers of the events after the write back and after the lanes train again
+     - the block of crossing index 7208 carries crossing number 0x697, 0x6a3 expected, and the numbers stay 12 low after the lanes return
+   * - ``reference_move_anchor_late``
+     - the numbers of the events with lane 0 late and after the write back, lane 0 alone masked and late in between
+     - the block of crossing index 6212 carries crossing number 0x2b3, 0x2bf expected
+   * - ``reference_move_anchor_late_segments`` (field image)
+     - the same writes with segment lanes at ``d`` = -10 and +45, both up and not late after each hold
+     - the block of crossing index 40847 carries crossing number 0xcb2, 0xcbe expected, ``SEGMENT_STATUS`` reads 0x3f and 2,167 frames differ in ``P[28]``
+
 The field image has lists of its own, built from ``sl_top`` with ``FIELD_IMAGE=1``. ``make tb-ci-field`` runs the 24 short cases of ``field-ci`` and ``make tb-field-full`` runs the full-length list ``field-full``. On a clean clone of commit 0c1697f, CI passed all 24 cases of ``field-ci``, and ``make tb-field-full`` passed all 25 cases of ``field-full`` (the 24 and ``segment_window_beyond_far``) in 651 s, with the three planted cases caught and every crossing assertion fired. The line coverage, the netlist smoke case and the four-state run have not been run with the field image.
 
 Seven cases of ``field-full`` check what the first list left open: a segment lane forced masked through ``SEGMENT_FORCE_MASK`` in traffic under both settings of its bit of ``INNER_CONTROL`` (``segment_force_mask_off``, ``segment_force_mask_none``), the counters of the check after a segment lane retrain, a commit in traffic and a loss of the crossing clock (``segment_lane_retrain_counted_off``, ``segment_lane_retrain_counted_none``, ``table_commit_counted``, ``clock_loss_counted``), and segment lanes 125 and -48 bit periods from the reference, which only the crossing-number compare can find (``segment_lane_slip``). The counters count a crossing when it reaches its output frame and a register read takes about 64 crossings, so these cases read the counters in quiet gaps of 1,200 crossings and compare the growth between two gaps with the sums of the model. ``planted_force_counters`` expects the counters and ``SEGMENT_STATUS`` of a lane that was never forced, with the right frames, and passes only when register checks fail while every frame and event is exact. Each of these cases takes more than a minute at CI size, so none is in ``field-ci``. ``tb/README.md`` gives the results.
@@ -526,3 +547,6 @@ Rows F49 to F57 were drawn with ``--lines`` in the new lines, one part at a time
 The clean copy passed in 81 s and 95 s, and the two runs took 426 s and 209 s. F57 is not equivalent, because an anchor at any of the other 132 arrivals gives another skip for some moves. ``moves`` therefore has a step with every lane retrained at arrival 80, a measure there and writes of ``R`` 69, 8 and 69, which move the read point by -5, -1, +7 and -7 crossings. Where the true moves are -5, +7 and -7, the copy reports skips of -7, 5 and -5. A build of the copy fails ``moves`` at seeds 1 and 2 with 4 failed checks, and ``run --any-rows --jobs 2`` with ``JOBS=2`` on a table of row F57 alone caught it at commit 16bcc98 in 111 s, with the clean copy passing in 97 s.
 
 ``make faults FAULT_JOBS=3`` with ``JOBS=2`` failed at commit 76abc2b in 1,222 s, with 44 of 45 active faults caught, F57 surviving, 13 clean copies passing, 8 rows equivalent and 4 removed. Inside ``.ci/run`` at commit 1c962e0, which has the step at arrival 80, the planted-fault check passed in 769 s with all 45 active faults caught. The new rows took 61 s to 85 s each there, and the longest checks were F19 and F32 (229 s and 208 s).
+
+The qualifying anchor of 51821f8 renamed or rewrote the lines of F44, F47, F50 and F54, and each row follows its line with the same fault. Rows F58 to F62 were drawn with ``--lines`` in the new lines and committed before their first run: F58 to F60 in the hold and the qualifying flags of the sides, F61 and F62 in the gate of the read point. ``run --any-rows --jobs 4`` with ``JOBS=3`` on a table of the 30 rows of the two lane files, at commit 89c8e51, caught every active row except F50 and F58, each check in 104 s to 125 s, with the clean copy passing in 114 s. F58 holds the arrivals one cycle late, after the setting of ``R`` has overwritten the record, so a lane that is down cannot qualify. F50 takes the anchor in every cycle of the hold instead of once 11 cycles after the last setting. Both survived because the lane that stays the anchor gave the same moves in every step. ``moves`` then gained two steps with lane 0 40 bit periods after the other lanes, two settings of ``R`` 6 cycles apart for which no lane qualifies, and a write of ``R`` 48 bit periods earlier while every hit lane is down, and the same run on a table of F50 and F58 caught both at commit 7739397 (148 s and 142 s, clean copy 152 s).
+
