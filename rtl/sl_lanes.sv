@@ -302,8 +302,8 @@ module sl_lanes #(
   // The sides qualify their lanes against the new R and pick the first in 8 cycles, and the anchor is
   // taken from there 11 cycles after R is set. The read point may move from 15 cycles after R is set,
   // settles at most 18 cycles after it and the skip goes out within 3 more, so the skip always takes
-  // the anchor of the change. Between changes the anchor follows the sides' pick. A register flag
-  // keeps the comparisons of the search off the enable of the read point.
+  // the anchor of the change. Between changes the anchor follows the sides' pick. The gate of the read
+  // point is a register, so the count adds no comparison to the enable of the read point.
   always_ff @(posedge core_clock)
     if (centre_reset || reference_set)
       move_wait <= 5'd31;
