@@ -223,7 +223,7 @@ module sl_lanes #(
 
   // Start from the values for R = 0 in a reset, so that read_lag is always in its range
   // The read point moves at the earliest 15 cycles after R is set, when the anchor of the move is in
-  // place (read_open, below).
+  // place (read_open, below), and after a core reset as soon as it is found.
   logic read_open;
 
   always_ff @(posedge core_clock)
@@ -310,8 +310,14 @@ module sl_lanes #(
     else if (move_wait != '0)
       move_wait <= move_wait - 5'd1;
 
+  // Open the read point at once after a core reset, where the crossing counter is not synchronized
   always_ff @(posedge core_clock)
-    read_open <= !centre_reset && !reference_set && move_wait <= 5'd19;
+    if (centre_reset)
+      read_open <= 1'b1;
+    else if (reference_set)
+      read_open <= 1'b0;
+    else if (move_wait <= 5'd19)
+      read_open <= 1'b1;
 
   assign anchor_take = (move_wait == '0 && !reference_set) || move_wait == 5'd22;
 
