@@ -104,8 +104,8 @@ The runs started from clean clones with an empty `build/` and an empty HOME on o
 | Smoke case on the synthesized netlist | passed | `make tb-netlist`, 5e323fe, 1,196 s |
 | Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, 5e323fe, 1,349 s |
 | Out-of-context timing at 160 MHz | met by the lane block on every seed, 161.45, 173.25 and 173.64 MHz (golden) and 171.29, 165.51 and 173.94 MHz (field); the other units are unchanged and were not run again | `tests/unit/lanes/ooc.sh`, a copy of the working checkout with the RTL of 5e323fe |
-| Lane block unit test | 76 of 76 with every planted copy caught, the new steps of `moves` included | `make unit-lanes`, 7739397, 976 s |
-| CI on a clean checkout | not yet run on the RTL of 5e323fe | `.ci/run` |
+| Lane block unit test | 76 of 76 with every planted copy caught, the new steps of `moves` included | `make unit-lanes`, 61780df, 895 s |
+| CI on a clean checkout | passed with an empty HOME in 1,265 s with no other run on the machine, 65 s over the 20-minute aim (known issue 48): 82 of 82 golden and 28 of 28 field-image top cases, 12 loopback cases, 50 planted faults caught (the longest check 169 s), every crossing assertion fired | `.ci/run`, 61780df (RTL, flow and constraints of 5e323fe) |
 
 Not run for this layout: `make tb-full` and `make tb-field-full` on their own (their cases ran at full length inside `make coverage`), `make ooc` for the units other than the lane block, `make images`, `make physics` (the model has not changed since release 2.1), the netlist smoke case and the four-state run of the field image, and any run on a board.
 
@@ -262,7 +262,7 @@ Figures below name their run and commit.
 | Reference model and tables | bit-exact model, 206 model tests passing (`make test-model` at commit d34da64) |
 | Trigger path RTL at full size (32 lanes, 16 wire and 8 strip matchers, 4 merge units, sort, output) | built; every unit matches the model in its unit testbench |
 | Readout and derandomizer, Ethernet (MAC, ARP, IPv4, UDP, ICMP echo, MDIO, register protocol), control, flash controller and reboot | built at full size; unit testbenches pass in CI and catch their planted faults |
-| Top-level testbench, through the board's pins only | 89 golden and 37 field-image full-length cases, and 82 golden and 28 field-image CI cases, reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. At 5e323fe: all 126 full-length cases in `make coverage`. At 99ee408: CI 79 of 79 and 27 of 27. |
+| Top-level testbench, through the board's pins only | 89 golden and 37 field-image full-length cases, and 82 golden and 28 field-image CI cases, reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. At 5e323fe: all 126 full-length cases in `make coverage`. At 61780df: CI 82 of 82 and 28 of 28. |
 | Place and route at 120.24 MHz | 5e323fe, both images: every seed of 1 to 4 meets every clock with hold clean, every crossing classified and bounded, hold above the assumed skew bound, every I/O budget with margin, every constrained cell in its region and the bitstream packed (runs/2026-12-25-anchor-qualify). Core clock 133.08 to 143.91 MHz in the golden image (committed seed 3 at 135.72 MHz) and 128.50 to 137.21 MHz in the field image (committed seed 3 at 137.21 MHz). |
 | Line coverage of the RTL by the top-level testbench | 98.88% of the lines of `rtl/` (3,620 of 3,661) with the full lists of both images at 5e323fe (`make coverage`, 3,357 s, all 126 cases passed), against the 90% of the requirements. The lines of the lane block that no case reaches include the wrap of the anchor's age by 288 (planted-fault row F45). |
 | Four-state run (Icarus) after reset | `make fourstate` passes at 5e323fe (golden image): no control output is unknown after the reset of its domain, and both planted cases are caught (1,349 s with synthesis). |
@@ -335,7 +335,7 @@ The field image grows the golden image by 2,550 LUT4 (4.3%) and 9 EBRs (7.2%) at
 45. `make coverage` runs the full lists of both images (suite `all-full`) and measures lines only. The two lines of `rtl/sl_segment_lane.sv` that the release build leaves unreached are the direct path of a segment delay of 8 (known issue 40), which only the segment lane bench builds, and the coverage of that bench is not measured.
 46. Code of the field image repeats older code: the arrival conversion of `rtl/sl_segment_lane.sv` that of `rtl/sl_lane_side.sv`, and the set-up, drivers and checks of the new unit benches (`tb_segments.sv`, `tb_control_field.sv`, `tb_segment_check.sv`) those of `tb_lanes.sv`, `tb_control.sv` and `tb_backend.sv`. `duplicates --change --base 82941f9` lists 74 such pairs; none has been folded into shared code. The clock stop and return set-up that `clock_loss_counted` repeated from `clock_loss_traffic` and the counter growth checks of the release 2.0 cases now come from `stop_crossing_clock` and `grown` in `tb/field_cases.py`; the stimulus and checks that `tb/run.py` writes for the 10 cases that use them are byte for byte those of before, at CI and full size. `duplicates --change --base c88a6e6` lists one pair for release 2.1, the pass counts and their `final` display of the new lane checker in `tb/sl_tb_cdc_checks.sv`, which repeat the shape of the other checkers there, and it is not folded. The six lines that drop the lock of the output frame watch in `tb/sl_tb_frame_watch.sv`, which the mends of 3743db0 repeated at a pause and at a bad frame, are now the function `drop_lock`, and `duplicates --change --base a4574b8` lists only the seven pairs of a `case` shape that it marks as boilerplate. The moves of `R` in traffic and the accepts in its stretches, which `reference_move_far_segments` repeated from `reference_move_segments`, now come from `moves_in_traffic` and `accepts_in_stretches` in `tb/field_cases.py`, the accepts and counter records that end four move cases from `accept_every` in `tb/board_cases.py`, and the read count of the deskew buffers from `read_count` in `tb/readout_check.py`; every scenario that the CI lists of both images and six full-length cases write at seed 1 is unchanged by this. `duplicates --change --base ad527b8` then lists one pair of the same shape in the notes and case registration of `reference_move_far` and `reference_move_numbers`, and two pairs of lane bench boilerplate, the wrap into a window of 144 bit periods in `read_age` of `tb_lanes.sv` beside that of `bits_at` there and in `tb_lane_rx.sv`, which are not folded. `duplicates --change --base 9d6057c` lists the lint and planting steps at the head of `tests/unit/control/run.sh`, indented into the full mode, beside the same shape in `tests/unit/readout/run.sh`; they were there before and are not folded.
 47. At release 2.1, 141 address, enable and write-enable pins of EBRs outside the matchers and merge units in the golden image and 144 in the field image (the Ethernet RAMs and the read side of the readout) are still driven straight by a flip-flop, and `make ebr-drivers` counts but does not check them. The column writes of the derandomizer, which act as byte enables, fell 0.012 ns below the hold bound on seed 1 of a trial run (f51e516) and now pass through hold buffers. The other pins kept 0.443 ns or more on every seed of the release runs.
-48. CI with the field image takes 928 s on a clean clone of 10ca906 on a machine with no other run, under the 20-minute aim, against 666 s for release 1.1. At 7cc60f4 it took 1,238 s, because the field-image list checked the golden short model's stamp 3 s before the golden list had written it and built the model a second time (440 s); `tb/run.py` now holds a lock on the model folder while it checks and builds, and at 10ca906 the field-image list waited 3 s and found the model up to date. Beside place and route or the coverage run, CI took 1,166 to 1,212 s (5ed2e06, 201b132). The field-image cases are the longest step (927 s with their Verilator build), because each case loads 4,096 segment window words before its body. At release 2.1 CI took 769 s on a clean clone of 8d03f30 beside one place-and-route process, with 74 golden cases and 32 planted faults. At dc80bab, with 79 golden and 27 field-image cases and 45 planted faults, `.ci/run` on a clean clone with an empty HOME took 1,248 s, 48 s over the aim, with no other run on the machine apart from a code-duplication scan in its first minutes. The field-image list (1,247 s) and the golden list (1,199 s) set its length. At 99ee408 it took 1,206 s on a clean clone with no other run, 6 s over the aim; the Verilator builds of the loopback, golden and field-image testbenches took 796, 907 and 916 s beside the two syntheses (851 and 867 s) and the planted-fault check (591 s), and the field-image list ended last (1,205 s).
+48. CI with the field image takes 928 s on a clean clone of 10ca906 on a machine with no other run, under the 20-minute aim, against 666 s for release 1.1. At 7cc60f4 it took 1,238 s, because the field-image list checked the golden short model's stamp 3 s before the golden list had written it and built the model a second time (440 s); `tb/run.py` now holds a lock on the model folder while it checks and builds, and at 10ca906 the field-image list waited 3 s and found the model up to date. Beside place and route or the coverage run, CI took 1,166 to 1,212 s (5ed2e06, 201b132). The field-image cases are the longest step (927 s with their Verilator build), because each case loads 4,096 segment window words before its body. At release 2.1 CI took 769 s on a clean clone of 8d03f30 beside one place-and-route process, with 74 golden cases and 32 planted faults. At dc80bab, with 79 golden and 27 field-image cases and 45 planted faults, `.ci/run` on a clean clone with an empty HOME took 1,248 s, 48 s over the aim, with no other run on the machine apart from a code-duplication scan in its first minutes. The field-image list (1,247 s) and the golden list (1,199 s) set its length. At 99ee408 it took 1,206 s on a clean clone with no other run, 6 s over the aim; the Verilator builds of the loopback, golden and field-image testbenches took 796, 907 and 916 s beside the two syntheses (851 and 867 s) and the planted-fault check (591 s), and the field-image list ended last (1,205 s). At 61780df, with the layout of 5e323fe, 82 golden and 28 field-image cases and 50 planted faults, it took 1,265 s on a clean clone with no other run, 65 s over the aim. The Verilator builds of the loopback, golden and field-image testbenches took 806, 920 and 924 s, and the field-image list, which gained `reference_move_anchor_late_segments` (about 86 s), ended last (1,260 s).
 49. The planted-fault rows F23, F24, F26 and F27 run the named segment lane cases or the segment check without its own planted copies, so that a row stays within the 420 s limit. The check of F24 was changed to this after its first run.
 50. `SEGMENT_COUNT` counts the segment words of crossings in holdover, and a segment lane that drifts against the holdover clock can deliver a mis-cut word with its valid bit set, which `clock_loss_counted` saw once (lane 0 counted 0x156 words against 0x155 expected, between crossings 44,064 and 45,064). The case therefore compares `CHECK_KEPT` and `CHECK_DROPPED` across the return of the clock but not `SEGMENT_COUNT`, and a host that takes a segment rate across a clock loss can read it too high.
 51. The two readout strobes of `sl_top` and the shared read registers of the segment lanes rest on exact equality with the signals they replace. The strobes are asserted equal to the lane strobes without the readout's reset in every cycle of every top-level simulation, and the segment lanes' registers are those of their side by construction (same reset, same load), but neither is proved formally, and the netlist runs have no assertions.
@@ -347,8 +347,9 @@ The field image grows the golden image by 2,550 LUT4 (4.3%) and 9 EBRs (7.2%) at
     The cause is the segment check inside each merge unit. A merge unit takes about 760 LUT4 and 4 EBRs in the golden image, so a tenth of it is about 76 LUT4 and less than one EBR. Its segment window table (1K x 18 per bank) takes 2 EBRs of 2K x 9 of its own. The check adds 154 LUT4 per unit on average, in the address multiplexers and hold buffers of that table, eight window compares (four tracks against two segments, each with two 6-bit position limits and two 3-bit signed angle limits), the limit of the 16 window codes of the crossing to the fallback code and the kept and dropped counts, and about 310 flip-flops per unit that hold the table entries, the segments, the codes and the tracks until the two best partners are chosen. The readout grows by the segment part of its buffer (512 x 23 bits, its 17th EBR) and the two segment words of each event, and the control unit by the ten registers of the check (0x0090 to 0x0099), four of them 32-bit counters, and table kind 3. The compressed window in the reserved bits of the wire pattern words, which the specification names as the way to keep the merge units within a tenth, is not built.
 54. `FIRMWARE` reads 0x0201 in the field image and 0x0102 in the golden image at 5e323fe, as at release 2.1, although both images have changed three times since then, so a host cannot tell the four layouts apart by that register.
 55. Each segment lane is masked for the 24 crossings after every change of `R`, so with both bits of `INNER_CONTROL[9:8]` at 1 the check is off for those crossings. The 24 are a margin over the 6 crossings in which the hit read moves and the lag of at most 9, not a derived bound. `reference_move_segments` moves `R` 33 bit periods later and back by writes, and `reference_move_far_segments` moves it by up to 7 crossings either way by writes and a measure, and both read `SEGMENT_STATUS` after each hold. No case moves `R` by a measure after the lanes moved or checks the crossings between the change and the end of the hold.
-56. The crossing numbers follow a move of the read point by the anchor rule of the specification (Crossing numbers and accepts). A hit lane qualifies for a change of `R` when its arrival, measured or else recorded with `R`, gives `d` from -72 to +11 against `R` before the change and every value set in it, and with a qualifying lane the move is exact whether the lanes are forced, late or down (`reference_move_forced`, `reference_move_down`, `reference_move_anchor_late`, `reference_move_anchor_late_segments`, the lane bench scenario `moves`). Where no hit lane qualifies, the arrival last taken stays the anchor. Such changes add up, so a change that leaves every hit lane late and a change back cancel, but a later `R` at which that anchor lies more than 36 bit periods after `R` while other lanes are accepted, reached only through changes that no lane qualifies for, leaves every later number 12 off until the next crossing-counter reset. That needs hit lanes more than 25 bit periods apart, and no case makes it. Until a hit lane is first taken the anchor is `R` after the setting. The take 11 cycles after `R` is set, the hold of 31 cycles and the move of the read point from 15 cycles after `R` is set are counted from the RTL, not proved. A simulation check of the lane block compares every skip with the anchor and read point in use, but not that the anchor qualifies. The top-level cases place their events clear of the crossings around a move, so the numbers of the repeated and skipped crossings themselves are not checked.
+56. The crossing numbers follow a move of the read point by the anchor rule of the specification (Crossing numbers and accepts). A hit lane qualifies for a change of `R` when its arrival, measured or else recorded with `R`, gives `d` from -72 to +11 against `R` before the change and every value set in it, and with a qualifying lane the move is exact whether the lanes are forced, late or down (`reference_move_forced`, `reference_move_down`, `reference_move_anchor_late`, `reference_move_anchor_late_segments`, the lane bench scenario `moves`). Where no hit lane qualifies, the arrival last taken stays the anchor. Such changes add up, so a change that leaves every hit lane late and a change back cancel, but a later `R` at which that anchor lies more than 36 bit periods after `R` while other lanes are accepted, reached only through changes that no lane qualifies for, leaves every later number 12 off until the next crossing-counter reset. That needs hit lanes more than 25 bit periods apart, and no case makes it. Until a hit lane is first taken the anchor is `R` after the setting. The take 11 cycles after `R` is set, the hold of 31 cycles and the move of the read point from 15 cycles after `R` is set are counted from the RTL, not proved. A simulation check of the lane block compares every skip with the anchor and read point in use, but not that the anchor qualifies. The lane bench sees a setting of `R` only where the value changes, and it keeps the lane last taken rather than its arrival, which differs only where the bench moves that lane before a change that no lane qualifies for; no step does either. The top-level cases place their events clear of the crossings around a move, so the numbers of the repeated and skipped crossings themselves are not checked.
 57. After each measure the board masks every lane for about 6 crossings and unmasks them over one or two more, although `R` keeps its value (`command_phases`), and the interface does not give that time. A measure that changes `COMMAND_ARRIVAL` can put two command frames on one crossing, and the readout then drops a second accept as it drops any accept decoded before the boundary of the first. No case sends commands across such a change. In the field image the segment lanes are masked and come back with the hit lanes, so 3 or 4 frames after each measure carry `P[28]` or a partly masked set of lanes (`field_command_phases` at full length on 55d5dce, 308 frames over 96 measures, passed). The command phase cases accept such frames only from 10 crossings before each measure to 100 after it, and they limit their number for the whole case (two per measure in the golden image, six in the field image), not for each measure.
 58. The lines that 3743db0 changed have planted-fault rows F37 to F42 (doc/verification.rst, Drawing rows), except those of the Ethernet receiver, where the operators find no site. The receive bench of `tests/unit/ethernet_mac` fails on a copy of the receiver whose `line_fault` ignores `preamble_error`, and the top-level case `ethernet_preamble_errors` checks the same rule. F37 is caught only by the command timing assertion of the lane block, and F42 only by the lint and the four-state run of `tests/unit/readout/run.sh`. F39 is equivalent. The anchor rule of 713f03c has rows F43 to F57. F43, F46 and F51 are removed (two lines deleted, one copy that does not build), F45, F49 and F54 are equivalent, and F49 and F45 rest on arguments from the RTL, not on proofs. The qualifying anchor of 5e323fe has rows F58 to F62, all caught, F50 and F58 only by the two last steps of the lane bench scenario `moves` (doc/verification.rst, Drawing rows). The scenario checks `out_skip` against the rule and the numbers against the transmitted crossings for moves of -8 to +8 crossings. The design review table has no row for the command timing from `COMMAND_ARRIVAL`, for the hold of the segment lanes after a change of `R` or for the anchor rule.
 59. One CI run of ffe4553 on a clean checkout failed with exit status 2 after 1,043 s, and only the end of its output was kept, in which all 26 field-image cases passed. The failed step is not known. The same commit passed `.ci/run` in a clean clone with an empty HOME in 1,136 s on an idle machine. Several steps end on a time limit (420 s for each planted-fault check, 120 s for the control and Ethernet unit benches), which a crowded machine can reach. CI now goes on past a failed step and names the failed steps at the end of its output. The failed CI run of 9d6057c named its step: two planted-fault checks ran past their limit (known issue 35).
 60. The lane files (`lane_NN.cfg`, read by `tb/sl_tb_lane_driver.sv`) and the table block files (`load_blocks` in `tb/sl_tb_sequences.svh`) are still read by trying one `$sscanf` pattern after another, and a line that fits none of them is skipped without a failure. So is a table word that does not parse. The events file no longer has this weakness (tb/README.md, Events).
+61. `place_together` in `tb/board_cases.py` draws every hit lane 0 to 600 ps before the reference lane, so another lane can land exactly on the reference lane's time, and the case then stops with `lane N is not the latest lane` before it runs. The cases of the qualifying anchor draw 1 to 599 ps. `reference_move_far` and `reference_move_far_segments` keep the old draw so that their stimulus stays the same, and the seeds at which they tie have not been searched.

@@ -17,6 +17,8 @@ The lane block took the way round the 12 buffer entries for a move of the read p
 | Netlist smoke case | `make tb-netlist` | 5e323fe | passed | 1,196 |
 | Four-state run | `make fourstate` | 5e323fe | passed, no unknown control output, both planted cases caught | 1,349 |
 | Coverage | `make coverage TB_JOBS=6` | 5e323fe | 98.88% of the lines of `rtl/` (3,620 of 3,661), all 126 full-length cases passed, 19 of 19 crossing assertions fired | 3,357 |
+| CI | `.ci/run`, empty HOME, no other run | 61780df | passed: 82 of 82 golden and 28 of 28 field-image cases, 12 loopback cases, 50 planted faults caught (the longest check 169 s), 19 of 19 crossing assertions; Verilator builds 806, 920 and 924 s | 1,265 |
+| Lane block unit test | `make unit-lanes` | 61780df | 76 of 76, every planted copy caught | 895 |
 
 The first version compared each lane's arrival with `R` in one cycle, a 9-bit subtraction and three comparisons, which yosys built as four carry chains in a row (6.38 ns from `anchor_source` to `in_window` on golden seed 3). The offset is now registered before the compare, which puts the first qualifying lane at the side's output 8 cycles after `R` is set. The centre takes the anchor 11 cycles after it, and the read point may move from 15 cycles after it, one cycle later than in the first version. The worst paths of the lane block out of context are then the alignment count into the read address and the right side's reset, as before.
 
