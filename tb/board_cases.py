@@ -1,5 +1,7 @@
 # Cases of the readout, Ethernet, control and flash units
 
+import dataclasses
+
 from model import geometry as geo
 from model import lanes
 from model import tables as model_tables
@@ -1191,9 +1193,10 @@ def run_moves(result, rows, index, accepts_after, masked=0):
 
 
 def mask_crossings(result, first, last, mask):
-    # The lanes of mask masked from first to last, whatever the check mode
+    # The lanes of mask masked from first to last, whatever the check mode, in the image's default outcome
+    masked = dataclasses.replace(result.default, lane_mask=mask)
     for index in range(first, last + 1):
-        result.normal[index] = Outcome(lane_mask=mask)
+        result.normal[index] = masked
 
 
 def reference_move_far(context):

@@ -1,6 +1,5 @@
 # Cases of the field image
 
-import dataclasses
 import hashlib
 import pathlib
 
@@ -809,9 +808,7 @@ def moves_in_traffic(setup, stretch, moves, late=None):
         result.events.append(status)
         stretches.append(traffic(setup, stretch))
         if lanes_late:
-            masked = dataclasses.replace(result.default, lane_mask=lanes_late)
-            for index in range(stretches[-1], len(result.hits)):
-                result.normal[index] = masked
+            board_cases.mask_crossings(result, stretches[-1], len(result.hits) - 1, lanes_late)
     result.events += [f"after {len(result.hits) + 20}", "note segment lanes after the moves", status]
     return stretches, indices
 
