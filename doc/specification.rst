@@ -702,7 +702,11 @@ Crossing numbers run from 0 to 3,563 and wrap. The field image sends format vers
 Crossing numbers and accepts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The readout numbers every crossing that leaves the deskew buffers. The number has 12 bits, runs from 0 to 3,563 and wraps. When a measure or a write of ``R`` moves the read point ``k`` crossings later, the first crossing read at the new point is numbered ``k`` lower than the next number would be, so every crossing keeps its number while the counter is synchronized. A counter that is not synchronized steps by one. The read count ``c`` gives ``k`` only modulo 12, so the way round comes from an anchor lane. A hit lane's arrival for this rule is its measured arrival while the lane is measured, and otherwise the arrival recorded with ``R`` when ``R`` was last set before the change (Alignment count after a relock or core reset). Settings of ``R`` less than 31 core cycles apart form one change. A hit lane qualifies when that arrival gives ``d = A - R`` (modulo 144, taken in -72 to 71) from -72 to +11 against ``R`` before the change and against every value set in the change so far, whether the lane is held by ``LANE_FORCE_MASK``, late against one of the values, or not up. The anchor is taken 11 core cycles after each setting that is not followed by another within those 11 cycles, and it is then the qualifying hit lane with the lowest number. Between changes the anchor is the lowest-numbered hit lane whose arrival gives ``d`` from -72 to +11 against the current ``R``. Where no hit lane qualifies, or none has such a ``d``, the anchor stays the arrival last taken, and until a hit lane is first taken it is the current value of ``R``, the new one at a take. With ``A`` the anchor's arrival, the age ``(c - A)`` modulo 144 of its word at the read, taken from 9 to 152, changes by ``12 k``. A lane with ``d`` from -72 to +11 has an age of 34 to 128 at the read, so ``k`` is exact for every change for which a hit lane qualifies, and the words of every such lane keep their crossing numbers whether the lane is accepted, forced, late or down at the time. Changes for which no hit lane qualifies add up to the change of the anchor's age, so such a change and a change back cancel exactly, and the numbers are exact again at the first ``R`` after them at which the anchor reaches the pin from 72 bit periods before ``R`` to 36 after it. ``k`` lies from -11 to 11. The read point moves at the earliest 15 core cycles after ``R`` is set, when the anchor has been found. A command frame belongs to the crossing that leaves the deskew buffers at the first crossing boundary after the frame is decoded, which is called crossing ``m`` of that command. The command lane's cables are fixed, so this relation stays the same after a relock or a retraining, except for a command lane within 0.15 bit periods of a step of Decode timing of a command, and you find it when you calibrate the accept latency.
+The readout numbers every crossing that leaves the deskew buffers. The number has 12 bits, runs from 0 to 3,563 and wraps. When a measure or a write of ``R`` moves the read point ``k`` crossings later, the first crossing read at the new point is numbered ``k`` lower than the next number would be, so every crossing keeps its number while the counter is synchronized. A counter that is not synchronized steps by one. The read count ``c`` gives ``k`` only modulo 12, so the way round comes from an anchor, which stands for the latest hit lane. A hit lane's arrival for this rule is its measured arrival while the lane is measured and otherwise the arrival recorded with ``R`` when ``R`` was last set (Alignment count after a relock or core reset), whether the lane is accepted, held by ``LANE_FORCE_MASK``, late or not up. Between changes of ``R`` each hit lane's arrival is offered to the anchor once every 32 core cycles. The anchor takes an offered arrival that lies 1 to 71 bit periods after it (modulo 144), provided that the anchor's ``d`` against the current ``R`` plus that distance is at most 71, and a later arrival that fails the second condition is taken at the first ``R`` at which it passes. After a core reset the anchor is the current value of ``R`` until it takes the first hit lane offered. Settings of ``R`` less than 31 core cycles apart form one change, and the anchor is held from the first setting until 31 core cycles after the last. With ``R1`` the value before the change and ``d1`` and ``d2`` the anchor's ``d`` against ``R`` before and after it, each taken in -72 to 71, ``R`` moves by ``d1 - d2`` bit periods and::
+
+    k = ceil((R1 + d1 - d2 + 45) / 12) - ceil((R1 + 45) / 12)
+
+without a modulo, so ``k`` lies from -12 to 12. A move of 133 bit periods or more can leave ``c`` where it was and still give ``k`` = 12 or -12. Hit lanes lie within four crossings of one another, so the anchor's ``d`` agrees with the ``d`` of every accepted hit lane and, where no hit lane is accepted, with that of every late one. Every crossing therefore keeps its number through any sequence of writes and measures, whether the lanes are accepted, forced, late or down, for hit lanes up to 60 bit periods apart. The read point moves at the earliest 15 core cycles after ``R`` is set. A command frame belongs to the crossing that leaves the deskew buffers at the first crossing boundary after the frame is decoded, which is called crossing ``m`` of that command. The command lane's cables are fixed, so this relation stays the same after a relock or a retraining, except for a command lane within 0.15 bit periods of a step of Decode timing of a command, and you find it when you calibrate the accept latency.
 
 .. list-table::
    :header-rows: 1
