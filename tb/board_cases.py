@@ -1192,9 +1192,11 @@ def run_moves(result, rows, index, accepts_after, masked=0):
     return accepts, index
 
 
-def mask_crossings(result, first, last, mask):
-    # The lanes of mask masked from first to last, whatever the check mode, in the image's default outcome
-    masked = dataclasses.replace(result.default, lane_mask=mask)
+def mask_crossings(result, first, last, mask, segment_mask=0):
+    # The lanes of mask masked from first to last, whatever the check mode, in the image's default outcome,
+    # with the segment lanes of segment_mask masked as well
+    masked = dataclasses.replace(result.default, lane_mask=mask,
+                                 segment_mask=result.default.segment_mask | segment_mask)
     for index in range(first, last + 1):
         result.normal[index] = masked
 
@@ -1366,6 +1368,53 @@ CASES.update({
 })
 for suite in ("ci", "full"):
     SUITES[suite] += ["reference_move_forced", "reference_move_down", "reference_move_anchor_late"]
+
+
+# crossing numbers across a setting of R at which every hit lane is late
+
+# Lane 0 38.5 to 41 bit periods after the latest of lanes 1 to 31, which lie within 6 bit periods of one
+# another. R 60 bit periods earlier leaves every hit lane late, 48 earlier accepts lanes 1 to 31 at d from
+# +1 to +10, and neither change has a hit lane accepted on both sides of it.
+ALL_LATE_GAP_PS = (77 * st.BIT_PS // 2, 41 * st.BIT_PS)
+ALL_LATE_SPREAD_PS = 6 * st.BIT_PS
+ALL_LATE_SETTINGS = (-60, -48, 0)
+ALL_LATE_LATE = (ALL_LANES, 1, 0)
+ALL_LATE_MOVES = (-5, 1, 4)
+
+
+def place_all_late(result):
+    rng = st.rng_for(result.name + "/all late", result.seed)
+    gap = rng.randrange(*ALL_LATE_GAP_PS)
+    reference, lead = place_together(result, early_ps=(gap, gap + ALL_LATE_SPREAD_PS), reference=0)
+
+    # pin the latest of lanes 1 to 31 to the gap
+    latest = rng.randrange(1, geo.NUM_LANES)
+    result.offsets_ps[latest] = result.offsets_ps[reference] - gap
+    result.notes.append(f"lane {latest} {gap} ps before lane 0, lanes 1 to 31 within {ALL_LATE_SPREAD_PS} ps of it")
+    return reference, lead
+
+
+def reference_move_all_late(context):
+    # Lane 0 is the reference and the lowest lane. R is written 60 bit periods earlier, which leaves every
+    # hit lane late, then 12 later, which accepts lanes 1 to 31 alone, and back to the measured value. Every
+    # event after the last two writes must carry the numbers of the crossing-counter reset.
+    result, measured, rows, ready, accepts = move_case(context, "reference_move_all_late", ALL_LATE_SETTINGS,
+                                                       place=place_all_late, wanted=ALL_LATE_MOVES,
+                                                       late=ALL_LATE_LATE)
+    result.notes.append(f"lane 0 on a measured R at a count of {measured} modulo 12, crossing-counter reset at "
+                        f"index {ready}, accepts at {accepts[0]} and {accepts[1]}")
+
+    # no accept while every hit lane is late
+    moved, index = run_moves(result, rows[:1], accepts[0] + 300, ())
+    accepts += moved + run_moves(result, rows[1:], index, STEP_ACCEPTS)[0]
+    accept_every(result, accepts)
+    move_notes(result, rows, "lane 0")
+    return result
+
+
+CASES["reference_move_all_late"] = reference_move_all_late
+for suite in ("ci", "full"):
+    SUITES[suite].append("reference_move_all_late")
 
 
 # RX_ER on the preamble and the start delimiter

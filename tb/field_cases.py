@@ -630,9 +630,9 @@ def grown(counts, addresses=COUNTERS):
     return [f"grown {address:04x} ffffffff {value:08x}" for address, value in zip(addresses, counts)]
 
 
-def status_value(masked):
-    # SEGMENT_STATUS with both lanes up and not late, and the lanes of the mask masked
-    return 0x0C | masked
+def status_value(masked, late=0):
+    # SEGMENT_STATUS with both lanes up, the lanes of masked masked and those of late masked and late
+    return 0x0C | masked | late | (late << 4)
 
 
 def base_before_body(setup):
@@ -791,25 +791,27 @@ def segment_lane_slip(context):
 FAR_SEGMENT_OFFSETS = (50, 90)
 
 
-def moves_in_traffic(setup, stretch, moves, late=None):
+def moves_in_traffic(setup, stretch, moves, late=None, segments_late=None):
     # Traffic of stretch crossings, then for each (bits, measure_lane) of moves a move of R as
     # board_cases.move_reference makes it, SEGMENT_STATUS checked after its hold and stretch crossings more,
-    # and SEGMENT_STATUS checked once more at the end. late gives for each move the hit lanes that it leaves
-    # late, which are masked until the next move. Returns the first index of each stretch and of each move.
+    # and SEGMENT_STATUS checked once more at the end. late and segments_late give for each move the hit
+    # lanes and the segment lanes that it leaves late, which are masked until the next move. Returns the
+    # first index of each stretch and of each move.
     result = setup.result
-    status = f"check {SEGMENT_STATUS:04x} 0000003f {status_value(0):08x}"
     stretches = [traffic(setup, stretch)]
     indices = []
     for position, (bits, measure_lane) in enumerate(moves):
         lanes_late = late[position] if late else 0
+        segment_lanes_late = segments_late[position] if segments_late else 0
         indices.append(len(result.hits))
         traffic(setup, board_cases.MOVE_IGNORED[1])
         board_cases.move_reference(result, indices[-1], bits, measure_lane=measure_lane, late=lanes_late)
-        result.events.append(status)
+        result.events.append(f"check {SEGMENT_STATUS:04x} 0000003f {status_value(0, segment_lanes_late):08x}")
         stretches.append(traffic(setup, stretch))
-        if lanes_late:
-            board_cases.mask_crossings(result, stretches[-1], len(result.hits) - 1, lanes_late)
-    result.events += [f"after {len(result.hits) + 20}", "note segment lanes after the moves", status]
+        if lanes_late or segment_lanes_late:
+            board_cases.mask_crossings(result, stretches[-1], len(result.hits) - 1, lanes_late, segment_lanes_late)
+    result.events += [f"after {len(result.hits) + 20}", "note segment lanes after the moves",
+                      f"check {SEGMENT_STATUS:04x} 0000003f {status_value(0, segment_lanes_late):08x}"]
     return stretches, indices
 
 
@@ -848,33 +850,40 @@ def reference_move_segments(context):
 
 def reference_move_far_segments(context, name="reference_move_far_segments", segment_offsets=FAR_SEGMENT_OFFSETS,
                                 place=board_cases.place_together, settings=board_cases.FAR_SETTINGS,
-                                wanted=board_cases.FAR_MOVES_WANTED, late=None, accepts_after=None):
+                                wanted=board_cases.FAR_MOVES_WANTED, late=None, accepts_after=None,
+                                segments_late=None, unaccepted=()):
     # The settings of R of reference_move_far in traffic with segments. The segment lanes sit 50 and 90 bit
     # periods after the hit lanes, inside their window (d from -22 to +101) at every R of the case. After
-    # the hold that follows each move both must be up and not late, with the compare passing.
+    # the hold that follows each move both must be up and not late, with the compare passing. A segment
+    # lane of segments_late for a setting must lie 144 bit periods beyond an accepted d instead, and fail
+    # the compare. The stretches after the settings of unaccepted get no accept.
     stretch = 1000 if context.size == "full" else 500
     setup = Field(context, name, 0, segment_offsets=segment_offsets, latency=board_cases.MOVE_LATENCY, place=place)
     result = setup.result
     measured, rows = board_cases.far_moves(result, settings, wanted, late)
+    segments_late = segments_late or [0] * len(rows)
     for lane, offset in enumerate(segment_offsets):
-        window = [offset + row["d"] for row in rows] + [offset]
-        if min(window) < -24 or max(window) > 107:
-            raise RuntimeError(f"segment lane {lane} leaves its window, d from {min(window):+d} to {max(window):+d}")
+        for d, slipped in [(offset, 0)] + [(offset + row["d"], (lanes >> lane) & 1)
+                                           for row, lanes in zip(rows, segments_late)]:
+            if not -24 <= d - 144 * slipped <= 107:
+                raise RuntimeError(f"segment lane {lane} at d {d:+d}, {'not ' if slipped else ''}beyond its window")
     stretches, moves = moves_in_traffic(setup, stretch, [(row["bits"] or 0, row["measure_lane"]) for row in rows],
-                                        [row["late"] for row in rows])
+                                        [row["late"] for row in rows], segments_late)
     for row, index in zip(rows, moves):
         row["index"] = index
     setup.finish(read_counters=False, events=0)
 
     # Two accepts in the middle of each stretch unless given
-    accepts = accepts_in_stretches(result, stretches, accepts_after or (stretch // 3, 2 * stretch // 3))
+    accepts = accepts_in_stretches(result, [first for position, first in enumerate(stretches)
+                                            if position - 1 not in unaccepted],
+                                   accepts_after or (stretch // 3, 2 * stretch // 3))
     result.notes.append(f"segment lanes {segment_offsets[0]:+d} and {segment_offsets[1]:+d} bits, measured R "
                         f"at a count of {measured} modulo 12, accepts {accepts}")
-    for row in rows:
+    for row, lanes in zip(rows, segments_late):
         result.notes.append(f"{row['setting']} at index {row['index']}: D = c - R = {row['offset']}, reference lane at "
                             f"d {row['d']:+d}, segment lanes at d {segment_offsets[0] + row['d']:+d} and "
                             f"{segment_offsets[1] + row['d']:+d}, predicted k {row['k']:+d}, late lanes "
-                            f"0x{row['late']:08x}")
+                            f"0x{row['late']:08x}, late segment lanes {lanes:#x}")
     return result
 
 
@@ -887,6 +896,22 @@ def reference_move_anchor_late_segments(context):
     return reference_move_far_segments(context, "reference_move_anchor_late_segments", ANCHOR_SEGMENT_OFFSETS,
                                        board_cases.place_anchor_late, board_cases.ANCHOR_SETTINGS,
                                        board_cases.ANCHOR_MOVES, board_cases.ANCHOR_LATE, board_cases.STEP_ACCEPTS)
+
+
+# Segment lane 0 inside its window at every R of reference_move_all_late, and segment lane 1 inside it at
+# the measured R but 139 to 151 bit periods after the two earlier settings, where it reads crossing n - 12
+ALL_LATE_SEGMENT_OFFSETS = (-10, 91)
+ALL_LATE_SEGMENTS_LATE = (2, 2, 0)
+
+
+def reference_move_all_late_segments(context):
+    # The writes of reference_move_all_late in traffic with segments. After the hold of each write, segment
+    # lane 0 delivers its own crossing and must pass the compare, and segment lane 1 must fail it while it
+    # lies beyond its window.
+    return reference_move_far_segments(context, "reference_move_all_late_segments", ALL_LATE_SEGMENT_OFFSETS,
+                                       board_cases.place_all_late, board_cases.ALL_LATE_SETTINGS,
+                                       board_cases.ALL_LATE_MOVES, board_cases.ALL_LATE_LATE, board_cases.STEP_ACCEPTS,
+                                       ALL_LATE_SEGMENTS_LATE, unaccepted=(0,))
 
 
 def switch_control(setup, control, length=SWITCH_MARGIN):
@@ -1374,6 +1399,7 @@ CASES = {
     "reference_move_segments": reference_move_segments,
     "reference_move_far_segments": reference_move_far_segments,
     "reference_move_anchor_late_segments": reference_move_anchor_late_segments,
+    "reference_move_all_late_segments": reference_move_all_late_segments,
 }
 IMAGES = {"segment_table_golden": "golden"}
 

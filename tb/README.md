@@ -244,6 +244,7 @@ The runner reads the labels from the file in the way that the capture classifier
 | `reference_move_forced` | The lanes of `reference_move_far`, a crossing-counter reset, `ACCEPT_LATENCY` 30 and two events. `REFERENCE_ARRIVAL` is written 63 bit periods later than measured (every hit lane at `d` = -63, the read point 5 crossings later), every hit lane is then held by `LANE_FORCE_MASK`, the measured value is written back, which moves the read point 5 crossings earlier while no hit lane is accepted, and the force is released. The frames must switch once at each write of `LANE_FORCE_MASK`, `LANE_MASK` is checked after every step and `LANE_LATE` after each write of `R`. Two events follow each step, 60 and 90 crossings after its unchecked crossings, and every block must carry the number that the crossing-counter reset gave its crossing, also while every lane is forced. |
 | `reference_move_down` | The first write of `reference_move_forced`, after which every hit lane carries no signal. Once `LANE_UP` reads 0 the measured value is written back, and 400 crossings after its unchecked crossings the signal returns. Every lane must then train and be accepted within 1,600 crossings. The lanes carry no hits from 40 crossings before they go down until then, so a masked lane changes only the any-lane-masked bit. Two events follow each write and two the return, and every block must carry the number that the crossing-counter reset gave its crossing. |
 | `reference_move_anchor_late` | Lane 0 is the reference lane, on a whole bit at a count of 0 modulo 12, and lanes 1 to 31 reach their pins 38.5 to 41 bit periods before it. `REFERENCE_ARRIVAL` is written 48 bit periods earlier than measured and then back. The first write moves the read point 4 crossings earlier and leaves lane 0 late (`d` = +48) while lanes 1 to 31 stay accepted at `d` from +7 to +10. `LANE_MASK` and `LANE_LATE` must show lane 0 alone between the writes and no lane after them, the frames must be exact with lane 0 masked between them, and two events follow each write. Every block must carry the number that the crossing-counter reset gave its crossing. |
+| `reference_move_all_late` | Lane 0 is the reference lane, on a whole bit at a count of 0 modulo 12, and lanes 1 to 31 lie within 6 bit periods of one another, the latest of them 38.5 to 41 bit periods before lane 0. `REFERENCE_ARRIVAL` is written 60 bit periods earlier than measured, which leaves every hit lane late, then 12 bit periods later, which accepts lanes 1 to 31 at `d` from +1 to +10 while lane 0 stays late (`d` = +48), and then back to the measured value. The writes move the read point 5 crossings earlier, 1 later and 4 later, and neither of the first two has a hit lane accepted both before and after it. `LANE_MASK` and `LANE_LATE` must show every hit lane after the first write, lane 0 alone after the second and no lane after the third, and the frames must be exact with those lanes masked. Two events follow each of the last two writes, and every block must carry the number that the crossing-counter reset gave its crossing. |
 | `core_reset_during_measure` | `REFERENCE_ARRIVAL` is written 4 bit periods later than measured, and a measure and a soft reset follow, first as two writes of one request and then as one write of 3 to `CONTROL`. The first read after each reset still shows the written value. Once every lane is up again the measured value is written back, and every lane must then be accepted and the frames must be exact. |
 | `command_phases` | Accepts with the command lane at every eighth of a bit of one crossing of the alignment count, the crossing after the reference lane's (`d` from +12 to +24), 96 phases at full length. The CI size takes 16 phases, the 13 from 2.125 to 3.625 bit periods, where `A` passes from 2 to 3 modulo 12, and 0.5, 7.5 and 11.5 bit periods. The reference lane sits on a whole bit at a count of 0 modulo 12, so `D` = 48. At each phase, 1,300 crossings long, the command lane moves later, two marker errors retrain it, a measure 1,000 crossings after the first error records `COMMAND_ARRIVAL`, both arrivals are read, and three accepts with an accept latency of 30 must copy the crossings that the rule gives from those arrivals. The accepts are sent in the marker frame, in the frame before a marker and in one of the other ten frames in turn, because a command word is decoded by its index in the marker period. After each measure the board masks every lane for about 6 crossings and unmasks them over one or two more, although `R` keeps its value, which the interface does not list. The frames from 10 crossings before each measure to 100 after it may therefore be the clean frame or the frame with every lane masked, with at most two other well-formed frames per phase. |
 | `command_phases_count1` | As `command_phases` with the reference lane at a count of 1 modulo 12, so `D` = 47 |
@@ -303,6 +304,7 @@ The expected frames come from `model.trigger.process_crossing` with the check in
 | `reference_move_segments` | Segment lanes at `d` = +40 and +75 and every hit lane within 24 bit periods of the reference, `ACCEPT_LATENCY` 30, and traffic with segments in which `REFERENCE_ARRIVAL` is written 33 bit periods later than measured and then back, with 800 crossings of traffic after each write (1,500 at full length) and three events in each stretch. The senders number their crossings from the same crossing-counter reset, so after each write `SEGMENT_STATUS` must read both lanes up and neither late or masked, the frames must be exact with `P[28]` clear, and every event must carry the numbers of the reset. |
 | `reference_move_far_segments` | The moves of `reference_move_far` in traffic with segments, with the segment lanes 50 and 90 bit periods after the hit lanes, so that their `d` stays from -22 to +101, inside their window, at every `R` of the case. 500 crossings of traffic (1,000 at full length) and two events follow the 300 unchecked crossings of each move. After each move `SEGMENT_STATUS` must read both lanes up and neither late nor masked, the frames must be exact with `P[28]` clear, and every event must carry the numbers of the crossing-counter reset. |
 | `reference_move_anchor_late_segments` | The lanes and writes of `reference_move_anchor_late` in traffic with segments, with the segment lanes at `d` = -10 and +45 (+38 and +93 while `R` is 48 bit periods earlier). After each write `SEGMENT_STATUS` must read both lanes up and neither late nor masked, the frames must be exact with `P[28]` clear and lane 0 masked while it is late, and two events follow 60 and 90 crossings after the unchecked crossings of each write. |
+| `reference_move_all_late_segments` | The lanes and writes of `reference_move_all_late` in traffic with segments, with segment lane 0 at `d` = -10 and segment lane 1 at `d` = +91. Segment lane 0 stays inside its window at every `R` of the case (+50 and +38 after the first two writes), so after the hold of each write it delivers its own crossing and must pass the crossing-number compare. Segment lane 1 lies 151 and 139 bit periods after `R` at the first two writes, beyond its window, where it reads the words of crossing `n - 12`. It must then fail the compare and stay masked and late until the write back, after which it must pass again. `SEGMENT_STATUS` must read `0x2e` after the first two writes and `0x0c` after the third, the frames must be exact with the late lanes masked and `P[28]` set while segment lane 1 is masked and clear after the write back, and two events follow each write but the first. |
 | `field_command_phases` | The sweep of `command_phases` on the field image, with `INNER_CONTROL` as configured (check off), no segment table loaded and the segment lanes a random -20 to +100 bit periods from the reference lane. Every event is compared in format version 2 with its segment words. A measure also masks the segment lanes for a crossing or two, which sets `P[28]` in more frames of a phase, so six other well-formed frames per phase are allowed and `P[28]` may be set in them (`+excuse_segment_mask`). The first phase starts 400 crossings after the settle crossing, behind the wait for the segment lanes. |
 | `planted_window_edges` | The stimulus of `segment_edges` with the expected frames of windows one step narrower on every edge. Passes only when the checker reports mismatches. |
 | `planted_sender_numbering` | The stimulus of `segment_inside` with the segment words numbered one crossing late. The compare must mask both lanes, which the checker must report. |
