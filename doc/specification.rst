@@ -702,7 +702,7 @@ Crossing numbers run from 0 to 3,563 and wrap. The field image sends format vers
 Crossing numbers and accepts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The readout numbers every crossing that leaves the deskew buffers. The number has 12 bits, runs from 0 to 3,563 and wraps. When a measure or a write of ``R`` moves the read point ``k`` crossings later, the first crossing read at the new point is numbered ``k`` lower than the next number would be, so every crossing keeps its number while the counter is synchronized. A counter that is not synchronized steps by one. The read count ``c`` gives ``k`` only modulo 12, so the way round comes from an anchor, which stands for the latest hit lane. A hit lane's arrival for this rule is its measured arrival while the lane is measured and otherwise the arrival recorded with ``R`` when ``R`` was last set (Alignment count after a relock or core reset), whether the lane is accepted, held by ``LANE_FORCE_MASK``, late or not up. Between changes of ``R`` each hit lane's arrival is offered to the anchor once every 32 core cycles. The anchor takes an offered arrival that lies 1 to 71 bit periods after it (modulo 144), provided that the anchor's ``d`` against the current ``R`` plus that distance is at most 71, and a later arrival that fails the second condition is taken at the first ``R`` at which it passes. After a core reset the anchor is the current value of ``R`` until it takes the first hit lane offered. Settings of ``R`` less than 31 core cycles apart form one change, and the anchor is held from the first setting until 31 core cycles after the last. With ``R1`` the value before the change and ``d1`` and ``d2`` the anchor's ``d`` against ``R`` before and after it, each taken in -72 to 71, ``R`` moves by ``d1 - d2`` bit periods and::
+The readout numbers every crossing that leaves the deskew buffers. The number has 12 bits, runs from 0 to 3,563 and wraps. When a measure or a write of ``R`` moves the read point ``k`` crossings later, the first crossing read at the new point is numbered ``k`` lower than the next number would be, so every crossing keeps its number while the counter is synchronized. A counter that is not synchronized steps by one. The read count ``c`` gives ``k`` only modulo 12, so the way round comes from an anchor, which stands for the latest hit lane. A hit lane's arrival for this rule is its measured arrival while the lane is measured and otherwise the arrival recorded with ``R`` when ``R`` was last set (Alignment count after a relock or core reset), whether the lane is accepted, held by ``LANE_FORCE_MASK``, late or not up. Every 64 core cycles the board finds the latest of these arrivals, the one that every other precedes by 0 to 71 bit periods. Between changes of ``R`` the anchor takes it while ``R`` is not valid, and otherwise where both read ``R`` the same way, that is where the anchor's ``d`` against the current ``R`` plus the distance from the anchor to the latest arrival (taken in -72 to 71) lies from -72 to 71. Otherwise, and while no hit lane's arrival is held, the anchor stays. After a core reset the anchor is the current value of ``R`` until it first takes an arrival. A measure command sets the anchor to its new ``R``, the arrival of the latest lane that is up, as it sets ``R``. Settings of ``R`` less than 31 core cycles apart form one change, and the anchor is held from the first setting until 31 core cycles after the last. With ``R1`` the value before the change and ``d1`` and ``d2`` the anchor's ``d`` against ``R`` before and after it, each taken in -72 to 71, ``R`` moves by ``d1 - d2`` bit periods and::
 
     k = ceil((R1 + d1 - d2 + 45) / 12) - ceil((R1 + 45) / 12)
 

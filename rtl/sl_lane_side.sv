@@ -49,7 +49,7 @@ module sl_lane_side #(
   output logic                    pick_found,
   output logic [8:0]              pick_difference,
   output logic                    record_any,
-  // arrival of the first lane that qualifies for the anchor of a move of the read point
+  // arrival of one hit lane after another, for the anchor of a move of the read point
   output logic                    anchor_found,
   output logic [7:0]              anchor_arrival,
 
@@ -321,80 +321,59 @@ module sl_lane_side #(
   always_ff @(posedge core_clock)
     record_any <= |record_valid[LANES-1:0] || (WITH_COMMAND && record_valid[ENTRIES-1]);
 
-  // Qualify the hit lanes for the anchor of a move of the read point
-  // A lane qualifies when its arrival gives d = A - R from -72 to +11 against R before a change and
-  // against every R set in the change, whether it is forced, late or down. The arrival is the measured
-  // one while the lane is measured and the recorded one otherwise. Arrivals and flags are held from the
-  // setting of R until 31 cycles after the last setting, as the centre holds its read point and anchor,
-  // because the setting overwrites the record. Between changes the flags follow the current R. The
-  // first lane is found 8 cycles after R is set.
-  logic [4:0]             anchor_wait;
-  logic                   anchor_hold;
+  // Offer the hit lanes' arrivals to the anchor in turn
+  // Each arrival is offered for four cycles, because the centre takes an offer from each side in turn,
+  // one every two cycles. The arrival is the measured one while the lane is measured and the recorded
+  // one otherwise.
   logic [LANES-1:0][7:0]  anchor_source;
   logic [LANES-1:0]       anchor_known;
-  logic [LANES-1:0]       in_window;
-  logic [LANES-1:0]       qualified;
+  logic [1:0]             offer_phase;
+  logic [3:0]             offer_lane;
+  logic [LANES-1:0]       offer_select;
+  logic [GROUPS-1:0][7:0] group_next;
+  logic [GROUPS-1:0]      group_known_next;
+  logic [GROUPS-1:0][7:0] group_arrival;
+  logic [GROUPS-1:0]      group_known;
+  logic [7:0]             anchor_next;
+
+  always_ff @(posedge core_clock)
+    for (int k = 0; k < LANES; k++) begin
+      anchor_source[k] <= known[k] ? arrival_held[k] : record[k];
+      anchor_known[k] <= known[k] || record_valid[k];
+    end
 
   (* keep *)
   always_ff @(posedge core_clock)
     if (reset) begin
-      anchor_wait <= '0;
-      anchor_hold <= 1'b0;
-    end else if (side_reference_set) begin
-      anchor_wait <= 5'd30;
-      anchor_hold <= 1'b1;
+      offer_phase <= '0;
+      offer_lane <= '0;
     end else begin
-      if (anchor_wait != '0)
-        anchor_wait <= anchor_wait - 5'd1;
-      anchor_hold <= anchor_wait != '0;
+      offer_phase <= offer_phase + 2'd1;
+      if (offer_phase == 2'd3)
+        offer_lane <= offer_lane == 4'(LANES - 1) ? 4'd0 : offer_lane + 4'd1;
     end
 
-  for (genvar k = 0; k < LANES; k++) begin : anchor_lane
-    logic signed [8:0] offset;
-    logic              offset_known;
-
-    always_ff @(posedge core_clock) begin
-      if (!anchor_hold) begin
-        anchor_source[k] <= known[k] ? arrival_held[k] : record[k];
-        anchor_known[k] <= known[k] || record_valid[k];
-      end
-
-      // Compare a cycle after the subtraction, because a subtraction and three comparisons miss the clock
-      offset <= signed'({1'b0, anchor_source[k]}) - signed'({1'b0, side_reference});
-      offset_known <= anchor_known[k];
-
-      // d lies from -72 to +11 where A - R, taken from -143 to 143, does or lies 144 away
-      in_window[k] <= offset_known && (offset >= -9'sd72 && offset <= 9'sd11 || offset >= 9'sd72
-                                       || offset <= -9'sd133);
-      qualified[k] <= anchor_hold ? qualified[k] && in_window[k] : in_window[k];
-    end
-  end
-
-  // Pick the first qualified lane
-  // The pick takes four cycles, because the lanes' flags and arrivals lie across the side.
-  logic [LANES-1:0]       qualified_held;
-  logic [LANES-1:0]       first_qualified;
-  logic [GROUPS-1:0][7:0] group_next;
-  logic [GROUPS-1:0][7:0] group_arrival;
-  logic                   group_found;
-  logic [7:0]             anchor_next;
+  always_ff @(posedge core_clock)
+    for (int k = 0; k < LANES; k++)
+      offer_select[k] <= offer_lane == 4'(k);
 
   always_comb begin
     group_next = '0;
-    for (int k = 0; k < LANES; k++)
-      group_next[k / 4] = group_next[k / 4] | (anchor_source[k] & {8{first_qualified[k]}});
+    group_known_next = '0;
+    for (int k = 0; k < LANES; k++) begin
+      group_next[k / 4] = group_next[k / 4] | (anchor_source[k] & {8{offer_select[k]}});
+      group_known_next[k / 4] = group_known_next[k / 4] | (anchor_known[k] && offer_select[k]);
+    end
     anchor_next = '0;
     for (int group = 0; group < GROUPS; group++)
       anchor_next = anchor_next | group_arrival[group];
   end
 
   always_ff @(posedge core_clock) begin
-    qualified_held <= qualified;
-    first_qualified <= qualified_held & ~(qualified_held - LANES'(1));
     group_arrival <= group_next;
-    group_found <= |first_qualified;
+    group_known <= group_known_next;
     anchor_arrival <= anchor_next;
-    anchor_found <= group_found;
+    anchor_found <= |group_known;
   end
 
   // Arrival at the pin
@@ -663,18 +642,32 @@ module sl_lane_side #(
   logic              precede_valid;
   logic              precede_ok;
   logic              all_precede;
-  logic signed [8:0] later_raw;
-  logic signed [8:0] before_raw;
+  logic [8:0]        later_first;
+  logic [8:0]        later_last;
+  logic [7:0]        later_wrap;
+  logic              later_wrap_valid;
+  logic [7:0]        precede_first;
+  logic [8:0]        precede_wrap;
   logic              later;
   logic              precedes;
 
   assign take = write_valid && write_take;
 
-  // A difference modulo 144 from 1 to 71 is a raw difference from 1 to 71 or from -143 to -73
-  assign later_raw = signed'(9'(write_held) - 9'(candidate));
-  assign later = (later_raw >= 9'sd1 && later_raw <= 9'sd71) || later_raw <= -9'sd73;
-  assign before_raw = signed'(9'(side_candidate) - 9'(write_held));
-  assign precedes = (before_raw >= 9'sd0 && before_raw <= 9'sd71) || before_raw <= -9'sd73;
+  // Bound the arrivals that lie 1 to 71 bit periods after the candidate
+  // A difference modulo 144 from 1 to 71 is a raw difference from 1 to 71 or from -143 to -73. The
+  // bounds are registered with the candidate, so the compare is one comparison of the written arrival
+  // against each bound instead of a subtraction and three comparisons.
+  assign later = 9'(write_held) >= later_first && 9'(write_held) <= later_last
+              || later_wrap_valid && write_held <= later_wrap;
+
+  // Bound the arrivals that precede the centre's candidate by 0 to 71
+  always_ff @(posedge core_clock) begin
+    precede_first <= side_candidate >= 8'd71 ? side_candidate - 8'd71 : 8'd0;
+    precede_wrap <= 9'(side_candidate) + 9'd73;
+  end
+
+  assign precedes = write_held >= precede_first && write_held <= side_candidate
+                 || 9'(write_held) >= precede_wrap;
 
   always_ff @(posedge core_clock)
     up_delayed <= '{known[LANES-1:0], up_delayed[0]};
@@ -693,6 +686,10 @@ module sl_lane_side #(
   always_ff @(posedge core_clock)
     if (compare_valid && compare_later) begin
       candidate <= compare_value;
+      later_first <= 9'(compare_value) + 9'd1;
+      later_last <= 9'(compare_value) + 9'd71;
+      later_wrap <= compare_value - 8'd73;
+      later_wrap_valid <= compare_value >= 8'd73;
       found <= 1'b1;
     end else if (find_armed && write_end && !side_measure_start)
       found <= 1'b0;

@@ -214,6 +214,7 @@ module sl_lanes #(
   logic [8:0] boundary_bits;
   logic [4:0] boundary;
   logic [3:0] read_crossing;
+  logic [7:0] reference_read;
 
   localparam int FIRST_BOUNDARY = (READ_OFFSET + 11) / 12;
 
@@ -232,6 +233,7 @@ module sl_lanes #(
       boundary_bits <= '0;
       boundary <= '0;
       read_crossing <= 4'(FIRST_BOUNDARY);
+      reference_read <= '0;
       read_lag <= 7'(12 * FIRST_BOUNDARY + 4 * READ_STAGES);
     end else if (reference != reference_seen) begin
       reference_seen <= reference;
@@ -242,6 +244,7 @@ module sl_lanes #(
       boundary <= boundary + 5'd1;
     end else if (read_open) begin
       read_crossing <= boundary >= 5'd12 ? 4'(boundary - 5'd12) : boundary[3:0];
+      reference_read <= reference_seen;
       read_lag <= 7'(boundary_bits - 9'(reference) + 9'(4 * READ_STAGES));
     end
 
@@ -262,48 +265,33 @@ module sl_lanes #(
 
   // Carry a move of the read point to the crossing numbers
   // A read crossing k later reads the entry of the crossing k earlier, so the number steps by one less
-  // k. The change of read_crossing gives k only modulo 12, and the anchor gives the way round: the age
-  // (c - A) of the anchor's word at the read, taken from 9 to 152 bit periods, changes by 12 k. The
-  // anchor is the first hit lane that qualifies in the sides, where its d lies from -72 to +11 against
-  // R before the move and every R set in it. Its age then lies from 34 to 128 both before and after,
-  // so k is exact. Where no lane qualifies the anchor stays, so such moves add up to the change of its
-  // age and a move there and back cancels. R is the anchor only until a lane has been found.
-  localparam int AGE_FIRST = 9;
-  localparam int AGE_LAST  = AGE_FIRST + 143;
-
-  typedef logic [15:0][7:0] crossing_bits_t;
+  // k. The change of read_crossing gives k only modulo 12, and the anchor gives the way round: R moves
+  // by d1 - d2, where d1 and d2 are the anchor's d = A - R before and after the move, each taken from
+  // -72 to 71. The anchor stands for the latest hit lane, whose d agrees with that of every accepted
+  // lane and, where none is accepted, of every late one.
   typedef logic [11:0][4:0] skip_table_t;
-
-  function automatic crossing_bits_t crossing_bits();
-    crossing_bits_t table_value;
-    for (int crossing = 0; crossing < 16; crossing++)
-      table_value[crossing] = 8'(12 * (crossing % 12));
-    return table_value;
-  endfunction
-
-  localparam crossing_bits_t CROSSING_BITS = crossing_bits();
 
   logic [1:0]        anchor_found;
   logic [1:0][7:0]   anchor_arrival;
   logic [7:0]        anchor;
-  logic signed [9:0] anchor_offset;
-  logic [7:0]        anchor_age;
+  logic              anchor_valid;
+  logic [7:0]        reference_used;
+  logic [3:0]        read_crossing_used;
   logic [3:0]        read_moved;
+  logic              read_changed;
   logic [4:0]        move_wait;
   logic              reference_set;
-  logic              anchor_take;
-  /* verilator lint_off PROCASSINIT */
-  logic              anchor_valid = 1'b0;
-  /* verilator lint_on PROCASSINIT */
-  logic [3:0]        read_crossing_used;
+  logic signed [8:0] used_offset;
+  logic signed [8:0] now_offset;
+  logic signed [7:0] used_d;
+  logic signed [7:0] now_d;
+  logic signed [8:0] reference_step;
   skip_table_t       move_skip;
 
   // Hold the anchor for 31 cycles after R is set or the count restarts
-  // The sides qualify their lanes against the new R and pick the first in 8 cycles, and the anchor is
-  // taken from there 11 cycles after R is set. The read point may move from 15 cycles after R is set,
-  // settles at most 18 cycles after it and the skip goes out within 3 more, so the skip always takes
-  // the anchor of the change. Between changes the anchor follows the sides' pick. The gate of the read
-  // point is a register, so the count adds no comparison to the enable of the read point.
+  // The read point may move from 15 cycles after R is set and settles at most 18 cycles after it, and
+  // the skip goes out within 3 more, so every move takes the anchor held from before its change. The
+  // gate of the read point is a register, so the count adds no comparison to its enable.
   always_ff @(posedge core_clock)
     if (centre_reset || reference_set)
       move_wait <= 5'd31;
@@ -319,67 +307,209 @@ module sl_lanes #(
     else if (move_wait <= 5'd19)
       read_open <= 1'b1;
 
-  assign anchor_take = (move_wait == '0 && !reference_set) || move_wait == 5'd22;
-
-  always_ff @(posedge core_clock)
-    if (anchor_take && anchor_found != 2'b00) begin
-      anchor <= anchor_found[0] ? anchor_arrival[0] : anchor_arrival[1];
-      anchor_valid <= 1'b1;
-    end else if (anchor_take && !anchor_valid) begin
-      anchor <= reference;
-    end
-
-  // Age of the anchor at the read point in use, from 9 to 152
-  always_ff @(posedge core_clock) begin
-    anchor_offset <= signed'({2'b00, CROSSING_BITS[read_crossing_used]}) - signed'({2'b00, anchor});
-    if (anchor_offset < 10'(AGE_FIRST - 144))
-      anchor_age <= 8'(anchor_offset + 10'sd288);
-    else if (anchor_offset < 10'(AGE_FIRST))
-      anchor_age <= 8'(anchor_offset + 10'sd144);
+  // Read the anchor against R in use and the current R
+  function automatic logic signed [7:0] wrapped(logic signed [8:0] offset);
+    if (offset >= 9'sd72)
+      return 8'(offset - 9'sd144);
+    else if (offset < -9'sd72)
+      return 8'(offset + 9'sd144);
     else
-      anchor_age <= 8'(anchor_offset);
+      return 8'(offset);
+  endfunction
+
+  always_ff @(posedge core_clock) begin
+    used_offset <= signed'({1'b0, anchor}) - signed'({1'b0, reference_used});
+    now_offset <= signed'({1'b0, anchor}) - signed'({1'b0, reference});
+    used_d <= wrapped(used_offset);
+    now_d <= wrapped(now_offset);
+    reference_step <= 9'(used_d) - 9'(now_d);
   end
 
-  // Skip for every move modulo 12, taken the way round that keeps the age up to 152
-  always_ff @(posedge core_clock)
-    for (int moved = 0; moved < 12; moved++)
-      move_skip[moved] <= anchor_age > 8'(AGE_LAST - 12 * moved) ? 5'(12 - moved) : 5'(-moved);
+  // Skip for every move modulo 12, the candidate within 11 bit periods of the step of R over 12
+  // A move of 0 modulo 12 can still be a whole turn of the buffers, where R moves by 133 or more.
+  always_ff @(posedge core_clock) begin
+    move_skip[0] <= reference_step > 9'sd72 ? -5'sd12 : reference_step < -9'sd72 ? 5'sd12 : 5'sd0;
+    for (int moved = 1; moved < 12; moved++)
+      move_skip[moved] <= reference_step < 9'(12 * moved - 72) ? 5'(12 - moved) : 5'(-moved);
+  end
 
   assign read_moved = read_crossing >= read_crossing_used ? read_crossing - read_crossing_used
                                                           : read_crossing + 4'd12 - read_crossing_used;
+  assign read_changed = read_moved != '0 || reference_read != reference_used;
 
 `ifndef SYNTHESIS
-  // Check that the skip table holds the anchor and the read point in use wherever the read point moves
-  function automatic logic [4:0] skip_for(logic [7:0] arrival, logic [3:0] used, logic [3:0] crossing);
-    int age;
-    int moved;
+  // Check the skip against the read crossings of R before and after, read as the anchor reads them
+  function automatic int read_boundary(int position);
+    return (position + READ_OFFSET + 288 + 11) / 12 - 24;
+  endfunction
 
-    age = (12 * int'(used) - int'(arrival) + 288) % 144;
-    if (age < AGE_FIRST)
-      age += 144;
-    moved = (int'(crossing) - int'(used) + 12) % 12;
-    return age + 12 * moved > AGE_LAST ? 5'(12 - moved) : 5'(-moved);
+  function automatic logic [4:0] skip_for(logic [7:0] arrival, logic [7:0] reference_before,
+                                          logic [7:0] reference_after);
+    int d_before;
+    int d_after;
+
+    d_before = (int'(arrival) - int'(reference_before) + 216) % 144 - 72;
+    d_after = (int'(arrival) - int'(reference_after) + 216) % 144 - 72;
+    return 5'(read_boundary(int'(reference_before)) - read_boundary(int'(reference_before) + d_before - d_after));
   endfunction
 
   always @(posedge core_clock)
-    if (!centre_reset && count_cycle == 2'd2 && read_crossing != read_crossing_used)
-      assert (move_skip[read_moved] == skip_for(anchor, read_crossing_used, read_crossing))
-        else $error("skip %0d for read crossing %0d from %0d, where anchor %0d gives %0d",
-                    $signed(move_skip[read_moved]), read_crossing, read_crossing_used, anchor,
-                    $signed(skip_for(anchor, read_crossing_used, read_crossing)));
+    if (!centre_reset && count_cycle == 2'd2 && read_changed) begin
+      assert (move_skip[read_moved] == skip_for(anchor, reference_used, reference_read))
+        else $error("skip %0d for R %0d from %0d, where anchor %0d gives %0d",
+                    $signed(move_skip[read_moved]), reference_read, reference_used, anchor,
+                    $signed(skip_for(anchor, reference_used, reference_read)));
+      assert (read_moved == 4'((read_boundary(int'(reference_read)) - read_boundary(int'(reference_used)) + 24) % 12))
+        else $error("read crossing moved by %0d for R %0d from %0d", read_moved, reference_read, reference_used);
+    end
 `endif
 
   always_ff @(posedge core_clock)
     if (centre_reset) begin
       read_crossing_used <= 4'(FIRST_BOUNDARY);
+      reference_used <= '0;
       out_skip <= '0;
       out_skip_strobe <= 1'b0;
     end else begin
-      out_skip_strobe <= count_cycle == 2'd2 && read_moved != '0;
+      out_skip_strobe <= count_cycle == 2'd2 && read_changed && move_skip[read_moved] != '0;
       if (count_cycle == 2'd2) begin
         read_crossing_used <= read_crossing;
+        reference_used <= reference_read;
         out_skip <= move_skip[read_moved];
       end
+    end
+
+  // Take an offer from each side in turn, one every two cycles
+  logic [1:0][7:0]   offer_copy;
+  logic [1:0]        offer_copy_found;
+  logic [1:0]        offer_phase;
+  logic [7:0]        offer;
+  logic              offer_found;
+  logic              offer_valid;
+
+  always_ff @(posedge core_clock) begin
+    offer_copy <= anchor_arrival;
+    offer_copy_found <= anchor_found;
+    offer_phase <= centre_reset ? 2'd0 : offer_phase + 2'd1;
+    offer <= offer_copy[offer_phase[1]];
+    offer_found <= offer_copy_found[offer_phase[1]];
+    offer_valid <= !offer_phase[0];
+  end
+
+  // Find the latest arrival in every 64 cycles of offers
+  // Every hit lane is offered once in 64 cycles. An offer is later than the latest so far when it lies
+  // 1 to 71 bit periods after it, a raw difference from 1 to 71 or from -143 to -73. The bounds of that
+  // range are registered with each offer, the compare with the latest so far is registered before the
+  // sweep takes the offer, and offers come every other cycle, so each compare sees the sweep after the
+  // previous take. The first offer of a sweep is taken whatever its compare.
+  logic [7:0]        candidate;
+  logic              candidate_found;
+  logic [8:0]        candidate_first;
+  logic [8:0]        candidate_last;
+  logic [7:0]        candidate_wrap;
+  logic              candidate_wrap_valid;
+  logic              candidate_beyond;
+  logic              candidate_later;
+  logic [5:0]        sweep_count;
+  logic              sweep_end;
+  logic [7:0]        sweep_latest;
+  logic [8:0]        sweep_first;
+  logic [8:0]        sweep_last;
+  logic [7:0]        sweep_wrap;
+  logic              sweep_wrap_valid;
+  logic              sweep_found;
+  logic [7:0]        latest;
+  logic              latest_found;
+
+  always_ff @(posedge core_clock) begin
+    candidate <= offer;
+    candidate_found <= offer_valid && offer_found;
+    candidate_first <= 9'(offer) + 9'd1;
+    candidate_last <= 9'(offer) + 9'd71;
+    candidate_wrap <= offer - 8'd73;
+    candidate_wrap_valid <= offer >= 8'd73;
+    candidate_beyond <= 9'(offer) >= sweep_first && 9'(offer) <= sweep_last
+                     || sweep_wrap_valid && offer <= sweep_wrap;
+  end
+
+  assign candidate_later = candidate_found && (!sweep_found || candidate_beyond);
+
+  // Close the sweep every 64 cycles
+  always_ff @(posedge core_clock)
+    if (centre_reset) begin
+      sweep_count <= '0;
+      sweep_end <= 1'b0;
+      sweep_found <= 1'b0;
+      latest_found <= 1'b0;
+    end else begin
+      sweep_count <= sweep_count + 6'd1;
+      sweep_end <= sweep_count == 6'd62;
+      if (sweep_end) begin
+        latest <= candidate_later ? candidate : sweep_latest;
+        latest_found <= candidate_later || sweep_found;
+        sweep_found <= 1'b0;
+      end else if (candidate_later) begin
+        sweep_latest <= candidate;
+        sweep_first <= candidate_first;
+        sweep_last <= candidate_last;
+        sweep_wrap <= candidate_wrap;
+        sweep_wrap_valid <= candidate_wrap_valid;
+        sweep_found <= 1'b1;
+      end
+    end
+
+  // Take that arrival where it reads R as the anchor does, between changes
+  // The anchor's d plus the step to the arrival must stay within -72 to 71 while R is valid, so a take
+  // never turns the count by 12. Takes are 7 cycles apart, so that the step and the bounds come from
+  // the anchor in place.
+  logic signed [8:0] latest_offset;
+  logic signed [7:0] latest_step;
+  logic [7:0]        latest_held;
+  logic              latest_held_found;
+  logic [7:0]        latest_checked;
+  logic              latest_checked_found;
+  logic [7:0]        latest_taken;
+  logic signed [8:0] step_low;
+  logic signed [8:0] step_high;
+  logic              take_ok;
+  logic [2:0]        take_wait;
+  logic              anchor_take;
+  logic              measure_set;
+
+  always_ff @(posedge core_clock) begin
+    latest_offset <= signed'({1'b0, latest}) - signed'({1'b0, anchor});
+    latest_held <= latest;
+    latest_held_found <= latest_found;
+    latest_step <= wrapped(latest_offset);
+    latest_checked <= latest_held;
+    latest_checked_found <= latest_held_found;
+    step_low <= -9'sd72 - 9'(used_d);
+    step_high <= 9'sd71 - 9'(used_d);
+    take_ok <= latest_checked_found && latest_step != '0
+            && (!reference_ok || 9'(latest_step) >= step_low && 9'(latest_step) <= step_high);
+    latest_taken <= latest_checked;
+  end
+
+  assign anchor_take = move_wait == '0 && !reference_set && take_wait == '0 && take_ok;
+
+  always_ff @(posedge core_clock)
+    if (centre_reset) begin
+      anchor <= '0;
+      anchor_valid <= 1'b0;
+      take_wait <= '0;
+    end else if (measure_set) begin
+      anchor <= reference;
+      anchor_valid <= 1'b1;
+      take_wait <= 3'd6;
+    end else if (anchor_take) begin
+      anchor <= latest_taken;
+      anchor_valid <= 1'b1;
+      take_wait <= 3'd6;
+    end else begin
+      if (move_wait == '0 && !reference_set && !anchor_valid)
+        anchor <= reference;
+      if (take_wait != '0)
+        take_wait <= take_wait - 3'd1;
     end
 
   // Sides of the die
@@ -859,27 +989,32 @@ module sl_lanes #(
   logic              checking;
   logic [2:0]        measure_guard;
   logic              measure_commit;
+  logic [1:0][7:0]   find_copy;
   logic signed [8:0] side_order;
-  logic              right_later;
   logic              right_later_held;
+  logic [2:0]        find_seen;
   logic              find_ready;
 
-  // A difference modulo 144 from 1 to 71 is a raw difference from 1 to 71 or from -143 to -73
-  assign side_order = signed'(9'(find_candidate[1]) - 9'(find_candidate[0]));
-  assign right_later = (side_order >= 9'sd1 && side_order <= 9'sd71) || side_order <= -9'sd73;
-
-  // Compare the two candidates a cycle before the choice
-  // The sides hold their candidates until the next search ends, so the comparison is current when the
-  // registered end of the search arrives. The check scan starts at the next scan end of the sides, so
-  // the extra cycle does not lengthen the measure.
-  always_ff @(posedge core_clock)
-    right_later_held <= right_later;
+  // Compare the two candidates three cycles before the choice
+  // The candidates are copied here, subtracted and then compared, so that neither the paths from the
+  // sides nor the comparison carry more than one step of logic. The sides hold their candidates until
+  // the next search ends, so the comparison is current when the end of the search arrives three
+  // registers later. The check scan starts at the next scan end of the sides, so the extra cycles do
+  // not lengthen the measure. A difference modulo 144 from 1 to 71 is a raw difference from 1 to 71 or
+  // from -143 to -73.
+  always_ff @(posedge core_clock) begin
+    find_copy <= find_candidate;
+    side_order <= signed'(9'(find_copy[1]) - 9'(find_copy[0]));
+    right_later_held <= (side_order >= 9'sd1 && side_order <= 9'sd71) || side_order <= -9'sd73;
+  end
 
   always_ff @(posedge core_clock)
     if (centre_reset)
-      find_ready <= 1'b0;
+      find_seen <= '0;
     else
-      find_ready <= find_done == 2'b11;
+      find_seen <= {find_seen[1:0], find_done == 2'b11};
+
+  assign find_ready = find_seen[2];
 
   always_ff @(posedge core_clock)
     if (centre_reset) begin
@@ -901,7 +1036,7 @@ module sl_lanes #(
         finding <= 1'b1;
         checking <= 1'b0;
         measure_start <= 1'b1;
-        measure_guard <= 3'd4;
+        measure_guard <= 3'd6;
       end else if (reference_write) begin
         finding <= 1'b0;
         checking <= 1'b0;
@@ -925,6 +1060,10 @@ module sl_lanes #(
       reference_set <= 1'b0;
     else
       reference_set <= reference_write || measure_commit;
+
+  // Make the R of a measure, the latest lane that is up, the anchor of its change
+  always_ff @(posedge core_clock)
+    measure_set <= !centre_reset && measure_commit && !reference_write;
 
   always_ff @(posedge core_clock)
     if (reference_write || measure_commit) begin
