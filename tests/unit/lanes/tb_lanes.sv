@@ -320,7 +320,7 @@ module tb_lanes;
   // such read. The offset is taken again after a core reset or a jump of the alignment count, and after a
   // wrong number, so that every wrong move fails once. It is also taken again when the bench moves a hit
   // lane, because a cable that changes while no lane is read can move the crossings by a whole 12 that no
-  // arrival shows.
+  // arrival shows. A lane moved while it is forced masked is not read, so the offset is kept over its move.
   int number_kept = 0;
   bit number_lost = 1'b1;
   int number_offset;
@@ -333,7 +333,8 @@ module tb_lanes;
     for (int k = 0; k < HIT_LANES; k++)
       if (lane_delay[k] != delay_seen[k]) begin
         delay_seen[k] = lane_delay[k];
-        number_lost = 1'b1;
+        if (!force_mask[k])
+          number_lost = 1'b1;
       end
 
   always @(posedge core_clock)
@@ -392,24 +393,22 @@ module tb_lanes;
         join_none
     end
 
-  // Check the skips of the crossing numbers against the move that the anchor lane gives
+  // Check the skips of the crossing numbers against the move that the anchor gives
   // A change of R moves the read point k crossings, and the first crossing read at the new point must
-  // come with a skip of -k. The move is the change of the age (c - A) of the anchor's word at the read,
-  // with c = 12 ceil((R + 45) / 12) and the age taken from 9 to 152 bit periods. A hit lane's arrival A is
-  // its LANE_ARRIVAL while it is up, and otherwise the one recorded when R was last set before the change.
-  // The anchor of a change is the lowest lane whose arrival gives d from -72 to +11 against R before the
-  // change and against every value set in it, settings less than CHANGE_CYCLES apart making one change.
-  // It is taken TAKE_CYCLES after each setting that no other setting follows within that time. Between
-  // changes it is the lowest lane with such a d against R. Where none has one, the anchor stays the lane
-  // last taken, and before any lane is taken it is R itself, the new value at a take. A core reset
-  // restarts the read point, and the crossing counter is not synchronized after it, so the first skip
-  // after a reset need only agree with the buffer index. Every other read must come without a skip, and
-  // the buffer index must step by one plus the skip modulo 12. A reset or a jump of the alignment count
-  // moves the index without a move of R, so the index is not compared for 4 crossings after either, and a
-  // skip in that time ends the move.
+  // come with a skip of -k. The design chooses the order in which the held arrivals are offered to the
+  // anchor, so the bench keeps every anchor that the offers can have reached and accepts the move of any
+  // of them. Once the arrivals, R and the hold have been still for SETTLE_CYCLES, only the anchors that
+  // take no held arrival remain, and from one anchor that is exactly one. A core reset restarts the read
+  // point, and the crossing counter is not synchronized after it, so the first skip after a reset need
+  // only agree with the buffer index. Every other read must come without a skip, and the buffer index
+  // must step by one plus the skip modulo 12. A reset or a jump of the alignment count moves the index
+  // without a move of R, so the index is not compared for 4 crossings after either, and a skip in that
+  // time ends the move.
   localparam int MOVE_READS    = 12;
   localparam int CHANGE_CYCLES = 31;
-  localparam int TAKE_CYCLES   = 11;
+  localparam int OFFER_CYCLES  = 32;
+  localparam int SETTLE_CYCLES = 4 * OFFER_CYCLES;
+  localparam int ANCHOR_R      = -1;
 
   int          skip_sum = 0;
   int          skip_quiet = 0;
@@ -419,68 +418,107 @@ module tb_lanes;
   int          skips_reported = 0;
   int          count_before = 0;
   logic [7:0]  reference_before = '0;
-  logic [7:0]  reference_from;
+  int          reference_from;
   bit          move_pending = 1'b0;
   bit          move_free = 1'b0;
   int          move_expected = 0;
   int          move_carried = 0;
   int          move_reads = 0;
+  int          move_choices [$];
+  bit          move_determined;
   int          move_anchor = -1;
-  bit          move_qualified;
-  real         anchor_bits;
 
-  // Arrivals recorded with R, those taken at the start of a change, and the values set in it
+  // Arrivals recorded with R, those held now and at the start of a change, and the possible anchors
   int          recorded_arrival [HIT_LANES];
   bit          recorded [HIT_LANES];
+  int          held [HIT_LANES] = '{default: -1};
   int          change_arrival [HIT_LANES];
   bit          change_known [HIT_LANES];
   bit          change_measured [HIT_LANES];
-  int          change_values [$];
-  int          anchor_found = -1;
+  int          anchors [$];
+  int          change_anchors [$];
   int          core_cycles = 0;
-  int          change_cycle = -CHANGE_CYCLES;
+  int          setting_cycle = -CHANGE_CYCLES;
+  int          quiet_cycle = 0;
+  int          change_settings = 0;
   int          setting_gap;
 
-  function automatic real read_age(logic [7:0] reference, real arrival);
-    real age;
-    age = real'(12 * ((int'(reference) + READ_OFFSET + 11) / 12)) - arrival;
-    while (age >= 153.0)
-      age -= 144.0;
-    while (age < 9.0)
-      age += 144.0;
-    return age;
+  function automatic bit contains(int values [$], int value);
+    foreach (values[i])
+      if (values[i] == value)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
-  // The move that a change of R from reference_from gives, for the anchor taken at the change
-  function automatic int true_move(logic [7:0] reference);
-    return int'($floor((read_age(reference, anchor_bits) - read_age(reference_from, anchor_bits)) / 12.0 + 0.5));
+  // d = A - R from -72 to 71
+  function automatic int offset(int arrival, int reference);
+    return (arrival - reference + 216) % 144 - 72;
   endfunction
 
-  // d = A - R from -72 to +11
-  function automatic bit in_range(int arrival, int reference);
-    return (arrival - reference + 216) % 144 - 72 <= 11;
+  function automatic int ceiling_twelfth(int bits);
+    return bits >= 0 ? (bits + 11) / 12 : -(-bits / 12);
   endfunction
 
-  // Arrival of hit lane k for the anchor, if it has one
-  function automatic bit anchor_arrival(int k, output int arrival);
-    arrival = lane_up[k] ? int'(lane_arrival[k]) : recorded_arrival[k];
-    return lane_up[k] || recorded[k];
+  // Move for an anchor held over the change from reference_from
+  function automatic int anchor_move(int anchor, int reference);
+    return ceiling_twelfth(reference_from + offset(anchor, reference_from) - offset(anchor, reference) + READ_OFFSET)
+           - ceiling_twelfth(reference_from + READ_OFFSET);
   endfunction
 
-  // A lane qualifies against R before the change and every value set in it
-  function automatic bit qualifies(int k);
-    if (!change_known[k] || !in_range(change_arrival[k], int'(reference_from)))
+  // Arrival of hit lane k for the anchor, or -1
+  function automatic int held_arrival(int k);
+    if (lane_up[k])
+      return int'(lane_arrival[k]);
+    return recorded[k] ? recorded_arrival[k] : -1;
+  endfunction
+
+  // R after a core reset takes the first arrival offered, whatever its place
+  function automatic bit takes(int anchor, int arrival, int reference);
+    int distance;
+    if (arrival < 0)
       return 1'b0;
-    foreach (change_values[i])
-      if (!in_range(change_arrival[k], change_values[i]))
-        return 1'b0;
-    return 1'b1;
+    if (anchor == ANCHOR_R)
+      return 1'b1;
+    distance = (arrival - anchor + 144) % 144;
+    return distance >= 1 && distance <= 71 && offset(anchor, reference) + distance <= 71;
   endfunction
+
+  // Add every arrival that the offers can reach, and once settled keep the anchors that take none
+  task automatic ratchet(bit settled);
+    int kept [$];
+    for (int i = 0; i < anchors.size(); i++)
+      for (int k = 0; k < HIT_LANES; k++)
+        if (takes(anchors[i], held[k], int'(reference_arrival)) && !contains(anchors, held[k]))
+          anchors.push_back(held[k]);
+    if (settled) begin
+      foreach (anchors[i]) begin
+        bit still;
+        still = 1'b1;
+        for (int k = 0; k < HIT_LANES; k++)
+          if (takes(anchors[i], held[k], int'(reference_arrival)))
+            still = 1'b0;
+        if (still)
+          kept.push_back(anchors[i]);
+      end
+      anchors = kept;
+    end
+  endtask
+
+  function automatic string anchor_name(int anchor);
+    for (int k = 0; k < HIT_LANES; k++)
+      if (change_known[k] && change_arrival[k] == anchor)
+        return $sformatf("%0d (lane %0d, %s)", anchor, k, change_measured[k] ? "measured" : "recorded");
+    return $sformatf("%0d (held by no hit lane)", anchor);
+  endfunction
+
+  initial
+    anchors.push_back(ANCHOR_R);
 
   always @(posedge core_clock) begin
-    int count_now;
-    int step;
-    int arrival;
+    int    count_now;
+    int    step;
+    string names;
+    string moves;
     #1;
     core_cycles++;
     count_now = 3 * int'(dut.count_crossing) + int'(dut.count_cycle);
@@ -488,50 +526,64 @@ module tb_lanes;
       skip_quiet = 12;
     count_before = count_now;
 
-    // Open a change at a setting of R, or add the setting to the open change
+    // Note every change of a held arrival
+    for (int k = 0; k < HIT_LANES; k++)
+      if (held_arrival(k) != held[k]) begin
+        held[k] = held_arrival(k);
+        quiet_cycle = core_cycles;
+      end
+
     if (dut.centre_reset) begin
+      anchors.delete();
+      anchors.push_back(ANCHOR_R);
       move_pending = 1'b1;
       move_free = 1'b1;
       move_reads = 0;
       reference_before = reference_arrival;
-      change_cycle = core_cycles - CHANGE_CYCLES;
-    end else if (reference_arrival != reference_before) begin
-      if (core_cycles - change_cycle >= CHANGE_CYCLES) begin
+      setting_cycle = core_cycles - CHANGE_CYCLES;
+      quiet_cycle = core_cycles;
+    end else if (dut.reference_set) begin
+      // Open a change, or add the setting to the open change
+      if (core_cycles - setting_cycle >= CHANGE_CYCLES) begin
         move_carried = move_pending && !move_free ? move_expected : 0;
         move_free = 1'b0;
-        reference_from = reference_before;
-        change_values.delete();
+        reference_from = int'(reference_before);
+        change_settings = 0;
+        change_anchors.delete();
+        foreach (anchors[i])
+          if (!contains(change_anchors, anchors[i] == ANCHOR_R ? reference_from : anchors[i]))
+            change_anchors.push_back(anchors[i] == ANCHOR_R ? reference_from : anchors[i]);
         for (int k = 0; k < HIT_LANES; k++) begin
-          change_known[k] = anchor_arrival(k, change_arrival[k]);
+          change_arrival[k] = held[k];
+          change_known[k] = held[k] >= 0;
           change_measured[k] = lane_up[k];
         end
       end
-      change_values.push_back(int'(reference_arrival));
-      setting_gap = core_cycles - change_cycle;
-      change_cycle = core_cycles;
+      change_settings++;
+      setting_gap = core_cycles - setting_cycle;
+      setting_cycle = core_cycles;
+      quiet_cycle = core_cycles;
 
-      // Find the lowest qualifying lane, else the lane last taken, else the new R
-      move_anchor = -1;
-      for (int k = HIT_LANES - 1; k >= 0; k--)
-        if (qualifies(k))
-          move_anchor = k;
-      move_qualified = move_anchor >= 0;
-      if (!move_qualified)
-        move_anchor = anchor_found;
-      if (move_anchor >= 0 && change_known[move_anchor])
-        anchor_bits = real'(change_arrival[move_anchor]);
-      else if (move_anchor >= 0)
-        anchor_bits = real'(recorded_arrival[move_anchor]);
-      else
-        anchor_bits = real'(reference_arrival);
-      move_expected = move_carried + true_move(reference_arrival);
+      // Take the move of every anchor held over the change
+      move_choices.delete();
+      names = "";
+      foreach (change_anchors[i]) begin
+        if (!contains(move_choices, move_carried + anchor_move(change_anchors[i], int'(reference_arrival))))
+          move_choices.push_back(move_carried + anchor_move(change_anchors[i], int'(reference_arrival)));
+        if (i < 3)
+          names = {names, i == 0 ? "" : " or ", anchor_name(change_anchors[i])};
+      end
+      if (change_anchors.size() > 3)
+        names = $sformatf("%s or %0d more", names, change_anchors.size() - 3);
+      moves = $sformatf("%0d", move_choices[0]);
+      for (int i = 1; i < move_choices.size(); i++)
+        moves = $sformatf("%s or %0d", moves, move_choices[i]);
+      move_expected = move_choices[0];
+      move_determined = move_choices.size() == 1;
+      move_anchor = change_anchors.size() == 1 ? change_anchors[0] : -1;
       move_pending = 1'b1;
       move_reads = 0;
-      $display("    R %0d after %0d, anchor %s, move %0d crossings", reference_arrival, reference_from,
-               move_anchor < 0 ? "R" : $sformatf("lane %0d at %0d (%s, %s)", move_anchor, int'(anchor_bits),
-                                                  change_measured[move_anchor] ? "measured" : "recorded",
-                                                  move_qualified ? string'("qualifies") : string'("last taken")),
-               move_expected);
+      $display("    R %0d after %0d, anchor %s, move %s crossings", reference_arrival, reference_from, names, moves);
 
       // Record the arrivals of the lanes that are up
       for (int k = 0; k < HIT_LANES; k++) begin
@@ -539,15 +591,12 @@ module tb_lanes;
         recorded_arrival[k] = int'(lane_arrival[k]);
       end
       reference_before = reference_arrival;
-    end else if (core_cycles - change_cycle == TAKE_CYCLES) begin
-      // Take the anchor only when no other setting came within TAKE_CYCLES
-      if (move_qualified)
-        anchor_found = move_anchor;
-    end else if (core_cycles - change_cycle >= CHANGE_CYCLES) begin
-      // Find the anchor between changes
-      for (int k = HIT_LANES - 1; k >= 0; k--)
-        if (anchor_arrival(k, arrival) && in_range(arrival, int'(reference_arrival)))
-          anchor_found = k;
+    end else if (core_cycles - setting_cycle >= CHANGE_CYCLES) begin
+      // Offer the held arrivals between changes
+      if (core_cycles - setting_cycle == CHANGE_CYCLES)
+        quiet_cycle = core_cycles;
+      if (core_cycles == quiet_cycle || core_cycles - quiet_cycle == SETTLE_CYCLES)
+        ratchet(core_cycles - quiet_cycle == SETTLE_CYCLES);
     end
 
     if (skip_quiet > 0) begin
@@ -567,7 +616,7 @@ module tb_lanes;
         if (move_pending && (step != 0 || skip_sum != 0 || move_reads == MOVE_READS)) begin
           if (move_free ? skip_sum != 0 : move_expected != 0)
             moves_seen++;
-          if ((!move_free && skip_sum != -move_expected)
+          if ((!move_free && !contains(move_choices, -skip_sum))
               || (index_before >= 0 && ((step - skip_sum) % 12 + 12) % 12 != 0)) begin
             if (skips_wrong - skips_reported < 12)
               $display("    index %0d after %0d, skip %0d reported, move of %0d crossings", out_index,
@@ -926,13 +975,39 @@ module tb_lanes;
     repeat (200) @(posedge core_clock);
   endtask
 
+  // Move every hit lane later in hops of at most 60 bit periods, each retrained and measured
+  // The anchor takes only arrivals 1 to 71 bit periods after it, so a move of every lane earlier, or later by
+  // more at once, leaves it at an arrival that no lane holds.
+  task automatic move_lanes_later(int bits, inout int low, inout int high);
+    int hops;
+    int taken;
+    hops = (bits + 59) / 60;
+    for (int hop = 0; hop < hops; hop++) begin
+      int part;
+      part = bits * (hop + 1) / hops - bits * hop / hops;
+      $display("moves: every lane %0d bit periods later", part);
+      for (int k = 0; k < HIT_LANES; k++)
+        lane_delay[k] += longint'(part) * BIT_PS;
+      pulse_retrain();
+      repeat (20) @(posedge core_clock);
+      wait_up('1, BUDGET, taken);
+      check(taken >= 0, $sformatf("every lane retrained %0d bit periods later after %0d crossings", part, taken));
+
+      // Leave the anchor the time to take the new arrival before the measure
+      repeat (SETTLE_CYCLES) @(posedge core_clock);
+      measure_ends(low, high);
+    end
+  endtask
+
   task automatic scenario_moves();
     longint base;
     int     low;
     int     high;
     int     far;
-    int     shift;
     int     far_moves [$];
+    int     wide_moves [$];
+    int     every_late_moves [$];
+    int     waiting;
     $display("moves: every lane at one pin time, R written from 11 bit periods before it to 72 after it");
     random_skews(0);
     base = 6 * CROSSING_PS + longint'($urandom_range(int'(CROSSING_PS) - 1, 0));
@@ -946,6 +1021,26 @@ module tb_lanes;
     end
     measure_ends(low, high);
     mask_expected = '0;
+
+    // Place the latest lane a tenth of a bit period after a whole bit
+    // A retrain that measures a lane one bit period earlier leaves the anchor one bit period after every
+    // lane, because the anchor never takes an arrival before it, and the writes to d = +71 and -72 below
+    // then read the anchor across the wrap.
+    begin
+      int  latest;
+      real phase;
+      latest = 0;
+      for (int k = 1; k < HIT_LANES; k++)
+        if (lane_delay[k] > lane_delay[latest])
+          latest = k;
+      phase = 0.1 - (true_arrival(latest) - $floor(true_arrival(latest)));
+      if (phase < 0.0)
+        phase += 1.0;
+      $display("moves: every lane %.2f bit periods later, the latest at %.2f", phase, true_arrival(latest) + phase);
+      for (int k = 0; k < HIT_LANES; k++)
+        lane_delay[k] += longint'(phase * real'(BIT_PS));
+      retrain_and_measure("at a tenth of a bit period", low, high);
+    end
 
     // Move the lanes 3 bit periods later when their count modulo 12 leaves no move of 7 crossings
     if (read_count(low + 72) - read_count(high - 11) != 84) begin
@@ -970,8 +1065,8 @@ module tb_lanes;
     moves_done[move_expected] = 1;
     run_checks(20, "measured again");
 
-    // The anchor is the first lane of the left side: with lanes 16 to 31 40 bit periods earlier, the age
-    // of their words leaves its window in a move of 7 crossings that leaves them late
+    // The anchor is a lane of the left side: with lanes 16 to 31 40 bit periods earlier, an anchor of the
+    // right side gives a move of -5 for the move of +7 that leaves them late
     $display("moves: lanes 16 to 31 40 bit periods earlier");
     for (int k = 16; k < HIT_LANES; k++)
       lane_delay[k] -= 40 * BIT_PS;
@@ -984,27 +1079,26 @@ module tb_lanes;
     late_expected = '0;
     write_reference(-11, "R 11 bit periods before lanes 0 to 15 again");
 
-    // Forced lanes keep their part in the anchor. Where no lane lies from -72 to +11 against both 136 and
-    // 90, the lane found at 136 stays the anchor, and its age at the read rises to the top of its window
-    // (lane 0 at 142 goes from 50 to 146 at seed 1, a move of 8 crossings).
+    // Forced lanes keep their part in the anchor, which stays at lanes 0 to 15 while they turn late at 90
     $display("moves: every lane forced masked, R from 136 to 90");
     force_mask = '1;
     mask_expected = '1;
     repeat (30) @(posedge core_clock);
     write_reference(136 - measured, "R 136 with every lane masked");
     write_reference(90 - measured, "R 90 with every lane masked");
+    check(move_determined && move_anchor == int'(lane_arrival[0]),
+          $sformatf("forced from 136 to 90: move of %0d crossings from the anchor at %0d, lane 0 at %0d",
+                    move_expected, move_anchor, lane_arrival[0]));
     force_mask = '0;
     mask_expected = '0;
 
-    // With every lane at arrival 136, R from 136 to 90 takes the age of the anchor lane to 152 and leaves
-    // every lane late. A lane stays accepted until its next scan, so the anchor keeps that age at the new
-    // read point for a few crossings, and no skip may come from it. No lane qualifies for the move back,
-    // so lane 0 stays the anchor and the move of -8 cancels the +8.
-    shift = (136 - measured + 216) % 144 - 72;
-    $display("moves: every lane %0d bit periods later, at arrival 136", shift);
-    for (int k = 0; k < HIT_LANES; k++)
-      lane_delay[k] += longint'(shift + (k >= 16 ? 40 : 0)) * BIT_PS;
-    retrain_and_measure("at arrival 136", low, high);
+    // Bring every lane to arrival 136 in moves later, the first of lanes 16 to 31 back to lanes 0 to 15
+    // From 136 to 90 every lane turns late at d = +46, and the move is -4 each way.
+    $display("moves: lanes 16 to 31 back with lanes 0 to 15, then every lane later to arrival 136");
+    for (int k = 16; k < HIT_LANES; k++)
+      lane_delay[k] += 40 * BIT_PS;
+    retrain_and_measure("with lanes 16 to 31 back", low, high);
+    move_lanes_later((136 - measured + 144) % 144, low, high);
     check(measured == 136 && low == 0 && high == 0,
           $sformatf("R %0d and every lane from %0d to %0d bit periods after it", measured, low, high));
     run_checks(20, "measured at arrival 136");
@@ -1015,15 +1109,11 @@ module tb_lanes;
     late_expected = '0;
     write_reference(0, "R 136 again");
 
-    // Move every lane to arrival 80, far from the anchors above
-    // Every anchor from 136 to 3 gives the skips of arrival 0, so a pick that loses the arrival passes the
-    // steps above. From R 69 (c = 120, age 40) to 8 (c = 60, age 124) the move is 7 crossings, where
-    // arrival 0 (age 120) gives 5 the other way, and the move back is -7, where arrival 0 gives +5.
-    shift = (80 - measured + 216) % 144 - 72;
-    $display("moves: every lane %0d bit periods later, at arrival 80", shift);
-    for (int k = 0; k < HIT_LANES; k++)
-      lane_delay[k] += longint'(shift) * BIT_PS;
-    retrain_and_measure("at arrival 80", low, high);
+    // Move every lane on to arrival 80
+    // From R 69 (c = 120) to 8 (c = 60) the move is 7 crossings and the move back -7, where an anchor at
+    // arrival 0 gives -5 and 5.
+    $display("moves: every lane later to arrival 80");
+    move_lanes_later((80 - measured + 144) % 144, low, high);
     check(measured == 80 && low == 0 && high == 0,
           $sformatf("R %0d and every lane from %0d to %0d bit periods after it", measured, low, high));
     run_checks(20, "measured at arrival 80");
@@ -1032,14 +1122,36 @@ module tb_lanes;
     far_moves.push_back(move_expected);
     write_reference(-11, "R 11 bit periods before the lanes at 80 again");
     far_moves.push_back(move_expected);
-    check(far_moves.size() == 2 && far_moves[0] == 7 && far_moves[1] == -7 && move_anchor == 0,
-          $sformatf("moves of %0d and %0d crossings from anchor lane %0d at arrival 80", far_moves[0],
-                    far_moves[1], move_anchor));
-    check(moves_done.exists(7) && moves_done.exists(-7) && moves_done.exists(-6) && moves_done.exists(8),
-          "moves of 7, -7, -6 and 8 crossings made");
+    check(far_moves.size() == 2 && far_moves[0] == 7 && far_moves[1] == -7 && move_determined && move_anchor == 80,
+          $sformatf("moves of %0d and %0d crossings from the anchor at %0d", far_moves[0], far_moves[1],
+                    move_anchor));
+
+    // Move R 143 bit periods each way at the same read count
+    // The anchor goes from d = +71 against 9 to -72 against 8, so R moves 143 bit periods later and the read
+    // point 12 crossings, although c stays at 60. The move back is -12.
+    $display("moves: R 71 bit periods before the lanes at 80 and 72 after them, at one read count");
+    mask_expected = '1;
+    late_expected = '1;
+    write_reference(-71, "R 71 bit periods before the lanes, every lane late");
+    mask_expected = '0;
+    late_expected = '0;
+    write_reference(72, "R 72 bit periods after the lanes, at the read count of 71 before them");
+    wide_moves.push_back(move_expected);
+    mask_expected = '1;
+    late_expected = '1;
+    write_reference(-71, "R 71 bit periods before the lanes again");
+    wide_moves.push_back(move_expected);
+    mask_expected = '0;
+    late_expected = '0;
+    write_reference(-11, "R 11 bit periods before the lanes after the moves of 12 crossings");
+    check(wide_moves.size() == 2 && wide_moves[0] == 12 && wide_moves[1] == -12 && move_determined
+          && (read_count(72) - read_count(-71)) % 144 == 0,
+          $sformatf("moves of %0d and %0d crossings at read counts %0d and %0d", wide_moves[0], wide_moves[1],
+                    read_count(-71) % 144, read_count(72) % 144));
+    check(moves_done.exists(7) && moves_done.exists(-7) && moves_done.exists(-6) && moves_done.exists(12)
+          && moves_done.exists(-12), "moves of 7, -7, -6, 12 and -12 crossings made");
 
     // Move R 63 bit periods earlier while every lane is forced masked
-    // The forced lanes qualify, so the move is -5. R as its own anchor would age from 49 to 133 and give +7.
     $display("moves: every lane forced masked while R moves from 63 bit periods after the lanes back to them");
     write_reference(0, "R at the lanes at 80");
     write_reference(63, "R 63 bit periods after the lanes");
@@ -1047,78 +1159,109 @@ module tb_lanes;
     mask_expected = '1;
     repeat (30) @(posedge core_clock);
     write_reference(0, "R back at the lanes with every lane forced");
-    check(move_expected == -5 && move_anchor == 0 && move_qualified,
-          $sformatf("forced: move of %0d crossings from lane %0d, which qualifies (%0d)", move_expected, move_anchor,
-                    move_qualified));
+    check(move_expected == -5 && move_determined && move_anchor == 80 && change_measured[0],
+          $sformatf("forced: move of %0d crossings from the anchor at %0d", move_expected, move_anchor));
     force_mask = '0;
     mask_expected = '0;
     repeat (30) @(posedge core_clock);
     run_checks(20, "force released");
 
-    // Move R back while every hit lane is down
-    // The lanes qualify with the arrivals recorded when R was set 63 bit periods after them.
+    // Move R back while every hit lane is down, with the arrivals recorded when R was set 63 after them
     $display("moves: every hit lane down while R moves from 63 bit periods after the lanes back to them");
     write_reference(63, "R 63 bit periods after the lanes, before they go down");
     stop_hit_lanes();
     mask_expected = '1;
     write_reference(0, "R back at the lanes with every hit lane down");
-    check(lane_up == '0 && move_expected == -5 && move_anchor == 0 && move_qualified,
-          $sformatf("down: move of %0d crossings from lane %0d, which qualifies (%0d), lanes up %h", move_expected,
-                    move_anchor, move_qualified, lane_up));
+    check(lane_up == '0 && move_expected == -5 && move_determined && move_anchor == 80 && change_known[0]
+          && !change_measured[0],
+          $sformatf("down: move of %0d crossings from the anchor at %0d, lanes up %h", move_expected, move_anchor,
+                    lane_up));
     start_hit_lanes();
     mask_expected = '0;
     run_checks(20, "lanes back");
 
-    // Lane 0 40 bit periods after the others, and R 48 bit periods earlier, which leaves lane 0 late
-    // Lane 1 qualifies at d = -40 and +8, so the move is -4. Lane 0 would age from 48 to 144 and give +8.
-    $display("moves: lane 0 40 bit periods after the other lanes");
+    // Move lane 0 40 bit periods later while it is forced masked and R leaves every lane late
+    // The anchor at the lanes has d = +40, and lane 0 would take it to +80, so the anchor waits until R is
+    // back at the lanes. Taken at once, lane 0 (d = -64) would give -9 for the move of +3.
+    $display("moves: lane 0 forced masked and moved 40 bit periods later while every lane is late");
+    force_mask = 32'h1;
+    mask_expected = 32'h1;
+    repeat (30) @(posedge core_clock);
+    mask_expected = '1;
+    write_reference(-40, "R 40 bit periods before the lanes, lane 0 forced");
     lane_delay[0] += 40 * BIT_PS;
-    retrain_and_measure("with lane 0 later", low, high);
-    check(measured == 120 && low == -40 && high == 0,
-          $sformatf("R %0d and the lanes from %0d to %0d bit periods after it", measured, low, high));
+    pulse_retrain();
+    repeat (20) @(posedge core_clock);
+    begin
+      int taken;
+      wait_up('1, BUDGET, taken);
+      check(taken >= 0, $sformatf("every lane retrained with lane 0 later after %0d crossings", taken));
+    end
+    repeat (250) @(posedge core_clock);
+    run_checks(20, "lane 0 40 bit periods later and forced, every other lane late");
+    mask_expected = 32'h1;
+    write_reference(0, "R back at the lanes, lane 0 forced 40 bit periods after them");
+    waiting = anchor_move(int'(lane_arrival[0]), int'(reference_arrival));
+    check(move_expected == 3 && move_determined && move_anchor == int'(lane_arrival[1]) && waiting == -9
+          && lane_up[0] && change_measured[0] && (int'(lane_arrival[0]) - move_anchor + 144) % 144 == 40,
+          $sformatf("lane 0 waits: move of %0d crossings from the anchor at %0d, lane 0 at %0d would give %0d",
+                    move_expected, move_anchor, lane_arrival[0], waiting));
+    force_mask = '0;
+    late_expected = 32'h1;
+    repeat (30) @(posedge core_clock);
+    run_checks(20, "lane 0 released 40 bit periods after the lanes");
+
+    // Measure R at lane 0, which the anchor has taken after the hold
+    $display("moves: a measure at lane 0, 40 bit periods after the other lanes");
+    measure_ends(low, high);
+    moves_done[move_expected] = 1;
+    check(measured == 120 && low == -40 && high == 0 && move_anchor == int'(lane_arrival[0]),
+          $sformatf("R %0d, the lanes from %0d to %0d bit periods after it, anchor at %0d", measured, low, high,
+                    move_anchor));
+    mask_expected = '0;
+    late_expected = '0;
     run_checks(20, "lane 0 40 bit periods later");
+
+    // Write R 48 bit periods earlier, which leaves lane 0 late, and back
     mask_expected = 32'h1;
     late_expected = 32'h1;
     write_reference(-48, "R 48 bit periods earlier, lane 0 late");
-    check(move_expected == -4 && move_anchor == 1 && move_qualified,
-          $sformatf("lane 0 late: move of %0d crossings from lane %0d, which qualifies (%0d)", move_expected,
-                    move_anchor, move_qualified));
+    check(move_expected == -4 && move_determined && move_anchor == int'(lane_arrival[0]),
+          $sformatf("lane 0 late: move of %0d crossings from the anchor at %0d", move_expected, move_anchor));
     mask_expected = '0;
     late_expected = '0;
     write_reference(0, "R back at lane 0");
-    check(move_expected == 4 && move_anchor == 1,
-          $sformatf("lane 0 back: move of %0d crossings from lane %0d", move_expected, move_anchor));
+    check(move_expected == 4 && move_anchor == int'(lane_arrival[0]),
+          $sformatf("lane 0 back: move of %0d crossings from the anchor at %0d", move_expected, move_anchor));
 
     // Write R 48 bit periods earlier and 6 core cycles later 72 bit periods after lane 0
-    // Lane 1 qualifies against 120 and the first setting but not the second, so no lane qualifies for the
-    // change and lane 0, the lane last taken, stays the anchor. Lane 0 ages from 48 to 120 at d = -72 and
-    // gives +6, where lane 1 would age from 88 to 16 and give -6.
+    // Both settings form one change, over which lane 0 stays the anchor and goes to d = -72, a move of +6.
+    // An anchor taken between the settings is lane 1, which gives -6.
     $display("moves: R 48 bit periods earlier and 6 core cycles later 72 bit periods after lane 0");
     mask_expected = 32'hFFFFFFFE;
     late_expected = 32'hFFFFFFFE;
     write_reference_twice(-48, 72, 6, "R 72 bit periods after lane 0, lanes 1 to 31 late");
-    check(change_values.size() == 2 && setting_gap == 6 && move_expected == 6 && move_anchor == 0
-          && !move_qualified,
-          $sformatf("%0d settings %0d core cycles apart in one change: move of %0d crossings from lane %0d, %s",
-                    change_values.size(), setting_gap, move_expected, move_anchor,
-                    move_qualified ? string'("which qualifies") : string'("last taken")));
+    check(change_settings == 2 && setting_gap == 6 && move_expected == 6 && move_determined
+          && move_anchor == int'(lane_arrival[0]),
+          $sformatf("%0d settings %0d core cycles apart in one change: move of %0d crossings from the anchor at %0d",
+                    change_settings, setting_gap, move_expected, move_anchor));
     mask_expected = '0;
     late_expected = '0;
     write_reference(0, "R back at lane 0 after two settings");
-    check(move_expected == -6 && move_anchor == 0 && move_qualified,
-          $sformatf("lane 0 back after two settings: move of %0d crossings from lane %0d, which qualifies (%0d)",
-                    move_expected, move_anchor, move_qualified));
+    check(move_expected == -6 && move_determined && move_anchor == int'(lane_arrival[0]),
+          $sformatf("lane 0 back after two settings: move of %0d crossings from the anchor at %0d", move_expected,
+                    move_anchor));
 
     // Write R 48 bit periods earlier while every hit lane is down
-    // Lanes 1 to 31 qualify with the arrivals recorded at the last setting, where lane 0 does not, so the
-    // move is -4. A pick without the recorded arrivals keeps lane 0 and gives +8.
+    // Lane 0 holds the anchor with the arrival recorded at the last setting, so the move is -4.
     $display("moves: every hit lane down while R moves 48 bit periods earlier, lane 0 late when the lanes return");
     stop_hit_lanes();
     mask_expected = '1;
     write_reference(-48, "R 48 bit periods earlier with every hit lane down");
-    check(lane_up == '0 && move_expected == -4 && move_anchor == 1 && move_qualified && !change_measured[1],
-          $sformatf("down, lane 0 out: move of %0d crossings from lane %0d, which qualifies (%0d), lanes up %h",
-                    move_expected, move_anchor, move_qualified, lane_up));
+    check(lane_up == '0 && move_expected == -4 && move_determined && move_anchor == change_arrival[0]
+          && change_known[0] && !change_measured[0],
+          $sformatf("down, lane 0 out: move of %0d crossings from the anchor at %0d, lanes up %h", move_expected,
+                    move_anchor, lane_up));
     start_hit_lanes();
     mask_expected = 32'h1;
     late_expected = 32'h1;
@@ -1129,9 +1272,31 @@ module tb_lanes;
     mask_expected = '0;
     late_expected = '0;
     write_reference(0, "R back at lane 0 with every lane up");
-    check(move_expected == 4 && move_anchor == 1 && move_qualified,
-          $sformatf("lane 0 back after the lanes: move of %0d crossings from lane %0d, which qualifies (%0d)",
-                    move_expected, move_anchor, move_qualified));
+    check(move_expected == 4 && move_determined && move_anchor == int'(lane_arrival[0]),
+          $sformatf("lane 0 back after the lanes: move of %0d crossings from the anchor at %0d", move_expected,
+                    move_anchor));
+
+    // Write R 60 bit periods before lane 0, where every lane is late, then 12 later and back
+    // Lane 0 stays the anchor, so the moves are -5, +1 and +4. An anchor that passes to lane 1 at the second
+    // value, where lanes 1 to 31 are accepted, takes the way round of the first move from elsewhere and
+    // leaves every later number 12 off.
+    $display("moves: R 60 bit periods before lane 0, 12 bit periods later and back");
+    mask_expected = '1;
+    late_expected = '1;
+    write_reference(-60, "R 60 bit periods before lane 0, every lane late");
+    every_late_moves.push_back(move_expected);
+    mask_expected = 32'h1;
+    late_expected = 32'h1;
+    write_reference(-48, "R 12 bit periods later, lanes 1 to 31 accepted");
+    every_late_moves.push_back(move_expected);
+    mask_expected = '0;
+    late_expected = '0;
+    write_reference(0, "R back at lane 0 after every lane was late");
+    every_late_moves.push_back(move_expected);
+    check(every_late_moves.size() == 3 && every_late_moves[0] == -5 && every_late_moves[1] == 1
+          && every_late_moves[2] == 4 && move_determined && move_anchor == int'(lane_arrival[0]),
+          $sformatf("through every lane late: moves of %0d, %0d and %0d crossings from the anchor at %0d",
+                    every_late_moves[0], every_late_moves[1], every_late_moves[2], move_anchor));
   endtask
 
   // Two groups exactly four crossings apart, first the right group late, then the left group
