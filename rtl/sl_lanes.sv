@@ -278,7 +278,6 @@ module sl_lanes #(
   logic [7:0]        reference_used;
   logic [3:0]        read_crossing_used;
   logic [3:0]        read_moved;
-  logic              read_changed;
   logic [4:0]        move_wait;
   logic              reference_set;
   logic signed [8:0] used_offset;
@@ -287,6 +286,7 @@ module sl_lanes #(
   logic signed [7:0] now_d;
   logic signed [8:0] reference_step;
   skip_table_t       move_skip;
+  logic              move_turn;
 
   // Hold the anchor for 31 cycles after R is set or the count restarts
   // The read point may move from 15 cycles after R is set and settles at most 18 cycles after it, and
@@ -329,13 +329,13 @@ module sl_lanes #(
   // A move of 0 modulo 12 can still be a whole turn of the buffers, where R moves by 133 or more.
   always_ff @(posedge core_clock) begin
     move_skip[0] <= reference_step > 9'sd72 ? -5'sd12 : reference_step < -9'sd72 ? 5'sd12 : 5'sd0;
+    move_turn <= reference_step > 9'sd72 || reference_step < -9'sd72;
     for (int moved = 1; moved < 12; moved++)
       move_skip[moved] <= reference_step < 9'(12 * moved - 72) ? 5'(12 - moved) : 5'(-moved);
   end
 
   assign read_moved = read_crossing >= read_crossing_used ? read_crossing - read_crossing_used
                                                           : read_crossing + 4'd12 - read_crossing_used;
-  assign read_changed = read_moved != '0 || reference_read != reference_used;
 
 `ifndef SYNTHESIS
   // Check the skip against the read crossings of R before and after, read as the anchor reads them
@@ -353,6 +353,21 @@ module sl_lanes #(
     return 5'(read_boundary(int'(reference_before)) - read_boundary(int'(reference_before) + d_before - d_after));
   endfunction
 
+  logic read_changed;
+
+  assign read_changed = read_moved != '0 || reference_read != reference_used;
+
+  always @(posedge core_clock) begin
+    if (!centre_reset)
+      assert (move_turn == (move_skip[0] != '0))
+        else $error("turn flag %b with skip %0d for a move of 0", move_turn, $signed(move_skip[0]));
+    if (!centre_reset && count_cycle == 2'd2)
+      assert ((read_crossing != read_crossing_used || reference_read != reference_used && move_turn)
+              == (read_changed && move_skip[read_moved] != '0))
+        else $error("skip strobe apart from the skip %0d of a move of %0d", $signed(move_skip[read_moved]),
+                    read_moved);
+  end
+
   always @(posedge core_clock)
     if (!centre_reset && count_cycle == 2'd2 && read_changed) begin
       assert (move_skip[read_moved] == skip_for(anchor, reference_used, reference_read))
@@ -364,6 +379,9 @@ module sl_lanes #(
     end
 `endif
 
+  // Strobe every move that skips
+  // A move of 1 to 11 entries always skips, and a move of none only where R turns the buffers whole, so
+  // the strobe needs no look-up in the table.
   always_ff @(posedge core_clock)
     if (centre_reset) begin
       read_crossing_used <= 4'(FIRST_BOUNDARY);
@@ -371,7 +389,8 @@ module sl_lanes #(
       out_skip <= '0;
       out_skip_strobe <= 1'b0;
     end else begin
-      out_skip_strobe <= count_cycle == 2'd2 && read_changed && move_skip[read_moved] != '0;
+      out_skip_strobe <= count_cycle == 2'd2 && (read_crossing != read_crossing_used
+                                                 || reference_read != reference_used && move_turn);
       if (count_cycle == 2'd2) begin
         read_crossing_used <= read_crossing;
         reference_used <= reference_read;
@@ -822,8 +841,9 @@ module sl_lanes #(
       command_strobe <= command_decode;
       command_valid <= command_decode && !decoded_error && decoded_known;
       command_failed <= command_decode && (decoded_error || !decoded_known);
-      if (command_decode)
-        command_word <= held_release ? held_hits : command_word_hits;
+      // Load the word in every cycle, because every user reads it with command_valid and an enable from
+      // the decode was the longest path of the block.
+      command_word <= held_release ? held_hits : command_word_hits;
       if (command_failed && command_errors != 16'hFFFF)
         command_errors <= command_errors + 16'd1;
     end
