@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Lane block check of the planted faults: one build and nine cases at seed 1
+# Lane block check of the planted faults: one build and ten cases at seed 1
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 source tests/unit/common.sh
@@ -27,9 +27,9 @@ fi
 # and writes of R
 results=$out/logs/results.txt
 : > $results
-scenarios="skew preset commands restart hold alignment return command_switch moves"
+scenarios="skew preset commands restart hold alignment return command_switch moves wrap"
 # A planted fault is caught by its first failing scenario, so the script stops the others then, and a fault that
-# keeps the lanes down does not wait for the time limit of every scenario. A clean copy runs all nine.
+# keeps the lanes down does not wait for the time limit of every scenario. A clean copy runs all ten.
 stopped=""
 for scenario in $scenarios; do
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
@@ -56,4 +56,4 @@ sort $results
 count_results $results
 [ -n "$stopped" ] && echo "lanes_quick: not run or stopped after the first failure:$stopped"
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ] && [ $passed -eq 9 ]
+[ $failed -eq 0 ] && [ $passed -eq 10 ]

@@ -135,7 +135,7 @@ done
 jobs_list=()
 for seed in $seeds; do
   jobs_list+=("lane_rx_seed$seed $out/lane_rx/tb +seed=$seed")
-  for scenario in skew groups late preset fallback spread commands reference return restart hold alignment cut \
+  for scenario in skew groups late preset fallback spread wrap commands reference return restart hold alignment cut \
                   command_switch moves; do
     jobs_list+=("lanes_${scenario}_seed$seed $out/lanes/tb +seed=$seed +scenario=$scenario")
   done

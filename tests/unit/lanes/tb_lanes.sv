@@ -395,10 +395,10 @@ module tb_lanes;
 
   // Check the skips of the crossing numbers against the move that the anchor gives
   // A change of R moves the read point k crossings, and the first crossing read at the new point must
-  // come with a skip of -k. The design chooses the order in which the held arrivals are offered to the
-  // anchor, so the bench keeps every anchor that the offers can have reached and accepts the move of any
-  // of them. Once the arrivals, R and the hold have been still for SETTLE_CYCLES, only the anchors that
-  // take no held arrival remain, and from one anchor that is exactly one. A core reset restarts the read
+  // come with a skip of -k. The design finds the latest held arrival once in every 64 cycles, so the
+  // bench keeps every anchor that a take of it can have reached and accepts the move of any of them.
+  // Once the arrivals, R and the hold have been still for SETTLE_CYCLES, only the anchors that do not
+  // take the latest arrival remain, and from one anchor that is exactly one. A core reset restarts the read
   // point, and the crossing counter is not synchronized after it, so the first skip after a reset need
   // only agree with the buffer index. Every other read must come without a skip, and the buffer index
   // must step by one plus the skip modulo 12. A reset or a jump of the alignment count moves the index
@@ -406,8 +406,8 @@ module tb_lanes;
   // time ends the move.
   localparam int MOVE_READS    = 12;
   localparam int CHANGE_CYCLES = 31;
-  localparam int OFFER_CYCLES  = 32;
-  localparam int SETTLE_CYCLES = 4 * OFFER_CYCLES;
+  localparam int SWEEP_CYCLES  = 64;
+  localparam int SETTLE_CYCLES = 2 * SWEEP_CYCLES;
   localparam int ANCHOR_R      = -1;
 
   int          skip_sum = 0;
@@ -472,34 +472,48 @@ module tb_lanes;
     return recorded[k] ? recorded_arrival[k] : -1;
   endfunction
 
-  // R after a core reset takes the first arrival offered, whatever its place
+  // Latest held arrival, the one that every other precedes by 0 to 71 bit periods, or -1
+  function automatic int latest_held();
+    for (int k = 0; k < HIT_LANES; k++) begin
+      bit latest;
+      if (held[k] < 0)
+        continue;
+      latest = 1'b1;
+      for (int j = 0; j < HIT_LANES; j++)
+        if (held[j] >= 0 && (held[k] - held[j] + 144) % 144 > 71)
+          latest = 1'b0;
+      if (latest)
+        return held[k];
+    end
+    return -1;
+  endfunction
+
+  // The anchor takes the latest arrival where both read R the same way, or while R is not valid, and R
+  // after a core reset takes it whatever its place
   function automatic bit takes(int anchor, int arrival, int reference);
-    int distance;
+    int step;
     if (arrival < 0)
       return 1'b0;
     if (anchor == ANCHOR_R)
       return 1'b1;
-    distance = (arrival - anchor + 144) % 144;
-    return distance >= 1 && distance <= 71 && offset(anchor, reference) + distance <= 71;
+    step = offset(arrival, anchor);
+    if (step == 0)
+      return 1'b0;
+    return !reference_valid || (offset(anchor, reference) + step >= -72 && offset(anchor, reference) + step <= 71);
   endfunction
 
-  // Add every arrival that the offers can reach, and once settled keep the anchors that take none
+  // Add the latest arrival to the anchors that take it, and once settled keep the anchors that do not
   task automatic ratchet(bit settled);
     int kept [$];
+    int latest;
+    latest = latest_held();
     for (int i = 0; i < anchors.size(); i++)
-      for (int k = 0; k < HIT_LANES; k++)
-        if (takes(anchors[i], held[k], int'(reference_arrival)) && !contains(anchors, held[k]))
-          anchors.push_back(held[k]);
+      if (takes(anchors[i], latest, int'(reference_arrival)) && !contains(anchors, latest))
+        anchors.push_back(latest);
     if (settled) begin
-      foreach (anchors[i]) begin
-        bit still;
-        still = 1'b1;
-        for (int k = 0; k < HIT_LANES; k++)
-          if (takes(anchors[i], held[k], int'(reference_arrival)))
-            still = 1'b0;
-        if (still)
+      foreach (anchors[i])
+        if (!takes(anchors[i], latest, int'(reference_arrival)))
           kept.push_back(anchors[i]);
-      end
       anchors = kept;
     end
   endtask
@@ -558,6 +572,13 @@ module tb_lanes;
           change_known[k] = held[k] >= 0;
           change_measured[k] = lane_up[k];
         end
+      end
+      // A measure sets the anchor to its new R
+      if (dut.measure_set) begin
+        anchors.delete();
+        anchors.push_back(int'(reference_arrival));
+        change_anchors.delete();
+        change_anchors.push_back(int'(reference_arrival));
       end
       change_settings++;
       setting_gap = core_cycles - setting_cycle;
@@ -976,8 +997,7 @@ module tb_lanes;
   endtask
 
   // Move every hit lane later in hops of at most 60 bit periods, each retrained and measured
-  // The anchor takes only arrivals 1 to 71 bit periods after it, so a move of every lane earlier, or later by
-  // more at once, leaves it at an arrival that no lane holds.
+  // The anchor reads a step of the latest arrival in -72 to 71, so a larger hop would read as a move earlier.
   task automatic move_lanes_later(int bits, inout int low, inout int high);
     int hops;
     int taken;
@@ -1007,6 +1027,7 @@ module tb_lanes;
     int     far_moves [$];
     int     wide_moves [$];
     int     every_late_moves [$];
+    int     earlier_moves [$];
     int     waiting;
     $display("moves: every lane at one pin time, R written from 11 bit periods before it to 72 after it");
     random_skews(0);
@@ -1023,9 +1044,8 @@ module tb_lanes;
     mask_expected = '0;
 
     // Place the latest lane a tenth of a bit period after a whole bit
-    // A retrain that measures a lane one bit period earlier leaves the anchor one bit period after every
-    // lane, because the anchor never takes an arrival before it, and the writes to d = +71 and -72 below
-    // then read the anchor across the wrap.
+    // Every retrain then measures the same arrivals, and the writes to d = +71 and -72 below find the anchor
+    // where they expect it.
     begin
       int  latest;
       real phase;
@@ -1297,6 +1317,68 @@ module tb_lanes;
           && every_late_moves[2] == 4 && move_determined && move_anchor == int'(lane_arrival[0]),
           $sformatf("through every lane late: moves of %0d, %0d and %0d crossings from the anchor at %0d",
                     every_late_moves[0], every_late_moves[1], every_late_moves[2], move_anchor));
+
+    // Move every lane 20 bit periods earlier without a measure, then write R 80 bit periods earlier and back
+    // The anchor takes lane 0 at d = -20, and R moves 80 bit periods earlier, 6 or 7 crossings. An anchor
+    // left at the old arrival of lane 0 reads d = +80 as -64 and gives 5 or 6 crossings later.
+    $display("moves: every lane 20 bit periods earlier, R 80 bit periods earlier and back");
+    for (int k = 0; k < HIT_LANES; k++)
+      lane_delay[k] -= 20 * BIT_PS;
+    pulse_retrain();
+    repeat (20) @(posedge core_clock);
+    begin
+      int taken;
+      wait_up('1, BUDGET, taken);
+      check(taken >= 0, $sformatf("every lane retrained 20 bit periods earlier after %0d crossings", taken));
+    end
+    repeat (SETTLE_CYCLES) @(posedge core_clock);
+    run_checks(20, "every lane 20 bit periods earlier");
+    mask_expected = '1;
+    late_expected = '1;
+    write_reference(-80, "R 80 bit periods earlier, every lane late");
+    earlier_moves.push_back(move_expected);
+    check(move_determined && move_anchor == int'(lane_arrival[0]),
+          $sformatf("anchor at %0d after the lanes moved earlier, lane 0 at %0d", move_anchor, lane_arrival[0]));
+    mask_expected = '0;
+    late_expected = '0;
+    write_reference(0, "R back at the measured value, lane 0 20 bit periods before it");
+    earlier_moves.push_back(move_expected);
+    check(earlier_moves[0] <= -6 && earlier_moves[0] >= -7 && earlier_moves[0] + earlier_moves[1] == 0
+          && move_determined && move_anchor == int'(lane_arrival[0]),
+          $sformatf("lanes earlier: moves of %0d and %0d crossings from the anchor at %0d", earlier_moves[0],
+                    earlier_moves[1], move_anchor));
+
+    // Let the anchor take the latest arrival at d = +71 exactly, with every lane forced masked
+    // With R 40 bit periods before lane 0 every lane moves 31 bit periods later, so lane 0 comes to d = +71
+    // and the anchor takes it. A write of R one bit period earlier then reads the anchor at d = +72 as -72,
+    // and R moves 143 bit periods later, 11 or 12 crossings. An anchor left at d = +40 gives 0 or -1.
+    $display("moves: every lane forced and 31 bit periods later, lane 0 at d = +71");
+    force_mask = '1;
+    mask_expected = '1;
+    repeat (30) @(posedge core_clock);
+    late_expected = 32'h1;
+    write_reference(-60, "R 40 bit periods before lane 0, every lane forced");
+    for (int k = 0; k < HIT_LANES; k++)
+      lane_delay[k] += 31 * BIT_PS;
+    pulse_retrain();
+    repeat (20) @(posedge core_clock);
+    begin
+      int taken;
+      wait_up('1, BUDGET, taken);
+      check(taken >= 0, $sformatf("every lane retrained 31 bit periods later after %0d crossings", taken));
+    end
+    repeat (SETTLE_CYCLES) @(posedge core_clock);
+    late_expected = 32'hFFFFFFFE;
+    write_reference(-61, "R one bit period earlier, lane 0 at d = -72");
+    check(move_determined && move_anchor == int'(lane_arrival[0]) && move_expected >= 11 && move_expected <= 12,
+          $sformatf("anchor taken at d = +71: move of %0d crossings from the anchor at %0d, lane 0 at %0d",
+                    move_expected, move_anchor, lane_arrival[0]));
+    late_expected = '0;
+    write_reference(11, "R at lane 0, every lane forced");
+    force_mask = '0;
+    mask_expected = '0;
+    repeat (30) @(posedge core_clock);
+    run_checks(20, "force released at lane 0");
   endtask
 
   // Two groups exactly four crossings apart, first the right group late, then the left group
@@ -1318,6 +1400,40 @@ module tb_lanes;
     check(taken >= 0, $sformatf("-4: every lane retrained after %0d crossings", taken));
     measure_reference('1);
     run_checks(100, "-4");
+  endtask
+
+  // Lanes on both sides of arrival 0, so the latest lane lies across the wrap of 144 from the others
+  task automatic scenario_wrap();
+    longint base;
+    real    shift;
+    int     low;
+    int     high;
+    $display("wrap: the even lanes of each side 8 bit periods before the odd lanes, across arrival 0");
+    random_skews(0);
+    base = 8 * CROSSING_PS + longint'($urandom_range(int'(CROSSING_PS) - 1, 0));
+    for (int k = 0; k < HIT_LANES; k++)
+      lane_delay[k] = base - (k % 2 == 0 ? 8 * BIT_PS : 0) - longint'($urandom_range(200, 0));
+    start_up();
+    begin
+      int taken;
+      wait_up('1, BUDGET, taken);
+      check(taken >= 0, $sformatf("every lane up after %0d crossings", taken));
+    end
+
+    // Move every lane so that lane 1 reaches its pin at arrival 4.5, and measure there
+    shift = 4.5 - true_arrival(1);
+    if (shift > 72.0)
+      shift -= 144.0;
+    else if (shift <= -72.0)
+      shift += 144.0;
+    for (int k = 0; k < HIT_LANES; k++)
+      lane_delay[k] += longint'(shift * real'(BIT_PS));
+    retrain_and_measure("with lane 1 at arrival 4.5", low, high);
+    mask_expected = '0;
+    check(reference_arrival >= 8'd3 && reference_arrival <= 8'd5 && low >= -9 && low <= -7 && high == 0,
+          $sformatf("R %0d at the odd lanes, the lanes from %0d to %0d bit periods after it", reference_arrival, low,
+                    high));
+    run_checks(60, "wrap");
   endtask
 
   // A lane absent at the measure arrives later than R allows, another one within it
@@ -2141,6 +2257,7 @@ module tb_lanes;
       "preset": scenario_preset();
       "fallback": scenario_fallback();
       "spread":   scenario_spread();
+      "wrap":     scenario_wrap();
       "commands": scenario_commands();
       "reference": scenario_reference();
       "return":   scenario_return();

@@ -1,8 +1,8 @@
 # Lane block unit tests
 
-`sl_lanes` trains the 32 hit lanes, the command lane and the two reserved lanes, deskews the hit lanes to the reference arrival and decodes the command lane. The testbench `tb_lanes.sv` drives the pins of the block from one time base, with a skew and a bit phase per lane, and divides the core clock from the left edge clock through the CLKDIVF model of `sim/ecp5_io.sv`, as on the device. It checks every aligned crossing against the transmitted one, the read time against the pin arrival of the reference lane, and the output frame of lane 0 at the pin 288 bit periods later through `sl_output_serializer`. Every scenario also compares `out_skip` with the move of the read point that the anchor rule of Crossing numbers and accepts in the specification gives. A hit lane's arrival is its `lane_arrival` while it is up, and otherwise the one recorded when `R` was last set, whether the lane is forced, late or down. The bench sees every setting of `R` through `reference_set` of the block. Settings less than 31 core cycles apart form one change, over which the anchor is held, and the move of the change follows from the anchor's `d` before and after it by the formula of the specification. Between changes the anchor takes a held arrival 1 to 71 bit periods after it when its own `d` against the current `R` plus that distance is at most 71, and after a core reset it is `R` until it takes the first arrival offered, wherever that lies.
+`sl_lanes` trains the 32 hit lanes, the command lane and the two reserved lanes, deskews the hit lanes to the reference arrival and decodes the command lane. The testbench `tb_lanes.sv` drives the pins of the block from one time base, with a skew and a bit phase per lane, and divides the core clock from the left edge clock through the CLKDIVF model of `sim/ecp5_io.sv`, as on the device. It checks every aligned crossing against the transmitted one, the read time against the pin arrival of the reference lane, and the output frame of lane 0 at the pin 288 bit periods later through `sl_output_serializer`. Every scenario also compares `out_skip` with the move of the read point that the anchor rule of Crossing numbers and accepts in the specification gives. A hit lane's arrival is its `lane_arrival` while it is up, and otherwise the one recorded when `R` was last set, whether the lane is forced, late or down. The bench sees every setting of `R` through `reference_set` of the block. Settings less than 31 core cycles apart form one change, over which the anchor is held, and the move of the change follows from the anchor's `d` before and after it by the formula of the specification. The latest held arrival is the one that every other precedes by 0 to 71 bit periods. Between changes the anchor takes it while `R` is not valid, and otherwise when the anchor's own `d` against the current `R` plus the distance to it, taken in -72 to 71, lies from -72 to 71. After a core reset the anchor is `R` until it first takes the latest arrival, wherever that lies, and a measure sets it to the measured `R`.
 
-The block chooses the order in which the arrivals are offered, so the bench does not model it. It keeps every anchor that the offers can have reached since the last change and accepts the move of any of them. After the arrivals, `R` and the hold have been still for 128 core cycles (four rounds of offers), it keeps only the anchors that take no held arrival. From one anchor that leaves exactly one, the latest held lane that the anchor can reach, so every move in `moves` is exact. Only after a core reset, where the first arrival taken can lie anywhere, can several remain, and the first measure after bring-up is then checked against each of them. The bench does not read the anchor of the block, which shows only through `out_skip`, and it checks no time of a take other than that it comes within those 128 cycles.
+The block finds the latest arrival once in every 64 core cycles, so the bench does not model the time of a take. It keeps every anchor that a take can have reached since the last change and accepts the move of any of them. After the arrivals, `R` and the hold have been still for 128 core cycles (two searches), it keeps only the anchors that do not take the latest arrival. From one anchor that leaves exactly one, so every move in `moves` is exact. The bench does not read the anchor of the block, which shows only through `out_skip`, and it checks no time of a take other than that it comes within those 128 cycles.
 
 The first crossing read at the new point must come with a skip of `-k`, every other read with none, and the buffer index must step by one plus the skip modulo 12. The bench also numbers every read from the skips, and every crossing read with an unmasked lane must keep the number offset of the first such read, so a wrong move fails against the transmitted crossings too, not only against the rule. That offset is taken again after a core reset, a jump of the alignment count and a change of a lane delay by the bench, because a lane moved while no lane is read can shift its crossings by 12 where no arrival shows it. A lane moved while it is forced masked is never read, so its move keeps the offset. After a core reset the crossing counter is not synchronized, so the first skip need only agree with the index. The index is not compared for 4 crossings after a core reset or a jump of the alignment count, which move it without a move of `R`. In most scenarios the first measure is the only move, and `moves` makes the far ones.
 
@@ -17,7 +17,7 @@ tests/unit/lanes/quick.sh
 
 `run.sh` builds the receiver, block and serializer testbenches and the planted copies below, runs every scenario at seeds 1 and 2 (`SEEDS`), the right edge clock skews, the failing runs and `command_offsets.py`, and then the segment lane cases of `segments.sh`. `JOBS` sets the runs at once (default 4). Output goes to `build/lanes/` (`LANES_OUT` moves it). `make unit-lanes` runs it outside CI. On commit 2063cfe it passed 73 of 73 steps with `JOBS=4` in 446 s, with every planted copy and failing run caught. On commit 8484566, with `moves` at both seeds, it passed 76 of 76 with `JOBS=4` in about 16 minutes on a machine shared with place and route.
 
-`quick.sh` is the check of the planted-fault rows in the lane files. It builds the block testbench once and runs `skew`, `preset`, `commands`, `restart`, `hold`, `alignment`, `return`, `command_switch` and `moves` at seed 1, `JOBS` at a time (default 7), each stopped after 150 s (`BENCH_TIME_LIMIT`). At the first failing scenario it stops the scenarios still running, starts no more, names them in a line `lanes_quick: not run or stopped after the first failure: ...` and fails, so a planted fault is caught by its first failing scenario and does not wait for the 150 s limit of one that hangs. A clean copy runs all nine. It reaches the time limit process of a stopped scenario with `pgrep` and fails at its start when `pgrep` (procps) is missing. The build takes most of its time, and `moves` itself takes about 20 s.
+`quick.sh` is the check of the planted-fault rows in the lane files. It builds the block testbench once and runs `skew`, `preset`, `commands`, `restart`, `hold`, `alignment`, `return`, `command_switch`, `moves` and `wrap` at seed 1, `JOBS` at a time (default 7), each stopped after 150 s (`BENCH_TIME_LIMIT`). At the first failing scenario it stops the scenarios still running, starts no more, names them in a line `lanes_quick: not run or stopped after the first failure: ...` and fails, so a planted fault is caught by its first failing scenario and does not wait for the 150 s limit of one that hangs. A clean copy runs all ten. It reaches the time limit process of a stopped scenario with `pgrep` and fails at its start when `pgrep` (procps) is missing. The build takes most of its time, and `moves` itself takes about 20 s.
 
 You run one scenario with `build/lanes/lanes/tb +seed=1 +scenario=NAME`. Both scripts end with a line `N passed, N failed`.
 
@@ -31,6 +31,7 @@ You run one scenario with `build/lanes/lanes/tb +seed=1 +scenario=NAME`. Both sc
 | `preset` | a count slip of 2 crossings restored by a preset from the command lane marker, then a core reset |
 | `fallback` | the preset taken from a hit lane while the command lane is absent or masked |
 | `spread` | three lane groups with no latest lane leave R invalid, until the last group moves in |
+| `wrap` | the even lanes of each side 8 bit periods before the odd lanes, across arrival 0, so the measure finds the latest lane across the wrap of 144 |
 | `commands` | 10 command frames with one or two flipped bits, each discarded and counted once |
 | `reference` | a right lane and then a left lane the latest at eight bit phases |
 | `return` | a switch to holdover and back, modelled as a lane shift and a count slip, with idle reserved lanes that must count nothing |
@@ -39,7 +40,7 @@ You run one scenario with `build/lanes/lanes/tb +seed=1 +scenario=NAME`. Both sc
 | `alignment` | the command lane retrained under accepts 12 crossings apart and 4 crossings apart, exactly one offset passing |
 | `cut` | every lane moved 7 bits later during crossing-counter resets, with the preset 8 cycles later. No command frame may be decoded or counted from the cycle after the preset until the command lane is up again. |
 | `command_switch` | the core clock stopped as in a switch, during crossing-counter resets, and every lane 5 bits earlier when it starts again (below) |
-| `moves` | writes of `R` across the whole range that accepts every lane, with moves of the read point from -12 to +12 crossings, writes while every lane is forced, down or late or lane 0 is late, two writes in one change, and a lane moved later while the anchor must wait (below) |
+| `moves` | writes of `R` across the whole range that accepts every lane, with moves of the read point from -12 to +12 crossings, writes while every lane is forced, down or late or lane 0 is late, two writes in one change, a lane moved later while the anchor must wait, every lane moved earlier without a measure and the latest lane taken at `d` = +71 (below) |
 
 ### Clock switch
 
@@ -58,7 +59,7 @@ With `+no_switch_set` the bench holds `clock_switching` low, as the lane block s
 
 ### Moves of the read point
 
-In `moves` every hit lane sits within 300 ps of one pin time, which the bench first places a tenth of a bit period after a whole bit so that every retrain measures the same arrivals. The bench measures `R` and then writes it through `reference_write`, each time checking that the lanes are masked and late as expected and running 20 crossings of its checks. When the count of the lanes leaves no move of 7 crossings, it first moves them 3 bit periods later. The bench moves lanes only later, by at most 60 bit periods at a time, and retrains and measures them after each move, because the anchor never takes an arrival before it and would be left at an arrival that no lane holds.
+In `moves` every hit lane sits within 300 ps of one pin time, which the bench first places a tenth of a bit period after a whole bit so that every retrain measures the same arrivals. The bench measures `R` and then writes it through `reference_write`, each time checking that the lanes are masked and late as expected and running 20 crossings of its checks. When the count of the lanes leaves no move of 7 crossings, it first moves them 3 bit periods later. The bench moves lanes later by at most 60 bit periods at a time, and retrains and measures them after each move, because the anchor reads the step to the latest arrival in -72 to 71.
 
 | Step | `R` | Move (crossings) |
 |---|---|---|
@@ -76,6 +77,8 @@ In `moves` every hit lane sits within 300 ps of one pin time, which the bench fi
 | the same, two settings 6 core cycles apart | -48 and then +72 (lanes 1 to 31 late), 0 | +6, -6 |
 | the same, every hit lane down | -48 (lane 0 late when the lanes return), 0 | -4, +4 |
 | the same | -60 (every lane late), -48, 0 | -5, +1, +4 |
+| every lane 20 bit periods earlier, without a measure | -80 (every lane late), 0 | -7 or -6, and back |
+| every lane forced, R 40 bit periods before lane 0, then every lane 31 bit periods later | -60, -61 (lane 0 at `d` = -72), +11 | -5, +11 or +12, -6 |
 
 Values of `R` are in bit periods from the last measured value, except 136 and 90, which are values of `R` itself, and each move is taken from the value before. With lanes 16 to 31 earlier, an anchor on the right side gives -5 for the move of +7. From 136 to 90 every lane is late at `d` = +46 (+52 for lanes 0 to 15 in the forced row), and the anchor's reading moves the read point 4 crossings earlier, where the age of the anchor's word taken from 9 to 152 bit periods gives +8. With the lanes at 80, an anchor at arrival 0 gives -5 and +5 for the moves of +7 and -7.
 
@@ -109,5 +112,5 @@ With lane 0 after the others, lane 0 stays the anchor while it turns late, in bo
 - The switch stops the clocks for a whole number of 12 crossings, so the alignment count never slips in `command_switch`. The slip of a real switch is covered by `return`, which does not stop the clocks.
 - `command_switch` runs with the right edge clock skew given by `+right_skew` (0 by default). Its stop and restart times assume a skew within one bit period.
 - `cut` decodes no accept between its shift and its preset at seeds 1 to 3, because the first frame after the shift is discarded and the preset follows before the next one is decoded. Its note line prints the count, which is not checked, so that scenario alone does not show a cut accept.
-- The anchor never takes an arrival before it, so a move of every lane earlier, or a retrain that measures a lane one bit period lower, leaves the anchor at an arrival that no hit lane holds until the next core reset. The bench follows such an anchor in its skip check, but `moves` keeps clear of it, so no scenario checks the numbers there.
+- No scenario moves every lane earlier, so no step checks a take of an arrival before the anchor.
 - The bench reads the receiver index, its alignment state and the reserved word registers of `sl_lanes` by hierarchical name, so a rename stops the build.
