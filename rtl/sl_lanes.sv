@@ -531,6 +531,38 @@ module sl_lanes #(
         take_wait <= take_wait - 3'd1;
     end
 
+`ifndef SYNTHESIS
+  // Check that every search spans 64 cycles of offers
+  int sweep_cycles = 0;
+
+  always @(posedge core_clock)
+    if (centre_reset)
+      sweep_cycles <= 0;
+    else if (sweep_end) begin
+      assert (sweep_cycles == 63)
+        else $error("search of %0d cycles of offers", sweep_cycles + 1);
+      sweep_cycles <= 0;
+    end else
+      sweep_cycles <= sweep_cycles + 1;
+
+  // Check that a take can only read the anchor and the R in use
+  // The bounds of a take are four registers from the anchor and the R in use, and the step three, so
+  // neither may have changed at the last four edges wherever the gates let a take through.
+  logic [7:0] anchor_seen;
+  logic [7:0] used_seen;
+  logic [2:0] anchor_moved = '0;
+
+  always @(posedge core_clock) begin
+    anchor_seen <= anchor;
+    used_seen <= reference_used;
+    anchor_moved <= {anchor_moved[1:0], anchor != anchor_seen || reference_used != used_seen};
+    if (!centre_reset && anchor_valid && move_wait == '0 && !reference_set && take_wait == '0)
+      assert (anchor_moved == '0 && anchor == anchor_seen && reference_used == used_seen)
+        else $error("take open %0d cycles after a change of the anchor %0d or of the R in use %0d",
+                    anchor_moved[0] ? 1 : anchor_moved[1] ? 2 : 3, anchor, reference_used);
+  end
+`endif
+
   // Sides of the die
   // A side takes every signal from here into a register of its own and sends back only registers, so
   // no path crosses more than half the die in a cycle.
