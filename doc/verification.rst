@@ -47,7 +47,7 @@ The matcher and back-end testbenches read vectors and tables written by the mode
 
 ``tests/unit/ethernet_engine/run.sh`` runs ``ethernet_reset_random`` at the first 12 of the 100 fixed seeds of ``tests/cases/ethernet_engine_seeds.txt`` in CI, and ``make unit-ethernet-seeds`` runs all 100. Before the transmitter model of the testbench was mended, 21 of the 100 seeds failed with the previous request's response after a reset, and after it all 100 pass (the README gives the run).
 
-``tests/unit/lanes/quick.sh`` is the check of the planted faults in the lane files. It builds the lane block testbench once and runs nine of its scenarios at seed 1 (``skew``, ``preset``, ``commands``, ``restart``, ``hold``, ``alignment``, ``return``, ``command_switch`` and ``moves``) side by side, each stopped after 150 s. At the first failing scenario it stops the others and fails, so a planted fault that keeps the lanes down in one scenario ends the check there instead of waiting for the 150 s limit of another; a clean copy runs all nine. ``tests/unit/lanes/README.md`` lists the scenarios and the planted copies of ``run.sh``. ``make unit-lanes`` runs every scenario at two seeds with the planted copies of its own.
+``tests/unit/lanes/quick.sh`` is the check of the planted faults in the lane files. It builds the lane block testbench once and runs ten of its scenarios at seed 1 (``skew``, ``preset``, ``commands``, ``restart``, ``hold``, ``alignment``, ``return``, ``command_switch``, ``moves`` and ``wrap``) side by side, each stopped after 150 s. At the first failing scenario it stops the others and fails, so a planted fault that keeps the lanes down in one scenario ends the check there instead of waiting for the 150 s limit of another; a clean copy runs all ten. ``tests/unit/lanes/README.md`` lists the scenarios and the planted copies of ``run.sh``. ``make unit-lanes`` runs every scenario at two seeds with the planted copies of its own.
 
 Field-image units
 ~~~~~~~~~~~~~~~~~
@@ -147,6 +147,21 @@ Four cases check the crossing numbers over writes of ``R`` for which the anchor 
    * - ``reference_move_anchor_late_segments`` (field image)
      - the same writes with segment lanes at ``d`` = -10 and +45, both up and not late after each hold
      - the block of crossing index 40847 carries crossing number 0xcb2, 0xcbe expected, ``SEGMENT_STATUS`` reads 0x3f and 2,167 frames differ in ``P[28]``
+
+Two more cases write ``R`` through a value at which every hit lane is late. Lane 0 is the reference lane, 38.5 to 41 bit periods after the latest of lanes 1 to 31, which lie within 6 bit periods of one another. ``R`` is written 60 bit periods earlier than measured (every hit lane late), then 12 bit periods later (lanes 1 to 31 accepted, lane 0 late) and back, which must move the read point by -5, +1 and +4 crossings. The cases were run at CI size, seed 1, on the RTL of bc25069 with the testbench of 7abd616, and pass on d80b6ef.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+     - Failure on the RTL of bc25069
+   * - ``reference_move_all_late``
+     - the numbers of two events after the second write and two after the write back
+     - the events after the second and third writes carry numbers 12 low (0x570 for 0x57c, 0x828 for 0x834)
+   * - ``reference_move_all_late_segments`` (field image)
+     - the same writes with segment lane 0 at ``d`` = -10, which delivers its own crossing at every ``R`` and must pass the crossing-number compare, and segment lane 1 at ``d`` = +91, 151 and 139 bit periods after ``R`` at the first two writes, which must fail it
+     - ``SEGMENT_STATUS`` reads 0x1d for 0x2e after the first two writes and 0x3f for 0x0c after the third, and 1,693 frames differ after the third write
 
 The field image has lists of its own, built from ``sl_top`` with ``FIELD_IMAGE=1``. ``make tb-ci-field`` runs the 24 short cases of ``field-ci`` and ``make tb-field-full`` runs the full-length list ``field-full``. On a clean clone of commit 0c1697f, CI passed all 24 cases of ``field-ci``, and ``make tb-field-full`` passed all 25 cases of ``field-full`` (the 24 and ``segment_window_beyond_far``) in 651 s, with the three planted cases caught and every crossing assertion fired. The line coverage, the netlist smoke case and the four-state run have not been run with the field image.
 
