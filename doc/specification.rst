@@ -706,7 +706,7 @@ The readout numbers every crossing that leaves the deskew buffers. The number ha
 
     k = ceil((R1 + d1 - d2 + 45) / 12) - ceil((R1 + 45) / 12)
 
-without a modulo, so ``k`` lies from -12 to 12. A move of 133 bit periods or more can leave ``c`` where it was and still give ``k`` = 12 or -12. Hit lanes lie within four crossings of one another, so the anchor's ``d`` agrees with the ``d`` of every accepted hit lane and, where no hit lane is accepted, with that of every late one. Every crossing therefore keeps its number through any sequence of writes and measures, whether the lanes are accepted, forced, late or down, for hit lanes up to 60 bit periods apart. The one exception to that agreement is a lane that moves or comes up later than the anchor while it lies more than 71 bit periods after ``R``, which the anchor does not take. That lane reads as accepted with a ``d`` from -72 to -13 and delivers the words of a crossing 12 away, while the anchor and the numbers keep the true distance, until a setting of ``R`` lets the anchor take it. The read point moves at the earliest 15 core cycles after ``R`` is set. A command frame belongs to the crossing that leaves the deskew buffers at the first crossing boundary after the frame is decoded, which is called crossing ``m`` of that command. The command lane's cables are fixed, so this relation stays the same after a relock or a retraining, except for a command lane within 0.15 bit periods of a step of Decode timing of a command, and you find it when you calibrate the accept latency.
+without a modulo, so ``k`` lies from -12 to 12. A move of 133 bit periods or more can leave ``c`` where it was and still give ``k`` = 12 or -12. Hit lanes lie within four crossings of one another, so the anchor's ``d`` agrees with the ``d`` of every accepted hit lane and, where no hit lane is accepted, with that of every late one. Every crossing therefore keeps its number through any sequence of writes and measures, whether the lanes are accepted, forced, late or down, for hit lanes up to 60 bit periods apart. The one exception to that agreement is a lane that moves or comes up later than the anchor while it lies more than 71 bit periods after ``R``, which the anchor does not take. That lane reads as accepted with a ``d`` from -72 to -13 and delivers the words of a crossing 12 away, while the anchor and the numbers keep the true distance, until a setting of ``R`` lets the anchor take it. The read point moves at the earliest 16 core cycles after ``R`` is set. A command frame belongs to the crossing that leaves the deskew buffers at the first crossing boundary after the frame is decoded, which is called crossing ``m`` of that command. The command lane's cables are fixed, so this relation stays the same after a relock or a retraining, except for a command lane within 0.15 bit periods of a step of Decode timing of a command, and you find it when you calibrate the accept latency.
 
 .. list-table::
    :header-rows: 1

@@ -179,6 +179,7 @@ module sl_control
   logic        is_lane_read;
   logic        lane_side;
   logic        lane_selected;
+  logic        lane_ready;
   logic        take;
   logic        table_data_wait;
   logic        commit_wait;
@@ -234,8 +235,8 @@ module sl_control
   assign commit_wait     = write_held && is_table_commit
                            && (commit_pending || load_pending || loader_write.valid || draining);
 
-  // A lane read waits one more cycle for its selected value
-  assign lane_wait = is_lane_read && !lane_selected;
+  // A lane read waits two more cycles for its selected value, a slow segment read one
+  assign lane_wait = is_lane_read && !lane_ready;
   assign segment_wait = segment_slow_read && !lane_selected;
 
   // Take a transfer in reset at once, otherwise after its decode
@@ -271,14 +272,22 @@ module sl_control
   logic [15:0]      selected_errors;
   logic [8:0]       selected_arrival;
 
-  // Select the lane values on each side of the die in the decode cycle and between the sides in the
-  // cycle after, because the lane values come from both edges of the die and the address from the
-  // Ethernet unit. A lane register therefore reads the value of two cycles before the take.
-  always_ff @(posedge clk)
-    for (int side = 0; side < 2; side++) begin
-      side_errors[side]  <= lane_errors[{1'(side), address[3:0]}];
-      side_arrival[side] <= lane_arrival[{1'(side), address[3:0]}];
+  // Select the lane values on each side of the die from a copy of the lane index taken there, and
+  // between the sides in the cycle after, because the lane values come from both edges of the die
+  // and the address from the Ethernet unit at one of them. A lane register therefore reads the value
+  // of two cycles before the take, which comes one cycle later than for other registers.
+  for (genvar side = 0; side < 2; side++) begin : lane_select
+    (* keep *) logic [3:0] index;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      index <= address[3:0];
+
+    always_ff @(posedge clk) begin
+      side_errors[side]  <= lane_errors[{1'(side), index}];
+      side_arrival[side] <= lane_arrival[{1'(side), index}];
     end
+  end
 
   always_ff @(posedge clk) begin
     selected_errors  <= side_errors[lane_side];
@@ -286,10 +295,13 @@ module sl_control
   end
 
   always_ff @(posedge clk)
-    if (rst)
+    if (rst) begin
       lane_selected <= 1'b0;
-    else
+      lane_ready <= 1'b0;
+    end else begin
       lane_selected <= decoded && request && !take;
+      lane_ready <= lane_selected && decoded && request && !take;
+    end
 
   always_ff @(posedge clk) begin
     read_select      <= '0;

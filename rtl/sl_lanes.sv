@@ -223,18 +223,16 @@ module sl_lanes #(
     reference_target <= 9'(reference) + 9'(READ_OFFSET);
 
   // Start from the values for R = 0 in a reset, so that read_lag is always in its range
-  // The read point moves at the earliest 15 cycles after R is set, when the anchor of the move is in
+  // The read point moves at the earliest 16 cycles after R is set, when the anchor of the move is in
   // place (read_open, below), and after a core reset as soon as it is found.
   logic read_open;
+  logic read_load;
 
   always_ff @(posedge core_clock)
     if (centre_reset) begin
       reference_seen <= reference;
       boundary_bits <= '0;
       boundary <= '0;
-      read_crossing <= 4'(FIRST_BOUNDARY);
-      reference_read <= '0;
-      read_lag <= 7'(12 * FIRST_BOUNDARY + 4 * READ_STAGES);
     end else if (reference != reference_seen) begin
       reference_seen <= reference;
       boundary_bits <= '0;
@@ -242,10 +240,24 @@ module sl_lanes #(
     end else if (boundary_bits < reference_target) begin
       boundary_bits <= boundary_bits + 9'd12;
       boundary <= boundary + 5'd1;
-    end else if (read_open) begin
+    end
+
+  // Load the read point a cycle after the search is found complete
+  // The enable is a register, because the search compares reached the enables of the read point
+  // across the die. A load in the cycle after a new R still takes the finished search and its own
+  // reference_seen, so it reloads the values in place.
+  always_ff @(posedge core_clock)
+    read_load <= !centre_reset && reference == reference_seen && boundary_bits >= reference_target && read_open;
+
+  always_ff @(posedge core_clock)
+    if (centre_reset) begin
+      read_crossing <= 4'(FIRST_BOUNDARY);
+      reference_read <= '0;
+      read_lag <= 7'(12 * FIRST_BOUNDARY + 4 * READ_STAGES);
+    end else if (read_load) begin
       read_crossing <= boundary >= 5'd12 ? 4'(boundary - 5'd12) : boundary[3:0];
       reference_read <= reference_seen;
-      read_lag <= 7'(boundary_bits - 9'(reference) + 9'(4 * READ_STAGES));
+      read_lag <= 7'(boundary_bits - 9'(reference_seen) + 9'(4 * READ_STAGES));
     end
 
   // Read address for the next crossing boundary, loaded here and in both sides
@@ -289,7 +301,7 @@ module sl_lanes #(
   logic              move_turn;
 
   // Hold the anchor for 31 cycles after R is set or the count restarts
-  // The read point may move from 15 cycles after R is set and settles at most 18 cycles after it, and
+  // The read point may move from 16 cycles after R is set and settles at most 19 cycles after it, and
   // the skip goes out within 3 more, so every move takes the anchor held from before its change. The
   // gate of the read point is a register, so the count adds no comparison to its enable.
   always_ff @(posedge core_clock)
@@ -607,6 +619,21 @@ module sl_lanes #(
     logic       unused_aligned;
     logic [7:0] unused_arrival;
     logic       unused_arrival_valid;
+    (* keep *) logic read_next;
+
+    // Register the read cycle of each side from the next count
+    // A decode of the count shared with the centre was placed by the side and pulled the centre's
+    // count paths across the die. The register equals count_cycle == 2 in every cycle.
+    (* keep *)
+    always_ff @(posedge core_clock)
+      read_next <= !centre_reset && cycle_next == 2'd2;
+
+`ifndef SYNTHESIS
+    always @(posedge core_clock)
+      if (!centre_reset)
+        assert (read_next == (count_cycle == 2'd2))
+          else $error("read cycle %b of side %0d in count cycle %0d", read_next, s, count_cycle);
+`endif
 
     sl_lane_side #(
       .LANES                (SIDE_LANES),
@@ -632,8 +659,8 @@ module sl_lanes #(
       .preset_pending        (preset_pending),
       .capture_blocked       (capture_blocked),
       .clear_measured        (clear_measured),
-      .read_next             (count_cycle == 2'd2),
-      .address_load          (count_cycle == 2'd2),
+      .read_next             (read_next),
+      .address_load          (read_next),
       .address_next          (address_next),
       .read_strobe           (side_read_strobe[s]),
       .read_address          (side_read_address[s]),
@@ -828,9 +855,18 @@ module sl_lanes #(
     end
 
   // Decode commands, discarding frames that fail or are no codeword
+  // A decode takes the held word exactly when a word is held, because a held word is released by any
+  // word that arrives, so the register held_valid selects the word instead of the release.
   assign command_decode = held_release || (word_arrives && !word_early);
-  assign decoded_error = held_release ? held_error : command_word_error;
-  assign decoded_known = held_release ? held_known : word_known;
+  assign decoded_error = held_valid ? held_error : command_word_error;
+  assign decoded_known = held_valid ? held_known : word_known;
+
+`ifndef SYNTHESIS
+  always @(posedge core_clock)
+    if (command_decode)
+      assert (held_valid == held_release)
+        else $error("command decode with a held word %b and its release %b", held_valid, held_release);
+`endif
 
 `ifndef SYNTHESIS
   // Check that no word comes later than the crossing its arrival gives
@@ -875,7 +911,7 @@ module sl_lanes #(
       command_failed <= command_decode && (decoded_error || !decoded_known);
       // Load the word in every cycle, because every user reads it with command_valid and an enable from
       // the decode was the longest path of the block.
-      command_word <= held_release ? held_hits : command_word_hits;
+      command_word <= held_valid ? held_hits : command_word_hits;
       if (command_failed && command_errors != 16'hFFFF)
         command_errors <= command_errors + 16'd1;
     end
@@ -1098,13 +1134,18 @@ module sl_lanes #(
           checking <= 1'b1;
           check_start <= 1'b1;
           measure_guard <= 3'd3;
-          chosen <= !find_found[0] || (find_found[1] && right_later_held) ? find_candidate[1] : find_candidate[0];
         end
       end else if (checking && check_done == 2'b11 && measure_guard == '0) begin
         checking <= 1'b0;
         measure_commit <= check_ok == 2'b11;
       end
     end
+
+  // Choose the later side's candidate without the reset, which reached this enable across the die
+  // A choice loaded in a reset is replaced at the end of the next find, before any check reads it.
+  always_ff @(posedge core_clock)
+    if (!measure && !reference_write && finding && find_ready && measure_guard == '0 && find_found != 2'b00)
+      chosen <= !find_found[0] || (find_found[1] && right_later_held) ? find_candidate[1] : find_candidate[0];
 
   // Set R and have the sides record every arrival with it
   always_ff @(posedge core_clock)

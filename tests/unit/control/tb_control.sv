@@ -122,9 +122,9 @@ module tb_control;
           $sformatf("%s (status %0d, expected %0d, %0d cycles)", what, status, expected, cycles));
   endtask
 
-  // A read of LANE_ERRORS or LANE_ARRIVAL completes three cycles after request, every other read two
+  // A read of LANE_ERRORS or LANE_ARRIVAL completes four cycles after request, every other read two
   function automatic int read_cycles(logic [15:0] where);
-    return where >= LANE_ERRORS && where < LANE_ARRIVAL + 16'd32 ? 3 : 2;
+    return where >= LANE_ERRORS && where < LANE_ARRIVAL + 16'd32 ? 4 : 2;
   endfunction
 
   task automatic read_expect(logic [15:0] where, logic [31:0] expected, string what);

@@ -45,7 +45,7 @@ The testbench first tests the model alone, through a second instance that it dri
 
 ## Control testbench
 
-`tb_control.sv` drives `sl_control` directly and checks the cycle count of every read: three cycles from `request` to `done` for `LANE_ERRORS` and `LANE_ARRIVAL`, two for every other register, one during a reset.
+`tb_control.sv` drives `sl_control` directly and checks the cycle count of every read: four cycles from `request` to `done` for `LANE_ERRORS` and `LANE_ARRIVAL`, two for every other register, one during a reset.
 
 | Group | Checks |
 |---|---|
