@@ -232,9 +232,22 @@ module sl_readout
   // clock skew (0.42 ns between tiles, assumed).
   logic [8:0] crossing_address;
   logic [8:0] candidate_address;
+  logic       candidate_enable;
 
   assign crossing_address  = write_sequence & {9{crossing_in}};
-  assign candidate_address = candidate_sequence & {9{strobe_line[CANDIDATE_CYCLES-1]}};
+  assign candidate_address = candidate_sequence & {9{candidate_enable}};
+
+  // Take the write enable of the candidate RAM through a LUT as well
+  // The enable drives the byte enables of the EBR, where the last register of the candidate line fell
+  // 12 ps below the hold bound. The AND with a kept copy of that register, equal to it in every cycle,
+  // keeps a LUT in the path.
+  (* keep *) logic candidate_enable_copy = 1'b0;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    candidate_enable_copy <= strobe_line[CANDIDATE_CYCLES-2];
+
+  assign candidate_enable = strobe_line[CANDIDATE_CYCLES-1] && candidate_enable_copy;
 
   for (genvar part = 0; part < CANDIDATE_PART; part++) begin : crossing_part
     (* no_rw_check *)
@@ -252,7 +265,7 @@ module sl_readout
   logic [25:0] candidate_memory [512];
 
   always_ff @(posedge clk)
-    if (strobe_line[CANDIDATE_CYCLES-1])
+    if (candidate_enable)
       candidate_memory[candidate_address] <= candidate_write;
 
   always_ff @(posedge clk)
@@ -442,7 +455,7 @@ module sl_readout
     logic [22:0] segment_memory [512];
 
     always_ff @(posedge clk)
-      if (strobe_line[CANDIDATE_CYCLES-1])
+      if (candidate_enable)
         segment_memory[candidate_address] <= segment_write;
 
     // Read the three blocks in the first three copy steps
@@ -618,6 +631,9 @@ module sl_readout
 
   always @(posedge clk) begin
     cycles_since_reset <= rst ? 0 : cycles_since_reset + 1;
+    assert (candidate_enable_copy == strobe_line[CANDIDATE_CYCLES-1])
+      else $error("candidate enable copy %b apart from the candidate line %b", candidate_enable_copy,
+                  strobe_line[CANDIDATE_CYCLES-1]);
     if (!rst) begin
       assert (!candidate_strobe || strobe_line[CANDIDATE_CYCLES-1])
         else $error("candidate strobe without a crossing %0d cycles earlier", CANDIDATE_CYCLES);
