@@ -239,15 +239,15 @@ module sl_readout
 
   // Take the write enable of the candidate RAM through a LUT as well
   // The enable drives the byte enables of the EBR, where the last register of the candidate line fell
-  // 12 ps below the hold bound. The AND with a kept copy of that register, equal to it in every cycle,
-  // keeps a LUT in the path.
-  (* keep *) logic candidate_enable_copy = 1'b0;
+  // 12 ps below the hold bound. It is gated with a register that is set at the first edge after
+  // configuration, which yosys cannot fold, while the candidate line is empty for its first
+  // CANDIDATE_CYCLES edges, so the gate never changes the enable.
+  logic candidate_armed = 1'b0;
 
-  (* keep *)
   always_ff @(posedge clk)
-    candidate_enable_copy <= strobe_line[CANDIDATE_CYCLES-2];
+    candidate_armed <= 1'b1;
 
-  assign candidate_enable = strobe_line[CANDIDATE_CYCLES-1] && candidate_enable_copy;
+  assign candidate_enable = strobe_line[CANDIDATE_CYCLES-1] && candidate_armed;
 
   for (genvar part = 0; part < CANDIDATE_PART; part++) begin : crossing_part
     (* no_rw_check *)
@@ -631,8 +631,8 @@ module sl_readout
 
   always @(posedge clk) begin
     cycles_since_reset <= rst ? 0 : cycles_since_reset + 1;
-    assert (candidate_enable_copy == strobe_line[CANDIDATE_CYCLES-1])
-      else $error("candidate enable copy %b apart from the candidate line %b", candidate_enable_copy,
+    assert (candidate_enable == strobe_line[CANDIDATE_CYCLES-1])
+      else $error("candidate enable %b apart from the candidate line %b", candidate_enable,
                   strobe_line[CANDIDATE_CYCLES-1]);
     if (!rst) begin
       assert (!candidate_strobe || strobe_line[CANDIDATE_CYCLES-1])
