@@ -148,7 +148,7 @@ Four cases check the crossing numbers over writes of ``R`` for which the anchor 
      - the same writes with segment lanes at ``d`` = -10 and +45, both up and not late after each hold
      - the block of crossing index 40847 carries crossing number 0xcb2, 0xcbe expected, ``SEGMENT_STATUS`` reads 0x3f and 2,167 frames differ in ``P[28]``
 
-Two more cases write ``R`` through a value at which every hit lane is late. Lane 0 is the reference lane, 38.5 to 41 bit periods after the latest of lanes 1 to 31, which lie within 6 bit periods of one another. ``R`` is written 60 bit periods earlier than measured (every hit lane late), then 12 bit periods later (lanes 1 to 31 accepted, lane 0 late) and back, which must move the read point by -5, +1 and +4 crossings. The cases were run at CI size, seed 1, on the RTL of bc25069 with the testbench of 7abd616, and pass on d80b6ef.
+Two more cases write ``R`` through a value at which every hit lane is late. Lane 0 is the reference lane, 38.5 to 41 bit periods after the latest of lanes 1 to 31, which lie within 6 bit periods of one another. ``R`` is written 60 bit periods earlier than measured (every hit lane late), then 12 bit periods later (lanes 1 to 31 accepted, lane 0 late) and back, which must move the read point by -5, +1 and +4 crossings. The cases were run at CI size, seed 1, on the RTL of bc25069 with the testbench of 7abd616, and both passed at full length in ``make coverage`` on 604858a.
 
 .. list-table::
    :header-rows: 1
@@ -565,3 +565,82 @@ The clean copy passed in 81 s and 95 s, and the two runs took 426 s and 209 s. F
 
 The qualifying anchor of 51821f8 renamed or rewrote the lines of F44, F47, F50 and F54, and each row follows its line with the same fault. Rows F58 to F62 were drawn with ``--lines`` in the new lines and committed before their first run: F58 to F60 in the hold and the qualifying flags of the sides, F61 and F62 in the gate of the read point. ``run --any-rows --jobs 4`` with ``JOBS=3`` on a table of the 30 rows of the two lane files, at commit 89c8e51, caught every active row except F50 and F58, each check in 104 s to 125 s, with the clean copy passing in 114 s. F58 holds the arrivals one cycle late, after the setting of ``R`` has overwritten the record, so a lane that is down cannot qualify. F50 takes the anchor in every cycle of the hold instead of once 11 cycles after the last setting. Both survived because the lane that stays the anchor gave the same moves in every step. ``moves`` then gained two steps with lane 0 40 bit periods after the other lanes, two settings of ``R`` 6 cycles apart for which no lane qualifies, and a write of ``R`` 48 bit periods earlier while every hit lane is down, and the same run on a table of F50 and F58 caught both at commit 7739397 (148 s and 142 s, clean copy 152 s).
 
+
+The latest-arrival anchor deleted or rewrote the lines of F44, F45, F47, F48, F50, F54, F55, F58 and F59, whose rows are ``removed`` with their reasons. Rows F63 to F73 were drawn with ``--lines`` in the new lines, one part at a time, and committed before their first run: the skip table and its wrap, the skip strobe, the offers and the search, the take, the later and preceding compares of the sides and the measure guard. ``run --any-rows --jobs 6`` with ``JOBS=2`` at commit f5ab43d caught F63 to F66 and F68, and F67, F69 to F73 survived. F73 loads the measure guard with 7 instead of 6 and is equivalent by the argument in its reason, so F74 was drawn in its part. The others led to three additions:
+
+* F67 (a search end in the reset) and F70 (a take gate that counts down by 2) change only when a search or a take happens. Two simulation checks in the lane block now hold every search to 64 cycles of offers and every open take gate to an anchor and an ``R`` in use that have been still for four edges, the depth of the step and the bounds of a take.
+* F69 (a take bound of 70 instead of 71) needs the latest arrival at ``d`` = +71 exactly, which ``moves`` now reaches with every lane forced.
+* F71 and F72 (the wrap compares of the sides) need lanes on both sides of arrival 0 within one side, which no scenario had. The scenario ``wrap`` places them there, and ``quick.sh`` runs it.
+
+.. list-table:: Rows F63 to F74, ``run --any-rows --jobs 3`` with ``JOBS=2`` at commit 604858a, 1,017 s
+   :header-rows: 1
+
+   * - Row
+     - Line
+     - Outcome
+     - Caught by
+     - Check time
+   * - F63
+     - the wrap of an offset to -72 to 71, comparison inverted
+     - caught
+     - ``preset``
+     - 214 s
+   * - F64
+     - entry 0 of the skip table written to entry 1
+     - caught
+     - ``moves``
+     - 220 s
+   * - F65
+     - the anchor's offset from the current ``R`` with a sign bit set
+     - caught
+     - ``skew``
+     - 228 s
+   * - F66
+     - the skip strobe set in the core reset
+     - caught
+     - ``preset`` (1 check)
+     - 234 s
+   * - F67
+     - the search end set in the core reset
+     - survived at f5ab43d, caught at 604858a
+     - the search-length check of the lane block, in ``skew``
+     - 229 s
+   * - F68
+     - the later compare of the search, first bound inverted
+     - caught
+     - ``moves`` (10 checks)
+     - 280 s
+   * - F69
+     - the upper bound of a take 70 instead of 71
+     - survived at f5ab43d, caught at 604858a
+     - ``moves``, in its step with the latest arrival at ``d`` = +71 (2 checks)
+     - 277 s
+   * - F70
+     - the wait between takes counted down by 2
+     - survived at f5ab43d, caught at 604858a
+     - the take-freshness check of the lane block, in ``skew``
+     - 241 s
+   * - F71
+     - the preceding compare of a side across the wrap, inverted
+     - survived at f5ab43d, caught at 604858a
+     - ``wrap`` (7 checks)
+     - 233 s
+   * - F72
+     - the wrap bound of the later compare of a side, operands swapped
+     - survived at f5ab43d, caught at 604858a
+     - ``wrap`` (7 checks)
+     - 224 s
+   * - F73
+     - the measure guard loaded with 7
+     - equivalent
+     - none. The first result of a new search reaches ``find_ready`` more than 36 cycles after the start, and a result of an earlier search has left the sides and the three ``find_seen`` registers within 6 cycles, so a guard of 7 ignores the same results as one of 6. This is an argument from the RTL, not a proof.
+     - 178 s, at f5ab43d
+   * - F74
+     - ``find_ready`` one register early
+     - caught
+     - ``skew`` (6 checks)
+     - 202 s
+
+The clean copy passed in 248 s. ``quick.sh`` stops at its first failing scenario, so the scenario named is the first to fail, not the only one.
+
+The closure commits rewrote the lines of F41 (the side loop of the lane select of the control unit, now a generate loop) and F61 (the gate of the read point, now in ``read_load``), and both rows follow their lines with the same fault. F62 inverts the compare that opens the gate and survived ``quick.sh`` in the CI run of 11fa37b, because the anchor is now held from the setting of ``R`` itself, so an early move of the read point reads the right anchor. The specification still gives 16 core cycles, so the lane block gained a simulation check that the read point moves no earlier, which catches F62.

@@ -249,6 +249,29 @@ module sl_lanes #(
   always_ff @(posedge core_clock)
     read_load <= !centre_reset && reference == reference_seen && boundary_bits >= reference_target && read_open;
 
+`ifndef SYNTHESIS
+  // Check that the read point moves no earlier than 16 cycles after R is set
+  // A setting to the value in place reloads the same read point at once, which is no move.
+  int cycles_since_set = 1000;
+  logic read_moving;
+
+  assign read_moving = read_crossing != (boundary >= 5'd12 ? 4'(boundary - 5'd12) : boundary[3:0])
+                    || read_lag != 7'(boundary_bits - 9'(reference_seen) + 9'(4 * READ_STAGES))
+                    || reference_read != reference_seen;
+
+  always @(posedge core_clock) begin
+    if (centre_reset)
+      cycles_since_set <= 1000;
+    else if (reference_set)
+      cycles_since_set <= 1;
+    else if (cycles_since_set < 1000)
+      cycles_since_set <= cycles_since_set + 1;
+    if (!centre_reset && read_load && read_moving)
+      assert (cycles_since_set >= 15)
+        else $error("read point moved %0d cycles after R was set", cycles_since_set + 1);
+  end
+`endif
+
   always_ff @(posedge core_clock)
     if (centre_reset) begin
       read_crossing <= 4'(FIRST_BOUNDARY);

@@ -107,7 +107,7 @@ In the sweep of stop points, edges 0 to 2 leave the offer in the bridge and it i
 | `clock_mode` (clock high when the select rises) | flash clock check |
 | `late_reset` (transfer taken in the first cycle after a reset), both units | the transfer in the first cycle after the reset |
 | `range`, `survive`, `zero_latency`, `counters`, `synchronized` | the matching readout register check |
-| `lane_early` (lane read taken without the extra cycle) | `LANE_ERRORS` of lane 5 |
+| `lane_early` (lane read taken without the extra cycles) | `LANE_ERRORS` of lane 5 |
 | `decode_kept` (decode kept after a withdrawn request) | `BOARD_ID` read after a withdrawn write |
 | `golden_segment` (golden image decodes `0x0090` to `0x009F` as known reads) | read of `0x0090` refused |
 | `no_cancel` in the bridge (time-out without the cancel) | the write of a stop at edge 0 is cancelled |
