@@ -84,6 +84,32 @@ The field image's inner-station check is modelled in `model/segments.py`, which 
 
 Every checked threshold keeps 0.946 to 0.948 of its efficiency. At 0.5% and 2% the fake rate stays below 0.12 kHz with and without the check, because no noise crossing gave a candidate. The rates with the check rest on the 90, 29, 11, 4 and 3 fake crossings of the run. Noise segments take the place of the muons' own segments, and at one noise segment per crossing the checked thresholds keep 0.86 of their efficiency. The check stops helping at about 9 noise segments per crossing (370 MHz in the sector), where the efficiency ratio over the square root of the fake ratio falls to 1.
 
+## Layout of 11fa37b
+
+Commit 11fa37b keeps every crossing number through writes of `R` at which no hit lane is accepted on both sides of a change, in both images, and both images are placed and routed again. `FIRMWARE` still reads 0x0201 in the field image and 0x0102 in the golden image (known issue 54).
+
+- The anchor of a move of the read point stands for the latest held hit lane (specification, Crossing numbers and accepts). Each side offers the held arrival of every lane, measured or else recorded with `R`, and the centre finds the latest one every 64 core cycles. Between changes of `R` the anchor takes it where both read `R` the same way, and a measure sets the anchor to its new `R`. The skip for each move modulo 12 follows the anchor's `d` before and after the change, both in -72 to 71, so `k` runs from -12 to 12 and a move of 133 bit periods or more gives a skip of 12 with the buffer index unchanged. The qualifying flags, the hold and the pick of the sides are gone.
+- For closure, the read point loads from a registered enable and moves at the earliest 16 core cycles after `R` is set, each side takes its read cycle from a register of its own, the command decode selects the held word by `held_valid`, the measure loads `chosen` without the core reset, the control unit copies the lane index on each side of the die (a read of `LANE_ERRORS` or `LANE_ARRIVAL` now takes four cycles), and the readout takes the write enable of its candidate RAMs through a LUT. On the way the layout of 650f9b8 missed the core clock on golden seed 4 and field seed 3, and that of 604858a the hold bound of the clock skew on field seed 3, whose first mend (172dcab) yosys folded away (runs/2026-12-26-anchor-latest).
+- The top-level testbench gains `reference_move_all_late` (golden image, CI and full lists) and `reference_move_all_late_segments` (field image, both lists), which write `R` 60 bit periods earlier than measured, 12 later and back. Both fail on the RTL of bc25069, with every later number 12 low and, in the field image, the segment lanes compared the wrong way (doc/verification.rst, Top-level testbench). The lane bench models the new rule, gains the scenario `wrap` and steps of `moves` with every lane late, every lane moved earlier and the latest lane at `d` = +71, and the lane block gains simulation checks of the search, of every take and of the time of each move of the read point.
+
+The runs started from clean clones with an empty `build/` and an empty HOME on one 15-core machine, several side by side (runs/2026-12-26-anchor-latest). Coverage ran on 604858a, whose RTL differs from 11fa37b only in the write enable of the readout's candidate RAMs, and the lane block unit test and its out-of-context runs on 604858a too. 7496579 adds the simulation check of the time of a move of the read point and follows two planted-fault rows, with the synthesized logic of 11fa37b, and the later commits change documents and run records only.
+
+| Sign-off item | Result | Run |
+|---|---|---|
+| Golden image, every clock met with hold on seeds 1 to 4 | met on all four seeds: core 134.43, 140.63, 141.84 (seed 3, committed) and 128.58 MHz | `make pnr-seeds`, 11fa37b, 2,280 s |
+| Field image, every clock met with hold on seeds 1 to 4 | met on all four seeds: core 138.99, 147.17, 134.50 (seed 3, committed) and 133.12 MHz | `make pnr-seeds-field`, 11fa37b, 2,784 s |
+| Hold against the skew of the global network (0.42 ns, assumed) | smallest core slack between tiles 0.466 ns in the golden image and 0.439 ns in the field image | both runs above |
+| Crossings, I/O budgets, regions, bitstream | every crossing listed and bounded, every capture classified, every I/O budget with margin, every constrained cell in its region, every bitstream packed, on every seed of both images | both runs above |
+| Growth of the field image, each existing unit by at most a tenth | NOT met (known issue 53) | `flow/synth.sh`, both images |
+| Full lists of both images, line coverage of `rtl/` of at least 90% | 98.96% (3,724 of 3,763 lines), all 128 full-length cases of both images passed, every crossing assertion fired (19 of 19) | `make coverage TB_JOBS=6`, 604858a, 3,940 s |
+| Smoke case on the synthesized netlist | passed | `make tb-netlist`, 11fa37b, 1,300 s |
+| Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, 11fa37b, 1,497 s |
+| Out-of-context timing at 160 MHz | met by the lane block on every seed, 182.28, 183.79 and 178.35 MHz (golden) and 170.15, 176.83 and 167.56 MHz (field), and by the control unit at 179.40 MHz or more; the readout, whose enable changed at 11fa37b, and the other units were not run again | `tests/unit/lanes/ooc.sh` and `tests/unit/control/ooc.sh`, 604858a |
+| Lane block unit test | 78 of 78 with every planted copy caught | `make unit-lanes`, 604858a, 2,070 s |
+| CI on a clean checkout | passed with an empty HOME in 1,751 s with no other run on the machine, 551 s over the 20-minute aim (known issue 48): 83 of 83 golden and 29 of 29 field-image top cases, 12 loopback cases, 54 planted faults caught (the longest check 322 s), every crossing assertion fired | `.ci/run`, 7496579 (synthesized logic, flow and constraints of 11fa37b) |
+
+Not run for this layout: `make tb-full` and `make tb-field-full` on their own (their cases ran at full length inside `make coverage`), `make ooc` for the units other than the lane block and the control unit, `make images`, `make physics` (the model has not changed since release 2.1), the netlist smoke case and the four-state run of the field image, and any run on a board.
+
 ## Layout of 5e323fe
 
 Commit 5e323fe keeps the crossing numbers over writes of `R` while every hit lane is forced or down and while the anchor lane turns late, in both images, and both images are placed and routed again. `FIRMWARE` still reads 0x0201 in the field image and 0x0102 in the golden image (known issue 54).
@@ -91,7 +117,7 @@ Commit 5e323fe keeps the crossing numbers over writes of `R` while every hit lan
 - The way round the 12 buffer entries for a move of the read point comes from an anchor lane that qualifies for the change: a hit lane whose arrival, measured or else recorded with `R`, gives `d` from -72 to +11 against `R` before the change and against every value set in it, whether the lane is forced, late or down (specification, Crossing numbers and accepts). Each side holds the arrivals and the qualifying flags of its lanes for 31 cycles after `R` is set, registers each lane's offset from `R` before its window compare and picks the first qualifying lane over four registered stages. The centre takes the anchor 11 cycles after `R` is set and keeps the arrival last taken where none qualifies, and the read point moves 15 cycles after `R` is set at the earliest, and after a core reset as soon as it is found. The skip for each move modulo 12 is tabulated from the anchor's age at the read, as before.
 - The top-level testbench gains `reference_move_forced`, `reference_move_down` and `reference_move_anchor_late` (golden image, CI and full lists) and `reference_move_anchor_late_segments` (field image, both lists). All four fail on the RTL of 713f03c with every later crossing number 12 low, the field case also with `SEGMENT_STATUS` 0x3f and `P[28]` set (doc/verification.rst, Top-level testbench). The lane bench models the new rule, numbers every read against the crossings that its lanes transmit, and its scenario `moves` writes `R` while every lane is forced or down and while lane 0 turns late.
 
-The runs started from clean clones with an empty `build/` and an empty HOME on one 15-core machine, several side by side (runs/2026-12-25-anchor-qualify). Every commit after 5e323fe changes documents only.
+The runs started from clean clones with an empty `build/` and an empty HOME on one 15-core machine, several side by side (runs/2026-12-25-anchor-qualify). The commits from 5e323fe to bc25069 change documents, run records and two case files of the top-level testbench (`tb/board_cases.py`, `tb/field_cases.py`), not the RTL, flow or constraints.
 
 | Sign-off item | Result | Run |
 |---|---|---|
@@ -262,34 +288,34 @@ Figures below name their run and commit.
 | Reference model and tables | bit-exact model, 206 model tests passing (`make test-model` at commit d34da64) |
 | Trigger path RTL at full size (32 lanes, 16 wire and 8 strip matchers, 4 merge units, sort, output) | built; every unit matches the model in its unit testbench |
 | Readout and derandomizer, Ethernet (MAC, ARP, IPv4, UDP, ICMP echo, MDIO, register protocol), control, flash controller and reboot | built at full size; unit testbenches pass in CI and catch their planted faults |
-| Top-level testbench, through the board's pins only | 89 golden and 37 field-image full-length cases, and 82 golden and 28 field-image CI cases, reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. At 5e323fe: all 126 full-length cases in `make coverage`. At 61780df: CI 82 of 82 and 28 of 28. |
-| Place and route at 120.24 MHz | 5e323fe, both images: every seed of 1 to 4 meets every clock with hold clean, every crossing classified and bounded, hold above the assumed skew bound, every I/O budget with margin, every constrained cell in its region and the bitstream packed (runs/2026-12-25-anchor-qualify). Core clock 133.08 to 143.91 MHz in the golden image (committed seed 3 at 135.72 MHz) and 128.50 to 137.21 MHz in the field image (committed seed 3 at 137.21 MHz). |
-| Line coverage of the RTL by the top-level testbench | 98.88% of the lines of `rtl/` (3,620 of 3,661) with the full lists of both images at 5e323fe (`make coverage`, 3,357 s, all 126 cases passed), against the 90% of the requirements. The lines of the lane block that no case reaches include the wrap of the anchor's age by 288 (planted-fault row F45). |
-| Four-state run (Icarus) after reset | `make fourstate` passes at 5e323fe (golden image): no control output is unknown after the reset of its domain, and both planted cases are caught (1,349 s with synthesis). |
-| Inner-station coincidence (field image) | specified, reviewed, modelled and built; closes on all four seeds at 5e323fe (above). It grows three existing units by more than the tenth that the requirements allow (known issue 53). |
+| Top-level testbench, through the board's pins only | 90 golden and 38 field-image full-length cases, and 83 golden and 29 field-image CI cases, reach the board only through its RGMII, lane, flash and clock pins, with a host model of the register protocol, and compare every output frame and readout event with the model. At 604858a: all 128 full-length cases in `make coverage`. At 7496579: CI 83 of 83 and 29 of 29. |
+| Place and route at 120.24 MHz | 11fa37b, both images: every seed of 1 to 4 meets every clock with hold clean, every crossing classified and bounded, hold above the assumed skew bound, every I/O budget with margin, every constrained cell in its region and the bitstream packed (runs/2026-12-26-anchor-latest). Core clock 128.58 to 141.84 MHz in the golden image (committed seed 3 at 141.84 MHz) and 133.12 to 147.17 MHz in the field image (committed seed 3 at 134.50 MHz). |
+| Line coverage of the RTL by the top-level testbench | 98.96% of the lines of `rtl/` (3,724 of 3,763) with the full lists of both images at 604858a (`make coverage`, 3,940 s, all 128 cases passed), against the 90% of the requirements. The report counts the body of the function `wrapped` of the lane block, which reads every offset of the anchor, as missed, and no top-level case fails the check of a measure in the sides (`all_precede <= 1'b0`). |
+| Four-state run (Icarus) after reset | `make fourstate` passes at 11fa37b (golden image): no control output is unknown after the reset of its domain, and both planted cases are caught (1,497 s with synthesis). |
+| Inner-station coincidence (field image) | specified, reviewed, modelled and built; closes on all four seeds at 11fa37b (above). It grows three existing units by more than the tenth that the requirements allow (known issue 53). |
 
-Utilisation from `flow/synth.sh` at 5e323fe (yosys LUT4 as `scripts/utilisation.py` counts them, a 16x4 LUT RAM counted as 4), beside the estimates of the requirements. The core reset stays on the flip-flops' LSR input in 40 nets, and the other synchronous resets are mapped into logic. nextpnr packs the golden image into 72,681 TRELLIS_COMB (86.9% of 83,640) and the field image into 76,333 (91.3%), with 125 and 134 of 208 EBRs on seed 3 (runs/2026-12-25-anchor-qualify).
+Utilisation from `flow/synth.sh` at 11fa37b (yosys LUT4 as `scripts/utilisation.py` counts them, a 16x4 LUT RAM counted as 4), beside the estimates of the requirements. The core reset stays on the flip-flops' LSR input in 40 nets, and the other synchronous resets are mapped into logic. nextpnr packs the golden image into 71,785 TRELLIS_COMB (85.8% of 83,640) and the field image into 74,114 (88.6%), with 125 and 134 of 208 EBRs on seed 3 (runs/2026-12-26-anchor-latest).
 
 | Unit | Golden LUT4 | Golden FF | Golden EBR | Field LUT4 | Field EBR | Estimate LUT | Estimate EBR |
 |---|---|---|---|---|---|---|---|
-| Lane receiver | 16,789 | 13,507 | 0 | 17,455 | 0 | 6,400 | 0 |
+| Lane receiver | 16,719 | 13,439 | 0 | 17,410 | 0 | 6,400 | 0 |
 | Hit router | 0 | 2,641 | 0 | 0 | 0 | 2,500 | 0 |
-| Wire pattern matcher | 22,139 | 19,334 | 64 | 22,288 | 64 | 20,800 | 64 |
+| Wire pattern matcher | 22,145 | 19,334 | 64 | 22,145 | 64 | 20,800 | 64 |
 | Strip pattern matcher | 4,974 | 5,220 | 24 | 4,974 | 24 | 8,800 | 24 |
-| Merge and coincidence window | 2,501 | 1,472 | 16 | 3,681 | 24 | 3,600 | 16 |
-| Sort and output framing | 2,779 | 1,014 | 0 | 2,776 | 0 | 2,400 | 0 |
-| Readout and derandomizer | 720 | 1,011 | 16 | 824 | 17 | 1,800 | 16 |
-| Ethernet, register bus, packets | 3,815 | 3,037 | 4 | 4,057 | 4 | 3,500 | 8 |
-| Control, loader, counters, boot | 1,916 | 691 | 1 | 2,103 | 1 | 2,500 | 2 |
-| Top level and glue | 3,214 | 5,047 | 0 | 3,239 | 0 |  |  |
-| Total | 58,847 | 52,974 | 125 | 61,397 | 134 | 52,300 | 130 |
+| Merge and coincidence window | 2,842 | 1,472 | 16 | 3,667 | 24 | 3,600 | 16 |
+| Sort and output framing | 2,788 | 1,014 | 0 | 2,776 | 0 | 2,400 | 0 |
+| Readout and derandomizer | 715 | 1,012 | 16 | 829 | 17 | 1,800 | 16 |
+| Ethernet, register bus, packets | 4,182 | 3,037 | 4 | 3,646 | 4 | 3,500 | 8 |
+| Control, loader, counters, boot | 1,920 | 700 | 1 | 2,040 | 1 | 2,500 | 2 |
+| Top level and glue | 3,218 | 5,047 | 0 | 3,239 | 0 |  |  |
+| Total | 59,503 | 52,916 | 125 | 60,726 | 134 | 52,300 | 130 |
 
-The field image grows the golden image by 2,550 LUT4 (4.3%) and 9 EBRs (7.2%) at 5e323fe. It does not meet the requirement that the existing units grow by at most a tenth, because the merge units grow by 47.2% in LUT4 and 50% in EBRs and the readout by 14.4% in LUT4 (known issue 53). It closes on every seed with 6.9% to 14.1% of margin on the core clock.
+The field image grows the golden image by 1,223 LUT4 (2.1%) and 9 EBRs (7.2%) at 11fa37b. It does not meet the requirement that the existing units grow by at most a tenth, because the merge units grow by 29.0% in LUT4 and 50% in EBRs and the readout by 15.9% in LUT4 (known issue 53). It closes on every seed with 10.7% to 22.4% of margin on the core clock.
 
 ## Known issues
 
 1. The golden image uses 58,298 LUT4 against 52,300 in the estimate, and nextpnr fills 83.8% of the logic cells (70,100 TRELLIS_COMB, release 2.1 run), the field image 59,965 LUT4 and 87.1% (72,839). The core reset stays on the flip-flops' LSR input (40 LSR nets, each from a reset branch), which saved 986 LUT4 against mapping every synchronous reset into logic (runs/2026-12-22-reset-tree). Most of the reset logic comes from clears that yosys derives from other logic, which still go into LUTs, because the tiles beside the lane pins could not be legalised with hundreds of small LSR nets (runs/2026-12-21-pnr-third). Where a branch reset and another clear of one register meet, yosys folds them into one reset, which goes into LUTs too (212 of 2,237 branch-reset bits), and no check counts it.
-2. The lane block meets 160 MHz out of context on every seed of both images at release 2.1 (`make ooc` on e09ee1e: golden 181.32, 178.28 and 160.44 MHz, field 167.48, 171.47 and 171.94 MHz), at the fourth attempt (runs/2026-12-23-lanes-ooc), which took the data registers of the preset division out of the priority chain of the preset decisions and registered the lag map output of each segment lane. Golden seed 3 passes by 0.02 ns on the load of the division (`preset_raw` to `preset_apply`), and a one-line change there (0a029fd) put it at 159.24 MHz, so the margin is at the level of placement noise. Both changes are compared with the logic they replace by simulation checks in the RTL only, and a bounded equivalence check of the old and new preset logic (`sat -seq 70`) did not end within 15 minutes. The three earlier attempts of release 1.1 reached 153.33 to 176.15 MHz and release 1.0 136.76 to 156.01 MHz. Out of context the golden lane block takes 12,391 LUT4, 18,485 TRELLIS_COMB and 12,583 flip-flops, and in the whole design 15,806 LUT4 against the 6,400 of the estimate. The worst-case retrain of one receiver takes 801 of the 1,000 crossings of the recovery budget, and four checkers that step through the 12 offsets would take 1,617, so the offsets are still checked in parallel (specification, Recovery budget). At 7d7993d, with the mends of the crossing numbers and the command timing, `make ooc` gives the golden lane block 170.10, 162.47 and 179.28 MHz and the field lane block 167.87, 164.45 and 168.29 MHz. A first version of those mends (289c6b1) missed on golden seeds 1 and 2 (146.35 and 151.33 MHz, from the next-state count into the command indices) and on every field seed, and a second (05b8480) on field seed 2 at 153.87 MHz, on the fanout of the right side's reset to the enables of its hit registers (runs/2026-12-24-mends). At 713f03c, with the anchor of the move rule, `tests/unit/lanes/ooc.sh` gives the golden lane block 164.99, 170.10 and 181.82 MHz and the field lane block 180.38, 176.27 and 167.42 MHz. The first versions of that logic missed 160 MHz on a multiplier that yosys made of a product by 12, on the pick of the anchor straight from the flags spread over a side, and on the enable of the anchor behind the comparisons of the read-point search (runs/2026-12-24-read-move). At 5e323fe, with the qualifying anchor rule, it gives the golden lane block 161.45, 173.25 and 173.64 MHz and the field lane block 171.29, 165.51 and 173.94 MHz, limited by the alignment count into the read address as before. Its first version (2882918) subtracted `R` from each lane's arrival and compared the result in one cycle and missed on golden seed 3 (156.81 MHz) and field seeds 1 and 2 (157.11 and 159.31 MHz) (runs/2026-12-25-anchor-qualify).
+2. The lane block meets 160 MHz out of context on every seed of both images at release 2.1 (`make ooc` on e09ee1e: golden 181.32, 178.28 and 160.44 MHz, field 167.48, 171.47 and 171.94 MHz), at the fourth attempt (runs/2026-12-23-lanes-ooc), which took the data registers of the preset division out of the priority chain of the preset decisions and registered the lag map output of each segment lane. Golden seed 3 passes by 0.02 ns on the load of the division (`preset_raw` to `preset_apply`), and a one-line change there (0a029fd) put it at 159.24 MHz, so the margin is at the level of placement noise. Both changes are compared with the logic they replace by simulation checks in the RTL only, and a bounded equivalence check of the old and new preset logic (`sat -seq 70`) did not end within 15 minutes. The three earlier attempts of release 1.1 reached 153.33 to 176.15 MHz and release 1.0 136.76 to 156.01 MHz. Out of context the golden lane block takes 12,391 LUT4, 18,485 TRELLIS_COMB and 12,583 flip-flops, and in the whole design 15,806 LUT4 against the 6,400 of the estimate. The worst-case retrain of one receiver takes 801 of the 1,000 crossings of the recovery budget, and four checkers that step through the 12 offsets would take 1,617, so the offsets are still checked in parallel (specification, Recovery budget). At 7d7993d, with the mends of the crossing numbers and the command timing, `make ooc` gives the golden lane block 170.10, 162.47 and 179.28 MHz and the field lane block 167.87, 164.45 and 168.29 MHz. A first version of those mends (289c6b1) missed on golden seeds 1 and 2 (146.35 and 151.33 MHz, from the next-state count into the command indices) and on every field seed, and a second (05b8480) on field seed 2 at 153.87 MHz, on the fanout of the right side's reset to the enables of its hit registers (runs/2026-12-24-mends). At 713f03c, with the anchor of the move rule, `tests/unit/lanes/ooc.sh` gives the golden lane block 164.99, 170.10 and 181.82 MHz and the field lane block 180.38, 176.27 and 167.42 MHz. The first versions of that logic missed 160 MHz on a multiplier that yosys made of a product by 12, on the pick of the anchor straight from the flags spread over a side, and on the enable of the anchor behind the comparisons of the read-point search (runs/2026-12-24-read-move). At 5e323fe, with the qualifying anchor rule, it gives the golden lane block 161.45, 173.25 and 173.64 MHz and the field lane block 171.29, 165.51 and 173.94 MHz, limited by the alignment count into the read address as before. Its first version (2882918) subtracted `R` from each lane's arrival and compared the result in one cycle and missed on golden seed 3 (156.81 MHz) and field seeds 1 and 2 (157.11 and 159.31 MHz) (runs/2026-12-25-anchor-qualify). At 604858a, with the latest-arrival anchor, it gives the golden lane block 182.28, 183.79 and 178.35 MHz and the field lane block 170.15, 176.83 and 167.56 MHz. Four runs on the way missed 160 MHz on one field seed each, every time on a path of about 6.4 ns that is mostly route: the enable of the command word behind the early-word compare (d80b6ef, 155.06 MHz) and, on working trees between 650f9b8 and 604858a, a decode of the count cycle shared with a side (155.09 MHz), the command decode into `held_next` (156.59 MHz) and the core reset into the enable of `chosen` (154.11 MHz), each mended in the next run, so the margin of the block rests on placement as much as on its logic (runs/2026-12-26-anchor-latest). The control unit, which now copies the lane index on each side, gives 189.79 MHz or more (golden) and 179.40 MHz or more (field) at 604858a.
 3. The wire matchers, the strip matchers, the sort with the output framing and the Ethernet unit against their estimates: see the utilisation table. The hold buffers in front of the pattern and window RAMs cost 1,040 LUTs; sharing the strip matcher's identical address bits over its three RAMs would save about 184 and is not made.
 4. The static placer of nextpnr did not finish legalising the whole design in 18 to 20 minutes on any seed, so `flow/pnr.sh` uses HeAP. The four seeds of the release 1.1 run took 1,259 s side by side.
 5. nextpnr-ecp5 leaves the mode of the edge-clock bridge out of the configuration. `flow/pnr.sh` writes it before `ecppack`, and the switch to the holdover clock depends on it. The bridge select has not been seen to switch on a board.
@@ -323,7 +349,7 @@ The field image grows the golden image by 2,550 LUT4 (4.3%) and 9 EBRs (7.2%) at
 33. CI passed in 636 s at commit 3f83b75 on a machine that other runs shared, under its 20-minute aim (1,499 to 1,846 s at release 1.0). No run on an idle machine was made.
 34. The sort was rewritten for release 1.1 to meet 160 MHz out of context. It is compared with the model by `tests/unit/backend` and by every top-level case, and planted-fault row F18 is caught, but no proof of its equivalence with the sort of release 1.0 is in the repository.
 35. The planted-fault check stops each check after 420 s, and a check that runs past it fails the run. A CI run of 9d6057c on a clean checkout failed after 1,099 s on two such time-outs, F25 and F32. The lane check `tests/unit/lanes/quick.sh` then waited for all nine scenarios, and F32 and F19 keep the lanes down in `restart`, which ran to its 150 s limit; the rows of `sl_control.sv` ran the whole control unit script with ten Verilator builds and a place and route of a blank design. With the planted-fault check alone on a clean clone of 9d6057c (load average up to 57 on 15 cores), F32 took 258 s, F19 253 s and the control rows 168 to 182 s. The lane check now stops at its first failing scenario, and the control rows run the five testbenches alone (`tests/unit/control/run.sh benches`). In the CI run of 99ee408 every check ended within 163 s (the clean copy of the lane check) and the whole step took 591 s. A machine loaded beyond CI's own load can still turn a caught fault into a time-out.
-36. The field image needed six place-and-route attempts to close on the committed seed 3 (runs/2026-12-22-field-pnr, runs/2026-12-23-release-2.0). 0cb276c failed the hold bound at a readout RAM address (mended by gating the address, 098c3de); 098c3de missed the core clock on the readout's reset branch and the hold bound at a DELAYF MOVE pin; a5352d4 cleared the hold but missed at 117.08 MHz on the readout's decoded strobes; 5ed2e06 registered those strobes and met seed 3 (125.36 MHz), but its registered segment read address pulled the count logic beside the far segment lane and missed seeds 1, 2 and 4 (108.68 to 113.53 MHz); aa01861 read the side's registers and met the core clock on every seed (128.47 to 134.55 MHz) but missed the RGMII receive clock on seed 3 by 0.07 ns; 290cf1d registered the receive compares and passed seeds 2, 3 and 4 (seed 1 at 116.16 MHz on `control.lane_index` to `control.selected_arrival`, 8.61 ns). The release RTL (fd51a45) passes all four seeds, but its core clock keeps 5.66 MHz of margin on seed 3 (7.94 ns from the left side's read address through the lag map of segment lane 0), and the path from `control.lane_index` to `control.selected_arrival`, a 32-way status multiplexer, is 7.27 to 8.61 ns on every run of both images. At release 2.1 (e09ee1e) the field image passes all four seeds with 6.64 MHz of margin on seed 3 (126.89 MHz), limited again by that multiplexer (7.88 ns, 6.61 ns of it route). At b7ce1d7 it missed seed 3 at 117.88 MHz on that multiplexer (8.48 ns, 7.22 ns of it route), and from 289c6b1 on the control unit selects the lane values on each side of the die from the address in the decode cycle and between the sides in the next. At 3743db0 the field image passes all four seeds, with 17.78 MHz of margin on seed 3 (138.03 MHz), where the worst path now runs from `lanes.reference_held` to `lanes.read_crossing` (7.25 ns); seed 2 keeps 5.03 MHz (125.28 MHz). At 713f03c the committed field seed 3 kept 4.07 MHz (124.32 MHz), and its worst path was again that lane select (8.04 ns). At 5e323fe it keeps 16.96 MHz (137.21 MHz), with its worst path from `lanes.reference_held` to `lanes.boundary_bits` (7.29 ns), and seeds 1, 2 and 4 keep 8.25 to 10.37 MHz. The layout of 51821f8, whose gate of the read point also closed in a core reset, kept 2.07 MHz on seed 3, on the same search into the enable of `lanes.read_crossing` (8.18 ns, 7.24 ns of it route), so the margin of that path moves by some 2 ns between layouts.
+36. The field image needed six place-and-route attempts to close on the committed seed 3 (runs/2026-12-22-field-pnr, runs/2026-12-23-release-2.0). 0cb276c failed the hold bound at a readout RAM address (mended by gating the address, 098c3de); 098c3de missed the core clock on the readout's reset branch and the hold bound at a DELAYF MOVE pin; a5352d4 cleared the hold but missed at 117.08 MHz on the readout's decoded strobes; 5ed2e06 registered those strobes and met seed 3 (125.36 MHz), but its registered segment read address pulled the count logic beside the far segment lane and missed seeds 1, 2 and 4 (108.68 to 113.53 MHz); aa01861 read the side's registers and met the core clock on every seed (128.47 to 134.55 MHz) but missed the RGMII receive clock on seed 3 by 0.07 ns; 290cf1d registered the receive compares and passed seeds 2, 3 and 4 (seed 1 at 116.16 MHz on `control.lane_index` to `control.selected_arrival`, 8.61 ns). The release RTL (fd51a45) passes all four seeds, but its core clock keeps 5.66 MHz of margin on seed 3 (7.94 ns from the left side's read address through the lag map of segment lane 0), and the path from `control.lane_index` to `control.selected_arrival`, a 32-way status multiplexer, is 7.27 to 8.61 ns on every run of both images. At release 2.1 (e09ee1e) the field image passes all four seeds with 6.64 MHz of margin on seed 3 (126.89 MHz), limited again by that multiplexer (7.88 ns, 6.61 ns of it route). At b7ce1d7 it missed seed 3 at 117.88 MHz on that multiplexer (8.48 ns, 7.22 ns of it route), and from 289c6b1 on the control unit selects the lane values on each side of the die from the address in the decode cycle and between the sides in the next. At 3743db0 the field image passes all four seeds, with 17.78 MHz of margin on seed 3 (138.03 MHz), where the worst path now runs from `lanes.reference_held` to `lanes.read_crossing` (7.25 ns); seed 2 keeps 5.03 MHz (125.28 MHz). At 713f03c the committed field seed 3 kept 4.07 MHz (124.32 MHz), and its worst path was again that lane select (8.04 ns). At 5e323fe it keeps 16.96 MHz (137.21 MHz), with its worst path from `lanes.reference_held` to `lanes.boundary_bits` (7.29 ns), and seeds 1, 2 and 4 keep 8.25 to 10.37 MHz. The layout of 51821f8, whose gate of the read point also closed in a core reset, kept 2.07 MHz on seed 3, on the same search into the enable of `lanes.read_crossing` (8.18 ns, 7.24 ns of it route), so the margin of that path moves by some 2 ns between layouts. The layout of 650f9b8 missed the committed seed 3 at 119.37 MHz on the lane select of the control unit, whose address came from the core bridge at the right edge in one route of 5.36 ns (8.38 ns in all), and the control unit now copies the lane index on each side. That of 604858a met every clock but fell 12 ps below the hold bound at the byte enables of the readout's candidate RAM. At 11fa37b seed 3 keeps 14.25 MHz (134.50 MHz), with its worst path from `lanes.reference_held` to the enable of `lanes.reference_seen` (7.43 ns, 6.32 ns of it route), and seeds 1, 2 and 4 keep 12.87 to 26.92 MHz.
 37. The golden image takes 58,298 LUT4 at release 2.1 and 58,468 at release 2.0, against 57,975 at release 1.1. Its logic differs in the LUTs in front of the readout's RAM write addresses and the DELAYF controls, the two registered readout strobes and the registered byte compares of the RGMII receive side, and the rest is the abc mapping of the merge units, which moves with the text of the module (615 to 753 LUT4 per unit in the whole design, 571 to 601 alone). Release 2.1 changes the golden image too (release 1.2 of the golden image, `FIRMWARE` 0x0102), and a board that keeps release 1.1 in its protected slot falls back to an image whose command decode is not held after a switch of the core clock.
 38. Each segment lane reads its buffer one cycle after its side's read address, from a registered lag map output, and delays its writes by the same cycle, so that a read returns the entry a read at the side's address would have returned (release 2.1). A simulation check compares every read with a copy of the undelayed buffer, but no case of the lane benches makes a write land on the entry being read, so that collision has not been exercised. The segment lanes no longer use `sl_deskew`, so its margin counter of close reads does not cover them. Release 2.0 had reached 163.45, 166.75 and 152.84 MHz out of context with the lag map after the route.
 39. A segment lane is accepted after two marker frames in a row give the same arrival, while a hit lane is accepted after two scans of its side, although the specification trains and accepts segment lanes exactly like hit lanes.
@@ -335,21 +361,21 @@ The field image grows the golden image by 2,550 LUT4 (4.3%) and 9 EBRs (7.2%) at
 45. `make coverage` runs the full lists of both images (suite `all-full`) and measures lines only. The two lines of `rtl/sl_segment_lane.sv` that the release build leaves unreached are the direct path of a segment delay of 8 (known issue 40), which only the segment lane bench builds, and the coverage of that bench is not measured.
 46. Code of the field image repeats older code: the arrival conversion of `rtl/sl_segment_lane.sv` that of `rtl/sl_lane_side.sv`, and the set-up, drivers and checks of the new unit benches (`tb_segments.sv`, `tb_control_field.sv`, `tb_segment_check.sv`) those of `tb_lanes.sv`, `tb_control.sv` and `tb_backend.sv`. `duplicates --change --base 82941f9` lists 74 such pairs; none has been folded into shared code. The clock stop and return set-up that `clock_loss_counted` repeated from `clock_loss_traffic` and the counter growth checks of the release 2.0 cases now come from `stop_crossing_clock` and `grown` in `tb/field_cases.py`; the stimulus and checks that `tb/run.py` writes for the 10 cases that use them are byte for byte those of before, at CI and full size. `duplicates --change --base c88a6e6` lists one pair for release 2.1, the pass counts and their `final` display of the new lane checker in `tb/sl_tb_cdc_checks.sv`, which repeat the shape of the other checkers there, and it is not folded. The six lines that drop the lock of the output frame watch in `tb/sl_tb_frame_watch.sv`, which the mends of 3743db0 repeated at a pause and at a bad frame, are now the function `drop_lock`, and `duplicates --change --base a4574b8` lists only the seven pairs of a `case` shape that it marks as boilerplate. The moves of `R` in traffic and the accepts in its stretches, which `reference_move_far_segments` repeated from `reference_move_segments`, now come from `moves_in_traffic` and `accepts_in_stretches` in `tb/field_cases.py`, the accepts and counter records that end four move cases from `accept_every` in `tb/board_cases.py`, and the read count of the deskew buffers from `read_count` in `tb/readout_check.py`; every scenario that the CI lists of both images and six full-length cases write at seed 1 is unchanged by this. `duplicates --change --base ad527b8` then lists one pair of the same shape in the notes and case registration of `reference_move_far` and `reference_move_numbers`, and two pairs of lane bench boilerplate, the wrap into a window of 144 bit periods in `read_age` of `tb_lanes.sv` beside that of `bits_at` there and in `tb_lane_rx.sv`, which are not folded. `duplicates --change --base 9d6057c` lists the lint and planting steps at the head of `tests/unit/control/run.sh`, indented into the full mode, beside the same shape in `tests/unit/readout/run.sh`; they were there before and are not folded.
 47. At release 2.1, 141 address, enable and write-enable pins of EBRs outside the matchers and merge units in the golden image and 144 in the field image (the Ethernet RAMs and the read side of the readout) are still driven straight by a flip-flop, and `make ebr-drivers` counts but does not check them. The column writes of the derandomizer, which act as byte enables, fell 0.012 ns below the hold bound on seed 1 of a trial run (f51e516) and now pass through hold buffers. The other pins kept 0.443 ns or more on every seed of the release runs.
-48. CI with the field image takes 928 s on a clean clone of 10ca906 on a machine with no other run, under the 20-minute aim, against 666 s for release 1.1. At 7cc60f4 it took 1,238 s, because the field-image list checked the golden short model's stamp 3 s before the golden list had written it and built the model a second time (440 s); `tb/run.py` now holds a lock on the model folder while it checks and builds, and at 10ca906 the field-image list waited 3 s and found the model up to date. Beside place and route or the coverage run, CI took 1,166 to 1,212 s (5ed2e06, 201b132). The field-image cases are the longest step (927 s with their Verilator build), because each case loads 4,096 segment window words before its body. At release 2.1 CI took 769 s on a clean clone of 8d03f30 beside one place-and-route process, with 74 golden cases and 32 planted faults. At dc80bab, with 79 golden and 27 field-image cases and 45 planted faults, `.ci/run` on a clean clone with an empty HOME took 1,248 s, 48 s over the aim, with no other run on the machine apart from a code-duplication scan in its first minutes. The field-image list (1,247 s) and the golden list (1,199 s) set its length. At 99ee408 it took 1,206 s on a clean clone with no other run, 6 s over the aim; the Verilator builds of the loopback, golden and field-image testbenches took 796, 907 and 916 s beside the two syntheses (851 and 867 s) and the planted-fault check (591 s), and the field-image list ended last (1,205 s). At 61780df, with the layout of 5e323fe, 82 golden and 28 field-image cases and 50 planted faults, it took 1,265 s on a clean clone with no other run, 65 s over the aim. The Verilator builds of the loopback, golden and field-image testbenches took 806, 920 and 924 s, and the field-image list, which gained `reference_move_anchor_late_segments` (about 86 s), ended last (1,260 s).
+48. CI with the field image takes 928 s on a clean clone of 10ca906 on a machine with no other run, under the 20-minute aim, against 666 s for release 1.1. At 7cc60f4 it took 1,238 s, because the field-image list checked the golden short model's stamp 3 s before the golden list had written it and built the model a second time (440 s); `tb/run.py` now holds a lock on the model folder while it checks and builds, and at 10ca906 the field-image list waited 3 s and found the model up to date. Beside place and route or the coverage run, CI took 1,166 to 1,212 s (5ed2e06, 201b132). The field-image cases are the longest step (927 s with their Verilator build), because each case loads 4,096 segment window words before its body. At release 2.1 CI took 769 s on a clean clone of 8d03f30 beside one place-and-route process, with 74 golden cases and 32 planted faults. At dc80bab, with 79 golden and 27 field-image cases and 45 planted faults, `.ci/run` on a clean clone with an empty HOME took 1,248 s, 48 s over the aim, with no other run on the machine apart from a code-duplication scan in its first minutes. The field-image list (1,247 s) and the golden list (1,199 s) set its length. At 99ee408 it took 1,206 s on a clean clone with no other run, 6 s over the aim; the Verilator builds of the loopback, golden and field-image testbenches took 796, 907 and 916 s beside the two syntheses (851 and 867 s) and the planted-fault check (591 s), and the field-image list ended last (1,205 s). At 61780df, with the layout of 5e323fe, 82 golden and 28 field-image cases and 50 planted faults, it took 1,265 s on a clean clone with no other run, 65 s over the aim. The Verilator builds of the loopback, golden and field-image testbenches took 806, 920 and 924 s, and the field-image list, which gained `reference_move_anchor_late_segments` (about 86 s), ended last (1,260 s). At 7496579, with the layout of 11fa37b, 83 golden and 29 field-image cases and 54 planted faults, it took 1,751 s on a clean clone with no other run, 551 s over the aim, and its run of 11fa37b had taken 1,494 s. The Verilator builds of the loopback, golden and field-image testbenches took 1,261, 1,393 and 1,380 s beside the planted-fault check (1,302 s), whose lane rows now build the lane bench and run ten scenarios each, and the field-image list ended last (1,742 s). The cause of the slower builds has not been measured apart from that load.
 49. The planted-fault rows F23, F24, F26 and F27 run the named segment lane cases or the segment check without its own planted copies, so that a row stays within the 420 s limit. The check of F24 was changed to this after its first run.
 50. `SEGMENT_COUNT` counts the segment words of crossings in holdover, and a segment lane that drifts against the holdover clock can deliver a mis-cut word with its valid bit set, which `clock_loss_counted` saw once (lane 0 counted 0x156 words against 0x155 expected, between crossings 44,064 and 45,064). The case therefore compares `CHECK_KEPT` and `CHECK_DROPPED` across the return of the clock but not `SEGMENT_COUNT`, and a host that takes a segment rate across a clock loss can read it too high.
 51. The two readout strobes of `sl_top` and the shared read registers of the segment lanes rest on exact equality with the signals they replace. The strobes are asserted equal to the lane strobes without the readout's reset in every cycle of every top-level simulation, and the segment lanes' registers are those of their side by construction (same reset, same load), but neither is proved formally, and the netlist runs have no assertions.
 52. `tb/run.py` builds Verilator models with `-j 0`, which takes every core, keys its build stamp on the spelling of `--build`, so the same folder named two ways builds again, and lets a CI-size and a full-size run of one case share `cases/NAME`. `after_checks` stops with a traceback instead of failing the case when `frames.txt` is corrupt.
 53. The field image does not meet the requirement that the inner-station coincidence grow the existing units by at most a tenth, although the whole image stays within the architecture's budget of about 5,800 LUT4 and 12 EBRs. Three units grow by more. At release 2.0 (`flow/synth.sh` on fd51a45, specification, Size of the change) the four merge units grow from 3,037 to 3,653 LUT4 (+20.3%) and from 16 to 24 EBRs (+50%), the readout from 685 to 798 LUT4 (+16.5%) and from 16 to 17 EBRs (+6.3%), and the control unit from 1,935 to 2,139 LUT4 (+10.5%) with 1 EBR in both images. At release 2.1 (`flow/synth.sh` on e09ee1e, the utilisation table above, runs/2026-12-23-release-2.1) the merge units have the same figures, the readout grows from 692 to 796 LUT4 (+15.0%) and from 16 to 17 EBRs, and the control unit from 1,905 to 2,098 LUT4 (+10.1%) with 1 EBR. In that run the flip-flops grow by 84% in the merge units (1,472 to 2,712), 33% in the control unit (645 to 855), 11% in the readout (976 to 1,079) and 15% in the top-level glue (5,047 to 5,798). Every other unit stays within a tenth in LUT4 and EBRs (lane receiver +4.0% in LUT4, Ethernet +2.5%, sort and top level under 1%, matchers and router unchanged).
 
-    At 5e323fe (`flow/synth.sh`, the utilisation table above) the merge units grow from 2,501 to 3,681 LUT4 (+47.2%) and from 16 to 24 EBRs, the readout from 720 to 824 LUT4 (+14.4%) and from 16 to 17 EBRs, and the control unit from 1,916 to 2,103 LUT4 (+9.8%). The Ethernet units read 3,815 LUT4 in the golden image and 4,057 in the field image (+6.3%) with the same RTL, within the spread of synthesis described below. At 713f03c the merge units grew from 2,695 to 3,708 LUT4 (+37.6%), the readout from 715 to 826 LUT4 (+15.5%) and the control unit from 1,939 to 2,033 LUT4 (+4.8%). At 3743db0 (`flow/synth.sh`, runs/2026-12-24-mends) the merge units grow from 2,904 to 3,632 LUT4 (+25.1%) and from 16 to 24 EBRs, the readout from 720 to 815 LUT4 (+13.2%) and from 16 to 17 EBRs, and the control unit reads 2,157 LUT4 in the golden image and 2,079 in the field image. The LUT4 of a unit moves by up to a tenth between syntheses of nearly equal RTL: the golden control unit took 1,916 LUT4 at 7d7993d, whose RTL differs from 3743db0 in one line of the lane block, and the golden merge units 2,648. The growth of the control unit lies within that spread, while that of the merge units in EBRs and LUT4 and that of the readout do not.
+    At 11fa37b (`flow/synth.sh`, the utilisation table above) the merge units grow from 2,842 to 3,667 LUT4 (+29.0%) and from 16 to 24 EBRs, the readout from 715 to 829 LUT4 (+15.9%) and from 16 to 17 EBRs, and the control unit from 1,920 to 2,040 LUT4 (+6.3%). The Ethernet units read 4,182 LUT4 in the golden image and 3,646 in the field image with the same RTL. At 5e323fe (`flow/synth.sh`) the merge units grow from 2,501 to 3,681 LUT4 (+47.2%) and from 16 to 24 EBRs, the readout from 720 to 824 LUT4 (+14.4%) and from 16 to 17 EBRs, and the control unit from 1,916 to 2,103 LUT4 (+9.8%). The Ethernet units read 3,815 LUT4 in the golden image and 4,057 in the field image (+6.3%) with the same RTL, within the spread of synthesis described below. At 713f03c the merge units grew from 2,695 to 3,708 LUT4 (+37.6%), the readout from 715 to 826 LUT4 (+15.5%) and the control unit from 1,939 to 2,033 LUT4 (+4.8%). At 3743db0 (`flow/synth.sh`, runs/2026-12-24-mends) the merge units grow from 2,904 to 3,632 LUT4 (+25.1%) and from 16 to 24 EBRs, the readout from 720 to 815 LUT4 (+13.2%) and from 16 to 17 EBRs, and the control unit reads 2,157 LUT4 in the golden image and 2,079 in the field image. The LUT4 of a unit moves by up to a tenth between syntheses of nearly equal RTL: the golden control unit took 1,916 LUT4 at 7d7993d, whose RTL differs from 3743db0 in one line of the lane block, and the golden merge units 2,648. The growth of the control unit lies within that spread, while that of the merge units in EBRs and LUT4 and that of the readout do not.
 
     The cause is the segment check inside each merge unit. A merge unit takes about 760 LUT4 and 4 EBRs in the golden image, so a tenth of it is about 76 LUT4 and less than one EBR. Its segment window table (1K x 18 per bank) takes 2 EBRs of 2K x 9 of its own. The check adds 154 LUT4 per unit on average, in the address multiplexers and hold buffers of that table, eight window compares (four tracks against two segments, each with two 6-bit position limits and two 3-bit signed angle limits), the limit of the 16 window codes of the crossing to the fallback code and the kept and dropped counts, and about 310 flip-flops per unit that hold the table entries, the segments, the codes and the tracks until the two best partners are chosen. The readout grows by the segment part of its buffer (512 x 23 bits, its 17th EBR) and the two segment words of each event, and the control unit by the ten registers of the check (0x0090 to 0x0099), four of them 32-bit counters, and table kind 3. The compressed window in the reserved bits of the wire pattern words, which the specification names as the way to keep the merge units within a tenth, is not built.
-54. `FIRMWARE` reads 0x0201 in the field image and 0x0102 in the golden image at 5e323fe, as at release 2.1, although both images have changed three times since then, so a host cannot tell the four layouts apart by that register.
+54. `FIRMWARE` reads 0x0201 in the field image and 0x0102 in the golden image at 11fa37b, as at release 2.1, although both images have changed four times since then, so a host cannot tell the five layouts apart by that register.
 55. Each segment lane is masked for the 24 crossings after every change of `R`, so with both bits of `INNER_CONTROL[9:8]` at 1 the check is off for those crossings. The 24 are a margin over the 6 crossings in which the hit read moves and the lag of at most 9, not a derived bound. `reference_move_segments` moves `R` 33 bit periods later and back by writes, and `reference_move_far_segments` moves it by up to 7 crossings either way by writes and a measure, and both read `SEGMENT_STATUS` after each hold. No case moves `R` by a measure after the lanes moved or checks the crossings between the change and the end of the hold.
-56. The crossing numbers follow a move of the read point by the anchor rule of the specification (Crossing numbers and accepts). A hit lane qualifies for a change of `R` when its arrival, measured or else recorded with `R`, gives `d` from -72 to +11 against `R` before the change and every value set in it, and with a qualifying lane the move is exact whether the lanes are forced, late or down (`reference_move_forced`, `reference_move_down`, `reference_move_anchor_late`, `reference_move_anchor_late_segments`, the lane bench scenario `moves`). Where no hit lane qualifies, the arrival last taken stays the anchor. Such changes add up, so a change that leaves every hit lane late and a change back cancel, but a later `R` at which that anchor lies more than 36 bit periods after `R` while other lanes are accepted, reached only through changes that no lane qualifies for, leaves every later number 12 off until the next crossing-counter reset. That needs hit lanes more than 25 bit periods apart, and no case makes it. Until a hit lane is first taken the anchor is `R` after the setting. The take 11 cycles after `R` is set, the hold of 31 cycles and the move of the read point from 15 cycles after `R` is set are counted from the RTL, not proved. A simulation check of the lane block compares every skip with the anchor and read point in use, but not that the anchor qualifies. The lane bench sees a setting of `R` only where the value changes, and it keeps the lane last taken rather than its arrival, which differs only where the bench moves that lane before a change that no lane qualifies for; no step does either. The top-level cases place their events clear of the crossings around a move, so the numbers of the repeated and skipped crossings themselves are not checked.
+56. The crossing numbers follow a move of the read point by the anchor rule of the specification (Crossing numbers and accepts). The anchor stands for the latest held hit lane, and a change is read from the anchor's `d` against `R` before and after it, each in -72 to 71, the same reading that masks a lane as late. A change through a value of `R` at which every hit lane is late, or accepted only where the anchor is late, and a change back keep every number, and so do changes while the lanes are forced or down (`reference_move_all_late`, `reference_move_all_late_segments`, `reference_move_forced`, `reference_move_down`, `reference_move_anchor_late`, the lane bench scenario `moves`). What is left is the exception that the specification names: a hit lane that moves or comes up later than the anchor while it lies more than 71 bit periods after `R` is not taken, and it then reads as accepted from a crossing 12 away while the numbers keep the anchor's true distance, until a setting of `R` lets the anchor take it. The board cannot tell such a hit lane from one in its range, because hit lanes have no crossing-number compare. Hit lanes more than 60 bit periods apart lie outside the rule of the specification. The hold of 31 cycles, the move of the read point from 16 cycles after `R` is set and the search every 64 cycles are counted from the RTL, not proved. Simulation checks in the lane block compare every skip with the anchor and the read point in use, every search with its 64 cycles and every open take with an anchor and an `R` in use that have been still for four edges, in every run of the lane bench and the top-level testbench. The top-level cases place their events clear of the crossings around a move, so the numbers of the repeated and skipped crossings themselves are checked only by the lane bench.
 57. After each measure the board masks every lane for about 6 crossings and unmasks them over one or two more, although `R` keeps its value (`command_phases`), and the interface does not give that time. A measure that changes `COMMAND_ARRIVAL` can put two command frames on one crossing, and the readout then drops a second accept as it drops any accept decoded before the boundary of the first. No case sends commands across such a change. In the field image the segment lanes are masked and come back with the hit lanes, so 3 or 4 frames after each measure carry `P[28]` or a partly masked set of lanes (`field_command_phases` at full length on 55d5dce, 308 frames over 96 measures, passed). The command phase cases accept such frames only from 10 crossings before each measure to 100 after it, and they limit their number for the whole case (two per measure in the golden image, six in the field image), not for each measure.
-58. The lines that 3743db0 changed have planted-fault rows F37 to F42 (doc/verification.rst, Drawing rows), except those of the Ethernet receiver, where the operators find no site. The receive bench of `tests/unit/ethernet_mac` fails on a copy of the receiver whose `line_fault` ignores `preamble_error`, and the top-level case `ethernet_preamble_errors` checks the same rule. F37 is caught only by the command timing assertion of the lane block, and F42 only by the lint and the four-state run of `tests/unit/readout/run.sh`. F39 is equivalent. The anchor rule of 713f03c has rows F43 to F57. F43, F46 and F51 are removed (two lines deleted, one copy that does not build), F45, F49 and F54 are equivalent, and F49 and F45 rest on arguments from the RTL, not on proofs. The qualifying anchor of 5e323fe has rows F58 to F62, all caught, F50 and F58 only by the two last steps of the lane bench scenario `moves` (doc/verification.rst, Drawing rows). The scenario checks `out_skip` against the rule and the numbers against the transmitted crossings for moves of -8 to +8 crossings. The design review table has no row for the command timing from `COMMAND_ARRIVAL`, for the hold of the segment lanes after a change of `R` or for the anchor rule.
+58. The lines that 3743db0 changed have planted-fault rows F37 to F42 (doc/verification.rst, Drawing rows), except those of the Ethernet receiver, where the operators find no site. The receive bench of `tests/unit/ethernet_mac` fails on a copy of the receiver whose `line_fault` ignores `preamble_error`, and the top-level case `ethernet_preamble_errors` checks the same rule. F37 is caught only by the command timing assertion of the lane block, and F42 only by the lint and the four-state run of `tests/unit/readout/run.sh`. F39 is equivalent. The anchor rule of 713f03c has rows F43 to F57. F43, F46 and F51 are removed (two lines deleted, one copy that does not build), F45, F49 and F54 are equivalent, and F49 and F45 rest on arguments from the RTL, not on proofs. The qualifying anchor of 5e323fe has rows F58 to F62, all caught, F50 and F58 only by the two last steps of the lane bench scenario `moves` (doc/verification.rst, Drawing rows). The latest-arrival anchor removed the rows of the lines it deleted or rewrote (F44, F45, F47, F48, F50, F54, F55, F58, F59) and has rows F63 to F74. F73 is equivalent by an argument from the RTL, not a proof. F67 and F70 are caught only by the simulation checks of the search length and of the take, F69 only by the step of `moves` with the latest arrival at `d` = +71, and F71 and F72 only by the scenario `wrap`, which were added because these five survived `quick.sh` at first. F41 and F61 follow their rewritten lines. F62 (the gate of the read point inverted) survived `quick.sh` at 11fa37b, because the anchor is now held from the setting itself, and it is caught by a simulation check that the read point moves no earlier than 16 cycles after `R` is set. The scenario checks `out_skip` against the rule and the numbers against the transmitted crossings for moves of -12 to +12 crossings. The design review table has no row for the command timing from `COMMAND_ARRIVAL`, for the hold of the segment lanes after a change of `R` or for the anchor rule.
 59. One CI run of ffe4553 on a clean checkout failed with exit status 2 after 1,043 s, and only the end of its output was kept, in which all 26 field-image cases passed. The failed step is not known. The same commit passed `.ci/run` in a clean clone with an empty HOME in 1,136 s on an idle machine. Several steps end on a time limit (420 s for each planted-fault check, 120 s for the control and Ethernet unit benches), which a crowded machine can reach. CI now goes on past a failed step and names the failed steps at the end of its output. The failed CI run of 9d6057c named its step: two planted-fault checks ran past their limit (known issue 35).
 60. The lane files (`lane_NN.cfg`, read by `tb/sl_tb_lane_driver.sv`) and the table block files (`load_blocks` in `tb/sl_tb_sequences.svh`) are still read by trying one `$sscanf` pattern after another, and a line that fits none of them is skipped without a failure. So is a table word that does not parse. The events file no longer has this weakness (tb/README.md, Events).
 61. `place_together` in `tb/board_cases.py` draws every hit lane 0 to 600 ps before the reference lane, so another lane can land exactly on the reference lane's time, and the case then stops with `lane N is not the latest lane` before it runs. The cases of the qualifying anchor draw 1 to 599 ps. `reference_move_far` and `reference_move_far_segments` keep the old draw so that their stimulus stays the same, and the seeds at which they tie have not been searched.
