@@ -249,29 +249,6 @@ module sl_lanes #(
   always_ff @(posedge core_clock)
     read_load <= !centre_reset && reference == reference_seen && boundary_bits >= reference_target && read_open;
 
-`ifndef SYNTHESIS
-  // Check that the read point moves no earlier than 16 cycles after R is set
-  // A setting to the value in place reloads the same read point at once, which is no move.
-  int cycles_since_set = 1000;
-  logic read_moving;
-
-  assign read_moving = read_crossing != (boundary >= 5'd12 ? 4'(boundary - 5'd12) : boundary[3:0])
-                    || read_lag != 7'(boundary_bits - 9'(reference_seen) + 9'(4 * READ_STAGES))
-                    || reference_read != reference_seen;
-
-  always @(posedge core_clock) begin
-    if (centre_reset)
-      cycles_since_set <= 1000;
-    else if (reference_set)
-      cycles_since_set <= 1;
-    else if (cycles_since_set < 1000)
-      cycles_since_set <= cycles_since_set + 1;
-    if (!centre_reset && read_load && read_moving)
-      assert (cycles_since_set >= 15)
-        else $error("read point moved %0d cycles after R was set", cycles_since_set + 1);
-  end
-`endif
-
   always_ff @(posedge core_clock)
     if (centre_reset) begin
       read_crossing <= 4'(FIRST_BOUNDARY);
@@ -282,6 +259,31 @@ module sl_lanes #(
       reference_read <= reference_seen;
       read_lag <= 7'(boundary_bits - 9'(reference_seen) + 9'(4 * READ_STAGES));
     end
+
+`ifndef SYNTHESIS
+  // Check that the read point moves no earlier than 16 cycles after R is set
+  // A setting to the value in place reloads the same read point at once, which is no move.
+  int         cycles_since_set = 1000;
+  logic [3:0] read_crossing_before;
+  logic [6:0] read_lag_before;
+  logic [7:0] reference_read_before;
+
+  always @(posedge core_clock) begin
+    read_crossing_before <= read_crossing;
+    read_lag_before <= read_lag;
+    reference_read_before <= reference_read;
+    if (centre_reset)
+      cycles_since_set <= 1000;
+    else if (reference_set)
+      cycles_since_set <= 1;
+    else if (cycles_since_set < 1000)
+      cycles_since_set <= cycles_since_set + 1;
+    if (!centre_reset && (read_crossing != read_crossing_before || read_lag != read_lag_before
+                          || reference_read != reference_read_before))
+      assert (cycles_since_set >= 16)
+        else $error("read point moved %0d cycles after R was set", cycles_since_set);
+  end
+`endif
 
   // Read address for the next crossing boundary, loaded here and in both sides
   // Clear it in the core reset, because the first read after a core reset takes the address before
@@ -889,9 +891,7 @@ module sl_lanes #(
     if (command_decode)
       assert (held_valid == held_release)
         else $error("command decode with a held word %b and its release %b", held_valid, held_release);
-`endif
 
-`ifndef SYNTHESIS
   // Check that no word comes later than the crossing its arrival gives
   // The check holds from the record of A until the command lane trains again, because a stimulus can
   // move the lane while it trains, which leaves the record stale until the next measure. It starts when
