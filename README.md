@@ -92,7 +92,7 @@ Commit 11fa37b keeps every crossing number through writes of `R` at which no hit
 - For closure, the read point loads from a registered enable and moves at the earliest 16 core cycles after `R` is set, each side takes its read cycle from a register of its own, the command decode selects the held word by `held_valid`, the measure loads `chosen` without the core reset, the control unit copies the lane index on each side of the die (a read of `LANE_ERRORS` or `LANE_ARRIVAL` now takes four cycles), and the readout takes the write enable of its candidate RAMs through a LUT. On the way the layout of 650f9b8 missed the core clock on golden seed 4 and field seed 3, and that of 604858a the hold bound of the clock skew on field seed 3, whose first mend (172dcab) yosys folded away (runs/2026-12-26-anchor-latest).
 - The top-level testbench gains `reference_move_all_late` (golden image, CI and full lists) and `reference_move_all_late_segments` (field image, both lists), which write `R` 60 bit periods earlier than measured, 12 later and back. Both fail on the RTL of bc25069, with every later number 12 low and, in the field image, the segment lanes compared the wrong way (doc/verification.rst, Top-level testbench). The lane bench models the new rule, gains the scenario `wrap` and steps of `moves` with every lane late, every lane moved earlier and the latest lane at `d` = +71, and the lane block gains simulation checks of the search, of every take and of the time of each move of the read point.
 
-The runs started from clean clones with an empty `build/` and an empty HOME on one 15-core machine, several side by side (runs/2026-12-26-anchor-latest). Coverage ran on 604858a, whose RTL differs from 11fa37b only in the write enable of the readout's candidate RAMs, and the lane block unit test and its out-of-context runs on 604858a too. 7496579 adds the simulation check of the time of a move of the read point and follows two planted-fault rows, with the synthesized logic of 11fa37b, and the later commits change documents and run records only.
+The runs started from clean clones with an empty `build/` and an empty HOME on one 15-core machine, several side by side (runs/2026-12-26-anchor-latest). Coverage ran on 604858a, whose RTL differs from 11fa37b only in the write enable of the readout's candidate RAMs, and the lane block unit test and its out-of-context runs on 604858a too. 7496579 adds the simulation check of the time of a move of the read point and follows two planted-fault rows, and 6290f42 rewrites that check to read the loaded registers, both with the synthesized logic of 11fa37b. The other later commits change documents and run records only. CI ran on 7496579, and 6290f42 was checked with `make lint`, `tests/unit/lanes/quick.sh` and the planted-fault rows F61 and F62.
 
 | Sign-off item | Result | Run |
 |---|---|---|
