@@ -701,7 +701,27 @@ module tb_lanes;
 
   int close_before [HIT_LANES];
 
+  // The scenarios call run_checks many times, and Verilator expands each call of a task in place, so one
+  // process runs the body for every caller and each call is a short handshake with it
+  bit    checks_request;
+  int    checks_count;
+  string checks_what;
+
   task automatic run_checks(int count, string what);
+    checks_count = count;
+    checks_what = what;
+    checks_request = 1'b1;
+    wait (!checks_request);
+  endtask
+
+  initial
+    forever begin
+      wait (checks_request);
+      run_checks_body(checks_count, checks_what);
+      checks_request = 1'b0;
+    end
+
+  task automatic run_checks_body(int count, string what);
     int  margin_reads;
     crossings_checked = 0;
     data_wrong = 0;
@@ -2226,6 +2246,35 @@ module tb_lanes;
     end
   endtask
 
+  // Each scenario runs in a process of its own, which Verilator compiles as a function of its own, so no one
+  // function holds every scenario and the C++ compiler's time stays short
+  bit scenario_started, scenario_done;
+`define SCENARIO(name) \
+  initial begin \
+    wait (scenario_started); \
+    if (scenario == `"name`") begin \
+      scenario_``name(); \
+      scenario_done = 1'b1; \
+    end \
+  end
+  `SCENARIO(skew)
+  `SCENARIO(groups)
+  `SCENARIO(late)
+  `SCENARIO(preset)
+  `SCENARIO(fallback)
+  `SCENARIO(spread)
+  `SCENARIO(wrap)
+  `SCENARIO(commands)
+  `SCENARIO(reference)
+  `SCENARIO(return)
+  `SCENARIO(restart)
+  `SCENARIO(hold)
+  `SCENARIO(alignment)
+  `SCENARIO(cut)
+  `SCENARIO(command_switch)
+  `SCENARIO(moves)
+`undef SCENARIO
+
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
@@ -2250,25 +2299,12 @@ module tb_lanes;
         end
       join_none
     #(ORIGIN_PS / 2);
-    case (scenario)
-      "skew":   scenario_skew();
-      "groups": scenario_groups();
-      "late":   scenario_late();
-      "preset": scenario_preset();
-      "fallback": scenario_fallback();
-      "spread":   scenario_spread();
-      "wrap":     scenario_wrap();
-      "commands": scenario_commands();
-      "reference": scenario_reference();
-      "return":   scenario_return();
-      "restart":  scenario_restart();
-      "hold":     scenario_hold();
-      "alignment": scenario_alignment();
-      "cut":      scenario_cut();
-      "command_switch": scenario_command_switch();
-      "moves":    scenario_moves();
-      default:  check(1'b0, {"unknown scenario ", scenario});
-    endcase
+    scenario_started = 1'b1;
+    if (!(scenario inside {"skew", "groups", "late", "preset", "fallback", "spread", "wrap", "commands", "reference",
+                           "return", "restart", "hold", "alignment", "cut", "command_switch", "moves"}))
+      check(1'b0, {"unknown scenario ", scenario});
+    else
+      wait (scenario_done);
     check(skips_wrong == skips_reported && numbers_wrong == numbers_reported,
           $sformatf("no wrong skip (%0d) or crossing number (%0d) after the last checks", skips_wrong - skips_reported,
                     numbers_wrong - numbers_reported));
