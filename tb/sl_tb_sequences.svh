@@ -484,8 +484,12 @@
     end
   endtask
 
-  // Sequences run in one process of their own, so that each is built once
+  // Sequences run in processes of their own, so that each is built once. Each sequence has a process of
+  // its own, which Verilator compiles as a function of its own, so no one function holds every sequence
+  // and the C++ compiler's time stays short.
   string sequence_pending = "";
+  string sequence_running = "";
+  int    sequence_starts;
 
   task automatic run_sequence(string name);
     sequence_pending = name;
@@ -498,45 +502,73 @@
     sequence_pending = "";
   end
 
+// A wait on a string constant does not build in Verilator, so each process wakes at every start and
+// compares the name then
+`define SEQUENCE(name) \
+  initial begin \
+    automatic int seen = 0; \
+    forever begin \
+      wait (sequence_starts != seen); \
+      seen = sequence_starts; \
+      if (sequence_running == `"name`") begin \
+        name(); \
+        sequence_running = ""; \
+      end \
+    end \
+  end
+  `SEQUENCE(host_restart_query)
+  `SEQUENCE(restart_with_request_in_flight)
+  `SEQUENCE(two_hosts_stale_read_back)
+  `SEQUENCE(sequence_wrap)
+  `SEQUENCE(ethernet_reset_mid_request)
+  `SEQUENCE(ethernet_reset_first_read)
+  `SEQUENCE(command_lane_recovery)
+  `SEQUENCE(replay_during_next_request)
+  `SEQUENCE(repeat_during_execution)
+  `SEQUENCE(ethernet_errors)
+  `SEQUENCE(ethernet_preamble_errors)
+  `SEQUENCE(register_stream)
+  `SEQUENCE(ethernet_reset_in_traffic)
+  `SEQUENCE(ethernet_registers)
+  `SEQUENCE(clock_loss_registers)
+  `SEQUENCE(phy_setup)
+  `SEQUENCE(flash_program)
+  `SEQUENCE(flash_golden_refused)
+  `SEQUENCE(register_access)
+  `SEQUENCE(request_lengths)
+  `SEQUENCE(board_mac_change)
+  `SEQUENCE(reboot)
+  `SEQUENCE(reference_write)
+  `SEQUENCE(reference_arrival_range)
+  `SEQUENCE(reserved_counts)
+  `SEQUENCE(two_hosts_one_register)
+  `SEQUENCE(writes_across_core_reset)
+  `SEQUENCE(commit_during_lock)
+  `SEQUENCE(reboot_flash_transfers)
+  `SEQUENCE(commit_across_core_reset)
+  `SEQUENCE(write_before_core_reset)
+  `SEQUENCE(measure_across_core_reset)
+  `SEQUENCE(force_mask_boundary)
+`undef SEQUENCE
+
   // protocol sequences
   task automatic sequence_body(string name);
     $display("[%0t] sequence %s", $time, name);
-    case (name)
-      "host_restart_query": host_restart_query();
-      "restart_with_request_in_flight": restart_with_request_in_flight();
-      "two_hosts_stale_read_back": two_hosts_stale_read_back();
-      "sequence_wrap": sequence_wrap();
-      "ethernet_reset_mid_request": ethernet_reset_mid_request();
-      "ethernet_reset_first_read": ethernet_reset_first_read();
-      "command_lane_recovery": command_lane_recovery();
-      "replay_during_next_request": replay_during_next_request();
-      "repeat_during_execution": repeat_during_execution();
-      "ethernet_errors": ethernet_errors();
-      "ethernet_preamble_errors": ethernet_preamble_errors();
-      "register_stream": register_stream();
-      "ethernet_reset_in_traffic": ethernet_reset_in_traffic();
-      "ethernet_registers": ethernet_registers();
-      "clock_loss_registers": clock_loss_registers();
-      "phy_setup": phy_setup();
-      "flash_program": flash_program();
-      "flash_golden_refused": flash_golden_refused();
-      "register_access": register_access();
-      "request_lengths": request_lengths();
-      "board_mac_change": board_mac_change();
-      "reboot": reboot();
-      "reference_write": reference_write();
-      "reference_arrival_range": reference_arrival_range();
-      "reserved_counts": reserved_counts();
-      "two_hosts_one_register": two_hosts_one_register();
-      "writes_across_core_reset": writes_across_core_reset();
-      "commit_during_lock": commit_during_lock();
-      "reboot_flash_transfers": reboot_flash_transfers();
-      "commit_across_core_reset": commit_across_core_reset();
-      "write_before_core_reset": write_before_core_reset();
-      "measure_across_core_reset": measure_across_core_reset();
-      "force_mask_boundary": force_mask_boundary();
-      default: register_check($sformatf("sequence %s exists", name), 1'b0);
-    endcase
+    if (name inside {"host_restart_query", "restart_with_request_in_flight", "two_hosts_stale_read_back",
+                     "sequence_wrap", "ethernet_reset_mid_request", "ethernet_reset_first_read",
+                     "command_lane_recovery", "replay_during_next_request", "repeat_during_execution",
+                     "ethernet_errors", "ethernet_preamble_errors", "register_stream", "ethernet_reset_in_traffic",
+                     "ethernet_registers", "clock_loss_registers", "phy_setup", "flash_program",
+                     "flash_golden_refused", "register_access", "request_lengths", "board_mac_change", "reboot",
+                     "reference_write", "reference_arrival_range", "reserved_counts", "two_hosts_one_register",
+                     "writes_across_core_reset", "commit_during_lock", "reboot_flash_transfers",
+                     "commit_across_core_reset", "write_before_core_reset", "measure_across_core_reset",
+                     "force_mask_boundary"}) begin
+      sequence_running = name;
+      sequence_starts++;
+      wait (sequence_running == "");
+    end else
+      register_check($sformatf("sequence %s exists", name), 1'b0);
   endtask
 
   // one write request with the given number and tag, and its request status
