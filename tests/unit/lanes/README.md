@@ -17,7 +17,7 @@ tests/unit/lanes/quick.sh
 
 `run.sh` builds the receiver, block and serializer testbenches and the planted copies below, runs every scenario at seeds 1 and 2 (`SEEDS`), the right edge clock skews, the failing runs and `command_offsets.py`, and then the segment lane cases of `segments.sh`. `JOBS` sets the runs at once (default 4). Output goes to `build/lanes/` (`LANES_OUT` moves it). `make unit-lanes` runs it outside CI. On commit 2063cfe it passed 73 of 73 steps with `JOBS=4` in 446 s, with every planted copy and failing run caught. On commit 8484566, with `moves` at both seeds, it passed 76 of 76 with `JOBS=4` in about 16 minutes on a machine shared with place and route.
 
-`quick.sh` is the check of the planted-fault rows in the lane files. It builds the block testbench once and runs `skew`, `preset`, `commands`, `restart`, `hold`, `alignment`, `return`, `command_switch`, `moves` and `wrap` at seed 1, `JOBS` at a time (default 7), each stopped after 150 s (`BENCH_TIME_LIMIT`). At the first failing scenario it stops the scenarios still running, starts no more, names them in a line `lanes_quick: not run or stopped after the first failure: ...` and fails, so a planted fault is caught by its first failing scenario and does not wait for the 150 s limit of one that hangs. A clean copy runs all ten. It reaches the time limit process of a stopped scenario with `pgrep` and fails at its start when `pgrep` (procps) is missing. The build takes most of its time, and `moves` itself takes about 20 s. Each scenario runs in a process of its own and one process runs the checks that every scenario calls, because Verilator expands each call of a task in place: with every scenario in one process, one C++ function of about 133,000 lines took 218 s of the 224 s build. Split so, the build took 62 s and `quick.sh` 89 s, alone on the machine.
+`quick.sh` is the check of the planted-fault rows in the lane files. It builds the block testbench once and runs `skew`, `preset`, `commands`, `restart`, `hold`, `alignment`, `return`, `command_switch`, `moves` and `wrap` at seed 1, `JOBS` at a time (default 7), each stopped after 150 s (`BENCH_TIME_LIMIT`). At the first failing scenario it stops the scenarios still running, starts no more, names them in a line `lanes_quick: not run or stopped after the first failure: ...` and fails, so a planted fault is caught by its first failing scenario and does not wait for the 150 s limit of one that hangs. A clean copy runs all ten. It reaches the time limit process of a stopped scenario with `pgrep` and fails at its start when `pgrep` (procps) is missing. The build takes most of its time, and `moves` itself takes about 20 s. Each scenario runs in a process of its own and one process runs the checks that every scenario calls, because Verilator expands each call of a task in place: with every scenario in one process (343f31a), one C++ function of about 133,000 lines took 218 s of the 224 s build. Split so (e7f3cc4), the build took 62 s and `quick.sh` 89 s, alone on the machine.
 
 You run one scenario with `build/lanes/lanes/tb +seed=1 +scenario=NAME`. Both scripts end with a line `N passed, N failed`.
 
