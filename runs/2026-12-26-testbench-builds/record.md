@@ -18,3 +18,4 @@ Each lane bench scenario now runs in an initial block of its own and one process
 | CI | `.ci/run` | c3fbf54 | passed: 83 of 83 golden and 29 of 29 field-image cases, 12 loopback cases, 54 planted faults caught (the longest check 150 s, the step 787 s); testbench builds 434, 798 and 799 s, golden list ended at 1,453 s and field-image list at 1,540 s | 1,581 |
 | Lane block unit test | `make unit-lanes`, beside the coverage run below | c3fbf54 | 78 of 78, every planted copy caught | 889 |
 | Line coverage, full lists of both images | `make coverage TB_JOBS=6`, its first 889 s beside the lane unit test | c3fbf54 | 98.97% of the lines of `rtl/` (3,737 of 3,776), 128 of 128 cases passed, 19 of 19 crossing assertions fired | 4,805 |
+| CI | `.ci/run` | 2856dda (documents only after c3fbf54) | passed: 83 of 83 golden and 29 of 29 field-image cases, 12 loopback cases, 54 planted faults caught (the longest check 138 s, the step 629 s); testbench builds 358, 628 and 630 s, golden list ended at 1,170 s and field-image list at 1,240 s | 1,241 |
