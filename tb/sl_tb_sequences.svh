@@ -484,26 +484,48 @@
     end
   endtask
 
-  // Sequences run in processes of their own, so that each is built once. Each sequence has a process of
-  // its own, which Verilator compiles as a function of its own, so no one function holds every sequence
-  // and the C++ compiler's time stays short.
-  string sequence_pending = "";
+  // Each protocol sequence runs in a process of its own, so that each is built once, and Verilator compiles
+  // each process as a function of its own, so no one function holds every sequence and the C++ compiler's
+  // time stays short. A wait on a string constant does not build in Verilator, so each process wakes at
+  // every start and compares the name then.
   string sequence_running = "";
   int    sequence_starts;
 
-  task automatic run_sequence(string name);
-    sequence_pending = name;
-    wait (sequence_pending == "");
-  endtask
+`define SEQUENCES \
+  `SEQUENCE(host_restart_query) \
+  `SEQUENCE(restart_with_request_in_flight) \
+  `SEQUENCE(two_hosts_stale_read_back) \
+  `SEQUENCE(sequence_wrap) \
+  `SEQUENCE(ethernet_reset_mid_request) \
+  `SEQUENCE(ethernet_reset_first_read) \
+  `SEQUENCE(command_lane_recovery) \
+  `SEQUENCE(replay_during_next_request) \
+  `SEQUENCE(repeat_during_execution) \
+  `SEQUENCE(ethernet_errors) \
+  `SEQUENCE(ethernet_preamble_errors) \
+  `SEQUENCE(register_stream) \
+  `SEQUENCE(ethernet_reset_in_traffic) \
+  `SEQUENCE(ethernet_registers) \
+  `SEQUENCE(clock_loss_registers) \
+  `SEQUENCE(phy_setup) \
+  `SEQUENCE(flash_program) \
+  `SEQUENCE(flash_golden_refused) \
+  `SEQUENCE(register_access) \
+  `SEQUENCE(request_lengths) \
+  `SEQUENCE(board_mac_change) \
+  `SEQUENCE(reboot) \
+  `SEQUENCE(reference_write) \
+  `SEQUENCE(reference_arrival_range) \
+  `SEQUENCE(reserved_counts) \
+  `SEQUENCE(two_hosts_one_register) \
+  `SEQUENCE(writes_across_core_reset) \
+  `SEQUENCE(commit_during_lock) \
+  `SEQUENCE(reboot_flash_transfers) \
+  `SEQUENCE(commit_across_core_reset) \
+  `SEQUENCE(write_before_core_reset) \
+  `SEQUENCE(measure_across_core_reset) \
+  `SEQUENCE(force_mask_boundary)
 
-  initial forever begin
-    wait (sequence_pending != "");
-    sequence_body(sequence_pending);
-    sequence_pending = "";
-  end
-
-// A wait on a string constant does not build in Verilator, so each process wakes at every start and
-// compares the name then
 `define SEQUENCE(name) \
   initial begin \
     automatic int seen = 0; \
@@ -516,60 +538,21 @@
       end \
     end \
   end
-  `SEQUENCE(host_restart_query)
-  `SEQUENCE(restart_with_request_in_flight)
-  `SEQUENCE(two_hosts_stale_read_back)
-  `SEQUENCE(sequence_wrap)
-  `SEQUENCE(ethernet_reset_mid_request)
-  `SEQUENCE(ethernet_reset_first_read)
-  `SEQUENCE(command_lane_recovery)
-  `SEQUENCE(replay_during_next_request)
-  `SEQUENCE(repeat_during_execution)
-  `SEQUENCE(ethernet_errors)
-  `SEQUENCE(ethernet_preamble_errors)
-  `SEQUENCE(register_stream)
-  `SEQUENCE(ethernet_reset_in_traffic)
-  `SEQUENCE(ethernet_registers)
-  `SEQUENCE(clock_loss_registers)
-  `SEQUENCE(phy_setup)
-  `SEQUENCE(flash_program)
-  `SEQUENCE(flash_golden_refused)
-  `SEQUENCE(register_access)
-  `SEQUENCE(request_lengths)
-  `SEQUENCE(board_mac_change)
-  `SEQUENCE(reboot)
-  `SEQUENCE(reference_write)
-  `SEQUENCE(reference_arrival_range)
-  `SEQUENCE(reserved_counts)
-  `SEQUENCE(two_hosts_one_register)
-  `SEQUENCE(writes_across_core_reset)
-  `SEQUENCE(commit_during_lock)
-  `SEQUENCE(reboot_flash_transfers)
-  `SEQUENCE(commit_across_core_reset)
-  `SEQUENCE(write_before_core_reset)
-  `SEQUENCE(measure_across_core_reset)
-  `SEQUENCE(force_mask_boundary)
+  `SEQUENCES
 `undef SEQUENCE
 
-  // protocol sequences
-  task automatic sequence_body(string name);
+  task automatic run_sequence(string name);
     $display("[%0t] sequence %s", $time, name);
-    if (name inside {"host_restart_query", "restart_with_request_in_flight", "two_hosts_stale_read_back",
-                     "sequence_wrap", "ethernet_reset_mid_request", "ethernet_reset_first_read",
-                     "command_lane_recovery", "replay_during_next_request", "repeat_during_execution",
-                     "ethernet_errors", "ethernet_preamble_errors", "register_stream", "ethernet_reset_in_traffic",
-                     "ethernet_registers", "clock_loss_registers", "phy_setup", "flash_program",
-                     "flash_golden_refused", "register_access", "request_lengths", "board_mac_change", "reboot",
-                     "reference_write", "reference_arrival_range", "reserved_counts", "two_hosts_one_register",
-                     "writes_across_core_reset", "commit_during_lock", "reboot_flash_transfers",
-                     "commit_across_core_reset", "write_before_core_reset", "measure_across_core_reset",
-                     "force_mask_boundary"}) begin
+`define SEQUENCE(known) name == `"known`" ||
+    if (`SEQUENCES 1'b0) begin
+`undef SEQUENCE
       sequence_running = name;
       sequence_starts++;
       wait (sequence_running == "");
     end else
       register_check($sformatf("sequence %s exists", name), 1'b0);
   endtask
+`undef SEQUENCES
 
   // one write request with the given number and tag, and its request status
   task automatic raw_write(int h, logic [31:0] number, logic [15:0] tag, logic [15:0] address, logic [31:0] value,

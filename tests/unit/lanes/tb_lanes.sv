@@ -2249,6 +2249,24 @@ module tb_lanes;
   // Each scenario runs in a process of its own, which Verilator compiles as a function of its own, so no one
   // function holds every scenario and the C++ compiler's time stays short
   bit scenario_started, scenario_done;
+`define SCENARIOS \
+  `SCENARIO(skew) \
+  `SCENARIO(groups) \
+  `SCENARIO(late) \
+  `SCENARIO(preset) \
+  `SCENARIO(fallback) \
+  `SCENARIO(spread) \
+  `SCENARIO(wrap) \
+  `SCENARIO(commands) \
+  `SCENARIO(reference) \
+  `SCENARIO(return) \
+  `SCENARIO(restart) \
+  `SCENARIO(hold) \
+  `SCENARIO(alignment) \
+  `SCENARIO(cut) \
+  `SCENARIO(command_switch) \
+  `SCENARIO(moves)
+
 `define SCENARIO(name) \
   initial begin \
     wait (scenario_started); \
@@ -2257,22 +2275,7 @@ module tb_lanes;
       scenario_done = 1'b1; \
     end \
   end
-  `SCENARIO(skew)
-  `SCENARIO(groups)
-  `SCENARIO(late)
-  `SCENARIO(preset)
-  `SCENARIO(fallback)
-  `SCENARIO(spread)
-  `SCENARIO(wrap)
-  `SCENARIO(commands)
-  `SCENARIO(reference)
-  `SCENARIO(return)
-  `SCENARIO(restart)
-  `SCENARIO(hold)
-  `SCENARIO(alignment)
-  `SCENARIO(cut)
-  `SCENARIO(command_switch)
-  `SCENARIO(moves)
+  `SCENARIOS
 `undef SCENARIO
 
   initial begin
@@ -2300,11 +2303,13 @@ module tb_lanes;
       join_none
     #(ORIGIN_PS / 2);
     scenario_started = 1'b1;
-    if (!(scenario inside {"skew", "groups", "late", "preset", "fallback", "spread", "wrap", "commands", "reference",
-                           "return", "restart", "hold", "alignment", "cut", "command_switch", "moves"}))
-      check(1'b0, {"unknown scenario ", scenario});
-    else
+`define SCENARIO(known) scenario == `"known`" ||
+    if (`SCENARIOS 1'b0)
+`undef SCENARIO
       wait (scenario_done);
+    else
+      check(1'b0, {"unknown scenario ", scenario});
+`undef SCENARIOS
     check(skips_wrong == skips_reported && numbers_wrong == numbers_reported,
           $sformatf("no wrong skip (%0d) or crossing number (%0d) after the last checks", skips_wrong - skips_reported,
                     numbers_wrong - numbers_reported));
