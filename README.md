@@ -92,7 +92,7 @@ Commit 11fa37b keeps every crossing number through writes of `R` at which no hit
 - For closure, the read point loads from a registered enable and moves at the earliest 16 core cycles after `R` is set, each side takes its read cycle from a register of its own, the command decode selects the held word by `held_valid`, the measure loads `chosen` without the core reset, the control unit copies the lane index on each side of the die (a read of `LANE_ERRORS` or `LANE_ARRIVAL` now takes four cycles), and the readout takes the write enable of its candidate RAMs through a LUT. On the way the layout of 650f9b8 missed the core clock on golden seed 4 and field seed 3, and that of 604858a the hold bound of the clock skew on field seed 3, whose first mend (172dcab) yosys folded away (runs/2026-12-26-anchor-latest).
 - The top-level testbench gains `reference_move_all_late` (golden image, CI and full lists) and `reference_move_all_late_segments` (field image, both lists), which write `R` 60 bit periods earlier than measured, 12 later and back. Both fail on the RTL of bc25069, with every later number 12 low and, in the field image, the segment lanes compared the wrong way (doc/verification.rst, Top-level testbench). The lane bench models the new rule, gains the scenario `wrap` and steps of `moves` with every lane late, every lane moved earlier and the latest lane at `d` = +71, and the lane block gains simulation checks of the search, of every take and of the time of each move of the read point.
 
-The runs started from clean clones with an empty `build/` and an empty HOME on one 15-core machine, several side by side (runs/2026-12-26-anchor-latest). Coverage and the lane block unit test ran on c3fbf54, and the out-of-context runs of the lane block on 604858a, whose RTL differs from 11fa37b only in the write enable of the readout's candidate RAMs. 7496579 adds the simulation check of the time of a move of the read point and follows two planted-fault rows, and 6290f42 rewrites that check to read the loaded registers, both with the synthesized logic of 11fa37b. e7f3cc4 runs each scenario of the lane bench in a process of its own and its shared checks in one process, and c3fbf54 each protocol sequence of the top-level testbench in a process of its own, which shortens their Verilator builds (known issue 48); both change testbenches only. The other later commits change documents and run records only. CI ran on c3fbf54 and 2856dda, and 6290f42 was checked with `make lint`, `tests/unit/lanes/quick.sh` and the planted-fault rows F61 and F62.
+The runs started from clean clones with an empty `build/` and an empty HOME on one 15-core machine, several side by side (runs/2026-12-26-anchor-latest). Coverage and the lane block unit test ran on c3fbf54, and the out-of-context runs of the lane block on 604858a, whose RTL differs from 11fa37b only in the write enable of the readout's candidate RAMs. 7496579 adds the simulation check of the time of a move of the read point and follows two planted-fault rows, and 6290f42 rewrites that check to read the loaded registers, both with the synthesized logic of 11fa37b. e7f3cc4 runs each scenario of the lane bench in a process of its own and its shared checks in one process, and c3fbf54 each protocol sequence of the top-level testbench in a process of its own, which shortens their Verilator builds (known issue 48); both change testbenches only. 681db31 keeps one list of the scenario and sequence names in each testbench and hands a sequence to its process without the relay process of c3fbf54, also testbenches only. The other later commits change documents and run records only. CI ran on c3fbf54, 2856dda and 681db31, and 6290f42 was checked with `make lint`, `tests/unit/lanes/quick.sh` and the planted-fault rows F61 and F62.
 
 | Sign-off item | Result | Run |
 |---|---|---|
@@ -106,7 +106,7 @@ The runs started from clean clones with an empty `build/` and an empty HOME on o
 | Four-state run after reset | passed, no unknown control output, both planted cases caught | `make fourstate`, 11fa37b, 1,497 s |
 | Out-of-context timing at 160 MHz | met by the lane block on every seed, 182.28, 183.79 and 178.35 MHz (golden) and 170.15, 176.83 and 167.56 MHz (field), and by the control unit at 179.40 MHz or more; the readout, whose enable changed at 11fa37b, and the other units were not run again | `tests/unit/lanes/ooc.sh` and `tests/unit/control/ooc.sh`, 604858a |
 | Lane block unit test | 78 of 78 with every planted copy caught | `make unit-lanes`, c3fbf54, 889 s |
-| CI on a clean checkout | passed with an empty HOME with no other run on the machine, in 1,581 s at c3fbf54 and 1,241 s at 2856dda (documents only after c3fbf54), 381 s and 41 s over the 20-minute aim (known issue 48): 83 of 83 golden and 29 of 29 field-image top cases, 12 loopback cases, 54 planted faults caught (the longest check 150 s and 138 s), every crossing assertion fired | `.ci/run`, c3fbf54 and 2856dda (synthesized logic, flow and constraints of 11fa37b) |
+| CI on a clean checkout | passed with an empty HOME with no other run on the machine, in 1,581 s at c3fbf54, 1,241 s at 2856dda (documents only after c3fbf54) and 1,152 s at 681db31, 381 s and 41 s over and 48 s under the 20-minute aim (known issue 48): 83 of 83 golden and 29 of 29 field-image top cases, 12 loopback cases, 54 planted faults caught (the longest check 150 s, 138 s and 114 s), every crossing assertion fired | `.ci/run`, c3fbf54, 2856dda and 681db31 (synthesized logic, flow and constraints of 11fa37b) |
 
 Not run for this layout: `make tb-full` and `make tb-field-full` on their own (their cases ran at full length inside `make coverage`), `make ooc` for the units other than the lane block and the control unit, `make images`, `make physics` (the model has not changed since release 2.1), the netlist smoke case and the four-state run of the field image, and any run on a board.
 
@@ -361,7 +361,7 @@ The field image grows the golden image by 1,223 LUT4 (2.1%) and 9 EBRs (7.2%) at
 45. `make coverage` runs the full lists of both images (suite `all-full`) and measures lines only. The two lines of `rtl/sl_segment_lane.sv` that the release build leaves unreached are the direct path of a segment delay of 8 (known issue 40), which only the segment lane bench builds, and the coverage of that bench is not measured.
 46. Code of the field image repeats older code: the arrival conversion of `rtl/sl_segment_lane.sv` that of `rtl/sl_lane_side.sv`, and the set-up, drivers and checks of the new unit benches (`tb_segments.sv`, `tb_control_field.sv`, `tb_segment_check.sv`) those of `tb_lanes.sv`, `tb_control.sv` and `tb_backend.sv`. `duplicates --change --base 82941f9` lists 74 such pairs; none has been folded into shared code. The clock stop and return set-up that `clock_loss_counted` repeated from `clock_loss_traffic` and the counter growth checks of the release 2.0 cases now come from `stop_crossing_clock` and `grown` in `tb/field_cases.py`; the stimulus and checks that `tb/run.py` writes for the 10 cases that use them are byte for byte those of before, at CI and full size. `duplicates --change --base c88a6e6` lists one pair for release 2.1, the pass counts and their `final` display of the new lane checker in `tb/sl_tb_cdc_checks.sv`, which repeat the shape of the other checkers there, and it is not folded. The six lines that drop the lock of the output frame watch in `tb/sl_tb_frame_watch.sv`, which the mends of 3743db0 repeated at a pause and at a bad frame, are now the function `drop_lock`, and `duplicates --change --base a4574b8` lists only the seven pairs of a `case` shape that it marks as boilerplate. The moves of `R` in traffic and the accepts in its stretches, which `reference_move_far_segments` repeated from `reference_move_segments`, now come from `moves_in_traffic` and `accepts_in_stretches` in `tb/field_cases.py`, the accepts and counter records that end four move cases from `accept_every` in `tb/board_cases.py`, and the read count of the deskew buffers from `read_count` in `tb/readout_check.py`; every scenario that the CI lists of both images and six full-length cases write at seed 1 is unchanged by this. `duplicates --change --base ad527b8` then lists one pair of the same shape in the notes and case registration of `reference_move_far` and `reference_move_numbers`, and two pairs of lane bench boilerplate, the wrap into a window of 144 bit periods in `read_age` of `tb_lanes.sv` beside that of `bits_at` there and in `tb_lane_rx.sv`, which are not folded. `duplicates --change --base 9d6057c` lists the lint and planting steps at the head of `tests/unit/control/run.sh`, indented into the full mode, beside the same shape in `tests/unit/readout/run.sh`; they were there before and are not folded.
 47. At release 2.1, 141 address, enable and write-enable pins of EBRs outside the matchers and merge units in the golden image and 144 in the field image (the Ethernet RAMs and the read side of the readout) are still driven straight by a flip-flop, and `make ebr-drivers` counts but does not check them. The column writes of the derandomizer, which act as byte enables, fell 0.012 ns below the hold bound on seed 1 of a trial run (f51e516) and now pass through hold buffers. The other pins kept 0.443 ns or more on every seed of the release runs.
-48. CI with the field image takes 928 s on a clean clone of 10ca906 on a machine with no other run, under the 20-minute aim, against 666 s for release 1.1. At 7cc60f4 it took 1,238 s, because the field-image list checked the golden short model's stamp 3 s before the golden list had written it and built the model a second time (440 s); `tb/run.py` now holds a lock on the model folder while it checks and builds, and at 10ca906 the field-image list waited 3 s and found the model up to date. Beside place and route or the coverage run, CI took 1,166 to 1,212 s (5ed2e06, 201b132). The field-image cases are the longest step (927 s with their Verilator build), because each case loads 4,096 segment window words before its body. At release 2.1 CI took 769 s on a clean clone of 8d03f30 beside one place-and-route process, with 74 golden cases and 32 planted faults. At dc80bab, with 79 golden and 27 field-image cases and 45 planted faults, `.ci/run` on a clean clone with an empty HOME took 1,248 s, 48 s over the aim, with no other run on the machine apart from a code-duplication scan in its first minutes. The field-image list (1,247 s) and the golden list (1,199 s) set its length. At 99ee408 it took 1,206 s on a clean clone with no other run, 6 s over the aim; the Verilator builds of the loopback, golden and field-image testbenches took 796, 907 and 916 s beside the two syntheses (851 and 867 s) and the planted-fault check (591 s), and the field-image list ended last (1,205 s). At 61780df, with the layout of 5e323fe, 82 golden and 28 field-image cases and 50 planted faults, it took 1,265 s on a clean clone with no other run, 65 s over the aim. The Verilator builds of the loopback, golden and field-image testbenches took 806, 920 and 924 s, and the field-image list, which gained `reference_move_anchor_late_segments` (about 86 s), ended last (1,260 s). At 7496579, with the layout of 11fa37b, 83 golden and 29 field-image cases and 54 planted faults, it took 1,751 s on a clean clone with no other run, 551 s over the aim, and its run of 11fa37b had taken 1,494 s. The Verilator builds of the loopback, golden and field-image testbenches took 1,261, 1,393 and 1,380 s beside the planted-fault check (1,302 s), whose lane rows now build the lane bench and run ten scenarios each, and the field-image list ended last (1,742 s). At 343f31a CI failed after 1,611 s on nine time-outs of the planted-fault check (known issue 35), whose 41 lane rows each compiled one C++ function of about 133,000 lines of the lane bench. At e7f3cc4, with that build at 62 s instead of 224 s alone, CI passed in 1,496 s on a clean clone with no other run, 296 s over the aim: the builds of the loopback, golden and field-image testbenches took 985, 1,126 and 1,124 s beside the two syntheses (1,081 and 1,099 s) and the planted-fault check (711 s). Each top-level build was set by one C++ function of about 70,000 lines that held every protocol sequence, 391 s of the golden build alone at 343f31a; with a process for each sequence it took 63 s alone at c3fbf54. At c3fbf54 CI passed in 1,581 s, 381 s over the aim: the builds took 434, 798 and 799 s, and the case lists then ran beside the syntheses and the planted-fault check (787 s) and ended at 1,453 s (golden) and 1,540 s (field image). With a load average of 75 to 80 on 15 cores for most of the run, the length follows the CPU time of all steps, and the shorter builds moved the wait into the case lists. At 2856dda, which changes documents only after c3fbf54, CI passed in 1,241 s, 41 s over the aim, with builds of 358, 628 and 630 s, the planted-fault check at 629 s and the field-image list ending last (1,240 s); the two runs of the same testbench and RTL differ by 340 s (runs/2026-12-26-testbench-builds).
+48. CI with the field image takes 928 s on a clean clone of 10ca906 on a machine with no other run, under the 20-minute aim, against 666 s for release 1.1. At 7cc60f4 it took 1,238 s, because the field-image list checked the golden short model's stamp 3 s before the golden list had written it and built the model a second time (440 s); `tb/run.py` now holds a lock on the model folder while it checks and builds, and at 10ca906 the field-image list waited 3 s and found the model up to date. Beside place and route or the coverage run, CI took 1,166 to 1,212 s (5ed2e06, 201b132). The field-image cases are the longest step (927 s with their Verilator build), because each case loads 4,096 segment window words before its body. At release 2.1 CI took 769 s on a clean clone of 8d03f30 beside one place-and-route process, with 74 golden cases and 32 planted faults. At dc80bab, with 79 golden and 27 field-image cases and 45 planted faults, `.ci/run` on a clean clone with an empty HOME took 1,248 s, 48 s over the aim, with no other run on the machine apart from a code-duplication scan in its first minutes. The field-image list (1,247 s) and the golden list (1,199 s) set its length. At 99ee408 it took 1,206 s on a clean clone with no other run, 6 s over the aim; the Verilator builds of the loopback, golden and field-image testbenches took 796, 907 and 916 s beside the two syntheses (851 and 867 s) and the planted-fault check (591 s), and the field-image list ended last (1,205 s). At 61780df, with the layout of 5e323fe, 82 golden and 28 field-image cases and 50 planted faults, it took 1,265 s on a clean clone with no other run, 65 s over the aim. The Verilator builds of the loopback, golden and field-image testbenches took 806, 920 and 924 s, and the field-image list, which gained `reference_move_anchor_late_segments` (about 86 s), ended last (1,260 s). At 7496579, with the layout of 11fa37b, 83 golden and 29 field-image cases and 54 planted faults, it took 1,751 s on a clean clone with no other run, 551 s over the aim, and its run of 11fa37b had taken 1,494 s. The Verilator builds of the loopback, golden and field-image testbenches took 1,261, 1,393 and 1,380 s beside the planted-fault check (1,302 s), whose lane rows now build the lane bench and run ten scenarios each, and the field-image list ended last (1,742 s). At 343f31a CI failed after 1,611 s on nine time-outs of the planted-fault check (known issue 35), whose 41 lane rows each compiled one C++ function of about 133,000 lines of the lane bench. At e7f3cc4, with that build at 62 s instead of 224 s alone, CI passed in 1,496 s on a clean clone with no other run, 296 s over the aim: the builds of the loopback, golden and field-image testbenches took 985, 1,126 and 1,124 s beside the two syntheses (1,081 and 1,099 s) and the planted-fault check (711 s). Each top-level build was set by one C++ function of about 70,000 lines that held every protocol sequence, 391 s of the golden build alone at 343f31a; with a process for each sequence it took 63 s alone at c3fbf54. At c3fbf54 CI passed in 1,581 s, 381 s over the aim: the builds took 434, 798 and 799 s, and the case lists then ran beside the syntheses and the planted-fault check (787 s) and ended at 1,453 s (golden) and 1,540 s (field image). With a load average of 75 to 80 on 15 cores for most of the run, the length follows the CPU time of all steps, and the shorter builds moved the wait into the case lists. At 2856dda, which changes documents only after c3fbf54, CI passed in 1,241 s, 41 s over the aim, with builds of 358, 628 and 630 s, the planted-fault check at 629 s and the field-image list ending last (1,240 s); the two runs of the same testbench and RTL differ by 340 s. At 681db31, which only drops the relay process of the sequences from that testbench, CI passed in 1,152 s, 48 s under the aim, with builds of 319, 584 and 580 s and the field-image list ending last (1,133 s). One run under the aim beside three over it in the same session does not close this issue (runs/2026-12-26-testbench-builds).
 49. The planted-fault rows F23, F24, F26 and F27 run the named segment lane cases or the segment check without its own planted copies, so that a row stays within the 420 s limit. The check of F24 was changed to this after its first run.
 50. `SEGMENT_COUNT` counts the segment words of crossings in holdover, and a segment lane that drifts against the holdover clock can deliver a mis-cut word with its valid bit set, which `clock_loss_counted` saw once (lane 0 counted 0x156 words against 0x155 expected, between crossings 44,064 and 45,064). The case therefore compares `CHECK_KEPT` and `CHECK_DROPPED` across the return of the clock but not `SEGMENT_COUNT`, and a host that takes a segment rate across a clock loss can read it too high.
 51. The two readout strobes of `sl_top` and the shared read registers of the segment lanes rest on exact equality with the signals they replace. The strobes are asserted equal to the lane strobes without the readout's reset in every cycle of every top-level simulation, and the segment lanes' registers are those of their side by construction (same reset, same load), but neither is proved formally, and the netlist runs have no assertions.

@@ -19,3 +19,4 @@ Each lane bench scenario now runs in an initial block of its own and one process
 | Lane block unit test | `make unit-lanes`, beside the coverage run below | c3fbf54 | 78 of 78, every planted copy caught | 889 |
 | Line coverage, full lists of both images | `make coverage TB_JOBS=6`, its first 889 s beside the lane unit test | c3fbf54 | 98.97% of the lines of `rtl/` (3,737 of 3,776), 128 of 128 cases passed, 19 of 19 crossing assertions fired | 4,805 |
 | CI | `.ci/run` | 2856dda (documents only after c3fbf54) | passed: 83 of 83 golden and 29 of 29 field-image cases, 12 loopback cases, 54 planted faults caught (the longest check 138 s, the step 629 s); testbench builds 358, 628 and 630 s, golden list ended at 1,170 s and field-image list at 1,240 s | 1,241 |
+| CI | `.ci/run` | 681db31 (one list of names in each testbench, no relay process of the sequences) | passed: 83 of 83 golden and 29 of 29 field-image cases, 12 loopback cases, 54 planted faults caught (the longest check 114 s, the step 580 s); testbench builds 319, 584 and 580 s, golden list ended at 1,081 s and field-image list at 1,133 s | 1,152 |
